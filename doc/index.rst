@@ -1,0 +1,81 @@
+Carrier-grade NAT engine
+========================
+
+The engine is an eight-port gigabit NAT44 for the ECP5 LFE5U-85F in the CABGA381 package, built for
+speed grades 8 and 7 from the same sources and the same pin plan. Ports 0 to 3 face subscribers and
+ports 4 to 7 face the provider. The engine shares four public IPv4 addresses among the subscribers
+with endpoint-independent mapping and filtering. Each binding is one record in a pool of 12,288
+ECC-protected records, reached from two cuckoo indexes, one by internal address, port and protocol
+and one by external address and port. A management host attached through a USB FIFO bridge owns the
+registers, receives the frames that the engine does not translate, and can inject frames.
+
+How a frame flows
+-----------------
+
+A frame enters through its port's RGMII receiver and is written word by word into the port's ingress
+buffer, followed by an end word that carries its status. The first 64 bytes are also copied into one
+of four header slots. The port's lane parses the header while the tail is still arriving, applies the
+port policy and sends one lookup to the internal index (outbound) or the external index (inbound).
+
+On a hit the lane starts the transfer at once, without waiting for the frame's status. It asks the
+fabric for the egress port, reads the frame from the ingress buffer as it is written, and rewrites
+the addresses, port or ICMP identifier, TTL and checksums in flight. The frame enters the egress
+buffer with a start word and an end word. The transmitter starts once the frame is complete in the
+buffer, or once 64 bytes of a longer frame are there, and appends a fresh FCS. If the frame's status
+arrives bad, the end word is marked bad and the transmitter sends an inverted FCS.
+
+An outbound miss parks the frame in its ingress buffer. Once the frame's status is good, the lane
+sends an insert to the table engine, which allocates an external port, writes the record and commits
+both index slots in one cycle. The frame then leaves like a hit. Frames of other flows keep moving,
+and frames of the same flow keep their order. An inbound miss is dropped and counted. Frames that the
+engine does not translate go to the host through the exception queue with a reason code.
+
+Units
+-----
+
+================================== ======================================================== ===================
+Unit                               Interfaces                                               Section
+================================== ======================================================== ===================
+RGMII receive and MAC receive (8)  RGMII pins, ingress buffer write side                    :doc:`mac`
+Ingress buffer and header slots    header, status and word ports to the lane                :doc:`mac`
+Clock monitor (8)                  divided receive toggle, isolation, events                :doc:`mac`
+Lane (8)                           header and words, lookup, insert, neighbour, fabric      :doc:`lane`
+Fabric                             17 sources, 9 sinks, grant or drop per frame             :doc:`lane`
+Neighbour table                    lanes 4 to 7 read, host write                            :doc:`processing`
+Lookup pipelines (2)               lookup requests and responses, table port A              :doc:`table`
+Table engine                       inserts, deletes, host commands, table port B            :doc:`table`
+Port allocator                     port bitmaps, port range                                 :doc:`table`
+Aging scanner                      activity maps, idle counts, deletes                      :doc:`table`
+Egress buffer and MAC transmit (8) fabric sink, RGMII pins                                  :doc:`mac`
+Host bridge                        FIFO pins, register bus, exception and injection queues  :doc:`formats`
+Registers and statistics           register bus, event pulses of every unit                 :doc:`registers`
+MDIO masters (2)                   MDC and MDIO pins, write lists                           :doc:`registers`
+Reset control and PLL              button, PLL lock, domain resets                          :doc:`resets`
+================================== ======================================================== ===================
+
+The lane, buffer, lookup and insert interfaces are fixed in the shared package ``cgnat_pkg``, and
+:doc:`formats` gives their fields. Every unit except the MAC edges, the transmitters and the bridge
+runs on the core clock, 93.75 MHz on grade 8 and 75 MHz on grade 7.
+
+Contents
+--------
+
+.. toctree::
+   :maxdepth: 2
+
+   interface
+   processing
+   formats
+   registers
+   table
+   lane
+   mac
+   resets
+   clocks
+   crossings
+   pins
+   external_timing
+   budgets
+   protocol_models
+   ref_cases
+   design_review

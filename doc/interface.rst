@@ -1,0 +1,181 @@
+Interface
+=========
+
+This section gives what you can observe at the pins of ``cgnat_top`` and through the registers, and
+the outcome wherever two requests meet on one address or resource. It is written so that a
+testbench can check the engine from the outside. The frame processing rules are in
+:doc:`processing`, the register map in :doc:`registers`, the message formats in :doc:`formats` and
+the reset effects in :doc:`resets`. This section does not repeat them.
+
+Top-level ports
+---------------
+
+Port p of the eight Ethernet ports uses bits [4p+3:4p] of each RGMII data bus and bit p of every other
+per-port bus. Ports 0 to 3 face the subscribers and ports 4 to 7 the provider. Balls, banks and
+I/O standards are given in :doc:`pins`, and clocks in :doc:`clocks`.
+
+=================== ====== ===== ====================================================================
+Port                Dir    Width Function
+=================== ====== ===== ====================================================================
+``clk25``           in     1     25 MHz board oscillator, PLL reference
+``rst_button_n``    in     1     reset button, low active, asynchronous
+``rgmii_rxc``       in     8     receive clocks from the PHYs, 125 MHz, centred in the data
+``rgmii_rx_ctl``    in     8     RX_CTL, data valid on the rising edge, valid XOR error on the falling
+``rgmii_rxd``       in     32    receive data, bits 3:0 on the rising edge, bits 7:4 on the falling
+``rgmii_txc``       out    8     transmit clocks, 125 MHz, 90 degrees after the data
+``rgmii_tx_ctl``    out    8     TX_CTL, enable on the rising edge, enable XOR error on the falling
+``rgmii_txd``       out    32    transmit data, bits 3:0 on the rising edge, bits 7:4 on the falling
+``mdc``             out    2     MDIO clocks, 2.5 MHz, index 0 left side, index 1 right side
+``mdio``            inout  2     MDIO data, driven by the engine only while it writes
+``phy_rst_n``       out    8     PHY resets, low active
+``usb_clkout``      in     1     60 MHz clock from the FIFO bridge chip
+``usb_d``           inout  8     FIFO data
+``usb_rxf_n``       in     1     low when the bridge chip holds a byte from the host
+``usb_txe_n``       in     1     low when the bridge chip can take a byte for the host
+``usb_rd_n``        out    1     read strobe, low active
+``usb_wr_n``        out    1     write strobe, low active
+``usb_oe_n``        out    1     data output enable of the bridge chip, low active
+``usb_siwu_n``      out    1     send immediate, held high
+``led``             out    4     status lights, high is lit
+=================== ====== ===== ====================================================================
+
+The engine never sends a transmit error (TX_CTL is low on both edges outside a frame and high on
+both edges inside one). A frame that must be spoiled is sent with an inverted FCS instead, so every
+receiver drops it.
+
+============ ==========================================================
+Light        Lit while
+============ ==========================================================
+``led[0]``   the PLL is locked and power-on reset has ended
+``led[1]``   at least one port is isolated by its clock monitor
+``led[2]``   the table is being swept after a core reset
+``led[3]``   a message from the host was received in the last 100 ms
+============ ==========================================================
+
+Ethernet ports
+--------------
+
+Each transmitted frame is 7 preamble bytes of 0x55, the SFD 0xD5, the frame padded to 60 bytes, and
+its FCS, followed by at least 12 bytes of idle. Only IPv4 frames translated by a lane and frames
+injected by the host are transmitted. The engine never forwards a received frame without
+translation and never floods.
+
+Frames of one ingress port and one flow key leave in arrival order. Frames of different flows, and
+frames from different ingress ports, can leave in any order. Translated frames are forwarded in
+cut-through, so a frame whose FCS turns out bad after its transfer began still leaves, with an
+inverted FCS, and is counted as described in :doc:`processing`.
+
+A 64-byte frame on an established binding leaves within 3 µs on both grades when its egress is not
+oversubscribed. :doc:`budgets` derives this limit and states its current margin.
+
+Table behaviour
+---------------
+
+A binding is either present in both indexes or absent from both, as seen by any lookup. A lookup
+takes effect in the cycle its pipeline reads the two candidate buckets. The outcome of every meeting
+of requests is fixed as follows. The protocol models check these rules at a reduced table size, and
+:doc:`protocol_models` lists which rules each model covers.
+
+====================================================== ==================================================
+Requests that meet                                     Outcome
+====================================================== ==================================================
+Lookup and commit of the same key in one cycle         Hit. The record was written before the commit,
+                                                       and the bucket read takes the new slot through
+                                                       the bypass.
+Lookup one cycle before the commit                     Miss. An outbound frame parks and its insert
+                                                       returns ``INSERT_EXISTING`` with the same
+                                                       binding.
+Lookup during a move of the binding's slot             Hit. The new slot is written one cycle before
+                                                       the old one is cleared and both banks are read
+                                                       in one cycle.
+Lookup and delete of the same binding in one cycle     Miss. Both slots are cleared in that cycle.
+                                                      
+Lookup one cycle before a delete                       Hit with the old binding. The record stays
+                                                       readable through its 64-cycle quarantine, which
+                                                       is longer than the pipeline.
+Two subscriber ports miss on one internal key          The engine serves the inserts one at a time in
+                                                       arrival order. The first makes the binding with
+                                                       its own port and address, and the second gets
+                                                       ``INSERT_EXISTING`` with that binding. Which
+                                                       port is first is free.
+Two frames of one flow miss before the commit          Both park. The first insert returns
+                                                       ``INSERT_NEW`` and the second
+                                                       ``INSERT_EXISTING``. They leave in order.
+Host delete and insert of the same key                 The engine serves them one at a time and the
+                                                       order is free. Delete first gives "not found"
+                                                       and a new binding. Insert first gives a binding
+                                                       that the delete then removes, and the frame is
+                                                       forwarded with it.
+Scanner delete and a hit on the binding                The delete stands. A hit before the delete
+                                                       cycle translates its frame with the old binding.
+                                                       A later frame misses and makes a new binding.
+                                                       The scanner judges idleness only from completed
+                                                       epochs, so a binding used in the current epoch
+                                                       can still be deleted in it.
+Move whose victim points to a record being swept       The victim slot is cleared instead of moved,
+for poison                                             and an external victim also releases its port.
+                                                      
+Lookup of a key whose record is uncorrectable          ``RESULT_UNCORRECTABLE`` until the engine has
+                                                       poisoned the record, a miss after that. The
+                                                       engine poisons it once, however many lookups
+                                                       report it.
+Host write to a neighbour entry and a lane read of it  The lane gets the whole old or the whole new
+in one cycle                                           entry. Which one is free.
+====================================================== ==================================================
+
+The engine serves lane inserts, host table commands, scanner deletes and poison sweep rows one at a
+time. Between them the order is free, except that a poison sweep row never waits behind more than
+one other operation.
+
+Fabric and egress
+-----------------
+
+============================================================ =============================================
+Requests that meet                                           Outcome
+============================================================ =============================================
+Several sources request one egress                           Round robin per frame among the requesting
+                                                             sources. The order is free beyond that.
+Frame for a port whose receive clock is lost (isolated)      Refused and counted in ``DROP_EGRESS`` of
+                                                             the source port, or in ``INJECT_DROPS``.
+Frame for any port while the transmit domain is in reset     Refused and counted in the same way.
+Frame for an egress without room for the whole frame         Refused and counted in the same way.
+Exception frame while the exception queue lacks room         Dropped and counted in ``DROP_HOST_QUEUE``
+                                                             of the source port and in
+                                                             ``EXCEPTION_QUEUE_DROPS``.
+Port isolated while a frame is being written to its egress   The frame is completed in the buffer.
+Frames already in an egress buffer when the port is          They are sent. The transmit side does not
+isolated                                                     depend on the receive clock.
+============================================================ =============================================
+
+Registers
+---------
+
+Register accesses are served one at a time, in the order the host sends them. The outcome of an
+access that meets a hardware update of the same register is given in :doc:`registers`.
+
+============================================================ =============================================
+Requests that meet                                           Outcome
+============================================================ =============================================
+Counter write and increment in one cycle                     The written value plus one.
+Access arriving while the core is in reset                   Held in the handshake and served in the first
+                                                             cycle after the release.
+Access in the first cycle after a core reset                 Served at once. Reads return reset values,
+                                                             and ``STATUS`` shows the sweep running.
+``TBL_COMMAND`` or ``NB_COMMAND`` written during the sweep   The response waits until the sweep has ended,
+                                                             and the command then runs.
+Write to ``RESET_PULSE`` bit 0 (core reset)                  The write completes and its response is sent
+                                                             first. The core reset follows once and
+                                                             ``CORE_RESET_COUNT`` rises by one.
+Write to ``RESET_PULSE`` bit 17 (bridge reset)               The write completes but its response is lost
+                                                             in the reset.
+Table command written while another runs                     Ignored, and ``rejected`` is set.
+MDIO replay asked for during a replay                        Marked pending and run after the current one.
+============================================================ =============================================
+
+Host bridge
+-----------
+
+The bridge reads a byte from the FIFO whenever ``usb_rxf_n`` is low and it has room, and writes a
+byte whenever ``usb_txe_n`` is low and it has a message to send. The message rules, flow control and
+the handling of malformed messages are given in :doc:`formats`, and the signal timing in
+:doc:`external_timing`.

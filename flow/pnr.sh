@@ -1,0 +1,49 @@
+#!/bin/sh
+# Place and route on several seeds
+
+set -eu
+
+# Take the grade, the netlist, the output folder and the seeds, committed first
+grade=$1
+netlist=$2
+out=$3
+shift 3
+committed=$1
+
+case "$grade" in
+  7|8) ;;
+  *) echo "pnr: grade must be 7 or 8, got $grade" >&2; exit 1 ;;
+esac
+
+# Start one process per seed, because nextpnr places and routes on one core
+for seed in "$@"; do
+  mkdir -p "$out/seed$seed"
+  echo "pnr: grade $grade seed $seed started"
+  nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
+    --json "$netlist" --lpf constraints/cgnat.lpf \
+    --placer static --seed "$seed" \
+    --report "$out/seed$seed/report.json" \
+    --textcfg "$out/seed$seed/cgnat.config" \
+    --log "$out/seed$seed/nextpnr.log" --quiet \
+    > /dev/null 2>&1 &
+  echo $! > "$out/seed$seed/pid"
+done
+
+# Collect the exit status of every run
+for seed in "$@"; do
+  if wait "$(cat "$out/seed$seed/pid")"; then
+    status=0
+  else
+    status=$?
+  fi
+  echo "$status" > "$out/seed$seed/status"
+  echo "pnr: grade $grade seed $seed exit $status"
+done
+
+# Pack the committed seed
+if [ "$(cat "$out/seed$committed/status")" = 0 ]; then
+  ecppack --compress "$out/seed$committed/cgnat.config" "$out/cgnat.bit"
+  echo "pnr: packed seed $committed into $out/cgnat.bit"
+else
+  echo "pnr: committed seed $committed failed, nothing packed"
+fi

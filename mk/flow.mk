@@ -1,0 +1,62 @@
+# Synthesis, place and route, constraint checks
+
+FLOW_BUILD   := $(BUILD)/flow
+FLOW_FILES   ?= flow/files.f
+FLOW_TOP     ?= cgnat_top
+FLOW_SEEDS   ?= 1 2 3 4
+FLOW_SOURCES  = $(shell cat $(FLOW_FILES) 2>/dev/null)
+FLOW_STAGE    = sh flow/stage.sh
+
+.PHONY: synth synth7 pack pnr pnr7 synth-ooc check-constraints check-constraints-selftest
+
+# Synthesize the whole design
+synth:
+	$(FLOW_STAGE) $(FLOW_BUILD)/synth8 $(FLOW_FILES) $(FLOW_SOURCES) flow/synth.tcl -- \
+	  env FLOW_TOP=$(FLOW_TOP) FLOW_FILES=$(FLOW_FILES) FLOW_GRADE=8 FLOW_OUT=$(FLOW_BUILD)/synth8 \
+	  yosys -q -l $(FLOW_BUILD)/synth8/yosys.log -c flow/synth.tcl
+
+synth7:
+	$(FLOW_STAGE) $(FLOW_BUILD)/synth7 $(FLOW_FILES) $(FLOW_SOURCES) flow/synth.tcl -- \
+	  env FLOW_TOP=$(FLOW_TOP) FLOW_FILES=$(FLOW_FILES) FLOW_GRADE=7 FLOW_OUT=$(FLOW_BUILD)/synth7 \
+	  yosys -q -l $(FLOW_BUILD)/synth7/yosys.log -c flow/synth.tcl
+
+# Pack for the device without placing
+pack: synth
+	$(FLOW_STAGE) $(FLOW_BUILD)/pack8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json constraints/cgnat.lpf -- \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	    --json $(FLOW_BUILD)/synth8/$(FLOW_TOP).json --lpf constraints/cgnat.lpf \
+	    --pack-only --log $(FLOW_BUILD)/pack8/nextpnr.log --quiet
+
+# Place and route four seeds, then pack the committed one
+pnr: synth
+	$(FLOW_STAGE) $(FLOW_BUILD)/pnr8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh -- \
+	  sh flow/pnr.sh 8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json $(FLOW_BUILD)/pnr8 $(FLOW_SEEDS)
+	python3 scripts/pnr_report.py $(FLOW_BUILD)/pnr8 --grade 8 --seeds $(FLOW_SEEDS)
+
+pnr7: synth7
+	$(FLOW_STAGE) $(FLOW_BUILD)/pnr7 $(FLOW_BUILD)/synth7/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh -- \
+	  sh flow/pnr.sh 7 $(FLOW_BUILD)/synth7/$(FLOW_TOP).json $(FLOW_BUILD)/pnr7 $(FLOW_SEEDS)
+	python3 scripts/pnr_report.py $(FLOW_BUILD)/pnr7 --grade 7 --seeds $(FLOW_SEEDS)
+
+# Synthesize, place and route one unit alone
+OOC_GRADE ?= 8
+OOC_FREQ  ?= $(if $(filter 7,$(OOC_GRADE)),75,93.75)
+OOC_BUILD  = $(FLOW_BUILD)/ooc-$(UNIT)-$(OOC_GRADE)
+
+synth-ooc:
+	@test -n "$(UNIT)" || { echo "synth-ooc: set UNIT to a module name"; exit 1; }
+	$(FLOW_STAGE) $(OOC_BUILD) $(FLOW_FILES) $(FLOW_SOURCES) flow/synth.tcl -- \
+	  sh -c 'mkdir -p $(OOC_BUILD)/seed1 && env FLOW_TOP=$(UNIT) FLOW_FILES=$(FLOW_FILES) FLOW_GRADE= FLOW_OUT=$(OOC_BUILD) \
+	      yosys -q -l $(OOC_BUILD)/yosys.log -c flow/synth.tcl && \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed $(OOC_GRADE) \
+	      --json $(OOC_BUILD)/$(UNIT).json --out-of-context --freq $(OOC_FREQ) \
+	      --placer static --seed 1 --report $(OOC_BUILD)/seed1/report.json \
+	      --log $(OOC_BUILD)/seed1/nextpnr.log --quiet; echo $$? > $(OOC_BUILD)/seed1/status'
+	python3 scripts/pnr_report.py $(OOC_BUILD) --grade $(OOC_GRADE) --out-of-context --seeds 1
+
+# Check the pin plan, clocks and flow settings
+check-constraints:
+	python3 scripts/check_constraints.py
+
+check-constraints-selftest:
+	python3 scripts/check_constraints.py --selftest

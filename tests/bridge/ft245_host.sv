@@ -1,0 +1,286 @@
+// FIFO bridge chip and host model
+
+`timescale 1ns / 1ps
+
+module ft245_host #(
+  parameter real HALF_PERIOD = 8.333
+) (
+  output logic       usb_clkout,
+  inout  wire  [7:0] usb_d,
+  output logic       usb_rxf_n,
+  output logic       usb_txe_n,
+  input  logic       usb_rd_n,
+  input  logic       usb_wr_n,
+  input  logic       usb_oe_n,
+  input  logic       usb_siwu_n
+);
+
+  // host to device bytes, and what the device sent
+  logic [7:0] to_device [$];
+  logic [7:0] chip_data;
+  int         bytes_read;
+  int         bytes_written;
+  int         refused;
+  int         flushes;
+  int         errors;
+
+  // parsed messages from the device
+  logic [7:0]  response_tag [$];
+  logic [7:0]  response_status [$];
+  logic [15:0] response_address [$];
+  logic [31:0] response_data [$];
+  logic [31:0] event_values [$];
+  logic [7:0]  exception_port [$];
+  logic [7:0]  exception_reason [$];
+  int          exception_length [$];
+  logic [7:0]  exception_bytes [$];
+
+  // clock that can stop
+  bit clock_running = 1'b1;
+
+  initial usb_clkout = 1'b0;
+  always begin
+    #(HALF_PERIOD);
+    if (clock_running) usb_clkout = ~usb_clkout;
+  end
+
+  // the chip drives the bus while OE# is low
+  assign #2 usb_d = usb_oe_n ? 8'bz : chip_data;
+
+  // TXE# throttling: when enabled, the chip's buffer fills at random for 2 to 6 cycles
+  bit  throttle;
+  int  busy_cycles;
+
+  initial begin
+    usb_rxf_n   = 1'b1;
+    usb_txe_n   = 1'b0;
+    chip_data   = 8'h00;
+    throttle    = 1'b0;
+    busy_cycles = 0;
+    bytes_read  = 0;
+    bytes_written = 0;
+    refused     = 0;
+    flushes     = 0;
+    errors      = 0;
+  end
+
+  always @(posedge usb_clkout) begin
+    // check the bus turn-around
+    if (!usb_oe_n && !usb_wr_n) begin
+      $display("%t ft245_host: ERROR WR# low while OE# low", $time);
+      errors++;
+    end
+    if (!usb_oe_n && (^usb_d === 1'bx)) begin
+      $display("%t ft245_host: ERROR bus contention or undriven bus while OE# low", $time);
+      errors++;
+    end
+    if (!usb_rd_n && usb_oe_n) begin
+      $display("%t ft245_host: ERROR RD# low without OE#", $time);
+      errors++;
+    end
+
+    // transfers use the pin values before the edge
+    if (!usb_rd_n && !usb_rxf_n) begin
+      void'(to_device.pop_front());
+      bytes_read++;
+    end
+    if (!usb_wr_n && !usb_txe_n) begin
+      parse_byte(usb_d);
+      bytes_written++;
+    end else if (!usb_wr_n) begin
+      refused++;
+    end
+    if (!usb_siwu_n) flushes++;
+
+    // chip outputs after the edge
+    if (throttle && busy_cycles == 0 && ($urandom % 23) == 0) busy_cycles = 2 + $urandom % 5;
+    usb_txe_n <= #1 busy_cycles != 0;
+    if (busy_cycles != 0) busy_cycles--;
+    usb_rxf_n <= #1 to_device.size() == 0;
+    chip_data <= #1 to_device.size() != 0 ? to_device[0] : 8'h00;
+  end
+
+  // ---------------------------------------------------------------- receive parser
+
+  int          parse_state;
+  int          parse_count;
+  logic [7:0]  parse_type;
+  logic [71:0] parse_fields;
+  int          frame_left;
+
+  initial parse_state = 0;
+
+  task automatic parse_byte(input logic [7:0] value);
+    case (parse_state)
+      0: begin
+        parse_type   = value;
+        parse_fields = '0;
+        case (value)
+          8'h81: begin parse_count = 8; parse_state = 1; end
+          8'h82: begin parse_count = 4; parse_state = 1; end
+          8'h83: begin parse_count = 4; parse_state = 1; end
+          default: begin
+            $display("%t ft245_host: ERROR unknown message type %h", $time, value);
+            errors++;
+          end
+        endcase
+      end
+      1: begin
+        parse_fields = {parse_fields[63:0], value};
+        parse_count--;
+        if (parse_count == 0) begin
+          parse_state = 0;
+          case (parse_type)
+            8'h81: begin
+              response_tag.push_back(parse_fields[63:56]);
+              response_status.push_back(parse_fields[55:48]);
+              response_address.push_back(parse_fields[47:32]);
+              response_data.push_back(parse_fields[31:0]);
+            end
+            8'h83: event_values.push_back(parse_fields[31:0]);
+            default: begin
+              exception_port.push_back(parse_fields[31:24]);
+              exception_reason.push_back(parse_fields[23:16]);
+              frame_left = parse_fields[15:0];
+              exception_length.push_back(frame_left);
+              if (frame_left != 0) parse_state = 2;
+            end
+          endcase
+        end
+      end
+      default: begin
+        exception_bytes.push_back(value);
+        frame_left--;
+        if (frame_left == 0) parse_state = 0;
+      end
+    endcase
+  endtask
+
+  // drop what was received so far, after the device was reset mid-message
+  task automatic flush_receiver();
+    parse_state = 0;
+    response_tag.delete();
+    response_status.delete();
+    response_address.delete();
+    response_data.delete();
+    event_values.delete();
+    exception_port.delete();
+    exception_reason.delete();
+    exception_length.delete();
+    exception_bytes.delete();
+  endtask
+
+  // ---------------------------------------------------------------- host tasks
+
+  logic [7:0] next_tag = 8'h10;
+
+  task automatic send_byte(input logic [7:0] value);
+    to_device.push_back(value);
+  endtask
+
+  task automatic wait_response(input logic [7:0] tag, output logic [31:0] data,
+                               output logic [7:0] status, input int timeout_ns);
+    int waited;
+    waited = 0;
+    while (response_tag.size() == 0 && waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+    if (response_tag.size() == 0) begin
+      $display("%t ft245_host: ERROR no response for tag %h", $time, tag);
+      errors++;
+      data   = 'x;
+      status = 8'hFF;
+    end else begin
+      if (response_tag[0] !== tag) begin
+        $display("%t ft245_host: ERROR response tag %h, expected %h", $time, response_tag[0], tag);
+        errors++;
+      end
+      data   = response_data.pop_front();
+      status = response_status.pop_front();
+      void'(response_tag.pop_front());
+      void'(response_address.pop_front());
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data,
+                                output logic [7:0] status);
+    logic [31:0] echo;
+    logic [7:0]  tag;
+    tag = next_tag++;
+    send_byte(8'h02);
+    send_byte(tag);
+    send_byte(address[15:8]);
+    send_byte(address[7:0]);
+    for (int i = 3; i >= 0; i--) send_byte(data[8 * i +: 8]);
+    wait_response(tag, echo, status, 20000);
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data,
+                               output logic [7:0] status);
+    logic [7:0] tag;
+    tag = next_tag++;
+    send_byte(8'h01);
+    send_byte(tag);
+    send_byte(address[15:8]);
+    send_byte(address[7:0]);
+    wait_response(tag, data, status, 20000);
+  endtask
+
+  task automatic send_inject(input logic [7:0] port, input int length, input int seed);
+    send_byte(8'h03);
+    send_byte(port);
+    send_byte(8'(length >> 8));
+    send_byte(8'(length));
+    for (int i = 0; i < length; i++) send_byte(8'(seed + i * 7));
+  endtask
+
+  task automatic send_padding(input int count);
+    for (int i = 0; i < count; i++) send_byte(8'h00);
+  endtask
+
+  task automatic wait_exception(input int timeout_ns, output bit found);
+    int waited;
+    waited = 0;
+    while (exception_length.size() == 0 && waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+    // wait for its bytes as well
+    while (exception_length.size() != 0 && exception_bytes.size() < exception_length[0] &&
+           waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+    found = exception_length.size() != 0 && exception_bytes.size() >= exception_length[0];
+  endtask
+
+  task automatic wait_event(input int timeout_ns, output bit found, output logic [31:0] value);
+    int waited;
+    waited = 0;
+    while (event_values.size() == 0 && waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+    found = event_values.size() != 0;
+    value = found ? event_values.pop_front() : '0;
+  endtask
+
+  task automatic stop_clock();
+    clock_running = 1'b0;
+  endtask
+
+  task automatic start_clock();
+    clock_running = 1'b1;
+  endtask
+
+  task automatic wait_idle(input int timeout_ns);
+    int waited;
+    waited = 0;
+    while (to_device.size() != 0 && waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,4 @@
+// Tristate buffers as plain buffers for timing without pads
+module \$_TBUF_ (input A, input E, output Y);
+  assign Y = A;
+endmodule

@@ -1,0 +1,115 @@
+# Lanes, fabric and neighbour table
+
+LANE_BUILD := $(BUILD)/lane
+
+LANE_RTL := rtl/pkg/cgnat_pkg.sv \
+            rtl/pkg/h3_tables_pkg.sv \
+            rtl/lane/lane_pkg.sv \
+            rtl/lane/parser.sv \
+            rtl/lane/descriptor_queue.sv \
+            rtl/lane/transfer.sv \
+            rtl/lane/lane.sv \
+            rtl/lane/port_stats.sv \
+            rtl/fabric/fabric.sv \
+            rtl/fabric/neighbour_table.sv
+
+LANE_TOPS := lane fabric neighbour_table port_stats
+
+LANE_TB := tests/lane/ingress_model.sv tests/lane/lane_tb.sv
+
+LANE_STATS_TB := tests/lane/port_stats_tb.sv
+
+LANE_VERILATOR_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM
+
+# out-of-context timing target, about a third above the 75 MHz grade-7 core clock
+LANE_OOC_MHZ  ?= 100
+LANE_OOC_SEED ?= 1
+
+.PHONY: lane-lint lane-test lane-test-planted lane-timing lane-timing-0 lane-timing-4 \
+        lane-timing-fabric lane-timing-neighbour_table
+test: lane-lint lane-test
+
+lane-lint:
+	@mkdir -p $(LANE_BUILD)
+	@for top in $(LANE_TOPS); do \
+	  echo "lane-lint: verilator $$top"; \
+	  verilator --lint-only --quiet -Wall $(LANE_VERILATOR_WAIVE) --top-module $$top $(LANE_RTL) || exit 1; \
+	  echo "lane-lint: icarus $$top"; \
+	  iverilog -g2012 -o $(LANE_BUILD)/lint_$$top.vvp -s $$top $(LANE_RTL) > $(LANE_BUILD)/lint_icarus.log 2>&1 \
+	    || { cat $(LANE_BUILD)/lint_icarus.log; exit 1; }; \
+	done
+	@echo "lane-lint: read_slang"
+	@yosys -q -p "read_slang $(LANE_RTL) --top lane --top fabric --top neighbour_table --top port_stats; hierarchy -check" \
+	  > $(LANE_BUILD)/lint_slang.log 2>&1 || { cat $(LANE_BUILD)/lint_slang.log; exit 1; }
+	@echo "lane-lint: verilator testbenches"
+	@verilator --lint-only --quiet -Wall $(LANE_VERILATOR_WAIVE) -Wno-INITIALDLY -Wno-BLKSEQ -Wno-PROCASSINIT --timescale 1ns/1ps --timing --top-module lane_tb $(LANE_RTL) $(LANE_TB)
+	@verilator --lint-only --quiet -Wall $(LANE_VERILATOR_WAIVE) -Wno-INITIALDLY -Wno-PROCASSINIT --timescale 1ns/1ps --timing --top-module port_stats_tb $(LANE_RTL) $(LANE_STATS_TB)
+	@echo "lane-lint: done"
+
+# compile and run a testbench: $(1) top, $(2) sources, $(3) log name
+define lane_run
+	rm -f $(LANE_BUILD)/$(3).vvp
+	iverilog -g2012 -o $(LANE_BUILD)/$(3).vvp -s $(1) $(2) > $(LANE_BUILD)/$(3).compile.log 2>&1 \
+	  || { cat $(LANE_BUILD)/$(3).compile.log; exit 1; }
+	vvp -n $(LANE_BUILD)/$(3).vvp | tee $(LANE_BUILD)/$(3).log
+endef
+
+lane-test:
+	@mkdir -p $(LANE_BUILD)
+	$(call lane_run,lane_tb,$(LANE_RTL) $(LANE_TB),lane_tb)
+	$(call lane_run,port_stats_tb,$(LANE_RTL) $(LANE_STATS_TB),port_stats_tb)
+	@grep -Eq "^[0-9]+ passed, 0 failed$$" $(LANE_BUILD)/port_stats_tb.log
+	@grep -Eq "^[0-9]+ passed, 0 failed$$" $(LANE_BUILD)/lane_tb.log
+
+# Plant one fault at a time in a copy of the RTL; the lane testbench must fail on each.
+LANE_PLANTED := \
+  'rtl/lane/descriptor_queue.sv|s/? same_flow :/? {N{1'"'"'b0}} :/' \
+  'rtl/lane/parser.sv|s/20'"'"'h0FEFF/20'"'"'h0FFFF/' \
+  'rtl/lane/descriptor_queue.sv|s/parked >= 5'"'"'(MAX_PARKED)/parked > 5'"'"'(MAX_PARKED)/' \
+  'rtl/lane/transfer.sv|s/data\[15:8\] - 8'"'"'d1/data[15:8] - 8'"'"'d0/'
+
+# A fault counts as caught only when a test that passes on the unmodified design fails.
+lane-test-planted:
+	@mkdir -p $(LANE_BUILD)/planted
+	@n=0; for fault in 'none|' $(LANE_PLANTED); do \
+	  file=$${fault%%|*}; edit=$${fault#*|}; \
+	  rm -rf $(LANE_BUILD)/planted/$$n; mkdir -p $(LANE_BUILD)/planted/$$n; \
+	  cp --parents $(LANE_RTL) $(LANE_TB) $(LANE_BUILD)/planted/$$n/; \
+	  if [ $$n -gt 0 ]; then \
+	    sed -i "$$edit" $(LANE_BUILD)/planted/$$n/$$file; \
+	    if cmp -s $$file $(LANE_BUILD)/planted/$$n/$$file; then echo "planted $$n: edit did not apply"; exit 1; fi; \
+	    echo "planted $$n: $$file $$edit"; \
+	  else \
+	    echo "planted 0: unmodified baseline"; \
+	  fi; \
+	  ( cd $(LANE_BUILD)/planted/$$n && iverilog -g2012 -o tb.vvp -s lane_tb $(LANE_RTL) $(LANE_TB) > compile.log 2>&1 \
+	    && vvp -n tb.vvp > run.log 2>&1 ); \
+	  result=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(LANE_BUILD)/planted/$$n/run.log); \
+	  if [ -z "$$result" ]; then echo "planted $$n: no result line"; exit 1; fi; \
+	  echo "planted $$n: $$result"; \
+	  grep -E "test .*: FAIL" $(LANE_BUILD)/planted/$$n/run.log | sed 's/ (.*//' | sort > $(LANE_BUILD)/planted/$$n/fails; \
+	  sed "s/^/planted $$n:   /" $(LANE_BUILD)/planted/$$n/fails; \
+	  if [ $$n -gt 0 ] && [ -z "$$(comm -13 $(LANE_BUILD)/planted/0/fails $(LANE_BUILD)/planted/$$n/fails)" ]; then \
+	    echo "planted $$n: not caught"; exit 1; \
+	  fi; \
+	  n=$$((n + 1)); \
+	done; echo "lane-test-planted: every planted fault caught"
+
+lane-timing: lane-timing-0 lane-timing-4 lane-timing-fabric lane-timing-neighbour_table
+lane-timing-0 lane-timing-4: lane-timing-%:
+	@mkdir -p $(LANE_BUILD)
+	yosys -q -l $(LANE_BUILD)/synth_lane$*.log \
+	  -p "read_slang $(LANE_RTL) --top lane -G LANE=$*; synth_ecp5 -top lane -json $(LANE_BUILD)/lane$*.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq $(LANE_OOC_MHZ) \
+	  --seed $(LANE_OOC_SEED) --json $(LANE_BUILD)/lane$*.json \
+	  --report $(LANE_BUILD)/lane$*_report.json -l $(LANE_BUILD)/pnr_lane$*.log
+	@grep -E "Max frequency for clock|Total LUT4s|Total DFFs|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW" $(LANE_BUILD)/pnr_lane$*.log | tail -8
+
+lane-timing-fabric lane-timing-neighbour_table: lane-timing-%:
+	@mkdir -p $(LANE_BUILD)
+	yosys -q -l $(LANE_BUILD)/synth_$*.log \
+	  -p "read_slang $(LANE_RTL) --top $*; synth_ecp5 -top $* -json $(LANE_BUILD)/$*.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq $(LANE_OOC_MHZ) \
+	  --seed $(LANE_OOC_SEED) --json $(LANE_BUILD)/$*.json \
+	  --report $(LANE_BUILD)/$*_report.json -l $(LANE_BUILD)/pnr_$*.log
+	@grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" $(LANE_BUILD)/pnr_$*.log | tail -4

@@ -1,0 +1,272 @@
+// Translation lane
+
+module lane
+  import cgnat_pkg::*;
+  import lane_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                   core_clk,
+  input  logic                   core_rst,
+
+  input  global_config_t         global_config,
+  input  port_config_array_t     port_config,
+
+  // ingress buffer
+  input  logic                   header_valid,
+  input  logic [1:0]             header_slot,
+  input  logic [9:0]             header_start,
+  output logic [1:0]             header_read_slot,
+  output logic [3:0]             header_read_word,
+  input  logic [31:0]            header_read_data,
+  output logic                   header_take,
+  input  logic                   status_valid,
+  input  logic [1:0]             status_slot,
+  input  frame_status_t          status,
+  output logic                   status_take,
+  input  logic [10:0]            write_count,
+  output logic                   read_enable,
+  output logic [9:0]             read_address,
+  input  buf_word_t              read_word,
+  output logic [10:0]            release_count,
+  input  logic [10:0]            read_count,
+  input  logic                   resync_done,
+
+  // index lookup, internal for lanes 0..3 and external for lanes 4..7
+  output logic                   int_lookup_valid,
+  output int_lookup_req_t        int_lookup_req,
+  input  logic                   int_lookup_ready,
+  output logic                   ext_lookup_valid,
+  output ext_lookup_req_t        ext_lookup_req,
+  input  logic                   ext_lookup_ready,
+  input  lookup_resp_t           lookup_resp,
+
+  // table engine
+  output logic                   insert_valid,
+  output insert_req_t            insert_req,
+  input  logic                   insert_ready,
+  input  insert_resp_t           insert_resp,
+
+  // neighbour table
+  output logic                   neighbour_valid,
+  output logic [31:0]            neighbour_addr,
+  input  logic                   neighbour_ready,
+  input  logic                   neighbour_resp_valid,
+  input  logic                   neighbour_resp_hit,
+  input  logic [47:0]            neighbour_resp_mac,
+
+  // fabric sources 2 * LANE and 2 * LANE + 1
+  output logic [1:0]             source_request,
+  output logic [1:0][3:0]        source_sink,
+  output logic [1:0][11:0]       source_words,
+  input  logic [1:0]             source_grant,
+  input  logic [1:0]             source_drop,
+  output logic [1:0]             source_valid,
+  output buf_word_t [1:0]        source_word,
+
+  output lane_event_t            events
+);
+
+  localparam bit SUBSCRIBER = (LANE < NUM_SUB_PORTS);
+
+  // hold off until the ingress buffer has resynchronized
+  logic enable;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      enable <= 1'b0;
+    else if (resync_done)
+      enable <= 1'b1;
+  end
+
+  // parse headers
+  logic          parse_valid, parse_ready;
+  parse_result_t parse;
+
+  parser #(.LANE(LANE)) parser (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .enable           (enable),
+    .global_config    (global_config),
+    .port_config      (port_config[LANE]),
+    .header_valid     (header_valid),
+    .header_slot      (header_slot),
+    .header_start     (header_start),
+    .header_read_slot (header_read_slot),
+    .header_read_word (header_read_word),
+    .header_read_data (header_read_data),
+    .header_take      (header_take),
+    .result_valid     (parse_valid),
+    .result           (parse),
+    .result_ready     (parse_ready)
+  );
+
+  // select responses for this lane
+  logic lookup_ready, lookup_valid;
+  logic [3:0]  lookup_desc;
+  logic [31:0] lookup_addr;
+  logic [1:0]  lookup_index;
+  logic [15:0] lookup_port;
+  proto_t      lookup_proto;
+  logic        lookup_mine, insert_mine;
+
+  assign lookup_mine = lookup_resp.valid && lookup_resp.lane == 3'(LANE);
+  assign insert_mine = SUBSCRIBER && insert_resp.valid && insert_resp.lane == 3'(LANE);
+  assign lookup_ready = SUBSCRIBER ? int_lookup_ready : ext_lookup_ready;
+
+  assign int_lookup_valid      = SUBSCRIBER && lookup_valid;
+  assign int_lookup_req.lane   = 3'(LANE);
+  assign int_lookup_req.desc   = lookup_desc;
+  assign int_lookup_req.key    = {lookup_addr, lookup_port, lookup_proto};
+  assign ext_lookup_valid      = !SUBSCRIBER && lookup_valid;
+  assign ext_lookup_req.lane   = 3'(LANE);
+  assign ext_lookup_req.desc   = lookup_desc;
+  assign ext_lookup_req.key    = {lookup_index, lookup_port, lookup_proto};
+
+  logic        insert_valid_q;
+  logic [3:0]  insert_desc;
+  int_key_t    insert_key;
+  logic        neighbour_valid_q;
+
+  assign insert_valid        = SUBSCRIBER && insert_valid_q;
+  assign insert_req.lane     = 3'(LANE);
+  assign insert_req.desc     = insert_desc;
+  assign insert_req.sub_port = 2'(LANE);
+  assign insert_req.key      = insert_key;
+  assign neighbour_valid     = !SUBSCRIBER && neighbour_valid_q;
+
+  // track frames to departure
+  logic [1:0]        slot_idle, slot_load, slot_granted, slot_finished, slot_status_known;
+  logic [1:0][3:0]   slot_desc;
+  outcome_t [1:0]    slot_outcome;
+  bad_kind_t [1:0]   slot_bad_kind;
+  transfer_job_t     slot_job;
+
+  descriptor_queue #(.LANE(LANE)) queue (
+    .core_clk             (core_clk),
+    .core_rst             (core_rst),
+    .enable               (enable),
+    .global_config        (global_config),
+    .port_config          (port_config),
+    .parse_valid          (parse_valid),
+    .parse                (parse),
+    .parse_ready          (parse_ready),
+    .lookup_valid         (lookup_valid),
+    .lookup_desc          (lookup_desc),
+    .lookup_addr          (lookup_addr),
+    .lookup_index         (lookup_index),
+    .lookup_port          (lookup_port),
+    .lookup_proto         (lookup_proto),
+    .lookup_ready         (lookup_ready),
+    .lookup_resp_valid    (lookup_mine),
+    .lookup_resp_desc     (lookup_resp.desc),
+    .lookup_resp_result   (lookup_resp.result),
+    .lookup_resp_record   (lookup_resp.record),
+    .insert_valid         (insert_valid_q),
+    .insert_desc          (insert_desc),
+    .insert_key           (insert_key),
+    .insert_ready         (insert_ready),
+    .insert_resp_valid    (insert_mine),
+    .insert_resp_desc     (insert_resp.desc),
+    .insert_resp_result   (insert_resp.result),
+    .insert_resp_record   (insert_resp.record),
+    .neighbour_valid      (neighbour_valid_q),
+    .neighbour_addr       (neighbour_addr),
+    .neighbour_ready      (neighbour_ready),
+    .neighbour_resp_valid (!SUBSCRIBER && neighbour_resp_valid),
+    .neighbour_resp_hit   (neighbour_resp_hit),
+    .neighbour_resp_mac   (neighbour_resp_mac),
+    .status_valid         (status_valid),
+    .status               (status),
+    .status_take          (status_take),
+    .release_count        (release_count),
+    .read_count           (read_count),
+    .slot_idle            (slot_idle),
+    .slot_load            (slot_load),
+    .slot_job             (slot_job),
+    .slot_desc            (slot_desc),
+    .slot_granted         (slot_granted),
+    .slot_finished        (slot_finished),
+    .slot_outcome         (slot_outcome),
+    .slot_status_known    (slot_status_known),
+    .slot_bad_kind        (slot_bad_kind),
+    .events               (events)
+  );
+
+  // share the read port between the slots
+  logic [1:0]      read_request, read_grant;
+  logic [1:0][9:0] slot_address;
+  logic            last_grant;
+
+  always_comb begin
+    read_grant = '0;
+    if (read_request == 2'b11)
+      read_grant = last_grant ? 2'b01 : 2'b10;
+    else
+      read_grant = read_request;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      last_grant <= 1'b0;
+    else if (read_grant != '0)
+      last_grant <= read_grant[1];
+  end
+
+  assign read_enable  = read_grant != '0;
+  assign read_address = read_grant[1] ? slot_address[1] : slot_address[0];
+
+  // two transfer slots
+  for (genvar s = 0; s < 2; s++) begin : slots
+    transfer #(.LANE(LANE)) slot (
+      .core_clk      (core_clk),
+      .core_rst      (core_rst),
+      .load          (slot_load[s]),
+      .job           (slot_job),
+      .idle          (slot_idle[s]),
+      .desc          (slot_desc[s]),
+      .status_known  (slot_status_known[s]),
+      .bad_kind      (slot_bad_kind[s]),
+      .write_count   (write_count),
+      .read_request  (read_request[s]),
+      .read_address  (slot_address[s]),
+      .read_grant    (read_grant[s]),
+      .read_word     (read_word),
+      .request       (source_request[s]),
+      .request_sink  (source_sink[s]),
+      .request_words (source_words[s]),
+      .grant         (source_grant[s]),
+      .drop          (source_drop[s]),
+      .source_valid  (source_valid[s]),
+      .source_word   (source_word[s]),
+      .granted       (slot_granted[s]),
+      .finished      (slot_finished[s]),
+      .outcome       (slot_outcome[s])
+    );
+  end
+
+`ifndef SYNTHESIS
+  // status order check
+  logic [1:0] expected_slot [4];
+  logic [1:0] header_count, status_count;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      header_count <= '0;
+      status_count <= '0;
+    end else begin
+      if (parse_valid && parse_ready) begin
+        expected_slot[header_count] <= parse.header_slot;
+        header_count <= header_count + 2'd1;
+      end
+      if (status_take) begin
+        if (status_slot != expected_slot[status_count])
+          $error("lane %0d: status for slot %0d, expected slot %0d", LANE, status_slot,
+                 expected_slot[status_count]);
+        status_count <= status_count + 2'd1;
+      end
+    end
+  end
+`endif
+
+endmodule

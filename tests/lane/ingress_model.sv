@@ -1,0 +1,251 @@
+// Ingress buffer model
+
+module ingress_model
+  import cgnat_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                 core_clk,
+  input  logic                 core_rst,
+
+  output logic                 header_valid,
+  output logic [1:0]           header_slot,
+  output logic [9:0]           header_start,
+  input  logic [1:0]           header_read_slot,
+  input  logic [3:0]           header_read_word,
+  output logic [31:0]          header_read_data,
+  input  logic                 header_take,
+  output logic                 status_valid,
+  output logic [1:0]           status_slot,
+  output frame_status_t        status,
+  input  logic                 status_take,
+  output logic [10:0]          write_count,
+  input  logic                 read_enable,
+  input  logic [9:0]           read_address,
+  output buf_word_t            read_word,
+  input  logic [10:0]          release_count,
+  output logic [10:0]          read_count,
+  output logic                 resync_done
+);
+
+  localparam int QUEUE  = 64;
+  localparam int MAXLEN = 1600;
+
+  // frame list, filled by the testbench
+  logic [7:0]    queue_data [QUEUE][MAXLEN];
+  int            queue_length [QUEUE];
+  frame_status_t queue_status [QUEUE];
+  int            queue_pace [QUEUE];        // cycles per word
+  int            queue_write = 0;
+  int            queue_read = 0;
+
+  // timing of the crossing
+  int            write_count_lag = 3;
+  int            status_lag = 4;
+
+  // observations
+  int            discarded = 0;
+  int            errors = 0;
+  longint        cycle = 0;
+  longint        frame_end_cycle [QUEUE];
+  longint        frame_first_cycle [QUEUE];
+
+  buf_word_t     memory [1024];
+  logic          written [1024];
+  logic [31:0]   header_memory [4][16];
+  logic [9:0]    slot_start [4];
+  frame_status_t slot_status [4];
+  logic          slot_busy [4];
+  logic          slot_header_published [4];
+  logic          slot_status_published [4];
+  logic          slot_header_taken [4];
+  logic          slot_status_taken [4];
+  longint        slot_status_time [4];
+  int            slot_frame [4];
+
+  logic [10:0]   write_pointer = '0;
+  logic [10:0]   read_pointer = '0;
+  logic [10:0]   write_history [8];
+  logic [1:0]    next_slot = '0;
+  logic [1:0]    parse_slot = '0;
+  logic [1:0]    status_pointer = '0;
+  logic [10:0]   last_release = '0;
+
+  initial begin
+    for (int a = 0; a < 1024; a++) begin
+      written[a] = 1'b0;
+      memory[a]  = '0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s]             = 1'b0;
+      slot_header_published[s] = 1'b0;
+      slot_status_published[s] = 1'b0;
+      slot_header_taken[s]     = 1'b0;
+      slot_status_taken[s]     = 1'b0;
+    end
+    for (int h = 0; h < 8; h++)
+      write_history[h] = '0;
+  end
+
+  // core side outputs
+  assign header_valid     = slot_busy[parse_slot] && slot_header_published[parse_slot] &&
+                            !slot_header_taken[parse_slot];
+  assign header_slot      = parse_slot;
+  assign header_start     = slot_start[parse_slot];
+  assign header_read_data = header_memory[header_read_slot][header_read_word];
+  assign status_valid     = slot_busy[status_pointer] && slot_status_published[status_pointer] &&
+                            !slot_status_taken[status_pointer] && cycle >= slot_status_time[status_pointer];
+  assign status_slot      = status_pointer;
+  assign status           = slot_status[status_pointer];
+  assign write_count      = write_history[write_count_lag];
+  assign resync_done      = !core_rst;
+  assign read_count       = read_pointer;
+
+  // frame writer state
+  int          frame_index = -1;
+  int          word_index;
+  int          frame_words;
+  int          pace_count;
+  logic [1:0]  frame_slot;
+  logic        truncated;
+  logic [31:0] new_data;
+  frame_status_t closing;
+
+  function automatic logic [31:0] data_word(input int frame, input int index);
+    logic [31:0] w;
+    for (int b = 0; b < 4; b++) begin
+      int position;
+      position = index * 4 + b;
+      w[31 - 8 * b -: 8] = position < queue_length[frame] + 4 ? queue_data[frame][position] : 8'h00;
+    end
+    return w;
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    for (int h = 7; h > 0; h--)
+      write_history[h] <= write_history[h - 1];
+    write_history[0] <= write_pointer;
+
+    // take header and status
+    if (header_take) begin
+      if (!header_valid) begin
+        $display("ERROR port %0d: header_take without a header", PORT);
+        errors = errors + 1;
+      end
+      slot_header_taken[parse_slot] = 1'b1;
+      parse_slot = parse_slot + 2'd1;
+    end
+    if (status_take) begin
+      if (!status_valid) begin
+        $display("ERROR port %0d: status_take without a status", PORT);
+        errors = errors + 1;
+      end
+      slot_status_taken[status_pointer] = 1'b1;
+      status_pointer = status_pointer + 2'd1;
+    end
+    for (int s = 0; s < 4; s++)
+      if (slot_busy[s] && slot_header_taken[s] && slot_status_taken[s])
+        slot_busy[s] = 1'b0;
+
+    // walk the read pointer to the release point
+    if (release_count != last_release) begin
+      if (11'(release_count - last_release) > 11'(write_pointer - last_release)) begin
+        $display("ERROR port %0d: release_count %0d beyond write pointer %0d", PORT, release_count,
+                 write_pointer);
+        errors = errors + 1;
+      end
+      last_release = release_count;
+    end
+    if (read_pointer != last_release) begin
+      written[read_pointer[9:0]] = 1'b0;
+      read_pointer = read_pointer + 11'd1;
+    end
+
+    // serve reads
+    if (read_enable) begin
+      if (!written[read_address]) begin
+        $display("ERROR port %0d: read of unwritten word %0d at cycle %0d", PORT, read_address, cycle);
+        errors = errors + 1;
+      end
+      read_word <= memory[read_address];
+    end else begin
+      read_word <= 'x;
+    end
+
+    // write frames
+    if (frame_index < 0 && queue_read != queue_write) begin
+      if (slot_busy[next_slot]) begin
+        discarded = discarded + 1;
+        queue_read = queue_read + 1;
+      end else begin
+        frame_index = queue_read % QUEUE;
+        frame_slot  = next_slot;
+        next_slot   = next_slot + 2'd1;
+        frame_words = (queue_length[frame_index] + 4 + 3) / 4;
+        word_index  = 0;
+        pace_count  = 0;
+        truncated   = 1'b0;
+        slot_busy[frame_slot]             = 1'b1;
+        slot_header_published[frame_slot] = 1'b0;
+        slot_status_published[frame_slot] = 1'b0;
+        slot_header_taken[frame_slot]     = 1'b0;
+        slot_status_taken[frame_slot]     = 1'b0;
+        slot_start[frame_slot]            = write_pointer[9:0];
+        slot_frame[frame_slot]            = frame_index;
+        frame_first_cycle[frame_index]    = cycle;
+      end
+    end else if (frame_index >= 0) begin
+      pace_count = pace_count + 1;
+      if (pace_count >= queue_pace[frame_index]) begin
+        pace_count = 0;
+        if (word_index < frame_words && 11'(write_pointer - read_pointer) >= 11'd1023)
+          truncated = 1'b1;
+        if (word_index < frame_words && !truncated) begin
+          new_data = data_word(frame_index, word_index);
+          memory[write_pointer[9:0]]  = {FLAGS_DATA, new_data};
+          written[write_pointer[9:0]] = 1'b1;
+          if (word_index < 16)
+            header_memory[frame_slot][word_index] = new_data;
+          write_pointer = write_pointer + 11'd1;
+          word_index    = word_index + 1;
+          if (word_index == 14)
+            slot_header_published[frame_slot] = 1'b1;
+        end else begin
+          // close the frame
+          closing = queue_status[frame_index];
+          if (truncated) begin
+            closing.good     = 1'b0;
+            closing.overflow = 1'b1;
+          end
+          slot_status[frame_slot] = closing;
+          memory[write_pointer[9:0]]  = {FLAGS_END, 32'(slot_status[frame_slot])};
+          written[write_pointer[9:0]] = 1'b1;
+          write_pointer = write_pointer + 11'd1;
+          slot_header_published[frame_slot] = 1'b1;
+          slot_status_published[frame_slot] = 1'b1;
+          slot_status_time[frame_slot]      = cycle + longint'(status_lag);
+          frame_end_cycle[frame_index]      = cycle;
+          queue_read  = queue_read + 1;
+          frame_index = -1;
+        end
+      end
+    end
+  end
+
+  // add a frame to the list
+  task automatic push(input int length, input frame_status_t frame_status, input int pace);
+    int entry;
+    entry = queue_write % QUEUE;
+    queue_length[entry] = length;
+    queue_status[entry] = frame_status;
+    queue_pace[entry]   = pace;
+    queue_write = queue_write + 1;
+  endtask
+
+  function automatic logic idle();
+    return frame_index < 0 && queue_read == queue_write;
+  endfunction
+
+endmodule
+

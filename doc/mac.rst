@@ -1,0 +1,255 @@
+MAC port
+========
+
+Each of the eight ports has one ``mac_port``. It turns the RGMII pins of one PHY into the
+ingress buffer interface that the port's lane reads, and turns the words that the fabric writes
+into its egress buffer back into RGMII. The port runs in three clock domains: its own receive
+clock (``rgmii_rxc``, which is ``rx_clk``), the shared ``tx_clk`` and ``core_clk``. ``tx_clk90``
+only drives the register that forwards TXC.
+
+============================ ============ ====================================================
+Module                       Clock        Job
+============================ ============ ====================================================
+``rgmii_rx``                 rx_clk       IDDR pair, RX_DV and RX_ER from RX_CTL, byte stream
+``mac_rx``                   rx_clk       preamble and SFD strip, CRC-32 and length checks
+``ingress_buffer``           rx and core  1,024 words, four header slots, status words
+``egress_buffer``            core and tx  2,048 or 1,024 words
+``mac_tx``                   tx_clk       start rule, preamble, padding, FCS, gap
+``rgmii_tx``                 tx_clk       ODDR pair, TXC forwarded from ``tx_clk90``
+``clock_monitor``            rx and core  isolation and rejoin of the port
+``reset_sync`` (five)        each         power-on and domain resets
+============================ ============ ====================================================
+
+Buffer words and the start and end words are defined in :doc:`formats`. The ``EGRESS_WORDS``
+parameter sets the egress depth (2,048 on ports 0 to 3, 1,024 on ports 4 to 7) and
+``WINDOW_CYCLES`` sets the length of a clock monitor window in core cycles (9,375 at 93.75 MHz,
+7,500 at 75 MHz).
+
+Receive
+-------
+
+RX_CTL carries RX_DV on the rising edge of RXC and RX_DV xor RX_ER on the falling edge. The low
+nibble of a byte comes on the rising edge. The receiver accepts any number of preamble bytes
+(0x55), including none, before the SFD (0xD5). A byte other than 0x55 or 0xD5 before the SFD makes
+it ignore the rest of that carrier. The pin registers and the decode stage are never reset. After a
+receive reset the receiver waits until it sees RX_DV low, so it takes a frame only if RX_DV rises
+after the release, even in the first cycle, and it ignores a frame already in progress.
+
+Every byte after the SFD up to the fall of RX_DV is written to the ingress buffer, including the
+FCS. At most 1,524 bytes are written, so an oversize frame is cut at a word boundary. The status
+word that closes the frame is set as follows. The length is always the number of bytes written
+less four, and zero when fewer than four were written.
+
+=========================== ==================================================================
+Condition                   Status bits
+=========================== ==================================================================
+FCS residue wrong           ``fcs_error``
+under 64 or over 1,522      ``length_error``. An oversize frame has the length 1,520.
+bytes with FCS
+RX_ER during the frame      ``aborted``
+receive reset or clock      ``aborted``. The length counts the whole words written before the
+loss during the frame       cut, and a frame cut before its first word holds one zero word.
+buffer full                 ``overflow``. The length counts the whole words written.
+=========================== ==================================================================
+
+``good`` is set when no other bit is set. A frame therefore occupies exactly
+ceil((length + 4) / 4) data words followed by its end word, whatever its status.
+
+Ingress buffer
+--------------
+
+The buffer holds 1,024 words in two DP16KD. Each word is written whole, one cycle after its last
+byte arrives. A registered copy of the used count decides whether a data word may be written, and
+it keeps one word spare for the end word and one more for the word that may be written in the
+cycle the count is taken. A frame starts only when a header slot is free and there is room for its
+first word. Otherwise it is not written at all, and ``rx_event_pulse`` bit 0 (no header slot) or
+bit 1 (no room) is raised once. A frame that runs out of room later is cut and closed with
+``overflow``.
+
+The first 16 words of each frame are copied into its header slot, in LUT RAM. The header is
+published when ``HEADER_READY_WORDS`` words (from ``cgnat_pkg``) are written or the frame ends,
+whichever is first. Note that the slot words after that point are written after the header is
+published, so you must not read them before the frame's status is published. The status of a frame that ends before 14 words is published one
+receive cycle after its header. A slot is freed only after both its header and its status are
+taken.
+
+The core side offers headers and statuses in frame order.
+
+===================== ====== ==========================================================
+Signal                Dir    Meaning
+===================== ====== ==========================================================
+``header_valid``      out    an untaken header is published
+``header_slot``       out    its slot
+``header_start``      out    word address of the frame's first word
+``header_read_*``     in/out combinational read of any slot word
+``header_take``       in     one pulse, done with ``header_slot``
+``status_valid``      out    an untaken status is published
+``status_slot``       out    its slot, the same order as the headers
+``status``            out    ``frame_status_t``
+``status_take``       in     one pulse, done with ``status_slot``
+``write_count``       out    synchronized write pointer, 11 bits with wrap
+``read_enable``       in     ``read_word`` follows one cycle later
+``release_count``     in     words below it may be reused
+``read_count``        out    the buffer's own read pointer
+``resync_done``       out    the core side is in step after a core reset
+``rx_event_pulse``    out    bit 0 no header slot, bit 1 no room, one pulse per frame
+===================== ====== ==========================================================
+
+The buffer walks its read pointer towards ``release_count`` one word per core cycle, and never
+past ``write_count``. ``read_count`` is an addition to the planned interface. While
+``resync_done`` is low the buffer ignores ``release_count``, and the lane must load its release
+count from ``read_count``, so that the two agree when ``resync_done`` rises. If the port is
+isolated while a skipped frame is still open, the resync waits until the port rejoins and closes
+that frame.
+
+Egress buffer and transmitter
+-----------------------------
+
+The fabric writes a start word, the data words and an end word. ``free_words`` is the depth less
+the words in use, taken from registered pointers, so it already counts a word written in the
+previous cycle. ``port_ready`` is set when the core is out of reset, the transmit domain is out of
+reset and the port is not isolated.
+
+The transmitter starts a frame when all its words are in the buffer, or when it is longer than
+64 bytes and its first 16 data words are there. It then sends seven preamble bytes, the SFD, the
+frame, zero padding up to 60 bytes and the FCS, followed by a gap of exactly 12 idle bytes when
+the next frame is waiting. The block RAM output is registered once in the fabric, and two words
+are kept fetched ahead of the byte being sent, so the end word is usually at hand when the FCS
+starts.
+
+The FCS is sent inverted in these cases:
+
+* the end word is marked bad,
+* a start or end word appears where a data word should be (the frame is then shorter on the wire),
+* no word is available when one is needed (underrun).
+
+After an underrun the transmitter drops words up to the frame's end word, or up to the next start
+word, whichever comes first. It does the same after a transmit reset. TXC leaves through an ODDR
+on ``tx_clk90`` with its rising half high, so it rises 2 ns after the data changes.
+
+Clock monitor
+-------------
+
+A divide-by-8 counter on ``rx_clk`` flips a toggle every 64 ns. Both are cleared only by
+power-on reset. The toggle crosses into the core domain through two flops. The port is isolated
+when 64 core cycles pass without a change of the toggle (853 ns at 75 MHz), or when a window
+without a gap counts a rate outside 1,562 ± 8 changes. Each window is ``WINDOW_CYCLES`` core
+cycles, 100 µs. An isolated port rejoins after ``rejoin_windows`` windows in a row (zero counts as
+one) each count 1,554 to 1,570 changes with no gap. A window in which the clock runs without a gap but at another rate
+raises the rate event, once until the clock is lost again or the port rejoins. The port starts
+isolated at power-on, so it joins after its first good window.
+
+While the port is isolated its receive domain is held in reset and ``port_ready`` is low. On
+rejoin the receive side first closes the frame it was writing with an aborted end word.
+
+Resets
+------
+
+``power_on_reset`` is asynchronous. Each domain releases it through its own ``reset_sync``. The
+buffer pointers, their synchronizers, the header slot counters, the event toggles and the clock
+monitor are cleared by power-on reset only, so no domain reset moves a Gray pointer.
+
+=================== ================================= =================================================
+Reset               Asserted by                       Effect at the interfaces
+=================== ================================= =================================================
+power-on            ``power_on_reset``                Everything is cleared, and the port starts
+                                                      isolated.
+receive domain      ``rx_reset_request``, isolation   ``mac_rx`` is cleared and the buffer takes no
+                                                      byte. A frame being written is closed after the
+                                                      release with an aborted end word. The rest of a
+                                                      frame still arriving is ignored and not counted.
+                                                      Published frames stay available to the core.
+core                ``core_rst`` (synchronous)        The ingress core side takes nothing while it is
+                                                      asserted. After the release it drops every frame
+                                                      whose header was published before the release,
+                                                      waits for their end words, releases their words
+                                                      and then raises ``resync_done``. The egress
+                                                      buffer takes no write and closes a frame that
+                                                      was being written with an aborted end word. The
+                                                      egress accepts a write in the first cycle after
+                                                      the release.
+transmit domain     ``tx_reset_request``              The transmitter and its fetch queue are cleared,
+                                                      so TX_CTL falls at once and a frame on the wire
+                                                      is cut short and not counted. TXC keeps running.
+                                                      After the release the transmitter drops words up
+                                                      to the next frame. ``port_ready`` falls within
+                                                      three core cycles of the assertion and rises two
+                                                      core cycles after the release.
+=================== ================================= =================================================
+
+``rx_in_reset`` and ``tx_in_reset`` report the two domain resets in the core domain.
+
+Crossings
+---------
+
+=========================================== ============ ============ =========================================
+Signal                                      From         To           Kind
+=========================================== ============ ============ =========================================
+ingress write pointer, 11 bits              rx_clk       core_clk     Gray pointer, two flops
+headers published, statuses published,      rx_clk       core_clk     Gray pointer, two flops
+3 bits each
+slot start, end and status registers        rx_clk       core_clk     held stable from before the publishing
+                                                                      count moves until the slot is freed
+header slot LUT RAM                         rx_clk       core_clk     held stable in the same way
+ingress frame words (DP16KD)                rx_clk       core_clk     read only below ``write_count``
+ingress read pointer, 11 bits               core_clk     rx_clk       Gray pointer, two flops
+slots freed, 3 bits                         core_clk     rx_clk       Gray pointer, two flops
+no header slot, no room                     rx_clk       core_clk     toggle, two flops and edge detect
+clock monitor toggle, changes every 64 ns   rx_clk       core_clk     toggle, two flops and edge detect
+``isolated``, ``rx_reset_request``          core_clk     rx_clk       reset, asynchronous assert
+``rx_rst``, ``tx_rst``                      rx, tx       core_clk     level, two flops
+egress write pointer                        core_clk     tx_clk       Gray pointer, two flops
+egress read pointer                         tx_clk       core_clk     Gray pointer, two flops
+egress frame words (DP16KD)                 core_clk     tx_clk       read only below the write pointer
+frame sent, bad, underrun                   tx_clk       core_clk     toggle, two flops and edge detect
+``tx_reset_request``                        core_clk     tx_clk       reset, asynchronous assert
+=========================================== ============ ============ =========================================
+
+Every Gray pointer source checks in simulation that its code changes at most one bit per source
+cycle. The routed delay of the Gray bits and of the held registers must stay under one period of
+the faster clock. The unit timing run does not check it, because nextpnr does not time paths
+between unrelated clocks.
+
+Events
+------
+
+``events`` is a ``mac_event_t`` (package ``mac_pkg``) of one-cycle pulses in the core domain. A
+bad received frame is counted under the first of overflow, aborted, length and FCS.
+
+===================== ==============================================================
+Bit                   Raised for
+===================== ==============================================================
+``rx_frame``          every end word written to the ingress buffer
+``rx_good``           a good status
+``rx_fcs_error``      an FCS error and no earlier error
+``rx_length_error``   a length error and no earlier error
+``rx_aborted``        an aborted frame that did not overflow
+``rx_overflow``       a frame cut because the buffer was full
+``rx_no_header_slot`` a frame not written, no header slot
+``rx_no_room``        a frame not written, no room for its first word
+``tx_frame``          every frame sent
+``tx_bad``            a frame sent with an inverted FCS after a bad or misplaced word
+``tx_underrun``       a frame sent with an inverted FCS after an underrun
+``isolated``          the port is isolated
+``rejoined``          the port rejoins
+``rate``              the receive clock runs at another rate
+===================== ==============================================================
+
+Verification
+------------
+
+``make mac-test`` runs ``tests/mac/mac_port_tb.sv`` in Verilator twice, once as a subscriber port
+at 75 MHz with the receive clock 100 ppm fast and once as a provider port at 93.75 MHz with it
+100 ppm slow, and once more in Icarus. The testbench drives a PHY model with its own clock and
+checks every word, header and status on the core side against its own prediction, and every
+frame on the RGMII output against the words written, including preamble, padding, FCS and gap.
+It covers good frames of 60 to 1,518 bytes, a bad FCS, runts, an oversize frame, RX_ER, short
+preambles, 40 minimum frames at the minimum gap, a full set of header slots, a full buffer, a bad
+end word, an underrun, a receive reset, a transmit reset and a core reset in mid-traffic with an
+access in the first cycle after each (the receive reset also with a preamble pattern inside the
+frame that continues through the release), a receive clock that stops in mid-frame and returns, and a
+clock that returns at 25 MHz. ``make mac-lint`` lints the port with Verilator ``-Wall`` and
+checks that Icarus and ``read_slang`` accept it. ``make mac-selfcheck`` plants five faults in
+copies of the design and passes only if the testbench fails on each. ``make mac-synth`` and
+``make mac-timing`` give the block RAM counts and the out-of-context timing, recorded in
+``runs/mac_units.md``.

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+"""MAC port checks: lint, simulation, planted faults, unit synthesis and timing"""
+
+import argparse
+import hashlib
+import json
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+RTL = [
+    "rtl/pkg/cgnat_pkg.sv",
+    "rtl/mac/mac_pkg.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/level_sync.sv",
+    "rtl/common/toggle_sync.sv",
+    "rtl/common/gray_pointer_source.sv",
+    "rtl/common/gray_pointer_sync.sv",
+    "rtl/common/dual_clock_ram.sv",
+    "rtl/common/distributed_ram.sv",
+    "rtl/common/ddr_in.sv",
+    "rtl/common/ddr_out.sv",
+    "rtl/mac/rgmii_rx.sv",
+    "rtl/mac/mac_rx.sv",
+    "rtl/mac/ingress_buffer.sv",
+    "rtl/mac/egress_buffer.sv",
+    "rtl/mac/mac_tx.sv",
+    "rtl/mac/rgmii_tx.sv",
+    "rtl/mac/clock_monitor.sv",
+    "rtl/mac/mac_port.sv",
+]
+TESTBENCH = "tests/mac/mac_port_tb.sv"
+
+# testbench configurations: egress depth, clock window, core period in ps, receive ppm
+CONFIGS = {
+    "grade7_sub": dict(EGRESS_WORDS=2048, WINDOW_CYCLES=7500, CORE_PERIOD=13333.333, RX_PPM=100.0),
+    "grade8_prov": dict(EGRESS_WORDS=1024, WINDOW_CYCLES=9375, CORE_PERIOD=10666.667, RX_PPM=-100.0),
+}
+
+# planted faults: file, text, replacement
+FAULTS = {
+    "fcs_check": ("rtl/mac/mac_rx.sv", "(crc != CRC_RESIDUE)", "(crc == CRC_RESIDUE)"),
+    "fcs_invert": ("rtl/mac/mac_tx.sv", "stage_invert ? crc : ~crc", "~crc"),
+    "gray_code": ("rtl/common/gray_pointer_source.sv",
+                  "gray_ahead  <= count_beyond ^ (count_beyond >> 1);",
+                  "gray_ahead  <= count_beyond;"),
+    "clock_loss": ("rtl/mac/clock_monitor.sv", "if (idle_cycles == 7'(IDLE_LIMIT) ||", "if (1'b0 ||"),
+    "receive_restart": ("rtl/mac/mac_rx.sv", "state         <= RX_DISCARD;", "state         <= RX_IDLE;"),
+}
+
+# EBR per buffer and depth
+EBR_EXPECTED = [("ingress_buffer", {}, 2), ("egress_buffer", {"DEPTH": 2048}, 4),
+                ("egress_buffer", {"DEPTH": 1024}, 2)]
+
+# out-of-context timing aims in MHz, a third above 125 MHz and 93.75 MHz
+TIMING_AIMS = {"rgmii_rxc": 166.7, "tx_clk": 166.7, "tx_clk90": 166.7, "core_clk": 125.0}
+TIMING_SEEDS = [1, 2, 3, 4]
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, ok, name, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
+
+    def finish(self):
+        print(f"{self.passed} passed, {self.failed} failed", flush=True)
+        return 0 if self.failed == 0 and self.passed > 0 else 1
+
+
+def need(tool):
+    if shutil.which(tool) is None:
+        print(f"FAIL {tool} is not installed", flush=True)
+        sys.exit(1)
+
+
+def run(command, log, cwd=ROOT, timeout=1800):
+    print("  $ " + " ".join(str(c) for c in command), flush=True)
+    env = dict(os.environ, TMPDIR="/tmp")
+    try:
+        with open(log, "w") as handle:
+            done = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout, env=env)
+        return done.returncode
+    except subprocess.TimeoutExpired:
+        with open(log, "a") as handle:
+            handle.write("\nrun_mac: time-out\n")
+        return -1
+
+
+def build_dir(args, *parts):
+    path = pathlib.Path(args.build).resolve() / "mac" / pathlib.Path(*parts)
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+# ------------------------------------------------------------------ lint
+
+def lint(args):
+    for tool in ("verilator", "iverilog", "yosys"):
+        need(tool)
+    tally = Tally()
+    out = build_dir(args, "lint")
+    code = run(["verilator", "--lint-only", "-Wall", "--top-module", "mac_port",
+                "tests/mac/mac_lint.vlt"] + RTL, out / "verilator.log")
+    text = (out / "verilator.log").read_text()
+    tally.result(code == 0 and "%Warning" not in text and "%Error" not in text,
+                 "verilator -Wall mac_port", "" if code == 0 else f"see {out / 'verilator.log'}")
+    code = run(["verilator", "--lint-only", "--timing", "--timescale", "1ps/1fs", "-Wno-lint",
+                "-Wno-style", "-Wno-ZERODLY", "--top-module", "mac_port_tb"] + RTL + [TESTBENCH],
+               out / "verilator_tb.log")
+    tally.result(code == 0, "verilator testbench parse")
+    code = run(["iverilog", "-g2012", "-o", str(out / "mac_port.vvp"), "-s", "mac_port"] + RTL,
+               out / "iverilog.log")
+    tally.result(code == 0, "iverilog -g2012 mac_port")
+    timescale = out / "timescale.cf"
+    timescale.write_text("+timescale+1ps/1fs\n")
+    code = run(["iverilog", "-g2012", "-c", str(timescale), "-o", str(out / "tb.vvp"),
+                "-s", "mac_port_tb"] + RTL + [TESTBENCH], out / "iverilog_tb.log")
+    tally.result(code == 0, "iverilog -g2012 testbench")
+    script = "read_verilog -lib +/ecp5/cells_bb.v; read_slang " + " ".join(RTL) + \
+             " --top mac_port; hierarchy -check -top mac_port"
+    code = run(["yosys", "-q", "-p", script], out / "slang.log")
+    tally.result(code == 0, "yosys read_slang mac_port")
+    return tally.finish()
+
+
+# ------------------------------------------------------------------ simulation
+
+def verilator_build(args, name, params, sources):
+    out = build_dir(args, "sim", name)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1fs", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "--top-module", "mac_port_tb",
+               "-Mdir", str(out / "obj"), "-CFLAGS", "-O1", "--build-jobs", str(args.jobs),
+               "-o", "mac_port_tb"]
+    command += [f"-G{key}={value}" for key, value in params.items()]
+    code = run(command + sources, out / "build.log")
+    return out, code
+
+
+def check_log(log):
+    """Return (tests passed, tests failed, problem) from a testbench log."""
+    text = log.read_text() if log.exists() else ""
+    problems = [line for line in text.splitlines()
+                if line.startswith("%Error") or re.match(r"^(ERROR|Error):", line)]
+    summary = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.MULTILINE)
+    if not summary:
+        return 0, 1, "no summary line"
+    passed, failed = map(int, summary[-1])
+    if problems:
+        return passed, max(failed, 1), problems[0][:120]
+    return passed, failed, ""
+
+
+def simulate(args, sources, label, tally):
+    for name, params in CONFIGS.items():
+        print(f"{label} {name}: build", flush=True)
+        out, code = verilator_build(args, f"{label}_{name}", params, sources)
+        if code != 0:
+            tally.result(False, f"{label} {name}", f"build failed, see {out / 'build.log'}")
+            continue
+        print(f"{label} {name}: run", flush=True)
+        run([str(out / "obj" / "mac_port_tb")], out / "run.log", timeout=900)
+        passed, failed, problem = check_log(out / "run.log")
+        for line in (out / "run.log").read_text().splitlines():
+            if line.startswith(("PASS ", "FAIL ")):
+                print("    " + line, flush=True)
+        tally.passed += passed
+        tally.failed += failed
+        print(f"  {name}: {passed} passed, {failed} failed{' (' + problem + ')' if problem else ''}",
+              flush=True)
+
+
+def test(args):
+    for tool in ("verilator", "iverilog", "vvp"):
+        need(tool)
+    tally = Tally()
+    simulate(args, RTL + [TESTBENCH], "verilator", tally)
+
+    # Run the first configuration in Icarus too
+    name, params = next(iter(CONFIGS.items()))
+    out = build_dir(args, "sim", f"icarus_{name}")
+    timescale = out / "timescale.cf"
+    timescale.write_text("+timescale+1ps/1fs\n")
+    command = ["iverilog", "-g2012", "-c", str(timescale), "-o", str(out / "tb.vvp"),
+               "-s", "mac_port_tb"] + [f"-Pmac_port_tb.{k}={v}" for k, v in params.items()]
+    print(f"icarus {name}: build", flush=True)
+    if run(command + RTL + [TESTBENCH], out / "build.log") != 0:
+        tally.result(False, f"icarus {name}", f"build failed, see {out / 'build.log'}")
+    else:
+        print(f"icarus {name}: run", flush=True)
+        run(["vvp", "-n", str(out / "tb.vvp")], out / "run.log", timeout=900)
+        passed, failed, problem = check_log(out / "run.log")
+        tally.passed += passed
+        tally.failed += failed
+        print(f"  icarus {name}: {passed} passed, {failed} failed"
+              f"{' (' + problem + ')' if problem else ''}", flush=True)
+    return tally.finish()
+
+
+def selfcheck(args):
+    need("verilator")
+    tally = Tally()
+    for fault, (path, old, new) in FAULTS.items():
+        tree = build_dir(args, "plant", fault, "tree")
+        sources = []
+        for source in RTL:
+            target = tree / source
+            target.parent.mkdir(parents=True, exist_ok=True)
+            text = (ROOT / source).read_text()
+            if source == path:
+                if text.count(old) != 1:
+                    tally.result(False, fault, f"planted text not found once in {path}")
+                    break
+                text = text.replace(old, new)
+            target.write_text(text)
+            sources.append(str(target))
+        else:
+            print(f"plant {fault}: {path}", flush=True)
+            out, code = verilator_build(args, f"plant_{fault}", CONFIGS["grade7_sub"],
+                                        sources + [str(ROOT / TESTBENCH)])
+            if code != 0:
+                tally.result(False, fault, "the planted copy does not build")
+                continue
+            run([str(out / "obj" / "mac_port_tb")], out / "run.log", timeout=900)
+            passed, failed, problem = check_log(out / "run.log")
+            tally.result(failed > 0, f"{fault} caught",
+                         f"{failed} failed{', ' + problem if problem else ''}")
+    return tally.finish()
+
+
+# ------------------------------------------------------------------ synthesis and timing
+
+def synth(args):
+    need("yosys")
+    tally = Tally()
+    out = build_dir(args, "synth")
+    for module, params, expected in EBR_EXPECTED:
+        label = module + "".join(f"_{k.lower()}{v}" for k, v in params.items())
+        overrides = " ".join(f"-G {k}={v}" for k, v in params.items())
+        script = (f"read_slang {' '.join(RTL)} --top {module} {overrides}; "
+                  f"synth_ecp5 -top {module}; tee -o {out / (label + '.stat')} stat")
+        code = run(["yosys", "-p", script], out / f"{label}.log")
+        stat = out / (label + ".stat")
+        found = re.search(r"^\s+(\d+)\s+DP16KD\s*$", stat.read_text(), re.MULTILINE) \
+            if code == 0 and stat.exists() else None
+        count = int(found.group(1)) if found else None
+        tally.result(count == expected, f"{label} DP16KD", f"{count} (expected {expected})")
+
+    # Whole port with the pad cells, for the resource count
+    script = ("read_verilog -lib +/ecp5/cells_bb.v; read_slang " + " ".join(RTL) +
+              f" --top mac_port; synth_ecp5 -top mac_port; tee -o {out / 'mac_port.stat'} stat")
+    code = run(["yosys", "-p", script], out / "mac_port.log")
+    tally.result(code == 0, "mac_port synthesis")
+    if code == 0:
+        for line in (out / "mac_port.stat").read_text().splitlines():
+            if re.match(r"^\s+\d+\s+(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|IDDRX1F|ODDRX1F)\s*$",
+                        line):
+                print("    " + line.strip(), flush=True)
+    return tally.finish()
+
+
+def timing(args):
+    for tool in ("yosys", "nextpnr-ecp5"):
+        need(tool)
+    tally = Tally()
+    out = build_dir(args, "timing")
+    script = ("read_verilog tests/mac/ooc_io_cells.v; read_slang " + " ".join(RTL) +
+              " --top mac_port; hierarchy -top mac_port; flatten; hierarchy -top mac_port; "
+              f"synth_ecp5 -top mac_port -json {out / 'mac_port.json'}")
+    print("synthesize mac_port with the DDR stand-ins", flush=True)
+    if run(["yosys", "-p", script], out / "synth.log") != 0:
+        tally.result(False, "synthesis", f"see {out / 'synth.log'}")
+        return tally.finish()
+    clocks = out / "clocks.py"
+    clocks.write_text("".join(f'ctx.addClock("{net}", {mhz})\n' for net, mhz in TIMING_AIMS.items()))
+    for seed in TIMING_SEEDS:
+        log = out / f"seed{seed}.log"
+        report = out / f"seed{seed}.json"
+        print(f"place and route, seed {seed}", flush=True)
+        run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "7", "--out-of-context",
+             "--json", str(out / "mac_port.json"), "--pre-pack", str(clocks), "--seed", str(seed),
+             "--report", str(report), "-l", str(log), "-q"], out / f"seed{seed}.out")
+        if not report.exists():
+            tally.result(False, f"seed {seed}", f"no report, see {log}")
+            continue
+        fmax = json.loads(report.read_text()).get("fmax", {})
+        for net, aim in TIMING_AIMS.items():
+            if net == "tx_clk90":
+                # drives only the TXC output register, which has no fabric path
+                continue
+            achieved = fmax.get(net, {}).get("achieved")
+            ok = achieved is not None and achieved >= aim
+            tally.result(ok, f"seed {seed} {net}",
+                         f"{achieved:.1f} MHz, aim {aim} MHz" if achieved else "not reported")
+    return tally.finish()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=["lint", "test", "selfcheck", "synth", "timing"])
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+    return {"lint": lint, "test": test, "selfcheck": selfcheck, "synth": synth,
+            "timing": timing}[args.step](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

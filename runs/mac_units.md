@@ -1,0 +1,134 @@
+# MAC port unit runs
+
+All figures below come from `make mac-synth`, `make mac-timing`, `make mac-test`,
+`make mac-selfcheck` and `make mac-lint`, run on 2026-12-21 (date of the machine clock) with
+yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and Icarus 13.0.
+
+## Block RAM per buffer
+
+Each buffer was synthesized alone with `synth_ecp5` from the generic `dual_clock_ram`, which yosys
+infers as DP16KD.
+
+| Buffer | Depth | DP16KD | Expected |
+|---|---|---|---|
+| `ingress_buffer` | 1,024 words | 2 | 2 |
+| `egress_buffer`, subscriber | 2,048 words | 4 | 4 |
+| `egress_buffer`, provider | 1,024 words | 2 | 2 |
+
+The whole port (subscriber depth) takes 1,314 LUT4, 151 CCU2C, 973 TRELLIS_FF,
+45 TRELLIS_DPR16X4, 6 DP16KD, 5 IDDRX1F and 6 ODDRX1F. The 45 LUT RAM cells hold the four
+header slots and the slot start, end and status registers.
+
+## Out-of-context timing
+
+`mac_port` was placed and routed alone with `nextpnr-ecp5 --85k --package CABGA381 --speed 7
+--out-of-context`, with clocks set a third above their rates: 166.7 MHz for `rgmii_rxc` and
+`tx_clk`, and 125 MHz for `core_clk` (a third above 93.75 MHz, so it covers both grades). An
+out-of-context run has no pads, so IDDRX1F and ODDRX1F cannot be packed. `tests/mac/ooc_io_cells.v`
+replaces them with fabric registers on the same clock edges for this run only. The pad-to-register
+timing of RGMII is therefore not covered here.
+
+| Seed | `rgmii_rxc` | `tx_clk` | `core_clk` |
+|---|---|---|---|
+| 1 | 190.6 MHz | 149.7 MHz (miss) | 184.9 MHz |
+| 2 | 192.7 MHz | 156.5 MHz (miss) | 172.3 MHz |
+| 3 | 183.9 MHz | 158.0 MHz (miss) | 175.1 MHz |
+| 4 | 169.1 MHz | 148.8 MHz (miss) | 179.3 MHz |
+
+### First run and the fixes
+
+The first run of the port met the core aim only.
+
+| Clock | First run, seed 1 | Final, seed 1 | Aim |
+|---|---|---|---|
+| `rgmii_rxc` | 108.4 MHz | 190.6 MHz | 166.7 MHz |
+| `tx_clk` | 87.4 MHz | 149.7 MHz | 166.7 MHz |
+| `core_clk` | 135.0 MHz | 184.9 MHz | 125.0 MHz |
+
+The transmit path ran through four carry chains in one cycle: the words available, the start
+rule, the fetch decision and the read pointer increment with its Gray code. The receive path did
+the same with the used count, the room check and the write pointer. The fixes were these:
+
+* The Gray pointer source keeps count + 1 and its Gray code ready, so the increment only selects.
+* The room check in the ingress buffer and the available count in the egress buffer are
+  registered, each one word conservative.
+* The start rule of the transmitter is evaluated over two cycles. It is used only when the same
+  start word has stayed at the head of the fetch queue for both.
+* The CRC and the FCS insertion of the transmitter run one stage after the byte choice.
+* Words and header copies are registered on their way into the ingress block RAM and LUT RAM,
+  and the write pointer and header count are published as the words land.
+* The receiver tracks length and length limits in registered flags instead of comparing the
+  byte count at the end of the frame.
+
+### Remaining miss on tx_clk
+
+Every seed misses on the same path, the read port of the egress DP16KD into its first fabric
+register:
+
+```
+Info:   clk-to-q  5.05  5.05 Source egress.frames.memory.0.3.DOB3
+Info:    routing  1.63  6.68 Net egress.ram_word[30] (46,22) -> (46,7)
+Info:      setup  0.00  6.68 Source egress.tx_word_TRELLIS_FF_Q_5.M
+```
+
+The block RAM is mapped with `REGMODE_B = "NOREG"`. The ECP5 block RAM map of yosys sets that
+value in every case, so the 5.05 ns clock-to-out leaves under 1 ns for routing at 166.7 MHz. The
+path meets the real 125 MHz with 1.3 ns to spare on seed 1. To reach the aim, the egress RAM
+needs its output register, either through an explicit DP16KD instance with `REGMODE_B =
+"OUTREG"` in place of the inferred RAM, or through a mapping option in the flow. Neither was done,
+so `make mac-timing` stays failing with this miss listed.
+
+## Simulation
+
+`make mac-test` ran 15 tests in each of three runs, and 45 passed, 0 failed:
+
+| Run | Egress | Core clock | Receive clock | Result |
+|---|---|---|---|---|
+| Verilator | 2,048 words | 75 MHz, window 7,500 cycles | +100 ppm | 15 passed |
+| Verilator | 1,024 words | 93.75 MHz, window 9,375 cycles | −100 ppm | 15 passed |
+| Icarus | 2,048 words | 75 MHz, window 7,500 cycles | +100 ppm | 15 passed |
+
+In these runs the port was isolated 0.86 µs (75 MHz core) and 0.70 µs (93.75 MHz core) after
+its receive clock stopped, and rejoined 189 µs and 197 µs after the clock returned (a partial
+window and then one good window). The header of a 1,518-byte frame led its status by 11.9 µs.
+
+The provider run failed at first in `tx_frames`. A 1,149-byte frame left after 461 bytes with an
+inverted FCS, and every frame after it was out of step. The egress buffer took `12'(write_pointer -
+read_pointer)`, which widens both 11-bit pointers before the subtraction. Once the 11-bit write
+pointer wrapped, the transmitter saw 3,113 words available and read past the written words. The
+difference is now taken at pointer width. The 2,048-word buffer has 12-bit pointers, so it never
+showed the fault.
+
+## Checks of the checks
+
+`make mac-selfcheck` builds five copies of the design, each with one planted fault, and passes
+only if the testbench fails on each. It passed 5 of 5:
+
+| Fault | File | Caught by |
+|---|---|---|
+| FCS check inverted | `mac_rx.sv` | 9 failed tests |
+| transmit FCS never inverted | `mac_tx.sv` | 3 failed tests |
+| binary code on a Gray pointer | `gray_pointer_source.sv` | Gray assertion, simulation stopped |
+| clock loss never isolates | `clock_monitor.sv` | 1 failed test |
+| receiver listens from the middle of a frame after a reset | `mac_rx.sv` | 3 failed tests |
+
+The last fault was at first not caught. The frame cut by the receive reset held ordinary data,
+so a receiver that starts listening mid-frame discarded the rest anyway. The test frame now holds
+600 preamble bytes and an SFD around the cut, and the faulty receiver takes them as a frame.
+
+## Lint
+
+`make mac-lint` passed 5 of 5: Verilator `-Wall` on `mac_port`, Verilator and Icarus `-g2012` on
+the testbench, Icarus on `mac_port`, and `read_slang` with `hierarchy -check` on `mac_port`. The
+Verilator waivers are in `tests/mac/mac_lint.vlt`, each with its reason: unused package constants,
+and resets that are used both synchronously and asynchronously.
+
+## Not run or not met
+
+* The `tx_clk` aim is not met (see above).
+* The testbench is not accepted by yosys `read_slang`, which elaborates for synthesis and stops
+  with "Feature unimplemented" on the testbench's string task arguments. Verilator and Icarus
+  accept it.
+* Paths between clock domains are not timed. The routed delay of the Gray pointer bits and the
+  held slot registers was not checked.
+* Pad-to-register RGMII timing, the full device and speed grade 8 were not run.

@@ -61,6 +61,7 @@ module mac_tx
   logic [11:0] start_need;
   logic [11:0] start_have;
   logic        start_long;
+  logic        start_complete;
   logic [7:0]  out_byte;
   logic        out_crc;
   logic        out_en;
@@ -87,7 +88,9 @@ module mac_tx
   assign next_valid = (fill != 0);
   assign fetched    = 12'(fill) + 12'(pending) + 12'(requested) - 12'd1;
 
-  // Start on the whole frame, or on its first 64 bytes when it is longer
+  // Start on the whole frame, or on its first 64 bytes when it is longer. A frame whose
+  // ingress copy was complete before its transfer began starts on two words, because the
+  // transfer then runs faster than the wire.
   assign start_length = next_word.data[11:0];
   assign start_words  = (start_length + 12'd3) >> 2;
 
@@ -99,6 +102,7 @@ module mac_tx
       start_need   <= '0;
       start_have   <= '0;
       start_long   <= 1'b0;
+      start_complete <= 1'b0;
       start_ready  <= 1'b0;
       start_fresh  <= 1'b0;
       start_steady <= 1'b0;
@@ -106,8 +110,10 @@ module mac_tx
       start_need   <= start_words + 12'd1;
       start_have   <= available + fetched;
       start_long   <= start_length > 12'd64;
+      start_complete <= next_word.data[START_COMPLETE_BIT];
       start_ready  <= (start_have >= start_need) ||
-                      (start_long && start_have >= 12'(FIRST_WORDS));
+                      (start_long && start_have >= 12'(FIRST_WORDS)) ||
+                      (start_complete && start_have >= 12'd2);
       start_fresh  <= is_start && !pop;
       start_steady <= start_fresh && is_start && !pop;
     end

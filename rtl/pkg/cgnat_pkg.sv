@@ -24,7 +24,7 @@ package cgnat_pkg;
   localparam int EGRESS_PROV_WORDS  = 1024;
   localparam int HEADER_SLOTS       = 4;
   localparam int HEADER_WORDS       = 16;
-  localparam int HEADER_READY_WORDS = 14;
+  localparam int HEADER_READY_WORDS = 10;
   localparam int DESCRIPTORS        = 16;
   localparam int MAX_PARKED         = 12;
 
@@ -94,6 +94,12 @@ package cgnat_pkg;
   localparam logic [3:0] FLAGS_DATA  = 4'b0000;
   localparam logic [3:0] FLAGS_START = 4'b1010;
   localparam logic [3:0] FLAGS_END   = 4'b1111;
+
+  // start word fields
+  localparam int START_LENGTH_LSB   = 0;
+  localparam int START_REASON_LSB   = 12;
+  localparam int START_PORT_LSB     = 16;
+  localparam int START_COMPLETE_BIT = 20;
 
   // frame status, carried in the data of an end word
   typedef struct packed {

@@ -11,13 +11,14 @@ address. The ``LANE`` parameter selects the kind, and both kinds are built from 
 =========================== ==================================================================
 Module                      Job
 =========================== ==================================================================
-``parser``                  reads header words 0 to 12, applies the checks, builds the key and
+``parser``                  reads header words 0 to 9, applies the checks, builds the key and
                             the partial checksums
-``descriptor_queue``        16 descriptors from parse to reclaim, lookup, insert and neighbour
-                            requests, departure order, dispatch to the slots
-``transfer`` (two)          one frame at a time from the ingress buffer to its sink, rewritten
-``lane``                    the above, the shared ingress read port, lookup formatting
-``fabric``                  17 sources to 9 sinks, one frame per grant
+``descriptor_queue``        16 descriptors, lookup, insert and neighbour requests, statuses,
+                            departure order, dispatch, reclaim of the ingress buffer
+``transfer`` (two)          one frame at a time: fabric request, read pacing, word operations
+``word_path``               the lane's one read port and word bus, rewrite of every word
+``lane``                    the above, lookup formatting
+``fabric``                  17 requesters, 9 word buses, 9 sinks, one frame per grant
 ``neighbour_table``         two banks of 1,024 entries, read by lanes 4 to 7, written by the host
 ``port_stats``              32-bit event counters with a read, a write and a clear
 =========================== ==================================================================
@@ -29,32 +30,45 @@ The configuration comes from ``lane_pkg`` as ``global_config_t`` (public address
 Frame path
 ----------
 
-The parser waits for ``header_valid``, reads words 0 to 12 of the slot one per cycle, compares the
-fields with the configuration in the next cycle and applies the checks of :doc:`processing` in
-order in the cycle after. It then offers one result to the descriptor queue and pulses
-``header_take``. A frame therefore costs the parser 18 cycles, against 50 cycles per minimum frame
-at 75 MHz. Words 13 to 15 are never read, because a long frame writes them after the header is
-published.
+The ingress buffer publishes a header when 10 words (40 bytes) are written. The parser starts
+reading in the cycle it sees ``header_valid`` and reads words 0, 1 and 3 to 9, one per cycle,
+because the header port reads one word at a time and word 2 holds only source MAC bytes. Each
+field is compared with the configuration as its word arrives, so the checks of :doc:`processing`
+are applied in order in the cycle after the last word. The result is offered in the next cycle,
+and the lookup request is registered when the queue takes it. A frame costs the parser 13 cycles,
+against 50 cycles per minimum frame at 75 MHz.
 
 The result carries the decision (lookup, host with a reason, or drop with a cause), the egress
 length max(60, 14 + total length), the lookup key, an 8-bit flow hash of that key, and two partial
-ones' complement sums. The IPv4 partial sum already holds the TTL decrement and the removal of the
-old address. The layer 4 partial sum holds the removal of the old address and port (TCP, UDP) or of
-the identifier (ICMP).
+sums. The IPv4 sum holds the old checksum, the TTL decrement and the removal of the old address.
+The ICMP sum holds the old checksum and the removal of the old identifier. For TCP and UDP the
+checksum lies beyond word 9, so the sum holds only the removal of the old address and port, and
+the word path patches the checksum as it streams past.
 
-The queue takes a descriptor for the frame and sends the lookup. A hit makes the frame ready at
-once on a subscriber lane. On a provider lane the neighbour table is read first, and a missing
-entry sends the frame to the host. Statuses are taken in frame order as the ingress buffer
-publishes them, whether or not the lookup has returned.
+On a hit a subscriber frame is ready at once. A provider frame first reads the neighbour table,
+straight from the lookup result when the table port is free, and a missing entry sends the frame
+to the host. Statuses are taken in frame order as the ingress buffer publishes them, whether or
+not the lookup has returned.
 
-A ready frame is handed to a free transfer slot by the dispatcher. The dispatcher reads the
-descriptor in one cycle, adds the new address and port into the partial sums in the next, folds the
-sums into the final checksums in the third and loads the slot in the fourth. It handles one frame at
-a time, and the two slots share it. The slot asks its sink for the frame's word count, writes the
-start word when granted, then the data words and finally the end word.
+Cut-through and complete frames
+-------------------------------
 
-Descriptor states
------------------
+A hit departs by cut-through only when more than 16 of its egress words were still to be written
+when it was parsed (``CUT_MIN_WORDS``). Any other frame waits until its status is known and good,
+and its start word then carries ``START_COMPLETE_BIT``, so that the transmitter starts after the
+start word and one data word. A 64-byte frame is therefore never sent by cut-through. Its lookup
+returns at about the time its status does, and the transmitter could not start before its end
+word in any case. Starting complete saves the 17-word transfer from its latency, and when the
+other slot is busy the saving doubles. A frame whose status is known when it is dispatched starts
+complete whatever its length. Parked misses, frames sent to the host and frames that an insert
+resolved always wait for their status.
+
+Descriptors
+-----------
+
+A frame takes a free descriptor and an entry of the reclaim queue when it is parsed. The
+descriptor is freed when the frame has left or been dropped and its status has been taken, in any
+order. The frame's outcome pulses are counted then, at most one frame per cycle.
 
 ============= ====================================================================
 State         Meaning
@@ -67,27 +81,36 @@ parked        subscriber miss, waiting for a good status and the insert port
 insert        insert sent, no result yet
 ready         can depart once the departure rule allows
 moving        in a transfer slot
-done          granted and sent, or dropped, waiting for reclaim
+done          granted and sent, or dropped, waiting to be freed
 ============= ====================================================================
 
-Besides its state a descriptor holds whether it may go by cut-through, whether it goes to the host
-and with which reason, its outcome for the counters, its status once taken, its flow hash, and one
-bit per older descriptor that it must wait for.
+Besides its state a descriptor holds its cut-through and host flags, its exception reason, its
+outcome for the counters, its status once taken, its flow hash and a pointer to its predecessor.
+
+Statuses are matched to descriptors through a 16-entry FIFO filled in parse order. The reclaim
+queue has 64 entries, one per parsed frame in arrival order, each with the frame's start word and
+a done flag that is set when its descriptor is freed. ``release_count`` is the start of the
+oldest entry not yet done. Done entries leave the head one per cycle. With every entry done,
+``release_count`` stays at the start of the newest frame until the next frame is parsed, because
+a frame's end is the next frame's start. Until the lane is enabled after ``resync_done``,
+``release_count`` follows the buffer's ``read_count``. The 11-bit start of a frame is formed from
+the 10-bit ``header_start`` and ``release_count``, because a frame never starts more than 1,023
+words after the release point.
 
 Departure rules
 ---------------
 
-A ready frame departs when both of the following hold.
+A ready frame is dispatched when both of the following hold.
 
-* It is a hit (cut-through) and its status is not known to be bad, or it is any other frame and its
-  status is known and good. Parked misses, frames sent to the host and frames that an insert
-  resolved are store-and-forward.
-* Every older descriptor with the same flow hash has been granted its sink or dropped.
+* It goes by cut-through and its status is not known to be bad, or its status is known and good.
+* It has no predecessor. A frame that goes to a lookup or to the host takes as predecessor the
+  newest live frame with the same flow hash that is not yet cleared. A frame is cleared once it
+  has been granted its sink or dropped and has no predecessor itself, and its successor drops the
+  pointer in the next cycle.
 
-The second rule is kept with a dependency mask. When a frame gets its descriptor, it records every
-live descriptor with its flow hash that has not yet been granted or dropped. A bit clears when that
-descriptor is granted or dropped. A hash collision only adds a wait, so order within a flow is never
-broken. The oldest departing frame is dispatched first.
+A dropped frame therefore keeps the place of its own predecessor, so a frame of the flow behind it
+cannot pass an older frame still waiting. A descriptor is freed only when cleared. A hash
+collision only adds a wait. Among eligible frames the dispatcher rotates from the last one picked.
 
 A status is bad when the receiver marked it bad, or when the frame is shorter than 14 bytes plus its
 IPv4 total length and the decision was taken after that check in the order of :doc:`processing`. A
@@ -96,36 +119,35 @@ a bad end word: the slot stops reading, fills the remaining data words with zero
 egress buffer sees as many data words as the start word announced, and marks the end word bad.
 
 At most 12 frames can be parked or waiting for their insert. A miss that finds 12 is dropped and
-counted. One insert is outstanding per lane at a time, the oldest parked frame with a good status
-first. A new or existing binding makes the frame ready as a store-and-forward hit, and a failed
-insert sends it to the host with ``EXC_INSERT_FAIL``.
+counted. One insert is outstanding per lane at a time. A new or existing binding makes the frame
+ready as a store-and-forward hit, and a failed insert sends it to the host with
+``EXC_INSERT_FAIL``.
 
-Reclaim
--------
+Dispatch and transfer slots
+---------------------------
 
-Descriptors are reclaimed in order. The head is reclaimed once it is done and its status has been
-taken, and its outcome is counted then. Note that the counters of a frame therefore wait for every
-older frame of the port, including a parked one.
+The eligible frames are registered, the pick is registered in the next cycle, and the descriptor
+is read and loaded into an idle slot in the cycle after. The slot then asks its sink at once. One
+adder, shared by both slots, finishes the checksums in the next three cycles: the IPv4 checksum
+first, then the ICMP checksum or the TCP and UDP patch term. They are in place long before data
+word 6, which cannot leave before the grant, the start word and six more words. A testbench
+assertion checks this.
 
-``release_count`` is the first word of the oldest live frame. While the queue is empty it stays at
-the first word of the last reclaimed frame, and it moves past that frame when the next header is
-parsed. Until the lane is enabled after ``resync_done``, ``release_count`` follows the buffer's
-``read_count``, so the two agree when the buffer starts to use it. The 11-bit start of a frame is
-formed from the 10-bit ``header_start`` and ``release_count``, because a frame never starts more than
-1,023 words after the release point.
+A slot issues one operation per cycle on the lane's read port: the start word, a data word, a
+zero fill word or the end word. When both slots have one, they alternate, so each still moves
+37.5 million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every cycle. A data word is
+read only when the synchronized ``write_count`` shows it written, which paces a cut-through frame
+behind its own arrival. A distance of more than 1,984 words from the frame start to
+``write_count`` is read as a pointer that still trails the header. The end word waits for the
+frame's status.
 
-Transfer slots
---------------
+The word path takes three cycles. It registers the operation, then the read word with the new
+half words chosen for it, then the rewritten word, which drives ``source_valid``,
+``source_slot`` and ``source_word``. A slot can be loaded again two cycles after its end word is
+issued, because the word path has by then taken every field of the old job.
 
-A lane has one ingress read port and two slots. When both slots want a word, they take the port in
-turn, so each still moves 37.5 million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every
-cycle. A slot reads a word only when the synchronized ``write_count`` shows it written, which paces a
-cut-through frame behind its own arrival. A distance of more than 1,984 words from the frame start
-to ``write_count`` is read as a pointer that still trails the header, and nothing is read until it
-catches up.
-
-A slot on the host sink sends the frame as received (``length`` from the status) with the start word
-carrying the reason and the source port. A slot on an egress port sends the egress length and
+A slot on the host sink sends the frame as received (``length`` from the status) with the start
+word carrying the reason and the source port. A slot on an egress port sends the egress length and
 rewrites the words below.
 
 ====== ============================================ ============================================
@@ -140,36 +162,45 @@ Word   Subscriber lane (outbound)                   Provider lane (inbound)
 8      new source port (TCP, UDP)                   new destination address
 9      ICMP checksum and identifier                 new destination port (TCP, UDP), or ICMP
                                                     checksum and identifier
-10     UDP checksum                                 UDP checksum
-12     TCP checksum                                 TCP checksum
+10     UDP checksum, patched                        UDP checksum, patched
+12     TCP checksum, patched                        TCP checksum, patched
 ====== ============================================ ============================================
 
-A UDP checksum of zero is sent as zero, and a computed zero is sent as 0xFFFF. A subscriber lane
-sends to ``addr_owner`` of the binding's address, which must be a provider port (4 to 7). A provider
-lane sends to the binding's ``sub_port``.
+A patched checksum is the ones' complement of the old value plus the patch term. A UDP checksum of
+zero is sent as zero, and a computed zero is sent as 0xFFFF. A subscriber lane sends to
+``addr_owner`` of the binding's address, which must be a provider port (4 to 7). A provider lane
+sends to the binding's ``sub_port``.
 
 Fabric
 ------
 
-Each sink runs its own arbiter. When idle, it picks among the sources that request it, starting
-after the source it served last. It then compares the chosen frame's word count with
-``free_words`` and checks ``port_ready``. If both allow, it grants the source until the source's
-end word passes. Otherwise it pulses ``source_drop`` for one cycle, and the source drops the frame
-and counts it. A source must not hold its request after a drop, and the fabric ignores a dropped
-source's request in the cycle of the drop pulse.
+Every transfer slot and the host injection source request a sink with the frame's word count
+(17 requesters). Words travel on one bus per lane, tagged with the slot, and on the host's own bus
+(9 word buses). Each sink selects among the 9 buses, which costs a 9-to-1 multiplexer per sink
+instead of a 17-to-1.
+
+Each sink runs its own arbiter. When idle, it picks among the requesters that ask for it, starting
+after the one it served last, and registers the chosen word count with the pick. In the next cycle
+it compares the count with ``free_words`` and checks ``port_ready``. If both allow, it pulses
+``source_grant`` and writes every word that the owner's bus carries with the owner's slot until the
+end word passes. Otherwise it pulses ``source_drop`` for one cycle, and the requester drops the
+frame and counts it. The grant is a pulse, so a slot that already asks for its next frame cannot
+take the grant of a frame whose end word is still in its word path.
 
 ========== =============================================================
 Phase      Cycles
 ========== =============================================================
-pick       1, from the request to the chosen source
-fetch      1, the chosen word count is registered
+pick       1, the chosen requester and its word count are registered
 decide     1, grant or drop
 busy       one per word, the source may leave gaps between words
 settle     3 after the end word, so that ``free_words`` counts the frame
+dropped    1 after a drop, while the dropped requester still asks
 ========== =============================================================
 
-Every word is registered once on its way to the sink. The fabric assumes that ``free_words``
-counts a written word within three cycles of the write.
+The data, slot and valid bits of the word buses are selected and registered once on their way to
+the sink. Only two flag bits pass the switch, because a word is a data, start or end word. A count
+above 511 words is refused. The fabric assumes that ``free_words`` counts a written word within
+three cycles of the write.
 
 Neighbour table
 ---------------
@@ -193,7 +224,7 @@ A lane reports each event as a one-cycle pulse in ``lane_event_t``.
 ===================== ====================================================================
 Field                 Pulse
 ===================== ====================================================================
-frame                 a frame is reclaimed, whatever its outcome
+frame                 a descriptor is freed, whatever its outcome
 forwarded             it was sent with a good end word
 to_host               it was sent to the host exception queue
 drop_fcs              its status had an FCS error
@@ -215,7 +246,7 @@ insert_failed         an insert result was a failure
 neighbour_miss        a neighbour read found no entry
 ===================== ====================================================================
 
-The frame outcome pulses (the first 14) fire at reclaim, at most one frame per cycle. A status error
+The frame outcome pulses (the first 14) fire when the descriptor is freed, at most one frame per cycle. A status error
 takes precedence over the decision, as in :doc:`processing`. ``port_stats`` counts the pulses in
 32-bit wrapping counters. A write to a counter, or a clear of all counters, takes effect first and
 an event in the same cycle is then added, so the counter reads the written value plus one. A read
@@ -226,74 +257,98 @@ Verification
 
 ``make lane-test`` runs two testbenches with Icarus. ``lane_tb`` connects a subscriber lane (0) and
 a provider lane (4) to behavioural ingress buffers, a lookup model with a six-cycle latency, a table
-engine model, the real neighbour table and fabric, and nine egress sinks. Every output frame is
+engine model, the real neighbour table and fabric, and nine egress sinks. The ingress model
+publishes a header 3 cycles after its tenth word, a status 4 cycles after its end word and the
+write pointer 3 cycles late, and leaves a gap of 5 word times between frames. Every output frame is
 compared byte for byte with a frame that the testbench builds from the binding with checksums
 recomputed from scratch, and every IPv4, TCP, UDP and ICMP checksum that leaves is summed again over
-the whole frame. ``port_stats_tb`` checks the counters.
+the whole frame. A frame whose start word is marked complete must end good, and every frame to the
+host must be marked complete. ``port_stats_tb`` checks the counters.
+
+The latency tests send 64-byte frames at 2.4 cycles per word, which is 1 Gb/s at 75 MHz, on an
+established binding. They measure from the cycle the frame's last ingress word (its end word) is
+written to the cycle the egress sink holds enough of the frame for the transmitter to start: the
+start word and one data word of a complete frame, else the end word or 16 data words. The frame's
+own latency must stay under 984 ns (:doc:`budgets`). Less 512 ns on the wire, 32 ns of receive
+pipeline, 24 ns of egress pointer crossing and 88 ns of transmit start, preamble and output,
+328 ns remain, so the target is 24 core cycles.
 
 The results below are from ``make lane-test`` on 2026-12-21.
 
-======================== ==========================================================================
-Test                     Result
-======================== ==========================================================================
-outbound_translation     pass: UDP, TCP, ICMP echo and a frame with a trailer
-inbound_translation      pass: neighbour hits in both banks, neighbour miss to host, inbound miss
-cut_through_hit          pass: egress start at cycle 759, before the ingress end at cycle 1,470
-cut_through_bad_status   pass: FCS error after the start gives a bad end word
-cut_through_short_frame  pass: a frame shorter than its total length ends bad, counted malformed
-miss_insert              pass
-park_limit               pass: 12 parked, the 13th dropped, 12 sent after the inserts
-two_slot_order           pass: A waits in slot 1 for a busy sink, B of the same flow follows it
-short_behind_long        fail: see below
-udp_zero_checksum        pass: zero stays zero, a computed zero is sent as 0xFFFF
-sink_without_room        pass: dropped and counted, the next frame is sent
-exceptions               pass: eight reasons to the host, four drop causes
-minimum_frame_stream     pass: 24 minimum frames on each lane with lookup stalls
-port_stats_tb (8 tests)  pass
-======================== ==========================================================================
+============================== ====================================================================
+Test                           Result
+============================== ====================================================================
+outbound_translation           pass: UDP, TCP, ICMP echo and a frame with a trailer
+inbound_translation            pass: neighbour hits in both banks, neighbour miss to host, inbound
+                               miss
+cut_through_hit                pass: egress start at cycle 792, before the ingress end at cycle 1,520
+cut_through_bad_status         pass: FCS error after the start gives a bad end word
+cut_through_short_frame        pass: a frame shorter than its total length ends bad, counted
+                               malformed
+miss_insert                    pass
+park_limit                     pass: 12 parked, the 13th dropped, 12 sent after the inserts
+two_slot_order                 pass: A waits in slot 1 for a busy sink, B of the same flow follows it
+order_after_drop               pass: B of A, B, C is dropped while A waits, C still follows A
+descriptors_any_order          pass: 24 frames leave while an older frame waits for its sink
+latency_alone_provider         pass: 20 cycles (first egress word at 19)
+latency_alone_subscriber       pass: 16 cycles (first egress word at 15)
+latency_behind_long_other_sink pass: 20 cycles behind a 1,518-byte cut-through frame to port 2
+latency_behind_long_same_sink  pass: 20 cycles behind a 1,518-byte cut-through frame to port 1
+short_behind_long              pass: 21 cycles behind a 1,518-byte frame to the host, which shares
+                               the read port, and the short frame leaves first
+udp_zero_checksum              pass: zero stays zero, a computed zero is sent as 0xFFFF
+sink_without_room              pass: dropped and counted, the next frame is sent
+exceptions                     pass: eight reasons to the host, four drop causes
+minimum_frame_stream           pass: 24 minimum frames on each lane with lookup stalls
+port_stats_tb (8 tests)        pass
+============================== ====================================================================
 
-``short_behind_long`` checks the latency budget of a 64-byte frame. The frame may spend 0.98 µs in
-the box. Less 512 ns of arrival and about 100 ns on the way out, its end word must reach the egress
-buffer within 27 core cycles (75 MHz) of its last ingress word. The lane needs 56 cycles for such a
-frame alone and 70 cycles behind a 1,518-byte store-and-forward frame that shares the read port. The
-frame does pass the long frame, which ends 308 cycles later. The header is published only 8 bytes
-before the end of a 64-byte frame, so the parse (18 cycles), lookup, neighbour read, dispatch,
-grant and the 16-word transfer all follow the frame's arrival. This is a known miss.
+With the lane at 20 cycles, the own latency of a 64-byte frame on a provider lane is about
+512 + 32 + 267 + 24 + 88 = 923 ns on grade 7. The six-cycle lookup of the model is an assumption.
+Each further cycle of the real lookup pipeline adds a cycle on a provider lane, whose lookup and
+neighbour read return after the status. A subscriber lane waits for the status, so it has about
+eight cycles in hand.
 
-``make lane-test-planted`` runs ``lane_tb`` on four copies of the RTL, each with one fault (ordering
-rule off, wrong TTL term in the checksum, park limit off by one, TTL not decremented), and passes
-only if each copy fails a test that the unmodified design passes. A copy of ``port_stats`` in which
-an event cancels a racing write was run once by hand against ``port_stats_tb``, and two of its tests
-failed.
+``make lane-test-planted`` runs ``lane_tb`` on copies of the RTL, each with one fault (ordering
+rule off, wrong TTL term in the checksum, park limit off by one, TTL not decremented, a dropped
+frame giving up its predecessor), and passes only if each copy fails a test that the unmodified
+design passes. A copy of ``port_stats`` in which an event cancels a racing write was run once by
+hand against ``port_stats_tb``, and two of its tests failed.
 
 The testbench does not cover core resets, ``resync_done``, uncorrectable or sweeping lookup
 results, a drop because ``port_ready`` is low, a host write colliding with a neighbour read, lanes
-other than 0 and 4, or the real ingress and egress buffers.
+other than 0 and 4, a full reclaim queue, or the real ingress and egress buffers.
 
 Timing and size
 ---------------
 
 Each unit is placed and routed alone with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F,
 CABGA381, speed 7, against 100 MHz, a third above the 75 MHz core clock, because the full device
-takes that margin back. The figures are from ``make lane-timing`` on 2026-12-21, seed 1.
+takes that margin back. The figures are from ``make lane-timing-0``, ``lane-timing-4`` and
+``lane-timing-fabric`` on 2026-12-21, seed 1. LUT4 and CCU2C are the ``synth_ecp5`` counts, and
+the placed LUT4 total also counts the carry and RAM slices. The neighbour table and ``port_stats``
+did not change in this pass and were not run again.
 
-==================== =========== ======== ======= ======= =========================
-Unit                 Fmax (MHz)  LUT4     CCU2C   FF      RAM
-==================== =========== ======== ======= ======= =========================
-lane, ``LANE=0``     110.8       4,613    296     2,896   50 DPR16X4 (LUT RAM)
-lane, ``LANE=4``     104.3       3,563    293     2,801   57 DPR16X4 (LUT RAM)
-fabric               106.3       8,157    82      846     none
-neighbour table      129.7       680      0       440     8 DP16KD
-``port_stats``       not placed  1,646    306     640     none
-==================== =========== ======== ======= ======= =========================
+==================== =========== ======== ======= ============ ======= =========================
+Unit                 Fmax (MHz)  LUT4     CCU2C   Placed LUT4  FF      RAM
+==================== =========== ======== ======= ============ ======= =========================
+lane, ``LANE=0``     100.6       4,447    342     5,509        2,189   63 DPR16X4 (LUT RAM)
+lane, ``LANE=4``     104.9       3,987    335     5,077        2,132   70 DPR16X4 (LUT RAM)
+fabric               113.0       6,221    269     6,759        900     none
+neighbour table      129.7       680      0                    440     8 DP16KD
+``port_stats``       not placed  1,646    306                  640     none
+==================== =========== ======== ======= ============ ======= =========================
 
-Every unit meets 100 MHz alone, and the provider lane has the least margin (4%). Hold was not
-analysed in these runs. ``port_stats`` was only synthesized.
+Every unit meets 100 MHz alone, but the subscriber lane has only 0.6% margin. Its critical path
+runs from the word path's registered word index through the rewrite codes to the registered new
+half word (9.94 ns, 68% routing). Hold was not analysed in these runs, and only seed 1 was run.
 
-The plan allows about 1,800 LUTs per lane, 2,500 for the fabric with the neighbour table, and
-500 per port for policy and statistics. Eight lanes take about 32,700 LUT4 and 2,360 CCU2C, and
-the fabric with the neighbour table about 8,800 LUT4, which exceeds their budgets by about 24,600
-LUT4. Eight ``port_stats`` would take another 13,200 LUT4 against 4,000. The
-fabric cost is the full 17-to-1 word multiplexer at each of the nine sinks. The lane cost is the
-16-descriptor scan kept in flip-flops, the dependency mask and the two slots. :doc:`budgets` has to
-carry the difference until these units are reduced.
+The plan allows about 1,800 LUTs per lane and 2,500 for the fabric with the neighbour table. A lane
+takes 4,000 to 4,450 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
+table take 33,736 and 6,901 LUT4 and exceed their budgets by about 23,700 LUT4 (:doc:`budgets`).
+Synthesized alone during this pass, the descriptor queue of a subscriber lane took 3,304 LUT4,
+because each of the 16 descriptors keeps its state, flags, reason, outcome and predecessor in
+flip-flops with their own next-state logic. In the fabric, each 9-to-1 selection of
+a 35-bit bus maps to about 280 LUT4 with ``synth_ecp5``, so the nine sinks take about 2,500 LUT4
+for data alone. The rest is the per-sink round robin over 17 requesters and the selection of the
+word count.

@@ -8,6 +8,7 @@ LANE_RTL := rtl/pkg/cgnat_pkg.sv \
             rtl/lane/parser.sv \
             rtl/lane/descriptor_queue.sv \
             rtl/lane/transfer.sv \
+            rtl/lane/word_path.sv \
             rtl/lane/lane.sv \
             rtl/lane/port_stats.sv \
             rtl/fabric/fabric.sv \
@@ -63,10 +64,11 @@ lane-test:
 
 # Plant one fault at a time in a copy of the RTL; the lane testbench must fail on each.
 LANE_PLANTED := \
-  'rtl/lane/descriptor_queue.sv|s/? same_flow :/? {N{1'"'"'b0}} :/' \
-  'rtl/lane/parser.sv|s/20'"'"'h0FEFF/20'"'"'h0FFFF/' \
+  'rtl/lane/descriptor_queue.sv|s/has_pred\[i\] <= chain_tail != '"'"'0;/has_pred[i] <= 1'"'"'b0;/' \
+  'rtl/lane/parser.sv|s/18'"'"'h0FEFF/18'"'"'h0FFFF/' \
   'rtl/lane/descriptor_queue.sv|s/parked >= 5'"'"'(MAX_PARKED)/parked > 5'"'"'(MAX_PARKED)/' \
-  'rtl/lane/transfer.sv|s/data\[15:8\] - 8'"'"'d1/data[15:8] - 8'"'"'d0/'
+  'rtl/lane/word_path.sv|s/read\[15:8\] - 8'"'"'d1/read[15:8] - 8'"'"'d0/' \
+  'rtl/lane/descriptor_queue.sv|s/= passed\[i\] \&\& !has_pred\[i\];/= passed[i];/'
 
 # A fault counts as caught only when a test that passes on the unmodified design fails.
 lane-test-planted:

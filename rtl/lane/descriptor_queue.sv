@@ -54,14 +54,18 @@ module descriptor_queue
   input  frame_status_t         status,
   output logic                  status_take,
 
-  // ingress reclaim
+  // ingress progress and reclaim
+  input  logic [10:0]           write_count,
   output logic [10:0]           release_count,
   input  logic [10:0]           read_count,
 
   // transfer slots
   input  logic [1:0]            slot_idle,
+  output logic [1:0]            slot_fill,
   output logic [1:0]            slot_load,
   output transfer_job_t         slot_job,
+  output logic [1:0]            slot_checksum_load,
+  output checksum_job_t         slot_checksum,
   input  logic [1:0][3:0]       slot_desc,
   input  logic [1:0]            slot_granted,
   input  logic [1:0]            slot_finished,
@@ -74,6 +78,8 @@ module descriptor_queue
 
   localparam bit SUBSCRIBER = (LANE < NUM_SUB_PORTS);
   localparam int N          = DESCRIPTORS;
+  localparam int R          = RECLAIM_SLOTS;
+  localparam int RW         = $clog2(R);
 
   typedef enum logic [3:0] {
     D_FREE, D_LOOKUP, D_NB_PENDING, D_NB_WAIT, D_PARKED, D_INSERT, D_READY, D_MOVING, D_DONE
@@ -81,43 +87,40 @@ module descriptor_queue
 
   // descriptor flags, scanned in parallel
   desc_state_t [N-1:0]           state;
+  logic [N-1:0]                  long_frame;
   logic [N-1:0]                  cut;
   logic [N-1:0]                  host;
   exception_t [N-1:0]            reason;
   outcome_t [N-1:0]              outcome;
   logic [N-1:0]                  st_known;
+  logic [N-1:0]                  bad_flag;
   bad_kind_t [N-1:0]             bad_kind;
   logic [N-1:0][FLOW_HASH_W-1:0] flow_hash;
-  logic [N-1:0][N-1:0]           depends;
-  logic [N-1:0]                  blocked;
   logic [N-1:0]                  passed;
+  logic [N-1:0]                  newest;
+  logic [N-1:0]                  has_pred;
+  logic [N-1:0][3:0]             pred;
 
   // descriptor fields, read by index
-  logic [10:0] start_mem      [N];
-  logic [11:0] length_mem     [N];   // {length rule, egress length}
-  int_key_t    key_mem        [N];
-  logic [34:0] rewrite_mem    [N];   // {IP partial sum, layer 4 partial sum, kind, UDP zero}
-  logic [49:0] result_mem     [N];   // {egress port, new address, new port}
-  logic [47:0] mac_mem        [N];
-  logic [11:0] status_len_mem [N];
+  logic [10:0]   start_mem      [N];
+  logic [11:0]   length_mem     [N];   // {length rule, egress length}
+  int_key_t      key_mem        [N];
+  logic [37:0]   rewrite_mem    [N];   // {IP partial sum, layer 4 partial sum, kind}
+  logic [49:0]   result_mem     [N];   // {egress port, new address, new port}
+  logic [47:0]   mac_mem        [N];
+  logic [11:0]   status_len_mem [N];
+  logic [RW-1:0] entry_mem      [N];
 
-  // queue pointers, binary and one-hot
-  logic [3:0]   head, tail, status_ptr;
-  logic [N-1:0] head_hot, tail_hot, status_hot, from_head;
-  logic [4:0]   count;
-  logic [4:0]   status_count;
-  logic         full;
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] mask);
+    return mask & (~mask + 1'b1);
+  endfunction
 
-  logic [10:0]  release_point;
-
-  assign full = count == 5'(N);
-
-  // oldest set bit: the lowest at or after head, else the lowest
-  function automatic logic [N-1:0] oldest(input logic [N-1:0] mask, input logic [N-1:0] upper,
-                                          input logic upper_any);
-    logic [N-1:0] pool;
-    pool = upper_any ? upper : mask;
-    return pool & (~pool + 1'b1);
+  // lowest set bit above the last pick, else the lowest, from one doubled carry chain
+  function automatic logic [N-1:0] rotate_pick(input logic [N-1:0] mask, input logic [N-1:0] upper);
+    logic [2*N-1:0] both, first;
+    both  = {mask, upper};
+    first = both & (~both + 1'b1);
+    return first[N-1:0] | first[2*N-1:N];
   endfunction
 
   function automatic logic [3:0] encode(input logic [N-1:0] hot);
@@ -127,117 +130,188 @@ module descriptor_queue
         encode = encode | 4'(i);
   endfunction
 
-  // scan descriptors
-  logic [N-1:0] ready_now, eligible_dispatch, eligible_insert, eligible_neighbour, same_flow;
-  logic [N-1:0] done, parked_now, known_bad, lookup_hot, insert_hot, neighbour_hot;
-  logic [N-1:0] slot_granted_hot, slot_finished_hot;
+  // bits above a one-hot pick
+  function automatic logic [N-1:0] above(input logic [N-1:0] hot);
+    return ~(hot | (hot - 1'b1));
+  endfunction
 
+  // scan descriptors
+  logic [N-1:0] live, ready_now, parked_now, known_bad, cleared;
+  logic [N-1:0] eligible_dispatch, eligible_insert, eligible_neighbour, eligible_free, chain_tail;
+  logic [N-1:0] lookup_hot, insert_hot, neighbour_hot, slot_granted_hot, slot_finished_hot;
+
+  // A descriptor is cleared for ordering once it has been granted or dropped and no older
+  // frame of its flow is still waiting, so a dropped frame keeps the place of its predecessor.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      done[i]               = state[i] == D_DONE;
-      parked_now[i]         = state[i] == D_PARKED;
-      known_bad[i]          = st_known[i] && bad_kind[i] != BAD_NONE;
+      live[i]               = state[i] != D_FREE;
       ready_now[i]          = state[i] == D_READY;
-      eligible_dispatch[i]  = ready_now[i] && !blocked[i] &&
-                              (cut[i] ? !known_bad[i] : st_known[i] && !known_bad[i]);
-      eligible_insert[i]    = state[i] == D_PARKED && st_known[i] && !known_bad[i];
+      parked_now[i]         = state[i] == D_PARKED;
+      known_bad[i]          = bad_flag[i];
+      cleared[i]            = passed[i] && !has_pred[i];
+      eligible_dispatch[i]  = ready_now[i] && !has_pred[i] && !known_bad[i] && (cut[i] || st_known[i]);
+      eligible_insert[i]    = parked_now[i] && st_known[i] && !known_bad[i];
       eligible_neighbour[i] = state[i] == D_NB_PENDING;
-      same_flow[i]          = state[i] != D_FREE && !passed[i] && flow_hash[i] == parse.flow_hash;
+      eligible_free[i]      = state[i] == D_DONE && st_known[i] && !has_pred[i];
+      chain_tail[i]         = live[i] && newest[i] && !cleared[i] && flow_hash[i] == parse.flow_hash;
     end
   end
 
-  // handshakes
-  logic         parse_fire, status_gap, retire;
-  logic         insert_busy, insert_load, insert_live, neighbour_busy, neighbour_load;
-  logic         fetch_live, fetch_valid, sum_valid, fold_valid, finish_valid;
-  logic [3:0]   fetch_desc;
-  logic         fetch_slot;
+  // allocate descriptors and reclaim entries
+  logic [N-1:0]  alloc_hot;
+  logic [3:0]    alloc_index;
+  logic [4:0]    count;
+  logic [RW:0]   entry_head, entry_tail;
+  logic [R-1:0]  entry_done;
+  logic [10:0]   entry_start [R];
+  logic          entries_full;
+  logic          parse_fire;
 
-  logic [3:0]   neighbour_desc;
-  logic [N-1:0] dispatch_pick, insert_pick, neighbour_pick;
-  logic [N-1:0] fetch_hot, insert_pick_hot, neighbour_pick_hot;
-  logic         dispatch_busy, dispatch_fire, dispatch_to;
-  logic         insert_fire, neighbour_fire;
-  logic [4:0]   parked;
+  assign alloc_index  = encode(alloc_hot);
+  // The parser offers at most one result every few cycles, so readiness is registered
+  // from the state that the next cycle will see.
+  logic [RW:0] entries_used;
+  logic        accept;
 
-  assign fetch_desc     = encode(fetch_hot);
-  assign insert_desc    = encode(insert_pick_hot);
-  assign neighbour_desc = encode(neighbour_pick_hot);
+  assign entries_used = entry_tail - entry_head;
+  assign entries_full = entries_used == (RW + 1)'(R);
+  assign parse_ready  = accept;
+  assign parse_fire   = parse_valid && accept;
 
-  logic           insert_hold_valid;
-  logic [3:0]     insert_hold_desc;
-  insert_result_t insert_hold_result;
-  record_t        insert_hold_record;
-  logic           insert_apply;
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      accept <= 1'b0;
+    else
+      accept <= enable && !parse_fire && lowest(~live & ~(parse_fire ? alloc_hot : '0)) != '0 &&
+                !entries_full && !(lookup_valid && !lookup_ready);
+  end
 
-  assign parse_ready  = enable && !full && !lookup_valid;
-  assign parse_fire   = parse_valid && parse_ready;
-  assign status_take  = enable && status_valid && status_count != count && !status_gap;
-  assign retire       = (head_hot & st_known & done) != '0;
-  assign insert_apply = insert_hold_valid && !lookup_resp_valid;
+  // statuses arrive in frame order and are matched through a FIFO of descriptors
+  logic [3:0]  status_fifo_desc [N];
+  logic [11:0] status_fifo_rule [N];
+  logic [3:0]  status_head, status_tail;
+  logic [4:0]  status_waiting;
+  logic        status_gap;
+  logic [3:0]  status_desc;
+  logic [11:0] status_rule;
+  bad_kind_t   status_kind;
+  logic [N-1:0] status_hot;
 
-  // Eligibility is registered, and a pick takes effect a cycle later from its
-  // registered index, to keep the scan, the pick and the state update in separate
-  // cycles. A picked descriptor dropped in between is skipped at that point. A
-  // picked descriptor stays in the eligible sets for two more cycles, which is
-  // safe because the dispatcher and the insert and neighbour requests stay busy
-  // for longer than that after a pick.
-  logic [N-1:0] dispatch_ready, insert_ready_set, neighbour_ready_set;
-  logic [N-1:0] dispatch_upper, insert_upper, neighbour_upper;
-  logic         dispatch_upper_any, insert_upper_any, neighbour_upper_any;
-  logic [N-1:0] next_from_head, dispatch_next, insert_next, neighbour_next;
+  assign status_desc = status_fifo_desc[status_head];
+  assign status_rule = status_fifo_rule[status_head];
+  assign status_take = enable && status_valid && status_waiting != '0 && !status_gap;
 
   always_comb begin
-    next_from_head = from_head;
-    if (retire)
-      next_from_head = head_hot[N-1] ? '1 : from_head & ~head_hot;
-    dispatch_next  = eligible_dispatch;
-    insert_next    = eligible_insert;
-    neighbour_next = eligible_neighbour;
+    if (!status.good && status.fcs_error)
+      status_kind = BAD_FCS;
+    else if (!status.good && status.aborted)
+      status_kind = BAD_ABORTED;
+    else if (!status.good && status.overflow)
+      status_kind = BAD_OVERFLOW;
+    else if (!status.good)
+      status_kind = BAD_LENGTH;
+    else if (status_rule[11] && {1'b0, status_rule[10:0]} > status.length)
+      status_kind = BAD_MALFORMED;
+    else
+      status_kind = BAD_NONE;
+    for (int i = 0; i < N; i++)
+      status_hot[i] = status_take && status_desc == 4'(i);
   end
+
+  // pick registered one-hot, applied a cycle later
+  logic [N-1:0] dispatch_ready, insert_ready_set, neighbour_ready_set, free_pick;
+  logic [N-1:0] dispatch_upper, insert_upper, neighbour_upper;
+  logic         dispatch_any, insert_any, neighbour_any;
+  logic [N-1:0] dispatch_above, insert_above, neighbour_above;
+  logic [N-1:0] dispatch_pick, insert_pick, neighbour_pick;
+  logic [N-1:0] fetch_hot, insert_pick_hot, neighbour_pick_hot;
+  logic         dispatch_fire, insert_fire, neighbour_fire, dispatch_busy;
+  logic         fetch_valid, fetch_live, fetch_slot, dispatch_to;
+  logic         insert_busy, insert_load, insert_live, neighbour_busy, neighbour_load;
+  logic [3:0]   fetch_desc, neighbour_desc, free_desc;
+  logic         free_fire;
+
+  assign dispatch_pick  = rotate_pick(dispatch_ready, dispatch_upper);
+  assign insert_pick    = rotate_pick(insert_ready_set, insert_upper);
+  assign neighbour_pick = rotate_pick(neighbour_ready_set, neighbour_upper);
+
+  assign dispatch_to    = !slot_idle[0];
+  assign dispatch_fire  = dispatch_any && slot_idle != '0 && !dispatch_busy;
+  assign insert_fire    = SUBSCRIBER && insert_any && !insert_busy;
+  assign neighbour_fire = !SUBSCRIBER && neighbour_any && !neighbour_busy;
+  assign insert_desc    = encode(insert_pick_hot);
+  assign free_fire      = free_pick != '0;
+  assign free_desc      = encode(free_pick);
+
+  // A picked descriptor is masked out of the next registered set, so it cannot be picked
+  // twice before its state moves on.
+  logic [N-1:0] dispatch_next, dispatch_mask, insert_next, neighbour_next;
+
+  assign dispatch_mask = (dispatch_fire ? dispatch_pick : '0) | (fetch_valid ? fetch_hot : '0);
+  assign dispatch_next = eligible_dispatch & ~dispatch_mask;
+
+  // The insert and neighbour picks stay busy until their result, so a picked descriptor
+  // needs masking only in the cycle of its pick.
+  assign insert_next    = eligible_insert & ~(insert_fire ? insert_pick : '0);
+  assign neighbour_next = eligible_neighbour & ~(neighbour_fire ? neighbour_pick : '0);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       dispatch_ready      <= '0;
       insert_ready_set    <= '0;
       neighbour_ready_set <= '0;
+      free_pick           <= '0;
+      dispatch_any        <= 1'b0;
+      insert_any          <= 1'b0;
+      neighbour_any       <= 1'b0;
       dispatch_upper      <= '0;
       insert_upper        <= '0;
       neighbour_upper     <= '0;
-      dispatch_upper_any  <= 1'b0;
-      insert_upper_any    <= 1'b0;
-      neighbour_upper_any <= 1'b0;
+      dispatch_above      <= '0;
+      insert_above        <= '0;
+      neighbour_above     <= '0;
     end else begin
       dispatch_ready      <= dispatch_next;
       insert_ready_set    <= insert_next;
       neighbour_ready_set <= neighbour_next;
-      dispatch_upper      <= dispatch_next & next_from_head;
-      insert_upper        <= insert_next & next_from_head;
-      neighbour_upper     <= neighbour_next & next_from_head;
-      dispatch_upper_any  <= (dispatch_next & next_from_head) != '0;
-      insert_upper_any    <= (insert_next & next_from_head) != '0;
-      neighbour_upper_any <= (neighbour_next & next_from_head) != '0;
+      dispatch_any        <= dispatch_next != '0;
+      insert_any          <= insert_next != '0;
+      neighbour_any       <= neighbour_next != '0;
+      free_pick           <= lowest(eligible_free & ~free_pick);
+      dispatch_upper      <= dispatch_next & dispatch_above;
+      insert_upper        <= insert_next & insert_above;
+      neighbour_upper     <= neighbour_next & neighbour_above;
+      // The rotation follows each pick a cycle late, which costs nothing in fairness.
+      if (fetch_valid)
+        dispatch_above <= above(fetch_hot);
+      if (insert_load)
+        insert_above <= above(insert_pick_hot);
+      if (neighbour_load)
+        neighbour_above <= above(neighbour_pick_hot);
     end
   end
 
-  assign dispatch_pick  = oldest(dispatch_ready, dispatch_upper, dispatch_upper_any);
-  assign insert_pick    = oldest(insert_ready_set, insert_upper, insert_upper_any);
-  assign neighbour_pick = oldest(neighbour_ready_set, neighbour_upper, neighbour_upper_any);
+  // handshakes with the table
+  logic           insert_hold_valid;
+  logic [3:0]     insert_hold_desc;
+  insert_result_t insert_hold_result;
+  record_t        insert_hold_record;
+  logic           insert_apply;
+  logic           lookup_hit, neighbour_direct;
 
-  assign dispatch_to    = !slot_idle[0];
-  assign dispatch_fire  = dispatch_pick != '0 && slot_idle != '0 && !dispatch_busy;
-  assign insert_fire    = SUBSCRIBER && insert_pick != '0 && !insert_busy;
-  assign neighbour_fire = !SUBSCRIBER && neighbour_pick != '0 && !neighbour_busy;
+  assign insert_apply     = insert_hold_valid && !lookup_resp_valid;
+  assign lookup_hit       = lookup_resp_valid && lookup_resp_result == RESULT_HIT;
+  assign neighbour_direct = !SUBSCRIBER && lookup_hit && !neighbour_busy && !neighbour_fire;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      lookup_hot[i]         = lookup_resp_valid && lookup_resp_desc == 4'(i);
-      insert_hot[i]         = insert_apply && insert_hold_desc == 4'(i);
-      neighbour_hot[i]      = neighbour_resp_valid && neighbour_desc == 4'(i);
-      slot_granted_hot[i]   = (slot_granted[0] && slot_desc[0] == 4'(i)) ||
-                              (slot_granted[1] && slot_desc[1] == 4'(i));
-      slot_finished_hot[i]  = (slot_finished[0] && slot_desc[0] == 4'(i)) ||
-                              (slot_finished[1] && slot_desc[1] == 4'(i));
+      lookup_hot[i]        = lookup_resp_valid && lookup_resp_desc == 4'(i);
+      insert_hot[i]        = insert_apply && insert_hold_desc == 4'(i);
+      neighbour_hot[i]     = neighbour_resp_valid && neighbour_desc == 4'(i);
+      slot_granted_hot[i]  = (slot_granted[0] && slot_desc[0] == 4'(i)) ||
+                             (slot_granted[1] && slot_desc[1] == 4'(i));
+      slot_finished_hot[i] = (slot_finished[0] && slot_desc[0] == 4'(i)) ||
+                             (slot_finished[1] && slot_desc[1] == 4'(i));
     end
   end
 
@@ -249,8 +323,8 @@ module descriptor_queue
   assign addr_owner = global_config.addr_owner;
 
   function automatic logic [49:0] translate(input record_t record);
-    logic [1:0]  index;
-    logic [2:0]  owner;
+    logic [1:0] index;
+    logic [2:0] owner;
     index = record.ext_index;
     owner = addr_owner[index];
     if (SUBSCRIBER)
@@ -259,69 +333,67 @@ module descriptor_queue
       return {record.sub_port, record.int_addr, record.int_port};
   endfunction
 
-  // classify the frame status
-  bad_kind_t   status_kind;
-  logic [11:0] status_length_rule;
+  // An insert result shares the translation with the lookup results.
+  logic [3:0] result_desc;
+  record_t    result_record;
 
-  assign status_length_rule = length_mem[status_ptr];
-
-  always_comb begin
-    if (!status.good && status.fcs_error)
-      status_kind = BAD_FCS;
-    else if (!status.good && status.aborted)
-      status_kind = BAD_ABORTED;
-    else if (!status.good && status.overflow)
-      status_kind = BAD_OVERFLOW;
-    else if (!status.good)
-      status_kind = BAD_LENGTH;
-    else if (status_length_rule[11] && {1'b0, status_length_rule[10:0]} > status.length)
-      status_kind = BAD_MALFORMED;
-    else
-      status_kind = BAD_NONE;
-  end
+  assign result_desc   = lookup_resp_valid ? lookup_resp_desc : insert_hold_desc;
+  assign result_record = lookup_resp_valid ? lookup_resp_record : insert_hold_record;
 
   // write descriptor fields
   always_ff @(posedge core_clk) begin
     if (parse_fire) begin
-      start_mem[tail]   <= release_point + 11'(10'(parse.start - release_point[9:0]));
-      length_mem[tail]  <= {parse.length_rule, parse.length};
-      rewrite_mem[tail] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind, parse.udp_zero};
+      start_mem[alloc_index]   <= release_count + 11'(10'(parse.start - release_count[9:0]));
+      length_mem[alloc_index]  <= {parse.length_rule, parse.length};
+      rewrite_mem[alloc_index] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind};
+      entry_mem[alloc_index]   <= entry_tail[RW-1:0];
+      entry_start[entry_tail[RW-1:0]] <= release_count + 11'(10'(parse.start - release_count[9:0]));
+      status_fifo_desc[status_tail]   <= alloc_index;
+      status_fifo_rule[status_tail]   <= {parse.length_rule, parse.length};
     end
     if (SUBSCRIBER && parse_fire)
-      key_mem[tail] <= {parse.key_addr, parse.key_port, parse.key_proto};
-    if (lookup_resp_valid)
-      result_mem[lookup_resp_desc] <= translate(lookup_resp_record);
-    else if (insert_apply)
-      result_mem[insert_hold_desc] <= translate(insert_hold_record);
+      key_mem[alloc_index] <= {parse.key_addr, parse.key_port, parse.key_proto};
+    if (lookup_resp_valid || insert_apply)
+      result_mem[result_desc] <= translate(result_record);
     if (!SUBSCRIBER && neighbour_resp_valid)
       mac_mem[neighbour_desc] <= neighbour_resp_mac;
     if (status_take)
-      status_len_mem[status_ptr] <= status.length;
+      status_len_mem[status_desc] <= status.length;
+  end
+
+  // Decide cut-through a cycle after the parse, well before any lookup result.
+  logic        long_pending;
+  logic [3:0]  long_desc;
+  logic [9:0]  long_written, long_words;
+
+  always_ff @(posedge core_clk) begin
+    long_pending <= parse_fire;
+    long_desc    <= alloc_index;
+    long_written <= write_count[9:0] - parse.start;
+    long_words   <= 10'((parse.length + 11'd3) >> 2);
+    if (long_pending)
+      long_frame[long_desc] <= !long_written[9] && long_words > long_written + 10'(CUT_MIN_WORDS);
   end
 
   // advance descriptor states
-  logic [N-1:0][N-1:0] depends_next;
-  logic                park_full;
+  logic [4:0] parked;
+  logic       park_full;
 
   assign park_full = parked >= 5'(MAX_PARKED);
 
-  always_comb begin
-    for (int i = 0; i < N; i++)
-      depends_next[i] = (parse_fire && tail_hot[i]) ? same_flow : depends[i] & ~passed;
-  end
-
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < N; i++) begin
-      depends[i] <= depends_next[i];
-      blocked[i] <= depends_next[i] != '0;
-    end
-
     if (core_rst) begin
       for (int i = 0; i < N; i++)
         state[i] <= D_FREE;
-      passed <= '1;
+      passed   <= '1;
+      has_pred <= '0;
+      newest   <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
+        // follow the predecessor until it is cleared
+        if (has_pred[i] && cleared[pred[i]])
+          has_pred[i] <= 1'b0;
+
         // drop a waiting frame once its status is bad
         if ((state[i] == D_PARKED || state[i] == D_READY) && known_bad[i]) begin
           state[i]   <= D_DONE;
@@ -334,9 +406,11 @@ module descriptor_queue
           if (lookup_resp_result == RESULT_HIT) begin
             if (SUBSCRIBER)
               state[i] <= D_READY;
+            else if (neighbour_direct)
+              state[i] <= D_NB_WAIT;
             else
               state[i] <= D_NB_PENDING;
-            cut[i] <= 1'b1;
+            cut[i] <= long_frame[i];
           end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE) begin
             state[i]  <= D_READY;
             host[i]   <= 1'b1;
@@ -378,8 +452,9 @@ module descriptor_queue
           end
         end
 
-        if (status_take && status_hot[i]) begin
+        if (status_hot[i]) begin
           st_known[i] <= 1'b1;
+          bad_flag[i] <= status_kind != BAD_NONE;
           bad_kind[i] <= status_kind;
         end
 
@@ -396,35 +471,42 @@ module descriptor_queue
           passed[i]  <= 1'b1;
         end
 
-        if (retire && head_hot[i])
-          state[i] <= D_FREE;
+        if (free_pick[i]) begin
+          state[i]  <= D_FREE;
+          newest[i] <= 1'b0;
+        end
 
-        // new frame from the parser
-        if (parse_fire && tail_hot[i]) begin
+        // new frame from the parser, behind the newest uncleared frame of its flow
+        if (parse_fire && alloc_hot[i]) begin
           cut[i]       <= 1'b0;
           host[i]      <= parse.host;
           reason[i]    <= parse.reason;
           outcome[i]   <= parse.drop;
           st_known[i]  <= 1'b0;
+          bad_flag[i]  <= 1'b0;
           bad_kind[i]  <= BAD_NONE;
           flow_hash[i] <= parse.flow_hash;
-          if (parse.lookup) begin
-            state[i]  <= D_LOOKUP;
-            passed[i] <= 1'b0;
-          end else if (parse.host) begin
-            state[i]  <= D_READY;
-            passed[i] <= 1'b0;
+          pred[i]      <= encode(chain_tail);
+          if (parse.lookup || parse.host) begin
+            state[i]    <= parse.lookup ? D_LOOKUP : D_READY;
+            passed[i]   <= 1'b0;
+            newest[i]   <= 1'b1;
+            has_pred[i] <= chain_tail != '0;
           end else begin
-            state[i]  <= D_DONE;
-            passed[i] <= 1'b1;
+            state[i]    <= D_DONE;
+            passed[i]   <= 1'b1;
+            newest[i]   <= 1'b0;
+            has_pred[i] <= 1'b0;
           end
+        end else if (parse_fire && (parse.lookup || parse.host) && chain_tail[i]) begin
+          newest[i] <= 1'b0;
         end
       end
     end
   end
 
   // count parked frames
-  logic park_enter, park_leave_insert, park_leave_status;
+  logic park_enter, park_leave_status;
 
   always_comb begin
     park_enter        = 1'b0;
@@ -436,21 +518,19 @@ module descriptor_queue
       if (state[i] == D_PARKED && known_bad[i])
         park_leave_status = 1'b1;
     end
-    park_leave_insert = insert_apply;
   end
 
-  // queue pointers and requests
+  // pointers, requests and the free list
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      head              <= '0;
-      tail              <= '0;
-      status_ptr        <= '0;
-      head_hot          <= N'(1);
-      tail_hot          <= N'(1);
-      status_hot        <= N'(1);
-      from_head         <= '1;
+      alloc_hot         <= N'(1);
       count             <= '0;
-      status_count      <= '0;
+      entry_head        <= '0;
+      entry_tail        <= '0;
+      entry_done        <= '0;
+      status_head       <= '0;
+      status_tail       <= '0;
+      status_waiting    <= '0;
       status_gap        <= 1'b0;
       parked            <= '0;
       lookup_valid      <= 1'b0;
@@ -462,42 +542,43 @@ module descriptor_queue
       neighbour_load    <= 1'b0;
       neighbour_busy    <= 1'b0;
     end else begin
+      // keep the lowest free descriptor ready for the next parse
+      alloc_hot <= lowest(~live & ~(parse_fire ? alloc_hot : '0));
+      count     <= count + 5'(parse_fire) - 5'(free_fire);
+
       if (parse_fire) begin
-        tail     <= tail + 4'd1;
-        tail_hot <= {tail_hot[N-2:0], tail_hot[N-1]};
+        entry_tail               <= entry_tail + 1'b1;
+        entry_done[entry_tail[RW-1:0]] <= 1'b0;
+        status_tail              <= status_tail + 4'd1;
       end
-      if (retire) begin
-        head      <= head + 4'd1;
-        head_hot  <= {head_hot[N-2:0], head_hot[N-1]};
-        from_head <= next_from_head;
-      end
-      count        <= count + 5'(parse_fire) - 5'(retire);
-      status_count <= status_count + 5'(status_take) - 5'(retire);
+      if (free_fire)
+        entry_done[entry_mem[free_desc]] <= 1'b1;
+      if (entry_head != entry_tail && entry_done[entry_head[RW-1:0]])
+        entry_head <= entry_head + 1'b1;
 
       // Leave a cycle after each take so that status_valid reflects it.
-      status_gap <= status_take;
-      if (status_take) begin
-        status_ptr <= status_ptr + 4'd1;
-        status_hot <= {status_hot[N-2:0], status_hot[N-1]};
-      end
+      status_gap     <= status_take;
+      status_waiting <= status_waiting + 5'(parse_fire) - 5'(status_take);
+      if (status_take)
+        status_head <= status_head + 4'd1;
 
-      parked <= parked + 5'(park_enter) - 5'(park_leave_insert) - 5'(park_leave_status);
+      parked <= parked + 5'(park_enter) - 5'(insert_apply) - 5'(park_leave_status);
 
       if (parse_fire && parse.lookup) begin
-        lookup_valid <= 1'b1;
-        lookup_desc  <= tail;
-        lookup_addr  <= parse.key_addr;
-        lookup_index <= parse.key_index;
-        lookup_port  <= parse.key_port;
-        lookup_proto <= parse.key_proto;
+        lookup_valid   <= 1'b1;
+        lookup_desc    <= alloc_index;
+        lookup_addr    <= parse.key_addr;
+        lookup_index   <= parse.key_index;
+        lookup_port    <= parse.key_port;
+        lookup_proto   <= parse.key_proto;
       end else if (lookup_ready) begin
-        lookup_valid <= 1'b0;
+        lookup_valid   <= 1'b0;
       end
 
       // pick a parked frame, then read its key
       insert_load <= insert_fire;
       if (insert_fire) begin
-        insert_busy <= 1'b1;
+        insert_busy     <= 1'b1;
         insert_pick_hot <= insert_pick;
       end
       if (insert_live) begin
@@ -521,14 +602,21 @@ module descriptor_queue
       if (insert_apply)
         insert_busy <= 1'b0;
 
+      // read the neighbour entry straight from a hit, or later for a waiting frame
       neighbour_load <= neighbour_fire;
       if (neighbour_fire) begin
-        neighbour_busy <= 1'b1;
+        neighbour_busy     <= 1'b1;
         neighbour_pick_hot <= neighbour_pick;
       end
-      if (neighbour_load) begin
+      if (neighbour_direct) begin
+        neighbour_busy  <= 1'b1;
         neighbour_valid <= 1'b1;
-        neighbour_addr  <= result_mem[neighbour_desc][47:16];
+        neighbour_desc  <= lookup_resp_desc;
+        neighbour_addr  <= lookup_resp_record.int_addr;
+      end else if (neighbour_load) begin
+        neighbour_valid <= 1'b1;
+        neighbour_desc  <= encode(neighbour_pick_hot);
+        neighbour_addr  <= result_mem[encode(neighbour_pick_hot)][47:16];
       end else if (neighbour_ready) begin
         neighbour_valid <= 1'b0;
       end
@@ -537,32 +625,29 @@ module descriptor_queue
     end
   end
 
-  // Follow the buffer's own read pointer until it has resynchronized, so that
-  // both agree when the buffer starts to use release_count.
+  assign insert_live = insert_load && (insert_pick_hot & parked_now & ~known_bad) != '0;
+
+  // The release point is the start of the oldest frame not yet freed. With every frame freed
+  // it stays at the start of the newest one until the next frame is parsed.
+  logic [10:0] release_point;
+
   always_ff @(posedge core_clk) begin
     if (!enable)
       release_point <= read_count;
-    else if (count != '0)
-      release_point <= start_mem[head];
+    else if (entry_head != entry_tail)
+      release_point <= entry_start[entry_head[RW-1:0]];
   end
 
   assign release_count = release_point;
 
-  // dispatch pipeline, one job at a time: fetch, sum, fold, load
-  logic [17:0]   ip_sum, l4_sum;
-  logic          udp_zero;
-  transfer_job_t fetch_job, sum_job, finish_job;
-  logic [49:0]   fetch_result;
-  logic [34:0]   fetch_rewrite;
-
-  assign dispatch_busy = fetch_valid || sum_valid || fold_valid || finish_valid;
-  assign fetch_live    = fetch_valid && (fetch_hot & ready_now & ~known_bad) != '0;
-  assign insert_live   = insert_load && (insert_pick_hot & parked_now & ~known_bad) != '0;
-
-  // gather the descriptor
+  // fetch the picked descriptor into a slot
   logic [49:0] result_word;
   logic [1:0]  egress;
   logic [2:0]  mac_port;
+  logic        fetch_to;
+
+  assign dispatch_busy = fetch_valid;
+  assign fetch_live    = fetch_valid && (fetch_hot & ready_now & ~known_bad) != '0;
 
   always_comb begin
     result_word = result_mem[fetch_desc];
@@ -571,64 +656,92 @@ module descriptor_queue
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      fetch_valid  <= 1'b0;
-      sum_valid    <= 1'b0;
-      fold_valid   <= 1'b0;
-      finish_valid <= 1'b0;
-    end else begin
-      fetch_valid  <= dispatch_fire;
-      sum_valid    <= fetch_live;
-      fold_valid   <= sum_valid;
-      finish_valid <= fold_valid;
-    end
-
+    if (core_rst)
+      fetch_valid <= 1'b0;
+    else
+      fetch_valid <= dispatch_fire;
     if (dispatch_fire) begin
       fetch_hot  <= dispatch_pick;
-      fetch_slot <= dispatch_to;
+      fetch_desc <= encode(dispatch_pick);
+      fetch_to   <= dispatch_to;
     end
-
-    fetch_job.desc        <= fetch_desc;
-    fetch_job.start       <= start_mem[fetch_desc];
-    fetch_job.host        <= host[fetch_desc];
-    fetch_job.reason      <= exception_t'(reason[fetch_desc]);
-    fetch_job.sink        <= host[fetch_desc] ? 4'(HOST_SINK) : {1'b0, mac_port};
-    fetch_job.length      <= host[fetch_desc] ? status_len_mem[fetch_desc]
-                                              : {1'b0, length_mem[fetch_desc][10:0]};
-    fetch_job.new_addr    <= result_word[47:16];
-    fetch_job.new_port    <= result_word[15:0];
-    fetch_job.source_mac  <= port_config[mac_port].port_mac;
-    fetch_job.dest_mac    <= SUBSCRIBER ? port_config[mac_port].next_hop_mac : mac_mem[fetch_desc];
-    fetch_job.ip_checksum <= '0;
-    fetch_job.l4_checksum <= '0;
-    fetch_job.l4_kind     <= L4_NONE;
-    fetch_result          <= result_word;
-    fetch_rewrite         <= rewrite_mem[fetch_desc];
-
-    // add the new address and port into the partial sums
-    sum_job         <= fetch_job;
-    sum_job.l4_kind <= l4_kind_t'(fetch_rewrite[2:1]);
-    udp_zero        <= fetch_rewrite[0];
-    ip_sum <= 18'(fetch_rewrite[34:19]) + 18'(fetch_result[47:32]) + 18'(fetch_result[31:16]);
-    if (l4_kind_t'(fetch_rewrite[2:1]) == L4_ICMP)
-      l4_sum <= 18'(fetch_rewrite[18:3]) + 18'(fetch_result[15:0]);
-    else
-      l4_sum <= 18'(fetch_rewrite[18:3]) + 18'(fetch_result[47:32]) + 18'(fetch_result[31:16]) +
-                18'(fetch_result[15:0]);
-
-    // A UDP checksum of zero stays zero, and a computed zero is sent as 0xFFFF.
-    finish_job             <= sum_job;
-    finish_job.ip_checksum <= ~fold16(20'(ip_sum));
-    if (sum_job.l4_kind == L4_UDP && udp_zero)
-      finish_job.l4_checksum <= '0;
-    else if (sum_job.l4_kind == L4_UDP && fold16(20'(l4_sum)) == 16'hFFFF)
-      finish_job.l4_checksum <= 16'hFFFF;
-    else
-      finish_job.l4_checksum <= ~fold16(20'(l4_sum));
   end
 
-  assign slot_load = finish_valid ? (fetch_slot ? 2'b10 : 2'b01) : 2'b00;
-  assign slot_job  = finish_job;
+  always_comb begin
+    slot_job.desc       = fetch_desc;
+    slot_job.start      = start_mem[fetch_desc];
+    slot_job.host       = host[fetch_desc];
+    slot_job.complete   = st_known[fetch_desc];
+    slot_job.reason     = exception_t'(reason[fetch_desc]);
+    slot_job.sink       = host[fetch_desc] ? 4'(HOST_SINK) : {1'b0, mac_port};
+    slot_job.length     = host[fetch_desc] ? status_len_mem[fetch_desc]
+                                           : {1'b0, length_mem[fetch_desc][10:0]};
+    slot_job.new_addr   = result_word[47:16];
+    slot_job.new_port   = result_word[15:0];
+    slot_job.source_mac = port_config[mac_port].port_mac;
+    slot_job.dest_mac   = SUBSCRIBER ? port_config[mac_port].next_hop_mac : mac_mem[fetch_desc];
+    slot_job.l4_kind    = l4_kind_t'(rewrite_mem[fetch_desc][1:0]);
+  end
+
+  assign slot_fill = fetch_valid ? (fetch_to ? 2'b10 : 2'b01) : 2'b00;
+  assign slot_load = fetch_live ? slot_fill : 2'b00;
+
+  // Finish the checksums on one shared adder while the slot asks for its sink: the IPv4
+  // term in the first cycle, the layer 4 term in the second. The first checksum is used
+  // by data word 5, which cannot leave before the grant, the start word and five more words.
+  logic        delta_first, delta_second, delta_third;
+  logic        delta_slot, delta_icmp;
+  logic [17:0] delta_ip_partial, delta_l4_partial;
+  logic [31:0] delta_addr;
+  logic [15:0] delta_port;
+  logic [19:0] delta_sum;
+  logic [17:0] adder_a;
+  logic [15:0] adder_b, adder_c, adder_d;
+  logic [15:0] delta_folded, delta_ip_checksum;
+
+  always_comb begin
+    if (delta_first) begin
+      adder_a = delta_ip_partial;
+      adder_b = delta_addr[31:16];
+      adder_c = delta_addr[15:0];
+      adder_d = '0;
+    end else begin
+      adder_a = delta_l4_partial;
+      adder_b = delta_icmp ? 16'd0 : delta_addr[31:16];
+      adder_c = delta_icmp ? 16'd0 : delta_addr[15:0];
+      adder_d = delta_port;
+    end
+  end
+
+  assign delta_folded = fold16(delta_sum);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      delta_first  <= 1'b0;
+      delta_second <= 1'b0;
+      delta_third  <= 1'b0;
+    end else begin
+      delta_first  <= fetch_live;
+      delta_second <= delta_first;
+      delta_third  <= delta_second;
+    end
+    if (fetch_valid) begin
+      delta_slot       <= fetch_to;
+      delta_icmp       <= slot_job.l4_kind == L4_ICMP;
+      delta_ip_partial <= rewrite_mem[fetch_desc][37:20];
+      delta_l4_partial <= rewrite_mem[fetch_desc][19:2];
+      delta_addr       <= slot_job.new_addr;
+      delta_port       <= slot_job.new_port;
+    end
+    delta_sum <= 20'(adder_a) + 20'(adder_b) + 20'(adder_c) + 20'(adder_d);
+    if (delta_second)
+      delta_ip_checksum <= ~delta_folded;
+  end
+
+  assign slot_checksum.ip_checksum = delta_ip_checksum;
+  assign slot_checksum.l4_value    = delta_icmp ? ~delta_folded : delta_folded;
+
+  assign slot_checksum_load = delta_third ? (delta_slot ? 2'b10 : 2'b01) : 2'b00;
 
   // status seen by each slot
   always_ff @(posedge core_clk) begin
@@ -638,38 +751,38 @@ module descriptor_queue
     end
   end
 
-  // count frame outcomes at reclaim
-  outcome_t  head_outcome;
-  bad_kind_t head_bad;
+  // count frame outcomes when the descriptor is freed
+  outcome_t  free_outcome;
+  bad_kind_t free_bad;
 
-  assign head_outcome = outcome_t'(outcome[head]);
-  assign head_bad     = bad_kind_t'(bad_kind[head]);
+  assign free_outcome = outcome_t'(outcome[free_desc]);
+  assign free_bad     = bad_kind_t'(bad_kind[free_desc]);
 
   always_ff @(posedge core_clk) begin
     events <= '0;
     if (!core_rst) begin
-      if (retire) begin
+      if (free_fire) begin
         events.frame           <= 1'b1;
-        events.cut_through_bad <= head_outcome == OUT_CUT_BAD;
-        case (head_bad)
+        events.cut_through_bad <= free_outcome == OUT_CUT_BAD;
+        case (free_bad)
           BAD_FCS:       events.drop_fcs       <= 1'b1;
           BAD_LENGTH:    events.drop_length    <= 1'b1;
           BAD_ABORTED:   events.drop_aborted   <= 1'b1;
           BAD_OVERFLOW:  events.drop_overflow  <= 1'b1;
           BAD_MALFORMED: events.drop_malformed <= 1'b1;
           default: begin
-            events.forwarded         <= head_outcome == OUT_FORWARD;
-            events.to_host           <= head_outcome == OUT_HOST;
-            events.drop_not_for_box  <= head_outcome == OUT_NOT_FOR_BOX;
-            events.drop_malformed    <= head_outcome == OUT_MALFORMED;
-            events.drop_policy       <= head_outcome == OUT_POLICY;
-            events.drop_inbound_miss <= head_outcome == OUT_INBOUND_MISS;
-            events.drop_park_full    <= head_outcome == OUT_PARK_FULL;
-            events.drop_no_room      <= head_outcome == OUT_NO_ROOM;
+            events.forwarded         <= free_outcome == OUT_FORWARD;
+            events.to_host           <= free_outcome == OUT_HOST;
+            events.drop_not_for_box  <= free_outcome == OUT_NOT_FOR_BOX;
+            events.drop_malformed    <= free_outcome == OUT_MALFORMED;
+            events.drop_policy       <= free_outcome == OUT_POLICY;
+            events.drop_inbound_miss <= free_outcome == OUT_INBOUND_MISS;
+            events.drop_park_full    <= free_outcome == OUT_PARK_FULL;
+            events.drop_no_room      <= free_outcome == OUT_NO_ROOM;
           end
         endcase
       end
-      events.lookup_hit     <= lookup_resp_valid && lookup_resp_result == RESULT_HIT;
+      events.lookup_hit     <= lookup_hit;
       events.lookup_miss    <= lookup_resp_valid && lookup_resp_result != RESULT_HIT;
       events.insert_sent    <= insert_valid && insert_ready;
       events.insert_failed  <= insert_apply && insert_hold_result == INSERT_FAILED;
@@ -693,6 +806,8 @@ module descriptor_queue
       if (lookup_resp_valid && state[lookup_resp_desc] != D_LOOKUP)
         $error("lane %0d: lookup result for descriptor %0d in state %0d", LANE, lookup_resp_desc,
                state[lookup_resp_desc]);
+      if (lookup_resp_valid && long_pending && long_desc == lookup_resp_desc)
+        $error("lane %0d: lookup result before the cut-through decision", LANE);
       if (insert_apply && state[insert_hold_desc] != D_INSERT)
         $error("lane %0d: insert result for descriptor %0d not waiting", LANE, insert_hold_desc);
       if (neighbour_resp_valid && !neighbour_busy)
@@ -701,6 +816,12 @@ module descriptor_queue
         $error("lane %0d: parked count %0d, descriptors say %0d", LANE, parked, parked_scan);
       if (int'(parked) > MAX_PARKED)
         $error("lane %0d: %0d parked frames", LANE, parked);
+      if (free_fire && (state[free_desc] != D_DONE || !st_known[free_desc]))
+        $error("lane %0d: descriptor %0d freed in state %0d", LANE, free_desc, state[free_desc]);
+      if (parse_fire && $countones(chain_tail) > 1)
+        $error("lane %0d: two newest frames of one flow", LANE);
+      if (status_take && state[status_desc] == D_FREE)
+        $error("lane %0d: status for free descriptor %0d", LANE, status_desc);
     end
   end
 `endif

@@ -55,14 +55,15 @@ module lane
   input  logic                   neighbour_resp_hit,
   input  logic [47:0]            neighbour_resp_mac,
 
-  // fabric sources 2 * LANE and 2 * LANE + 1
+  // fabric requests 2 * LANE and 2 * LANE + 1, and word source LANE
   output logic [1:0]             source_request,
   output logic [1:0][3:0]        source_sink,
   output logic [1:0][11:0]       source_words,
   input  logic [1:0]             source_grant,
   input  logic [1:0]             source_drop,
-  output logic [1:0]             source_valid,
-  output buf_word_t [1:0]        source_word,
+  output logic                   source_valid,
+  output logic                   source_slot,
+  output buf_word_t              source_word,
 
   output lane_event_t            events
 );
@@ -136,11 +137,13 @@ module lane
   assign neighbour_valid     = !SUBSCRIBER && neighbour_valid_q;
 
   // track frames to departure
-  logic [1:0]        slot_idle, slot_load, slot_granted, slot_finished, slot_status_known;
+  logic [1:0]        slot_idle, slot_fill, slot_load, slot_granted, slot_finished, slot_status_known;
   logic [1:0][3:0]   slot_desc;
   outcome_t [1:0]    slot_outcome;
   bad_kind_t [1:0]   slot_bad_kind;
   transfer_job_t     slot_job;
+  logic [1:0]        slot_checksum_load;
+  checksum_job_t     slot_checksum;
 
   descriptor_queue #(.LANE(LANE)) queue (
     .core_clk             (core_clk),
@@ -179,11 +182,15 @@ module lane
     .status_valid         (status_valid),
     .status               (status),
     .status_take          (status_take),
+    .write_count          (write_count),
     .release_count        (release_count),
     .read_count           (read_count),
     .slot_idle            (slot_idle),
+    .slot_fill            (slot_fill),
     .slot_load            (slot_load),
     .slot_job             (slot_job),
+    .slot_checksum_load   (slot_checksum_load),
+    .slot_checksum        (slot_checksum),
     .slot_desc            (slot_desc),
     .slot_granted         (slot_granted),
     .slot_finished        (slot_finished),
@@ -193,57 +200,81 @@ module lane
     .events               (events)
   );
 
-  // share the read port between the slots
-  logic [1:0]      read_request, read_grant;
-  logic [1:0][9:0] slot_address;
-  logic            last_grant;
+  // share the read port and the word bus between the slots
+  logic [1:0]          op_request, op_grant;
+  word_op_t [1:0]      op_kind;
+  logic [1:0][9:0]     op_index, slot_address;
+  logic                last_grant;
+  transfer_job_t [1:0] work;
+  checksum_job_t [1:0] work_checksum;
+  frame_status_t [1:0] end_status;
 
   always_comb begin
-    read_grant = '0;
-    if (read_request == 2'b11)
-      read_grant = last_grant ? 2'b01 : 2'b10;
-    else
-      read_grant = read_request;
+    op_grant = op_request;
+    if (op_request == 2'b11)
+      op_grant = last_grant ? 2'b01 : 2'b10;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       last_grant <= 1'b0;
-    else if (read_grant != '0)
-      last_grant <= read_grant[1];
+    else if (op_grant != '0)
+      last_grant <= op_grant[1];
   end
 
-  assign read_enable  = read_grant != '0;
-  assign read_address = read_grant[1] ? slot_address[1] : slot_address[0];
+  assign read_enable  = (op_grant[0] && op_kind[0] == OP_DATA) || (op_grant[1] && op_kind[1] == OP_DATA);
+  assign read_address = op_grant[1] ? slot_address[1] : slot_address[0];
 
   // two transfer slots
   for (genvar s = 0; s < 2; s++) begin : slots
-    transfer #(.LANE(LANE)) slot (
+    transfer slot (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
+      .fill          (slot_fill[s]),
       .load          (slot_load[s]),
       .job           (slot_job),
+      .checksum_load (slot_checksum_load[s]),
+      .checksum      (slot_checksum),
       .idle          (slot_idle[s]),
       .desc          (slot_desc[s]),
       .status_known  (slot_status_known[s]),
       .bad_kind      (slot_bad_kind[s]),
       .write_count   (write_count),
-      .read_request  (read_request[s]),
+      .op_request    (op_request[s]),
+      .op_kind       (op_kind[s]),
+      .op_index      (op_index[s]),
       .read_address  (slot_address[s]),
-      .read_grant    (read_grant[s]),
-      .read_word     (read_word),
+      .op_grant      (op_grant[s]),
       .request       (source_request[s]),
       .request_sink  (source_sink[s]),
       .request_words (source_words[s]),
       .grant         (source_grant[s]),
       .drop          (source_drop[s]),
-      .source_valid  (source_valid[s]),
-      .source_word   (source_word[s]),
+      .work          (work[s]),
+      .work_checksum (work_checksum[s]),
+      .end_status    (end_status[s]),
       .granted       (slot_granted[s]),
       .finished      (slot_finished[s]),
       .outcome       (slot_outcome[s])
     );
   end
+
+  // rewrite words on their way to the fabric
+  word_path #(.LANE(LANE)) words (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .op_valid      (op_grant != '0),
+    .op_slot       (op_grant[1]),
+    .op_kind       (op_grant[1] ? op_kind[1] : op_kind[0]),
+    .op_index      (op_grant[1] ? op_index[1] : op_index[0]),
+    .read_word     (read_word),
+    .work          (work),
+    .work_checksum (work_checksum),
+    .end_status    (end_status),
+    .source_valid  (source_valid),
+    .source_slot   (source_slot),
+    .source_word   (source_word)
+  );
 
 `ifndef SYNTHESIS
   // status order check
@@ -265,6 +296,11 @@ module lane
                  expected_slot[status_count]);
         status_count <= status_count + 2'd1;
       end
+      // A slot is reloaded only after the word path has taken the fields of its last data word.
+      for (int s = 0; s < 2; s++)
+        if (slot_fill[s] && words.stage1_valid && words.stage1_slot == 1'(s) &&
+            words.stage1_kind == OP_DATA)
+          $error("lane %0d: slot %0d reloaded with a data word in flight", LANE, s);
     end
   end
 `endif

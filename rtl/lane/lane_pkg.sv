@@ -8,7 +8,14 @@ package lane_pkg;
   localparam int NUM_SINKS    = 9;
   localparam int NUM_SOURCES  = 17;
   localparam int HOST_SOURCE  = 16;
+  localparam int WORD_SOURCES = 9;     // one word bus per lane, and the host
+  localparam int HOST_WORDS   = 8;
   localparam int FLOW_HASH_W  = 8;
+  localparam int RECLAIM_SLOTS = 64;
+
+  // A hit goes cut-through only when more than this many of its words are still to arrive
+  // when it is parsed; a shorter frame waits for its status and starts complete.
+  localparam int CUT_MIN_WORDS = 16;
 
   // global settings
   typedef struct packed {
@@ -104,9 +111,8 @@ package lane_pkg;
     proto_t                 key_proto;
     logic [1:0]             key_index;
     l4_kind_t               l4_kind;
-    logic                   udp_zero;
-    logic [15:0]            ip_partial;   // ones' complement sum without the new address
-    logic [15:0]            l4_partial;   // ones' complement sum without the new address and port
+    logic [17:0]            ip_partial;   // sum for the IPv4 checksum, less the new address
+    logic [17:0]            l4_partial;   // sum for the layer 4 checksum, less the new address and port
   } parse_result_t;
 
   // work handed to a transfer slot
@@ -115,16 +121,29 @@ package lane_pkg;
     logic [10:0] start;
     logic [3:0]  sink;
     logic        host;
+    logic        complete;
     exception_t  reason;
     logic [11:0] length;
     logic [31:0] new_addr;
     logic [15:0] new_port;
     logic [47:0] dest_mac;
     logic [47:0] source_mac;
-    logic [15:0] ip_checksum;
-    logic [15:0] l4_checksum;
     l4_kind_t    l4_kind;
   } transfer_job_t;
+
+  // checksum fields of a slot, filled in after the load
+  typedef struct packed {
+    logic [15:0] ip_checksum;     // final IPv4 header checksum
+    logic [15:0] l4_value;        // final ICMP checksum, or the TCP and UDP patch term
+  } checksum_job_t;
+
+  // one operation on a lane's shared read port and word bus
+  typedef enum logic [1:0] {
+    OP_START = 2'd0,
+    OP_DATA  = 2'd1,
+    OP_FILL  = 2'd2,
+    OP_END   = 2'd3
+  } word_op_t;
 
   // ones' complement fold of a wide sum
   function automatic logic [15:0] fold16(input logic [19:0] sum);

@@ -27,64 +27,49 @@ module parser
 );
 
   localparam bit SUBSCRIBER = (LANE < NUM_SUB_PORTS);
-  localparam int LAST_WORD  = 12;
+  localparam int LAST_STEP  = 8;
 
   typedef enum logic [2:0] {
-    IDLE, READ, COMPARE, DECIDE, OFFER, SETTLE
+    IDLE, READ, DECIDE, OFFER, SETTLE
   } state_t;
 
-  state_t state;
-  logic [3:0] word;
+  state_t     state;
+  logic [3:0] step;
   logic [1:0] slot;
   logic [9:0] start;
 
-  // captured header fields
-  logic [47:0] dest_mac;
-  logic [15:0] ether_type;
-  logic [3:0]  version;
-  logic [3:0]  ihl;
-  logic [15:0] total_length;
-  logic        more_fragments;
-  logic [12:0] fragment_offset;
-  logic [7:0]  ttl;
-  logic [7:0]  protocol;
-  logic [15:0] header_checksum;
-  logic [31:0] source_addr;
-  logic [31:0] dest_addr;
-  logic [15:0] l4_word0;        // source port, or ICMP type and code
-  logic [15:0] l4_word1;        // destination port, or ICMP checksum
-  logic [15:0] l4_word2;        // ICMP identifier
-  logic [15:0] udp_checksum;
-  logic [15:0] tcp_checksum;
-  logic [19:0] header_sum;
+  // Word 2 holds only source MAC bytes, so nine words are read, one per cycle.
+  function automatic logic [3:0] word_of(input logic [3:0] index);
+    return index < 4'd2 ? index : index + 4'd1;
+  endfunction
 
-  assign header_read_slot = slot;
-  assign header_read_word = word;
+  assign header_read_slot = state == IDLE ? header_slot : slot;
+  assign header_read_word = word_of(step);
 
   // walk the header slot
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       state       <= IDLE;
-      word        <= '0;
+      step        <= '0;
       header_take <= 1'b0;
     end else begin
       header_take <= 1'b0;
       case (state)
         IDLE: begin
-          word <= '0;
+          step <= '0;
           if (enable && header_valid) begin
             slot  <= header_slot;
             start <= header_start;
+            step  <= 4'd1;
             state <= READ;
           end
         end
         READ: begin
-          word <= word + 4'd1;
-          if (word == 4'(LAST_WORD))
-            state <= COMPARE;
+          step <= step + 4'd1;
+          if (step == 4'(LAST_STEP))
+            state <= DECIDE;
         end
-        COMPARE: state <= DECIDE;
-        DECIDE:  state <= OFFER;
+        DECIDE: state <= OFFER;
         OFFER: begin
           if (result_ready) begin
             header_take <= 1'b1;
@@ -98,135 +83,132 @@ module parser
     end
   end
 
-  // capture fields as words arrive
+  // capture fields and compare them as each word arrives
+  logic        reading;
+  logic [31:0] data;
+  logic [3:0]  word;
+
+  assign reading = (state == IDLE && enable && header_valid) || state == READ;
+  assign data    = header_read_data;
+  assign word    = header_read_word;
+
+  logic        broadcast_high, broadcast_low, multicast_mac, own_high, own_low;
+  logic        is_ipv4, has_options;
+  logic [15:0] total_length;
+  logic        length_small, length_large, tcp_short, short_8;
+  logic [10:0] frame_length;
+  logic        fragment, ttl_expired;
+  logic [7:0]  protocol;
+  logic        is_tcp, is_udp, is_icmp;
+  logic [15:0] header_checksum;
+  logic [31:0] source_addr, dest_addr;
+  logic        source_allowed;
+  logic        gateway_high, gateway_low, broadcast_ip_high, broadcast_ip_low, multicast_ip;
+  logic [NUM_EXT_ADDR-1:0] ext_high, ext_low;
+  logic [15:0] l4_word0, l4_word1, l4_word2;
+  logic [7:0]  icmp_type;
+  logic [19:0] header_sum;
+
+  logic [NUM_EXT_ADDR-1:0][31:0] ext_addr;
+  logic [NUM_EXT_ADDR-1:0]       ext_high_now, ext_low_now;
+
+  assign ext_addr = global_config.ext_addr;
+
+  for (genvar a = 0; a < NUM_EXT_ADDR; a++) begin : ext_compare
+    assign ext_high_now[a] = data[15:0] == ext_addr[a][31:16];
+    assign ext_low_now[a]  = data[31:16] == ext_addr[a][15:0];
+  end
+
   always_ff @(posedge core_clk) begin
-    if (state == IDLE) begin
+    if (state == IDLE)
       header_sum <= '0;
-    end else if (state == READ) begin
+    if (reading) begin
       case (word)
-        4'd0: dest_mac[47:16] <= header_read_data;
-        4'd1: dest_mac[15:0]  <= header_read_data[31:16];
+        4'd0: begin
+          broadcast_high <= &data;
+          multicast_mac  <= data[24];
+          own_high       <= data == port_config.port_mac[47:16];
+        end
+        4'd1: begin
+          broadcast_low <= &data[31:16];
+          own_low       <= data[31:16] == port_config.port_mac[15:0];
+        end
         4'd3: begin
-          ether_type <= header_read_data[31:16];
-          version    <= header_read_data[15:12];
-          ihl        <= header_read_data[11:8];
-          header_sum <= header_sum + 20'(header_read_data[15:0]);
+          is_ipv4     <= data[31:16] == 16'h0800 && data[15:12] == 4'd4;
+          has_options <= data[11:8] != 4'd5;
+          header_sum  <= header_sum + 20'(data[15:0]);
         end
         4'd4: begin
-          total_length <= header_read_data[31:16];
-          header_sum   <= header_sum + 20'(header_read_data[31:16]) + 20'(header_read_data[15:0]);
+          total_length <= data[31:16];
+          length_small <= data[31:16] < 16'd20;
+          length_large <= data[31:16] > 16'(MAX_FRAME_BYTES - 14);
+          tcp_short    <= data[31:16] < 16'd38;
+          short_8      <= data[31:16] < 16'd28;
+          frame_length <= data[31:16] < 16'(MIN_FRAME_BYTES - 14) ? 11'(MIN_FRAME_BYTES)
+                                                                  : 11'(data[31:16] + 16'd14);
+          header_sum   <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd5: begin
-          more_fragments  <= header_read_data[29];
-          fragment_offset <= header_read_data[28:16];
-          ttl             <= header_read_data[15:8];
-          protocol        <= header_read_data[7:0];
-          header_sum      <= header_sum + 20'(header_read_data[31:16]) + 20'(header_read_data[15:0]);
+          fragment    <= data[29] || data[28:16] != '0;
+          ttl_expired <= data[15:8] < 8'd2;
+          protocol    <= data[7:0];
+          is_tcp      <= data[7:0] == 8'd6;
+          is_udp      <= data[7:0] == 8'd17;
+          is_icmp     <= data[7:0] == 8'd1;
+          header_sum  <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd6: begin
-          header_checksum     <= header_read_data[31:16];
-          source_addr[31:16]  <= header_read_data[15:0];
-          header_sum          <= header_sum + 20'(header_read_data[31:16]) + 20'(header_read_data[15:0]);
+          header_checksum     <= data[31:16];
+          source_addr[31:16]  <= data[15:0];
+          header_sum          <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd7: begin
-          source_addr[15:0] <= header_read_data[31:16];
-          dest_addr[31:16]  <= header_read_data[15:0];
-          header_sum        <= header_sum + 20'(header_read_data[31:16]) + 20'(header_read_data[15:0]);
+          source_addr[15:0] <= data[31:16];
+          dest_addr[31:16]  <= data[15:0];
+          source_allowed    <= (({source_addr[31:16], data[31:16]} ^ port_config.sub_prefix) &
+                                port_config.sub_mask) == '0;
+          gateway_high      <= data[15:0] == port_config.port_gateway[31:16];
+          broadcast_ip_high <= &data[15:0];
+          multicast_ip      <= data[15:12] == 4'hE;
+          ext_high          <= ext_high_now;
+          header_sum        <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd8: begin
-          dest_addr[15:0] <= header_read_data[31:16];
-          l4_word0        <= header_read_data[15:0];
-          header_sum      <= header_sum + 20'(header_read_data[31:16]);
+          dest_addr[15:0]  <= data[31:16];
+          l4_word0         <= data[15:0];
+          icmp_type        <= data[15:8];
+          gateway_low      <= data[31:16] == port_config.port_gateway[15:0];
+          broadcast_ip_low <= &data[31:16];
+          ext_low          <= ext_low_now;
+          header_sum       <= header_sum + 20'(data[31:16]);
         end
         4'd9: begin
-          l4_word1 <= header_read_data[31:16];
-          l4_word2 <= header_read_data[15:0];
+          l4_word1 <= data[31:16];
+          l4_word2 <= data[15:0];
         end
-        4'd10: udp_checksum <= header_read_data[31:16];
-        4'd12: tcp_checksum <= header_read_data[15:0];
         default: ;
       endcase
     end
   end
 
-  // compare fields against the configuration
-  logic        is_broadcast_mac, is_multicast_mac, is_own_mac;
-  logic        is_ipv4, has_options, header_bad, fragment;
-  logic        is_broadcast_ip, is_multicast_ip, ttl_expired;
-  logic        source_allowed, to_gateway;
-  logic [3:0]  ext_match;
-  logic [1:0]  ext_index;
-  logic        is_tcp, is_udp, is_icmp;
-  logic [7:0]  icmp_type;
-  logic        tcp_short, udp_short, icmp_short;
-  logic [19:0] ip_sum, l4_sum;
-  logic [10:0] frame_length;
+  // apply the checks in order
+  logic                    is_broadcast_mac, is_own_mac, header_bad, is_broadcast_ip, to_gateway;
+  logic [NUM_EXT_ADDR-1:0] ext_match;
+  logic [1:0]              ext_index;
+  logic                    icmp_query, icmp_error;
+  logic                    host, lookup, length_rule;
+  exception_t              reason;
+  outcome_t                drop;
 
-  logic [NUM_EXT_ADDR-1:0][31:0] ext_addr;
-  logic [31:0] old_addr;
-  logic [15:0] old_port;
-  logic [15:0] old_l4_checksum;
-
-  assign ext_addr = global_config.ext_addr;
-
-  // invert at 16 bits, before widening
-  logic [15:0] inverse_checksum, inverse_l4_checksum, inverse_addr_high, inverse_addr_low, inverse_port;
-
-  assign inverse_checksum    = ~header_checksum;
-  assign inverse_l4_checksum = ~old_l4_checksum;
-  assign inverse_addr_high   = ~old_addr[31:16];
-  assign inverse_addr_low    = ~old_addr[15:0];
-  assign inverse_port        = ~old_port;
-
-  always_comb begin
-    old_addr = SUBSCRIBER ? source_addr : dest_addr;
-    if (protocol == 8'd1)
-      old_port = l4_word2;
-    else
-      old_port = SUBSCRIBER ? l4_word0 : l4_word1;
-    case (protocol)
-      8'd6:    old_l4_checksum = tcp_checksum;
-      8'd17:   old_l4_checksum = udp_checksum;
-      default: old_l4_checksum = l4_word1;
-    endcase
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (state == COMPARE) begin
-      is_broadcast_mac <= &dest_mac;
-      is_multicast_mac <= dest_mac[40];
-      is_own_mac       <= dest_mac == port_config.port_mac;
-      is_ipv4          <= ether_type == 16'h0800 && version == 4'd4;
-      has_options      <= ihl != 4'd5;
-      header_bad       <= fold16(header_sum) != 16'hFFFF || total_length < 16'd20 ||
-                          total_length > 16'(MAX_FRAME_BYTES - 14);
-      fragment         <= more_fragments || fragment_offset != '0;
-      is_broadcast_ip  <= &dest_addr;
-      is_multicast_ip  <= dest_addr[31:28] == 4'hE;
-      ttl_expired      <= ttl < 8'd2;
-      source_allowed   <= ((source_addr ^ port_config.sub_prefix) & port_config.sub_mask) == '0;
-      to_gateway       <= dest_addr == port_config.port_gateway;
-      for (int a = 0; a < NUM_EXT_ADDR; a++)
-        ext_match[a] <= dest_addr == ext_addr[a];
-      is_tcp           <= protocol == 8'd6;
-      is_udp           <= protocol == 8'd17;
-      is_icmp          <= protocol == 8'd1;
-      icmp_type        <= l4_word0[15:8];
-      tcp_short        <= total_length < 16'd38;
-      udp_short        <= total_length < 16'd28;
-      icmp_short       <= total_length < 16'd28;
-      frame_length     <= total_length < 16'(MIN_FRAME_BYTES - 14) ? 11'(MIN_FRAME_BYTES)
-                                                                    : 11'(total_length + 16'd14);
-
-      // Fold the TTL decrement in as 0xFEFF, the ones' complement of 0x0100.
-      ip_sum <= 20'(inverse_checksum) + 20'h0FEFF + 20'(inverse_addr_high) + 20'(inverse_addr_low);
-      if (protocol == 8'd1)
-        l4_sum <= 20'(inverse_l4_checksum) + 20'(inverse_port);
-      else
-        l4_sum <= 20'(inverse_l4_checksum) + 20'(inverse_addr_high) + 20'(inverse_addr_low) +
-                  20'(inverse_port);
-    end
-  end
+  assign is_broadcast_mac = broadcast_high && broadcast_low;
+  assign is_own_mac       = own_high && own_low;
+  assign header_bad       = fold16(header_sum) != 16'hFFFF || length_small || length_large;
+  assign is_broadcast_ip  = broadcast_ip_high && broadcast_ip_low;
+  assign to_gateway       = gateway_high && gateway_low;
+  assign ext_match        = ext_high & ext_low;
+  assign icmp_query       = is_icmp && icmp_type == (SUBSCRIBER ? 8'd8 : 8'd0);
+  assign icmp_error       = icmp_type == 8'd3 || icmp_type == 8'd4 || icmp_type == 8'd5 ||
+                            icmp_type == 8'd11 || icmp_type == 8'd12;
 
   always_comb begin
     ext_index = 2'd0;
@@ -235,26 +217,16 @@ module parser
         ext_index = 2'(a);
   end
 
-  // apply the checks in order
-  logic           host, lookup, length_rule;
-  exception_t     reason;
-  outcome_t       drop;
-  logic           icmp_query;
-  logic           icmp_error;
-
   always_comb begin
     host        = 1'b0;
     lookup      = 1'b0;
     length_rule = 1'b0;
     reason      = EXC_NONE;
     drop        = OUT_NONE;
-    icmp_query  = is_icmp && icmp_type == (SUBSCRIBER ? 8'd8 : 8'd0);
-    icmp_error  = icmp_type == 8'd3 || icmp_type == 8'd4 || icmp_type == 8'd5 ||
-                  icmp_type == 8'd11 || icmp_type == 8'd12;
 
     if (is_broadcast_mac) begin
       host = 1'b1; reason = EXC_BROADCAST;
-    end else if (is_multicast_mac) begin
+    end else if (multicast_mac) begin
       host = 1'b1; reason = EXC_MULTICAST;
     end else if (!is_own_mac) begin
       drop = OUT_NOT_FOR_BOX;
@@ -270,7 +242,7 @@ module parser
         host = 1'b1; reason = EXC_FRAGMENT;
       end else if (is_broadcast_ip) begin
         host = 1'b1; reason = EXC_BROADCAST;
-      end else if (is_multicast_ip) begin
+      end else if (multicast_ip) begin
         host = 1'b1; reason = EXC_MULTICAST;
       end else if (ttl_expired) begin
         host = 1'b1; reason = EXC_TTL;
@@ -283,7 +255,7 @@ module parser
       end else if (!SUBSCRIBER && is_icmp && icmp_type == 8'd8) begin
         host = 1'b1; reason = EXC_TO_BOX;
       end else if (is_tcp || is_udp) begin
-        if ((is_tcp && tcp_short) || (is_udp && udp_short))
+        if ((is_tcp && tcp_short) || (is_udp && short_8))
           drop = OUT_MALFORMED;
         else
           lookup = 1'b1;
@@ -292,7 +264,7 @@ module parser
           host = 1'b1; reason = EXC_ICMP_ERROR;
         end else if (!icmp_query) begin
           host = 1'b1; reason = EXC_ICMP_OTHER;
-        end else if (icmp_short) begin
+        end else if (short_8) begin
           drop = OUT_MALFORMED;
         end else begin
           lookup = 1'b1;
@@ -303,15 +275,19 @@ module parser
     end
   end
 
-  // build the result
+  // build the key and the checksum terms
   logic [31:0] key_addr;
   logic [15:0] key_port;
   proto_t      key_proto;
   l4_kind_t    l4_kind;
+  logic [15:0] inverse_high, inverse_low, inverse_port, inverse_checksum, inverse_icmp_checksum;
 
   always_comb begin
-    key_addr  = SUBSCRIBER ? source_addr : dest_addr;
-    key_port  = old_port;
+    key_addr = SUBSCRIBER ? source_addr : dest_addr;
+    if (is_icmp)
+      key_port = l4_word2;
+    else
+      key_port = SUBSCRIBER ? l4_word0 : l4_word1;
     if (is_tcp)
       key_proto = PROTO_TCP;
     else if (is_udp)
@@ -327,6 +303,12 @@ module parser
     else
       l4_kind = L4_NONE;
   end
+
+  assign inverse_high          = ~key_addr[31:16];
+  assign inverse_low           = ~key_addr[15:0];
+  assign inverse_port          = ~key_port;
+  assign inverse_checksum      = ~header_checksum;
+  assign inverse_icmp_checksum = ~l4_word1;
 
   always_ff @(posedge core_clk) begin
     if (state == DECIDE) begin
@@ -345,9 +327,15 @@ module parser
       result.key_proto   <= key_proto;
       result.key_index   <= ext_index;
       result.l4_kind     <= l4_kind;
-      result.udp_zero    <= is_udp && udp_checksum == '0;
-      result.ip_partial  <= fold16(ip_sum);
-      result.l4_partial  <= fold16(l4_sum);
+
+      // Fold the TTL decrement in as 0xFEFF, the ones' complement of 0x0100.
+      result.ip_partial <= 18'(inverse_checksum) + 18'h0FEFF + 18'(inverse_high) + 18'(inverse_low);
+
+      // The TCP and UDP checksums lie beyond the header words and are patched in flight.
+      if (is_icmp)
+        result.l4_partial <= 18'(inverse_icmp_checksum) + 18'(inverse_port);
+      else
+        result.l4_partial <= 18'(inverse_high) + 18'(inverse_low) + 18'(inverse_port);
     end
   end
 

@@ -35,13 +35,15 @@ module ingress_model
   logic [7:0]    queue_data [QUEUE][MAXLEN];
   int            queue_length [QUEUE];
   frame_status_t queue_status [QUEUE];
-  int            queue_pace [QUEUE];        // cycles per word
+  int            queue_pace [QUEUE];        // tenths of a cycle per word
   int            queue_write = 0;
   int            queue_read = 0;
 
-  // timing of the crossing
+  // timing of the crossing, and the gap before each frame (preamble, SFD and interframe gap)
   int            write_count_lag = 3;
+  int            header_lag = 3;
   int            status_lag = 4;
+  int            gap_words = 5;
 
   // observations
   int            discarded = 0;
@@ -61,6 +63,7 @@ module ingress_model
   logic          slot_header_taken [4];
   logic          slot_status_taken [4];
   longint        slot_status_time [4];
+  longint        slot_header_time [4];
   int            slot_frame [4];
 
   logic [10:0]   write_pointer = '0;
@@ -89,7 +92,7 @@ module ingress_model
 
   // core side outputs
   assign header_valid     = slot_busy[parse_slot] && slot_header_published[parse_slot] &&
-                            !slot_header_taken[parse_slot];
+                            !slot_header_taken[parse_slot] && cycle >= slot_header_time[parse_slot];
   assign header_slot      = parse_slot;
   assign header_start     = slot_start[parse_slot];
   assign header_read_data = header_memory[header_read_slot][header_read_word];
@@ -106,10 +109,17 @@ module ingress_model
   int          word_index;
   int          frame_words;
   int          pace_count;
+  int          gap_count = 0;
   logic [1:0]  frame_slot;
   logic        truncated;
   logic [31:0] new_data;
   frame_status_t closing;
+  int          closing_pace;
+
+  // cycles of the gap after a frame at its own pace
+  function automatic int pace_gap(input int pace);
+    return (gap_words * pace + 9) / 10;
+  endfunction
 
   function automatic logic [31:0] data_word(input int frame, input int index);
     logic [31:0] w;
@@ -174,7 +184,9 @@ module ingress_model
     end
 
     // write frames
-    if (frame_index < 0 && queue_read != queue_write) begin
+    if (frame_index < 0 && gap_count > 0) begin
+      gap_count = gap_count - 1;
+    end else if (frame_index < 0 && queue_read != queue_write) begin
       if (slot_busy[next_slot]) begin
         discarded = discarded + 1;
         queue_read = queue_read + 1;
@@ -196,9 +208,9 @@ module ingress_model
         frame_first_cycle[frame_index]    = cycle;
       end
     end else if (frame_index >= 0) begin
-      pace_count = pace_count + 1;
+      pace_count = pace_count + 10;
       if (pace_count >= queue_pace[frame_index]) begin
-        pace_count = 0;
+        pace_count = pace_count - queue_pace[frame_index];
         if (word_index < frame_words && 11'(write_pointer - read_pointer) >= 11'd1023)
           truncated = 1'b1;
         if (word_index < frame_words && !truncated) begin
@@ -209,11 +221,14 @@ module ingress_model
             header_memory[frame_slot][word_index] = new_data;
           write_pointer = write_pointer + 11'd1;
           word_index    = word_index + 1;
-          if (word_index == 14)
+          if (word_index == HEADER_READY_WORDS) begin
             slot_header_published[frame_slot] = 1'b1;
+            slot_header_time[frame_slot]      = cycle + longint'(header_lag);
+          end
         end else begin
           // close the frame
           closing = queue_status[frame_index];
+          closing_pace = queue_pace[frame_index];
           if (truncated) begin
             closing.good     = 1'b0;
             closing.overflow = 1'b1;
@@ -222,18 +237,21 @@ module ingress_model
           memory[write_pointer[9:0]]  = {FLAGS_END, 32'(slot_status[frame_slot])};
           written[write_pointer[9:0]] = 1'b1;
           write_pointer = write_pointer + 11'd1;
+          if (!slot_header_published[frame_slot])
+            slot_header_time[frame_slot] = cycle + longint'(header_lag);
           slot_header_published[frame_slot] = 1'b1;
           slot_status_published[frame_slot] = 1'b1;
           slot_status_time[frame_slot]      = cycle + longint'(status_lag);
           frame_end_cycle[frame_index]      = cycle;
           queue_read  = queue_read + 1;
           frame_index = -1;
+          gap_count   = pace_gap(closing_pace);
         end
       end
     end
   end
 
-  // add a frame to the list
+  // add a frame to the list, paced in tenths of a cycle per word
   task automatic push(input int length, input frame_status_t frame_status, input int pace);
     int entry;
     entry = queue_write % QUEUE;
@@ -244,7 +262,7 @@ module ingress_model
   endtask
 
   function automatic logic idle();
-    return frame_index < 0 && queue_read == queue_write;
+    return frame_index < 0 && queue_read == queue_write && gap_count == 0;
   endfunction
 
 endmodule

@@ -125,10 +125,11 @@ module lane_tb;
   logic [21:0]     host_tag;
 
   // fabric
-  logic [NUM_SOURCES-1:0]       source_request, source_grant, source_drop, source_valid;
+  logic [NUM_SOURCES-1:0]       source_request, source_grant, source_drop;
   logic [NUM_SOURCES-1:0][3:0]  source_sink;
   logic [NUM_SOURCES-1:0][11:0] source_words;
-  buf_word_t [NUM_SOURCES-1:0]  source_word;
+  logic [WORD_SOURCES-1:0]      source_valid, source_slot;
+  buf_word_t [WORD_SOURCES-1:0] source_word;
   logic [NUM_SINKS-1:0][11:0]   sink_free_words;
   logic [NUM_SINKS-1:0]         sink_ready;
   logic [NUM_SINKS-1:0]         sink_write_valid;
@@ -136,10 +137,11 @@ module lane_tb;
 
   lane_event_t sub_events, prov_events;
 
-  logic [1:0]        sub_request, prov_request, sub_valid, prov_valid;
+  logic [1:0]        sub_request, prov_request;
+  logic              sub_valid, prov_valid, sub_slot, prov_slot;
   logic [1:0][3:0]   sub_sink, prov_sink;
   logic [1:0][11:0]  sub_words, prov_words;
-  buf_word_t [1:0]   sub_word, prov_word;
+  buf_word_t         sub_word, prov_word;
 
   lane #(.LANE(SUB_LANE)) sub_lane (
     .core_clk (clk), .core_rst (rst),
@@ -162,7 +164,7 @@ module lane_tb;
     .neighbour_resp_mac ('0),
     .source_request (sub_request), .source_sink (sub_sink),
     .source_words (sub_words), .source_grant (source_grant[1:0]), .source_drop (source_drop[1:0]),
-    .source_valid (sub_valid), .source_word (sub_word),
+    .source_valid (sub_valid), .source_slot (sub_slot), .source_word (sub_word),
     .events (sub_events)
   );
 
@@ -187,7 +189,7 @@ module lane_tb;
     .neighbour_resp_hit (neighbour_resp_hit), .neighbour_resp_mac (neighbour_resp_mac),
     .source_request (prov_request), .source_sink (prov_sink),
     .source_words (prov_words), .source_grant (source_grant[9:8]), .source_drop (source_drop[9:8]),
-    .source_valid (prov_valid), .source_word (prov_word),
+    .source_valid (prov_valid), .source_slot (prov_slot), .source_word (prov_word),
     .events (prov_events)
   );
 
@@ -203,8 +205,8 @@ module lane_tb;
   fabric switch_fabric (
     .core_clk (clk), .core_rst (rst),
     .source_request (source_request), .source_sink (source_sink), .source_words (source_words),
-    .source_grant (source_grant), .source_drop (source_drop), .source_valid (source_valid),
-    .source_word (source_word),
+    .source_grant (source_grant), .source_drop (source_drop),
+    .word_valid (source_valid), .word_slot (source_slot), .word_data (source_word),
     .sink_free_words (sink_free_words), .sink_ready (sink_ready),
     .sink_write_valid (sink_write_valid), .sink_write_word (sink_write_word)
   );
@@ -219,8 +221,9 @@ module lane_tb;
   assign source_request = {inject_request, 6'd0, prov_request, 6'd0, sub_request};
   assign source_sink    = {inject_sink, 24'd0, prov_sink, 24'd0, sub_sink};
   assign source_words   = {inject_words, 72'd0, prov_words, 72'd0, sub_words};
-  assign source_valid   = {inject_valid, 6'd0, prov_valid, 6'd0, sub_valid};
-  assign source_word    = {inject_word, 216'd0, prov_word, 216'd0, sub_word};
+  assign source_valid   = {inject_valid, 3'd0, prov_valid, 3'd0, sub_valid};
+  assign source_slot    = {1'b0, 3'd0, prov_slot, 3'd0, sub_slot};
+  assign source_word    = {inject_word, 108'd0, prov_word, 108'd0, sub_word};
 
   // egress sinks
   int          sink_room [NUM_SINKS];
@@ -231,6 +234,10 @@ module lane_tb;
   logic [31:0] received_start [NUM_SINKS][FRAMES];
   longint      received_first_cycle [NUM_SINKS][FRAMES];
   longint      received_end_cycle [NUM_SINKS][FRAMES];
+  longint      received_ready_cycle [NUM_SINKS][FRAMES];   // the transmitter may start
+  logic        received_complete [NUM_SINKS][FRAMES];
+  int          received_words [NUM_SINKS];
+  logic        ready_seen [NUM_SINKS];
   int          received_count [NUM_SINKS];
   logic        receiving [NUM_SINKS];
   int          received_bytes [NUM_SINKS];
@@ -268,6 +275,9 @@ module lane_tb;
           received_start[k][f] = sink_write_word[k].data;
           received_length[k][f] = int'(sink_write_word[k].data[11:0]);
           received_first_cycle[k][f] = cycle;
+          received_complete[k][f] = sink_write_word[k].data[START_COMPLETE_BIT];
+          received_words[k] = 0;
+          ready_seen[k] = 1'b0;
         end else if (!receiving[k]) begin
           $display("ERROR sink %0d: word outside a frame", k);
           format_errors++;
@@ -279,9 +289,23 @@ module lane_tb;
           end
           received_good[k][f] = sink_write_word[k].data[31];
           received_end_cycle[k][f] = cycle;
+          if (!ready_seen[k])
+            received_ready_cycle[k][f] = cycle;
+          if (received_complete[k][f] && !received_good[k][f]) begin
+            $display("ERROR sink %0d: a frame marked complete ended bad", k);
+            format_errors++;
+          end
           received_count[k] = received_count[k] + 1;
           receiving[k] = 1'b0;
         end else if (sink_write_word[k].flags == FLAGS_DATA) begin
+          // The transmitter starts after one data word of a complete frame, else after the
+          // end word or 16 data words of a frame over 64 bytes.
+          received_words[k] = received_words[k] + 1;
+          if (!ready_seen[k] && (received_complete[k][f] ||
+                                 (received_length[k][f] > 64 && received_words[k] == 16))) begin
+            ready_seen[k] = 1'b1;
+            received_ready_cycle[k][f] = cycle;
+          end
           word_data = sink_write_word[k].data;
           for (int b = 0; b < 4; b++) begin
             if (received_bytes[k] < MAXLEN)
@@ -618,8 +642,13 @@ module lane_tb;
       frame[i] = work[i];
   endtask
 
-  // send the frame to a lane
+  // send the frame to a lane, at a whole number of cycles per word
   task automatic send(input int lane_number, input frame_status_t status_word, input int pace);
+    send_paced(lane_number, status_word, pace * 10);
+  endtask
+
+  // send the frame at a pace in tenths of a cycle per word (24 is 1 Gb/s at 75 MHz)
+  task automatic send_paced(input int lane_number, input frame_status_t status_word, input int pace);
     int entry;
     if (lane_number == SUB_LANE) begin
       entry = sub_ingress.queue_write % 64;
@@ -781,7 +810,9 @@ module lane_tb;
         for (int e = 0; e < expected_count[k] && !found; e++) begin
           logic same;
           same = !expected_matched[k][e] && expected_length[k][e] == received_length[k][f] &&
-                 expected_good[k][e] == received_good[k][f] && expected_start[k][e] == received_start[k][f];
+                 expected_good[k][e] == received_good[k][f] &&
+                 (expected_start[k][e] & ~(32'd1 << START_COMPLETE_BIT)) ==
+                 (received_start[k][f] & ~(32'd1 << START_COMPLETE_BIT));
           if (same && expected_good[k][e])
             for (int i = 0; i < expected_length[k][e]; i++)
               if (expected_data[k][e][i] !== received_data[k][f][i])
@@ -804,6 +835,8 @@ module lane_tb;
                 end
         end
         check_error(found, $sformatf("sink %0d frame %0d matches no expected frame", k, f));
+        if (k == HOST_SINK)
+          check_error(received_complete[k][f], $sformatf("host frame %0d not marked complete", f));
         if (received_good[k][f] && k != HOST_SINK)
           verify_received(k, f);
       end
@@ -909,6 +942,40 @@ module lane_tb;
     inject_valid = 1'b0;
   endtask
 
+  // The own latency of a 64-byte frame must stay under 984 ns (Budgets, latency of a 64-byte
+  // frame). Less 512 ns on the wire, 32 ns of receive pipeline, 24 ns of egress pointer
+  // crossing and 88 ns of transmit start, preamble and output, 328 ns remain from the last
+  // ingress word written to the egress buffer holding enough for the transmitter to start.
+  localparam int LATENCY_TARGET = 24;
+
+  task automatic check_latency(input string name, input int sink, input int f, input longint ingress_end);
+    longint first, ready;
+    if (received_count[sink] <= f) begin
+      check_error(1'b0, $sformatf("%s: frame not received", name));
+      return;
+    end
+    first = received_first_cycle[sink][f] - ingress_end;
+    ready = received_ready_cycle[sink][f] - ingress_end;
+    $display("  %s: first egress word %0d cycles, transmit start %0d cycles after the last ingress word (target %0d)%s",
+             name, first, ready, LATENCY_TARGET, received_complete[sink][f] ? ", complete" : "");
+    check_error(ready <= longint'(LATENCY_TARGET), $sformatf("%s: %0d cycles, over %0d", name, ready, LATENCY_TARGET));
+  endtask
+
+  // expect the frame that hold_sink sent
+  longint hold_end;
+
+  task automatic expect_held_frame(input int sink, input int words);
+    int e;
+    e = expected_count[sink];
+    for (int i = 0; i < words * 4; i++)
+      expected_data[sink][e][i] = (i % 4 == 2) ? 8'((i / 4) >> 8) : (i % 4 == 3) ? 8'(i / 4) : 8'h00;
+    expected_length[sink][e]  = words * 4;
+    expected_good[sink][e]    = 1'b1;
+    expected_start[sink][e]   = {20'd0, 12'(words * 4)};
+    expected_matched[sink][e] = 1'b0;
+    expected_count[sink]      = e + 1;
+  endtask
+
   // record which slot took the first frame of flow Q
   int slot_of_a = -1;
 
@@ -918,6 +985,7 @@ module lane_tb;
 
   // tests
   int b_udp, b_tcp, b_icmp, b_flow_q, b_flow_r, b_in_udp, b_in_tcp, b_in_icmp, b_in_other;
+  int b_in_long, b_in_long_same;
 
   initial begin
     frame_status_t bad;
@@ -937,6 +1005,8 @@ module lane_tb;
     b_in_tcp   = add_binding(HOST_C, 16'd7001, PROTO_TCP, 2'd0, 16'd42001, 2'd1);
     b_in_icmp  = add_binding(HOST_A, 16'd0099, PROTO_ICMP, 2'd0, 16'd42002, 2'd0);
     b_in_other = add_binding(HOST_B, 16'd7002, PROTO_UDP, 2'd0, 16'd42003, 2'd2);
+    b_in_long      = add_binding(HOST_A, 16'd7003, PROTO_UDP, 2'd0, 16'd42004, 2'd2);
+    b_in_long_same = add_binding(HOST_C, 16'd7004, PROTO_UDP, 2'd0, 16'd42005, 2'd1);
     add_neighbour(HOST_A, 1'b0, 1'b1);
     add_neighbour(HOST_C, 1'b1, 1'b1);
 
@@ -1098,36 +1168,139 @@ module lane_tb;
     check_error(slot_of_a == 1, "A did not wait in slot 1");
     verdict("two_slot_order");
 
-    // A 64-byte frame may spend 0.98 us in the box, less 512 ns arriving and about 100 ns
-    // leaving, so its end word must reach the egress 27 core cycles after its last word.
-    start_test("short_behind_long");
+    // A, B and C of one flow: A waits for a busy sink, B turns bad and is dropped, C must still follow A
+    start_test("order_after_drop");
+    snapshot();
+    fork
+      begin
+        hold_sink(5, 300, 3);
+        hold_end = cycle;
+      end
+      begin
+        repeat (10) @(posedge clk);
+        // A long store-and-forward frame holds slot 0, so A waits in slot 1 and C can take slot 0.
+        option_fragment = 16'h2000;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1400);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_host(SUB_LANE, EXC_FRAGMENT);
+        default_options();
+        option_payload_word = 16'hA000;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+        send(SUB_LANE, good_status(frame_length), 2);
+        expect_forward(b_flow_q, 1'b1, 1'b1);
+        option_payload_word = 16'hB000;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+        bad = '0;
+        bad.fcs_error = 1'b1;
+        bad.length = 12'(frame_length);
+        send(SUB_LANE, bad, 2);
+        option_payload_word = 16'hC000;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+        send(SUB_LANE, good_status(frame_length), 2);
+        expect_forward(b_flow_q, 1'b1, 1'b1);
+      end
+    join
+    expect_held_frame(5, 300);
+    finish_test();
+    check_error(received_count[5] == 3 && received_data[5][1][42] == 8'hA0 && received_data[5][2][42] == 8'hC0,
+                "C passed A after B was dropped");
+    check_error(sub_delta(ev_drop_fcs()) == 1, "FCS drop count");
+    verdict("order_after_drop");
+
+    // a frame waiting for a busy sink holds no descriptor of the frames behind it
+    start_test("descriptors_any_order");
+    snapshot();
+    fork
+      begin
+        hold_sink(5, 380, 4);
+        hold_end = cycle;
+      end
+      begin
+        repeat (10) @(posedge clk);
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+        send(SUB_LANE, good_status(frame_length), 2);
+        expect_forward(b_flow_q, 1'b1, 1'b1);
+        for (int n = 0; n < 24; n++) begin
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+          send_paced(SUB_LANE, good_status(frame_length), 24);
+          expect_forward(b_udp, 1'b1, 1'b1);
+        end
+      end
+    join
+    expect_held_frame(5, 380);
+    finish_test();
+    check_error(received_count[4] == 24 && received_end_cycle[4][23] < hold_end,
+                "frames behind the waiting frame did not leave before it");
+    check_error(received_count[5] == 2 && received_first_cycle[5][1] > hold_end, "waiting frame lost");
+    check_error(sub_ingress.discarded == 0, "ingress discarded frames");
+    $display("  24 frames left by cycle %0d, the sink was released at cycle %0d", received_end_cycle[4][23], hold_end);
+    verdict("descriptors_any_order");
+
+    // latency of a 64-byte frame on an established binding at 1 Gb/s (2.4 cycles per word)
+    start_test("latency_alone_provider");
     snapshot();
     e = prov_ingress.queue_write % 64;
     build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send(PROV_LANE, good_status(frame_length), 2);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
     expect_forward(b_in_tcp, 1'b0, 1'b1);
-    wait_idle();
-    check_error(received_count[1] == 1 && received_end_cycle[1][0] - prov_ingress.frame_end_cycle[e] <= 27,
-                "64-byte frame alone over 27 cycles after its last word");
-    $display("  64-byte frame alone left %0d cycles after its last word arrived",
-             received_end_cycle[1][0] - prov_ingress.frame_end_cycle[e]);
+    finish_test();
+    check_latency("provider lane alone", 1, 0, prov_ingress.frame_end_cycle[e]);
+    verdict("latency_alone_provider");
+
+    start_test("latency_alone_subscriber");
+    snapshot();
+    e = sub_ingress.queue_write % 64;
+    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+    send_paced(SUB_LANE, good_status(frame_length), 24);
+    expect_forward(b_udp, 1'b1, 1'b1);
+    finish_test();
+    check_latency("subscriber lane alone", 4, 0, sub_ingress.frame_end_cycle[e]);
+    verdict("latency_alone_subscriber");
+
+    // behind a 1,518-byte cut-through frame to another egress port
+    start_test("latency_behind_long_other_sink");
+    snapshot();
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42004, 1476);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_in_long, 1'b0, 1'b1);
+    e = prov_ingress.queue_write % 64;
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_in_tcp, 1'b0, 1'b1);
+    finish_test();
+    check_latency("behind a long frame to another port", 1, 0, prov_ingress.frame_end_cycle[e]);
+    verdict("latency_behind_long_other_sink");
+
+    // behind a 1,518-byte cut-through frame to the same egress port
+    start_test("latency_behind_long_same_sink");
+    snapshot();
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42005, 1476);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_in_long_same, 1'b0, 1'b1);
+    e = prov_ingress.queue_write % 64;
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_in_tcp, 1'b0, 1'b1);
+    finish_test();
+    check_latency("behind a long frame to the same port", 1, 1, prov_ingress.frame_end_cycle[e]);
+    verdict("latency_behind_long_same_sink");
+
+    // behind a 1,518-byte store-and-forward frame to the host, which shares the read port
+    start_test("short_behind_long");
+    snapshot();
     option_fragment = 16'h2000;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 1472);
-    send(PROV_LANE, good_status(frame_length), 2);
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 1476);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
     expect_host(PROV_LANE, EXC_FRAGMENT);
     default_options();
     e = prov_ingress.queue_write % 64;
     build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send(PROV_LANE, good_status(frame_length), 2);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
     expect_forward(b_in_tcp, 1'b0, 1'b1);
     finish_test();
-    check_error(received_count[8] == 1 && received_count[1] == 2 &&
-                received_end_cycle[1][1] < received_end_cycle[8][0], "short frame waited for the long frame");
-    check_error(received_count[1] == 2 && received_end_cycle[1][1] - prov_ingress.frame_end_cycle[e] <= 27,
-                "64-byte frame behind the long frame over 27 cycles after its last word");
-    $display("  64-byte frame behind it left %0d cycles after its last word arrived, long frame done %0d cycles later",
-             received_end_cycle[1][1] - prov_ingress.frame_end_cycle[e],
-             received_end_cycle[8][0] - received_end_cycle[1][1]);
+    check_error(received_count[8] == 1 && received_count[1] == 1 &&
+                received_end_cycle[1][0] < received_end_cycle[8][0], "short frame waited for the long frame");
+    check_latency("behind a long frame to the host", 1, 0, prov_ingress.frame_end_cycle[e]);
     verdict("short_behind_long");
 
     // UDP checksum zero stays zero; a computed zero is sent as 0xFFFF

@@ -4,6 +4,7 @@ LANE_BUILD := $(BUILD)/lane
 
 LANE_RTL := rtl/pkg/cgnat_pkg.sv \
             rtl/pkg/h3_tables_pkg.sv \
+            rtl/bridge/reg_pkg.sv \
             rtl/lane/lane_pkg.sv \
             rtl/lane/parser.sv \
             rtl/lane/descriptor_queue.sv \

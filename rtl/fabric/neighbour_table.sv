@@ -22,7 +22,12 @@ module neighbour_table
   input  logic [9:0]                   host_index,
   input  logic                         host_entry_valid,
   input  logic [47:0]                  host_mac,
-  input  logic [21:0]                  host_tag
+  input  logic [21:0]                  host_tag,
+
+  // host reads, answered two cycles later
+  input  logic                         host_read,
+  output logic                         host_read_valid,
+  output reg_pkg::neighbour_entry_t    host_read_entry
 );
 
   localparam int RW = $clog2(REQUESTERS);
@@ -100,16 +105,43 @@ module neighbour_table
     out1 <= bypass1 ? bypass_entry : data1;
   end
 
+  logic [70:0] host_data0, host_data1;
+  logic        host_read_bank;
+  logic        host_read_pending;
+
+  always_ff @(posedge core_clk)
+    data0 <= bank0[index0];
+
   always_ff @(posedge core_clk) begin
     if (host_write && !host_bank)
       bank0[host_index] <= entry_written;
-    data0 <= bank0[index0];
+    host_data0 <= bank0[host_index];
   end
+
+  always_ff @(posedge core_clk)
+    data1 <= bank1[index1];
 
   always_ff @(posedge core_clk) begin
     if (host_write && host_bank)
       bank1[host_index] <= entry_written;
-    data1 <= bank1[index1];
+    host_data1 <= bank1[host_index];
+  end
+
+  // answer a host read from the port-B data
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      host_read_pending <= 1'b0;
+      host_read_valid   <= 1'b0;
+    end else begin
+      host_read_pending <= host_read;
+      host_read_valid   <= host_read_pending;
+    end
+    if (host_read) host_read_bank <= host_bank;
+    if (host_read_pending) begin
+      host_read_entry.valid <= host_read_bank ? host_data1[70]    : host_data0[70];
+      host_read_entry.tag   <= host_read_bank ? host_data1[69:48] : host_data0[69:48];
+      host_read_entry.mac   <= host_read_bank ? host_data1[47:0]  : host_data0[47:0];
+    end
   end
 
   // A read meeting a host write to the same entry returns undefined data in the

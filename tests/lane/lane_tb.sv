@@ -193,13 +193,17 @@ module lane_tb;
     .events (prov_events)
   );
 
+  logic                      host_read_valid;
+  reg_pkg::neighbour_entry_t host_read_entry;
+
   neighbour_table neighbours (
     .core_clk (clk), .core_rst (rst),
     .request_valid ({3'b000, neighbour_valid}), .request_addr ({96'd0, neighbour_addr}),
     .request_ready (neighbour_ready), .response_valid (neighbour_resp_valid),
     .response_hit (neighbour_resp_hit), .response_mac (neighbour_resp_mac),
     .host_write (host_write), .host_bank (host_bank), .host_index (host_index),
-    .host_entry_valid (host_entry_valid), .host_mac (host_mac), .host_tag (host_tag)
+    .host_entry_valid (host_entry_valid), .host_mac (host_mac), .host_tag (host_tag),
+    .host_read (1'b0), .host_read_valid (host_read_valid), .host_read_entry (host_read_entry)
   );
 
   fabric switch_fabric (

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# Counterexample trace to table test case
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIRED = re.compile(r'^(?:Rule "([^"]+)"(?:, (.*))? fired\.|Startstate \d+ fired\.)$')
+ERROR = re.compile(r"error trace for the error:\s*\n\s*\n?\s*(.+)")
+
+# pipeline rules, one clock edge per "port-A reads and clock edge"
+PIPELINE = {
+    "engine writes record for insert": "engine insert K{k} port=P{p} rec=R{r}",
+    "engine commits": "engine commit bank={b}",
+    "engine writes external slot late": "engine commit-external",
+    "engine fails insert": "engine insert-fail",
+    "engine starts move": "engine move-first bank={b} bucket={i}",
+    "engine finishes move": "engine move-second",
+    "engine clears slots for delete": "engine delete K{k}",
+    "engine releases port": "engine release",
+    "engine frees record": "engine free rec=R{r}",
+    "scanner reads activity": "scanner read",
+    "epoch advances": "scanner epoch",
+    "pipeline takes lookup": "int lookup K{k} expect=lin",
+}
+
+# message-model rules, one step each
+MESSAGES = {
+    "outbound lane sends lookup": "int lookup K{k} expect=lin",
+    "inbound lane sends lookup": "ext lookup P{p} expect=lin",
+    "pipeline reads first record": "{lane} read-record",
+    "pipeline reads second record": "{lane} read-record",
+    "outbound lane sends insert": "engine insert K{k}",
+    "host sends delete": "host delete K{k}",
+    "insert takes port and record": "engine allocate port=P{p} rec=R{r}",
+    "insert moves internal slot": "engine move-first index=int bank={b} bucket={i}",
+    "insert moves external slot": "engine move-first index=ext bank={b} bucket={i}",
+    "insert clears poisoned internal victim": "engine clear-victim index=int bank={b} bucket={i}",
+    "insert clears poisoned external victim": "engine clear-victim index=ext bank={b} bucket={i}",
+    "insert finishes move": "engine move-second",
+    "insert commits": "engine commit int-bank={ib} ext-bank={xb}",
+    "insert writes external slot late": "engine commit-external",
+    "insert fails without slot": "engine insert-fail",
+    "insert fails without port or record": "engine insert-fail",
+    "scanner deletes idle record": "scanner delete rec=R{r}",
+    "scanner finds uncorrectable record": "scanner poison rec=R{r}",
+    "double-bit error in a live record": "inject uncorrectable rec=R{r}",
+    "engine takes poison report": "engine poison-report",
+    "delete clears slots": "engine delete-clear",
+    "delete releases port": "engine release",
+    "delete ends": None,
+    "quarantine ends": "engine free rec=R{r}",
+    "sweep row": "engine sweep-row",
+    "engine takes insert": None,
+    "engine takes host delete": None,
+}
+
+
+def parse_params(text):
+    params = {}
+    for part in (text or "").split(", "):
+        if ": " in part:
+            key, value = part.split(": ", 1)
+            params[key.strip()] = value.strip()
+    return params
+
+
+def convert(log_text, model):
+    lines = []
+    cycle = 0
+    last = 0
+    for raw in log_text.splitlines():
+        match = FIRED.match(raw.strip())
+        if not match or match.group(1) is None:
+            continue
+        rule, params = match.group(1), parse_params(match.group(2))
+        last = cycle + (0 if model == "pipeline" else 1)
+        if model == "pipeline":
+            if rule == "port-A reads and clock edge":
+                if any(params.get(g, "0") != "0" for g in ("g0", "g1", "gp")):
+                    lines.append(f"{cycle} int undefined-read {params['g0']} {params['g1']} "
+                                 f"{params['gp']}")
+                cycle += 1
+                continue
+            if rule in ("pipeline takes lookup", "pipeline takes no lookup") \
+                    and params.get("busy") == "true":
+                lines.append(f"{cycle} pool busy")
+            if rule in ("engine idles", "pipeline takes no lookup"):
+                continue
+            template = PIPELINE.get(rule)
+        else:
+            template = MESSAGES.get(rule, "?")
+            if template is None:
+                continue
+            params["lane"] = {"0": "int", "1": "ext"}.get(params.get("l", ""), "int")
+            cycle += 1
+        if template is None or template == "?":
+            sys.exit(f"error: no mapping for rule '{rule}'")
+        lines.append(f"{cycle} " + template.format(**params))
+    found = ERROR.search(log_text)
+    if not found:
+        sys.exit("error: log holds no counterexample")
+    return lines, found.group(1).strip(), last
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log")
+    parser.add_argument("model", choices=["pipeline", "messages"])
+    parser.add_argument("title")
+    args = parser.parse_args()
+
+    lines, message, last = convert(Path(args.log).read_text(errors="replace"), args.model)
+    print(f"# {args.title}")
+    print(f"# generated by model/trace_to_case.py from a {args.model}-model counterexample")
+    print(f"# the planted fault fails with: {message}")
+    unit = "cycle" if args.model == "pipeline" else "step"
+    print(f"# the check fails in {unit} {last}")
+    for line in lines:
+        print(line)
+
+
+if __name__ == "__main__":
+    main()

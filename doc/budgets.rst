@@ -1,11 +1,11 @@
 Budgets
 =======
 
-This section derives the main rates, sizes and margins for both speed grades. The figures come from
-``make doc-budgets``, which runs ``scripts/doc_budgets.py`` and prints every number used here. Stage
-latencies that depend on RTL not yet measured are marked as allowances, and the top-level test
-``test_four_lanes_latency`` measures the result. The figures were printed by ``make doc-budgets`` on
-2026-12-21.
+This section derives the main rates, sizes and margins for both speed grades. Every figure that is
+computed here is printed by ``make doc-budgets`` (``scripts/doc_budgets.py``), and the figures below
+were printed on 2026-12-21. Cycle counts of the lanes come from ``make lane-test`` and resource
+counts from the unit synthesis runs, each named where it is used. A figure marked as derived has not
+been measured on the whole design, because the top-level test has not been run yet.
 
 ============ ============ ============ =====================
 Grade        Core clock   Core period  Cycles per µs
@@ -19,12 +19,14 @@ Lookup rate
 
 A minimum frame occupies 84 bytes on the wire (64 bytes of frame, 8 of preamble and SFD and 12 of
 gap), which is 672 ns at 1 Gb/s. One port therefore carries 1.488 Mpps and eight ports need
-11.90 M lookups/s. Each index pipeline serves four lanes and accepts one lookup per cycle.
+11.90 M lookups/s. Each index pipeline serves four lanes. It accepts one lookup per cycle, and with
+every requester busy it completes 0.5 lookups per cycle, because the two pipelines take pool port A
+on alternate cycles (see :doc:`lookup`).
 
 ======================================= ============ ============
 Resource                                Grade 8      Grade 7
 ======================================= ============ ============
-Lookups per pipeline (5.95 M/s)         6.3 %        7.9 %
+Lookups per pipeline (5.95 M/s)         12.7 %       15.9 %
 Pool port A reads (11.90 M/s)           12.7 %       15.9 %
 Lane cycles per minimum frame           63.0         50.4
 Transfer slot, read port alone          3.00 Gb/s    2.40 Gb/s
@@ -33,7 +35,8 @@ Transfer slot, read port alternating    1.50 Gb/s    1.20 Gb/s
 
 A 60-byte frame moves as 17 words through the fabric, so a lane uses about a third of its read port
 at line rate on grade 7. Every transfer slot runs faster than the line even when the two slots of a
-lane alternate, so a transfer that is not paced by its ingress writer never starves its transmitter.
+lane alternate. A frame that starts complete therefore never starves its transmitter, which is what
+lets the transmitter start such a frame after two words.
 
 Insert rate
 -----------
@@ -70,44 +73,65 @@ which is the worst round-robin case when four provider lanes send to one subscri
 each. The three frames take 3 × 672 = 2,016 ns of the egress line, so the frame's own latency must
 stay under 984 ns.
 
-A 64-byte frame has fully arrived before its lookup returns, so cut-through does not shorten its own
-path. Its header is published when 14 words (56 bytes) are written, and the rest of the path is a
-chain of stages.
+A 64-byte frame is never sent by cut-through. It has at most 16 egress words still to arrive when
+its header is parsed at 40 bytes, so it waits for its good status and starts complete (see
+:doc:`lane`). The transmitter starts a complete frame once the start word and the two words after
+it are in the egress buffer (see :doc:`formats`). The lane part below is measured by
+``make lane-test`` from the cycle the frame's end word is written to the cycle the egress buffer
+holds its start word and one data word, and the core cycles until the second data word are added to
+it. The receive, crossing and transmit parts are allowances for the MAC, whose own tests do not
+measure them.
 
 ========================================== ========== ========== ==========
-Stage                                      Allowance  Grade 8    Grade 7
+Part                                       Cycles     Grade 8    Grade 7
 ========================================== ========== ========== ==========
-Header of 56 bytes on the wire             fixed      448 ns     448 ns
-Receive pipeline to the buffer             4 rx       32 ns      32 ns
-Header slot counter crossing               3 core     32 ns      40 ns
-Parse and lookup                           18 core    192 ns     240 ns
-Descriptor, sink request and grant         3 core     32 ns      40 ns
-Ingress read and 17 words into the egress  18 core    192 ns     240 ns
+Frame on the wire, with FCS                fixed      512 ns     512 ns
+Receive pipeline to the end word           4 rx       32 ns      32 ns
+Lane, provider, behind a long frame        23 core    245 ns     307 ns
 Egress pointer crossing                    3 tx       24 ns      24 ns
 Transmit start, preamble and SFD, output   11 tx      88 ns      88 ns
-Own latency, read port alone                          1,040 ns   1,152 ns
-Own latency, other slot of the lane busy              1,221 ns   1,379 ns
-With three frames ahead, other slot busy              3,237 ns   3,395 ns
+Own latency, six-cycle lookup                         901 ns     963 ns
+With three frames ahead                               2,917 ns   2,979 ns
 ========================================== ========== ========== ==========
 
-The 3 µs limit is not met on either grade with these allowances. The transmitter waits for the whole
-frame of a short frame, so the 17-word transfer stands in the path, and it doubles when the other
-slot of the lane is moving a long frame. The design review table lists this as an open finding. Two
-changes together bring the own latency under the limit:
+The lane figures of ``make lane-test`` (2026-12-21, Icarus, 75 MHz, ingress paced at 2.4 cycles per
+word) are 16 cycles on a subscriber lane alone, 20 on a provider lane alone or behind a 1,518-byte
+cut-through frame to either port, and 21 behind a 1,518-byte frame to the host. The second data word
+follows one cycle later when the slot runs alone, and two cycles later behind the frame to the host,
+whose slot alternates with it on the read port, which gives the 23 cycles above. The grade-8 column
+uses the same cycle counts. That is conservative, because at 93.75 MHz the tail of the frame takes
+four more core cycles to arrive while the header work runs ahead of it.
 
-* Start a frame after its first two words when its ingress copy was complete before the transfer
-  began. The transfer then outruns the transmitter on both grades, as shown above, so no underrun
-  can follow. This gives 880 ns on grade 8 and 952 ns on grade 7.
-* Publish the header when 10 words (40 bytes) are written, which holds every field of the lookup
-  key. This saves a further 128 ns, giving 752 ns and 824 ns, and 2,768 ns and 2,840 ns with three
-  frames ahead.
+These lane figures assume a lookup that answers six cycles after its request, as the lookup model
+of the lane testbench does. The lookup pipeline as built answers in 11 or 12 cycles (see
+:doc:`lookup`) and is being shortened. A provider lane's lookup and neighbour read return after the
+frame's status, so each further lookup cycle adds a cycle to its latency. A subscriber lane waits
+for the status anyway and has about eight cycles in hand. With a 12-cycle lookup the worst case
+becomes 29 cycles, which gives these derived figures.
 
-A 64-byte frame directly behind a 1,518-byte frame on the same ingress sees no extra delay on either
-egress. To another egress it uses the second transfer slot, which the row "other slot busy" covers.
-To the same egress the long frame leaves in cut-through at line rate and ends on the egress line
-about one own latency after its last byte arrived. The short frame arrives 160 ns after that byte
-(gap, preamble and SFD), and its own path takes longer than the long frame's remaining time, so it
-does not wait for the line.
+========================================== ========== ==========
+Worst case, 12-cycle lookup                Grade 8    Grade 7
+========================================== ========== ==========
+Own latency, 29 lane cycles                965 ns     1,043 ns
+With three frames ahead                    2,981 ns   3,059 ns
+Lane cycles that fit the 984 ns limit      30         24
+Longest lookup that keeps the limit        13 cycles  7 cycles
+========================================== ========== ==========
+
+Grade 8 meets the limit with a 19 ns margin. Grade 7 misses it by 59 ns with the lookup pipeline as
+built. It needs a lookup that answers within 7 cycles of its request, which leaves 8 ns, and at the
+six cycles of the model the margin is 21 ns.
+Starting a complete frame after the start word and one data word, as the lane testbench measures,
+would gain one or two core cycles and allow a 9-cycle lookup. The two lookup latencies are both
+counted from the accepted request, which has not been checked cycle by cycle against the lane
+testbench. These are derived figures. The top-level test ``test_four_lanes_latency`` measures the
+whole path and has not been run yet.
+
+A 64-byte frame directly behind a 1,518-byte frame on the same ingress is covered by the rows above
+for every sink of the long frame. A long frame to the same egress leaves in cut-through at line rate
+and ends on the egress line about one own latency after its last byte arrived. The short frame
+arrives 160 ns after that byte (gap, preamble and SFD) and its own path is longer than the long
+frame's remaining time, so it does not wait for the line.
 
 Buffers
 -------
@@ -130,12 +154,15 @@ slower egress then gains 25,000 bytes a second, which fills an empty subscriber 
 a provider egress in 0.16 s. After that, about 200 frames in a million are refused and counted, as
 in any switch that does not pause its sources.
 
-Ingress buffers, header slots and descriptors
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ingress buffers, reclaim queue and descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane reads far faster than the line writes, so receive clock tolerance does not matter at the
-ingress. What matters is how long a frame can hold buffer space and a descriptor while frames
-behind it leave, because buffer space is reclaimed in order.
+ingress. What matters is how long a frame can hold buffer space while frames behind it leave,
+because buffer space is reclaimed in order. Descriptors are freed in any order when their frame has
+left or been dropped, and the ingress space is returned in order through a reclaim queue of 64
+entries. A full ingress buffer holds at most 1,024 / 17 = 60 minimum frames, so the reclaim queue
+never runs out before the buffer does.
 
 The longest wait in normal operation follows the four-frame burst above. The first frame holds the
 sink for its whole arrival time (12.3 µs) because it leaves in cut-through. The next two move at the
@@ -145,16 +172,17 @@ other slots of those lanes are busy. On grade 8 the figures are 8.1 µs and 16.3
 ================================================= ========== ==========
 During the wait of the last burst frame           Grade 8    Grade 7
 ================================================= ========== ==========
-Minimum frames arriving behind it, slots alone    12         15
-Minimum frames arriving behind it, slots busy     24         30
-Ingress words held, slots busy (of 1,024)         794        897
+Minimum frames arriving behind it, slots alone    13         16
+Minimum frames arriving behind it, slots busy     25         31
+Reclaim entries held, slots busy (of 64)          26         32
+Ingress words held, slots busy (of 1,024)         807        909
 ================================================= ========== ==========
 
-The ingress buffer holds the wait on both grades. Sixteen descriptors cover only 10.75 µs of minimum
-frames, so descriptors must be released when their frame departs, not in arrival order. A lane that
-released them in order would stop parsing after 16 frames, fill its four header slots and discard
-frames whose egress is idle. Parked frames hold up to 12 descriptors. A parked frame waits for its own
-status and then for an insert of about 24 cycles.
+The ingress buffer and the reclaim queue hold the wait on both grades. Sixteen descriptors cover
+only 10.75 µs of minimum frames, which is why they must not be freed in arrival order. Frames behind
+the waiting one that go to idle egress ports leave and free their descriptors, so the lane keeps
+parsing. Parked frames hold up to 12 descriptors. A parked frame waits for its own status and then
+for an insert of about 24 cycles.
 
 Clock loss
 ----------
@@ -172,7 +200,8 @@ Toggle changes per window                        1,562.5      1,562.5
 ================================================ ============ ============
 
 A change lasts more than four core cycles, so the two-flop synchronizer sees each one. Isolation
-follows detection within a few cycles, far inside the 10 µs limit. Acceptance within 1,562 ± 8 toggle
+follows detection within a few cycles, far inside the 10 µs limit. ``make mac-test`` (2026-12-21)
+measured isolation 0.86 µs after the clock stopped at 75 MHz and 0.70 µs at 93.75 MHz. Acceptance within 1,562 ± 8 toggle
 changes allows a rate error of 0.5 %, well beyond the 200 ppm that two good oscillators can differ by.
 A clock returning at 25 MHz gives about 312 changes per window and is reported as a rate event.
 
@@ -191,16 +220,53 @@ External index                           32           as the internal index
 Record pool                              60           12,288 records × 90 bits
 Port bitmaps                             16           4 × 65,536 bits at 32 bits per 36-bit word
 Activity maps                            2            two maps of 12,288 bits
-Bridge queues                            4            exception 2, injection 1, messages 1
-Total                                    194 of 208   93 %
+Bridge queues                            3            exception 2, injection 1
+Total                                    193 of 208   93 %
 ======================================== ============ ===========================================
 
-The customer's table gives 151 blocks. The difference of 43 is the 32 extra blocks of the frame
-buffers, the 8 of the neighbour table, one more for the port bitmaps (their 16 blocks use 32 of 36
-bits per word, where the customer's 15 pack all 36) and the 2 of the activity maps. The external
-figure of 151 cannot hold the buffers that out-of-order departure and the four-frame burst need, so
-the design keeps 194 and records this arithmetic.
+The unit synthesis runs of 2026-12-21 give the same counts: 2 DP16KD per ingress buffer and 4 or
+2 per egress buffer (``make mac-synth``), 126 for the indexes, the pool and the activity maps
+(``make lookup-timing`` and ``make lookup-ebr``), 16 for the port bitmaps (``make engine-timing``),
+8 for the neighbour table (``make lane-timing-neighbour_table``) and 3 for the bridge
+(``make bridge-ooc``). The whole design has not been synthesized, so the total is their sum.
 
-The logic estimate is 54,900 of 83,640 LUTs (66 %), which is the customer's 52,400 plus 2,500 for the
-fabric and the neighbour table. The same figures hold for both grades, because the two parts differ
-only in speed.
+The table below sets the synthesized logic next to the customer's table, which stays the target.
+LUT4 counts are those of ``synth_ecp5`` for each unit alone, without its carry cells (CCU2C) and LUT
+RAM. The lookup line counts LUT4 and carry halves as its run reports them.
+
+============================================ ======== ======== ======== ======== =====================================
+Unit                                         Target   Target   LUT4     EBR      Run, 2026-12-21
+                                             LUTs     RAMs
+============================================ ======== ======== ======== ======== =====================================
+RGMII MAC with FIFOs and counters (8)        16,000   8        10,512   40       ``make mac-synth``, 1,314 per port
+Parser, translation, checksum (8)            14,400   0        33,736   0        ``make lane-timing-0`` and ``-4``,
+                                                                                 4,447 and 3,987 per lane
+Index lookup pipelines (2)                   6,000    64       6,729    64       ``make lookup-timing``, with the
+                                                                                 table memories
+Insert and delete engine                     5,000    60       5,026    60       ``make engine-timing``, planner of
+                                                                                 one index twice, pool EBR only
+External port allocator                      2,500    15       786      16       ``make engine-timing``
+Aging scanner                                1,500    0        85       2        ``make engine-timing``
+Host bridge, register bus, exception path    3,000    4        5,490    3        ``make bridge-ooc``
+Per-port policy and statistics (8)           4,000    0        5,053    0        ``make stats-timing``, statistics
+                                                                                 only
+Fabric                                       none     none     6,221    0        ``make lane-timing-fabric``
+Neighbour table                              none     none     680      8        ``make lane-timing-neighbour_table``
+Total                                        52,400   151      74,318   193
+============================================ ======== ======== ======== ======== =====================================
+
+The logic target is missed by 21,918 LUT4 (42 %), and the total already fills 89 % of the
+83,640 LUTs of the device before the sequencer of the table engine, which has not been synthesized,
+and before the top level joins the units. The lanes are the largest miss (33,736 against 14,400),
+because each lane keeps its 16 descriptors in flip-flops with their own next-state logic, and the
+fabric adds 6,221 LUT4 that the target has no line for. The MAC line is an upper bound, because
+every port was counted at the subscriber depth. The per-port policy is part of the lanes, so its
+line holds the statistics alone. The neighbour table was synthesized before its host read port was
+added. These figures are known issues, and the target is kept.
+
+The block RAM target of 151 is missed by 42. The difference is 32 more blocks for the frame
+buffers, 8 for the neighbour table, 1 more for the port bitmaps (their 16 blocks use 32 of 36 bits
+per word, where the customer's 15 pack all 36) and 2 for the activity maps, less 1 in the bridge.
+The external figure of 151 cannot hold the buffers that out-of-order departure and the four-frame
+burst need, so the design keeps 193 and records this arithmetic. The two parts differ only in speed,
+so every figure holds for both grades.

@@ -13,7 +13,7 @@ crossing:
   synchronizer delay.
 * A request and acknowledge handshake. The data is held stable in the source domain from before the
   request changes until the acknowledge returns, so the far side samples it only while it is stable.
-  A held slot of the ingress buffer follows the same rule, with its slot counter as the request.
+  A held slot of the ingress buffer follows the same rule, with its published counts as the request.
 
 Power-on reset and every domain reset are asserted asynchronously and released through a two-flop
 synchronizer in the domain that they reset. The common modules in ``rtl/common`` implement each kind,
@@ -37,8 +37,10 @@ Clocks                       Faster, 8   Faster, 7   Bound for counters and held
 ============================ =========== =========== ==================================
 
 Each Gray counter writer carries a simulation assertion that its counter changes at most one bit per
-source cycle. The routed delays are checked from the place-and-route result of a
-release run. That check has not been written yet, and until it is, the bounds are not verified.
+source cycle. The assertions held in ``make mac-test`` on 2026-12-21, and ``make mac-selfcheck``
+showed them firing on a planted binary code. The routed delays must be checked from the
+place-and-route result of a release run. That check has not been written yet, and until it is, the
+bounds are not verified.
 
 Crossing list
 -------------
@@ -53,25 +55,28 @@ Each of the eight ports has these crossings between its ``rx_clk[p]`` and ``core
 Signal                          From          To            Kind and width
 =============================== ============= ============= ===================================================
 Ingress write pointer           rx            core          Gray counter, 11 bits, published word by word
-Ingress release pointer         core          rx            Gray counter, 11 bits, walked one word per cycle
-Header slot published count     rx            core          Gray counter, 3 bits
-Header slot start address       rx            core          held data, 10 bits per slot, four slots
-Header slot contents            rx            core          held data, distributed RAM, 16 words per slot
+Ingress read pointer            core          rx            Gray counter, 11 bits, walked one word per cycle
+Header published count          rx            core          Gray counter, 3 bits
 Status published count          rx            core          Gray counter, 3 bits
-Frame status                    rx            core          held data, 32 bits per slot, four slots
 Slot freed count                core          rx            Gray counter, 3 bits
-Receive event toggles           rx            core          toggle, 2 bits (no header slot, overflow)
+Slot start, end and status      rx            core          held data, four slots
+Header slot words 0 to 9        rx            core          held data, LUT RAM, published by the header count
+Header slot words 10 to 15      rx            core          held data, LUT RAM, published by the status count
+Receive event toggles           rx            core          toggle, 2 bits (no header slot, no room)
 Clock monitor toggle            rx            core          toggle, 1 bit, changes every 64 ns
 Receive domain reset            core          rx            reset, released in ``rx_clk[p]``
+Receive domain in reset         rx            core          level, 1 bit
 Egress write pointer            core          tx            Gray counter, 12 bits (ports 0 to 3) or 11 bits
 Egress read pointer             tx            core          Gray counter, 12 bits or 11 bits
-Transmit event toggles          tx            core          toggle, 4 bits (frame, bad, underrun, injected)
+Transmit event toggles          tx            core          toggle, 3 bits (frame, bad, underrun)
 =============================== ============= ============= ===================================================
 
 The frame words themselves pass through the dual-clock block RAM of each buffer, and a reader only
-addresses words behind the synchronized write pointer. A slot's start address, status and header
-words are written before the count that publishes them moves, and they stay unchanged until the core
-frees the slot.
+addresses words behind the synchronized write pointer. A slot's start address and header words 0
+to 9 are written before the header count moves, and its end, status and header words 10 to 15
+before the status count moves. All of them stay unchanged until the core frees the slot. The header
+is published at 10 words, so the core must not read slot words 10 to 15 before the frame's status
+is published.
 
 Shared
 ~~~~~~
@@ -80,24 +85,29 @@ Shared
 Signal                          From          To            Kind and width
 =============================== ============= ============= ===================================================
 Transmit domain reset           core          tx            reset, released in ``tx_clk``
-Transmit domain out of reset    tx            core          level, 1 bit, gives ``port_ready``
+Transmit domain in reset        tx            core          level, 1 bit, gives ``port_ready``
 Core domain reset               reset control core          reset, released in ``core_clk``
 Power-on reset                  pins, PLL     all           reset, released in each of the eleven domains
-Injection queue write pointer   usb           core          Gray counter, 10 bits
-Injection queue read pointer    core          usb           Gray counter, 10 bits
-Exception queue write pointer   core          usb           Gray counter, 11 bits
-Exception queue read pointer    usb           core          Gray counter, 11 bits
-Register request                usb           core          handshake, held address (16), data (32), write (1)
-Register acknowledge            core          usb           handshake, held read data (32), status (1)
-Event message request           core          usb           handshake, held ``EVENT_STATUS`` (32)
+Injection queue frame count     usb           core          Gray counter, 10 bits, complete frames written
+Injection queue read pointer    core          usb           Gray counter, 10 bits, walked one word per cycle
+Exception queue frame count     core          usb           Gray counter, 11 bits, complete frames written
+Exception queue read pointer    usb           core          Gray counter, 11 bits, walked one word per cycle
+Register request                usb           core          toggle, held address (16), data (32), write (1)
+Register acknowledge            core          usb           toggle, held read data (32), status (1)
+Event fetch request             usb           core          toggle, 1 bit
+Event fetch acknowledge         core          usb           toggle, held ``EVENT_STATUS`` (32)
+Event waiting                   core          usb           level, 1 bit
 Bridge malformed toggle         usb           core          toggle, 1 bit
-Bridge clock monitor toggle     usb           core          toggle, 1 bit, changes every 133 ns
+Bridge clock monitor            usb           core          level, top bit of a divide-by-8 counter, changes
+                                                            every 67 ns
 Bridge domain reset             core          usb           reset, released in ``usb_clk``
 =============================== ============= ============= ===================================================
 
-The register handshake uses four phases. The request and acknowledge levels are cleared only by
+The register handshake is two-phase. The bridge side toggles its request with the access held, and
+the core side toggles its acknowledge to match with the result held. The toggles are cleared only by
 power-on reset (see :doc:`resets`). The injection queue holds 512 words (2 KB) and the exception
-queue 1,024 words (4 KB), which sets their pointer widths.
+queue 1,024 words (4 KB), which sets their pointer widths. A queue reader starts a frame only once
+the frame count shows it complete.
 
 No crossing
 ~~~~~~~~~~~

@@ -3,12 +3,15 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Each finding below was shown with a failing case, and the
-plan carries its fix. The first group comes from the design review of the architecture. The second
-group comes from a second review of the revised plan. The third group was found while these
-specification documents were derived, and its open rows are known issues.
+plan carries its fix. The first group comes from the design review of the architecture and the
+second from a second review of the revised plan. The third group was found by the protocol models
+and the fourth while these specification documents were derived. Open rows are known issues.
 
-Tests named ``tests/top/<name>`` belong to the top-level testbench and run with ``make top-test``.
-A row names its test or run as it will exist. No test in this table has been run yet.
+A row names every test or run that covers it and says whether it has run. "Run, passed" means that
+the named make target passed on 2026-12-21, as its run record or its unit section states. Tests
+named ``tests/top/<name>`` belong to the top-level testbench (``tests/top/tb_top.sv``,
+``make top-test`` and ``make top-test-all``), which has not been run yet, so no top-level test in
+these tables has passed. ``lane_tb`` cases run in ``make lane-test`` and ``tests/mac`` cases in ``make mac-test``.
 
 First review
 ------------
@@ -28,100 +31,111 @@ First review
      - high
      - Pointers count words and move by one between samples. A reader frees a frame one word per
        cycle.
-     - ``tests/top/test_gray_one_bit``
+     - Gray assertions in every pointer source, held in ``make mac-test`` and caught a planted binary
+       code in ``make mac-selfcheck`` (run, passed). ``tests/top/test_gray_one_bit`` with drifting clocks,
+       not yet run.
    * - O2
      - A 64-byte frame behind a 1,518-byte frame on one ingress, to an idle egress, arrived 5.7 µs
        late on grade 7.
      - high
      - Two transfer slots per lane and a separate header buffer for the parser.
-     - ``tests/top/test_short_behind_long``
+     - ``lane_tb`` ``latency_behind_long_other_sink`` and ``short_behind_long`` in ``make lane-test``
+       (run, passed). ``tests/top/test_short_behind_long``, not yet run.
    * - O3
      - Every inbound frame on a subscriber port got the one next-hop address, so only one subscriber
        router behind a sector radio was reachable.
      - high
      - Neighbour table keyed by internal address, filled by the host, with a miss sent to the host.
-     - ``tests/top/test_two_subscribers_one_port``
+     - ``lane_tb`` ``inbound_translation`` (run, passed). ``tests/top/test_two_subscribers_one_port``,
+       not yet run.
    * - O4
      - Four full-size frames from the four provider ports into one subscriber port overflowed a 4 KB
        egress buffer, and two were dropped.
      - medium
      - 8 KB subscriber egress buffers.
-     - ``tests/top/test_four_into_one``
+     - ``tests/top/test_four_into_one``, not yet run.
    * - O5
      - A DHCP DISCOVER from a subscriber router created a binding and left with a public source
        address.
      - medium
      - Broadcast, multicast and box-addressed frames go to the host, and sources outside the port's
        prefix are dropped.
-     - ``tests/top/test_box_addressed``
+     - ``lane_tb`` ``exceptions``, broadcast and box-addressed frames to the host (run, passed).
+       ``tests/top/test_box_addressed``, not yet run.
    * - L1
      - A receive reset cleared a Gray pointer, so the core read stale data as frames and the writer
        overwrote unread frames after the release.
      - high
      - Pointers and their synchronizers are cleared only at power-on, and a side that lost its place
        skips to the next frame boundary.
-     - ``tests/top/test_domain_resets``
+     - ``tests/mac`` ``rx_reset``, ``tx_reset`` and ``core_reset`` in ``make mac-test`` (run, passed).
+       ``tests/top/test_domain_resets``, not yet run.
    * - L2
      - A host write to the core reset register reset the core again and again, because the reset
        cleared the acknowledge of the still-raised request.
      - high
      - The register handshake and reset control sit outside the core reset, which starts after the
        access completes.
-     - ``tests/top/test_core_reset_register``
+     - ``tests/top/test_core_reset_register``, not yet run.
    * - L3
      - After a core reset an old record stayed valid while the high-water counter restarted, so two
        external slots could hold one key. During the sweep a binding was in one index only.
      - high
      - The sweep also clears the pool, lookups miss during the sweep, and the scanner reads only
        records below the high-water count.
-     - ``tests/top/test_core_reset_full_table``
+     - The sweep and a reset in mid-traffic in ``tb_lookup`` (``make lookup-test``, run, passed).
+       ``tests/top/test_core_reset_full_table``, not yet run.
    * - L4
      - A PHY that renegotiated at 100 Mb/s returned RXC at 25 MHz and its port never rejoined.
      - medium
      - The MDIO master replays a write list after each PHY reset, and a clock back at another rate
        raises an event.
-     - ``tests/top/test_rate_change_event``
+     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event``, not yet run.
    * - L5
      - A double-bit error in a record's internal address sent inbound frames to the wrong subscriber,
        and the full poison sweep overflowed a port holding a parked frame.
      - high
      - An uncorrectable record is a miss, the engine poisons it at once, and the sweep runs one row at
        a time between other operations.
-     - ``tests/top/test_record_errors``
+     - Single-bit and double-bit errors in ``tb_lookup`` (``make lookup-test``, run, passed).
+       ``tests/top/test_record_errors``, not yet run.
    * - B1
      - With the provider egress chosen by a hash of the internal address, the busiest address was
        offered 12 % over line rate.
      - high
      - Each subscriber port maps to one public address and each address to one provider port.
-     - ``make rate-test``
+     - ``make rate-test``, not yet run.
    * - B2
      - Four provider lanes at 20 % each into one subscriber port gave 3.32 µs on grade 7.
      - medium
      - Parse and look up while the tail arrives, and start the transmitter once the frame has
-       begun. The derivation in :doc:`budgets` shows this is not enough, see N1.
-     - ``tests/top/test_four_lanes_latency``
+       begun. The derivation in :doc:`budgets` showed this was not enough, see N1.
+     - ``tests/top/test_four_lanes_latency``, not yet run.
    * - B3
      - An 11-bit idle count at a 1 s epoch reached 2,047 s, short of the 7,440 s TCP timeout.
      - medium
      - A 4 s epoch, reaching 8,188 s.
-     - ``tests/top/test_aging``
+     - ``tb_aging_scanner`` in ``make engine-test``, no run recorded. ``tests/top/test_aging``, not yet
+       run.
    * - B4
      - The clock monitor's toggle was held in the reset that isolation asserts, so a lost port never
        rejoined.
      - high
      - A divided toggle that no domain reset clears, counted in 100 µs windows.
-     - ``tests/top/test_clock_loss``
+     - ``tests/mac`` ``clock_stop`` and ``power_on_rejoin`` (run, passed).
+       ``tests/top/test_clock_loss``, not yet run.
    * - B5
      - A receive clock constraint changed to 12.5 MHz, or an RXC moved off its clock pin, passed every
        CI step.
      - medium
      - A CI check of the constraints and flow settings against the documented pin and clock tables.
-     - ``make check-constraints-selftest`` and the planted-fault table
+     - ``make check-constraints-selftest`` on ``tests/cases/lpf_bad_*.lpf`` and the planted-fault
+       table, no run recorded.
    * - B6
      - A 9-bit write with a 36-bit read is not a native block RAM mode.
      - low
      - Two 1024x18 blocks written through their byte enables.
-     - ``make synth`` report, two EBR per 4 KB buffer
+     - ``make mac-synth`` report, two DP16KD per 4 KB buffer (run, passed).
 
 Second review
 -------------
@@ -141,28 +155,34 @@ Second review
      - high
      - Cut-through for established frames, paced by the ingress write pointer, with a bad end word
        and an inverted FCS when the status arrives bad.
-     - ``tests/top/test_short_behind_long_same_egress``
+     - ``lane_tb`` ``cut_through_hit``, ``cut_through_bad_status``, ``cut_through_short_frame`` and
+       ``latency_behind_long_same_sink`` (run, passed). ``tests/mac`` ``tx_bad_end`` and ``tx_underrun``
+       (run, passed). ``tests/top/test_short_behind_long_same_egress``, not yet run.
    * - S2
      - With one neighbour bank of 1,024 entries, 300 subscriber addresses on one port give about 44
        pairs that share an entry, so those subscribers' replies went to the host.
      - high
      - Two banks with different hashes, both read on every lookup, and the host relocating entries
        on a collision. The tag addr[31:10] makes each entry identify its address exactly.
-     - ``tests/top/test_neighbour_collision``
+     - ``lane_tb`` ``inbound_translation``, with hits in both banks and a miss to the host (run,
+       passed). ``tests/top/test_neighbour_collision``, with the host relocating an entry, not yet run.
    * - S3
      - A fifth frame overwrote the header slot of a frame whose status had not yet been taken, so
        that frame left with another frame's header.
      - high
      - A slot is freed only after its header and status have both been taken. A frame that finds no
        free slot is not written and is counted. At most 12 parked frames per port.
-     - ``tests/top/test_header_slots_full``
+     - ``tests/mac`` ``rx_no_header_slot`` and ``lane_tb`` ``park_limit`` (run, passed).
+       ``tests/top/test_header_slots_full``, not yet run.
    * - S4
      - While slot 0 of a lane sent a long frame, frame A waited in slot 1 for a busy sink. Frame B of
        the same flow resolved, took the next free slot and was granted before A.
      - high
      - A frame requests its sink only after every older frame of its port and flow has been granted
        or dropped.
-     - ``tests/top/test_two_slot_order``
+     - ``lane_tb`` ``two_slot_order`` and ``order_after_drop`` (run, passed), and the ordering rule
+       planted off in ``make lane-test-planted`` (caught). ``tests/top/test_two_slot_order``, not yet
+       run.
    * - S5
      - During a poison sweep an insert moved a slot that pointed to the poisoned record from an
        unswept row to a swept one. The stale slot survived the sweep and its external port was never
@@ -170,7 +190,54 @@ Second review
      - medium
      - During the sweep a move whose victim points to the poisoned record clears the victim instead,
        and an external victim releases its port.
-     - ``tests/table`` ``test_sweep_move``
+     - ``make model-mutants`` mutant "sweep without move rule" (caught), kept as
+       ``tests/cases/table_poison_move.txt``. ``tb_table_engine`` ``test_sweep_move`` and
+       ``tests/top/test_record_errors``, not yet run.
+
+Protocol model findings
+-----------------------
+
+The models and their sizes are described in :doc:`protocol_models`. Each mutant is a planted fault
+that ``make model-mutants`` must catch, and its counterexample is kept as a test case that the
+engine must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With a record quarantine of 4 cycles after the port release, a lookup with two tag matches,
+       stalled behind another lookup and by the other pipeline on pool port A, read its second record
+       after the record was freed. A quarantine of 6 still fails.
+     - high
+     - The quarantine must outlast the longest lookup from its bucket read to its last pool read, and
+       pool port A is shared by alternate cycles, so that bound exists. The model passes with 7. In
+       the RTL the bound is 50 cycles against a quarantine of 64 engine operations.
+     - ``make model-mutants`` mutants "quarantine 6" and "quarantine 0" (caught), kept as
+       ``tests/cases/table_quarantine_latency.txt``, ``table_quarantine_cycle.txt`` and
+       ``table_quarantine_reuse.txt``. ``tests/top/test_table_races``, not yet run.
+   * - M2
+     - A hit issued just before the epoch advance set its activity bit in the map of the epoch at
+       issue, which the scanner had already read, so the stale bit survived into the next epoch.
+     - medium
+     - The bit is set in the map of the epoch current in the cycle of the write, and the epoch
+       advances only after the scanner has read and cleared the whole previous map.
+     - ``make model-mutants`` mutant "activity map by issue epoch" (caught), kept as
+       ``tests/cases/table_activity_epoch.txt``. Activity after an epoch change in ``tb_lookup``
+       (run, passed). ``tests/top/test_aging``, not yet run.
+   * - M3
+     - Poison reports are not ordered with the sweep, so a report could arrive after its record was
+       swept, freed and reused, and poison a live record that has no error.
+     - medium
+     - The engine poisons a record only if it is still live and still uncorrectable when it takes
+       the report.
+     - The errors run of ``make model`` (run, passed with the rule). No mutant removes the rule, so no
+       case file exists. Not covered by an RTL test.
 
 Found while deriving the specification
 --------------------------------------
@@ -186,35 +253,46 @@ Found while deriving the specification
      - Covered by
    * - N1
      - Four provider lanes at 20 % each into port 0, with the last frame's lane also moving a long
-       frame, gives 3.40 µs on grade 7 and 3.24 µs on grade 8. The transmitter waits for all 17 words
-       of a short frame, and the header is only published at 56 bytes.
+       frame, gave 3.40 µs on grade 7 and 3.24 µs on grade 8. The transmitter waited for all 17 words
+       of a short frame, and the header was only published at 56 bytes.
      - high
-     - Open. Starting a frame after two words when its ingress copy is complete, and publishing the
-       header at 40 bytes, gives 2.84 µs and 2.77 µs (see :doc:`budgets`).
-     - ``tests/top/test_four_lanes_latency``, ``tests/top/test_short_behind_long``
+     - Fixed in the lanes and the transmitter: the header is published at 40 bytes, and a frame whose
+       status is good when it starts is marked complete and sent after its first words. Open on grade
+       7, where the derived own latency is 963 ns with a six-cycle lookup but 1,043 ns with the lookup
+       pipeline as built (see :doc:`budgets`).
+     - ``lane_tb`` ``latency_*`` and ``short_behind_long`` (run, passed, with a six-cycle lookup
+       model). ``tests/top/test_four_lanes_latency`` and ``tests/top/test_short_behind_long``, not yet
+       run.
    * - N2
-     - After the four-frame burst of O4, the last burst frame waits 20.4 µs on grade 7 while 30
+     - After the four-frame burst of O4, the last burst frame waits 20.4 µs on grade 7 while 31
        minimum frames arrive behind it. Descriptors released in arrival order run out after 16, and
        frames for idle egress ports are discarded.
      - medium
-     - Descriptors are released when their frame departs (see :doc:`budgets`).
-     - ``tests/top/test_burst_with_traffic_behind``
+     - Fixed. Descriptors are freed in any order when their frame leaves or is dropped, and the
+       ingress is reclaimed in order through a 64-entry reclaim queue (see :doc:`budgets`).
+     - ``lane_tb`` ``descriptors_any_order`` (run, passed). No top-level test exists, and a full
+       reclaim queue is not tested.
    * - N3
      - The default MDIO write list cannot turn downshift off, because that register is vendor-specific.
        A PHY could still link at 100 Mb/s.
      - low
      - None in the logic. You must add the entry for the fitted PHY. The port stays isolated and the
        rate event is raised in any case.
-     - ``tests/top/test_rate_change_event``
+     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event``, not yet
+       run.
    * - N4
      - Two full-size frames from the feeding subscriber lane fill 764 of the 1,024 words of a
        provider egress, so a full-size injected frame for that port at the same time is refused.
      - low
      - None. The refusal is counted in ``INJECT_DROPS`` and the host can send the frame again.
-     - no test planned
-
-Protocol model findings
------------------------
-
-The faults found by the protocol models, with the failing case of each counterexample and the test
-that replays it, are added here when the models have run. :doc:`protocol_models` describes the models.
+     - No test planned.
+   * - N5
+     - An older frame of a flow waits for a busy sink while 15 later frames with the same flow hash
+       are dropped (inbound misses or frames shorter than their total length). Each keeps the place
+       of its predecessor, so all 15 are freed on consecutive cycles when the first is granted, and
+       their drop counter gains 15 events between two scans of the statistics. The pending count
+       holds 14.
+     - low
+     - Open. The lane must space the frees of one outcome, or the pending count must be widened.
+       Only the count of that counter is wrong.
+     - Derived from the RTL, not reproduced by a test.

@@ -48,11 +48,15 @@ flipped flag bit cannot turn one kind into another.
 In the ingress buffer a frame is a run of data words followed by one end word. The data words carry
 the frame and its four FCS bytes. The last data word is padded with zero bytes. A frame of n bytes
 takes ceil((n + 4) / 4) + 1 words, which is 17 words for 60 bytes and 382 words for 1518 bytes.
-Every frame that was written at all is closed by an end word, good or bad.
+Every frame that was written at all is closed by an end word, good or bad, and its data words number
+exactly ceil((``length`` + 4) / 4), where ``length`` is the field of its status. A frame that finds
+no free header slot, or no room for its first word, is not written at all.
 
 In an egress buffer and on the fabric a frame is a start word, its data words and an end word. There
 is no FCS. A frame of n bytes takes ceil(n / 4) + 2 words, which is 17 words for 60 bytes and 382
-words for 1518 bytes. The fabric request carries this word count.
+words for 1518 bytes. The fabric request carries this word count. A frame always carries as many
+data words as its start word announces. A transfer that ends early because the frame's status
+arrived bad fills the missing data words with zeros before its bad end word.
 
 Start word
 ~~~~~~~~~~
@@ -62,12 +66,25 @@ Bits   Field          Contents
 ====== ============== ==============================================================
 11:0   length         frame length in bytes without FCS
 15:12  reason         ``exception_t`` code, on the host exception sink only
-18:16  source port    receiving port, on the host exception sink only
-31:19  reserved       zero
+18:16  port           receiving port on the host exception sink, output port in the
+                      injection queue
+19     reserved       zero
+20     complete       ``START_COMPLETE_BIT``, the frame's ingress copy was complete
+                      with a good status when its transfer started
+31:21  reserved       zero
 ====== ============== ==============================================================
 
-On an egress port, bits 31:12 are zero. The transmitter sends exactly ``length`` bytes from the data
-words and ignores the padding bytes of the last word.
+On an egress port only bits 11:0 and bit 20 can be set. The transmitter sends exactly ``length``
+bytes from the data words and ignores the padding bytes of the last word.
+
+A lane sets the complete bit on every frame whose good status is known when its transfer starts,
+which is every frame except a cut-through hit that starts before its status arrives (see
+:doc:`lane`). The transmitter starts a frame with the bit once the start word and the two words
+after it are in its egress buffer, because the transfer then runs faster than the wire. A frame
+without the bit starts when the whole frame is in the buffer, or when it is longer than 64 bytes and
+its first 16 data words are there. Injected frames leave without the bit, because ``inject_source``
+clears bits 31:12 of the start word, so they use the second rule although the injection queue holds
+each of them whole.
 
 End word and frame status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,35 +98,44 @@ Bits   Field             Contents
 28     ``aborted``       receive error, or the frame was cut by a clock loss or reset
 27     ``overflow``      the ingress buffer ran out of room and the frame was cut
 26:12  reserved          zero
-11:0   ``length``        bytes received, without the last four
+11:0   ``length``        bytes written less four, or zero when fewer than four
 ====== ================= ==========================================================
 
-In the ingress buffer the status describes the received frame. In the egress stream the transmitter
-uses only ``good``. A lane copies the ingress status into the egress end word, so its error bits show
-why a cut-through frame ended bad, and the transmitter then sends an inverted FCS. The length field
-of a bad frame is the count written, which :doc:`mac` defines for each error.
+In the ingress buffer the status describes the received frame. The receiver writes at most 1,524
+bytes, so an oversize frame has the length 1,520. A frame cut by a reset, a clock loss or a full
+buffer counts only its whole words written, less four bytes as for every frame, and a frame cut
+before its first word is one zero data word with the length zero. In the egress stream the
+transmitter uses only ``good``. A lane copies the ingress status into the egress end word, so its
+error bits show why a cut-through frame ended bad, and the transmitter then sends an inverted FCS.
 
 Descriptor
 ----------
 
-Each lane tracks up to 16 frames from parse to departure, one descriptor each. Only the 4-bit
-descriptor number leaves the lane, as ``desc`` in lookup and insert messages, and it comes back
-unchanged in the response. The fields below are what the lane's interfaces need, and :doc:`lane`
-gives their encoding.
+Each lane tracks up to 16 frames from parse to departure, one descriptor each, and frees a
+descriptor when its frame has left or been dropped, in any order. Only the 4-bit descriptor number
+leaves the lane, as ``desc`` in lookup and insert messages, and it comes back unchanged in the
+response. The fields below are what the lane's interfaces need, and :doc:`lane` gives their states
+and encoding.
 
 ================== ==============================================================================
 Field              Contents
 ================== ==============================================================================
-state              parsed, waiting for lookup, parked, waiting for status, ready, in transfer
-start address      word address of the frame's first word in the ingress buffer (10 bits)
+state              one of the descriptor states listed in :doc:`lane`
+start address      word address of the frame's first word in the ingress buffer (10 bits, widened
+                   to 11 against the release point)
 egress length      bytes to send, max(60, 14 + IPv4 total length), or the received length for the
                    host
 sink               egress port 0 to 7, or 8 for the host exception queue
 reason             ``exception_t`` code for the host
-flow key           hash of the lookup key, compared by the ordering rule
+flow hash          8-bit hash of the lookup key, compared by the ordering rule
+predecessor        the newest older frame of the same flow hash not yet granted or dropped
+cut-through        set for a hit with more than 16 egress words outstanding at parse
 binding            pointer and rewrite values from the lookup or insert response
 status             ``frame_status_t`` once taken from the ingress buffer
 ================== ==============================================================================
+
+The ingress space of every parsed frame is returned in arrival order through a reclaim queue of 64
+entries, each holding the frame's start address and a done flag.
 
 Binding record
 --------------

@@ -14,15 +14,20 @@ How a frame flows
 
 A frame enters through its port's RGMII receiver and is written word by word into the port's ingress
 buffer, followed by an end word that carries its status. The first 64 bytes are also copied into one
-of four header slots. The port's lane parses the header while the tail is still arriving, applies the
+of four header slots, and the slot is published to the lane once 40 bytes (10 words) are written or
+the frame ends. The port's lane parses those 40 bytes while the tail is still arriving, applies the
 port policy and sends one lookup to the internal index (outbound) or the external index (inbound).
 
-On a hit the lane starts the transfer at once, without waiting for the frame's status. It asks the
-fabric for the egress port, reads the frame from the ingress buffer as it is written, and rewrites
-the addresses, port or ICMP identifier, TTL and checksums in flight. The frame enters the egress
-buffer with a start word and an end word. The transmitter starts once the frame is complete in the
-buffer, or once 64 bytes of a longer frame are there, and appends a fresh FCS. If the frame's status
-arrives bad, the end word is marked bad and the transmitter sends an inverted FCS.
+On a hit the lane asks the fabric for the egress port and, once granted, reads the frame from the
+ingress buffer and rewrites the addresses, port or ICMP identifier, TTL and checksums in flight. The
+IPv4 and ICMP checksums are finished while the transfer waits for its grant, and the TCP or UDP
+checksum, which lies beyond the first 40 bytes, is patched as it streams past. A hit that still had more than 16
+egress words to arrive when it was parsed starts by cut-through, paced by the ingress write pointer,
+without waiting for its status. Every other frame waits for its good status and is marked complete in
+its start word. The transmitter starts a complete frame after its first few words and any other
+frame once it is whole in the egress buffer or 64 bytes of it are there, and appends a fresh FCS. If
+a cut-through frame's status arrives bad, its end word is marked bad and the transmitter sends an
+inverted FCS.
 
 An outbound miss parks the frame in its ingress buffer. Once the frame's status is good, the lane
 sends an insert to the table engine, which allocates an external port, writes the record and commits
@@ -40,22 +45,26 @@ RGMII receive and MAC receive (8)  RGMII pins, ingress buffer write side        
 Ingress buffer and header slots    header, status and word ports to the lane                :doc:`mac`
 Clock monitor (8)                  divided receive toggle, isolation, events                :doc:`mac`
 Lane (8)                           header and words, lookup, insert, neighbour, fabric      :doc:`lane`
-Fabric                             17 sources, 9 sinks, grant or drop per frame             :doc:`lane`
-Neighbour table                    lanes 4 to 7 read, host write                            :doc:`processing`
-Lookup pipelines (2)               lookup requests and responses, table port A              :doc:`table`
-Table engine                       inserts, deletes, host commands, table port B            :doc:`table`
-Port allocator                     port bitmaps, port range                                 :doc:`table`
-Aging scanner                      activity maps, idle counts, deletes                      :doc:`table`
+Fabric                             17 request ports (two per lane, one host), 9 word buses  :doc:`lane`
+                                   (one per lane, one host), 9 sinks, one-cycle grant or
+                                   drop pulse 3 cycles after the request
+Neighbour table                    lanes 4 to 7 read port A, host write and read port B     :doc:`lane`
+Table memories, lookup pipelines   lookup requests and responses, table port A              :doc:`lookup`
+Table engine, allocator, scanner   inserts, deletes, host commands, table port B            :doc:`engine`
 Egress buffer and MAC transmit (8) fabric sink, RGMII pins                                  :doc:`mac`
-Host bridge                        FIFO pins, register bus, exception and injection queues  :doc:`formats`
-Registers and statistics           register bus, event pulses of every unit                 :doc:`registers`
-MDIO masters (2)                   MDC and MDIO pins, write lists                           :doc:`registers`
+Host bridge                        FIFO pins, register handshake, exception and injection   :doc:`bridge`
+                                   queues, MDIO masters
+Register block                     register bus, configuration and event pulses of every    :doc:`registers`
+                                   unit
+Port statistics                    counter event pulses of every port, register reads       :doc:`registers`
 Reset control and PLL              button, PLL lock, domain resets                          :doc:`resets`
 ================================== ======================================================== ===================
 
 The lane, buffer, lookup and insert interfaces are fixed in the shared package ``cgnat_pkg``, and
 :doc:`formats` gives their fields. Every unit except the MAC edges, the transmitters and the bridge
-runs on the core clock, 93.75 MHz on grade 8 and 75 MHz on grade 7.
+runs on the core clock, 93.75 MHz on grade 8 and 75 MHz on grade 7. The binding table algorithms
+are described in :doc:`table` and the ordering rules of the table protocol in
+:doc:`protocol_models`.
 
 Contents
 --------
@@ -68,8 +77,11 @@ Contents
    formats
    registers
    table
+   lookup
+   engine
    lane
    mac
+   bridge
    resets
    clocks
    crossings

@@ -61,9 +61,11 @@ injected by the host are transmitted. The engine never forwards a received frame
 translation and never floods.
 
 Frames of one ingress port and one flow key leave in arrival order. Frames of different flows, and
-frames from different ingress ports, can leave in any order. Translated frames are forwarded in
-cut-through, so a frame whose FCS turns out bad after its transfer began still leaves, with an
-inverted FCS, and is counted as described in :doc:`processing`.
+frames from different ingress ports, can leave in any order. A translated frame that had more than
+16 egress words still to arrive when its header was parsed (a frame of more than 64 bytes in
+practice) is forwarded in cut-through. If its status then turns out bad, it still leaves, with an
+inverted FCS, and is counted in ``FORWARDED_BAD`` and ``TX_BAD``. Every other frame leaves only
+after its status is known to be good.
 
 A 64-byte frame on an established binding leaves within 3 µs on both grades when its egress is not
 oversubscribed. :doc:`budgets` derives this limit and states its current margin.
@@ -72,9 +74,10 @@ Table behaviour
 ---------------
 
 A binding is either present in both indexes or absent from both, as seen by any lookup. A lookup
-takes effect in the cycle its pipeline reads the two candidate buckets. The outcome of every meeting
-of requests is fixed as follows. The protocol models check these rules at a reduced table size, and
-:doc:`protocol_models` lists which rules each model covers.
+takes effect in the cycle its pipeline reads the two candidate buckets, after the port-B writes of
+that cycle. The outcome of every meeting of requests is fixed as follows. The protocol models check
+these rules at a reduced table size, and :doc:`protocol_models` lists which rules each model
+covers.
 
 ====================================================== ==================================================
 Requests that meet                                     Outcome
@@ -91,8 +94,10 @@ Lookup during a move of the binding's slot             Hit. The new slot is writ
 Lookup and delete of the same binding in one cycle     Miss. Both slots are cleared in that cycle.
                                                       
 Lookup one cycle before a delete                       Hit with the old binding. The record stays
-                                                       readable through its 64-cycle quarantine, which
-                                                       is longer than the pipeline.
+                                                       readable through its quarantine of 64 engine
+                                                       operations, which outlasts the 50 cycles a
+                                                       lookup can take from its bucket read to its
+                                                       last pool read.
 Two subscriber ports miss on one internal key          The engine serves the inserts one at a time in
                                                        arrival order. The first makes the binding with
                                                        its own port and address, and the second gets
@@ -101,31 +106,54 @@ Two subscriber ports miss on one internal key          The engine serves the ins
 Two frames of one flow miss before the commit          Both park. The first insert returns
                                                        ``INSERT_NEW`` and the second
                                                        ``INSERT_EXISTING``. They leave in order.
-Host delete and insert of the same key                 The engine serves them one at a time and the
-                                                       order is free. Delete first gives "not found"
-                                                       and a new binding. Insert first gives a binding
-                                                       that the delete then removes, and the frame is
-                                                       forwarded with it.
+Host delete and insert of the same key                 The engine serves them in the order they reach
+                                                       it, and which reaches it first is free. Delete
+                                                       first gives "not found" and a new binding.
+                                                       Insert first gives a binding that the delete
+                                                       then removes, and the frame is forwarded with
+                                                       it.
+Host delete of a key whose record is uncorrectable     "Not found". The poison sweep removes the
+                                                       slots.
 Scanner delete and a hit on the binding                The delete stands. A hit before the delete
                                                        cycle translates its frame with the old binding.
                                                        A later frame misses and makes a new binding.
                                                        The scanner judges idleness only from completed
                                                        epochs, so a binding used in the current epoch
-                                                       can still be deleted in it.
+                                                       can still be deleted in it. The scanner reads
+                                                       and deletes a record in one engine operation,
+                                                       so it never deletes a record reused in between.
+Hit in the cycle the epoch advances                    The activity bit is set in the map of the epoch
+                                                       current in the cycle of the write, so it counts
+                                                       for the new epoch. The epoch advances only after
+                                                       the scanner has read and cleared the whole
+                                                       previous map.
 Move whose victim points to a record being swept       The victim slot is cleared instead of moved,
 for poison                                             and an external victim also releases its port.
                                                       
 Lookup of a key whose record is uncorrectable          ``RESULT_UNCORRECTABLE`` until the engine has
                                                        poisoned the record, a miss after that. The
-                                                       engine poisons it once, however many lookups
-                                                       report it.
-Host write to a neighbour entry and a lane read of it  The lane gets the whole old or the whole new
-in one cycle                                           entry. Which one is free.
+                                                       engine holds one pending report and drops
+                                                       further reports while it is pending, and it
+                                                       sweeps one record at a time.
+Lookup with two tag matches, one a hit and one         Hit. The uncorrectable record is reported as
+uncorrectable                                          well.
+Poison report that arrives after its record was        Ignored. The engine poisons a record only if it
+swept, freed and reused                                is still live and still uncorrectable when the
+                                                       report is taken.
+Lookup during the core-reset sweep                     ``RESULT_SWEEPING``, which a lane treats as a
+                                                       miss. Inserts and table commands wait for the
+                                                       end of the sweep.
+Host write to a neighbour entry and a lane read of it  The lane gets the whole new entry. At the
+in one cycle                                           register interface the cycle of the write is
+                                                       not visible, so you can only rely on the whole
+                                                       old or the whole new entry.
 ====================================================== ==================================================
 
 The engine serves lane inserts, host table commands, scanner deletes and poison sweep rows one at a
 time. Between them the order is free, except that a poison sweep row never waits behind more than
-one other operation.
+one other operation. A failed insert returns its record to the free list and releases its port at
+once, because no slot ever pointed to the record. A swept poisoned record passes through the
+quarantine before it returns to the free list.
 
 Fabric and egress
 -----------------
@@ -134,7 +162,10 @@ Fabric and egress
 Requests that meet                                           Outcome
 ============================================================ =============================================
 Several sources request one egress                           Round robin per frame among the requesting
-                                                             sources. The order is free beyond that.
+                                                             sources. The order is free beyond that. A
+                                                             frame waits while its sink serves others.
+                                                             When picked, it is granted, or refused if
+                                                             the sink lacks room or is not ready.
 Frame for a port whose receive clock is lost (isolated)      Refused and counted in ``DROP_EGRESS`` of
                                                              the source port, or in ``INJECT_DROPS``.
 Frame for any port while the transmit domain is in reset     Refused and counted in the same way.
@@ -169,6 +200,9 @@ Write to ``RESET_PULSE`` bit 0 (core reset)                  The write completes
 Write to ``RESET_PULSE`` bit 17 (bridge reset)               The write completes but its response is lost
                                                              in the reset.
 Table command written while another runs                     Ignored, and ``rejected`` is set.
+``NB_COMMAND`` read, then a read of ``NB_READ_MAC_HIGH``     The second access returns the entry read.
+                                                             The table answers two cycles after the
+                                                             command, before the next access arrives.
 MDIO replay asked for during a replay                        Marked pending and run after the current one.
 ============================================================ =============================================
 

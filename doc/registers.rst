@@ -213,7 +213,7 @@ Offset Name                    Counted event
 0x43   ``RX_LENGTH_ERROR``     frames outside 64 to 1522 bytes with FCS
 0x44   ``RX_ABORTED``          frames aborted by a receive error or a clock loss
 0x45   ``RX_OVERFLOW``         frames truncated because the ingress buffer was full
-0x46   ``RX_NO_HEADER_SLOT``   frames not written because no header slot was free
+0x46   ``RX_NO_HEADER_SLOT``   frames not written at all, no header slot or no room
 0x47   ``DROP_MAC_NOT_OURS``   unicast frames for another Ethernet address
 0x48   ``DROP_MALFORMED``      malformed IPv4, TCP or UDP headers
 0x49   ``DROP_POLICY``         subscriber sources outside the allowed prefix
@@ -234,7 +234,7 @@ Offset Name                    Counted event
 0x70   ``TX_FRAMES``           frames sent by the transmitter, good or bad
 0x71   ``TX_BAD``              frames sent with an inverted FCS after a bad end word
 0x72   ``TX_UNDERRUN``         frames ended with an inverted FCS after an underrun
-0x73   ``TX_INJECTED``         host-injected frames sent on this port
+0x73   ``TX_INJECTED``         host-injected frames granted by this port's egress
 0x78   ``ISOLATIONS``          isolations by the clock monitor
 0x79   ``REJOINS``             rejoins after isolation
 0x7A   ``RATE_EVENTS``         receive clocks that returned at another rate
@@ -242,8 +242,25 @@ Offset Name                    Counted event
 
 The exception counters use the codes of ``exception_t``, so ``EXC_FRAGMENT`` is at offset 0x63 and
 ``EXC_UNCORRECTABLE`` at 0x6D. Offset 0x60 reads as zero. The insert counters read as zero on ports
-4 to 7. The transmit counters count in the transmit domain and reach their registers through event
-toggles (see :doc:`crossings`), so they settle within 100 ns of the event.
+4 to 7. ``RX_NO_HEADER_SLOT`` counts a frame that found no free header slot, or no room in the
+ingress buffer for its first word, and was therefore not written at all. The transmit counters count
+in the transmit domain and reach their registers through event toggles (see :doc:`crossings`), so
+they settle within 100 ns of the event.
+
+The counters of each port are kept in a 64 x 32 LUT RAM. Each counter also has a 4-bit pending
+count, which a scan adds into the RAM word one row at a time, and a read returns the RAM word plus
+the pending count two cycles after the address. A core reset or ``COUNTER_CLEAR`` marks every row
+stale, so it reads as zero until the scan stores it again, and an event that pulses while the core
+is in reset is not counted.
+
+The pending count holds at most 14 events between two visits of its row. The scan visits every row
+within 128 cycles, plus 2 cycles for each write to the same port in between. With writes to the
+counters of one port at least 12 core cycles apart, a row is visited at least every 156 cycles, and
+a counter that pulses at most once per frame, with frames at least 17 cycles apart, gains at most
+ceil(156 / 17) + 1 = 11 events between visits. A register write message takes 8 bytes on the
+60 MHz FIFO and then passes the handshake, so two writes from the host are always more than 12 core
+cycles apart. That spacing is derived and has not been measured. The lane can free dropped frames
+on consecutive cycles, which breaks the 17-cycle spacing in one case (N5 in :doc:`design_review`).
 
 Table commands
 --------------
@@ -311,9 +328,11 @@ Neighbour table access
 ----------------------
 
 The neighbour table has two banks of 1,024 entries. Each entry holds a valid bit, a 48-bit Ethernet
-address and the 22-bit tag addr[31:10]. A write or read command completes in the cycle after it is
-written, so there is no busy bit. The host places each address in one of its two candidate entries
-and moves an entry to its other bank when both candidates are taken (see :doc:`processing`).
+address and the 22-bit tag addr[31:10]. A write lands in the cycle after the command, and a read
+returns the entry through the table's second port two cycles after the command, which is sooner
+than the next register access can arrive, so there is no busy bit. The host places each address in
+one of its two candidate entries and moves an entry to its other bank when both candidates are
+taken (see :doc:`processing`).
 
 ======= ==================== ====== ===== ============================================================
 Address Name                 Access Reset Description
@@ -331,8 +350,9 @@ Address Name                 Access Reset Description
 0x300A  ``NB_READ_TAG``      RO     0     [21:0] tag of the entry read.
 ======= ==================== ====== ===== ============================================================
 
-Writing both bits of ``NB_COMMAND`` at once writes the entry and then reads it back. A core reset
-clears every entry.
+Writing both bits of ``NB_COMMAND`` at once writes the entry and reads it back in the next cycle,
+so the read returns the new entry. The entries start invalid after configuration, and no reset
+clears them (see :doc:`resets`).
 
 MDIO write lists
 ----------------

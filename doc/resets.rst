@@ -16,7 +16,8 @@ domain and is the only reset that clears the logic that must never jump:
 * the Gray-coded buffer pointers and their synchronizers,
 * the header slot counters, the event toggles and their synchronizers,
 * the divided toggle of each receive clock and the clock monitors,
-* the register handshake and the reset control registers.
+* the register handshake and the reset control registers,
+* the MDIO masters, apart from their list entries.
 
 After power-on every clock monitor starts with its port isolated, so a port joins only after its
 receive clock has passed the rejoin windows (see :doc:`budgets`). The core starts with the table
@@ -26,7 +27,7 @@ and each MDIO master then replays its write list as after ``PHY_RESET``.
 Domain resets
 -------------
 
-Each domain can also be reset alone. A pulse from ``RESET_PULSE`` holds the domain in reset for 16
+Each domain can also be reset alone. A pulse from ``RESET_PULSE`` holds the domain in reset for 64
 core cycles, and ``RESET_HOLD`` holds it for as long as its bit is set (see :doc:`registers`).
 
 ============ ======================================================================================
@@ -44,9 +45,10 @@ writes nothing into its ingress buffer. The register handshake holds a request w
 reset and serves it after the release. The bridge holds ``usb_rd_n`` and ``usb_wr_n`` high while it is
 in reset.
 
-The bridge domain has its own clock monitor in the core domain. It watches a toggle divided from
-``usb_clk`` that changes every 8 cycles (133 ns). After 64 core cycles without a change it holds the
-bridge in reset, and it releases the bridge once the toggle has changed steadily for 100 µs.
+The bridge domain has its own clock monitor in the core domain. It watches the top bit of a
+divide-by-8 counter on ``usb_clk``, which changes every 4 cycles (67 ns). After 64 core cycles
+without a change it holds the bridge in reset, and it releases the bridge once the bit has kept
+changing for 1,024 core cycles (10.9 µs on grade 8, 13.7 µs on grade 7).
 
 Receive domain
 ~~~~~~~~~~~~~~
@@ -81,8 +83,9 @@ RGMII transmit pins               TX_CTL goes low at once, and a frame being sen
 Egress buffers, read side         The pointers keep their values. After the release each transmitter
                                   skips to the next start word and sends the frames after it.
 Egress buffers, core side         ``port_ready`` falls for all eight ports within three core cycles,
-                                  and the fabric refuses frames until it rises after the release. A
-                                  transfer already granted completes into the buffer.
+                                  and the fabric refuses frames until it rises, two core cycles
+                                  after the release. A transfer already granted completes into the
+                                  buffer.
 Transmit event toggles            Not reset.
 ================================= =================================================================
 
@@ -90,37 +93,48 @@ Core domain
 ~~~~~~~~~~~
 
 A core reset is asserted only after the register access that asked for it has completed and its
-response has been handed to the bridge. It is asserted once, for 16 cycles, and
+response has been handed to the bridge. It is asserted once, for 64 cycles, and
 ``CORE_RESET_COUNT`` rises by one. The reset control and the register handshake are outside the core
 reset, so a request that is still raised cannot start a second reset.
 
 After the release the table is cleared by a sweep of about 2,100 cycles (22.4 µs on grade 8 and
-28.0 µs on grade 7). The sweep writes every index row, pool row, activity map word, port bitmap word
-and neighbour entry in parallel, and the index rows take longest at 2,048. During the sweep both
-lookup pipelines answer every request with ``RESULT_SWEEPING``, which a lane treats as a miss, and
-inserts and table commands wait. The ``TABLE_READY`` event is raised when the sweep ends.
+28.0 µs on grade 7). The sweep writes every index row, pool row, activity map word and port bitmap
+word in parallel, and the index rows take longest at 2,048. During the sweep both lookup pipelines
+answer every request with ``RESULT_SWEEPING``, which a lane treats as a miss, and inserts and table
+commands wait. The ``TABLE_READY`` event is raised when the sweep ends. The neighbour table is not
+swept. Its entries keep their contents through a core reset, and you must clear or rewrite them if
+the addresses behind a port have changed.
 
 ================================= =================================================================
 Interface                         Effect of a core reset alone
 ================================= =================================================================
-Ingress buffers, core side        The lanes discard every frame whose header slot was published
-                                  before the release, then resume at the next frame boundary. The
-                                  receive domains keep writing, and frames that find the buffer
-                                  full are counted by the receive side as usual.
-Egress buffers, core side         A frame that was being written is closed with a bad end word, so
-                                  its transmitter sends it with an inverted FCS. Complete frames
-                                  already in the buffer are sent.
-Exception queue                   A frame being written is closed bad and never sent to the host.
-                                  Complete frames are sent.
-Injection queue, core side        Frames written before the release are discarded without counting.
+Ingress buffers, core side        Nothing is taken while the reset is asserted. After the release
+                                  the buffer drops every frame whose header was published before
+                                  the release, waits for their end words and releases their words,
+                                  and then raises ``resync_done``. Until then the lane takes its
+                                  release point from the buffer's ``read_count``. If the port is
+                                  isolated while such a frame is still open, the resync waits until
+                                  the port rejoins and closes it. The receive domains keep writing,
+                                  and frames that find the buffer full are counted as usual.
+Egress buffers, core side         A frame that was being written is closed with an aborted end
+                                  word, so its transmitter sends it with an inverted FCS. Complete
+                                  frames already in the buffer are sent. A write is accepted in the
+                                  first cycle after the release.
+Exception queue                   A frame being written is closed with zero words up to its length
+                                  and an aborted end word, and the bridge drops it. The host sink
+                                  is not ready until that is done. Complete frames are sent.
+Injection queue, core side        A frame being sent to an egress is cut and closed bad there. The
+                                  source restarts at the next frame in the queue, and complete
+                                  frames after it are sent.
 Registers                         Reset values, except the kept registers (see :doc:`registers`).
-                                  Counters and events are cleared.
+                                  Counters and events are cleared. The counters miss the events
+                                  of the reset cycles (see :doc:`registers`).
 Register handshake                Not reset. An access that arrives during the reset is served in
                                   the first cycle after the release.
 Clock monitors, reset control     Not reset. Isolated ports stay isolated.
-MDIO masters                      Reset. A write on MDIO is cut and the lists return to their
-                                  default contents. No replay starts until the next PHY reset or
-                                  request.
+MDIO masters                      Only the list entries are reset, and they read back their
+                                  default values. A replay or host access in progress goes on, and
+                                  the PHY reset timers keep running.
 Receive and transmit domains      Not reset.
 ================================= =================================================================
 
@@ -154,7 +168,7 @@ Domain       Access in the first cycle after the release
 Receive p    A frame whose RX_CTL rises in that cycle is received. If a frame was open, its end
              word is written first, and the new frame follows it.
 Transmit     A frame complete in an egress buffer may start in that cycle.
-Core         A held or new register access is served. Reads return reset values, and a lookup
-             gets ``RESULT_SWEEPING``.
+Core         A held or new register access is served. Reads return reset values, a lookup
+             gets ``RESULT_SWEEPING``, and an egress buffer accepts a word from the fabric.
 Bridge       A byte from the host is read as a type byte.
 ============ ==============================================================================

@@ -49,6 +49,9 @@ for grade, core in GRADES.items():
           f"({400 * port_rate / core:.1f}%), pool port A {8 * port_rate / 1e6:.2f} M/s "
           f"({800 * port_rate / core:.1f}%), lane {core * frame_time:.1f} cycles per minimum frame, "
           f"transfer slot alone {core * 32 / 1e9:.2f} Gb/s, alternating {core * 16 / 1e9:.2f} Gb/s")
+    sustained = 0.5 * core
+    print(f"  grade {grade}: pipeline at 0.5 lookups per cycle serves {sustained / 1e6:.2f} M/s, "
+          f"needed {4 * port_rate / 1e6:.2f} M/s ({400 * port_rate / sustained:.1f}%)")
 
 # insert rate
 section("Insert rate")
@@ -65,36 +68,52 @@ for grade, core in GRADES.items():
           f"poison sweep {sweep_cycles} cycles per record ({sweep_cycles / core * 1e6:.1f} us), "
           f"core-reset sweep 2,100 cycles ({2100 / core * 1e6:.1f} us)")
 
-# latency of a 64-byte frame
+# latency of a 64-byte frame, lane cycles from make lane-test with a six-cycle lookup model
 section("Latency of a 64-byte frame")
-header_bytes = 56
-stages_rx_ns = 4 * 8
-sync_core = 3
-parse_lookup = 18
-grant = 3
-transfer = egress_words(60)
+wire_ns = 64 * 8
+rx_pipeline_ns = 4 * 8
 tx_sync_ns = 3 * 8
-tx_ns = 8 + 64 + 16
+tx_start_ns = 11 * 8
+fixed = wire_ns + rx_pipeline_ns + tx_sync_ns + tx_start_ns
 ahead = 3 * frame_time * 1e9
 own_limit = 3000 - ahead
-print(f"  fixed: header {header_bytes * 8} ns, receive pipeline {stages_rx_ns} ns, "
-      f"transmit sync, start, preamble and output {tx_sync_ns + tx_ns} ns")
+# The transmitter waits for a second data word that the lane test does not measure to, one cycle
+# later when the slot runs alone and two when the other slot of the lane alternates with it.
+LANE_CYCLES = {
+    "subscriber lane alone": (16, False, 1),
+    "provider lane alone": (20, True, 1),
+    "provider, behind a long frame to another port": (20, True, 1),
+    "provider, behind a long frame to the same port": (20, True, 1),
+    "provider, behind a long frame to the host": (21, True, 2),
+}
+MODEL_LOOKUP = 6
+PIPELINE_LOOKUP = 12
+SUBSCRIBER_SLACK = 8
+print(f"  fixed: wire {wire_ns} ns, receive pipeline {rx_pipeline_ns} ns, egress crossing {tx_sync_ns} ns, "
+      f"transmit start, preamble and output {tx_start_ns} ns, total {fixed} ns")
 print(f"  three minimum frames ahead: {ahead:,.0f} ns, own latency limit {own_limit:,.0f} ns")
 for grade, core in GRADES.items():
     period = 1e9 / core
-    fixed = header_bytes * 8 + stages_rx_ns + tx_sync_ns + tx_ns
-    core_cycles = sync_core + parse_lookup + grant + 1 + transfer
-    alone = fixed + core_cycles * period
-    shared = alone + transfer * period
-    early = fixed + (sync_core + parse_lookup + grant + 1 + 2) * period
-    print(f"  grade {grade}: core cycles {core_cycles}, period {period:.2f} ns")
-    check(f"grade {grade} own latency, slot alone", alone, own_limit, "ns")
-    check(f"grade {grade} own latency, other slot busy", shared, own_limit, "ns")
-    check(f"grade {grade} three frames ahead, other slot busy", shared + ahead, 3000, "ns")
-    print(f"  grade {grade} with an early start after two words: {early:,.0f} ns own, "
-          f"{early + ahead:,.0f} ns with three frames ahead")
-    print(f"  grade {grade} early start and header at 10 words: {early - 128:,.0f} ns own, "
-          f"{early - 128 + ahead:,.0f} ns with three frames ahead")
+    budget_cycles = math.floor((own_limit - fixed) / period)
+    print(f"  grade {grade}: period {period:.2f} ns, {budget_cycles} lane cycles fit the limit")
+    worst_model = worst_real = worst_cycles = 0
+    for label, (measured, lookup_bound, second_word) in LANE_CYCLES.items():
+        cycles = measured + second_word
+        extra = PIPELINE_LOOKUP - MODEL_LOOKUP
+        real = cycles + (extra if lookup_bound else max(0, extra - SUBSCRIBER_SLACK))
+        own = fixed + cycles * period
+        own_real = fixed + real * period
+        worst_model = max(worst_model, own)
+        worst_real = max(worst_real, own_real)
+        if lookup_bound:
+            worst_cycles = max(worst_cycles, cycles)
+        print(f"    {label}: {measured} + {second_word} = {cycles} cycles, {own:,.0f} ns own; "
+              f"with a {PIPELINE_LOOKUP}-cycle lookup {real} cycles, {own_real:,.0f} ns own")
+    check(f"grade {grade} own latency, six-cycle lookup", worst_model, own_limit, "ns")
+    check(f"grade {grade} three frames ahead, six-cycle lookup", worst_model + ahead, 3000, "ns")
+    check(f"grade {grade} own latency, {PIPELINE_LOOKUP}-cycle lookup", worst_real, own_limit, "ns")
+    check(f"grade {grade} three frames ahead, {PIPELINE_LOOKUP}-cycle lookup", worst_real + ahead, 3000, "ns")
+    print(f"  grade {grade}: the lookup may take at most {MODEL_LOOKUP + budget_cycles - worst_cycles} cycles")
 
 # buffers
 section("Buffers")
@@ -108,17 +127,22 @@ excess = 200e-6 * LINE / 8
 print(f"  200 ppm surplus at line rate: {excess:,.0f} bytes/s, fills 2,048 words in "
       f"{2048 * 4 / excess:.2f} s and 1,024 words in {1024 * 4 / excess:.2f} s")
 arrival = (MAX_FRAME + 4 + 8 + 12) * 8 / LINE
+RECLAIM_ENTRIES = 64
+most_frames = 1024 // ingress_words(60)
+check("minimum frames in a full ingress buffer", most_frames, RECLAIM_ENTRIES, "reclaim entries")
 for grade, core in GRADES.items():
     alone = egress_words(MAX_FRAME) / core
     wait = arrival + 2 * alone
     shared = arrival + 4 * alone
-    print(f"  grade {grade}: last frame of a four-frame burst waits {wait * 1e6:.1f} us "
-          f"({shared * 1e6:.1f} us with busy slots), full-size transfer {alone * 1e6:.2f} us alone")
-    check(f"grade {grade} minimum frames behind the last burst frame", (wait - arrival) / frame_time,
-          16, "frames")
-    check(f"grade {grade} the same with busy slots", (shared - arrival) / frame_time, 16, "frames")
-    behind = (shared - arrival) / frame_time * ingress_words(60)
-    check(f"grade {grade} ingress words held, busy slots", ingress_words(MAX_FRAME) + behind, 1024, "words")
+    print(f"  grade {grade}: last frame of a four-frame burst waits {(wait - arrival) * 1e6:.1f} us after "
+          f"its arrival ({(shared - arrival) * 1e6:.1f} us with busy slots), full-size transfer "
+          f"{alone * 1e6:.2f} us alone")
+    behind = math.ceil((shared - arrival) / frame_time)
+    print(f"  grade {grade}: {math.ceil((wait - arrival) / frame_time)} minimum frames arrive behind it, "
+          f"{behind} with busy slots")
+    check(f"grade {grade} reclaim entries held, busy slots", 1 + behind, RECLAIM_ENTRIES, "entries")
+    check(f"grade {grade} ingress words held, busy slots", ingress_words(MAX_FRAME) + behind * ingress_words(60),
+          1024, "words")
 print(f"  16 descriptors of minimum frames cover {16 * frame_time * 1e6:.2f} us of waiting")
 
 # clock loss
@@ -140,13 +164,42 @@ rows = {
     "record pool": math.ceil(RECORDS * 90 / ebr_bits),
     "port bitmaps": 4 * 65536 // (512 * 32),
     "activity maps": 2,
-    "bridge queues": 4,
+    "bridge queues": 3,
 }
 for name, count in rows.items():
     print(f"  {name}: {count}")
 total = sum(rows.values())
 check("total block RAM", total, 208, "EBR")
 print(f"  customer table 151, difference {total - 151}")
+
+# logic from the unit synthesis runs of 2026-12-21, LUT4 of synth_ecp5 without carry cells
+section("Logic")
+CUSTOMER = [
+    ("RGMII MAC with FIFOs and counters", 16000, 8, 8 * 1314, 4 * 6 + 4 * 4, "mac-synth"),
+    ("Parser, translation, incremental checksum", 14400, 0, 4 * 4447 + 4 * 3987, 0,
+     "lane-timing-0, lane-timing-4"),
+    ("Index lookup pipeline, one per index", 6000, 64, 6729, 64, "lookup-timing"),
+    ("Paired-index insert and delete engine", 5000, 60, 2 * 2513, 60, "engine-timing"),
+    ("External port allocator", 2500, 15, 786, 16, "engine-timing"),
+    ("Aging scanner", 1500, 0, 85, 2, "engine-timing"),
+    ("Host bridge, register bus, exception path", 3000, 4, 5490, 3, "bridge-ooc"),
+    ("Per-port policy and statistics", 4000, 0, 5053, 0, "stats-timing"),
+]
+EXTRA = [
+    ("Fabric", 6221, 0, "lane-timing-fabric"),
+    ("Neighbour table", 680, 8, "lane-timing-neighbour_table"),
+]
+for name, luts, rams, design_luts, design_rams, run in CUSTOMER:
+    print(f"  {name}: target {luts:,} LUTs {rams} RAMs, synthesized {design_luts:,} LUT4 "
+          f"{design_rams} EBR (make {run})")
+for name, design_luts, design_rams, run in EXTRA:
+    print(f"  {name}: not in the target, synthesized {design_luts:,} LUT4 {design_rams} EBR (make {run})")
+design_total = sum(row[3] for row in CUSTOMER) + sum(row[1] for row in EXTRA)
+design_rams = sum(row[4] for row in CUSTOMER) + sum(row[2] for row in EXTRA)
+print(f"  target total {sum(row[1] for row in CUSTOMER):,} LUTs and {sum(row[2] for row in CUSTOMER)} RAMs")
+check("synthesized LUT4 against the target", design_total, 52400, "LUT4")
+check("synthesized LUT4 against the device", design_total, 83640, "LUT4")
+print(f"  synthesized block RAM {design_rams} EBR, {design_rams - 151} above the target")
 
 print()
 print(f"budget lines missed: {failures}")

@@ -89,7 +89,7 @@ module mac_tx
   assign fetched    = 12'(fill) + 12'(pending) + 12'(requested) - 12'd1;
 
   // Start on the whole frame, or on its first 64 bytes when it is longer. A frame whose
-  // ingress copy was complete before its transfer began starts on two words, because the
+  // ingress copy was complete before its transfer began starts on its first data word, because the
   // transfer then runs faster than the wire.
   assign start_length = next_word.data[11:0];
   assign start_words  = (start_length + 12'd3) >> 2;
@@ -113,7 +113,7 @@ module mac_tx
       start_complete <= next_word.data[START_COMPLETE_BIT];
       start_ready  <= (start_have >= start_need) ||
                       (start_long && start_have >= 12'(FIRST_WORDS)) ||
-                      (start_complete && start_have >= 12'd2);
+                      (start_complete && start_have >= 12'd1);
       start_fresh  <= is_start && !pop;
       start_steady <= start_fresh && is_start && !pop;
     end

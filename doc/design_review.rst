@@ -239,6 +239,91 @@ engine must pass.
      - The errors run of ``make model`` (run, passed with the rule). No mutant removes the rule, so no
        case file exists. Not covered by an RTL test.
 
+Review of the changed plan
+--------------------------
+
+The plan with the changes of the second review, the latency derivation and the build was reviewed
+again against the requirements alone, by working cases through it. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Port 4 sends a 1,518-byte cut-through frame to port 0 and its receive clock stops at word 125.
+       The transfer waits for ingress words that never come, so sink 0 is never released, and frames
+       from ports 5 to 7 to port 0 fill their lanes until those ports discard everything.
+     - high
+     - While a port's receive domain is in reset, its lane ends an open cut-through transfer at once
+       with zero words to the announced length and a bad end word, and reclaims the frame when the
+       aborted status arrives on rejoin.
+     - ``lane_tb`` ``cut_through_port_down``. ``tests/top/test_clock_loss``.
+   * - R2
+     - A frame waiting for a busy sink holds the reclaim queue of its port. Back-to-back runts (two
+       words each) behind it could need more than the 64 entries.
+     - high
+     - None needed in the design: a full reclaim queue stops the parser, the header slots fill and
+       the receiver discards and counts further frames (``RX_NO_HEADER_SLOT``).
+     - ``tests/top/test_header_slots_full`` with runts, not yet run.
+   * - R3
+     - Port 4 alternates 64-byte frames between port 0 and port 1 while port 0's egress is held by
+       long frames from ports 5 and 6. The two frames for port 0 fill both request ports of lane 4,
+       so a frame for the idle port 1 waits about 16 µs.
+     - high
+     - Requests per sink rather than per transfer slot, a lane taking a slot only when granted. Not
+       built: the lane requests per slot. Listed in the known issues.
+     - ``tests/top/test_idle_egress_behind_busy``, not yet written.
+   * - R4
+     - A core reset in the middle of a frame being written into an egress buffer leaves it open. The
+       next frame is appended, and the transmitter sends both as one frame with a valid FCS.
+     - medium
+     - The egress buffer closes a frame left open by a core reset with zero words to its announced
+       length and a bad end word before it accepts another frame.
+     - ``tests/mac`` ``core_reset_open_egress``.
+   * - R5
+     - A core reset between a header being taken and its status being taken could leak the header
+       slot, and four such resets would leave the port with none.
+     - medium
+     - None needed: after a core reset the ingress buffer skips every published slot and frees each
+       once its status has passed.
+     - ``tests/mac`` ``core_reset_header_slots``.
+   * - R6
+     - A cut-through frame with a trailer of more than about 90 bytes beyond its IPv4 total length
+       reaches its last data word before its status has crossed, so the transmitter underruns and a
+       good frame leaves with an inverted FCS.
+     - low
+     - Not fixed. Counted as an underrun. Listed in the known issues.
+     - none yet
+   * - R7
+     - The block RAM budget still gave the neighbour table 4 blocks.
+     - low
+     - The budgets give 8 blocks and the synthesis count.
+     - :doc:`budgets`
+   * - R8
+     - A neighbour entry written 32 bits at a time could be read half written.
+     - low
+     - None needed: the entry is staged in registers and written whole by ``NB_COMMAND``.
+     - ``bridge-test`` neighbour command (run, passed).
+   * - R9
+     - A late poison report for a record already swept and in quarantine could start a second sweep,
+       and the record could reach the free list twice.
+     - low
+     - The engine ignores a report for a pointer under sweep, waiting or in quarantine, and checks
+       that the record is still uncorrectable.
+     - ``tb_table_engine`` poison cases.
+   * - R10
+     - The plan said every Gray pointer moves by one between samples, which is false where a fast
+       writer is sampled by a slow reader (the exception queue at 60 MHz, a transmitter skipping a
+       frame). A pointer changes one bit per source-clock cycle, which is what the crossings need.
+     - low
+     - The statement is made per source cycle, and the routed-delay bound is one source period.
+     - ``tests/top/test_gray_one_bit``.
+
 Found while deriving the specification
 --------------------------------------
 

@@ -171,6 +171,36 @@ zero is sent as zero, and a computed zero is sent as 0xFFFF. A subscriber lane s
 ``addr_owner`` of the binding's address, which must be a provider port (4 to 7). A provider lane
 sends to the binding's ``sub_port``.
 
+Receive port down
+-----------------
+
+The ``rx_down`` input is high while the port's receive domain is held in reset for any cause,
+isolation by the clock monitor or a reset from a register. The top level drives it from
+``rx_in_reset`` of the port's MAC, which is already synchronized to ``core_clk``, and the lane
+registers it once more. A frame that was arriving when the domain went into reset will never be
+written further, and the receive side closes it with an aborted status only when the domain
+leaves reset. Its cut-through transfer, paced by a ``write_count`` that no longer moves, would
+otherwise hold its sink until then.
+
+While ``rx_down`` is high, a slot whose frame did not start complete stops waiting for ingress
+words. When its next data word is not yet written, it fills the remaining data words with zeros
+and ends the frame with a bad end word marked aborted. A slot that has sent every data word and
+waits for the status sends that end word at once. The sink is released and the slot is free two
+cycles after the end word. The descriptor goes to done with outcome ``OUT_CUT_BAD`` and waits
+for its status. When the domain leaves reset and the aborted status arrives, the descriptor is
+freed without a second transfer, and the frame is counted in ``cut_through_bad`` and
+``drop_aborted``. An end word sent this way is aborted even if a good status turns up later.
+
+A frame whose status is not yet known when ``rx_down`` is high loses its cut-through flag for
+good, so it waits for its status like a store-and-forward frame. The frame left open by the
+reset is then dropped when its aborted status arrives and never takes a sink. Frames whose
+status is already known, and every frame of other lanes, leave as usual.
+
+The sink is freed at most two cycles per data word still owed, plus 16 cycles, after ``rx_down``
+reaches the lane. The factor of two covers the other slot taking every second read cycle. For a
+1,518-byte frame (380 data words) this is at most 776 cycles, 10.3 µs at 75 MHz, in the worst
+case of a frame stopped just after its start word with the other slot busy.
+
 Fabric
 ------
 
@@ -256,10 +286,13 @@ Verification
 ------------
 
 ``make lane-test`` runs two testbenches with Icarus. ``lane_tb`` connects a subscriber lane (0) and
-a provider lane (4) to behavioural ingress buffers, a lookup model with a six-cycle latency, a table
+two provider lanes (4 and 5) to behavioural ingress buffers, a lookup model with a six-cycle latency, a table
 engine model, the real neighbour table and fabric, and nine egress sinks. The ingress model
 publishes a header 3 cycles after its tenth word, a status 4 cycles after its end word and the
-write pointer 3 cycles late, and leaves a gap of 5 word times between frames. Every output frame is
+write pointer 3 cycles late, and leaves a gap of 5 word times between frames. It can stop
+writing a frame at a chosen word and later close it with an aborted status, as the receive side
+does around a reset of its domain. Lane 5 shares the external lookup model behind lane 4 and
+reads the neighbour table on its second port. Every output frame is
 compared byte for byte with a frame that the testbench builds from the binding with checksums
 recomputed from scratch, and every IPv4, TCP, UDP and ICMP checksum that leaves is summed again over
 the whole frame. A frame whose start word is marked complete must end good, and every frame to the
@@ -300,6 +333,16 @@ udp_zero_checksum              pass: zero stays zero, a computed zero is sent as
 sink_without_room              pass: dropped and counted, the next frame is sent
 exceptions                     pass: eight reasons to the host, four drop causes
 minimum_frame_stream           pass: 24 minimum frames on each lane with lookup stalls
+cut_through_port_down          pass: a 1,518-byte cut-through frame stops at word 125 and
+                               ``rx_down`` rises 64 cycles later. Its bad end word reaches sink 0
+                               263 cycles after ``rx_down`` with 255 words owed (bound 526), a
+                               64-byte frame from lane 5 then leaves on sink 0, and the aborted
+                               status frees the descriptor with no second frame
+port_down_at_frame_end         pass: every data word was sent and the slot waits for the status
+                               when ``rx_down`` rises, and the aborted end word follows 7 cycles
+                               later
+port_down_before_hit           pass: a long frame whose hit returns after ``rx_down`` rose never
+                               starts, and is dropped as aborted
 port_stats_tb (8 tests)        pass
 ============================== ====================================================================
 
@@ -311,13 +354,16 @@ eight cycles in hand.
 
 ``make lane-test-planted`` runs ``lane_tb`` on copies of the RTL, each with one fault (ordering
 rule off, wrong TTL term in the checksum, park limit off by one, TTL not decremented, a dropped
-frame giving up its predecessor), and passes only if each copy fails a test that the unmodified
+frame giving up its predecessor, a slot that ignores ``rx_down``, a descriptor that keeps its
+cut-through flag while ``rx_down`` is high), and passes only if each copy fails a test that the unmodified
 design passes. A copy of ``port_stats`` in which an event cancels a racing write was run once by
 hand against ``port_stats_tb``, and two of its tests failed.
 
 The testbench does not cover core resets, ``resync_done``, uncorrectable or sweeping lookup
 results, a drop because ``port_ready`` is low, a host write colliding with a neighbour read, lanes
-other than 0 and 4, a full reclaim queue, or the real ingress and egress buffers.
+other than 0, 4 and 5, a full reclaim queue, or the real ingress and egress buffers. Of the
+``rx_down`` rules it does not cover ``rx_down`` on a subscriber lane, both slots of one lane
+abandoned at once, or a good status that arrives after its frame was abandoned.
 
 Timing and size
 ---------------
@@ -326,26 +372,28 @@ Each unit is placed and routed alone with ``nextpnr-ecp5 --out-of-context`` for 
 CABGA381, speed 7, against 100 MHz, a third above the 75 MHz core clock, because the full device
 takes that margin back. The figures are from ``make lane-timing-0``, ``lane-timing-4`` and
 ``lane-timing-fabric`` on 2026-12-21, seed 1. LUT4 and CCU2C are the ``synth_ecp5`` counts, and
-the placed LUT4 total also counts the carry and RAM slices. The neighbour table and ``port_stats``
-did not change in this pass and were not run again.
+the placed LUT4 total also counts the carry and RAM slices. The two lane rows were run again on
+the same day after ``rx_down`` was added. The fabric, the neighbour table and ``port_stats`` did
+not change with it and were not run again.
 
 ==================== =========== ======== ======= ============ ======= =========================
 Unit                 Fmax (MHz)  LUT4     CCU2C   Placed LUT4  FF      RAM
 ==================== =========== ======== ======= ============ ======= =========================
-lane, ``LANE=0``     100.6       4,447    342     5,509        2,189   63 DPR16X4 (LUT RAM)
-lane, ``LANE=4``     104.9       3,987    335     5,077        2,132   70 DPR16X4 (LUT RAM)
+lane, ``LANE=0``     101.7       4,574    344     5,640        2,192   63 DPR16X4 (LUT RAM)
+lane, ``LANE=4``     100.1       4,039    335     5,129        2,135   70 DPR16X4 (LUT RAM)
 fabric               113.0       6,221    269     6,759        900     none
 neighbour table      129.7       680      0                    440     8 DP16KD
 ``port_stats``       not placed  1,646    306                  640     none
 ==================== =========== ======== ======= ============ ======= =========================
 
-Every unit meets 100 MHz alone, but the subscriber lane has only 0.6% margin. Its critical path
-runs from the word path's registered word index through the rewrite codes to the registered new
-half word (9.94 ns, 68% routing). Hold was not analysed in these runs, and only seed 1 was run.
+Every unit meets 100 MHz alone, but both lanes have less than 2% margin, the provider lane only
+0.1%. Its critical path runs from ``parse_valid`` to the registered ``parse_ready`` (9.99 ns), and
+the subscriber lane's from the descriptor free pick to the reclaim done flags (9.84 ns). Hold was
+not analysed in these runs, and only seed 1 was run.
 
 The plan allows about 1,800 LUTs per lane and 2,500 for the fabric with the neighbour table. A lane
-takes 4,000 to 4,450 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
-table take 33,736 and 6,901 LUT4 and exceed their budgets by about 23,700 LUT4 (:doc:`budgets`).
+takes 4,040 to 4,570 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
+table take 34,452 and 6,901 LUT4 and exceed their budgets by about 24,500 LUT4 (:doc:`budgets`).
 Synthesized alone during this pass, the descriptor queue of a subscriber lane took 3,304 LUT4,
 because each of the 16 descriptors keeps its state, flags, reason, outcome and predecessor in
 flip-flops with their own next-state logic. In the fabric, each 9-to-1 selection of

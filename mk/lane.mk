@@ -69,7 +69,9 @@ LANE_PLANTED := \
   'rtl/lane/parser.sv|s/18'"'"'h0FEFF/18'"'"'h0FFFF/' \
   'rtl/lane/descriptor_queue.sv|s/parked >= 5'"'"'(MAX_PARKED)/parked > 5'"'"'(MAX_PARKED)/' \
   'rtl/lane/word_path.sv|s/read\[15:8\] - 8'"'"'d1/read[15:8] - 8'"'"'d0/' \
-  'rtl/lane/descriptor_queue.sv|s/= passed\[i\] \&\& !has_pred\[i\];/= passed[i];/'
+  'rtl/lane/descriptor_queue.sv|s/= passed\[i\] \&\& !has_pred\[i\];/= passed[i];/' \
+  'rtl/lane/transfer.sv|s/give_up    = rx_down \&\& !work.complete;/give_up    = 1'"'"'b0;/' \
+  'rtl/lane/descriptor_queue.sv|s/= rx_down \&\& !st_known\[i\];/= 1'"'"'b0;/'
 
 # A fault counts as caught only when a test that passes on the unmodified design fails.
 lane-test-planted:

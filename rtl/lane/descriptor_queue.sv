@@ -56,6 +56,7 @@ module descriptor_queue
 
   // ingress progress and reclaim
   input  logic [10:0]           write_count,
+  input  logic                  rx_down,
   output logic [10:0]           release_count,
   input  logic [10:0]           read_count,
 
@@ -136,7 +137,7 @@ module descriptor_queue
   endfunction
 
   // scan descriptors
-  logic [N-1:0] live, ready_now, parked_now, known_bad, cleared;
+  logic [N-1:0] live, ready_now, parked_now, known_bad, cleared, stranded;
   logic [N-1:0] eligible_dispatch, eligible_insert, eligible_neighbour, eligible_free, chain_tail;
   logic [N-1:0] lookup_hot, insert_hot, neighbour_hot, slot_granted_hot, slot_finished_hot;
 
@@ -148,6 +149,7 @@ module descriptor_queue
       ready_now[i]          = state[i] == D_READY;
       parked_now[i]         = state[i] == D_PARKED;
       known_bad[i]          = bad_flag[i];
+      stranded[i]           = rx_down && !st_known[i];
       cleared[i]            = passed[i] && !has_pred[i];
       eligible_dispatch[i]  = ready_now[i] && !has_pred[i] && !known_bad[i] && (cut[i] || st_known[i]);
       eligible_insert[i]    = parked_now[i] && st_known[i] && !known_bad[i];
@@ -371,8 +373,14 @@ module descriptor_queue
     long_desc    <= alloc_index;
     long_written <= write_count[9:0] - parse.start;
     long_words   <= 10'((parse.length + 11'd3) >> 2);
+    // A frame still arriving when the receive domain goes down will end aborted, so it
+    // waits for that status instead of going cut-through.
+    for (int i = 0; i < N; i++)
+      if (stranded[i])
+        long_frame[i] <= 1'b0;
     if (long_pending)
-      long_frame[long_desc] <= !long_written[9] && long_words > long_written + 10'(CUT_MIN_WORDS);
+      long_frame[long_desc] <= !stranded[long_desc] && !long_written[9] &&
+                               long_words > long_written + 10'(CUT_MIN_WORDS);
   end
 
   // advance descriptor states
@@ -394,6 +402,10 @@ module descriptor_queue
         if (has_pred[i] && cleared[pred[i]])
           has_pred[i] <= 1'b0;
 
+        // keep a frame of a downed port out of cut-through
+        if (stranded[i])
+          cut[i] <= 1'b0;
+
         // drop a waiting frame once its status is bad
         if ((state[i] == D_PARKED || state[i] == D_READY) && known_bad[i]) begin
           state[i]   <= D_DONE;
@@ -410,7 +422,7 @@ module descriptor_queue
               state[i] <= D_NB_WAIT;
             else
               state[i] <= D_NB_PENDING;
-            cut[i] <= long_frame[i];
+            cut[i] <= long_frame[i] && !stranded[i];
           end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE) begin
             state[i]  <= D_READY;
             host[i]   <= 1'b1;

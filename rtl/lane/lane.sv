@@ -31,6 +31,7 @@ module lane
   output logic [10:0]            release_count,
   input  logic [10:0]            read_count,
   input  logic                   resync_done,
+  input  logic                   rx_down,
 
   // index lookup, internal for lanes 0..3 and external for lanes 4..7
   output logic                   int_lookup_valid,
@@ -79,6 +80,12 @@ module lane
     else if (resync_done)
       enable <= 1'b1;
   end
+
+  // register the receive reset state
+  logic receive_down;
+
+  always_ff @(posedge core_clk)
+    receive_down <= rx_down;
 
   // parse headers
   logic          parse_valid, parse_ready;
@@ -183,6 +190,7 @@ module lane
     .status               (status),
     .status_take          (status_take),
     .write_count          (write_count),
+    .rx_down              (receive_down),
     .release_count        (release_count),
     .read_count           (read_count),
     .slot_idle            (slot_idle),
@@ -239,6 +247,7 @@ module lane
       .desc          (slot_desc[s]),
       .status_known  (slot_status_known[s]),
       .bad_kind      (slot_bad_kind[s]),
+      .rx_down       (receive_down),
       .write_count   (write_count),
       .op_request    (op_request[s]),
       .op_kind       (op_kind[s]),

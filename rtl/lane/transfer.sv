@@ -17,6 +17,7 @@ module transfer
   output logic [3:0]    desc,
   input  logic          status_known,
   input  bad_kind_t     bad_kind,
+  input  logic          rx_down,
 
   // operations on the lane's read port and word bus
   input  logic [10:0]   write_count,
@@ -55,6 +56,7 @@ module transfer
   logic [9:0]  read_index;
   logic        start_sent;
   logic        failed;
+  logic        abandoned;
   logic [10:0] written;
 
   assign idle          = state == IDLE;
@@ -65,7 +67,7 @@ module transfer
   assign op_index      = read_index;
 
   // pace reads by the ingress writer
-  logic available, more_data, bad_now, data_done, step;
+  logic available, more_data, bad_now, data_done, step, give_up;
   logic [9:0] next_index;
 
   // The synchronized write pointer may trail a frame start by a few words, so a
@@ -74,6 +76,10 @@ module transfer
   assign data_done  = !more_data;
   assign step       = state == SEND && op_grant && op_kind != OP_START;
   assign next_index = read_index + 10'd1;
+
+  // A frame still arriving on a port whose receive domain is in reset will never be
+  // completed, so its transfer stops waiting and ends the frame bad to release the sink.
+  assign give_up    = rx_down && !work.complete;
 
   always_ff @(posedge core_clk)
     written <= write_count - work.start;
@@ -106,18 +112,27 @@ module transfer
       if (failed || bad_now)
         op_kind = OP_FILL;
     end else if (state == CLOSE) begin
-      op_request = status_known;
+      op_request = status_known || abandoned;
       op_kind    = OP_END;
     end
   end
 
+  // close an abandoned frame as aborted, whatever status turns up later
+  bad_kind_t end_kind;
+
+  always_comb begin
+    end_kind = bad_kind;
+    if (abandoned && bad_kind == BAD_NONE)
+      end_kind = BAD_ABORTED;
+  end
+
   always_comb begin
     end_status              = '0;
-    end_status.good         = bad_kind == BAD_NONE;
-    end_status.fcs_error    = bad_kind == BAD_FCS;
-    end_status.length_error = bad_kind == BAD_LENGTH || bad_kind == BAD_MALFORMED;
-    end_status.aborted      = bad_kind == BAD_ABORTED;
-    end_status.overflow     = bad_kind == BAD_OVERFLOW;
+    end_status.good         = end_kind == BAD_NONE;
+    end_status.fcs_error    = end_kind == BAD_FCS;
+    end_status.length_error = end_kind == BAD_LENGTH || end_kind == BAD_MALFORMED;
+    end_status.aborted      = end_kind == BAD_ABORTED;
+    end_status.overflow     = end_kind == BAD_OVERFLOW;
     end_status.length       = work.length;
   end
 
@@ -147,6 +162,7 @@ module transfer
           if (load) begin
             start_sent   <= 1'b0;
             failed       <= 1'b0;
+            abandoned    <= 1'b0;
             state        <= REQUEST;
           end
         end
@@ -165,6 +181,10 @@ module transfer
         SEND: begin
           if (bad_now)
             failed <= 1'b1;
+          if (give_up && !data_done && !available) begin
+            failed    <= 1'b1;
+            abandoned <= 1'b1;
+          end
           if (op_grant && op_kind == OP_START)
             start_sent <= 1'b1;
           if (step) begin
@@ -176,6 +196,8 @@ module transfer
         end
 
         CLOSE: begin
+          if (give_up && !status_known)
+            abandoned <= 1'b1;
           if (op_grant) begin
             finished <= 1'b1;
             if (work.host)

@@ -45,6 +45,13 @@ module ingress_model
   int            status_lag = 4;
   int            gap_words = 5;
 
+  // Stop writing the open frame at this word, as a receive clock that stops would, until
+  // close_aborted is set, which closes it with an aborted status as the receive side does
+  // when its domain leaves reset.
+  int            stop_word = -1;
+  logic          stopped = 1'b0;
+  logic          close_aborted = 1'b0;
+
   // observations
   int            discarded = 0;
   int            errors = 0;
@@ -207,6 +214,19 @@ module ingress_model
         slot_frame[frame_slot]            = frame_index;
         frame_first_cycle[frame_index]    = cycle;
       end
+    end else if (frame_index >= 0 && stopped) begin
+      if (close_aborted) begin
+        closing = '0;
+        closing.aborted = 1'b1;
+        closing.length  = 12'(word_index * 4);
+        closing_pace    = queue_pace[frame_index];
+        close_frame();
+        stopped       = 1'b0;
+        close_aborted = 1'b0;
+        stop_word     = -1;
+      end
+    end else if (frame_index >= 0 && word_index == stop_word) begin
+      stopped = 1'b1;
     end else if (frame_index >= 0) begin
       pace_count = pace_count + 10;
       if (pace_count >= queue_pace[frame_index]) begin
@@ -233,23 +253,28 @@ module ingress_model
             closing.good     = 1'b0;
             closing.overflow = 1'b1;
           end
-          slot_status[frame_slot] = closing;
-          memory[write_pointer[9:0]]  = {FLAGS_END, 32'(slot_status[frame_slot])};
-          written[write_pointer[9:0]] = 1'b1;
-          write_pointer = write_pointer + 11'd1;
-          if (!slot_header_published[frame_slot])
-            slot_header_time[frame_slot] = cycle + longint'(header_lag);
-          slot_header_published[frame_slot] = 1'b1;
-          slot_status_published[frame_slot] = 1'b1;
-          slot_status_time[frame_slot]      = cycle + longint'(status_lag);
-          frame_end_cycle[frame_index]      = cycle;
-          queue_read  = queue_read + 1;
-          frame_index = -1;
-          gap_count   = pace_gap(closing_pace);
+          close_frame();
         end
       end
     end
   end
+
+  // write the end word of the open frame and publish its status
+  task automatic close_frame();
+    slot_status[frame_slot] = closing;
+    memory[write_pointer[9:0]]  = {FLAGS_END, 32'(slot_status[frame_slot])};
+    written[write_pointer[9:0]] = 1'b1;
+    write_pointer = write_pointer + 11'd1;
+    if (!slot_header_published[frame_slot])
+      slot_header_time[frame_slot] = cycle + longint'(header_lag);
+    slot_header_published[frame_slot] = 1'b1;
+    slot_status_published[frame_slot] = 1'b1;
+    slot_status_time[frame_slot]      = cycle + longint'(status_lag);
+    frame_end_cycle[frame_index]      = cycle;
+    queue_read  = queue_read + 1;
+    frame_index = -1;
+    gap_count   = pace_gap(closing_pace);
+  endtask
 
   // add a frame to the list, paced in tenths of a cycle per word
   task automatic push(input int length, input frame_status_t frame_status, input int pace);

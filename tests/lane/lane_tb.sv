@@ -9,6 +9,7 @@ module lane_tb;
 
   localparam int SUB_LANE  = 0;
   localparam int PROV_LANE = 4;
+  localparam int PEER_LANE = 5;
   localparam int FRAMES    = 64;
   localparam int MAXLEN    = 1600;
   localparam int LOOKUP_LATENCY = 6;
@@ -75,6 +76,8 @@ module lane_tb;
   logic [10:0]   sub_release_count, prov_release_count;
   logic          sub_resync_done, prov_resync_done;
   logic [10:0]   sub_read_count, prov_read_count;
+  logic          sub_rx_down = 1'b0;
+  logic          prov_rx_down = 1'b0;
 
   ingress_model #(.PORT(SUB_LANE)) sub_ingress (
     .core_clk (clk), .core_rst (rst),
@@ -96,6 +99,28 @@ module lane_tb;
     .status_take (prov_status_take), .write_count (prov_write_count), .read_enable (prov_read_enable),
     .read_address (prov_read_address), .read_word (prov_read_word), .release_count (prov_release_count),
     .read_count (prov_read_count), .resync_done (prov_resync_done)
+  );
+
+  // a second provider lane, feeding the same subscriber sinks
+  logic          peer_header_valid, peer_header_take, peer_status_valid, peer_status_take;
+  logic [1:0]    peer_header_slot, peer_header_read_slot, peer_status_slot;
+  logic [9:0]    peer_header_start, peer_read_address;
+  logic [3:0]    peer_header_read_word;
+  logic [31:0]   peer_header_read_data;
+  frame_status_t peer_status;
+  logic [10:0]   peer_write_count, peer_release_count, peer_read_count;
+  logic          peer_read_enable, peer_resync_done;
+  buf_word_t     peer_read_word;
+
+  ingress_model #(.PORT(PEER_LANE)) peer_ingress (
+    .core_clk (clk), .core_rst (rst),
+    .header_valid (peer_header_valid), .header_slot (peer_header_slot), .header_start (peer_header_start),
+    .header_read_slot (peer_header_read_slot), .header_read_word (peer_header_read_word),
+    .header_read_data (peer_header_read_data), .header_take (peer_header_take),
+    .status_valid (peer_status_valid), .status_slot (peer_status_slot), .status (peer_status),
+    .status_take (peer_status_take), .write_count (peer_write_count), .read_enable (peer_read_enable),
+    .read_address (peer_read_address), .read_word (peer_read_word), .release_count (peer_release_count),
+    .read_count (peer_read_count), .resync_done (peer_resync_done)
   );
 
   // table and neighbour interfaces
@@ -135,13 +160,20 @@ module lane_tb;
   logic [NUM_SINKS-1:0]         sink_write_valid;
   buf_word_t [NUM_SINKS-1:0]    sink_write_word;
 
-  lane_event_t sub_events, prov_events;
+  lane_event_t sub_events, prov_events, peer_events;
 
-  logic [1:0]        sub_request, prov_request;
-  logic              sub_valid, prov_valid, sub_slot, prov_slot;
-  logic [1:0][3:0]   sub_sink, prov_sink;
-  logic [1:0][11:0]  sub_words, prov_words;
-  buf_word_t         sub_word, prov_word;
+  logic [1:0]        sub_request, prov_request, peer_request;
+  logic              sub_valid, prov_valid, peer_valid, sub_slot, prov_slot, peer_slot;
+  logic [1:0][3:0]   sub_sink, prov_sink, peer_sink;
+  logic [1:0][11:0]  sub_words, prov_words, peer_words;
+  buf_word_t         sub_word, prov_word, peer_word;
+  logic              peer_neighbour_valid;
+  logic [31:0]       peer_neighbour_addr;
+  logic              peer_unused_int_valid, peer_unused_insert_valid;
+  int_lookup_req_t   peer_unused_int_req;
+  insert_req_t       peer_unused_insert_req;
+  logic              peer_lookup_valid, peer_lookup_ready;
+  ext_lookup_req_t   peer_lookup_req;
 
   lane #(.LANE(SUB_LANE)) sub_lane (
     .core_clk (clk), .core_rst (rst),
@@ -152,7 +184,7 @@ module lane_tb;
     .status_valid (sub_status_valid), .status_slot (sub_status_slot), .status (sub_status),
     .status_take (sub_status_take), .write_count (sub_write_count), .read_enable (sub_read_enable),
     .read_address (sub_read_address), .read_word (sub_read_word), .release_count (sub_release_count),
-    .read_count (sub_read_count), .resync_done (sub_resync_done),
+    .read_count (sub_read_count), .resync_done (sub_resync_done), .rx_down (sub_rx_down),
     .int_lookup_valid (int_lookup_valid), .int_lookup_req (int_lookup_req),
     .int_lookup_ready (int_lookup_ready),
     .ext_lookup_valid (unused_ext_valid), .ext_lookup_req (unused_ext_req), .ext_lookup_ready (1'b0),
@@ -177,7 +209,7 @@ module lane_tb;
     .status_valid (prov_status_valid), .status_slot (prov_status_slot), .status (prov_status),
     .status_take (prov_status_take), .write_count (prov_write_count), .read_enable (prov_read_enable),
     .read_address (prov_read_address), .read_word (prov_read_word), .release_count (prov_release_count),
-    .read_count (prov_read_count), .resync_done (prov_resync_done),
+    .read_count (prov_read_count), .resync_done (prov_resync_done), .rx_down (prov_rx_down),
     .int_lookup_valid (unused_int_valid), .int_lookup_req (unused_int_req), .int_lookup_ready (1'b0),
     .ext_lookup_valid (ext_lookup_valid), .ext_lookup_req (ext_lookup_req),
     .ext_lookup_ready (ext_lookup_ready),
@@ -193,12 +225,38 @@ module lane_tb;
     .events (prov_events)
   );
 
+  lane #(.LANE(PEER_LANE)) peer_lane (
+    .core_clk (clk), .core_rst (rst),
+    .global_config (global_config), .port_config (port_config),
+    .header_valid (peer_header_valid), .header_slot (peer_header_slot), .header_start (peer_header_start),
+    .header_read_slot (peer_header_read_slot), .header_read_word (peer_header_read_word),
+    .header_read_data (peer_header_read_data), .header_take (peer_header_take),
+    .status_valid (peer_status_valid), .status_slot (peer_status_slot), .status (peer_status),
+    .status_take (peer_status_take), .write_count (peer_write_count), .read_enable (peer_read_enable),
+    .read_address (peer_read_address), .read_word (peer_read_word), .release_count (peer_release_count),
+    .read_count (peer_read_count), .resync_done (peer_resync_done), .rx_down (1'b0),
+    .int_lookup_valid (peer_unused_int_valid), .int_lookup_req (peer_unused_int_req), .int_lookup_ready (1'b0),
+    .ext_lookup_valid (peer_lookup_valid), .ext_lookup_req (peer_lookup_req),
+    .ext_lookup_ready (peer_lookup_ready),
+    .lookup_resp (ext_lookup_resp),
+    .insert_valid (peer_unused_insert_valid), .insert_req (peer_unused_insert_req), .insert_ready (1'b0),
+    .insert_resp ('0),
+    .neighbour_valid (peer_neighbour_valid), .neighbour_addr (peer_neighbour_addr),
+    .neighbour_ready (neighbour_ready[1]), .neighbour_resp_valid (neighbour_resp_valid[1]),
+    .neighbour_resp_hit (neighbour_resp_hit), .neighbour_resp_mac (neighbour_resp_mac),
+    .source_request (peer_request), .source_sink (peer_sink),
+    .source_words (peer_words), .source_grant (source_grant[11:10]), .source_drop (source_drop[11:10]),
+    .source_valid (peer_valid), .source_slot (peer_slot), .source_word (peer_word),
+    .events (peer_events)
+  );
+
   logic                      host_read_valid;
   reg_pkg::neighbour_entry_t host_read_entry;
 
   neighbour_table neighbours (
     .core_clk (clk), .core_rst (rst),
-    .request_valid ({3'b000, neighbour_valid}), .request_addr ({96'd0, neighbour_addr}),
+    .request_valid ({2'b00, peer_neighbour_valid, neighbour_valid}),
+    .request_addr ({64'd0, peer_neighbour_addr, neighbour_addr}),
     .request_ready (neighbour_ready), .response_valid (neighbour_resp_valid),
     .response_hit (neighbour_resp_hit), .response_mac (neighbour_resp_mac),
     .host_write (host_write), .host_bank (host_bank), .host_index (host_index),
@@ -222,12 +280,12 @@ module lane_tb;
   logic        inject_valid = 1'b0;
   buf_word_t   inject_word = '0;
 
-  assign source_request = {inject_request, 6'd0, prov_request, 6'd0, sub_request};
-  assign source_sink    = {inject_sink, 24'd0, prov_sink, 24'd0, sub_sink};
-  assign source_words   = {inject_words, 72'd0, prov_words, 72'd0, sub_words};
-  assign source_valid   = {inject_valid, 3'd0, prov_valid, 3'd0, sub_valid};
-  assign source_slot    = {1'b0, 3'd0, prov_slot, 3'd0, sub_slot};
-  assign source_word    = {inject_word, 108'd0, prov_word, 108'd0, sub_word};
+  assign source_request = {inject_request, 4'd0, peer_request, prov_request, 6'd0, sub_request};
+  assign source_sink    = {inject_sink, 16'd0, peer_sink, prov_sink, 24'd0, sub_sink};
+  assign source_words   = {inject_words, 48'd0, peer_words, prov_words, 72'd0, sub_words};
+  assign source_valid   = {inject_valid, 2'd0, peer_valid, prov_valid, 3'd0, sub_valid};
+  assign source_slot    = {1'b0, 2'd0, peer_slot, prov_slot, 3'd0, sub_slot};
+  assign source_word    = {inject_word, 72'd0, peer_word, prov_word, 108'd0, sub_word};
 
   // egress sinks
   int          sink_room [NUM_SINKS];
@@ -390,6 +448,8 @@ module lane_tb;
 
   assign int_lookup_ready = !lookup_stall;
   assign ext_lookup_ready = !lookup_stall;
+  // The second provider lane shares the external pipeline behind the first.
+  assign peer_lookup_ready = !lookup_stall && !ext_lookup_valid;
   assign int_lookup_resp  = int_delay[LOOKUP_LATENCY - 1];
   assign ext_lookup_resp  = ext_delay[LOOKUP_LATENCY - 1];
 
@@ -423,6 +483,13 @@ module lane_tb;
       response.valid  = 1'b1;
       response.lane   = ext_lookup_req.lane;
       response.desc   = ext_lookup_req.desc;
+      response.result = b >= 0 ? RESULT_HIT : RESULT_MISS;
+      response.record = binding_record(b);
+    end else if (peer_lookup_valid && peer_lookup_ready) begin
+      b = find_external(peer_lookup_req.key.addr_index, peer_lookup_req.key.port, peer_lookup_req.key.proto);
+      response.valid  = 1'b1;
+      response.lane   = peer_lookup_req.lane;
+      response.desc   = peer_lookup_req.desc;
       response.result = b >= 0 ? RESULT_HIT : RESULT_MISS;
       response.record = binding_record(b);
     end
@@ -479,11 +546,13 @@ module lane_tb;
   // event counters
   int sub_count [LANE_EVENTS];
   int prov_count [LANE_EVENTS];
+  int peer_count [LANE_EVENTS];
 
   initial begin
     for (int e = 0; e < LANE_EVENTS; e++) begin
       sub_count[e]  = 0;
       prov_count[e] = 0;
+      peer_count[e] = 0;
     end
   end
 
@@ -493,6 +562,8 @@ module lane_tb;
         sub_count[e] = sub_count[e] + 1;
       if (prov_events[e])
         prov_count[e] = prov_count[e] + 1;
+      if (peer_events[e])
+        peer_count[e] = peer_count[e] + 1;
     end
   end
 
@@ -659,6 +730,11 @@ module lane_tb;
       for (int i = 0; i < frame_length + 4; i++)
         sub_ingress.queue_data[entry][i] = i < frame_length ? frame[i] : 8'hFC;
       sub_ingress.push(frame_length, status_word, pace);
+    end else if (lane_number == PEER_LANE) begin
+      entry = peer_ingress.queue_write % 64;
+      for (int i = 0; i < frame_length + 4; i++)
+        peer_ingress.queue_data[entry][i] = i < frame_length ? frame[i] : 8'hFC;
+      peer_ingress.push(frame_length, status_word, pace);
     end else begin
       entry = prov_ingress.queue_write % 64;
       for (int i = 0; i < frame_length + 4; i++)
@@ -852,8 +928,9 @@ module lane_tb;
     quiet = 0;
     for (int c = 0; c < 40000 && quiet < 40; c++) begin
       @(posedge clk);
-      if (sub_ingress.idle() && prov_ingress.idle() && sub_lane.queue.count == 0 &&
-          prov_lane.queue.count == 0 && !insert_pending && source_request == '0 && source_valid == '0)
+      if (sub_ingress.idle() && prov_ingress.idle() && peer_ingress.idle() && sub_lane.queue.count == 0 &&
+          prov_lane.queue.count == 0 && peer_lane.queue.count == 0 && !insert_pending &&
+          source_request == '0 && source_valid == '0)
         quiet++;
       else
         quiet = 0;
@@ -864,7 +941,8 @@ module lane_tb;
   task automatic finish_test();
     wait_idle();
     match_sinks();
-    check_error(sub_ingress.errors == 0 && prov_ingress.errors == 0, "ingress model errors");
+    check_error(sub_ingress.errors == 0 && prov_ingress.errors == 0 && peer_ingress.errors == 0,
+                "ingress model errors");
     check_error(format_errors == 0, "egress format errors");
   endtask
 
@@ -878,17 +956,20 @@ module lane_tb;
     end
     sub_ingress.errors = 0;
     prov_ingress.errors = 0;
+    peer_ingress.errors = 0;
     format_errors = 0;
   endtask
 
   // counter snapshots
   int sub_before [LANE_EVENTS];
   int prov_before [LANE_EVENTS];
+  int peer_before [LANE_EVENTS];
 
   task automatic snapshot();
     for (int e = 0; e < LANE_EVENTS; e++) begin
       sub_before[e]  = sub_count[e];
       prov_before[e] = prov_count[e];
+      peer_before[e] = peer_count[e];
     end
   endtask
 
@@ -898,6 +979,10 @@ module lane_tb;
 
   function automatic int prov_delta(input lane_event_t mask);
     return prov_count[event_index(mask)] - prov_before[event_index(mask)];
+  endfunction
+
+  function automatic int peer_delta(input lane_event_t mask);
+    return peer_count[event_index(mask)] - peer_before[event_index(mask)];
   endfunction
 
   function automatic lane_event_t ev_forwarded();      lane_event_t m; m = '0; m.forwarded = 1'b1;         return m; endfunction
@@ -913,6 +998,8 @@ module lane_tb;
   function automatic lane_event_t ev_policy();         lane_event_t m; m = '0; m.drop_policy = 1'b1;       return m; endfunction
   function automatic lane_event_t ev_inbound_miss();   lane_event_t m; m = '0; m.drop_inbound_miss = 1'b1; return m; endfunction
   function automatic lane_event_t ev_neighbour_miss(); lane_event_t m; m = '0; m.neighbour_miss = 1'b1;    return m; endfunction
+  function automatic lane_event_t ev_lookup_hit();     lane_event_t m; m = '0; m.lookup_hit = 1'b1;        return m; endfunction
+  function automatic lane_event_t ev_drop_aborted();  lane_event_t m; m = '0; m.drop_aborted = 1'b1;      return m; endfunction
   function automatic lane_event_t ev_frame();          lane_event_t m; m = '0; m.frame = 1'b1;             return m; endfunction
 
   // addresses used by the tests
@@ -989,7 +1076,9 @@ module lane_tb;
 
   // tests
   int b_udp, b_tcp, b_icmp, b_flow_q, b_flow_r, b_in_udp, b_in_tcp, b_in_icmp, b_in_other;
-  int b_in_long, b_in_long_same;
+  int b_in_long, b_in_long_same, b_down, b_peer;
+  longint down_cycle, end_cycle;
+  int remaining, down_bound;
 
   initial begin
     frame_status_t bad;
@@ -1011,6 +1100,8 @@ module lane_tb;
     b_in_other = add_binding(HOST_B, 16'd7002, PROTO_UDP, 2'd0, 16'd42003, 2'd2);
     b_in_long      = add_binding(HOST_A, 16'd7003, PROTO_UDP, 2'd0, 16'd42004, 2'd2);
     b_in_long_same = add_binding(HOST_C, 16'd7004, PROTO_UDP, 2'd0, 16'd42005, 2'd1);
+    b_down         = add_binding(HOST_A, 16'd7020, PROTO_UDP, 2'd0, 16'd42020, 2'd0);
+    b_peer         = add_binding(HOST_A, 16'd7021, PROTO_UDP, 2'd1, 16'd42021, 2'd0);
     add_neighbour(HOST_A, 1'b0, 1'b1);
     add_neighbour(HOST_C, 1'b1, 1'b1);
 
@@ -1428,6 +1519,105 @@ module lane_tb;
     check_error(sub_delta(ev_frame()) == 24 && prov_delta(ev_frame()) == 24, "frame counts");
     check_error(sub_ingress.discarded == 0 && prov_ingress.discarded == 0, "ingress discarded frames");
     verdict("minimum_frame_stream");
+
+    // The receive domain of port 4 goes down at word 125 of a 1,518-byte cut-through frame to
+    // port 0. The end word must reach the sink within two cycles per word still owed plus 16,
+    // since the other slot may share the read port, and port 0 must then take a frame from port 5.
+    start_test("cut_through_port_down");
+    snapshot();
+    prov_ingress.stop_word = 125;
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_down, 1'b0, 1'b0);
+    wait (prov_ingress.stopped);
+    repeat (64) @(posedge clk);
+    check_error(receiving[0] && received_count[0] == 0, "cut-through frame not under way at the stop");
+    @(negedge clk);
+    prov_rx_down = 1'b1;
+    down_cycle = cycle;
+    remaining  = (frame_length + 3) / 4 - received_words[0];
+    down_bound = 2 * remaining + 16;
+    for (int c = 0; c < 4000 && received_count[0] == 0; c++)
+      @(posedge clk);
+    end_cycle = cycle;
+    check_error(received_count[0] == 1 && !received_good[0][0], "no bad end word at the sink");
+    check_error(end_cycle - down_cycle <= longint'(down_bound),
+                $sformatf("end word %0d cycles after rx_down, over %0d", end_cycle - down_cycle, down_bound));
+    $display("  end word %0d cycles after rx_down with %0d words owed (bound %0d)", end_cycle - down_cycle,
+             remaining, down_bound);
+    repeat (8) @(posedge clk);
+    check_error(prov_lane.slot_idle == 2'b11 && prov_request == '0, "transfer slot not freed");
+    check_error(prov_lane.queue.count == 5'd1, "descriptor of the open frame not held for its status");
+    build(port_config[5].port_mac, PROV_ROUTER, SERVER, ext_addr[1], 8'd17, 16'd53, 16'd42021, 18);
+    send_paced(PEER_LANE, good_status(frame_length), 24);
+    expect_forward(b_peer, 1'b0, 1'b1);
+    for (int c = 0; c < 2000 && received_count[0] < 2; c++)
+      @(posedge clk);
+    check_error(received_count[0] == 2, "frame from port 5 did not leave while port 4 was down");
+    repeat (100) @(posedge clk);
+    @(negedge clk);
+    prov_rx_down = 1'b0;
+    prov_ingress.close_aborted = 1'b1;
+    finish_test();
+    check_error(prov_delta(ev_cut_bad()) == 1, "cut-through bad count");
+    check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
+    check_error(prov_delta(ev_forwarded()) == 0, "forwarded count of port 4");
+    check_error(peer_delta(ev_forwarded()) == 1, "forwarded count of port 5");
+    verdict("cut_through_port_down");
+
+    // Every word of the frame is written but its end word is not when the port goes down, so
+    // the slot has nothing left to read and waits only for the status.
+    start_test("port_down_at_frame_end");
+    snapshot();
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+    prov_ingress.stop_word = (frame_length + 4 + 3) / 4;
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    expect_forward(b_down, 1'b0, 1'b0);
+    wait (prov_ingress.stopped);
+    repeat (64) @(posedge clk);
+    check_error(receiving[0] && received_count[0] == 0 && received_words[0] == (frame_length + 3) / 4,
+                "slot not waiting for the status after the last data word");
+    @(negedge clk);
+    prov_rx_down = 1'b1;
+    down_cycle = cycle;
+    for (int c = 0; c < 4000 && received_count[0] == 0; c++)
+      @(posedge clk);
+    check_error(received_count[0] == 1 && !received_good[0][0] && cycle - down_cycle <= 16,
+                $sformatf("no bad end word within 16 cycles of rx_down (%0d)", cycle - down_cycle));
+    $display("  end word %0d cycles after rx_down", cycle - down_cycle);
+    repeat (100) @(posedge clk);
+    @(negedge clk);
+    prov_rx_down = 1'b0;
+    prov_ingress.close_aborted = 1'b1;
+    finish_test();
+    check_error(prov_delta(ev_cut_bad()) == 1 && prov_delta(ev_drop_aborted()) == 1, "aborted counts");
+    verdict("port_down_at_frame_end");
+
+    // A long frame whose lookup resolves only after its port went down must wait for its
+    // aborted status and never start.
+    start_test("port_down_before_hit");
+    snapshot();
+    @(negedge clk);
+    lookup_stall = 1'b1;
+    prov_ingress.stop_word = 40;
+    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+    send_paced(PROV_LANE, good_status(frame_length), 24);
+    wait (prov_ingress.stopped);
+    @(negedge clk);
+    prov_rx_down = 1'b1;
+    repeat (20) @(negedge clk);
+    lookup_stall = 1'b0;
+    repeat (400) @(posedge clk);
+    check_error(received_count[0] == 0 && !receiving[0] && prov_request == '0,
+                "frame of a downed port started after its hit");
+    @(negedge clk);
+    prov_rx_down = 1'b0;
+    prov_ingress.close_aborted = 1'b1;
+    finish_test();
+    check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
+    check_error(prov_delta(ev_cut_bad()) == 0, "cut-through bad count");
+    check_error(prov_delta(ev_lookup_hit()) == 1, "lookup hit count");
+    verdict("port_down_before_hit");
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     $finish;

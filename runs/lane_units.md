@@ -133,3 +133,56 @@ because each 9-to-1 selection of a 35-bit bus maps to about 280 LUT4. Not checke
 seeds other than 1, the full device, the neighbour table and `port_stats` (unchanged, not run
 again). The subscriber lane meets 100 MHz by 0.6% only. `lane-test` passes 19 of 19 lane tests
 and 8 of 8 counter tests, and `lane-test-planted` catches all five planted faults.
+
+# Lane units, third pass: a receive port that goes down mid-frame
+
+Runs of `make lane-test`, `lane-test-planted`, `lane-timing-0` and `lane-timing-4` on
+2026-12-21, the date the machine reported, with the nextpnr options above (speed 7, out of
+context, 100 MHz, seed 1).
+
+A cut-through transfer is paced by its ingress `write_count`. When the receive clock of its
+port stopped in the middle of a frame, the clock monitor isolated the port and held its
+receive domain in reset, the pointer never moved again, and the transfer held its sink until
+the port rejoined. Every frame of other lanes to that sink waited, and their descriptors and
+header slots filled. A receive reset held from a register did the same.
+
+The lane now takes `rx_down`, the core-side copy of the MAC's `rx_in_reset`. While it is high,
+a slot whose frame did not start complete stops waiting. It fills the data words still owed
+with zeros, or, when it has sent them all, goes straight to the end word, and sends an end word
+marked aborted. The descriptor waits in done for the aborted status that the receive side
+writes when the domain leaves reset, and is then freed with no second transfer. A descriptor
+whose status is unknown while `rx_down` is high also loses its cut-through flag, so the frame
+left open never starts.
+
+| Case (`lane_tb`) | Before | After |
+|---|---|---|
+| sink 0 after the stop at word 125 of a 1,518-byte frame | held until the port rejoins | end word 263 cycles after `rx_down`, 255 words owed, bound 526 |
+| 64-byte frame from lane 5 to sink 0 while port 4 is down | waits | leaves |
+| slot waiting only for the status when `rx_down` rises | held until the port rejoins | end word after 7 cycles |
+| hit returned after `rx_down` rose | starts, a bad 1,518-byte frame on sink 0 | waits, dropped as aborted |
+
+The "before" column comes from the two planted copies that switch each rule off, which
+`lane-test-planted` runs. With the slot rule off, the end word did not arrive within 4,000
+cycles in either slot case and the lane 5 frame did not leave. `lane-test` passes 22 of 22 lane tests and 8 of 8 counter
+tests. `lane-test-planted` catches all seven planted faults, the two new ones among them.
+
+The change adds a term to the slot's fill and end-word requests, so both lanes were placed and
+routed again. Neither critical path runs through the slot. The subscriber lane's runs from the
+descriptor free pick to the reclaim done flags, and the provider lane's from `parse_valid` to
+the registered `parse_ready`.
+
+| Unit | Fmax before (MHz) | Fmax after (MHz) | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|---|---|
+| lane 0 | 100.60 | 101.65 | 4,447 | 4,574 | 2,189 | 2,192 |
+| lane 4 | 104.88 | 100.12 | 3,987 | 4,039 | 2,132 | 2,135 |
+
+```
+pnr_lane0.log:  Info: Max frequency for clock 'core_clk': 101.65 MHz (PASS at 100.00 MHz)
+pnr_lane4.log:  Info: Max frequency for clock 'core_clk': 100.12 MHz (PASS at 100.00 MHz)
+```
+
+Both lanes meet 100 MHz by under 2%, the provider lane by 0.1%. Not checked: hold, other
+seeds, the fabric and the neighbour table (unchanged), and the full device. The top level must
+connect `rx_down`, which this pass does not do. In the worst case, a frame stopped just after
+its start word while the other slot is busy, the sink is freed 776 cycles (10.3 µs at 75 MHz)
+after `rx_down`, which is longer than the isolation time of the specification.

@@ -108,7 +108,21 @@ Egress buffer and transmitter
 The fabric writes a start word, the data words and an end word. ``free_words`` is the depth less
 the words in use, taken from registered pointers, so it already counts a word written in the
 previous cycle. ``port_ready`` is set when the core is out of reset, the transmit domain is out of
-reset and the port is not isolated.
+reset, the port is not isolated and no cut frame is being closed.
+
+The buffer keeps track of the frame being written in flops that only power-on reset clears. They
+hold whether a start word has been written without its end word, the length from the start word
+and the number of data words still due. When a core reset is asserted while a frame is open, the
+buffer completes that frame itself. Starting in the first cycle of the reset, it writes one word
+per core cycle: zero data words up to the length in the start word, then an end word with
+``aborted`` set and that length. A word offered in the first cycle of the reset is not written and
+is padded like the rest. If the reset ends first, the buffer goes on after the release and holds
+``port_ready`` low and ``free_words`` at zero until the end word is in, so the fabric cannot
+append a frame to the cut one. The room was reserved when the fabric granted the frame. Closing a
+1,518-byte frame cut right after its start word takes 381 core cycles (5.1 µs at 75 MHz).
+
+In simulation the buffer stops on a start word inside an open frame, a word outside a frame, a
+data word beyond the length in its start word and a write while a cut frame is being closed.
 
 The transmitter starts a frame when all its words are in the buffer, or when it is longer than
 64 bytes and its first 16 data words are there. It then sends seven preamble bytes, the SFD, the
@@ -116,6 +130,10 @@ frame, zero padding up to 60 bytes and the FCS, followed by a gap of exactly 12 
 the next frame is waiting. The block RAM output is registered once in the fabric, and two words
 are kept fetched ahead of the byte being sent, so the end word is usually at hand when the FCS
 starts.
+
+A frame closed after a core reset therefore leaves at its full length with an inverted FCS. If
+the transmitter had already run out of its words, it ends that frame as an underrun and drops the
+padding.
 
 The FCS is sent inverted in these cases:
 
@@ -164,10 +182,11 @@ core                ``core_rst`` (synchronous)        The ingress core side take
                                                       whose header was published before the release,
                                                       waits for their end words, releases their words
                                                       and then raises ``resync_done``. The egress
-                                                      buffer takes no write and closes a frame that
-                                                      was being written with an aborted end word. The
-                                                      egress accepts a write in the first cycle after
-                                                      the release.
+                                                      buffer takes no write. It pads a frame that
+                                                      was being written and closes it with an aborted
+                                                      end word, and accepts a write in the first
+                                                      cycle after that. With no frame open, this is
+                                                      the first cycle after the release.
 transmit domain     ``tx_reset_request``              The transmitter and its fetch queue are cleared,
                                                       so TX_CTL falls at once and a frame on the wire
                                                       is cut short and not counted. TXC keeps running.
@@ -248,8 +267,20 @@ preambles, 40 minimum frames at the minimum gap, a full set of header slots, a f
 end word, an underrun, a receive reset, a transmit reset and a core reset in mid-traffic with an
 access in the first cycle after each (the receive reset also with a preamble pattern inside the
 frame that continues through the release), a receive clock that stops in mid-frame and returns, and a
-clock that returns at 25 MHz. ``make mac-lint`` lints the port with Verilator ``-Wall`` and
-checks that Icarus and ``read_slang`` accept it. ``make mac-selfcheck`` plants five faults in
-copies of the design and passes only if the testbench fails on each. ``make mac-synth`` and
+clock that returns at 25 MHz. Two more tests cover the core reset:
+
+* ``core_reset_open_frame`` cuts an egress frame with a core reset of four cycles at data word 10
+  (800 and 60 bytes, not yet on the wire) and at data word 100 (1,500 bytes, already on the wire).
+  It checks the cycle in which ``port_ready`` rises, writes a 64-byte frame in that cycle, and
+  expects the cut frame on the pins at full length with zero padding and an inverted FCS, and the
+  next frame intact.
+* ``core_reset_header_taken`` asserts four core resets, each after the lane has taken a header
+  and before it has taken that frame's status (twice before the status is published and twice
+  after). Four frames must then fill the four header slots, a fifth and sixth must be discarded,
+  and the four must reach the lane intact.
+
+``make mac-lint`` lints the port with Verilator ``-Wall`` and checks that Icarus and
+``read_slang`` accept it. ``make mac-selfcheck`` plants eight faults in copies of the design and
+passes only if the testbench fails on each. ``make mac-synth`` and
 ``make mac-timing`` give the block RAM counts and the out-of-context timing, recorded in
 ``runs/mac_units.md``.

@@ -35,7 +35,10 @@ module egress_buffer
   logic [POINTER_W-1:0] read_pointer_core;
   logic [POINTER_W-1:0] read_gray;
   logic             frame_open;
+  logic             frame_cut;
   logic             close_frame;
+  logic [10:0]      words_left;
+  logic [11:0]      open_length;
   logic             ram_write;
   buf_word_t        ram_data;
   logic             tx_in_reset;
@@ -43,28 +46,66 @@ module egress_buffer
   buf_word_t        ram_word;
   logic [POINTER_W-1:0] used_core;
   logic [POINTER_W-1:0] used_tx;
+  logic [11:0]      space_words;
 
   // Take pointer differences at pointer width, so a wrap never reads as a large count
   assign used_core   = write_pointer - read_pointer_core;
-  assign free_words  = 12'(DEPTH) - 12'(used_core);
-  assign port_ready  = !core_rst && !tx_in_reset && !isolated;
+  assign space_words = 12'(DEPTH) - 12'(used_core);
+  assign free_words  = close_frame ? 12'd0 : space_words;
+  assign port_ready  = !core_rst && !close_frame && !tx_in_reset && !isolated;
 
-  // Close a frame cut by a core reset with a bad end word
-  assign close_frame = core_rst && frame_open;
+  // Complete a frame cut by a core reset with zero words and an aborted end word. The closing
+  // goes on after the release if the reset is short, and port_ready stays low until it is done,
+  // so the fabric never appends a frame to the cut one.
+  assign close_frame = frame_open && (core_rst || frame_cut);
 
   // good, FCS, length, aborted, overflow, reserved, length
-  assign cut_status = {1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 15'd0, 12'd0};
+  assign cut_status = {1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 15'd0, open_length};
 
   assign ram_write = close_frame || (!core_rst && write_valid);
-  assign ram_data  = close_frame ? {FLAGS_END, cut_status} : write_word;
 
-  // Track an open frame; this survives a core reset
+  // Select the word written
+  always_comb
+    if (!close_frame)
+      ram_data = write_word;
+    else if (words_left != 0)
+      ram_data = {FLAGS_DATA, 32'd0};
+    else
+      ram_data = {FLAGS_END, cut_status};
+
+  // Track the open frame, cleared at power-on only
   always_ff @(posedge core_clk or posedge core_por_rst)
-    if (core_por_rst)
-      frame_open <= 1'b0;
-    else if (ram_write)
-      frame_open <= (ram_data.flags == FLAGS_START) ||
-                    (frame_open && ram_data.flags != FLAGS_END);
+    if (core_por_rst) begin
+      frame_open  <= 1'b0;
+      frame_cut   <= 1'b0;
+      words_left  <= '0;
+      open_length <= '0;
+    end else begin
+      if (core_rst && frame_open)
+        frame_cut <= 1'b1;
+      else if (!frame_open)
+        frame_cut <= 1'b0;
+
+      // Decode the fabric word, not the padded one, to keep the closing mux off this path
+      if (close_frame) begin
+        if (words_left != 0)
+          words_left <= words_left - 11'd1;
+        else
+          frame_open <= 1'b0;
+      end else if (ram_write)
+        case (write_word.flags)
+          FLAGS_START: begin
+            frame_open  <= 1'b1;
+            open_length <= write_word.data[11:0];
+            words_left  <= 11'((13'(write_word.data[11:0]) + 13'd3) >> 2);
+          end
+          FLAGS_END:
+            frame_open <= 1'b0;
+          default:
+            if (words_left != 0)
+              words_left <= words_left - 11'd1;
+        endcase
+    end
 
   gray_pointer_source #(.WIDTH(POINTER_W)) write_pointer_source (
     .clk       (core_clk),
@@ -135,8 +176,24 @@ module egress_buffer
 `ifndef SYNTHESIS
   // Check that a write always has room
   always @(posedge core_clk)
-    if (!core_por_rst && ram_write && free_words == 0)
+    if (!core_por_rst && ram_write && space_words == 0)
       $error("egress_buffer %m: write to a full buffer");
+
+  // Check the order of the words written
+  always @(posedge core_clk)
+    if (!core_por_rst && ram_write && !close_frame) begin
+      if (write_word.flags == FLAGS_START && frame_open)
+        $error("egress_buffer %m: start word inside an open frame");
+      if (write_word.flags != FLAGS_START && !frame_open)
+        $error("egress_buffer %m: word outside a frame");
+      if (write_word.flags == FLAGS_DATA && frame_open && words_left == 0)
+        $error("egress_buffer %m: data word beyond the announced length");
+    end
+
+  // Check that nothing is written while a cut frame is closed
+  always @(posedge core_clk)
+    if (!core_por_rst && close_frame && !core_rst && write_valid)
+      $error("egress_buffer %m: write while a cut frame is closed");
 
   // Check that a read always has a word
   always @(posedge tx_clk)

@@ -237,6 +237,8 @@ module mac_port_tb
   bit            lane_run = 1'b1;
   bit            lane_hold_release = 1'b0;
   bit            lane_loose = 1'b0;
+  bit            lane_early_take = 1'b0;
+  bit            lane_header_taken = 1'b0;
   logic [9:0]    lane_start;
   logic [1:0]    lane_slot;
   frame_status_t lane_status;
@@ -329,6 +331,7 @@ module mac_port_tb
     if (core_rst) begin
       lane_state = LANE_RESET;
       lane_poked = 1'b0;
+      lane_header_taken = 1'b0;
     end
 
     case (lane_state)
@@ -357,6 +360,11 @@ module mac_port_tb
           if (header_start != lane_position[9:0])
             fail($sformatf("frame starts at %0d, expected %0d", header_start,
                            lane_position[9:0]));
+          // Take the header at once, as the parser does, and the status later
+          if (lane_early_take) begin
+            header_take       = 1'b1;
+            lane_header_taken = 1'b1;
+          end
           lane_state  = LANE_STATUS;
         end
       end
@@ -395,8 +403,9 @@ module mac_port_tb
             lane_index++;
           end
         end else begin
-          header_take = 1'b1;
+          header_take = !lane_header_taken;
           status_take = 1'b1;
+          lane_header_taken = 1'b0;
           lane_state  = LANE_RELEASE;
         end
       end
@@ -415,23 +424,27 @@ module mac_port_tb
 
   logic [7:0] expected_tx [$];
   int         expected_tx_length [$];
-  int         expected_tx_kind [$];   // 0 good, 1 inverted, 2 cut on the wire
+  int         expected_tx_kind [$];   // 0 good, 1 inverted, 2 cut on the wire, 3 whole but inverted
 
   localparam int TX_GOOD     = 0;
   localparam int TX_INVERTED = 1;
   localparam int TX_CUT      = 2;
+  localparam int TX_PADDED   = 3;
 
-  // Write the current frame without its FCS into the egress buffer
+  // Write the current frame without its FCS into the egress buffer. With reset_at set, a core
+  // reset is asserted while data word reset_at is offered, so that word is lost and the buffer
+  // must pad the frame from there.
   task automatic egress_write(input int length, input bit bad_end = 1'b0,
                               input int stall_after = -1, input int stall_cycles = 0,
-                              input int kind = -1, input bit immediate = 1'b0);
+                              input int kind = -1, input bit immediate = 1'b0,
+                              input int reset_at = -1, input int reset_cycles = 4);
     int          words;
     logic [31:0] data;
     words = (length + 3) / 4;
 
     // Predict the bytes on the wire
     for (int i = 0; i < length; i++)
-      expected_tx.push_back(frame[i]);
+      expected_tx.push_back((reset_at >= 0 && i >= 4 * reset_at) ? 8'h00 : frame[i]);
     for (int i = length; i < MIN_FRAME_BYTES; i++)
       expected_tx.push_back(8'h00);
     expected_tx_length.push_back(length < MIN_FRAME_BYTES ? MIN_FRAME_BYTES : length);
@@ -469,6 +482,14 @@ module mac_port_tb
         for (int k = 0; k < 4; k++)
           data[31 - 8*k -: 8] = (4*i + k < length) ? frame[4*i + k] : 8'h00;
         write_word = {FLAGS_DATA, data};
+      end
+      if (i == reset_at) begin
+        core_rst = 1'b1;
+        @(posedge core_clk);
+        #1 write_valid = 1'b0;
+        repeat (reset_cycles - 1) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+        return;
       end
     end
     @(posedge core_clk);
@@ -545,12 +566,12 @@ module mac_port_tb
         fail($sformatf("preamble byte %0d is %h", i, wire_bytes[i]));
     if (wire_bytes[7] !== 8'hD5)
       fail($sformatf("SFD is %h", wire_bytes[7]));
-    if (kind == TX_GOOD && n != length + 12)
+    if ((kind == TX_GOOD || kind == TX_PADDED) && n != length + 12)
       fail($sformatf("frame of %0d bytes on the pins, expected %0d", n - 12, length));
     differs = 1'b0;
     for (int i = 0; i < length; i++) begin
       b = expected_tx.pop_front();
-      if (kind == TX_GOOD && 8 + i < n && wire_bytes[8 + i] !== b)
+      if ((kind == TX_GOOD || kind == TX_PADDED) && 8 + i < n && wire_bytes[8 + i] !== b)
         differs = 1'b1;
     end
     if (differs)
@@ -565,7 +586,7 @@ module mac_port_tb
       wire_inverted++;
     if (kind == TX_GOOD && fcs !== ~crc)
       fail($sformatf("FCS %h, expected %h", fcs, ~crc));
-    if (kind == TX_INVERTED && fcs !== crc)
+    if ((kind == TX_INVERTED || kind == TX_PADDED) && fcs !== crc)
       fail($sformatf("FCS %h, expected the inverted %h", fcs, crc));
   endtask
 
@@ -612,6 +633,12 @@ module mac_port_tb
   realtime stop_time;
   realtime isolate_time;
   realtime rejoin_time;
+  int      underrun_snapshot;
+  int      cut_length;
+  int      cut_at;
+  int      closing_cycles;
+  int      closing_expected;
+  int      wait_cycles;
 
   initial begin
     errors = 0;
@@ -875,10 +902,12 @@ module mac_port_tb
         #1 core_rst = 1'b0;
       end
     join
-    // Write a frame in the first cycle after the reset
+    // Write a frame in the first cycle after the buffer has closed the cut one
     #1;
-    if (!port_ready)
-      fail("egress not ready in the first cycle after a core reset");
+    if (port_ready)
+      fail("egress ready in the first cycle after a core reset that cut a frame");
+    wait (port_ready);
+    #1;
     build_frame(64, 323);
     egress_write(64, .immediate(1'b1));
     lane_run = 1'b1;
@@ -889,9 +918,113 @@ module mac_port_tb
     build_frame(150, 325);
     egress_write(150);
     wait_tx_idle();
+    // Reset with no egress frame open and write in the first cycle after the release
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #1 core_rst = 1'b0;
+    #1;
+    if (!port_ready)
+      fail("egress not ready in the first cycle after a core reset");
+    build_frame(64, 326);
+    egress_write(64, .immediate(1'b1));
+    wait_tx_idle();
     if (frames_unexpected != 0)
-      fail("frames published errors_at_start the reset reached the lane");
+      fail("frames published before the reset reached the lane");
     finish_test("core_reset", errors_at_start);
+
+    // ------------------------------------------------------------ core reset, open egress frame
+    errors_at_start = errors;
+    $display("test core_reset_open_frame: the buffer pads a frame cut by a core reset");
+    snapshot = count_tx_bad;
+    underrun_snapshot = count_tx_underrun;
+    for (int c = 0; c < 3; c++) begin
+      // Cut at word 10 before the frame starts, at word 100 on the wire, and a short frame
+      cut_length = (c == 0) ? 800 : (c == 1) ? 1500 : 60;
+      cut_at     = (c == 1) ? 100 : 10;
+      build_frame(cut_length, 350 + c);
+      egress_write(cut_length, .kind(TX_PADDED), .reset_at(cut_at), .reset_cycles(4));
+
+      // Count the cycles after the release until port_ready rises
+      #1;
+      closing_cycles   = 0;
+      closing_expected = (cut_length + 3) / 4 - cut_at + 1 - 4;
+      if (closing_expected < 0)
+        closing_expected = 0;
+      while (!port_ready && closing_cycles < 2000) begin
+        @(posedge core_clk);
+        #1;
+        closing_cycles++;
+      end
+      $display("  %0d-byte frame cut at word %0d: port_ready rose %0d cycles after the release",
+               cut_length, cut_at, closing_cycles);
+      if (closing_cycles != closing_expected)
+        fail($sformatf("port_ready rose after %0d cycles, expected %0d", closing_cycles,
+                       closing_expected));
+
+      // Write the next frame in the first ready cycle
+      build_frame(64, 360 + c);
+      egress_write(64, .immediate(1'b1));
+      wait_tx_idle();
+    end
+    if (count_tx_bad - snapshot != 3)
+      fail($sformatf("%0d bad events, expected 3", count_tx_bad - snapshot));
+    if (count_tx_underrun != underrun_snapshot)
+      fail($sformatf("%0d underrun events, expected none", count_tx_underrun - underrun_snapshot));
+    finish_test("core_reset_open_frame", errors_at_start);
+
+    // ------------------------------------------------------------ core reset, header taken
+    errors_at_start = errors;
+    $display("test core_reset_header_taken: four core resets between header and status takes");
+    snapshot = count_no_slot;
+    frames_snapshot = frames_checked;
+    lane_early_take = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      // Reset twice before the status is published and twice after it
+      build_frame((r < 2) ? 1000 : 200, 370 + r);
+      phy_send(.expect_frame(1'b0));
+      wait_cycles = 0;
+      do begin
+        @(posedge core_clk);
+        wait_cycles++;
+      end while (lane_state != ((r < 2) ? LANE_STATUS : LANE_WORDS) && wait_cycles < 100000);
+      if (!lane_header_taken)
+        fail($sformatf("reset %0d: header not taken", r));
+      if (r < 2 && status_valid)
+        fail($sformatf("reset %0d: status already published", r));
+      if (r >= 2 && !status_valid)
+        fail($sformatf("reset %0d: status not published", r));
+      #1 core_rst = 1'b1;
+      repeat (3) @(posedge core_clk);
+      #1 core_rst = 1'b0;
+      wait_phy_idle();
+      wait_cycles = 0;
+      while (!resync_done && wait_cycles < 100000) begin
+        @(posedge core_clk);
+        wait_cycles++;
+      end
+      if (!resync_done)
+        fail($sformatf("reset %0d: resync never finished", r));
+    end
+    lane_early_take = 1'b0;
+
+    // Hold the lane and show that all four header slots are free again
+    lane_run = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      build_frame(80, 380 + i);
+      phy_send(.expect_frame(i < 4));
+    end
+    wait_phy_idle();
+    wait_time(1.0);
+    if (count_no_slot - snapshot != 2)
+      fail($sformatf("%0d no-slot events, expected 2", count_no_slot - snapshot));
+    lane_run = 1'b1;
+    wait_rx_done(50.0e6);
+    if (frames_checked - frames_snapshot != 4)
+      fail($sformatf("%0d frames reached the lane, expected 4", frames_checked - frames_snapshot));
+    if (frames_unexpected != 0)
+      fail("a frame cut by a core reset reached the lane");
+    finish_test("core_reset_header_taken", errors_at_start);
 
     // ------------------------------------------------------------ clock loss
     errors_at_start = errors;

@@ -51,6 +51,13 @@ FAULTS = {
                   "gray_ahead  <= count_beyond;"),
     "clock_loss": ("rtl/mac/clock_monitor.sv", "if (idle_cycles == 7'(IDLE_LIMIT) ||", "if (1'b0 ||"),
     "receive_restart": ("rtl/mac/mac_rx.sv", "state         <= RX_DISCARD;", "state         <= RX_IDLE;"),
+    "cut_frame_left_open": ("rtl/mac/egress_buffer.sv",
+                            "assign close_frame = frame_open && (core_rst || frame_cut);",
+                            "assign close_frame = 1'b0;"),
+    "cut_frame_unpadded": ("rtl/mac/egress_buffer.sv", "else if (words_left != 0)",
+                           "else if (1'b0)"),
+    "header_rewind": ("rtl/mac/ingress_buffer.sv", "headers_taken <= headers_core;",
+                      "headers_taken <= statuses_taken;"),
 }
 
 # EBR per buffer and depth

@@ -132,3 +132,58 @@ and resets that are used both synchronously and asynchronously.
 * Paths between clock domains are not timed. The routed delay of the Gray pointer bits and the
   held slot registers was not checked.
 * Pad-to-register RGMII timing, the full device and speed grade 8 were not run.
+
+## Egress frame cut by a core reset
+
+A core reset can cut a frame that the fabric is writing into an egress buffer. The committed
+buffer closed such a frame with a single aborted end word in the first reset cycle. The frame then
+held fewer words than its start word announced, so it left the port short (41 bytes on the pins
+for an 800-byte frame cut after 10 data words), and a short frame without the complete bit waited
+for later words before the transmitter could start it. The buffer now keeps the remaining data
+word count and the length from the start word in flops that only power-on reset clears. When a
+core reset is asserted with a frame open, it writes zero data words up to the announced length and
+then an aborted end word, one per core cycle, and keeps `port_ready` low and `free_words` at zero
+until the end word is in. The closing goes on after the release when the reset is shorter.
+
+The failing case as first stated, a next frame appended to the cut one and sent with a good FCS,
+did not appear on either design. With the closing removed altogether (planted fault
+`cut_frame_left_open`, run once more with `+verilator+error+limit+1000` so the buffer assertion
+does not stop it), the transmitter still ended the cut frame at the next start word with an
+inverted FCS, and the next frame left intact. The host exception queue (`frame_queue` in the
+bridge) was read, not simulated here. It already pads a cut frame to the length in its start word
+and closes it with an aborted end word, with `write_ready` low meanwhile.
+
+| Check, `grade7_sub` in Verilator | Committed buffer | Padded closing |
+|---|---|---|
+| `core_reset` | failed, ready in the first cycle after the release | passed |
+| `core_reset_open_frame` | failed, 9 errors | passed |
+| `core_reset_header_taken` | passed | passed |
+| whole run | 15 passed, 2 failed | 17 passed, 0 failed |
+
+```
+  800-byte frame cut at word 10: port_ready rose 187 cycles after the release
+  1500-byte frame cut at word 100: port_ready rose 272 cycles after the release
+  60-byte frame cut at word 10: port_ready rose 2 cycles after the release
+```
+
+The test `core_reset_header_taken` asserts four core resets between the take of a header and the
+take of its status. It passed on both designs, so the resync of the ingress buffer already frees
+those slots. It fails when a core reset rewinds the header count to the status count (planted
+fault `header_rewind`).
+
+The first version of the closing decoded the start word after the padding multiplexer, which put
+that multiplexer in front of the length adder and cut `core_clk` to 142 to 150 MHz. The tracking
+now decodes the fabric word directly.
+
+| Figure | Before the change | First version | Final |
+|---|---|---|---|
+| `core_clk`, seeds 1 to 4 | 172.3 to 184.9 MHz | 142.3 to 149.7 MHz | 159.1 to 177.7 MHz |
+| LUT4 / CCU2C / TRELLIS_FF | 1,329 / 157 / 974 | 1,148 / 170 / 998 | 1,158 / 170 / 998 |
+
+The LUT4 figure before the change was taken again from the committed buffer in this run, not from
+the table above. The drop of about 170 LUT4 with added logic comes from the mapping and was not
+traced. `tx_clk` still misses its aim on every seed (149.7 to 154.3 MHz).
+
+These figures come from `make mac-lint` (5 passed), `make mac-test` (51 passed, 0 failed),
+`make mac-selfcheck` (8 of 8 faults caught), `make mac-synth` (4 passed) and `make mac-timing`
+(8 passed, 4 failed, the `tx_clk` miss) on 2026-12-21. The bridge testbench was not run.

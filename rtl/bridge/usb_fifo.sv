@@ -43,6 +43,11 @@ module usb_fifo #(
   (* syn_useioff = 1 *) logic       oe_n_q;
   (* syn_useioff = 1 *) logic       siwu_n_q;
 
+  // An output register in the pad can drive nothing else, so the logic reads copies. They
+  // hold the inverted value, because synthesis would merge a plain copy into the pad register.
+  logic rd_copy;
+  logic wr_copy;
+
   logic [7:0] data_out_next;
   logic       drive_next;
   logic       rd_n_next;
@@ -93,8 +98,18 @@ module usb_fifo #(
   end
 
   always_ff @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) rd_copy <= 1'b0;
+    else         rd_copy <= ~rd_n_next;
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst) begin
     if (usb_rst) wr_n_q <= 1'b1;
     else         wr_n_q <= wr_n_next;
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) wr_copy <= 1'b0;
+    else         wr_copy <= ~wr_n_next;
   end
 
   always_ff @(posedge usb_clk or posedge usb_rst) begin
@@ -206,7 +221,7 @@ module usb_fifo #(
         wr_n_next   = ~present_now;
       end
       default: begin
-        siwu_n_next = ~(unflushed && commit_pointer == fill_pointer && wr_n_q && wr_n_was);
+        siwu_n_next = ~(unflushed && commit_pointer == fill_pointer && !wr_copy && wr_n_was);
       end
     endcase
   end
@@ -254,8 +269,8 @@ module usb_fifo #(
       commit_pointer  <= '0;
       unflushed       <= 1'b0;
     end else begin
-      rd_n_was    <= rd_n_q;
-      wr_n_was    <= wr_n_q;
+      rd_n_was    <= !rd_copy;
+      wr_n_was    <= !wr_copy;
       present_was <= pins_index;
 
       if (tx_valid && tx_ready) fill_pointer <= fill_pointer + 1'b1;

@@ -35,7 +35,9 @@ module usb_fifo #(
   // pad registers
   (* syn_useioff = 1 *) logic [7:0] data_in_q;
   (* syn_useioff = 1 *) logic [7:0] data_out_q;
-  (* syn_useioff = 1 *) logic [7:0] data_tristate_q;
+  // The eight enables are equal, so synthesis keeps one flop for them, which cannot sit in the
+  // pads. It stays in the fabric next to them.
+  logic [7:0] data_tristate_q;
   (* syn_useioff = 1 *) logic       rxf_n_q;
   (* syn_useioff = 1 *) logic       txe_n_q;
   (* syn_useioff = 1 *) logic       rd_n_q;

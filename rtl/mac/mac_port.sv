@@ -226,7 +226,6 @@ module mac_port
   rgmii_tx rgmii_transmit (
     .tx_clk       (tx_clk),
     .tx_clk90     (tx_clk90),
-    .tx_rst       (tx_rst),
     .tx_en        (tx_en),
     .tx_data      (tx_data),
     .rgmii_txc    (rgmii_txc),

@@ -3,7 +3,6 @@
 module rgmii_tx (
   input  logic       tx_clk,
   input  logic       tx_clk90,
-  input  logic       tx_rst,
   input  logic       tx_en,
   input  logic [7:0] tx_data,
   output logic       rgmii_txc,
@@ -11,10 +10,12 @@ module rgmii_tx (
   output logic [3:0] rgmii_txd
 );
 
-  // Send TX_EN on the rising edge and TX_EN xor TX_ER on the falling edge
+  // Send TX_EN on the rising edge and TX_EN xor TX_ER on the falling edge. The pins are not
+  // reset, because a reset between the two halves of a cycle would send a transmit error; the
+  // transmitter drops TX_EN at the next edge instead.
   ddr_out #(.WIDTH(5)) data_pins (
     .clk    (tx_clk),
-    .rst    (tx_rst),
+    .rst    (1'b0),
     .d_rise ({tx_en, tx_data[3:0]}),
     .d_fall ({tx_en, tx_data[7:4]}),
     .pad    ({rgmii_tx_ctl, rgmii_txd})

@@ -87,10 +87,44 @@ done          granted and sent, or dropped, waiting to be freed
 Besides its state a descriptor holds its cut-through and host flags, its exception reason, its
 outcome for the counters, its status once taken, its flow hash and a pointer to its predecessor.
 
+What every descriptor must show at once is kept in flip-flops: the one-hot state, the
+cut-through, status-known, bad-status, ordering and newest flags, the flow hash and a one-hot
+predecessor. Every field read for one descriptor at a time is kept in LUT RAM (``TRELLIS_DPR16X4``,
+16 words with one synchronous write port and one asynchronous read port). Each such array is
+written from one place, and yosys gives each read address its own copy. Where a field can change
+after the parse from several places, the flip-flops hold only a short code that says where its
+value lives.
+
+================= ================================== ==============================================
+Field             Written                            Read
+================= ================================== ==============================================
+start, length,    at the parse                       at the fetch into a slot
+rewrite terms
+host and reason   at the parse                       at the fetch, unless a 2-bit code in flops
+                                                     names a later host reason (uncorrectable
+                                                     record, failed insert, no neighbour)
+drop outcome      at the parse                       at the free, when the 3-bit outcome code in
+                                                     flops names the parse
+slot outcome      by each slot when it finishes,     at the free, when the outcome code names
+                  one array per slot                 that slot
+status length,    when the status is taken           at the fetch, at the free and, for the bad
+bad kind                                             kind, by each slot (``BAD_NONE`` until the
+                                                     status is known)
+binding           by a lookup or insert result       at the fetch and, on a provider lane, for a
+                                                     late neighbour read
+neighbour MAC     by the neighbour result            at the fetch
+key               at the parse                       for the insert request
+reclaim entry     at the parse                       for the reclaim head
+================= ================================== ==============================================
+
+The other outcome codes (status drop, full park, inbound miss) are constants, so they need no
+array.
+
 Statuses are matched to descriptors through a 16-entry FIFO filled in parse order. The reclaim
 queue has 64 entries, one per parsed frame in arrival order, each with the frame's start word and
-a done flag that is set when its descriptor is freed. ``release_count`` is the start of the
-oldest entry not yet done. Done entries leave the head one per cycle. With every entry done,
+its descriptor. An entry is done when its descriptor is free or holds a later entry. A live
+descriptor never holds the head's index for another frame, because the queue never wraps onto
+its head. ``release_count`` is the start of the oldest entry not yet done. Done entries leave the head one per cycle. With every entry done,
 ``release_count`` stays at the start of the newest frame until the next frame is parsed, because
 a frame's end is the next frame's start. Until the lane is enabled after ``resync_done``,
 ``release_count`` follows the buffer's ``read_count``. The 11-bit start of a frame is formed from
@@ -142,7 +176,8 @@ behind its own arrival. A distance of more than 1,984 words from the frame start
 frame's status.
 
 The word path takes three cycles. It registers the operation, then the read word with the new
-half words chosen for it, then the rewritten word, which drives ``source_valid``,
+half words chosen for it, the checksum half to patch and its two tests (zero, and equal to the
+patch term), then the rewritten word, which drives ``source_valid``,
 ``source_slot`` and ``source_word``. A slot can be loaded again two cycles after its end word is
 issued, because the word path has by then taken every field of the old job.
 
@@ -167,7 +202,10 @@ Word   Subscriber lane (outbound)                   Provider lane (inbound)
 ====== ============================================ ============================================
 
 A patched checksum is the ones' complement of the old value plus the patch term. A UDP checksum of
-zero is sent as zero, and a computed zero is sent as 0xFFFF. A subscriber lane sends to
+zero is sent as zero, and a computed zero is sent as 0xFFFF. For a nonzero old value the sum
+is zero exactly when the patch term equals the old value, so the word path tests that equality a
+stage early, and a simulation assertion compares it with the adder on every patched UDP word. A
+subscriber lane sends to
 ``addr_owner`` of the binding's address, which must be a provider port (4 to 7). A provider lane
 sends to the binding's ``sub_port``.
 
@@ -359,6 +397,15 @@ cut-through flag while ``rx_down`` is high), and passes only if each copy fails 
 design passes. A copy of ``port_stats`` in which an event cancels a racing write was run once by
 hand against ``port_stats_tb``, and two of its tests failed.
 
+``make lane-trace-compare`` checks that a change to the lane keeps its behaviour to the cycle. It
+runs ``lane_tb`` twice, once with the lane sources of the commit named by ``LANE_TRACE_REF``
+(``HEAD`` by default) and once with the working copy, and ``lane_trace`` writes every valid lane
+output of the three lanes in every cycle: words and requests to the fabric, lookup, insert and
+neighbour requests, ingress reads, takes, events and ``release_count``. The two traces must be
+identical. ``LANE_TRACE_PLANT`` takes a file and a sed edit, in the form that
+``lane-test-planted`` uses, to plant a fault in the working copy. The trace covers only what the
+testbench drives, so it says nothing about the cases listed below.
+
 The testbench does not cover core resets, ``resync_done``, uncorrectable or sweeping lookup
 results, a drop because ``port_ready`` is low, a host write colliding with a neighbour read, lanes
 other than 0, 4 and 5, a full reclaim queue, or the real ingress and egress buffers. Of the
@@ -372,31 +419,38 @@ Each unit is placed and routed alone with ``nextpnr-ecp5 --out-of-context`` for 
 CABGA381, speed 7, against 100 MHz, a third above the 75 MHz core clock, because the full device
 takes that margin back. The figures are from ``make lane-timing-0``, ``lane-timing-4`` and
 ``lane-timing-fabric`` on 2026-12-21, seed 1. LUT4 and CCU2C are the ``synth_ecp5`` counts, and
-the placed LUT4 total also counts the carry and RAM slices. The two lane rows were run again on
-the same day after ``rx_down`` was added. The fabric, the neighbour table and ``port_stats`` did
-not change with it and were not run again.
+the placed LUT4 total also counts the carry and RAM slices. The two lane rows are from the runs
+of 2026-12-21 after the descriptor storage moved to LUT RAM. The fabric, the neighbour table and
+``port_stats`` did not change and were not run again.
 
 ==================== =========== ======== ======= ============ ======= =========================
 Unit                 Fmax (MHz)  LUT4     CCU2C   Placed LUT4  FF      RAM
 ==================== =========== ======== ======= ============ ======= =========================
-lane, ``LANE=0``     101.7       4,574    344     5,640        2,192   63 DPR16X4 (LUT RAM)
-lane, ``LANE=4``     100.1       4,039    335     5,129        2,135   70 DPR16X4 (LUT RAM)
+lane, ``LANE=0``     102.7       3,882    342     5,016        2,246   75 DPR16X4 (LUT RAM)
+lane, ``LANE=4``     112.2       3,389    339     4,559        2,173   82 DPR16X4 (LUT RAM)
 fabric               113.0       6,221    269     6,759        900     none
 neighbour table      129.7       680      0                    440     8 DP16KD
 ``port_stats``       not placed  1,646    306                  640     none
 ==================== =========== ======== ======= ============ ======= =========================
 
-Every unit meets 100 MHz alone, but both lanes have less than 2% margin, the provider lane only
-0.1%. Its critical path runs from ``parse_valid`` to the registered ``parse_ready`` (9.99 ns), and
-the subscriber lane's from the descriptor free pick to the reclaim done flags (9.84 ns). Hold was
-not analysed in these runs, and only seed 1 was run.
+Every unit meets 100 MHz alone. The subscriber lane has 2.7% margin, and its critical path runs
+in a transfer slot from ``more_data`` to the read address (9.74 ns). The provider lane's runs in
+the word path from the registered checksum half through the patch adder to ``source_word``
+(8.92 ns). Hold was not analysed in these runs, and only seed 1 was run.
+
+The LUT4 count of ``synth_ecp5`` moved by up to 120 between two builds that differ only in a
+register enable, so compare placed totals or the ``-nowidelut`` counts below rather than single
+``synth_ecp5`` figures. Synthesized with ``synth_ecp5 -nowidelut``, the descriptor queue takes
+2,395 LUT4 on a subscriber lane and 2,153 on a provider lane, and the whole lane 3,691 and 3,207.
 
 The plan allows about 1,800 LUTs per lane and 2,500 for the fabric with the neighbour table. A lane
-takes 4,040 to 4,570 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
-table take 34,452 and 6,901 LUT4 and exceed their budgets by about 24,500 LUT4 (:doc:`budgets`).
-Synthesized alone during this pass, the descriptor queue of a subscriber lane took 3,304 LUT4,
-because each of the 16 descriptors keeps its state, flags, reason, outcome and predecessor in
-flip-flops with their own next-state logic. In the fabric, each 9-to-1 selection of
+takes 3,390 to 3,880 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
+table take 29,084 and 6,901 LUT4 and exceed their budgets by about 19,100 LUT4 (:doc:`budgets`).
+What remains of the descriptor queue is mostly control that every descriptor needs in parallel.
+Measured by removing one part at a time from a subscriber queue (``-nowidelut``, not a design
+change), the flow ordering (flow hash compare, newest flag, one-hot predecessor and its clear)
+takes about 460 LUT4, the selection of the egress port's two MAC addresses from ``port_config``
+about 290, and the shared checksum adder about 125. In the fabric, each 9-to-1 selection of
 a 35-bit bus maps to about 280 LUT4 with ``synth_ecp5``, so the nine sinks take about 2,500 LUT4
 for data alone. The rest is the per-sink round robin over 17 requesters and the selection of the
 word count.

@@ -118,3 +118,44 @@ lane-timing-fabric lane-timing-neighbour_table: lane-timing-%:
 	  --seed $(LANE_OOC_SEED) --json $(LANE_BUILD)/$*.json \
 	  --report $(LANE_BUILD)/$*_report.json -l $(LANE_BUILD)/pnr_$*.log
 	@grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" $(LANE_BUILD)/pnr_$*.log | tail -4
+
+# Run lane_tb on the lane RTL of LANE_TRACE_REF and on the working copy, trace every lane
+# output in every cycle, and require both traces to be identical. LANE_TRACE_PLANT takes
+# 'file|sed edit' to plant a fault in the working copy.
+LANE_TRACE_REF   ?= HEAD
+LANE_TRACE_PLANT ?=
+export LANE_TRACE_PLANT
+LANE_TRACE_FILES := rtl/lane/lane_pkg.sv rtl/lane/parser.sv rtl/lane/descriptor_queue.sv \
+                    rtl/lane/transfer.sv rtl/lane/word_path.sv rtl/lane/lane.sv
+
+.PHONY: lane-trace-compare
+lane-trace-compare:
+	@rm -rf $(LANE_BUILD)/trace; mkdir -p $(LANE_BUILD)/trace/ref $(LANE_BUILD)/trace/new
+	@cp --parents $(LANE_RTL) $(LANE_TB) tests/lane/lane_trace.sv $(LANE_BUILD)/trace/ref/
+	@cp --parents $(LANE_RTL) $(LANE_TB) tests/lane/lane_trace.sv $(LANE_BUILD)/trace/new/
+	@for file in $(LANE_TRACE_FILES); do \
+	  git show $(LANE_TRACE_REF):$$file > $(LANE_BUILD)/trace/ref/$$file || exit 1; \
+	done
+	@echo "lane-trace-compare: reference $(LANE_TRACE_REF) $$(git rev-parse --short $(LANE_TRACE_REF))"
+	@plant="$$LANE_TRACE_PLANT"; if [ -n "$$plant" ]; then \
+	  file=$${plant%%|*}; edit=$${plant#*|}; \
+	  sed -i "$$edit" $(LANE_BUILD)/trace/new/$$file; \
+	  if cmp -s $$file $(LANE_BUILD)/trace/new/$$file; then echo "lane-trace-compare: edit did not apply"; exit 1; fi; \
+	  echo "lane-trace-compare: planted $$file $$edit"; \
+	fi
+	@for side in ref new; do \
+	  echo "lane-trace-compare: simulating $$side"; \
+	  ( cd $(LANE_BUILD)/trace/$$side && \
+	    iverilog -g2012 -o tb.vvp -s lane_tb -s lane_trace $(LANE_RTL) $(LANE_TB) tests/lane/lane_trace.sv \
+	      > compile.log 2>&1 && vvp -n tb.vvp > run.log 2>&1 ) || { cat $(LANE_BUILD)/trace/$$side/compile.log; exit 1; }; \
+	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(LANE_BUILD)/trace/$$side/run.log | sed "s/^/lane-trace-compare: $$side lane_tb /" | grep . \
+	    || { echo "lane-trace-compare: $$side has no result line"; exit 1; }; \
+	  test -s $(LANE_BUILD)/trace/$$side/lane_trace.txt || { echo "lane-trace-compare: $$side wrote no trace"; exit 1; }; \
+	done
+	@lines=$$(wc -l < $(LANE_BUILD)/trace/ref/lane_trace.txt); \
+	if cmp -s $(LANE_BUILD)/trace/ref/lane_trace.txt $(LANE_BUILD)/trace/new/lane_trace.txt; then \
+	  echo "lane-trace-compare: $$lines trace lines identical"; echo "1 passed, 0 failed"; \
+	else \
+	  diff $(LANE_BUILD)/trace/ref/lane_trace.txt $(LANE_BUILD)/trace/new/lane_trace.txt | head -6 | sed 's/^/lane-trace-compare:   /'; \
+	  echo "lane-trace-compare: traces differ"; echo "0 passed, 1 failed"; exit 1; \
+	fi

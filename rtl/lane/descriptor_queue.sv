@@ -82,27 +82,53 @@ module descriptor_queue
   localparam int R          = RECLAIM_SLOTS;
   localparam int RW         = $clog2(R);
 
-  typedef enum logic [3:0] {
-    D_FREE, D_LOOKUP, D_NB_PENDING, D_NB_WAIT, D_PARKED, D_INSERT, D_READY, D_MOVING, D_DONE
+  // One-hot states keep each descriptor's next-state logic to a few set and clear terms.
+  typedef enum logic [8:0] {
+    D_FREE       = 9'h001,
+    D_LOOKUP     = 9'h002,
+    D_NB_PENDING = 9'h004,
+    D_NB_WAIT    = 9'h008,
+    D_PARKED     = 9'h010,
+    D_INSERT     = 9'h020,
+    D_READY      = 9'h040,
+    D_MOVING     = 9'h080,
+    D_DONE       = 9'h100
   } desc_state_t;
+
+  function automatic logic in_state(input logic [8:0] current, input logic [8:0] wanted);
+    return (current & wanted) != '0;
+  endfunction
+
+  // A host decision taken after the parse overrides the parser's reason.
+  typedef enum logic [1:0] {
+    LATE_NONE, LATE_UNCORRECTABLE, LATE_INSERT_FAIL, LATE_NO_NEIGHBOUR
+  } late_t;
+
+  // where the outcome of a frame is held
+  typedef enum logic [2:0] {
+    FROM_PARSE, FROM_STATUS, FROM_PARK_FULL, FROM_INBOUND_MISS, FROM_SLOT0, FROM_SLOT1
+  } outcome_source_t;
 
   // descriptor flags, scanned in parallel
   desc_state_t [N-1:0]           state;
   logic [N-1:0]                  long_frame;
   logic [N-1:0]                  cut;
-  logic [N-1:0]                  host;
-  exception_t [N-1:0]            reason;
-  outcome_t [N-1:0]              outcome;
+  late_t [N-1:0]                 late;
+  outcome_source_t [N-1:0]       outcome;
   logic [N-1:0]                  st_known;
   logic [N-1:0]                  bad_flag;
-  bad_kind_t [N-1:0]             bad_kind;
   logic [N-1:0][FLOW_HASH_W-1:0] flow_hash;
   logic [N-1:0]                  passed;
   logic [N-1:0]                  newest;
   logic [N-1:0]                  has_pred;
-  logic [N-1:0][3:0]             pred;
+  logic [N-1:0][N-1:0]           pred;
 
   // descriptor fields, read by index
+  logic [4:0]    host_mem       [N];   // {host, reason} from the parser
+  outcome_t      drop_mem       [N];
+  outcome_t      slot0_out_mem  [N];
+  outcome_t      slot1_out_mem  [N];
+  bad_kind_t     bad_kind_mem   [N];
   logic [10:0]   start_mem      [N];
   logic [11:0]   length_mem     [N];   // {length rule, egress length}
   int_key_t      key_mem        [N];
@@ -140,22 +166,23 @@ module descriptor_queue
   logic [N-1:0] live, ready_now, parked_now, known_bad, cleared, stranded;
   logic [N-1:0] eligible_dispatch, eligible_insert, eligible_neighbour, eligible_free, chain_tail;
   logic [N-1:0] lookup_hot, insert_hot, neighbour_hot, slot_granted_hot, slot_finished_hot;
+  logic [1:0][N-1:0] slot_hot;
 
   // A descriptor is cleared for ordering once it has been granted or dropped and no older
   // frame of its flow is still waiting, so a dropped frame keeps the place of its predecessor.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      live[i]               = state[i] != D_FREE;
-      ready_now[i]          = state[i] == D_READY;
-      parked_now[i]         = state[i] == D_PARKED;
+      live[i]               = !in_state(state[i], D_FREE);
+      ready_now[i]          = in_state(state[i], D_READY);
+      parked_now[i]         = in_state(state[i], D_PARKED);
       known_bad[i]          = bad_flag[i];
       stranded[i]           = rx_down && !st_known[i];
       cleared[i]            = passed[i] && !has_pred[i];
       eligible_dispatch[i]  = ready_now[i] && !has_pred[i] && !known_bad[i] && (cut[i] || st_known[i]);
       eligible_insert[i]    = parked_now[i] && st_known[i] && !known_bad[i];
-      eligible_neighbour[i] = state[i] == D_NB_PENDING;
-      eligible_free[i]      = state[i] == D_DONE && st_known[i] && !has_pred[i];
-      chain_tail[i]         = live[i] && newest[i] && !cleared[i] && flow_hash[i] == parse.flow_hash;
+      eligible_neighbour[i] = in_state(state[i], D_NB_PENDING);
+      eligible_free[i]      = in_state(state[i], D_DONE) && st_known[i] && !has_pred[i];
+      chain_tail[i]         = newest[i] && !cleared[i] && flow_hash[i] == parse.flow_hash;
     end
   end
 
@@ -164,7 +191,9 @@ module descriptor_queue
   logic [3:0]    alloc_index;
   logic [4:0]    count;
   logic [RW:0]   entry_head, entry_tail;
-  logic [R-1:0]  entry_done;
+  logic [3:0]    entry_desc  [R];
+  logic [3:0]    head_desc;
+  logic          head_done;
   logic [10:0]   entry_start [R];
   logic          entries_full;
   logic          parse_fire;
@@ -243,11 +272,10 @@ module descriptor_queue
   assign neighbour_fire = !SUBSCRIBER && neighbour_any && !neighbour_busy;
   assign insert_desc    = encode(insert_pick_hot);
   assign free_fire      = free_pick != '0;
-  assign free_desc      = encode(free_pick);
 
   // A picked descriptor is masked out of the next registered set, so it cannot be picked
   // twice before its state moves on.
-  logic [N-1:0] dispatch_next, dispatch_mask, insert_next, neighbour_next;
+  logic [N-1:0] dispatch_next, dispatch_mask, insert_next, neighbour_next, free_next;
 
   assign dispatch_mask = (dispatch_fire ? dispatch_pick : '0) | (fetch_valid ? fetch_hot : '0);
   assign dispatch_next = eligible_dispatch & ~dispatch_mask;
@@ -256,6 +284,12 @@ module descriptor_queue
   // needs masking only in the cycle of its pick.
   assign insert_next    = eligible_insert & ~(insert_fire ? insert_pick : '0);
   assign neighbour_next = eligible_neighbour & ~(neighbour_fire ? neighbour_pick : '0);
+  assign free_next      = lowest(eligible_free & ~free_pick);
+
+  // Register the freed index with its pick, so the outcome read starts from a register.
+  always_ff @(posedge core_clk)
+    if (free_next != '0)
+      free_desc <= encode(free_next);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -279,7 +313,7 @@ module descriptor_queue
       dispatch_any        <= dispatch_next != '0;
       insert_any          <= insert_next != '0;
       neighbour_any       <= neighbour_next != '0;
-      free_pick           <= lowest(eligible_free & ~free_pick);
+      free_pick           <= free_next;
       dispatch_upper      <= dispatch_next & dispatch_above;
       insert_upper        <= insert_next & insert_above;
       neighbour_upper     <= neighbour_next & neighbour_above;
@@ -310,10 +344,8 @@ module descriptor_queue
       lookup_hot[i]        = lookup_resp_valid && lookup_resp_desc == 4'(i);
       insert_hot[i]        = insert_apply && insert_hold_desc == 4'(i);
       neighbour_hot[i]     = neighbour_resp_valid && neighbour_desc == 4'(i);
-      slot_granted_hot[i]  = (slot_granted[0] && slot_desc[0] == 4'(i)) ||
-                             (slot_granted[1] && slot_desc[1] == 4'(i));
-      slot_finished_hot[i] = (slot_finished[0] && slot_desc[0] == 4'(i)) ||
-                             (slot_finished[1] && slot_desc[1] == 4'(i));
+      slot_granted_hot[i]  = (slot_granted[0] && slot_hot[0][i]) || (slot_granted[1] && slot_hot[1][i]);
+      slot_finished_hot[i] = (slot_finished[0] && slot_hot[0][i]) || (slot_finished[1] && slot_hot[1][i]);
     end
   end
 
@@ -349,6 +381,9 @@ module descriptor_queue
       length_mem[alloc_index]  <= {parse.length_rule, parse.length};
       rewrite_mem[alloc_index] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind};
       entry_mem[alloc_index]   <= entry_tail[RW-1:0];
+      entry_desc[entry_tail[RW-1:0]] <= alloc_index;
+      host_mem[alloc_index]    <= {parse.host, parse.reason};
+      drop_mem[alloc_index]    <= parse.drop;
       entry_start[entry_tail[RW-1:0]] <= release_count + 11'(10'(parse.start - release_count[9:0]));
       status_fifo_desc[status_tail]   <= alloc_index;
       status_fifo_rule[status_tail]   <= {parse.length_rule, parse.length};
@@ -359,8 +394,14 @@ module descriptor_queue
       result_mem[result_desc] <= translate(result_record);
     if (!SUBSCRIBER && neighbour_resp_valid)
       mac_mem[neighbour_desc] <= neighbour_resp_mac;
-    if (status_take)
+    if (status_take) begin
       status_len_mem[status_desc] <= status.length;
+      bad_kind_mem[status_desc]   <= status_kind;
+    end
+    if (slot_finished[0])
+      slot0_out_mem[slot_desc[0]] <= outcome_t'(slot_outcome[0]);
+    if (slot_finished[1])
+      slot1_out_mem[slot_desc[1]] <= outcome_t'(slot_outcome[1]);
   end
 
   // Decide cut-through a cycle after the parse, well before any lookup result.
@@ -399,7 +440,7 @@ module descriptor_queue
     end else begin
       for (int i = 0; i < N; i++) begin
         // follow the predecessor until it is cleared
-        if (has_pred[i] && cleared[pred[i]])
+        if (has_pred[i] && (pred[i] & cleared) != '0)
           has_pred[i] <= 1'b0;
 
         // keep a frame of a downed port out of cut-through
@@ -407,9 +448,9 @@ module descriptor_queue
           cut[i] <= 1'b0;
 
         // drop a waiting frame once its status is bad
-        if ((state[i] == D_PARKED || state[i] == D_READY) && known_bad[i]) begin
+        if ((parked_now[i] || ready_now[i]) && known_bad[i]) begin
           state[i]   <= D_DONE;
-          outcome[i] <= OUT_STATUS;
+          outcome[i] <= FROM_STATUS;
           passed[i]  <= 1'b1;
         end
 
@@ -424,20 +465,19 @@ module descriptor_queue
               state[i] <= D_NB_PENDING;
             cut[i] <= long_frame[i] && !stranded[i];
           end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE) begin
-            state[i]  <= D_READY;
-            host[i]   <= 1'b1;
-            reason[i] <= EXC_UNCORRECTABLE;
+            state[i] <= D_READY;
+            late[i]  <= LATE_UNCORRECTABLE;
           end else if (SUBSCRIBER && !park_full && !known_bad[i]) begin
             state[i] <= D_PARKED;
           end else begin
             state[i]  <= D_DONE;
             passed[i] <= 1'b1;
             if (SUBSCRIBER && !known_bad[i])
-              outcome[i] <= OUT_PARK_FULL;
+              outcome[i] <= FROM_PARK_FULL;
             else if (SUBSCRIBER)
-              outcome[i] <= OUT_STATUS;
+              outcome[i] <= FROM_STATUS;
             else
-              outcome[i] <= OUT_INBOUND_MISS;
+              outcome[i] <= FROM_INBOUND_MISS;
           end
         end
 
@@ -446,10 +486,8 @@ module descriptor_queue
           state[i] <= D_INSERT;
         if (insert_hot[i]) begin
           state[i] <= D_READY;
-          if (insert_hold_result == INSERT_FAILED) begin
-            host[i]   <= 1'b1;
-            reason[i] <= EXC_INSERT_FAIL;
-          end
+          if (insert_hold_result == INSERT_FAILED)
+            late[i] <= LATE_INSERT_FAIL;
         end
 
         // neighbour request and result
@@ -458,16 +496,14 @@ module descriptor_queue
         if (neighbour_hot[i]) begin
           state[i] <= D_READY;
           if (!neighbour_resp_hit) begin
-            cut[i]    <= 1'b0;
-            host[i]   <= 1'b1;
-            reason[i] <= EXC_NO_NEIGHBOUR;
+            cut[i]  <= 1'b0;
+            late[i] <= LATE_NO_NEIGHBOUR;
           end
         end
 
         if (status_hot[i]) begin
           st_known[i] <= 1'b1;
           bad_flag[i] <= status_kind != BAD_NONE;
-          bad_kind[i] <= status_kind;
         end
 
         // departure
@@ -477,9 +513,9 @@ module descriptor_queue
           passed[i] <= 1'b1;
         if (slot_finished_hot[i]) begin
           state[i]   <= D_DONE;
-          outcome[i] <= outcome_t'(slot_outcome[0]);
-          if (slot_finished[1] && slot_desc[1] == 4'(i))
-            outcome[i] <= outcome_t'(slot_outcome[1]);
+          outcome[i] <= FROM_SLOT0;
+          if (slot_finished[1] && slot_hot[1][i])
+            outcome[i] <= FROM_SLOT1;
           passed[i]  <= 1'b1;
         end
 
@@ -491,14 +527,12 @@ module descriptor_queue
         // new frame from the parser, behind the newest uncleared frame of its flow
         if (parse_fire && alloc_hot[i]) begin
           cut[i]       <= 1'b0;
-          host[i]      <= parse.host;
-          reason[i]    <= parse.reason;
-          outcome[i]   <= parse.drop;
+          late[i]      <= LATE_NONE;
+          outcome[i]   <= FROM_PARSE;
           st_known[i]  <= 1'b0;
           bad_flag[i]  <= 1'b0;
-          bad_kind[i]  <= BAD_NONE;
           flow_hash[i] <= parse.flow_hash;
-          pred[i]      <= encode(chain_tail);
+          pred[i]      <= chain_tail;
           if (parse.lookup || parse.host) begin
             state[i]    <= parse.lookup ? D_LOOKUP : D_READY;
             passed[i]   <= 1'b0;
@@ -527,10 +561,15 @@ module descriptor_queue
       if (lookup_hot[i] && SUBSCRIBER && lookup_resp_result != RESULT_HIT &&
           lookup_resp_result != RESULT_UNCORRECTABLE && !park_full && !known_bad[i])
         park_enter = 1'b1;
-      if (state[i] == D_PARKED && known_bad[i])
+      if (parked_now[i] && known_bad[i])
         park_leave_status = 1'b1;
     end
   end
+
+  // An entry is done once its descriptor is free or holds a later entry, because a live
+  // descriptor never holds the head entry's index for another frame.
+  assign head_desc = entry_desc[entry_head[RW-1:0]];
+  assign head_done = !live[head_desc] || entry_mem[head_desc] != entry_head[RW-1:0];
 
   // pointers, requests and the free list
   always_ff @(posedge core_clk) begin
@@ -539,7 +578,6 @@ module descriptor_queue
       count             <= '0;
       entry_head        <= '0;
       entry_tail        <= '0;
-      entry_done        <= '0;
       status_head       <= '0;
       status_tail       <= '0;
       status_waiting    <= '0;
@@ -560,12 +598,9 @@ module descriptor_queue
 
       if (parse_fire) begin
         entry_tail               <= entry_tail + 1'b1;
-        entry_done[entry_tail[RW-1:0]] <= 1'b0;
         status_tail              <= status_tail + 4'd1;
       end
-      if (free_fire)
-        entry_done[entry_mem[free_desc]] <= 1'b1;
-      if (entry_head != entry_tail && entry_done[entry_head[RW-1:0]])
+      if (entry_head != entry_tail && head_done)
         entry_head <= entry_head + 1'b1;
 
       // Leave a cycle after each take so that status_valid reflects it.
@@ -679,14 +714,26 @@ module descriptor_queue
     end
   end
 
+  logic       fetch_host;
+  exception_t fetch_reason;
+
+  always_comb begin
+    case (late[fetch_desc])
+      LATE_UNCORRECTABLE: {fetch_host, fetch_reason} = {1'b1, EXC_UNCORRECTABLE};
+      LATE_INSERT_FAIL:   {fetch_host, fetch_reason} = {1'b1, EXC_INSERT_FAIL};
+      LATE_NO_NEIGHBOUR:  {fetch_host, fetch_reason} = {1'b1, EXC_NO_NEIGHBOUR};
+      default:            {fetch_host, fetch_reason} = host_mem[fetch_desc];
+    endcase
+  end
+
   always_comb begin
     slot_job.desc       = fetch_desc;
     slot_job.start      = start_mem[fetch_desc];
-    slot_job.host       = host[fetch_desc];
+    slot_job.host       = fetch_host;
     slot_job.complete   = st_known[fetch_desc];
-    slot_job.reason     = exception_t'(reason[fetch_desc]);
-    slot_job.sink       = host[fetch_desc] ? 4'(HOST_SINK) : {1'b0, mac_port};
-    slot_job.length     = host[fetch_desc] ? status_len_mem[fetch_desc]
+    slot_job.reason     = fetch_reason;
+    slot_job.sink       = fetch_host ? 4'(HOST_SINK) : {1'b0, mac_port};
+    slot_job.length     = fetch_host ? status_len_mem[fetch_desc]
                                            : {1'b0, length_mem[fetch_desc][10:0]};
     slot_job.new_addr   = result_word[47:16];
     slot_job.new_port   = result_word[15:0];
@@ -697,6 +744,12 @@ module descriptor_queue
 
   assign slot_fill = fetch_valid ? (fetch_to ? 2'b10 : 2'b01) : 2'b00;
   assign slot_load = fetch_live ? slot_fill : 2'b00;
+
+  // follow each slot's descriptor one-hot, as the slot takes it
+  always_ff @(posedge core_clk)
+    for (int s = 0; s < 2; s++)
+      if (slot_fill[s] && slot_idle[s])
+        slot_hot[s] <= fetch_hot;
 
   // Finish the checksums on one shared adder while the slot asks for its sink: the IPv4
   // term in the first cycle, the layer 4 term in the second. The first checksum is used
@@ -758,8 +811,8 @@ module descriptor_queue
   // status seen by each slot
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < 2; s++) begin
-      slot_status_known[s] <= st_known[slot_desc[s]];
-      slot_bad_kind[s]     <= bad_kind[slot_desc[s]];
+      slot_status_known[s] <= (st_known & slot_hot[s]) != '0;
+      slot_bad_kind[s]     <= (st_known & slot_hot[s]) != '0 ? bad_kind_mem[slot_desc[s]] : BAD_NONE;
     end
   end
 
@@ -767,8 +820,18 @@ module descriptor_queue
   outcome_t  free_outcome;
   bad_kind_t free_bad;
 
-  assign free_outcome = outcome_t'(outcome[free_desc]);
-  assign free_bad     = bad_kind_t'(bad_kind[free_desc]);
+  always_comb begin
+    case (outcome[free_desc])
+      FROM_STATUS:       free_outcome = OUT_STATUS;
+      FROM_PARK_FULL:    free_outcome = OUT_PARK_FULL;
+      FROM_INBOUND_MISS: free_outcome = OUT_INBOUND_MISS;
+      FROM_SLOT0:        free_outcome = slot0_out_mem[free_desc];
+      FROM_SLOT1:        free_outcome = slot1_out_mem[free_desc];
+      default:           free_outcome = drop_mem[free_desc];
+    endcase
+  end
+
+  assign free_bad = bad_kind_mem[free_desc];
 
   always_ff @(posedge core_clk) begin
     events <= '0;
@@ -834,6 +897,13 @@ module descriptor_queue
         $error("lane %0d: two newest frames of one flow", LANE);
       if (status_take && state[status_desc] == D_FREE)
         $error("lane %0d: status for free descriptor %0d", LANE, status_desc);
+      for (int s = 0; s < 2; s++)
+        if (!slot_idle[s] && slot_hot[s] != N'(1) << slot_desc[s])
+          $error("lane %0d: slot %0d descriptor %0d not followed", LANE, s, slot_desc[s]);
+      if ((newest & ~live) != '0)
+        $error("lane %0d: free descriptor marked newest of its flow", LANE);
+      if (entry_head != entry_tail && !head_done && state[head_desc] == D_FREE)
+        $error("lane %0d: reclaim head held by free descriptor %0d", LANE, head_desc);
     end
   end
 `endif

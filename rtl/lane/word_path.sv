@@ -77,21 +77,27 @@ module word_path
     endcase
   endfunction
 
-  function automatic logic [15:0] replacement(input source_t code, input transfer_job_t job,
+  // The new half words are chosen by word index alone. A value is used only where the
+  // codes above select a replacement, so the other indexes share an input to save logic.
+  function automatic logic [15:0] upper_value(input logic [9:0] index, input transfer_job_t job,
                                               input checksum_job_t sums);
-    case (code)
-      FROM_DEST_0:    return job.dest_mac[47:32];
-      FROM_DEST_1:    return job.dest_mac[31:16];
-      FROM_DEST_2:    return job.dest_mac[15:0];
-      FROM_SOURCE_0:  return job.source_mac[47:32];
-      FROM_SOURCE_1:  return job.source_mac[31:16];
-      FROM_SOURCE_2:  return job.source_mac[15:0];
-      FROM_IP_SUM:    return sums.ip_checksum;
-      FROM_ADDR_HIGH: return job.new_addr[31:16];
-      FROM_ADDR_LOW:  return job.new_addr[15:0];
-      FROM_PORT:      return job.new_port;
-      FROM_L4_SUM:    return sums.l4_value;
-      default:        return '0;
+    case (index[3:0])
+      4'd0:    return job.dest_mac[47:32];
+      4'd1:    return job.dest_mac[15:0];
+      4'd2:    return job.source_mac[31:16];
+      4'd6:    return sums.ip_checksum;
+      4'd9:    return job.l4_kind == L4_ICMP ? sums.l4_value : job.new_port;
+      default: return job.new_addr[15:0];
+    endcase
+  endfunction
+
+  function automatic logic [15:0] lower_value(input logic [9:0] index, input transfer_job_t job);
+    case (index[3:0])
+      4'd0:      return job.dest_mac[31:16];
+      4'd1:      return job.source_mac[47:32];
+      4'd2:      return job.source_mac[15:0];
+      4'd8, 4'd9: return job.new_port;
+      default:   return job.new_addr[31:16];
     endcase
   endfunction
 
@@ -138,7 +144,9 @@ module word_path
   logic          stage2_valid, stage2_slot;
   logic          stage2_data, stage2_udp;
   logic [1:0]    stage2_upper, stage2_lower;   // 0 data, 1 replacement, 2 TTL, 3 patch
-  logic [15:0]   stage2_upper_new, stage2_lower_new, stage2_patch_term;
+  logic [15:0]   stage2_upper_new, stage2_lower_new, stage2_patch_term, stage2_patch_old;
+  logic          stage2_old_zero, stage2_old_is_term;
+  logic [15:0]   stage1_patch_old;
   buf_word_t     stage2_word;
   logic [31:0]   stage2_read;
   transfer_job_t stage1_work;
@@ -150,6 +158,9 @@ module word_path
   assign stage1_sums  = work_checksum[stage1_slot];
   assign stage1_upper = upper_code(stage1_index, stage1_work);
   assign stage1_lower = lower_code(stage1_index, stage1_work);
+
+  // pick the checksum to patch before the adder stage
+  assign stage1_patch_old = stage1_upper == FROM_L4_PATCH ? read_word.data[31:16] : read_word.data[15:0];
 
   function automatic logic [1:0] half_kind(input source_t code);
     case (code)
@@ -171,9 +182,12 @@ module word_path
     stage2_read       <= read_word.data;
     stage2_upper      <= half_kind(stage1_upper);
     stage2_lower      <= half_kind(stage1_lower);
-    stage2_upper_new  <= replacement(stage1_upper, stage1_work, stage1_sums);
-    stage2_lower_new  <= replacement(stage1_lower, stage1_work, stage1_sums);
+    stage2_upper_new  <= upper_value(stage1_index, stage1_work, stage1_sums);
+    stage2_lower_new  <= lower_value(stage1_index, stage1_work);
     stage2_patch_term <= stage1_sums.l4_value;
+    stage2_patch_old  <= stage1_patch_old;
+    stage2_old_zero   <= stage1_patch_old == '0;
+    stage2_old_is_term <= stage1_patch_old == stage1_sums.l4_value;
     stage2_udp        <= stage1_work.l4_kind == L4_UDP;
   end
 
@@ -182,19 +196,19 @@ module word_path
   // complement of the old value plus the term; both carries are formed side by side.
   logic [15:0] patch_old, patched;
   logic [16:0] patch_sum, patch_sum_carry;
-  logic        patch_upper;
 
-  assign patch_upper     = stage2_upper == 2'd3;
-  assign patch_old       = patch_upper ? stage2_read[31:16] : stage2_read[15:0];
+  assign patch_old       = stage2_patch_old;
   assign patch_sum       = {1'b0, ~patch_old} + {1'b0, stage2_patch_term};
   assign patch_sum_carry = {1'b0, ~patch_old} + {1'b0, stage2_patch_term} + 17'd1;
 
-  // A UDP checksum of zero stays zero, and a computed zero is sent as 0xFFFF.
+  // A UDP checksum of zero stays zero, and a computed zero is sent as 0xFFFF. For a
+  // nonzero old value the result is zero exactly when the term equals the old value, so
+  // that test is registered ahead of the adder instead of following it.
   always_comb begin
     patched = ~(patch_sum[16] ? patch_sum_carry[15:0] : patch_sum[15:0]);
-    if (stage2_udp && patch_old == '0)
+    if (stage2_udp && stage2_old_zero)
       patched = '0;
-    else if (stage2_udp && patched == '0)
+    else if (stage2_udp && stage2_old_is_term)
       patched = 16'hFFFF;
   end
 
@@ -223,5 +237,17 @@ module word_path
     source_slot <= stage2_slot;
     source_word <= stage2_data ? {FLAGS_DATA, rewritten} : stage2_word;
   end
+
+`ifndef SYNTHESIS
+  // check the registered zero test against the adder
+  logic [15:0] patch_full;
+
+  assign patch_full = ~(patch_sum[16] ? patch_sum_carry[15:0] : patch_sum[15:0]);
+
+  always @(posedge core_clk)
+    if (stage2_valid && stage2_udp && (stage2_upper == 2'd3 || stage2_lower == 2'd3) &&
+        !stage2_old_zero && stage2_old_is_term != (patch_full == '0))
+      $error("lane %0d: UDP zero test disagrees with the adder for %h", LANE, patch_old);
+`endif
 
 endmodule

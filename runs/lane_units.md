@@ -186,3 +186,85 @@ seeds, the fabric and the neighbour table (unchanged), and the full device. The 
 connect `rx_down`, which this pass does not do. In the worst case, a frame stopped just after
 its start word while the other slot is busy, the sink is freed 776 cycles (10.3 µs at 75 MHz)
 after `rx_down`, which is longer than the isolation time of the specification.
+
+# Lane units, fourth pass: descriptor storage
+
+Runs of `make lane-lint`, `lane-test`, `lane-test-planted`, `lane-trace-compare`,
+`lane-timing-0` and `lane-timing-4` on 2026-12-21, the date the machine reported, with the
+nextpnr options above (speed 7, out of context, 100 MHz, seed 1). The quick area figures come
+from `yosys -p "read_slang <lane sources> --top <unit> -G LANE=<n>; synth_ecp5 -nowidelut -top
+<unit>; stat"` on the lane and on `descriptor_queue` alone, run by hand. The "before" figures
+are the committed RTL built again on the same day with the same tools. They reproduce the last
+pass exactly (101.65 and 100.12 MHz, 4,574 and 4,039 LUT4).
+
+The per-descriptor arrays were already in LUT RAM (63 `TRELLIS_DPR16X4` on a subscriber lane,
+70 on a provider lane), so they were not the cause. The logic was in fields kept in flip-flops
+and read by index: host flag, reason, outcome and bad kind, each with several writers and a
+16-to-1 read; an encoded predecessor read through a 16-to-1 multiplexer for each of the 16
+descriptors; 64 reclaim done flags with two write ports and a 64-to-1 read; and decoders for
+both slots' descriptor numbers.
+
+The fixes keep every field that is read for one descriptor at a time in LUT RAM with one write
+port. Host and reason are written at the parse, with a 2-bit code in flip-flops for a host
+decision taken later. The outcome is a 3-bit code that names the parse array, a slot's array or
+a constant. The bad kind is written when the status is taken and read as `BAD_NONE` until the
+status is known, as before. The predecessor is one-hot. A reclaim entry holds its descriptor
+and is done when that descriptor is free or holds a later entry, which removes the done flags.
+The states are one-hot. The queue follows each slot's descriptor one-hot from the fill, so
+grants and finishes need no decoder. In the word path the new half words are chosen by word
+index, and the checksum half to patch, its zero test and its equality with the patch term are
+registered a stage early.
+
+| Step (`-nowidelut`, LUT4) | Lane 0 | Lane 4 |
+|---|---|---|
+| before | 4,492 | 3,966 |
+| host, reason, outcome and bad kind in LUT RAM, one-hot predecessor | 3,970 | 3,544 |
+| reclaim entries hold their descriptor | 3,778 | 3,382 |
+| one-hot states | 3,735 | 3,260 |
+| one-hot slot descriptors | 3,611 | 3,210 |
+| word path halves by index, patch input registered | 3,638 | 3,171 |
+| zero test by equality, freed index registered (final) | 3,691 | 3,207 |
+
+Two intermediate builds failed timing. After the one-hot states, the provider lane reached
+99.49 MHz with its critical path in the UDP checksum patch, from the half-word select through
+the adder and the zero test into `source_word`. Registering the half to patch and its zero test
+fixed that. With the outcome arrays the provider lane then failed at 98.81 MHz from the free
+pick through the index encoder, the outcome code and arrays and the event decode (10.12 ns).
+The freed index is now registered with the pick. A nonzero old UDP checksum patches to zero
+exactly when the term equals the old value, so that test is also registered, and a simulation
+assertion in `word_path` compares it with the adder on every patched UDP word.
+
+| Unit | Fmax before (MHz) | Fmax after (MHz) | LUT4 before | LUT4 after | Placed LUT4 before | Placed LUT4 after | FF before | FF after | DPR16X4 before | DPR16X4 after |
+|---|---|---|---|---|---|---|---|---|---|---|
+| lane 0 | 101.65 | 102.71 | 4,574 | 3,882 | 5,640 | 5,016 | 2,192 | 2,246 | 63 | 75 |
+| lane 4 | 100.12 | 112.16 | 4,039 | 3,389 | 5,129 | 4,559 | 2,135 | 2,173 | 70 | 82 |
+| descriptor queue 0 (`-nowidelut`) | | | 3,267 | 2,395 | | | 1,158 | 1,194 | 63 | 75 |
+| descriptor queue 4 (`-nowidelut`) | | | 3,007 | 2,153 | | | 1,170 | 1,206 | 70 | 82 |
+
+```
+pnr_lane0.log:  Info: Max frequency for clock 'core_clk': 102.71 MHz (PASS at 100.00 MHz)
+pnr_lane4.log:  Info: Max frequency for clock 'core_clk': 112.16 MHz (PASS at 100.00 MHz)
+pnr_lane0.log:  Info:     Total LUT4s:      5016/83640     5%
+pnr_lane4.log:  Info:     Total LUT4s:      4559/83640     5%
+```
+
+The behaviour is unchanged on every stimulus of `lane_tb`. `make lane-trace-compare` traced
+every valid output of the three lanes in every cycle, 71,497 lines, and found them identical to
+those of the committed RTL. It was seen to fail once, given through `LANE_TRACE_PLANT` a fault
+in `lane.sv` that swaps the two grants of the read port's round robin
+(`op_grant = last_grant ? 2'b10 : 2'b01`), and that copy also failed one `lane_tb` test. A
+planted fault that stops the dispatcher's rotation left the trace unchanged, so the testbench
+never has two eligible frames where the rotation decides. The new word path assertion was seen
+to fail once on a copy whose equality test compares with the inverted term. `lane-test` passes
+22 of 22 lane tests and 8 of 8 counter tests, and `lane-test-planted` catches all seven planted
+faults.
+
+Not met: the goal of 1,500 LUT4 less per lane. The lane lost about 800 LUT4 with
+`-nowidelut` and about 600 placed LUT4. Eight lanes still take about 29,100 LUT4 against the
+14,400 of the plan. The rest of the descriptor queue is control that every descriptor needs in
+parallel. Removing one part at a time from a subscriber queue (a measurement, not a design)
+showed the flow ordering at about 460 LUT4, the choice of the egress port's MAC addresses from
+`port_config` at about 290, and the shared checksum adder at about 125. The `synth_ecp5` LUT4
+count moved by up to 120 between two builds that differ only in a register enable, so single
+figures are good to about that. Not checked: hold, other seeds, the full device, and the fabric,
+the neighbour table and `port_stats`, which did not change.

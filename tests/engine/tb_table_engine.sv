@@ -1,0 +1,971 @@
+// Table engine against the bit-exact table model
+
+`timescale 1ns/1ps
+
+module tb_table_engine;
+
+  import cgnat_pkg::*;
+  import h3_tables_pkg::*;
+  import reg_pkg::*;
+  import engine_pkg::*;
+  import table_model_pkg::*;
+
+  logic                            clk = 1'b0;
+  logic                            rst = 1'b1;
+  logic [15:0]                     port_low = 16'd1024;
+  logic [15:0]                     port_high = 16'd65535;
+  logic [NUM_SUB_PORTS-1:0][1:0]   sub_addr_index = {2'd3, 2'd2, 2'd1, 2'd0};
+  logic [31:0]                     epoch_length = 32'hFFFF_FFFF;
+  logic [10:0]                     timeout_tcp = 11'd2047;
+  logic [10:0]                     timeout_udp = 11'd2047;
+  logic [10:0]                     timeout_icmp = 11'd2047;
+  logic [NUM_SUB_PORTS-1:0]        insert_valid = '0;
+  insert_req_t [NUM_SUB_PORTS-1:0] insert_req = '0;
+  logic [NUM_SUB_PORTS-1:0]        insert_ready;
+  insert_resp_t                    insert_resp;
+  logic                            command_valid = 1'b0;
+  table_command_t                  command = '0;
+  logic                            command_ready;
+  logic                            response_valid;
+  table_response_t                 response;
+  logic [1:0]                      poison_valid = '0;
+  logic [1:0][PTR_W-1:0]           poison_pointer = '0;
+  logic                            table_sweeping;
+  logic                            activity_map;
+  engine_events_t                  events;
+  engine_status_t                  status;
+  logic [1:0][BUCKET_W-1:0]        int_a_bucket = '0;
+  int_bucket_t [1:0]               int_a_data;
+  logic [1:0][BUCKET_W-1:0]        ext_a_bucket = '0;
+  ext_bucket_t [1:0]               ext_a_data;
+  logic [PTR_W-1:0]                pool_a_address = '0;
+  logic [ECC_W+RECORD_W-1:0]       pool_a_data;
+  logic                            activity_a_set = 1'b0;
+  logic                            activity_a_map = 1'b0;
+  logic [PTR_W-1:0]                activity_a_ptr = '0;
+
+  engine_unit dut (.*);
+
+  always #5 clk = !clk;
+
+  table_model model;
+
+  int          passed;
+  int          failed;
+  int          mismatches;
+  int          cycle;
+  logic [31:0] lcg;
+  int          check_every;
+  int          fill_count;
+  int          churn_count;
+
+  // insert timing, from the edge that starts the insert (or accepts the request) to the edge
+  // that presents the response
+  int          cycles_histogram [129];
+  int          waiting_histogram [129];
+  int          service_start [NUM_SUB_PORTS];
+  int          common_inserts;
+  int          common_worst;
+  int          all_worst;
+
+  // event counts
+  int          poisoned_events;
+  int          sweep_done_events;
+  int          table_ready_events;
+  int          aging_delete_events;
+  int          moves_internal;
+  int          moves_external;
+  int          cleared_internal;
+  int          cleared_external;
+  int          victim_moves;
+  int          victim_moves_behind;
+
+  `include "memory_peeks.svh"
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int lane = 0; lane < NUM_SUB_PORTS; lane++)
+      if (dut.engine.lane_take[lane])
+        service_start[lane] <= cycle + 1;
+    if (events.record_poisoned)
+      poisoned_events <= poisoned_events + 1;
+    if (events.sweep_done)
+      sweep_done_events <= sweep_done_events + 1;
+    if (events.table_ready)
+      table_ready_events <= table_ready_events + 1;
+    if (events.aging_delete)
+      aging_delete_events <= aging_delete_events + 1;
+    if (events.move_internal)
+      moves_internal <= moves_internal + 1;
+    if (events.move_external)
+      moves_external <= moves_external + 1;
+    // a move that writes an empty slot is a victim of the poison sweep
+    if (events.move_internal && dut.engine.int_data == '0)
+      cleared_internal <= cleared_internal + 1;
+    if (events.move_external && dut.engine.ext_data == '0)
+      cleared_external <= cleared_external + 1;
+    // a move of a slot that holds the pointer under sweep, and whether it lands behind the sweep
+    if (dut.engine.move_valid && dut.engine.poison_running && dut.engine.move_content[35] &&
+        dut.engine.move_content[PTR_W-1:0] == dut.engine.poison_target) begin
+      victim_moves <= victim_moves + 1;
+      if (dut.engine.move_bucket < dut.engine.sweep_row)
+        victim_moves_behind <= victim_moves_behind + 1;
+    end
+  end
+
+  function automatic logic [31:0] next_random();
+    lcg = lcg * 32'd1664525 + 32'd1013904223;
+    return {16'd0, lcg[31:16]};
+  endfunction
+
+  function automatic void expect_true(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("PASS: %s", name);
+    end else begin
+      failed++;
+      $display("FAIL: %s", name);
+    end
+  endfunction
+
+  function automatic void mismatch(input string text);
+    if (mismatches < 12)
+      $display("  mismatch: %s", text);
+    mismatches++;
+  endfunction
+
+  // Draw keys from a few subscriber prefixes with popular ports, so port probes happen
+  function automatic int_key_t random_key();
+    int_key_t key;
+    key.addr  = 32'h64400000 | (next_random() & 32'h3FFF);
+    key.port  = (next_random() % 4 == 0) ? 16'(1024 + next_random() % 32) : 16'(next_random());
+    key.proto = proto_t'(next_random() % 3);
+    return key;
+  endfunction
+
+  // Compare records without the idle count, which only the scanner writes
+  function automatic bit same_record(input record_t left, input record_t right);
+    record_t a;
+    record_t b;
+    a      = left;
+    b      = right;
+    a.idle = '0;
+    b.idle = '0;
+    return a == b;
+  endfunction
+
+  // ------------------------------------------------------------------ state compare
+
+  function automatic void compare_bucket(input int index, input int bank, input int bucket);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (index == 0 && rtl_int_slot(bank, bucket, slot) != model.get_int_slot(bank, bucket, slot))
+        mismatch($sformatf("int slot %0d/%0d/%0d: %h, model %h", bank, bucket, slot,
+                           rtl_int_slot(bank, bucket, slot), model.get_int_slot(bank, bucket, slot)));
+      else if (index == 1 && rtl_ext_slot(bank, bucket, slot) != model.get_ext_slot(bank, bucket, slot))
+        mismatch($sformatf("ext slot %0d/%0d/%0d: %h, model %h", bank, bucket, slot,
+                           rtl_ext_slot(bank, bucket, slot), model.get_ext_slot(bank, bucket, slot)));
+  endfunction
+
+  // Rows of the Hsiao code, rebuilt here so the testbench checks the stored check bits
+  logic [81:0] ecc_rows [8];
+
+  function automatic void build_ecc_rows();
+    int count;
+    for (int check = 0; check < 8; check++)
+      ecc_rows[check] = '0;
+    count = 0;
+    for (int weight = 3; weight < 8; weight += 2)
+      for (int value = 0; value < 256; value++)
+        if ($countones(8'(value)) == weight && count < 82) begin
+          for (int check = 0; check < 8; check++)
+            ecc_rows[check][count] = 1'((value >> check) & 1);
+          count++;
+        end
+  endfunction
+
+  function automatic logic [7:0] check_bits(input record_t record);
+    logic [7:0] check;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      check[bit_index] = ^(record & ecc_rows[bit_index]);
+    return check;
+  endfunction
+
+  function automatic void compare_record(input int ptr);
+    logic [89:0] word;
+    record_t     record;
+    word   = rtl_pool_word(ptr);
+    record = record_t'(word[81:0]);
+    if (!same_record(record, model.get_record(ptr)))
+      mismatch($sformatf("record %0d: %h, model %h", ptr, record, model.get_record(ptr)));
+    else if (word[89:82] != check_bits(record))
+      mismatch($sformatf("record %0d: check bits %h, expected %h", ptr, word[89:82], check_bits(record)));
+  endfunction
+
+  function automatic void compare_port_word(input int address, input int word);
+    if (rtl_port_word(address, word) != model.get_port_word(address, word))
+      mismatch($sformatf("bitmap %0d word %0d: %h, model %h", address, word, rtl_port_word(address, word),
+                         model.get_port_word(address, word)));
+  endfunction
+
+  function automatic void compare_counters();
+    if (int'(dut.engine.high_water_count) != model.get_high_water())
+      mismatch($sformatf("high-water count %0d, model %0d", dut.engine.high_water_count, model.get_high_water()));
+    if (dut.engine.free_head != model.get_free_head())
+      mismatch($sformatf("free-list head %0d, model %0d", dut.engine.free_head, model.get_free_head()));
+    if (int'(dut.engine.quarantine_count) != model.get_quarantine_count())
+      mismatch($sformatf("quarantine count %0d, model %0d", dut.engine.quarantine_count,
+                         model.get_quarantine_count()));
+    if (dut.engine.int_victim_lfsr != model.int_victim_lfsr ||
+        dut.engine.ext_victim_lfsr != model.ext_victim_lfsr ||
+        dut.engine.allocator.lfsr != model.port_lfsr)
+      mismatch($sformatf("LFSRs %h %h %h, model %h %h %h", dut.engine.int_victim_lfsr,
+                         dut.engine.ext_victim_lfsr, dut.engine.allocator.lfsr, model.int_victim_lfsr,
+                         model.ext_victim_lfsr, model.port_lfsr));
+    if (int'(dut.engine.bound) != model.bound_count())
+      mismatch($sformatf("bound count %0d, model %0d", dut.engine.bound, model.bound_count()));
+  endfunction
+
+  // Compare every slot, record and bitmap word
+  function automatic void compare_all();
+    for (int bank = 0; bank < 2; bank++)
+      for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
+        compare_bucket(0, bank, bucket);
+        compare_bucket(1, bank, bucket);
+      end
+    for (int ptr = 0; ptr < NUM_RECORDS; ptr++)
+      compare_record(ptr);
+    for (int address = 0; address < NUM_EXT_ADDR; address++)
+      for (int word = 0; word < PORT_WORDS; word++)
+        compare_port_word(address, word);
+    compare_counters();
+  endfunction
+
+  // Compare what an insert may have touched: both keys' buckets, the paths, the record, the port
+  function automatic void compare_insert(input int_key_t key, input insert_resp_t expected);
+    ext_key_t ext_key;
+    compare_bucket(0, 0, int'(int_bucket0(key)));
+    compare_bucket(0, 1, int'(int_bucket1(key)));
+    if (expected.result == INSERT_NEW) begin
+      ext_key = record_ext_key(expected.record);
+      compare_bucket(1, 0, int'(ext_bucket(1'b0, ext_key)));
+      compare_bucket(1, 1, int'(ext_bucket(1'b1, ext_key)));
+      for (int index = 0; index < 2; index++)
+        for (int step = 0; step <= model_path_moves[index]; step++)
+          compare_bucket(index, model_path_bank[index][step], model_path_bucket[index][step]);
+      compare_record(int'(expected.ptr));
+      compare_port_word(int'(expected.record.ext_index), int'(expected.record.ext_port) / 32);
+    end
+    compare_counters();
+  endfunction
+
+  // Check in the RTL memories that a binding is reached once from each index
+  function automatic void check_binding(input int ptr);
+    record_t   record;
+    int_key_t  int_key;
+    ext_key_t  ext_key;
+    int_slot_t int_entry;
+    ext_slot_t ext_entry;
+    int        int_copies;
+    int        ext_copies;
+    int        stale;
+    record     = record_t'(rtl_pool_word(ptr) >> 0);
+    int_key    = record_int_key(record);
+    ext_key    = record_ext_key(record);
+    int_copies = 0;
+    ext_copies = 0;
+    stale      = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int_entry = rtl_int_slot(bank, int'(bank != 0 ? int_bucket1(int_key) : int_bucket0(int_key)), slot);
+        ext_entry = rtl_ext_slot(bank, int'(ext_bucket(bank != 0, ext_key)), slot);
+        if (int_entry.valid && int_entry.tag == int_tag(int_key)) begin
+          if (int_entry.ptr == PTR_W'(ptr))
+            int_copies++;
+          else if (record_int_key(record_t'(rtl_pool_word(int'(int_entry.ptr)) >> 0)) == int_key)
+            stale++;
+        end
+        if (ext_entry.valid && ext_slot_key(ext_entry) == ext_key) begin
+          if (ext_entry.ptr == PTR_W'(ptr))
+            ext_copies++;
+          else
+            stale++;
+        end
+      end
+    if (!record.valid || int_copies != 1 || ext_copies != 1 || stale != 0)
+      mismatch($sformatf("binding %0d: valid %0d, %0d internal and %0d external slots, %0d stale", ptr,
+                         record.valid, int_copies, ext_copies, stale));
+  endfunction
+
+  // Copy the engine's memories and allocation state into the model, then run its check
+  function automatic int check_rtl();
+    int head;
+    for (int bank = 0; bank < 2; bank++)
+      for (int bucket = 0; bucket < NUM_BUCKETS; bucket++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          model.write_int(bank, bucket, slot, rtl_int_slot(bank, bucket, slot));
+          model.write_ext(bank, bucket, slot, rtl_ext_slot(bank, bucket, slot));
+        end
+    for (int ptr = 0; ptr < NUM_RECORDS; ptr++)
+      model.write_record(ptr, record_t'(rtl_pool_word(ptr) >> 0));
+    for (int address = 0; address < NUM_EXT_ADDR; address++)
+      for (int word = 0; word < PORT_WORDS; word++)
+        model.write_port_word(address, word, rtl_port_word(address, word));
+    model.high_water       = int'(dut.engine.high_water_count);
+    model.free_head        = dut.engine.free_head;
+    model.quarantine_count = int'(dut.engine.quarantine_count);
+    model.quarantine_head  = 0;
+    head = int'(dut.engine.quarantine_head);
+    for (int entry = 0; entry < QUARANTINE; entry++) begin
+      model_quarantine_ptr[entry]     = dut.engine.quarantine_pointer[(head + entry) % QUARANTINE];
+      model_quarantine_release[entry] = model.operations + QUARANTINE -
+          int'(16'(dut.engine.operations - dut.engine.quarantine_entered[(head + entry) % QUARANTINE]));
+    end
+    return model.check();
+  endfunction
+
+  // ------------------------------------------------------------------ drivers
+
+  // Signals are driven and sampled at the falling edge, so no sample races the rising edge
+
+  // Offer an insert on one lane; returns the count of the edge that takes it
+  task automatic lane_offer(input int lane, input int_key_t key, input int desc, output int taken_at);
+    @(negedge clk);
+    insert_req[lane].lane     = 3'(lane);
+    insert_req[lane].desc     = 4'(desc);
+    insert_req[lane].sub_port = 2'(lane);
+    insert_req[lane].key      = key;
+    insert_valid[lane]        = 1'b1;
+    while (!insert_ready[lane])
+      @(negedge clk);
+    @(negedge clk);
+    taken_at           = cycle;
+    insert_valid[lane] = 1'b0;
+  endtask
+
+  // Give up on an engine that stops answering
+  task automatic watchdog(input int start, input string what);
+    if (cycle - start > 50000) begin
+      failed++;
+      $display("FAIL: no response to %s within 50000 cycles", what);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+  endtask
+
+  // Wait for the response of one lane; returns it and the count of the edge that presented it
+  task automatic lane_wait(input int lane, output insert_resp_t result, output int seen_at);
+    int start;
+    start = cycle;
+    @(negedge clk);
+    while (!(insert_resp.valid && insert_resp.lane == 3'(lane))) begin
+      watchdog(start, "an insert");
+      @(negedge clk);
+    end
+    result  = insert_resp;
+    seen_at = cycle;
+  endtask
+
+  function automatic void note_insert_time(input int taken, input int waited, input insert_resp_t expected);
+    cycles_histogram[taken < 128 ? taken : 128]++;
+    waiting_histogram[waited < 128 ? waited : 128]++;
+    if (taken > all_worst)
+      all_worst = taken;
+    if (expected.result == INSERT_NEW && model.last_int_moves == 0 && model.last_ext_moves == 0) begin
+      common_inserts++;
+      if (taken > common_worst)
+        common_worst = taken;
+    end
+  endfunction
+
+  function automatic void check_result(input int lane, input int_key_t key, input insert_resp_t result,
+                                       input insert_resp_t expected);
+    if (result.result != expected.result || result.fail != expected.fail ||
+        (expected.result != INSERT_FAILED &&
+         (result.ptr != expected.ptr || !same_record(result.record, expected.record))))
+      mismatch($sformatf("insert %h on lane %0d: result %0d fail %0d ptr %0d, model %0d %0d %0d", key, lane,
+                         result.result, result.fail, result.ptr, expected.result, expected.fail,
+                         expected.ptr));
+  endfunction
+
+  function automatic void check_insert(input int lane, input int_key_t key, input insert_resp_t result,
+                                       input insert_resp_t expected);
+    check_result(lane, key, result, expected);
+    compare_insert(key, expected);
+    if (expected.result != INSERT_FAILED)
+      check_binding(int'(expected.ptr));
+  endfunction
+
+  // Insert through a lane and follow with the model
+  task automatic lane_insert(input int lane, input int_key_t key, output insert_resp_t result);
+    insert_resp_t expected;
+    int           taken_at;
+    int           seen_at;
+    lane_offer(lane, key, lane, taken_at);
+    lane_wait(lane, result, seen_at);
+    expected = model.insert(key, 2'(lane), sub_addr_index[lane]);
+    check_insert(lane, key, result, expected);
+    note_insert_time(seen_at - service_start[lane], seen_at - taken_at, expected);
+  endtask
+
+  // Offer a host command; returns the count of the edge that takes it
+  task automatic host_offer(input table_command_t value, output int taken_at);
+    @(negedge clk);
+    command       = value;
+    command_valid = 1'b1;
+    #1;
+    while (!command_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    taken_at      = cycle;
+    command_valid = 1'b0;
+  endtask
+
+  task automatic host_wait(output table_response_t result, output int seen_at);
+    int start;
+    start = cycle;
+    @(negedge clk);
+    while (!response_valid) begin
+      watchdog(start, "a host command");
+      @(negedge clk);
+    end
+    result  = response;
+    seen_at = cycle;
+  endtask
+
+  task automatic host_command(input table_command_t value, output table_response_t result);
+    int taken_at;
+    int seen_at;
+    host_offer(value, taken_at);
+    host_wait(result, seen_at);
+  endtask
+
+  function automatic void check_delete(input int ptr, input bit live, input record_t record,
+                                       input table_response_t result);
+    int_key_t int_key;
+    ext_key_t ext_key;
+    if (result.not_found == live)
+      mismatch($sformatf("delete %0d: not found %0d, model live %0d", ptr, result.not_found, live));
+    if (live) begin
+      int_key = record_int_key(record);
+      ext_key = record_ext_key(record);
+      compare_bucket(0, 0, int'(int_bucket0(int_key)));
+      compare_bucket(0, 1, int'(int_bucket1(int_key)));
+      compare_bucket(1, 0, int'(ext_bucket(1'b0, ext_key)));
+      compare_bucket(1, 1, int'(ext_bucket(1'b1, ext_key)));
+      compare_record(ptr);
+      compare_port_word(int'(record.ext_index), int'(record.ext_port) / 32);
+    end
+    compare_counters();
+  endfunction
+
+  // Delete a pointer from the host and follow with the model
+  task automatic host_delete(input int ptr);
+    table_command_t  value;
+    table_response_t result;
+    bit              live;
+    record_t         record;
+    value         = '0;
+    value.opcode  = TBL_DELETE_POINTER;
+    value.pointer = PTR_W'(ptr);
+    record        = model.get_record(ptr);
+    live          = model.record_live(ptr);
+    host_command(value, result);
+    model.delete_binding(PTR_W'(ptr));
+    check_delete(ptr, live, record, result);
+  endtask
+
+  task automatic reset_engine();
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (16) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    while (table_sweeping)
+      @(negedge clk);
+    model.clear();
+    model.set_port_range(int'(port_low), int'(port_high));
+  endtask
+
+  function automatic void print_histogram();
+    $display("  insert cycles, start to response (inserts; accepted to response):");
+    for (int taken = 0; taken <= 128; taken++)
+      if (cycles_histogram[taken] != 0 || waiting_histogram[taken] != 0)
+        $display("    %s%0d cycles: %0d; %0d", taken == 128 ? ">= " : "", taken, cycles_histogram[taken],
+                 waiting_histogram[taken]);
+    $display("  common inserts (new, no move): %0d, worst %0d cycles; worst of all inserts %0d cycles",
+             common_inserts, common_worst, all_worst);
+  endfunction
+
+  function automatic int pick_live();
+    int pick;
+    pick = int'(next_random() % NUM_RECORDS);
+    while (!model.record_live(pick))
+      pick = (pick + 1) % NUM_RECORDS;
+    return pick;
+  endfunction
+
+  // Find the internal slot of a record in the RTL memories
+  function automatic void find_int_slot(input int ptr, output int bank, output int bucket, output int slot);
+    record_t  record;
+    int_key_t key;
+    record = record_t'(rtl_pool_word(ptr) >> 0);
+    key    = record_int_key(record);
+    bank   = -1;
+    bucket = -1;
+    slot   = -1;
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < SLOTS; s++)
+        if (rtl_int_slot(b, int'(b != 0 ? int_bucket1(key) : int_bucket0(key)), s).ptr == PTR_W'(ptr) &&
+            rtl_int_slot(b, int'(b != 0 ? int_bucket1(key) : int_bucket0(key)), s).valid) begin
+          bank   = b;
+          bucket = int'(b != 0 ? int_bucket1(key) : int_bucket0(key));
+          slot   = s;
+        end
+  endfunction
+
+  // ------------------------------------------------------------------ tests
+
+  // Fill to high load, then churn with host deletes and re-inserts
+  task automatic test_random(input int fill, input int churn);
+    insert_resp_t result;
+    int           errors;
+    $display("test_random: %0d inserts, then %0d churn steps, full check every %0d", fill, churn, check_every);
+    reset_engine();
+    mismatches = 0;
+    errors     = 0;
+    for (int step = 0; step < fill + churn; step++) begin
+      if (step >= fill && next_random() % 2 == 0 && model.bound_count() > 0)
+        host_delete(pick_live());
+      else
+        lane_insert(int'(next_random() % 4), random_key(), result);
+      if (step % check_every == check_every - 1) begin
+        compare_all();
+        errors += model.check();
+      end
+      if (step % 1000 == 999)
+        $display("  %0d steps, %0d bound, %0d mismatches, %0d violations, %0d moves int, %0d ext", step + 1,
+                 model.bound_count(), mismatches, errors, moves_internal, moves_external);
+    end
+    compare_all();
+    errors += model.check();
+    errors += check_rtl();
+    print_histogram();
+    expect_true(mismatches == 0, $sformatf("random: %0d mismatches with the model", mismatches));
+    expect_true(errors == 0, $sformatf("random: %0d invariant violations", errors));
+    expect_true(moves_internal > 0 && moves_external > 0, "random: moves in both indexes");
+    expect_true(common_inserts > 0 && common_worst <= 24,
+                $sformatf("random: common insert within 24 cycles (worst %0d)", common_worst));
+  endtask
+
+  // Host commands that only read, against the model
+  task automatic test_host_reads();
+    table_command_t  value;
+    table_response_t result;
+    int_key_t        key;
+    int              ptr;
+    int              bank;
+    int              bucket;
+    int              slot;
+    $display("test_host_reads: find, read record, read slots on %0d bindings", model.bound_count());
+    mismatches = 0;
+    for (int trial = 0; trial < 200; trial++) begin
+      ptr = pick_live();
+      key = record_int_key(model.get_record(ptr));
+
+      value         = '0;
+      value.opcode  = TBL_FIND_INT;
+      value.int_key = key;
+      host_command(value, result);
+      if (result.not_found || result.pointer != PTR_W'(ptr))
+        mismatch($sformatf("find int of %0d: not found %0d, pointer %0d", ptr, result.not_found, result.pointer));
+
+      value         = '0;
+      value.opcode  = TBL_FIND_EXT;
+      value.ext_key = record_ext_key(model.get_record(ptr));
+      host_command(value, result);
+      if (result.not_found || result.pointer != PTR_W'(ptr) || !same_record(record_t'(result.record),
+                                                                            model.get_record(ptr)))
+        mismatch($sformatf("find ext of %0d: not found %0d, pointer %0d", ptr, result.not_found, result.pointer));
+
+      value         = '0;
+      value.opcode  = TBL_READ_RECORD;
+      value.pointer = PTR_W'(ptr);
+      host_command(value, result);
+      if (!same_record(record_t'(result.record), model.get_record(ptr)) || result.corrected ||
+          result.uncorrectable || result.check != check_bits(model.get_record(ptr)))
+        mismatch($sformatf("read record %0d", ptr));
+
+      find_int_slot(ptr, bank, bucket, slot);
+      value         = '0;
+      value.opcode  = TBL_READ_INT_SLOT;
+      value.bank    = 1'(bank);
+      value.bucket  = BUCKET_W'(bucket);
+      value.slot    = 2'(slot);
+      host_command(value, result);
+      if (result.slot != 36'(model.get_int_slot(bank, bucket, slot)))
+        mismatch($sformatf("read int slot %0d/%0d/%0d", bank, bucket, slot));
+
+      value.opcode = TBL_READ_EXT_SLOT;
+      host_command(value, result);
+      if (result.slot != 36'(model.get_ext_slot(bank, bucket, slot)))
+        mismatch($sformatf("read ext slot %0d/%0d/%0d", bank, bucket, slot));
+
+      key.port     = key.port ^ 16'h5A5A;
+      value        = '0;
+      value.opcode = TBL_FIND_INT;
+      value.int_key = key;
+      host_command(value, result);
+      if (!result.not_found && model.lookup_int(key).result != RESULT_HIT)
+        mismatch("find int of an unbound key");
+    end
+    expect_true(mismatches == 0, $sformatf("host reads: %0d mismatches", mismatches));
+  endtask
+
+  // A host delete of a key meets a lane insert of the same key, in both orders
+  task automatic test_delete_race();
+    table_command_t  value;
+    table_response_t deleted;
+    insert_resp_t    result;
+    insert_resp_t    expected;
+    lookup_resp_t    found;
+    int_key_t        key;
+    int              ptr;
+    int              insert_taken;
+    int              insert_seen;
+    int              delete_taken;
+    int              delete_seen;
+    bit              live;
+    record_t         record;
+    int              order_delete_first;
+    int              order_insert_first;
+    $display("test_delete_race: host DELETE_KEY against a lane insert of the same key");
+    mismatches         = 0;
+    order_delete_first = 0;
+    order_insert_first = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      // half the keys are bound already, half are new
+      if (trial % 2 == 0) begin
+        ptr = pick_live();
+        key = record_int_key(model.get_record(ptr));
+      end else begin
+        key = random_key();
+      end
+      value         = '0;
+      value.opcode  = TBL_DELETE_KEY;
+      value.int_key = key;
+
+      fork
+        begin
+          repeat (trial % 4) @(negedge clk);
+          lane_offer(2, key, 7, insert_taken);
+          lane_wait(2, result, insert_seen);
+        end
+        begin
+          repeat ((trial / 4) % 3) @(negedge clk);
+          host_offer(value, delete_taken);
+          host_wait(deleted, delete_seen);
+        end
+      join
+
+      // Replay the model in the order the engine answered
+      if (delete_seen < insert_seen) begin
+        order_delete_first++;
+        found    = model.lookup_int(key);
+        live     = found.result == RESULT_HIT;
+        ptr      = int'(found.ptr);
+        record   = model.get_record(ptr);
+        if (live)
+          model.delete_binding(PTR_W'(ptr));
+        else
+          model.begin_operation();
+        if (!live)
+          model.end_operation();
+        if (deleted.not_found == live)
+          mismatch($sformatf("delete first of %h: not found %0d, model bound %0d", key, deleted.not_found, live));
+        expected = model.insert(key, 2'd2, sub_addr_index[2]);
+        check_insert(2, key, result, expected);
+      end else begin
+        order_insert_first++;
+        expected = model.insert(key, 2'd2, sub_addr_index[2]);
+        check_result(2, key, result, expected);
+        found    = model.lookup_int(key);
+        live     = found.result == RESULT_HIT;
+        ptr      = int'(found.ptr);
+        record   = model.get_record(ptr);
+        if (live) begin
+          model.delete_binding(PTR_W'(ptr));
+        end else begin
+          model.begin_operation();
+          model.end_operation();
+        end
+        if (deleted.not_found == live)
+          mismatch($sformatf("insert first of %h: delete not found %0d, model bound %0d", key,
+                             deleted.not_found, live));
+        if (live)
+          check_delete(ptr, 1'b1, record, deleted);
+        compare_bucket(0, 0, int'(int_bucket0(key)));
+        compare_bucket(0, 1, int'(int_bucket1(key)));
+      end
+      compare_counters();
+    end
+    $display("  %0d races served delete first, %0d insert first", order_delete_first, order_insert_first);
+    expect_true(mismatches == 0 && check_rtl() == 0,
+                $sformatf("delete race: %0d mismatches", mismatches));
+    expect_true(order_delete_first > 0 && order_insert_first > 0, "delete race: both orders seen");
+  endtask
+
+  // Two lanes miss on one key in the same cycle
+  task automatic test_same_key();
+    insert_resp_t first;
+    insert_resp_t second;
+    insert_resp_t expected;
+    int_key_t     key;
+    int           taken0;
+    int           taken1;
+    int           seen0;
+    int           seen1;
+    $display("test_same_key: lanes 0 and 1 insert one key at once");
+    mismatches = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      key = random_key();
+      fork
+        begin
+          lane_offer(0, key, 1, taken0);
+          lane_wait(0, first, seen0);
+        end
+        begin
+          lane_offer(1, key, 2, taken1);
+          lane_wait(1, second, seen1);
+        end
+      join
+      if (taken0 != taken1)
+        mismatch("the two requests were not taken in one cycle");
+      if (seen0 < seen1) begin
+        expected = model.insert(key, 2'd0, sub_addr_index[0]);
+        check_result(0, key, first, expected);
+        expected = model.insert(key, 2'd1, sub_addr_index[1]);
+        check_insert(1, key, second, expected);
+        if (second.result != INSERT_EXISTING && first.result == INSERT_NEW)
+          mismatch("second insert of one key did not find the first");
+      end else begin
+        expected = model.insert(key, 2'd1, sub_addr_index[1]);
+        check_result(1, key, second, expected);
+        expected = model.insert(key, 2'd0, sub_addr_index[0]);
+        check_insert(0, key, first, expected);
+        if (first.result != INSERT_EXISTING && second.result == INSERT_NEW)
+          mismatch("second insert of one key did not find the first");
+      end
+    end
+    expect_true(mismatches == 0 && check_rtl() == 0, $sformatf("same key: %0d mismatches", mismatches));
+  endtask
+
+  // Flip two bits of a live record and report it, as a lookup would
+  task automatic poison_record(input int ptr);
+    table_command_t  value;
+    table_response_t result;
+    value         = '0;
+    value.opcode  = TBL_FLIP_BITS;
+    value.pointer = PTR_W'(ptr);
+    value.flip    = 90'b11 << 3;
+    host_command(value, result);
+    @(negedge clk);
+    poison_valid[0]   = 1'b1;
+    poison_pointer[0] = PTR_W'(ptr);
+    @(negedge clk);
+    poison_valid[0]   = 1'b0;
+  endtask
+
+  // A poisoned record's slot moved behind the sweep is still cleared and its port released
+  task automatic test_sweep_move();
+    insert_resp_t result;
+    int_key_t     key;
+    int           ptr;
+    int           bank;
+    int           bucket;
+    int           slot;
+    int           tries;
+    int           errors;
+    int           inserts;
+    int           trials;
+    $display("test_sweep_move: moves of a poisoned record's slot during its sweep");
+    mismatches = 0;
+    errors     = 0;
+    trials     = 0;
+    for (int attempt = 0; attempt < 40 && victim_moves_behind == 0; attempt++) begin
+      // pick a binding whose internal slot lies far ahead of the sweep
+      do begin
+        ptr = pick_live();
+        find_int_slot(ptr, bank, bucket, slot);
+      end while (bucket < 1536);
+      trials++;
+      poison_record(ptr);
+      tries = cycle;
+      while (!status.poison_running) begin
+        watchdog(tries, "a poison report");
+        @(negedge clk);
+      end
+
+      // insert keys that land in the poisoned slot's bucket until it moves or the sweep passes
+      inserts = 0;
+      slot    = victim_moves;
+      while (status.poison_running && int'(dut.engine.sweep_row) < bucket && inserts < 64 &&
+             victim_moves == slot) begin
+        tries = 0;
+        do begin
+          key = random_key();
+          tries++;
+        end while (int'(bank != 0 ? int_bucket1(key) : int_bucket0(key)) != bucket && tries < 100000);
+        lane_offer(3, key, 3, tries);
+        lane_wait(3, result, tries);
+        inserts++;
+      end
+      tries = cycle;
+      while (status.poison_running) begin
+        watchdog(tries, "a poison sweep");
+        @(negedge clk);
+      end
+      repeat (2) @(negedge clk);
+      errors += check_rtl();
+      $display("  poisoned record %0d at %0d/%0d, %0d inserts into its bucket, %0d victim moves, %0d behind the sweep",
+               ptr, bank, bucket, inserts, victim_moves, victim_moves_behind);
+    end
+    $display("  %0d internal and %0d external victims cleared by moves", cleared_internal, cleared_external);
+    expect_true(errors == 0, $sformatf("sweep move: %0d invariant violations after the sweeps", errors));
+    expect_true(victim_moves_behind > 0 && cleared_internal > 0,
+                "sweep move: a victim moved behind the sweep was cleared");
+    expect_true(sweep_done_events == trials && poisoned_events == trials,
+                $sformatf("sweep move: %0d records poisoned, %0d sweeps done, %0d reported", poisoned_events,
+                          sweep_done_events, trials));
+  endtask
+
+  // Reset the core in the middle of inserts, then check the table is empty and consistent
+  task automatic test_core_reset();
+    insert_resp_t result;
+    int           errors;
+    int           dirty;
+    int           sweep_cycles;
+    int           taken_at;
+    $display("test_core_reset: reset during an insert, sweep, then check");
+    mismatches = 0;
+    lane_offer(0, random_key(), 0, taken_at);
+    repeat (5) @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    sweep_cycles = 0;
+    while (table_sweeping) begin
+      @(negedge clk);
+      sweep_cycles++;
+    end
+    $display("  sweep took %0d cycles", sweep_cycles);
+    dirty = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int bucket = 0; bucket < NUM_BUCKETS; bucket++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (rtl_int_slot(bank, bucket, slot) != '0 || rtl_ext_slot(bank, bucket, slot) != '0)
+            dirty++;
+    for (int ptr = 0; ptr < NUM_RECORDS; ptr++)
+      if (rtl_pool_word(ptr) != '0 || rtl_activity(0, ptr) || rtl_activity(1, ptr))
+        dirty++;
+    for (int address = 0; address < NUM_EXT_ADDR; address++)
+      for (int word = 0; word < PORT_WORDS; word++)
+        if (rtl_port_word(address, word) != '0)
+          dirty++;
+    model.clear();
+    model.set_port_range(int'(port_low), int'(port_high));
+    errors = check_rtl();
+    for (int step = 0; step < 500; step++)
+      lane_insert(int'(next_random() % 4), random_key(), result);
+    compare_all();
+    expect_true(dirty == 0 && errors == 0, $sformatf("core reset: %0d words left, %0d violations", dirty, errors));
+    expect_true(sweep_cycles >= 2048 && sweep_cycles < 2200, $sformatf("core reset: sweep of %0d cycles", sweep_cycles));
+    expect_true(mismatches == 0, $sformatf("core reset: %0d mismatches after the sweep", mismatches));
+  endtask
+
+  // Bindings left idle are deleted by the scanner after their timeout
+  task automatic test_aging();
+    insert_resp_t result;
+    int           errors;
+    int           udp_bound;
+    int           deletes_before;
+    $display("test_aging: short epochs, UDP timeout 2");
+    reset_engine();
+    mismatches = 0;
+    for (int step = 0; step < 300; step++)
+      lane_insert(int'(next_random() % 4), random_key(), result);
+    udp_bound = 0;
+    for (int ptr = 0; ptr < model.get_high_water(); ptr++)
+      if (model.record_live(ptr) && model.get_record(ptr).proto == PROTO_UDP)
+        udp_bound++;
+    deletes_before       = aging_delete_events;
+    timeout_udp  = 11'd2;
+    epoch_length = 32'd3000;
+    repeat (6 * 3000) @(negedge clk);
+    epoch_length = 32'hFFFF_FFFF;
+    repeat (3000) @(negedge clk);
+    errors = check_rtl();
+    for (int ptr = 0; ptr < model.get_high_water(); ptr++)
+      if (model.record_live(ptr) && model.get_record(ptr).proto == PROTO_UDP)
+        errors++;
+    timeout_udp = 11'd2047;
+    expect_true(aging_delete_events - deletes_before == udp_bound && errors == 0,
+                $sformatf("aging: %0d of %0d UDP bindings deleted, %0d violations", aging_delete_events - deletes_before,
+                          udp_bound, errors));
+  endtask
+
+  initial begin
+    int seed;
+    passed = 0;
+    failed = 0;
+    cycle  = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 32'h5EED1234;
+    lcg = 32'(seed);
+    if (!$value$plusargs("fill=%d", fill_count))
+      fill_count = 11000;
+    if (!$value$plusargs("churn=%d", churn_count))
+      churn_count = 3000;
+    if (!$value$plusargs("check_every=%d", check_every))
+      check_every = 1000;
+    for (int taken = 0; taken <= 128; taken++) begin
+      cycles_histogram[taken]  = 0;
+      waiting_histogram[taken] = 0;
+    end
+    common_inserts      = 0;
+    common_worst        = 0;
+    all_worst           = 0;
+    poisoned_events     = 0;
+    sweep_done_events   = 0;
+    table_ready_events  = 0;
+    aging_delete_events = 0;
+    moves_internal      = 0;
+    moves_external      = 0;
+    cleared_internal    = 0;
+    cleared_external    = 0;
+    victim_moves        = 0;
+    victim_moves_behind = 0;
+    build_ecc_rows();
+    model = new();
+
+    test_random(fill_count, churn_count);
+    test_host_reads();
+    test_delete_race();
+    test_same_key();
+    test_sweep_move();
+    test_core_reset();
+    test_aging();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(64'd2_000_000_000);
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

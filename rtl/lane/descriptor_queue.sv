@@ -849,6 +849,7 @@ module descriptor_queue
             events.forwarded         <= free_outcome == OUT_FORWARD;
             events.to_host           <= free_outcome == OUT_HOST;
             events.drop_not_for_box  <= free_outcome == OUT_NOT_FOR_BOX;
+            events.drop_ip_not_ours  <= free_outcome == OUT_IP_NOT_OURS;
             events.drop_malformed    <= free_outcome == OUT_MALFORMED;
             events.drop_policy       <= free_outcome == OUT_POLICY;
             events.drop_inbound_miss <= free_outcome == OUT_INBOUND_MISS;

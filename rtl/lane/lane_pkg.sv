@@ -47,6 +47,7 @@ package lane_pkg;
     logic drop_aborted;
     logic drop_overflow;
     logic drop_not_for_box;
+    logic drop_ip_not_ours;
     logic drop_malformed;
     logic drop_policy;
     logic drop_inbound_miss;
@@ -74,7 +75,8 @@ package lane_pkg;
     OUT_PARK_FULL    = 4'd7,
     OUT_NO_ROOM      = 4'd8,
     OUT_STATUS       = 4'd9,
-    OUT_CUT_BAD      = 4'd10
+    OUT_CUT_BAD      = 4'd10,
+    OUT_IP_NOT_OURS  = 4'd11
   } outcome_t;
 
   // reason a frame failed after its status arrived

@@ -251,7 +251,7 @@ module parser
       end else if (SUBSCRIBER && (to_gateway || ext_match != '0)) begin
         host = 1'b1; reason = EXC_TO_BOX;
       end else if (!SUBSCRIBER && ext_match == '0) begin
-        drop = OUT_NOT_FOR_BOX;
+        drop = OUT_IP_NOT_OURS;
       end else if (!SUBSCRIBER && is_icmp && icmp_type == 8'd8) begin
         host = 1'b1; reason = EXC_TO_BOX;
       end else if (is_tcp || is_udp) begin

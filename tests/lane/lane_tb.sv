@@ -994,6 +994,7 @@ module lane_tb;
   function automatic lane_event_t ev_insert_sent();    lane_event_t m; m = '0; m.insert_sent = 1'b1;       return m; endfunction
   function automatic lane_event_t ev_insert_failed();  lane_event_t m; m = '0; m.insert_failed = 1'b1;     return m; endfunction
   function automatic lane_event_t ev_not_for_box();    lane_event_t m; m = '0; m.drop_not_for_box = 1'b1;  return m; endfunction
+  function automatic lane_event_t ev_ip_not_ours();    lane_event_t m; m = '0; m.drop_ip_not_ours = 1'b1;  return m; endfunction
   function automatic lane_event_t ev_malformed();      lane_event_t m; m = '0; m.drop_malformed = 1'b1;    return m; endfunction
   function automatic lane_event_t ev_policy();         lane_event_t m; m = '0; m.drop_policy = 1'b1;       return m; endfunction
   function automatic lane_event_t ev_inbound_miss();   lane_event_t m; m = '0; m.drop_inbound_miss = 1'b1; return m; endfunction
@@ -1489,7 +1490,8 @@ module lane_tb;
     check_error(sub_delta(ev_not_for_box()) == 1, "not-for-box count");
     check_error(sub_delta(ev_policy()) == 1, "policy count");
     check_error(sub_delta(ev_malformed()) == 1, "malformed count");
-    check_error(prov_delta(ev_to_host()) == 1 && prov_delta(ev_not_for_box()) == 1, "provider counts");
+    check_error(prov_delta(ev_to_host()) == 1 && prov_delta(ev_ip_not_ours()) == 1 &&
+                prov_delta(ev_not_for_box()) == 0, "provider counts");
     verdict("exceptions");
 
     // back-to-back minimum frames on both lanes, with lookup stalls

@@ -99,6 +99,17 @@ module transfer
     end
   end
 
+  // Hold data words from word 5 on until the checksums are in, because the shared checksum
+  // adder can answer late under load and word 6 carries the IPv4 checksum.
+  logic sums_ok;
+  logic data_gate;
+
+  always_ff @(posedge core_clk)
+    if (core_rst || (state == IDLE && fill)) sums_ok <= 1'b0;
+    else if (checksum_load)                  sums_ok <= 1'b1;
+
+  assign data_gate = read_index < 10'd5 || sums_ok || work.host;
+
   // choose the next operation
   always_comb begin
     op_request = 1'b0;
@@ -108,7 +119,7 @@ module transfer
       op_kind    = OP_START;
     end else if (state == SEND && !data_done) begin
       // Fill the rest of a failed frame so that the egress sees its announced length.
-      op_request = failed || bad_now || available;
+      op_request = failed || bad_now || (available && data_gate);
       if (failed || bad_now)
         op_kind = OP_FILL;
     end else if (state == CLOSE) begin

@@ -7,10 +7,11 @@ REF_RUN = python3 tests/ref/run_ref.py --build $(BUILD)/ref
 ref-test:
 	$(REF_RUN) test
 
-ref-mutants:
+# Both reuse the driver that ref-test builds, so they never build it side by side.
+ref-mutants: ref-test
 	$(REF_RUN) mutants
 
-ref-selftest:
+ref-selftest: ref-test
 	$(REF_RUN) selftest
 
 ref-lint:

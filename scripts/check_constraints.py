@@ -209,6 +209,7 @@ def parse_pll_source(text, grade, report):
 def parse_top_ports(text, report):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\bimport\s+[\w:*,\s]+;", "", text)
     header = re.search(r"\bmodule\s+cgnat_top\b(.*?);", text, flags=re.S)
     if not header:
         report.error("rtl-ports", "no module cgnat_top header found")
@@ -587,14 +588,17 @@ def check(args):
             report.error("flow", f"{source}: nextpnr without --speed")
         else:
             speed = words[words.index("--speed") + 1].strip('"')
-            if speed not in ("7", "8", "$grade", "$(OOC_GRADE)"):
+            unit_run = "--out-of-context" in words and speed.startswith("$")
+            if speed not in ("7", "8", "$grade", "$(OOC_GRADE)") and not unit_run:
                 report.error("flow", f"{source}: nextpnr --speed {speed}")
         if "--freq" in words and "--out-of-context" not in words:
             report.error("flow", f"{source}: nextpnr --freq outside an out-of-context run")
         if "--out-of-context" not in words:
             if "--lpf" not in words or words[words.index("--lpf") + 1] != "constraints/cgnat.lpf":
                 report.error("flow", f"{source}: nextpnr without --lpf constraints/cgnat.lpf")
-        if "--pack-only" not in words and "--placer" in words and words[words.index("--placer") + 1] != "static":
+        # A unit timed alone may use another placer; the whole-design runs must use the static one.
+        if ("--pack-only" not in words and "--out-of-context" not in words and "--placer" in words
+                and words[words.index("--placer") + 1] != "static"):
             report.error("flow", f"{source}: nextpnr placer is not static")
     make_text = read_text(args.make, report, "flow") or ""
     for target, grade in (("pnr", 8), ("pnr7", 7)):

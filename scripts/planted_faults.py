@@ -100,12 +100,14 @@ def candidates(kind):
             relative = path.relative_to(ROOT)
             if not path.is_file() or "generated" in path.read_text()[:400].lower():
                 continue
+            seen = {}
             for text in path.read_text().splitlines():
                 if is_comment(text):
                     continue
+                seen[text.strip()] = seen.get(text.strip(), 0) + 1
                 usable = [op[0] for op in OPERATORS if op[1] == kind and mutate(text, op[0])]
                 if usable:
-                    found.append((str(relative), text, usable))
+                    found.append((str(relative), text, usable, seen[text.strip()]))
     return found
 
 
@@ -118,10 +120,11 @@ def draw(args):
                 if not any(r["file"] == c[0] and r["anchor"] == c[1].strip() for r in rows)]
         if not pool:
             sys.exit(f"no candidate line of kind {kind}")
-        file, text, usable = rng.choice(pool)
+        file, text, usable, occurrence = rng.choice(pool)
         operator = rng.choice(usable)
         rows.append({"id": f"F{len(rows) + 1:02d}", "file": file, "operator": operator,
-                     "anchor": text.strip(), "status": "active", "note": "-"})
+                     "anchor": text.strip(), "status": "active",
+                     "note": f"occurrence {occurrence}"})
         print(f"drew {rows[-1]['id']}: {file}: {operator}: {text.strip()}")
     write_table(rows)
 
@@ -132,6 +135,9 @@ def apply_fault(tree, row):
         raise RuntimeError(f"{row['id']}: file {row['file']} is gone; move the row with its line")
     lines = path.read_text().splitlines(keepends=True)
     hits = [i for i, text in enumerate(lines) if text.strip() == row["anchor"]]
+    occurrence = re.match(r"occurrence (\d+)", row["note"])
+    if occurrence and len(hits) >= int(occurrence.group(1)):
+        hits = [hits[int(occurrence.group(1)) - 1]]
     if len(hits) != 1:
         raise RuntimeError(f"{row['id']}: anchor found {len(hits)} times in {row['file']}; "
                            "update the row to follow its line")

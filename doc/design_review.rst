@@ -10,8 +10,7 @@ and the fourth while these specification documents were derived. Open rows are k
 A row names every test or run that covers it and says whether it has run. "Run, passed" means that
 the named make target passed on 2026-12-21, as its run record or its unit section states. Tests
 named ``tests/top/<name>`` belong to the top-level testbench (``tests/top/tb_top.sv``,
-``make top-test`` and ``make top-test-all``), which has not been run yet, so no top-level test in
-these tables has passed. ``lane_tb`` cases run in ``make lane-test`` and ``tests/mac`` cases in ``make mac-test``.
+``make top-test`` and ``make top-test-all``), whose runs are recorded in ``runs/top_tests.md`` (commit f2e158a). ``lane_tb`` cases run in ``make lane-test`` and ``tests/mac`` cases in ``make mac-test``.
 
 First review
 ------------
@@ -32,28 +31,26 @@ First review
      - Pointers count words and move by one between samples. A reader frees a frame one word per
        cycle.
      - Gray assertions in every pointer source, held in ``make mac-test`` and caught a planted binary
-       code in ``make mac-selfcheck`` (run, passed). ``tests/top/test_gray_one_bit`` with drifting clocks,
-       not yet run.
+       code in ``make mac-selfcheck`` (run, passed). ``tests/top/test_gray_one_bit`` with drifting clocks (run, passed on both grades).
    * - O2
      - A 64-byte frame behind a 1,518-byte frame on one ingress, to an idle egress, arrived 5.7 µs
        late on grade 7.
      - high
      - Two transfer slots per lane and a separate header buffer for the parser.
      - ``lane_tb`` ``latency_behind_long_other_sink`` and ``short_behind_long`` in ``make lane-test``
-       (run, passed). ``tests/top/test_short_behind_long``, not yet run.
+       (run, passed). ``tests/top/test_short_behind_long`` (run, passed on both grades).
    * - O3
      - Every inbound frame on a subscriber port got the one next-hop address, so only one subscriber
        router behind a sector radio was reachable.
      - high
      - Neighbour table keyed by internal address, filled by the host, with a miss sent to the host.
-     - ``lane_tb`` ``inbound_translation`` (run, passed). ``tests/top/test_two_subscribers_one_port``,
-       not yet run.
+     - ``lane_tb`` ``inbound_translation`` (run, passed). ``tests/top/test_two_subscribers_one_port`` (run, passed on both grades).
    * - O4
      - Four full-size frames from the four provider ports into one subscriber port overflowed a 4 KB
        egress buffer, and two were dropped.
      - medium
      - 8 KB subscriber egress buffers.
-     - ``tests/top/test_four_into_one``, not yet run.
+     - ``tests/top/test_four_into_one`` (run, passed on both grades).
    * - O5
      - A DHCP DISCOVER from a subscriber router created a binding and left with a public source
        address.
@@ -61,7 +58,7 @@ First review
      - Broadcast, multicast and box-addressed frames go to the host, and sources outside the port's
        prefix are dropped.
      - ``lane_tb`` ``exceptions``, broadcast and box-addressed frames to the host (run, passed).
-       ``tests/top/test_box_addressed``, not yet run.
+       ``tests/top/test_box_addressed`` (run, passed on both grades).
    * - L1
      - A receive reset cleared a Gray pointer, so the core read stale data as frames and the writer
        overwrote unread frames after the release.
@@ -69,14 +66,14 @@ First review
      - Pointers and their synchronizers are cleared only at power-on, and a side that lost its place
        skips to the next frame boundary.
      - ``tests/mac`` ``rx_reset``, ``tx_reset`` and ``core_reset`` in ``make mac-test`` (run, passed).
-       ``tests/top/test_domain_resets``, not yet run.
+       ``tests/top/test_domain_resets`` (run, failed on both grades: a cut frame after a transmit reset).
    * - L2
      - A host write to the core reset register reset the core again and again, because the reset
        cleared the acknowledge of the still-raised request.
      - high
      - The register handshake and reset control sit outside the core reset, which starts after the
        access completes.
-     - ``tests/top/test_core_reset_register``, not yet run.
+     - ``tests/top/test_core_reset_register`` (run, passed on both grades).
    * - L3
      - After a core reset an old record stayed valid while the high-water counter restarted, so two
        external slots could hold one key. During the sweep a binding was in one index only.
@@ -84,13 +81,13 @@ First review
      - The sweep also clears the pool, lookups miss during the sweep, and the scanner reads only
        records below the high-water count.
      - The sweep and a reset in mid-traffic in ``tb_lookup`` (``make lookup-test``, run, passed).
-       ``tests/top/test_core_reset_full_table``, not yet run.
+       ``tests/top/test_core_reset_full_table`` (run, passed on both grades).
    * - L4
      - A PHY that renegotiated at 100 Mb/s returned RXC at 25 MHz and its port never rejoined.
      - medium
      - The MDIO master replays a write list after each PHY reset, and a clock back at another rate
        raises an event.
-     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event``, not yet run.
+     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event`` (run, passed on both grades).
    * - L5
      - A double-bit error in a record's internal address sent inbound frames to the wrong subscriber,
        and the full poison sweep overflowed a port holding a parked frame.
@@ -98,32 +95,32 @@ First review
      - An uncorrectable record is a miss, the engine poisons it at once, and the sweep runs one row at
        a time between other operations.
      - Single-bit and double-bit errors in ``tb_lookup`` (``make lookup-test``, run, passed).
-       ``tests/top/test_record_errors``, not yet run.
+       ``tests/top/test_record_errors`` (run, failed on both grades: SWEEP_DONE came from the wrong sweep, fixed and not rerun).
    * - B1
      - With the provider egress chosen by a hash of the internal address, the busiest address was
        offered 12 % over line rate.
      - high
      - Each subscriber port maps to one public address and each address to one provider port.
-     - ``make rate-test``, not yet run.
+     - ``make rate-test`` (run, failed on both grades: no egress drop, but half the bindings asked
+       for and a fifth of the frames dropped at the ingress, see ``runs/rate_test.md``).
    * - B2
      - Four provider lanes at 20 % each into one subscriber port gave 3.32 µs on grade 7.
      - medium
      - Parse and look up while the tail arrives, and start the transmitter once the frame has
        begun. The derivation in :doc:`budgets` showed this was not enough, see N1.
-     - ``tests/top/test_four_lanes_latency``, not yet run.
+     - ``tests/top/test_four_lanes_latency`` (run, failed on both grades: 3,071 and 3,167 ns).
    * - B3
      - An 11-bit idle count at a 1 s epoch reached 2,047 s, short of the 7,440 s TCP timeout.
      - medium
      - A 4 s epoch, reaching 8,188 s.
-     - ``tb_aging_scanner`` in ``make engine-test``, no run recorded. ``tests/top/test_aging``, not yet
-       run.
+     - ``tb_aging_scanner`` in ``make engine-test``, no run recorded. ``tests/top/test_aging`` (run, passed on both grades).
    * - B4
      - The clock monitor's toggle was held in the reset that isolation asserts, so a lost port never
        rejoined.
      - high
      - A divided toggle that no domain reset clears, counted in 100 µs windows.
      - ``tests/mac`` ``clock_stop`` and ``power_on_rejoin`` (run, passed).
-       ``tests/top/test_clock_loss``, not yet run.
+       ``tests/top/test_clock_loss`` (run, passed on both grades).
    * - B5
      - A receive clock constraint changed to 12.5 MHz, or an RXC moved off its clock pin, passed every
        CI step.
@@ -157,7 +154,7 @@ Second review
        and an inverted FCS when the status arrives bad.
      - ``lane_tb`` ``cut_through_hit``, ``cut_through_bad_status``, ``cut_through_short_frame`` and
        ``latency_behind_long_same_sink`` (run, passed). ``tests/mac`` ``tx_bad_end`` and ``tx_underrun``
-       (run, passed). ``tests/top/test_short_behind_long_same_egress``, not yet run.
+       (run, passed). ``tests/top/test_short_behind_long_same_egress`` (run, passed on both grades).
    * - S2
      - With one neighbour bank of 1,024 entries, 300 subscriber addresses on one port give about 44
        pairs that share an entry, so those subscribers' replies went to the host.
@@ -165,7 +162,7 @@ Second review
      - Two banks with different hashes, both read on every lookup, and the host relocating entries
        on a collision. The tag addr[31:10] makes each entry identify its address exactly.
      - ``lane_tb`` ``inbound_translation``, with hits in both banks and a miss to the host (run,
-       passed). ``tests/top/test_neighbour_collision``, with the host relocating an entry, not yet run.
+       passed). ``tests/top/test_neighbour_collision``, with the host relocating an entry (run, passed on both grades).
    * - S3
      - A fifth frame overwrote the header slot of a frame whose status had not yet been taken, so
        that frame left with another frame's header.
@@ -173,7 +170,7 @@ Second review
      - A slot is freed only after its header and status have both been taken. A frame that finds no
        free slot is not written and is counted. At most 12 parked frames per port.
      - ``tests/mac`` ``rx_no_header_slot`` and ``lane_tb`` ``park_limit`` (run, passed).
-       ``tests/top/test_header_slots_full``, not yet run.
+       ``tests/top/test_header_slots_full`` (run, passed on both grades).
    * - S4
      - While slot 0 of a lane sent a long frame, frame A waited in slot 1 for a busy sink. Frame B of
        the same flow resolved, took the next free slot and was granted before A.
@@ -181,8 +178,7 @@ Second review
      - A frame requests its sink only after every older frame of its port and flow has been granted
        or dropped.
      - ``lane_tb`` ``two_slot_order`` and ``order_after_drop`` (run, passed), and the ordering rule
-       planted off in ``make lane-test-planted`` (caught). ``tests/top/test_two_slot_order``, not yet
-       run.
+       planted off in ``make lane-test-planted`` (caught). ``tests/top/test_two_slot_order`` (run, passed on both grades).
    * - S5
      - During a poison sweep an insert moved a slot that pointed to the poisoned record from an
        unswept row to a swept one. The stale slot survived the sweep and its external port was never
@@ -192,7 +188,7 @@ Second review
        and an external victim releases its port.
      - ``make model-mutants`` mutant "sweep without move rule" (caught), kept as
        ``tests/cases/table_poison_move.txt``. ``tb_table_engine`` ``test_sweep_move`` and
-       ``tests/top/test_record_errors``, not yet run.
+       ``tests/top/test_record_errors`` (run, failed on both grades: SWEEP_DONE came from the wrong sweep, fixed and not rerun).
 
 Protocol model findings
 -----------------------
@@ -220,7 +216,7 @@ engine must pass.
        the RTL the bound is 50 cycles against a quarantine of 64 engine operations.
      - ``make model-mutants`` mutants "quarantine 6" and "quarantine 0" (caught), kept as
        ``tests/cases/table_quarantine_latency.txt``, ``table_quarantine_cycle.txt`` and
-       ``table_quarantine_reuse.txt``. ``tests/top/test_table_races``, not yet run.
+       ``table_quarantine_reuse.txt``. ``tests/top/test_table_races`` (run, passed on both grades).
    * - M2
      - A hit issued just before the epoch advance set its activity bit in the map of the epoch at
        issue, which the scanner had already read, so the stale bit survived into the next epoch.
@@ -229,7 +225,7 @@ engine must pass.
        advances only after the scanner has read and cleared the whole previous map.
      - ``make model-mutants`` mutant "activity map by issue epoch" (caught), kept as
        ``tests/cases/table_activity_epoch.txt``. Activity after an epoch change in ``tb_lookup``
-       (run, passed). ``tests/top/test_aging``, not yet run.
+       (run, passed). ``tests/top/test_aging`` (run, passed on both grades).
    * - M3
      - Poison reports are not ordered with the sweep, so a report could arrive after its record was
        swept, freed and reused, and poison a live record that has no error.
@@ -262,14 +258,15 @@ again against the requirements alone, by working cases through it. The rows belo
      - While a port's receive domain is in reset, its lane ends an open cut-through transfer at once
        with zero words to the announced length and a bad end word, and reclaims the frame when the
        aborted status arrives on rejoin.
-     - ``lane_tb`` ``cut_through_port_down``. ``tests/top/test_clock_loss``.
+     - ``lane_tb`` ``cut_through_port_down`` (run, passed). ``tests/top/test_clock_loss`` (run,
+       passed on both grades), which stops a receive clock between frames only.
    * - R2
      - A frame waiting for a busy sink holds the reclaim queue of its port. Back-to-back runts (two
        words each) behind it could need more than the 64 entries.
      - high
      - None needed in the design: a full reclaim queue stops the parser, the header slots fill and
        the receiver discards and counts further frames (``RX_NO_HEADER_SLOT``).
-     - ``tests/top/test_header_slots_full`` with runts, not yet run.
+     - ``tests/top/test_header_slots_full`` with runts (run, passed on both grades).
    * - R3
      - Port 4 alternates 64-byte frames between port 0 and port 1 while port 0's egress is held by
        long frames from ports 5 and 6. The two frames for port 0 fill both request ports of lane 4,
@@ -284,14 +281,15 @@ again against the requirements alone, by working cases through it. The rows belo
      - medium
      - The egress buffer closes a frame left open by a core reset with zero words to its announced
        length and a bad end word before it accepts another frame.
-     - ``tests/mac`` ``core_reset_open_egress``.
+     - ``tests/mac`` ``core_reset_open_frame`` (run, passed).
    * - R5
      - A core reset between a header being taken and its status being taken could leak the header
        slot, and four such resets would leave the port with none.
      - medium
      - None needed: after a core reset the ingress buffer skips every published slot and frees each
        once its status has passed.
-     - ``tests/mac`` ``core_reset_header_slots``.
+     - ``tests/mac`` ``core_reset_header_taken`` (run, passed, and seen to fail on the planted
+       ``header_rewind`` fault).
    * - R6
      - A cut-through frame with a trailer of more than about 90 bytes beyond its IPv4 total length
        reaches its last data word before its status has crossed, so the transmitter underruns and a
@@ -315,14 +313,14 @@ again against the requirements alone, by working cases through it. The rows belo
      - low
      - The engine ignores a report for a pointer under sweep, waiting or in quarantine, and checks
        that the record is still uncorrectable.
-     - ``tb_table_engine`` poison cases.
+     - ``tb_table_engine`` poison cases (run, passed).
    * - R10
      - The plan said every Gray pointer moves by one between samples, which is false where a fast
        writer is sampled by a slow reader (the exception queue at 60 MHz, a transmitter skipping a
        frame). A pointer changes one bit per source-clock cycle, which is what the crossings need.
      - low
      - The statement is made per source cycle, and the routed-delay bound is one source period.
-     - ``tests/top/test_gray_one_bit``.
+     - ``tests/top/test_gray_one_bit`` (run, passed on both grades).
 
 Found while deriving the specification
 --------------------------------------
@@ -346,8 +344,7 @@ Found while deriving the specification
        7, where the derived own latency is 963 ns with a six-cycle lookup but 1,043 ns with the lookup
        pipeline as built (see :doc:`budgets`).
      - ``lane_tb`` ``latency_*`` and ``short_behind_long`` (run, passed, with a six-cycle lookup
-       model). ``tests/top/test_four_lanes_latency`` and ``tests/top/test_short_behind_long``, not yet
-       run.
+       model). ``tests/top/test_four_lanes_latency`` and ``tests/top/test_short_behind_long`` (run, passed on both grades).
    * - N2
      - After the four-frame burst of O4, the last burst frame waits 20.4 µs on grade 7 while 31
        minimum frames arrive behind it. Descriptors released in arrival order run out after 16, and
@@ -363,8 +360,7 @@ Found while deriving the specification
      - low
      - None in the logic. You must add the entry for the fitted PHY. The port stays isolated and the
        rate event is raised in any case.
-     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event``, not yet
-       run.
+     - ``tests/mac`` ``clock_rate`` (run, passed). ``tests/top/test_rate_change_event`` (run, passed on both grades).
    * - N4
      - Two full-size frames from the feeding subscriber lane fill 764 of the 1,024 words of a
        provider egress, so a full-size injected frame for that port at the same time is refused.

@@ -95,7 +95,7 @@ First review
      - An uncorrectable record is a miss, the engine poisons it at once, and the sweep runs one row at
        a time between other operations.
      - Single-bit and double-bit errors in ``tb_lookup`` (``make lookup-test``, run, passed).
-       ``tests/top/test_record_errors`` (run, failed on both grades: SWEEP_DONE came from the wrong sweep, fixed and not rerun).
+       ``tests/top/test_record_errors`` (run, failed on both grades: no SWEEP_DONE event after the poison sweep, cause not analysed).
    * - B1
      - With the provider egress chosen by a hash of the internal address, the busiest address was
        offered 12 % over line rate.
@@ -188,7 +188,7 @@ Second review
        and an external victim releases its port.
      - ``make model-mutants`` mutant "sweep without move rule" (caught), kept as
        ``tests/cases/table_poison_move.txt``. ``tb_table_engine`` ``test_sweep_move`` and
-       ``tests/top/test_record_errors`` (run, failed on both grades: SWEEP_DONE came from the wrong sweep, fixed and not rerun).
+       ``tests/top/test_record_errors`` (run, failed on both grades: no SWEEP_DONE event after the poison sweep, cause not analysed).
 
 Protocol model findings
 -----------------------

@@ -93,33 +93,35 @@ Misses against the customer's targets:
    (`runs/rate_test.md`).
 4. The 3 µs latency is missed with four provider lanes at 20 % each into one subscriber port: worst
    3,071 ns on grade 8 and 3,167 ns on grade 7 (`test_four_lanes_latency`).
-5. A transmit-domain reset still leaves a cut frame on the wire that the PHY model counts as an
+5. `test_record_errors` fails on both grades: no SWEEP_DONE event is seen after a poison sweep.
+   The cause was not analysed.
+6. A transmit-domain reset still leaves a cut frame on the wire that the PHY model counts as an
    error (`test_domain_resets`).
-6. A lane requests its sink per transfer slot, so two frames for a busy egress can hold a frame for
+7. A lane requests its sink per transfer slot, so two frames for a busy egress can hold a frame for
    an idle one for about 16 µs (review row R3). Not built.
-7. A cut-through frame with more than about 90 bytes of trailer beyond its IPv4 length underruns and
+8. A cut-through frame with more than about 90 bytes of trailer beyond its IPv4 length underruns and
    leaves with an inverted FCS (R6).
-8. Fifteen drops of one flow freed on consecutive cycles can overflow a port counter's pending count
+9. Fifteen drops of one flow freed on consecutive cycles can overflow a port counter's pending count
    of 14 (N5).
 
 Parts not built or not checked:
 
-9. Hairpinning is not built.
-10. The routed delays of the clock crossings are not checked bit by bit; `pnr_report.py` shows only
+10. Hairpinning is not built.
+11. The routed delays of the clock crossings are not checked bit by bit; `pnr_report.py` shows only
     the worst path per clock pair.
-11. Line coverage, the smoke test on the synthesized netlist and a four-state Icarus run were not
+12. Line coverage, the smoke test on the synthesized netlist and a four-state Icarus run were not
     done.
-12. The protocol models' counterexamples in `tests/cases/table_*.txt` are not replayed cycle by
+13. The protocol models' counterexamples in `tests/cases/table_*.txt` are not replayed cycle by
     cycle on the RTL; the top-level runner maps each to the nearest top-level test.
-13. The models are cut down (two keys, two records, one move per index per insert); chains of moves
+14. The models are cut down (two keys, two records, one move per index per insert); chains of moves
     and the 16-move limit are checked only in the bit-exact model and the engine testbench.
-14. Icarus 13 cannot compile the NAT reference model (queues and class handles in classes), so it
+15. Icarus 13 cannot compile the NAT reference model (queues and class handles in classes), so it
     and the top-level testbench run on Verilator only, and `read_slang` does not read the model
     classes.
-15. Turning PHY downshift off needs a vendor-specific register, so the default MDIO write list only
+16. Turning PHY downshift off needs a vendor-specific register, so the default MDIO write list only
     advertises 1000BASE-T full duplex; a clock that returns at another rate is reported.
-16. Injected frames leave without the complete bit, which only costs latency.
-17. The FIFO bridge's data enable flop stays in the fabric, because its eight equal bits merge in
+17. Injected frames leave without the complete bit, which only costs latency.
+18. The FIFO bridge's data enable flop stays in the fabric, because its eight equal bits merge in
     synthesis and cannot be packed into the pads.
-18. A free-list record whose link becomes uncorrectable has no rule; the next insert takes the
+19. A free-list record whose link becomes uncorrectable has no rule; the next insert takes the
     corrupt link.

@@ -25,8 +25,8 @@
 | test_domain_resets | fail | fail | a frame with a bad preamble (grade 8) or a 1-byte frame (grade 7) on port 2 after a transmit-domain reset |
 | test_record_errors | fail | fail | no SWEEP_DONE event after a poison sweep |
 
-The record-error failure came from the top level driving the event from the core-reset sweep; it is
-fixed in the commit after f2e158a and was not rerun here. The transmit reset no longer sends a
+The top level raises SWEEP_DONE when `poison_running` falls, and the run above already had that, so
+the record-error failure is open and its cause was not analysed. The transmit reset no longer sends a
 transmit error symbol, but the cut frame still reaches the PHY model as a short or malformed frame,
 which the test counts as an error. The latency miss is the frame's own latency of about 1.0 to
 1.25 µs with three minimum frames ahead; the budget leaves 0.98 µs.

@@ -18,10 +18,10 @@ design needs more logic cells than the device has:
 
 | Seed | Result |
 |---|---|
-| 1 (committed) | placer stopped in strict legalisation, no placement |
+| 1 (committed) | still in strict legalisation after about 25 minutes; stopped once seed 2 had failed |
 | 2 | `Unable to find legal placement for all cells` |
-| 3 | placer stopped in strict legalisation, no placement |
-| 4 | placer stopped in strict legalisation, no placement |
+| 3 | still in strict legalisation; stopped at the same time |
+| 4 | still in analytic placement; stopped at the same time |
 
 Synthesis gives 67,126 LUT4, 5,786 CCU2C (two logic cells each), 1,258 TRELLIS_DPR16X4 and 201
 DP16KD. Every 4 KB buffer maps to two DP16KD and every 8 KB buffer to four (design review B6).

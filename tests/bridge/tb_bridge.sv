@@ -236,23 +236,29 @@ module tb_bridge;
 
   // fabric side of the injection source
   bit          inject_refuse = 1'b0;
+  bit          inject_hold   = 1'b0;
   logic [35:0] injected [$];
   int          inject_requests = 0;
 
+  // drop the grant on a core reset, as the fabric closes a cut transfer
   always @(posedge core_clk) begin
     inject_drop <= 1'b0;
-    if (inject_request && !inject_grant && !inject_drop) begin
-      inject_requests++;
-      repeat (2) @(posedge core_clk);
-      if (inject_refuse) begin
-        inject_drop <= 1'b1;
-      end else begin
-        inject_grant <= 1'b1;
+    if (core_rst) begin
+      inject_grant <= 1'b0;
+    end else begin
+      if (inject_request && !inject_grant && !inject_drop && !inject_hold) begin
+        inject_requests++;
+        repeat (2) @(posedge core_clk);
+        if (inject_refuse) begin
+          inject_drop <= 1'b1;
+        end else begin
+          inject_grant <= 1'b1;
+        end
       end
-    end
-    if (inject_grant && inject_valid) begin
-      injected.push_back(inject_word);
-      if (inject_word.flags == FLAGS_END) inject_grant <= 1'b0;
+      if (inject_grant && inject_valid) begin
+        injected.push_back(inject_word);
+        if (inject_word.flags == FLAGS_END) inject_grant <= 1'b0;
+      end
     end
   end
 
@@ -409,6 +415,16 @@ module tb_bridge;
     injection_frames_last  <= dut.injection_queue.frames_written_gray;
   end
 
+  // count reader resets that land inside a frame
+  int exception_reader_cuts = 0;
+  int injection_reader_cuts = 0;
+
+  always @(posedge usb_clkout)
+    if (dut.exception_queue.read_rst && dut.exception_queue.in_frame) exception_reader_cuts++;
+
+  always @(posedge core_clk)
+    if (dut.injection_queue.read_rst && dut.injection_queue.in_frame) injection_reader_cuts++;
+
   // ---------------------------------------------------------------- helpers
 
   logic [31:0] data;
@@ -426,6 +442,42 @@ module tb_bridge;
     check(status == 8'h00, $sformatf("%s: write %h <= %h (status %0d)", what, address, value, status));
   endtask
 
+  // compare one exception message with the bytes written by write_exception
+  function automatic bit exception_intact(input int index, input int port, input int reason,
+                                          input int length, input int seed, input int offset);
+    bit same;
+    same = host.exception_port[index] == 8'(port) && host.exception_reason[index] == 8'(reason) &&
+           host.exception_length[index] == length && host.exception_bytes.size() >= offset + length;
+    for (int i = 0; i < length && same; i++) same &= host.exception_bytes[offset + i] == 8'(seed + i);
+    return same;
+  endfunction
+
+  // compare one injected frame in the fabric record with the bytes sent by send_inject
+  function automatic bit injection_intact(input int first, input int length, input int seed);
+    logic [35:0] word;
+    int          words;
+    bit          same;
+    words = (length + 3) / 4 + 2;
+    if (injected.size() < first + words) return 1'b0;
+    word = injected[first];
+    same = word[35:32] == FLAGS_START && word[31:0] == 32'(length);
+    for (int i = 0; i < length; i++) begin
+      word = injected[first + 1 + i / 4];
+      same &= word[35:32] == FLAGS_DATA && word[31 - 8 * (i % 4) -: 8] == 8'(seed + i * 7);
+    end
+    word = injected[first + words - 1];
+    return same && word[35:32] == FLAGS_END && word[31];
+  endfunction
+
+  // write RESET_PULSE without waiting for an answer, which the reset can cut
+  task automatic send_reset_pulse(input logic [7:0] tag, input logic [31:0] value);
+    host.send_byte(8'h02);
+    host.send_byte(tag);
+    host.send_byte(8'h00);
+    host.send_byte(8'h04);
+    for (int i = 3; i >= 0; i--) host.send_byte(value[8 * i +: 8]);
+  endtask
+
   task automatic pulse_global(input int which);
     @(posedge core_clk);
     case (which)
@@ -441,6 +493,11 @@ module tb_bridge;
 
   int resets_before;
   int first_after;
+  int cut_bytes;
+  int cut_words;
+  bit cut_end;
+  int waited;
+  int requests_before;
 
   initial begin
     $display("bridge testbench: start");
@@ -719,6 +776,113 @@ module tb_bridge;
     host.wait_exception(20000, found);
     check(found && host.exception_port[0] == 8'd7 && host.exception_length[0] == 61,
           "exception frame after the resets");
+    // ---- bridge reset while the exception queue reader is inside a frame
+    $display("test: bridge reset during an exception frame to the host");
+    host.flush_receiver();
+    exception_reader_cuts = 0;
+    write_exception(4, 6, 1200, 8'h20, found);
+    check(found, "exception sink accepts a 1,200-byte frame");
+    write_exception(5, 7, 90, 8'h80, found);
+    check(found, "exception sink accepts a second frame behind it");
+    write_exception(6, 8, 45, 8'hC0, found);
+    check(found, "exception sink accepts a third frame behind it");
+    while (host.exception_bytes.size() < 100) @(posedge usb_clkout);
+    send_reset_pulse(8'hB1, 32'h0002_0000);
+    wait (dut.usb_rst == 1'b1);
+    #1;
+    cut_bytes = host.exception_bytes.size();
+    host.flush_receiver();
+    wait (dut.usb_rst == 1'b0);
+    check(exception_reader_cuts == 1 && cut_bytes < 1200,
+          $sformatf("bridge reset reached the queue reader inside the first frame (%0d cuts, %0d of 1200 bytes sent)",
+                    exception_reader_cuts, cut_bytes));
+    waited = 0;
+    while ((host.exception_length.size() < 2 || host.exception_bytes.size() < 135) && waited < 40000) begin
+      #10;
+      waited += 10;
+    end
+    // leave time for a frame delivered twice or a stale frame to show up
+    #20000;
+    check(host.exception_length.size() == 2,
+          $sformatf("two exception frames after the bridge reset (%0d)", host.exception_length.size()));
+    check(host.exception_length.size() >= 1 && exception_intact(0, 5, 7, 90, 8'h80, 0),
+          "second frame delivered intact after the cut frame");
+    check(host.exception_length.size() >= 2 && exception_intact(1, 6, 8, 45, 8'hC0, 90),
+          "third frame delivered intact after the second");
+    check(host.exception_bytes.size() == 135,
+          $sformatf("no bytes beyond the two frames (%0d)", host.exception_bytes.size()));
+    check(dut.exception_queue.frames_read == dut.exception_queue.frames_available &&
+          dut.exception_queue.frame_start == dut.exception_queue.write_pointer && !dut.exception_queue.in_frame,
+          $sformatf("exception queue reader stops at the write pointer with every frame taken (written %0d, read %0d, reader at %0d, writer at %0d)",
+                    dut.exception_queue.frames_available, dut.exception_queue.frames_read,
+                    dut.exception_queue.frame_start, dut.exception_queue.write_pointer));
+    check(exception_free_words == 12'd1024,
+          $sformatf("exception queue empty, %0d free words", exception_free_words));
+    host.register_read(16'h0006, data, status);
+    check(status == 8'h00 && data[1] == 1'b0, $sformatf("STATUS shows the exception queue not full (%h)", data));
+    host.flush_receiver();
+    write_exception(2, 1, 300, 8'h07, found);
+    host.wait_exception(40000, found);
+    #10000;
+    check(found && host.exception_length.size() == 1 && exception_intact(0, 2, 1, 300, 8'h07, 0),
+          $sformatf("a later frame is delivered once and intact (%0d frames)", host.exception_length.size()));
+    host.flush_receiver();
+
+    // ---- core reset while the injection queue reader is inside a frame
+    $display("test: core reset during an injected frame");
+    injected.delete();
+    injection_reader_cuts = 0;
+    requests_before = inject_requests;
+    inject_hold = 1'b1;
+    host.send_inject(8'd2, 1500, 8'h11);
+    host.send_inject(8'd3, 64, 8'h44);
+    host.send_inject(8'd4, 40, 8'h99);
+    waited = 0;
+    while (dut.injection_queue.frames_available - dut.injection_queue.frames_read < 3 && waited < 100000) begin
+      #10;
+      waited += 10;
+    end
+    check(dut.injection_queue.frames_available - dut.injection_queue.frames_read == 3,
+          "three injected frames wait in the queue");
+    inject_hold = 1'b0;
+    while (injected.size() < 8) @(posedge core_clk);
+    send_reset_pulse(8'hB2, 32'h0000_0001);
+    wait (core_rst == 1'b1);
+    cut_words = injected.size();
+    cut_end   = 1'b0;
+    foreach (injected[i]) begin
+      logic [35:0] word;
+      word = injected[i];
+      if (word[35:32] == FLAGS_END) cut_end = 1'b1;
+    end
+    injected.delete();
+    wait (core_rst == 1'b0);
+    check(injection_reader_cuts == 1 && !cut_end && cut_words < 377,
+          $sformatf("core reset reached the queue reader inside the first frame (%0d cuts, %0d of 377 words sent)",
+                    injection_reader_cuts, cut_words));
+    host.flush_receiver();
+    repeat (2000) @(posedge core_clk);
+    check(injected.size() == 30,
+          $sformatf("the two frames after the cut one give 30 words (%0d)", injected.size()));
+    check(injection_intact(0, 64, 8'h44), "second injected frame reaches the fabric intact");
+    check(injection_intact(18, 40, 8'h99), "third injected frame reaches the fabric intact");
+    check(inject_requests == requests_before + 3,
+          $sformatf("one fabric request for each frame (%0d)", inject_requests - requests_before));
+    check(dut.injection_queue.frames_read == dut.injection_queue.frames_available &&
+          dut.injection_queue.frame_start == dut.injection_queue.write_pointer && !dut.injection_queue.in_frame,
+          $sformatf("injection queue reader stops at the write pointer with every frame taken (written %0d, read %0d, reader at %0d, writer at %0d)",
+                    dut.injection_queue.frames_available, dut.injection_queue.frames_read,
+                    dut.injection_queue.frame_start, dut.injection_queue.write_pointer));
+    check(dut.queue_free_words == 12'd512,
+          $sformatf("injection queue empty, %0d free words", dut.queue_free_words));
+    host.register_read(16'h0006, data, status);
+    check(status == 8'h00 && data[2:1] == 2'b00, $sformatf("STATUS shows neither queue full (%h)", data));
+    injected.delete();
+    host.send_inject(8'd1, 200, 8'h3C);
+    repeat (1000) @(posedge core_clk);
+    check(injected.size() == 52 && injection_intact(0, 200, 8'h3C),
+          $sformatf("a later injected frame is delivered once and intact (%0d words)", injected.size()));
+
     check(host.errors == 0, $sformatf("host model saw no protocol error (%0d)", host.errors));
     check(gray_errors == 0, $sformatf("every queue Gray code moved by at most one bit per cycle (%0d)", gray_errors));
 

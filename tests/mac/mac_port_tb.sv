@@ -250,6 +250,7 @@ module mac_port_tb
   int            frames_aborted;
   int            frames_overflowed;
   int            frames_unexpected;
+  logic [31:0]   statuses_checked [$];
   realtime       header_time;
   realtime       status_time;
   realtime       header_lead;
@@ -272,6 +273,7 @@ module mac_port_tb
     words     = expected_words.pop_front();
     cut       = expected_cut.pop_front();
     frames_checked++;
+    statuses_checked.push_back(lane_status);
 
     if (lane_status.overflow)
       frames_overflowed++;
@@ -629,6 +631,8 @@ module mac_port_tb
 
   int      errors_at_start;
   int      snapshot;
+  int      good_snapshot;
+  frame_status_t checked;
   int      frames_snapshot;
   realtime stop_time;
   realtime isolate_time;
@@ -772,6 +776,55 @@ module mac_port_tb
     phy_send();
     wait_rx_done(50.0e6);
     finish_test("rx_overflow", errors_at_start);
+
+    // ------------------------------------------------------------ overflow on a partial word
+    errors_at_start = errors;
+    $display("test rx_overflow_partial_word: a frame ends as its partial last word finds no room");
+    snapshot = count_rx_overflow;
+    good_snapshot = count_rx_good;
+    wait_time(1.0);
+    statuses_checked.delete();
+    lane_hold_release = 1'b1;
+
+    // Data words go in while fewer than 1,022 words are used. Three 1,000-byte frames take
+    // 3 * ((1004 + 3) / 4 + 1) = 756 words. A 1,062-byte frame has 1,066 bytes with its FCS,
+    // 266 whole words and a partial word of two bytes. Its whole words end at 756 + 266 = 1,022
+    // used, so the partial word is refused and the status length is 266 * 4 - 4 = 1,060.
+    for (int i = 0; i < 3; i++) begin
+      build_frame(1000, 150 + i);
+      phy_send();
+    end
+    build_frame(1062, 153);
+    phy_send();
+    wait_phy_idle();
+    wait_time(2.0);
+    if (count_rx_overflow - snapshot != 1)
+      fail($sformatf("%0d overflow events, expected 1", count_rx_overflow - snapshot));
+    if (count_rx_good - good_snapshot != 3)
+      fail($sformatf("%0d good events, expected 3", count_rx_good - good_snapshot));
+
+    // Release the words and send a frame whose length is a multiple of four
+    lane_hold_release = 1'b0;
+    wait_rx_done(20.0e6);
+    build_frame(256, 154);
+    phy_send();
+    wait_rx_done(50.0e6);
+
+    // Check the statuses the lane took
+    if (statuses_checked.size() != 5)
+      fail($sformatf("%0d statuses taken, expected 5", statuses_checked.size()));
+    else begin
+      for (int i = 0; i < 5; i++) begin
+        checked = statuses_checked[i];
+        if (i == 3 && (!checked.overflow || checked.good || checked.length != 12'd1060))
+          fail($sformatf("cut frame status %h, expected overflow and length 1060", checked));
+        if (i != 3 && (!checked.good || checked.overflow))
+          fail($sformatf("frame %0d status %h, expected good", i, checked));
+      end
+    end
+    if (count_rx_good - good_snapshot != 4)
+      fail($sformatf("%0d good events, expected 4", count_rx_good - good_snapshot));
+    finish_test("rx_overflow_partial_word", errors_at_start);
 
     // ------------------------------------------------------------ transmit
     errors_at_start = errors;

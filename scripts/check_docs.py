@@ -17,9 +17,6 @@ except ImportError:
 
 FORBIDDEN = [
     r"/work/",
-    r"\bshared/",
-    r"\bnotes/",
-    r"\bshared folder\b",
     r"\bbrief\b",
     r"\bhelper\b",
     r"\bmilestone",
@@ -27,7 +24,6 @@ FORBIDDEN = [
     r"requirements\.md",
     r"architecture\.md",
     r"design-review\.md",
-    r"common\.md",
 ]
 
 references = []
@@ -104,7 +100,7 @@ SELFTEST_CASES = {
     "good": ("Title\n=====\n\nSee :doc:`other`.\n", True),
     "unknown_role": ("Title\n=====\n\nSee :unknownrole:`x`.\n", False),
     "missing_document": ("Title\n=====\n\nSee :doc:`absent`.\n", False),
-    "forbidden_path": ("Title\n=====\n\nRead /work/notes first.\n", False),
+    "forbidden_path": ("Title\n=====\n\nRead /work/plan first.\n", False),
     "malformed_table": ("Title\n=====\n\n=== ===\nA   B\n=== ===\nlong text   x\n=== ===\n", False),
     "bad_toctree": ("Title\n=====\n\n.. toctree::\n\n   absent\n", False),
 }

@@ -75,6 +75,9 @@ record in `runs/` names its own commit and command.
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
 - The whole design synthesizes with `read_slang` and `synth_ecp5` and packs for LFE5U-85F
   CABGA381, with two DP16KD per 4 KB buffer.
+- `.ci/run` passed on a clean clone of commit 581a7b6 with an empty HOME in about 14 minutes. The
+  planted-fault table holds four active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the
+  flow settings), and each was caught; F02 left the table because it does not build.
 
 ### Known issues
 

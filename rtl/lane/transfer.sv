@@ -228,17 +228,10 @@ module transfer
 
 `ifndef SYNTHESIS
   // The checksums arrive a few cycles after the job and must be in place before word 6.
-  logic sums_ready;
-
-  always @(posedge core_clk) begin
-    if (core_rst || (idle && fill))
-      sums_ready <= 1'b0;
-    else if (checksum_load)
-      sums_ready <= 1'b1;
-    if (!core_rst && op_grant && op_kind == OP_DATA && read_index >= 10'd5 && !sums_ready &&
+  always @(posedge core_clk)
+    if (!core_rst && op_grant && op_kind == OP_DATA && read_index >= 10'd5 && !sums_ok &&
         !work.host)
       $error("transfer: data word %0d sent before its checksums", read_index);
-  end
 `endif
 
 endmodule

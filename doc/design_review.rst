@@ -377,3 +377,63 @@ Found while deriving the specification
      - Open. The lane must space the frees of one outcome, or the pending count must be widened.
        Only the count of that counter is wrong.
      - Derived from the RTL, not reproduced by a test.
+
+Review of the fit change
+------------------------
+
+The first full build needed 108 % of the device's logic cells, so the port datapath was changed to
+per-sink ready lists in the lanes and restricted sources in the fabric, and the budgets were
+rewritten as placed-cell bars under a ceiling. The changed plan was reviewed against the
+requirements in the same way, and these rows hold its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The lane and fabric LUT4 savings projected the next build to about 78,800 logic cells (94 %),
+       because carry halves and distributed RAM (about 23,000 cells in the first build) were outside
+       the LUT4 bars, and the hairpinning allowance sat on top of the 80 % ceiling.
+     - high
+     - Every bar counts placed cells with carry cells and distributed RAM. The whole design must stay
+       at or under 63,500 cells before hairpinning, inside the ceiling of 66,900. The bridge keeps its
+       global counters in distributed RAM and the statistics keep theirs in two block RAMs.
+     - ``make unit-cells`` and the packed cell gate of ``make test``. Not yet run on the rebuilt units.
+   * - F2
+     - Port 4's 1,518-byte cut-through frame to port 0 stopped at word 62 when its RXC vanished. The
+       transfer waited for words that never came and sink 0 served nobody, so lanes 5 to 7 filled
+       their ingress buffers in about 40 µs and dropped frames for idle port 1.
+     - high
+     - A transfer reading an isolated or reset port's ingress buffer ends within a few cycles with an
+       aborted end word, which the transmitter ends with a wrong FCS. No frame of such a port is
+       granted for cut-through.
+     - ``tests/top/test_fit_isolated_cut_through``. Not yet run.
+   * - F3
+     - Frame X missed, was parked in descriptor d and sent its insert at once, then had a bad FCS and
+       d was freed. Frame Y took d and missed, and X's late answer gave Y another flow's external
+       port.
+     - high
+     - An insert is sent only once the frame's status is good, and a descriptor is never freed while
+       a lookup, insert or transfer that names it is outstanding.
+     - ``tests/top/test_fit_bad_first_frame``. Not yet run.
+   * - F4
+     - Port 4 received two 1,518-byte frames for busy ports 1 and 2, then an established 64-byte
+       frame for idle port 0. Both long frames held the two slots, and the short frame left about
+       7.8 µs after it arrived on grade 7.
+     - medium
+     - One transfer slot takes only frames of at most 128 bytes, and a list head requests its sink
+       only while a slot that can take it is free.
+     - ``tests/top/test_fit_short_slot``. Not yet run.
+   * - F5
+     - Ports 4 to 6 kept port 0 fully loaded. Port 7's full-size frame for port 0 waited 36.9 µs, while
+       port 7's later frames for idle port 1 filled the rest of its ingress buffer in 20.6 µs and
+       were dropped.
+     - medium
+     - When a lane's free ingress space falls below one full-size frame, the oldest frame waiting at
+       a list head is dropped and counted.
+     - ``tests/top/test_fit_oversubscribed_sink``. Not yet run.

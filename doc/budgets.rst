@@ -230,39 +230,41 @@ The unit synthesis runs of 2026-12-21 give the same counts: 2 DP16KD per ingress
 8 for the neighbour table (``make lane-timing-neighbour_table``) and 3 for the bridge
 (``make bridge-ooc``). The whole design has not been synthesized, so the total is their sum.
 
-The table below sets the synthesized logic next to the customer's table, which stays the target.
-LUT4 counts are those of ``synth_ecp5`` for each unit alone, without its carry cells (CCU2C) and LUT
-RAM. The lookup line counts LUT4 and carry halves as its run reports them.
+The logic budget counts placed cells. A placed cell is a TRELLIS_COMB as nextpnr reports it, which
+is one LUT4, one half of a carry cell or one LUT of distributed RAM. ``make unit-cells`` synthesizes
+every unit alone, packs it out of context on grade 8 and compares each line with its bar. The top
+level is what the packed whole design holds beyond the units. The whole design must stay at or under
+63,500 cells, 76 % of the 83,640 of the device, on both grades, and ``make pack`` fails above that.
+With the hairpinning allowance of 3,400 the design reaches 66,900 cells (80 %), the most at which
+nextpnr can still be expected to close 75 MHz on grade 7.
 
-============================================ ======== ======== ======== ======== =====================================
-Unit                                         Target   Target   LUT4     EBR      Run, 2026-12-21
-                                             LUTs     RAMs
-============================================ ======== ======== ======== ======== =====================================
-RGMII MAC with FIFOs and counters (8)        16,000   8        10,512   40       ``make mac-synth``, 1,314 per port
-Parser, translation, checksum (8)            14,400   0        33,736   0        ``make lane-timing-0`` and ``-4``,
-                                                                                 4,447 and 3,987 per lane
-Index lookup pipelines (2)                   6,000    64       6,729    64       ``make lookup-timing``, with the
-                                                                                 table memories
-Insert and delete engine                     5,000    60       5,026    60       ``make engine-timing``, planner of
-                                                                                 one index twice, pool EBR only
-External port allocator                      2,500    15       786      16       ``make engine-timing``
-Aging scanner                                1,500    0        85       2        ``make engine-timing``
-Host bridge, register bus, exception path    3,000    4        5,490    3        ``make bridge-ooc``
-Per-port policy and statistics (8)           4,000    0        5,053    0        ``make stats-timing``, statistics
-                                                                                 only
-Fabric                                       none     none     6,221    0        ``make lane-timing-fabric``
-Neighbour table                              none     none     680      8        ``make lane-timing-neighbour_table``
-Total                                        52,400   151      74,318   193
-============================================ ======== ======== ======== ======== =====================================
+The cells below are those of ``make unit-cells`` on commit 176d30b, and the run record
+``runs/unit_cells.md`` lists them part by part. Lines that count more than one module add the
+parts, each packed alone (the lane and MAC kinds four times each).
 
-The logic target is missed by 21,918 LUT4 (42 %), and the total already fills 89 % of the
-83,640 LUTs of the device before the sequencer of the table engine, which has not been synthesized,
-and before the top level joins the units. The lanes are the largest miss (33,736 against 14,400),
-because each lane keeps its 16 descriptors in flip-flops with their own next-state logic, and the
-fabric adds 6,221 LUT4 that the target has no line for. The MAC line is an upper bound, because
-every port was counted at the subscriber depth. The per-port policy is part of the lanes, so its
-line holds the statistics alone. The neighbour table was synthesized before its host read port was
-added. These figures are known issues, and the target is kept.
+================================================ ========= ========= ========= ======
+Unit                                             Customer  Bar,      Cells,    EBR,
+                                                 LUTs      cells     176d30b   176d30b
+================================================ ========= ========= ========= ======
+RGMII MAC with buffers and counters (8)          16,000    12,000    15,020    40
+Parser, translation, checksum, ready lists (8)   14,400    24,000    38,868    0
+Switch fabric, neighbour table                   none      3,600     6,762     16
+Lookup pipelines with the index banks (2)        6,000     7,500     5,735     64
+Table engine, its planners and the record pool   5,000     7,000     10,927    60
+Port allocator, aging scanner, activity maps     4,000     1,500     1,325     18
+Host bridge, register bus, exception path        3,000     4,500     8,382     3
+Port policy and statistics (8)                   4,000     2,500     7,013     0
+Top level and resets                             none      900       -3,140    0
+Hairpinning allowance                            none      3,400
+Whole design, packed                             52,400    63,500    90,892    201
+================================================ ========= ========= ========= ======
+
+Six lines are over their bars, and the whole design needs 27,392 cells more than its ceiling. The
+units packed alone add up to 94,032 cells, more than the whole design, because an input that the
+top level ties to a constant is free in a unit run, so the top-level figure is negative and tells
+nothing yet. The neighbour table packs into 16 EBR rather than 8, which is where the whole design's
+201 blocks differ from the 193 of the table above. These figures are known issues, and the bars are
+kept.
 
 The block RAM target of 151 is missed by 42. The difference is 32 more blocks for the frame
 buffers, 8 for the neighbour table, 1 more for the port bitmaps (their 16 blocks use 32 of 36 bits

@@ -18,10 +18,14 @@ esac
 # Start one process per seed, because nextpnr places and routes on one core
 for seed in "$@"; do
   mkdir -p "$out/seed$seed"
+  picture=
+  if [ "$seed" = "$committed" ]; then
+    picture="--placed-svg $out/seed$seed/placed.svg"
+  fi
   echo "pnr: grade $grade seed $seed started"
   nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$netlist" --lpf constraints/cgnat.lpf \
-    --placer static --seed "$seed" \
+    --placer static --seed "$seed" $picture \
     --report "$out/seed$seed/report.json" \
     --textcfg "$out/seed$seed/cgnat.config" \
     --log "$out/seed$seed/nextpnr.log" --quiet \
@@ -39,6 +43,14 @@ for seed in "$@"; do
   echo "$status" > "$out/seed$seed/status"
   echo "pnr: grade $grade seed $seed exit $status"
 done
+
+# Draw the placement of the committed seed
+if [ -f "$out/seed$committed/placed.svg" ]; then
+  python3 scripts/placement_png.py "$out/seed$committed/placed.svg" "$out/placement.png" ||
+    echo "pnr: no placement picture of seed $committed"
+else
+  echo "pnr: committed seed $committed left no placement to draw"
+fi
 
 # Pack the committed seed
 if [ "$(cat "$out/seed$committed/status")" = 0 ]; then

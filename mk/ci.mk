@@ -26,7 +26,7 @@ planted-faults:
 planted-faults-draw:
 	python3 scripts/planted_faults.py draw
 
-test: check-constraints check-constraints-selftest doc-check ref-lint ref-test ref-selftest \
+test: check-constraints check-constraints-selftest check-cells-selftest doc-check ref-lint ref-test ref-selftest \
       ref-mutants mac-lint mac-test lint pack planted-faults
 
 # Every full-length result from committed files

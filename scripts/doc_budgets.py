@@ -172,34 +172,33 @@ total = sum(rows.values())
 check("total block RAM", total, 208, "EBR")
 print(f"  customer table 151, difference {total - 151}")
 
-# logic from the unit synthesis runs of 2026-12-21, LUT4 of synth_ecp5 without carry cells
+# logic, placed cells of make unit-cells on commit 176d30b against the bars
 section("Logic")
-CUSTOMER = [
-    ("RGMII MAC with FIFOs and counters", 16000, 8, 8 * 1314, 4 * 6 + 4 * 4, "mac-synth"),
-    ("Parser, translation, incremental checksum", 14400, 0, 4 * 4447 + 4 * 3987, 0,
-     "lane-timing-0, lane-timing-4"),
-    ("Index lookup pipeline, one per index", 6000, 64, 6729, 64, "lookup-timing"),
-    ("Paired-index insert and delete engine", 5000, 60, 2 * 2513, 60, "engine-timing"),
-    ("External port allocator", 2500, 15, 786, 16, "engine-timing"),
-    ("Aging scanner", 1500, 0, 85, 2, "engine-timing"),
-    ("Host bridge, register bus, exception path", 3000, 4, 5490, 3, "bridge-ooc"),
-    ("Per-port policy and statistics", 4000, 0, 5053, 0, "stats-timing"),
+CEILING = 63500
+HAIRPIN = 3400
+LOGIC = [
+    ("RGMII MAC with buffers and counters (8)", 16000, 12000, 15020),
+    ("Parser, translation, checksum, ready lists (8)", 14400, 24000, 38868),
+    ("Switch fabric, neighbour table", None, 3600, 6762),
+    ("Lookup pipelines with the index banks (2)", 6000, 7500, 5735),
+    ("Table engine, its planners and the record pool", 5000, 7000, 10927),
+    ("Port allocator, aging scanner, activity maps", 4000, 1500, 1325),
+    ("Host bridge, register bus, exception path", 3000, 4500, 8382),
+    ("Port policy and statistics (8)", 4000, 2500, 7013),
 ]
-EXTRA = [
-    ("Fabric", 6221, 0, "lane-timing-fabric"),
-    ("Neighbour table", 680, 8, "lane-timing-neighbour_table"),
-]
-for name, luts, rams, design_luts, design_rams, run in CUSTOMER:
-    print(f"  {name}: target {luts:,} LUTs {rams} RAMs, synthesized {design_luts:,} LUT4 "
-          f"{design_rams} EBR (make {run})")
-for name, design_luts, design_rams, run in EXTRA:
-    print(f"  {name}: not in the target, synthesized {design_luts:,} LUT4 {design_rams} EBR (make {run})")
-design_total = sum(row[3] for row in CUSTOMER) + sum(row[1] for row in EXTRA)
-design_rams = sum(row[4] for row in CUSTOMER) + sum(row[2] for row in EXTRA)
-print(f"  target total {sum(row[1] for row in CUSTOMER):,} LUTs and {sum(row[2] for row in CUSTOMER)} RAMs")
-check("synthesized LUT4 against the target", design_total, 52400, "LUT4")
-check("synthesized LUT4 against the device", design_total, 83640, "LUT4")
-print(f"  synthesized block RAM {design_rams} EBR, {design_rams - 151} above the target")
+WHOLE_CELLS = 90892
+TOP_BAR = 900
+DEVICE_CELLS = 83640
+for name, luts, bar, cells in LOGIC:
+    estimate = f"{luts:,} LUTs" if luts else "no estimate"
+    check(f"{name} ({estimate})", cells, bar, "cells")
+units = sum(row[3] for row in LOGIC)
+bars = sum(row[2] for row in LOGIC) + TOP_BAR
+print(f"  bars {bars:,} cells with the top level, {bars + HAIRPIN:,} with hairpinning "
+      f"({100 * (bars + HAIRPIN) / DEVICE_CELLS:.1f}% of {DEVICE_CELLS:,})")
+print(f"  units alone {units:,} cells, whole design {WHOLE_CELLS:,}, top level {WHOLE_CELLS - units:,}")
+check("whole design against the ceiling", WHOLE_CELLS, CEILING, "cells")
+print(f"  ceiling {CEILING:,} is {100 * CEILING / DEVICE_CELLS:.1f}% of the device")
 
 print()
 print(f"budget lines missed: {failures}")

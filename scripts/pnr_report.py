@@ -5,7 +5,11 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
+import time
+
+from check_cells import CEILING, utilisation
 
 CORE_MHZ = {8: 93.75, 7: 75.0}
 TOLERANCE = 0.001
@@ -52,21 +56,39 @@ def edge_clock(text):
 
 
 def table(headers, rows):
-    widths = [len(h) for h in headers]
+    lines = ["| " + " | ".join(headers) + " |", "|" + "|".join("---" for _ in headers) + "|"]
     for row in rows:
-        widths = [max(w, len(str(cell))) for w, cell in zip(widths, row)]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(headers, widths)), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(w) for cell, w in zip(row, widths)))
-    lines.append(rule)
+        lines.append("| " + " | ".join(str(cell) for cell in row) + " |")
     return "\n".join(lines)
+
+
+def source_state():
+    """Name the commit, or the uncommitted tree and the time, that the run was made from."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "constraints", "flow", "mk"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "a tree outside git"
+    if changed:
+        return f"the uncommitted tree on {commit} at {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}"
+    return f"commit {commit}"
+
+
+def tool_version():
+    try:
+        text = subprocess.run(["nextpnr-ecp5", "--version"], capture_output=True, text=True).stderr
+    except OSError:
+        return "nextpnr-ecp5 of unknown version"
+    match = re.search(r"Version (\S+)", text)
+    return match.group(1).rstrip(")") if match else "nextpnr-ecp5 of unknown version"
 
 
 def read_seed(folder, seed):
     seed_dir = os.path.join(folder, f"seed{seed}")
     result = {"seed": seed, "errors": [], "fmax": {}, "paths": [], "hold": None,
-              "utilization": {}, "status": None}
+              "utilization": {}, "status": None, "cells": None, "rams": None, "lines": []}
 
     # Read the exit status
     status_file = os.path.join(seed_dir, "status")
@@ -74,6 +96,19 @@ def read_seed(folder, seed):
         result["status"] = open(status_file).read().strip()
     else:
         result["errors"].append("no exit status")
+
+    # Take the packed cells and the key lines from the log, which exists even when placement fails
+    log_file = os.path.join(seed_dir, "nextpnr.log")
+    log = open(log_file, errors="replace").read() if os.path.isfile(log_file) else ""
+    try:
+        result["cells"] = (utilisation(log, "TRELLIS_COMB")[0], "packed")
+        result["rams"] = utilisation(log, "DP16KD")[0]
+    except ValueError as error:
+        result["errors"].append(f"nextpnr.log: {error}")
+    result["lines"] = [line.rstrip() for line in log.splitlines() if re.search(r"TRELLIS_COMB:|DP16KD:", line)]
+    routed = log.rfind("Routing complete.")
+    keep = r"Max frequency for clock|Hold/min time violations|ERROR:" if routed >= 0 else r"ERROR:"
+    result["lines"] += [line.rstrip() for line in log[max(routed, 0):].splitlines() if re.search(keep, line)]
 
     # Read the timing report
     report_file = os.path.join(seed_dir, "report.json")
@@ -86,16 +121,16 @@ def read_seed(folder, seed):
             result["fmax"][clock_name(net)] = (figures["achieved"], figures["constraint"])
         result["paths"] = report["critical_paths"]
         result["utilization"] = report["utilization"]
+        result["cells"] = (report["utilization"]["TRELLIS_COMB"]["used"], "placed")
+        result["rams"] = report["utilization"]["DP16KD"]["used"]
     except (ValueError, KeyError) as error:
         result["errors"].append(f"unreadable report.json ({error})")
         return result
 
-    # Count hold violations in the log, which the JSON report omits
-    log_file = os.path.join(seed_dir, "nextpnr.log")
-    if not os.path.isfile(log_file):
+    # Count hold violations in the log, which the JSON report omits and which prints no count at zero
+    if not log:
         result["errors"].append("no nextpnr.log")
         return result
-    log = open(log_file, errors="replace").read()
     if "Slack histogram" not in log:
         result["errors"].append("nextpnr.log has no timing analysis")
     match = re.search(r"(\d+) Hold/min time violations", log)
@@ -105,6 +140,8 @@ def read_seed(folder, seed):
 
 def judge(result, clocks):
     failures = list(result["errors"])
+    if clocks is not None and result["cells"] and result["cells"][0] > CEILING:
+        failures.append(f"{result['cells'][0]:,} cells above {CEILING:,}")
     if result["status"] not in (None, "0"):
         failures.append(f"nextpnr exit {result['status']}")
     for name, (achieved, constraint) in result["fmax"].items():
@@ -136,8 +173,9 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize nextpnr reports of several seeds")
     parser.add_argument("folder")
     parser.add_argument("--grade", type=int, choices=(7, 8), required=True)
-    parser.add_argument("--seeds", nargs="+", required=True)
+    parser.add_argument("--seeds", nargs="+", required=True, help="seeds, the committed one first")
     parser.add_argument("--out-of-context", action="store_true")
+    parser.add_argument("--command", help="make command that made the run, for the record")
     args = parser.parse_args()
 
     clocks = None if args.out_of_context else expected_clocks(args.grade)
@@ -146,10 +184,36 @@ def main():
         print(f"pnr_report: reading seed {seed}", flush=True)
         results.append(read_seed(args.folder, seed))
     verdicts = [judge(result, clocks) for result in results]
+    committed = results[0]
 
-    out = []
-    title = f"Place and route, speed grade {args.grade}"
-    out += [title, "=" * len(title), ""]
+    # Name the run
+    if args.command:
+        command = f"`{args.command}`"
+    elif args.out_of_context:
+        command = "A unit placed alone"
+    else:
+        command = "`make pnr`" if args.grade == 8 else "`make pnr7`"
+    out = [f"# Place and route, speed grade {args.grade}", ""]
+    if args.out_of_context:
+        seeds = ("seed " if len(args.seeds) == 1 else "seeds ") + ", ".join(args.seeds)
+        out += [f"{command} on {source_state()}, nextpnr-ecp5 {tool_version()}, {seeds}.", ""]
+    else:
+        out += [f"{command} on {source_state()}, nextpnr-ecp5 {tool_version()} with `--placer static`, "
+                f"seeds {', '.join(args.seeds)} side by side, seed {args.seeds[0]} committed.", ""]
+
+    # Tabulate cells, block RAM, hold and the verdict per seed
+    rows = []
+    for seed, result, failures in zip(args.seeds, results, verdicts):
+        cells = "-" if result["cells"] is None else f"{result['cells'][0]:,} {result['cells'][1]}"
+        rams = "-" if result["rams"] is None else str(result["rams"])
+        hold = "-" if result["hold"] is None else str(result["hold"])
+        rows.append([seed, result["status"] or "-", cells, rams, hold,
+                     "met" if not failures else "; ".join(failures)])
+    out += ["## Result per seed", "",
+            table(["Seed", "Exit", "TRELLIS_COMB", "DP16KD", "Hold violations", "Result"], rows), ""]
+    out += ["Cells are counted after placement, or after packing where the seed did not place. "
+            "nextpnr prints a hold count only when it is not zero, so a seed whose final timing "
+            "analysis ran without one has none.", ""]
 
     # Tabulate Fmax per clock and seed
     names = sorted({name for result in results for name in result["fmax"]})
@@ -165,48 +229,49 @@ def main():
             else:
                 row.append("-")
         rows.append(row)
-    out += ["Fmax in MHz", "", table(["Clock", "Target"] + [f"Seed {s}" for s in args.seeds], rows), ""]
-    if clocks is not None:
+    if rows:
+        out += ["## Fmax in MHz", "", table(["Clock", "Target"] + [f"Seed {s}" for s in args.seeds], rows), ""]
+    if clocks is not None and names:
         silent = sorted(set(clocks) - set(names))
         if silent:
             out += ["Clocks with no register-to-register path: " + ", ".join(silent) + ".", ""]
 
-    # Tabulate the verdict per seed
-    rows = []
-    for seed, result, failures in zip(args.seeds, results, verdicts):
-        hold = "-" if result["hold"] is None else str(result["hold"])
-        rows.append([seed, result["status"] or "-", hold, "met" if not failures else "; ".join(failures)])
-    out += ["Result per seed", "", table(["Seed", "Exit", "Hold violations", "Result"], rows), ""]
-
     # Tabulate resource use of the committed seed
-    committed = results[0]
     rows = []
     for label, key in RESOURCES:
         if key in committed["utilization"]:
             used = committed["utilization"][key]["used"]
             available = committed["utilization"][key]["available"]
-            rows.append([label, used, available, f"{100.0 * used / available:.1f} %"])
+            rows.append([label, f"{used:,}", f"{available:,}", f"{100.0 * used / available:.1f} %"])
     if rows:
-        out += [f"Resources, seed {args.seeds[0]}", "", table(["Resource", "Used", "Available", "Use"], rows), ""]
+        out += [f"## Resources, seed {args.seeds[0]}", "", table(["Resource", "Used", "Available", "Use"], rows), ""]
 
-    # List the worst path per clock pair of the committed seed
+    # List the worst path per clock and per clock pair of the committed seed
     rows = []
     cross = []
     for path in committed["paths"]:
         launch, capture = edge_clock(path["from"]), edge_clock(path["to"])
         delay, logic, start, end = path_summary(path)
         if launch == capture:
-            rows.append([launch, f"{delay:.2f}", logic, start, end])
+            rows.append([launch, f"{delay:.2f}", logic, f"`{start}`", f"`{end}`"])
         elif clocks is not None and launch in clocks and capture in clocks:
             period = 1000.0 / max(clocks[launch], clocks[capture])
             flag = "" if delay < period else " (over)"
-            cross.append([f"{launch} to {capture}", f"{delay:.2f}{flag}", f"{period:.2f}", start, end])
+            cross.append([f"{launch} to {capture}", f"{delay:.2f}{flag}", f"{period:.2f}", f"`{start}`", f"`{end}`"])
     if rows:
-        out += [f"Worst path per clock, seed {args.seeds[0]}", "",
+        out += [f"## Worst path per clock, seed {args.seeds[0]}", "",
                 table(["Clock", "Delay ns", "Logic levels", "From", "To"], rows), ""]
     if cross:
-        out += [f"Worst crossing path per clock pair, seed {args.seeds[0]}", "",
+        out += [f"## Worst crossing path per clock pair, seed {args.seeds[0]}", "",
                 table(["Clocks", "Delay ns", "Faster period ns", "From", "To"], cross), ""]
+
+    # Quote the key lines of the committed seed's log
+    if committed["lines"]:
+        out += [f"## Log lines, seed {args.seeds[0]}", ""]
+        out += ["    " + line for line in committed["lines"][-40:]]
+        out += [""]
+    if os.path.isfile(os.path.join(args.folder, "placement.png")):
+        out += [f"The placement of seed {args.seeds[0]} is drawn in `placement.png` next to this record.", ""]
 
     # Decide
     committed_met = not verdicts[0]
@@ -221,9 +286,11 @@ def main():
     out.append(f"Verdict: {verdict}.")
     text = "\n".join(out) + "\n"
 
-    with open(os.path.join(args.folder, "summary.rst"), "w") as summary:
-        summary.write(text)
+    record = os.path.join(args.folder, "record.md")
+    with open(record, "w") as handle:
+        handle.write(text)
     print(text)
+    print(f"pnr_report: record written to {record}")
     print(f"{1 if passed else 0} passed, {0 if passed else 1} failed")
     return 0 if passed else 1
 

@@ -1,0 +1,28 @@
+// DDR register stand-ins
+
+// IDDRX1F and ODDRX1F can only sit next to a pad, which a unit placed alone does not
+// have. These take their place with flip-flops only, so that they add no logic cell to
+// the count and the paths to and from the MAC logic are still timed.
+
+module IDDRX1F (input D, input SCLK, input RST, output reg Q0, output reg Q1);
+  reg fall;
+
+  always @(negedge SCLK or posedge RST)
+    if (RST) fall <= 1'b0;
+    else     fall <= D;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin Q0 <= 1'b0; Q1 <= 1'b0; end
+    else     begin Q0 <= D;    Q1 <= fall; end
+endmodule
+
+module ODDRX1F (input D0, input D1, input SCLK, input RST, output Q);
+  reg rise;
+  (* keep *) reg fall;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin rise <= 1'b0; fall <= 1'b0; end
+    else     begin rise <= D0;   fall <= D1;   end
+
+  assign Q = rise;
+endmodule

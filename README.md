@@ -37,7 +37,8 @@ Debian packages it uses, checks for the rest and runs `make -j$(nproc) test`. Th
 every unit and of the whole design, every unit testbench, the reference model's cases and planted
 model faults, the bit-exact table model on Verilator and Icarus, the document check, the constraint
 check and its self-test, the short top-level testbench on both grades, synthesis of the whole design
-with packing for the device, and the planted-fault check of `tests/faults/planted_faults.tsv`.
+with packing for the device and the check that it packs into at most 63,500 logic cells (with its
+self-test), and the planted-fault check of `tests/faults/planted_faults.tsv`.
 
 Runs outside CI, each one make target from committed files:
 
@@ -48,7 +49,9 @@ Runs outside CI, each one make target from committed files:
 | `make table-load` | the bit-exact model from empty to 80 % and 100 % on five seeds |
 | `make top-test-all` | every named top-level test on both grades |
 | `make rate-test` | all eight ports at line rate with 1 M/s new bindings, both grades |
-| `make pnr`, `make pnr7` | synthesis, nextpnr on four seeds side by side, ecppack |
+| `make pnr`, `make pnr7` | synthesis, nextpnr on four seeds side by side, ecppack, and `record.md` and `placement.png` of the run for `runs/` |
+| `make unit-cells` | every unit packed alone, its logic cells against its bar, about 20 minutes with the whole design |
+| `make unit-timing` | every unit placed and routed alone on both grades and four seeds, `UNITS=` to choose some |
 | `make synth-ooc UNIT=name` | one unit alone, out of context |
 | `make release` | all of the above |
 

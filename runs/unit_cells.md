@@ -1,0 +1,106 @@
+# Logic cells of the units alone
+
+`make unit-cells BUILD=<separate build folder>` on a checkout of commit 176d30b, with the unit
+flow of the uncommitted tree on 57593d2 copied in (`scripts/unit_flow.py`, `flow/unit_synth.tcl`,
+`flow/unit_pnr.sh`, `flow/units/`), on 2026-12-21. Yosys 0.69 with `read_slang -D SYNTHESIS` and
+`synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8
+--out-of-context --pack-only` for each part. The whole design comes from `make pack` in the same
+build folder.
+
+Packing is enough for the count. nextpnr prints the utilisation once, after packing, and the placer
+places those cells without adding or merging any. The whole design packs at 90,892 cells here, the
+same figure as the placement attempt of b992f03.
+
+## Result
+
+| Budget line | Part | Count | Cells each | Cells | DP16KD | Bar | Result |
+|---|---|---|---|---|---|---|---|
+| RGMII MAC (8) | `mac_port`, 8 KB egress | 4 | 1,882 | 7,528 | 24 | | |
+| | `mac_port`, 4 KB egress | 4 | 1,873 | 7,492 | 16 | | |
+| | total | 8 | | 15,020 | 40 | 12,000 | fail |
+| Lanes (8) | `lane`, `LANE=0` | 4 | 5,075 | 20,300 | 0 | | |
+| | `lane`, `LANE=4` | 4 | 4,642 | 18,568 | 0 | | |
+| | total | 8 | | 38,868 | 0 | 24,000 | fail |
+| Fabric, neighbour table | `fabric` | 1 | 5,871 | 5,871 | 0 | | |
+| | `neighbour_table` | 1 | 891 | 891 | 16 | | |
+| | total | 2 | | 6,762 | 16 | 3,600 | fail |
+| Lookup pipelines (2) | `lookup_pipeline`, internal | 1 | 2,226 | 2,226 | 0 | | |
+| | `lookup_pipeline`, external | 1 | 1,684 | 1,684 | 0 | | |
+| | `lookup_pool_share` | 1 | 31 | 31 | 0 | | |
+| | index banks | 1 | 1,794 | 1,794 | 64 | | |
+| | total | 4 | | 5,735 | 64 | 7,500 | pass |
+| Table engine, planners, pool | `table_engine` without allocator and scanner | 1 | 10,123 | 10,123 | 0 | | |
+| | record pool | 1 | 804 | 804 | 60 | | |
+| | total | 2 | | 10,927 | 60 | 7,000 | fail |
+| Allocator, scanner, maps | `port_allocator` | 1 | 1,018 | 1,018 | 16 | | |
+| | `aging_scanner` | 1 | 225 | 225 | 0 | | |
+| | activity maps | 1 | 82 | 82 | 2 | | |
+| | total | 3 | | 1,325 | 18 | 1,500 | pass |
+| Bridge, register bus | `bridge` | 1 | 8,382 | 8,382 | 3 | 4,500 | fail |
+| Port statistics (8) | `port_statistics` | 1 | 7,013 | 7,013 | 0 | 2,500 | fail |
+| Top level | whole less units | 1 | | -3,140 | 0 | 900 | fail |
+| Whole design | `cgnat_top` | 1 | | 90,892 | 201 | 63,500 | fail |
+
+From the logs:
+
+    pack8/nextpnr.log:                 Info:         TRELLIS_COMB:   90892/  83640   108%
+    pack8/nextpnr.log:                 Info:               DP16KD:     201/    208    96%
+    lane_subscriber-8/pack/nextpnr.log: Info:        TRELLIS_COMB:    5075/  83640     6%
+    table_engine-8/pack/nextpnr.log:   Info:         TRELLIS_COMB:   10123/  83640    12%
+
+Six of the eight unit lines are over their bars. The lanes are the largest miss (14,868 cells), then
+the table engine, the bridge and the statistics, each about 4,000 over. The lookup pipelines and
+the allocator group are within their bars.
+
+## How the binding table is split
+
+`rtl/table/table_memories.sv` holds the index banks, the record pool and the activity maps of three
+budget lines, and `table_engine` contains the allocator and the scanner. The parts are therefore
+made as follows. `flow/units/table_memories_part.sv` wraps `table_memories` and ties off the ports of
+every share but one, so synthesis removes the other memories and keeps the selected one with its
+bypass and row logic. `table_engine` is elaborated with `port_allocator` and `aging_scanner` as black
+boxes, and `expose -evert` turns their connections into ports before synthesis, so the engine logic
+on both sides stays and is counted once. The allocator and the scanner are packed alone as their own
+parts. The EBR counts of the three shares (64, 60, 2) and of the allocator's bitmaps (16) match the
+design, which shows that the split kept each memory in exactly one part.
+
+## Top level
+
+The parts alone add up to 94,032 cells, which is 3,140 more than the whole design, so the top-level
+line cannot be measured this way yet and is failed. A part packed alone has every input free, while
+in the design the top level ties some of them to constants. The flip-flops point at the binding table
+(13,727 in its parts, 12,412 in the design), where each lookup pipeline has eight requester inputs
+and the design drives four, and at the MAC and the bridge, whose I/O registers are stand-in
+flip-flops in a unit run and IOLOGIC in the design. Logic cells were not compared part by part in the
+design.
+
+## Block RAM
+
+Synthesis of the whole design gives 201 DP16KD, against 193 in the block RAM table of the budgets.
+The DP16KD cells of the netlist, grouped by their hierarchical names:
+
+| Netlist name | DP16KD | Budget table |
+|---|---|---|
+| `port[i].mac.ingress.frames.memory` | 16 | 16 |
+| `port[i].mac.egress.frames.memory` | 24 | 24 |
+| `neighbours.bank0`, `neighbours.bank1` | 16 | 8 |
+| `bindings.memories.g_index[..].memory` | 64 | 64 |
+| `bindings.memories.g_pool_row[i].memory` | 60 | 60 |
+| `bindings.engine.allocator.bank[i].bitmap` | 16 | 16 |
+| `bindings.memories.g_activity[i].memory` | 2 | 2 |
+| `host.exception_queue`, `host.injection_queue` | 3 | 3 |
+| Total | 201 | 193 |
+
+The eight blocks are in the neighbour table, and the unit run of `neighbour_table` alone shows the
+same 16. Each bank is 1,024 words of 71 bits, four DP16KD at 1024x18. Since the host read port was
+added (commit 01e9592), each bank has one write port and two read ports (the lookup read and the
+host read at the host address), and Yosys maps it as two copies of four blocks, one per read port,
+instead of pairing the host read with the host write on one port of the block. A copy of `neighbour_table.sv` without the two host reads synthesizes to 8
+DP16KD. The fix is in the neighbour table RTL, for example a host read that shares the write port's
+address and enable as one read-write port, which was not tried here.
+
+## Not run
+
+The whole design was packed on grade 8 only. Grade 7 differs in the PLL setting and a few counter
+limits, and its cell count comes from `make pnr7`, which was not run. No unit was placed or routed
+for this record.

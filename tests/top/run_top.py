@@ -38,6 +38,7 @@ ALL_TESTS = QUICK_TESTS + [
     "test_neighbour_collision",
     "test_header_slots_full",
     "test_table_races",
+    "test_checksum_slots",
 ]
 
 # Protocol-model counterexamples and the top-level test that recreates each situation; the

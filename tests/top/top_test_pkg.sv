@@ -1683,6 +1683,44 @@ package top_test_pkg;
       compare_counters("reuse");
     endtask
 
+    // ------------------------------------------------------------ checksum results per slot
+
+    // A new flow's first frame is followed by a cut-through frame of a bound flow, so the insert
+    // answer of one and the lookup of the other can make both ready together. The lane then fills
+    // its two slots two cycles apart. The gap grows by a byte per round to sweep that distance.
+    task test_checksum_slots();
+      flow_t bound [NUM_SUB_PORTS];
+      int    rounds;
+      int    lost = 0;
+      power_on();
+      configure(4);
+      clear_counters();
+      for (int p = 0; p < NUM_SUB_PORTS; p++) begin
+        bound[p] = make_flow(p, 0, 17, 47000 + p, 1);
+        void'(send_outbound(bound[p], 18));
+      end
+      drain("bound flows");
+      if (!$value$plusargs("ROUNDS=%d", rounds)) rounds = 120;
+
+      step($sformatf("new flow then a cut-through frame on ports 0 to 3, gaps 12 to %0d bytes", 11 + rounds));
+      for (int gap = 12; gap < 12 + rounds && lost == 0; gap++) begin
+        for (int p = 0; p < NUM_SUB_PORTS; p++) begin
+          void'(send_outbound(make_flow(p, 1, 17, 20000 + 8 * gap + p, 2), 6, gap));
+          void'(send_outbound(bound[p], 400));
+        end
+        #10000;
+
+        // stop at the first round whose frames did not all leave
+        lost = board.pending_expected() + board.pending_inputs();
+        if (lost != 0)
+          fail($sformatf("gap %0d bytes: %0d frames have not left after 10 us", gap, lost));
+        else if (gap % 20 == 0)
+          step($sformatf("gap %0d bytes: every frame left", gap));
+      end
+      drain("new and cut-through frames");
+      compare_counters("new and cut-through frames");
+    endtask
+
     // ------------------------------------------------------------ dispatch
 
     task run_test(string name);
@@ -1706,6 +1744,7 @@ package top_test_pkg;
         "test_header_slots_full":             test_header_slots_full();
         "test_two_slot_order":                test_two_slot_order();
         "test_table_races":                   test_table_races();
+        "test_checksum_slots":                test_checksum_slots();
         "rate":                               test_rate();
         default: fail($sformatf("unknown test %s", name));
       endcase

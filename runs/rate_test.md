@@ -37,3 +37,32 @@ so the insert rate of a port is bounded by the round trip through the engine and
 which is longer than the 20-cycle insert itself; the ingress drops follow once 12 misses are parked
 or the header slots fill. The short frames point to an egress path fault under load. Both stay open
 in the known issues.
+
+## Cause of the stalled lanes and the short frames
+
+The two short frames of the run above did not have a good FCS. The PHY model printed the size error
+without the FCS state, and a run with the state printed gives the inverted FCS that the transmitter
+sends for a bad frame (state 1 on both grades). They are the transmitter's view of a lane that
+stopped for good.
+
+The two transfer slots of a lane share one checksum adder. A fetch into a slot starts a three-cycle
+pass (IPv4 term, layer 4 term, load), and the slot number and ICMP flag were read again in the third
+cycle. A second fetch two cycles after the first overwrote them, so both loads went to the second
+slot. The first slot then held data word 5 for its checksums forever, its fabric sink was never
+released, and a complete frame already started by the transmitter ended as a 21-byte underrun. On
+grade 8, lane 3 fetched two frames at 416.831 and 416.852 µs and the runt left port 7 at 417.514 µs.
+Grade 7 shows the same on lane 2 (runt on port 6 at 431.954 µs), and a second lane stops later in
+each run.
+
+Both misses of the run follow from it. On each grade two of the four subscriber lanes stopped, so
+only two lanes made bindings (0.51 M/s is half of the offered rate). Their ports refused about
+29,000 frames for want of a header slot, which the rate figure does not count, and every counted
+drop is an inbound miss on a provider port answering a stopped subscriber. The engine was never the
+limit: it was idle in more than 80 % of the cycles and never idle with a request held, an insert
+took 20 engine cycles, and no insert made a move up to 80 % of the pool.
+
+`tests/top/test_checksum_slots` reproduces the stall in a short run. Every subscriber port sends a
+new flow's first frame and then a cut-through frame of a bound flow, with the gap between them
+growing by one byte per round. On commit 176d30b it fails at a gap of 12 bytes on grade 8 and 32 on
+grade 7 (`run_top.py --grades 8,7 --test test_checksum_slots one`), because the frames of that round
+never leave.

@@ -755,7 +755,7 @@ module descriptor_queue
   // term in the first cycle, the layer 4 term in the second. The first checksum is used
   // by data word 5, which cannot leave before the grant, the start word and five more words.
   logic        delta_first, delta_second, delta_third;
-  logic        delta_slot, delta_icmp;
+  logic        delta_slot, delta_icmp, result_slot, result_icmp;
   logic [17:0] delta_ip_partial, delta_l4_partial;
   logic [31:0] delta_addr;
   logic [15:0] delta_port;
@@ -799,14 +799,20 @@ module descriptor_queue
       delta_port       <= slot_job.new_port;
     end
     delta_sum <= 20'(adder_a) + 20'(adder_b) + 20'(adder_c) + 20'(adder_d);
-    if (delta_second)
+
+    // Keep the slot and the ICMP flag with the result. The next fetch can follow two cycles
+    // after this one and rewrites the job fields before the result is loaded.
+    if (delta_second) begin
       delta_ip_checksum <= ~delta_folded;
+      result_slot       <= delta_slot;
+      result_icmp       <= delta_icmp;
+    end
   end
 
   assign slot_checksum.ip_checksum = delta_ip_checksum;
-  assign slot_checksum.l4_value    = delta_icmp ? ~delta_folded : delta_folded;
+  assign slot_checksum.l4_value    = result_icmp ? ~delta_folded : delta_folded;
 
-  assign slot_checksum_load = delta_third ? (delta_slot ? 2'b10 : 2'b01) : 2'b00;
+  assign slot_checksum_load = delta_third ? (result_slot ? 2'b10 : 2'b01) : 2'b00;
 
   // status seen by each slot
   always_ff @(posedge core_clk) begin

@@ -66,3 +66,24 @@ new flow's first frame and then a cut-through frame of a bound flow, with the ga
 growing by one byte per round. On commit 176d30b it fails at a gap of 12 bytes on grade 8 and 32 on
 grade 7 (`run_top.py --grades 8,7 --test test_checksum_slots one`), because the frames of that round
 never leave.
+
+## After the fix
+
+The checksum pass now copies the slot number and the ICMP flag into its result stage in the second
+cycle, while they still belong to the first fetch, and the load uses the copies. On commit 176d30b
+with this fix, `test_checksum_slots` passes 120 rounds on both grades, and the two-cycle fetch pair
+occurred 15 times on grade 8 and 16 times on grade 7 during the sweep. The full 10 ms rate run gave:
+
+| Figure | Target | Grade 8 | Grade 7 |
+|---|---|---|---|
+| lookups/s | 11.9 M | 11.91 M | 11.91 M |
+| new bindings | 9,830 | 9,830 (0.983 M/s over the run, target reached at about 9.7 ms) | 9,830 |
+| frames dropped | 0 | 48 | 48 |
+| worst 64-byte latency | 3 µs | 3,011 ns at egress 7 | 2,895 ns |
+| result | | fail (latency) | pass |
+
+The 48 drops are inbound misses at the start of the run, 12 on each provider port, for replies
+that the testbench sends to unbound flows before the first bindings exist. The rate test passes
+them as expected by the model. The grade-8 latency miss was not
+analysed. These runs were made on 176d30b with the fix and testbench probes, not on a later commit,
+and the lane they ran on is replaced by the ready-list lane.

@@ -54,9 +54,13 @@ no free header slot, or no room for its first word, is not written at all.
 
 In an egress buffer and on the fabric a frame is a start word, its data words and an end word. There
 is no FCS. A frame of n bytes takes ceil(n / 4) + 2 words, which is 17 words for 60 bytes and 382
-words for 1518 bytes. The fabric request carries this word count. A frame always carries as many
-data words as its start word announces. A transfer that ends early because the frame's status
-arrived bad fills the missing data words with zeros before its bad end word.
+words for 1518 bytes. The fabric request carries this word count. A frame carries as many data words as its start word
+announces, except after an early aborted end word. A transfer that ends early because the frame's
+status arrived bad fills the missing data words with zeros before its bad end word. A transfer that
+reads the ingress buffer of an isolated port, or of one whose receive domain is in reset, instead
+ends within a few cycles with an end word marked ``aborted`` and leaves the remaining data words out.
+The transmitter then sends the data words it has, zero padding up to 60 bytes and an inverted FCS
+(see :doc:`mac`).
 
 Start word
 ~~~~~~~~~~
@@ -82,9 +86,8 @@ which is every frame except a cut-through hit that starts before its status arri
 :doc:`lane`). The transmitter starts a frame with the bit once the start word and the two words
 after it are in its egress buffer, because the transfer then runs faster than the wire. A frame
 without the bit starts when the whole frame is in the buffer, or when it is longer than 64 bytes and
-its first 16 data words are there. Injected frames leave without the bit, because ``inject_source``
-clears bits 31:12 of the start word, so they use the second rule although the injection queue holds
-each of them whole.
+its first 16 data words are there. Injected frames carry the bit, because the injection queue holds
+each of them whole before ``inject_source`` reads its start word.
 
 End word and frame status
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,13 +106,15 @@ Egress buffer and transmitter
 -----------------------------
 
 The fabric writes a start word, the data words and an end word. ``free_words`` is the depth less
-the words in use, taken from registered pointers, so it already counts a word written in the
-previous cycle. ``port_ready`` is set when the core is out of reset, the transmit domain is out of
-reset, the port is not isolated and no cut frame is being closed.
+one, less the words in use, taken from registered pointers, so it already counts a word written in
+the previous cycle. The spare word keeps the core side from writing the address that the
+transmitter has read last, because that word can wait in the array latch of the block RAM until
+the transmitter takes it. ``port_ready`` is set when the core is out of reset, the transmit domain
+is out of reset, the port is not isolated and no cut frame is being closed.
 
 The buffer keeps track of the frame being written in flops that only power-on reset clears. They
 hold whether a start word has been written without its end word, the length from the start word
-and the number of data words still due. When a core reset is asserted while a frame is open, the
+and the number of bytes still due, which falls by four with each data word. When a core reset is asserted while a frame is open, the
 buffer completes that frame itself. Starting in the first cycle of the reset, it writes one word
 per core cycle: zero data words up to the length in the start word, then an end word with
 ``aborted`` set and that length. A word offered in the first cycle of the reset is not written and
@@ -121,29 +123,56 @@ is padded like the rest. If the reset ends first, the buffer goes on after the r
 append a frame to the cut one. The room was reserved when the fabric granted the frame. Closing a
 1,518-byte frame cut right after its start word takes 381 core cycles (5.1 µs at 75 MHz).
 
+The buffer accepts an end word before the data words that the start word announced. A lane ends
+a transfer this way when the ingress buffer it reads belongs to an isolated port, or to one whose
+receive domain is in reset, so the sink is free again a few cycles later. Whether a frame is
+open in the buffer crosses to ``tx_clk`` as a level through two flops.
+
 In simulation the buffer stops on a start word inside an open frame, a word outside a frame, a
 data word beyond the length in its start word and a write while a cut frame is being closed.
 
-The transmitter starts a frame when all its words are in the buffer, or when it is longer than
-64 bytes and its first 16 data words are there. It then sends seven preamble bytes, the SFD, the
-frame, zero padding up to 60 bytes and the FCS, followed by a gap of exactly 12 idle bytes when
-the next frame is waiting. The block RAM output is registered once in the fabric, and two words
-are kept fetched ahead of the byte being sent, so the end word is usually at hand when the FCS
-starts.
+The transmitter starts a frame in any of these cases:
 
-A frame closed after a core reset therefore leaves at its full length with an inverted FCS. If
-the transmitter had already run out of its words, it ends that frame as an underrun and drops the
-padding.
+* all its words are in the buffer,
+* it is longer than 64 bytes and its first 16 data words are there,
+* its start word has ``START_COMPLETE_BIT`` set and its first data word is there,
+* it is no longer open in the buffer, which covers a frame ended early.
+
+It then sends seven preamble bytes, the SFD, the frame, zero padding up to 60 bytes and the FCS,
+followed by a gap of exactly 12 idle bytes when the next frame is waiting. The two read stages of
+the block RAM hold the next two words. The output register holds the word at the head and the
+array latch the word behind it. The latch moves into the head only when the head is empty, and is
+read again only when it is empty itself, so a word taken from the head is replaced two cycles
+later. The transmitter therefore decides how a frame ends in the second FCS cycle, when the end
+word behind the last data word has reached the head. The block RAM is instantiated with
+``REGMODE_B = "OUTREG"``, because the output of the array alone leaves no routing time at 167 MHz.
 
 The FCS is sent inverted in these cases:
 
 * the end word is marked bad,
-* a start or end word appears where a data word should be (the frame is then shorter on the wire),
-* no word is available when one is needed (underrun).
+* an end or start word appears where a data word should be,
+* no word is available when one is needed (underrun),
+* a transmit reset was asserted before the end of the frame was decided.
 
-After an underrun the transmitter drops words up to the frame's end word, or up to the next start
-word, whichever comes first. It does the same after a transmit reset. TXC leaves through an ODDR
-on ``tx_clk90`` with its rising half high, so it rises 2 ns after the data changes.
+An end or start word in place of a data word ends the data at once. The transmitter sends one zero
+byte in place of the missing word, pads with zeros up to 60 bytes and then sends the inverted FCS,
+so a frame whose end word came after k data words has max(4k + 1, 60) bytes on the wire. This holds
+whether the frame had already started or not. An end word is taken with the frame, while a start
+word stays at the head and begins the next frame. An underrun ends the frame at once after the
+zero byte, without padding, and the transmitter then drops words up to the frame's end word, or up
+to the next start word, whichever comes first.
+
+A frame closed after a core reset leaves at its full length with an inverted FCS. If the
+transmitter had already run out of its words, it ends that frame as an underrun.
+
+A transmit reset never cuts a frame on the wire. The framing registers are cleared by power-on
+reset only, and a frame that is in its preamble, data or padding when the reset is asserted goes
+on as if its next word had been an end word. Its data stop at once, and it is padded to 60 bytes
+and sent with an inverted FCS. The end of a frame is decided in its second FCS cycle, so a reset
+in the first FCS cycle still inverts the FCS, and a later one lets the frame finish unchanged. The
+gap that follows is always 12 bytes, and the transmitter then drops words up to the next frame boundary.
+The fetch state and the start rule are cleared by the reset itself. TXC leaves through an ODDR on
+``tx_clk90`` with its rising half high, so it rises 2 ns after the data changes.
 
 Clock monitor
 -------------
@@ -187,11 +216,14 @@ core                ``core_rst`` (synchronous)        The ingress core side take
                                                       end word, and accepts a write in the first
                                                       cycle after that. With no frame open, this is
                                                       the first cycle after the release.
-transmit domain     ``tx_reset_request``              The transmitter and its fetch queue are cleared,
-                                                      so TX_CTL falls at once and a frame on the wire
-                                                      is cut short and not counted. TXC keeps running.
-                                                      After the release the transmitter drops words up
-                                                      to the next frame. ``port_ready`` falls within
+transmit domain     ``tx_reset_request``              The fetch state and the start rule are cleared.
+                                                      A frame in its preamble, data, padding or
+                                                      first FCS cycle is closed with zero bytes up
+                                                      to 60 bytes and an inverted FCS and counted
+                                                      as ``tx_bad``. A later one finishes. A 12-byte
+                                                      gap follows. TX_EN never falls inside a frame,
+                                                      and TXC keeps running. The transmitter then
+                                                      drops words up to the next frame. ``port_ready`` falls within
                                                       three core cycles of the assertion and rises two
                                                       core cycles after the release.
 =================== ================================= =================================================
@@ -220,6 +252,7 @@ clock monitor toggle, changes every 64 ns   rx_clk       core_clk     toggle, tw
 egress write pointer                        core_clk     tx_clk       Gray pointer, two flops
 egress read pointer                         tx_clk       core_clk     Gray pointer, two flops
 egress frame words (DP16KD)                 core_clk     tx_clk       read only below the write pointer
+egress frame open, 1 bit                    core_clk     tx_clk       level, two flops
 frame sent, bad, underrun                   tx_clk       core_clk     toggle, two flops and edge detect
 ``tx_reset_request``                        core_clk     tx_clk       reset, asynchronous assert
 =========================================== ============ ============ =========================================
@@ -247,7 +280,7 @@ Bit                   Raised for
 ``rx_no_header_slot`` a frame not written, no header slot
 ``rx_no_room``        a frame not written, no room for its first word
 ``tx_frame``          every frame sent
-``tx_bad``            a frame sent with an inverted FCS after a bad or misplaced word
+``tx_bad``            a frame sent with an inverted FCS, except after an underrun
 ``tx_underrun``       a frame sent with an inverted FCS after an underrun
 ``isolated``          the port is isolated
 ``rejoined``          the port rejoins
@@ -267,7 +300,18 @@ preambles, 40 minimum frames at the minimum gap, a full set of header slots, a f
 end word, an underrun, a receive reset, a transmit reset and a core reset in mid-traffic with an
 access in the first cycle after each (the receive reset also with a preamble pattern inside the
 frame that continues through the release), a receive clock that stops in mid-frame and returns, and a
-clock that returns at 25 MHz. Two more tests cover the core reset:
+clock that returns at 25 MHz. Four more tests cover the early end word and the resets:
+
+* ``tx_early_end`` writes an aborted end word after 24 of the 250 data words of a 1,000-byte frame
+  that is already on the wire, and after 5, 3 and 0 data words of frames of 1,000, 60 and 300
+  bytes that have not started, with nothing written behind them. Each frame must leave on its own
+  with max(4k + 1, 60) bytes and an inverted FCS, counted as ``tx_bad`` and not as an underrun,
+  and the 64-byte frame after each must leave intact.
+* ``tx_reset_close`` asserts a transmit reset of three core cycles while a 1,500-byte frame is
+  past its 200th byte, and again while one is in its preamble. On the pins each must show the full
+  preamble and SFD, a prefix of the frame, zero bytes up to at least 60 bytes and an inverted FCS,
+  with no transmit error and a gap of at least 12 bytes. A 120-byte frame written in the cycle in
+  which ``port_ready`` rises must leave intact.
 
 * ``core_reset_open_frame`` cuts an egress frame with a core reset of four cycles at data word 10
   (800 and 60 bytes, not yet on the wire) and at data word 100 (1,500 bytes, already on the wire).
@@ -280,7 +324,10 @@ clock that returns at 25 MHz. Two more tests cover the core reset:
   and the four must reach the lane intact.
 
 ``make mac-lint`` lints the port with Verilator ``-Wall`` and checks that Icarus and
-``read_slang`` accept it. ``make mac-selfcheck`` plants eight faults in copies of the design and
-passes only if the testbench fails on each. ``make mac-synth`` and
-``make mac-timing`` give the block RAM counts and the out-of-context timing, recorded in
-``runs/mac_units.md``.
+``read_slang`` accept it. ``make mac-selfcheck`` plants eleven faults in copies of the design and
+passes only if the testbench fails on each. ``make mac-synth`` gives the block RAM count of each
+buffer. ``make mac-timing`` places and routes the subscriber and the provider port alone with
+``nextpnr-ecp5 --out-of-context --placer static`` on grades 8 and 7 and four seeds each. It checks
+``rgmii_rxc`` and ``tx_clk`` at 166.7 MHz and ``core_clk`` at 125 MHz on grade 8 and 100 MHz on
+grade 7, and checks that four ports of each kind take at most 12,000 logic cells (TRELLIS_COMB).
+The results are kept in ``runs/mac_units.md``.

@@ -37,7 +37,7 @@ module clock_monitor #(
   logic [6:0]                         idle_cycles;
   logic [$clog2(WINDOW_CYCLES)-1:0]   window_cycles;
   logic                               window_end;
-  logic [11:0]                        window_edges;
+  logic [12:0]                        window_edges;
   logic                               window_gap;
   logic                               window_good;
   logic                               window_clean;
@@ -56,8 +56,12 @@ module clock_monitor #(
 
   assign edge_seen    = stage[1] ^ last;
   assign window_end   = (window_cycles == ($clog2(WINDOW_CYCLES))'(WINDOW_CYCLES - 1));
-  assign window_good  = (window_edges >= 12'(WINDOW_EDGES - EDGE_MARGIN)) &&
-                        (window_edges <= 12'(WINDOW_EDGES + EDGE_MARGIN));
+  // Count the changes from minus the lowest good count, so a good window ends between zero and
+  // twice the margin. The 13 bits cannot wrap back into that range, because a window has fewer
+  // core cycles than 8,192 plus the lowest good count.
+  localparam logic [12:0] EDGES_START = 13'(-(WINDOW_EDGES - EDGE_MARGIN));
+
+  assign window_good  = (window_edges[12:5] == 0) && (window_edges[4:0] <= 5'(2 * EDGE_MARGIN));
   assign window_clean = !window_gap && idle_cycles != 7'(IDLE_LIMIT);
   assign needed       = (rejoin_windows == 0) ? 4'd1 : rejoin_windows;
 
@@ -65,7 +69,7 @@ module clock_monitor #(
     if (core_por_rst) begin
       idle_cycles    <= '0;
       window_cycles  <= '0;
-      window_edges   <= '0;
+      window_edges   <= EDGES_START;
       window_gap     <= 1'b0;
       good_windows   <= '0;
       rate_reported  <= 1'b0;
@@ -87,12 +91,12 @@ module clock_monitor #(
       // Count toggle changes in each window
       if (window_end) begin
         window_cycles <= '0;
-        window_edges  <= 12'(edge_seen);
+        window_edges  <= EDGES_START + 13'(edge_seen);
         window_gap    <= 1'b0;
       end else begin
         window_cycles <= window_cycles + 1'b1;
-        if (edge_seen && window_edges != 12'hFFF)
-          window_edges <= window_edges + 12'd1;
+        if (edge_seen)
+          window_edges <= window_edges + 13'd1;
         if (idle_cycles == 7'(IDLE_LIMIT))
           window_gap <= 1'b1;
       end

@@ -90,7 +90,7 @@ module ingress_buffer
   logic          room;
   logic          slot_free;
   logic          accept;
-  logic [10:0]   used;
+  logic [9:0]    used_pairs;
   frame_status_t closing_status;
   logic [11:0]   cut_length;
 
@@ -99,8 +99,7 @@ module ingress_buffer
   frame_status_t slot_status [HEADER_SLOTS];
 
   assign accept    = !rx_rst;
-  assign used      = write_address - read_pointer_rx;
-  assign slot_free = (claimed - freed_rx) != 3'd4;
+  assign used_pairs = 10'((write_address - read_pointer_rx) >> 1);
 
   always_comb begin
     closing_status              = end_status;
@@ -168,10 +167,16 @@ module ingress_buffer
       header_last     <= 1'b0;
       publish_status  <= 1'b0;
       room            <= 1'b0;
+      slot_free       <= 1'b0;
       rx_event_toggle <= '0;
     end else begin
-      // Register room one word short, so a write in this cycle is covered
-      room <= used < 11'(DEPTH - 2);
+      // Register room one word short, so a write in this cycle is covered. The used count is at
+      // most the depth, so it is below the depth less two when its half is below 511.
+      room <= !used_pairs[9] && (used_pairs[8:0] != '1);
+
+      // Register the free slot test, which is stale for a cycle after a claim. Two frame starts
+      // are always further apart.
+      slot_free <= (claimed - freed_rx) != 3'd4;
 
       // Publish the status one cycle after its slot fields are written
       publish_status <= (write_state == WRITE_END);

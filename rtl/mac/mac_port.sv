@@ -183,9 +183,14 @@ module mac_port
 
   // ---------------------------------------------------------------- transmit
 
-  logic        tx_read;
-  buf_word_t   tx_word;
-  logic [11:0] tx_available;
+  localparam int EGRESS_POINTER_W = $clog2(EGRESS_WORDS) + 1;
+
+  logic                        tx_read;
+  logic                        tx_advance;
+  buf_word_t                   tx_word;
+  logic [EGRESS_POINTER_W-1:0] tx_written;
+  logic [EGRESS_POINTER_W-1:0] tx_read_count;
+  logic                        tx_frame_open;
   logic        tx_en;
   logic [7:0]  tx_data;
   logic        frame_toggle;
@@ -193,28 +198,34 @@ module mac_port
   logic        underrun_toggle;
 
   egress_buffer #(.DEPTH(EGRESS_WORDS)) egress (
-    .core_clk     (core_clk),
-    .core_por_rst (core_por_rst),
-    .core_rst     (core_rst),
-    .isolated     (isolated),
-    .write_valid  (write_valid),
-    .write_word   (write_word),
-    .free_words   (free_words),
-    .port_ready   (port_ready),
-    .tx_clk       (tx_clk),
-    .tx_por_rst   (tx_por_rst),
-    .tx_rst       (tx_rst),
-    .tx_read      (tx_read),
-    .tx_word      (tx_word),
-    .tx_available (tx_available)
+    .core_clk      (core_clk),
+    .core_por_rst  (core_por_rst),
+    .core_rst      (core_rst),
+    .isolated      (isolated),
+    .write_valid   (write_valid),
+    .write_word    (write_word),
+    .free_words    (free_words),
+    .port_ready    (port_ready),
+    .tx_clk        (tx_clk),
+    .tx_por_rst    (tx_por_rst),
+    .tx_rst        (tx_rst),
+    .tx_read       (tx_read),
+    .tx_advance    (tx_advance),
+    .tx_word       (tx_word),
+    .tx_written    (tx_written),
+    .tx_read_count (tx_read_count),
+    .tx_frame_open (tx_frame_open)
   );
 
-  mac_tx transmit (
+  mac_tx #(.POINTER_W(EGRESS_POINTER_W)) transmit (
     .tx_clk          (tx_clk),
     .tx_por_rst      (tx_por_rst),
     .tx_rst          (tx_rst),
-    .available       (tx_available),
+    .written         (tx_written),
+    .read_count      (tx_read_count),
+    .frame_open      (tx_frame_open),
     .read            (tx_read),
+    .advance         (tx_advance),
     .word            (tx_word),
     .tx_en           (tx_en),
     .tx_data         (tx_data),

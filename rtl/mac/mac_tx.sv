@@ -3,18 +3,23 @@
 module mac_tx
   import cgnat_pkg::*;
   import mac_pkg::*;
-(
-  input  logic        tx_clk,
-  input  logic        tx_por_rst,
-  input  logic        tx_rst,
-  input  logic [11:0] available,
-  output logic        read,
-  input  buf_word_t   word,         // two cycles after read
-  output logic        tx_en,
-  output logic [7:0]  tx_data,
-  output logic        frame_toggle,
-  output logic        bad_toggle,
-  output logic        underrun_toggle
+#(
+  parameter int POINTER_W = 12
+) (
+  input  logic                 tx_clk,
+  input  logic                 tx_por_rst,
+  input  logic                 tx_rst,
+  input  logic [POINTER_W-1:0] written,
+  input  logic [POINTER_W-1:0] read_count,
+  input  logic                 frame_open,
+  output logic                 read,
+  output logic                 advance,
+  input  buf_word_t            word,
+  output logic                 tx_en,
+  output logic [7:0]           tx_data,
+  output logic                 frame_toggle,
+  output logic                 bad_toggle,
+  output logic                 underrun_toggle
 );
 
   typedef enum logic [2:0] {
@@ -30,38 +35,56 @@ module mac_tx
   localparam int GAP_BYTES   = 12;
   localparam int FIRST_WORDS = 16;
 
+  (* fsm_encoding = "one-hot" *)
   tx_state_t   state;
   logic [11:0] count;
+  logic [5:0]  low_count;
   logic [11:0] length;
-  logic [11:0] last_count;
   logic [23:0] rest;
   logic [31:0] crc;
   logic        bad;
   logic        underrun;
   logic        skip_after;
+  logic        cutting;
+  logic        cut;
+  logic        on_wire;
 
-  // two-word fetch queue in front of the buffer
+  // two-word queue held in the block RAM read stages
   buf_word_t   next_word;
-  buf_word_t   after_word;
-  logic [1:0]  fill;
   logic        next_valid;
-  logic        pending;
-  logic        requested;
+  logic        latch_valid;
+  logic        waiting;
   logic        pop;
-  logic [11:0] fetched;
+  logic        drop_other;
+  logic        drop_start;
+  logic        drop_word;
+  logic        drop_end;
 
   logic        is_start;
   logic        is_data;
   logic        is_end;
+  logic        take_data;
+  logic        held_valid;
+  logic        held_data;
+  logic        held_end;
+  logic        held_start;
+  logic        wire_en;
+  logic [7:0]  wire_byte;
+  logic        wire_fcs;
   logic [11:0] start_length;
-  logic [11:0] start_words;
+  logic [POINTER_W-1:0] span;
+  logic [4:0]  start_need;
+  logic [4:0]  start_span;
+  logic        start_many;
   logic        start_ready;
   logic        start_fresh;
   logic        start_steady;
-  logic [11:0] start_need;
-  logic [11:0] start_have;
   logic        start_long;
   logic        start_complete;
+  logic        start_closed;
+  logic        start_first;
+  logic        start_fetched;
+  logic        short_so_far;
   logic [7:0]  out_byte;
   logic        out_crc;
   logic        out_en;
@@ -71,13 +94,10 @@ module mac_tx
   logic        stage_en;
   logic        stage_fcs;
   logic        stage_first;
-  logic [1:0]  stage_index;
-  logic        stage_invert;
   logic        last_byte;
   logic        end_bad;
   logic        end_underrun;
   logic        end_skip;
-  logic [31:0] fcs_value;
   frame_status_t end_status;
   logic        end_status_unused;
 
@@ -85,80 +105,115 @@ module mac_tx
   assign is_data  = next_valid && next_word.flags == FLAGS_DATA;
   assign is_end   = next_valid && next_word.flags == FLAGS_END;
 
-  assign next_valid = (fill != 0);
-  assign fetched    = 12'(fill) + 12'(pending) + 12'(requested) - 12'd1;
+  assign next_word  = word;
+  assign on_wire    = (state != TX_SKIP) && (state != TX_IDLE);
 
-  // Start on the whole frame, or on its first 64 bytes when it is longer. A frame whose
-  // ingress copy was complete before its transfer began starts on its first data word, because the
-  // transfer then runs faster than the wire.
+  // Compare only the low count bits outside the data, where the count never passes 60
+  assign low_count  = count[5:0];
+
+  // A transmit reset on the wire, or the rest of the frame it cut
+  assign cut        = cutting || tx_rst;
+  assign take_data  = held_data && !cutting;
+
+  // ---------------------------------------------------------------- start rule
+
+  // Count the words behind the head of the queue as the words in the buffer and at most one
+  // fetched beyond it, which the need of a whole frame already takes off
+  assign span         = written - read_count;
   assign start_length = next_word.data[11:0];
-  assign start_words  = (start_length + 12'd3) >> 2;
 
-
-  // Evaluate the start rule over two cycles; it holds only while the same start word
-  // has stayed at the head for both
+  // Start on the whole frame, on its first 64 bytes when it is longer, on its first data word
+  // when its ingress copy was complete, or once it is closed in the buffer, which covers an end
+  // word that came early. The rule takes two cycles and holds only while the same start word has
+  // stayed at the head for both. Words are counted only up to 31, because a frame of at most
+  // 64 bytes needs 17 and a longer one starts on 16.
   always_ff @(posedge tx_clk)
     if (tx_rst) begin
-      start_need   <= '0;
-      start_have   <= '0;
-      start_long   <= 1'b0;
+      start_need     <= '0;
+      start_span     <= '0;
+      start_many     <= 1'b0;
+      start_fetched  <= 1'b0;
+      start_long     <= 1'b0;
       start_complete <= 1'b0;
-      start_ready  <= 1'b0;
-      start_fresh  <= 1'b0;
-      start_steady <= 1'b0;
+      start_closed   <= 1'b0;
+      start_ready    <= 1'b0;
+      start_fresh    <= 1'b0;
+      start_steady   <= 1'b0;
     end else begin
-      start_need   <= start_words + 12'd1;
-      start_have   <= available + fetched;
-      start_long   <= start_length > 12'd64;
+      start_need     <= 5'((8'(start_length[6:0]) + (latch_valid ? 8'd3 : 8'd7)) >> 2);
+      start_span     <= span[4:0];
+      start_many     <= (span >> 5) != 0;
+      start_fetched  <= latch_valid;
+      start_long     <= (start_length[11:7] != 0) || (start_length[6] && start_length[5:0] != 0);
       start_complete <= next_word.data[START_COMPLETE_BIT];
-      start_ready  <= (start_have >= start_need) ||
-                      (start_long && start_have >= 12'(FIRST_WORDS)) ||
-                      (start_complete && start_have >= 12'd1);
-      start_fresh  <= is_start && !pop;
-      start_steady <= start_fresh && is_start && !pop;
+      start_closed   <= !frame_open;
+      start_ready    <= (!start_long && (start_many || start_span >= start_need)) ||
+                        (start_long && start_first) ||
+                        (start_complete && (start_many || start_span != 0 || start_fetched)) ||
+                        start_closed;
+      start_fresh    <= is_start && !pop;
+      start_steady   <= start_fresh && is_start && !pop;
     end
 
-  // Keep up to two words fetched or in flight; a word popped is refilled a cycle later
-  assign read = !tx_rst && available != 0 && (3'(fill) + 3'(pending) + 3'(requested)) < 3'd2;
+  assign start_first = start_many || (start_span >= 5'(FIRST_WORDS)) ||
+                       (start_fetched && start_span == 5'(FIRST_WORDS - 1));
+
+  // ---------------------------------------------------------------- fetch queue
+
+  // Use the two read stages of the block RAM as the queue. A read loads the array latch, and
+  // advance moves the latch into the output register, which holds the word at the head. The
+  // latch moves on only into an empty head and is read only when empty, so neither enable
+  // waits for the decode of the head word. A popped head is therefore refilled two cycles later.
+  assign advance = !tx_rst && latch_valid && !next_valid;
+  assign read    = !tx_rst && waiting && !latch_valid;
+
+  // Register whether words wait in the buffer. A read fills the latch, so the next read comes two
+  // cycles later at the earliest and sees the pointer that the first one moved.
+  always_ff @(posedge tx_clk)
+    waiting <= (written != read_count);
 
   always_ff @(posedge tx_clk)
     if (tx_rst) begin
-      requested  <= 1'b0;
-      pending    <= 1'b0;
-      fill       <= '0;
-      next_word  <= '0;
-      after_word <= '0;
+      next_valid  <= 1'b0;
+      latch_valid <= 1'b0;
     end else begin
-      requested <= read;
-      pending   <= requested;
-      case ({pending, pop})
-        2'b10: begin
-          if (fill == 0)
-            next_word <= word;
-          else
-            after_word <= word;
-          fill <= fill + 2'd1;
-        end
-        2'b01: begin
-          next_word <= after_word;
-          fill      <= fill - 2'd1;
-        end
-        2'b11:
-          if (fill == 2'd1)
-            next_word <= word;
-          else begin
-            next_word  <= after_word;
-            after_word <= word;
-          end
-        default: ;
-      endcase
+      if (advance)
+        next_valid <= 1'b1;
+      else if (pop)
+        next_valid <= 1'b0;
+      if (read)
+        latch_valid <= 1'b1;
+      else if (advance)
+        latch_valid <= 1'b0;
     end
 
-  assign last_byte  = (count == last_count);
+  // Register the kind of the head word, so the block RAM output stays off the framing decisions.
+  // Only the end of a frame is decided from the head word itself, because its end word can
+  // reach the head in the same cycle.
+  always_ff @(posedge tx_clk)
+    if (tx_rst) begin
+      held_valid <= 1'b0;
+      held_data  <= 1'b0;
+      held_end   <= 1'b0;
+      held_start <= 1'b0;
+    end else begin
+      held_valid <= next_valid && !pop;
+      held_data  <= is_data && !pop;
+      held_end   <= is_end && !pop;
+      held_start <= is_start && !pop;
+    end
+
+  // ---------------------------------------------------------------- framing
+
+  // Number the data bytes from one, so the last one matches the length and the first byte of
+  // each word has count[1:0] == 1
+  assign last_byte         = (count == length);
+  assign short_so_far      = (count[11:6] == 0) && (count[5:2] != 4'hF);
   assign end_status        = next_word.data;
   assign end_status_unused = ^end_status[30:0];
 
-  // Decide the end of the frame at its first FCS byte
+  // Decide the end of the frame in the second FCS cycle, because a head word taken in the last
+  // data cycle is back only then
   always_comb begin
     end_bad      = bad;
     end_underrun = 1'b0;
@@ -176,36 +231,34 @@ module mac_tx
     end
   end
 
-  // Choose the next byte and the word to drop
+  // Drop a start word on the start rule alone, which has seen it at the head for two cycles
+  assign drop_other = (state == TX_SKIP) || (state == TX_IDLE);
+  assign drop_start = (state == TX_IDLE) && start_steady && start_ready;
+  assign drop_word  = (state == TX_DATA) && (count[1:0] == 2'd1) && !cutting;
+  assign drop_end   = (state == TX_FCS) && (count[1:0] == 2'd3) && !skip_after;
+  assign pop        = drop_start || ((held_data || held_end) && (drop_other || drop_word)) ||
+                      (held_end && drop_end);
+
+  // Choose the next byte
   always_comb begin
-    pop      = 1'b0;
     out_byte = 8'h00;
     out_crc  = 1'b0;
     out_en   = 1'b0;
     out_fcs  = 1'b0;
 
     case (state)
-      TX_SKIP:
-        pop = next_valid && !is_start;
-
-      TX_IDLE:
-        pop = next_valid && (!is_start || (start_steady && start_ready));
-
       TX_PREAMBLE: begin
         out_en   = 1'b1;
-        out_byte = (count == 12'd7) ? 8'hD5 : 8'h55;
+        out_byte = (low_count == 6'd7) ? 8'hD5 : 8'h55;
       end
 
       TX_DATA: begin
         out_en  = 1'b1;
         out_crc = 1'b1;
         case (count[1:0])
-          2'd0: begin
-            pop      = is_data || is_end;
-            out_byte = is_data ? next_word.data[31:24] : 8'h00;
-          end
-          2'd1:    out_byte = rest[23:16];
-          2'd2:    out_byte = rest[15:8];
+          2'd1:    out_byte = take_data ? next_word.data[31:24] : 8'h00;
+          2'd2:    out_byte = rest[23:16];
+          2'd3:    out_byte = rest[15:8];
           default: out_byte = rest[7:0];
         endcase
       end
@@ -218,19 +271,19 @@ module mac_tx
       TX_FCS: begin
         out_en  = 1'b1;
         out_fcs = 1'b1;
-        pop     = (count == 0) && !bad && is_end;
       end
 
       default: ;
     endcase
   end
 
+  // Count every frame that reaches the wire, a frame closed after a transmit reset too
   always_ff @(posedge tx_clk or posedge tx_por_rst)
     if (tx_por_rst) begin
       frame_toggle    <= 1'b0;
       bad_toggle      <= 1'b0;
       underrun_toggle <= 1'b0;
-    end else if (!tx_rst && state == TX_FCS && count == 12'd3) begin
+    end else if (state == TX_FCS && low_count == 6'd3) begin
       frame_toggle <= ~frame_toggle;
       if (underrun)
         underrun_toggle <= ~underrun_toggle;
@@ -238,30 +291,40 @@ module mac_tx
         bad_toggle <= ~bad_toggle;
     end
 
-  always_ff @(posedge tx_clk)
-    if (tx_rst) begin
+  // A transmit reset never cuts the frame on the wire. The framing runs on and closes it with
+  // zero bytes up to the minimum length and an inverted FCS, followed by a full gap, so the
+  // link partner sees one errored frame and not a fragment. Only power-on reset clears it.
+  always_ff @(posedge tx_clk or posedge tx_por_rst)
+    if (tx_por_rst) begin
       state      <= TX_SKIP;
       count      <= '0;
       length     <= '0;
-      last_count <= '0;
       rest       <= '0;
       bad        <= 1'b0;
       underrun   <= 1'b0;
       skip_after <= 1'b0;
+      cutting    <= 1'b0;
     end else begin
+
+      // Mark the frame on the wire as cut, unless its end is decided
+      if (tx_rst && on_wire) begin
+        cutting    <= 1'b1;
+        skip_after <= 1'b1;
+        if (state != TX_GAP && !(state == TX_FCS && count[1:0] != 2'd0))
+          bad <= 1'b1;
+      end
 
       case (state)
         // Drop words up to the next frame boundary
         TX_SKIP:
-          if (is_start)
-            state <= TX_IDLE;
-          else if (is_end)
+          if (!tx_rst && (held_start || held_end))
             state <= TX_IDLE;
 
         TX_IDLE:
-          if (is_start && start_steady && start_ready) begin
+          if (tx_rst)
+            state <= TX_SKIP;
+          else if (start_steady && start_ready) begin
             length     <= start_length;
-            last_count <= start_length - 12'd1;
             count      <= '0;
             bad        <= 1'b0;
             underrun   <= 1'b0;
@@ -271,8 +334,8 @@ module mac_tx
 
         TX_PREAMBLE: begin
           count <= count + 12'd1;
-          if (count == 12'd7) begin
-            count <= '0;
+          if (low_count == 6'd7) begin
+            count <= 12'd1;
             if (length == 0)
               state <= TX_PAD;
             else
@@ -282,31 +345,37 @@ module mac_tx
 
         TX_DATA: begin
           count <= count + 12'd1;
-          if (count[1:0] == 2'd0) begin
+          if (count[1:0] == 2'd1)
             rest <= next_word.data[23:0];
-            // End early on a missing or misplaced word
-            if (!is_data) begin
-              bad        <= 1'b1;
-              underrun   <= !next_valid;
-              skip_after <= !next_valid;
-              state      <= TX_FCS;
-              count      <= '0;
+
+          if (cut || (count[1:0] == 2'd1 && !held_data && held_valid)) begin
+            // End early on a cut or a misplaced word, padded to the minimum length
+            bad <= 1'b1;
+            if (!short_so_far) begin
+              state <= TX_FCS;
+              count <= '0;
+            end else
+              state <= TX_PAD;
+          end else if (count[1:0] == 2'd1 && !held_data) begin
+            // End at once on a missing word
+            bad        <= 1'b1;
+            underrun   <= 1'b1;
+            skip_after <= 1'b1;
+            state      <= TX_FCS;
+            count      <= '0;
+          end else if (last_byte) begin
+            if (short_so_far)
+              state <= TX_PAD;
+            else begin
+              state <= TX_FCS;
+              count <= '0;
             end
           end
-          if (is_data || count[1:0] != 2'd0)
-            if (last_byte) begin
-              if (length < 12'(MIN_FRAME_BYTES))
-                state <= TX_PAD;
-              else begin
-                state <= TX_FCS;
-                count <= '0;
-              end
-            end
         end
 
         TX_PAD: begin
           count <= count + 12'd1;
-          if (count == 12'(MIN_FRAME_BYTES - 1)) begin
+          if (low_count == 6'(MIN_FRAME_BYTES)) begin
             state <= TX_FCS;
             count <= '0;
           end
@@ -314,12 +383,12 @@ module mac_tx
 
         TX_FCS: begin
           count <= count + 12'd1;
-          if (count == 0) begin
+          if (count[1:0] == 2'd1) begin
             bad        <= end_bad;
             underrun   <= underrun | end_underrun;
-            skip_after <= skip_after | end_skip;
+            skip_after <= skip_after | end_skip | tx_rst;
           end
-          if (count == 12'd3) begin
+          if (low_count == 6'd3) begin
             state <= TX_GAP;
             count <= '0;
           end
@@ -328,9 +397,10 @@ module mac_tx
         // End the gap a byte early, because leaving TX_IDLE takes one more
         default: begin
           count <= count + 12'd1;
-          if (count == 12'(GAP_BYTES - 2)) begin
-            count <= '0;
-            if (skip_after)
+          if (low_count == 6'(GAP_BYTES - 2)) begin
+            count   <= '0;
+            cutting <= 1'b0;
+            if (skip_after || tx_rst)
               state <= TX_SKIP;
             else
               state <= TX_IDLE;
@@ -339,19 +409,19 @@ module mac_tx
       endcase
     end
 
-  // Run the CRC a cycle behind the byte choice and insert the FCS there
-  assign fcs_value = stage_invert ? crc : ~crc;
+  // Run the CRC a cycle behind the byte choice, then shift the FCS out of it a byte at a time
 
-  always_ff @(posedge tx_clk)
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge tx_por_rst)
+    if (tx_por_rst) begin
       stage_en     <= 1'b0;
       stage_byte   <= '0;
       stage_crc    <= 1'b0;
       stage_fcs    <= 1'b0;
       stage_first  <= 1'b0;
-      stage_index  <= '0;
-      stage_invert <= 1'b0;
       crc          <= '1;
+      wire_en      <= 1'b0;
+      wire_byte    <= '0;
+      wire_fcs     <= 1'b0;
       tx_en        <= 1'b0;
       tx_data      <= '0;
     end else begin
@@ -360,16 +430,21 @@ module mac_tx
       stage_crc    <= out_crc;
       stage_fcs    <= out_fcs;
       stage_first  <= (state == TX_PREAMBLE);
-      stage_index  <= count[1:0];
-      stage_invert <= (count == 0) ? end_bad : bad;
 
       if (stage_first)
         crc <= '1;
       else if (stage_crc)
         crc <= crc32_byte(crc, stage_byte);
+      else if (stage_fcs)
+        crc <= {8'h00, crc[31:8]};
 
-      tx_en   <= stage_en;
-      tx_data <= stage_fcs ? fcs_value[8*stage_index +: 8] : stage_byte;
+      wire_en   <= stage_en;
+      wire_byte <= stage_fcs ? crc[7:0] : stage_byte;
+      wire_fcs  <= stage_fcs;
+
+      // Invert the FCS of a bad frame a stage later, when its end is decided
+      tx_en   <= wire_en;
+      tx_data <= wire_fcs ? (wire_byte ^ {8{!bad}}) : wire_byte;
     end
 
 endmodule

@@ -426,12 +426,13 @@ module mac_port_tb
 
   logic [7:0] expected_tx [$];
   int         expected_tx_length [$];
-  int         expected_tx_kind [$];   // 0 good, 1 inverted, 2 cut on the wire, 3 whole but inverted
+  int         expected_tx_kind [$];   // 0 good, 1 inverted, 2 cut, 3 whole but inverted, 4 closed
 
   localparam int TX_GOOD     = 0;
   localparam int TX_INVERTED = 1;
   localparam int TX_CUT      = 2;
   localparam int TX_PADDED   = 3;
+  localparam int TX_CLOSED   = 4;
 
   // Write the current frame without its FCS into the egress buffer. With reset_at set, a core
   // reset is asserted while data word reset_at is offered, so that word is lost and the buffer
@@ -568,6 +569,10 @@ module mac_port_tb
         fail($sformatf("preamble byte %0d is %h", i, wire_bytes[i]));
     if (wire_bytes[7] !== 8'hD5)
       fail($sformatf("SFD is %h", wire_bytes[7]));
+    if (kind == TX_CLOSED) begin
+      check_closed_frame(n, length);
+      return;
+    end
     if ((kind == TX_GOOD || kind == TX_PADDED) && n != length + 12)
       fail($sformatf("frame of %0d bytes on the pins, expected %0d", n - 12, length));
     differs = 1'b0;
@@ -590,6 +595,87 @@ module mac_port_tb
       fail($sformatf("FCS %h, expected %h", fcs, ~crc));
     if ((kind == TX_INVERTED || kind == TX_PADDED) && fcs !== crc)
       fail($sformatf("FCS %h, expected the inverted %h", fcs, crc));
+  endtask
+
+  // Write the current frame with an aborted end word after its first data_words words. The
+  // transmitter sends those words, one zero byte in place of the next word and zero padding up to
+  // 60 bytes, all under an inverted FCS. The state of the wire is sampled as the end word is
+  // written, so a test can tell whether the frame had already started.
+  bit      early_end_sending;
+  realtime early_end_time;
+
+  task automatic egress_write_early(input int length, input int data_words,
+                                    input int stall_after = -1, input int stall_cycles = 0);
+    int          sent;
+    logic [31:0] data;
+    sent = 4 * data_words + 1;
+    if (sent < MIN_FRAME_BYTES)
+      sent = MIN_FRAME_BYTES;
+    for (int i = 0; i < sent; i++)
+      expected_tx.push_back((i < 4 * data_words) ? frame[i] : 8'h00);
+    expected_tx_length.push_back(sent);
+    expected_tx_kind.push_back(TX_PADDED);
+
+    @(posedge core_clk);
+    while (!(port_ready && free_words >= 12'((length + 3) / 4 + 2)))
+      @(posedge core_clk);
+    #1;
+    write_valid = 1'b1;
+    write_word  = {FLAGS_START, 20'd0, 12'(length)};
+    for (int i = 0; i < data_words; i++) begin
+      @(posedge core_clk);
+      #1;
+      if (i == stall_after) begin
+        write_valid = 1'b0;
+        repeat (stall_cycles) @(posedge core_clk);
+        #1;
+      end
+      write_valid = 1'b1;
+      for (int k = 0; k < 4; k++)
+        data[31 - 8*k -: 8] = frame[4*i + k];
+      write_word = {FLAGS_DATA, data};
+    end
+    @(posedge core_clk);
+    #1;
+    early_end_sending = wire_active;
+    early_end_time    = $realtime;
+    write_valid = 1'b1;
+    write_word  = {FLAGS_END, 32'h1000_0000 | 32'(4 * data_words)};
+    @(posedge core_clk);
+    #1;
+    write_valid = 1'b0;
+  endtask
+
+  // Check a frame closed after a transmit reset: a prefix of the written frame, zero bytes up to
+  // at least 60 bytes, and an inverted FCS over all of them
+  int closed_prefix;
+
+  task automatic check_closed_frame(input int n, input int length);
+    logic [7:0]  written [$];
+    logic [31:0] crc;
+    logic [31:0] fcs;
+    for (int i = 0; i < length; i++)
+      written.push_back(expected_tx.pop_front());
+    if (n - 12 < MIN_FRAME_BYTES)
+      fail($sformatf("closed frame of %0d bytes on the pins", n - 12));
+    closed_prefix = 0;
+    while (closed_prefix < n - 12 && closed_prefix < length &&
+           wire_bytes[8 + closed_prefix] === written[closed_prefix])
+      closed_prefix++;
+    for (int i = closed_prefix; i < n - 12; i++)
+      if (wire_bytes[8 + i] !== 8'h00) begin
+        fail($sformatf("closed frame byte %0d is %h after a prefix of %0d", i, wire_bytes[8 + i],
+                       closed_prefix));
+        break;
+      end
+    if (n - 12 >= length)
+      fail("closed frame went out whole");
+    crc = '1;
+    for (int i = 8; i < n - 4; i++)
+      crc = crc32_byte(crc, wire_bytes[i]);
+    fcs = {wire_bytes[n-1], wire_bytes[n-2], wire_bytes[n-3], wire_bytes[n-4]};
+    if (fcs !== crc)
+      fail($sformatf("closed frame FCS %h, expected the inverted %h", fcs, crc));
   endtask
 
   task automatic wait_tx_idle(input realtime limit = 200.0e6);
@@ -935,6 +1021,88 @@ module mac_port_tb
     egress_write(120, .immediate(1'b1));
     wait_tx_idle();
     finish_test("tx_reset", errors_at_start);
+
+    // ------------------------------------------------------------ early aborted end word
+    errors_at_start = errors;
+    $display("test tx_early_end: an aborted end word before the announced data words");
+    snapshot = count_tx_bad;
+    underrun_snapshot = count_tx_underrun;
+
+    // End a frame that is already on the wire, then send an intact one
+    build_frame(1000, 400);
+    egress_write_early(1000, 24, .stall_after(20), .stall_cycles(20));
+    if (!early_end_sending)
+      fail("the 1000-byte frame was not on the wire when its end word was written");
+    build_frame(64, 401);
+    egress_write(64);
+    wait_tx_idle();
+
+    // End frames that have not started, with no later frame behind them
+    for (int c = 0; c < 3; c++) begin
+      cut_length = (c == 0) ? 1000 : (c == 1) ? 60 : 300;
+      cut_at     = (c == 0) ? 5 : (c == 1) ? 3 : 0;
+      build_frame(cut_length, 402 + c);
+      egress_write_early(cut_length, cut_at);
+      if (early_end_sending)
+        fail($sformatf("%0d-byte frame started before its end word", cut_length));
+      stop_time = $realtime;
+      while (!wire_active && $realtime - stop_time < 2.0e6)
+        @(posedge tx_clk);
+      if (!wire_active)
+        fail($sformatf("%0d-byte frame ended after %0d words never started", cut_length, cut_at));
+      else
+        $display("  %0d-byte frame ended after %0d words: on the wire %0d ns after its end word",
+                 cut_length, cut_at, int'(($realtime - early_end_time) / 1000.0));
+      wait_tx_idle();
+      build_frame(64, 410 + c);
+      egress_write(64);
+      wait_tx_idle();
+    end
+    if (count_tx_bad - snapshot != 4)
+      fail($sformatf("%0d bad events, expected 4", count_tx_bad - snapshot));
+    if (count_tx_underrun != underrun_snapshot)
+      fail($sformatf("%0d underrun events, expected none", count_tx_underrun - underrun_snapshot));
+    finish_test("tx_early_end", errors_at_start);
+
+    // ------------------------------------------------------------ transmit reset on the wire
+    errors_at_start = errors;
+    $display("test tx_reset_close: a transmit reset closes the frame on the wire");
+    snapshot = count_tx_bad;
+    frames_snapshot = count_tx_frame;
+    min_gap = 1000;
+    for (int c = 0; c < 2; c++) begin
+      // Reset in the data, then in the preamble
+      build_frame(1500, 420 + c);
+      fork
+        egress_write(1500, .kind(TX_CLOSED));
+        begin
+          if (c == 0)
+            wait (int'(dut.transmit.state) == 3 && dut.transmit.count > 12'd200);
+          else
+            wait (int'(dut.transmit.state) == 2);
+          #1 tx_reset_request = 1'b1;
+          repeat (3) @(posedge core_clk);
+          #1 tx_reset_request = 1'b0;
+        end
+      join
+      wait (port_ready);
+      #1;
+      build_frame(120, 430 + c);
+      egress_write(120, .immediate(1'b1));
+      wait_tx_idle();
+      if (c == 0)
+        $display("  reset in the data: %0d frame bytes, then an inverted FCS", closed_prefix);
+      else
+        $display("  reset in the preamble: %0d frame bytes, padding and an inverted FCS",
+                 closed_prefix);
+    end
+    if (min_gap < 12)
+      fail($sformatf("gap of %0d bytes after a closed frame", min_gap));
+    if (count_tx_bad - snapshot != 2)
+      fail($sformatf("%0d bad events, expected 2", count_tx_bad - snapshot));
+    if (count_tx_frame - frames_snapshot != 4)
+      fail($sformatf("%0d frames counted, expected 4", count_tx_frame - frames_snapshot));
+    finish_test("tx_reset_close", errors_at_start);
 
     // ------------------------------------------------------------ core reset
     errors_at_start = errors;

@@ -2,6 +2,7 @@
 """MAC port checks: lint, simulation, planted faults, unit synthesis and timing"""
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -45,7 +46,7 @@ CONFIGS = {
 # planted faults: file, text, replacement
 FAULTS = {
     "fcs_check": ("rtl/mac/mac_rx.sv", "(crc != CRC_RESIDUE)", "(crc == CRC_RESIDUE)"),
-    "fcs_invert": ("rtl/mac/mac_tx.sv", "stage_invert ? crc : ~crc", "~crc"),
+    "fcs_invert": ("rtl/mac/mac_tx.sv", "(wire_byte ^ {8{!bad}})", "(~wire_byte)"),
     "gray_code": ("rtl/common/gray_pointer_source.sv",
                   "gray_ahead  <= count_beyond ^ (count_beyond >> 1);",
                   "gray_ahead  <= count_beyond;"),
@@ -54,19 +55,34 @@ FAULTS = {
     "cut_frame_left_open": ("rtl/mac/egress_buffer.sv",
                             "assign close_frame = frame_open && (core_rst || frame_cut);",
                             "assign close_frame = 1'b0;"),
-    "cut_frame_unpadded": ("rtl/mac/egress_buffer.sv", "else if (words_left != 0)",
+    "cut_frame_unpadded": ("rtl/mac/egress_buffer.sv", "else if (words_left)",
                            "else if (1'b0)"),
     "header_rewind": ("rtl/mac/ingress_buffer.sv", "headers_taken <= headers_core;",
                       "headers_taken <= statuses_taken;"),
+    "early_end_waits": ("rtl/mac/mac_tx.sv", "start_closed   <= !frame_open;",
+                        "start_closed   <= 1'b0;"),
+    "early_end_unpadded": ("rtl/mac/mac_tx.sv",
+                           "if (cut || (count[1:0] == 2'd1 && !held_data && held_valid)) begin",
+                           "if (cut) begin"),
+    "reset_cuts_wire": ("rtl/mac/mac_tx.sv", "if (tx_rst && on_wire) begin", "if (1'b0) begin"),
 }
 
 # EBR per buffer and depth
 EBR_EXPECTED = [("ingress_buffer", {}, 2), ("egress_buffer", {"DEPTH": 2048}, 4),
                 ("egress_buffer", {"DEPTH": 1024}, 2)]
 
-# out-of-context timing aims in MHz, a third above 125 MHz and 93.75 MHz
-TIMING_AIMS = {"rgmii_rxc": 166.7, "tx_clk": 166.7, "tx_clk90": 166.7, "core_clk": 125.0}
+# out-of-context timing aims in MHz, a third above 125 MHz and above the core clock of each grade
+TIMING_AIMS = {
+    8: {"rgmii_rxc": 166.7, "tx_clk": 166.7, "tx_clk90": 166.7, "core_clk": 125.0},
+    7: {"rgmii_rxc": 166.7, "tx_clk": 166.7, "tx_clk90": 166.7, "core_clk": 100.0},
+}
 TIMING_SEEDS = [1, 2, 3, 4]
+
+# port kinds placed alone, their egress depth and how many the design has
+PORT_KINDS = {"subscriber": (2048, 4), "provider": (1024, 4)}
+
+# placed logic cells of the eight ports together
+CELL_BAR = 12000
 
 
 class Tally:
@@ -152,6 +168,8 @@ def verilator_build(args, name, params, sources):
                "-Mdir", str(out / "obj"), "-CFLAGS", "-O1", "--build-jobs", str(args.jobs),
                "-o", "mac_port_tb"]
     command += [f"-G{key}={value}" for key, value in params.items()]
+    if args.coverage:
+        command.append("--coverage-line")
     code = run(command + sources, out / "build.log")
     return out, code
 
@@ -178,7 +196,11 @@ def simulate(args, sources, label, tally):
             tally.result(False, f"{label} {name}", f"build failed, see {out / 'build.log'}")
             continue
         print(f"{label} {name}: run", flush=True)
-        run([str(out / "obj" / "mac_port_tb")], out / "run.log", timeout=900)
+        command = [str(out / "obj" / "mac_port_tb")]
+        if args.coverage:
+            dat = pathlib.Path(args.coverage).resolve() / f"mac_{name}.dat"
+            command.append(f"+verilator+coverage+file+{dat}")
+        run(command, out / "run.log", timeout=900)
         passed, failed, problem = check_log(out / "run.log")
         for line in (out / "run.log").read_text().splitlines():
             if line.startswith(("PASS ", "FAIL ")):
@@ -194,6 +216,10 @@ def test(args):
         need(tool)
     tally = Tally()
     simulate(args, RTL + [TESTBENCH], "verilator", tally)
+
+    # Skip Icarus in a coverage run, which has no line coverage
+    if args.coverage:
+        return tally.finish()
 
     # Run the first configuration in Icarus too
     name, params = next(iter(CONFIGS.items()))
@@ -257,7 +283,7 @@ def synth(args):
         label = module + "".join(f"_{k.lower()}{v}" for k, v in params.items())
         overrides = " ".join(f"-G {k}={v}" for k, v in params.items())
         script = (f"read_slang {' '.join(RTL)} --top {module} {overrides}; "
-                  f"synth_ecp5 -top {module}; tee -o {out / (label + '.stat')} stat")
+                  f"synth_ecp5 -nowidelut -top {module}; tee -o {out / (label + '.stat')} stat")
         code = run(["yosys", "-p", script], out / f"{label}.log")
         stat = out / (label + ".stat")
         found = re.search(r"^\s+(\d+)\s+DP16KD\s*$", stat.read_text(), re.MULTILINE) \
@@ -267,7 +293,7 @@ def synth(args):
 
     # Whole port with the pad cells, for the resource count
     script = ("read_verilog -lib +/ecp5/cells_bb.v; read_slang " + " ".join(RTL) +
-              f" --top mac_port; synth_ecp5 -top mac_port; tee -o {out / 'mac_port.stat'} stat")
+              f" --top mac_port; synth_ecp5 -nowidelut -top mac_port; tee -o {out / 'mac_port.stat'} stat")
     code = run(["yosys", "-p", script], out / "mac_port.log")
     tally.result(code == 0, "mac_port synthesis")
     if code == 0:
@@ -278,39 +304,75 @@ def synth(args):
     return tally.finish()
 
 
+def place(out, kind, grade, seed):
+    """Place and route one port kind on one grade and seed; return the log and report paths."""
+    log = out / f"{kind}_grade{grade}_seed{seed}.log"
+    report = out / f"{kind}_grade{grade}_seed{seed}.json"
+    if report.exists():
+        report.unlink()
+    run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(grade), "--out-of-context",
+         "--placer", "static", "--json", str(out / f"{kind}.json"),
+         "--pre-pack", str(out / f"clocks{grade}.py"), "--seed", str(seed), "--report", str(report),
+         "-l", str(log), "-q"], out / f"{kind}_grade{grade}_seed{seed}.out")
+    return log, report
+
+
 def timing(args):
     for tool in ("yosys", "nextpnr-ecp5"):
         need(tool)
     tally = Tally()
     out = build_dir(args, "timing")
-    script = ("read_verilog tests/mac/ooc_io_cells.v; read_slang " + " ".join(RTL) +
-              " --top mac_port; hierarchy -top mac_port; flatten; hierarchy -top mac_port; "
-              f"synth_ecp5 -top mac_port -json {out / 'mac_port.json'}")
-    print("synthesize mac_port with the DDR stand-ins", flush=True)
-    if run(["yosys", "-p", script], out / "synth.log") != 0:
-        tally.result(False, "synthesis", f"see {out / 'synth.log'}")
+    for grade, aims in TIMING_AIMS.items():
+        (out / f"clocks{grade}.py").write_text(
+            "".join(f'ctx.addClock("{net}", {mhz})\n' for net, mhz in aims.items()))
+
+    # Synthesize each port kind with the DDR stand-ins
+    built = []
+    for kind, (depth, _) in PORT_KINDS.items():
+        print(f"synthesize the {kind} port ({depth}-word egress) with the DDR stand-ins", flush=True)
+        script = ("read_verilog tests/mac/ooc_io_cells.v; read_slang " + " ".join(RTL) +
+                  f" --top mac_port -G EGRESS_WORDS={depth}; hierarchy -top mac_port; flatten; "
+                  f"hierarchy -top mac_port; synth_ecp5 -nowidelut -top mac_port "
+                  f"-json {out / (kind + '.json')}")
+        if run(["yosys", "-p", script], out / f"{kind}_synth.log") != 0:
+            tally.result(False, f"{kind} synthesis", f"see {out / (kind + '_synth.log')}")
+        else:
+            built.append(kind)
+    if not built:
         return tally.finish()
-    clocks = out / "clocks.py"
-    clocks.write_text("".join(f'ctx.addClock("{net}", {mhz})\n' for net, mhz in TIMING_AIMS.items()))
-    for seed in TIMING_SEEDS:
-        log = out / f"seed{seed}.log"
-        report = out / f"seed{seed}.json"
-        print(f"place and route, seed {seed}", flush=True)
-        run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "7", "--out-of-context",
-             "--json", str(out / "mac_port.json"), "--pre-pack", str(clocks), "--seed", str(seed),
-             "--report", str(report), "-l", str(log), "-q"], out / f"seed{seed}.out")
-        if not report.exists():
-            tally.result(False, f"seed {seed}", f"no report, see {log}")
+
+    # Place and route two runs at a time
+    jobs = [(kind, grade, seed) for kind in built for grade in TIMING_AIMS for seed in TIMING_SEEDS]
+    print(f"place and route {len(jobs)} runs, two at a time", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        results = dict(zip(jobs, pool.map(lambda job: place(out, *job), jobs)))
+
+    cells = {}
+    for (kind, grade, seed), (log, report) in results.items():
+        if not report.exists() or not log.exists():
+            tally.result(False, f"{kind} grade {grade} seed {seed}", f"no report, see {log}")
             continue
+        found = re.search(r"TRELLIS_COMB:\s+(\d+)/", log.read_text())
+        if found:
+            cells.setdefault(kind, int(found.group(1)))
         fmax = json.loads(report.read_text()).get("fmax", {})
-        for net, aim in TIMING_AIMS.items():
+        for net, aim in TIMING_AIMS[grade].items():
             if net == "tx_clk90":
                 # drives only the TXC output register, which has no fabric path
                 continue
             achieved = fmax.get(net, {}).get("achieved")
             ok = achieved is not None and achieved >= aim
-            tally.result(ok, f"seed {seed} {net}",
+            tally.result(ok, f"{kind} grade {grade} seed {seed} {net}",
                          f"{achieved:.1f} MHz, aim {aim} MHz" if achieved else "not reported")
+
+    # Multiply each kind placed alone by its count
+    if set(cells) != set(PORT_KINDS):
+        tally.result(False, "placed logic cells", "TRELLIS_COMB missing from a log")
+    else:
+        total = sum(cells[kind] * count for kind, (_, count) in PORT_KINDS.items())
+        detail = ", ".join(f"{kind} {cells[kind]}" for kind in PORT_KINDS)
+        tally.result(total <= CELL_BAR, "placed logic cells of eight ports",
+                     f"{total} ({detail}), bar {CELL_BAR}")
     return tally.finish()
 
 
@@ -319,7 +381,11 @@ def main():
     parser.add_argument("step", choices=["lint", "test", "selfcheck", "synth", "timing"])
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--coverage", metavar="DIR",
+                        help="test step in Verilator only, with mac_<config>.dat in DIR")
     args = parser.parse_args()
+    if args.coverage:
+        pathlib.Path(args.coverage).mkdir(parents=True, exist_ok=True)
     return {"lint": lint, "test": test, "selfcheck": selfcheck, "synth": synth,
             "timing": timing}[args.step](args)
 

@@ -187,3 +187,120 @@ traced. `tx_clk` still misses its aim on every seed (149.7 to 154.3 MHz).
 These figures come from `make mac-lint` (5 passed), `make mac-test` (51 passed, 0 failed),
 `make mac-selfcheck` (8 of 8 faults caught), `make mac-synth` (4 passed) and `make mac-timing`
 (8 passed, 4 failed, the `tx_clk` miss) on 2026-12-21. The bridge testbench was not run.
+
+## Placed cells, clock margins, early end word and transmit reset
+
+This section replaces the cell and timing figures above. `make mac-timing` now places each port
+kind alone with `nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer static` after
+`synth_ecp5 -nowidelut`, on grade 8 (`core_clk` at 125 MHz) and grade 7 (`core_clk` at 100 MHz),
+with `rgmii_rxc`, `tx_clk` and `tx_clk90` at 166.7 MHz, seeds 1 to 4. It multiplies the
+TRELLIS_COMB count of each kind by four and checks the sum against 12,000. The baseline is the
+committed tree (176d30b) exported with `git archive` and run with the same script, so both columns
+come from the same flow.
+
+### Cause and fix
+
+On grade 7 the baseline missed `tx_clk` on 7 of 8 runs and `rgmii_rxc` on 2. The transmit misses
+had two causes. The egress block RAM was inferred with `REGMODE_B = "NOREG"`, so its 5.05 ns
+clock-to-out ran straight into a fabric register, and the two-word fetch queue in fabric
+registers decided its loads from its own fill count and the head word in one cycle.
+
+```
+clk-to-q  5.05  5.05 Source egress.frames.memory.0.3.DOB8
+   setup  0.00  6.09 Source egress.tx_word_TRELLIS_FF_Q_27.M          (subscriber, seed 1)
+clk-to-q  0.46  0.46 Source transmit.fill_TRELLIS_FF_Q_1.Q
+   setup  0.00  6.48 Source transmit.next_word_TRELLIS_FF_Q_33.DI     (subscriber, seed 2)
+clk-to-q  0.46  0.46 Source ingress.claimed_TRELLIS_FF_Q_1.Q
+   setup  0.33  6.14 Source ingress.slot_end.0.2$DPRAM_COMB3.WRE     (rgmii_rxc, seed 2)
+```
+
+The egress RAM is now an explicit DP16KD with `REGMODE_B = "OUTREG"` (0.78 ns clock-to-out on
+grade 7), and its two read stages replace the fabric queue. The output register holds the head
+word and the array latch the word behind it, each moving on only when the stage after it is empty.
+The framing decisions use a registered copy of the head word's kind, the state machine is
+one-hot, the preamble, pad, FCS and gap counts compare six bits, the words of the start rule are
+counted only up to 31, and the inversion of a bad FCS is applied in an added output register. On the
+receive side the free header slot test is registered. The remaining worst paths have five LUT
+levels or fewer.
+
+```
+clk-to-q  0.46  0.46 Source transmit.out_crc_..._TRELLIS_FF_Q.Q
+   setup  0.00  5.42 Source transmit.out_fcs_TRELLIS_FF_Q.DI           (provider, grade 7, seed 1)
+clk-to-q  0.46  0.46 Source receive.byte_valid_TRELLIS_FF_Q.Q
+   setup  0.00  5.02 Source ingress.write_state_..._TRELLIS_FF_Q.DI    (provider, grade 7, seed 1)
+```
+
+The cells came down from the transmitter (the fetch queue and its muxes, the start rule, the FCS
+byte mux, now a shift of the CRC register), the clock monitor (a window count offset by the lowest
+good count, so the range check needs no comparators), the egress buffer (a byte count for the
+closing instead of a word count, and the free count in one subtraction) and the ingress room test.
+
+### Early end word and transmit reset
+
+The egress buffer already accepted an end word before the announced data words, but the
+transmitter waited for the whole frame or its first 16 data words, so a frame that ended early
+before starting stayed at the head until later frames filled the buffer, and then left as a runt
+(21 bytes on the pins for a 1,000-byte frame ended after 5 words). Whether a frame is open in the
+buffer now crosses to `tx_clk`, and a closed frame at the head starts. An end word in place of a
+data word ends the frame with one zero byte, zero padding to 60 bytes and an inverted FCS.
+
+The top-level failure of `test_domain_resets` came from the transmit reset. It cleared the
+transmitter, so TX_EN fell at the next byte and the PHY model received a fragment: a cut preamble
+on grade 8 and a 1-byte frame on grade 7. Any fragment is an error there, because the model
+accepts only frames of 64 to 1,522 bytes whose FCS is right or exactly inverted. The framing
+registers are now cleared by power-on reset only. A frame on the wire is closed with zero bytes
+up to 60 bytes and an inverted FCS followed by a full gap, which the PHY model counts as one
+spoiled frame.
+
+### Figures
+
+| Figure | Baseline (176d30b) | Uncommitted tree, 2026-12-21 14:18 |
+|---|---|---|
+| TRELLIS_COMB, subscriber port | 1,884 | 1,563 |
+| TRELLIS_COMB, provider port | 1,873 | 1,554 |
+| Eight ports, bar 12,000 | 15,028 (miss) | 12,468 (miss) |
+| Grade 8, `rgmii_rxc` (166.7) | 186.8 to 215.3 MHz | 210.4 to 242.4 MHz |
+| Grade 8, `tx_clk` (166.7) | 184.1 to 194.7 MHz | 203.6 to 226.8 MHz |
+| Grade 8, `core_clk` (125) | 188.4 to 214.3 MHz | 186.8 to 208.0 MHz |
+| Grade 7, `rgmii_rxc` (166.7) | 163.0 to 184.1 MHz, 2 of 8 miss | 187.5 to 209.3 MHz |
+| Grade 7, `tx_clk` (166.7) | 154.2 to 167.7 MHz, 7 of 8 miss | 184.5 to 201.2 MHz |
+| Grade 7, `core_clk` (100) | 154.1 to 176.5 MHz | 163.8 to 174.0 MHz |
+
+Each range covers both port kinds and seeds 1 to 4. `make mac-synth` on the new tree gives 2, 4
+and 2 DP16KD for the ingress, subscriber egress and provider egress buffers, and 1,019 LUT4,
+99 CCU2C, 45 TRELLIS_DPR16X4 and 872 TRELLIS_FF for the subscriber port.
+
+`make mac-test` gave 60 passed, 0 failed (20 tests in each of the two Verilator runs and the
+Icarus run). The two new tests were also run against the baseline RTL and failed there, 6 failures
+in the three runs:
+
+```
+ERROR at 816080 ns: 1000-byte frame ended after 5 words never started
+ERROR at 1016566 ns: frame of 21 bytes on the pins, expected 64
+FAIL tx_reset_close (6 errors)
+```
+
+On the new tree the early-ended frames reach the pins 79 to 103 ns after their end words, and
+the transmit reset in the data leaves 201 frame bytes with an inverted FCS. `make mac-lint`
+passed 5 of 5. `make mac-selfcheck` caught all eleven planted faults (11 passed, 0 failed). Three
+of them are new: the closed frame never starts (`early_end_waits`), an early end word taken as an
+underrun (`early_end_unpadded`) and a transmit reset that cuts the wire (`reset_cuts_wire`). The
+text of `fcs_invert` follows the rewritten FCS line.
+
+### Not met or not checked
+
+* The cell bar is missed by 468 cells (3.9 %), and the aim of a third below it (about 8,000) is
+  far off. The header buffer alone takes about 290 cells per port (32 TRELLIS_DPR16X4 at six cells
+  each and a 4:1 read mux of 32 bits), the four Gray pointer pairs in `rtl/common` about 170, and
+  the two CRCs about 120.
+* `python3 tests/top/run_top.py one --test test_domain_resets --grades 8,7` was run once on the
+  uncommitted tree at 14:28, which also held other units' unfinished changes. The transmit reset
+  step passed on both grades with no PHY error (grade 8: 548 expected, 540 matched, 8 optional
+  left; grade 7: 556 expected, 544 matched, 12 optional left). The test still failed later, in the
+  bridge reset step: the host model read unknown message types on grade 7, and exception frames
+  never left on grade 8. That step is outside the MAC and was not analysed here.
+* The latch of the egress block RAM must hold its word while the other port writes elsewhere.
+  The free count keeps one word spare so the latched address is never written, but only the
+  nextpnr timing model and the simulation model were used, not the hardware.
+* The transmit pipeline has one more register stage, for the FCS inversion, so every frame leaves
+  one `tx_clk` cycle (8 ns) later than before. The port-to-port latency was not measured again.

@@ -68,6 +68,7 @@ Receive domain reset            core          rx            reset, released in `
 Receive domain in reset         rx            core          level, 1 bit
 Egress write pointer            core          tx            Gray counter, 12 bits (ports 0 to 3) or 11 bits
 Egress read pointer             tx            core          Gray counter, 12 bits or 11 bits
+Egress frame open               core          tx            level, 1 bit, a frame is open in the buffer
 Transmit event toggles          tx            core          toggle, 3 bits (frame, bad, underrun)
 =============================== ============= ============= ===================================================
 

@@ -83,10 +83,10 @@ bytes from the data words and ignores the padding bytes of the last word.
 
 A lane sets the complete bit on every frame whose good status is known when its transfer starts,
 which is every frame except a cut-through hit that starts before its status arrives (see
-:doc:`lane`). The transmitter starts a frame with the bit once the start word and the two words
-after it are in its egress buffer, because the transfer then runs faster than the wire. A frame
-without the bit starts when the whole frame is in the buffer, or when it is longer than 64 bytes and
-its first 16 data words are there. Injected frames carry the bit, because the injection queue holds
+:doc:`lane`). The transmitter starts a frame with the bit once the start word and its first data
+word are in its egress buffer, because the transfer then runs faster than the wire. A frame without
+the bit starts when the whole frame is in the buffer, when it is longer than 64 bytes and its first
+16 data words are there, or when its end word has closed it early (see :doc:`mac`). Injected frames carry the bit, because the injection queue holds
 each of them whole before ``inject_source`` reads its start word.
 
 End word and frame status

@@ -77,9 +77,10 @@ Transmit domain
 ================================= =================================================================
 Interface                         Effect of a transmit reset alone
 ================================= =================================================================
-RGMII transmit pins               TX_CTL goes low at once, and a frame being sent is cut short,
-                                  which the PHY's link partner drops as a bad frame. The cut frame is
-                                  not counted. TXC keeps running.
+RGMII transmit pins               A frame being sent is finished with zero padding up to 60 bytes
+                                  and an inverted FCS, followed by a full 12-byte gap, so TX_CTL
+                                  never falls inside a frame. The frame is counted as ``tx_bad``.
+                                  TXC keeps running.
 Egress buffers, read side         The pointers keep their values. After the release each transmitter
                                   skips to the next start word and sends the frames after it.
 Egress buffers, core side         ``port_ready`` falls for all eight ports within three core cycles,

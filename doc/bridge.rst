@@ -17,7 +17,7 @@ Unit                         Clock      Task
 ``frame_queue`` (injection)  both       2 KB, written by ``bridge_rx``, read by ``inject_source``
 ``inject_source``            core_clk   fabric source 16
 ``reg_handshake``            both       register access crossing, event fetch, reset control
-``register_block``           core_clk   register file
+``register_block``           core_clk   register file, global counters, register copy
 ``mdio_master`` (two)        core_clk   MDC and MDIO of one side, write list replay, PHY resets
 ``usb_clock_monitor``        both       resets the bridge domain when ``usb_clk`` stops
 ============================ ========== ==============================================================
@@ -60,10 +60,14 @@ Exception        1,024  two DP16KD       the fabric refuses a frame when ``free_
 Injection        512    one DP16KD       ``bridge_rx`` stops reading until the frame fits
 ================ ====== ================ ============================================================
 
+The fourth block RAM of the bridge holds the register copy (see `Register file`_).
+
 ``STATUS`` shows a queue as full when it cannot take a 1,518-byte frame (382 words). In the
 injection queue the start word carries the output port in bits 18:16. ``inject_source`` clears
-bits 31:12 before the word enters the fabric, requests the sink with the frame's word count, and
-sends one word per cycle once granted. A refused frame is read out and counted in ``INJECT_DROPS``.
+bits 31:12 before the word enters the fabric and sets ``START_COMPLETE_BIT`` (bit 20), because the
+queue only lets a frame out once all of it is written. It then requests the sink with the frame's
+word count and sends one word per cycle once granted. A refused frame is read out and counted in
+``INJECT_DROPS``.
 
 Register handshake
 ------------------
@@ -73,7 +77,6 @@ request. The core side sees the toggle through a two-flop synchronizer, performs
 toggles the acknowledge with the read data held. The toggles and held words are cleared at power-on
 only, so a reset of either side never creates or loses a transfer. The register block copies the
 held access into core flip-flops, performs a write one cycle later and answers in the fifth cycle.
-This leaves two cycles of read latency for the port statistics.
 
 The core side of the handshake and the reset control run outside the core reset. A pending request
 is served in the first core cycle after the core reset ends. A write to ``RESET_PULSE`` arms the core
@@ -119,6 +122,41 @@ A frame cut on the writer side of a queue is closed by the queue itself, which w
 words up to the length in the start word and then an aborted end word. The space was reserved when
 the frame started. The reader then drops the frame.
 
+Register file
+-------------
+
+The register block keeps its wide read multiplexers small by holding most registers in RAM.
+
+================================ ===================== ============================================
+Registers                        Storage               Read
+================================ ===================== ============================================
+Global counters (0x0100–0x0110)  32 x 32 distributed   pending count added in the cycle after
+                                 RAM, 6-bit pending    the access
+                                 count per counter
+Per-port settings, global        copy in one block     block RAM read with the access, a row not
+settings, table and neighbour    RAM, flip-flops for   written since reset reads its reset value
+arguments, MDIO settings         the logic that uses
+                                 them
+Status, results, events,         flip-flops            multiplexer
+``CORE_RESET_COUNT``,
+``MDIO_REPLAYS``
+================================ ===================== ============================================
+
+A global counter counts its events in a pending count, and one counter row is updated every core
+cycle. The row is that of a counter access in the first cycle of the access, otherwise the next row
+of a scan over the 17 counters. An update adds the pending count to the RAM word and restarts the
+pending count from the events of its own cycle. An access therefore reads the value before the
+increment of its cycle, and a write ends with the written value plus that increment, as
+:doc:`registers` requires. A row is visited at least once every 17 cycles plus one cycle for each
+counter access in between, and a counter gains at most two events a cycle, so the pending count
+never exceeds 46 of its 63. A core reset marks every row as not written, so it reads as zero until
+the scan stores it again.
+
+The port statistics are addressed only in the first cycle of a counter access, and the register
+block holds their address on row 0x60 of port 0, which has no counter, at all other times. The port
+statistics start a read when the address leaves that row and return the data two cycles later (see
+:doc:`registers`).
+
 MDIO
 ----
 
@@ -127,12 +165,14 @@ grade 7 (divide by 30). MDIO changes half an MDC period before each rising edge 
 the rising edge through a two-flop synchronizer. After power-on and after each ``PHY_RESET``,
 ``phy_rst_n`` stays low for 10 ms, and the side's write list is replayed 20 ms after the release. A
 list entry that has not been written since the last core reset reads back its default value, so a
-core reset restores the default list without a loader.
+core reset restores the default list without a loader. The list has one read port. A register
+read of the list takes it in the cycle of the access, which the register block announces a cycle
+ahead, and a replay loads its next entry in any other cycle.
 
 Timing
 ------
 
-The bridge alone was placed and routed out of context on grade 7 with ``usb_clk`` at 80 MHz and
-``core_clk`` at 100 MHz (``make bridge-ooc``). The results are in the run record of the bridge
-units. The pad registers and tristate buffers cannot be placed without pads, so that run leaves
-them in the fabric and does not time the pins.
+The bridge alone is placed and routed out of context on both grades by ``make bridge-ooc``, with
+``usb_clk`` at 80 MHz and ``core_clk`` at 125 MHz on grade 8 and 100 MHz on grade 7. The results
+are in the run record of the bridge units. The pad registers and tristate buffers cannot be placed
+without pads, so that run leaves them in the fabric and does not time the pins.

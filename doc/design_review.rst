@@ -374,9 +374,11 @@ Found while deriving the specification
        their drop counter gains 15 events between two scans of the statistics. The pending count
        holds 14.
      - low
-     - Open. The lane must space the frees of one outcome, or the pending count must be widened.
-       Only the count of that counter is wrong.
-     - Derived from the RTL, not reproduced by a test.
+     - Fixed in the port statistics. The pending count holds 62 events and a row is updated at least
+       every 452 cycles, so one counter can gain 16 frees in a row plus one per 17 cycles (43 in
+       all, derived in :doc:`registers`).
+     - ``port_statistics_tb`` ``burst_one_counter`` and ``burst_all_ports`` (run, passed, largest
+       pending count 37), and both fail with bursts of 80.
 
 Review of the fit change
 ------------------------

@@ -247,20 +247,37 @@ ingress buffer for its first word, and was therefore not written at all. The tra
 in the transmit domain and reach their registers through event toggles (see :doc:`crossings`), so
 they settle within 100 ns of the event.
 
-The counters of each port are kept in a 64 x 32 LUT RAM. Each counter also has a 4-bit pending
-count, which a scan adds into the RAM word one row at a time, and a read returns the RAM word plus
-the pending count two cycles after the address. A core reset or ``COUNTER_CLEAR`` marks every row
-stale, so it reads as zero until the scan stores it again, and an event that pulses while the core
-is in reset is not counted.
+All 512 counter rows (8 ports x 64 offsets) are kept in two DP16KD, 40 bits a row: the 32-bit value
+and the 8-bit clear epoch of its port when the row was written. Every counter also has a pending
+count, a 6-bit LFSR that holds up to 62 events. One row is read, added to and written back in every
+core cycle through the read and the write port of the block RAM: in a cycle with a register access
+the row of that access, otherwise the next row of a scan. The scan visits the offsets that hold a
+counter on a subscriber port (47 a port, 376 rows in all) in order. An update drains the pending
+count into the row and restarts it from the event of its own cycle, so no event is lost to an
+update.
 
-The pending count holds at most 14 events between two visits of its row. The scan visits every row
-within 128 cycles, plus 2 cycles for each write to the same port in between. With writes to the
-counters of one port at least 12 core cycles apart, a row is visited at least every 156 cycles, and
-a counter that pulses at most once per frame, with frames at least 17 cycles apart, gains at most
-ceil(156 / 17) + 1 = 11 events between visits. A register write message takes 8 bytes on the
-60 MHz FIFO and then passes the handshake, so two writes from the host are always more than 12 core
-cycles apart. That spacing is derived and has not been measured. The lane can free dropped frames
-on consecutive cycles, which breaks the 17-cycle spacing in one case (N5 in :doc:`design_review`).
+The register block presents a counter address for the first cycle of its access only and holds the
+address on row 0x60 of port 0, which has no counter, at all other times. A read starts when the
+address leaves that row, and its data appears two cycles later. It is the value before the
+increment of the access cycle. A write takes effect in its cycle, so the written value plus an
+event of that cycle is stored. ``COUNTER_CLEAR`` restarts every pending count of the port from the
+event of its cycle and steps the port's epoch, so every row with an older epoch reads as zero until
+the scan or an access writes it again. A core reset steps every epoch once and holds all pending
+counts at zero until one cycle after it ends, so an event that pulses while the core is in reset is
+not counted.
+
+The pending count must hold every event between two updates of its row. The scan gives up at most
+two cycles to each register access (the access and the return to row 0x60), and register accesses
+are at least 12 core cycles apart, because a write message takes 8 bytes on the 60 MHz FIFO and then
+passes the handshake. A row is therefore updated at least every 376 x 12 / 10 = 452 cycles. A lane
+holds 16 descriptors, frees at most one a cycle, and gains one at most once per 17 cycles (the
+transfer of a minimum frame), so the outcome, drop and lookup counters of one port gain at most
+16 + ceil(452 / 17) = 43 events between updates, even when the lane frees 15 dropped frames on
+consecutive cycles (N5 in :doc:`design_review`). Every other counter pulses at most once a frame
+and gains at most ceil(452 / 17) + 1 = 28. Both stay under 62. The 12-cycle spacing is derived and
+has not been measured. An epoch is an 8-bit LFSR with 255 states, and every row is written at least
+once every 452 cycles, in which a port can be cleared at most 38 times, so an old epoch never comes
+round again.
 
 Table commands
 --------------

@@ -12,8 +12,6 @@ STATS_OOC := tests/stats/port_statistics_ooc.sv
 STATS_VERILATOR := verilator --binary --timing --quiet --timescale 1ns/1ps -j 4 \
                    --top-module port_statistics_tb
 
-# out-of-context timing target, about a third above the 75 MHz grade-7 core clock
-STATS_OOC_MHZ  ?= 100
 STATS_OOC_SEED ?= 1
 
 .PHONY: stats-lint stats-test stats-test-planted stats-timing
@@ -47,11 +45,11 @@ stats-test:
 # Plant one fault at a time in a copy of the RTL, and overdrive one counter on the clean
 # copy. Each must fail a test that passes on the clean copy.
 STATS_PLANTED := \
-  'rtl/stats/port_counters.sv|s/{28'"'"'d0, update_count, update_event}/{28'"'"'d0, update_count, 1'"'"'b0}/' \
-  'rtl/stats/port_statistics.sv|s/{28'"'"'d0, count, carry}/{28'"'"'d0, count, 1'"'"'b0}/' \
-  'rtl/stats/port_counters.sv|s/write_held <= write_q \&\& host_turn;/write_held <= 1'"'"'b0;/' \
-  'rtl/stats/port_counters.sv|s/if (clear_all) *cleared <= 1'"'"'b1;/if (core_rst) cleared <= 1'"'"'b1;/' \
-  'rtl/stats/port_counters.sv|s/assign forward = update \&\& update_row == offset;/assign forward = 1'"'"'b0;/' \
+  'rtl/stats/port_counters.sv|s/count\[0\] <= (select \&\& event_pulse\[offset\]) ||/count[0] <= 1'"'"'b0 ||/' \
+  'rtl/stats/port_statistics.sv|s/stored\[39:32\] == capture_epoch;/1'"'"'b1;/' \
+  'rtl/stats/port_statistics.sv|s/count_part\[update_state\[5:4\]\];/count_part[0];/' \
+  'rtl/stats/port_statistics.sv|s/assign forward_last  = update_valid \&\& update_row == capture_row;/assign forward_last  = 1'"'"'b0;/' \
+  'rtl/stats/port_statistics.sv|s/low\[line\] = read_offset\[2:0\] == 3'"'"'(line) || cleared/low[line] = read_offset[2:0] == 3'"'"'(line)/' \
   'overdrive|'
 
 stats-test-planted:
@@ -85,16 +83,26 @@ stats-test-planted:
 	  n=$$((n + 1)); \
 	done; echo "stats-test-planted: every planted fault caught"
 
-# Synthesize alone, then place and route out of context behind input and output flops
+# Synthesize alone, then place and route out of context behind input and output flops on
+# both grades, a third above the core clock of each
 stats-timing:
 	@mkdir -p $(STATS_BUILD)
 	yosys -q -l $(STATS_BUILD)/synth.log \
 	  -p "read_slang -D SYNTHESIS $(STATS_RTL) --top port_statistics; synth_ecp5 -nowidelut -top port_statistics; tee -o $(STATS_BUILD)/utilisation.txt stat"
 	yosys -q -l $(STATS_BUILD)/synth_ooc.log \
 	  -p "read_slang -D SYNTHESIS $(STATS_RTL) $(STATS_OOC) --top port_statistics_ooc; synth_ecp5 -nowidelut -top port_statistics_ooc -json $(STATS_BUILD)/ooc.json"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq $(STATS_OOC_MHZ) \
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 125 \
 	  --seed $(STATS_OOC_SEED) --json $(STATS_BUILD)/ooc.json \
-	  --report $(STATS_BUILD)/report.json -l $(STATS_BUILD)/pnr.log
-	@grep -E "LUT4|TRELLIS_FF|TRELLIS_DPR16X4|CCU2C" $(STATS_BUILD)/utilisation.txt | tail -4
-	@grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:" $(STATS_BUILD)/pnr.log | tail -4
-	@grep -q "Max frequency for clock 'core_clk'.*PASS" $(STATS_BUILD)/pnr.log
+	  --report $(STATS_BUILD)/report8.json -l $(STATS_BUILD)/pnr8.log --quiet
+	-nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --placer static --freq 100 \
+	  --seed $(STATS_OOC_SEED) --json $(STATS_BUILD)/ooc.json \
+	  --report $(STATS_BUILD)/report7.json -l $(STATS_BUILD)/pnr7.log --quiet
+	@grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD" $(STATS_BUILD)/utilisation.txt | tail -4
+	@for grade in 8 7; do \
+	  echo "grade $$grade:"; \
+	  grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" $(STATS_BUILD)/pnr$$grade.log | tail -4; \
+	done
+	@for grade in 8 7; do \
+	  grep "Max frequency for clock 'core_clk'" $(STATS_BUILD)/pnr$$grade.log | tail -1 | grep -q PASS \
+	    || { echo "stats-timing: grade $$grade misses its clock"; exit 1; }; \
+	done; echo "stats-timing: both grades meet their clock"

@@ -398,6 +398,7 @@ module bridge
 
   logic [1:0]        mdio_entry_write;
   logic [4:0]        mdio_entry_index;
+  logic              mdio_entry_reading;
   mdio_entry_t       mdio_entry_data;
   mdio_entry_t [1:0] mdio_entry_read;
   logic [1:0][5:0]   mdio_count;
@@ -465,6 +466,7 @@ module bridge
     .neighbour_read_entry (neighbour_read_entry),
     .mdio_entry_write     (mdio_entry_write),
     .mdio_entry_index     (mdio_entry_index),
+    .mdio_entry_reading   (mdio_entry_reading),
     .mdio_entry_data      (mdio_entry_data),
     .mdio_entry_read      (mdio_entry_read),
     .mdio_count           (mdio_count),
@@ -520,6 +522,7 @@ module bridge
       .phy_rst_n         (phy_rst_n[4 * side +: 4]),
       .entry_write       (mdio_entry_write[side]),
       .entry_index       (mdio_entry_index),
+      .entry_read        (mdio_entry_reading),
       .entry_write_data  (mdio_entry_data),
       .entry_read_data   (mdio_entry_read[side]),
       .entry_count       (mdio_count[side]),

@@ -39,10 +39,14 @@ module inject_source
   assign rounded  = ({1'b0, frame_word.data[11:0]} + 13'd3) >> 2;
   assign request  = state == INJECT_REQUEST;
 
-  // pass the start word on with its length only
+  // Pass the start word on with its length and the complete bit. The injection queue holds
+  // the whole frame before its start word is read, so the transmitter may start it early.
   always_comb begin
     word = frame_word;
-    if (frame_word.flags == FLAGS_START) word.data[31:12] = '0;
+    if (frame_word.flags == FLAGS_START) begin
+      word.data[31:12]              = '0;
+      word.data[START_COMPLETE_BIT] = 1'b1;
+    end
   end
 
   assign valid     = state == INJECT_SEND && frame_valid;

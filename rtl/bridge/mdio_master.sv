@@ -21,6 +21,7 @@ module mdio_master
   // write list
   input  logic         entry_write,
   input  logic [4:0]   entry_index,
+  input  logic         entry_read,
   input  mdio_entry_t  entry_write_data,
   output mdio_entry_t  entry_read_data,
   input  logic [5:0]   entry_count,
@@ -63,11 +64,14 @@ module mdio_master
   endfunction
 
   // Entries read back their default until written, so a core reset restores the
-  // default list without a loader that could meet an access after the release.
+  // default list without a loader that could meet an access after the release. The list
+  // has one read port, which a register read takes first and the replay otherwise.
   mdio_entry_t list_memory [32];
   logic [31:0] entry_written;
   logic [4:0]  replay_index;
-  mdio_entry_t replay_entry;
+  logic        replay_load;
+  logic [4:0]  list_index;
+  mdio_entry_t list_entry;
 
   always_ff @(posedge core_clk) begin
     if (entry_write) list_memory[entry_index] <= entry_write_data;
@@ -78,10 +82,6 @@ module mdio_master
     else if (entry_write) entry_written[entry_index] <= 1'b1;
   end
 
-  assign entry_read_data = entry_written[entry_index] ? list_memory[entry_index] :
-                                                        default_entry(entry_index);
-  assign replay_entry    = entry_written[replay_index] ? list_memory[replay_index] :
-                                                         default_entry(replay_index);
 
   // PHY reset pulse and the wait before the replay
   localparam int TIMER_W = $clog2(RESET_CYCLES + WAIT_CYCLES + 1);
@@ -105,8 +105,7 @@ module mdio_master
   assign replay_limit = entry_count > 6'd32 ? 6'd32 : entry_count;
 
   mdio_state_t state;
-  logic [63:0] shift_out;
-  logic [63:0] drive_mask;
+  logic [31:0] shift_out;
   logic [15:0] shift_in;
   logic [6:0]  bit_count;
   logic        frame_is_host;
@@ -116,9 +115,17 @@ module mdio_master
   mdio_entry_t host_q;
   logic [1:0]  mdio_in_sync;
 
-  function automatic logic [63:0] frame_bits(input logic read, input mdio_entry_t entry);
-    return {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, entry.phy, entry.register_address,
-            2'b10, entry.value};
+  // read the list for the register block, or for a replay frame when no register read waits
+  assign replay_load     = state == MDIO_IDLE && replay_running && !entry_read;
+  assign list_index      = entry_read ? entry_index : replay_index;
+  assign list_entry      = entry_written[list_index] ? list_memory[list_index] :
+                                                       default_entry(list_index);
+  assign entry_read_data = list_entry;
+
+  // The 32 preamble ones come from the bit count, so only the frame itself is shifted. A read
+  // stops driving after the start, opcode and both addresses, 18 bits before the end.
+  function automatic logic [31:0] frame_bits(input logic read, input mdio_entry_t entry);
+    return {2'b01, read ? 2'b10 : 2'b01, entry.phy, entry.register_address, 2'b10, entry.value};
   endfunction
 
   always_ff @(posedge core_clk or posedge core_por) begin
@@ -138,7 +145,6 @@ module mdio_master
       host_result     <= '0;
       state           <= MDIO_IDLE;
       shift_out       <= '1;
-      drive_mask      <= '0;
       shift_in        <= '0;
       bit_count       <= '0;
       frame_is_host   <= 1'b0;
@@ -182,9 +188,8 @@ module mdio_master
             if (entries_written >= replay_limit) begin
               replay_running <= 1'b0;
               replay_done    <= 1'b1;
-            end else begin
-              shift_out     <= frame_bits(1'b0, replay_entry);
-              drive_mask    <= '1;
+            end else if (replay_load) begin
+              shift_out     <= frame_bits(1'b0, list_entry);
               frame_is_host <= 1'b0;
               frame_is_read <= 1'b0;
               state         <= MDIO_START;
@@ -192,7 +197,6 @@ module mdio_master
           end else if (host_waiting) begin
             host_waiting  <= 1'b0;
             shift_out     <= frame_bits(host_read_q, host_q);
-            drive_mask    <= host_read_q ? {46'h3FFF_FFFF_FFFF, 18'd0} : '1;
             frame_is_host <= 1'b1;
             frame_is_read <= host_read_q;
             state         <= MDIO_START;
@@ -206,12 +210,10 @@ module mdio_master
 
         // drive the first bit a half period ahead of the first rising edge
         MDIO_START: if (mdc_tick) begin
-          mdio_out   <= shift_out[63];
-          mdio_oe    <= drive_mask[63];
-          shift_out  <= {shift_out[62:0], 1'b1};
-          drive_mask <= {drive_mask[62:0], 1'b0};
-          bit_count  <= 7'd64;
-          state      <= MDIO_FRAME;
+          mdio_out  <= 1'b1;
+          mdio_oe   <= 1'b1;
+          bit_count <= 7'd64;
+          state     <= MDIO_FRAME;
         end
 
         // raise MDC and sample, then lower it and drive the next bit
@@ -225,11 +227,12 @@ module mdio_master
             mdio_out  <= 1'b1;
             bit_count <= 7'd8;
             state     <= MDIO_GAP;
+          end else if (bit_count > 7'd32) begin
+            mdio_out <= 1'b1;
           end else begin
-            mdio_out   <= shift_out[63];
-            mdio_oe    <= drive_mask[63];
-            shift_out  <= {shift_out[62:0], 1'b1};
-            drive_mask <= {drive_mask[62:0], 1'b0};
+            mdio_out  <= shift_out[31];
+            mdio_oe   <= !frame_is_read || bit_count > 7'd18;
+            shift_out <= {shift_out[30:0], 1'b1};
           end
         end
 

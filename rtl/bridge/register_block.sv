@@ -46,7 +46,7 @@ module register_block
   input  logic                          bridge_malformed,
   input  logic                          bridge_reset,
 
-  // port statistics, read data two cycles after the address
+  // port statistics, read data two cycles after the address leaves the idle row
   output logic [2:0]                    stats_port,
   output logic [5:0]                    stats_offset,
   output logic                          stats_write,
@@ -73,6 +73,7 @@ module register_block
   // MDIO, index 0 left and 1 right
   output logic [1:0]                    mdio_entry_write,
   output logic [4:0]                    mdio_entry_index,
+  output logic                          mdio_entry_reading,
   output mdio_entry_t                   mdio_entry_data,
   input  mdio_entry_t [1:0]             mdio_entry_read,
   output logic [1:0][5:0]               mdio_count,
@@ -141,10 +142,16 @@ module register_block
     port_counter_zero = offset == 8'h60 || (port[2] && offset >= 8'h53 && offset <= 8'h56);
   end
 
-  assign stats_port       = port;
-  assign stats_offset     = offset[5:0];
+  // Present a counter address for the first cycle of its access only and hold the idle row
+  // (0x60 of port 0) otherwise, because the port statistics start a read when the address
+  // leaves that row.
+  logic stats_access;
+
+  assign stats_access     = phase == 3'd1 && port_block && port_counter && !port_counter_zero;
+  assign stats_port       = stats_access ? port : 3'd0;
+  assign stats_offset     = stats_access ? offset[5:0] : 6'h20;
   assign stats_write_data = data;
-  assign stats_write      = write_cycle && port_block && port_counter && !port_counter_zero;
+  assign stats_write      = stats_access && write;
 
   always_comb begin
     stats_clear = '0;
@@ -246,8 +253,18 @@ module register_block
 
   // ---------------------------------------------------------------- global counters
 
-  logic [GLOBAL_COUNTERS-1:0][31:0] counter;
-  logic [GLOBAL_COUNTERS-1:0][1:0]  counter_step;
+  // The counters live in distributed RAM. Each has a pending count of the events since its row
+  // was last updated, and one row is updated every cycle: the row of a counter access in its
+  // first cycle, otherwise the next row of a scan. An update takes the pending count and
+  // leaves the step of its own cycle behind, so an access sees the value before that step and
+  // a write ends with the written value plus that step.
+  logic [GLOBAL_COUNTERS-1:0][1:0] counter_step;
+  logic [GLOBAL_COUNTERS-1:0][5:0] pending;
+  logic [GLOBAL_COUNTERS-1:0]      counter_valid;
+  logic [31:0]                     counter_memory [32];
+  logic                            counter_access;
+  logic [4:0]                      scan_row;
+  logic [4:0]                      update_row;
 
   always_comb begin
     counter_step     = '0;
@@ -270,16 +287,59 @@ module register_block
     counter_step[16] = 2'(global_events.sweep_miss_internal) + 2'(global_events.sweep_miss_external);
   end
 
-  // A write meeting an increment stores the written value plus the increment.
+  // decode a counter access as it arrives, so its first cycle needs no address decode
+  always_ff @(posedge core_clk)
+    counter_access <= access_start && access_address[15:8] == 8'h01 &&
+                      access_address[7:0] < 8'(GLOBAL_COUNTERS);
+
+  assign update_row     = counter_access ? offset[4:0] : scan_row;
+
+  // step the scan over the counter rows
+  always_ff @(posedge core_clk) begin
+    if (core_rst || (!counter_access && scan_row == 5'(GLOBAL_COUNTERS - 1))) scan_row <= '0;
+    else if (!counter_access)                                                 scan_row <= scan_row + 1'b1;
+  end
+
+  // count events and restart the row being updated from its own step
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < GLOBAL_COUNTERS; index++) begin
-      if (core_rst)
-        counter[index] <= '0;
-      else if (write_cycle && counter_block && offset == 8'(index))
-        counter[index] <= data + 32'(counter_step[index]);
-      else
-        counter[index] <= counter[index] + 32'(counter_step[index]);
+      if (core_rst)                     pending[index] <= '0;
+      else if (update_row == 5'(index)) pending[index] <= 6'(counter_step[index]);
+      else                              pending[index] <= pending[index] + 6'(counter_step[index]);
     end
+  end
+
+  // read the row and its pending count, then add them a cycle later
+  logic        add_valid;
+  logic        add_write;
+  logic [4:0]  add_row;
+  logic [31:0] add_base;
+  logic [5:0]  add_pending;
+  logic        add_forward;
+  logic [31:0] add_sum;
+  logic [31:0] add_sum_last;
+  logic [31:0] base_value;
+
+  always_ff @(posedge core_clk) begin
+    add_valid   <= !core_rst;
+    add_write   <= counter_access && write;
+    add_row     <= update_row;
+    add_base    <= counter_valid[update_row] ? counter_memory[update_row] : '0;
+    add_pending <= pending[update_row];
+    add_forward <= add_valid && add_row == update_row;
+  end
+
+  assign base_value = add_forward ? add_sum_last : add_base;
+  assign add_sum    = add_write ? data : base_value + 32'(add_pending);
+
+  always_ff @(posedge core_clk) begin
+    add_sum_last <= add_sum;
+    if (add_valid) counter_memory[add_row] <= add_sum;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)       counter_valid <= '0;
+    else if (add_valid) counter_valid[add_row] <= 1'b1;
   end
 
   // ---------------------------------------------------------------- per-port registers
@@ -317,6 +377,151 @@ module register_block
     end
   end
 
+  // ---------------------------------------------------------------- register copy
+
+  // Keep a copy of every register that the host writes and reads back unchanged, so the read
+  // path needs no wide multiplexers. Rows 0 to 63 hold the per-port registers, rows 64 to 127
+  // the global settings, the table and neighbour arguments and the MDIO settings. A row that
+  // has not been written since its reset reads its reset value. The reset hold and the event
+  // mask rows are kept, like their registers.
+  localparam logic [127:0] KEPT_ROWS = (128'd1 << (64 + 5)) | (128'd1 << (64 + 13));
+
+  (* ram_style = "block" *)
+  logic [31:0]  register_copy [128];
+  logic [127:0] copied;
+  logic [6:0]   copy_row;
+  logic         copy_register;
+  logic [31:0]  copy_mask;
+  logic [31:0]  copy_default;
+  logic [6:0]   next_row;
+  logic         next_register;
+  logic [31:0]  next_mask;
+  logic [31:0]  next_default;
+  logic [2:0]   next_port;
+  logic [7:0]   next_offset;
+
+  // decode the copy row from the access as it arrives, to keep it off the access cycle
+  assign next_port   = access_address[10:8];
+  assign next_offset = access_address[7:0];
+
+  always_comb begin
+    next_row      = '0;
+    next_register = 1'b0;
+    next_mask     = '1;
+    next_default  = '0;
+
+    if (access_address[15:11] == 5'b00010) begin
+      next_row      = {1'b0, next_port, next_offset[2:0]};
+      next_register = next_offset < 8'h02 || (next_offset < 8'h05 && !next_port[2]) ||
+                      ((next_offset == 8'h05 || next_offset == 8'h06) && next_port[2]);
+      if (next_offset == 8'h00 || next_offset == 8'h05) next_mask = 32'h0000_FFFF;
+      if (next_offset == 8'h00) next_default = 32'h0000_0200;
+      if (next_offset == 8'h01) next_default = 32'(next_port);
+    end
+
+    if (access_address[15:8] == 8'h00) begin
+      next_row      = {2'b10, next_offset[4:0]};
+      next_register = next_offset == 8'h05 || next_offset == 8'h0D ||
+                      (next_offset >= 8'h10 && next_offset <= 8'h1B);
+      case (next_offset)
+        8'h05:         next_mask = 32'h0001_FF00;
+        8'h14, 8'h15:  next_mask = 32'h0000_00FF;
+        8'h18, 8'h19,
+        8'h1A:         next_mask = 32'h0000_07FF;
+        8'h1B:         next_mask = 32'h0000_000F;
+        default: ;
+      endcase
+      case (next_offset)
+        8'h14, 8'h15: next_default = 32'h0000_00E4;
+        8'h16:        next_default = 32'hFFFF_0400;
+        8'h17:        next_default = EPOCH_DEFAULT;
+        8'h18:        next_default = 32'd1860;
+        8'h19:        next_default = 32'd75;
+        8'h1A:        next_default = 32'd15;
+        8'h1B:        next_default = 32'd1;
+        default: ;
+      endcase
+    end
+
+    if (access_address[15:8] == 8'h20) begin
+      next_row      = {3'b110, next_offset[3:0]};
+      next_register = (next_offset >= 8'h02 && next_offset <= 8'h06) ||
+                      (next_offset >= 8'h08 && next_offset <= 8'h0A);
+      case (next_offset)
+        8'h03: next_mask = 32'h003F_FFFF;
+        8'h04: next_mask = 32'h000F_FFFF;
+        8'h05: next_mask = 32'h0000_3FFF;
+        8'h06: next_mask = 32'h0001_1FFF;
+        8'h0A: next_mask = 32'h03FF_FFFF;
+        default: ;
+      endcase
+    end
+
+    if (access_address[15:8] == 8'h30) begin
+      next_row      = {4'b1110, next_offset[2:0]};
+      next_register = next_offset >= 8'h01 && next_offset <= 8'h05;
+      case (next_offset)
+        8'h01: next_mask = 32'h0001_03FF;
+        8'h02: next_mask = 32'h8000_FFFF;
+        8'h04: next_mask = 32'h003F_FFFF;
+        default: ;
+      endcase
+    end
+
+    if (access_address[15:9] == 7'b0100_000) begin
+      next_row      = {4'b1111, access_address[8], next_offset[1:0]};
+      next_register = next_offset == 8'h00 || next_offset == 8'h03;
+      if (next_offset == 8'h00) begin
+        next_mask    = 32'h0000_003F;
+        next_default = 32'd12;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (access_start) begin
+      copy_row      <= next_row;
+      copy_register <= next_register;
+      copy_mask     <= next_mask;
+      copy_default  <= next_default;
+    end
+
+  always_ff @(posedge core_clk)
+    if (write_cycle && copy_register) register_copy[copy_row] <= data & copy_mask;
+
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por)                            copied <= '0;
+    else if (core_rst)                       copied <= copied & KEPT_ROWS;
+    else if (write_cycle && copy_register) copied[copy_row] <= 1'b1;
+  end
+
+  // take an MDIO list entry at the end of the access cycle and use it a cycle later
+  logic        list_read;
+  logic [31:0] list_value;
+
+  always_ff @(posedge core_clk) begin
+    list_read  <= phase == 3'd1 && mdio_block && offset[7:5] == 3'b001;
+    list_value <= {6'd0, mdio_entry_read[mdio_side]};
+  end
+
+  // Read the copy with the other registers of the access and use it a cycle later. A row not
+  // written since its reset gives way to its reset value one cycle after that.
+  logic        unwritten;
+  logic        copy_hit;
+  logic        copy_answer;
+  logic [6:0]  copy_row_q;
+  logic [31:0] copy_read;
+  logic [31:0] copy_fallback;
+
+  always_ff @(posedge core_clk) begin
+    copy_read     <= register_copy[copy_row];
+    copy_row_q    <= copy_row;
+    copy_hit      <= copy_register && phase == 3'd1;
+    if (phase == 3'd1) copy_fallback <= copy_default;
+    unwritten   <= !copied[copy_row_q];
+    copy_answer <= copy_hit;
+  end
+
   for (genvar index = 0; index < 4; index++) begin : g_port_config
     assign port_config[index]     = {port_mac_high[index], port_mac_low[index], port_gateway[index],
                                      sub_prefix[index], sub_mask[index], 48'd0};
@@ -330,7 +535,7 @@ module register_block
   logic [21:0]     table_int_port;
   logic [19:0]     table_ext_key;
   logic [13:0]     table_pointer;
-  logic [16:0]     table_location;
+  logic [13:0]     table_location;
   logic [89:0]     table_flip;
   logic            table_busy;
   logic            table_done;
@@ -383,7 +588,7 @@ module register_block
               table_command.ext_key.port  <= table_ext_key[15:0];
               table_command.ext_key.proto <= proto_t'(table_ext_key[17:16]);
               table_command.pointer       <= table_pointer;
-              table_command.bank          <= table_location[16];
+              table_command.bank          <= table_location[13];
               table_command.bucket        <= table_location[12:2];
               table_command.slot          <= table_location[1:0];
               table_command.flip          <= table_flip;
@@ -393,7 +598,7 @@ module register_block
           8'h03: table_int_port       <= data[21:0];
           8'h04: table_ext_key        <= data[19:0];
           8'h05: table_pointer        <= data[13:0];
-          8'h06: table_location       <= {data[16], 3'd0, data[12:0]};
+          8'h06: table_location       <= {data[16], data[12:0]};
           8'h08: table_flip[31:0]     <= data;
           8'h09: table_flip[63:32]    <= data;
           8'h0A: table_flip[89:64]    <= data[25:0];
@@ -405,17 +610,17 @@ module register_block
 
   // ---------------------------------------------------------------- neighbour table
 
-  logic [16:0]      neighbour_location;
-  logic [31:0]      neighbour_mac_high;
+  logic [10:0]      neighbour_location;
+  logic [16:0]      neighbour_mac_high;
   logic [31:0]      neighbour_mac_low;
   logic [21:0]      neighbour_tag;
   logic [31:0]      neighbour_address;
   logic             neighbour_read_next;
   neighbour_entry_t neighbour_result;
 
-  assign neighbour_bank  = neighbour_location[16];
+  assign neighbour_bank  = neighbour_location[10];
   assign neighbour_index = neighbour_location[9:0];
-  assign neighbour_entry = {neighbour_mac_high[31], neighbour_mac_high[15:0], neighbour_mac_low,
+  assign neighbour_entry = {neighbour_mac_high, neighbour_mac_low,
                             neighbour_tag};
   assign neighbour_write = write_cycle && neighbour_block && offset == 8'h00 && data[0];
   assign neighbour_read  = neighbour_read_next ||
@@ -437,8 +642,8 @@ module register_block
       if (neighbour_read_valid) neighbour_result <= neighbour_read_entry;
       if (write_cycle && neighbour_block) begin
         case (offset)
-          8'h01: neighbour_location <= {data[16], 6'd0, data[9:0]};
-          8'h02: neighbour_mac_high <= {data[31], 15'd0, data[15:0]};
+          8'h01: neighbour_location <= {data[16], data[9:0]};
+          8'h02: neighbour_mac_high <= {data[31], data[15:0]};
           8'h03: neighbour_mac_low  <= data;
           8'h04: neighbour_tag      <= data[21:0];
           8'h05: neighbour_address  <= data;
@@ -450,10 +655,14 @@ module register_block
 
   // ---------------------------------------------------------------- MDIO
 
-  logic [1:0][31:0] mdio_host_register;
   logic [1:0][31:0] mdio_replays;
 
   assign mdio_entry_index = offset[4:0];
+  // Tell the MDIO masters a cycle ahead that a list read comes, from the access as it arrives,
+  // to keep the address decode off the list read path.
+  always_ff @(posedge core_clk)
+    mdio_entry_reading <= access_start && access_address[15:9] == 7'b0100_000 &&
+                          access_address[7:5] == 3'b001;
   assign mdio_entry_data  = data[25:0];
 
   always_comb begin
@@ -474,13 +683,11 @@ module register_block
   always_ff @(posedge core_clk) begin
     for (int side = 0; side < 2; side++) begin
       if (core_rst) begin
-        mdio_count[side]         <= 6'd12;
-        mdio_host_register[side] <= '0;
-        mdio_replays[side]       <= '0;
+        mdio_count[side]   <= 6'd12;
+        mdio_replays[side] <= '0;
       end else begin
         if (write_cycle && mdio_block && mdio_side == side[0]) begin
-          if (offset == 8'h00) mdio_count[side]         <= data[5:0];
-          if (offset == 8'h03) mdio_host_register[side] <= data;
+          if (offset == 8'h00) mdio_count[side] <= data[5:0];
         end
         mdio_replays[side] <= ((write_cycle && mdio_block && mdio_side == side[0] && offset == 8'h05) ?
                                data : mdio_replays[side]) + 32'(mdio_replay_done[side]);
@@ -520,41 +727,27 @@ module register_block
         8'h01: block_value[0] = {16'd1, 8'd0, 8'(GRADE)};
         8'h02: block_value[0] = 32'(CORE_KHZ);
         8'h04: block_value[0] = '0;
-        8'h05: block_value[0] = {15'd0, reset_hold, 8'd0};
         8'h06: block_value[0] = {unit_status.isolated, 7'd0, unit_status.tx_in_reset,
                              unit_status.rx_in_reset, 5'd0, injection_queue_full,
                              exception_queue_full, unit_status.table_sweep};
         8'h07: block_value[0] = core_reset_count;
         8'h08: block_value[0] = {24'd0, phy_reset_low};
         8'h0C: block_value[0] = event_status;
-        8'h0D: block_value[0] = event_mask;
-        8'h10, 8'h11, 8'h12, 8'h13: block_value[0] = ext_addr[offset[1:0]];
-        8'h14: block_value[0] = {24'd0, sub_addr_index};
-        8'h15: block_value[0] = {24'd0, addr_owner};
-        8'h16: block_value[0] = port_range;
-        8'h17: block_value[0] = epoch_length;
-        8'h18: block_value[0] = {21'd0, timeout_tcp};
-        8'h19: block_value[0] = {21'd0, timeout_udp};
-        8'h1A: block_value[0] = {21'd0, timeout_icmp};
-        8'h1B: block_value[0] = {28'd0, rejoin_windows};
+        8'h05, 8'h0D, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A,
+        8'h1B: ;
         default: block_mapped[0] = 1'b0;
       endcase
     end
     // global counters
     begin
-      if (offset < 8'(GLOBAL_COUNTERS)) block_value[1] = counter[offset[4:0]];
-      else                              block_mapped[1] = 1'b0;
+      if (offset >= 8'(GLOBAL_COUNTERS)) block_mapped[1] = 1'b0;
     end
     // per-port registers
     begin
       case (offset)
-        8'h00: block_value[2] = {16'd0, port_mac_high[port]};
-        8'h01: block_value[2] = port_mac_low[port];
-        8'h02: if (!port[2]) block_value[2] = port_gateway[port[1:0]];  else block_mapped[2] = 1'b0;
-        8'h03: if (!port[2]) block_value[2] = sub_prefix[port[1:0]];    else block_mapped[2] = 1'b0;
-        8'h04: if (!port[2]) block_value[2] = sub_mask[port[1:0]];      else block_mapped[2] = 1'b0;
-        8'h05: if (port[2])  block_value[2] = {16'd0, next_hop_high[port[1:0]]}; else block_mapped[2] = 1'b0;
-        8'h06: if (port[2])  block_value[2] = next_hop_low[port[1:0]];  else block_mapped[2] = 1'b0;
+        8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06: begin
+          if (!copy_register) block_mapped[2] = 1'b0;
+        end
         8'h08: block_value[2] = {29'd0, egress_ready[port], rx_in_reset[port], isolated[port]};
         8'h0F: block_value[2] = '0;
         default: begin
@@ -570,14 +763,7 @@ module register_block
         8'h01: block_value[3] = {11'd0, table_result.moves_external, 3'd0, table_result.moves_internal,
                              table_rejected, table_result.not_found, table_result.fail,
                              table_result.result, table_done, table_busy};
-        8'h02: block_value[3] = table_int_addr;
-        8'h03: block_value[3] = {10'd0, table_int_port};
-        8'h04: block_value[3] = {12'd0, table_ext_key};
-        8'h05: block_value[3] = {18'd0, table_pointer};
-        8'h06: block_value[3] = {15'd0, table_location};
-        8'h08: block_value[3] = table_flip[31:0];
-        8'h09: block_value[3] = table_flip[63:32];
-        8'h0A: block_value[3] = {6'd0, table_flip[89:64]};
+        8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A: ;
         8'h10: block_value[3] = {18'd0, table_result.pointer};
         8'h11: block_value[3] = table_result.record[31:0];
         8'h12: block_value[3] = table_result.record[63:32];
@@ -596,11 +782,7 @@ module register_block
     begin
       case (offset)
         8'h00: block_value[4] = '0;
-        8'h01: block_value[4] = {15'd0, neighbour_location};
-        8'h02: block_value[4] = neighbour_mac_high;
-        8'h03: block_value[4] = neighbour_mac_low;
-        8'h04: block_value[4] = {10'd0, neighbour_tag};
-        8'h05: block_value[4] = neighbour_address;
+        8'h01, 8'h02, 8'h03, 8'h04, 8'h05: ;
         8'h06: block_value[4] = {6'd0, h3_tables_pkg::neighbour_index(1'b1, neighbour_address), 6'd0,
                              h3_tables_pkg::neighbour_index(1'b0, neighbour_address)};
         8'h08: block_value[4] = {neighbour_result.valid, 15'd0, neighbour_result.mac[47:32]};
@@ -612,17 +794,14 @@ module register_block
     // MDIO
     begin
       case (offset)
-        8'h00: block_value[5] = {26'd0, mdio_count[mdio_side]};
+        8'h00: ;
         8'h01: block_value[5] = {18'd0, mdio_entries_written[mdio_side], 6'd0,
                              mdio_replay_pending[mdio_side], mdio_replay_running[mdio_side]};
         8'h02: block_value[5] = '0;
-        8'h03: block_value[5] = mdio_host_register[mdio_side];
+        8'h03: ;
         8'h04: block_value[5] = {15'd0, mdio_host_running[mdio_side], mdio_host_result[mdio_side]};
         8'h05: block_value[5] = mdio_replays[mdio_side];
-        default: begin
-          if (offset[7:5] == 3'b001) block_value[5] = {6'd0, mdio_entry_read[mdio_side]};
-          else                       block_mapped[5] = 1'b0;
-        end
+        default: if (offset[7:5] != 3'b001) block_mapped[5] = 1'b0;
       endcase
     end
   end
@@ -664,14 +843,18 @@ module register_block
         captured_mapped <= 1'b0;
         for (int block = 0; block < 6; block++)
           if (block_select_q[block]) begin
-            captured        <= block_value_q[block];
+            captured        <= block != 1 ? block_value_q[block] : block_mapped_q[1] ? add_sum : '0;
             captured_mapped <= block_mapped_q[block];
           end
+        if (copy_hit)  captured <= copy_read;
+        if (list_read) captured <= list_value;
       end
 
       if (phase == 3'd3) begin
         access_done      <= 1'b1;
-        access_read_data <= active_stats ? stats_read_data : captured;
+        if (active_stats)                  access_read_data <= stats_read_data;
+        else if (copy_answer && unwritten) access_read_data <= copy_fallback;
+        else                               access_read_data <= captured;
         if (captured_mapped) access_status <= REG_OK;
         else                 access_status <= REG_UNMAPPED;
       end

@@ -2,6 +2,15 @@
 
 `timescale 1ns / 1ps
 
+// The model keeps its byte and message queues in the top-level scoreboard package, where the
+// top-level tests read them. The bridge testbench builds it with FIFO_HOST_OWN_QUEUES defined,
+// which gives the model queues of its own and leaves that package out.
+`ifdef FIFO_HOST_OWN_QUEUES
+  `define HOST_QUEUE(name) name
+`else
+  `define HOST_QUEUE(name) top_tb_pkg::host_``name
+`endif
+
 module ft245_host #(
   parameter real HALF_PERIOD = 8.333
 ) (
@@ -15,16 +24,16 @@ module ft245_host #(
   input  logic       usb_siwu_n
 );
 
-  // host to device bytes, and what the device sent
-  logic [7:0] to_device [$];
   logic [7:0] chip_data;
   int         bytes_read;
   int         bytes_written;
   int         refused;
   int         flushes;
-  int         errors;
 
-  // parsed messages from the device
+`ifdef FIFO_HOST_OWN_QUEUES
+  // host to device bytes, and the parsed messages from the device
+  logic [7:0]  to_device [$];
+  int          errors;
   logic [7:0]  response_tag [$];
   logic [7:0]  response_status [$];
   logic [15:0] response_address [$];
@@ -34,6 +43,7 @@ module ft245_host #(
   logic [7:0]  exception_reason [$];
   int          exception_length [$];
   logic [7:0]  exception_bytes [$];
+`endif
 
   // clock that can stop
   bit clock_running = 1'b1;
@@ -44,8 +54,17 @@ module ft245_host #(
     if (clock_running) usb_clkout = ~usb_clkout;
   end
 
-  // the chip drives the bus while OE# is low
-  assign #2 usb_d = usb_oe_n ? 8'bz : chip_data;
+  // The chip drives the bus 2 ns after OE# falls. The delay sits on flops rather than on the
+  // tristate assignment, which Verilator does not accept.
+  logic       chip_driving;
+  logic [7:0] chip_bus;
+
+  always @(usb_oe_n, chip_data) begin
+    chip_driving <= #2 !usb_oe_n;
+    chip_bus     <= #2 chip_data;
+  end
+
+  assign usb_d = chip_driving ? chip_bus : 8'bz;
 
   // TXE# throttling: when enabled, the chip's buffer fills at random for 2 to 6 cycles
   bit  throttle;
@@ -54,34 +73,38 @@ module ft245_host #(
   initial begin
     usb_rxf_n   = 1'b1;
     usb_txe_n   = 1'b0;
-    chip_data   = 8'h00;
-    throttle    = 1'b0;
-    busy_cycles = 0;
-    bytes_read  = 0;
+    chip_data     = 8'h00;
+    chip_driving  = 1'b0;
+    chip_bus      = 8'h00;
+    throttle      = 1'b0;
+    busy_cycles   = 0;
+    bytes_read    = 0;
     bytes_written = 0;
-    refused     = 0;
-    flushes     = 0;
-    errors      = 0;
+    refused       = 0;
+    flushes       = 0;
+`ifdef FIFO_HOST_OWN_QUEUES
+    errors        = 0;
+`endif
   end
 
   always @(posedge usb_clkout) begin
     // check the bus turn-around
     if (!usb_oe_n && !usb_wr_n) begin
       $display("%t ft245_host: ERROR WR# low while OE# low", $time);
-      errors++;
+      `HOST_QUEUE(errors)++;
     end
     if (!usb_oe_n && (^usb_d === 1'bx)) begin
       $display("%t ft245_host: ERROR bus contention or undriven bus while OE# low", $time);
-      errors++;
+      `HOST_QUEUE(errors)++;
     end
     if (!usb_rd_n && usb_oe_n) begin
       $display("%t ft245_host: ERROR RD# low without OE#", $time);
-      errors++;
+      `HOST_QUEUE(errors)++;
     end
 
     // transfers use the pin values before the edge
     if (!usb_rd_n && !usb_rxf_n) begin
-      void'(to_device.pop_front());
+      void'(`HOST_QUEUE(to_device).pop_front());
       bytes_read++;
     end
     if (!usb_wr_n && !usb_txe_n) begin
@@ -96,8 +119,8 @@ module ft245_host #(
     if (throttle && busy_cycles == 0 && ($urandom % 23) == 0) busy_cycles = 2 + $urandom % 5;
     usb_txe_n <= #1 busy_cycles != 0;
     if (busy_cycles != 0) busy_cycles--;
-    usb_rxf_n <= #1 to_device.size() == 0;
-    chip_data <= #1 to_device.size() != 0 ? to_device[0] : 8'h00;
+    usb_rxf_n <= #1 `HOST_QUEUE(to_device).size() == 0;
+    chip_data <= #1 `HOST_QUEUE(to_device).size() != 0 ? `HOST_QUEUE(to_device)[0] : 8'h00;
   end
 
   // ---------------------------------------------------------------- receive parser
@@ -121,7 +144,7 @@ module ft245_host #(
           8'h83: begin parse_count = 4; parse_state = 1; end
           default: begin
             $display("%t ft245_host: ERROR unknown message type %h", $time, value);
-            errors++;
+            `HOST_QUEUE(errors)++;
           end
         endcase
       end
@@ -132,42 +155,59 @@ module ft245_host #(
           parse_state = 0;
           case (parse_type)
             8'h81: begin
-              response_tag.push_back(parse_fields[63:56]);
-              response_status.push_back(parse_fields[55:48]);
-              response_address.push_back(parse_fields[47:32]);
-              response_data.push_back(parse_fields[31:0]);
+              `HOST_QUEUE(response_tag).push_back(parse_fields[63:56]);
+              `HOST_QUEUE(response_status).push_back(parse_fields[55:48]);
+              `HOST_QUEUE(response_address).push_back(parse_fields[47:32]);
+              `HOST_QUEUE(response_data).push_back(parse_fields[31:0]);
             end
-            8'h83: event_values.push_back(parse_fields[31:0]);
+            8'h83: `HOST_QUEUE(event_values).push_back(parse_fields[31:0]);
             default: begin
-              exception_port.push_back(parse_fields[31:24]);
-              exception_reason.push_back(parse_fields[23:16]);
+              `HOST_QUEUE(exception_port).push_back(parse_fields[31:24]);
+              `HOST_QUEUE(exception_reason).push_back(parse_fields[23:16]);
               frame_left = parse_fields[15:0];
-              exception_length.push_back(frame_left);
+              `HOST_QUEUE(exception_length).push_back(frame_left);
               if (frame_left != 0) parse_state = 2;
             end
           endcase
         end
       end
       default: begin
-        exception_bytes.push_back(value);
+        `HOST_QUEUE(exception_bytes).push_back(value);
         frame_left--;
         if (frame_left == 0) parse_state = 0;
       end
     endcase
   endtask
 
+`ifndef FIFO_HOST_OWN_QUEUES
+  // forget a response cut by a bridge reset, when a top-level test asks for it
+  int flushes_done;
+
+  initial flushes_done = 0;
+
+  always @(posedge usb_clkout)
+    if (top_tb_pkg::host_flushes != flushes_done) begin
+      flushes_done = top_tb_pkg::host_flushes;
+      parse_state  = 0;
+      top_tb_pkg::host_response_tag.delete();
+      top_tb_pkg::host_response_status.delete();
+      top_tb_pkg::host_response_address.delete();
+      top_tb_pkg::host_response_data.delete();
+    end
+`endif
+
   // drop what was received so far, after the device was reset mid-message
   task automatic flush_receiver();
     parse_state = 0;
-    response_tag.delete();
-    response_status.delete();
-    response_address.delete();
-    response_data.delete();
-    event_values.delete();
-    exception_port.delete();
-    exception_reason.delete();
-    exception_length.delete();
-    exception_bytes.delete();
+    `HOST_QUEUE(response_tag).delete();
+    `HOST_QUEUE(response_status).delete();
+    `HOST_QUEUE(response_address).delete();
+    `HOST_QUEUE(response_data).delete();
+    `HOST_QUEUE(event_values).delete();
+    `HOST_QUEUE(exception_port).delete();
+    `HOST_QUEUE(exception_reason).delete();
+    `HOST_QUEUE(exception_length).delete();
+    `HOST_QUEUE(exception_bytes).delete();
   endtask
 
   // ---------------------------------------------------------------- host tasks
@@ -175,31 +215,32 @@ module ft245_host #(
   logic [7:0] next_tag = 8'h10;
 
   task automatic send_byte(input logic [7:0] value);
-    to_device.push_back(value);
+    `HOST_QUEUE(to_device).push_back(value);
   endtask
 
   task automatic wait_response(input logic [7:0] tag, output logic [31:0] data,
                                output logic [7:0] status, input int timeout_ns);
     int waited;
     waited = 0;
-    while (response_tag.size() == 0 && waited < timeout_ns) begin
+    while (`HOST_QUEUE(response_tag).size() == 0 && waited < timeout_ns) begin
       #10;
       waited += 10;
     end
-    if (response_tag.size() == 0) begin
+    if (`HOST_QUEUE(response_tag).size() == 0) begin
       $display("%t ft245_host: ERROR no response for tag %h", $time, tag);
-      errors++;
+      `HOST_QUEUE(errors)++;
       data   = 'x;
       status = 8'hFF;
     end else begin
-      if (response_tag[0] !== tag) begin
-        $display("%t ft245_host: ERROR response tag %h, expected %h", $time, response_tag[0], tag);
-        errors++;
+      if (`HOST_QUEUE(response_tag)[0] !== tag) begin
+        $display("%t ft245_host: ERROR response tag %h, expected %h", $time,
+                 `HOST_QUEUE(response_tag)[0], tag);
+        `HOST_QUEUE(errors)++;
       end
-      data   = response_data.pop_front();
-      status = response_status.pop_front();
-      void'(response_tag.pop_front());
-      void'(response_address.pop_front());
+      data   = `HOST_QUEUE(response_data).pop_front();
+      status = `HOST_QUEUE(response_status).pop_front();
+      void'(`HOST_QUEUE(response_tag).pop_front());
+      void'(`HOST_QUEUE(response_address).pop_front());
     end
   endtask
 
@@ -242,28 +283,30 @@ module ft245_host #(
   task automatic wait_exception(input int timeout_ns, output bit found);
     int waited;
     waited = 0;
-    while (exception_length.size() == 0 && waited < timeout_ns) begin
+    while (`HOST_QUEUE(exception_length).size() == 0 && waited < timeout_ns) begin
       #10;
       waited += 10;
     end
     // wait for its bytes as well
-    while (exception_length.size() != 0 && exception_bytes.size() < exception_length[0] &&
+    while (`HOST_QUEUE(exception_length).size() != 0 &&
+           `HOST_QUEUE(exception_bytes).size() < `HOST_QUEUE(exception_length)[0] &&
            waited < timeout_ns) begin
       #10;
       waited += 10;
     end
-    found = exception_length.size() != 0 && exception_bytes.size() >= exception_length[0];
+    found = `HOST_QUEUE(exception_length).size() != 0 &&
+            `HOST_QUEUE(exception_bytes).size() >= `HOST_QUEUE(exception_length)[0];
   endtask
 
   task automatic wait_event(input int timeout_ns, output bit found, output logic [31:0] value);
     int waited;
     waited = 0;
-    while (event_values.size() == 0 && waited < timeout_ns) begin
+    while (`HOST_QUEUE(event_values).size() == 0 && waited < timeout_ns) begin
       #10;
       waited += 10;
     end
-    found = event_values.size() != 0;
-    value = found ? event_values.pop_front() : '0;
+    found = `HOST_QUEUE(event_values).size() != 0;
+    value = found ? `HOST_QUEUE(event_values).pop_front() : '0;
   endtask
 
   task automatic stop_clock();
@@ -277,10 +320,12 @@ module ft245_host #(
   task automatic wait_idle(input int timeout_ns);
     int waited;
     waited = 0;
-    while (to_device.size() != 0 && waited < timeout_ns) begin
+    while (`HOST_QUEUE(to_device).size() != 0 && waited < timeout_ns) begin
       #10;
       waited += 10;
     end
   endtask
 
 endmodule
+
+`undef HOST_QUEUE

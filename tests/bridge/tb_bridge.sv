@@ -460,7 +460,7 @@ module tb_bridge;
     words = (length + 3) / 4 + 2;
     if (injected.size() < first + words) return 1'b0;
     word = injected[first];
-    same = word[35:32] == FLAGS_START && word[31:0] == 32'(length);
+    same = word[35:32] == FLAGS_START && word[31:0] == (32'(length) | 32'(1 << START_COMPLETE_BIT));
     for (int i = 0; i < length; i++) begin
       word = injected[first + 1 + i / 4];
       same &= word[35:32] == FLAGS_DATA && word[31 - 8 * (i % 4) -: 8] == 8'(seed + i * 7);
@@ -619,7 +619,9 @@ module tb_bridge;
       logic [35:0] last_word;
       first_word = injected[0];
       last_word  = injected[17];
-      check(first_word[35:32] == FLAGS_START && first_word[31:0] == 32'd64, "start word with length 64 only");
+      check(first_word[35:32] == FLAGS_START && first_word[31:0] == (32'd64 | 32'(1 << START_COMPLETE_BIT)),
+            "start word with length 64 and the complete bit only");
+      check(first_word[START_COMPLETE_BIT], "injected start word carries START_COMPLETE_BIT");
       same = 1'b1;
       for (int i = 0; i < 64; i++) begin
         logic [35:0] word;

@@ -9,6 +9,7 @@ module port_statistics_tb;
 
   localparam int FRAME_CYCLES = 17;
   localparam int FRAME_EVENTS = 8;
+  localparam int BURST_INDEX  = 'h0B;
 
   logic             core_clk    = 1'b0;
   logic             core_rst    = 1'b1;
@@ -36,9 +37,11 @@ module port_statistics_tb;
 
   // probe the pending-count checks of every port
   logic [7:0] overflow;
+  int         peak [8];
 
   for (genvar port = 0; port < 8; port++) begin : g_probe
     assign overflow[port] = dut.g_port[port].counters.pending_overflow;
+    assign peak[port]     = dut.g_port[port].counters.pending_peak;
   end
 
   function automatic bit used(input int port, input int index);
@@ -66,6 +69,9 @@ module port_statistics_tb;
   bit  reset_request;
   int  reset_length;
   bit  overdrive;
+  int  burst_size;
+  bit  burst_active;
+  bit  burst_all;
 
   // ---------------------------------------------------------------- stimulus
 
@@ -84,6 +90,9 @@ module port_statistics_tb;
   int          reset_left;
   int          readback_index;
   int          overdrive_left;
+  int          burst_tokens;
+  int          burst_refill;
+  int          burst_hold;
 
   function automatic int pick(input int low, input int high);
     pick = low + int'($urandom % (high - low + 1));
@@ -157,7 +166,10 @@ module port_statistics_tb;
     end else begin
       core_rst <= 1'b0;
 
-      // issue an access, the address holds until the next one
+      // Issue an access, and park the address on the unused row 0x60 of port 0 otherwise, as
+      // the register block does, because a read starts when the address leaves that row.
+      read_port   <= '0;
+      read_offset <= 6'h20;
       if (cycle == next_access) begin
         access_now  <= next_kind;
         read_port   <= next_port;
@@ -197,6 +209,26 @@ module port_statistics_tb;
         end else begin
           frame_timer[port] = frame_timer[port] - 1;
         end
+      end
+    end
+
+    // Free descriptors on consecutive cycles, as a lane does behind a frame that waits for its
+    // sink. A lane holds 16 descriptors and gains one per frame, so the burst source keeps 16
+    // tokens, gains one every 17 cycles, holds them for a while and then spends one a cycle.
+    if (burst_active) begin
+      if (burst_refill == 0) begin
+        burst_refill = FRAME_CYCLES - 1;
+        if (burst_tokens < burst_size) burst_tokens = burst_tokens + 1;
+      end else begin
+        burst_refill = burst_refill - 1;
+      end
+      if (burst_hold > 0) begin
+        burst_hold = burst_hold - 1;
+      end else if (burst_tokens > 0) begin
+        burst_tokens = burst_tokens - 1;
+        for (int port = 0; port < 8; port++)
+          if (port == 0 || burst_all) schedule(port, BURST_INDEX, 0);
+        if (burst_tokens == 0 && pick(0, 3) == 0) burst_hold = pick(FRAME_CYCLES * burst_size, 600);
       end
     end
 
@@ -318,6 +350,12 @@ module port_statistics_tb;
     readback       = 1'b0;
     readback_done  = 1'b0;
     overdrive_left = 0;
+    if (!$value$plusargs("burst=%d", burst_size)) burst_size = 16;
+    burst_active   = 1'b0;
+    burst_all      = 1'b0;
+    burst_tokens   = 0;
+    burst_refill   = 0;
+    burst_hold     = 0;
     frame_mode     = 0;
     hot_percent    = 0;
     gap_min        = 4;
@@ -390,6 +428,38 @@ module port_statistics_tb;
     wait_cycles(100000);
     finish_test("mixed_long");
 
+    // Burst on one counter of port 0 while every port carries frames at the worst rate, with
+    // accesses spaced as the FIFO bridge spaces them. The frames leave the burst counter out.
+    $display("test burst_one_counter: running (%0d events a burst)", burst_size);
+    set_mix(4, 1, 0, 1, 0);
+    gap_min     = 12;
+    gap_max     = 40;
+    hot_percent = 100;
+    for (int port = 0; port < 8; port++) hot[port][BURST_INDEX] = 1'b0;
+    frame_mode   = 1;
+    burst_tokens = burst_size;
+    burst_hold   = 0;
+    burst_active = 1'b1;
+    wait_cycles(30000);
+    burst_active = 1'b0;
+    finish_test("burst_one_counter");
+
+    $display("test burst_all_ports: running (%0d events a burst)", burst_size);
+    frame_mode   = 1;
+    burst_all    = 1'b1;
+    burst_tokens = burst_size;
+    burst_hold   = 0;
+    burst_active = 1'b1;
+    wait_cycles(30000);
+    burst_active = 1'b0;
+    finish_test("burst_all_ports");
+
+    begin
+      int highest;
+      highest = 0;
+      for (int port = 0; port < 8; port++) if (peak[port] > highest) highest = peak[port];
+      $display("port_statistics_tb: largest pending count %0d", highest);
+    end
     if (overflow == '0) begin
       passed = passed + 1;
       $display("test pending_bound: PASS");

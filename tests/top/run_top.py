@@ -66,7 +66,7 @@ TB_FILES = [
     "tests/top/rgmii_phy_model.sv",
     "tests/top/mdio_phy_model.sv",
     "tests/top/gray_checks.sv",
-    "tests/top/fifo_host_model.sv",
+    "tests/bridge/ft245_host.sv",
 ]
 
 INCLUDES = ["tests/top/top_probes.svh"]
@@ -257,7 +257,7 @@ def run_tests(build_root, tests, grades, limit, extra, jobs):
 
 def run_selftest(build_root):
     files = ["rtl/pkg/cgnat_pkg.sv"] + [name for name in TB_FILES if "test_pkg" not in name
-                                        and "fifo_host" not in name] + ["tests/top/tb_top_selftest.sv"]
+                                        and "ft245_host" not in name] + ["tests/top/tb_top_selftest.sv"]
     files = [name for name in files if name != "tests/top/gray_checks.sv"]
     files.append("tests/top/gray_checks.sv")
     build_dir = os.path.join(build_root, "selftest")

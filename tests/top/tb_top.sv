@@ -80,7 +80,7 @@ module tb_top;
     );
   end
 
-  fifo_host_model host (
+  ft245_host host (
     .usb_clkout (usb_clkout),
     .usb_d      (usb_d),
     .usb_rxf_n  (usb_rxf_n),

@@ -59,3 +59,71 @@ previous address, and an MDIO host access that took the previous command).
 - Icarus 13 gives a wrong `$countones` of an expression, so the Gray checks inside
   `gray_pointer_source` print false errors in the bridge test log. The testbench has its own Gray
   check of all four queue codes, which passed.
+
+## Register file in RAM (uncommitted tree, 2026-12-21 14:40)
+
+`make bridge-ooc` now places the bridge on both grades: `core_clk` at 125 MHz on grade 8 and
+100 MHz on grade 7, `usb_clkout` at 80 MHz on both, `nextpnr-ecp5 --85k --package CABGA381
+--out-of-context --placer static --seed 1`. The target runs both grades even when the first
+misses. The committed RTL was run the same way on an export of HEAD (176d30b).
+
+Most of the bridge was the register block (about 4,600 cells). Its 17 global counters were 32-bit
+registers with two adders each, and every readable register fed a 32-bit multiplexer. The global
+counters now sit in a 32 x 32 distributed RAM with a 6-bit pending count each, and one row is
+updated every cycle, the row of a counter access first. Every register that the host writes and
+reads back unchanged (per-port settings, global settings, table and neighbour arguments, MDIO
+settings) has a copy in the bridge's fourth block RAM, and a row not written since its reset reads
+its reset value. The MDIO masters build the 32 preamble ones from the bit count instead of
+shifting 64 bits, and share one list read port between the register read and the replay. The
+register block announces counter and list accesses a cycle ahead, from the access as it arrives,
+and takes the unwritten-row decision a cycle later, which moved the last long paths off
+`core_clk`.
+
+```
+make bridge-ooc, grade 8:
+Info: Max frequency for clock 'usb_clkout': 129.89 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock   'core_clk': 127.53 MHz (PASS at 125.00 MHz)
+Info:         TRELLIS_COMB:    5603/  83640     6%
+grade 7:
+Info: Max frequency for clock 'usb_clkout': 116.71 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock   'core_clk': 107.53 MHz (PASS at 100.00 MHz)
+bridge-ooc: both grades meet their clocks
+```
+
+| Figure | Committed RTL (HEAD 176d30b) | Uncommitted tree |
+|---|---|---|
+| TRELLIS_COMB | 8,237 | 5,603 |
+| TRELLIS_FF | 4,814 | 4,550 |
+| TRELLIS_RAMW | 78 | 66 |
+| DP16KD | 3 | 4 |
+| `core_clk` grade 8, target 125 MHz | 117.44 MHz, fail | 127.53 MHz, pass |
+| `usb_clkout` grade 8, target 80 MHz | 136.00 MHz, pass | 129.89 MHz, pass |
+| `core_clk` grade 7, target 100 MHz | 105.09 MHz, pass | 107.53 MHz, pass |
+| `usb_clkout` grade 7, target 80 MHz | 122.47 MHz, pass | 116.71 MHz, pass |
+
+The grade-8 core clock went from 95 MHz to 128 MHz over four runs, by moving the address decodes of
+the counter, list and copy accesses to the cycle in which the access arrives. The 4,500-cell bar is
+not met. Before packing nextpnr counts about 3,700 logic LUTs, 1,070 carry LUTs and 396 LUTs of
+distributed RAM (66 TRELLIS_DPR16X4 at six each), and packing adds about 400 feed-through LUTs for
+flip-flops. By synthesis with the hierarchy kept, the register block still takes about 1,830 LUT4
+and 157 CCU2C (the counter engine about 530 cells, the table, neighbour and global status
+multiplexers about 550), the two MDIO masters about 340 LUT4 each, the message parser and builder
+about 480, and the two queues about 380 LUT4 and 170 CCU2C. The next steps would be the MDIO lists,
+the pending counts of the global counters (LFSR counts as in the port statistics), and the carry
+chains of the queue pointers.
+
+`make bridge-test` passes 105 of 105, one more than before: the injected start word now carries
+`START_COMPLETE_BIT`, and the two checks that expected bits 31:12 clear now expect bit 20 set. On
+the committed `inject_source.sv` the new checks fail (5 failures). The bridge testbench and the
+top-level testbench now share `tests/bridge/ft245_host.sv`, which keeps its queues in the
+top-level scoreboard package unless `FIFO_HOST_OWN_QUEUES` is defined, as `mk/bridge.mk` does for
+Icarus. Its chip drives the bus 2 ns after OE# falls through delayed flops, which Verilator accepts.
+
+`make top-test` on the final tree (14:51) passes 14 of 16 tests. Smoke fails on both grades in its
+phase 3 on an assertion in `descriptor_queue.sv`, a lane file that was being changed in the same
+tree. Its phase 2 reads every
+port counter and global counter through the bridge and the real port statistics, with 0
+mismatches. A copy of the same tree with the statistics, bridge and host-model files of HEAD fails
+smoke on grade 8 with the same assertion, so the failure does not come from this change.
+
+Not checked: other seeds, the pins (as before), and the whole design's cell count with this unit.

@@ -108,3 +108,58 @@ seed 1. The area is not met either. A port takes about 630 LUT4 and 32 LUT RAM c
 about 500 LUTs for policy and statistics together. Six 64:1 multiplexers (pending count, event
 and stale flag) take roughly 250 LUT4 of that, and the LUT RAM read needs 96 more for its
 4:1 bank select. Hold was not checked, because these logs contain no hold analysis.
+
+## Counters in block RAM (uncommitted tree, 2026-12-21 14:10)
+
+The unit was rebuilt to meet the 2,500-cell bar. All 512 counter rows now sit in two DP16KD (a
+40-bit row holds the value and the clear epoch of its port), and one row is read, added to and
+written back every cycle, the row of a register access in its own cycle and otherwise the next row
+of a scan over the 376 rows of the subscriber offset set. The pending count of each counter is a
+6-bit XNOR LFSR with taps on its first and last bit, so only its bit 0 needs a LUT and a drain
+restarts it from the event of the drain cycle instead of losing that event. A drained state goes
+to six flip-flops that every other counter holds at zero through their synchronous reset, so the
+states merge through a plain OR tree. A clear steps the port's epoch, and a row with an older epoch
+reads as zero. The read protocol changed with it: the register block now presents a counter
+address for one cycle and parks on row 0x60 of port 0 otherwise, and a read starts when the address
+leaves that row. The port list of `port_statistics` is unchanged. The description and the pending
+bound (43 of 62 for a lane that frees 16 frames in a row) are in the registers document.
+
+The first version reached 2,735 cells and 67.6 MHz. The AND-OR merge of the pending states cost
+about 0.7 LUT a bit, and an index expression (`7 * offset`) became a multiplier in the scan. The
+held-state flip-flops, a table written with constant indices and a count conversion split into
+four 16-entry tables brought it to 2,178 cells and 117 MHz on grade 8. The epoch check and the
+forwarding choice in front of the adder were then moved a cycle earlier.
+
+```
+make stats-timing, grade 8 (seed 1):
+Info:         TRELLIS_COMB:    2159/  83640     2%
+Info: Max frequency for clock 'core_clk': 129.35 MHz (PASS at 125.00 MHz)
+grade 7:
+Info: Max frequency for clock 'core_clk': 112.13 MHz (PASS at 100.00 MHz)
+```
+
+| Figure | Committed RTL (HEAD 176d30b) | Uncommitted tree |
+|---|---|---|
+| TRELLIS_COMB | 7,042 | 2,159 |
+| TRELLIS_FF | 3,267 | 5,004 |
+| DP16KD | 0 (256 TRELLIS_DPR16X4) | 2 |
+| Fmax grade 8, target 125 MHz | 98.73 MHz, fail | 129.35 MHz, pass |
+| Fmax grade 7, target 100 MHz | 84.79 MHz, fail | 112.13 MHz, pass |
+
+Both columns come from `nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer static
+--seed 1` behind the flops of `tests/stats/port_statistics_ooc.sv`, the left one run on an export
+of HEAD. `make stats-timing` now runs both grades. The bar is met, but the aim of a third below it
+(about 1,670 cells) is not: the 328 pending counts need two LUTs each (select and bit 0) and the OR
+tree about two more, 1,330 cells together, before the RAM path and the address decode. The
+flip-flop count rose by 1,700 for the held states.
+
+`make stats-test` passes 10 of 10 (two new tests, `burst_one_counter` and `burst_all_ports`, for
+N5), and the largest pending count seen is 37 (seed 1). With `+burst=80` the burst tests and the pending
+bound fail, and `+overdrive` still fails the bound. The testbench now parks the address on row
+0x60 between accesses, as the register block does, and its checks are unchanged.
+`make stats-test-planted` catches all six planted faults (event lost at a drain, epoch check
+removed, count conversion broken, forwarding removed, clear not reaching a row's low lines, and
+the overdrive run).
+
+Not checked: other seeds, the placed cell count of the whole design with this unit, and the real
+spacing of register accesses that the bound relies on.

@@ -44,7 +44,8 @@ Port                     Use
 ``events``               counter pulses (``exception_queue_drop`` stays 0, the top sets it)
 ``sweeping``             core-reset sweep running, lookups answer ``RESULT_SWEEPING``
 ``sweep_done``           one pulse when the core-reset sweep ends
-``poisoned``             one pulse when a record is poisoned and its sweep starts
+``poisoned``             one pulse when a record is poisoned and its sweep starts, or when the free
+                         list is given up at an uncorrectable link
 ``poison_*``             pointer under sweep, sweep running, reports waiting (at most 15 shown)
 ``high_water``           records handed out by the high-water counter
 ``bound``                records holding a binding
@@ -59,11 +60,16 @@ own. It shows as ``poison_running`` falling.
 Operations
 ----------
 
-The engine picks one operation whenever it is idle. A sweep row comes first when the last operation
-was not a sweep row, so a sweep row never waits behind more than one other operation. Then come the
+The engine picks one operation whenever it is idle. A sweep step comes first when the last operation
+was not a sweep step, so a sweep step never waits behind more than one other operation. Then come the
 end of a finished sweep, a waiting poison report, a host command, the lanes in round robin and the
 scanner. A waiting scanner request is served first once seven other operations have passed it, so
 a lane insert rarely waits behind a scan and the aging pass still advances at full insert load.
+
+The choice is made every cycle into a register and taken only after the engine has spent one whole
+cycle idle, so it always reflects the state that the previous operation left. Every request stays
+raised until the engine takes it, so a registered choice is never stale. The cost is one idle
+cycle between operations, which the throughput figures below include.
 
 Inserts and deletes are the operations counted for the quarantine. Each one first releases the
 quarantine head if it entered 64 or more counted operations ago, writing it to the free list.
@@ -85,20 +91,38 @@ writes both slots in one cycle. Each move writes the new slot one cycle before t
 overwrites the old one. The link of the free-list head is read while the buckets are read, so taking
 a record never waits for the pool.
 
-=================================================== ============ ===================================
-Insert                                              Cycles       Run
-=================================================== ============ ===================================
-new binding, no move                                20           ``make engine-test``, 2026-12-21
-new binding, no move, worst seen                    21           the same run
-with moves, worst seen                              52           the same run
-=================================================== ============ ===================================
+Operation cycles
+~~~~~~~~~~~~~~~~
 
-The cycles count from the edge that starts the insert to the edge that presents the response, and
-12,403 of the run's 12,476 lane inserts were new bindings without a move. The time a request waits
-for the operation in progress is not included. In the same run the scanner had work all the time,
-because the epoch never ended, and 11,006 common inserts took 27 cycles from the edge that accepted
-the request, because a 7-cycle scan operation had just started. With the default 4 s epoch the pass
-over 12,288 records ends within about 100,000 cycles, and the scanner is then idle.
+The figures below were measured by ``tb_table_engine`` in ``make engine-test``. An insert counts
+from the edge that starts it to the edge that presents the response, so the time a request waits
+for the operation in progress is not included. The stream figure counts from the first acceptance
+to the last response while all four lanes offer inserts back to back, at about 90 % of the pool,
+and so includes the idle cycle between operations and the moves that occurred.
+
+======================================================= ===========================================
+Operation                                               Cycles
+======================================================= ===========================================
+new binding, no move (12,403 inserts)                   20, worst 21
+new binding with 1, 2, 3 or 4 moves (mean)              26.4, 34.8, 46.0, 52.0
+each further move                                       about 8 (planner read and choice, then one
+                                                        write)
+host ``DELETE_POINTER`` of a live binding               20, acceptance to response
+four-lane insert stream, 400 inserts with 38 moves      24.0 per insert
+poison sweep, otherwise idle engine                     3,866 for 2,048 rows (1.89 per row)
+poison sweep behind four lane inserts                   3,954
+======================================================= ===========================================
+
+One million inserts a second allow 75 engine cycles per insert on grade 7 and 94 on grade 8. The
+bit-exact table model (``make table-load``, table load run record) shows at most two inserts per
+seed with a move up to 80 % of the pool. Filling the whole pool, seed 3, the worst for path length,
+made 80 internal and 88 external moves in 12,288 inserts, or 0.014 moves per insert, and its longest
+paths were 4 internal and 6 external moves. The mean cost is therefore 24.0 + 0.014 x 8 = 24.1
+cycles per insert, against 75 and 94. The longest single insert of that run would take about
+20 + 10 x 8 = 100 cycles, which the lane request queues absorb because the rate is an average.
+A poison sweep adds one sweep step of at most 14 cycles between inserts, about 38 cycles per insert
+during the sweep. Scans take about 8 cycles each, one per record per epoch, which is negligible at
+the default 4 s epoch.
 
 Delete
 ~~~~~~
@@ -132,20 +156,40 @@ Poison
 ~~~~~~
 
 Reports come from both lookup pipelines, from the scanner and from the insert's own record checks.
-Each source has one register, and one report per cycle is filed into a queue of 16 entries. A
+Each source has one register, and one report per cycle is compared with a queue of 16 entries and
+filed in the next cycle. A
 report whose pointer is already queued or under sweep is dropped, and so is a report that finds the
 queue full, because a later lookup or scan will report the record again. A queued report is taken
 only when no sweep runs. The engine reads the record again and starts a sweep only if it lies below
 the high-water count and is still uncorrectable, because a report can arrive after its record was
 swept, freed and reused.
 
-The sweep visits the 2,048 bucket rows of all four banks, one row per operation. It clears every
-slot of either index that holds the pointer and releases the port of each external slot it clears.
+The sweep visits the 2,048 bucket rows of all four banks in steps of eight rows. A step reads one row
+per cycle, compares the slots of each row with the pointer four cycles after its read and clears
+them a cycle later. A clear takes port B, so the step ends there, and the rows already read are read
+again by the next step. The sweep clears every slot of either index that holds the pointer and
+releases the port of each external slot it clears. On an otherwise idle engine it ends within
+4,000 cycles (53 µs on grade 7), and a lane insert waits at most one 14-cycle step.
 While the sweep runs, a move whose victim holds the pointer writes an empty slot instead, and an
 external victim also releases its port, because a victim moved behind the sweep would otherwise
 survive it. When the last row is done and the quarantine has room, the record is cleared and
 quarantined, if any slot held it. A record that no slot held was not live, so it is left where it
 is.
+
+Free-list errors
+~~~~~~~~~~~~~~~~
+
+Each insert that will take a free record reads the link of the free-list head while it reads its
+buckets. When that link is uncorrectable, the engine gives up the rest of the free list. The head
+itself is still taken, because its record is rewritten whole with fresh check bits, but the next
+record comes from the high-water counter. The engine adds the records left behind on the free list
+to ``records_lost`` in its status and raises the ``free_list_lost`` event, which ``binding_table``
+reports as ``poisoned`` and counts in ``RECORDS_POISONED``, with no sweep, because no slot points to
+a free record. Records pushed to the free list later by the quarantine form a new list, so only the
+records behind the broken link are lost until the next core reset.
+
+The engine keeps the length of the free list in ``free_length``. Note that the lost records are not
+recovered, so a pool that has lost records reaches ``FAIL_NO_RECORD`` that much earlier.
 
 Core reset
 ~~~~~~~~~~
@@ -165,8 +209,8 @@ Target              What it runs                                                
 ``engine-lint``     Verilator ``-Wall``, Icarus and ``read_slang`` on every unit and            5 s
                     ``binding_table``
 ``engine-test``     the three unit testbenches and ``tb_table_engine``                          3 min
-``engine-mutants``  the four testbenches on 14 planted faults, each of which must fail          5 min
-``engine-timing``   each unit alone on both grades, then ``binding_table`` on grade 7           see
+``engine-mutants``  the four testbenches on 16 planted faults, each of which must fail          25 min
+``engine-timing``   each unit alone on both grades, then ``binding_table`` on both grades       see
                                                                                                 below
 =================== =========================================================================== =======
 
@@ -191,30 +235,59 @@ Test                    What it checks
                         internal bucket are inserted ahead of the sweep, with new records, until a move
                         of its slot lands in a row the sweep has passed, then the invariant check on
                         the RTL memories
+``test_sweep_time``     a poison sweep on an idle engine within 4,000 cycles, and one with four lane
+                        inserts at its start within 7,500 cycles (100 µs on grade 7, the time the
+                        top-level record-error test allows), then the invariant check
+``test_free_link``      a double-bit error in the link of the next free-list record, then inserts
+                        until that record is taken and one comes from the high-water count. The
+                        lost count must equal the records behind it, the event must be raised
+                        once, no record behind it may be handed out, and every new binding must
+                        be reached once from each index with fresh check bits
+``test_insert_rate``    400 inserts offered back to back on four lanes, with the cycles per insert
 ``test_core_reset``     a core reset in the middle of an insert, every word clear after the sweep,
                         the sweep length, then 500 inserts against a fresh model
 ``test_aging``          a 3,000-cycle epoch and a UDP timeout of 2, every UDP binding deleted by the
                         scanner and none other, then the invariant check
 ======================= ===============================================================================
 
-On 2026-12-21 ``make engine-test`` gave 15 passed and 0 failed for ``tb_table_engine`` and passed
-the three unit testbenches, and ``make engine-mutants`` caught every planted fault. With the sweep
-rule removed from internal moves, the invariant check of ``test_sweep_move`` reports an internal slot
-that points to the swept record after it was freed.
+On the uncommitted tree of 2026-12-21 at 14:30, ``make engine-test`` gave 22 passed and 0 failed for
+``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught all 16
+planted faults. With the sweep in steps of one row, ``test_sweep_time`` reports a sweep of 16,543
+cycles behind four inserts, which is the record-error failure of the top-level test. With the link
+check removed, ``test_free_link`` sees the corrupt link taken. With the sweep rule removed from
+internal moves, the invariant check of ``test_sweep_move`` reports an internal slot that points to
+the swept record after it was freed.
 
 Timing
 ------
 
-The binding table does not meet its grade-7 target of 100 MHz. Its first netlist routed at
-59.40 MHz with the worst path inside the engine's move sequence, which has since been rebuilt to
-fetch each path entry a cycle before its write. The second netlist had not finished routing when
-this was written. The lookup pipelines alone stop at 79.33 MHz, so the table cannot pass 100 MHz
-before their pool path is registered. The engine units run record gives the paths and the runs.
+You run ``make engine-timing-table`` to place and route the binding table out of context on both
+grades side by side. ``tests/engine/binding_table_ooc.sv`` registers every port as the top level
+does, and ``tests/engine/place_table_ebr.py`` fixes the 142 block RAMs to sites before placement,
+because the static placer does not legalize them on its own.
+
+=================== ======= ============================================================
+Block RAMs          Row     Sites
+=================== ======= ============================================================
+internal index      y = 22  32 sites from x = 26
+external index      y = 82  32 sites from x = 26
+activity maps       y = 82  2 sites after the external index
+pool rows 0 to 5    y = 46  30 sites from x = 28
+pool rows 6 to 11   y = 70  30 sites from x = 10
+port bitmaps        y = 70  16 sites after the pool rows
+=================== ======= ============================================================
+
+The binding table does not yet meet its targets. The last run reached 119.53 MHz on grade 8 against
+125 MHz and 98.68 MHz on grade 7 against 100 MHz (uncommitted tree of 2026-12-21 at 14:52, seed 1),
+with the worst paths in the engine's poison-queue filing and in its choice of the next state after
+an insert's key compare. The engine units run record gives the runs, their worst paths and the
+figures.
 
 Limitations
 -----------
 
-* The binding table misses its grade-7 timing target (see Timing).
+* The binding table misses its timing targets on both grades (see Timing), and the sequencer with
+  its planners takes about 9,200 placed cells against the 7,000 of its budget line with the pool.
 
 * The directed cases ``tests/cases/table_*.txt`` are not run. They come from the protocol models,
   whose tables have two buckets of one slot, and no mapping of their keys and slots onto the real
@@ -224,7 +297,7 @@ Limitations
   protocol models and on ``make lookup-test``.
 * The decision-5 test clears an internal victim. An external victim of the sweep was not produced,
   so the port release of that branch has no test.
-* A record on the free list whose link becomes uncorrectable is not handled. Its sweep finds no
-  slot, the record is left in place, and the next pop takes the corrupt link.
+* Records behind an uncorrectable free-list link are lost until the next core reset (see Free-list
+  errors), and ``records_lost`` is not yet brought out to a register.
 * The poison queue drops a report when it is full or when its source register is overwritten before
   it is filed. A record is reported again by the next lookup or scan that reads it.

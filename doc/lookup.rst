@@ -68,41 +68,46 @@ Cycle        Step
 ============ ==================================================================================
 0            a request is granted round robin if one of three credits is free, and is captured
              in its requester's holding register at the same edge
-1            the granted request is selected and hashed: both buckets, and for the internal
-             index the tag
-2            both buckets are read on port A, and the ``sweeping`` input is sampled
-3            the memories select the row and apply the bypass
-4            eight slots are compared, bank 0 slots 0 to 3 then bank 1, the match list is
-             queued and its first pool read is chosen
-5 or 6       the first record is read on the pipeline's own pool slot, then one record per own
+1            the granted request is selected
+2            both buckets are hashed, and for the internal index the tag
+3            both buckets are read on port A, and the ``sweeping`` input is sampled
+4            the memories select the row and apply the bypass
+5            eight slots are compared, bank 0 slots 0 to 3 then bank 1, and the matches are
+             registered
+6            the match list is queued and its first pool read is chosen
+7 or 8       the first record is read on the pipeline's own pool slot, then one record per own
              slot, every other cycle
 read + 1     each pool row is registered next to its EBR
-read + 2     the rows are merged and the syndrome is registered
-read + 3     the record is corrected and its key compared, and the response is registered
+read + 2     the rows are merged and registered in the pipeline
+read + 3     the syndrome is registered
+read + 4     the record is corrected, its key is compared in byte groups, and the result is
+             registered
+read + 5     the result is merged with earlier matches of the lookup and the response is
+             registered
 ============ ==================================================================================
 
 ``request_ready`` is the inverse of the holding register's flag, so it comes from a flop. A request
 that is not granted in its first cycle waits in the holding register and blocks its requester until
-it is granted. A lookup takes effect in cycle 2, when its buckets are read. An internal slot
+it is granted. A lookup takes effect in cycle 3, when its buckets are read. An internal slot
 matches when it is valid and its tag equals the tag of the key, and an external slot when it is
 valid and holds the external key. Each match costs one pool read, and the first record whose key
 equals the request is the hit, so a tag alias or a stale pointer is a miss. The record's ``valid``
 bit is not tested, so a lookup that read its buckets before a delete still hits the quarantined
 record, as the table behaviour of the interface specification requires.
 
-Each pipeline registers a one-hot choice of the next match and selects the pool address from the
-head's pointers after that register. A new head, from the compare or from the queue, is chosen at
-once, so a fresh match reads the pool in the cycle after its compare. The head's own next match is
-chosen one cycle late, which is safe only because a read is always followed by a cycle without a
-pool slot. ``lookup_pool_share`` passes the address of the pipeline that owns the cycle straight to
+Each pipeline registers the pool address of its next read. A new head, from the match register or
+from the queue, is chosen at once, so a fresh match reads the pool in the cycle after it is
+registered. The head's own next match is chosen one cycle late, and a lookup leaves the queue in
+the cycle after its last read, so the queue enables depend on flops only. Both are safe only
+because a read is always followed by a cycle without a pool slot. ``lookup_pool_share`` passes the address of the pipeline that owns the cycle straight to
 the EBR. The two pipelines own pool port A on alternate cycles, so a read waits at most one cycle and
 the two response streams never set an activity bit in the same cycle. An activity set is written
 into the map that ``activity_map`` selects in the cycle of the write, not the cycle of the hit.
 
 A pipeline holds at most three lookups between their grants and their last pool reads. With at most
-eight matches each, the last pool read of a lookup comes at most 48 cycles after its bucket read,
+eight matches each, the last pool read of a lookup comes at most 49 cycles after its bucket read,
 which is inside the 64-cycle record quarantine. ``tb_lookup`` checks the bound of 50 cycles on
-every lookup and reaches 48 with three eight-match lookups queued behind each other.
+every lookup and reaches 49 with three eight-match lookups queued behind each other.
 
 =========================== ==================================================================
 Result                      Condition
@@ -118,10 +123,14 @@ hits. Every corrected record read pulses ``corrected_valid`` with its pointer. N
 the engine. A hit sets the record's bit through port A. Responses of one pipeline leave in the
 order the requests were granted.
 
-Alone, a single-match lookup answers 9 or 10 cycles after its request is first valid, depending on
-the pool slot, and each further match adds two cycles. By the stage timing a lookup with no match answers in cycle 9, which no test measures alone.
-With all sixteen requesters busy each pipeline completes 0.50 lookups per cycle (37.5 M/s at
-75 MHz, against 5.95 M/s needed). These figures are from ``make lookup-test`` on 2026-12-21.
+Alone, a single-match lookup answers 13 or 14 cycles after its request is first valid, depending on
+the pool slot, and each further match adds two cycles. By the stage timing a lookup with no match
+answers in cycle 13, which no test measures alone. With all sixteen requesters busy each pipeline
+completes 0.314 lookups per cycle (23.5 M/s at 75 MHz, against 5.95 M/s needed), because the three
+credits now span more stages. These figures are from ``make lookup-test`` on the uncommitted tree
+of 2026-12-21 at 14:55. The four added stages (selection, match register, merged pool word and
+result register) cost about 53 ns on grade 7, which the header parse hides while the tail of a
+64-byte frame still arrives.
 
 Comparison with the pipeline model
 ----------------------------------
@@ -183,19 +192,21 @@ random traffic on every port of ``table_memories`` in a narrow address window ag
 model. ``tb_secded`` checks clean words, every single-bit error and every double-bit error of three
 words.
 
-On 2026-12-21 ``make lookup-test`` gave 21 passed and 0 failed, ``make lookup-mutants`` caught
-all 18 faults, and ``make lookup-ebr`` found 124 DP16KD at 1024x18 and 2 at 16384x1 with 1024x18.
+On the uncommitted tree of 2026-12-21 at 14:30, ``make lookup-test`` gave 21 passed and 0 failed and
+``make lookup-mutants`` caught all 18 faults. Earlier the same day ``make lookup-ebr`` found 124
+DP16KD at 1024x18 and 2 at 16384x1 with 1024x18, and the memories have not changed since.
 The results of ``make lookup-timing`` are in the run record ``runs/lookup_units.md``.
 
 Limitations
 -----------
 
-* The timing target is not met. Out of context the units reach 78.46 MHz on grade 7 against
-  100 MHz and 101.82 MHz on grade 8 against 125 MHz (``make lookup-timing``, 2026-12-21, heap
-  placer, seed 1). The worst paths are the response stage and the compare to the pool read
-  address, each about ten LUT levels (see ``runs/lookup_units.md``).
+* ``make lookup-timing`` has not been run on the current pipelines. The last figures of the units
+  alone, 78.46 MHz on grade 7 and 101.82 MHz on grade 8 (heap placer, seed 1), are from the RTL
+  before the third round. In the binding table the pipelines no longer set the worst path on either
+  grade (see the lookup units run record).
 * Pool port A and port B data leave ``table_memories`` through an OR of twelve row registers, so
-  the pool's consumers must keep the logic behind them short.
+  the pool's consumers must keep the logic behind them short. The lookup pipelines register the
+  merged word before the syndrome, and the engine does not.
 * In simulation the EBR model returns the old word on a same-cycle port-A read and port-B write,
   so the testbenches show that the bypass replaces it but cannot show the undefined hardware value.
 * The cases ``tests/cases/table_*.txt`` from the protocol models are not replayed by

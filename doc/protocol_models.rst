@@ -89,7 +89,7 @@ Stage   Work in the cycle
 1       Tags of both words are compared, giving up to two pointers.
 2       The pool is read on port A for the first pointer, then the second in the next cycle,
         which holds stages 0 and 1. A cycle in which the other pipeline holds pool port A delays
-        the read.
+        the read. The stage frees in the cycle after its last read, as the RTL queue does.
 3       The key of the registered record word is compared. The last word gives the result and
         sets the record's activity bit on port A.
 ======= =========================================================================================
@@ -152,15 +152,18 @@ within 300 s, so it is not used.
 Results
 -------
 
-These figures are from ``make model`` and ``make model-mutants`` on 2026-12-21.
+These figures are from ``make model`` and ``make model-mutants`` on 2026-12-21. The pipeline rows
+are from the run after the stage-2 change, on a loaded machine, and the planted fault of
+quarantine 7 was seen to fail in the ``make model`` run before the quarantine was raised to 8.
+``make model-mutants`` was not run again after that change.
 
 =================== ========== ============ ========= ========
 Run                 Result     States       Rules     Time
 =================== ========== ============ ========= ========
 messages, errors    no error   5,153,678    23.0 M    35 s
 messages, host      no error   386,817      1.85 M    4 s
-pipeline, deletes   no error   2,865,908    4.53 M    10 s
-pipeline, activity  no error   1,250,806    2.03 M    2 s
+pipeline, deletes   no error   2,724,092    4.11 M    10 s
+pipeline, activity  no error   716,454      1.09 M    3 s
 =================== ========== ============ ========= ========
 
 Every planted fault is caught. The fault is selected by the ``MUTANT`` constant, or by
@@ -179,6 +182,7 @@ pipeline, deletes    move clears the old slot first    a live binding is missing
 pipeline, deletes    no read bypass                    a lookup holds a pointer to a free record
 pipeline, deletes    quarantine 0                      a lookup holds a pointer to a free record
 pipeline, deletes    quarantine 6                      a miss on a binding bound at the bucket read
+pipeline, deletes    quarantine 7                      a miss on a binding bound at the bucket read
 pipeline, activity   activity bit set in the map of    a stale activity bit enters the new epoch
                      the epoch at issue
 ==================== ================================= ==================================================
@@ -198,8 +202,9 @@ and rules.
 
 The quarantine must outlast the longest lookup from its bucket read to its last pool read. In the
 pipeline model, with two tag matches and the other pipeline taking pool port A every other cycle,
-a quarantine of 6 cycles after the port release fails and 7 passes. In the RTL the same bound is
-50 cycles against a quarantine of 64 engine operations (see :doc:`lookup`). If pool
+a quarantine of 7 cycles after the port release fails and 8 passes, since stage 2 frees in the
+cycle after its last read. In the RTL the same bound is 50 cycles, of which 49 are reached, against
+a quarantine of 64 engine operations (see :doc:`lookup`). If pool
 port A were shared by plain fixed priority, one pipeline could hold the other off without limit and
 no quarantine length would be safe, so the port must be shared by alternate cycles.
 

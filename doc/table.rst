@@ -172,7 +172,9 @@ Free list and quarantine
 The free list is a LIFO stack linked through the free records. Pushing writes the free
 record with the old head and makes the pointer the head. Popping reads the head record for
 the next pointer. The high-water count hands out pointers that were never used, and only
-when the free list is empty.
+when the free list is empty. When the RTL finds the head's link uncorrectable, it drops the
+rest of the list and goes on with the high-water count, as the table engine specification
+describes. The model has no ECC and never does this.
 
 The quarantine is a FIFO of 64 pointers, counted in engine operations rather than cycles.
 A pointer deleted by operation *n* may be released at the start of operation *n* + 64 or

@@ -76,22 +76,34 @@ engine-mutants:
 	rm -rf $(ENGINE_BUILD)/mutants
 	python3 tests/engine/run_mutants.py --build $(ENGINE_BUILD)/mutants
 
-# Place and route each unit alone on both grades, then the whole binding table on grade 7
+# Place and route each unit alone on both grades, then the whole binding table on both grades
 engine-timing: engine-timing-units engine-timing-table
 
+# The wrapper registers every port as the top level does, and the block RAMs are placed on fixed
+# sites, because the static placer does not legalize 142 EBR on its own.
+ENGINE_TABLE_OOC := $(ENGINE_BUILD)/ooc-binding_table
+
 engine-timing-table:
-	@rm -rf $(ENGINE_BUILD)/ooc-binding_table; mkdir -p $(ENGINE_BUILD)/ooc-binding_table
-	@echo "engine-timing: synthesizing binding_table"
-	yosys -q -l $(ENGINE_BUILD)/ooc-binding_table/yosys.log \
-	  -p "read_slang -D SYNTHESIS $(ENGINE_RTL) --top binding_table; synth_ecp5 -nowidelut -top binding_table -json $(ENGINE_BUILD)/ooc-binding_table/binding_table.json; tee -q -o $(ENGINE_BUILD)/ooc-binding_table/stat.txt stat" \
+	@rm -rf $(ENGINE_TABLE_OOC); mkdir -p $(ENGINE_TABLE_OOC)
+	@echo "engine-timing: synthesizing binding_table_ooc"
+	yosys -q -l $(ENGINE_TABLE_OOC)/yosys.log \
+	  -p "read_slang -D SYNTHESIS $(ENGINE_RTL) tests/engine/binding_table_ooc.sv --top binding_table_ooc; synth_ecp5 -nowidelut -top binding_table_ooc -json $(ENGINE_TABLE_OOC)/binding_table.json; tee -q -o $(ENGINE_TABLE_OOC)/stat.txt stat" \
 	  > /dev/null
-	@echo "engine-timing: binding_table grade 7 at $(ENGINE_OOC_MHZ_7) MHz"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --json $(ENGINE_BUILD)/ooc-binding_table/binding_table.json \
-	  --out-of-context --freq $(ENGINE_OOC_MHZ_7) --placer static --seed $(ENGINE_OOC_SEED) \
-	  --report $(ENGINE_BUILD)/ooc-binding_table/report7.json \
-	  --log $(ENGINE_BUILD)/ooc-binding_table/nextpnr7.log --quiet > /dev/null 2>&1 \
-	  || { echo "engine-timing: binding_table grade 7 FAILED"; grep -E "ERROR|Max frequency" $(ENGINE_BUILD)/ooc-binding_table/nextpnr7.log | tail -3; exit 1; }
-	grep -E "Max frequency for clock" $(ENGINE_BUILD)/ooc-binding_table/nextpnr7.log | tail -1
+	python3 tests/engine/place_table_ebr.py $(ENGINE_TABLE_OOC)/binding_table.json
+	@echo "engine-timing: binding_table grade 8 at $(ENGINE_OOC_MHZ_8) MHz and grade 7 at $(ENGINE_OOC_MHZ_7) MHz, side by side"
+	@for grade in 8 7; do \
+	  if [ $$grade = 8 ]; then mhz=$(ENGINE_OOC_MHZ_8); else mhz=$(ENGINE_OOC_MHZ_7); fi; \
+	  ( nextpnr-ecp5 --85k --package CABGA381 --speed $$grade --json $(ENGINE_TABLE_OOC)/binding_table.json \
+	      --out-of-context --freq $$mhz --placer static --seed $(ENGINE_OOC_SEED) \
+	      --report $(ENGINE_TABLE_OOC)/report$$grade.json \
+	      --log $(ENGINE_TABLE_OOC)/nextpnr$$grade.log --quiet > /dev/null 2>&1; \
+	    echo $$? > $(ENGINE_TABLE_OOC)/status$$grade ) & \
+	done; wait
+	@status=0; for grade in 8 7; do \
+	  echo "engine-timing: binding_table grade $$grade: $$(grep -E 'Max frequency for clock' $(ENGINE_TABLE_OOC)/nextpnr$$grade.log | tail -1)"; \
+	  grep -q "Max frequency" $(ENGINE_TABLE_OOC)/nextpnr$$grade.log || status=1; \
+	  [ "$$(cat $(ENGINE_TABLE_OOC)/status$$grade)" = 0 ] || { echo "engine-timing: binding_table grade $$grade FAILED"; status=1; }; \
+	done; exit $$status
 
 engine-timing-units:
 	@mkdir -p $(ENGINE_BUILD)

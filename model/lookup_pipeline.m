@@ -14,7 +14,7 @@ const
   DELETES: 1;
 
   -- Quarantine in cycles after the port release. The design uses 64.
-  QUARANTINE: 7;
+  QUARANTINE: 8;
 
   -- Select a planted fault: 0 none, 1 commit in two cycles, 2 move clears
   -- the old slot first, 3 no read bypass, 4 quarantine 0, 5 activity map
@@ -226,12 +226,13 @@ begin
   return pool_reading() & pool_write & pool_addr = pool_read_addr();
 end;
 
--- Stage 2 frees when it issues its last read this cycle or had no match.
+-- Stage 2 frees in the cycle after its last read, or at once with no match,
+-- so that the queue enables of the RTL depend on flops only.
 function stage2_frees_when(busy: boolean): boolean;
 begin
   return !stage2.valid
     | stage2.count = 0
-    | (stage2.issued + 1 = stage2.count & !busy);
+    | stage2.issued = stage2.count;
 end;
 
 function stage2_frees(): boolean;

@@ -32,6 +32,7 @@ MUTANTS = [
     ("lookup_pipeline", "deletes", "no read bypass", {"MUTANT": 3}, "read_bypass"),
     ("lookup_pipeline", "deletes", "quarantine 0", {"MUTANT": 4}, "quarantine_cycle"),
     ("lookup_pipeline", "deletes", "quarantine 6", {"QUARANTINE": 6}, "quarantine_latency"),
+    ("lookup_pipeline", "deletes", "quarantine 7", {"QUARANTINE": 7}, "quarantine_stage_free"),
     ("lookup_pipeline", "activity", "activity map by issue epoch", {"MUTANT": 5},
      "activity_epoch"),
 ]

@@ -46,10 +46,14 @@ module aging_scanner
       busy <= 1'b0;
   end
 
-  // Count the epoch length
+  // Count the epoch length against a limit registered from the setting
   logic [31:0] elapsed;
+  logic [31:0] elapsed_limit;
   logic        time_up;
   logic        pass_done;
+
+  always_ff @(posedge clk)
+    elapsed_limit <= (epoch_length == 0) ? '0 : epoch_length - 1'b1;
 
   assign pass_done = scan_pointer >= high_water;
 
@@ -63,7 +67,7 @@ module aging_scanner
     end else begin
       if (!time_up)
         elapsed <= elapsed + 1'b1;
-      if (elapsed + 1'b1 >= epoch_length)
+      if (elapsed >= elapsed_limit)
         time_up <= 1'b1;
 
       // End the epoch once the time is up and the pass has finished

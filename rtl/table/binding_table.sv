@@ -210,7 +210,7 @@ module binding_table
   always_ff @(posedge core_clk) begin
     events                     <= '0;
     events.record_corrected    <= engine_events.record_corrected || lookup_corrected != '0;
-    events.record_poisoned     <= engine_events.record_poisoned;
+    events.record_poisoned     <= engine_events.record_poisoned || engine_events.free_list_lost;
     events.aging_delete        <= engine_events.aging_delete;
     events.host_delete         <= engine_events.host_delete;
     events.insert_new          <= engine_events.insert_new;
@@ -229,7 +229,7 @@ module binding_table
 
   assign sweeping       = table_sweeping;
   assign sweep_done     = engine_events.table_ready;
-  assign poisoned       = engine_events.record_poisoned;
+  assign poisoned       = engine_events.record_poisoned || engine_events.free_list_lost;
   assign poison_pointer = engine_status.poison_pointer;
   assign poison_running = engine_status.poison_running;
   assign poison_waiting = engine_status.poison_waiting;

@@ -3,6 +3,29 @@
 package engine_pkg;
 
   import cgnat_pkg::*;
+  import h3_tables_pkg::*;
+
+  localparam int INT_KEY_W = $bits(int_key_t);
+
+  // Take the bank-1 internal bucket as one XOR matrix of the key. The hashes are linear, so the
+  // bucket of each key bit alone is its column, and the tag hash drops out of the logic depth.
+  function automatic logic [INT_KEY_W*BUCKET_W-1:0] int_bucket1_columns();
+    logic [INT_KEY_W*BUCKET_W-1:0] columns;
+    for (int bit_index = 0; bit_index < INT_KEY_W; bit_index++)
+      columns[bit_index*BUCKET_W +: BUCKET_W] = int_bucket1(int_key_t'(INT_KEY_W'(1) << bit_index));
+    return columns;
+  endfunction
+
+  localparam logic [INT_KEY_W*BUCKET_W-1:0] INT_BUCKET1_COLUMNS = int_bucket1_columns();
+
+  function automatic logic [BUCKET_W-1:0] int_bucket1_flat(input int_key_t key);
+    logic [BUCKET_W-1:0] bucket;
+    bucket = '0;
+    for (int bit_index = 0; bit_index < INT_KEY_W; bit_index++)
+      if (key[bit_index])
+        bucket = bucket ^ INT_BUCKET1_COLUMNS[bit_index*BUCKET_W +: BUCKET_W];
+    return bucket;
+  endfunction
 
   typedef enum logic [1:0] {
     SCAN_KEEP    = 2'd0,
@@ -24,6 +47,7 @@ package engine_pkg;
     logic aging_delete;
     logic record_poisoned;
     logic record_corrected;
+    logic free_list_lost;
     logic sweep_done;
     logic table_ready;
     logic epoch;
@@ -36,6 +60,7 @@ package engine_pkg;
     logic [3:0]       poison_waiting;
     logic [PTR_W-1:0] high_water;
     logic [PTR_W-1:0] bound;
+    logic [PTR_W:0]   records_lost;
   } engine_status_t;
 
 endpackage

@@ -33,7 +33,6 @@ module engine_planner
   output logic                      entry_bank,
   output logic [BUCKET_W-1:0]       entry_bucket,
   output logic [1:0]                entry_slot,
-  output logic [35:0]               entry_content,
   output logic [35:0]               source_content,
 
   output logic [15:0]               lfsr_state
@@ -58,12 +57,32 @@ module engine_planner
     return next;
   endfunction
 
-  function automatic logic [2:0] free_count(input logic [SLOTS*36-1:0] data);
-    logic [2:0] count;
-    count = '0;
+  // Free slots of a bucket, one bit each
+  function automatic logic [SLOTS-1:0] free_slots(input logic [SLOTS*36-1:0] data);
+    logic [SLOTS-1:0] free;
     for (int slot = 0; slot < SLOTS; slot++)
-      count = count + 3'(!data[slot*36 + 35]);
-    return count;
+      free[slot] = !data[slot*36 + 35];
+    return free;
+  endfunction
+
+  // At least a given number of free slots, written as logic so no adder
+  // sits before the bank choice
+  function automatic logic at_least(input logic [SLOTS-1:0] free, input int count);
+    logic found;
+    found = 1'b0;
+    for (int pattern = 0; pattern < (1 << SLOTS); pattern++)
+      if ($countones(SLOTS'(pattern)) == count && (SLOTS'(pattern) & ~free) == '0)
+        found = 1'b1;
+    return found;
+  endfunction
+
+  // More free slots in bank 1 than in bank 0
+  function automatic logic emptier_bank1(input logic [SLOTS-1:0] free0, input logic [SLOTS-1:0] free1);
+    logic emptier;
+    emptier = 1'b0;
+    for (int count = 1; count <= SLOTS; count++)
+      emptier = emptier | (at_least(free1, count) && !at_least(free0, count));
+    return emptier;
   endfunction
 
   function automatic logic [1:0] lowest_free(input logic [SLOTS*36-1:0] data);
@@ -90,20 +109,24 @@ module engine_planner
   logic [PATH-1:0]                path_bank;
   logic [PATH-1:0][BUCKET_W-1:0]  path_bucket;
   logic [PATH-1:0][1:0]           path_slot;
-  logic [PATH-1:0][35:0]          path_content;
 
   assign entry_bank    = path_bank[entry_index];
   assign entry_bucket  = path_bucket[entry_index];
   assign entry_slot    = path_slot[entry_index];
-  assign entry_content = path_content[entry_index];
 
-  // Read the entry that moves into entry_index
-  always_comb begin
-    source_content = path_content[0];
-    for (int entry = 1; entry < PATH; entry++)
-      if (entry_index == 5'(entry))
-        source_content = path_content[entry - 1];
-  end
+  // Keep the victims in distributed RAM. Only entries 0 to 15 are ever
+  // displaced, and each is read back only as the source of the next entry,
+  // so one write port and one read port suffice.
+  logic [35:0]      path_content [MAX_MOVES];
+  logic             content_write;
+  logic [3:0]       content_index;
+  logic [35:0]      content_data;
+
+  always_ff @(posedge clk)
+    if (content_write)
+      path_content[content_index] <= content_data;
+
+  assign source_content = path_content[4'(entry_index - 5'd1)];
 
   state_t                  state;
   logic [15:0]             lfsr;
@@ -117,15 +140,17 @@ module engine_planner
   logic [1:0]              free_slot;
   logic                    victim_found;
   logic [1:0]              victim_slot;
-  logic [2:0]              free0;
-  logic [2:0]              free1;
+  logic [SLOTS-1:0]        free0;
+  logic [SLOTS-1:0]        free1;
+  logic                    bank1_first;
   logic                    last_bank;
   logic [BUCKET_W-1:0]     last_bucket;
   logic [35:0]             last_content;
 
   assign lfsr_state = lfsr;
-  assign free0      = free_count(data0);
-  assign free1      = free_count(data1);
+  assign free0       = free_slots(data0);
+  assign free1       = free_slots(data1);
+  assign bank1_first = emptier_bank1(free0, free1);
 
   // Mark the path entries in the next bucket, then the slots they hold. The
   // two steps are registered apart because the comparators span 17 entries.
@@ -162,6 +187,19 @@ module engine_planner
       end
   end
 
+  always_comb begin
+    content_write = 1'b0;
+    content_index = '0;
+    content_data  = lfsr[2] ? data1[lfsr[1:0]] : data0[lfsr[1:0]];
+    if (!rst && state == IDLE && start && free0 == '0 && free1 == '0) begin
+      content_write = 1'b1;
+    end else if (!rst && state == STEP && victim_found) begin
+      content_write = 1'b1;
+      content_index = 4'(move);
+      content_data  = bucket_data[victim_slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     done       <= 1'b0;
     read_valid <= 1'b0;
@@ -177,11 +215,11 @@ module engine_planner
         IDLE:
           if (start) begin
             move <= '0;
-            if (free0 != 0 || free1 != 0) begin
+            if (free0 != '0 || free1 != '0) begin
               // place without a move in the emptier bucket, bank 0 on a tie
-              path_bank[0]   <= free1 > free0;
-              path_bucket[0] <= (free1 > free0) ? bucket1 : bucket0;
-              path_slot[0]   <= (free1 > free0) ? lowest_free(data1) : lowest_free(data0);
+              path_bank[0]   <= bank1_first;
+              path_bucket[0] <= bank1_first ? bucket1 : bucket0;
+              path_slot[0]   <= bank1_first ? lowest_free(data1) : lowest_free(data0);
               moves          <= '0;
               success        <= 1'b1;
               done           <= 1'b1;
@@ -190,7 +228,6 @@ module engine_planner
               path_bank[0]    <= lfsr[2];
               path_bucket[0]  <= lfsr[2] ? bucket1 : bucket0;
               path_slot[0]    <= lfsr[1:0];
-              path_content[0] <= lfsr[2] ? data1[lfsr[1:0]] : data0[lfsr[1:0]];
               last_bank       <= lfsr[2];
               last_bucket     <= lfsr[2] ? bucket1 : bucket0;
               last_content    <= lfsr[2] ? data1[lfsr[1:0]] : data0[lfsr[1:0]];
@@ -221,7 +258,7 @@ module engine_planner
           on_path <= hit_slots;
           if (wait_count == 0) begin
             bucket_data <= read_data[next_bank];
-            has_free    <= free_count(read_data[next_bank]) != 0;
+            has_free    <= free_slots(read_data[next_bank]) != '0;
             free_slot   <= lowest_free(read_data[next_bank]);
             state       <= CHOOSE;
           end else begin
@@ -258,7 +295,6 @@ module engine_planner
             state   <= IDLE;
           end else begin
             path_slot[move]    <= victim_slot;
-            path_content[move] <= bucket_data[victim_slot];
             path_used[move]    <= 1'b1;
             last_bank          <= next_bank;
             last_bucket        <= next_bucket;

@@ -95,26 +95,36 @@ module lookup_pipeline
   // cycles of its bucket read, inside the record quarantine.
 
   logic [1:0] credits_used;
-  logic [7:0] last_grant;
+  logic [7:0] after_last;
   logic [7:0] pending;
   logic [7:0] eligible;
   logic [7:0] higher;
   logic [7:0] candidates;
   logic       release_credit;
 
+  // Keep the requesters after the last grant as a mask, so no carry chain
+  // sits between the requests and the grant
+  function automatic logic [7:0] first_of(input logic [7:0] vector);
+    logic [7:0] one_hot;
+    for (int requester = 0; requester < 8; requester++)
+      one_hot[requester] = vector[requester] && (vector & ((8'd1 << requester) - 8'd1)) == '0;
+    return one_hot;
+  endfunction
+
   assign pending    = held | request_valid;
   assign eligible   = credits_used != 2'(DEPTH) ? pending : '0;
-  assign higher     = eligible & ~((last_grant << 1) - 8'd1);
+  assign higher     = eligible & after_last;
   assign candidates = higher != '0 ? higher : eligible;
-  assign grant      = rst ? '0 : candidates & (~candidates + 8'd1);
+  assign grant      = rst ? '0 : first_of(candidates);
 
   always_ff @(posedge clk)
     if (rst) begin
-      last_grant   <= 8'd1;
+      after_last   <= 8'hFE;
       credits_used <= '0;
     end else begin
       if (grant != '0)
-        last_grant <= grant;
+        for (int requester = 0; requester < 8; requester++)
+          after_last[requester] <= (grant & ((8'd1 << requester) - 8'd1)) != '0;
       credits_used <= credits_used + 2'(grant != '0) - 2'(release_credit);
     end
 
@@ -127,16 +137,23 @@ module lookup_pipeline
     hash_grant <= grant;
   end
 
-  // Select the granted request and hash both buckets and the tag
+  // Select the granted request, then hash both buckets and the tag a cycle later
+  lookup_t                  selected_lookup;
+  logic                     selected_valid;
   lookup_t                  hash_lookup;
   logic [1:0][BUCKET_W-1:0] hash_bucket;
   logic [TAG_W-1:0]         hash_tag;
 
   always_comb begin
-    hash_lookup = '0;
+    selected_lookup = '0;
     for (int requester = 0; requester < 8; requester++)
       if (hash_grant[requester])
-        hash_lookup = hash_lookup | held_lookup[requester];
+        selected_lookup = selected_lookup | held_lookup[requester];
+  end
+
+  always_ff @(posedge clk) begin
+    selected_valid <= !rst && hash_valid;
+    hash_lookup    <= selected_lookup;
   end
 
   always_comb begin
@@ -146,7 +163,7 @@ module lookup_pipeline
       hash_tag       = '0;
     end else begin
       hash_bucket[0] = int_bucket0(int_key_t'(hash_lookup.key));
-      hash_bucket[1] = int_bucket1(int_key_t'(hash_lookup.key));
+      hash_bucket[1] = engine_pkg::int_bucket1_flat(int_key_t'(hash_lookup.key));
       hash_tag       = int_tag(int_key_t'(hash_lookup.key));
     end
   end
@@ -158,7 +175,7 @@ module lookup_pipeline
   logic [TAG_W-1:0] read_tag;
 
   always_ff @(posedge clk) begin
-    read_valid  <= !rst && hash_valid;
+    read_valid  <= !rst && selected_valid;
     read_lookup <= hash_lookup;
     read_tag    <= hash_tag;
     bucket      <= hash_bucket;
@@ -208,6 +225,19 @@ module lookup_pipeline
         end
       end
 
+  // Register the matches, so the pool address is chosen from flops
+  logic                     match_valid;
+  lookup_t                  match_lookup;
+  logic [MATCHES-1:0]       match_reads;
+  logic [MATCHES*PTR_W-1:0] match_ptr;
+
+  always_ff @(posedge clk) begin
+    match_valid  <= !rst && compare_valid;
+    match_lookup <= compare_lookup;
+    match_reads  <= compare_lookup.sweep ? '0 : compare_match;
+    match_ptr    <= compare_ptr;
+  end
+
   // Queue the matches
   lookup_t                  queue_lookup [DEPTH];
   logic [MATCHES-1:0]       queue_remaining [DEPTH];
@@ -224,7 +254,7 @@ module lookup_pipeline
   logic                     read_armed;
   logic [PTR_W-1:0]         read_address;
 
-  assign push           = compare_valid;
+  assign push           = match_valid;
   assign head_lookup    = queue_lookup[0];
   assign head_remaining = queue_remaining[0];
   assign head_started   = queue_started[0];
@@ -248,13 +278,25 @@ module lookup_pipeline
     return ptr;
   endfunction
 
-  logic [MATCHES-1:0] compare_reads;
+  // Check the head for at most one match left without a carry chain
+  function automatic logic at_most_one(input logic [MATCHES-1:0] vector);
+    logic pair;
+    pair = 1'b0;
+    for (int first = 0; first < MATCHES; first++)
+      for (int second = first + 1; second < MATCHES; second++)
+        pair = pair | (vector[first] && vector[second]);
+    return !pair;
+  endfunction
 
-  assign compare_reads  = compare_lookup.sweep ? '0 : compare_match;
+  // Leave the queue in the cycle after the last read, or at once without a match. The pop then
+  // depends on flops only, which keeps the pool slot off the wide queue enables. The cycle after a
+  // read has no pool slot, so no read is lost.
+  logic head_last;
+
+  assign head_last      = at_most_one(head_remaining);
   assign issue_rest     = head_remaining & ~lowest(head_remaining);
   assign issue_read     = read_armed && pool_slot;
-  assign pop            = queue_count != '0 && (head_remaining == '0 ||
-                                                (issue_read && issue_rest == '0));
+  assign pop            = queue_count != '0 && head_remaining == '0;
   assign release_credit = pop;
   assign pool_read      = issue_read;
 
@@ -284,10 +326,10 @@ module lookup_pipeline
         next_ptr[entry]       = queue_ptr[entry + 1];
       end
       if (push && 2'(entry) == queue_count - 2'(pop)) begin
-        next_lookup[entry]    = compare_lookup;
-        next_remaining[entry] = compare_reads;
+        next_lookup[entry]    = match_lookup;
+        next_remaining[entry] = match_reads;
         next_started[entry]   = 1'b0;
-        next_ptr[entry]       = compare_ptr;
+        next_ptr[entry]       = match_ptr;
       end
     end
     next_count = queue_count + 2'(push) - 2'(pop);
@@ -297,8 +339,8 @@ module lookup_pipeline
   //
   // The head's own match list is taken one cycle late, which is safe because
   // a read is followed by a cycle without a pool slot. A new head, from the
-  // compare or from the second entry, is taken at once, so a fresh match
-  // reads the pool in the cycle after its compare.
+  // match stage or from the second entry, is taken at once, so a fresh
+  // match reads the pool in the cycle after it is registered.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       queue_lookup[entry]    <= next_lookup[entry];
@@ -310,7 +352,7 @@ module lookup_pipeline
     if (pop && queue_count > 2'd1)
       read_address <= select_ptr(lowest(queue_remaining[1]), queue_ptr[1]);
     else if (pop || queue_count == '0)
-      read_address <= select_ptr(lowest(compare_reads), compare_ptr);
+      read_address <= select_ptr(lowest(match_reads), match_ptr);
     else
       read_address <= select_ptr(lowest(queue_remaining[0]), queue_ptr[0]);
 
@@ -322,7 +364,7 @@ module lookup_pipeline
       if (pop && queue_count > 2'd1)
         read_armed <= queue_remaining[1] != '0;
       else if (pop || queue_count == '0)
-        read_armed <= push && compare_reads != '0;
+        read_armed <= push && match_reads != '0;
       else
         read_armed <= 1'b1;
     end
@@ -341,23 +383,30 @@ module lookup_pipeline
 
   turn_t turn_issue;
   logic  turn_issue_valid;
-  logic  [2:0] turn_valid;
-  turn_t [2:0] turn;
+  logic  [3:0] turn_valid;
+  turn_t [3:0] turn;
 
   always_comb begin
     turn_issue.lookup = head_lookup;
     turn_issue.read   = issue_read;
     turn_issue.first  = !head_started;
-    turn_issue.last   = pop;
+    turn_issue.last   = !issue_read || head_last;
     turn_issue.ptr    = read_address;
   end
 
-  assign turn_issue_valid = issue_read || pop;
+  assign turn_issue_valid = issue_read || (pop && !head_started);
 
   always_ff @(posedge clk) begin
-    turn_valid <= rst ? '0 : {turn_valid[1:0], turn_issue_valid};
-    turn       <= {turn[1:0], turn_issue};
+    turn_valid <= rst ? '0 : {turn_valid[2:0], turn_issue_valid};
+    turn       <= {turn[2:0], turn_issue};
   end
+
+  // Register the merged pool rows before the syndrome. The rows come from two EBR rows of the
+  // device, and their OR with the syndrome tree after it did not fit one cycle.
+  logic [ECC_W+RECORD_W-1:0] pool_word;
+
+  always_ff @(posedge clk)
+    pool_word <= pool_data;
 
   // Correct the record
   logic [RECORD_W-1:0] record_bits;
@@ -368,16 +417,57 @@ module lookup_pipeline
     .clk,
     .encode_data          ('0),
     .encode_word          (),
-    .decode_word          (pool_data),
+    .decode_word          (pool_word),
     .decode_data          (record_bits),
     .decode_corrected     (record_corrected),
     .decode_uncorrectable (record_uncorrectable)
   );
 
-  // Compare the key and keep the first hit
-  record_t record;
-  turn_t   check;
-  logic    check_valid;
+  // Compare the key in groups and register
+  //
+  // The corrected record, its flags and the group compares are registered
+  // before the merge with earlier matches, which keeps the correction and
+  // the key compare out of the response path.
+  localparam int GROUPS = (KEY_W + 7) / 8;
+
+  record_t            record;
+  turn_t              check;
+  logic               check_valid;
+  logic [GROUPS*8-1:0] record_key;
+  logic [GROUPS*8-1:0] lookup_key;
+  logic [GROUPS-1:0]   key_group;
+
+  assign record      = record_t'(record_bits);
+  assign check       = turn[3];
+  assign check_valid = turn_valid[3];
+
+  always_comb begin
+    if (EXTERNAL)
+      record_key = (GROUPS*8)'({record.ext_index, record.ext_port, record.proto});
+    else
+      record_key = (GROUPS*8)'({record.int_addr, record.int_port, record.proto});
+    lookup_key = (GROUPS*8)'(check.lookup.key);
+    for (int group = 0; group < GROUPS; group++)
+      key_group[group] = record_key[group*8 +: 8] == lookup_key[group*8 +: 8];
+  end
+
+  turn_t              result;
+  logic               result_valid;
+  logic [GROUPS-1:0]  result_group;
+  logic               result_uncorrectable;
+  logic               result_corrected;
+  record_t            result_record;
+
+  always_ff @(posedge clk) begin
+    result_valid         <= !rst && check_valid;
+    result               <= check;
+    result_group         <= key_group;
+    result_uncorrectable <= record_uncorrectable;
+    result_corrected     <= record_corrected;
+    result_record        <= record;
+  end
+
+  // Keep the first hit
   logic    key_equal;
   logic    found;
   logic    hit;
@@ -389,29 +479,21 @@ module lookup_pipeline
   logic [PTR_W-1:0] held_bad_ptr;
   record_t          held_record;
 
-  assign record      = record_t'(record_bits);
-  assign check       = turn[2];
-  assign check_valid = turn_valid[2];
-
   always_comb begin
-    if (EXTERNAL)
-      key_equal = {record.ext_index, record.ext_port, record.proto} ==
-                  check.lookup.key[$bits(ext_key_t)-1:0];
-    else
-      key_equal = {record.int_addr, record.int_port, record.proto} == check.lookup.key;
-    found = check.read && !record_uncorrectable && key_equal;
-    hit   = (!check.first && held_hit) || found;
-    bad   = (!check.first && held_bad) || (check.read && record_uncorrectable);
+    key_equal = &result_group;
+    found     = result.read && !result_uncorrectable && key_equal;
+    hit       = (!result.first && held_hit) || found;
+    bad       = (!result.first && held_bad) || (result.read && result_uncorrectable);
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      if (check.first || !held_hit) begin
-        held_ptr    <= check.ptr;
-        held_record <= record;
+    if (result_valid) begin
+      if (result.first || !held_hit) begin
+        held_ptr    <= result.ptr;
+        held_record <= result_record;
       end
-      if (check.first || !held_bad)
-        held_bad_ptr <= check.ptr;
+      if (result.first || !held_bad)
+        held_bad_ptr <= result.ptr;
       held_hit <= hit;
       held_bad <= bad;
     end
@@ -423,14 +505,14 @@ module lookup_pipeline
   logic [PTR_W-1:0] answer_bad_ptr;
 
   always_comb begin
-    if (!check.first && held_hit) begin
+    if (!result.first && held_hit) begin
       answer_ptr    = held_ptr;
       answer_record = held_record;
     end else begin
-      answer_ptr    = check.ptr;
-      answer_record = record;
+      answer_ptr    = result.ptr;
+      answer_record = result_record;
     end
-    answer_bad_ptr = (!check.first && held_bad) ? held_bad_ptr : check.ptr;
+    answer_bad_ptr = (!result.first && held_bad) ? held_bad_ptr : result.ptr;
   end
 
   always_ff @(posedge clk) begin
@@ -440,14 +522,14 @@ module lookup_pipeline
     corrected_valid   <= 1'b0;
     activity_ptr      <= answer_ptr;
     poison_pointer    <= answer_bad_ptr;
-    corrected_pointer <= check.ptr;
-    if (!rst && check_valid) begin
-      corrected_valid <= check.read && record_corrected;
-      if (check.last) begin
+    corrected_pointer <= result.ptr;
+    if (!rst && result_valid) begin
+      corrected_valid <= result.read && result_corrected;
+      if (result.last) begin
         response.valid <= 1'b1;
-        response.lane  <= check.lookup.lane;
-        response.desc  <= check.lookup.desc;
-        if (check.lookup.sweep) begin
+        response.lane  <= result.lookup.lane;
+        response.desc  <= result.lookup.desc;
+        if (result.lookup.sweep) begin
           response.result <= RESULT_SWEEPING;
         end else if (hit) begin
           response.result <= RESULT_HIT;
@@ -459,7 +541,7 @@ module lookup_pipeline
         end else begin
           response.result <= RESULT_MISS;
         end
-        activity_set <= hit && !check.lookup.sweep;
+        activity_set <= hit && !result.lookup.sweep;
         poison_valid <= bad;
       end
     end

@@ -48,8 +48,21 @@ module secded #(
     return rows;
   endfunction
 
+  // Mark the syndromes of a single-bit error (data or check bit), as one
+  // 16-bit mask of the low syndrome nibble for each value of the high one
+  function automatic logic [255:0] make_single(input logic [DATA_W*CHECK_W-1:0] columns);
+    logic [255:0] single;
+    single = '0;
+    for (int data = 0; data < DATA_W; data++)
+      single[columns[data*CHECK_W +: CHECK_W]] = 1'b1;
+    for (int check = 0; check < CHECK_W; check++)
+      single[1 << check] = 1'b1;
+    return single;
+  endfunction
+
   localparam logic [DATA_W*CHECK_W-1:0] COLUMNS = make_columns();
   localparam logic [CHECK_W*DATA_W-1:0] ROWS    = make_rows(COLUMNS);
+  localparam logic [255:0]              SINGLE  = make_single(COLUMNS);
 
   // Encode
   logic [CHECK_W-1:0] encode_check;
@@ -85,19 +98,35 @@ module secded #(
   end
 
   // Correct one bit, flag anything else
+  //
+  // Whether the syndrome names a single bit is taken as one 4-input function
+  // of the low nibble for each value of the high nibble, selected by the high
+  // nibble. Written as a wide OR of the flips, it mapped to nine LUT levels.
+  // Decoded nibbles are used rather than a table index, because synthesis
+  // turns an indexed constant into a ROM and moves the syndrome register
+  // behind it.
   logic [DATA_W-1:0] flip;
   logic              odd;
-  logic              check_bit;
+  logic [15:0]       low_decode;
+  logic [15:0]       high_decode;
+  logic [15:0]       single_low;
+  logic              single_bit;
 
   always_comb begin
     for (int data = 0; data < DATA_W; data++)
       flip[data] = stage_syndrome == COLUMNS[data*CHECK_W +: CHECK_W];
-    odd       = ^stage_syndrome;
-    check_bit = stage_syndrome != '0 && (stage_syndrome & (stage_syndrome - 1'b1)) == '0;
+    odd = ^stage_syndrome;
+    for (int value = 0; value < 16; value++) begin
+      low_decode[value]  = stage_syndrome[3:0] == 4'(value);
+      high_decode[value] = stage_syndrome[7:4] == 4'(value);
+    end
+    for (int high = 0; high < 16; high++)
+      single_low[high] = (SINGLE[high*16 +: 16] & low_decode) != '0;
+    single_bit = (single_low & high_decode) != '0;
   end
 
   assign decode_data          = stage_data ^ flip;
-  assign decode_corrected     = odd && (check_bit || flip != '0);
-  assign decode_uncorrectable = stage_syndrome != '0 && !(odd && (check_bit || flip != '0));
+  assign decode_corrected     = odd && single_bit;
+  assign decode_uncorrectable = stage_syndrome != '0 && !(odd && single_bit);
 
 endmodule

@@ -69,6 +69,7 @@ module table_engine
   localparam int               POOL_WORDS    = 1024;
   localparam int               ACTIVITY_WORDS = 768;
   localparam int               POISON_DEPTH  = 16;
+  localparam int               SWEEP_BURST   = 8;
 
   typedef enum logic [3:0] {
     OP_INSERT,
@@ -90,7 +91,6 @@ module table_engine
   typedef enum logic [5:0] {
     S_RESET_SWEEP,
     S_IDLE,
-    S_WAIT,
     S_HASH,
     S_MATCH,
     S_CHECK,
@@ -118,7 +118,6 @@ module table_engine
     S_POISON_READ,
     S_POISON_DATA,
     S_ROW_READ,
-    S_ROW_DATA,
     S_ROW_RELEASE,
     S_SWEEP_END,
     S_EXT_FIND_HASH,
@@ -164,10 +163,11 @@ module table_engine
     return index;
   endfunction
 
-  state_t state;
-  state_t resume;
+  (* fsm_encoding = "one-hot" *) state_t state;
   op_t    op;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
+  logic       release_to_row;
+  logic       link_checking;
 
   // ---------------------------------------------------------------- memory read registers
 
@@ -211,6 +211,7 @@ module table_engine
   );
 
   assign decoded = record_t'(decoded_bits);
+
 
   // ---------------------------------------------------------------- port B drive
 
@@ -277,10 +278,38 @@ module table_engine
   logic [7:0][PTR_W-1:0] hit_pointers;
   logic [PTR_W-1:0]  match_pointer;
 
+  // Compare the decoded record with the held keys in byte groups, one cycle ahead of its use
+  record_t    checked;
+  logic       checked_corrected;
+  logic       checked_uncorrectable;
+  logic [6:0] int_key_group;
+  logic [2:0] ext_key_group;
+  logic [55:0] int_record_key;
+  logic [55:0] int_held_key;
+  logic [23:0] ext_record_key;
+  logic [23:0] ext_held_key;
+
+  assign int_record_key = 56'({decoded.int_addr, decoded.int_port, decoded.proto});
+  assign int_held_key   = 56'({key.addr, key.port, key.proto});
+  assign ext_record_key = 24'({decoded.ext_index, decoded.ext_port, decoded.proto});
+  assign ext_held_key   = 24'({ext_key.addr_index, ext_key.port, ext_key.proto});
+
+  always_ff @(posedge clk) begin
+    checked               <= decoded;
+    checked_corrected     <= decoded_corrected;
+    checked_uncorrectable <= decoded_uncorrectable;
+    for (int group = 0; group < 7; group++)
+      int_key_group[group] <= int_record_key[group*8 +: 8] == int_held_key[group*8 +: 8];
+    for (int group = 0; group < 3; group++)
+      ext_key_group[group] <= ext_record_key[group*8 +: 8] == ext_held_key[group*8 +: 8];
+  end
+
   // ---------------------------------------------------------------- allocation state
 
   logic [PTR_W-1:0]  free_head;
   logic [PTR_W-1:0]  free_next;
+  logic [PTR_W:0]    free_length;
+  logic [PTR_W:0]    records_lost;
   logic              free_next_known;
   logic              prefetching;
   logic [PTR_W:0]    high_water_count;
@@ -289,6 +318,16 @@ module table_engine
   logic [15:0]       operations;
 
   assign high_water = high_water_count[PTR_W-1:0];
+
+  // Register the out-of-records and link-prefetch checks. The free-list head, its link and the
+  // high-water count settle well before an insert reaches S_HASH.
+  logic records_exhausted;
+  logic link_unknown;
+
+  always_ff @(posedge clk) begin
+    records_exhausted <= free_head == NULL_PTR && high_water_count == (PTR_W+1)'(NUM_RECORDS);
+    link_unknown      <= !free_next_known && free_head != NULL_PTR;
+  end
 
   // Quarantine, released at most one per operation, 64 operations after entry
   logic [PTR_W-1:0]  quarantine_pointer [QUARANTINE];
@@ -302,14 +341,18 @@ module table_engine
   logic              quarantine_push;
   logic [PTR_W-1:0]  quarantine_push_pointer;
 
-  // Register the release decision. The head, the count and the operation count settle at least one
-  // cycle before an operation looks at them, and a pointer just pushed is never due.
-  assign quarantine_head_entered = quarantine_entered[quarantine_head];
-  assign quarantine_full         = quarantine_count == 7'(QUARANTINE);
+  // Register the release decision in two steps. The head and the count settle at least two cycles
+  // and the operation count one cycle before an operation looks at them. The count is taken with
+  // the head's entry time, so an entry pushed into an empty quarantine is never due at once.
+  logic quarantine_waiting;
+
+  assign quarantine_full = quarantine_count == 7'(QUARANTINE);
 
   always_ff @(posedge clk) begin
     quarantine_head_pointer <= quarantine_pointer[quarantine_head];
-    quarantine_due          <= quarantine_count != 0 &&
+    quarantine_head_entered <= quarantine_entered[quarantine_head];
+    quarantine_waiting      <= quarantine_count != 0;
+    quarantine_due          <= quarantine_waiting &&
                                16'(operations - quarantine_head_entered) >= 16'(QUARANTINE);
   end
 
@@ -384,7 +427,7 @@ module table_engine
 
   always_ff @(posedge clk) begin
     key_bucket[0]     <= int_bucket0(key);
-    key_bucket[1]     <= int_bucket1(key);
+    key_bucket[1]     <= int_bucket1_flat(key);
     key_tag           <= int_tag(key);
     ext_key_bucket[0] <= ext_bucket(1'b0, ext_key);
     ext_key_bucket[1] <= ext_bucket(1'b1, ext_key);
@@ -400,7 +443,6 @@ module table_engine
   logic        int_entry_bank;
   logic [BUCKET_W-1:0] int_entry_bucket;
   logic [1:0]  int_entry_slot;
-  logic [35:0] int_entry_content;
   logic [35:0] int_source_content;
   logic [15:0] int_victim_lfsr;
 
@@ -412,7 +454,6 @@ module table_engine
   logic        ext_entry_bank;
   logic [BUCKET_W-1:0] ext_entry_bucket;
   logic [1:0]  ext_entry_slot;
-  logic [35:0] ext_entry_content;
   logic [35:0] ext_source_content;
   logic [15:0] ext_victim_lfsr;
 
@@ -436,7 +477,6 @@ module table_engine
     .entry_bank     (int_entry_bank),
     .entry_bucket   (int_entry_bucket),
     .entry_slot     (int_entry_slot),
-    .entry_content  (int_entry_content),
     .source_content (int_source_content),
     .lfsr_state     (int_victim_lfsr)
   );
@@ -460,7 +500,6 @@ module table_engine
     .entry_bank     (ext_entry_bank),
     .entry_bucket   (ext_entry_bucket),
     .entry_slot     (ext_entry_slot),
-    .entry_content  (ext_entry_content),
     .source_content (ext_source_content),
     .lfsr_state     (ext_victim_lfsr)
   );
@@ -541,6 +580,9 @@ module table_engine
   logic                   poison_found;
   logic [PTR_W-1:0]       poison_target;
   logic [BUCKET_W-1:0]    sweep_row;
+  logic [BUCKET_W:0]      sweep_read_row;
+  logic [3:0]             sweep_reads_left;
+  logic [4:0]             sweep_flight;
   logic                   poison_take;
   logic [3:0]             poison_take_index;
   logic [PTR_W-1:0]       poison_take_pointer;
@@ -577,38 +619,72 @@ module table_engine
   assign filing         = report_valid[report_turn];
   assign filing_pointer = report_pointer[report_turn];
 
+  // File in two steps: compare the report with the queue, then take the lowest free entry a cycle
+  // later. A report equal to the one filed in the step before is a duplicate too.
+  logic             file_valid;
+  logic [PTR_W-1:0] file_pointer;
+  logic             file_duplicate;
+  logic             filed;
+  logic [PTR_W-1:0] filed_pointer;
+  logic             filing_write;
+
   always_comb begin
     filing_duplicate = poison_running && poison_target == filing_pointer;
-    filing_room      = 1'b0;
-    filing_slot      = '0;
-    for (int entry = POISON_DEPTH - 1; entry >= 0; entry--) begin
+    for (int entry = 0; entry < POISON_DEPTH; entry++)
       if (poison_held[entry] && poison_entry[entry] == filing_pointer)
         filing_duplicate = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    file_valid     <= !rst && !table_sweeping && filing;
+    file_pointer   <= filing_pointer;
+    file_duplicate <= filing_duplicate;
+    filed          <= filing_write;
+    filed_pointer  <= file_pointer;
+  end
+
+  always_comb begin
+    filing_room = 1'b0;
+    filing_slot = '0;
+    for (int entry = POISON_DEPTH - 1; entry >= 0; entry--)
       if (!poison_held[entry]) begin
         filing_room = 1'b1;
         filing_slot = 4'(entry);
       end
-    end
   end
 
-  always_comb begin
-    poison_take_index = '0;
+  assign filing_write = file_valid && !file_duplicate && !(filed && filed_pointer == file_pointer) && filing_room;
+
+  // Register the lowest queued report. An entry leaves the queue only when it is taken, so the
+  // registered entry is still queued when the registered choice takes it.
+  always_ff @(posedge clk) begin
+    poison_take_index <= '0;
     for (int entry = POISON_DEPTH - 1; entry >= 0; entry--)
       if (poison_held[entry])
-        poison_take_index = 4'(entry);
-    poison_take_pointer = poison_entry[poison_take_index];
+        poison_take_index <= 4'(entry);
+  end
+
+  assign poison_take_pointer = poison_entry[poison_take_index];
+
+  // Release a taken entry one cycle later, which keeps the operation choice off the queue logic.
+  // The entry then blocks duplicates for one more cycle, and the engine is busy with it meanwhile.
+  logic       poison_taken;
+  logic [3:0] poison_taken_index;
+
+  always_ff @(posedge clk) begin
+    poison_taken       <= poison_take;
+    poison_taken_index <= poison_take_index;
   end
 
   always_ff @(posedge clk) begin
     if (rst || table_sweeping) begin
       poison_held <= '0;
     end else begin
-      if (poison_take)
-        poison_held[poison_take_index] <= 1'b0;
-      if (filing && !filing_duplicate && filing_room &&
-          !(poison_take && poison_take_index == filing_slot)) begin
+      if (poison_taken)
+        poison_held[poison_taken_index] <= 1'b0;
+      if (filing_write) begin
         poison_held[filing_slot]  <= 1'b1;
-        poison_entry[filing_slot] <= filing_pointer;
+        poison_entry[filing_slot] <= file_pointer;
       end
     end
   end
@@ -678,19 +754,33 @@ module table_engine
       next_op = OP_SWEEP_ROW;
   end
 
-  logic choose;
-  logic choose_host;
+  // Register the choice, and take it only after a full cycle in S_IDLE, so it is made from the state
+  // that the last operation left. Every request stays raised until it is taken, so the registered
+  // choice is never stale, and it keeps the wide enables of S_IDLE off the request logic.
+  op_t        chosen_op;
+  logic       chosen_host;
+  logic [1:0] chosen_lane;
+  logic       idle_settled;
+  logic       choose;
+  logic       choose_host;
 
-  assign choose        = state == S_IDLE && next_op != OP_NONE && allocator_ready;
-  assign choose_host   = choose && next_op == OP_INSERT && command_valid;
+  always_ff @(posedge clk) begin
+    chosen_op    <= next_op;
+    chosen_host  <= command_valid;
+    chosen_lane  <= lane_pick;
+    idle_settled <= !rst && state == S_IDLE && !choose;
+  end
+
+  assign choose        = state == S_IDLE && idle_settled && chosen_op != OP_NONE && allocator_ready;
+  assign choose_host   = choose && chosen_op == OP_INSERT && chosen_host;
   assign command_ready = choose_host;
-  assign scan_accept   = choose && next_op == OP_SCAN;
-  assign poison_take   = choose && next_op == OP_POISON;
+  assign scan_accept   = choose && chosen_op == OP_SCAN;
+  assign poison_take   = choose && chosen_op == OP_POISON;
 
   always_comb begin
     lane_take = '0;
-    if (choose && next_op == OP_INSERT && !command_valid)
-      lane_take[lane_pick] = 1'b1;
+    if (choose && chosen_op == OP_INSERT && !chosen_host)
+      lane_take[chosen_lane] = 1'b1;
   end
 
   // ---------------------------------------------------------------- core-reset sweep
@@ -724,20 +814,37 @@ module table_engine
 
   assign match_index = lowest_index(hit_slots);
 
-  // Find the slots that hold the pointer being deleted or swept
-  logic [PTR_W-1:0]      clear_pointer;
+  // Find the slots that hold the pointer being deleted, or the one under sweep
   logic [2*SLOTS-1:0]    int_holding;
   logic [2*SLOTS-1:0]    ext_holding;
+  logic [2*SLOTS-1:0]    int_swept;
+  logic [2*SLOTS-1:0]    ext_swept;
+  logic                  row_swept;
   logic [15:0]           activity_selected;
 
-  assign clear_pointer     = (op == OP_SWEEP_ROW) ? poison_target : pointer;
   assign activity_selected = scan_map_held ? activity_read[1] : activity_read[0];
 
   always_comb
     for (int entry = 0; entry < 2*SLOTS; entry++) begin
-      int_holding[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == clear_pointer;
-      ext_holding[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == clear_pointer;
+      int_holding[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == pointer;
+      ext_holding[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == pointer;
     end
+
+  // Register the sweep matches of each row, so the clear is decided from flops
+  logic [2*SLOTS-1:0] int_sweep_match;
+  logic [2*SLOTS-1:0] ext_sweep_match;
+
+  always_comb
+    for (int entry = 0; entry < 2*SLOTS; entry++) begin
+      int_sweep_match[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == poison_target;
+      ext_sweep_match[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == poison_target;
+    end
+
+  always_ff @(posedge clk) begin
+    int_swept <= int_sweep_match;
+    ext_swept <= ext_sweep_match;
+    row_swept <= int_sweep_match != '0 || ext_sweep_match != '0;
+  end
 
   // fetched moves and commit
   logic                move_valid;
@@ -781,6 +888,8 @@ module table_engine
     response_valid <= 1'b0;
     move_valid     <= 1'b0;
     commit_valid   <= 1'b0;
+    int_entry_index <= '0;
+    ext_entry_index <= '0;
     events         <= '0;
     events.epoch   <= epoch_pulse;
     events.table_ready <= sweeping_before && !table_sweeping;
@@ -789,7 +898,11 @@ module table_engine
       state            <= S_RESET_SWEEP;
       reset_running    <= 1'b1;
       reset_row        <= '0;
+      wait_count       <= '0;
+      link_checking    <= 1'b0;
       free_head        <= NULL_PTR;
+      free_length      <= '0;
+      records_lost     <= '0;
       free_next_known  <= 1'b0;
       prefetching      <= 1'b0;
       high_water_count <= '0;
@@ -877,17 +990,11 @@ module table_engine
           end
         end
 
-        S_WAIT:
-          if (wait_count == 0)
-            state <= resume;
-          else
-            wait_count <= wait_count - 1'b1;
-
         // Take the next operation
         S_IDLE:
           if (choose) begin
-            last_was_row  <= next_op == OP_SWEEP_ROW;
-            if (next_op == OP_SCAN)
+            last_was_row  <= chosen_op == OP_SWEEP_ROW;
+            if (chosen_op == OP_SCAN)
               scan_skips <= '0;
             else if (scan_valid && scan_skips != '1)
               scan_skips <= scan_skips + 1'b1;
@@ -897,9 +1004,9 @@ module table_engine
             fail          <= FAIL_NONE;
             counts_operation <= 1'b0;
             victim_release <= 1'b0;
-            case (next_op)
+            case (chosen_op)
               OP_INSERT:
-                if (command_valid) begin
+                if (chosen_host) begin
                   response        <= '0;
                   from_host       <= 1'b1;
                   lane            <= '0;
@@ -917,11 +1024,11 @@ module table_engine
                     TBL_INSERT: begin
                       op          <= OP_INSERT;
                       check_start <= 1'b1;
-                      resume      <= S_HASH;
+                      state       <= S_HASH;
                     end
                     TBL_DELETE_KEY: begin
-                      op     <= OP_DELETE_KEY;
-                      resume <= S_HASH;
+                      op    <= OP_DELETE_KEY;
+                      state <= S_HASH;
                     end
                     TBL_DELETE_POINTER: begin
                       op    <= OP_DELETE_POINTER;
@@ -940,12 +1047,12 @@ module table_engine
                       state <= S_SLOT_READ;
                     end
                     TBL_FIND_INT: begin
-                      op     <= OP_FIND_INT;
-                      resume <= S_HASH;
+                      op    <= OP_FIND_INT;
+                      state <= S_HASH;
                     end
                     TBL_FIND_EXT: begin
-                      op     <= OP_FIND_EXT;
-                      resume <= S_EXT_FIND_HASH;
+                      op    <= OP_FIND_EXT;
+                      state <= S_EXT_FIND_HASH;
                     end
                     TBL_FLIP_BITS: begin
                       op    <= OP_FLIP;
@@ -957,22 +1064,19 @@ module table_engine
                     end
                   endcase
                   if (command.opcode == TBL_INSERT || command.opcode == TBL_DELETE_KEY ||
-                      command.opcode == TBL_FIND_INT || command.opcode == TBL_FIND_EXT) begin
-                    wait_count <= '0;
-                    state      <= S_WAIT;
-                  end
+                      command.opcode == TBL_FIND_INT || command.opcode == TBL_FIND_EXT)
+                    wait_count <= 3'd1;
                 end else begin
                   op        <= OP_INSERT;
-                  lane      <= lane_request[lane_pick].lane;
-                  desc      <= lane_request[lane_pick].desc;
-                  key       <= lane_request[lane_pick].key;
-                  sub_port  <= lane_request[lane_pick].sub_port;
-                  ext_index <= sub_addr_index[lane_request[lane_pick].sub_port];
-                  lane_turn   <= lane_pick + 1'b1;
+                  lane      <= lane_request[chosen_lane].lane;
+                  desc      <= lane_request[chosen_lane].desc;
+                  key       <= lane_request[chosen_lane].key;
+                  sub_port  <= lane_request[chosen_lane].sub_port;
+                  ext_index <= sub_addr_index[lane_request[chosen_lane].sub_port];
+                  lane_turn   <= chosen_lane + 1'b1;
                   check_start <= 1'b1;
-                  wait_count  <= '0;
-                  resume      <= S_HASH;
-                  state       <= S_WAIT;
+                  wait_count  <= 3'd1;
+                  state       <= S_HASH;
                 end
               OP_SCAN: begin
                 op            <= OP_SCAN;
@@ -986,8 +1090,11 @@ module table_engine
                 state   <= S_POISON_READ;
               end
               OP_SWEEP_ROW: begin
-                op    <= OP_SWEEP_ROW;
-                state <= S_ROW_READ;
+                op               <= OP_SWEEP_ROW;
+                sweep_read_row   <= {1'b0, sweep_row};
+                sweep_reads_left <= 4'(SWEEP_BURST);
+                sweep_flight     <= '0;
+                state            <= S_ROW_READ;
               end
               OP_SWEEP_END: begin
                 op    <= OP_SWEEP_END;
@@ -1000,94 +1107,114 @@ module table_engine
         // ---------------------------------------------------------- insert and internal find
 
         // Hash the key, read both buckets, release the quarantine head
-        S_HASH: begin
-          candidate_bucket    <= key_bucket;
-          int_address         <= key_bucket;
-          if (op == OP_INSERT || op == OP_DELETE_KEY) begin
-            counts_operation <= 1'b1;
-            if (quarantine_due) begin
-              record_out                   <= '0;
-              record_out.int_addr[PTR_W-1:0] <= free_head;
-              pool_address                 <= quarantine_head_pointer;
-              pool_write                   <= 1'b1;
-              free_next                    <= free_head;
-              free_next_known              <= 1'b1;
-              free_head                    <= quarantine_head_pointer;
-              quarantine_head              <= quarantine_head + 1'b1;
-              quarantine_count             <= quarantine_count - 1'b1 + 7'(quarantine_push);
+        S_HASH:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            candidate_bucket    <= key_bucket;
+            int_address         <= key_bucket;
+            if (op == OP_INSERT || op == OP_DELETE_KEY) begin
+              counts_operation <= 1'b1;
+              if (quarantine_due) begin
+                record_out                   <= '0;
+                record_out.int_addr[PTR_W-1:0] <= free_head;
+                pool_address                 <= quarantine_head_pointer;
+                pool_write                   <= 1'b1;
+                free_next                    <= free_head;
+                free_next_known              <= 1'b1;
+                free_head                    <= quarantine_head_pointer;
+                free_length                  <= free_length + 1'b1;
+                quarantine_head              <= quarantine_head + 1'b1;
+                quarantine_count             <= quarantine_count - 1'b1 + 7'(quarantine_push);
+              end
             end
-          end
 
-          // read the link of the free-list head unless the release makes it known
-          prefetching <= 1'b0;
-          if (op == OP_INSERT && !quarantine_due && !free_next_known && free_head != NULL_PTR) begin
-            pool_address <= free_head;
-            prefetching  <= 1'b1;
+            // read the link of the free-list head unless the release makes it known
+            prefetching <= 1'b0;
+            if (op == OP_INSERT && !quarantine_due && link_unknown) begin
+              pool_address <= free_head;
+              prefetching  <= 1'b1;
+            end
+            wait_count <= 3'd3;
+            state      <= S_MATCH;
           end
-          wait_count <= 2'd2;
-          resume     <= S_MATCH;
-          state      <= S_WAIT;
-        end
 
         // Mark the tag matches
-        S_MATCH: begin
-          if (prefetching) begin
-            free_next       <= decoded.int_addr[PTR_W-1:0];
-            free_next_known <= 1'b1;
-            prefetching     <= 1'b0;
+        S_MATCH:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            if (prefetching) begin
+              free_next       <= decoded.int_addr[PTR_W-1:0];
+              free_next_known <= 1'b1;
+              prefetching     <= 1'b0;
+            end
+            link_checking <= prefetching;
+            candidate_int <= int_read;
+            for (int bank = 0; bank < 2; bank++)
+              for (int slot = 0; slot < SLOTS; slot++)
+                hit_slots[bank*SLOTS + slot] <= int_read[bank][slot].valid && int_read[bank][slot].tag == key_tag;
+            for (int bank = 0; bank < 2; bank++)
+              for (int slot = 0; slot < SLOTS; slot++)
+                hit_pointers[bank*SLOTS + slot] <= int_read[bank][slot].ptr;
+            state <= S_CHECK;
           end
-          candidate_int <= int_read;
-          for (int bank = 0; bank < 2; bank++)
-            for (int slot = 0; slot < SLOTS; slot++)
-              hit_slots[bank*SLOTS + slot] <= int_read[bank][slot].valid && int_read[bank][slot].tag == key_tag;
-          for (int bank = 0; bank < 2; bank++)
-            for (int slot = 0; slot < SLOTS; slot++)
-              hit_pointers[bank*SLOTS + slot] <= int_read[bank][slot].ptr;
-          state <= S_CHECK;
-        end
 
         // Read the record of the next match
         S_CHECK: begin
+          // Give up the rest of the free list when the head's link just read is uncorrectable.
+          // The head itself is rewritten whole when it is taken, and later records come from the
+          // high-water counter.
+          link_checking <= 1'b0;
+          if (link_checking && checked_uncorrectable) begin
+            free_next             <= NULL_PTR;
+            free_length           <= (PTR_W+1)'(1);
+            records_lost          <= records_lost + free_length - 1'b1;
+            events.free_list_lost <= 1'b1;
+          end
+
           if (hit_slots != '0) begin
             match_pointer        <= hit_pointers[match_index];
             pool_address         <= hit_pointers[match_index];
             hit_slots[match_index] <= 1'b0;
-            wait_count           <= 2'd2;
-            resume               <= S_COMPARE;
-            state                <= S_WAIT;
+            wait_count           <= 3'd4;
+            state                <= S_COMPARE;
           end else begin
             state <= S_NEW;
           end
         end
 
         S_COMPARE:
-          if (!decoded_uncorrectable && decoded.valid &&
-              (op == OP_FIND_EXT ? record_ext_equal(decoded, ext_key) : record_int_equal(decoded, key))) begin
-            response_found <= 1'b1;
-            pointer        <= match_pointer;
-            record         <= decoded;
-            if (op == OP_DELETE_KEY) begin
-              ext_key    <= ext_key_of(decoded);
-              wait_count <= '0;
-              resume     <= S_DEL_HASH;
-              state      <= S_WAIT;
-            end else begin
-              result <= INSERT_EXISTING;
-              state  <= S_RESPOND;
-            end
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
           end else begin
-            if (decoded_uncorrectable) begin
-              engine_report         <= 1'b1;
-              engine_report_pointer <= match_pointer;
+            if (!checked_uncorrectable && checked.valid &&
+                (op == OP_FIND_EXT ? &ext_key_group : &int_key_group)) begin
+              response_found <= 1'b1;
+              pointer        <= match_pointer;
+              record         <= checked;
+              if (op == OP_DELETE_KEY) begin
+                ext_key    <= ext_key_of(checked);
+                wait_count <= 3'd1;
+                state      <= S_DEL_HASH;
+              end else begin
+                result <= INSERT_EXISTING;
+                state  <= S_RESPOND;
+              end
+            end else begin
+              if (checked_uncorrectable) begin
+                engine_report         <= 1'b1;
+                engine_report_pointer <= match_pointer;
+              end
+              state <= S_CHECK;
             end
-            state <= S_CHECK;
           end
 
         // Allocate the port once no binding exists
         S_NEW:
           if (op != OP_INSERT) begin
             state <= S_RESPOND;
-          end else if (free_head == NULL_PTR && high_water_count == (PTR_W+1)'(NUM_RECORDS)) begin
+          end else if (records_exhausted) begin
             fail  <= FAIL_NO_RECORD;
             state <= S_RESPOND;
           end else if (allocation_done) begin
@@ -1099,19 +1226,21 @@ module table_engine
               ext_address        <= allocation_bucket;
               int_plan_start     <= 1'b1;
               int_planning       <= 1'b1;
-              wait_count         <= 2'd2;
-              resume             <= S_EXT_DATA;
-              state              <= S_WAIT;
+              wait_count         <= 3'd3;
+              state              <= S_EXT_DATA;
             end else begin
               fail  <= FAIL_NO_PORT;
               state <= S_RESPOND;
             end
           end
 
-        S_EXT_DATA: begin
-          candidate_ext <= ext_read;
-          state         <= S_PLAN_INT;
-        end
+        S_EXT_DATA:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            candidate_ext <= ext_read;
+            state         <= S_PLAN_INT;
+          end
 
         // Plan the external path only once the internal one has succeeded
         S_PLAN_INT:
@@ -1145,7 +1274,7 @@ module table_engine
           release_start   <= 1'b1;
           release_address <= ext_index;
           release_port    <= ext_key.port;
-          resume          <= S_RESPOND;
+          release_to_row  <= 1'b0;
           state           <= S_RELEASE_WAIT;
         end
 
@@ -1156,6 +1285,7 @@ module table_engine
             pool_address    <= free_head;
             free_head       <= free_next;
             free_next_known <= 1'b0;
+            free_length     <= free_length - 1'b1;
           end else begin
             pointer          <= high_water;
             pool_address     <= high_water;
@@ -1172,18 +1302,21 @@ module table_engine
           pool_write           <= 1'b1;
           bound                <= bound + 1'b1;
           if (ext_plan_moves != 0) begin
-            move_count <= ext_plan_moves;
-            state      <= S_MOVE_EXT;
+            move_count      <= ext_plan_moves;
+            ext_entry_index <= ext_plan_moves;
+            state           <= S_MOVE_EXT;
           end else if (int_plan_moves != 0) begin
-            move_count <= int_plan_moves;
-            state      <= S_MOVE_INT;
+            move_count      <= int_plan_moves;
+            int_entry_index <= int_plan_moves;
+            state           <= S_MOVE_INT;
           end else begin
             state <= S_COMMIT;
           end
         end
 
         // Move the displaced entries last first, external index first. One path entry is
-        // fetched per cycle and written a cycle later.
+        // fetched per cycle and written a cycle later, and the entry index is a register that
+        // always points at the entry of the current state (zero outside the moves).
         S_MOVE_EXT: begin
           move_valid    <= 1'b1;
           move_external <= 1'b1;
@@ -1191,9 +1324,11 @@ module table_engine
           move_bucket   <= ext_entry_bucket;
           move_slot     <= ext_entry_slot;
           move_content  <= ext_source_content;
-          move_count    <= move_count - 1'b1;
+          move_count      <= move_count - 1'b1;
+          ext_entry_index <= move_count - 1'b1;
           if (move_count == 5'd1) begin
-            move_count <= int_plan_moves;
+            move_count      <= int_plan_moves;
+            int_entry_index <= int_plan_moves;
             if (int_plan_moves != 0)
               state <= S_MOVE_INT;
             else
@@ -1208,7 +1343,8 @@ module table_engine
           move_bucket   <= int_entry_bucket;
           move_slot     <= int_entry_slot;
           move_content  <= int_source_content;
-          move_count    <= move_count - 1'b1;
+          move_count      <= move_count - 1'b1;
+          int_entry_index <= move_count - 1'b1;
           if (move_count == 5'd1)
             state <= S_COMMIT;
         end
@@ -1224,27 +1360,31 @@ module table_engine
           commit_ext_slot   <= ext_entry_slot;
           record            <= record_out;
           result            <= INSERT_NEW;
-          wait_count        <= '0;
-          resume            <= S_VICTIM;
-          state             <= S_WAIT;
+          wait_count        <= 3'd1;
+          state             <= S_VICTIM;
         end
 
         // Release the port of an external victim of the poison sweep
-        S_VICTIM: begin
-          if (victim_release) begin
-            release_start   <= 1'b1;
-            release_address <= victim_address;
-            release_port    <= victim_port;
-            resume          <= S_RESPOND;
-            state           <= S_RELEASE_WAIT;
+        S_VICTIM:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
           end else begin
-            state <= S_RESPOND;
+            if (victim_release) begin
+              release_start   <= 1'b1;
+              release_address <= victim_address;
+              release_port    <= victim_port;
+              release_to_row  <= 1'b0;
+              state           <= S_RELEASE_WAIT;
+            end else begin
+              state <= S_RESPOND;
+            end
           end
-        end
 
         S_RELEASE_WAIT:
-          if (release_done)
-            state <= resume;
+          if (release_done && release_to_row)
+            state <= S_ROW_RELEASE;
+          else if (release_done)
+            state <= S_RESPOND;
 
         // ---------------------------------------------------------- delete
 
@@ -1258,6 +1398,7 @@ module table_engine
             free_next                      <= free_head;
             free_next_known                <= 1'b1;
             free_head                      <= quarantine_head_pointer;
+            free_length                    <= free_length + 1'b1;
             quarantine_head                <= quarantine_head + 1'b1;
             quarantine_count               <= quarantine_count - 1'b1 + 7'(quarantine_push);
           end
@@ -1273,43 +1414,50 @@ module table_engine
 
         S_DEL_READ: begin
           pool_address <= pointer;
-          wait_count   <= 2'd2;
-          resume       <= S_DEL_RECORD;
-          state        <= S_WAIT;
+          wait_count   <= 3'd4;
+          state        <= S_DEL_RECORD;
         end
 
         S_DEL_RECORD:
-          if (decoded_uncorrectable || !decoded.valid) begin
-            state <= S_RESPOND;
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
           end else begin
-            record     <= decoded;
-            key        <= int_key_of(decoded);
-            ext_key    <= ext_key_of(decoded);
-            wait_count <= '0;
-            resume     <= S_DEL_HASH;
-            state      <= S_WAIT;
+            if (checked_uncorrectable || !checked.valid) begin
+              state <= S_RESPOND;
+            end else begin
+              record     <= checked;
+              key        <= int_key_of(checked);
+              ext_key    <= ext_key_of(checked);
+              wait_count <= 3'd1;
+              state      <= S_DEL_HASH;
+            end
           end
 
         // Read the record's four buckets
-        S_DEL_HASH: begin
-          int_address    <= key_bucket;
-          ext_address    <= ext_key_bucket;
-          wait_count     <= 2'd2;
-          resume         <= S_DEL_CLEAR;
-          state          <= S_WAIT;
-        end
+        S_DEL_HASH:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            int_address    <= key_bucket;
+            ext_address    <= ext_key_bucket;
+            wait_count     <= 3'd3;
+            state          <= S_DEL_CLEAR;
+          end
 
         // Clear both slots in one cycle, then release the port
-        S_DEL_CLEAR: begin
-          int_write       <= int_holding;
-          ext_write       <= ext_holding;
-          int_data        <= '0;
-          ext_data        <= '0;
-          release_start   <= 1'b1;
-          release_address <= record.ext_index;
-          release_port    <= record.ext_port;
-          state           <= S_DEL_FINISH;
-        end
+        S_DEL_CLEAR:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            int_write       <= int_holding;
+            ext_write       <= ext_holding;
+            int_data        <= '0;
+            ext_data        <= '0;
+            release_start   <= 1'b1;
+            release_address <= record.ext_index;
+            release_port    <= record.ext_port;
+            state           <= S_DEL_FINISH;
+          end
 
         // Rewrite the record without its valid bit and hold it back
         S_DEL_FINISH: begin
@@ -1325,8 +1473,8 @@ module table_engine
             events.aging_delete <= 1'b1;
           else
             events.host_delete <= 1'b1;
-          resume <= S_RESPOND;
-          state  <= S_RELEASE_WAIT;
+          release_to_row <= 1'b0;
+          state          <= S_RELEASE_WAIT;
         end
 
         // ---------------------------------------------------------- scanner
@@ -1339,24 +1487,26 @@ module table_engine
             activity_word[scan_map_held]  <= pointer[PTR_W-1:4];
             activity_write[scan_map_held] <= 1'b1;
           end
-          wait_count <= 2'd2;
-          resume     <= S_SCAN_DATA;
-          state      <= S_WAIT;
+          wait_count <= 3'd3;
+          state      <= S_SCAN_DATA;
         end
 
-        S_SCAN_DATA: begin
-          record             <= decoded;
-          scan_corrected     <= decoded_corrected;
-          scan_uncorrectable <= decoded_uncorrectable;
-          if (activity_fresh) begin
-            activity_cache <= activity_selected;
-            scan_active    <= activity_selected[pointer[3:0]];
+        S_SCAN_DATA:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
           end else begin
-            scan_active <= activity_cache[pointer[3:0]];
+            record             <= decoded;
+            scan_corrected     <= decoded_corrected;
+            scan_uncorrectable <= decoded_uncorrectable;
+            if (activity_fresh) begin
+              activity_cache <= activity_selected;
+              scan_active    <= activity_selected[pointer[3:0]];
+            end else begin
+              scan_active <= activity_cache[pointer[3:0]];
+            end
+            scan_read_valid <= 1'b1;
+            state           <= S_SCAN_DECIDE;
           end
-          scan_read_valid <= 1'b1;
-          state           <= S_SCAN_DECIDE;
-        end
 
         S_SCAN_DECIDE:
           if (decision_valid)
@@ -1390,45 +1540,64 @@ module table_engine
             state <= S_IDLE;
           end else begin
             pool_address <= pointer;
-            wait_count   <= 2'd2;
-            resume       <= S_POISON_DATA;
-            state        <= S_WAIT;
+            wait_count   <= 3'd4;
+            state        <= S_POISON_DATA;
           end
 
-        S_POISON_DATA: begin
-          if (decoded_uncorrectable) begin
-            poison_running         <= 1'b1;
-            poison_ending          <= 1'b0;
-            poison_found           <= 1'b0;
-            poison_target          <= pointer;
-            sweep_row              <= '0;
-            events.record_poisoned <= 1'b1;
+        S_POISON_DATA:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            if (checked_uncorrectable) begin
+              poison_running         <= 1'b1;
+              poison_ending          <= 1'b0;
+              poison_found           <= 1'b0;
+              poison_target          <= pointer;
+              sweep_row              <= '0;
+              events.record_poisoned <= 1'b1;
+            end
+            state <= S_IDLE;
           end
-          state <= S_IDLE;
-        end
 
-        // Read one row of every bank
+        // Read a burst of rows, one per cycle. The slots of a row are compared four cycles after
+        // its read and cleared a cycle later. A clear takes port B, so the rows still in flight
+        // are dropped and read again by the next burst.
         S_ROW_READ: begin
-          for (int bank = 0; bank < 2; bank++) begin
-            int_address[bank] <= sweep_row;
-            ext_address[bank] <= sweep_row;
+          sweep_flight <= {sweep_flight[3:0], 1'b0};
+          if (sweep_reads_left != 0 && !sweep_read_row[BUCKET_W]) begin
+            for (int bank = 0; bank < 2; bank++) begin
+              int_address[bank] <= sweep_read_row[BUCKET_W-1:0];
+              ext_address[bank] <= sweep_read_row[BUCKET_W-1:0];
+            end
+            sweep_read_row   <= sweep_read_row + 1'b1;
+            sweep_reads_left <= sweep_reads_left - 1'b1;
+            sweep_flight[0]  <= 1'b1;
+          end else if (sweep_flight[3:0] == '0) begin
+            state <= S_IDLE;
           end
-          wait_count <= 2'd2;
-          resume     <= S_ROW_DATA;
-          state      <= S_WAIT;
-        end
 
-        S_ROW_DATA: begin
-          int_write       <= int_holding;
-          ext_write       <= ext_holding;
-          release_pending <= ext_holding;
-          candidate_ext <= ext_read;
-          int_data      <= '0;
-          ext_data      <= '0;
-          sweep_row     <= sweep_row + 1'b1;
-          if (sweep_row == BUCKET_W'(NUM_BUCKETS - 1))
-            poison_ending <= 1'b1;
-          state <= S_ROW_RELEASE;
+          // keep the external slots of the row being compared
+          if (!(sweep_flight[4] && row_swept))
+            candidate_ext <= ext_read;
+
+          // clear the row compared in the last cycle
+          if (sweep_flight[4]) begin
+            sweep_row <= sweep_row + 1'b1;
+            if (sweep_row == BUCKET_W'(NUM_BUCKETS - 1))
+              poison_ending <= 1'b1;
+            if (row_swept) begin
+              for (int bank = 0; bank < 2; bank++) begin
+                int_address[bank] <= sweep_row;
+                ext_address[bank] <= sweep_row;
+              end
+              int_write       <= int_swept;
+              ext_write       <= ext_swept;
+              int_data        <= '0;
+              ext_data        <= '0;
+              release_pending <= ext_swept;
+              state           <= S_ROW_RELEASE;
+            end
+          end
         end
 
         // Release the port of every external slot cleared in the row
@@ -1441,7 +1610,7 @@ module table_engine
             release_address <= candidate_ext[release_index[2]][release_index[1:0]].addr_index;
             release_port    <= candidate_ext[release_index[2]][release_index[1:0]].port;
             release_pending[release_index] <= 1'b0;
-            resume          <= S_ROW_RELEASE;
+            release_to_row  <= 1'b1;
             state           <= S_RELEASE_WAIT;
           end
 
@@ -1464,61 +1633,70 @@ module table_engine
 
         // ---------------------------------------------------------- host reads
 
-        S_EXT_FIND_HASH: begin
-          ext_address    <= ext_key_bucket;
-          wait_count     <= 2'd2;
-          resume         <= S_EXT_FIND_MATCH;
-          state          <= S_WAIT;
-        end
+        S_EXT_FIND_HASH:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            ext_address    <= ext_key_bucket;
+            wait_count     <= 3'd3;
+            state          <= S_EXT_FIND_MATCH;
+          end
 
         // Mark the external key matches for the record check of the internal find
-        S_EXT_FIND_MATCH: begin
-          for (int bank = 0; bank < 2; bank++)
-            for (int slot = 0; slot < SLOTS; slot++) begin
-              hit_slots[bank*SLOTS + slot] <= ext_read[bank][slot].valid &&
-                                            ext_read[bank][slot].addr_index == ext_key.addr_index &&
-                                            ext_read[bank][slot].port == ext_key.port &&
-                                            ext_read[bank][slot].proto == ext_key.proto;
-              hit_pointers[bank*SLOTS + slot] <= ext_read[bank][slot].ptr;
-            end
-          state <= S_CHECK;
-        end
+        S_EXT_FIND_MATCH:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            for (int bank = 0; bank < 2; bank++)
+              for (int slot = 0; slot < SLOTS; slot++) begin
+                hit_slots[bank*SLOTS + slot] <= ext_read[bank][slot].valid &&
+                                              ext_read[bank][slot].addr_index == ext_key.addr_index &&
+                                              ext_read[bank][slot].port == ext_key.port &&
+                                              ext_read[bank][slot].proto == ext_key.proto;
+                hit_pointers[bank*SLOTS + slot] <= ext_read[bank][slot].ptr;
+              end
+            state <= S_CHECK;
+          end
 
         S_SLOT_READ: begin
           int_address[location_bank] <= location_bucket;
           ext_address[location_bank] <= location_bucket;
-          wait_count <= 2'd2;
-          resume     <= S_SLOT_DATA;
-          state      <= S_WAIT;
+          wait_count <= 3'd3;
+          state      <= S_SLOT_DATA;
         end
 
-        S_SLOT_DATA: begin
-          response.slot <= (op == OP_READ_INT_SLOT) ? int_read_flat[{location_bank, location_slot}*36 +: 36] :
-                                                      ext_read_flat[{location_bank, location_slot}*36 +: 36];
-          state <= S_RESPOND;
-        end
+        S_SLOT_DATA:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            response.slot <= (op == OP_READ_INT_SLOT) ? int_read_flat[{location_bank, location_slot}*36 +: 36] :
+                                                        ext_read_flat[{location_bank, location_slot}*36 +: 36];
+            state <= S_RESPOND;
+          end
 
         S_RECORD_READ: begin
           pool_address <= pointer;
-          wait_count   <= 2'd2;
-          resume       <= S_RECORD_DATA;
-          state        <= S_WAIT;
+          wait_count   <= 3'd4;
+          state        <= S_RECORD_DATA;
         end
 
-        S_RECORD_DATA: begin
-          record          <= decoded;
-          response_found  <= 1'b1;
-          response.check  <= pool_raw[ECC_W+RECORD_W-1:RECORD_W];
-          response.corrected     <= decoded_corrected;
-          response.uncorrectable <= decoded_uncorrectable;
-          if (op == OP_FLIP) begin
-            raw_out      <= pool_raw ^ flip;
-            raw_write    <= 1'b1;
-            pool_address <= pointer;
-            pool_write   <= 1'b1;
+        S_RECORD_DATA:
+          if (wait_count != 0) begin
+            wait_count <= wait_count - 1'b1;
+          end else begin
+            record                 <= checked;
+            response_found         <= 1'b1;
+            response.check         <= pool_raw[ECC_W+RECORD_W-1:RECORD_W];
+            response.corrected     <= checked_corrected;
+            response.uncorrectable <= checked_uncorrectable;
+            if (op == OP_FLIP) begin
+              raw_out      <= pool_raw ^ flip;
+              raw_write    <= 1'b1;
+              pool_address <= pointer;
+              pool_write   <= 1'b1;
+            end
+            state <= S_RESPOND;
           end
-          state <= S_RESPOND;
-        end
 
         // ---------------------------------------------------------- answer
 
@@ -1560,9 +1738,6 @@ module table_engine
     end
   end
 
-  // The commit and the moves read the path entry of the current move
-  assign int_entry_index = (state == S_MOVE_INT) ? move_count : '0;
-  assign ext_entry_index = (state == S_MOVE_EXT) ? move_count : '0;
 
   // ---------------------------------------------------------------- status
 
@@ -1574,6 +1749,7 @@ module table_engine
     status.poison_waiting = (poison_count > 5'd15) ? 4'd15 : poison_count[3:0];
     status.high_water     = high_water;
     status.bound          = bound;
+    status.records_lost   = records_lost;
   end
 
 endmodule

@@ -39,7 +39,6 @@ module tb_engine_planner;
   logic [1:0]                          entry_bank;
   logic [1:0][BUCKET_W-1:0]            entry_bucket;
   logic [1:0][1:0]                     entry_slot;
-  logic [1:0][35:0]                    entry_content;
   logic [1:0][35:0]                    source_content;
   logic [1:0][15:0]                    lfsr_state;
 
@@ -48,7 +47,7 @@ module tb_engine_planner;
     .data1(data1[0]), .read_valid(read_valid[0]), .read_bank(read_bank[0]), .read_bucket(read_bucket[0]),
     .read_data(read_data[0]), .done(done[0]), .success(success[0]), .moves(moves[0]),
     .entry_index(entry_index[0]), .entry_bank(entry_bank[0]), .entry_bucket(entry_bucket[0]),
-    .entry_slot(entry_slot[0]), .entry_content(entry_content[0]), .source_content(source_content[0]),
+    .entry_slot(entry_slot[0]), .source_content(source_content[0]),
     .lfsr_state(lfsr_state[0]));
 
   engine_planner #(.EXTERNAL(1'b1), .SEED(16'h7A35), .READ_LATENCY(LATENCY)) external_planner (
@@ -56,7 +55,7 @@ module tb_engine_planner;
     .data1(data1[1]), .read_valid(read_valid[1]), .read_bank(read_bank[1]), .read_bucket(read_bucket[1]),
     .read_data(read_data[1]), .done(done[1]), .success(success[1]), .moves(moves[1]),
     .entry_index(entry_index[1]), .entry_bank(entry_bank[1]), .entry_bucket(entry_bucket[1]),
-    .entry_slot(entry_slot[1]), .entry_content(entry_content[1]), .source_content(source_content[1]),
+    .entry_slot(entry_slot[1]), .source_content(source_content[1]),
     .lfsr_state(lfsr_state[1]));
 
   function automatic logic [31:0] next_random();

@@ -50,6 +50,9 @@ module tb_table_engine;
 
   table_model model;
 
+  // longest poison sweep of an otherwise idle engine
+  localparam int SWEEP_IDLE_CYCLES = 4000;
+
   int          passed;
   int          failed;
   int          mismatches;
@@ -67,6 +70,11 @@ module tb_table_engine;
   int          common_inserts;
   int          common_worst;
   int          all_worst;
+  int          moved_cycles [2*MAX_MOVES+1];
+  int          moved_count [2*MAX_MOVES+1];
+  int          delete_cycles_min;
+  int          delete_cycles_max;
+  int          delete_count;
 
   // event counts
   int          poisoned_events;
@@ -79,6 +87,7 @@ module tb_table_engine;
   int          cleared_external;
   int          victim_moves;
   int          victim_moves_behind;
+  int          free_lost_events;
 
   `include "memory_peeks.svh"
 
@@ -95,6 +104,8 @@ module tb_table_engine;
       table_ready_events <= table_ready_events + 1;
     if (events.aging_delete)
       aging_delete_events <= aging_delete_events + 1;
+    if (events.free_list_lost)
+      free_lost_events <= free_lost_events + 1;
     if (events.move_internal)
       moves_internal <= moves_internal + 1;
     if (events.move_external)
@@ -370,6 +381,10 @@ module tb_table_engine;
     waiting_histogram[waited < 128 ? waited : 128]++;
     if (taken > all_worst)
       all_worst = taken;
+    if (expected.result == INSERT_NEW) begin
+      moved_cycles[model.last_int_moves + model.last_ext_moves] += taken;
+      moved_count[model.last_int_moves + model.last_ext_moves]++;
+    end
     if (expected.result == INSERT_NEW && model.last_int_moves == 0 && model.last_ext_moves == 0) begin
       common_inserts++;
       if (taken > common_worst)
@@ -466,12 +481,22 @@ module tb_table_engine;
     table_response_t result;
     bit              live;
     record_t         record;
+    int              taken_at;
+    int              seen_at;
     value         = '0;
     value.opcode  = TBL_DELETE_POINTER;
     value.pointer = PTR_W'(ptr);
     record        = model.get_record(ptr);
     live          = model.record_live(ptr);
-    host_command(value, result);
+    host_offer(value, taken_at);
+    host_wait(result, seen_at);
+    if (live) begin
+      delete_count++;
+      if (seen_at - taken_at < delete_cycles_min)
+        delete_cycles_min = seen_at - taken_at;
+      if (seen_at - taken_at > delete_cycles_max)
+        delete_cycles_max = seen_at - taken_at;
+    end
     model.delete_binding(PTR_W'(ptr));
     check_delete(ptr, live, record, result);
   endtask
@@ -496,6 +521,13 @@ module tb_table_engine;
                  waiting_histogram[taken]);
     $display("  common inserts (new, no move): %0d, worst %0d cycles; worst of all inserts %0d cycles",
              common_inserts, common_worst, all_worst);
+    for (int moves = 0; moves <= 2 * MAX_MOVES; moves++)
+      if (moved_count[moves] != 0)
+        $display("  new bindings with %0d moves: %0d, mean %0.1f cycles", moves, moved_count[moves],
+                 real'(moved_cycles[moves]) / real'(moved_count[moves]));
+    if (delete_count != 0)
+      $display("  host deletes of live bindings: %0d, %0d to %0d cycles from acceptance to response",
+               delete_count, delete_cycles_min, delete_cycles_max);
   endfunction
 
   function automatic int pick_live();
@@ -840,6 +872,246 @@ module tb_table_engine;
                           sweep_done_events, trials));
   endtask
 
+  // Time a poison sweep with the engine otherwise idle, then with four inserts at its start as in
+  // the record-error case of the top-level test, which waits at least 100 us (7,500 cycles on
+  // grade 7) for the sweep to end
+  task automatic test_sweep_time();
+    insert_resp_t result;
+    int           start;
+    int           idle_cycles;
+    int           busy_cycles;
+    int           tries;
+    int           done_before;
+    int           errors;
+    $display("test_sweep_time: poison sweeps, idle and behind four inserts");
+    errors      = 0;
+    done_before = sweep_done_events;
+
+    poison_record(pick_live());
+    tries = cycle;
+    while (!status.poison_running) begin
+      watchdog(tries, "a poison report");
+      @(negedge clk);
+    end
+    start = cycle;
+    while (status.poison_running) begin
+      watchdog(start, "an idle poison sweep");
+      @(negedge clk);
+    end
+    idle_cycles = cycle - start;
+    repeat (2) @(negedge clk);
+    errors += check_rtl();
+
+    poison_record(pick_live());
+    tries = cycle;
+    while (!status.poison_running) begin
+      watchdog(tries, "a poison report");
+      @(negedge clk);
+    end
+    start = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_offer(lane, random_key(), lane, tries);
+      lane_wait(lane, result, tries);
+    end
+    while (status.poison_running) begin
+      watchdog(start, "a poison sweep behind inserts");
+      @(negedge clk);
+    end
+    busy_cycles = cycle - start;
+    repeat (2) @(negedge clk);
+    errors += check_rtl();
+
+    // take over the LFSR states of the inserts the model did not follow
+    model.int_victim_lfsr = dut.engine.int_victim_lfsr;
+    model.ext_victim_lfsr = dut.engine.ext_victim_lfsr;
+    model.port_lfsr       = dut.engine.allocator.lfsr;
+
+    $display("  sweep of 2,048 rows: %0d cycles idle, %0d cycles behind four inserts (%0.2f per row)",
+             idle_cycles, busy_cycles, real'(idle_cycles) / 2048.0);
+    expect_true(idle_cycles <= SWEEP_IDLE_CYCLES,
+                $sformatf("sweep time: idle sweep of %0d cycles (at most %0d)", idle_cycles, SWEEP_IDLE_CYCLES));
+    expect_true(busy_cycles <= 7500 && sweep_done_events - done_before == 2,
+                $sformatf("sweep time: sweep behind inserts ends after %0d cycles (at most 7500), %0d ends seen",
+                          busy_cycles, sweep_done_events - done_before));
+    expect_true(errors == 0, $sformatf("sweep time: %0d invariant violations", errors));
+  endtask
+
+  // Walk the free list in the RTL pool
+  function automatic int free_list_length(input int head, input int stop);
+    int length;
+    int ptr;
+    length = 0;
+    ptr    = head;
+    while (ptr != int'(NULL_PTR) && ptr != stop && length <= NUM_RECORDS) begin
+      length++;
+      ptr = int'(rtl_pool_word(ptr) & 90'h3FFF);
+    end
+    return length;
+  endfunction
+
+  // A free record whose link has a double-bit error gives up the rest of the free list
+  task automatic test_free_link();
+    table_command_t  value;
+    table_response_t reply;
+    insert_resp_t    result;
+    int              length;
+    int              target;
+    int              behind;
+    int              high_water_before;
+    int              lost_before;
+    int              events_before;
+    int              inserts;
+    int              tries;
+    int              from_high_water;
+    int              abandoned_taken;
+    int              errors;
+    bit              target_taken;
+    int              walk;
+    logic [89:0]     word;
+    bit              abandoned [NUM_RECORDS];
+    $display("test_free_link: uncorrectable link in the free list");
+    errors     = 0;
+    mismatches = 0;
+
+    // delete bindings until the quarantine has released a few records to the free list
+    for (int step = 0; step < 200 && int'(dut.engine.free_length) < 8; step++) begin
+      walk = int'(next_random() % NUM_RECORDS);
+      word = rtl_pool_word(walk);
+      while (!word[81]) begin
+        walk = (walk + 1) % NUM_RECORDS;
+        word = rtl_pool_word(walk);
+      end
+      value         = '0;
+      value.opcode  = TBL_DELETE_POINTER;
+      value.pointer = PTR_W'(walk);
+      host_command(value, reply);
+    end
+
+    // choose the record whose link the engine reads next
+    length = free_list_length(int'(dut.engine.free_head), -1);
+    if (dut.engine.free_next_known)
+      target = int'(dut.engine.free_next);
+    else
+      target = int'(dut.engine.free_head);
+    behind = free_list_length(target, -1) - 1;
+    foreach (abandoned[ptr])
+      abandoned[ptr] = 1'b0;
+    walk = int'(rtl_pool_word(target) & 90'h3FFF);
+    for (int count = 0; count < behind; count++) begin
+      abandoned[walk] = 1'b1;
+      walk = int'(rtl_pool_word(walk) & 90'h3FFF);
+    end
+    $display("  free list of %0d records (counter %0d), link of record %0d broken, %0d records behind it",
+             length, dut.engine.free_length, target, behind);
+    expect_true(length == int'(dut.engine.free_length) && behind >= 1,
+                $sformatf("free link: free-list counter %0d matches the walk of %0d records with %0d behind",
+                          dut.engine.free_length, length, behind));
+
+    value         = '0;
+    value.opcode  = TBL_FLIP_BITS;
+    value.pointer = PTR_W'(target);
+    value.flip    = 90'b11 << 3;
+    host_command(value, reply);
+
+    // insert until the target is taken and a record comes from the high-water counter
+    high_water_before = int'(dut.engine.high_water_count);
+    lost_before       = int'(status.records_lost);
+    events_before     = free_lost_events;
+    target_taken      = 1'b0;
+    from_high_water   = 0;
+    abandoned_taken   = 0;
+    inserts           = 0;
+    while (inserts < 400 && !(target_taken && from_high_water > 0)) begin
+      lane_offer(inserts % 4, random_key(), inserts % 4, tries);
+      lane_wait(inserts % 4, result, tries);
+      inserts++;
+      if (result.result == INSERT_NEW) begin
+        if (int'(result.ptr) == target)
+          target_taken = 1'b1;
+        if (int'(result.ptr) >= high_water_before)
+          from_high_water++;
+        if (abandoned[result.ptr])
+          abandoned_taken++;
+        check_binding(int'(result.ptr));
+        if (rtl_pool_word(int'(result.ptr)) >> 82 != 90'(check_bits(record_t'(rtl_pool_word(int'(result.ptr)) >> 0))))
+          errors++;
+      end
+    end
+    $display("  %0d inserts, target taken %0d, %0d records from the high-water count, %0d lost, %0d events",
+             inserts, target_taken, from_high_water, int'(status.records_lost) - lost_before,
+             free_lost_events - events_before);
+    expect_true(target_taken && from_high_water > 0 && abandoned_taken == 0 && errors == 0 && mismatches == 0,
+                $sformatf("free link: record taken and rewritten, %0d from the high-water count, %0d abandoned taken",
+                          from_high_water, abandoned_taken));
+    expect_true(int'(status.records_lost) - lost_before == behind && free_lost_events - events_before == 1,
+                $sformatf("free link: %0d records counted lost (expected %0d), %0d events",
+                          int'(status.records_lost) - lost_before, behind, free_lost_events - events_before));
+  endtask
+
+  // Keep all four lanes busy and count the engine cycles per insert. One loop drives the four
+  // lanes, offering the next key on a lane as soon as its last response has arrived.
+  task automatic test_insert_rate();
+    int first_taken;
+    int last_seen;
+    int count;
+    int failed_inserts;
+    int offered [4];
+    int phase [4];
+    int moves_before;
+    int start;
+    $display("test_insert_rate: four lanes inserting back to back");
+    first_taken    = -1;
+    last_seen      = 0;
+    count          = 0;
+    failed_inserts = 0;
+    mismatches     = 0;
+    moves_before   = moves_internal + moves_external;
+    start          = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      offered[lane] = 0;
+      phase[lane]   = 0;
+    end
+    while (count < 400) begin
+      @(negedge clk);
+      watchdog(start, "the insert-rate stream");
+
+      // take the response
+      if (insert_resp.valid) begin
+        phase[insert_resp.lane] = 0;
+        count++;
+        last_seen = cycle;
+        if (insert_resp.result == INSERT_FAILED)
+          failed_inserts++;
+        else
+          check_binding(int'(insert_resp.ptr));
+      end
+
+      // offer, hand over and drop each lane's request
+      for (int lane = 0; lane < 4; lane++)
+        if (phase[lane] == 2) begin
+          insert_valid[lane] = 1'b0;
+          phase[lane]        = 3;
+          if (first_taken < 0)
+            first_taken = cycle;
+        end else if (phase[lane] == 1 && insert_ready[lane]) begin
+          phase[lane] = 2;
+        end else if (phase[lane] == 0 && offered[lane] < 100) begin
+          insert_req[lane].lane     = 3'(lane);
+          insert_req[lane].desc     = 4'(lane);
+          insert_req[lane].sub_port = 2'(lane);
+          insert_req[lane].key      = random_key();
+          insert_valid[lane]        = 1'b1;
+          offered[lane]++;
+          phase[lane] = insert_ready[lane] ? 2 : 1;
+        end
+    end
+    $display("  %0d inserts in %0d cycles, %0.1f cycles each, %0d moves", count, last_seen - first_taken,
+             real'(last_seen - first_taken) / real'(count), moves_internal + moves_external - moves_before);
+    expect_true(count == 400 && failed_inserts == 0 && mismatches == 0,
+                $sformatf("insert rate: %0d inserts, %0d failed, %0d mismatches", count, failed_inserts,
+                          mismatches));
+  endtask
+
   // Reset the core in the middle of inserts, then check the table is empty and consistent
   task automatic test_core_reset();
     insert_resp_t result;
@@ -946,6 +1218,14 @@ module tb_table_engine;
     cleared_external    = 0;
     victim_moves        = 0;
     victim_moves_behind = 0;
+    free_lost_events    = 0;
+    delete_count        = 0;
+    delete_cycles_min   = 1000;
+    delete_cycles_max   = 0;
+    foreach (moved_count[moves]) begin
+      moved_count[moves]  = 0;
+      moved_cycles[moves] = 0;
+    end
     build_ecc_rows();
     model = new();
 
@@ -954,6 +1234,9 @@ module tb_table_engine;
     test_delete_race();
     test_same_key();
     test_sweep_move();
+    test_sweep_time();
+    test_free_link();
+    test_insert_rate();
     test_core_reset();
     test_aging();
 

@@ -11,7 +11,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
-PACKAGES = ["rtl/pkg/cgnat_pkg.sv", "rtl/pkg/h3_tables_pkg.sv"]
+PACKAGES = ["rtl/pkg/cgnat_pkg.sv", "rtl/pkg/h3_tables_pkg.sv", "rtl/table/engine_pkg.sv"]
 RTL = ["rtl/table/secded.sv", "rtl/table/table_memories.sv", "rtl/table/lookup_pipeline.sv",
        "rtl/table/lookup_pool_share.sv"]
 
@@ -33,12 +33,13 @@ def sources(bench, rtl_root):
     return files
 
 
-def build(bench, folder, rtl_root, jobs):
+def build(bench, folder, rtl_root, jobs, flags=()):
     """Compile one testbench with Verilator, return the binary or None"""
     mdir = os.path.join(folder, bench)
     shutil.rmtree(mdir, ignore_errors=True)
     command = ["verilator", "--binary", "-j", str(jobs), "--Mdir", mdir, "-Wno-WIDTHTRUNC",
-               "-Wno-WIDTHEXPAND", "--top-module", bench, "-o", bench] + sources(bench, rtl_root)
+               "-Wno-WIDTHEXPAND", "--top-module", bench, "-o", bench] + list(flags)
+    command += sources(bench, rtl_root)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
@@ -71,6 +72,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--coverage", metavar="DIR",
+                        help="build with line coverage and write <bench>.dat there")
     parser.add_argument("bench_arguments", nargs="*", help="plusargs for tb_lookup")
     args = parser.parse_args()
 
@@ -79,13 +82,18 @@ def main():
     failed = 0
     for bench in BENCHES:
         print(f"run_tests: building {bench}", flush=True)
-        binary = build(bench, args.build, ROOT, args.jobs)
+        flags = ["--coverage-line"] if args.coverage else []
+        binary = build(bench, args.build, ROOT, args.jobs, flags)
         if binary is None:
             print(f"run_tests: {bench} did not build", flush=True)
             failed += 1
             continue
         print(f"run_tests: running {bench}", flush=True)
         arguments = BENCHES[bench][1] + (args.bench_arguments if bench == "tb_lookup" else [])
+        if args.coverage:
+            os.makedirs(args.coverage, exist_ok=True)
+            dat = os.path.join(os.path.abspath(args.coverage), bench + ".dat")
+            arguments = arguments + ["+verilator+coverage+file+" + dat]
         result = run(binary, arguments, os.path.join(args.build, bench + ".log"), args.timeout,
                      echo=True)
         if result is None:

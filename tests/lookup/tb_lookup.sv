@@ -680,8 +680,8 @@ module tb_lookup;
     for (int pipe = 0; pipe < 2; pipe++) begin
       $display("tb_lookup: %s pipeline alone, hit latency %0d to %0d cycles",
                pipe == INT ? "internal" : "external", latency_min[pipe], latency_max[pipe]);
-      if (latency_min[pipe] < 9 || latency_max[pipe] > 10)
-        error("a single-match lookup took other than 9 or 10 cycles");
+      if (latency_min[pipe] < 13 || latency_max[pipe] > 14)
+        error("a single-match lookup took other than 13 or 14 cycles");
     end
     end_test("unloaded latency");
   endtask

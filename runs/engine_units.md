@@ -97,3 +97,195 @@ until their pool row multiplexer is registered, whatever the engine does.
 
 Not run: grade 8 for the binding table, seeds other than 1, and a wrapper that registers the
 ports as the top level would.
+
+## Binding table pipelined, both grades
+
+These runs were made by hand on the uncommitted tree of 2026-12-21 between 12:27 and 15:07, with
+the commands that `make engine-timing-table` now runs: Yosys synthesis of `binding_table_ooc`,
+the EBR floorplan of `tests/engine/place_table_ebr.py`, then `nextpnr-ecp5 --85k --package
+CABGA381 --out-of-context --placer static --seed 1` at 125 MHz on grade 8 and 100 MHz on grade 7,
+the two grades side by side. `binding_table_ooc` registers every input and output as the top level
+does, so the figures are for paths inside the table.
+
+The run-2 netlist of the section above, with the wrapper but without a floorplan, did not place.
+After 3,400 iterations of the static placer the EBR overlap still stood at 21 % on grade 8 and
+22.5 % on grade 7, and both runs were stopped. The 142 block RAMs were then fixed to sites, the
+internal index in the row at y = 22, the external index and the activity maps at y = 82, pool rows 0
+to 5 at y = 46 and pool rows 6 to 11 with the port bitmaps at y = 70. With that floorplan every run
+placed in under 3 minutes and routed in 5 to 30 minutes. The whole design should place the table's
+block RAMs the same way, or its figures for the table will differ.
+
+The first floorplanned run (the run-2 netlist) routed at 89.94 MHz on grade 8. Its worst path was
+the one the section above expected: the state register, the 17:1 multiplexer that read the moving
+entry's content out of the planner, and the move register.
+
+```
+clk-to-q  0.40  table_unit.engine.state
+...       11 LUT levels
+setup     table_unit.engine.move_content, 11.12 ns, 2.19 ns logic, 8.92 ns routing
+```
+
+Each later run removed the worst paths of the one before. Routing took 75 to 85 % of every worst
+path, because the engine touches all four EBR rows, so the fixes below cut LUT levels rather than
+distance.
+
+* The planners keep the displaced entries in distributed RAM (16 x 36 bits each) and the engine
+  drives the entry index from a register, which removed the 17:1 multiplexers. Run r1, which also
+  held the first lookup stages, had 1,237 LUT4 fewer than the base netlist.
+* The engine state is a plain FSM without the `resume` register, so Yosys extracts it and recodes
+  it one-hot. The waits count down in the state they lead to.
+* The next operation is chosen into a register and taken after one whole idle cycle (see the
+  engine specification), which took the request logic off the wide enables of the idle state.
+* Every decision on a decoded record (the key compare of an insert or find, the checks of a delete,
+  a poison report and a host read) uses a registered copy of the decoded record one cycle later.
+  The key is compared in byte groups before that register.
+* The quarantine release decision is registered in two steps, the poison queue files a report in
+  two steps and releases a taken entry one cycle late, and the sweep compares each row into
+  registers before it clears it.
+* The SECDED flags are a function of the two syndrome nibbles. Written as an OR of the 82 column
+  compares they mapped to nine LUT levels, and written as an index into a constant table Yosys
+  turned them into a ROM and moved the syndrome register behind it.
+* In the lookup pipelines the arbiter uses no carry chain, the granted request is selected one
+  cycle before it is hashed, the slot matches are registered before the pool address is chosen,
+  the key compare is registered before the merge with earlier matches, and a lookup leaves its
+  queue in the cycle after its last read. The bank-1 internal bucket is taken as one XOR matrix of
+  the key, so the tag hash no longer precedes it.
+
+```
+r3, grade 8: table_unit.engine.poison_held -> next operation -> table_unit.engine.state
+             10.77 ns, 2.56 ns logic, 8.22 ns routing
+r4, grade 8: table_unit.pool_share.owner -> issue_read -> pop -> queue_lookup[0] enable
+             10.32 ns, 2.19 ns logic, 8.12 ns routing
+r4, grade 7: table_unit.engine.chosen_op -> choose -> poison queue -> poison_entry[7] enable
+             11.22 ns, 2.54 ns logic, 8.68 ns routing
+```
+
+| Run | Netlist | Grade 8 | Grade 7 | LUT4 | CCU2C | DPR16X4 |
+|---|---|---|---|---|---|---|
+| 1 | section above, no wrapper | not run | 59.40 MHz | 16,279 | 274 | 0 |
+| base | run-2 RTL, wrapper, no floorplan | stopped in placement | stopped in placement | 16,669 | 258 | 32 |
+| base | run-2 RTL, wrapper and floorplan | 89.94 MHz | not run | 16,669 | 258 | 32 |
+| r1 | victims in LUT RAM, sweep steps, match and result registers | 85.80 MHz | 72.78 MHz | 15,432 | 263 | 50 |
+| r2 | one-hot FSM, registered entry index and record compare | 87.45 MHz | 70.34 MHz | 15,419 | 264 | 50 |
+| r3 | two-step quarantine decision, registered sweep compare | 92.82 MHz | 80.76 MHz | 15,074 | 277 | 50 |
+| r4 | registered choice, selection stage, carry-free arbiter | 96.91 MHz | 89.09 MHz | 15,256 | 256 | 50 |
+| r5 | pop after the last read, registered poison take | stopped in routing (87.46 MHz placed) | stopped in routing (81.79 MHz placed) | 15,355 | 256 | 50 |
+| r6 | nibble SECDED flags, two-step filing, registered link check | 113.91 MHz | 97.26 MHz | 15,094 | 256 | 50 |
+| r7 | lookup pipelines register the merged pool word | 119.53 MHz | 98.68 MHz | 15,141 | 256 | 50 |
+
+Run r2 lost on grade 7 what it gained on grade 8, because it moved the worst path into the engine's
+idle-state enables. The placed estimates of nextpnr were 10 to 24 % below the routed figures in
+every run, so the r5 estimates say little. Run r5 was stopped after 30 minutes of routing
+to free the two run slots for r6.
+
+Run r6 came within 9 % on grade 8 and 3 % on grade 7. On both grades its worst path ran from a
+pool row register across the device into the OR of the twelve rows and the syndrome tree of a
+lookup pipeline, so run r7 registers the merged word in each pipeline first.
+
+```
+r6, grade 8: table_unit.memories.pool_a_row -> pool_a_data -> ext_lookup.codec.stage_syndrome
+             8.78 ns (113.91 MHz), 1.84 ns logic, 6.94 ns routing
+r6, grade 7: the same path, 10.28 ns (97.26 MHz), 1.92 ns logic, 8.37 ns routing
+```
+
+Run r7 is the best figure of this round and the state of the tree: 119.53 MHz on grade 8 against
+125 MHz and 98.68 MHz on grade 7 against 100 MHz, so neither target is met. The worst paths have
+moved back into the engine. On grade 8 it is the second step of the poison-queue filing (the
+compare with the report filed a cycle before, into the enables of the queue entries), and on grade
+7 it is the decision on the registered key compare of an insert, through the next state and the
+idle-state choice, into the enable of `record`. Both have four to six LUT levels and about 80 %
+routing, and the slack histograms show a few hundred endpoints within 2 ns of failing on each
+grade, so the next round must cut the engine's enables further or draw the engine's logic closer
+together in the floorplan.
+
+```
+r7, grade 8: table_unit.engine.file_pointer -> filing_write -> poison_entry[7] enable
+             8.37 ns (119.53 MHz), 1.84 ns logic, 6.53 ns routing
+r7, grade 7: table_unit.engine.int_key_group -> state -> choice -> record enable
+             10.13 ns (98.68 MHz), 1.92 ns logic, 8.22 ns routing
+```
+
+| Figure | Before (run 1 and base) | After (r7) |
+|---|---|---|
+| binding table, grade 8 | 89.94 MHz (wrapper and floorplan) | 119.53 MHz |
+| binding table, grade 7 | 59.40 MHz (no wrapper, no floorplan) | 98.68 MHz |
+| LUT4 and CCU2C | 16,669 and 258 | 15,141 and 256 |
+| distributed RAM (TRELLIS_DPR16X4) | 32 | 50 |
+| flip-flops | 14,182 | 14,067 |
+| lookup latency, single match | 9 or 10 cycles | 13 or 14 cycles |
+| common insert | 20 cycles | 20 cycles |
+
+## Engine cycles and the insert rate
+
+`make engine-test` on the uncommitted tree of 2026-12-21 at 14:30 (the same figures as the runs at
+13:50 and 14:15) measured the following in `tb_table_engine`.
+
+```
+  common inserts (new, no move): 12403, worst 21 cycles; worst of all inserts 52 cycles
+  new bindings with 1 moves: 48, mean 26.4 cycles
+  new bindings with 2 moves: 20, mean 34.8 cycles
+  new bindings with 4 moves: 2, mean 52.0 cycles
+  host deletes of live bindings: 1524, 20 to 20 cycles from acceptance to response
+  sweep of 2,048 rows: 3866 cycles idle, 3954 cycles behind four inserts (1.89 per row)
+  400 inserts in 9581 cycles, 24.0 cycles each, 38 moves
+```
+
+| Figure | Before | After |
+|---|---|---|
+| common insert, start to response | 20, worst 21 | 20, worst 21 |
+| each move | not measured | about 8 |
+| host delete, acceptance to response | not measured | 20 |
+| insert stream on four lanes | not measured | 24.0 per insert |
+| poison sweep row | 7 (one row per operation) | 1.89 (eight rows per step) |
+| poison sweep, idle engine | about 14,300 (derived) | 3,866 |
+
+The common insert stays at 20 cycles because the idle cycle added before each operation falls
+before the insert starts. It shows in the stream figure and in the delete. At the move counts of
+`make table-load` (0.014 moves per insert over a fill of the whole pool, seed 3) an insert costs
+24.1 cycles on average, against 75 cycles on grade 7 and 94 on grade 8 for one million inserts a
+second. The derivation is in the engine specification.
+
+## Record errors at the top level
+
+`test_record_errors` waits for SWEEP_DONE about 100 µs after the traffic that follows the poison
+report has drained. The engine's sweep did end and `poison_running` did fall, but one row per
+operation took 7 to 8 cycles, so the sweep took about 14,300 cycles when idle: 153 µs on grade 8
+and 191 µs on grade 7, longer than the test waits. The cause is in `rtl/table`, and the top level
+needs no change. `test_sweep_time` in `tb_table_engine` repeats the case (a poison report, four
+inserts, at most 7,500 cycles), and with the sweep planted back to one row per step it reports
+16,543 cycles and fails. With steps of eight rows the sweep takes 3,954 cycles, 42 µs on grade 8 and
+53 µs on grade 7. The top-level test itself was not run again.
+
+## Cells of the table budget groups
+
+Each unit was synthesized alone and packed with `nextpnr-ecp5 --pack-only --out-of-context` on the
+uncommitted tree of 2026-12-21 at 14:02 (`build/table-timing/cells/run.sh`, not committed). The
+placed cells are the TRELLIS_COMB figure of the packer.
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|
+| lookup_pipeline, internal | 2,113 | 2,230 | 0 |
+| lookup_pipeline, external | 1,588 | 1,593 | 0 |
+| lookup_pool_share | 31 | 16 | 0 |
+| table_memories (index banks, pool rows, activity maps) | 2,690 | 4,264 | 126 |
+| table_engine with allocator, scanner and planners | 10,474 | 5,354 | 16 |
+| port_allocator | 1,018 | 605 | 16 |
+| aging_scanner | 285 | 169 | 0 |
+| engine_planner, internal | 1,447 | 520 | 0 |
+| engine_planner, external | 1,474 | 508 | 0 |
+
+| Budget group | Cells | Bar |
+|---|---|---|
+| lookup pipelines (both pipelines, pool share, index-bank logic of the memories) | about 4,600 | 7,500 |
+| table engine, planners and record pool (engine less allocator and scanner, pool-row logic) | about 10,900 | 7,000 |
+| allocator, scanner and activity maps | about 1,340 | 1,500 |
+
+The memories were not split by unit, so their 2,690 cells were shared out by hand (about 900 for
+the index banks, 1,750 for the pool rows and 40 for the activity maps). The engine group misses its
+bar by about 3,900 cells. The sequencer alone (engine less allocator, scanner and planners) takes
+about 6,250 cells, and its largest parts are the five key hashes, the SECDED encoder and decoder,
+the record and response registers with their many sources, and the poison queue. None of that was
+reduced in this round.
+
+Not run: seeds other than 1, the heap placer with the floorplan, and the whole design with the
+table placed as above.

@@ -93,19 +93,55 @@ the last cycle. None of these was tried.
 | 4 | priority as logic, registered one-hot choice | 75.83 MHz | 85.49 MHz | pool address to pool bypass |
 | 5 | registered pool address, bypass compare one cycle later | 78.46 MHz | 101.82 MHz | response stage (grade 7), compare to pool address (grade 8) |
 
+## Third round, inside the binding table
+
+The third round was driven by the whole binding table (engine units run record) rather than by
+the lookup units alone, and was run on the uncommitted tree of 2026-12-21. Five changes went into
+the pipelines.
+
+* The arbiter keeps the requesters after the last grant as a mask and takes the first one by
+  logic, so no carry chain sits between the requests and the grant.
+* The granted request is selected into a register one cycle before it is hashed, and the bank-1
+  internal bucket is computed as one XOR matrix of the key.
+* The eight slot matches are registered before the queue and the pool address choice, which was
+  the grade-8 worst path of run 5.
+* The corrected record is compared with the key in byte groups into a register, and the merge
+  with earlier matches and the response follow a cycle later, which was the grade-7 worst path of
+  run 5. The SECDED flags are a function of the two syndrome nibbles.
+* A lookup leaves its queue in the cycle after its last read, so the queue enables depend on flops
+  and not on the pool slot. That path was the grade-8 worst path of the binding table in its run
+  r4. The pipeline model was changed to the same rule first (protocol models run record).
+* Each pipeline registers the merged pool word before the syndrome. The OR of the twelve row
+  registers, spread over the EBR rows at y = 46 and y = 70, followed by the syndrome tree was the
+  worst path of the binding table on both grades in its run r6.
+
+`make lookup-timing` was not run again in this round, because both run slots went to the binding
+table, so the figures of the units alone in the table below are still those of run 5. Inside the
+binding table (engine units run record, static placer, floorplan) the pipelines set the worst path
+of run r4 on grade 8 (the queue enables, 96.91 MHz) and of run r6 on both grades (the pool word
+into the syndrome, 113.91 MHz on grade 8 and 97.26 MHz on grade 7). In run r7, with the merged
+pool word registered, no lookup path is the worst on either grade, so the pipelines pass at least
+119.53 MHz on grade 8 and 98.68 MHz on grade 7 there. That is not their figure alone, and
+`make lookup-timing` should be run on this RTL on both grades.
+
 ## Latency and throughput
 
-These figures are from `make lookup-test` on the run-5 RTL.
+These figures are from `make lookup-test`, those of the third round on the uncommitted tree of
+2026-12-21 at 14:55.
 
-| Figure | Before | After |
-|---|---|---|
-| single-match lookup alone, request valid to response | 11 or 12 cycles | 9 or 10 cycles |
-| lookup without a match, alone (derived from the stage timing) | 11 cycles | 9 cycles |
-| each further match | 2 cycles | 2 cycles |
-| lookups per cycle per pipeline, every requester busy | 0.50 | 0.50 |
-| bucket read to last pool read, worst case | 50 cycles (derived) | 48 cycles (measured) |
+| Figure | Run 2 RTL | Run 5 RTL | Third round |
+|---|---|---|---|
+| single-match lookup alone, request valid to response | 11 or 12 cycles | 9 or 10 cycles | 13 or 14 cycles |
+| lookup without a match, alone (derived from the stage timing) | 11 cycles | 9 cycles | 13 cycles |
+| each further match | 2 cycles | 2 cycles | 2 cycles |
+| lookups per cycle per pipeline, every requester busy | 0.50 | 0.50 | 0.314 |
+| bucket read to last pool read, worst case | 50 cycles (derived) | 48 cycles (measured) | 49 cycles (measured) |
 
-The 9 or 10 cycles depend on whether the compare falls on the pipeline's own pool slot.
+The two values of the single-match latency depend on whether the first read falls on the
+pipeline's own pool slot. The third round costs four cycles of latency and, because the three
+credits now span more stages and are released a cycle after the last read, about a third of the
+throughput. 0.314 lookups per cycle is 23.5 M lookups/s at 75 MHz, against the 5.95 M/s that one
+index needs.
 
 ## Resources
 

@@ -38,3 +38,42 @@ All ten planted faults were caught. The runner was seen to fail with a 2 s time 
 
 Unchecked: host deletes together with record errors, rumur liveness, chains of moves, the
 external lookup pipeline cycle by cycle, and an uncorrectable free-list link.
+
+## Stage 2 frees after its last read
+
+The lookup pipelines now release a queue entry in the cycle after its last pool read instead of in
+the cycle of that read, so that the queue enables depend on flops only. The pipeline model was
+changed first to the same rule (`stage2_frees_when`), and `make model` was run on the uncommitted
+tree of 2026-12-21 (14:27 and 14:35, 15 threads, a machine with a load of about 30).
+
+With the quarantine of 7 cycles the deletes run failed. A lookup with two tag matches, delayed by
+the other pipeline on pool port A, now holds stage 2 one cycle longer, and its second record was
+freed and reused before it was read.
+
+```
+[model] FAIL lookup_pipeline deletes: error: miss on a binding that was whole at the bucket read; 1085046 states, 1528772 rules; 9.3 s
+```
+
+The model's quarantine is now 8 cycles, and 7 is a new planted fault next to 6. The RTL bound is
+unchanged in kind: `tb_lookup` measures 49 cycles from bucket read to last pool read against its
+check of 50, and the quarantine is 64 engine operations.
+
+```
+[model] PASS table_messages errors: pass; 5153678 states, 23001513 rules; 152.2 s
+[model] PASS table_messages host: pass; 386817 states, 1854700 rules; 6.4 s
+[model] PASS lookup_pipeline deletes: pass; 2724092 states, 4109012 rules; 10.2 s
+[model] PASS lookup_pipeline activity: pass; 716454 states, 1093992 rules; 3.4 s
+4 passed, 0 failed
+```
+
+| Run | Before | After |
+|---|---|---|
+| pipeline, deletes | 2,865,908 states, quarantine 7 | 2,724,092 states, quarantine 8 |
+| pipeline, activity | 1,250,806 states | 716,454 states |
+| pipeline, deletes, quarantine 7 | passes | fails |
+
+The other added stages of the pipelines (request selection, match register, result register) are
+not modelled, because they add latency without a stall or a bypass. `make model-mutants` was not
+run after the change, and the quarantine-7 counterexample has not been turned into a test case.
+The engine's sweep now reads eight rows per step. The message model lets sweep rows follow each
+other with no request between them, so it already includes that order.

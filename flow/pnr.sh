@@ -15,6 +15,11 @@ case "$grade" in
   *) echo "pnr: grade must be 7 or 8, got $grade" >&2; exit 1 ;;
 esac
 
+# Fix the binding table's block RAMs to their rows, as in its out-of-context run
+mkdir -p "$out"
+python3 tests/engine/place_table_ebr.py --others-free "$netlist" --output "$out/floorplanned.json"
+netlist=$out/floorplanned.json
+
 # Start one process per seed, because nextpnr places and routes on one core
 for seed in "$@"; do
   mkdir -p "$out/seed$seed"

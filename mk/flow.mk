@@ -34,12 +34,12 @@ pack-design: synth
 
 # Place and route four seeds side by side, the committed one first, then pack it
 pnr: synth
-	$(FLOW_STAGE) $(FLOW_BUILD)/pnr8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh scripts/placement_png.py -- \
+	$(FLOW_STAGE) $(FLOW_BUILD)/pnr8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh scripts/placement_png.py tests/engine/place_table_ebr.py -- \
 	  sh flow/pnr.sh 8 $(FLOW_BUILD)/synth8/$(FLOW_TOP).json $(FLOW_BUILD)/pnr8 $(FLOW_SEEDS)
 	python3 scripts/pnr_report.py $(FLOW_BUILD)/pnr8 --grade 8 --seeds $(FLOW_SEEDS)
 
 pnr7: synth7
-	$(FLOW_STAGE) $(FLOW_BUILD)/pnr7 $(FLOW_BUILD)/synth7/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh scripts/placement_png.py -- \
+	$(FLOW_STAGE) $(FLOW_BUILD)/pnr7 $(FLOW_BUILD)/synth7/$(FLOW_TOP).json constraints/cgnat.lpf flow/pnr.sh scripts/placement_png.py tests/engine/place_table_ebr.py -- \
 	  sh flow/pnr.sh 7 $(FLOW_BUILD)/synth7/$(FLOW_TOP).json $(FLOW_BUILD)/pnr7 $(FLOW_SEEDS)
 	python3 scripts/pnr_report.py $(FLOW_BUILD)/pnr7 --grade 7 --seeds $(FLOW_SEEDS)
 

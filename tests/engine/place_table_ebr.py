@@ -32,6 +32,9 @@ def main():
     parser = argparse.ArgumentParser(description="Constrain the table block RAMs to fixed EBR sites.")
     parser.add_argument("netlist")
     parser.add_argument("--sites", help="list of DP16KD bel names of the device, to check the sites")
+    parser.add_argument("--output", help="write the constrained netlist here instead of in place")
+    parser.add_argument("--others-free", action="store_true",
+                        help="leave block RAMs outside the table to the placer, as in the whole design")
     args = parser.parse_args()
 
     known = set(line.strip() for line in open(args.sites) if line.strip()) if args.sites else None
@@ -55,9 +58,11 @@ def main():
         print(f"place_table_ebr: {group}, {len(members)} EBR from {row_sites[0]} to {row_sites[-1]}")
 
     left = [name for name in memories if name not in placed]
-    if left:
+    if left and args.others_free:
+        print(f"place_table_ebr: {len(left)} block RAMs outside the table left to the placer")
+    elif left:
         sys.exit(f"place_table_ebr: {len(left)} block RAMs match no group, first {left[0]}")
-    json.dump(design, open(args.netlist, "w"))
+    json.dump(design, open(args.output or args.netlist, "w"))
     print(f"place_table_ebr: {len(placed)} block RAMs constrained")
 
 

@@ -39,6 +39,23 @@ ALL_TESTS = QUICK_TESTS + [
     "test_header_slots_full",
     "test_table_races",
     "test_checksum_slots",
+    "test_fit_isolated_cut_through",
+    "test_fit_bad_first_frame",
+    "test_fit_short_slot",
+    "test_fit_oversubscribed_sink",
+    "test_idle_egress_behind_busy",
+    "test_exception_path",
+    "test_port_range_exhausted",
+    "test_pool_full",
+    "test_host_injection",
+    "test_policy_counters",
+    "test_mdio_replay",
+    "test_aging_boundary",
+    "test_ecc_sweep_inserts",
+    "test_reset_receive_each",
+    "test_reset_transmit",
+    "test_reset_core_mid_traffic",
+    "test_reset_bridge",
 ]
 
 # Protocol-model counterexamples and the top-level test that recreates each situation; the
@@ -69,7 +86,8 @@ TB_FILES = [
     "tests/bridge/ft245_host.sv",
 ]
 
-INCLUDES = ["tests/top/top_probes.svh"]
+INCLUDES = ["tests/top/top_probes.svh", "tests/top/fit_tests.svh",
+            "tests/top/unit_tests.svh"]
 
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--build-jobs", "8", "--timescale", "1ns/1ps", "-CFLAGS", "-O2", "-Itests/top"]
@@ -158,12 +176,14 @@ def rtl_sources():
     return packages + [name for name in found if name not in packages]
 
 
-def build_top(build_root, grade):
+def build_top(build_root, grade, coverage=None):
     """Build tb_top with the probe list, or without it when the names do not resolve."""
     rtl = rtl_sources()
     files = rtl + [name for name in TB_FILES if name not in rtl]
     files += ["tests/top/gray_bind.sv", "tests/top/tb_top.sv"]
     flags = VERILATOR_FLAGS + ["-GGRADE=%d" % grade]
+    if coverage:
+        flags.append("--coverage-line")
     binary = build(os.path.join(build_root, "g%d" % grade), "tb_top", files,
                    flags + ["-DTOP_PROBES"], "tb_top grade %d" % grade)
     if binary is not None:
@@ -176,12 +196,16 @@ def build_top(build_root, grade):
 
 
 # simulated time limits above the default of 20 ms
-SIM_LIMIT_US = {"test_rate_change_event": 45000, "test_table_races": 60000}
+SIM_LIMIT_US = {"test_rate_change_event": 45000, "test_table_races": 60000,
+                "test_pool_full": 60000, "test_mdio_replay": 45000, "test_reset_receive_each": 40000}
 
 
-def run_one(binary, test, grade, log_dir, limit, extra):
+def run_one(binary, test, grade, log_dir, limit, extra, coverage=None):
     log_name = os.path.join(log_dir, "%s_g%d.log" % (test, grade))
     command = [binary, "+TEST=" + test] + extra
+    if coverage:
+        command.append("+verilator+coverage+file+%s" % os.path.join(coverage, "top_%s_g%d.dat"
+                                                                     % (test, grade)))
     if test in SIM_LIMIT_US and not any(arg.startswith("+TIMEOUT_US=") for arg in extra):
         command.append("+TIMEOUT_US=%d" % SIM_LIMIT_US[test])
     started = time.time()
@@ -220,11 +244,11 @@ def check_table_cases(tests):
     return problems
 
 
-def run_tests(build_root, tests, grades, limit, extra, jobs):
+def run_tests(build_root, tests, grades, limit, extra, jobs, coverage=None):
     binaries = {}
     failed = check_table_cases(tests)
     for grade in grades:
-        binary, _ = build_top(build_root, grade)
+        binary, _ = build_top(build_root, grade, coverage)
         if binary is None:
             failed += len(tests)
         binaries[grade] = binary
@@ -238,8 +262,8 @@ def run_tests(build_root, tests, grades, limit, extra, jobs):
     passed = 0
     done = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_one, binaries[grade], test, grade, log_dir, limit, extra)
-                   for test, grade in work]
+        futures = [pool.submit(run_one, binaries[grade], test, grade, log_dir, limit, extra,
+                               coverage) for test, grade in work]
         for future in concurrent.futures.as_completed(futures):
             test, grade, status, seconds, detail, log_name = future.result()
             done += 1
@@ -301,9 +325,14 @@ def main():
     parser.add_argument("--grades", default="8,7")
     parser.add_argument("--test", default="smoke")
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--coverage", metavar="DIR",
+                        help="build with line coverage and write top_<test>_g<grade>.dat there")
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_args()
     build_root = os.path.abspath(args.build)
+    coverage = os.path.abspath(args.coverage) if args.coverage else None
+    if coverage:
+        os.makedirs(coverage, exist_ok=True)
     grades = [int(value) for value in args.grades.split(",")]
     extra = ["+" + value.lstrip("+") for value in args.plusargs]
 
@@ -312,9 +341,10 @@ def main():
     if args.mode == "rate":
         return run_rate(build_root, grades, extra)
     if args.mode == "one":
-        return run_tests(build_root, [args.test], grades, TIME_LIMIT["all"], extra, args.jobs)
+        return run_tests(build_root, [args.test], grades, TIME_LIMIT["all"], extra, args.jobs,
+                         coverage)
     tests = QUICK_TESTS if args.mode == "quick" else ALL_TESTS
-    return run_tests(build_root, tests, grades, TIME_LIMIT[args.mode], extra, args.jobs)
+    return run_tests(build_root, tests, grades, TIME_LIMIT[args.mode], extra, args.jobs, coverage)
 
 
 if __name__ == "__main__":

@@ -1683,6 +1683,9 @@ package top_test_pkg;
       compare_counters("reuse");
     endtask
 
+`include "fit_tests.svh"
+`include "unit_tests.svh"
+
     // ------------------------------------------------------------ checksum results per slot
 
     // A new flow's first frame is followed by a cut-through frame of a bound flow, so the insert
@@ -1745,6 +1748,23 @@ package top_test_pkg;
         "test_two_slot_order":                test_two_slot_order();
         "test_table_races":                   test_table_races();
         "test_checksum_slots":                test_checksum_slots();
+        "test_fit_isolated_cut_through":      test_fit_isolated_cut_through();
+        "test_fit_bad_first_frame":           test_fit_bad_first_frame();
+        "test_fit_short_slot":                test_fit_short_slot();
+        "test_fit_oversubscribed_sink":       test_fit_oversubscribed_sink();
+        "test_idle_egress_behind_busy":       test_idle_egress_behind_busy();
+        "test_exception_path":                test_exception_path();
+        "test_port_range_exhausted":          test_port_range_exhausted();
+        "test_pool_full":                     test_pool_full();
+        "test_host_injection":                test_host_injection();
+        "test_policy_counters":               test_policy_counters();
+        "test_mdio_replay":                   test_mdio_replay();
+        "test_aging_boundary":                test_aging_boundary();
+        "test_ecc_sweep_inserts":             test_ecc_sweep_inserts();
+        "test_reset_receive_each":            test_reset_receive_each();
+        "test_reset_transmit":                test_reset_transmit();
+        "test_reset_core_mid_traffic":        test_reset_core_mid_traffic();
+        "test_reset_bridge":                  test_reset_bridge();
         "rate":                               test_rate();
         default: fail($sformatf("unknown test %s", name));
       endcase

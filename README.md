@@ -53,6 +53,7 @@ Runs outside CI, each one make target from committed files:
 | `make unit-cells` | every unit packed alone, its logic cells against its bar, about 20 minutes with the whole design |
 | `make unit-timing` | every unit placed and routed alone on both grades and four seeds, `UNITS=` to choose some |
 | `make synth-ooc UNIT=name` | one unit alone, out of context |
+| `make coverage` | line coverage of `rtl/`, from every named top-level test on both grades and the unit testbenches that build in Verilator, merged per file against the 90 % bar, with the lines never reached, in `build/coverage/report/` |
 | `make release` | all of the above |
 
 Build output goes to `build/`, and a stage is redone when the content of its inputs changes.

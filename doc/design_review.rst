@@ -272,9 +272,10 @@ again against the requirements alone, by working cases through it. The rows belo
        long frames from ports 5 and 6. The two frames for port 0 fill both request ports of lane 4,
        so a frame for the idle port 1 waits about 16 µs.
      - high
-     - Requests per sink rather than per transfer slot, a lane taking a slot only when granted. Not
-       built: the lane requests per slot. Listed in the known issues.
-     - ``tests/top/test_idle_egress_behind_busy``, not yet written.
+     - Requests per sink rather than per transfer slot, a lane taking a slot only when granted. Built
+       with the ready lists, but frames for the busy egress can still take every descriptor (G6).
+     - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades, see G6). ``lane_tb``
+       ``busy_sink_holds_no_slot`` (run, passed).
    * - R4
      - A core reset in the middle of a frame being written into an egress buffer leaves it open. The
        next frame is appended, and the transmitter sends both as one frame with a valid FCS.
@@ -414,7 +415,9 @@ requirements in the same way, and these rows hold its findings.
      - A transfer reading an isolated or reset port's ingress buffer ends within a few cycles with an
        aborted end word, which the transmitter ends with a wrong FCS. No frame of such a port is
        granted for cut-through.
-     - ``tests/top/test_fit_isolated_cut_through``. Not yet run.
+     - ``tests/top/test_fit_isolated_cut_through`` (run, passed on both grades: the first frame of
+       another lane left port 0 693 ns and 689 ns after the earliest isolation). ``lane_tb``
+       ``port_down_frees_sink`` and ``meet_isolation_and_start`` (run, passed).
    * - F3
      - Frame X missed, was parked in descriptor d and sent its insert at once, then had a bad FCS and
        d was freed. Frame Y took d and missed, and X's late answer gave Y another flow's external
@@ -422,7 +425,8 @@ requirements in the same way, and these rows hold its findings.
      - high
      - An insert is sent only once the frame's status is good, and a descriptor is never freed while
        a lookup, insert or transfer that names it is outstanding.
-     - ``tests/top/test_fit_bad_first_frame``. Not yet run.
+     - ``tests/top/test_fit_bad_first_frame`` (run, passed on both grades). ``lane_tb``
+       ``bad_first_frame_descriptor`` and ``insert_after_good_status`` (run, passed).
    * - F4
      - Port 4 received two 1,518-byte frames for busy ports 1 and 2, then an established 64-byte
        frame for idle port 0. Both long frames held the two slots, and the short frame left about
@@ -430,7 +434,10 @@ requirements in the same way, and these rows hold its findings.
      - medium
      - One transfer slot takes only frames of at most 128 bytes, and a list head requests its sink
        only while a slot that can take it is free.
-     - ``tests/top/test_fit_short_slot``. Not yet run.
+     - ``tests/top/test_fit_short_slot`` (run, passed on both grades, worst 1,007 ns and 1,132 ns;
+       the run does not show that both long frames held the slots when the short one arrived).
+       ``lane_tb`` ``short_slot_limit`` (run, passed) and ``short_frame_wait`` (run, failed, see the
+       README's known issues).
    * - F5
      - Ports 4 to 6 kept port 0 fully loaded. Port 7's full-size frame for port 0 waited 36.9 µs, while
        port 7's later frames for idle port 1 filled the rest of its ingress buffer in 20.6 µs and
@@ -438,4 +445,72 @@ requirements in the same way, and these rows hold its findings.
      - medium
      - When a lane's free ingress space falls below one full-size frame, the oldest frame waiting at
        a list head is dropped and counted.
-     - ``tests/top/test_fit_oversubscribed_sink``. Not yet run.
+     - ``tests/top/test_fit_oversubscribed_sink`` (run, passed on both grades once drops under
+       pressure were counted). With minimum frames for port 1 the case does not bring the ingress
+       space below one full-size frame, so the test does not exercise the drop. ``lane_tb``
+       ``oldest_head_drop`` (run, passed).
+
+Found while building the fit change
+-----------------------------------
+
+These faults were found by tests, models and run records while the units were rebuilt. Each row
+names the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A lane filled its two transfer slots two cycles apart. The second fetch overwrote the slot
+       number of the shared checksum adder, both checksum loads went to the second slot, and the
+       first slot waited at data word 5 for good with its sink held. In the rate run two subscriber
+       lanes stopped on each grade, which halved the insert rate and left 21-byte underruns on two
+       provider ports.
+     - high
+     - The adder keeps the slot number and ICMP flag with its result. Fixed in the lane of commit
+       176d30b, and the ready-list lane must keep the rule.
+     - ``tests/top/test_checksum_slots`` (failed on 176d30b at a gap of 12 bytes on grade 8 and 32
+       on grade 7, passed with the fix on both grades).
+   * - G2
+     - A poison sweep of one index row per engine operation took about 14,300 cycles (191 µs on
+       grade 7), longer than the wait of ``test_record_errors``, so no SWEEP_DONE was seen.
+     - medium
+     - The sweep reads eight rows per step and ends in about 3,950 cycles.
+     - ``tb_table_engine`` ``test_sweep_time`` (run, passed, fails with one row per step).
+       ``tests/top/test_record_errors`` not run again.
+   * - G3
+     - A record on the free list whose link took a double-bit error was handed out by the next
+       insert, and the list continued from a corrupt pointer.
+     - medium
+     - The engine abandons the rest of the free list, takes the head with fresh check bits, falls
+       back to the high-water counter and counts the records lost.
+     - ``tb_table_engine`` ``test_free_link`` (run, passed, fails with the check planted out). The
+       lost count reaches no register yet.
+   * - G4
+     - With the lookup queue entry released one cycle after its last read, the pipeline model found
+       a miss on a binding that was whole at the bucket read, with a quarantine of 7 cycles.
+     - medium
+     - The model takes 8 cycles, and the RTL's 64-operation quarantine covers the 49 cycles from
+       bucket read to last pool read.
+     - ``make model`` (run, passed), with 7 cycles kept as a planted model fault.
+   * - G5
+     - The neighbour table's host read port made Yosys add its own read-write collision logic and a
+       second copy of each bank, 16 block RAMs instead of 8.
+     - low
+     - The banks carry ``no_rw_check``, because the table already forwards a written entry.
+     - ``make unit-cells`` (neighbour table at 8 DP16KD).
+   * - G6
+     - Port 4 alternates 64-byte frames between busy port 0 and idle port 1. Frames for port 0 wait
+       in list 0 while sink 0 serves long frames of lanes 5 and 6, and they take all 16 descriptors
+       in about 21 µs. The parser stalls, and frames for port 1 are refused at the MAC for want of a
+       header slot. Frames of 17 words never bring the ingress space under one full-size frame, so
+       the drop of the oldest head does not start.
+     - high
+     - Open. A frame waiting at a list head must also be dropped when free descriptors run short,
+       not only when ingress space does. This changes the plan and needs its own review.
+     - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades).

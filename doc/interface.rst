@@ -178,6 +178,48 @@ Frames already in an egress buffer when the port is          They are sent. The 
 isolated                                                     depend on the receive clock.
 ============================================================ =============================================
 
+Lanes and fabric
+----------------
+
+Each lane offers the head of each of its nine ready lists to one sink, and each sink picks among
+the lanes that ask it. The lane side is described in :doc:`lane`.
+
+============================================================ =============================================
+Requests that meet                                           Outcome
+============================================================ =============================================
+A list head and the release of a transfer slot in one cycle  The released slot counts as free from the
+                                                             next cycle, and the head requests its sink
+                                                             from then on.
+Grant offers from two sinks to one lane in one cycle         Each is accepted when a free slot can take
+                                                             its head, a short head going to slot 1.
+                                                             When both need slot 0, the lane accepts one
+                                                             by its rotating priority over the lists and
+                                                             declines the other, whose sink then picks
+                                                             past this lane.
+A new frame of a flow tag and the release of an older frame  The new frame's predecessor mask is taken
+of that tag in one cycle                                     from the start of the cycle, so it waits
+                                                             behind the older frame and enters its list,
+                                                             or looks up again, in a later cycle.
+An insert answer for a frame dropped meanwhile               Cannot meet a reused descriptor. A parked
+                                                             frame's insert is sent only after its good
+                                                             status, nothing drops it while the insert is
+                                                             outstanding, and its descriptor is kept until
+                                                             the answer. Any binding made stays in the
+                                                             table.
+A status taken in the cycle a cut-through grant is accepted  The frame starts in cut-through, without
+                                                             ``START_COMPLETE_BIT``. The status applies to
+                                                             the end word, which is bad when the status
+                                                             is bad.
+Isolation of a port in the cycle one of its transfers starts The start word is sent. A frame whose status
+                                                             is not yet known ends with an aborted end
+                                                             word within 8 cycles, and a frame whose status
+                                                             is known and good is sent whole.
+Core reset with inserts in flight                            The answers are lost with the engine's state,
+                                                             the lane's descriptors and lists are cleared
+                                                             and the table is swept, so no binding made
+                                                             before the reset survives.
+============================================================ =============================================
+
 Registers
 ---------
 

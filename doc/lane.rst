@@ -13,14 +13,14 @@ Module                      Job
 =========================== ==================================================================
 ``parser``                  reads header words 0 to 9, applies the checks, builds the key and
                             the partial checksums
-``descriptor_queue``        16 descriptors, lookup, insert and neighbour requests, statuses,
-                            departure order, dispatch, reclaim of the ingress buffer
-``transfer`` (two)          one frame at a time: fabric request, read pacing, word operations
+``descriptor_queue``        16 descriptors, flow order, lookup, insert and neighbour requests,
+                            statuses, reclaim of the ingress buffer, frame outcomes
+``ready_lists``             nine ready lists, sink requests, offer acceptance, head drops
+``transfer`` (two)          one frame at a time: read pacing, word operations, isolation
 ``word_path``               the lane's one read port and word bus, rewrite of every word
-``lane``                    the above, lookup formatting
-``fabric``                  17 requesters, 9 word buses, 9 sinks, one frame per grant
+``lane``                    the above, slot loading, checksum finish, lookup formatting
+``fabric``                  9 sinks, each picking among the lanes and host injection
 ``neighbour_table``         two banks of 1,024 entries, read by lanes 4 to 7, written by the host
-``port_stats``              32-bit event counters with a read, a write and a clear
 =========================== ==================================================================
 
 The configuration comes from ``lane_pkg`` as ``global_config_t`` (public addresses,
@@ -35,20 +35,23 @@ reading in the cycle it sees ``header_valid`` and reads words 0, 1 and 3 to 9, o
 because the header port reads one word at a time and word 2 holds only source MAC bytes. Each
 field is compared with the configuration as its word arrives, so the checks of :doc:`processing`
 are applied in order in the cycle after the last word. The result is offered in the next cycle,
-and the lookup request is registered when the queue takes it. A frame costs the parser 13 cycles,
-against 50 cycles per minimum frame at 75 MHz.
+and the lookup request is registered when the descriptor queue takes it. A frame costs the parser
+13 cycles, against 50 cycles per minimum frame at 75 MHz.
 
 The result carries the decision (lookup, host with a reason, or drop with a cause), the egress
-length max(60, 14 + total length), the lookup key, an 8-bit flow hash of that key, and two partial
-sums. The IPv4 sum holds the old checksum, the TTL decrement and the removal of the old address.
-The ICMP sum holds the old checksum and the removal of the old identifier. For TCP and UDP the
-checksum lies beyond word 9, so the sum holds only the removal of the old address and port, and
+length max(60, 14 + total length), the lookup key, an 8-bit flow tag (an XOR fold of the key) and
+two partial sums. The IPv4 sum holds the old checksum, the TTL decrement and the removal of the old
+address. The ICMP sum holds the old checksum and the removal of the old identifier. For TCP and UDP
+the checksum lies beyond word 9, so the sum holds only the removal of the old address and port, and
 the word path patches the checksum as it streams past.
 
-On a hit a subscriber frame is ready at once. A provider frame first reads the neighbour table,
-straight from the lookup result when the table port is free, and a missing entry sends the frame
-to the host. Statuses are taken in frame order as the ingress buffer publishes them, whether or
-not the lookup has returned.
+A frame then takes a descriptor and waits for its lookup. A subscriber hit knows its sink at once.
+A provider hit first reads the neighbour table, straight from the lookup result when the table
+port is free, and a missing entry sends the frame to the host. Statuses are taken in frame order as
+the ingress buffer publishes them, whether or not the lookup has returned. Once its sink is known
+and the rules below allow it, the frame is appended to the ready list of that sink. The head of
+each list asks its sink for a grant, and a granted frame is loaded into a transfer slot, which
+reads it from the ingress buffer and sends it through the word path.
 
 Cut-through and complete frames
 -------------------------------
@@ -58,128 +61,207 @@ when it was parsed (``CUT_MIN_WORDS``). Any other frame waits until its status i
 and its start word then carries ``START_COMPLETE_BIT``, so that the transmitter starts after the
 start word and one data word. A 64-byte frame is therefore never sent by cut-through. Its lookup
 returns at about the time its status does, and the transmitter could not start before its end
-word in any case. Starting complete saves the 17-word transfer from its latency, and when the
-other slot is busy the saving doubles. A frame whose status is known when it is dispatched starts
-complete whatever its length. Parked misses, frames sent to the host and frames that an insert
-resolved always wait for their status.
+word in any case. A cut-through frame whose status is known when its grant is accepted also starts
+complete, and it then moves at the full word rate. Parked misses, frames sent to the host and
+frames that an insert resolved always wait for their status.
 
 Descriptors
 -----------
 
-A frame takes a free descriptor and an entry of the reclaim queue when it is parsed. The
-descriptor is freed when the frame has left or been dropped and its status has been taken, in any
-order. The frame's outcome pulses are counted then, at most one frame per cycle.
+A frame that the parser sends to a lookup or to the host takes one of 16 descriptors. A frame that
+the parser drops takes none. Its outcome is written into the reclaim ring at once.
 
-============= ====================================================================
+============= =========================================================================
 State         Meaning
-============= ====================================================================
+============= =========================================================================
 free          not in use
-lookup        lookup sent, no result yet
-nb pending    provider hit, neighbour read not sent yet
-nb wait       neighbour read sent
+lookup        lookup sent, no result yet (a first lookup or a lookup again on release)
+neighbour     provider hit, neighbour read waiting for the table port or sent
 parked        subscriber miss, waiting for a good status and the insert port
-insert        insert sent, no result yet
-ready         can depart once the departure rule allows
-moving        in a transfer slot
-done          granted and sent, or dropped, waiting to be freed
-============= ====================================================================
+insert        insert sent, no answer yet
+follower      miss behind an older frame of the same flow tag, waiting for its release
+waiting       sink known, waiting for its predecessors and its status
+listed        in the ready list of its sink
+moving        granted and loaded into a transfer slot
+done          left or dropped, its outcome waiting to be written into the reclaim ring
+============= =========================================================================
 
-Besides its state a descriptor holds its cut-through and host flags, its exception reason, its
-outcome for the counters, its status once taken, its flow hash and a pointer to its predecessor.
+A descriptor keeps in flip-flops only what the lane must see for all descriptors at once: the
+state, a status-known and a bad-status flag, the cut-through and host flags, the counted flag of
+the park limit, the flow tag, the predecessor mask and a 3-bit outcome code. Every other field is
+held in LUT RAM (``TRELLIS_DPR16X4``, 16 words with one synchronous write port and asynchronous
+read ports) and is written from exactly one place. Yosys gives each read address its own copy of
+the RAM.
 
-What every descriptor must show at once is kept in flip-flops: the one-hot state, the
-cut-through, status-known, bad-status, ordering and newest flags, the flow hash and a one-hot
-predecessor. Every field read for one descriptor at a time is kept in LUT RAM (``TRELLIS_DPR16X4``,
-16 words with one synchronous write port and one asynchronous read port). Each such array is
-written from one place, and yosys gives each read address its own copy. Where a field can change
-after the parse from several places, the flip-flops hold only a short code that says where its
-value lives.
+================== ===================================== ========================================
+Field              Written                               Read
+================== ===================================== ========================================
+start, egress      at the parse                          at the load into a slot
+length, rewrite
+terms, reason
+key                at the parse (subscriber lanes)       for an insert or a second lookup
+reclaim entry      at the parse                          at the status, to check the owner
+binding, sink,     by the result port (lookup result,    at the append, the load and a late
+late reason        insert answer, neighbour answer)      neighbour read
+neighbour MAC      by the neighbour answer               at the load
+status length,     by the status port, for the frame     at the append (host frames), the load
+bad kind           that still owns the descriptor        and by the slot for its end word
+words, short flag  at the append                         for ``sink_words``, one copy per list
+next pointer       at the append                         at a pop, one copy per list
+================== ===================================== ========================================
 
-================= ================================== ==============================================
-Field             Written                            Read
-================= ================================== ==============================================
-start, length,    at the parse                       at the fetch into a slot
-rewrite terms
-host and reason   at the parse                       at the fetch, unless a 2-bit code in flops
-                                                     names a later host reason (uncorrectable
-                                                     record, failed insert, no neighbour)
-drop outcome      at the parse                       at the free, when the 3-bit outcome code in
-                                                     flops names the parse
-slot outcome      by each slot when it finishes,     at the free, when the outcome code names
-                  one array per slot                 that slot
-status length,    when the status is taken           at the fetch, at the free and, for the bad
-bad kind                                             kind, by each slot (``BAD_NONE`` until the
-                                                     status is known)
-binding           by a lookup or insert result       at the fetch and, on a provider lane, for a
-                                                     late neighbour read
-neighbour MAC     by the neighbour result            at the fetch
-key               at the parse                       for the insert request
-reclaim entry     at the parse                       for the reclaim head
-================= ================================== ==============================================
+A descriptor is freed within two cycles after its frame has left or been dropped, whether or not
+its status has arrived, but never while a lookup, an insert or a neighbour read that names it is
+outstanding and never while it is in a transfer slot. A frame whose status turns bad while its
+lookup or neighbour read is outstanding is dropped when the answer arrives. One descriptor is freed
+per cycle, the lowest-numbered first, so several frames that end together are freed in turn.
 
-The other outcome codes (status drop, full park, inbound miss) are constants, so they need no
-array.
+Reclaim ring
+------------
 
-Statuses are matched to descriptors through a 16-entry FIFO filled in parse order. The reclaim
-queue has 64 entries, one per parsed frame in arrival order, each with the frame's start word and
-its descriptor. An entry is done when its descriptor is free or holds a later entry. A live
-descriptor never holds the head's index for another frame, because the queue never wraps onto
-its head. ``release_count`` is the start of the oldest entry not yet done. Done entries leave the head one per cycle. With every entry done,
-``release_count`` stays at the start of the newest frame until the next frame is parsed, because
-a frame's end is the next frame's start. Until the lane is enabled after ``resync_done``,
-``release_count`` follows the buffer's ``read_count``. The 11-bit start of a frame is formed from
-the 10-bit ``header_start`` and ``release_count``, because a frame never starts more than 1,023
-words after the release point.
+Every parsed frame, dropped or not, takes the next of 64 entries of the reclaim ring in arrival
+order. An entry holds the frame's start address, its descriptor, its outcome code and its bad kind
+once the status is taken. Statuses are matched to frames through a 16-entry FIFO filled in parse
+order, which holds the descriptor and the length rule of each frame. A status whose descriptor has
+meanwhile been freed and reused is written only into the ring.
 
-Departure rules
----------------
+An entry is done once its frame's outcome has been written. The ring head moves past an entry that
+is done and whose status has been taken, at most one per cycle, and the frame's outcome pulses of
+``lane_event_t`` fire then. Outcomes are therefore counted in arrival order. ``release_count`` is
+the start of the entry at the ring head. With every entry passed, it stays at the start of the
+newest frame until the next frame is parsed, because a frame's end is the next frame's start. Until
+the lane is enabled after ``resync_done``, ``release_count`` follows the buffer's ``read_count``.
+The 11-bit start of a frame is formed from the 10-bit ``header_start`` and ``release_count``,
+because a frame never starts more than 1,023 words after the release point. The parser is held
+while the ring is full.
 
-A ready frame is dispatched when both of the following hold.
+Flow order
+----------
 
-* It goes by cut-through and its status is not known to be bad, or its status is known and good.
-* It has no predecessor. A frame that goes to a lookup or to the host takes as predecessor the
-  newest live frame with the same flow hash that is not yet cleared. A frame is cleared once it
-  has been granted its sink or dropped and has no predecessor itself, and its successor drops the
-  pointer in the next cycle.
+A frame that goes to a lookup takes a predecessor mask at the parse. The mask holds every live
+descriptor with the same flow tag that has not yet entered a ready list, taken from the state at
+the start of the cycle. A bit is cleared when its descriptor enters a list or is freed. Frames of
+one flow therefore enter one ready list in arrival order and leave in that order. Frames that the
+parser sends to the host take no part in the order. A tag collision between two flows only adds a
+wait.
 
-A dropped frame therefore keeps the place of its own predecessor, so a frame of the flow behind it
-cannot pass an older frame still waiting. A descriptor is freed only when cleared. A hash
-collision only adds a wait. Among eligible frames the dispatcher rotates from the last one picked.
+A hit with a non-empty mask waits. A miss with a non-empty mask becomes a follower. It sends no
+insert, and when its mask empties it looks up again, because equal tags do not prove equal keys. A
+second hit then enters its list, and a second miss parks with its own insert. A miss with an empty
+mask parks, and its insert request is sent once its status is known and good, so a bad frame never
+creates a binding. Every parked frame whose status is good can have its insert in flight at once,
+and the answer is matched by ``desc``. A new or existing binding makes the frame a store-and-forward
+hit, and a failed insert sends it to the host with ``EXC_INSERT_FAIL``.
 
-A status is bad when the receiver marked it bad, or when the frame is shorter than 14 bytes plus its
-IPv4 total length and the decision was taken after that check in the order of :doc:`processing`. A
-ready or parked frame whose status turns bad is dropped. A frame already in a slot is finished with
-a bad end word: the slot stops reading, fills the remaining data words with zeros, so that the
-egress buffer sees as many data words as the start word announced, and marks the end word bad.
+Parked frames (parked, insert, follower, or looking up again) and host frames (from the parse until
+they leave the host list) together hold at most 12 descriptors, and at most four of them are host
+frames. A miss that finds 12, and an exception that finds 12 or four host frames, is dropped and
+counted in ``drop_park_full``. Four descriptors therefore always remain for established traffic.
+The counts are taken from the states of the previous cycle plus the admissions of that cycle, so a
+frame that left the park or the host list in the previous cycle still counts.
 
-At most 12 frames can be parked or waiting for their insert. A miss that finds 12 is dropped and
-counted. One insert is outstanding per lane at a time. A new or existing binding makes the frame
-ready as a store-and-forward hit, and a failed insert sends it to the host with
-``EXC_INSERT_FAIL``.
+Ready lists
+-----------
 
-Dispatch and transfer slots
----------------------------
+A lane has nine ready lists, one for each egress port and one for the host (list 8). They are
+singly linked through one 16-entry next-pointer RAM, with a head, a tail and a non-empty flag per
+list. One frame is appended per cycle, the lowest-numbered eligible descriptor first. A descriptor
+is eligible when it is waiting, its predecessor mask is empty, and either its status is known and
+good, or it is a cut-through hit whose status is not yet known and ``rx_down`` is low. A waiting
+frame whose status turns bad is dropped at once.
 
-The eligible frames are registered, the pick is registered in the next cycle, and the descriptor
-is read and loaded into an idle slot in the cycle after. The slot then asks its sink at once. One
-adder, shared by both slots, finishes the checksums in the next three cycles: the IPv4 checksum
-first, then the ICMP checksum or the TCP and UDP patch term. They are in place long before data
-word 6, which cannot leave before the grant, the start word and six more words. A testbench
-assertion checks this.
+The head of every non-empty list requests its sink (``sink_request``) with its descriptor
+(``sink_head``) and its word count (``sink_words``). A head requests only while its status is known
+and good, or while it is a cut-through frame whose status is not yet known and ``rx_down`` is low,
+and only while a transfer slot that can take it is free. The readiness of each head is registered,
+so a head that becomes ready requests a cycle late. The request and the acceptance also check the
+head's current readiness. A head neither requests nor accepts a grant offer from the cycle after
+its bad status is taken, and a cut-through head whose status is unknown does neither while the lane
+sees ``rx_down`` high. A head with a bad status is then dropped by the scan below. A grant offered
+in the cycle in which a bad status is taken is accepted, and the frame runs in cut-through and ends
+with a bad end word.
 
-A slot issues one operation per cycle on the lane's read port: the start word, a data word, a
-zero fill word or the end word. When both slots have one, they alternate, so each still moves
-37.5 million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every cycle. A data word is
-read only when the synchronized ``write_count`` shows it written, which paces a cut-through frame
-behind its own arrival. A distance of more than 1,984 words from the frame start to
-``write_count`` is read as a pointer that still trails the header. The end word waits for the
-frame's status.
+==================== ===== ========== ==========================================================
+Port                 Dir   Width      Meaning
+==================== ===== ========== ==========================================================
+``sink_request``     out   [8:0]      bit k, the head of list k asks sink k
+``sink_words``       out   [8:0][8:0] egress words of the head of list k (start, data and end
+                                      words, at most 384)
+``sink_head``        out   [8:0][3:0] descriptor of the head of list k
+``sink_offer``       in    [8:0]      one-cycle pulse from sink k, a grant offer
+``sink_offer_head``  in    [8:0][3:0] the ``sink_head`` that sink k registered at its pick
+``sink_offer_drop``  in    [8:0]      one-cycle pulse from sink k, it refuses the head
+``sink_accept``      out   [8:0]      in the cycle of the offer, the lane takes the grant or
+                                      drops the head
+``sink_accept_slot`` out   [8:0]      with an accepted grant, the slot that carries the frame
+==================== ===== ========== ==========================================================
+
+An offer for list k is accepted only if ``sink_offer_head[k]`` equals the current head and the
+list is not empty. A grant offer also needs the head still to request and a free slot that can take
+it. A short head goes to slot 1 when it is free and otherwise to slot 0. When several offers need
+slot 0, the lane accepts one by its own rotating priority over the lists and declines the others.
+Both slots can be granted in one cycle. Of several drop offers in one cycle the lowest-numbered list
+is accepted. An accepted drop offer drops the head and counts it in ``drop_no_room``. A declined
+offer changes nothing in the lane. The list is advanced in the cycle after its head leaves, and in
+that cycle it neither requests nor accepts an offer.
+
+The lane drops at most one head per cycle by itself, and not in a cycle with any drop offer or with
+a grant offer for the same list. In order of priority it drops:
+
+* a head whose status is known and bad, counted by its status,
+* a head whose status is still unknown after ``rx_down`` has been high for 16 cycles, which can
+  only be the frame that the reset left open and which will close aborted,
+* under buffer pressure, the head of the list that holds the oldest frame in the buffer, once it has
+  been the head of that list for 64 cycles, counted in ``drop_no_room`` and ``drop_pressure``.
+
+Dead heads are found by a scan that visits one list per cycle. A frame in the middle of a list
+whose status turns bad stays there until it reaches the head. Buffer pressure holds while the free
+ingress space, 1,024 words less the distance from ``release_count`` to ``write_count``, is below
+one full-size frame (382 words). The oldest frame is the frame at the ring head. If it waits in a
+ready list, the head of that list is dropped, which is the oldest frame itself when it is at the
+head. If the oldest frame is parked, moving or not yet in a list, nothing is dropped, so a parked
+frame whose insert is outstanding is never taken. The 64 cycles give the sink time to offer a head
+that has just reached its list, because a frame that waited for its insert is still the oldest
+frame when it is listed and would otherwise be dropped before an idle sink could take it. After
+such a drop the lane waits 8 cycles before the next, so that ``release_count`` can move. A frame for an oversubscribed sink therefore cannot hold the buffer through the in-order
+reclaim and starve frames for idle ports.
+
+Transfer slots
+--------------
+
+A lane has two transfer slots that share its read port. Slot 0 takes any frame and slot 1 only
+frames whose egress length (the received length for the host) is at most 128 bytes. A slot is
+filled only with a frame that its sink has granted, so a frame waiting for a busy sink holds no
+slot, and a short frame never waits for more than one short transfer of its own lane. A slot is
+busy from the cycle its grant is accepted and counts as free again two cycles after it issues its
+end word, because the word path has taken every field of the old frame by then.
+
+The granted descriptor is read and loaded into its slot two cycles after the acceptance. Two loads
+are at least two cycles apart, because the checksum adder takes a new frame every second cycle,
+so the second of two grants accepted together, or a grant accepted a cycle after another, is
+loaded a cycle later. ``START_COMPLETE_BIT`` is set when the frame's good status was known in the
+cycle of the acceptance. One adder, shared by both slots, finishes the checksums in the next three
+cycles: the IPv4 checksum first, then the ICMP checksum or the TCP and UDP patch term. The slot number and the ICMP flag are copied into the result stage with the IPv4
+checksum, because the next load can change the job fields before the layer 4 result is written.
+A slot holds data words from word 5 on until its checksums are in.
+
+A slot issues one operation per cycle on the lane's read port: the start word, a data word, a zero
+fill word or the end word. When both slots have one, they alternate, so each still moves 37.5
+million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every cycle. A data word is read
+only when the synchronized ``write_count`` shows it written, which paces a cut-through frame behind
+its own arrival. A distance of more than 1,984 words from the frame start to ``write_count`` is
+read as a pointer that still trails the header. The end word waits for the frame's status.
+
+A cut-through frame whose status turns bad during its transfer stops reading, fills the remaining
+data words with zeros, so that the egress buffer sees as many data words as the start word
+announced, and ends with a bad end word that carries the status's error bits. It is counted in
+``cut_through_bad`` and by its status.
 
 The word path takes three cycles. It registers the operation, then the read word with the new
 half words chosen for it, the checksum half to patch and its two tests (zero, and equal to the
-patch term), then the rewritten word, which drives ``source_valid``,
-``source_slot`` and ``source_word``. A slot can be loaded again two cycles after its end word is
-issued, because the word path has by then taken every field of the old job.
+patch term), then the rewritten word, which drives ``source_valid``, ``source_slot`` and
+``source_word``. A sink takes the words of this lane whose ``source_slot`` equals the slot it was
+given with the grant.
 
 A slot on the host sink sends the frame as received (``length`` from the status) with the start
 word carrying the reason and the source port. A slot on an egress port sends the egress length and
@@ -205,9 +287,8 @@ A patched checksum is the ones' complement of the old value plus the patch term.
 zero is sent as zero, and a computed zero is sent as 0xFFFF. For a nonzero old value the sum
 is zero exactly when the patch term equals the old value, so the word path tests that equality a
 stage early, and a simulation assertion compares it with the adder on every patched UDP word. A
-subscriber lane sends to
-``addr_owner`` of the binding's address, which must be a provider port (4 to 7). A provider lane
-sends to the binding's ``sub_port``.
+subscriber lane sends to ``addr_owner`` of the binding's address, which must be a provider port
+(4 to 7). A provider lane sends to the binding's ``sub_port``.
 
 Receive port down
 -----------------
@@ -217,58 +298,116 @@ isolation by the clock monitor or a reset from a register. The top level drives 
 ``rx_in_reset`` of the port's MAC, which is already synchronized to ``core_clk``, and the lane
 registers it once more. A frame that was arriving when the domain went into reset will never be
 written further, and the receive side closes it with an aborted status only when the domain
-leaves reset. Its cut-through transfer, paced by a ``write_count`` that no longer moves, would
-otherwise hold its sink until then.
+leaves reset. A transfer paced by a ``write_count`` that no longer moves would otherwise hold its
+sink until then.
 
-While ``rx_down`` is high, a slot whose frame did not start complete stops waiting for ingress
-words. When its next data word is not yet written, it fills the remaining data words with zeros
-and ends the frame with a bad end word marked aborted. A slot that has sent every data word and
-waits for the status sends that end word at once. The sink is released and the slot is free two
-cycles after the end word. The descriptor goes to done with outcome ``OUT_CUT_BAD`` and waits
-for its status. When the domain leaves reset and the aborted status arrives, the descriptor is
-freed without a second transfer, and the frame is counted in ``cut_through_bad`` and
-``drop_aborted``. An end word sent this way is aborted even if a good status turns up later.
+While the lane sees ``rx_down`` high, every slot running a frame whose status is not yet known,
+or starting one, stops reading and ends its frame with an end word marked aborted, without filling
+the remaining data words. A slot that has not yet sent its start word sends it first. The end word
+leaves at most 8 cycles after the lane sees ``rx_down``, and the slot is free two cycles later. A
+slot whose frame has a known good status is not stopped, because every word of that frame is
+already in the buffer and the transfer moves at the full word rate. The egress buffer
+and the transmitter take such an end word before the announced number of data words and send the
+frame with an inverted FCS. The frame is counted in ``cut_through_bad`` and, when its status
+arrives, by that status. An end word sent this way is aborted even if a good status turns up
+later.
 
-A frame whose status is not yet known when ``rx_down`` is high loses its cut-through flag for
-good, so it waits for its status like a store-and-forward frame. The frame left open by the
-reset is then dropped when its aborted status arrives and never takes a sink. Frames whose
-status is already known, and every frame of other lanes, leave as usual.
-
-The sink is freed at most two cycles per data word still owed, plus 16 cycles, after ``rx_down``
-reaches the lane. The factor of two covers the other slot taking every second read cycle. For a
-1,518-byte frame (380 data words) this is at most 776 cycles, 10.3 µs at 75 MHz, in the worst
-case of a frame stopped just after its start word with the other slot busy.
+A frame whose status is not yet known while ``rx_down`` is high loses its cut-through flag for
+good, so it waits for its status like a store-and-forward frame and never requests a sink before
+it. The frame left open by the reset is dropped when its aborted status arrives. Frames whose
+status is known and good leave normally, at the full word rate. Every frame of other lanes leaves
+as usual.
 
 Fabric
 ------
 
-Every transfer slot and the host injection source request a sink with the frame's word count
-(17 requesters). Words travel on one bus per lane, tagged with the slot, and on the host's own bus
-(9 word buses). Each sink selects among the 9 buses, which costs a 9-to-1 multiplexer per sink
-instead of a 17-to-1.
+The fabric connects the ready lists of the eight lanes and the host injection source to nine sinks,
+the eight egress buffers and the host exception queue. Each sink has its own arbiter and its own
+selection of word buses, and it carries one frame at a time. A sink takes frames only from its own
+sources, so its selection is no wider than the routing needs.
 
-Each sink runs its own arbiter. When idle, it picks among the requesters that ask for it, starting
-after the one it served last, and registers the chosen word count with the pick. In the next cycle
-it compares the count with ``free_words`` and checks ``port_ready``. If both allow, it pulses
-``source_grant`` and writes every word that the owner's bus carries with the owner's slot until the
-end word passes. Otherwise it pulses ``source_drop`` for one cycle, and the requester drops the
-frame and counts it. The grant is a pulse, so a slot that already asks for its next frame cannot
-take the grant of a frame whose end word is still in its word path.
+========================== ================================== ===================
+Sink                       Sources                            Selection
+========================== ================================== ===================
+0 to 3 (subscriber ports)  lanes 0 to 7, host injection       9 buses
+4 to 7 (provider ports)    lanes 0 to 3, host injection       5 buses
+8 (host exception queue)   lanes 0 to 7                       8 buses
+========================== ================================== ===================
 
-========== =============================================================
-Phase      Cycles
-========== =============================================================
-pick       1, the chosen requester and its word count are registered
-decide     1, grant or drop
-busy       one per word, the source may leave gaps between words
-settle     3 after the end word, so that ``free_words`` counts the frame
-dropped    1 after a drop, while the dropped requester still asks
-========== =============================================================
+Lanes 0 to 3 reach the subscriber sinks for hairpinning. A provider lane never has a frame for a
+provider port, and a request that it raises there is ignored.
 
-The data, slot and valid bits of the word buses are selected and registered once on their way to
-the sink. Only two flag bits pass the switch, because a word is a data, start or end word. A count
-above 511 words is refused. The fabric assumes that ``free_words`` counts a written word within
-three cycles of the write.
+========================= ===== ============================================================
+Signal (lane side)        Width Meaning
+========================= ===== ============================================================
+``sink_request``          9     the head of ready list k asks sink k
+``sink_words``            9 x 9 word count of each head (start, data and end words)
+``sink_head``             9 x 4 descriptor number of each head
+``sink_offer``            9     one-cycle grant offer from sink k
+``sink_offer_drop``       9     one-cycle drop offer from sink k
+``sink_offer_head``       9 x 4 the head that sink k checked, echoed with its offer
+``sink_accept``           9     the lane takes the offer, in the cycle of the offer
+``sink_accept_slot``      9     with an accepted grant, the slot that carries the frame
+========================= ===== ============================================================
+
+Offers
+~~~~~~
+
+An idle sink picks among the lanes that ask for it, round robin per frame, starting after the lane
+it picked last. Host injection is picked only when no lane asks in that cycle, so an injected frame
+waits while lanes keep the sink busy. In the next cycle the sink compares the word count of the
+picked head with its ``free_words`` and checks its ``port_ready``. It then offers the head for one
+cycle, with ``sink_offer`` when the whole frame fits and the port is ready, and with
+``sink_offer_drop`` otherwise. The fabric delays every ``sink_head`` by one cycle, so
+``sink_offer_head`` is exactly the head whose count was checked, even when the list has moved since
+the pick.
+
+The lane answers in the same cycle. An accepted grant makes the sink busy with the lane's word bus
+and the slot given by ``sink_accept_slot``. After an accepted drop, or an offer that the lane
+declines, the sink is idle again in the next cycle, and its next pick starts after that lane. Host
+injection keeps its own request, grant and drop, and it always accepts. An injected frame of more
+than 511 words is refused.
+
+=========== ========== =========================================================================
+Phase       Cycles     Work
+=========== ========== =========================================================================
+pick        1          the requester is registered and the round-robin pointer moves past it
+decide      1          word count against ``free_words``, and ``port_ready``
+offer       1          grant or drop offered, the answer taken
+busy        per word   every word of the owner's slot, from its start word to its end word
+=========== ========== =========================================================================
+
+A frame that is picked is therefore offered two cycles later, and the lane loads its slot in the
+cycle of the offer.
+
+Word path
+~~~~~~~~~
+
+The fabric never stalls a transfer, because it has no back-pressure on the word buses. A busy sink
+takes every word that its owner's bus carries with the owner's slot, whenever it comes, so only the
+lane can pause a frame, and it does so only for the ingress pointer of a cut-through frame. Each
+source's word is registered, cleared unless that source owns the sink, and the registered words
+are ORed and registered again as the write. A word therefore reaches the buffer two cycles after it
+is on the bus. The clear maps onto the flip-flop reset, so the selection costs only an OR tree.
+Only two flag bits pass the switch, because a word is a data, start or end word.
+
+A slot can be granted while the end word of its previous frame is still in the lane's word path,
+and that word belongs to another sink. A sink therefore writes nothing before its owner's start
+word, and it ignores the word registered in its first busy cycle, which was taken before the
+owner's slot was known. An end word that comes before the count of data words announced by the
+start word (an aborted transfer) ends the frame like any other end word.
+
+The sink leaves busy in the cycle in which its end word is written, and it refuses the words of
+that cycle, because the owner's slot can already carry its next frame. The next pick comes in the
+following cycle and its room check one cycle later, so any buffer that you connect as a sink must
+count a word written in cycle t in its ``free_words`` by cycle t + 2. The egress buffers and the
+exception queue count it in cycle t + 1.
+
+The top level counts an accepted drop offer in ``DROP_EGRESS`` of the lane's port, or in
+``DROP_HOST_QUEUE`` when the sink is the exception queue. A head that the lane dropped under buffer
+pressure is counted in ``DROP_EGRESS`` of the lane's port when its ``drop_pressure`` pulse fires.
+When several egress ports refuse one lane in the same cycle, the extra refusals are counted in the
+following cycles.
 
 Neighbour table
 ---------------
@@ -292,21 +431,24 @@ A lane reports each event as a one-cycle pulse in ``lane_event_t``.
 ===================== ====================================================================
 Field                 Pulse
 ===================== ====================================================================
-frame                 a descriptor is freed, whatever its outcome
+frame                 the ring head passed a frame, whatever its outcome
 forwarded             it was sent with a good end word
 to_host               it was sent to the host exception queue
 drop_fcs              its status had an FCS error
 drop_length           its status had a length error
 drop_aborted          its status was aborted
 drop_overflow         its status was an overflow
-drop_not_for_box      unicast to another address, or inbound to an address not ours
+drop_not_for_box      unicast to another Ethernet address
+drop_ip_not_ours      inbound to an address that is not public
 drop_malformed        IPv4 header checksum, total length, short layer 4 header, or a frame
                       shorter than its total length
 drop_policy           source address outside the port's prefix
 drop_inbound_miss     inbound lookup miss or uncorrectable record
-drop_park_full        a miss found 12 frames parked
-drop_no_room          the sink refused the frame (no room or port not ready)
-cut_through_bad       a cut-through frame was ended with a bad end word
+drop_park_full        a miss or an exception found the park and host limits reached
+drop_no_room          the sink refused the head, or the head was dropped under buffer
+                      pressure
+drop_pressure         the head was dropped under buffer pressure
+cut_through_bad       a transfer was ended with a bad end word (bad status or isolation)
 lookup_hit            a lookup result was a hit
 lookup_miss           a lookup result was not a hit
 insert_sent           an insert was accepted by the table engine
@@ -314,143 +456,66 @@ insert_failed         an insert result was a failure
 neighbour_miss        a neighbour read found no entry
 ===================== ====================================================================
 
-The frame outcome pulses (the first 14) fire when the descriptor is freed, at most one frame per cycle. A status error
-takes precedence over the decision, as in :doc:`processing`. ``port_stats`` counts the pulses in
-32-bit wrapping counters. A write to a counter, or a clear of all counters, takes effect first and
-an event in the same cycle is then added, so the counter reads the written value plus one. A read
-returns the counter two cycles after ``read_index`` is set.
+The frame outcome pulses (the first 17) fire when the ring head passes the frame, at most one frame
+per cycle. A status error takes precedence over the decision, as in :doc:`processing`. The port
+statistics count the pulses.
 
 Verification
 ------------
 
-``make lane-test`` runs two testbenches with Icarus. ``lane_tb`` connects a subscriber lane (0) and
-two provider lanes (4 and 5) to behavioural ingress buffers, a lookup model with a six-cycle latency, a table
-engine model, the real neighbour table and fabric, and nine egress sinks. The ingress model
-publishes a header 3 cycles after its tenth word, a status 4 cycles after its end word and the
-write pointer 3 cycles late, and leaves a gap of 5 word times between frames. It can stop
-writing a frame at a chosen word and later close it with an aborted status, as the receive side
-does around a reset of its domain. Lane 5 shares the external lookup model behind lane 4 and
-reads the neighbour table on its second port. Every output frame is
-compared byte for byte with a frame that the testbench builds from the binding with checksums
-recomputed from scratch, and every IPv4, TCP, UDP and ICMP checksum that leaves is summed again over
-the whole frame. A frame whose start word is marked complete must end good, and every frame to the
-host must be marked complete. ``port_stats_tb`` checks the counters.
+``make lane-test`` runs ``lane_tb`` with Icarus against the ready-list ports. The rules that it
+must cover are the flow order, the park and host limits, the offer acceptance, the head drops, the
+two slots, isolation and the outcomes of :doc:`interface` where requests meet.
 
-The latency tests send 64-byte frames at 2.4 cycles per word, which is 1 Gb/s at 75 MHz, on an
-established binding. They measure from the cycle the frame's last ingress word (its end word) is
-written to the cycle the egress sink holds enough of the frame for the transmitter to start: the
-start word and one data word of a complete frame, else the end word or 16 data words. The frame's
-own latency must stay under 984 ns (:doc:`budgets`). Less 512 ns on the wire, 32 ns of receive
-pipeline, 24 ns of egress pointer crossing and 88 ns of transmit start, preamble and output,
-328 ns remain, so the target is 24 core cycles.
-
-The results below are from ``make lane-test`` on 2026-12-21.
-
-============================== ====================================================================
-Test                           Result
-============================== ====================================================================
-outbound_translation           pass: UDP, TCP, ICMP echo and a frame with a trailer
-inbound_translation            pass: neighbour hits in both banks, neighbour miss to host, inbound
-                               miss
-cut_through_hit                pass: egress start at cycle 792, before the ingress end at cycle 1,520
-cut_through_bad_status         pass: FCS error after the start gives a bad end word
-cut_through_short_frame        pass: a frame shorter than its total length ends bad, counted
-                               malformed
-miss_insert                    pass
-park_limit                     pass: 12 parked, the 13th dropped, 12 sent after the inserts
-two_slot_order                 pass: A waits in slot 1 for a busy sink, B of the same flow follows it
-order_after_drop               pass: B of A, B, C is dropped while A waits, C still follows A
-descriptors_any_order          pass: 24 frames leave while an older frame waits for its sink
-latency_alone_provider         pass: 20 cycles (first egress word at 19)
-latency_alone_subscriber       pass: 16 cycles (first egress word at 15)
-latency_behind_long_other_sink pass: 20 cycles behind a 1,518-byte cut-through frame to port 2
-latency_behind_long_same_sink  pass: 20 cycles behind a 1,518-byte cut-through frame to port 1
-short_behind_long              pass: 21 cycles behind a 1,518-byte frame to the host, which shares
-                               the read port, and the short frame leaves first
-udp_zero_checksum              pass: zero stays zero, a computed zero is sent as 0xFFFF
-sink_without_room              pass: dropped and counted, the next frame is sent
-exceptions                     pass: eight reasons to the host, four drop causes
-minimum_frame_stream           pass: 24 minimum frames on each lane with lookup stalls
-cut_through_port_down          pass: a 1,518-byte cut-through frame stops at word 125 and
-                               ``rx_down`` rises 64 cycles later. Its bad end word reaches sink 0
-                               263 cycles after ``rx_down`` with 255 words owed (bound 526), a
-                               64-byte frame from lane 5 then leaves on sink 0, and the aborted
-                               status frees the descriptor with no second frame
-port_down_at_frame_end         pass: every data word was sent and the slot waits for the status
-                               when ``rx_down`` rises, and the aborted end word follows 7 cycles
-                               later
-port_down_before_hit           pass: a long frame whose hit returns after ``rx_down`` rose never
-                               starts, and is dropped as aborted
-port_stats_tb (8 tests)        pass
-============================== ====================================================================
-
-With the lane at 20 cycles, the own latency of a 64-byte frame on a provider lane is about
-512 + 32 + 267 + 24 + 88 = 923 ns on grade 7. The six-cycle lookup of the model is an assumption.
-Each further cycle of the real lookup pipeline adds a cycle on a provider lane, whose lookup and
-neighbour read return after the status. A subscriber lane waits for the status, so it has about
-eight cycles in hand.
-
-``make lane-test-planted`` runs ``lane_tb`` on copies of the RTL, each with one fault (ordering
-rule off, wrong TTL term in the checksum, park limit off by one, TTL not decremented, a dropped
-frame giving up its predecessor, a slot that ignores ``rx_down``, a descriptor that keeps its
-cut-through flag while ``rx_down`` is high), and passes only if each copy fails a test that the unmodified
-design passes. A copy of ``port_stats`` in which an event cancels a racing write was run once by
-hand against ``port_stats_tb``, and two of its tests failed.
+``make lane-test-planted`` runs ``lane_tb`` on copies of the RTL, each with one fault (a follower
+that ignores its predecessor mask, a wrong TTL term in the checksum, a park limit off by one, TTL
+not decremented, a head that keeps requesting with a bad status, a slot that ignores ``rx_down``, a
+cut-through head that requests while ``rx_down`` is high), and passes only if each copy fails a
+test that the unmodified design passes.
 
 ``make lane-trace-compare`` checks that a change to the lane keeps its behaviour to the cycle. It
 runs ``lane_tb`` twice, once with the lane sources of the commit named by ``LANE_TRACE_REF``
 (``HEAD`` by default) and once with the working copy, and ``lane_trace`` writes every valid lane
-output of the three lanes in every cycle: words and requests to the fabric, lookup, insert and
-neighbour requests, ingress reads, takes, events and ``release_count``. The two traces must be
-identical. ``LANE_TRACE_PLANT`` takes a file and a sed edit, in the form that
-``lane-test-planted`` uses, to plant a fault in the working copy. The trace covers only what the
-testbench drives, so it says nothing about the cases listed below.
-
-The testbench does not cover core resets, ``resync_done``, uncorrectable or sweeping lookup
-results, a drop because ``port_ready`` is low, a host write colliding with a neighbour read, lanes
-other than 0, 4 and 5, a full reclaim queue, or the real ingress and egress buffers. Of the
-``rx_down`` rules it does not cover ``rx_down`` on a subscriber lane, both slots of one lane
-abandoned at once, or a good status that arrives after its frame was abandoned.
+output of the three lanes in every cycle. The two traces must be identical. ``LANE_TRACE_PLANT``
+takes a file and a sed edit, in the form that ``lane-test-planted`` uses, to plant a fault in the
+working copy. The comparison applies only to a change that must keep the lane's behaviour. It does
+not apply against a commit whose lane has other behaviour or other ports, such as the per-slot
+request lane before the ready lists, and the traces of the two then differ by design.
 
 Timing and size
 ---------------
 
-Each unit is placed and routed alone with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F,
-CABGA381, speed 7, against 100 MHz, a third above the 75 MHz core clock, because the full device
-takes that margin back. The figures are from ``make lane-timing-0``, ``lane-timing-4`` and
-``lane-timing-fabric`` on 2026-12-21, seed 1. LUT4 and CCU2C are the ``synth_ecp5`` counts, and
-the placed LUT4 total also counts the carry and RAM slices. The two lane rows are from the runs
-of 2026-12-21 after the descriptor storage moved to LUT RAM. The fabric, the neighbour table and
-``port_stats`` did not change and were not run again.
+Each lane kind is placed and routed alone with ``nextpnr-ecp5 --out-of-context --placer static``
+for the LFE5U-85F, CABGA381, at 125 MHz on speed 8 and 100 MHz on speed 7, a third above the core
+clock of each grade, because the full device takes that margin back. ``make lane-timing-0`` and
+``lane-timing-4`` run it, and ``LANE_OOC_SPEED`` selects the grade (7 by default). Synthesis uses
+``synth_ecp5 -nowidelut``. The bar for the eight lanes is 24,000 placed logic cells
+(``TRELLIS_COMB``), 3,000 a lane, and :doc:`budgets` derives it.
 
-==================== =========== ======== ======= ============ ======= =========================
-Unit                 Fmax (MHz)  LUT4     CCU2C   Placed LUT4  FF      RAM
-==================== =========== ======== ======= ============ ======= =========================
-lane, ``LANE=0``     102.7       3,882    342     5,016        2,246   75 DPR16X4 (LUT RAM)
-lane, ``LANE=4``     112.2       3,389    339     4,559        2,173   82 DPR16X4 (LUT RAM)
-fabric               113.0       6,221    269     6,759        900     none
-neighbour table      129.7       680      0                    440     8 DP16KD
-``port_stats``       not placed  1,646    306                  640     none
-==================== =========== ======== ======= ============ ======= =========================
+The figures below are from ``make lane-timing-0`` and ``lane-timing-4`` with
+``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 14:37, seed 1. Neither lane
+kind meets its clock or its share of the bar yet.
 
-Every unit meets 100 MHz alone. The subscriber lane has 2.7% margin, and its critical path runs
-in a transfer slot from ``more_data`` to the read address (9.74 ns). The provider lane's runs in
-the word path from the registered checksum half through the patch adder to ``source_word``
-(8.92 ns). Hold was not analysed in these runs, and only seed 1 was run.
+================ ======== ============ ============= ======= ========== ===================
+Lane             Speed    Fmax (MHz)   TRELLIS_COMB  LUT4    DPR16X4    FF
+================ ======== ============ ============= ======= ========== ===================
+``LANE=0``       8        104.17       7,260         5,342   139        2,243
+``LANE=4``       8        102.38       6,831         4,923   138        2,293
+``LANE=0``       7        89.53        7,260         5,342   139        2,243
+``LANE=4``       7        91.10        6,831         4,923   138        2,293
+================ ======== ============ ============= ======= ========== ===================
 
-The LUT4 count of ``synth_ecp5`` moved by up to 120 between two builds that differ only in a
-register enable, so compare placed totals or the ``-nowidelut`` counts below rather than single
-``synth_ecp5`` figures. Synthesized with ``synth_ecp5 -nowidelut``, the descriptor queue takes
-2,395 LUT4 on a subscriber lane and 2,153 on a provider lane, and the whole lane 3,691 and 3,207.
+Eight lanes would take about 56,000 cells against 24,000. Synthesized with the hierarchy kept,
+the descriptor queue takes 3,346 LUT4, 160 carry cells and 98 ``TRELLIS_DPR16X4``, the ready lists
+1,148 LUT4 and 45 ``TRELLIS_DPR16X4``, the parser 566 LUT4, the word path 567 LUT4 and each
+transfer slot 96 LUT4. A descriptor costs about 150 LUT4 of
+next-state, decode and selection logic, so the 16 descriptors take about 2,400 LUT4, against the
+few state bits, flow tag and predecessor mask that the budget allows for them. Every LUT RAM
+(``TRELLIS_DPR16X4``) places as about eight cells, so the 139 of a subscriber lane take about
+1,100 cells, of which 45 are the per-list copies of the next-pointer and word-count RAMs.
 
-The plan allows about 1,800 LUTs per lane and 2,500 for the fabric with the neighbour table. A lane
-takes 3,390 to 3,880 LUT4 and the fabric 6,221, so eight lanes and the fabric with the neighbour
-table take 29,084 and 6,901 LUT4 and exceed their budgets by about 19,100 LUT4 (:doc:`budgets`).
-What remains of the descriptor queue is mostly control that every descriptor needs in parallel.
-Measured by removing one part at a time from a subscriber queue (``-nowidelut``, not a design
-change), the flow ordering (flow hash compare, newest flag, one-hot predecessor and its clear)
-takes about 460 LUT4, the selection of the egress port's two MAC addresses from ``port_config``
-about 290, and the shared checksum adder about 125. In the fabric, each 9-to-1 selection of
-a 35-bit bus maps to about 280 LUT4 with ``synth_ecp5``, so the nine sinks take about 2,500 LUT4
-for data alone. The rest is the per-sink round robin over 17 requesters and the selection of the
-word count.
+On speed 8 the slowest path runs from a descriptor's host flag through the length selection and
+the word count adder into the word-count RAM of the lists (9.6 ns, 2.4 ns of it logic). On speed 7
+it runs from the park count into the descriptor states (subscriber lane) and from the status flags
+through the append pick into the descriptor states (provider lane). Hold was not analysed, and
+only seed 1 was run.

@@ -220,7 +220,7 @@ Offset Name                    Counted event
 0x4A   ``DROP_IP_NOT_OURS``    provider frames for an address that is not public
 0x4B   ``DROP_INBOUND_MISS``   inbound misses and inbound uncorrectable records
 0x4C   ``DROP_PARKED_FULL``    outbound misses beyond 12 parked frames
-0x4D   ``DROP_EGRESS``         frames refused by their egress port
+0x4D   ``DROP_EGRESS``         frames refused by their egress port or dropped under pressure
 0x4E   ``DROP_HOST_QUEUE``     exception frames refused by the full exception queue
 0x4F   ``FORWARDED``           frames sent to an egress port with a good end word
 0x50   ``FORWARDED_BAD``       bad frames whose cut-through transfer had started

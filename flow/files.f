@@ -23,6 +23,7 @@ rtl/mac/clock_monitor.sv
 rtl/mac/mac_port.sv
 rtl/lane/parser.sv
 rtl/lane/descriptor_queue.sv
+rtl/lane/ready_lists.sv
 rtl/lane/transfer.sv
 rtl/lane/word_path.sv
 rtl/lane/lane.sv

@@ -4,207 +4,247 @@ module fabric
   import cgnat_pkg::*;
   import lane_pkg::*;
 #(
-  parameter int SOURCES = NUM_SOURCES,
-  parameter int WORDS   = WORD_SOURCES,
-  parameter int SINKS   = NUM_SINKS,
-  parameter int SETTLE  = 3
+  parameter int LANES = NUM_PORTS,
+  parameter int SINKS = NUM_SINKS
 ) (
-  input  logic                          core_clk,
-  input  logic                          core_rst,
+  input  logic                              core_clk,
+  input  logic                              core_rst,
 
-  // requests per transfer slot; request s takes its words from word source s / 2
-  input  logic [SOURCES-1:0]            source_request,
-  input  logic [SOURCES-1:0][3:0]       source_sink,
-  input  logic [SOURCES-1:0][11:0]      source_words,
-  output logic [SOURCES-1:0]            source_grant,
-  output logic [SOURCES-1:0]            source_drop,
+  // ready list heads, one per lane and sink
+  input  logic [LANES-1:0][SINKS-1:0]       lane_request,
+  input  logic [LANES-1:0][SINKS-1:0][8:0]  lane_words,
+  input  logic [LANES-1:0][SINKS-1:0][3:0]  lane_head,
+  output logic [LANES-1:0][SINKS-1:0]       lane_offer,
+  output logic [LANES-1:0][SINKS-1:0]       lane_offer_drop,
+  output logic [LANES-1:0][SINKS-1:0][3:0]  lane_offer_head,
+  input  logic [LANES-1:0][SINKS-1:0]       lane_accept,
+  input  logic [LANES-1:0][SINKS-1:0]       lane_accept_slot,
 
-  // one word bus per lane, with the slot that drives it
-  input  logic [WORDS-1:0]              word_valid,
-  input  logic [WORDS-1:0]              word_slot,
-  input  buf_word_t [WORDS-1:0]         word_data,
+  // word buses, one per lane
+  input  logic [LANES-1:0]                  lane_valid,
+  input  logic [LANES-1:0]                  lane_slot,
+  input  buf_word_t [LANES-1:0]             lane_word,
 
-  input  logic [SINKS-1:0][11:0]        sink_free_words,
-  input  logic [SINKS-1:0]              sink_ready,
-  output logic [SINKS-1:0]              sink_write_valid,
-  output buf_word_t [SINKS-1:0]         sink_write_word
+  // host injection
+  input  logic                              inject_request,
+  input  logic [3:0]                        inject_sink,
+  input  logic [11:0]                       inject_words,
+  output logic                              inject_grant,
+  output logic                              inject_drop,
+  input  logic                              inject_valid,
+  input  buf_word_t                         inject_word,
+
+  // egress buffers and the host exception queue
+  input  logic [SINKS-1:0][11:0]            sink_free_words,
+  input  logic [SINKS-1:0]                  sink_ready,
+  output logic [SINKS-1:0]                  sink_write_valid,
+  output buf_word_t [SINKS-1:0]             sink_write_word
 );
 
-  localparam int SW = $clog2(SOURCES);
-
-  // A frame never exceeds 384 words, so nine bits of the count and an oversize flag are compared.
-  localparam int COUNT_W = 9;
-
-  typedef enum logic [2:0] {
-    S_IDLE, S_DECIDE, S_BUSY, S_SETTLE, S_DROPPED
+  typedef enum logic [1:0] {
+    SINK_IDLE, SINK_DECIDE, SINK_OFFER, SINK_BUSY
   } sink_state_t;
 
   // Only three flag codes exist (data, start, end), and two bits carry them through the switch.
   typedef struct packed {
-    logic        valid;
-    logic        slot;
+    logic        take;
     logic [1:0]  flags;
     logic [31:0] data;
-  } lane_word_t;
+  } switch_word_t;
 
-  lane_word_t [WORDS-1:0]          lane_word;
-  logic [SOURCES-1:0][COUNT_W:0]   count;
-  logic [SINKS-1:0][SOURCES-1:0]   sink_hot;
+  localparam logic [1:0] SWITCH_START = FLAGS_START[1:0];
 
-  for (genvar w = 0; w < WORDS; w++) begin : lane_words
-    assign lane_word[w] = {word_valid[w], word_slot[w], word_data[w].flags[1:0], word_data[w].data};
-  end
+  // Delay every head by one cycle, so each offer echoes the head that was current when its room
+  // was checked. This holds because the offer always follows the check in the next cycle.
+  always_ff @(posedge core_clk)
+    lane_offer_head <= lane_head;
 
-  for (genvar s = 0; s < SOURCES; s++) begin : requests
-    logic [11:0] words;
+  logic [SINKS-1:0] inject_grant_by_sink;
+  logic [SINKS-1:0] inject_drop_by_sink;
 
-    assign words    = source_words[s];
-    assign count[s] = {words[11:COUNT_W] != '0, words[COUNT_W-1:0]};
-    for (genvar k = 0; k < SINKS; k++) begin : targets
-      assign sink_hot[k][s] = source_request[s] && source_sink[s] == 4'(k);
-    end
-  end
-
-  // Grant and drop are one-cycle pulses. A pulsed grant keeps a source that already asks
-  // for its next frame from taking the grant of a frame whose end word is still on its way.
-  logic [SINKS-1:0][SOURCES-1:0] grant_by_sink;
-  logic [SINKS-1:0][SOURCES-1:0] drop_by_sink;
-
-  always_comb begin
-    source_grant = '0;
-    source_drop  = '0;
-    for (int k = 0; k < SINKS; k++) begin
-      source_grant = source_grant | grant_by_sink[k];
-      source_drop  = source_drop | drop_by_sink[k];
-    end
-  end
-
-  // lowest request above the last winner, else the lowest, from one doubled carry chain
-  function automatic logic [SOURCES-1:0] rotate_pick(input logic [SOURCES-1:0] mask,
-                                                     input logic [SOURCES-1:0] upper);
-    logic [2*SOURCES-1:0] both, first;
-    both  = {mask, mask & upper};
-    first = both & (~both + 1'b1);
-    return first[SOURCES-1:0] | first[2*SOURCES-1:SOURCES];
-  endfunction
-
-  function automatic logic [SW-1:0] encode(input logic [SOURCES-1:0] hot);
-    encode = '0;
-    for (int s = 0; s < SOURCES; s++)
-      if (hot[s])
-        encode = encode | SW'(s);
-  endfunction
+  assign inject_grant = |inject_grant_by_sink;
+  assign inject_drop  = |inject_drop_by_sink;
 
   for (genvar k = 0; k < SINKS; k++) begin : sinks
-    sink_state_t        state;
-    logic [SW-1:0]      owner;
-    logic               owner_slot;
-    logic [SOURCES-1:0] above;     // sources after the last winner
-    logic [1:0]         settle;
-    logic [SOURCES-1:0] want, pick, drop;
-    logic [COUNT_W:0]   words, words_picked;
-    logic [SOURCES-1:0][COUNT_W:0] masked_count;
-    logic [WORDS-1:0]   owner_hot;
-    lane_word_t [WORDS-1:0] masked_word;
-    lane_word_t         word;
-    logic               word_taken;
-    logic               granting;
+    // Provider sinks take the subscriber lanes only, and the host sink takes no injection.
+    localparam bit PROVIDER = k >= NUM_SUB_PORTS && k != HOST_SINK;
+    localparam int N        = PROVIDER ? NUM_SUB_PORTS : LANES;
+    localparam bit INJECT   = k != HOST_SINK;
 
-    // pick round robin per frame, with the frame's word count
+    sink_state_t          state;
+    logic [N-1:0]         request, pick, above, above_next;
+    logic [2*N-1:0]       both, first;
+    logic [N-1:0]         owner;
+    logic                 owner_inject;
+    logic                 owner_slot;
+    logic                 inject_here;
+
+    logic [N-1:0][8:0]    owner_words;
+    logic [9:0]           words;
+    logic                 grant;
+    logic                 offer_grant;
+    logic [N:0]           grant_hot, drop_hot;
+    logic [N-1:0]         lane_answer, lane_answer_slot;
+    logic                 accepted, accepted_slot;
+
+    switch_word_t [N-1:0] source_word;
+    switch_word_t         inject_source, word;
+    logic                 busy_before, started, ending, write;
+
+    // gather this sink's sources
+    for (genvar l = 0; l < N; l++) begin : sources
+      assign request[l]     = lane_request[l][k];
+      assign owner_words[l] = owner[l] ? lane_words[l][k] : '0;
+      assign lane_answer[l] = owner[l] && lane_accept[l][k];
+
+      assign lane_answer_slot[l] = owner[l] && lane_accept_slot[l][k];
+    end
+
+    assign inject_here = INJECT && inject_request && inject_sink == 4'(k);
+
+    // pick the first request after the last winner, wrapping once
     always_comb begin
-      want = sink_hot[k];
-      pick = rotate_pick(want, above);
-      words_picked = '0;
-      for (int s = 0; s < SOURCES; s++)
-        words_picked = words_picked | masked_count[s];
-      for (int s = 0; s < SOURCES; s++)
-        grant_by_sink[k][s] = granting && owner == SW'(s);
+      both       = {request, request & above};
+      first      = both & (~both + 1'b1);
+      pick       = first[N-1:0] | first[2*N-1:N];
+      above_next = '0;
+      for (int l = 1; l < N; l++)
+        above_next[l] = above_next[l-1] | pick[l-1];
     end
 
-    for (genvar s = 0; s < SOURCES; s++) begin : counts
-      assign masked_count[s] = pick[s] ? count[s] : '0;
-    end
-
-    // select the owner's word bus with a one-hot AND-OR, which maps smaller than an index
-    for (genvar w = 0; w < WORDS; w++) begin : buses
-      assign masked_word[w] = owner_hot[w] ? lane_word[w] : '0;
-    end
-
+    // check room for the owner's frame
     always_comb begin
-      word = '0;
-      for (int w = 0; w < WORDS; w++)
-        word = word | masked_word[w];
+      words = owner_inject ? {inject_words[11:9] != '0, inject_words[8:0]} : '0;
+      for (int l = 0; l < N; l++)
+        words = words | {1'b0, owner_words[l]};
     end
 
-    assign word_taken       = state == S_BUSY && word.valid && word.slot == owner_slot;
-    assign drop_by_sink[k]  = drop;
+    assign grant         = !words[9] && sink_free_words[k] >= 12'(words[8:0]) && sink_ready[k];
+    assign accepted      = owner_inject || lane_answer != '0;
+    assign accepted_slot = lane_answer_slot != '0;
 
+    // Register the offer one-hot with the decision as a synchronous clear, so it needs no LUT.
+    always_ff @(posedge core_clk) begin
+      if (core_rst || state != SINK_DECIDE || !grant)
+        grant_hot <= '0;
+      else
+        grant_hot <= {owner_inject, owner};
+      if (core_rst || state != SINK_DECIDE || grant)
+        drop_hot <= '0;
+      else
+        drop_hot <= {owner_inject, owner};
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : offers
+      if (l < N) begin : source
+        assign lane_offer[l][k]      = grant_hot[l];
+        assign lane_offer_drop[l][k] = drop_hot[l];
+      end else begin : none
+        assign lane_offer[l][k]      = 1'b0;
+        assign lane_offer_drop[l][k] = 1'b0;
+      end
+    end
+
+    assign inject_grant_by_sink[k] = grant_hot[N];
+    assign inject_drop_by_sink[k]  = drop_hot[N];
+
+    // run the sink
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
-        state    <= S_IDLE;
-        owner    <= '0;
-        above    <= '0;
-        settle   <= '0;
-        drop     <= '0;
-        granting <= 1'b0;
+        state        <= SINK_IDLE;
+        owner        <= '0;
+        owner_inject <= 1'b0;
+        above        <= '0;
+        offer_grant  <= 1'b0;
       end else begin
-        drop     <= '0;
-        granting <= 1'b0;
+        offer_grant <= 1'b0;
         case (state)
-          S_IDLE: begin
-            if (want != '0) begin
-              owner <= encode(pick);
-              words <= words_picked;
-              for (int w = 0; w < WORDS; w++)
-                owner_hot[w] <= pick[2 * w] || (2 * w + 1 < SOURCES && pick[(2 * w + 1) % SOURCES]);
-              state <= S_DECIDE;
+          SINK_IDLE: begin
+            if (request != '0) begin
+              owner        <= pick;
+              owner_inject <= 1'b0;
+              above        <= above_next;
+              state        <= SINK_DECIDE;
+            end else if (inject_here) begin
+              owner        <= '0;
+              owner_inject <= 1'b1;
+              state        <= SINK_DECIDE;
             end
           end
 
-          // check room and readiness against the chosen frame
-          S_DECIDE: begin
-            if (sink_ready[k] && !words[COUNT_W] && sink_free_words[k] >= 12'(words[COUNT_W-1:0])) begin
-              granting <= 1'b1;
-              state    <= S_BUSY;
+          SINK_DECIDE: begin
+            offer_grant <= grant;
+            state       <= SINK_OFFER;
+          end
+
+          SINK_OFFER: begin
+            if (offer_grant && accepted) begin
+              owner_slot <= accepted_slot;
+              state      <= SINK_BUSY;
             end else begin
-              for (int s = 0; s < SOURCES; s++)
-                drop[s] <= owner == SW'(s);
-              state <= S_DROPPED;
-            end
-            for (int s = 0; s < SOURCES; s++)
-              above[s] <= s > int'(owner);
-          end
-
-          S_BUSY: begin
-            if (word_taken && word.flags == FLAGS_END[1:0]) begin
-              settle <= 2'(SETTLE - 1);
-              state  <= S_SETTLE;
+              state <= SINK_IDLE;
             end
           end
 
-          // Skip the cycle in which the dropped source still requests.
-          S_DROPPED: state <= S_IDLE;
+          SINK_BUSY:
+            if (ending) state <= SINK_IDLE;
 
-          // Wait for the egress buffer to count the words just written before the next room check.
-          S_SETTLE: begin
-            settle <= settle - 2'd1;
-            if (settle == '0)
-              state <= S_IDLE;
-          end
-
-          default: state <= S_IDLE;
+          default: state <= SINK_IDLE;
         endcase
       end
     end
 
-    assign owner_slot = owner[0];
+    // Register each source's word cleared unless it is the owner, then OR the registers. The
+    // clear maps onto the flip-flop reset, so a 9-way selection costs an OR and no AND.
+    for (genvar l = 0; l < N; l++) begin : words_in
+      always_ff @(posedge core_clk)
+        if (!owner[l])
+          source_word[l] <= '0;
+        else
+          source_word[l] <= {lane_valid[l] && lane_slot[l] == owner_slot,
+                             lane_word[l].flags[1:0], lane_word[l].data};
+    end
 
-    // register the write
+    if (INJECT) begin : injected
+      always_ff @(posedge core_clk)
+        if (!owner_inject)
+          inject_source <= '0;
+        else
+          inject_source <= {inject_valid, inject_word.flags[1:0], inject_word.data};
+    end else begin : not_injected
+      assign inject_source = '0;
+    end
+
+    always_comb begin
+      word = inject_source;
+      for (int l = 0; l < N; l++)
+        word = word | source_word[l];
+    end
+
+    // The end word is seen once it is written, and the words of that cycle are refused, because
+    // the owner's slot can already carry its next frame for another sink.
+    assign ending = sink_write_valid[k] && sink_write_word[k].flags == FLAGS_END;
+
+    // Write nothing before the owner's start word. A slot can be granted while the end word of
+    // its previous frame is still in the lane's word path, and that word belongs to another sink.
+    // The first busy cycle is skipped too, because its word was registered before the owner's
+    // slot was known.
+    assign write = state == SINK_BUSY && busy_before && !ending && word.take &&
+                   (started || word.flags == SWITCH_START);
+
     always_ff @(posedge core_clk) begin
-      if (core_rst)
+      if (core_rst) begin
         sink_write_valid[k] <= 1'b0;
-      else
-        sink_write_valid[k] <= word_taken;
+        busy_before         <= 1'b0;
+        started             <= 1'b0;
+      end else begin
+        sink_write_valid[k] <= write;
+        busy_before         <= state == SINK_BUSY;
+        if (state == SINK_OFFER)
+          started <= 1'b0;
+        else if (write)
+          started <= 1'b1;
+      end
       sink_write_word[k] <= {word.flags, word.flags, word.data};
     end
   end

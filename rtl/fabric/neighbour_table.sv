@@ -32,9 +32,10 @@ module neighbour_table
 
   localparam int RW = $clog2(REQUESTERS);
 
-  // entry: valid, tag, Ethernet address
-  logic [70:0] bank0 [1024];
-  logic [70:0] bank1 [1024];
+  // Entry: valid, tag, Ethernet address. A read that meets a host write to the same entry is
+  // forwarded below, so yosys is told not to add collision logic of its own.
+  (* no_rw_check *) logic [70:0] bank0 [1024];
+  (* no_rw_check *) logic [70:0] bank1 [1024];
   logic [70:0] entry_written;
 
   assign entry_written = {host_entry_valid, host_tag, host_mac};

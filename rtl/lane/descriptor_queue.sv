@@ -1,4 +1,4 @@
-// Frame descriptor queue
+// Frame descriptors
 
 module descriptor_queue
   import cgnat_pkg::*;
@@ -60,15 +60,33 @@ module descriptor_queue
   output logic [10:0]           release_count,
   input  logic [10:0]           read_count,
 
+  // ready lists
+  output logic                  append_valid,
+  output logic [3:0]            append_desc,
+  output logic [3:0]            append_sink,
+  output logic [8:0]            append_words,
+  output logic                  append_short,
+  output logic [DESCRIPTORS-1:0] request_ok,
+  output logic [DESCRIPTORS-1:0] complete_ok,
+  output logic [DESCRIPTORS-1:0] dead,
+  output logic                  pressure,
+  output logic                  oldest_listed,
+  output logic [3:0]            oldest_sink,
+  input  logic [1:0]            grant_valid,
+  input  logic [1:0][3:0]       grant_desc,
+  input  logic [1:0]            grant_complete,
+  input  logic                  drop_valid,
+  input  logic [3:0]            drop_desc,
+  input  outcome_t              drop_outcome,
+
   // transfer slots
   input  logic [1:0]            slot_idle,
-  output logic [1:0]            slot_fill,
+  output logic [1:0]            slot_free,
   output logic [1:0]            slot_load,
   output transfer_job_t         slot_job,
   output logic [1:0]            slot_checksum_load,
   output checksum_job_t         slot_checksum,
   input  logic [1:0][3:0]       slot_desc,
-  input  logic [1:0]            slot_granted,
   input  logic [1:0]            slot_finished,
   input  outcome_t [1:0]        slot_outcome,
   output logic [1:0]            slot_status_known,
@@ -82,72 +100,36 @@ module descriptor_queue
   localparam int R          = RECLAIM_SLOTS;
   localparam int RW         = $clog2(R);
 
-  // One-hot states keep each descriptor's next-state logic to a few set and clear terms.
-  typedef enum logic [8:0] {
-    D_FREE       = 9'h001,
-    D_LOOKUP     = 9'h002,
-    D_NB_PENDING = 9'h004,
-    D_NB_WAIT    = 9'h008,
-    D_PARKED     = 9'h010,
-    D_INSERT     = 9'h020,
-    D_READY      = 9'h040,
-    D_MOVING     = 9'h080,
-    D_DONE       = 9'h100
+  typedef enum logic [3:0] {
+    D_FREE, D_LOOKUP, D_RELOOK, D_NB_PENDING, D_NB_WAIT, D_PARKED, D_INSERT, D_FOLLOWER,
+    D_WAITING, D_LISTED, D_MOVING, D_DROPPED, D_RESULT_DONE, D_HEAD_DONE, D_SLOT_DONE
   } desc_state_t;
 
-  function automatic logic in_state(input logic [8:0] current, input logic [8:0] wanted);
-    return (current & wanted) != '0;
-  endfunction
-
-  // A host decision taken after the parse overrides the parser's reason.
-  typedef enum logic [1:0] {
-    LATE_NONE, LATE_UNCORRECTABLE, LATE_INSERT_FAIL, LATE_NO_NEIGHBOUR
-  } late_t;
-
-  // where the outcome of a frame is held
-  typedef enum logic [2:0] {
-    FROM_PARSE, FROM_STATUS, FROM_PARK_FULL, FROM_INBOUND_MISS, FROM_SLOT0, FROM_SLOT1
-  } outcome_source_t;
-
-  // descriptor flags, scanned in parallel
+  // descriptor flags, seen for all descriptors at once
   desc_state_t [N-1:0]           state;
-  logic [N-1:0]                  long_frame;
-  logic [N-1:0]                  cut;
-  late_t [N-1:0]                 late;
-  outcome_source_t [N-1:0]       outcome;
-  logic [N-1:0]                  st_known;
-  logic [N-1:0]                  bad_flag;
-  logic [N-1:0][FLOW_HASH_W-1:0] flow_hash;
-  logic [N-1:0]                  passed;
-  logic [N-1:0]                  newest;
-  logic [N-1:0]                  has_pred;
+  logic [N-1:0]                  known, bad, cut, long_frame, looked_up, host_dest;
+  logic [N-1:0][FLOW_HASH_W-1:0] tag;
   logic [N-1:0][N-1:0]           pred;
 
-  // descriptor fields, read by index
-  logic [4:0]    host_mem       [N];   // {host, reason} from the parser
-  outcome_t      drop_mem       [N];
-  outcome_t      slot0_out_mem  [N];
-  outcome_t      slot1_out_mem  [N];
-  bad_kind_t     bad_kind_mem   [N];
+  // descriptor fields, one writer each
   logic [10:0]   start_mem      [N];
   logic [11:0]   length_mem     [N];   // {length rule, egress length}
-  int_key_t      key_mem        [N];
   logic [37:0]   rewrite_mem    [N];   // {IP partial sum, layer 4 partial sum, kind}
+  exception_t    reason_mem     [N];
+  int_key_t      key_mem        [N];
+  logic [RW:0]   entry_mem      [N];
   logic [49:0]   result_mem     [N];   // {egress port, new address, new port}
+  logic [1:0]    sink_mem       [N];
+  exception_t    late_mem       [N];
   logic [47:0]   mac_mem        [N];
   logic [11:0]   status_len_mem [N];
-  logic [RW-1:0] entry_mem      [N];
+  bad_kind_t     bad_kind_mem   [N];
+  outcome_t      result_outcome_mem [N];
+  outcome_t      head_outcome_mem   [N];
+  outcome_t      slot_outcome_mem   [N];
 
   function automatic logic [N-1:0] lowest(input logic [N-1:0] mask);
     return mask & (~mask + 1'b1);
-  endfunction
-
-  // lowest set bit above the last pick, else the lowest, from one doubled carry chain
-  function automatic logic [N-1:0] rotate_pick(input logic [N-1:0] mask, input logic [N-1:0] upper);
-    logic [2*N-1:0] both, first;
-    both  = {mask, upper};
-    first = both & (~both + 1'b1);
-    return first[N-1:0] | first[2*N-1:N];
   endfunction
 
   function automatic logic [3:0] encode(input logic [N-1:0] hot);
@@ -157,80 +139,130 @@ module descriptor_queue
         encode = encode | 4'(i);
   endfunction
 
-  // bits above a one-hot pick
-  function automatic logic [N-1:0] above(input logic [N-1:0] hot);
-    return ~(hot | (hot - 1'b1));
+  function automatic logic [4:0] count(input logic [N-1:0] mask);
+    count = '0;
+    for (int i = 0; i < N; i++)
+      count = count + 5'(mask[i]);
   endfunction
 
-  // scan descriptors
-  logic [N-1:0] live, ready_now, parked_now, known_bad, cleared, stranded;
-  logic [N-1:0] eligible_dispatch, eligible_insert, eligible_neighbour, eligible_free, chain_tail;
-  logic [N-1:0] lookup_hot, insert_hot, neighbour_hot, slot_granted_hot, slot_finished_hot;
-  logic [1:0][N-1:0] slot_hot;
+  function automatic logic [N-1:0] in_state(input desc_state_t [N-1:0] all, input desc_state_t wanted);
+    for (int i = 0; i < N; i++)
+      in_state[i] = all[i] == wanted;
+  endfunction
 
-  // A descriptor is cleared for ordering once it has been granted or dropped and no older
-  // frame of its flow is still waiting, so a dropped frame keeps the place of its predecessor.
+  logic [N-1:0] live, waiting, parked, follower, listed, done, nb_pending, no_pred;
+  logic [N-1:0] relook, counted, host, late, held;
+
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      live[i]               = !in_state(state[i], D_FREE);
-      ready_now[i]          = in_state(state[i], D_READY);
-      parked_now[i]         = in_state(state[i], D_PARKED);
-      known_bad[i]          = bad_flag[i];
-      stranded[i]           = rx_down && !st_known[i];
-      cleared[i]            = passed[i] && !has_pred[i];
-      eligible_dispatch[i]  = ready_now[i] && !has_pred[i] && !known_bad[i] && (cut[i] || st_known[i]);
-      eligible_insert[i]    = parked_now[i] && st_known[i] && !known_bad[i];
-      eligible_neighbour[i] = in_state(state[i], D_NB_PENDING);
-      eligible_free[i]      = in_state(state[i], D_DONE) && st_known[i] && !has_pred[i];
-      chain_tail[i]         = newest[i] && !cleared[i] && flow_hash[i] == parse.flow_hash;
-    end
+    live       = ~in_state(state, D_FREE);
+    waiting    = in_state(state, D_WAITING);
+    parked     = in_state(state, D_PARKED);
+    follower   = in_state(state, D_FOLLOWER);
+    listed     = in_state(state, D_LISTED);
+    done       = in_state(state, D_DROPPED) | in_state(state, D_RESULT_DONE) |
+                 in_state(state, D_HEAD_DONE) | in_state(state, D_SLOT_DONE);
+    nb_pending = in_state(state, D_NB_PENDING);
+    relook     = in_state(state, D_RELOOK);
+
+    // Parked frames hold a place in the park limit from the miss to the end of their insert,
+    // host frames until they leave the host list, and both can be derived from the state.
+    counted = parked | in_state(state, D_INSERT) | follower | relook;
+    host    = host_dest & (waiting | listed);
+    late    = host_dest & looked_up;
+    held    = looked_up & ~host_dest & ~(listed | in_state(state, D_MOVING) | done | ~live);
   end
 
-  // allocate descriptors and reclaim entries
-  logic [N-1:0]  alloc_hot;
-  logic [3:0]    alloc_index;
-  logic [4:0]    count;
-  logic [RW:0]   entry_head, entry_tail;
-  logic [3:0]    entry_desc  [R];
-  logic [3:0]    head_desc;
-  logic          head_done;
-  logic [10:0]   entry_start [R];
-  logic          entries_full;
-  logic          parse_fire;
+  // count how long the receive domain has been down
+  logic       receive_down;
+  logic [3:0] down_cycles;
+  logic       down_settled;
 
-  assign alloc_index  = encode(alloc_hot);
-  // The parser offers at most one result every few cycles, so readiness is registered
-  // from the state that the next cycle will see.
-  logic [RW:0] entries_used;
-  logic        accept;
+  assign receive_down = rx_down;
 
-  assign entries_used = entry_tail - entry_head;
-  assign entries_full = entries_used == (RW + 1)'(R);
-  assign parse_ready  = accept;
-  assign parse_fire   = parse_valid && accept;
+  always_ff @(posedge core_clk) begin
+    if (!receive_down)
+      down_cycles <= '0;
+    else if (!down_settled)
+      down_cycles <= down_cycles + 4'd1;
+  end
+
+  assign down_settled = down_cycles == 4'd15;
+
+  // heads that may request, and heads to drop
+  assign request_ok  = (known & ~bad) | (cut & ~known & {N{!receive_down}});
+  assign complete_ok = known & ~bad;
+  assign dead       = (known & bad) | (~known & {N{down_settled}});
+
+  // park and host limits
+  // The counts are taken from the states of the previous cycle, with that cycle's admissions
+  // added, so they never run low. A frame that left in the previous cycle is still counted.
+  logic [4:0] limit_count, host_count, limit_seen, host_seen;
+  logic [1:0] limit_added, host_added;
+  logic       parse_host_ok, parse_host_in;
+
+  always_ff @(posedge core_clk) begin
+    limit_seen <= count(counted | host);
+    host_seen  <= count(host);
+  end
+
+  assign limit_count   = limit_seen + 5'(limit_added);
+  assign host_count    = host_seen + 5'(host_added);
+  assign parse_host_ok = host_count < 5'(MAX_HOST) && limit_count < 5'(MAX_PARKED);
+
+  // accept a parse
+  logic [N-1:0] alloc_hot;
+  logic [3:0]   alloc_index;
+  logic         accept, parse_fire, parse_desc;
+  logic [RW:0]  ring_head, ring_tail, status_entry;
+  logic [3:0]   fifo_head, fifo_tail;
+  logic [4:0]   fifo_used;
+  logic         key_valid, key_insert, relook_fire;
+
+  assign alloc_index   = encode(alloc_hot);
+  assign parse_ready   = accept;
+  assign parse_fire    = parse_valid && accept;
+  assign parse_desc    = parse.lookup || (parse.host && parse_host_ok);
+  assign parse_host_in = parse_fire && parse.host && parse_host_ok;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       accept <= 1'b0;
     else
       accept <= enable && !parse_fire && lowest(~live & ~(parse_fire ? alloc_hot : '0)) != '0 &&
-                !entries_full && !(lookup_valid && !lookup_ready);
+                (ring_tail - ring_head) < (RW + 1)'(R - 1) && fifo_used < 5'(N - 1) &&
+                !(lookup_valid && !lookup_ready) && !relook_fire && !(key_valid && !key_insert);
   end
 
-  // statuses arrive in frame order and are matched through a FIFO of descriptors
-  logic [3:0]  status_fifo_desc [N];
-  logic [11:0] status_fifo_rule [N];
-  logic [3:0]  status_head, status_tail;
-  logic [4:0]  status_waiting;
+  // tag the frames of a flow that have not yet entered a list
+  logic [N-1:0] same_flow;
+
+  always_comb
+    for (int i = 0; i < N; i++)
+      same_flow[i] = held[i] && tag[i] == parse.flow_hash;
+
+  // decide cut-through a cycle after the parse, well before any lookup result
+  logic        long_pending;
+  logic [3:0]  long_desc;
+  logic [9:0]  long_written, long_words;
+
+  always_ff @(posedge core_clk) begin
+    long_pending <= parse_fire && parse.lookup;
+    long_desc    <= alloc_index;
+    long_written <= write_count[9:0] - parse.start;
+    long_words   <= 10'((parse.length + 11'd3) >> 2);
+    if (long_pending)
+      long_frame[long_desc] <= !long_written[9] && long_words > long_written + 10'(CUT_MIN_WORDS);
+  end
+
+  // take statuses in frame order
+  logic [3:0]  fifo_desc [N];
+  logic [11:0] fifo_rule [N];
   logic        status_gap;
-  logic [3:0]  status_desc;
   logic [11:0] status_rule;
   bad_kind_t   status_kind;
-  logic [N-1:0] status_hot;
 
-  assign status_desc = status_fifo_desc[status_head];
-  assign status_rule = status_fifo_rule[status_head];
-  assign status_take = enable && status_valid && status_waiting != '0 && !status_gap;
+  assign status_rule = fifo_rule[fifo_head];
+  assign status_take = enable && status_valid && fifo_used != '0 && !status_gap;
 
   always_comb begin
     if (!status.good && status.fcs_error)
@@ -245,111 +277,98 @@ module descriptor_queue
       status_kind = BAD_MALFORMED;
     else
       status_kind = BAD_NONE;
-    for (int i = 0; i < N; i++)
-      status_hot[i] = status_take && status_desc == 4'(i);
   end
 
-  // pick registered one-hot, applied a cycle later
-  logic [N-1:0] dispatch_ready, insert_ready_set, neighbour_ready_set, free_pick;
-  logic [N-1:0] dispatch_upper, insert_upper, neighbour_upper;
-  logic         dispatch_any, insert_any, neighbour_any;
-  logic [N-1:0] dispatch_above, insert_above, neighbour_above;
-  logic [N-1:0] dispatch_pick, insert_pick, neighbour_pick;
-  logic [N-1:0] fetch_hot, insert_pick_hot, neighbour_pick_hot;
-  logic         dispatch_fire, insert_fire, neighbour_fire, dispatch_busy;
-  logic         fetch_valid, fetch_live, fetch_slot, dispatch_to;
-  logic         insert_busy, insert_load, insert_live, neighbour_busy, neighbour_load;
-  logic [3:0]   fetch_desc, neighbour_desc, free_desc;
-  logic         free_fire;
+  // apply a status to its descriptor, unless the descriptor has since been reused
+  logic         applied_valid, applied_owned;
+  logic [3:0]   applied_desc;
+  bad_kind_t    applied_kind;
+  logic [N-1:0] applied_hot;
 
-  assign dispatch_pick  = rotate_pick(dispatch_ready, dispatch_upper);
-  assign insert_pick    = rotate_pick(insert_ready_set, insert_upper);
-  assign neighbour_pick = rotate_pick(neighbour_ready_set, neighbour_upper);
+  assign applied_valid = status_take;
+  assign applied_desc  = fifo_desc[fifo_head];
+  assign applied_kind  = status_kind;
+  assign applied_owned = applied_valid && live[applied_desc] &&
+                         entry_mem[applied_desc] == status_entry;
 
-  assign dispatch_to    = !slot_idle[0];
-  assign dispatch_fire  = dispatch_any && slot_idle != '0 && !dispatch_busy;
-  assign insert_fire    = SUBSCRIBER && insert_any && !insert_busy;
-  assign neighbour_fire = !SUBSCRIBER && neighbour_any && !neighbour_busy;
-  assign insert_desc    = encode(insert_pick_hot);
-  assign free_fire      = free_pick != '0;
-
-  // A picked descriptor is masked out of the next registered set, so it cannot be picked
-  // twice before its state moves on.
-  logic [N-1:0] dispatch_next, dispatch_mask, insert_next, neighbour_next, free_next;
-
-  assign dispatch_mask = (dispatch_fire ? dispatch_pick : '0) | (fetch_valid ? fetch_hot : '0);
-  assign dispatch_next = eligible_dispatch & ~dispatch_mask;
-
-  // The insert and neighbour picks stay busy until their result, so a picked descriptor
-  // needs masking only in the cycle of its pick.
-  assign insert_next    = eligible_insert & ~(insert_fire ? insert_pick : '0);
-  assign neighbour_next = eligible_neighbour & ~(neighbour_fire ? neighbour_pick : '0);
-  assign free_next      = lowest(eligible_free & ~free_pick);
-
-  // Register the freed index with its pick, so the outcome read starts from a register.
-  always_ff @(posedge core_clk)
-    if (free_next != '0)
-      free_desc <= encode(free_next);
+  always_comb
+    for (int i = 0; i < N; i++)
+      applied_hot[i] = applied_owned && applied_desc == 4'(i);
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      dispatch_ready      <= '0;
-      insert_ready_set    <= '0;
-      neighbour_ready_set <= '0;
-      free_pick           <= '0;
-      dispatch_any        <= 1'b0;
-      insert_any          <= 1'b0;
-      neighbour_any       <= 1'b0;
-      dispatch_upper      <= '0;
-      insert_upper        <= '0;
-      neighbour_upper     <= '0;
-      dispatch_above      <= '0;
-      insert_above        <= '0;
-      neighbour_above     <= '0;
-    end else begin
-      dispatch_ready      <= dispatch_next;
-      insert_ready_set    <= insert_next;
-      neighbour_ready_set <= neighbour_next;
-      dispatch_any        <= dispatch_next != '0;
-      insert_any          <= insert_next != '0;
-      neighbour_any       <= neighbour_next != '0;
-      free_pick           <= free_next;
-      dispatch_upper      <= dispatch_next & dispatch_above;
-      insert_upper        <= insert_next & insert_above;
-      neighbour_upper     <= neighbour_next & neighbour_above;
-      // The rotation follows each pick a cycle late, which costs nothing in fairness.
-      if (fetch_valid)
-        dispatch_above <= above(fetch_hot);
-      if (insert_load)
-        insert_above <= above(insert_pick_hot);
-      if (neighbour_load)
-        neighbour_above <= above(neighbour_pick_hot);
+    if (applied_owned) begin
+      status_len_mem[applied_desc] <= status.length;
+      bad_kind_mem[applied_desc]   <= applied_kind;
     end
   end
 
-  // handshakes with the table
-  logic           insert_hold_valid;
-  logic [3:0]     insert_hold_desc;
-  insert_result_t insert_hold_result;
-  record_t        insert_hold_record;
-  logic           insert_apply;
-  logic           lookup_hit, neighbour_direct;
+  // one result per cycle: a lookup result, else an insert or neighbour answer
+  logic           held_valid, held_neighbour, held_hit;
+  logic [3:0]     held_desc;
+  insert_result_t held_result;
+  record_t        held_record;
+  logic [47:0]    held_mac;
+  logic           incoming_valid;
+  logic           answer_valid, answer_neighbour, answer_hit;
+  logic [3:0]     answer_desc;
+  insert_result_t answer_result;
+  record_t        answer_record;
+  logic [47:0]    answer_mac;
+  logic           answer_apply;
+  logic [N-1:0]   lookup_hot, answer_hot;
+  logic           lookup_hit;
+  logic           neighbour_busy, neighbour_direct, neighbour_load, neighbour_fire;
+  logic [3:0]     neighbour_desc, neighbour_pick_desc;
 
-  assign insert_apply     = insert_hold_valid && !lookup_resp_valid;
-  assign lookup_hit       = lookup_resp_valid && lookup_resp_result == RESULT_HIT;
-  assign neighbour_direct = !SUBSCRIBER && lookup_hit && !neighbour_busy && !neighbour_fire;
+  assign incoming_valid = SUBSCRIBER ? insert_resp_valid : neighbour_resp_valid;
 
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      lookup_hot[i]        = lookup_resp_valid && lookup_resp_desc == 4'(i);
-      insert_hot[i]        = insert_apply && insert_hold_desc == 4'(i);
-      neighbour_hot[i]     = neighbour_resp_valid && neighbour_desc == 4'(i);
-      slot_granted_hot[i]  = (slot_granted[0] && slot_hot[0][i]) || (slot_granted[1] && slot_hot[1][i]);
-      slot_finished_hot[i] = (slot_finished[0] && slot_hot[0][i]) || (slot_finished[1] && slot_hot[1][i]);
+    answer_valid     = held_valid || incoming_valid;
+    answer_neighbour = !SUBSCRIBER;
+    answer_desc      = SUBSCRIBER ? insert_resp_desc : neighbour_desc;
+    answer_result    = insert_resp_result;
+    answer_record    = insert_resp_record;
+    answer_hit       = neighbour_resp_hit;
+    answer_mac       = neighbour_resp_mac;
+    if (held_valid) begin
+      answer_neighbour = held_neighbour;
+      answer_desc      = held_desc;
+      answer_result    = held_result;
+      answer_record    = held_record;
+      answer_hit       = held_hit;
+      answer_mac       = held_mac;
     end
   end
 
-  // map a table record to the egress port and new values
+  assign answer_apply = answer_valid && !lookup_resp_valid;
+  assign lookup_hit   = lookup_resp_valid && lookup_resp_result == RESULT_HIT;
+
+  always_comb
+    for (int i = 0; i < N; i++) begin
+      lookup_hot[i] = lookup_resp_valid && lookup_resp_desc == 4'(i);
+      answer_hot[i] = answer_apply && answer_desc == 4'(i);
+    end
+
+  assign neighbour_direct = !SUBSCRIBER && lookup_hit && !neighbour_busy && !neighbour_load;
+
+  // Hold an answer that meets a lookup result, or one behind a held answer.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      held_valid <= 1'b0;
+    end else if (incoming_valid && (held_valid || lookup_resp_valid)) begin
+      held_valid     <= 1'b1;
+      held_neighbour <= !SUBSCRIBER;
+      held_desc      <= SUBSCRIBER ? insert_resp_desc : neighbour_desc;
+      held_result    <= insert_resp_result;
+      held_record    <= insert_resp_record;
+      held_hit       <= neighbour_resp_hit;
+      held_mac       <= neighbour_resp_mac;
+    end else if (answer_apply) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // map a record to the egress port and new values
   logic [NUM_EXT_ADDR-1:0][31:0] ext_addr;
   logic [NUM_EXT_ADDR-1:0][2:0]  addr_owner;
 
@@ -367,393 +386,568 @@ module descriptor_queue
       return {record.sub_port, record.int_addr, record.int_port};
   endfunction
 
-  // An insert result shares the translation with the lookup results.
-  logic [3:0] result_desc;
-  record_t    result_record;
+  // admit a frame to the park or the host list
+  logic [3:0]  result_desc;
+  logic        result_binding, result_late, late_host_ok, park_ok, result_bad;
+  exception_t  result_reason;
+  record_t     result_record;
 
-  assign result_desc   = lookup_resp_valid ? lookup_resp_desc : insert_hold_desc;
-  assign result_record = lookup_resp_valid ? lookup_resp_record : insert_hold_record;
+  assign result_desc   = lookup_resp_valid ? lookup_resp_desc : answer_desc;
+  assign result_record = lookup_resp_valid ? lookup_resp_record : answer_record;
+  assign result_bad    = known[result_desc] && bad[result_desc];
+  assign park_ok       = limit_count + 5'(parse_host_in) < 5'(MAX_PARKED);
+  assign late_host_ok  = host_count + 5'(parse_host_in) < 5'(MAX_HOST) &&
+                         (counted[result_desc] || park_ok);
 
-  // write descriptor fields
-  always_ff @(posedge core_clk) begin
-    if (parse_fire) begin
-      start_mem[alloc_index]   <= release_count + 11'(10'(parse.start - release_count[9:0]));
-      length_mem[alloc_index]  <= {parse.length_rule, parse.length};
-      rewrite_mem[alloc_index] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind};
-      entry_mem[alloc_index]   <= entry_tail[RW-1:0];
-      entry_desc[entry_tail[RW-1:0]] <= alloc_index;
-      host_mem[alloc_index]    <= {parse.host, parse.reason};
-      drop_mem[alloc_index]    <= parse.drop;
-      entry_start[entry_tail[RW-1:0]] <= release_count + 11'(10'(parse.start - release_count[9:0]));
-      status_fifo_desc[status_tail]   <= alloc_index;
-      status_fifo_rule[status_tail]   <= {parse.length_rule, parse.length};
-    end
-    if (SUBSCRIBER && parse_fire)
-      key_mem[alloc_index] <= {parse.key_addr, parse.key_port, parse.key_proto};
-    if (lookup_resp_valid || insert_apply)
-      result_mem[result_desc] <= translate(result_record);
-    if (!SUBSCRIBER && neighbour_resp_valid)
-      mac_mem[neighbour_desc] <= neighbour_resp_mac;
-    if (status_take) begin
-      status_len_mem[status_desc] <= status.length;
-      bad_kind_mem[status_desc]   <= status_kind;
-    end
-    if (slot_finished[0])
-      slot0_out_mem[slot_desc[0]] <= outcome_t'(slot_outcome[0]);
-    if (slot_finished[1])
-      slot1_out_mem[slot_desc[1]] <= outcome_t'(slot_outcome[1]);
-  end
+  // count this cycle's admissions for the next
+  logic result_miss, result_host, park_in, host_in;
 
-  // Decide cut-through a cycle after the parse, well before any lookup result.
-  logic        long_pending;
-  logic [3:0]  long_desc;
-  logic [9:0]  long_written, long_words;
-
-  always_ff @(posedge core_clk) begin
-    long_pending <= parse_fire;
-    long_desc    <= alloc_index;
-    long_written <= write_count[9:0] - parse.start;
-    long_words   <= 10'((parse.length + 11'd3) >> 2);
-    // A frame still arriving when the receive domain goes down will end aborted, so it
-    // waits for that status instead of going cut-through.
-    for (int i = 0; i < N; i++)
-      if (stranded[i])
-        long_frame[i] <= 1'b0;
-    if (long_pending)
-      long_frame[long_desc] <= !stranded[long_desc] && !long_written[9] &&
-                               long_words > long_written + 10'(CUT_MIN_WORDS);
-  end
-
-  // advance descriptor states
-  logic [4:0] parked;
-  logic       park_full;
-
-  assign park_full = parked >= 5'(MAX_PARKED);
+  assign result_miss = SUBSCRIBER && lookup_resp_valid && !result_bad &&
+                       lookup_resp_result != RESULT_HIT && lookup_resp_result != RESULT_UNCORRECTABLE;
+  assign result_host = !result_bad && ((SUBSCRIBER && lookup_resp_valid &&
+                                        lookup_resp_result == RESULT_UNCORRECTABLE) ||
+                                       (answer_apply && result_late));
+  assign park_in     = result_miss && !relook[result_desc] && park_ok;
+  assign host_in     = result_host && late_host_ok;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      for (int i = 0; i < N; i++)
-        state[i] <= D_FREE;
-      passed   <= '1;
-      has_pred <= '0;
-      newest   <= '0;
+      limit_added <= '0;
+      host_added  <= '0;
     end else begin
-      for (int i = 0; i < N; i++) begin
-        // follow the predecessor until it is cleared
-        if (has_pred[i] && (pred[i] & cleared) != '0)
-          has_pred[i] <= 1'b0;
-
-        // keep a frame of a downed port out of cut-through
-        if (stranded[i])
-          cut[i] <= 1'b0;
-
-        // drop a waiting frame once its status is bad
-        if ((parked_now[i] || ready_now[i]) && known_bad[i]) begin
-          state[i]   <= D_DONE;
-          outcome[i] <= FROM_STATUS;
-          passed[i]  <= 1'b1;
-        end
-
-        // lookup result
-        if (lookup_hot[i]) begin
-          if (lookup_resp_result == RESULT_HIT) begin
-            if (SUBSCRIBER)
-              state[i] <= D_READY;
-            else if (neighbour_direct)
-              state[i] <= D_NB_WAIT;
-            else
-              state[i] <= D_NB_PENDING;
-            cut[i] <= long_frame[i] && !stranded[i];
-          end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE) begin
-            state[i] <= D_READY;
-            late[i]  <= LATE_UNCORRECTABLE;
-          end else if (SUBSCRIBER && !park_full && !known_bad[i]) begin
-            state[i] <= D_PARKED;
-          end else begin
-            state[i]  <= D_DONE;
-            passed[i] <= 1'b1;
-            if (SUBSCRIBER && !known_bad[i])
-              outcome[i] <= FROM_PARK_FULL;
-            else if (SUBSCRIBER)
-              outcome[i] <= FROM_STATUS;
-            else
-              outcome[i] <= FROM_INBOUND_MISS;
-          end
-        end
-
-        // insert request and result
-        if (insert_live && insert_pick_hot[i])
-          state[i] <= D_INSERT;
-        if (insert_hot[i]) begin
-          state[i] <= D_READY;
-          if (insert_hold_result == INSERT_FAILED)
-            late[i] <= LATE_INSERT_FAIL;
-        end
-
-        // neighbour request and result
-        if (neighbour_load && neighbour_pick_hot[i])
-          state[i] <= D_NB_WAIT;
-        if (neighbour_hot[i]) begin
-          state[i] <= D_READY;
-          if (!neighbour_resp_hit) begin
-            cut[i]  <= 1'b0;
-            late[i] <= LATE_NO_NEIGHBOUR;
-          end
-        end
-
-        if (status_hot[i]) begin
-          st_known[i] <= 1'b1;
-          bad_flag[i] <= status_kind != BAD_NONE;
-        end
-
-        // departure
-        if (fetch_live && fetch_hot[i])
-          state[i] <= D_MOVING;
-        if (slot_granted_hot[i])
-          passed[i] <= 1'b1;
-        if (slot_finished_hot[i]) begin
-          state[i]   <= D_DONE;
-          outcome[i] <= FROM_SLOT0;
-          if (slot_finished[1] && slot_hot[1][i])
-            outcome[i] <= FROM_SLOT1;
-          passed[i]  <= 1'b1;
-        end
-
-        if (free_pick[i]) begin
-          state[i]  <= D_FREE;
-          newest[i] <= 1'b0;
-        end
-
-        // new frame from the parser, behind the newest uncleared frame of its flow
-        if (parse_fire && alloc_hot[i]) begin
-          cut[i]       <= 1'b0;
-          late[i]      <= LATE_NONE;
-          outcome[i]   <= FROM_PARSE;
-          st_known[i]  <= 1'b0;
-          bad_flag[i]  <= 1'b0;
-          flow_hash[i] <= parse.flow_hash;
-          pred[i]      <= chain_tail;
-          if (parse.lookup || parse.host) begin
-            state[i]    <= parse.lookup ? D_LOOKUP : D_READY;
-            passed[i]   <= 1'b0;
-            newest[i]   <= 1'b1;
-            has_pred[i] <= chain_tail != '0;
-          end else begin
-            state[i]    <= D_DONE;
-            passed[i]   <= 1'b1;
-            newest[i]   <= 1'b0;
-            has_pred[i] <= 1'b0;
-          end
-        end else if (parse_fire && (parse.lookup || parse.host) && chain_tail[i]) begin
-          newest[i] <= 1'b0;
-        end
-      end
+      limit_added <= 2'(parse_host_in) + 2'(park_in || (host_in && !counted[result_desc]));
+      host_added  <= 2'(parse_host_in) + 2'(host_in);
     end
   end
-
-  // count parked frames
-  logic park_enter, park_leave_status;
 
   always_comb begin
-    park_enter        = 1'b0;
-    park_leave_status = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      if (lookup_hot[i] && SUBSCRIBER && lookup_resp_result != RESULT_HIT &&
-          lookup_resp_result != RESULT_UNCORRECTABLE && !park_full && !known_bad[i])
-        park_enter = 1'b1;
-      if (parked_now[i] && known_bad[i])
-        park_leave_status = 1'b1;
+    result_binding = lookup_hit ||
+                     (SUBSCRIBER && answer_apply && answer_result != INSERT_FAILED);
+    result_late    = 1'b0;
+    result_reason  = EXC_INSERT_FAIL;
+    if (lookup_resp_valid) begin
+      result_late   = SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE;
+      result_reason = EXC_UNCORRECTABLE;
+    end else if (answer_apply && answer_neighbour) begin
+      result_late   = !answer_hit;
+      result_reason = EXC_NO_NEIGHBOUR;
+    end else if (answer_apply) begin
+      result_late   = answer_result == INSERT_FAILED;
     end
   end
 
-  // An entry is done once its descriptor is free or holds a later entry, because a live
-  // descriptor never holds the head entry's index for another frame.
-  assign head_desc = entry_desc[entry_head[RW-1:0]];
-  assign head_done = !live[head_desc] || entry_mem[head_desc] != entry_head[RW-1:0];
+  logic [49:0] result_translated;
 
-  // pointers, requests and the free list
+  assign result_translated = translate(result_record);
+
+  always_ff @(posedge core_clk) begin
+    if (result_binding) begin
+      result_mem[result_desc] <= result_translated;
+      sink_mem[result_desc]   <= result_translated[49:48];
+    end
+    if (result_late)
+      late_mem[result_desc] <= result_reason;
+    if (answer_apply && answer_neighbour)
+      mac_mem[answer_desc] <= answer_mac;
+  end
+
+  // send inserts and second lookups through one key read
+  logic [N-1:0] insert_ready_set, relook_ready_set, key_pick;
+  logic         insert_fire;
+  logic [3:0]   key_desc;
+
+  assign insert_ready_set = SUBSCRIBER ? parked & known & ~bad : '0;
+  assign relook_ready_set = SUBSCRIBER ? follower & no_pred & ~bad : '0;
+  assign insert_fire      = insert_ready_set != '0 && !key_valid && !insert_valid;
+  assign relook_fire      = !insert_fire && relook_ready_set != '0 && !key_valid &&
+                            !lookup_valid && !parse_fire;
+  assign key_pick         = insert_fire ? lowest(insert_ready_set)
+                          : relook_fire ? lowest(relook_ready_set) : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      key_valid <= 1'b0;
+    else
+      key_valid <= insert_fire || relook_fire;
+    key_insert <= insert_fire;
+    key_desc   <= encode(key_pick);
+  end
+
+  // read a waiting provider frame's neighbour address on the fetch port when it is free
+  logic [N-1:0] neighbour_pick;
+  logic         fetch_valid;
+  logic [3:0]   fetch_desc;
+  logic [3:0]   read_desc;
+
+  assign neighbour_fire = !SUBSCRIBER && nb_pending != '0 && !neighbour_busy && !neighbour_load &&
+                          !neighbour_direct;
+  assign neighbour_pick = neighbour_fire ? lowest(nb_pending) : '0;
+  assign read_desc      = fetch_valid ? fetch_desc : neighbour_pick_desc;
+
+  // lookup, insert and neighbour requests
+  logic [N-1:0] relook_hot;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      alloc_hot         <= N'(1);
-      count             <= '0;
-      entry_head        <= '0;
-      entry_tail        <= '0;
-      status_head       <= '0;
-      status_tail       <= '0;
-      status_waiting    <= '0;
-      status_gap        <= 1'b0;
-      parked            <= '0;
-      lookup_valid      <= 1'b0;
-      insert_valid      <= 1'b0;
-      insert_load       <= 1'b0;
-      insert_busy       <= 1'b0;
-      insert_hold_valid <= 1'b0;
-      neighbour_valid   <= 1'b0;
-      neighbour_load    <= 1'b0;
-      neighbour_busy    <= 1'b0;
+      lookup_valid    <= 1'b0;
+      insert_valid    <= 1'b0;
+      neighbour_valid <= 1'b0;
+      neighbour_load  <= 1'b0;
+      neighbour_busy  <= 1'b0;
     end else begin
-      // keep the lowest free descriptor ready for the next parse
-      alloc_hot <= lowest(~live & ~(parse_fire ? alloc_hot : '0));
-      count     <= count + 5'(parse_fire) - 5'(free_fire);
-
-      if (parse_fire) begin
-        entry_tail               <= entry_tail + 1'b1;
-        status_tail              <= status_tail + 4'd1;
-      end
-      if (entry_head != entry_tail && head_done)
-        entry_head <= entry_head + 1'b1;
-
-      // Leave a cycle after each take so that status_valid reflects it.
-      status_gap     <= status_take;
-      status_waiting <= status_waiting + 5'(parse_fire) - 5'(status_take);
-      if (status_take)
-        status_head <= status_head + 4'd1;
-
-      parked <= parked + 5'(park_enter) - 5'(insert_apply) - 5'(park_leave_status);
-
       if (parse_fire && parse.lookup) begin
-        lookup_valid   <= 1'b1;
-        lookup_desc    <= alloc_index;
-        lookup_addr    <= parse.key_addr;
-        lookup_index   <= parse.key_index;
-        lookup_port    <= parse.key_port;
-        lookup_proto   <= parse.key_proto;
+        lookup_valid <= 1'b1;
+        lookup_desc  <= alloc_index;
+        lookup_addr  <= parse.key_addr;
+        lookup_index <= parse.key_index;
+        lookup_port  <= parse.key_port;
+        lookup_proto <= parse.key_proto;
+      end else if (key_valid && !key_insert) begin
+        lookup_valid <= 1'b1;
+        lookup_desc  <= key_desc;
+        {lookup_addr, lookup_port, lookup_proto} <= key_mem[key_desc];
       end else if (lookup_ready) begin
-        lookup_valid   <= 1'b0;
+        lookup_valid <= 1'b0;
       end
 
-      // pick a parked frame, then read its key
-      insert_load <= insert_fire;
-      if (insert_fire) begin
-        insert_busy     <= 1'b1;
-        insert_pick_hot <= insert_pick;
-      end
-      if (insert_live) begin
+      if (key_valid && key_insert) begin
         insert_valid <= 1'b1;
-        insert_key   <= key_mem[insert_desc];
+        insert_desc  <= key_desc;
+        insert_key   <= key_mem[key_desc];
       end else if (insert_ready) begin
         insert_valid <= 1'b0;
       end
-      if (insert_load && !insert_live)
-        insert_busy <= 1'b0;
 
-      // An insert result waits here for a cycle without a lookup result.
-      if (insert_resp_valid) begin
-        insert_hold_valid  <= 1'b1;
-        insert_hold_desc   <= insert_resp_desc;
-        insert_hold_result <= insert_resp_result;
-        insert_hold_record <= insert_resp_record;
-      end else if (insert_apply) begin
-        insert_hold_valid <= 1'b0;
-      end
-      if (insert_apply)
-        insert_busy <= 1'b0;
-
-      // read the neighbour entry straight from a hit, or later for a waiting frame
-      neighbour_load <= neighbour_fire;
       if (neighbour_fire) begin
-        neighbour_busy     <= 1'b1;
-        neighbour_pick_hot <= neighbour_pick;
+        neighbour_load      <= 1'b1;
+        neighbour_pick_desc <= encode(neighbour_pick);
+      end else if (neighbour_load && !fetch_valid) begin
+        neighbour_load <= 1'b0;
       end
       if (neighbour_direct) begin
         neighbour_busy  <= 1'b1;
         neighbour_valid <= 1'b1;
         neighbour_desc  <= lookup_resp_desc;
         neighbour_addr  <= lookup_resp_record.int_addr;
-      end else if (neighbour_load) begin
+      end else if (neighbour_load && !fetch_valid) begin
+        neighbour_busy  <= 1'b1;
         neighbour_valid <= 1'b1;
-        neighbour_desc  <= encode(neighbour_pick_hot);
-        neighbour_addr  <= result_mem[encode(neighbour_pick_hot)][47:16];
+        neighbour_desc  <= neighbour_pick_desc;
+        neighbour_addr  <= result_mem[read_desc][47:16];
       end else if (neighbour_ready) begin
         neighbour_valid <= 1'b0;
       end
-      if (neighbour_resp_valid)
+      if (answer_apply && answer_neighbour)
         neighbour_busy <= 1'b0;
     end
   end
 
-  assign insert_live = insert_load && (insert_pick_hot & parked_now & ~known_bad) != '0;
+  // append one frame per cycle to its ready list
+  logic [N-1:0] append_ready_set, append_pick;
+  logic [11:0]  append_length;
 
-  // The release point is the start of the oldest frame not yet freed. With every frame freed
+  assign append_ready_set = waiting & no_pred &
+                            ((known & ~bad) | (cut & ~known & {N{!receive_down}}));
+  assign append_pick      = lowest(append_ready_set);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      append_valid <= 1'b0;
+    else
+      append_valid <= append_pick != '0;
+    append_desc <= encode(append_pick);
+  end
+
+  always_comb begin
+    append_length = host_dest[append_desc] ? status_len_mem[append_desc]
+                                      : {1'b0, length_mem[append_desc][10:0]};
+    append_words  = 9'((append_length + 12'd3) >> 2) + 9'd2;
+    append_short  = append_length <= 12'(SHORT_BYTES);
+    if (host_dest[append_desc])
+      append_sink = 4'(HOST_SINK);
+    else
+      append_sink = SUBSCRIBER ? {2'b01, sink_mem[append_desc]} : {2'b00, sink_mem[append_desc]};
+  end
+
+  // reserve a slot at its grant and load it from the fetch port
+  logic [1:0]      pending, pending_complete;
+  logic [1:0][3:0] pending_desc;
+  logic            fetch_slot, fetch_complete;
+  logic [N-1:0]    grant_hot, drop_hot, finish_hot;
+
+  assign slot_free = slot_idle & ~pending & ~slot_load;
+
+  // Load a waiting grant first, else a new one, and keep any other new grant waiting.
+  // Fetches are kept at least two cycles apart, because the shared checksum adder takes two
+  // cycles per job and a fetch in the next cycle would overwrite the job it is working on.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      pending     <= '0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= !fetch_valid && (pending != '0 || grant_valid != '0);
+      for (int s = 0; s < 2; s++)
+        if (grant_valid[s]) begin
+          pending[s]          <= 1'b1;
+          pending_desc[s]     <= grant_desc[s];
+          pending_complete[s] <= grant_complete[s];
+        end
+
+      if (!fetch_valid && pending[0]) begin
+        fetch_slot     <= 1'b0;
+        fetch_desc     <= pending_desc[0];
+        fetch_complete <= pending_complete[0];
+        pending[0]     <= 1'b0;
+      end else if (!fetch_valid && pending[1]) begin
+        fetch_slot     <= 1'b1;
+        fetch_desc     <= pending_desc[1];
+        fetch_complete <= pending_complete[1];
+        pending[1]     <= 1'b0;
+      end else if (!fetch_valid && grant_valid[0]) begin
+        fetch_slot     <= 1'b0;
+        fetch_desc     <= grant_desc[0];
+        fetch_complete <= grant_complete[0];
+        pending[0]     <= 1'b0;
+      end else if (!fetch_valid && grant_valid[1]) begin
+        fetch_slot     <= 1'b1;
+        fetch_desc     <= grant_desc[1];
+        fetch_complete <= grant_complete[1];
+        pending[1]     <= 1'b0;
+      end
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < N; i++) begin
+      grant_hot[i]  = (grant_valid[0] && grant_desc[0] == 4'(i)) ||
+                      (grant_valid[1] && grant_desc[1] == 4'(i));
+      drop_hot[i]   = drop_valid && drop_desc == 4'(i);
+      finish_hot[i] = (slot_finished[0] && slot_desc[0] == 4'(i)) ||
+                      (slot_finished[1] && slot_desc[1] == 4'(i));
+    end
+
+  // free one finished descriptor per cycle
+  logic [N-1:0] retire_hot;
+  logic [3:0]   retire_desc;
+  outcome_t     retire_outcome;
+
+  always_comb begin
+    if ((retire_hot & in_state(state, D_RESULT_DONE)) != '0)
+      retire_outcome = result_outcome_mem[retire_desc];
+    else if ((retire_hot & in_state(state, D_HEAD_DONE)) != '0)
+      retire_outcome = head_outcome_mem[retire_desc];
+    else if ((retire_hot & in_state(state, D_SLOT_DONE)) != '0)
+      retire_outcome = slot_outcome_mem[retire_desc];
+    else
+      retire_outcome = OUT_STATUS;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      retire_hot <= '0;
+    else
+      retire_hot <= lowest(done & ~retire_hot);
+    retire_desc <= encode(lowest(done & ~retire_hot));
+  end
+
+  // Each way to drop or finish a frame keeps its outcome in its own LUT RAM, and the done
+  // state names the RAM, so the outcome needs no flip-flops per descriptor.
+  outcome_t   result_outcome;
+
+
+  always_comb begin
+    result_outcome = OUT_PARK_FULL;
+    if (result_bad)
+      result_outcome = OUT_STATUS;
+    else if (!SUBSCRIBER && lookup_resp_valid)
+      result_outcome = OUT_INBOUND_MISS;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lookup_resp_valid || answer_apply)
+      result_outcome_mem[result_desc] <= result_outcome;
+    if (drop_valid)
+      head_outcome_mem[drop_desc] <= drop_outcome;
+    if (slot_finished[0])
+      slot_outcome_mem[slot_desc[0]] <= outcome_t'(slot_outcome[0]);
+    else if (slot_finished[1])
+      slot_outcome_mem[slot_desc[1]] <= outcome_t'(slot_outcome[1]);
+  end
+
+  // advance descriptor states
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      for (int i = 0; i < N; i++)
+        state[i] <= D_FREE;
+      known <= '0;
+      bad   <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        // Forget predecessors that have entered their list or left, and register the empty
+        // mask with it, because the appends and second lookups are picked from it.
+        pred[i]    <= pred[i] & held;
+        no_pred[i] <= (pred[i] & held) == '0;
+
+        if (applied_hot[i]) begin
+          known[i] <= 1'b1;
+          bad[i]   <= applied_kind != BAD_NONE;
+        end
+
+        // keep a frame of a port that went down out of cut-through
+        if (receive_down && !known[i])
+          cut[i] <= 1'b0;
+
+        case (state[i])
+          D_FREE: begin
+            if (parse_fire && parse_desc && alloc_hot[i]) begin
+              state[i]     <= parse.lookup ? D_LOOKUP : D_WAITING;
+              known[i]     <= 1'b0;
+              bad[i]       <= 1'b0;
+              cut[i]       <= 1'b0;
+              looked_up[i] <= parse.lookup;
+              host_dest[i] <= !parse.lookup;
+              tag[i]       <= parse.flow_hash;
+              pred[i]      <= parse.lookup ? same_flow : '0;
+              no_pred[i]   <= !parse.lookup || same_flow == '0;
+            end
+          end
+
+          D_LOOKUP, D_RELOOK: begin
+            if (lookup_hot[i]) begin
+              if (known[i] && bad[i]) begin
+                state[i] <= D_RESULT_DONE;
+              end else if (lookup_resp_result == RESULT_HIT) begin
+                cut[i] <= long_frame[i] && !receive_down;
+                if (SUBSCRIBER)
+                  state[i] <= D_WAITING;
+                else
+                  state[i] <= neighbour_direct ? D_NB_WAIT : D_NB_PENDING;
+              end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE && late_host_ok) begin
+                state[i]     <= D_WAITING;
+                host_dest[i] <= 1'b1;
+              end else if (SUBSCRIBER && lookup_resp_result != RESULT_UNCORRECTABLE &&
+                           (relook[i] || park_ok)) begin
+                state[i] <= no_pred[i] ? D_PARKED : D_FOLLOWER;
+              end else begin
+                state[i] <= D_RESULT_DONE;
+              end
+            end
+          end
+
+          D_NB_PENDING: begin
+            if (neighbour_pick[i])
+              state[i] <= D_NB_WAIT;
+          end
+
+          D_NB_WAIT, D_INSERT: begin
+            if (answer_hot[i]) begin
+              if (known[i] && bad[i]) begin
+                state[i] <= D_RESULT_DONE;
+              end else if (!result_late) begin
+                state[i] <= D_WAITING;
+              end else if (late_host_ok) begin
+                state[i]     <= D_WAITING;
+                cut[i]       <= 1'b0;
+                host_dest[i] <= 1'b1;
+              end else begin
+                state[i] <= D_RESULT_DONE;
+              end
+            end
+          end
+
+          // drop a parked or waiting frame once its status is bad
+          D_PARKED, D_FOLLOWER, D_WAITING: begin
+            if (known[i] && bad[i])
+              state[i] <= D_DROPPED;
+            else if (key_pick[i])
+              state[i] <= state[i] == D_PARKED ? D_INSERT : D_RELOOK;
+            else if (append_pick[i])
+              state[i] <= D_LISTED;
+          end
+
+          D_LISTED: begin
+            if (grant_hot[i])
+              state[i] <= D_MOVING;
+            else if (drop_hot[i])
+              state[i] <= D_HEAD_DONE;
+          end
+
+          D_MOVING: begin
+            if (finish_hot[i])
+              state[i] <= D_SLOT_DONE;
+          end
+
+          default: begin
+            if (retire_hot[i])
+              state[i] <= D_FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // write descriptor fields at the parse
+  logic [10:0] parse_start;
+
+  assign parse_start = release_count + 11'(10'(parse.start - release_count[9:0]));
+
+  always_ff @(posedge core_clk) begin
+    if (parse_fire && parse_desc) begin
+      start_mem[alloc_index]   <= parse_start;
+      length_mem[alloc_index]  <= {parse.length_rule, parse.length};
+      rewrite_mem[alloc_index] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind};
+      reason_mem[alloc_index]  <= parse.reason;
+      entry_mem[alloc_index]   <= ring_tail;
+    end
+    if (SUBSCRIBER && parse_fire && parse.lookup)
+      key_mem[alloc_index] <= {parse.key_addr, parse.key_port, parse.key_proto};
+    if (parse_fire) begin
+      fifo_desc[fifo_tail] <= alloc_index;
+      fifo_rule[fifo_tail] <= {parse.length_rule, parse.length};
+    end
+  end
+
+  // reclaim ring
+  logic [10:0]   ring_start   [R];
+  logic [3:0]    ring_desc    [R];   // descriptor, or the outcome of a frame dropped at the parse
+  logic          ring_direct  [R];
+  outcome_t      ring_retired [R];
+  bad_kind_t     ring_bad     [R];
+  logic [RW-1:0] head_index;
+  logic [3:0]    head_desc;
+  outcome_t      head_retired;
+  logic          head_direct, head_done, head_known, head_pass;
+  outcome_t      head_outcome;
+  bad_kind_t     head_bad;
+  logic          ring_empty;
+
+  assign head_index   = ring_head[RW-1:0];
+  assign head_desc    = ring_desc[head_index];
+  assign head_direct  = ring_direct[head_index];
+  assign head_retired = ring_retired[head_index];
+  assign head_bad     = ring_bad[head_index];
+  assign ring_empty   = ring_head == ring_tail;
+  assign head_done    = head_direct || !live[head_desc] || entry_mem[head_desc] != ring_head;
+  assign head_known   = status_entry != ring_head;
+  assign head_pass    = !ring_empty && head_done && head_known;
+  always_comb begin
+    head_outcome = head_retired;
+    if (head_direct)
+      head_outcome = outcome_t'(head_desc);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (parse_fire) begin
+      ring_start[ring_tail[RW-1:0]]  <= parse_start;
+      ring_desc[ring_tail[RW-1:0]]   <= parse_desc ? alloc_index
+                                                   : (parse.host ? 4'(OUT_PARK_FULL) : 4'(parse.drop));
+      ring_direct[ring_tail[RW-1:0]] <= !parse_desc;
+    end
+    if (retire_hot != '0)
+      ring_retired[entry_mem[retire_desc][RW-1:0]] <= retire_outcome;
+    if (applied_valid)
+      ring_bad[status_entry[RW-1:0]] <= applied_kind;
+  end
+
+  // The release point is the start of the oldest frame not yet passed. With every frame passed
   // it stays at the start of the newest one until the next frame is parsed.
   logic [10:0] release_point;
 
   always_ff @(posedge core_clk) begin
     if (!enable)
       release_point <= read_count;
-    else if (entry_head != entry_tail)
-      release_point <= entry_start[entry_head[RW-1:0]];
+    else if (!ring_empty)
+      release_point <= ring_start[head_index];
   end
 
   assign release_count = release_point;
 
-  // fetch the picked descriptor into a slot
-  logic [49:0] result_word;
-  logic [1:0]  egress;
-  logic [2:0]  mac_port;
-  logic        fetch_to;
-
-  assign dispatch_busy = fetch_valid;
-  assign fetch_live    = fetch_valid && (fetch_hot & ready_now & ~known_bad) != '0;
-
-  always_comb begin
-    result_word = result_mem[fetch_desc];
-    egress      = result_word[49:48];
-    mac_port    = SUBSCRIBER ? {1'b1, egress} : {1'b0, egress};
-  end
-
+  // pointers
   always_ff @(posedge core_clk) begin
-    if (core_rst)
-      fetch_valid <= 1'b0;
-    else
-      fetch_valid <= dispatch_fire;
-    if (dispatch_fire) begin
-      fetch_hot  <= dispatch_pick;
-      fetch_desc <= encode(dispatch_pick);
-      fetch_to   <= dispatch_to;
+    if (core_rst) begin
+      alloc_hot    <= N'(1);
+      ring_head    <= '0;
+      ring_tail    <= '0;
+      status_entry <= '0;
+      fifo_head    <= '0;
+      fifo_tail    <= '0;
+      fifo_used    <= '0;
+      status_gap   <= 1'b0;
+    end else begin
+      // keep the lowest free descriptor ready for the next parse
+      alloc_hot <= lowest(~live & ~(parse_fire && parse_desc ? alloc_hot : '0));
+
+      if (parse_fire) begin
+        ring_tail <= ring_tail + 1'b1;
+        fifo_tail <= fifo_tail + 4'd1;
+      end
+      if (head_pass)
+        ring_head <= ring_head + 1'b1;
+
+      // Leave a cycle after each take so that status_valid reflects it.
+      status_gap <= status_take;
+      fifo_used  <= fifo_used + 5'(parse_fire) - 5'(status_take);
+      if (status_take)
+        fifo_head <= fifo_head + 4'd1;
+      if (applied_valid)
+        status_entry <= status_entry + 1'b1;
     end
   end
 
-  logic       fetch_host;
-  exception_t fetch_reason;
+  // buffer pressure and the list of the oldest frame
+  logic [10:0] used_words;
+
+  assign used_words = write_count - release_count;
+
+  always_ff @(posedge core_clk) begin
+    pressure      <= enable && used_words > 11'(INGRESS_WORDS - PRESSURE_WORDS);
+    oldest_listed <= !ring_empty && !head_done && listed[head_desc];
+    if (host_dest[head_desc])
+      oldest_sink <= 4'(HOST_SINK);
+    else
+      oldest_sink <= SUBSCRIBER ? {2'b01, sink_mem[head_desc]} : {2'b00, sink_mem[head_desc]};
+  end
+
+  logic       host_of_fetch;
+
+  assign host_of_fetch = host_dest[fetch_desc];
+
+  // fetch the granted descriptor into its slot
+  logic [49:0] result_word;
+  logic [2:0]  mac_port;
+  logic        fetch_host;
+  exception_t  fetch_reason;
+  logic [37:0] fetch_rewrite;
 
   always_comb begin
-    case (late[fetch_desc])
-      LATE_UNCORRECTABLE: {fetch_host, fetch_reason} = {1'b1, EXC_UNCORRECTABLE};
-      LATE_INSERT_FAIL:   {fetch_host, fetch_reason} = {1'b1, EXC_INSERT_FAIL};
-      LATE_NO_NEIGHBOUR:  {fetch_host, fetch_reason} = {1'b1, EXC_NO_NEIGHBOUR};
-      default:            {fetch_host, fetch_reason} = host_mem[fetch_desc];
-    endcase
+    result_word   = result_mem[read_desc];
+    mac_port      = SUBSCRIBER ? {1'b1, result_word[49:48]} : {1'b0, result_word[49:48]};
+    fetch_host    = host_of_fetch;
+    fetch_reason  = reason_mem[fetch_desc];
+    if (late[fetch_desc])
+      fetch_reason = late_mem[fetch_desc];
+    fetch_rewrite = rewrite_mem[fetch_desc];
   end
 
   always_comb begin
     slot_job.desc       = fetch_desc;
     slot_job.start      = start_mem[fetch_desc];
     slot_job.host       = fetch_host;
-    slot_job.complete   = st_known[fetch_desc];
+    slot_job.complete   = fetch_complete;
     slot_job.reason     = fetch_reason;
-    slot_job.sink       = fetch_host ? 4'(HOST_SINK) : {1'b0, mac_port};
     slot_job.length     = fetch_host ? status_len_mem[fetch_desc]
-                                           : {1'b0, length_mem[fetch_desc][10:0]};
+                                     : {1'b0, length_mem[fetch_desc][10:0]};
     slot_job.new_addr   = result_word[47:16];
     slot_job.new_port   = result_word[15:0];
     slot_job.source_mac = port_config[mac_port].port_mac;
     slot_job.dest_mac   = SUBSCRIBER ? port_config[mac_port].next_hop_mac : mac_mem[fetch_desc];
-    slot_job.l4_kind    = l4_kind_t'(rewrite_mem[fetch_desc][1:0]);
+    slot_job.l4_kind    = l4_kind_t'(fetch_rewrite[1:0]);
   end
 
-  assign slot_fill = fetch_valid ? (fetch_to ? 2'b10 : 2'b01) : 2'b00;
-  assign slot_load = fetch_live ? slot_fill : 2'b00;
+  assign slot_load = fetch_valid ? (fetch_slot ? 2'b10 : 2'b01) : 2'b00;
 
-  // follow each slot's descriptor one-hot, as the slot takes it
-  always_ff @(posedge core_clk)
-    for (int s = 0; s < 2; s++)
-      if (slot_fill[s] && slot_idle[s])
-        slot_hot[s] <= fetch_hot;
-
-  // Finish the checksums on one shared adder while the slot asks for its sink: the IPv4
-  // term in the first cycle, the layer 4 term in the second. The first checksum is used
-  // by data word 5, which cannot leave before the grant, the start word and five more words.
+  // Finish the checksums on one shared adder after the load: the IPv4 term in the first
+  // cycle, the layer 4 term in the second. Data words from word 5 on wait for them.
   logic        delta_first, delta_second, delta_third;
   logic        delta_slot, delta_icmp, result_slot, result_icmp;
   logic [17:0] delta_ip_partial, delta_l4_partial;
@@ -786,22 +980,22 @@ module descriptor_queue
       delta_second <= 1'b0;
       delta_third  <= 1'b0;
     end else begin
-      delta_first  <= fetch_live;
+      delta_first  <= fetch_valid;
       delta_second <= delta_first;
       delta_third  <= delta_second;
     end
     if (fetch_valid) begin
-      delta_slot       <= fetch_to;
+      delta_slot       <= fetch_slot;
       delta_icmp       <= slot_job.l4_kind == L4_ICMP;
-      delta_ip_partial <= rewrite_mem[fetch_desc][37:20];
-      delta_l4_partial <= rewrite_mem[fetch_desc][19:2];
+      delta_ip_partial <= fetch_rewrite[37:20];
+      delta_l4_partial <= fetch_rewrite[19:2];
       delta_addr       <= slot_job.new_addr;
       delta_port       <= slot_job.new_port;
     end
     delta_sum <= 20'(adder_a) + 20'(adder_b) + 20'(adder_c) + 20'(adder_d);
 
-    // Keep the slot and the ICMP flag with the result. The next fetch can follow two cycles
-    // after this one and rewrites the job fields before the result is loaded.
+    // Carry the slot and the ICMP flag into the result stage, because the next fetch can
+    // rewrite the job fields before this result is loaded.
     if (delta_second) begin
       delta_ip_checksum <= ~delta_folded;
       result_slot       <= delta_slot;
@@ -817,100 +1011,93 @@ module descriptor_queue
   // status seen by each slot
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < 2; s++) begin
-      slot_status_known[s] <= (st_known & slot_hot[s]) != '0;
-      slot_bad_kind[s]     <= (st_known & slot_hot[s]) != '0 ? bad_kind_mem[slot_desc[s]] : BAD_NONE;
+      if (core_rst) begin
+        slot_status_known[s] <= 1'b0;
+        slot_bad_kind[s]     <= BAD_NONE;
+      end else begin
+        slot_status_known[s] <= known[slot_desc[s]];
+        slot_bad_kind[s]     <= known[slot_desc[s]] ? bad_kind_mem[slot_desc[s]] : BAD_NONE;
+      end
     end
   end
 
-  // count frame outcomes when the descriptor is freed
-  outcome_t  free_outcome;
-  bad_kind_t free_bad;
+  // count each frame's outcome as the ring head passes it, a cycle later
+  logic      passed;
+  outcome_t  passed_outcome;
+  bad_kind_t passed_bad;
 
-  always_comb begin
-    case (outcome[free_desc])
-      FROM_STATUS:       free_outcome = OUT_STATUS;
-      FROM_PARK_FULL:    free_outcome = OUT_PARK_FULL;
-      FROM_INBOUND_MISS: free_outcome = OUT_INBOUND_MISS;
-      FROM_SLOT0:        free_outcome = slot0_out_mem[free_desc];
-      FROM_SLOT1:        free_outcome = slot1_out_mem[free_desc];
-      default:           free_outcome = drop_mem[free_desc];
-    endcase
+  always_ff @(posedge core_clk) begin
+    passed         <= !core_rst && head_pass;
+    passed_outcome <= head_outcome;
+    passed_bad     <= head_bad;
   end
-
-  assign free_bad = bad_kind_mem[free_desc];
 
   always_ff @(posedge core_clk) begin
     events <= '0;
     if (!core_rst) begin
-      if (free_fire) begin
+      if (passed) begin
         events.frame           <= 1'b1;
-        events.cut_through_bad <= free_outcome == OUT_CUT_BAD;
-        case (free_bad)
+        events.cut_through_bad <= passed_outcome == OUT_CUT_BAD;
+        case (passed_bad)
           BAD_FCS:       events.drop_fcs       <= 1'b1;
           BAD_LENGTH:    events.drop_length    <= 1'b1;
           BAD_ABORTED:   events.drop_aborted   <= 1'b1;
           BAD_OVERFLOW:  events.drop_overflow  <= 1'b1;
           BAD_MALFORMED: events.drop_malformed <= 1'b1;
           default: begin
-            events.forwarded         <= free_outcome == OUT_FORWARD;
-            events.to_host           <= free_outcome == OUT_HOST;
-            events.drop_not_for_box  <= free_outcome == OUT_NOT_FOR_BOX;
-            events.drop_ip_not_ours  <= free_outcome == OUT_IP_NOT_OURS;
-            events.drop_malformed    <= free_outcome == OUT_MALFORMED;
-            events.drop_policy       <= free_outcome == OUT_POLICY;
-            events.drop_inbound_miss <= free_outcome == OUT_INBOUND_MISS;
-            events.drop_park_full    <= free_outcome == OUT_PARK_FULL;
-            events.drop_no_room      <= free_outcome == OUT_NO_ROOM;
+            events.forwarded         <= passed_outcome == OUT_FORWARD;
+            events.to_host           <= passed_outcome == OUT_HOST;
+            events.drop_not_for_box  <= passed_outcome == OUT_NOT_FOR_BOX;
+            events.drop_ip_not_ours  <= passed_outcome == OUT_IP_NOT_OURS;
+            events.drop_malformed    <= passed_outcome == OUT_MALFORMED;
+            events.drop_policy       <= passed_outcome == OUT_POLICY;
+            events.drop_inbound_miss <= passed_outcome == OUT_INBOUND_MISS;
+            events.drop_park_full    <= passed_outcome == OUT_PARK_FULL;
+            events.drop_no_room      <= passed_outcome == OUT_NO_ROOM || passed_outcome == OUT_PRESSURE;
+            events.drop_pressure     <= passed_outcome == OUT_PRESSURE;
           end
         endcase
       end
       events.lookup_hit     <= lookup_hit;
       events.lookup_miss    <= lookup_resp_valid && lookup_resp_result != RESULT_HIT;
       events.insert_sent    <= insert_valid && insert_ready;
-      events.insert_failed  <= insert_apply && insert_hold_result == INSERT_FAILED;
-      events.neighbour_miss <= neighbour_resp_valid && !neighbour_resp_hit;
+      events.insert_failed  <= SUBSCRIBER && answer_apply && !answer_neighbour &&
+                               answer_result == INSERT_FAILED;
+      events.neighbour_miss <= answer_apply && answer_neighbour && !answer_hit;
     end
   end
 
 `ifndef SYNTHESIS
   // protocol checks
-  int parked_scan;
-
-  always_comb begin
-    parked_scan = 0;
-    for (int i = 0; i < N; i++)
-      if (state[i] == D_PARKED || state[i] == D_INSERT)
-        parked_scan = parked_scan + 1;
-  end
-
   always @(posedge core_clk) begin
     if (!core_rst) begin
-      if (lookup_resp_valid && state[lookup_resp_desc] != D_LOOKUP)
+      if (lookup_resp_valid && state[lookup_resp_desc] != D_LOOKUP &&
+          state[lookup_resp_desc] != D_RELOOK)
         $error("lane %0d: lookup result for descriptor %0d in state %0d", LANE, lookup_resp_desc,
                state[lookup_resp_desc]);
       if (lookup_resp_valid && long_pending && long_desc == lookup_resp_desc)
         $error("lane %0d: lookup result before the cut-through decision", LANE);
-      if (insert_apply && state[insert_hold_desc] != D_INSERT)
-        $error("lane %0d: insert result for descriptor %0d not waiting", LANE, insert_hold_desc);
-      if (neighbour_resp_valid && !neighbour_busy)
-        $error("lane %0d: neighbour result without request", LANE);
-      if (parked_scan != int'(parked))
-        $error("lane %0d: parked count %0d, descriptors say %0d", LANE, parked, parked_scan);
-      if (int'(parked) > MAX_PARKED)
-        $error("lane %0d: %0d parked frames", LANE, parked);
-      if (free_fire && (state[free_desc] != D_DONE || !st_known[free_desc]))
-        $error("lane %0d: descriptor %0d freed in state %0d", LANE, free_desc, state[free_desc]);
-      if (parse_fire && $countones(chain_tail) > 1)
-        $error("lane %0d: two newest frames of one flow", LANE);
-      if (status_take && state[status_desc] == D_FREE)
-        $error("lane %0d: status for free descriptor %0d", LANE, status_desc);
+      if (answer_apply && !answer_neighbour && state[answer_desc] != D_INSERT)
+        $error("lane %0d: insert answer for descriptor %0d not waiting", LANE, answer_desc);
+      if (answer_apply && answer_neighbour && state[answer_desc] != D_NB_WAIT)
+        $error("lane %0d: neighbour answer for descriptor %0d not waiting", LANE, answer_desc);
+      if (incoming_valid && held_valid && !answer_apply)
+        $error("lane %0d: insert or neighbour answer lost", LANE);
+      if (count(counted | host) > 5'(MAX_PARKED) || count(host) > 5'(MAX_HOST))
+        $error("lane %0d: %0d parked and host frames, %0d host", LANE, count(counted | host),
+               count(host));
       for (int s = 0; s < 2; s++)
-        if (!slot_idle[s] && slot_hot[s] != N'(1) << slot_desc[s])
-          $error("lane %0d: slot %0d descriptor %0d not followed", LANE, s, slot_desc[s]);
-      if ((newest & ~live) != '0)
-        $error("lane %0d: free descriptor marked newest of its flow", LANE);
-      if (entry_head != entry_tail && !head_done && state[head_desc] == D_FREE)
-        $error("lane %0d: reclaim head held by free descriptor %0d", LANE, head_desc);
+        if (grant_valid[s] && state[grant_desc[s]] != D_LISTED)
+          $error("lane %0d: grant for descriptor %0d in state %0d", LANE, grant_desc[s],
+                 state[grant_desc[s]]);
+      if (drop_valid && state[drop_desc] != D_LISTED)
+        $error("lane %0d: head drop of descriptor %0d in state %0d", LANE, drop_desc,
+               state[drop_desc]);
+      if ((pending & slot_idle) != pending && !fetch_valid)
+        $error("lane %0d: slot reserved while busy", LANE);
+      if (retire_hot != '0 && !done[retire_desc])
+        $error("lane %0d: retired descriptor %0d in state %0d", LANE, retire_desc,
+               state[retire_desc]);
     end
   end
 `endif

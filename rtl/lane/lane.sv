@@ -56,12 +56,15 @@ module lane
   input  logic                   neighbour_resp_hit,
   input  logic [47:0]            neighbour_resp_mac,
 
-  // fabric requests 2 * LANE and 2 * LANE + 1, and word source LANE
-  output logic [1:0]             source_request,
-  output logic [1:0][3:0]        source_sink,
-  output logic [1:0][11:0]       source_words,
-  input  logic [1:0]             source_grant,
-  input  logic [1:0]             source_drop,
+  // ready list heads offered to the sinks, and word source LANE
+  output logic [NUM_LISTS-1:0]      sink_request,
+  output logic [NUM_LISTS-1:0][8:0] sink_words,
+  output logic [NUM_LISTS-1:0][3:0] sink_head,
+  input  logic [NUM_LISTS-1:0]      sink_offer,
+  input  logic [NUM_LISTS-1:0][3:0] sink_offer_head,
+  input  logic [NUM_LISTS-1:0]      sink_offer_drop,
+  output logic [NUM_LISTS-1:0]      sink_accept,
+  output logic [NUM_LISTS-1:0]      sink_accept_slot,
   output logic                   source_valid,
   output logic                   source_slot,
   output buf_word_t              source_word,
@@ -144,13 +147,26 @@ module lane
   assign neighbour_valid     = !SUBSCRIBER && neighbour_valid_q;
 
   // track frames to departure
-  logic [1:0]        slot_idle, slot_fill, slot_load, slot_granted, slot_finished, slot_status_known;
+  logic [1:0]        slot_idle, slot_free, slot_load, slot_finished, slot_status_known;
   logic [1:0][3:0]   slot_desc;
   outcome_t [1:0]    slot_outcome;
   bad_kind_t [1:0]   slot_bad_kind;
   transfer_job_t     slot_job;
   logic [1:0]        slot_checksum_load;
   checksum_job_t     slot_checksum;
+
+  // ready list traffic
+  logic              append_valid, append_short;
+  logic [3:0]        append_desc, append_sink;
+  logic [8:0]        append_words;
+  logic [DESCRIPTORS-1:0] request_ok, complete_ok, dead;
+  logic              pressure, oldest_listed;
+  logic [3:0]        oldest_sink;
+  logic [1:0]        grant_valid, grant_complete;
+  logic [1:0][3:0]   grant_desc;
+  logic              drop_valid;
+  logic [3:0]        drop_desc;
+  outcome_t          drop_outcome;
 
   descriptor_queue #(.LANE(LANE)) queue (
     .core_clk             (core_clk),
@@ -193,19 +209,67 @@ module lane
     .rx_down              (receive_down),
     .release_count        (release_count),
     .read_count           (read_count),
+    .append_valid         (append_valid),
+    .append_desc          (append_desc),
+    .append_sink          (append_sink),
+    .append_words         (append_words),
+    .append_short         (append_short),
+    .request_ok           (request_ok),
+    .complete_ok          (complete_ok),
+    .dead                 (dead),
+    .pressure             (pressure),
+    .oldest_listed        (oldest_listed),
+    .oldest_sink          (oldest_sink),
+    .grant_valid          (grant_valid),
+    .grant_desc           (grant_desc),
+    .grant_complete       (grant_complete),
+    .drop_valid           (drop_valid),
+    .drop_desc            (drop_desc),
+    .drop_outcome         (drop_outcome),
     .slot_idle            (slot_idle),
-    .slot_fill            (slot_fill),
+    .slot_free            (slot_free),
     .slot_load            (slot_load),
     .slot_job             (slot_job),
     .slot_checksum_load   (slot_checksum_load),
     .slot_checksum        (slot_checksum),
     .slot_desc            (slot_desc),
-    .slot_granted         (slot_granted),
     .slot_finished        (slot_finished),
     .slot_outcome         (slot_outcome),
     .slot_status_known    (slot_status_known),
     .slot_bad_kind        (slot_bad_kind),
     .events               (events)
+  );
+
+  // offer list heads to the sinks
+  ready_lists lists (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .append_valid     (append_valid),
+    .append_desc      (append_desc),
+    .append_sink      (append_sink),
+    .append_words     (append_words),
+    .append_short     (append_short),
+    .request_ok       (request_ok),
+    .complete_ok      (complete_ok),
+    .dead             (dead),
+    .slot_free        (slot_free),
+    .pressure         (pressure),
+    .oldest_listed    (oldest_listed),
+    .oldest_sink      (oldest_sink),
+    .sink_request     (sink_request),
+    .sink_words       (sink_words),
+    .sink_head        (sink_head),
+    .sink_offer       (sink_offer),
+    .sink_offer_head  (sink_offer_head),
+    .sink_offer_drop  (sink_offer_drop),
+    .sink_accept      (sink_accept),
+    .sink_accept_slot (sink_accept_slot),
+    .grant_valid      (grant_valid),
+    .grant_desc       (grant_desc),
+    .grant_complete   (grant_complete),
+    .drop_valid       (drop_valid),
+    .drop_desc        (drop_desc),
+    .drop_outcome     (drop_outcome)
   );
 
   // share the read port and the word bus between the slots
@@ -238,12 +302,11 @@ module lane
     transfer slot (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
-      .fill          (slot_fill[s]),
       .load          (slot_load[s]),
       .job           (slot_job),
       .checksum_load (slot_checksum_load[s]),
       .checksum      (slot_checksum),
-      .idle          (slot_idle[s]),
+      .free          (slot_idle[s]),
       .desc          (slot_desc[s]),
       .status_known  (slot_status_known[s]),
       .bad_kind      (slot_bad_kind[s]),
@@ -254,15 +317,9 @@ module lane
       .op_index      (op_index[s]),
       .read_address  (slot_address[s]),
       .op_grant      (op_grant[s]),
-      .request       (source_request[s]),
-      .request_sink  (source_sink[s]),
-      .request_words (source_words[s]),
-      .grant         (source_grant[s]),
-      .drop          (source_drop[s]),
       .work          (work[s]),
       .work_checksum (work_checksum[s]),
       .end_status    (end_status[s]),
-      .granted       (slot_granted[s]),
       .finished      (slot_finished[s]),
       .outcome       (slot_outcome[s])
     );
@@ -307,7 +364,7 @@ module lane
       end
       // A slot is reloaded only after the word path has taken the fields of its last data word.
       for (int s = 0; s < 2; s++)
-        if (slot_fill[s] && words.stage1_valid && words.stage1_slot == 1'(s) &&
+        if (slot_load[s] && words.stage1_valid && words.stage1_slot == 1'(s) &&
             words.stage1_kind == OP_DATA)
           $error("lane %0d: slot %0d reloaded with a data word in flight", LANE, s);
     end

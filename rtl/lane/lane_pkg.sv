@@ -13,6 +13,12 @@ package lane_pkg;
   localparam int FLOW_HASH_W  = 8;
   localparam int RECLAIM_SLOTS = 64;
 
+  // ready lists and their limits
+  localparam int NUM_LISTS      = 9;
+  localparam int MAX_HOST       = 4;
+  localparam int SHORT_BYTES    = 128;
+  localparam int PRESSURE_WORDS = 382;  // one 1,518-byte frame in the ingress buffer
+
   // A hit goes cut-through only when more than this many of its words are still to arrive
   // when it is parsed; a shorter frame waits for its status and starts complete.
   localparam int CUT_MIN_WORDS = 16;
@@ -53,6 +59,7 @@ package lane_pkg;
     logic drop_inbound_miss;
     logic drop_park_full;
     logic drop_no_room;
+    logic drop_pressure;
     logic cut_through_bad;
     logic lookup_hit;
     logic lookup_miss;
@@ -76,7 +83,8 @@ package lane_pkg;
     OUT_NO_ROOM      = 4'd8,
     OUT_STATUS       = 4'd9,
     OUT_CUT_BAD      = 4'd10,
-    OUT_IP_NOT_OURS  = 4'd11
+    OUT_IP_NOT_OURS  = 4'd11,
+    OUT_PRESSURE     = 4'd12
   } outcome_t;
 
   // reason a frame failed after its status arrived
@@ -121,7 +129,6 @@ package lane_pkg;
   typedef struct packed {
     logic [3:0]  desc;
     logic [10:0] start;
-    logic [3:0]  sink;
     logic        host;
     logic        complete;
     exception_t  reason;

@@ -7,13 +7,12 @@ module transfer
   input  logic          core_clk,
   input  logic          core_rst,
 
-  // job from the descriptor queue, filled in whenever offered and started by load
-  input  logic          fill,
+  // granted frame and its checksums
   input  logic          load,
   input  transfer_job_t job,
   input  logic          checksum_load,
   input  checksum_job_t checksum,
-  output logic          idle,
+  output logic          free,
   output logic [3:0]    desc,
   input  logic          status_known,
   input  bad_kind_t     bad_kind,
@@ -27,20 +26,12 @@ module transfer
   output logic [9:0]    read_address,
   input  logic          op_grant,
 
-  // fabric request
-  output logic          request,
-  output logic [3:0]    request_sink,
-  output logic [11:0]   request_words,
-  input  logic          grant,
-  input  logic          drop,
-
   // fields for the word path
   output transfer_job_t work,
   output checksum_job_t work_checksum,
   output frame_status_t end_status,
 
   // completion
-  output logic          granted,
   output logic          finished,
   output outcome_t      outcome
 );
@@ -48,26 +39,24 @@ module transfer
   localparam int LAG_WORDS = 64;
 
   typedef enum logic [1:0] {
-    IDLE, REQUEST, SEND, CLOSE
+    IDLE, SEND, CLOSE
   } state_t;
 
   state_t      state;
+  logic [1:0]  settle;
   logic [9:0]  data_words;
   logic [9:0]  read_index;
   logic        start_sent;
   logic        failed;
-  logic        abandoned;
+  logic        aborted;
   logic [10:0] written;
 
-  assign idle          = state == IDLE;
-  assign desc          = work.desc;
-  assign request       = state == REQUEST;
-  assign request_sink  = work.sink;
-  assign request_words = 12'(data_words) + 12'd2;
-  assign op_index      = read_index;
+  assign free     = state == IDLE && settle == '0;
+  assign desc     = work.desc;
+  assign op_index = read_index;
 
   // pace reads by the ingress writer
-  logic available, more_data, bad_now, data_done, step, give_up;
+  logic available, more_data, bad_now, data_done, step;
   logic [9:0] next_index;
 
   // The synchronized write pointer may trail a frame start by a few words, so a
@@ -76,10 +65,6 @@ module transfer
   assign data_done  = !more_data;
   assign step       = state == SEND && op_grant && op_kind != OP_START;
   assign next_index = read_index + 10'd1;
-
-  // A frame still arriving on a port whose receive domain is in reset will never be
-  // completed, so its transfer stops waiting and ends the frame bad to release the sink.
-  assign give_up    = rx_down && !work.complete;
 
   always_ff @(posedge core_clk)
     written <= write_count - work.start;
@@ -100,15 +85,22 @@ module transfer
   end
 
   // Hold data words from word 5 on until the checksums are in, because the shared checksum
-  // adder can answer late under load and word 6 carries the IPv4 checksum.
+  // adder answers a few cycles after the load and word 6 carries the IPv4 checksum.
   logic sums_ok;
   logic data_gate;
 
   always_ff @(posedge core_clk)
-    if (core_rst || (state == IDLE && fill)) sums_ok <= 1'b0;
-    else if (checksum_load)                  sums_ok <= 1'b1;
+    if (core_rst || load)  sums_ok <= 1'b0;
+    else if (checksum_load) sums_ok <= 1'b1;
 
   assign data_gate = read_index < 10'd5 || sums_ok || work.host;
+
+  // A port whose receive domain goes into reset may never finish the frame, so a transfer
+  // still waiting for its status stops at once. A frame whose status is known is all written
+  // and leaves at the full word rate.
+  logic abort_now;
+
+  assign abort_now = rx_down && !status_known;
 
   // choose the next operation
   always_comb begin
@@ -117,23 +109,26 @@ module transfer
     if (state == SEND && !start_sent) begin
       op_request = 1'b1;
       op_kind    = OP_START;
+    end else if (state == SEND && aborted) begin
+      op_request = 1'b1;
+      op_kind    = OP_END;
     end else if (state == SEND && !data_done) begin
       // Fill the rest of a failed frame so that the egress sees its announced length.
       op_request = failed || bad_now || (available && data_gate);
       if (failed || bad_now)
         op_kind = OP_FILL;
-    end else if (state == CLOSE) begin
-      op_request = status_known || abandoned;
+    end else if (state != IDLE) begin
+      op_request = status_known || aborted;
       op_kind    = OP_END;
     end
   end
 
-  // close an abandoned frame as aborted, whatever status turns up later
+  // mark an isolated frame aborted, whatever status turns up later
   bad_kind_t end_kind;
 
   always_comb begin
     end_kind = bad_kind;
-    if (abandoned && bad_kind == BAD_NONE)
+    if (aborted)
       end_kind = BAD_ABORTED;
   end
 
@@ -152,9 +147,9 @@ module transfer
     if (checksum_load)
       work_checksum <= checksum;
 
-    // Take the job fields whenever they are offered to an idle slot, so that only the
-    // state waits for the check that the descriptor is still ready.
-    if (state == IDLE && fill) begin
+    if (core_rst) begin
+      work <= '0;
+    end else if (load) begin
       work         <= job;
       data_words   <= 10'((job.length + 12'd3) >> 2);
       read_index   <= '0;
@@ -162,62 +157,66 @@ module transfer
     end
 
     if (core_rst) begin
-      state    <= IDLE;
-      granted  <= 1'b0;
-      finished <= 1'b0;
+      state      <= IDLE;
+      settle     <= '0;
+      finished   <= 1'b0;
+      aborted    <= 1'b0;
+      start_sent <= 1'b0;
+      failed     <= 1'b0;
     end else begin
-      granted  <= 1'b0;
       finished <= 1'b0;
+      if (settle != '0)
+        settle <= settle - 2'd1;
+
       case (state)
         IDLE: begin
           if (load) begin
-            start_sent   <= 1'b0;
-            failed       <= 1'b0;
-            abandoned    <= 1'b0;
-            state        <= REQUEST;
-          end
-        end
-
-        REQUEST: begin
-          if (grant) begin
-            granted <= 1'b1;
-            state   <= SEND;
-          end else if (drop) begin
-            finished <= 1'b1;
-            outcome  <= OUT_NO_ROOM;
-            state    <= IDLE;
+            start_sent <= 1'b0;
+            failed     <= 1'b0;
+            aborted    <= rx_down && !job.complete;
+            state      <= SEND;
           end
         end
 
         SEND: begin
           if (bad_now)
             failed <= 1'b1;
-          if (give_up && !data_done && !available) begin
-            failed    <= 1'b1;
-            abandoned <= 1'b1;
-          end
+          if (abort_now)
+            aborted <= 1'b1;
           if (op_grant && op_kind == OP_START)
             start_sent <= 1'b1;
-          if (step) begin
+          if (step && op_kind != OP_END) begin
             read_index   <= next_index;
             read_address <= read_address + 10'd1;
           end
-          if (start_sent && data_done)
+          if (start_sent && data_done && !(op_grant && op_kind == OP_END))
             state <= CLOSE;
+          if (op_grant && op_kind == OP_END) begin
+            finished <= 1'b1;
+            if (!end_status.good)
+              outcome <= OUT_CUT_BAD;
+            else if (work.host)
+              outcome <= OUT_HOST;
+            else
+              outcome <= OUT_FORWARD;
+            settle   <= 2'd2;
+            state    <= IDLE;
+          end
         end
 
         CLOSE: begin
-          if (give_up && !status_known)
-            abandoned <= 1'b1;
+          if (abort_now)
+            aborted <= 1'b1;
           if (op_grant) begin
             finished <= 1'b1;
-            if (work.host)
-              outcome <= OUT_HOST;
-            else if (end_status.good)
-              outcome <= OUT_FORWARD;
-            else
+            if (!end_status.good)
               outcome <= OUT_CUT_BAD;
-            state <= IDLE;
+            else if (work.host)
+              outcome <= OUT_HOST;
+            else
+              outcome <= OUT_FORWARD;
+            settle <= 2'd2;
+            state  <= IDLE;
           end
         end
 

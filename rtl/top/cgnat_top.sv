@@ -181,14 +181,25 @@ module cgnat_top
   logic                       neighbour_resp_hit;
   logic [47:0]                neighbour_resp_mac;
 
-  logic [NUM_SOURCES-1:0]             source_request;
-  logic [NUM_SOURCES-1:0][3:0]        source_sink;
-  logic [NUM_SOURCES-1:0][11:0]       source_words;
-  logic [NUM_SOURCES-1:0]             source_grant;
-  logic [NUM_SOURCES-1:0]             source_drop;
-  logic [WORD_SOURCES-1:0]            word_valid;
-  logic [WORD_SOURCES-1:0]            word_slot;
-  buf_word_t [WORD_SOURCES-1:0]       word_data;
+  logic [7:0][NUM_SINKS-1:0]        sink_request;
+  logic [7:0][NUM_SINKS-1:0][8:0]   sink_words;
+  logic [7:0][NUM_SINKS-1:0][3:0]   sink_head;
+  logic [7:0][NUM_SINKS-1:0]        sink_offer;
+  logic [7:0][NUM_SINKS-1:0][3:0]   sink_offer_head;
+  logic [7:0][NUM_SINKS-1:0]        sink_offer_drop;
+  logic [7:0][NUM_SINKS-1:0]        sink_accept;
+  logic [7:0][NUM_SINKS-1:0]        sink_accept_slot;
+  logic [7:0]                       word_valid;
+  logic [7:0]                       word_slot;
+  buf_word_t [7:0]                  word_data;
+
+  logic                             inject_request;
+  logic [3:0]                       inject_sink;
+  logic [11:0]                      inject_words;
+  logic                             inject_grant;
+  logic                             inject_drop;
+  logic                             inject_valid;
+  buf_word_t                        inject_word;
 
   lane_event_t [7:0]          lane_events;
 
@@ -245,11 +256,14 @@ module cgnat_top
       .neighbour_resp_valid (SUBSCRIBER ? 1'b0 : neighbour_resp_valid[p % 4]),
       .neighbour_resp_hit   (neighbour_resp_hit),
       .neighbour_resp_mac   (neighbour_resp_mac),
-      .source_request       (source_request[2*p +: 2]),
-      .source_sink          (source_sink[2*p +: 2]),
-      .source_words         (source_words[2*p +: 2]),
-      .source_grant         (source_grant[2*p +: 2]),
-      .source_drop          (source_drop[2*p +: 2]),
+      .sink_request         (sink_request[p]),
+      .sink_words           (sink_words[p]),
+      .sink_head            (sink_head[p]),
+      .sink_offer           (sink_offer[p]),
+      .sink_offer_head      (sink_offer_head[p]),
+      .sink_offer_drop      (sink_offer_drop[p]),
+      .sink_accept          (sink_accept[p]),
+      .sink_accept_slot     (sink_accept_slot[p]),
       .source_valid         (word_valid[p]),
       .source_slot          (word_slot[p]),
       .source_word          (word_data[p]),
@@ -274,21 +288,29 @@ module cgnat_top
   fabric switch_fabric (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
-    .source_request   (source_request),
-    .source_sink      (source_sink),
-    .source_words     (source_words),
-    .source_grant     (source_grant),
-    .source_drop      (source_drop),
-    .word_valid       (word_valid),
-    .word_slot        (word_slot),
-    .word_data        (word_data),
+    .lane_request     (sink_request),
+    .lane_words       (sink_words),
+    .lane_head        (sink_head),
+    .lane_offer       (sink_offer),
+    .lane_offer_drop  (sink_offer_drop),
+    .lane_offer_head  (sink_offer_head),
+    .lane_accept      (sink_accept),
+    .lane_accept_slot (sink_accept_slot),
+    .lane_valid       (word_valid),
+    .lane_slot        (word_slot),
+    .lane_word        (word_data),
+    .inject_request   (inject_request),
+    .inject_sink      (inject_sink),
+    .inject_words     (inject_words),
+    .inject_grant     (inject_grant),
+    .inject_drop      (inject_drop),
+    .inject_valid     (inject_valid),
+    .inject_word      (inject_word),
     .sink_free_words  (sink_free_words),
     .sink_ready       (sink_ready),
     .sink_write_valid (sink_write_valid),
     .sink_write_word  (sink_write_word)
   );
-
-  assign word_slot[HOST_SOURCE / 2] = 1'b0;
 
   // ---------------------------------------------------------------- neighbour table
 
@@ -405,13 +427,13 @@ module cgnat_top
     .exception_write_word  (sink_write_word[HOST_SINK]),
     .exception_free_words  (sink_free_words[HOST_SINK]),
     .exception_port_ready  (sink_ready[HOST_SINK]),
-    .inject_request        (source_request[HOST_SOURCE]),
-    .inject_sink           (source_sink[HOST_SOURCE]),
-    .inject_words          (source_words[HOST_SOURCE]),
-    .inject_grant          (source_grant[HOST_SOURCE]),
-    .inject_drop           (source_drop[HOST_SOURCE]),
-    .inject_valid          (word_valid[HOST_SOURCE / 2]),
-    .inject_word           (word_data[HOST_SOURCE / 2]),
+    .inject_request        (inject_request),
+    .inject_sink           (inject_sink),
+    .inject_words          (inject_words),
+    .inject_grant          (inject_grant),
+    .inject_drop           (inject_drop),
+    .inject_valid          (inject_valid),
+    .inject_word           (inject_word),
     .inject_sent           (inject_sent),
     .global_config         (global_config),
     .port_config           (port_config),
@@ -442,29 +464,40 @@ module cgnat_top
   // ---------------------------------------------------------------- fabric outcomes
 
   // Take host exceptions and refusals from the fabric itself, so each is counted where it happens.
-  logic [7:0][15:0] exception_pulse;
-  logic [7:0]       egress_drop;
-  logic [7:0]       host_queue_drop;
-  logic [NUM_SOURCES-1:0][3:0] requested_sink;
+  logic [7:0][15:0]          exception_pulse;
+  logic [7:0]                egress_drop;
+  logic [7:0]                host_queue_drop;
+  logic [7:0][NUM_SINKS-1:0] refused;
 
-  always_ff @(posedge core_clk)
-    for (int source = 0; source < NUM_SOURCES; source++)
-      if (source_request[source]) requested_sink[source] <= source_sink[source];
+  assign refused = sink_offer_drop & sink_accept;
 
   always_comb begin
     exception_pulse = '0;
-    egress_drop     = '0;
-    host_queue_drop = '0;
-
     if (sink_write_valid[HOST_SINK] && sink_write_word[HOST_SINK].flags == FLAGS_START)
       exception_pulse[sink_write_word[HOST_SINK].data[START_PORT_LSB +: 3]]
                      [sink_write_word[HOST_SINK].data[START_REASON_LSB +: 4]] = 1'b1;
+  end
 
-    for (int source = 0; source < HOST_SOURCE; source++)
-      if (source_drop[source]) begin
-        if (requested_sink[source] == 4'(HOST_SINK)) host_queue_drop[source / 2] = 1'b1;
-        else                                         egress_drop[source / 2]     = 1'b1;
-      end
+  // Several egress ports can refuse one lane in the same cycle, while its counter takes one
+  // event per cycle, so the refusals wait in a small backlog. A head that the lane dropped under
+  // buffer pressure is counted there too, when the lane reclaims it.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : refusals
+    logic [4:0] backlog, arriving;
+
+    always_comb begin
+      arriving = 5'(lane_events[p].drop_pressure);
+      for (int k = 0; k < HOST_SINK; k++)
+        arriving = arriving + 5'(refused[p][k]);
+    end
+
+    assign egress_drop[p]     = backlog != '0 || arriving != '0;
+    assign host_queue_drop[p] = refused[p][HOST_SINK];
+
+    always_ff @(posedge core_clk)
+      if (core_rst)
+        backlog <= '0;
+      else if (egress_drop[p])
+        backlog <= backlog + arriving - 5'd1;
   end
 
   // ---------------------------------------------------------------- statistics

@@ -36,6 +36,7 @@ module ingress_model
   int            queue_length [QUEUE];
   frame_status_t queue_status [QUEUE];
   int            queue_pace [QUEUE];        // tenths of a cycle per word
+  int            queue_delay [QUEUE];       // idle cycles before the frame
   int            queue_write = 0;
   int            queue_read = 0;
 
@@ -44,6 +45,7 @@ module ingress_model
   int            header_lag = 3;
   int            status_lag = 4;
   int            gap_words = 5;
+  int            next_delay = 0;
 
   // Stop writing the open frame at this word, as a receive clock that stops would, until
   // close_aborted is set, which closes it with an aborted status as the receive side does
@@ -58,6 +60,10 @@ module ingress_model
   longint        cycle = 0;
   longint        frame_end_cycle [QUEUE];
   longint        frame_first_cycle [QUEUE];
+  longint        frame_status_cycle [QUEUE];
+  longint        frame_status_take_cycle [QUEUE];
+  int            headers_taken = 0;
+  int            statuses_taken = 0;
 
   buf_word_t     memory [1024];
   logic          written [1024];
@@ -87,6 +93,10 @@ module ingress_model
       memory[a]  = '0;
     end
     for (int s = 0; s < 4; s++) begin
+      slot_start[s]            = '0;
+      slot_status[s]           = '0;
+      for (int w = 0; w < 16; w++)
+        header_memory[s][w] = '0;
       slot_busy[s]             = 1'b0;
       slot_header_published[s] = 1'b0;
       slot_status_published[s] = 1'b0;
@@ -152,6 +162,7 @@ module ingress_model
       end
       slot_header_taken[parse_slot] = 1'b1;
       parse_slot = parse_slot + 2'd1;
+      headers_taken = headers_taken + 1;
     end
     if (status_take) begin
       if (!status_valid) begin
@@ -159,14 +170,33 @@ module ingress_model
         errors = errors + 1;
       end
       slot_status_taken[status_pointer] = 1'b1;
+      frame_status_take_cycle[slot_frame[status_pointer]] = cycle;
       status_pointer = status_pointer + 2'd1;
+      statuses_taken = statuses_taken + 1;
     end
     for (int s = 0; s < 4; s++)
       if (slot_busy[s] && slot_header_taken[s] && slot_status_taken[s])
         slot_busy[s] = 1'b0;
 
+    // skip unread frames while the core is in reset
+    if (core_rst) begin
+      if (frame_index >= 0) begin
+        $display("ERROR port %0d: core reset with a frame open is not modelled", PORT);
+        errors = errors + 1;
+      end
+      for (int s = 0; s < 4; s++)
+        slot_busy[s] = 1'b0;
+      parse_slot     = next_slot;
+      status_pointer = next_slot;
+      while (read_pointer != write_pointer) begin
+        written[read_pointer[9:0]] = 1'b0;
+        read_pointer = read_pointer + 11'd1;
+      end
+      last_release = write_pointer;
+    end
+
     // walk the read pointer to the release point
-    if (release_count != last_release) begin
+    if (!core_rst && release_count != last_release) begin
       if (11'(release_count - last_release) > 11'(write_pointer - last_release)) begin
         $display("ERROR port %0d: release_count %0d beyond write pointer %0d", PORT, release_count,
                  write_pointer);
@@ -193,6 +223,8 @@ module ingress_model
     // write frames
     if (frame_index < 0 && gap_count > 0) begin
       gap_count = gap_count - 1;
+    end else if (frame_index < 0 && queue_read != queue_write && queue_delay[queue_read % QUEUE] > 0) begin
+      queue_delay[queue_read % QUEUE] = queue_delay[queue_read % QUEUE] - 1;
     end else if (frame_index < 0 && queue_read != queue_write) begin
       if (slot_busy[next_slot]) begin
         discarded = discarded + 1;
@@ -270,6 +302,7 @@ module ingress_model
     slot_header_published[frame_slot] = 1'b1;
     slot_status_published[frame_slot] = 1'b1;
     slot_status_time[frame_slot]      = cycle + longint'(status_lag);
+    frame_status_cycle[frame_index]   = cycle + longint'(status_lag);
     frame_end_cycle[frame_index]      = cycle;
     queue_read  = queue_read + 1;
     frame_index = -1;
@@ -283,11 +316,19 @@ module ingress_model
     queue_length[entry] = length;
     queue_status[entry] = frame_status;
     queue_pace[entry]   = pace;
+    queue_delay[entry]  = next_delay;
+    next_delay = 0;
     queue_write = queue_write + 1;
   endtask
 
+  // every frame written, and its header and status taken
   function automatic logic idle();
-    return frame_index < 0 && queue_read == queue_write && gap_count == 0;
+    logic taken;
+    taken = 1'b1;
+    for (int s = 0; s < 4; s++)
+      if (slot_busy[s])
+        taken = 1'b0;
+    return frame_index < 0 && queue_read == queue_write && gap_count == 0 && taken;
   endfunction
 
 endmodule

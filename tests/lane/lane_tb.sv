@@ -149,24 +149,25 @@ module lane_tb;
   logic [47:0]     host_mac;
   logic [21:0]     host_tag;
 
-  // fabric
-  logic [NUM_SOURCES-1:0]       source_request, source_grant, source_drop;
-  logic [NUM_SOURCES-1:0][3:0]  source_sink;
-  logic [NUM_SOURCES-1:0][11:0] source_words;
-  logic [WORD_SOURCES-1:0]      source_valid, source_slot;
-  buf_word_t [WORD_SOURCES-1:0] source_word;
-  logic [NUM_SINKS-1:0][11:0]   sink_free_words;
-  logic [NUM_SINKS-1:0]         sink_ready;
-  logic [NUM_SINKS-1:0]         sink_write_valid;
-  buf_word_t [NUM_SINKS-1:0]    sink_write_word;
+
+  // lane and fabric signals, indexed by testbench lane (0 is lane 0, 1 is lane 4, 2 is lane 5)
+  localparam int LANES      = 3;
+  localparam int SINKS      = 9;
+  localparam int INJECT     = LANES;
+  localparam int SHORT_WORDS = 34;     // 128 bytes, with the start and end words
+
+  logic [LANES-1:0][SINKS-1:0]       sink_request, sink_offer, sink_offer_drop;
+  logic [LANES-1:0][SINKS-1:0]       sink_accept, sink_accept_slot;
+  logic [LANES-1:0][SINKS-1:0][8:0]  sink_words;
+  logic [LANES-1:0][SINKS-1:0][3:0]  sink_head, sink_offer_head;
+  logic [LANES-1:0]                  word_valid, word_slot;
+  buf_word_t [LANES-1:0]             word_data;
+  logic [SINKS-1:0]                  sink_write_valid;
+  buf_word_t [SINKS-1:0]             sink_write_word;
+  logic [LANES-1:0]                  lane_rx_down;
 
   lane_event_t sub_events, prov_events, peer_events;
 
-  logic [1:0]        sub_request, prov_request, peer_request;
-  logic              sub_valid, prov_valid, peer_valid, sub_slot, prov_slot, peer_slot;
-  logic [1:0][3:0]   sub_sink, prov_sink, peer_sink;
-  logic [1:0][11:0]  sub_words, prov_words, peer_words;
-  buf_word_t         sub_word, prov_word, peer_word;
   logic              peer_neighbour_valid;
   logic [31:0]       peer_neighbour_addr;
   logic              peer_unused_int_valid, peer_unused_insert_valid;
@@ -174,6 +175,12 @@ module lane_tb;
   insert_req_t       peer_unused_insert_req;
   logic              peer_lookup_valid, peer_lookup_ready;
   ext_lookup_req_t   peer_lookup_req;
+
+  function automatic int lane_port(input int t);
+    return t == 0 ? SUB_LANE : t == 1 ? PROV_LANE : PEER_LANE;
+  endfunction
+
+  assign lane_rx_down = {1'b0, prov_rx_down, sub_rx_down};
 
   lane #(.LANE(SUB_LANE)) sub_lane (
     .core_clk (clk), .core_rst (rst),
@@ -194,9 +201,10 @@ module lane_tb;
     .neighbour_valid (unused_neighbour_valid), .neighbour_addr (unused_neighbour_addr),
     .neighbour_ready (1'b0), .neighbour_resp_valid (1'b0), .neighbour_resp_hit (1'b0),
     .neighbour_resp_mac ('0),
-    .source_request (sub_request), .source_sink (sub_sink),
-    .source_words (sub_words), .source_grant (source_grant[1:0]), .source_drop (source_drop[1:0]),
-    .source_valid (sub_valid), .source_slot (sub_slot), .source_word (sub_word),
+    .sink_request (sink_request[0]), .sink_words (sink_words[0]), .sink_head (sink_head[0]),
+    .sink_offer (sink_offer[0]), .sink_offer_head (sink_offer_head[0]), .sink_offer_drop (sink_offer_drop[0]),
+    .sink_accept (sink_accept[0]), .sink_accept_slot (sink_accept_slot[0]),
+    .source_valid (word_valid[0]), .source_slot (word_slot[0]), .source_word (word_data[0]),
     .events (sub_events)
   );
 
@@ -219,9 +227,10 @@ module lane_tb;
     .neighbour_valid (neighbour_valid), .neighbour_addr (neighbour_addr),
     .neighbour_ready (neighbour_ready[0]), .neighbour_resp_valid (neighbour_resp_valid[0]),
     .neighbour_resp_hit (neighbour_resp_hit), .neighbour_resp_mac (neighbour_resp_mac),
-    .source_request (prov_request), .source_sink (prov_sink),
-    .source_words (prov_words), .source_grant (source_grant[9:8]), .source_drop (source_drop[9:8]),
-    .source_valid (prov_valid), .source_slot (prov_slot), .source_word (prov_word),
+    .sink_request (sink_request[1]), .sink_words (sink_words[1]), .sink_head (sink_head[1]),
+    .sink_offer (sink_offer[1]), .sink_offer_head (sink_offer_head[1]), .sink_offer_drop (sink_offer_drop[1]),
+    .sink_accept (sink_accept[1]), .sink_accept_slot (sink_accept_slot[1]),
+    .source_valid (word_valid[1]), .source_slot (word_slot[1]), .source_word (word_data[1]),
     .events (prov_events)
   );
 
@@ -244,9 +253,10 @@ module lane_tb;
     .neighbour_valid (peer_neighbour_valid), .neighbour_addr (peer_neighbour_addr),
     .neighbour_ready (neighbour_ready[1]), .neighbour_resp_valid (neighbour_resp_valid[1]),
     .neighbour_resp_hit (neighbour_resp_hit), .neighbour_resp_mac (neighbour_resp_mac),
-    .source_request (peer_request), .source_sink (peer_sink),
-    .source_words (peer_words), .source_grant (source_grant[11:10]), .source_drop (source_drop[11:10]),
-    .source_valid (peer_valid), .source_slot (peer_slot), .source_word (peer_word),
+    .sink_request (sink_request[2]), .sink_words (sink_words[2]), .sink_head (sink_head[2]),
+    .sink_offer (sink_offer[2]), .sink_offer_head (sink_offer_head[2]), .sink_offer_drop (sink_offer_drop[2]),
+    .sink_accept (sink_accept[2]), .sink_accept_slot (sink_accept_slot[2]),
+    .source_valid (word_valid[2]), .source_slot (word_slot[2]), .source_word (word_data[2]),
     .events (peer_events)
   );
 
@@ -264,32 +274,419 @@ module lane_tb;
     .host_read (1'b0), .host_read_valid (host_read_valid), .host_read_entry (host_read_entry)
   );
 
-  fabric switch_fabric (
-    .core_clk (clk), .core_rst (rst),
-    .source_request (source_request), .source_sink (source_sink), .source_words (source_words),
-    .source_grant (source_grant), .source_drop (source_drop),
-    .word_valid (source_valid), .word_slot (source_slot), .word_data (source_word),
-    .sink_free_words (sink_free_words), .sink_ready (sink_ready),
-    .sink_write_valid (sink_write_valid), .sink_write_word (sink_write_word)
-  );
-
-  // idle sources and the host injection source
+  // host injection source
   logic        inject_request = 1'b0;
   logic [3:0]  inject_sink = '0;
   logic [11:0] inject_words = '0;
   logic        inject_valid = 1'b0;
   buf_word_t   inject_word = '0;
+  logic        inject_grant, inject_drop;
 
-  assign source_request = {inject_request, 4'd0, peer_request, prov_request, 6'd0, sub_request};
-  assign source_sink    = {inject_sink, 16'd0, peer_sink, prov_sink, 24'd0, sub_sink};
-  assign source_words   = {inject_words, 48'd0, peer_words, prov_words, 72'd0, sub_words};
-  assign source_valid   = {inject_valid, 2'd0, peer_valid, prov_valid, 3'd0, sub_valid};
-  assign source_slot    = {1'b0, 2'd0, peer_slot, prov_slot, 3'd0, sub_slot};
-  assign source_word    = {inject_word, 72'd0, peer_word, prov_word, 108'd0, sub_word};
+  // Fabric model. Each sink picks round robin per frame among the lanes that can reach it, then
+  // host injection, decides on room, offers for one cycle and, once accepted, takes the owner's
+  // words until the end word. A sink whose gate is low holds its pick in the decide step, so that
+  // a test can line up offers from several sinks in one cycle.
+  localparam int SINK_IDLE   = 0;
+  localparam int SINK_DECIDE = 1;
+  localparam int SINK_OFFER  = 2;
+  localparam int SINK_BUSY   = 3;
+  localparam int SINK_SETTLE = 4;
+
+  int          sink_room [SINKS];
+  logic        sink_port_ready [SINKS];
+  logic        sink_gate [SINKS];
+  logic        sink_stale [SINKS];
+  int          sink_state [SINKS];
+  int          sink_owner [SINKS];
+  int          sink_last [SINKS];
+  logic [3:0]  sink_owner_head [SINKS];
+  int          sink_owner_words [SINKS];
+  logic        sink_owner_slot [SINKS];
+  logic        sink_refuse [SINKS];
+  int          sink_settle [SINKS];
+  int          sink_frame_words [SINKS];
+  logic        sink_started [SINKS];
+
+  // unpacked copies of the lane ports, which the model indexes by variables
+  wire         request_u [LANES][SINKS];
+  wire [8:0]   words_u [LANES][SINKS];
+  wire [3:0]   head_u [LANES][SINKS];
+  wire         accept_u [LANES][SINKS];
+  wire         accept_slot_u [LANES][SINKS];
+  wire         valid_u [LANES];
+  wire         slot_u [LANES];
+  wire [35:0]  data_u [LANES];
+  wire         end_u [LANES];
+  logic        offer_grant_u [LANES][SINKS];
+  logic        offer_drop_u [LANES][SINKS];
+  logic [3:0]  offer_head_u [LANES][SINKS];
+  logic        next_grant [LANES][SINKS];
+  logic        next_drop [LANES][SINKS];
+  logic [3:0]  next_head [LANES][SINKS];
+  logic        inject_grant_q = 1'b0, inject_drop_q = 1'b0;
+
+  for (genvar t = 0; t < LANES; t++) begin : ports
+    assign valid_u[t] = word_valid[t];
+    assign slot_u[t]  = word_slot[t];
+    assign data_u[t]  = word_data[t];
+    assign end_u[t]   = word_valid[t] && word_data[t].flags == FLAGS_END;
+    for (genvar k = 0; k < SINKS; k++) begin : sinks
+      assign request_u[t][k]       = sink_request[t][k];
+      assign words_u[t][k]         = sink_words[t][k];
+      assign head_u[t][k]          = sink_head[t][k];
+      assign accept_u[t][k]        = sink_accept[t][k];
+      assign accept_slot_u[t][k]   = sink_accept_slot[t][k];
+      assign sink_offer[t][k]      = offer_grant_u[t][k];
+      assign sink_offer_drop[t][k] = offer_drop_u[t][k];
+      assign sink_offer_head[t][k] = offer_head_u[t][k];
+    end
+  end
+
+  assign inject_grant = inject_grant_q;
+  assign inject_drop  = inject_drop_q;
+
+  function automatic int grants_to_lane(input int t);
+    int n;
+    n = 0;
+    for (int k = 0; k < SINKS; k++)
+      if (offer_grant_u[t][k])
+        n++;
+    return n;
+  endfunction
+
+  function automatic logic any_request();
+    return sink_request != '0;
+  endfunction
+
+  // offer log, read by the tests
+  int          offers [LANES][SINKS];
+  int          declines [LANES][SINKS];
+  int          grants_taken [LANES][SINKS];
+  int          drops_taken [LANES][SINKS];
+  longint      last_offer_cycle [SINKS];
+  logic        last_offer_accepted [SINKS];
+  logic        last_offer_slot [SINKS];
+  longint      last_accept_cycle [LANES][SINKS];
+  logic        last_accept_slot [LANES][SINKS];
+
+  // transfers as seen at the lane ports
+  logic        transfer_busy [LANES][2];
+  logic        transfer_old_busy [LANES][2];
+  logic [3:0]  transfer_old_desc [LANES][2];
+  longint      regrant_cycle [LANES][2];
+  int          transfer_sink [LANES][2];
+  logic [3:0]  transfer_desc [LANES][2];
+  longint      transfer_start [LANES][2];
+  longint      transfer_end_cycle [LANES][2];
+  int          protocol_errors = 0;
+  logic        unknown_now;
+  logic        unknown_before = 1'b0;
+  logic        rst_before = 1'b1;
+
+  // first grant accepted per lane and sink in the current test
+  longint first_accept_cycle [LANES][SINKS];
+
+  always @(posedge clk)
+    for (int t = 0; t < LANES; t++)
+      for (int k = 0; k < SINKS; k++)
+        if (accept_u[t][k] && offer_grant_u[t][k] && first_accept_cycle[t][k] < 0)
+          first_accept_cycle[t][k] = cycle;
+
+  initial begin
+    for (int k = 0; k < SINKS; k++) begin
+      sink_room[k]       = 2047;
+      sink_port_ready[k] = 1'b1;
+      sink_gate[k]       = 1'b1;
+      sink_stale[k]      = 1'b0;
+      sink_state[k]      = SINK_IDLE;
+      sink_owner[k]      = 0;
+      sink_last[k]       = INJECT;
+      last_offer_cycle[k] = -1;
+      for (int t = 0; t < LANES; t++) begin
+        offers[t][k]       = 0;
+        declines[t][k]     = 0;
+        grants_taken[t][k] = 0;
+        drops_taken[t][k]  = 0;
+        last_accept_cycle[t][k] = -1;
+      end
+    end
+    for (int t = 0; t < LANES; t++)
+      for (int s = 0; s < 2; s++) begin
+        transfer_busy[t][s]      = 1'b0;
+        transfer_old_busy[t][s]  = 1'b0;
+        transfer_end_cycle[t][s] = -1;
+      end
+    for (int t = 0; t < LANES; t++)
+      for (int k = 0; k < SINKS; k++) begin
+        offer_grant_u[t][k] = 1'b0;
+        offer_drop_u[t][k]  = 1'b0;
+        offer_head_u[t][k]  = '0;
+      end
+  end
+
+  // Provider sinks take lanes 0 to 3 and injection, subscriber sinks every lane and injection,
+  // and the host sink every lane.
+  function automatic logic reachable(input int t, input int k);
+    if (t == INJECT)
+      return k != HOST_SINK;
+    return k < 4 || k == HOST_SINK || lane_port(t) < 4;
+  endfunction
+
+  task automatic protocol_error(input string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    protocol_errors++;
+  endtask
+
+  always @(posedge clk) begin
+    logic                             next_inject_grant, next_inject_drop;
+    logic [SINKS-1:0]                 next_write_valid;
+    buf_word_t [SINKS-1:0]            next_write_word;
+    logic [1:0]                       taken_slot [LANES];
+
+    for (int t = 0; t < LANES; t++)
+      for (int k = 0; k < SINKS; k++) begin
+        next_grant[t][k] = 1'b0;
+        next_drop[t][k]  = 1'b0;
+        next_head[t][k]  = '0;
+      end
+    next_inject_grant = 1'b0;
+    next_inject_drop  = 1'b0;
+    next_write_valid  = '0;
+    next_write_word   = '0;
+
+    check_descriptors();
+
+    // no unknown control output after reset
+    unknown_now = $isunknown(sink_request) || $isunknown(sink_accept) || $isunknown(word_valid) ||
+                  $isunknown({int_lookup_valid, ext_lookup_valid, peer_lookup_valid, insert_valid}) ||
+                  $isunknown({sub_header_take, prov_header_take, peer_header_take}) ||
+                  $isunknown({sub_status_take, prov_status_take, peer_status_take}) ||
+                  $isunknown({sub_read_enable, prov_read_enable, peer_read_enable});
+    if (!rst && !rst_before && unknown_now && !unknown_before)
+      protocol_error($sformatf("unknown lane output: requests %b, accepts %b, words %b, lookups %b, takes %b %b, reads %b",
+                               sink_request, sink_accept, word_valid,
+                               {int_lookup_valid, ext_lookup_valid, peer_lookup_valid, insert_valid},
+                               {sub_header_take, prov_header_take, peer_header_take},
+                               {sub_status_take, prov_status_take, peer_status_take},
+                               {sub_read_enable, prov_read_enable, peer_read_enable}));
+    unknown_before = !rst && !rst_before && unknown_now;
+    rst_before = rst;
+
+    if (rst) begin
+      for (int k = 0; k < SINKS; k++) begin
+        sink_state[k] = SINK_IDLE;
+        sink_last[k]  = INJECT;
+      end
+      for (int t = 0; t < LANES; t++)
+        for (int s = 0; s < 2; s++) begin
+          transfer_busy[t][s]     = 1'b0;
+          transfer_old_busy[t][s] = 1'b0;
+        end
+    end else begin
+      // end words free the lane's slots
+      for (int t = 0; t < LANES; t++) begin
+        taken_slot[t] = 2'b00;
+        // A slot may be granted again while its last end word is still in the word path.
+        if (end_u[t]) begin
+          if (!transfer_busy[t][slot_u[t]])
+            protocol_error($sformatf("lane %0d: end word on slot %0d with no transfer", lane_port(t), slot_u[t]));
+          if (transfer_old_busy[t][slot_u[t]]) begin
+            transfer_old_busy[t][slot_u[t]] = 1'b0;
+            if (cycle > regrant_cycle[t][slot_u[t]] + 3)
+              protocol_error($sformatf("lane %0d: slot %0d granted again %0d cycles before its end word",
+                                       lane_port(t), slot_u[t], cycle - regrant_cycle[t][slot_u[t]]));
+          end else
+            transfer_busy[t][slot_u[t]] = 1'b0;
+          transfer_end_cycle[t][slot_u[t]] = cycle;
+        end
+        if (valid_u[t] && !end_u[t] && !transfer_busy[t][slot_u[t]])
+          protocol_error($sformatf("lane %0d: word on slot %0d with no transfer", lane_port(t), slot_u[t]));
+      end
+
+      // requests only to reachable sinks
+      for (int t = 0; t < LANES; t++)
+        for (int k = 0; k < SINKS; k++) begin
+          if (request_u[t][k] && !reachable(t, k))
+            protocol_error($sformatf("lane %0d requests sink %0d, which cannot take it", lane_port(t), k));
+          if (request_u[t][k] && (words_u[t][k] < 9'd17 || words_u[t][k] > 9'd384))
+            protocol_error($sformatf("lane %0d requests sink %0d with %0d words", lane_port(t), k, words_u[t][k]));
+          if (accept_u[t][k] && !offer_grant_u[t][k] && !offer_drop_u[t][k])
+            protocol_error($sformatf("lane %0d accepts sink %0d with no offer", lane_port(t), k));
+        end
+
+      for (int k = 0; k < SINKS; k++) begin
+        case (sink_state[k])
+          SINK_IDLE: begin
+            int     pick;
+            logic   any_lane;
+            pick = -1;
+            any_lane = 1'b0;
+            for (int t = 0; t < LANES; t++)
+              if (request_u[t][k] && reachable(t, k))
+                any_lane = 1'b1;
+            if (any_lane) begin
+              for (int i = 1; i <= LANES + 1 && pick < 0; i++) begin
+                int t;
+                t = (sink_last[k] + i) % (LANES + 1);
+                if (t < LANES && request_u[t][k] && reachable(t, k))
+                  pick = t;
+              end
+            end else if (inject_request && int'(inject_sink) == k && reachable(INJECT, k)) begin
+              pick = INJECT;
+            end
+            if (pick >= 0) begin
+              sink_owner[k] = pick;
+              if (pick == INJECT) begin
+                sink_owner_head[k]  = '0;
+                sink_owner_words[k] = int'(inject_words);
+              end else begin
+                sink_owner_head[k]  = head_u[pick][k];
+                sink_owner_words[k] = int'(words_u[pick][k]);
+              end
+              sink_state[k] = SINK_DECIDE;
+            end
+          end
+
+          // room for the whole frame and the port ready
+          SINK_DECIDE: begin
+            if (sink_gate[k]) begin
+              sink_refuse[k] = !sink_port_ready[k] || sink_room[k] < sink_owner_words[k];
+              if (sink_owner[k] == INJECT) begin
+                next_inject_grant = !sink_refuse[k];
+                next_inject_drop  = sink_refuse[k];
+              end else begin
+                next_grant[sink_owner[k]][k] = !sink_refuse[k];
+                next_drop[sink_owner[k]][k]  = sink_refuse[k];
+                next_head[sink_owner[k]][k]  = sink_owner_head[k] ^ {3'd0, sink_stale[k]};
+                sink_stale[k] = 1'b0;
+                offers[sink_owner[k]][k]++;
+              end
+              last_offer_cycle[k] = cycle + 1;
+              sink_state[k] = SINK_OFFER;
+            end
+          end
+
+          // the lane answers in the cycle of the offer
+          SINK_OFFER: begin
+            int   t;
+            logic accepted, slot;
+            t = sink_owner[k];
+            sink_last[k] = t;
+            if (t == INJECT) begin
+              accepted = 1'b1;
+              slot     = 1'b0;
+            end else begin
+              accepted = accept_u[t][k];
+              slot     = accept_slot_u[t][k];
+            end
+            last_offer_accepted[k] = accepted;
+            last_offer_slot[k]     = slot;
+            if (!accepted) begin
+              declines[t][k]++;
+              sink_state[k] = SINK_IDLE;
+            end else if (sink_refuse[k]) begin
+              if (t != INJECT)
+                drops_taken[t][k]++;
+              sink_state[k] = SINK_IDLE;
+            end else begin
+              if (t != INJECT) begin
+                grants_taken[t][k]++;
+                last_accept_cycle[t][k] = cycle;
+                last_accept_slot[t][k]  = slot;
+                if (taken_slot[t][slot])
+                  protocol_error($sformatf("lane %0d: two grants into slot %0d in one cycle", lane_port(t), slot));
+                if (transfer_old_busy[t][slot])
+                  protocol_error($sformatf("lane %0d: grant from sink %0d into busy slot %0d",
+                                           lane_port(t), k, slot));
+                regrant_cycle[t][slot] = cycle;
+                transfer_old_busy[t][slot] = transfer_busy[t][slot];
+                transfer_old_desc[t][slot] = transfer_desc[t][slot];
+                if (slot && sink_owner_words[k] > SHORT_WORDS)
+                  protocol_error($sformatf("lane %0d: %0d-word frame in the short slot", lane_port(t),
+                                           sink_owner_words[k]));
+                taken_slot[t][slot]      = 1'b1;
+                transfer_busy[t][slot]   = 1'b1;
+                transfer_sink[t][slot]   = k;
+                transfer_desc[t][slot]   = sink_owner_head[k];
+                transfer_start[t][slot]  = cycle;
+              end
+              sink_owner_slot[k]  = slot;
+              sink_frame_words[k] = 0;
+              sink_started[k]     = 1'b0;
+              sink_state[k] = SINK_BUSY;
+            end
+          end
+
+          SINK_BUSY: begin
+            logic    valid;
+            buf_word_t word;
+            if (sink_owner[k] == INJECT) begin
+              valid = inject_valid;
+              word  = inject_word;
+            end else begin
+              valid = valid_u[sink_owner[k]] && slot_u[sink_owner[k]] == sink_owner_slot[k];
+              word  = data_u[sink_owner[k]];
+            end
+            // skip the end of the slot's previous frame
+            if (valid && !sink_started[k] && word.flags != FLAGS_START)
+              valid = 1'b0;
+            if (valid) begin
+              sink_started[k] = 1'b1;
+              next_write_valid[k] = 1'b1;
+              next_write_word[k]  = word;
+              sink_frame_words[k]++;
+              if (word.flags == FLAGS_END) begin
+                frame_status_t end_status;
+                end_status = frame_status_t'(word.data);
+                if (sink_frame_words[k] > sink_owner_words[k] ||
+                    (!end_status.aborted && sink_frame_words[k] != sink_owner_words[k]))
+                  protocol_error($sformatf("sink %0d: %0d words for %0d announced", k, sink_frame_words[k],
+                                           sink_owner_words[k]));
+                sink_settle[k] = 3;
+                sink_state[k]  = SINK_SETTLE;
+              end
+            end
+          end
+
+          // the egress free count catches up
+          SINK_SETTLE: begin
+            sink_settle[k]--;
+            if (sink_settle[k] == 0)
+              sink_state[k] = SINK_IDLE;
+          end
+
+          default: sink_state[k] = SINK_IDLE;
+        endcase
+      end
+
+      // must-accept rule: a matching grant offer for a requesting head, alone at its lane
+      for (int t = 0; t < LANES; t++)
+        for (int k = 0; k < SINKS; k++)
+          if (offer_grant_u[t][k] && request_u[t][k] && offer_head_u[t][k] == head_u[t][k] &&
+              grants_to_lane(t) == 1 && !accept_u[t][k])
+            protocol_error($sformatf("lane %0d declined a matching grant from sink %0d", lane_port(t), k));
+
+      // accepted offers name the current head
+      for (int t = 0; t < LANES; t++)
+        for (int k = 0; k < SINKS; k++)
+          if (accept_u[t][k] && offer_head_u[t][k] != head_u[t][k])
+            protocol_error($sformatf("lane %0d accepted an offer from sink %0d for descriptor %0d, head %0d",
+                                     lane_port(t), k, offer_head_u[t][k], head_u[t][k]));
+    end
+
+    for (int t = 0; t < LANES; t++)
+      for (int k = 0; k < SINKS; k++) begin
+        offer_grant_u[t][k] <= next_grant[t][k];
+        offer_drop_u[t][k]  <= next_drop[t][k];
+        offer_head_u[t][k]  <= next_head[t][k];
+      end
+    inject_grant_q   <= next_inject_grant;
+    inject_drop_q    <= next_inject_drop;
+    sink_write_valid <= next_write_valid;
+    sink_write_word  <= next_write_word;
+  end
 
   // egress sinks
-  int          sink_room [NUM_SINKS];
-  logic        sink_port_ready [NUM_SINKS];
   logic [7:0]  received_data [NUM_SINKS][FRAMES][MAXLEN];
   int          received_length [NUM_SINKS][FRAMES];
   logic        received_good [NUM_SINKS][FRAMES];
@@ -304,21 +701,14 @@ module lane_tb;
   logic        receiving [NUM_SINKS];
   int          received_bytes [NUM_SINKS];
   int          format_errors = 0;
-  logic [31:0] word_data;
+  logic [31:0] received_word;
+
+  logic        received_aborted [NUM_SINKS][FRAMES];
 
   initial begin
     for (int k = 0; k < NUM_SINKS; k++) begin
-      sink_room[k]       = 2047;
-      sink_port_ready[k] = 1'b1;
       received_count[k]  = 0;
       receiving[k]       = 1'b0;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < NUM_SINKS; k++) begin
-      sink_free_words[k] = 12'(sink_room[k]);
-      sink_ready[k]      = sink_port_ready[k];
     end
   end
 
@@ -344,7 +734,10 @@ module lane_tb;
           $display("ERROR sink %0d: word outside a frame", k);
           format_errors++;
         end else if (sink_write_word[k].flags == FLAGS_END) begin
-          if (received_bytes[k] != (received_length[k][f] + 3) / 4 * 4) begin
+          // An aborted end word may come before the announced data words.
+          received_aborted[k][f] = sink_write_word[k].data[28];
+          if (received_aborted[k][f] ? received_bytes[k] > (received_length[k][f] + 3) / 4 * 4
+                                     : received_bytes[k] != (received_length[k][f] + 3) / 4 * 4) begin
             $display("ERROR sink %0d: %0d data bytes for length %0d", k, received_bytes[k],
                      received_length[k][f]);
             format_errors++;
@@ -368,10 +761,10 @@ module lane_tb;
             ready_seen[k] = 1'b1;
             received_ready_cycle[k][f] = cycle;
           end
-          word_data = sink_write_word[k].data;
+          received_word = sink_write_word[k].data;
           for (int b = 0; b < 4; b++) begin
             if (received_bytes[k] < MAXLEN)
-              received_data[k][f][received_bytes[k]] = word_data[31 - 8 * b -: 8];
+              received_data[k][f][received_bytes[k]] = received_word[31 - 8 * b -: 8];
             received_bytes[k] = received_bytes[k] + 1;
           end
         end else begin
@@ -464,11 +857,11 @@ module lane_tb;
     lookup_resp_t response;
     int b;
     for (int d = LOOKUP_LATENCY - 1; d > 0; d--) begin
-      int_delay[d] <= int_delay[d - 1];
-      ext_delay[d] <= ext_delay[d - 1];
+      int_delay[d] <= rst ? '0 : int_delay[d - 1];
+      ext_delay[d] <= rst ? '0 : ext_delay[d - 1];
     end
     response = '0;
-    if (int_lookup_valid && int_lookup_ready) begin
+    if (!rst && int_lookup_valid && int_lookup_ready) begin
       b = find_internal(int_lookup_req.key.addr, int_lookup_req.key.port, int_lookup_req.key.proto);
       response.valid  = 1'b1;
       response.lane   = int_lookup_req.lane;
@@ -478,14 +871,14 @@ module lane_tb;
     end
     int_delay[0] <= response;
     response = '0;
-    if (ext_lookup_valid && ext_lookup_ready) begin
+    if (!rst && ext_lookup_valid && ext_lookup_ready) begin
       b = find_external(ext_lookup_req.key.addr_index, ext_lookup_req.key.port, ext_lookup_req.key.proto);
       response.valid  = 1'b1;
       response.lane   = ext_lookup_req.lane;
       response.desc   = ext_lookup_req.desc;
       response.result = b >= 0 ? RESULT_HIT : RESULT_MISS;
       response.record = binding_record(b);
-    end else if (peer_lookup_valid && peer_lookup_ready) begin
+    end else if (!rst && peer_lookup_valid && peer_lookup_ready) begin
       b = find_external(peer_lookup_req.key.addr_index, peer_lookup_req.key.port, peer_lookup_req.key.proto);
       response.valid  = 1'b1;
       response.lane   = peer_lookup_req.lane;
@@ -496,52 +889,161 @@ module lane_tb;
     ext_delay[0] <= response;
   end
 
-  // table engine model, one insert at a time
+  // Table engine model. It takes requests while the insert port is open, queues them and
+  // answers them one at a time in arrival order, each a fixed number of cycles after it reaches
+  // the head. A core reset loses every queued request.
+  logic        insert_block = 1'b0;
   logic        insert_hold = 1'b0;
   logic [15:0] insert_fail_port = 16'hFFFF;
-  logic        insert_pending = 1'b0;
-  insert_req_t insert_taken;
-  int          insert_timer;
+  int          insert_latency = 20;
+  insert_req_t insert_queue [64];
+  longint      insert_accept_cycle [64];
+  int          insert_head = 0;
+  int          insert_tail = 0;
+  int          insert_timer = -1;
   int          inserts_seen = 0;
+  int          inserts_answered = 0;
+  longint      insert_answer_cycle = -1;
+  int          inserts_most = 0;
+  logic        insert_pending;
 
-  assign insert_ready = !insert_pending;
+  assign insert_ready   = !insert_block && !rst;
+  assign insert_pending = insert_head != insert_tail;
 
   always @(posedge clk) begin
-    insert_resp <= '0;
-    if (insert_valid && insert_ready) begin
-      insert_pending <= 1'b1;
-      insert_taken   <= insert_req;
-      insert_timer   <= 20;
-      inserts_seen   <= inserts_seen + 1;
-    end else if (insert_pending && !insert_hold) begin
-      if (insert_timer > 0) begin
-        insert_timer <= insert_timer - 1;
-      end else begin
-        int b;
-        insert_resp_t response;
-        response = '0;
-        response.valid = 1'b1;
-        response.lane  = insert_taken.lane;
-        response.desc  = insert_taken.desc;
-        b = find_internal(insert_taken.key.addr, insert_taken.key.port, insert_taken.key.proto);
-        if (b >= 0) begin
-          response.result = INSERT_EXISTING;
-        end else if (insert_taken.key.port == insert_fail_port) begin
-          response.result = INSERT_FAILED;
-          response.fail   = FAIL_NO_PORT;
-        end else begin
-          b = add_binding(insert_taken.key.addr, insert_taken.key.port, insert_taken.key.proto,
-                          2'(insert_taken.sub_port), next_ext_port,
-                          insert_taken.sub_port);
-          next_ext_port = next_ext_port + 16'd1;
-          response.result = INSERT_NEW;
+    insert_resp_t response;
+    response = '0;
+    if (rst) begin
+      insert_head  = insert_tail;
+      insert_timer = -1;
+    end else begin
+      if (insert_valid && insert_ready) begin
+        insert_queue[insert_tail % 64]        = insert_req;
+        insert_accept_cycle[insert_tail % 64] = cycle;
+        insert_tail  = insert_tail + 1;
+        inserts_seen = inserts_seen + 1;
+        if (insert_tail - insert_head > inserts_most)
+          inserts_most = insert_tail - insert_head;
+      end
+      if (insert_head != insert_tail && !insert_hold) begin
+        if (insert_timer < 0)
+          insert_timer = insert_latency;
+        else if (insert_timer > 0)
+          insert_timer = insert_timer - 1;
+        else begin
+          int          b;
+          insert_req_t taken;
+          taken = insert_queue[insert_head % 64];
+          response.valid = 1'b1;
+          response.lane  = taken.lane;
+          response.desc  = taken.desc;
+          b = find_internal(taken.key.addr, taken.key.port, taken.key.proto);
+          if (b >= 0) begin
+            response.result = INSERT_EXISTING;
+          end else if (taken.key.port == insert_fail_port) begin
+            response.result = INSERT_FAILED;
+            response.fail   = FAIL_NO_PORT;
+          end else begin
+            b = add_binding(taken.key.addr, taken.key.port, taken.key.proto, 2'(taken.sub_port),
+                            next_ext_port, taken.sub_port);
+            next_ext_port = next_ext_port + 16'd1;
+            response.result = INSERT_NEW;
+          end
+          response.record = binding_record(b);
+          insert_head      = insert_head + 1;
+          insert_timer     = -1;
+          inserts_answered = inserts_answered + 1;
+          insert_answer_cycle = cycle;
         end
-        response.record = binding_record(b);
-        insert_resp    <= response;
-        insert_pending <= 1'b0;
       end
     end
+    insert_resp <= response;
   end
+
+  // Descriptor monitor. A descriptor named by a lookup, an insert or a transfer must not be named
+  // by another of them until the first has ended, because that would mean it was freed and reused.
+  // The fabric model calls it at each rising edge before it updates its transfers.
+  logic lookup_out [LANES][16];
+  logic insert_out [16];
+
+  initial
+    for (int d = 0; d < 16; d++) begin
+      insert_out[d] = 1'b0;
+      for (int t = 0; t < LANES; t++)
+        lookup_out[t][d] = 1'b0;
+    end
+
+  // a transfer ends with its end word on the lane's bus
+  function automatic logic in_transfer(input int t, input logic [3:0] d);
+    logic ending [2];
+    for (int s = 0; s < 2; s++)
+      ending[s] = end_u[t] && slot_u[t] == 1'(s);
+    for (int s = 0; s < 2; s++)
+      if ((transfer_old_busy[t][s] && !ending[s] && transfer_old_desc[t][s] == d) ||
+          (transfer_busy[t][s] && !(ending[s] && !transfer_old_busy[t][s]) && transfer_desc[t][s] == d))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic name_lookup(input int t, input logic [3:0] d);
+    if (lookup_out[t][d] || (t == 0 && insert_out[d]) || in_transfer(t, d))
+      protocol_error($sformatf("lane %0d: lookup names descriptor %0d, which is still outstanding", lane_port(t), d));
+    lookup_out[t][d] = 1'b1;
+  endtask
+
+  task automatic answer_lookup(input int t, input logic [3:0] d);
+    if (!lookup_out[t][d])
+      protocol_error($sformatf("lane %0d: lookup answer for descriptor %0d with no lookup", lane_port(t), d));
+    lookup_out[t][d] = 1'b0;
+  endtask
+
+  task automatic check_descriptors();
+    if (rst) begin
+      for (int d = 0; d < 16; d++) begin
+        insert_out[d] = 1'b0;
+        for (int t = 0; t < LANES; t++)
+          lookup_out[t][d] = 1'b0;
+      end
+    end else begin
+      // answers first, as a request in the cycle of its answer is legal
+      if (int_lookup_resp.valid && int_lookup_resp.lane == 3'(SUB_LANE))
+        answer_lookup(0, int_lookup_resp.desc);
+      if (ext_lookup_resp.valid && ext_lookup_resp.lane == 3'(PROV_LANE))
+        answer_lookup(1, ext_lookup_resp.desc);
+      if (ext_lookup_resp.valid && ext_lookup_resp.lane == 3'(PEER_LANE))
+        answer_lookup(2, ext_lookup_resp.desc);
+      if (insert_resp.valid) begin
+        if (!insert_out[insert_resp.desc])
+          protocol_error($sformatf("insert answer for descriptor %0d with no insert", insert_resp.desc));
+        insert_out[insert_resp.desc] = 1'b0;
+      end
+
+      if (int_lookup_valid && int_lookup_ready)
+        name_lookup(0, int_lookup_req.desc);
+      if (ext_lookup_valid && ext_lookup_ready)
+        name_lookup(1, ext_lookup_req.desc);
+      if (peer_lookup_valid && peer_lookup_ready)
+        name_lookup(2, peer_lookup_req.desc);
+      if (insert_valid && insert_ready) begin
+        if (insert_out[insert_req.desc] || lookup_out[0][insert_req.desc] || in_transfer(0, insert_req.desc))
+          protocol_error($sformatf("insert names descriptor %0d, which is still outstanding", insert_req.desc));
+        insert_out[insert_req.desc] = 1'b1;
+      end
+
+      // a head on a ready list has its outcome, so no lookup or insert may name it
+      for (int t = 0; t < LANES; t++)
+        for (int k = 0; k < SINKS; k++) begin
+          if (request_u[t][k] && (lookup_out[t][head_u[t][k]] || (t == 0 && insert_out[head_u[t][k]])))
+            protocol_error($sformatf("lane %0d: head %0d of list %0d still has a lookup or insert out",
+                                     lane_port(t), head_u[t][k], k));
+          if (accept_u[t][k] && offer_grant_u[t][k] &&
+              (lookup_out[t][offer_head_u[t][k]] || (t == 0 && insert_out[offer_head_u[t][k]]) ||
+               in_transfer(t, offer_head_u[t][k])))
+            protocol_error($sformatf("lane %0d: grant accepted for descriptor %0d, which is still outstanding",
+                                     lane_port(t), offer_head_u[t][k]));
+        end
+    end
+  endtask
 
   // event counters
   int sub_count [LANE_EVENTS];
@@ -835,9 +1337,30 @@ module lane_tb;
   int failed_tests = 0;
   int test_errors;
 
+  // run one test alone with +test=name, or leave one out with +skip=name
+  string only_test, skip_test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", only_test))
+      only_test = "";
+    if (!$value$plusargs("skip=%s", skip_test))
+      skip_test = "";
+  end
+
+  function automatic logic selected(input string name);
+    if (name == skip_test) begin
+      $display("test %s: skipped", name);
+      return 1'b0;
+    end
+    return only_test == "" || only_test == name;
+  endfunction
+
   task automatic start_test(input string name);
     $display("test %s: running", name);
     test_errors = 0;
+    for (int t = 0; t < LANES; t++)
+      for (int k = 0; k < SINKS; k++)
+        first_accept_cycle[t][k] = -1;
     for (int k = 0; k < NUM_SINKS; k++) begin
       expected_count[k] = 0;
       received_count[k] = 0;
@@ -881,6 +1404,8 @@ module lane_tb;
   endtask
 
   task automatic match_sinks();
+    int mismatches;
+    mismatches = 0;
     for (int k = 0; k < NUM_SINKS; k++) begin
       check_error(received_count[k] == expected_count[k],
                   $sformatf("sink %0d: %0d frames received, %0d expected", k, received_count[k], expected_count[k]));
@@ -902,7 +1427,12 @@ module lane_tb;
             found = 1'b1;
           end
         end
+        if (!found && mismatches >= 5) begin
+          test_errors++;
+          continue;
+        end
         if (!found) begin
+          mismatches++;
           $display("  sink %0d frame %0d: length %0d good %0d start %h", k, f, received_length[k][f],
                    received_good[k][f], received_start[k][f]);
           for (int e = 0; e < expected_count[k]; e++)
@@ -923,19 +1453,63 @@ module lane_tb;
     end
   endtask
 
+  // frames parsed by a lane and not yet freed, from the header takes and frame events
+  int header_base [LANES];
+  int frame_base [LANES];
+
+  initial
+    for (int t = 0; t < LANES; t++) begin
+      header_base[t] = 0;
+      frame_base[t]  = 0;
+    end
+
+  always @(posedge clk)
+    if (rst) begin
+      header_base[0] = sub_ingress.headers_taken;
+      header_base[1] = prov_ingress.headers_taken;
+      header_base[2] = peer_ingress.headers_taken;
+      frame_base[0]  = sub_count[event_index(ev_frame())];
+      frame_base[1]  = prov_count[event_index(ev_frame())];
+      frame_base[2]  = peer_count[event_index(ev_frame())];
+    end
+
+  function automatic int open_frames(input int t);
+    int headers, frames;
+    headers = t == 0 ? sub_ingress.headers_taken : t == 1 ? prov_ingress.headers_taken : peer_ingress.headers_taken;
+    frames  = t == 0 ? sub_count[event_index(ev_frame())] : t == 1 ? prov_count[event_index(ev_frame())]
+                                                              : peer_count[event_index(ev_frame())];
+    return (headers - header_base[t]) - (frames - frame_base[t]);
+  endfunction
+
+  function automatic logic lanes_quiet();
+    logic quiet;
+    quiet = sub_ingress.idle() && prov_ingress.idle() && peer_ingress.idle() && !insert_pending &&
+            !any_request() && word_valid == '0;
+    for (int t = 0; t < LANES; t++) begin
+      if (open_frames(t) != 0 || transfer_busy[t][0] || transfer_busy[t][1])
+        quiet = 1'b0;
+      for (int d = 0; d < 16; d++)
+        if (lookup_out[t][d])
+          quiet = 1'b0;
+    end
+    for (int k = 0; k < SINKS; k++)
+      if (sink_state[k] != SINK_IDLE)
+        quiet = 1'b0;
+    return quiet;
+  endfunction
+
   task automatic wait_idle();
     int quiet;
     quiet = 0;
     for (int c = 0; c < 40000 && quiet < 40; c++) begin
       @(posedge clk);
-      if (sub_ingress.idle() && prov_ingress.idle() && peer_ingress.idle() && sub_lane.queue.count == 0 &&
-          prov_lane.queue.count == 0 && peer_lane.queue.count == 0 && !insert_pending &&
-          source_request == '0 && source_valid == '0)
+      if (lanes_quiet())
         quiet++;
       else
         quiet = 0;
     end
-    check_error(quiet >= 40, "lanes did not drain");
+    check_error(quiet >= 40, $sformatf("lanes did not drain (open frames %0d %0d %0d)", open_frames(0),
+                                       open_frames(1), open_frames(2)));
   endtask
 
   task automatic finish_test();
@@ -944,6 +1518,7 @@ module lane_tb;
     check_error(sub_ingress.errors == 0 && prov_ingress.errors == 0 && peer_ingress.errors == 0,
                 "ingress model errors");
     check_error(format_errors == 0, "egress format errors");
+    check_error(protocol_errors == 0, "lane and fabric protocol errors");
   endtask
 
   task automatic verdict(input string name);
@@ -958,6 +1533,7 @@ module lane_tb;
     prov_ingress.errors = 0;
     peer_ingress.errors = 0;
     format_errors = 0;
+    protocol_errors = 0;
   endtask
 
   // counter snapshots
@@ -1017,7 +1593,8 @@ module lane_tb;
     inject_request = 1'b1;
     inject_sink    = 4'(sink);
     inject_words   = 12'(words + 2);
-    while (!source_grant[HOST_SOURCE]) @(negedge clk);
+    while (!inject_grant) @(negedge clk);
+    @(negedge clk);
     inject_request = 1'b0;
     inject_valid   = 1'b1;
     inject_word    = {FLAGS_START, 20'd0, 12'(words * 4)};
@@ -1039,6 +1616,10 @@ module lane_tb;
   // crossing and 88 ns of transmit start, preamble and output, 328 ns remain from the last
   // ingress word written to the egress buffer holding enough for the transmitter to start.
   localparam int LATENCY_TARGET = 24;
+
+  // A transfer of a port whose receive domain goes down must put its aborted end word on the
+  // lane's bus within 9 cycles of rx_down at the lane input, one to register it and eight more.
+  localparam longint DOWN_END_CYCLES = 9;
 
   task automatic check_latency(input string name, input int sink, input int f, input longint ingress_end);
     longint first, ready;
@@ -1068,18 +1649,94 @@ module lane_tb;
     expected_count[sink]      = e + 1;
   endtask
 
-  // record which slot took the first frame of flow Q
-  int slot_of_a = -1;
+  // lookups and inserts of lane 0, by key port
+  localparam int LOG_SIZE = 4096;
+  logic [15:0] lookup_log_port [LOG_SIZE];
+  longint      lookup_log_cycle [LOG_SIZE];
+  int          lookup_log_count = 0;
+  logic [15:0] insert_log_port [LOG_SIZE];
+  longint      insert_log_cycle [LOG_SIZE];
+  int          insert_log_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst && int_lookup_valid && int_lookup_ready && lookup_log_count < LOG_SIZE) begin
+      lookup_log_port[lookup_log_count]  = int_lookup_req.key.port;
+      lookup_log_cycle[lookup_log_count] = cycle;
+      lookup_log_count++;
+    end
+    if (!rst && insert_valid && insert_ready && insert_log_count < LOG_SIZE) begin
+      insert_log_port[insert_log_count]  = insert_req.key.port;
+      insert_log_cycle[insert_log_count] = cycle;
+      insert_log_count++;
+    end
+  end
+
+  function automatic int lookups_of(input logic [15:0] port, input int from);
+    int n;
+    n = 0;
+    for (int i = from; i < lookup_log_count; i++)
+      if (lookup_log_port[i] == port)
+        n++;
+    return n;
+  endfunction
+
+  function automatic int inserts_of(input logic [15:0] port, input int from);
+    int n;
+    n = 0;
+    for (int i = from; i < insert_log_count; i++)
+      if (insert_log_port[i] == port)
+        n++;
+    return n;
+  endfunction
+
+  function automatic longint insert_cycle_of(input logic [15:0] port, input int from);
+    for (int i = from; i < insert_log_count; i++)
+      if (insert_log_port[i] == port)
+        return insert_log_cycle[i];
+    return -1;
+  endfunction
+
+  // first frame of lane 0 freed without leaving, with the ingress space in use at that cycle
+  longint first_drop_cycle;
+  int     first_drop_used;
 
   always @(posedge clk)
-    if (sub_lane.queue.slot_load != '0 && sub_lane.queue.slot_job.sink == 4'd5 && slot_of_a < 0)
-      slot_of_a = sub_lane.queue.slot_load[1] ? 1 : 0;
+    if (!rst && sub_events.frame && !sub_events.forwarded && !sub_events.to_host && first_drop_cycle < 0) begin
+      first_drop_cycle = cycle;
+      first_drop_used  = int'(11'(sub_ingress.write_pointer - sub_ingress.read_pointer));
+    end
+
+  // wait for an offer that a gated sink holds, then open the gate
+  task automatic wait_pick(input int k);
+    for (int c = 0; c < 4000 && sink_state[k] != SINK_DECIDE; c++)
+      @(negedge clk);
+    check_error(sink_state[k] == SINK_DECIDE, $sformatf("sink %0d picked nothing", k));
+  endtask
+
+  // rebuild a frame of flow HOST_B with a payload mark at byte 42
+  task automatic build_marked(input logic [15:0] port, input logic [15:0] mark, input int payload);
+    option_payload_word = mark;
+    build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, port, 16'd53, payload);
+    option_payload_word = 16'h0000;
+  endtask
+
+  function automatic frame_status_t fcs_status(input int length);
+    frame_status_t s;
+    s = '0;
+    s.fcs_error = 1'b1;
+    s.length = 12'(length);
+    return s;
+  endfunction
 
   // tests
-  int b_udp, b_tcp, b_icmp, b_flow_q, b_flow_r, b_in_udp, b_in_tcp, b_in_icmp, b_in_other;
-  int b_in_long, b_in_long_same, b_down, b_peer;
+  int     b_udp, b_tcp, b_icmp, b_flow_q, b_flow_r, b_in_udp, b_in_tcp, b_in_icmp, b_in_other;
+  int     b_in_long, b_in_long_same, b_down, b_peer, b_extra;
   longint down_cycle, end_cycle;
-  int remaining, down_bound;
+  int     remaining;
+  int     before_inserts, before_answers, log_start, lookup_start, base, declines_before, stray_requests;
+  int     short_entry [6];
+  logic   met;
+  int     pressure_used;
 
   initial begin
     frame_status_t bad;
@@ -1107,519 +1764,1308 @@ module lane_tb;
     add_neighbour(HOST_C, 1'b1, 1'b1);
 
     // translated outbound frames of each protocol
-    start_test("outbound_translation");
-    snapshot();
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd6, 16'd5001, 16'd443, 200);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_tcp, 1'b1, 1'b1);
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd1, 16'h0800, 16'd0077, 56);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_icmp, 1'b1, 1'b1);
-    option_trailer = 9;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    finish_test();
-    check_error(sub_delta(ev_forwarded()) == 4, "forwarded count");
-    verdict("outbound_translation");
+    if (selected("outbound_translation")) begin
+      start_test("outbound_translation");
+      snapshot();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd6, 16'd5001, 16'd443, 200);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_tcp, 1'b1, 1'b1);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd1, 16'h0800, 16'd0077, 56);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_icmp, 1'b1, 1'b1);
+      option_trailer = 9;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      finish_test();
+      check_error(sub_delta(ev_forwarded()) == 4, "forwarded count");
+      verdict("outbound_translation");
+    end
 
     // inbound frames, with neighbour hits in both banks and one miss
-    start_test("inbound_translation");
-    snapshot();
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 100);
-    send(PROV_LANE, good_status(frame_length), 2);
-    expect_forward(b_in_udp, 1'b0, 1'b1);
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 30);
-    send(PROV_LANE, good_status(frame_length), 2);
-    expect_forward(b_in_tcp, 1'b0, 1'b1);
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd1, 16'h0000, 16'd42002, 56);
-    send(PROV_LANE, good_status(frame_length), 2);
-    expect_forward(b_in_icmp, 1'b0, 1'b1);
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42003, 20);
-    send(PROV_LANE, good_status(frame_length), 2);
-    expect_host(PROV_LANE, EXC_NO_NEIGHBOUR);
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42999, 20);
-    send(PROV_LANE, good_status(frame_length), 2);
-    finish_test();
-    check_error(prov_delta(ev_forwarded()) == 3, "inbound forwarded count");
-    check_error(prov_delta(ev_neighbour_miss()) == 1, "neighbour miss count");
-    check_error(prov_delta(ev_inbound_miss()) == 1, "inbound miss count");
-    verdict("inbound_translation");
+    if (selected("inbound_translation")) begin
+      start_test("inbound_translation");
+      snapshot();
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 100);
+      send(PROV_LANE, good_status(frame_length), 2);
+      expect_forward(b_in_udp, 1'b0, 1'b1);
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 30);
+      send(PROV_LANE, good_status(frame_length), 2);
+      expect_forward(b_in_tcp, 1'b0, 1'b1);
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd1, 16'h0000, 16'd42002, 56);
+      send(PROV_LANE, good_status(frame_length), 2);
+      expect_forward(b_in_icmp, 1'b0, 1'b1);
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42003, 20);
+      send(PROV_LANE, good_status(frame_length), 2);
+      expect_host(PROV_LANE, EXC_NO_NEIGHBOUR);
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42999, 20);
+      send(PROV_LANE, good_status(frame_length), 2);
+      finish_test();
+      check_error(prov_delta(ev_forwarded()) == 3, "inbound forwarded count");
+      check_error(prov_delta(ev_neighbour_miss()) == 1, "neighbour miss count");
+      check_error(prov_delta(ev_inbound_miss()) == 1, "inbound miss count");
+      verdict("inbound_translation");
+    end
 
     // cut-through: the egress frame starts before the ingress frame has ended
-    start_test("cut_through_hit");
-    snapshot();
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1000);
-    e = sub_ingress.queue_write % 64;
-    send(SUB_LANE, good_status(frame_length), 3);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    finish_test();
-    check_error(received_count[4] == 1 && received_first_cycle[4][0] < sub_ingress.frame_end_cycle[e],
-                "egress frame did not start before the ingress frame ended");
-    $display("  ingress end at cycle %0d, egress start at cycle %0d", sub_ingress.frame_end_cycle[e],
-             received_first_cycle[4][0]);
-    verdict("cut_through_hit");
+    if (selected("cut_through_hit")) begin
+      start_test("cut_through_hit");
+      snapshot();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1000);
+      e = sub_ingress.queue_write % 64;
+      send(SUB_LANE, good_status(frame_length), 3);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      finish_test();
+      check_error(received_count[4] == 1 && received_first_cycle[4][0] < sub_ingress.frame_end_cycle[e],
+                  "egress frame did not start before the ingress frame ended");
+      $display("  ingress end at cycle %0d, egress start at cycle %0d", sub_ingress.frame_end_cycle[e],
+               received_first_cycle[4][0]);
+      verdict("cut_through_hit");
+    end
 
     // a bad status after cut-through has started ends the egress frame bad
-    start_test("cut_through_bad_status");
-    snapshot();
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1000);
-    bad = '0;
-    bad.fcs_error = 1'b1;
-    bad.length = 12'(frame_length);
-    send(SUB_LANE, bad, 3);
-    expect_forward(b_udp, 1'b1, 1'b0);
-    finish_test();
-    check_error(sub_delta(ev_drop_fcs()) == 1, "FCS drop count");
-    check_error(sub_delta(ev_cut_bad()) == 1, "cut-through bad count");
-    verdict("cut_through_bad_status");
+    if (selected("cut_through_bad_status")) begin
+      start_test("cut_through_bad_status");
+      snapshot();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 1000);
+      bad = '0;
+      bad.fcs_error = 1'b1;
+      bad.length = 12'(frame_length);
+      send(SUB_LANE, bad, 3);
+      expect_forward(b_udp, 1'b1, 1'b0);
+      finish_test();
+      check_error(sub_delta(ev_drop_fcs()) == 1, "FCS drop count");
+      check_error(sub_delta(ev_cut_bad()) == 1, "cut-through bad count");
+      verdict("cut_through_bad_status");
+    end
 
     // a frame shorter than its IPv4 total length, found after cut-through started
-    start_test("cut_through_short_frame");
-    snapshot();
-    option_length_claim = 200;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 600);
-    send(SUB_LANE, good_status(frame_length), 3);
-    for (int i = 0; i < frame_length; i++) work[i] = frame[i];
-    expect_work(4, frame_length + 200, 1'b0, {20'd0, 12'(frame_length + 200)});
-    finish_test();
-    check_error(sub_delta(ev_malformed()) == 1, "malformed count");
-    verdict("cut_through_short_frame");
+    if (selected("cut_through_short_frame")) begin
+      start_test("cut_through_short_frame");
+      snapshot();
+      option_length_claim = 200;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 600);
+      send(SUB_LANE, good_status(frame_length), 3);
+      for (int i = 0; i < frame_length; i++) work[i] = frame[i];
+      expect_work(4, frame_length + 200, 1'b0, {20'd0, 12'(frame_length + 200)});
+      finish_test();
+      check_error(sub_delta(ev_malformed()) == 1, "malformed count");
+      verdict("cut_through_short_frame");
+    end
 
     // a miss is parked until its status is good, inserted, then translated
-    start_test("miss_insert");
-    snapshot();
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5100, 16'd53, 64);
-    send(SUB_LANE, good_status(frame_length), 2);
-    wait_idle();
-    expect_forward(find_internal(HOST_A, 16'd5100, PROTO_UDP), 1'b1, 1'b1);
-    finish_test();
-    check_error(sub_delta(ev_insert_sent()) == 1, "insert count");
-    check_error(sub_delta(ev_forwarded()) == 1, "forwarded count");
-    verdict("miss_insert");
+    if (selected("miss_insert")) begin
+      start_test("miss_insert");
+      snapshot();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5100, 16'd53, 64);
+      send(SUB_LANE, good_status(frame_length), 2);
+      wait_idle();
+      expect_forward(find_internal(HOST_A, 16'd5100, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(sub_delta(ev_insert_sent()) == 1, "insert count");
+      check_error(sub_delta(ev_forwarded()) == 1, "forwarded count");
+      verdict("miss_insert");
+    end
 
     // thirteen misses while the table engine is busy: the last is dropped
-    start_test("park_limit");
-    snapshot();
-    insert_hold = 1'b1;
-    for (int m = 0; m < 13; m++) begin
-      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8000 + m), 16'd53, 18);
-      send(SUB_LANE, good_status(frame_length), 2);
-    end
-    repeat (1500) @(posedge clk);
-    check_error(sub_lane.queue.parked == 5'd12, "12 frames not parked");
-    insert_hold = 1'b0;
-    wait_idle();
-    for (int m = 0; m < 13; m++) begin
-      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8000 + m), 16'd53, 18);
-      if (find_internal(HOST_B, 16'(8000 + m), PROTO_UDP) >= 0)
-        expect_forward(find_internal(HOST_B, 16'(8000 + m), PROTO_UDP), 1'b1, 1'b1);
-    end
-    finish_test();
-    check_error(sub_delta(ev_forwarded()) == 12, "12 parked frames not forwarded");
-    check_error(sub_delta(ev_park_full()) == 1, "13th miss not dropped");
-    verdict("park_limit");
-
-    // A waits in slot 1 for a busy sink while slot 0 sends a long frame, and B of the same flow must follow A
-    start_test("two_slot_order");
-    snapshot();
-    fork
-      hold_sink(5, 300, 3);
-      begin
-        repeat (10) @(posedge clk);
-        // The long frame is store-and-forward, so it holds slot 0 after A and B have arrived.
-        option_fragment = 16'h2000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1400);
-        send(SUB_LANE, good_status(frame_length), 1);
-        expect_host(SUB_LANE, EXC_FRAGMENT);
-        default_options();
-        option_payload_word = 16'hA000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+    if (selected("park_limit")) begin
+      start_test("park_limit");
+      snapshot();
+      insert_hold = 1'b1;
+      before_inserts = inserts_seen;
+      for (int m = 0; m < 13; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8000 + m), 16'd53, 18);
         send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_q, 1'b1, 1'b1);
-        option_payload_word = 16'hB000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
-        send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_q, 1'b1, 1'b1);
-        option_payload_word = 16'h0000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6002, 16'd53, 40);
-        send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_r, 1'b1, 1'b1);
       end
-    join
-    e = expected_count[5];
-    for (int i = 0; i < 1200; i++)
-      expected_data[5][e][i] = (i % 4 == 2) ? 8'((i / 4) >> 8) : (i % 4 == 3) ? 8'(i / 4) : 8'h00;
-    expected_length[5][e]  = 1200;
-    expected_good[5][e]    = 1'b1;
-    expected_start[5][e]   = {20'd0, 12'd1200};
-    expected_matched[5][e] = 1'b0;
-    expected_count[5]      = e + 1;
-    finish_test();
-    check_error(received_count[5] == 3 && received_data[5][1][42] == 8'hA0 && received_data[5][2][42] == 8'hB0,
-                "frames of one flow left out of order");
-    check_error(slot_of_a == 1, "A did not wait in slot 1");
-    verdict("two_slot_order");
+      repeat (1500) @(posedge clk);
+      // Every parked frame has its insert at the engine, so 12 inserts wait for their answers. The
+      // 13th frame is counted only when the reclaim ring passes it, after the release.
+      check_error(inserts_seen - before_inserts == 12 && open_frames(0) == 13 && received_count[4] == 0,
+                  $sformatf("12 frames not parked (%0d inserts, %0d open frames)", inserts_seen - before_inserts,
+                            open_frames(0)));
+      insert_hold = 1'b0;
+      wait_idle();
+      for (int m = 0; m < 13; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8000 + m), 16'd53, 18);
+        if (find_internal(HOST_B, 16'(8000 + m), PROTO_UDP) >= 0)
+          expect_forward(find_internal(HOST_B, 16'(8000 + m), PROTO_UDP), 1'b1, 1'b1);
+      end
+      finish_test();
+      check_error(sub_delta(ev_forwarded()) == 12, "12 parked frames not forwarded");
+      check_error(sub_delta(ev_park_full()) == 1, "13th miss not dropped");
+      verdict("park_limit");
+    end
+
+    // A waits for a busy sink while slot 0 sends a long frame, and B of the same flow must follow A.
+    // A holds no slot while it waits, so R for an idle sink leaves before the sink of A is free.
+    if (selected("two_slot_order")) begin
+      start_test("two_slot_order");
+      snapshot();
+      fork
+        begin
+          hold_sink(5, 300, 3);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          // The long frame is store-and-forward, so it holds slot 0 after A and B have arrived.
+          option_fragment = 16'h2000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1400);
+          send(SUB_LANE, good_status(frame_length), 1);
+          expect_host(SUB_LANE, EXC_FRAGMENT);
+          default_options();
+          option_payload_word = 16'hA000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+          option_payload_word = 16'hB000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+          option_payload_word = 16'h0000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6002, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_r, 1'b1, 1'b1);
+        end
+      join
+      e = expected_count[5];
+      for (int i = 0; i < 1200; i++)
+        expected_data[5][e][i] = (i % 4 == 2) ? 8'((i / 4) >> 8) : (i % 4 == 3) ? 8'(i / 4) : 8'h00;
+      expected_length[5][e]  = 1200;
+      expected_good[5][e]    = 1'b1;
+      expected_start[5][e]   = {20'd0, 12'd1200};
+      expected_matched[5][e] = 1'b0;
+      expected_count[5]      = e + 1;
+      finish_test();
+      check_error(received_count[5] == 3 && received_data[5][1][42] == 8'hA0 && received_data[5][2][42] == 8'hB0,
+                  "frames of one flow left out of order");
+      check_error(first_accept_cycle[0][5] > hold_end, "A took a slot before its sink was free");
+      check_error(received_count[6] == 1 && received_end_cycle[6][0] < hold_end,
+                  "R for an idle sink waited behind A");
+      verdict("two_slot_order");
+    end
 
     // A, B and C of one flow: A waits for a busy sink, B turns bad and is dropped, C must still follow A
-    start_test("order_after_drop");
-    snapshot();
-    fork
-      begin
-        hold_sink(5, 300, 3);
-        hold_end = cycle;
-      end
-      begin
-        repeat (10) @(posedge clk);
-        // A long store-and-forward frame holds slot 0, so A waits in slot 1 and C can take slot 0.
-        option_fragment = 16'h2000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1400);
-        send(SUB_LANE, good_status(frame_length), 1);
-        expect_host(SUB_LANE, EXC_FRAGMENT);
-        default_options();
-        option_payload_word = 16'hA000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
-        send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_q, 1'b1, 1'b1);
-        option_payload_word = 16'hB000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
-        bad = '0;
-        bad.fcs_error = 1'b1;
-        bad.length = 12'(frame_length);
-        send(SUB_LANE, bad, 2);
-        option_payload_word = 16'hC000;
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
-        send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_q, 1'b1, 1'b1);
-      end
-    join
-    expect_held_frame(5, 300);
-    finish_test();
-    check_error(received_count[5] == 3 && received_data[5][1][42] == 8'hA0 && received_data[5][2][42] == 8'hC0,
-                "C passed A after B was dropped");
-    check_error(sub_delta(ev_drop_fcs()) == 1, "FCS drop count");
-    verdict("order_after_drop");
+    if (selected("order_after_drop")) begin
+      start_test("order_after_drop");
+      snapshot();
+      fork
+        begin
+          hold_sink(5, 300, 3);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          // A long store-and-forward frame holds slot 0, so A waits in slot 1 and C can take slot 0.
+          option_fragment = 16'h2000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1400);
+          send(SUB_LANE, good_status(frame_length), 1);
+          expect_host(SUB_LANE, EXC_FRAGMENT);
+          default_options();
+          option_payload_word = 16'hA000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+          option_payload_word = 16'hB000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          bad = '0;
+          bad.fcs_error = 1'b1;
+          bad.length = 12'(frame_length);
+          send(SUB_LANE, bad, 2);
+          option_payload_word = 16'hC000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+        end
+      join
+      expect_held_frame(5, 300);
+      finish_test();
+      check_error(received_count[5] == 3 && received_data[5][1][42] == 8'hA0 && received_data[5][2][42] == 8'hC0,
+                  "C passed A after B was dropped");
+      check_error(sub_delta(ev_drop_fcs()) == 1, "FCS drop count");
+      verdict("order_after_drop");
+    end
 
     // a frame waiting for a busy sink holds no descriptor of the frames behind it
-    start_test("descriptors_any_order");
-    snapshot();
-    fork
-      begin
-        hold_sink(5, 380, 4);
-        hold_end = cycle;
-      end
-      begin
-        repeat (10) @(posedge clk);
-        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
-        send(SUB_LANE, good_status(frame_length), 2);
-        expect_forward(b_flow_q, 1'b1, 1'b1);
-        for (int n = 0; n < 24; n++) begin
-          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
-          send_paced(SUB_LANE, good_status(frame_length), 24);
-          expect_forward(b_udp, 1'b1, 1'b1);
+    if (selected("descriptors_any_order")) begin
+      start_test("descriptors_any_order");
+      snapshot();
+      fork
+        begin
+          hold_sink(5, 380, 4);
+          hold_end = cycle;
         end
-      end
-    join
-    expect_held_frame(5, 380);
-    finish_test();
-    check_error(received_count[4] == 24 && received_end_cycle[4][23] < hold_end,
-                "frames behind the waiting frame did not leave before it");
-    check_error(received_count[5] == 2 && received_first_cycle[5][1] > hold_end, "waiting frame lost");
-    check_error(sub_ingress.discarded == 0, "ingress discarded frames");
-    $display("  24 frames left by cycle %0d, the sink was released at cycle %0d", received_end_cycle[4][23], hold_end);
-    verdict("descriptors_any_order");
+        begin
+          repeat (10) @(posedge clk);
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+          for (int n = 0; n < 24; n++) begin
+            build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+            send_paced(SUB_LANE, good_status(frame_length), 24);
+            expect_forward(b_udp, 1'b1, 1'b1);
+          end
+        end
+      join
+      expect_held_frame(5, 380);
+      finish_test();
+      check_error(received_count[4] == 24 && received_end_cycle[4][23] < hold_end,
+                  "frames behind the waiting frame did not leave before it");
+      check_error(received_count[5] == 2 && received_first_cycle[5][1] > hold_end, "waiting frame lost");
+      check_error(sub_ingress.discarded == 0, "ingress discarded frames");
+      $display("  24 frames left by cycle %0d, the sink was released at cycle %0d", received_end_cycle[4][23], hold_end);
+      verdict("descriptors_any_order");
+    end
 
     // latency of a 64-byte frame on an established binding at 1 Gb/s (2.4 cycles per word)
-    start_test("latency_alone_provider");
-    snapshot();
-    e = prov_ingress.queue_write % 64;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_tcp, 1'b0, 1'b1);
-    finish_test();
-    check_latency("provider lane alone", 1, 0, prov_ingress.frame_end_cycle[e]);
-    verdict("latency_alone_provider");
+    if (selected("latency_alone_provider")) begin
+      start_test("latency_alone_provider");
+      snapshot();
+      e = prov_ingress.queue_write % 64;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_tcp, 1'b0, 1'b1);
+      finish_test();
+      check_latency("provider lane alone", 1, 0, prov_ingress.frame_end_cycle[e]);
+      verdict("latency_alone_provider");
+    end
 
-    start_test("latency_alone_subscriber");
-    snapshot();
-    e = sub_ingress.queue_write % 64;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
-    send_paced(SUB_LANE, good_status(frame_length), 24);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    finish_test();
-    check_latency("subscriber lane alone", 4, 0, sub_ingress.frame_end_cycle[e]);
-    verdict("latency_alone_subscriber");
+    if (selected("latency_alone_subscriber")) begin
+      start_test("latency_alone_subscriber");
+      snapshot();
+      e = sub_ingress.queue_write % 64;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+      send_paced(SUB_LANE, good_status(frame_length), 24);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      finish_test();
+      check_latency("subscriber lane alone", 4, 0, sub_ingress.frame_end_cycle[e]);
+      verdict("latency_alone_subscriber");
+    end
 
     // behind a 1,518-byte cut-through frame to another egress port
-    start_test("latency_behind_long_other_sink");
-    snapshot();
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42004, 1476);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_long, 1'b0, 1'b1);
-    e = prov_ingress.queue_write % 64;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_tcp, 1'b0, 1'b1);
-    finish_test();
-    check_latency("behind a long frame to another port", 1, 0, prov_ingress.frame_end_cycle[e]);
-    verdict("latency_behind_long_other_sink");
+    if (selected("latency_behind_long_other_sink")) begin
+      start_test("latency_behind_long_other_sink");
+      snapshot();
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42004, 1476);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_long, 1'b0, 1'b1);
+      e = prov_ingress.queue_write % 64;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_tcp, 1'b0, 1'b1);
+      finish_test();
+      check_latency("behind a long frame to another port", 1, 0, prov_ingress.frame_end_cycle[e]);
+      verdict("latency_behind_long_other_sink");
+    end
 
     // behind a 1,518-byte cut-through frame to the same egress port
-    start_test("latency_behind_long_same_sink");
-    snapshot();
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42005, 1476);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_long_same, 1'b0, 1'b1);
-    e = prov_ingress.queue_write % 64;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_tcp, 1'b0, 1'b1);
-    finish_test();
-    check_latency("behind a long frame to the same port", 1, 1, prov_ingress.frame_end_cycle[e]);
-    verdict("latency_behind_long_same_sink");
+    if (selected("latency_behind_long_same_sink")) begin
+      start_test("latency_behind_long_same_sink");
+      snapshot();
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42005, 1476);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_long_same, 1'b0, 1'b1);
+      e = prov_ingress.queue_write % 64;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_tcp, 1'b0, 1'b1);
+      finish_test();
+      check_latency("behind a long frame to the same port", 1, 1, prov_ingress.frame_end_cycle[e]);
+      verdict("latency_behind_long_same_sink");
+    end
 
     // behind a 1,518-byte store-and-forward frame to the host, which shares the read port
-    start_test("short_behind_long");
-    snapshot();
-    option_fragment = 16'h2000;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 1476);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_host(PROV_LANE, EXC_FRAGMENT);
-    default_options();
-    e = prov_ingress.queue_write % 64;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_in_tcp, 1'b0, 1'b1);
-    finish_test();
-    check_error(received_count[8] == 1 && received_count[1] == 1 &&
-                received_end_cycle[1][0] < received_end_cycle[8][0], "short frame waited for the long frame");
-    check_latency("behind a long frame to the host", 1, 0, prov_ingress.frame_end_cycle[e]);
-    verdict("short_behind_long");
+    if (selected("short_behind_long")) begin
+      start_test("short_behind_long");
+      snapshot();
+      option_fragment = 16'h2000;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 1476);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_host(PROV_LANE, EXC_FRAGMENT);
+      default_options();
+      e = prov_ingress.queue_write % 64;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_in_tcp, 1'b0, 1'b1);
+      finish_test();
+      check_error(received_count[8] == 1 && received_count[1] == 1 &&
+                  received_end_cycle[1][0] < received_end_cycle[8][0], "short frame waited for the long frame");
+      check_latency("behind a long frame to the host", 1, 0, prov_ingress.frame_end_cycle[e]);
+      verdict("short_behind_long");
+    end
 
     // UDP checksum zero stays zero; a computed zero is sent as 0xFFFF
-    start_test("udp_zero_checksum");
-    snapshot();
-    option_udp_no_sum = 1'b1;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    check_error(get16(40) == 16'h0000, "expected frame lost its zero checksum");
-    option_udp_no_sum = 1'b0;
-    // Choose a payload word that makes the translated checksum compute to zero.
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    expected_count[4] = expected_count[4] - 1;
-    put16(40, 16'h0000);
-    option_payload_word = ~sum_bytes(34, int'(get16(16)) - 20, ones_add(ones_add(ones_add(ones_add(ones_add(
-                          ones_add(0, get16(26)), get16(28)), get16(30)), get16(32)), 16'd17), 16'(int'(get16(16)) - 20)));
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    check_error(get16(40) == 16'hFFFF, "test frame does not produce a zero checksum");
-    finish_test();
-    verdict("udp_zero_checksum");
+    if (selected("udp_zero_checksum")) begin
+      start_test("udp_zero_checksum");
+      snapshot();
+      option_udp_no_sum = 1'b1;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      check_error(get16(40) == 16'h0000, "expected frame lost its zero checksum");
+      option_udp_no_sum = 1'b0;
+      // Choose a payload word that makes the translated checksum compute to zero.
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      expected_count[4] = expected_count[4] - 1;
+      put16(40, 16'h0000);
+      option_payload_word = ~sum_bytes(34, int'(get16(16)) - 20, ones_add(ones_add(ones_add(ones_add(ones_add(
+                            ones_add(0, get16(26)), get16(28)), get16(30)), get16(32)), 16'd17), 16'(int'(get16(16)) - 20)));
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      check_error(get16(40) == 16'hFFFF, "test frame does not produce a zero checksum");
+      finish_test();
+      verdict("udp_zero_checksum");
+    end
 
     // a sink without room for the whole frame drops it and counts
-    start_test("sink_without_room");
-    snapshot();
-    sink_room[4] = 20;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 200);
-    send(SUB_LANE, good_status(frame_length), 2);
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 10);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_forward(b_udp, 1'b1, 1'b1);
-    finish_test();
-    sink_room[4] = 2047;
-    check_error(sub_delta(ev_no_room()) == 1, "no-room drop count");
-    verdict("sink_without_room");
+    if (selected("sink_without_room")) begin
+      start_test("sink_without_room");
+      snapshot();
+      sink_room[4] = 20;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 200);
+      send(SUB_LANE, good_status(frame_length), 2);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 10);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      finish_test();
+      sink_room[4] = 2047;
+      check_error(sub_delta(ev_no_room()) == 1, "no-room drop count");
+      verdict("sink_without_room");
+    end
 
     // exceptions to the host and policy drops
-    start_test("exceptions");
-    snapshot();
-    build(48'hFFFFFFFFFFFF, SUB_ROUTER, 32'h00000000, 32'hFFFFFFFF, 8'd17, 16'd68, 16'd67, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_BROADCAST);
-    option_ether_type = 16'h0806;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd1, 16'd2, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_NOT_IPV4);
-    default_options();
-    option_ttl = 1;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_TTL);
-    default_options();
-    option_fragment = 16'h2000;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_FRAGMENT);
-    default_options();
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd1, 16'h0300, 16'd1, 36);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_ICMP_ERROR);
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, port_config[0].port_gateway, 8'd1, 16'h0800, 16'd1, 36);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_TO_BOX);
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd47, 16'd1, 16'd2, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_OTHER_PROTO);
-    insert_fail_port = 16'd5999;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5999, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    expect_host(SUB_LANE, EXC_INSERT_FAIL);
-    build(48'h020000000099, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    build(port_config[0].port_mac, SUB_ROUTER, 32'h0A000001, SERVER, 8'd17, 16'd5000, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    option_bad_header_sum = 1'b1;
-    build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
-    send(SUB_LANE, good_status(frame_length), 2);
-    default_options();
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd1, 16'h0800, 16'd1, 36);
-    send(PROV_LANE, good_status(frame_length), 2);
-    expect_host(PROV_LANE, EXC_TO_BOX);
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, 32'h01020304, 8'd17, 16'd53, 16'd42000, 20);
-    send(PROV_LANE, good_status(frame_length), 2);
-    finish_test();
-    insert_fail_port = 16'hFFFF;
-    check_error(sub_delta(ev_to_host()) == 8, "host count");
-    check_error(sub_delta(ev_insert_failed()) == 1, "insert failure count");
-    check_error(sub_delta(ev_not_for_box()) == 1, "not-for-box count");
-    check_error(sub_delta(ev_policy()) == 1, "policy count");
-    check_error(sub_delta(ev_malformed()) == 1, "malformed count");
-    check_error(prov_delta(ev_to_host()) == 1 && prov_delta(ev_ip_not_ours()) == 1 &&
-                prov_delta(ev_not_for_box()) == 0, "provider counts");
-    verdict("exceptions");
+    if (selected("exceptions")) begin
+      start_test("exceptions");
+      snapshot();
+      build(48'hFFFFFFFFFFFF, SUB_ROUTER, 32'h00000000, 32'hFFFFFFFF, 8'd17, 16'd68, 16'd67, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_BROADCAST);
+      option_ether_type = 16'h0806;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd1, 16'd2, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_NOT_IPV4);
+      default_options();
+      option_ttl = 1;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_TTL);
+      default_options();
+      option_fragment = 16'h2000;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_FRAGMENT);
+      default_options();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd1, 16'h0300, 16'd1, 36);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_ICMP_ERROR);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, port_config[0].port_gateway, 8'd1, 16'h0800, 16'd1, 36);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_TO_BOX);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd47, 16'd1, 16'd2, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_OTHER_PROTO);
+      insert_fail_port = 16'd5999;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5999, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_host(SUB_LANE, EXC_INSERT_FAIL);
+      build(48'h020000000099, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      build(port_config[0].port_mac, SUB_ROUTER, 32'h0A000001, SERVER, 8'd17, 16'd5000, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      option_bad_header_sum = 1'b1;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 20);
+      send(SUB_LANE, good_status(frame_length), 2);
+      default_options();
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd1, 16'h0800, 16'd1, 36);
+      send(PROV_LANE, good_status(frame_length), 2);
+      expect_host(PROV_LANE, EXC_TO_BOX);
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, 32'h01020304, 8'd17, 16'd53, 16'd42000, 20);
+      send(PROV_LANE, good_status(frame_length), 2);
+      finish_test();
+      insert_fail_port = 16'hFFFF;
+      check_error(sub_delta(ev_to_host()) == 8, "host count");
+      check_error(sub_delta(ev_insert_failed()) == 1, "insert failure count");
+      check_error(sub_delta(ev_not_for_box()) == 1, "not-for-box count");
+      check_error(sub_delta(ev_policy()) == 1, "policy count");
+      check_error(sub_delta(ev_malformed()) == 1, "malformed count");
+      check_error(prov_delta(ev_to_host()) == 1 && prov_delta(ev_ip_not_ours()) == 1 &&
+                  prov_delta(ev_not_for_box()) == 0, "provider counts");
+      verdict("exceptions");
+    end
 
     // back-to-back minimum frames on both lanes, with lookup stalls
-    start_test("minimum_frame_stream");
-    snapshot();
-    fork
-      begin
-        for (int n = 0; n < 40; n++) begin
-          @(negedge clk);
-          lookup_stall = ($urandom_range(0, 3) == 0);
-          repeat (20) @(negedge clk);
+    if (selected("minimum_frame_stream")) begin
+      start_test("minimum_frame_stream");
+      snapshot();
+      fork
+        begin
+          for (int n = 0; n < 40; n++) begin
+            @(negedge clk);
+            lookup_stall = ($urandom_range(0, 3) == 0);
+            repeat (20) @(negedge clk);
+          end
+          lookup_stall = 1'b0;
         end
-        lookup_stall = 1'b0;
-      end
-      begin
-        for (int n = 0; n < 24; n++) begin
-          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
-          send(SUB_LANE, good_status(frame_length), 3);
-          expect_forward(b_udp, 1'b1, 1'b1);
-          build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 18);
-          send(PROV_LANE, good_status(frame_length), 3);
-          expect_forward(b_in_udp, 1'b0, 1'b1);
+        begin
+          for (int n = 0; n < 24; n++) begin
+            build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+            send(SUB_LANE, good_status(frame_length), 3);
+            expect_forward(b_udp, 1'b1, 1'b1);
+            build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42000, 18);
+            send(PROV_LANE, good_status(frame_length), 3);
+            expect_forward(b_in_udp, 1'b0, 1'b1);
+          end
         end
-      end
-    join
-    finish_test();
-    check_error(sub_delta(ev_frame()) == 24 && prov_delta(ev_frame()) == 24, "frame counts");
-    check_error(sub_ingress.discarded == 0 && prov_ingress.discarded == 0, "ingress discarded frames");
-    verdict("minimum_frame_stream");
+      join
+      finish_test();
+      check_error(sub_delta(ev_frame()) == 24 && prov_delta(ev_frame()) == 24, "frame counts");
+      check_error(sub_ingress.discarded == 0 && prov_ingress.discarded == 0, "ingress discarded frames");
+      verdict("minimum_frame_stream");
+    end
 
     // The receive domain of port 4 goes down at word 125 of a 1,518-byte cut-through frame to
-    // port 0. The end word must reach the sink within two cycles per word still owed plus 16,
-    // since the other slot may share the read port, and port 0 must then take a frame from port 5.
-    start_test("cut_through_port_down");
-    snapshot();
-    prov_ingress.stop_word = 125;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_down, 1'b0, 1'b0);
-    wait (prov_ingress.stopped);
-    repeat (64) @(posedge clk);
-    check_error(receiving[0] && received_count[0] == 0, "cut-through frame not under way at the stop");
-    @(negedge clk);
-    prov_rx_down = 1'b1;
-    down_cycle = cycle;
-    remaining  = (frame_length + 3) / 4 - received_words[0];
-    down_bound = 2 * remaining + 16;
-    for (int c = 0; c < 4000 && received_count[0] == 0; c++)
-      @(posedge clk);
-    end_cycle = cycle;
-    check_error(received_count[0] == 1 && !received_good[0][0], "no bad end word at the sink");
-    check_error(end_cycle - down_cycle <= longint'(down_bound),
-                $sformatf("end word %0d cycles after rx_down, over %0d", end_cycle - down_cycle, down_bound));
-    $display("  end word %0d cycles after rx_down with %0d words owed (bound %0d)", end_cycle - down_cycle,
-             remaining, down_bound);
-    repeat (8) @(posedge clk);
-    check_error(prov_lane.slot_idle == 2'b11 && prov_request == '0, "transfer slot not freed");
-    check_error(prov_lane.queue.count == 5'd1, "descriptor of the open frame not held for its status");
-    build(port_config[5].port_mac, PROV_ROUTER, SERVER, ext_addr[1], 8'd17, 16'd53, 16'd42021, 18);
-    send_paced(PEER_LANE, good_status(frame_length), 24);
-    expect_forward(b_peer, 1'b0, 1'b1);
-    for (int c = 0; c < 2000 && received_count[0] < 2; c++)
-      @(posedge clk);
-    check_error(received_count[0] == 2, "frame from port 5 did not leave while port 4 was down");
-    repeat (100) @(posedge clk);
-    @(negedge clk);
-    prov_rx_down = 1'b0;
-    prov_ingress.close_aborted = 1'b1;
-    finish_test();
-    check_error(prov_delta(ev_cut_bad()) == 1, "cut-through bad count");
-    check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
-    check_error(prov_delta(ev_forwarded()) == 0, "forwarded count of port 4");
-    check_error(peer_delta(ev_forwarded()) == 1, "forwarded count of port 5");
-    verdict("cut_through_port_down");
+    // port 0. An aborted end word must follow on the lane's bus within DOWN_END_CYCLES, with no
+    // zero fill, and port 0 must then take a frame from port 5.
+    if (selected("cut_through_port_down")) begin
+      start_test("cut_through_port_down");
+      snapshot();
+      prov_ingress.stop_word = 125;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_down, 1'b0, 1'b0);
+      wait (prov_ingress.stopped);
+      repeat (64) @(posedge clk);
+      check_error(receiving[0] && received_count[0] == 0, "cut-through frame not under way at the stop");
+      @(negedge clk);
+      prov_rx_down = 1'b1;
+      down_cycle = cycle;
+      remaining  = (frame_length + 3) / 4 - received_words[0];
+      for (int c = 0; c < 4000 && received_count[0] == 0; c++)
+        @(posedge clk);
+      end_cycle = transfer_end_cycle[1][last_accept_slot[1][0]];
+      check_error(received_count[0] == 1 && !received_good[0][0] && received_aborted[0][0],
+                  "no aborted end word at the sink");
+      check_error(end_cycle >= down_cycle && end_cycle - down_cycle <= DOWN_END_CYCLES,
+                  $sformatf("end word %0d cycles after rx_down, over %0d", end_cycle - down_cycle, DOWN_END_CYCLES));
+      $display("  end word %0d cycles after rx_down with %0d words owed (bound %0d)", end_cycle - down_cycle,
+               remaining, DOWN_END_CYCLES);
+      repeat (8) @(posedge clk);
+      check_error(!transfer_busy[1][0] && !transfer_busy[1][1] && sink_request[1] == '0, "transfer slot not freed");
+      check_error(open_frames(1) == 1, "descriptor of the open frame not held for its status");
+      build(port_config[5].port_mac, PROV_ROUTER, SERVER, ext_addr[1], 8'd17, 16'd53, 16'd42021, 18);
+      send_paced(PEER_LANE, good_status(frame_length), 24);
+      expect_forward(b_peer, 1'b0, 1'b1);
+      for (int c = 0; c < 2000 && received_count[0] < 2; c++)
+        @(posedge clk);
+      check_error(received_count[0] == 2, "frame from port 5 did not leave while port 4 was down");
+      repeat (100) @(posedge clk);
+      @(negedge clk);
+      prov_rx_down = 1'b0;
+      prov_ingress.close_aborted = 1'b1;
+      finish_test();
+      check_error(prov_delta(ev_cut_bad()) == 1, "cut-through bad count");
+      check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
+      check_error(prov_delta(ev_forwarded()) == 0, "forwarded count of port 4");
+      check_error(peer_delta(ev_forwarded()) == 1, "forwarded count of port 5");
+      verdict("cut_through_port_down");
+    end
 
     // Every word of the frame is written but its end word is not when the port goes down, so
     // the slot has nothing left to read and waits only for the status.
-    start_test("port_down_at_frame_end");
-    snapshot();
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
-    prov_ingress.stop_word = (frame_length + 4 + 3) / 4;
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    expect_forward(b_down, 1'b0, 1'b0);
-    wait (prov_ingress.stopped);
-    repeat (64) @(posedge clk);
-    check_error(receiving[0] && received_count[0] == 0 && received_words[0] == (frame_length + 3) / 4,
-                "slot not waiting for the status after the last data word");
-    @(negedge clk);
-    prov_rx_down = 1'b1;
-    down_cycle = cycle;
-    for (int c = 0; c < 4000 && received_count[0] == 0; c++)
-      @(posedge clk);
-    check_error(received_count[0] == 1 && !received_good[0][0] && cycle - down_cycle <= 16,
-                $sformatf("no bad end word within 16 cycles of rx_down (%0d)", cycle - down_cycle));
-    $display("  end word %0d cycles after rx_down", cycle - down_cycle);
-    repeat (100) @(posedge clk);
-    @(negedge clk);
-    prov_rx_down = 1'b0;
-    prov_ingress.close_aborted = 1'b1;
-    finish_test();
-    check_error(prov_delta(ev_cut_bad()) == 1 && prov_delta(ev_drop_aborted()) == 1, "aborted counts");
-    verdict("port_down_at_frame_end");
+    if (selected("port_down_at_frame_end")) begin
+      start_test("port_down_at_frame_end");
+      snapshot();
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+      prov_ingress.stop_word = (frame_length + 4 + 3) / 4;
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      expect_forward(b_down, 1'b0, 1'b0);
+      wait (prov_ingress.stopped);
+      repeat (64) @(posedge clk);
+      check_error(receiving[0] && received_count[0] == 0 && received_words[0] == (frame_length + 3) / 4,
+                  "slot not waiting for the status after the last data word");
+      @(negedge clk);
+      prov_rx_down = 1'b1;
+      down_cycle = cycle;
+      for (int c = 0; c < 4000 && received_count[0] == 0; c++)
+        @(posedge clk);
+      check_error(received_count[0] == 1 && !received_good[0][0] && received_aborted[0][0] &&
+                  cycle - down_cycle <= 16,
+                  $sformatf("no bad end word within 16 cycles of rx_down (%0d)", cycle - down_cycle));
+      $display("  end word %0d cycles after rx_down", cycle - down_cycle);
+      repeat (100) @(posedge clk);
+      @(negedge clk);
+      prov_rx_down = 1'b0;
+      prov_ingress.close_aborted = 1'b1;
+      finish_test();
+      check_error(prov_delta(ev_cut_bad()) == 1 && prov_delta(ev_drop_aborted()) == 1, "aborted counts");
+      verdict("port_down_at_frame_end");
+    end
 
     // A long frame whose lookup resolves only after its port went down must wait for its
     // aborted status and never start.
-    start_test("port_down_before_hit");
-    snapshot();
-    @(negedge clk);
-    lookup_stall = 1'b1;
-    prov_ingress.stop_word = 40;
-    build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
-    send_paced(PROV_LANE, good_status(frame_length), 24);
-    wait (prov_ingress.stopped);
-    @(negedge clk);
-    prov_rx_down = 1'b1;
-    repeat (20) @(negedge clk);
-    lookup_stall = 1'b0;
-    repeat (400) @(posedge clk);
-    check_error(received_count[0] == 0 && !receiving[0] && prov_request == '0,
-                "frame of a downed port started after its hit");
-    @(negedge clk);
-    prov_rx_down = 1'b0;
-    prov_ingress.close_aborted = 1'b1;
-    finish_test();
-    check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
-    check_error(prov_delta(ev_cut_bad()) == 0, "cut-through bad count");
-    check_error(prov_delta(ev_lookup_hit()) == 1, "lookup hit count");
-    verdict("port_down_before_hit");
+    if (selected("port_down_before_hit")) begin
+      start_test("port_down_before_hit");
+      snapshot();
+      @(negedge clk);
+      lookup_stall = 1'b1;
+      prov_ingress.stop_word = 40;
+      build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+      send_paced(PROV_LANE, good_status(frame_length), 24);
+      wait (prov_ingress.stopped);
+      @(negedge clk);
+      prov_rx_down = 1'b1;
+      repeat (20) @(negedge clk);
+      lookup_stall = 1'b0;
+      repeat (400) @(posedge clk);
+      check_error(received_count[0] == 0 && !receiving[0] && sink_request[1] == '0,
+                  "frame of a downed port started after its hit");
+      @(negedge clk);
+      prov_rx_down = 1'b0;
+      prov_ingress.close_aborted = 1'b1;
+      finish_test();
+      check_error(prov_delta(ev_drop_aborted()) == 1, "aborted count");
+      check_error(prov_delta(ev_cut_bad()) == 0, "cut-through bad count");
+      check_error(prov_delta(ev_lookup_hit()) == 1, "lookup hit count");
+      verdict("port_down_before_hit");
+    end
+
+    // several inserts of one lane wait at the engine together
+    if (selected("inserts_in_flight")) begin
+      start_test("inserts_in_flight");
+      snapshot();
+      insert_hold = 1'b1;
+      before_inserts = inserts_seen;
+      before_answers = inserts_answered;
+      for (int m = 0; m < 4; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8100 + m), 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+      end
+      repeat (600) @(posedge clk);
+      check_error(inserts_seen - before_inserts == 4 && inserts_answered == before_answers,
+                  $sformatf("%0d inserts in flight, 4 expected", inserts_seen - before_inserts));
+      insert_hold = 1'b0;
+      wait_idle();
+      for (int m = 0; m < 4; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8100 + m), 16'd53, 18);
+        expect_forward(find_internal(HOST_B, 16'(8100 + m), PROTO_UDP), 1'b1, 1'b1);
+      end
+      finish_test();
+      check_error(sub_delta(ev_insert_sent()) == 4 && sub_delta(ev_forwarded()) == 4, "insert or forwarded count");
+      verdict("inserts_in_flight");
+    end
+
+    // A miss sends its insert only once its status is good, and a bad frame sends none. Both
+    // frames are long enough that their lookups return well before their statuses.
+    if (selected("insert_after_good_status")) begin
+      start_test("insert_after_good_status");
+      snapshot();
+      log_start = insert_log_count;
+      lookup_start = lookup_log_count;
+      e = sub_ingress.queue_write % 64;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8200, 16'd53, 600);
+      send(SUB_LANE, good_status(frame_length), 3);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8201, 16'd53, 600);
+      send(SUB_LANE, fcs_status(frame_length), 3);
+      wait_idle();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8200, 16'd53, 600);
+      expect_forward(find_internal(HOST_B, 16'd8200, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(lookups_of(16'd8200, lookup_start) >= 1 &&
+                  lookup_log_cycle[lookup_start] + 100 < sub_ingress.frame_status_take_cycle[e],
+                  "lookup did not return well before the status");
+      check_error(inserts_of(16'd8200, log_start) == 1 &&
+                  insert_cycle_of(16'd8200, log_start) >= sub_ingress.frame_status_take_cycle[e],
+                  $sformatf("insert at cycle %0d, status taken at %0d", insert_cycle_of(16'd8200, log_start),
+                            sub_ingress.frame_status_take_cycle[e]));
+      check_error(inserts_of(16'd8201, log_start) == 0 && find_internal(HOST_B, 16'd8201, PROTO_UDP) < 0,
+                  "bad frame created an insert");
+      check_error(sub_delta(ev_drop_fcs()) == 1 && sub_delta(ev_insert_sent()) == 1, "FCS drop or insert count");
+      $display("  lookup at cycle %0d, status taken at %0d, insert at %0d", lookup_log_cycle[lookup_start],
+               sub_ingress.frame_status_take_cycle[e], insert_cycle_of(16'd8200, log_start));
+      verdict("insert_after_good_status");
+    end
+
+    // F2 of one new flow misses while F1 waits for its insert, parks behind it and looks up
+    // again on release, which now hits, so the flow makes one insert.
+    if (selected("follower_missed_same_key")) begin
+      start_test("follower_missed_same_key");
+      snapshot();
+      log_start = insert_log_count;
+      lookup_start = lookup_log_count;
+      insert_latency = 80;
+      build_marked(16'd8300, 16'hA000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      build_marked(16'd8300, 16'hB000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      wait_idle();
+      insert_latency = 20;
+      build_marked(16'd8300, 16'hA000, 40);
+      expect_forward(find_internal(HOST_B, 16'd8300, PROTO_UDP), 1'b1, 1'b1);
+      build_marked(16'd8300, 16'hB000, 40);
+      expect_forward(find_internal(HOST_B, 16'd8300, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(received_count[4] == 2 && received_data[4][0][42] == 8'hA0 && received_data[4][1][42] == 8'hB0,
+                  "frames of the flow left out of order");
+      check_error(lookups_of(16'd8300, lookup_start) == 3,
+                  $sformatf("%0d lookups, 3 expected", lookups_of(16'd8300, lookup_start)));
+      check_error(inserts_of(16'd8300, log_start) == 1,
+                  $sformatf("%0d inserts, 1 expected", inserts_of(16'd8300, log_start)));
+      verdict("follower_missed_same_key");
+    end
+
+    // F1 misses and waits for its insert, the binding appears from elsewhere, and F2 of the
+    // same key hits but must still park behind F1.
+    if (selected("follower_hit_same_key")) begin
+      start_test("follower_hit_same_key");
+      snapshot();
+      log_start = insert_log_count;
+      insert_hold = 1'b1;
+      build_marked(16'd8301, 16'hA000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      for (int c = 0; c < 2000 && inserts_of(16'd8301, log_start) == 0; c++)
+        @(posedge clk);
+      check_error(inserts_of(16'd8301, log_start) == 1, "F1 sent no insert");
+      b_extra = add_binding(HOST_B, 16'd8301, PROTO_UDP, 2'd0, 16'd43001, 2'd0);
+      build_marked(16'd8301, 16'hB000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      repeat (400) @(posedge clk);
+      check_error(received_count[4] == 0, "F2 left before F1");
+      insert_hold = 1'b0;
+      build_marked(16'd8301, 16'hA000, 40);
+      expect_forward(b_extra, 1'b1, 1'b1);
+      build_marked(16'd8301, 16'hB000, 40);
+      expect_forward(b_extra, 1'b1, 1'b1);
+      finish_test();
+      check_error(received_count[4] == 2 && received_data[4][0][42] == 8'hA0 && received_data[4][1][42] == 8'hB0,
+                  "frames of the flow left out of order");
+      check_error(sub_delta(ev_lookup_hit()) >= 1, "F2 did not hit");
+      verdict("follower_hit_same_key");
+    end
+
+    // Ports 0x2041 and 0x4120 give one flow tag (the tag folds the key bytes with XOR), so F2
+    // parks behind F1. On release it must look up its own key, miss again and insert it.
+    if (selected("follower_missed_other_key")) begin
+      start_test("follower_missed_other_key");
+      snapshot();
+      log_start = insert_log_count;
+      lookup_start = lookup_log_count;
+      insert_latency = 80;
+      build_marked(16'h2041, 16'hA000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      build_marked(16'h4120, 16'hB000, 40);
+      send(SUB_LANE, good_status(frame_length), 2);
+      wait_idle();
+      insert_latency = 20;
+      build_marked(16'h2041, 16'hA000, 40);
+      expect_forward(find_internal(HOST_B, 16'h2041, PROTO_UDP), 1'b1, 1'b1);
+      build_marked(16'h4120, 16'hB000, 40);
+      expect_forward(find_internal(HOST_B, 16'h4120, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(received_count[4] == 2 && received_data[4][0][42] == 8'hA0 && received_data[4][1][42] == 8'hB0,
+                  "F2 passed F1");
+      check_error(lookups_of(16'h4120, lookup_start) == 2,
+                  $sformatf("F2 made %0d lookups, 2 expected", lookups_of(16'h4120, lookup_start)));
+      check_error(inserts_of(16'h2041, log_start) == 1 && inserts_of(16'h4120, log_start) == 1, "insert per key");
+      verdict("follower_missed_other_key");
+    end
+
+    // Parked and host frames hold at most 12 descriptors, host frames at most four, and the
+    // other four stay free for established traffic.
+    if (selected("descriptor_limit")) begin
+      start_test("descriptor_limit");
+      snapshot();
+      before_inserts = inserts_seen;
+      sink_gate[HOST_SINK] = 1'b0;
+      insert_hold = 1'b1;
+      option_fragment = 16'h2000;
+      for (int m = 0; m < 5; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8400 + m), 16'd53, 20);
+        send(SUB_LANE, good_status(frame_length), 2);
+        if (m < 4)
+          expect_host(SUB_LANE, EXC_FRAGMENT);
+      end
+      default_options();
+      for (int m = 0; m < 9; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8410 + m), 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+      end
+      repeat (1200) @(posedge clk);
+      check_error(inserts_seen - before_inserts == 8,
+                  $sformatf("%0d inserts, 8 expected", inserts_seen - before_inserts));
+      for (int m = 0; m < 4; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+        expect_forward(b_udp, 1'b1, 1'b1);
+      end
+      repeat (600) @(posedge clk);
+      check_error(received_count[4] == 4, "established frames waited behind the held descriptors");
+      sink_gate[HOST_SINK] = 1'b1;
+      insert_hold = 1'b0;
+      wait_idle();
+      for (int m = 0; m < 8; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8410 + m), 16'd53, 18);
+        expect_forward(find_internal(HOST_B, 16'(8410 + m), PROTO_UDP), 1'b1, 1'b1);
+      end
+      finish_test();
+      check_error(find_internal(HOST_B, 16'd8418, PROTO_UDP) < 0, "ninth miss was inserted");
+      check_error(sub_delta(ev_to_host()) == 4 && sub_delta(ev_forwarded()) == 12, "host or forwarded count");
+      check_error(sub_delta(ev_park_full()) == 2, $sformatf("%0d frames dropped for the limit, 2 expected",
+                                                          sub_delta(ev_park_full())));
+      verdict("descriptor_limit");
+    end
+
+    // A 129-byte frame waits for the any-length slot while a 128-byte frame passes in the short slot.
+    if (selected("short_slot_limit")) begin
+      start_test("short_slot_limit");
+      snapshot();
+      option_fragment = 16'h2000;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1476);
+      send(SUB_LANE, good_status(frame_length), 1);
+      expect_host(SUB_LANE, EXC_FRAGMENT);
+      default_options();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 87);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 86);
+      send(SUB_LANE, good_status(frame_length), 2);
+      expect_forward(b_flow_q, 1'b1, 1'b1);
+      finish_test();
+      check_error(received_count[8] == 1 && received_count[5] == 1 && last_accept_slot[0][5] == 1'b1 &&
+                  first_accept_cycle[0][5] < received_end_cycle[8][0], "128-byte frame did not pass in the short slot");
+      check_error(received_count[4] == 1 && last_accept_slot[0][4] == 1'b0 &&
+                  first_accept_cycle[0][4] >= received_end_cycle[8][0] - 1, "129-byte frame did not wait for slot 0");
+      verdict("short_slot_limit");
+    end
+
+    // Short frames at line rate behind a long frame in slot 0 each wait for at most one short
+    // transfer (34 words at every second cycle) plus 16 cycles.
+    if (selected("short_frame_wait")) begin
+      start_test("short_frame_wait");
+      snapshot();
+      option_fragment = 16'h2000;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 1476);
+      send(SUB_LANE, good_status(frame_length), 1);
+      expect_host(SUB_LANE, EXC_FRAGMENT);
+      default_options();
+      for (int m = 0; m < 6; m++) begin
+        short_entry[m] = sub_ingress.queue_write % 64;
+        if (m % 2 == 0) begin
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 86);
+          send_paced(SUB_LANE, good_status(frame_length), 24);
+          expect_forward(b_udp, 1'b1, 1'b1);
+        end else begin
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 86);
+          send_paced(SUB_LANE, good_status(frame_length), 24);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+        end
+      end
+      finish_test();
+      for (int m = 0; m < 6; m++) begin
+        longint wait_cycles;
+        wait_cycles = received_first_cycle[m % 2 == 0 ? 4 : 5][m / 2] - sub_ingress.frame_status_take_cycle[short_entry[m]];
+        check_error(wait_cycles <= 2 * SHORT_WORDS + 16, $sformatf("short frame %0d waited %0d cycles", m, wait_cycles));
+      end
+      check_error(received_count[4] == 3 && received_count[5] == 3 &&
+                  received_end_cycle[5][2] < received_end_cycle[8][0], "short frames did not pass the long frame");
+      verdict("short_frame_wait");
+    end
+
+    // A for busy sink 5 holds no slot, so a long frame and R for idle sinks both move while it waits.
+    if (selected("busy_sink_holds_no_slot")) begin
+      start_test("busy_sink_holds_no_slot");
+      snapshot();
+      fork
+        begin
+          hold_sink(5, 300, 3);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          build_marked(16'd6001, 16'hA000, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_q, 1'b1, 1'b1);
+          // L1 waits for its status and then fills slot 0 while R arrives.
+          option_fragment = 16'h2000;
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 600);
+          send(SUB_LANE, good_status(frame_length), 1);
+          expect_host(SUB_LANE, EXC_FRAGMENT);
+          default_options();
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6002, 16'd53, 40);
+          send(SUB_LANE, good_status(frame_length), 2);
+          expect_forward(b_flow_r, 1'b1, 1'b1);
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd6, 16'd5001, 16'd443, 600);
+          send(SUB_LANE, good_status(frame_length), 1);
+          expect_forward(b_tcp, 1'b1, 1'b1);
+        end
+      join
+      expect_held_frame(5, 300);
+      finish_test();
+      check_error(received_count[8] == 1 && received_count[4] == 1 && received_end_cycle[4][0] < hold_end,
+                  "long frames waited behind A");
+      check_error(received_count[6] == 1 && received_end_cycle[6][0] < received_end_cycle[8][0],
+                  "R did not pass L1 in the short slot while A waited");
+      check_error(first_accept_cycle[0][5] > hold_end, "A took a slot before sink 5 was free");
+      verdict("busy_sink_holds_no_slot");
+    end
+
+    // X, a full-size frame for busy sink 5, holds the in-order reclaim while minimum frames
+    // for idle sink 4 fill the buffer. X must be dropped once the free space falls below one
+    // full-size frame (382 words), and no frame for sink 4 may be lost.
+    if (selected("oldest_head_drop")) begin
+      start_test("oldest_head_drop");
+      snapshot();
+      first_drop_cycle = -1;
+      fork
+        begin
+          hold_sink(5, 380, 6);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, 1476);
+          send(SUB_LANE, good_status(frame_length), 1);
+          for (int m = 0; m < 48; m++) begin
+            build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+            send(SUB_LANE, good_status(frame_length), 1);
+            expect_forward(b_udp, 1'b1, 1'b1);
+          end
+        end
+      join
+      expect_held_frame(5, 380);
+      finish_test();
+      check_error(first_drop_cycle >= 0 && first_drop_cycle < hold_end, "X was not dropped while sink 5 was busy");
+      check_error(first_drop_used > INGRESS_WORDS - 382 - 24,
+                  $sformatf("X dropped with %0d words in use, before the free space fell below 382", first_drop_used));
+      check_error(sub_ingress.discarded == 0 && received_count[4] == 48, "frames for the idle sink were lost");
+      check_error(sub_delta(ev_no_room()) == 1, $sformatf("%0d head drops counted, 1 expected", sub_delta(ev_no_room())));
+      $display("  X dropped at cycle %0d with %0d words in use, sink 5 free at cycle %0d", first_drop_cycle,
+               first_drop_used, hold_end);
+      verdict("oldest_head_drop");
+    end
+
+    // X, the first frame of a new flow, misses and then fails its FCS while the insert port is
+    // busy. New flows follow at once and take descriptors. Only their inserts may be sent, and
+    // each must come back to its own frame.
+    if (selected("bad_first_frame_descriptor")) begin
+      start_test("bad_first_frame_descriptor");
+      snapshot();
+      log_start = insert_log_count;
+      insert_block = 1'b1;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8500, 16'd53, 400);
+      send(SUB_LANE, fcs_status(frame_length), 2);
+      for (int m = 1; m < 6; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8500 + m), 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+      end
+      repeat (800) @(posedge clk);
+      insert_hold = 1'b1;
+      insert_block = 1'b0;
+      // More new flows arrive while the answers are held, up to the park limit of 12, so freed
+      // descriptors are taken again.
+      for (int m = 6; m < 13; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8500 + m), 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+      end
+      repeat (400) @(posedge clk);
+      insert_hold = 1'b0;
+      wait_idle();
+      for (int m = 1; m < 13; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8500 + m), 16'd53, 18);
+        expect_forward(find_internal(HOST_B, 16'(8500 + m), PROTO_UDP), 1'b1, 1'b1);
+      end
+      finish_test();
+      check_error(inserts_of(16'd8500, log_start) == 0 && find_internal(HOST_B, 16'd8500, PROTO_UDP) < 0,
+                  "the bad frame sent an insert");
+      check_error(insert_log_count - log_start == 12, $sformatf("%0d inserts, 12 expected", insert_log_count - log_start));
+      check_error(sub_delta(ev_drop_fcs()) == 1 && sub_delta(ev_forwarded()) == 12, "FCS drop or forwarded count");
+      verdict("bad_first_frame_descriptor");
+    end
+
+    // Port 4 goes down in the middle of a cut-through frame to port 0, while G, a complete frame
+    // of port 4, waits for busy sink 1. The cut-through frame ends aborted at once, port 0 then
+    // takes a frame from port 5, G leaves whole during the outage, and port 4 asks for nothing else.
+    if (selected("port_down_frees_sink")) begin
+      start_test("port_down_frees_sink");
+      snapshot();
+      fork
+        begin
+          hold_sink(1, 200, 2);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd6, 16'd443, 16'd42001, 6);
+          send(PROV_LANE, good_status(frame_length), 2);
+          expect_forward(b_in_tcp, 1'b0, 1'b1);
+          prov_ingress.stop_word = 100;
+          build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42020, 1476);
+          send_paced(PROV_LANE, good_status(frame_length), 24);
+          expect_forward(b_down, 1'b0, 1'b0);
+          wait (prov_ingress.stopped);
+          repeat (64) @(posedge clk);
+          check_error(receiving[0] && received_count[0] == 0, "cut-through frame not under way at the stop");
+          @(negedge clk);
+          prov_rx_down = 1'b1;
+          down_cycle = cycle;
+          build(port_config[5].port_mac, PROV_ROUTER, SERVER, ext_addr[1], 8'd17, 16'd53, 16'd42021, 18);
+          send_paced(PEER_LANE, good_status(frame_length), 24);
+          expect_forward(b_peer, 1'b0, 1'b1);
+          stray_requests = 0;
+          for (int c = 0; c < 700; c++) begin
+            @(negedge clk);
+            if ((sink_request[1] & ~9'b000000010) != '0)
+              stray_requests++;
+          end
+          @(negedge clk);
+          prov_rx_down = 1'b0;
+          prov_ingress.close_aborted = 1'b1;
+        end
+      join
+      expect_held_frame(1, 200);
+      finish_test();
+      end_cycle = transfer_end_cycle[1][last_accept_slot[1][0]];
+      check_error(received_count[0] == 2 && received_aborted[0][0] && !received_good[0][0],
+                  "no aborted end word at sink 0, or no frame from port 5 after it");
+      check_error(received_end_cycle[0][0] - down_cycle <= DOWN_END_CYCLES + 1,
+                  $sformatf("aborted end word at the sink %0d cycles after rx_down", received_end_cycle[0][0] - down_cycle));
+      check_error(received_count[1] == 2 && received_first_cycle[1][1] > hold_end &&
+                  received_first_cycle[1][1] < down_cycle + 700 && received_complete[1][1] &&
+                  received_end_cycle[1][1] - received_first_cycle[1][1] <= 24, "G did not leave whole during the outage");
+      check_error(stray_requests == 0, $sformatf("port 4 asked for other sinks in %0d cycles while down", stray_requests));
+      check_error(prov_delta(ev_cut_bad()) == 1 && prov_delta(ev_drop_aborted()) == 1 && prov_delta(ev_forwarded()) == 1,
+                  "port 4 counts");
+      verdict("port_down_frees_sink");
+    end
+
+    // Meeting 1. H needs slot 0 while L, a store-and-forward frame to the host, is leaving in it.
+    // H arrives one cycle later on each pass, so that its head is appended before, in and after
+    // the cycle that L's slot is released.
+    if (selected("meet_slot_release_and_head")) begin
+      start_test("meet_slot_release_and_head");
+      snapshot();
+      met = 1'b0;
+      for (int pass = 0; pass < 24; pass++) begin
+        longint l_end, h_ready, h_accept;
+        lookup_start = lookup_log_count;
+        option_fragment = 16'h2000;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6000, 16'd53, 100);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_host(SUB_LANE, EXC_FRAGMENT);
+        default_options();
+        sub_ingress.next_delay = pass;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 300);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_forward(b_udp, 1'b1, 1'b1);
+        wait_idle();
+        l_end    = received_end_cycle[HOST_SINK][received_count[HOST_SINK] - 1] - 1;
+        h_ready  = lookup_log_cycle[lookup_log_count - 1] + longint'(LOOKUP_LATENCY) + 1;
+        h_accept = last_accept_cycle[0][4];
+        $display("  pass %0d: head ready %0d cycles after the end word of L, accepted %0d cycles after", pass,
+                 h_ready - l_end, h_accept - l_end);
+        check_error(last_accept_slot[0][4] == 1'b0 && h_accept >= l_end - 1 &&
+                    h_accept <= (h_ready > l_end ? h_ready : l_end) + 10, $sformatf("pass %0d: head not taken in time", pass));
+        if (h_ready - l_end >= -4 && h_ready - l_end <= 0)
+          met = 1'b1;
+      end
+      finish_test();
+      check_error(met, "no pass appended the head near the release");
+      verdict("meet_slot_release_and_head");
+    end
+
+    // Meeting 2. Sinks 4 and 5 offer to lane 0 in one cycle. Two long frames both need slot 0,
+    // so one is accepted and the other declined and sent later. A long and a short frame, or
+    // two short frames, are both accepted into different slots.
+    if (selected("meet_two_offers")) begin
+      start_test("meet_two_offers");
+      snapshot();
+      for (int pass = 0; pass < 3; pass++) begin
+        int grants_start, declines_start;
+        sink_gate[4] = 1'b0;
+        sink_gate[5] = 1'b0;
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, pass == 2 ? 40 : 300);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_forward(b_udp, 1'b1, 1'b1);
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd6001, 16'd53, pass == 0 ? 300 : 40);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_forward(b_flow_q, 1'b1, 1'b1);
+        wait_pick(4);
+        wait_pick(5);
+        repeat (400) @(negedge clk);
+        grants_start   = grants_taken[0][4] + grants_taken[0][5];
+        declines_start = declines[0][4] + declines[0][5];
+        sink_gate[4] = 1'b1;
+        sink_gate[5] = 1'b1;
+        repeat (3) @(negedge clk);
+        check_error(last_offer_cycle[4] == last_offer_cycle[5], "offers not in one cycle");
+        if (pass == 0)
+          check_error(grants_taken[0][4] + grants_taken[0][5] - grants_start == 1 &&
+                      declines[0][4] + declines[0][5] - declines_start == 1,
+                      "two long frames: not exactly one accepted");
+        else
+          check_error(grants_taken[0][4] + grants_taken[0][5] - grants_start == 2 &&
+                      last_accept_slot[0][4] != last_accept_slot[0][5],
+                      $sformatf("pass %0d: both offers not accepted into different slots", pass));
+        wait_idle();
+      end
+      finish_test();
+      check_error(received_count[4] == 3 && received_count[5] == 3, "frames lost");
+      verdict("meet_two_offers");
+    end
+
+    // An offer that echoes another descriptor than the head is declined, and the frame leaves
+    // on a later offer.
+    if (selected("stale_offer_declined")) begin
+      start_test("stale_offer_declined");
+      snapshot();
+      sink_gate[4] = 1'b0;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 40);
+      send(SUB_LANE, good_status(frame_length), 1);
+      expect_forward(b_udp, 1'b1, 1'b1);
+      wait_pick(4);
+      repeat (100) @(negedge clk);
+      declines_before = declines[0][4];
+      sink_stale[4] = 1'b1;
+      sink_gate[4]  = 1'b1;
+      finish_test();
+      check_error(declines[0][4] - declines_before == 1 && grants_taken[0][4] >= 1, "stale offer not declined");
+      verdict("stale_offer_declined");
+    end
+
+    // Meeting 3. F2 of one new flow is parsed while F1 waits for its insert. The insert answer
+    // comes one cycle later on each pass, so that F1 is released before, in and after the
+    // cycle F2 parks behind it.
+    if (selected("meet_park_and_release")) begin
+      start_test("meet_park_and_release");
+      snapshot();
+      met = 1'b0;
+      for (int pass = 0; pass < 48; pass++) begin
+        logic [15:0] port;
+        longint      answer, park;
+        port = 16'(8600 + pass);
+        log_start = insert_log_count;
+        lookup_start = lookup_log_count;
+        base = received_count[4];
+        insert_latency = pass;
+        build_marked(port, 16'hA000, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+        build_marked(port, 16'hB000, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+        wait_idle();
+        build_marked(port, 16'hA000, 18);
+        expect_forward(find_internal(HOST_B, port, PROTO_UDP), 1'b1, 1'b1);
+        build_marked(port, 16'hB000, 18);
+        expect_forward(find_internal(HOST_B, port, PROTO_UDP), 1'b1, 1'b1);
+        answer = insert_answer_cycle;
+        park   = lookup_log_cycle[lookup_start + 1];
+        // F2 inserts too when F1 has entered its list before F2 is parsed, and then gets the same binding.
+        check_error(inserts_of(port, log_start) >= 1 && inserts_of(port, log_start) <= 2,
+                    $sformatf("pass %0d: %0d inserts", pass, inserts_of(port, log_start)));
+        check_error(received_count[4] == base + 2 && received_data[4][base][42] == 8'hA0 &&
+                    received_data[4][base + 1][42] == 8'hB0, $sformatf("pass %0d: order", pass));
+        if (answer - park >= -1 && answer - park <= 1)
+          met = 1'b1;
+        if (pass % 8 == 0 || (answer - park >= -2 && answer - park <= 2))
+          $display("  pass %0d: insert answer %0d cycles after the lookup of F2", pass, answer - park);
+        if (received_count[4] >= FRAMES - 2) begin
+          match_sinks();
+          for (int k = 0; k < NUM_SINKS; k++) begin
+            expected_count[k] = 0;
+            received_count[k] = 0;
+          end
+        end
+      end
+      insert_latency = 20;
+      finish_test();
+      check_error(met, "no pass answered the insert in the cycle of the lookup of F2");
+      verdict("meet_park_and_release");
+    end
+
+    // Meeting 5. Sink 2 holds its offer for a cut-through frame of lane 4 and makes it one cycle
+    // later on each pass, around the cycle its status is taken. An offer up to the cycle of the
+    // status starts the frame in cut-through, and the status decides its end word. After that a
+    // bad frame is already dropped and the offer declined.
+    if (selected("meet_status_and_accept")) begin
+      start_test("meet_status_and_accept");
+      snapshot();
+      met = 1'b0;
+      for (int pass = 0; pass < 14; pass++) begin
+        logic          bad_pass;
+        int            offset;
+        longint        status_cycle, take, offer;
+        int            grants_before, base_fcs, base_cut;
+        frame_status_t closing;
+        bad_pass = pass % 2 == 0;
+        offset   = pass / 2 - 2;
+        sink_gate[2] = 1'b0;
+        e = prov_ingress.queue_write % 64;
+        grants_before = grants_taken[1][2];
+        base_fcs = prov_count[event_index(ev_drop_fcs())];
+        base_cut = prov_count[event_index(ev_cut_bad())];
+        build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42004, 600);
+        closing = bad_pass ? fcs_status(frame_length) : good_status(frame_length);
+        send(PROV_LANE, closing, 1);
+        wait_pick(2);
+        wait (prov_ingress.queue_read > prov_ingress.queue_write - 1);
+        @(negedge clk);
+        status_cycle = prov_ingress.frame_status_cycle[e];
+        while (cycle < status_cycle + longint'(offset) - 1)
+          @(negedge clk);
+        sink_gate[2] = 1'b1;
+        repeat (3) @(negedge clk);
+        offer = last_offer_cycle[2];
+        wait_idle();
+        take = prov_ingress.frame_status_take_cycle[e];
+        if (grants_taken[1][2] > grants_before)
+          expect_forward(b_in_long, 1'b0, !bad_pass);
+        if (offer == take)
+          met = 1'b1;
+        $display("  pass %0d: %s status taken at offer %0d, %s", pass, bad_pass ? "bad" : "good", take - offer,
+                 grants_taken[1][2] > grants_before ? "started" : "not started");
+        if (!bad_pass)
+          check_error(grants_taken[1][2] == grants_before + 1, $sformatf("pass %0d: good frame not started", pass));
+        else if (offer <= take)
+          check_error(grants_taken[1][2] == grants_before + 1 &&
+                      prov_count[event_index(ev_cut_bad())] == base_cut + 1,
+                      $sformatf("pass %0d: offer up to the status cycle did not start a cut-through frame", pass));
+        else
+          check_error(grants_taken[1][2] == grants_before &&
+                      prov_count[event_index(ev_drop_fcs())] == base_fcs + 1,
+                      $sformatf("pass %0d: bad frame started after its status", pass));
+        if (offer == take && grants_taken[1][2] > grants_before)
+          check_error(!received_complete[2][received_count[2] - 1],
+                      $sformatf("pass %0d: frame accepted with its status not started in cut-through", pass));
+      end
+      finish_test();
+      check_error(met, "no pass made the offer in the cycle of the status");
+      verdict("meet_status_and_accept");
+    end
+
+    // Meeting 6. Port 4 goes down around the cycle its cut-through frame is offered sink 2. If
+    // the frame starts, an aborted end word follows at once. Otherwise it never starts.
+    if (selected("meet_isolation_and_start")) begin
+      start_test("meet_isolation_and_start");
+      snapshot();
+      for (int pass = 0; pass < 6; pass++) begin
+        int     offset, grants_before;
+        longint gate_cycle;
+        offset = pass - 2;
+        sink_gate[2] = 1'b0;
+        grants_before = grants_taken[1][2];
+        prov_ingress.stop_word = 100;
+        build(port_config[4].port_mac, PROV_ROUTER, SERVER, ext_addr[0], 8'd17, 16'd53, 16'd42004, 1000);
+        send(PROV_LANE, good_status(frame_length), 1);
+        wait (prov_ingress.stopped);
+        wait_pick(2);
+        @(negedge clk);
+        gate_cycle = cycle + 3;
+        for (int c = 0; c < 10; c++) begin
+          if (cycle == gate_cycle)
+            sink_gate[2] = 1'b1;
+          if (cycle == gate_cycle + 1 + longint'(offset)) begin
+            prov_rx_down = 1'b1;
+            down_cycle = cycle;
+          end
+          @(negedge clk);
+        end
+        repeat (60) @(negedge clk);
+        if (grants_taken[1][2] > grants_before) begin
+          end_cycle = transfer_end_cycle[1][last_accept_slot[1][2]];
+          check_error(received_count[2] > 0 && received_aborted[2][received_count[2] - 1] &&
+                      end_cycle - down_cycle <= DOWN_END_CYCLES,
+                      $sformatf("pass %0d: no aborted end word within %0d cycles", pass, DOWN_END_CYCLES));
+          expect_forward(b_in_long, 1'b0, 1'b0);
+        end
+        check_error(sink_state[2] == SINK_IDLE, $sformatf("pass %0d: sink 2 still held", pass));
+        $display("  pass %0d: port down %0d cycles after the offer, %s", pass, offset,
+                 grants_taken[1][2] > grants_before ? "started and aborted" : "not started");
+        prov_rx_down = 1'b0;
+        prov_ingress.close_aborted = 1'b1;
+        wait_idle();
+      end
+      finish_test();
+      check_error(prov_delta(ev_drop_aborted()) == 6 && prov_delta(ev_forwarded()) == 0, "aborted count");
+      verdict("meet_isolation_and_start");
+    end
+
+    // Meeting 4. P parks and its insert waits at the engine while buffer pressure builds behind
+    // it and port 0 goes down. Nothing may drop P, its descriptor stays named until the answer,
+    // and it then leaves with its binding.
+    if (selected("meet_insert_answer_kept")) begin
+      start_test("meet_insert_answer_kept");
+      snapshot();
+      log_start = insert_log_count;
+      insert_hold = 1'b1;
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8800, 16'd53, 18);
+      send(SUB_LANE, good_status(frame_length), 2);
+      for (int c = 0; c < 2000 && inserts_of(16'd8800, log_start) == 0; c++)
+        @(posedge clk);
+      for (int m = 0; m < 45; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_A, SERVER, 8'd17, 16'd5000, 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 1);
+        expect_forward(b_udp, 1'b1, 1'b1);
+      end
+      while (!sub_ingress.idle())
+        @(negedge clk);
+      repeat (100) @(negedge clk);
+      pressure_used = int'(11'(sub_ingress.write_pointer - sub_ingress.read_pointer));
+      sub_rx_down = 1'b1;
+      repeat (60) @(negedge clk);
+      sub_rx_down = 1'b0;
+      repeat (100) @(negedge clk);
+      check_error(received_count[4] == 45 && open_frames(0) == 46, "frames behind P did not leave, or P was freed");
+      insert_hold = 1'b0;
+      wait_idle();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8800, 16'd53, 18);
+      expect_forward(find_internal(HOST_B, 16'd8800, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(pressure_used > INGRESS_WORDS - 382, $sformatf("only %0d words in use, no buffer pressure", pressure_used));
+      check_error(sub_delta(ev_no_room()) == 0 && sub_delta(ev_forwarded()) == 46, "P was dropped");
+      $display("  %0d words in use, %0d forwarded, %0d head drops, %0d dropped at the limit, %0d inserts",
+               pressure_used, sub_delta(ev_forwarded()), sub_delta(ev_no_room()), sub_delta(ev_park_full()),
+               inserts_of(16'd8800, log_start));
+      verdict("meet_insert_answer_kept");
+    end
+
+    // Meeting 7. A core reset while three inserts wait at the engine. Their answers are lost,
+    // the table is swept, and a frame written from the first cycle after the release must make
+    // a new binding.
+    if (selected("core_reset_inserts_in_flight")) begin
+      start_test("core_reset_inserts_in_flight");
+      snapshot();
+      log_start = insert_log_count;
+      insert_hold = 1'b1;
+      for (int m = 0; m < 3; m++) begin
+        build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'(8700 + m), 16'd53, 18);
+        send(SUB_LANE, good_status(frame_length), 2);
+      end
+      repeat (600) @(posedge clk);
+      check_error(insert_log_count - log_start == 3, "three inserts not in flight");
+      before_answers = inserts_answered;
+      @(negedge clk);
+      rst = 1'b1;
+      for (int b = 0; b < binding_count; b++)
+        binding_valid[b] = 1'b0;
+      repeat (20) @(negedge clk);
+      insert_hold = 1'b0;
+      rst = 1'b0;
+      snapshot();
+      build(port_config[0].port_mac, SUB_ROUTER, HOST_B, SERVER, 8'd17, 16'd8700, 16'd53, 18);
+      send(SUB_LANE, good_status(frame_length), 2);
+      wait_idle();
+      expect_forward(find_internal(HOST_B, 16'd8700, PROTO_UDP), 1'b1, 1'b1);
+      finish_test();
+      check_error(inserts_answered == before_answers + 1, "an insert from before the reset was answered");
+      check_error(inserts_of(16'd8700, log_start) == 2 && find_internal(HOST_B, 16'd8701, PROTO_UDP) < 0,
+                  "frame after the reset did not insert again");
+      check_error(sub_delta(ev_frame()) == 1 && sub_delta(ev_forwarded()) == 1,
+                  $sformatf("%0d frames counted after the reset, 1 expected", sub_delta(ev_frame())));
+      verdict("core_reset_inserts_in_flight");
+    end
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     $finish;
@@ -1634,3 +3080,4 @@ module lane_tb;
   end
 
 endmodule
+

@@ -19,10 +19,12 @@ module lane_trace;
       if (!lane_tb.rst) begin \
         if (PATH.source_valid) \
           $fdisplay(trace, "%0t %s word %0d %h", $time, NAME, PATH.source_slot, PATH.source_word); \
-        for (int s = 0; s < 2; s++) \
-          if (PATH.source_request[s]) \
-            $fdisplay(trace, "%0t %s request %0d sink %0d words %0d", $time, NAME, s, \
-                      PATH.source_sink[s], PATH.source_words[s]); \
+        for (int k = 0; k < 9; k++) \
+          if (PATH.sink_request[k]) \
+            $fdisplay(trace, "%0t %s request %0d head %0d words %0d", $time, NAME, k, \
+                      PATH.sink_head[k], PATH.sink_words[k]); \
+        if (PATH.sink_accept != '0) \
+          $fdisplay(trace, "%0t %s accept %b slot %b", $time, NAME, PATH.sink_accept, PATH.sink_accept_slot); \
         if (PATH.int_lookup_valid) \
           $fdisplay(trace, "%0t %s int_lookup %h", $time, NAME, PATH.int_lookup_req); \
         if (PATH.ext_lookup_valid) \

@@ -268,3 +268,166 @@ showed the flow ordering at about 460 LUT4, the choice of the egress port's MAC 
 count moved by up to 120 between two builds that differ only in a register enable, so single
 figures are good to about that. Not checked: hold, other seeds, the full device, and the fabric,
 the neighbour table and `port_stats`, which did not change.
+
+# Fabric with restricted sources, and the neighbour table
+
+The fabric was rebuilt for the per-sink ready lists of the lanes. A sink no longer chooses among
+17 transfer-slot requesters. It picks among the lanes that can reach it (eight for a subscriber
+port and the host queue, four for a provider port) and takes host injection only when no lane
+asks. It then offers the head to the lane, which accepts or declines in the same cycle.
+
+The first version with restricted sources placed at 2,986 cells. Removing one part at a time from
+a copy (`synth_ecp5 -nowidelut`, a measurement and not a design) put the one-hot selection of the
+word buses at about 1,520 LUT4 and the selection of word count and head at about 450. Three changes
+followed. The echoed head became a one-cycle delay of every lane's heads, so it needs no
+selection. The offer became a one-hot register whose decision is its synchronous clear. Each
+source's word is now registered and cleared unless that source owns the sink, and the sink ORs the
+registers, so a 9-way selection is an OR tree with no AND level. Together the three changes trade
+about 2,600 flip-flops for about 940 LUT4, and the last adds one cycle between a lane's bus and the
+buffer.
+
+The neighbour table took 16 DP16KD and 891 cells, although its two banks need eight. Without an
+attribute, yosys adds its own logic for a read that meets a write on the other port, and here it
+also kept a second copy of each bank (16 DP16KD at 1024x18, all read-before-write). The table
+already forwards the written entry on such a collision, so both banks now carry
+`(* no_rw_check *)`.
+
+Figures from the uncommitted tree, 2026-12-21 12:59 to 13:00 UTC, seed 1. Each unit was
+synthesized with `yosys -p "read_slang <packages> rtl/fabric/fabric.sv
+rtl/fabric/neighbour_table.sv --top <unit>; synth_ecp5 -nowidelut -top <unit> -json <unit>.json"`
+and placed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --freq 125` or `--speed 7 --freq
+100`, both with `--out-of-context --placer static --seed 1`. The before column of the fabric is the
+committed 17-requester fabric run the same way at 13:11 and 13:12. The before column of the
+neighbour table is the committed table, run at 12:30.
+
+| Unit | Grade | Fmax before (MHz) | Fmax after (MHz) | Cells before | Cells after | FF before | FF after | DP16KD before | DP16KD after |
+|---|---|---|---|---|---|---|---|---|---|
+| fabric | 8, 125 MHz | 143.02 | 140.47 | 5,890 | 2,048 | 900 | 3,153 | 0 | 0 |
+| fabric | 7, 100 MHz | 123.15 | 125.36 | 5,890 | 2,048 | 900 | 3,153 | 0 | 0 |
+| neighbour table | 8, 125 MHz | 161.03 | 180.02 | 891 | 548 | 516 | 429 | 16 | 8 |
+| neighbour table | 7, 100 MHz | 132.75 | 144.26 | 891 | 548 | 516 | 429 | 16 | 8 |
+
+```
+pnr_fabric_s8.log:  Info:         TRELLIS_COMB:    2048/  83640     2%
+pnr_fabric_s8.log:  Info: Max frequency for clock 'core_clk': 140.47 MHz (PASS at 125.00 MHz)
+pnr_fabric_s7.log:  Info: Max frequency for clock 'core_clk': 125.36 MHz (PASS at 100.00 MHz)
+pnr_neighbour_table_s8.log:  Info:         TRELLIS_COMB:     548/  83640     0%
+pnr_neighbour_table_s7.log:  Info: Max frequency for clock 'core_clk': 144.26 MHz (PASS at 100.00 MHz)
+```
+
+Together the two units place at 2,596 cells against the bar of 3,600, which meets the bar but
+misses the aim of about 2,400 by some 200 cells. The slowest path on grade 7 is the round robin of
+the host sink, from its pointer through the carry chain of the pick and back into the pointer
+(7.98 ns, 2.83 ns of it logic). Both units meet their clocks on both grades with 12 % or more of
+margin.
+
+The fabric passed a short self-check that is not part of the repository. It drives eight
+behavioural lanes and host injection into nine sink models with random room, readiness and
+drain, and checks every written word, every offer against the room and readiness of the cycle
+before it, and injection against the lane requests of its pick cycle. It delivered 1,077 frames
+and refused 1,479 lane heads and 20 injected frames without an error, and it failed on each of five
+copies of the fabric with one planted fault: no start-word gate, no room check, injection ahead of
+the lanes, no slot filter, and no skip of the first busy cycle.
+
+Not checked: hold, other seeds, and the path from an offer through the lane's acceptance back into
+the sink, which leaves the unit and is timed only in the whole design. The 2,250 extra flip-flops
+have not yet been seen in a whole-device placement.
+
+# Lane units, fifth pass: ready lists
+
+Runs of `make lane-timing-0` and `lane-timing-4` with `LANE_OOC_SPEED=8` and `7` and
+`LANE_BUILD=build/lane-dev/<grade>`, on the uncommitted tree of 2026-12-21 between 13:33 and
+14:47, the time the machine reported. The targets run `read_slang -D SYNTHESIS <lane sources>
+--top lane -G LANE=<n>`, `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA381
+--speed <grade> --out-of-context --placer static --freq <125 or 100> --seed 1`. The parameter is set
+with `-G` at elaboration, because `chparam` does not reach a design that `read_slang` has
+elaborated. The per-module figures come from `synth_ecp5 -nowidelut -noflatten` on the lane read
+with `--keep-hierarchy`, run by hand.
+
+The descriptor queue was rebuilt on per-sink ready lists. The first build placed 7,584 cells on a
+subscriber lane and ran at 54.8 MHz, worse than the per-slot lane. Yosys had built the two list
+RAMs, which each list reads at its own head, from flip-flops and wide multiplexers:
+
+```
+using FF mapping for memory ready_lists$lane.lists.next_mem
+using FF mapping for memory ready_lists$lane.lists.words_mem
+```
+
+A `ram_style = "distributed"` attribute moved them into 45 `TRELLIS_DPR16X4` and took 1,700 LUT4
+off the ready lists. Writing each frame outcome into a LUT RAM of the path that decided it, and
+deriving the park, host and order flags from the descriptor state, took another 300. The clock was
+then raised step by step. Each head's readiness and short flag are registered from the head of the
+next cycle, the acceptance reaches the descriptor states a cycle later, the park and host counts
+are registered, the two slot picks are formed side by side, a list is advanced in the cycle after
+its head leaves, the empty predecessor mask and the outcome pulses are registered, and the rotation
+of slot 0 follows its grant a cycle later.
+
+| Step | Grade | Lane 0 cells | Lane 0 MHz | Lane 4 cells | Lane 4 MHz |
+|---|---|---|---|---|---|
+| first ready-list build | 8 | 7,584 | 54.79 | 7,060 | 58.64 |
+| list RAMs in LUT RAM, outcome RAMs, derived flags, registered head readiness and grants | 8 | 6,716 | 60.00 | 6,271 | 67.42 |
+| registered park and host counts | 8 | 6,755 | 66.60 | 6,273 | 68.87 |
+| side-by-side picks, readiness of every possible next head | 8 | 6,916 | 79.69 | 6,440 | 87.83 |
+| AND-OR acceptance, registered short flag | 8 | 6,992 | 87.86 | 6,559 | 85.54 |
+| list advanced a cycle after its head leaves | 8 | 7,071 | 99.03 | 6,578 | 98.00 |
+| registered empty mask and outcome pulses | 8 | 7,187 | 101.34 | 6,858 | 102.27 |
+| registered empty mask and outcome pulses | 7 | 7,187 | 87.82 | 6,858 | 92.71 |
+| rotation of slot 0 a cycle after its grant | 8 | 7,260 | 104.17 | 6,831 | 102.38 |
+| rotation of slot 0 a cycle after its grant | 7 | 7,260 | 89.53 | 6,831 | 91.10 |
+
+Final figures, seed 1:
+
+| Lane | Grade, target | Fmax (MHz) | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|---|---|
+| `LANE=0` | 8, 125 MHz | 104.17 | 7,260 | 5,342 | 397 | 139 | 2,243 |
+| `LANE=4` | 8, 125 MHz | 102.38 | 6,831 | 4,923 | 395 | 138 | 2,293 |
+| `LANE=0` | 7, 100 MHz | 89.53 | 7,260 | 5,342 | 397 | 139 | 2,243 |
+| `LANE=4` | 7, 100 MHz | 91.10 | 6,831 | 4,923 | 395 | 138 | 2,293 |
+
+```
+pnr_lane0_s8.log:  Info:         TRELLIS_COMB:    7260/  83640     8%
+pnr_lane0_s8.log:  ERROR: Max frequency for clock 'core_clk': 104.17 MHz (FAIL at 125.00 MHz)
+pnr_lane4_s8.log:  Info:         TRELLIS_COMB:    6831/  83640     8%
+pnr_lane4_s8.log:  ERROR: Max frequency for clock 'core_clk': 102.38 MHz (FAIL at 125.00 MHz)
+pnr_lane0_s7.log:  ERROR: Max frequency for clock 'core_clk': 89.53 MHz (FAIL at 100.00 MHz)
+pnr_lane4_s7.log:  ERROR: Max frequency for clock 'core_clk': 91.10 MHz (FAIL at 100.00 MHz)
+```
+
+Per module, synthesized with hierarchy kept (subscriber lane, before the last step):
+
+| Module | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|
+| `descriptor_queue` | 3,346 | 160 | 98 | 1,032 |
+| `ready_lists` | 1,148 | 37 | 45 | 188 |
+| `parser` | 566 | 109 | 0 | 310 |
+| `word_path` | 567 | 21 | 0 | 225 |
+| `transfer` (each) | 96 | 39 | 0 | 268 |
+
+Not met: the area and the clock. A lane places about 6,900 to 7,200 cells against 3,000 (2,600
+aimed), so eight lanes would take about 56,000 against 24,000, and neither kind meets 125 MHz on
+speed 8 or 100 MHz on speed 7. Synthesizing the descriptor queue with 8 instead of 16 descriptors
+(a measurement, not a design change) gave 1,933 instead of 3,122 LUT4, so a descriptor costs about
+150 LUT4 of next-state logic, decodes of the ten paths that name a descriptor, and 16-to-1
+selections, which `-nowidelut` builds from plain LUT4. Each `TRELLIS_DPR16X4` places as about eight
+cells, so the 139 of a subscriber lane take about 1,100. The parser, the word path and the slots,
+which this pass did not change, take about 1,800 cells together.
+
+The slowest paths left are short of pipeline stages rather than deep: on speed 8, the word count of
+an appended frame, from its host flag through the length selection and the adder into the
+word-count RAM (9.6 ns, 2.4 ns of it logic), and on speed 7 the park count into the descriptor
+states and the append pick into the descriptor states. Routing is about 70 % of each path.
+
+After these runs the status flags of the descriptors, the list heads and tails, and the start and
+descriptor fields of each slot were given resets, and `sink_words` of an empty list was forced to
+zero, because the ported `lane_tb` found unknown lane outputs after reset. These edits were linted
+and simulated but not placed again.
+
+`make lane-test LANE_BUILD=build/lane-dev/test3`, run on the tree after the edits above with the
+ported `lane_tb`, first showed descriptors granted while free. A frame appended to an empty list
+had written the next pointer of the list's old tail, which by then sat in another list, and so cut
+that list. The link is now written only behind a tail that is still in its list. After the fix the
+run passed every test up to `port_down_frees_sink` except `short_frame_wait`, in which the third
+short frame to port 5 ended a few cycles after the 1,476-byte host frame that it should pass. The
+own latency of a 64-byte frame was 18 cycles on a subscriber lane and 22 on a provider lane
+against 24 in a scratch copy of the earlier testbench. Not checked: hold, other seeds, the whole
+device, `lane-test-planted`, and the placement of the last RTL edits.

@@ -55,13 +55,24 @@ module transfer
   assign desc     = work.desc;
   assign op_index = read_index;
 
+  // Take the status from the job in the first cycle after a load, because the queue still
+  // shows the previous descriptor's status then. A granted frame is never known bad, and its
+  // status is known exactly when the job is complete.
+  logic status_fresh;
+  logic known_now;
+
+  always_ff @(posedge core_clk)
+    status_fresh <= !load;
+
+  assign known_now = status_fresh ? status_known : work.complete;
+
   // pace reads by the ingress writer
   logic available, more_data, bad_now, data_done, step;
   logic [9:0] next_index;
 
   // The synchronized write pointer may trail a frame start by a few words, so a
   // difference in the top LAG_WORDS codes is taken as not yet written.
-  assign bad_now    = status_known && bad_kind != BAD_NONE;
+  assign bad_now    = status_fresh && status_known && bad_kind != BAD_NONE;
   assign data_done  = !more_data;
   assign step       = state == SEND && op_grant && op_kind != OP_START;
   assign next_index = read_index + 10'd1;
@@ -100,7 +111,7 @@ module transfer
   // and leaves at the full word rate.
   logic abort_now;
 
-  assign abort_now = rx_down && !status_known;
+  assign abort_now = rx_down && !known_now;
 
   // choose the next operation
   always_comb begin
@@ -118,7 +129,7 @@ module transfer
       if (failed || bad_now)
         op_kind = OP_FILL;
     end else if (state != IDLE) begin
-      op_request = status_known || aborted;
+      op_request = known_now || aborted;
       op_kind    = OP_END;
     end
   end
@@ -231,6 +242,11 @@ module transfer
     if (!core_rst && op_grant && op_kind == OP_DATA && read_index >= 10'd5 && !sums_ok &&
         !work.host)
       $error("transfer: data word %0d sent before its checksums", read_index);
+
+  // A filled frame must end bad, or its zero words leave with a good FCS.
+  always @(posedge core_clk)
+    if (!core_rst && op_grant && op_kind == OP_END && failed && end_status.good)
+      $error("transfer: descriptor %0d was filled with zeros but ends good", work.desc);
 `endif
 
 endmodule

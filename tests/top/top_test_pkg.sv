@@ -339,13 +339,16 @@ package top_test_pkg;
     task drain(string phase, realtime settle_ns = 20000);
       realtime limit = $realtime + 5.0e6;
       int      last_observed;
+      bit      host_busy;
       while ((queued_frames() != 0 || sending()) && $realtime < limit) #1000;
 
-      // wait until nothing more leaves the engine
+      // Wait until nothing more leaves the engine. A window in which the host still sent is
+      // followed by a whole quiet one, because its last injected frame can still be on the wire.
       do begin
         last_observed = board.observed_count;
+        host_busy     = host_to_device.size() != 0;
         #(settle_ns);
-      end while ((board.observed_count != last_observed || host_to_device.size() != 0
+      end while ((board.observed_count != last_observed || host_busy || host_to_device.size() != 0
                   || board.pending_inputs() != 0) && $realtime < limit
                  && !(board.pending_expected() == 0 && board.pending_observed() == 0
                       && board.pending_inputs() == 0));

@@ -514,3 +514,25 @@ names the test that shows it.
      - Open. A frame waiting at a list head must also be dropped when free descriptors run short,
        not only when ingress space does. This changes the plan and needs its own review.
      - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades).
+   * - G7
+     - A transfer slot loaded with a new frame read, for one cycle, the status of its previous
+       descriptor, which had been reused by an aborted frame. The slot took the new frame as bad,
+       filled its 30 data words with zeros and ended it with the frame's own good status, so port 6
+       sent 117 zero bytes with a good FCS.
+     - high
+     - In the first cycle after a load the slot takes its status from the job, which is complete
+       exactly when the status is known good. A simulation check stops any filled frame that ends
+       good.
+     - ``tests/top/test_policy_counters`` (failed on grade 7 before the fix, passed on both grades
+       with it). The lane testbench does not reach the case.
+   * - G8
+     - The aging scanner compared its pointer with the live high-water count, so a record made after
+       the pass had finished reopened it and was counted idle in the epoch it was made in. A record
+       taken from the free list ahead of the pass aged early the same way. An idle TCP binding lived
+       7,436 to 7,440 s instead of 7,440 to 7,448 s.
+     - medium
+     - The pass limit is latched at each epoch pulse, and a record taken from the free list is
+       marked active in the map under scan.
+     - ``tests/top/test_aging_boundary`` (failed on both grades before the fix, passed after).
+       ``tb_aging_scanner`` and ``tb_table_engine`` ``test_aging_reuse`` and ``test_aging_cached``
+       (run, passed, each failed before its fix).

@@ -147,6 +147,17 @@ once with an empty response. Every host command is answered exactly once.
 Scanner
 ~~~~~~~
 
+The scanner fixes the end of its pass at the high-water count when the epoch begins. A record
+taken from the high-water counter later in the epoch is first read in the next epoch, because the
+map read in this epoch cannot show activity for it and the scan would count its first epoch as
+idle.
+
+A record taken from the free list can lie ahead of the open pass, which would then count its first
+epoch as idle in the same way. The insert therefore marks such a record active in the map under
+scan. It reads the map word when it takes the record and writes it back with the bit set as it
+responds. When the pass is already inside that word, the engine sets the bit in its cached copy
+instead.
+
 A scan operation reads the record and, when the pointer starts a 16-bit activity word, reads and
 clears that word of the previous epoch's map in the same cycle. The engine keeps the word for the
 next 15 records. The scanner decides one cycle after it gets the record, and the engine then keeps
@@ -175,6 +186,13 @@ external victim also releases its port, because a victim moved behind the sweep 
 survive it. When the last row is done and the quarantine has room, the record is cleared and
 quarantined, if any slot held it. A record that no slot held was not live, so it is left where it
 is.
+
+The two slots of the poisoned record lie in different rows in general, so for part of the sweep one
+index still holds a slot of it while the other does not, and the record itself stays valid until
+the sweep ends. This is allowed because every lookup that reaches the record through either index
+finds it uncorrectable and answers with a miss. A reachability check must therefore exempt the
+pointer under sweep from the rule that a valid record has exactly one slot in each index, while
+still allowing it at most one slot per index.
 
 Free-list errors
 ~~~~~~~~~~~~~~~~
@@ -248,11 +266,16 @@ Test                    What it checks
                         the sweep length, then 500 inserts against a fresh model
 ``test_aging``          a 3,000-cycle epoch and a UDP timeout of 2, every UDP binding deleted by the
                         scanner and none other, then the invariant check
+``test_aging_reuse``    a UDP binding made from the free list just after an epoch begins, ahead of
+                        the pass, is aged out three epochs later with a timeout of 2
+``test_aging_cached``   the same for a record reused while the pass is inside its activity word
 ======================= ===============================================================================
 
-On the uncommitted tree of 2026-12-21 at 14:30, ``make engine-test`` gave 22 passed and 0 failed for
-``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught all 16
-planted faults. With the sweep in steps of one row, ``test_sweep_time`` reports a sweep of 16,543
+On the uncommitted tree of 2026-12-21 at 16:16, ``make engine-test`` gave 26 passed and 0 failed
+for ``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught
+all 16 planted faults. With the marking of reused
+records removed, ``test_aging_reuse`` sees the record aged out in the second epoch after the one it
+was made in, and ``test_aging_cached`` sees the same with only the cached-word marking removed. With the sweep in steps of one row, ``test_sweep_time`` reports a sweep of 16,543
 cycles behind four inserts, which is the record-error failure of the top-level test. With the link
 check removed, ``test_free_link`` sees the corrupt link taken. With the sweep rule removed from
 internal moves, the invariant check of ``test_sweep_move`` reports an internal slot that points to

@@ -119,7 +119,8 @@ applies to allocations made after the write. Bindings already made keep their po
 A binding whose idle count exceeds its protocol's timeout is deleted by the aging scanner, so with
 the default 4 s epoch an idle TCP binding lives between 7,440 s and 7,448 s. An epoch ends when
 ``EPOCH_LENGTH`` core cycles have passed and the scanner has finished its pass over the pool,
-whichever is later. The idle count saturates at 2,047.
+whichever is later. The epoch in which a binding is made is never counted as idle, so an idle
+binding made in epoch e is deleted in epoch e + 1 + timeout. The idle count saturates at 2,047.
 
 Event bits
 ~~~~~~~~~~

@@ -16,6 +16,7 @@ module aging_scanner
   output logic [PTR_W-1:0] scan_pointer,
   output logic             scan_map,
   input  logic             scan_accept,
+  output logic [PTR_W-1:0] pass_limit,
 
   // record read by the engine, decision one cycle later
   input  logic             read_valid,
@@ -55,7 +56,9 @@ module aging_scanner
   always_ff @(posedge clk)
     elapsed_limit <= (epoch_length == 0) ? '0 : epoch_length - 1'b1;
 
-  assign pass_done = scan_pointer >= high_water;
+  // The pass covers only the records handed out before the epoch began. A record made during the
+  // epoch has no activity to show yet, so reading it would count the epoch of its birth as idle.
+  assign pass_done = scan_pointer >= pass_limit;
 
   always_ff @(posedge clk) begin
     epoch_pulse <= 1'b0;
@@ -64,6 +67,7 @@ module aging_scanner
       time_up      <= 1'b0;
       epoch_parity <= 1'b0;
       scan_pointer <= '0;
+      pass_limit   <= high_water;
     end else begin
       if (!time_up)
         elapsed <= elapsed + 1'b1;
@@ -76,6 +80,7 @@ module aging_scanner
         time_up      <= 1'b0;
         epoch_parity <= !epoch_parity;
         scan_pointer <= '0;
+        pass_limit   <= high_water;
         epoch_pulse  <= 1'b1;
       end else if (scan_valid && scan_accept) begin
         scan_pointer <= scan_pointer + 1'b1;

@@ -226,6 +226,8 @@ module table_engine
   logic                     pool_all_rows;
   logic [1:0][9:0]          activity_word;
   logic [1:0]               activity_write;
+  logic                     activity_marking;
+  logic [15:0]              activity_mark_word;
   logic                     int_planning;
   logic                     ext_planning;
 
@@ -254,7 +256,7 @@ module table_engine
   assign pool_b_write_data     = raw_write ? raw_out : encoded_out;
   assign activity_b_word       = activity_word;
   assign activity_b_write      = activity_write;
-  assign activity_b_write_data = '0;
+  assign activity_b_write_data = activity_marking ? {activity_mark_word, activity_mark_word} : '0;
 
   // ---------------------------------------------------------------- request registers
 
@@ -540,6 +542,7 @@ module table_engine
   record_t          decision_record;
   logic             epoch_pulse;
   logic             scanner_uncorrectable;
+  logic [PTR_W-1:0] scan_pass_limit;
 
   aging_scanner scanner (
     .clk,
@@ -553,6 +556,7 @@ module table_engine
     .scan_pointer,
     .scan_map,
     .scan_accept,
+    .pass_limit          (scan_pass_limit),
     .read_valid          (scan_read_valid),
     .read_record         (record),
     .read_active         (scan_active),
@@ -810,9 +814,21 @@ module table_engine
   logic             activity_fresh;
   logic [15:0]      activity_cache;
   logic             scan_map_held;
+  logic             mark_pending;
+  logic             mark_map;
+  logic [PTR_W-1:0] mark_pointer;
+  logic             free_ahead;
+  logic             free_cached;
   logic [2:0]       match_index;
 
   assign match_index = lowest_index(hit_slots);
+
+  // Compare the free-list head with the open pass a cycle ahead. The head and the scan pointer
+  // settle long before an insert takes its record, so the registered result is never stale.
+  always_ff @(posedge clk) begin
+    free_ahead  <= free_head < scan_pass_limit && free_head >= scan_pointer;
+    free_cached <= free_head[PTR_W-1:4] == scan_pointer[PTR_W-1:4] && scan_pointer[3:0] != 4'd0;
+  end
 
   // Find the slots that hold the pointer being deleted, or the one under sweep
   logic [2*SLOTS-1:0]    int_holding;
@@ -875,6 +891,7 @@ module table_engine
     pool_write     <= 1'b0;
     pool_all_rows  <= 1'b0;
     activity_write <= '0;
+    activity_marking <= 1'b0;
     raw_write      <= 1'b0;
     check_start    <= 1'b0;
     claim          <= 1'b0;
@@ -912,6 +929,7 @@ module table_engine
       quarantine_count <= '0;
       poison_running   <= 1'b0;
       poison_ending    <= 1'b0;
+      mark_pending     <= 1'b0;
       lane_turn        <= '0;
       last_was_row     <= 1'b0;
       scan_skips       <= '0;
@@ -1286,6 +1304,19 @@ module table_engine
             free_head       <= free_next;
             free_next_known <= 1'b0;
             free_length     <= free_length - 1'b1;
+
+            // A reused record that the open pass has yet to read is marked active in the map
+            // under scan, or in the cached word, so the pass does not count its first epoch as idle
+            if (free_ahead) begin
+              if (free_cached) begin
+                activity_cache[free_head[3:0]] <= 1'b1;
+              end else begin
+                activity_word[scan_map] <= free_head[PTR_W-1:4];
+                mark_pending            <= 1'b1;
+                mark_map                <= scan_map;
+                mark_pointer            <= free_head;
+              end
+            end
           end else begin
             pointer          <= high_water;
             pool_address     <= high_water;
@@ -1703,6 +1734,16 @@ module table_engine
         S_RESPOND: begin
           if (counts_operation)
             operations <= operations + 1'b1;
+
+          // Write back the word read for a reused record, with its bit set
+          if (mark_pending) begin
+            activity_write[mark_map] <= 1'b1;
+            activity_marking         <= 1'b1;
+            activity_mark_word       <= (mark_map ? activity_read[1] : activity_read[0]) |
+                                        (16'd1 << mark_pointer[3:0]);
+            mark_pending             <= 1'b0;
+          end
+
           if (op == OP_INSERT) begin
             events.insert_new         <= result == INSERT_NEW;
             events.insert_existing    <= result == INSERT_EXISTING;

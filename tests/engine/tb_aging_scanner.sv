@@ -20,6 +20,7 @@ module tb_aging_scanner;
   logic [PTR_W-1:0] scan_pointer;
   logic             scan_map;
   logic             scan_accept = 1'b0;
+  logic [PTR_W-1:0] pass_limit;
   logic             read_valid = 1'b0;
   record_t          read_record = '0;
   logic             read_active = 1'b0;
@@ -185,7 +186,7 @@ module tb_aging_scanner;
     expect_true(poisoned[7] == 9 && uncorrectable_pulses == 9,
                 $sformatf("uncorrectable record reported in every pass (%0d, %0d)", poisoned[7],
                           uncorrectable_pulses));
-    expect_true(scans[RECORDS - 1] == 2, $sformatf("record above the high-water count not read (%0d scans)",
+    expect_true(scans[RECORDS - 1] == 3, $sformatf("record above the high-water count not read (%0d scans)",
                                                    scans[RECORDS - 1]));
     expect_true(scans[0] == 9, $sformatf("one read per record per epoch (%0d)", scans[0]));
 
@@ -200,6 +201,26 @@ module tb_aging_scanner;
     expect_true(epoch_cycles >= 5000 && epoch_cycles < 5010,
                 $sformatf("fast pass waits for the epoch length (%0d cycles)", epoch_cycles));
     expect_true(scan_map == !epoch_parity, "scanner reads the previous epoch's map");
+
+    $display("test: a record made after the pass is first read in the next epoch");
+    begin
+      int made;
+      wait (epochs == 14);
+      repeat (1000) @(posedge clk);
+      made                       = epochs;
+      records[RECORDS - 1]       = make_record(PROTO_ICMP, 0);
+      deleted_epoch[RECORDS - 1] = -1;
+      scans[RECORDS - 1]         = 0;
+      high_water                 = PTR_W'(RECORDS);
+      wait (epochs == made + 1);
+      expect_true(scans[RECORDS - 1] == 0, $sformatf("new record not read in the epoch it was made in (%0d scans)",
+                                                     scans[RECORDS - 1]));
+      wait (epochs == made + 4);
+      @(posedge clk);
+      expect_true(deleted_epoch[RECORDS - 1] == made + 3,
+                  $sformatf("ICMP timeout 2 deletes three epochs after the record was made (%0d, made in %0d)",
+                            deleted_epoch[RECORDS - 1], made));
+    end
 
     $display("test: core reset restarts the epoch");
     rst <= 1'b1;

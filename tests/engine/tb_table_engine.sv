@@ -1187,6 +1187,112 @@ module tb_table_engine;
                           udp_bound, errors));
   endtask
 
+  // Count epochs and note the epoch in which a watched record is aged out
+  int epoch_events = 0;
+  int watched_pointer = -1;
+  int watched_deleted = -1;
+
+  always @(posedge clk) begin
+    if (events.epoch)
+      epoch_events <= epoch_events + 1;
+    if (events.aging_delete && int'(dut.engine.pointer) == watched_pointer)
+      watched_deleted <= epoch_events;
+  end
+
+  task automatic test_aging_reuse();
+    insert_resp_t result;
+    int_key_t     key;
+    int           high_water;
+    int           made;
+    $display("test_aging_reuse: a record reused ahead of the pass ages like a new one");
+    reset_engine();
+    mismatches = 0;
+
+    // fill, then free the top 100 records through the quarantine
+    for (int step = 0; step < 2000; step++)
+      lane_insert(step % 4, random_key(), result);
+    high_water = model.get_high_water();
+    for (int ptr = high_water - 100; ptr < high_water; ptr++)
+      if (model.record_live(ptr))
+        host_delete(ptr);
+    for (int step = 0; step < 80; step++)
+      lane_insert(step % 4, random_key(), result);
+
+    // bind one UDP key right after an epoch begins, from the free list
+    epoch_length = 32'd20000;
+    made = epoch_events;
+    while (epoch_events == made)
+      @(negedge clk);
+    made = epoch_events;
+    key = random_key();
+    key.proto = PROTO_UDP;
+    lane_insert(0, key, result);
+    watched_pointer = int'(result.ptr);
+    watched_deleted = -1;
+    timeout_udp = 11'd2;
+    $display("  record %0d made in epoch %0d, high-water count %0d, scanner at %0d", watched_pointer, made,
+             model.get_high_water(), int'(dut.engine.scan_pointer));
+    expect_true(result.result == INSERT_NEW && watched_pointer >= int'(dut.engine.scan_pointer) &&
+                watched_pointer < high_water, "reused record lies ahead of the scanner");
+
+    // an idle binding made in epoch e with timeout t goes in epoch e + t + 1
+    while (epoch_events < made + 5)
+      @(negedge clk);
+    expect_true(watched_deleted == made + 3,
+                $sformatf("reused UDP record with timeout 2 aged out in epoch %0d, made in %0d", watched_deleted,
+                          made));
+    epoch_length = 32'hFFFF_FFFF;
+    timeout_udp  = 11'd2047;
+    watched_pointer = -1;
+  endtask
+
+  task automatic test_aging_cached();
+    insert_resp_t result;
+    int_key_t     key;
+    int           freed;
+    int           made;
+    int           scanned;
+    $display("test_aging_cached: a record reused inside the word under scan ages like a new one");
+    reset_engine();
+    mismatches = 0;
+    for (int step = 0; step < 2000; step++)
+      lane_insert(step % 4, random_key(), result);
+
+    // free one record at the end of an activity word, then bring it to the quarantine head
+    freed = 1000 + 15;
+    while (!model.record_live(freed))
+      freed += 16;
+    host_delete(freed);
+    for (int step = 0; step < 63; step++)
+      lane_insert(step % 4, random_key(), result);
+
+    // take it while the pass is inside its word
+    epoch_length = 32'd20000;
+    while (!(dut.engine.scan_pointer[PTR_W-1:4] == PTR_W'(freed) >> 4 && dut.engine.scan_pointer[3:0] >= 4'd1 &&
+             dut.engine.scan_pointer[3:0] <= 4'd3))
+      @(negedge clk);
+    scanned = int'(dut.engine.scan_pointer);
+    made = epoch_events;
+    key = random_key();
+    key.proto = PROTO_UDP;
+    lane_insert(0, key, result);
+    watched_pointer = int'(result.ptr);
+    watched_deleted = -1;
+    timeout_udp = 11'd2;
+    $display("  record %0d made in epoch %0d with the scanner at %0d", watched_pointer, made, scanned);
+    expect_true(result.result == INSERT_NEW && watched_pointer == freed && made == epoch_events,
+                "record reused inside the word under scan");
+
+    while (epoch_events < made + 5)
+      @(negedge clk);
+    expect_true(watched_deleted == made + 3,
+                $sformatf("reused UDP record with timeout 2 aged out in epoch %0d, made in %0d", watched_deleted,
+                          made));
+    epoch_length = 32'hFFFF_FFFF;
+    timeout_udp  = 11'd2047;
+    watched_pointer = -1;
+  endtask
+
   initial begin
     int seed;
     passed = 0;
@@ -1239,6 +1345,8 @@ module tb_table_engine;
     test_insert_rate();
     test_core_reset();
     test_aging();
+    test_aging_reuse();
+    test_aging_cached();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -254,8 +254,15 @@ module tb_top;
 
     // every valid record is reached once from each index, and holds what the model holds
     for (int ptr = 0; ptr < NUM_RECORDS; ptr++) begin
+      bit under_sweep;
       record = record_t'(pool_memory(ptr));
-      if (record.valid && (int_refs[ptr] != 1 || ext_refs[ptr] != 1)) unreachable++;
+
+      // The corrupted record under its poison sweep reads as uncorrectable, so every lookup
+      // misses it while the sweep clears its slots row by row. It may keep one slot per index.
+      under_sweep = `PROBE_POISON_RUNNING && `PROBE_POISON_POINTER == PTR_W'(ptr)
+                    && board.flipped.exists(ptr);
+      if (under_sweep && (int_refs[ptr] > 1 || ext_refs[ptr] > 1)) unreachable++;
+      if (record.valid && !under_sweep && (int_refs[ptr] != 1 || ext_refs[ptr] != 1)) unreachable++;
       if (compare && !board.flipped.exists(ptr)) begin
         record_t expected = board.model.tbl.read_record(ptr);
         if (record.valid != expected.valid

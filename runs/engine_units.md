@@ -289,3 +289,58 @@ reduced in this round.
 
 Not run: seeds other than 1, the heap placer with the floorplan, and the whole design with the
 table placed as above.
+
+## Aging boundary and the poison-sweep reachability check
+
+`test_aging_boundary` failed on both grades because an idle binding was deleted one epoch early.
+The scanner ended its pass at the live high-water count, so a record made after the pass had
+finished reopened it and was read in the epoch it was made in. That read used the previous
+epoch's activity map, which cannot hold the new record, and counted the first epoch as idle. The
+scanner now latches the pass limit from the high-water count at each epoch pulse. A record reused
+from the free list ahead of an open pass had the same fault, so the insert now marks such a record
+active in the map under scan (or in the engine's cached word). Insert cycles are unchanged (12,403
+common inserts, worst 21 cycles).
+
+The committed scanner in the top-level test, grade 8:
+
+```
+    2 epochs on: proto 2 binding deleted
+           682590000 tb_top: ERROR proto 2 binding kept 2 epochs on, its timeout
+tb_top: test_aging_boundary grade 8: 67 checks, 0 scoreboard errors, 3 errors in all
+```
+
+`test_ecc_sweep_inserts` fails in the reachability check and not in the RTL. Each of the 55
+failing checks (313.7 µs to 339.6 µs, grade 8) named record 0, the record given the double-bit
+error, while its sweep ran. Its external slot had already been cleared (the stored external key
+hashes to bank 0 bucket 539, and the first failure came with the sweep at row 540). Checks 70 to
+91 then found only its internal slot 0/772/0, and checks 92 to 124 found no slot, with the record
+still valid until the sweep ended. No slot of any other record was flagged, and the compare with
+the model after the sweep found no difference. Every lookup through either slot reads an
+uncorrectable record and answers with a miss, so no lookup could see the binding in one index.
+With the poisoned record exempted while its sweep runs (at most one slot per index still
+required), the scratch copy of the testbench passed on both grades. The tests under `tests/top`
+were not changed.
+
+| Run | Before | After |
+|---|---|---|
+| `tb_aging_scanner` | 13 passed, 3 failed | 16 passed, 0 failed |
+| `tb_table_engine`, `test_aging_reuse` (`+fill=200`) | aged out in epoch 9, made in 7 | epoch 10 |
+| `tb_table_engine`, `test_aging_cached` (`+fill=200`) | aged out in epoch 15, made in 13 | epoch 16 |
+| `make engine-test`, `tb_table_engine` | 22 passed (14:30) | 26 passed, 0 failed |
+| `engine-mutants` (`run_mutants.py`) | 16 of 16 caught (14:30) | 16 of 16 caught |
+| `test_record_errors`, grades 8 and 7 | not run | pass |
+| `test_aging_boundary`, grade 8 | 3 errors | pass |
+| `test_aging_boundary`, grade 7 | fails (not rerun here) | pass |
+| `test_aging`, grades 8 and 7 | not run | pass |
+| `test_ecc_sweep_inserts`, grade 8, scratch check | 55 reachability errors | pass |
+| `test_ecc_sweep_inserts`, grade 7, scratch check | not run | pass |
+| `test_ecc_sweep_inserts` as committed, grade 8 | 55 reachability errors | 58, no other error |
+| `test_ecc_sweep_inserts` as committed, grade 7 | not run | 39, no other error |
+
+The "before" figure of `test_aging_reuse` is the committed engine with the new scanner, and that
+of `test_aging_cached` is the new engine with only the cached-word marking removed. The "after"
+figures come from the uncommitted tree of 2026-12-21 at about 16:16, with the lane and fabric files
+as they stood then. The sweep was traced in a scratch copy of the tree of about 15:50 with the
+committed scanner and an instrumented testbench, and the last two rows were not traced. Not run:
+the timing of the binding table with the new compare, and `test_ecc_sweep_inserts` on 3e909d0, so
+why it passed there is not shown.

@@ -104,3 +104,35 @@ address and enable as one read-write port, which was not tried here.
 The whole design was packed on grade 8 only. Grade 7 differs in the PLL setting and a few counter
 limits, and its cell count comes from `make pnr7`, which was not run. No unit was placed or routed
 for this record.
+
+## After the rebuild
+
+`make unit-cells UNIT_JOBS=3` on a clean clone of commit b1d6a7e (2026-12-21), the same tools and
+options as above. The whole design comes from the `make pack` of the same clone.
+
+| Budget line | Part | Count | Cells each | Cells | DP16KD | Bar | Result | First build |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC (8) | 8 KB egress / 4 KB egress | 4 + 4 | 1,556 / 1,553 | 12,436 | 40 | 12,000 | fail | 15,020 |
+| Lanes (8) | `LANE=0` / `LANE=4` | 4 + 4 | 7,187 / 6,761 | 55,792 | 0 | 24,000 | fail | 38,868 |
+| Fabric, neighbour table | `fabric`, `neighbour_table` | 1 + 1 | 2,048 / 548 | 2,596 | 8 | 3,600 | pass | 6,762 |
+| Lookup pipelines | internal, external, pool share, index banks | 4 | | 5,352 | 64 | 7,500 | pass | 5,735 |
+| Table engine, planners, pool | engine, record pool | 2 | 9,197 / 804 | 10,001 | 60 | 7,000 | fail | 10,927 |
+| Allocator, scanner, maps | | 3 | | 1,385 | 18 | 1,500 | pass | 1,325 |
+| Bridge, register bus | `bridge` | 1 | 5,611 | 5,611 | 4 | 4,500 | fail | 8,382 |
+| Port statistics (8) | `port_statistics` | 1 | 2,175 | 2,175 | 2 | 2,500 | pass | 7,013 |
+| Top level | whole less units | | | -1,551 | 0 | 900 | fail | -3,140 |
+| Whole design | `cgnat_top` | | | 93,797 | 196 | 63,500 | fail | 90,892 |
+
+    pack8/nextpnr.log:   Info:         TRELLIS_COMB:   93797/  83640   112%
+    pack8/nextpnr.log:   Info:               DP16KD:     196/    208    94%
+
+Every unit but the lanes is within about 1,100 cells of its bar or under it: the statistics lost
+4,838 cells by moving their counters to two block RAMs, the fabric 4,166 with restricted sources,
+the bridge 2,771 with its counters in LUT RAM, and the MAC 2,584. The ready-list lanes grew by
+16,924 cells, so the whole design grew by 2,905. In a lane the descriptor queue alone takes about
+3,350 LUT4 and the ready lists about 1,150, against a lane share of 3,000 cells that the parser,
+word path and slots (about 1,800) nearly fill by themselves. Each of the 16 descriptors costs about
+150 LUT4 in event decodes, next-state logic and 16-to-1 selections, so the bar needs per-descriptor
+state held in LUT RAM and updated one event per cycle, not a smaller version of the same structure.
+The top-level line stays negative, because parts packed alone keep logic that the top level ties
+off. Grade 7 was not packed.

@@ -1,0 +1,47 @@
+# Whole-design place and route, both grades
+
+## Rebuilt design, b1d6a7e
+
+The design with the ready-list lanes packs into 93,797 logic cells (112 %) and 196 DP16KD on
+grade 8, from the `make pack` of the clean-clone CI run of b1d6a7e. It cannot be placed, so
+`make pnr` and `make pnr7` were not run on it. The cause is the lanes, 55,792 cells against their
+24,000 bar (`runs/unit_cells.md`).
+
+    Info:               DP16KD:     196/    208    94%
+    Info:         TRELLIS_COMB:   93797/  83640   112%
+
+## Earlier lanes with the rebuilt units, 39e8b38
+
+To have a first placement, `make pnr` and `make pnr7` were run side by side on a clean clone of
+commit 39e8b38 (2026-12-21, 15:20 to 17:00). That commit has the earlier lanes and fabric and the
+rebuilt MAC, statistics, bridge and binding table, and fixes the table's 142 block RAMs to their
+rows (`tests/engine/place_table_ebr.py --others-free`). Eight nextpnr processes ran at once with
+`--placer static`, seeds 1 to 4, seed 1 committed.
+
+| Grade | Seed | Cells | DP16KD | Placed | `core_clk` | `tx_clk` | Worst `rx_clk` | `usb_clk` | Routed |
+|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 79,955 (95 %) | 204 | yes | 45.89 | 72.52 | 95.79 | 70.25 | no |
+| 8 | 2 | 79,955 | 204 | yes | 49.33 | 86.53 | 85.62 | 73.62 | no |
+| 8 | 3 | 79,955 | 204 | yes | 50.22 | 77.62 | 94.28 | 60.19 | no |
+| 8 | 4 | 79,955 | 204 | yes | 44.23 | 64.41 | 97.97 | 67.73 | no |
+| 7 | 1 | 79,888 (95 %) | 204 | yes | 42.57 | 75.08 | 60.22 | 59.72 | no |
+| 7 | 2 | 79,888 | 204 | yes | 39.92 | 62.56 | 78.19 | 54.84 | no |
+| 7 | 3 | 79,888 | 204 | yes | 39.47 | 72.00 | 77.01 | 48.69 | no |
+| 7 | 4 | 79,888 | 204 | yes | 38.54 | 67.20 | 69.08 | 55.67 | no |
+
+The clock figures are nextpnr's estimates after placement, in MHz, against 93.75 or 75 MHz for
+`core_clk`, 125 MHz for `tx_clk` and every `rx_clk`, and 60 MHz for `usb_clk`. Every seed placed,
+and every seed misses `core_clk` and `tx_clk` by far on both grades. The router (router1) had
+routed fewer than a tenth of the 352,000 arcs after about 30 minutes, for example on grade 8 seed
+2:
+
+    Info:      83000 |    20155      62844 |  488   512 |    326010|     228.84    1353.39|
+
+and the runs were stopped at the end of the session with no routed result, so no hold figure,
+worst path or bitstream exists. The placement of grade 8 seed 1 is
+`runs/images/placement_39e8b38_grade8_seed1.png`.
+
+At 95 % of the logic cells the static placer had to spread every unit over the whole device, which
+is what the 80 % ceiling of the budgets is meant to prevent. The lanes' replacement made the design
+larger, not smaller, so the next step is the descriptor state of the lanes in LUT RAM, after which
+the whole design can be placed below the ceiling and these runs repeated.

@@ -162,10 +162,12 @@ Fabric and egress
 Requests that meet                                           Outcome
 ============================================================ =============================================
 Several sources request one egress                           Round robin per frame among the requesting
-                                                             sources. The order is free beyond that. A
-                                                             frame waits while its sink serves others.
-                                                             When picked, it is granted, or refused if
-                                                             the sink lacks room or is not ready.
+                                                             lanes. Host injection is picked only when no
+                                                             lane requests the sink. The order is free
+                                                             beyond that. A frame waits while its sink
+                                                             serves others. When picked, it is granted,
+                                                             or refused if the sink lacks room or is not
+                                                             ready.
 Frame for a port whose receive clock is lost (isolated)      Refused and counted in ``DROP_EGRESS`` of
                                                              the source port, or in ``INJECT_DROPS``.
 Frame for any port while the transmit domain is in reset     Refused and counted in the same way.

@@ -220,55 +220,60 @@ External index                           32           as the internal index
 Record pool                              60           12,288 records × 90 bits
 Port bitmaps                             16           4 × 65,536 bits at 32 bits per 36-bit word
 Activity maps                            2            two maps of 12,288 bits
-Bridge queues                            3            exception 2, injection 1
-Total                                    193 of 208   93 %
+Bridge                                   4            exception queue 2, injection queue 1,
+                                                      register copies 1
+Port statistics                          2            512 rows of 40 bits (counter and epoch)
+Total                                    196 of 208   94 %
 ======================================== ============ ===========================================
 
 The unit synthesis runs of 2026-12-21 give the same counts: 2 DP16KD per ingress buffer and 4 or
 2 per egress buffer (``make mac-synth``), 126 for the indexes, the pool and the activity maps
 (``make lookup-timing`` and ``make lookup-ebr``), 16 for the port bitmaps (``make engine-timing``),
-8 for the neighbour table (``make lane-timing-neighbour_table``) and 3 for the bridge
-(``make bridge-ooc``). The whole design has not been synthesized, so the total is their sum.
+8 for the neighbour table (``make lane-timing-neighbour_table``), 4 for the bridge
+(``make bridge-ooc``) and 2 for the statistics. The whole design synthesizes to the same 196
+(``make pack`` on b1d6a7e).
 
 The logic budget counts placed cells. A placed cell is a TRELLIS_COMB as nextpnr reports it, which
 is one LUT4, one half of a carry cell or one LUT of distributed RAM. ``make unit-cells`` synthesizes
 every unit alone, packs it out of context on grade 8 and compares each line with its bar. The top
 level is what the packed whole design holds beyond the units. The whole design must stay at or under
-63,500 cells, 76 % of the 83,640 of the device, on both grades, and ``make pack`` fails above that.
+63,500 cells, 76 % of the 83,640 of the device, on both grades, and ``make cell-gate`` fails above
+that.
 With the hairpinning allowance of 3,400 the design reaches 66,900 cells (80 %), the most at which
 nextpnr can still be expected to close 75 MHz on grade 7.
 
-The cells below are those of ``make unit-cells`` on commit 176d30b, and the run record
-``runs/unit_cells.md`` lists them part by part. Lines that count more than one module add the
-parts, each packed alone (the lane and MAC kinds four times each).
+The cells below are those of ``make unit-cells`` on commit 176d30b, the first build, and on
+commit b1d6a7e, after the units were rebuilt. The run record ``runs/unit_cells.md`` lists them part
+by part. Lines that count more than one module add the parts, each packed alone (the lane and MAC
+kinds four times each).
 
-================================================ ========= ========= ========= ======
-Unit                                             Customer  Bar,      Cells,    EBR,
-                                                 LUTs      cells     176d30b   176d30b
-================================================ ========= ========= ========= ======
-RGMII MAC with buffers and counters (8)          16,000    12,000    15,020    40
-Parser, translation, checksum, ready lists (8)   14,400    24,000    38,868    0
-Switch fabric, neighbour table                   none      3,600     6,762     16
-Lookup pipelines with the index banks (2)        6,000     7,500     5,735     64
-Table engine, its planners and the record pool   5,000     7,000     10,927    60
-Port allocator, aging scanner, activity maps     4,000     1,500     1,325     18
-Host bridge, register bus, exception path        3,000     4,500     8,382     3
-Port policy and statistics (8)                   4,000     2,500     7,013     0
-Top level and resets                             none      900       -3,140    0
+================================================ ========= ========= ========= ========= ======
+Unit                                             Customer  Bar,      Cells,    Cells,    EBR,
+                                                 LUTs      cells     176d30b   b1d6a7e   b1d6a7e
+================================================ ========= ========= ========= ========= ======
+RGMII MAC with buffers and counters (8)          16,000    12,000    15,020    12,436    40
+Parser, translation, checksum, ready lists (8)   14,400    24,000    38,868    55,792    0
+Switch fabric, neighbour table                   none      3,600     6,762     2,596     8
+Lookup pipelines with the index banks (2)        6,000     7,500     5,735     5,352     64
+Table engine, its planners and the record pool   5,000     7,000     10,927    10,001    60
+Port allocator, aging scanner, activity maps     4,000     1,500     1,325     1,385     18
+Host bridge, register bus, exception path        3,000     4,500     8,382     5,611     4
+Port policy and statistics (8)                   4,000     2,500     7,013     2,175     2
+Top level and resets                             none      900       -3,140    -1,551    0
 Hairpinning allowance                            none      3,400
-Whole design, packed                             52,400    63,500    90,892    201
-================================================ ========= ========= ========= ======
+Whole design, packed                             52,400    63,500    90,892    93,797    196
+================================================ ========= ========= ========= ========= ======
 
-Six lines are over their bars, and the whole design needs 27,392 cells more than its ceiling. The
-units packed alone add up to 94,032 cells, more than the whole design, because an input that the
-top level ties to a constant is free in a unit run, so the top-level figure is negative and tells
-nothing yet. The neighbour table packs into 16 EBR rather than 8, which is where the whole design's
-201 blocks differ from the 193 of the table above. These figures are known issues, and the bars are
-kept.
+After the rebuild four lines are over their bars, and the whole design needs 30,297 cells more
+than its ceiling. The lanes alone exceed their bar by 31,792 cells. The units packed alone add up
+to more than the whole design, because an input that the top level ties to a constant is free in a
+unit run, so the top-level figure is negative and tells nothing yet. In the first build the
+neighbour table packed into 16 EBR rather than 8, which was where that build's 201 blocks differed.
+These figures are known issues, and the bars are kept.
 
-The block RAM target of 151 is missed by 42. The difference is 32 more blocks for the frame
+The block RAM target of 151 is missed by 45. The difference is 32 more blocks for the frame
 buffers, 8 for the neighbour table, 1 more for the port bitmaps (their 16 blocks use 32 of 36 bits
-per word, where the customer's 15 pack all 36) and 2 for the activity maps, less 1 in the bridge.
+per word, where the customer's 15 pack all 36), 2 for the activity maps and 2 for the statistics.
 The external figure of 151 cannot hold the buffers that out-of-order departure and the four-frame
-burst need, so the design keeps 193 and records this arithmetic. The two parts differ only in speed,
+burst need, so the design keeps its 196 and records this arithmetic. The two parts differ only in speed,
 so every figure holds for both grades.

@@ -164,7 +164,8 @@ rows = {
     "record pool": math.ceil(RECORDS * 90 / ebr_bits),
     "port bitmaps": 4 * 65536 // (512 * 32),
     "activity maps": 2,
-    "bridge queues": 3,
+    "bridge queues and register copies": 3 + 1,
+    "port statistics": math.ceil(40 / 36),
 }
 for name, count in rows.items():
     print(f"  {name}: {count}")
@@ -172,32 +173,36 @@ total = sum(rows.values())
 check("total block RAM", total, 208, "EBR")
 print(f"  customer table 151, difference {total - 151}")
 
-# logic, placed cells of make unit-cells on commit 176d30b against the bars
+# logic, placed cells of make unit-cells on 176d30b (first build) and b1d6a7e against the bars
 section("Logic")
 CEILING = 63500
 HAIRPIN = 3400
-LOGIC = [
-    ("RGMII MAC with buffers and counters (8)", 16000, 12000, 15020),
-    ("Parser, translation, checksum, ready lists (8)", 14400, 24000, 38868),
-    ("Switch fabric, neighbour table", None, 3600, 6762),
-    ("Lookup pipelines with the index banks (2)", 6000, 7500, 5735),
-    ("Table engine, its planners and the record pool", 5000, 7000, 10927),
-    ("Port allocator, aging scanner, activity maps", 4000, 1500, 1325),
-    ("Host bridge, register bus, exception path", 3000, 4500, 8382),
-    ("Port policy and statistics (8)", 4000, 2500, 7013),
-]
-WHOLE_CELLS = 90892
 TOP_BAR = 900
 DEVICE_CELLS = 83640
-for name, luts, bar, cells in LOGIC:
-    estimate = f"{luts:,} LUTs" if luts else "no estimate"
-    check(f"{name} ({estimate})", cells, bar, "cells")
-units = sum(row[3] for row in LOGIC)
+LOGIC = [
+    ("RGMII MAC with buffers and counters (8)", 16000, 12000, 15020, 12436),
+    ("Parser, translation, checksum, ready lists (8)", 14400, 24000, 38868, 55792),
+    ("Switch fabric, neighbour table", None, 3600, 6762, 2596),
+    ("Lookup pipelines with the index banks (2)", 6000, 7500, 5735, 5352),
+    ("Table engine, its planners and the record pool", 5000, 7000, 10927, 10001),
+    ("Port allocator, aging scanner, activity maps", 4000, 1500, 1325, 1385),
+    ("Host bridge, register bus, exception path", 3000, 4500, 8382, 5611),
+    ("Port policy and statistics (8)", 4000, 2500, 7013, 2175),
+]
+WHOLE_CELLS = {"176d30b": 90892, "b1d6a7e": 93797}
 bars = sum(row[2] for row in LOGIC) + TOP_BAR
 print(f"  bars {bars:,} cells with the top level, {bars + HAIRPIN:,} with hairpinning "
       f"({100 * (bars + HAIRPIN) / DEVICE_CELLS:.1f}% of {DEVICE_CELLS:,})")
-print(f"  units alone {units:,} cells, whole design {WHOLE_CELLS:,}, top level {WHOLE_CELLS - units:,}")
-check("whole design against the ceiling", WHOLE_CELLS, CEILING, "cells")
+for column, commit in ((3, "176d30b"), (4, "b1d6a7e")):
+    print(f"  commit {commit}")
+    for row in LOGIC:
+        name, luts, bar = row[0], row[1], row[2]
+        estimate = f"{luts:,} LUTs" if luts else "no estimate"
+        check(f"{name} ({estimate})", row[column], bar, "cells")
+    units = sum(row[column] for row in LOGIC)
+    whole = WHOLE_CELLS[commit]
+    print(f"  units alone {units:,} cells, whole design {whole:,}, top level {whole - units:,}")
+    check("whole design against the ceiling", whole, CEILING, "cells")
 print(f"  ceiling {CEILING:,} is {100 * CEILING / DEVICE_CELLS:.1f}% of the device")
 
 print()

@@ -1,5 +1,51 @@
 # Top-level named tests
 
+## Commit 42fb94d
+
+`python3 tests/top/run_top.py --jobs 10 all` (the recipe of `make top-test-all`) on a clean clone
+of commit 42fb94d (2026-12-21), Verilator 5.046, 37 tests on each core clock, with the ready-list
+lanes and every fix of that day. PASS_COUNT passed and FAIL_COUNT failed.
+
+| Test | Grade 8 | Grade 7 | Failure |
+|---|---|---|---|
+| smoke and the seven other tests of the CI set | pass | pass | |
+| test_gray_one_bit, test_core_reset_full_table, test_rate_change_event | pass | pass | |
+| test_record_errors, test_aging, test_clock_loss, test_neighbour_collision | pass | pass | |
+| test_header_slots_full, test_table_races, test_checksum_slots | pass | pass | |
+| test_fit_isolated_cut_through, test_fit_bad_first_frame, test_fit_short_slot | pass | pass | |
+| test_fit_oversubscribed_sink | pass | pass | |
+| test_exception_path, test_port_range_exhausted, test_host_injection | pass | pass | |
+| test_policy_counters, test_aging_boundary, test_ecc_sweep_inserts | pass | pass | |
+| test_reset_receive_each, test_reset_transmit, test_reset_core_mid_traffic, test_reset_bridge | pass | pass | |
+| test_pool_full | pass | POOL7 | |
+| test_mdio_replay | pass | MDIO7 | |
+| test_domain_resets | fail | fail | the host model reads message type 74 (grade 8) or 34 (grade 7) after the bridge reset |
+| test_four_lanes_latency | fail | fail | worst 64-byte latency 3,031 ns and 3,167 ns, limit 3,000 ns |
+| test_idle_egress_behind_busy | fail | fail | frames for idle port 1 lost or out of order once frames for busy port 0 hold every descriptor of lane 4 (review row G6) |
+
+Against the run below, test_record_errors now passes (the poison sweep reads eight rows per step),
+and the transmit step of test_domain_resets passes (a transmit reset closes the frame on the
+wire); that test now fails in its bridge step, which was not analysed. test_four_lanes_latency
+improved on grade 8 (3,071 to 3,031 ns) and is unchanged on grade 7, although a lookup now takes
+four cycles more.
+
+A trace of the test on 176d30b split the worst latency as follows. The test queues the first frame
+of all four provider ports at once, and its first gap is drawn from 12 to 400 bytes while later
+gaps are 300 to 396, so seven frames arrive within 1.91 µs and the worst frame finds three frames
+queued plus 104 ns of a fourth still on the line. The frame's own latency was 951 ns on grade 8,
+within its 984 ns share, and 1,047 ns on grade 7, over it. Of the own latency, the egress part
+(start word and first data word to the idle transmitter) took 56 to 59 ns against the 24 ns of
+the budgets, and on grade 7 the lane part 26.3 cycles against 23, because a provider frame becomes
+ready only at its neighbour result, 8 cycles after its status.
+
+| Worst frame, 176d30b | Grade 8 | Grade 7 |
+|---|---|---|
+| Latency | 3,071.2 ns | 3,167.3 ns |
+| Own latency of the first frame of the busy period | 951.2 ns | 1,047.3 ns |
+| Six frame times less the arrival offset of 1,912 ns | 2,120 ns | 2,120 ns |
+
+## Commit f2e158a
+
 `make top-test-all` on commit f2e158a (2026-12-21), Verilator 5.046, 19 tests on each core clock,
 12 jobs side by side. 32 passed and 6 failed.
 

@@ -76,7 +76,9 @@ names its own commit, tree and command.
 - The reference model passes its 43 cases, and each of its 26 planted faults is caught.
 - Every unit testbench passes: MAC 60 tests, lane 41 of 42 (see below), fabric 8, bridge 105,
   statistics 10, lookup 21, engine 56 with 16 planted faults caught. The short top-level set passes
-  on both grades (16 passed).
+  on both grades (16 passed). Of the 74 named top-level runs (37 tests on each grade), 68 pass on
+  42fb94d, among them every test of the customer's units, each domain reset alone with an access
+  in the first cycle after it, and `test_record_errors` (`runs/top_tests.md`).
 - The lanes are rebuilt on per-sink ready lists and the fabric on restricted sources, as the plan
   now describes. Review rows F2, F3 and F4 pass at the top level on both grades, and F5 passes
   without exercising its drop (`doc/design_review.rst`).

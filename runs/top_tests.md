@@ -4,7 +4,7 @@
 
 `python3 tests/top/run_top.py --jobs 10 all` (the recipe of `make top-test-all`) on a clean clone
 of commit 42fb94d (2026-12-21), Verilator 5.046, 37 tests on each core clock, with the ready-list
-lanes and every fix of that day. PASS_COUNT passed and FAIL_COUNT failed.
+lanes and every fix of that day. 68 passed and 6 failed.
 
 | Test | Grade 8 | Grade 7 | Failure |
 |---|---|---|---|
@@ -17,8 +17,8 @@ lanes and every fix of that day. PASS_COUNT passed and FAIL_COUNT failed.
 | test_exception_path, test_port_range_exhausted, test_host_injection | pass | pass | |
 | test_policy_counters, test_aging_boundary, test_ecc_sweep_inserts | pass | pass | |
 | test_reset_receive_each, test_reset_transmit, test_reset_core_mid_traffic, test_reset_bridge | pass | pass | |
-| test_pool_full | pass | POOL7 | |
-| test_mdio_replay | pass | MDIO7 | |
+| test_pool_full | pass | pass | |
+| test_mdio_replay | pass | pass | |
 | test_domain_resets | fail | fail | the host model reads message type 74 (grade 8) or 34 (grade 7) after the bridge reset |
 | test_four_lanes_latency | fail | fail | worst 64-byte latency 3,031 ns and 3,167 ns, limit 3,000 ns |
 | test_idle_egress_behind_busy | fail | fail | frames for idle port 1 lost or out of order once frames for busy port 0 hold every descriptor of lane 4 (review row G6) |

@@ -112,7 +112,8 @@ Misses against the customer's targets and the budgets:
 2. Because of 1, CI does not fail on the packed cell count. `make cell-gate` holds the design to
    63,500 cells and fails today; its self-test runs in CI.
 3. No image of the rebuilt design was placed. Commit 39e8b38, with the earlier lanes and fabric,
-   packs into 79,955 cells (95 %) and was placed and routed on four seeds of each grade
+   packs into 79,955 cells (95 %) and placed on four seeds of each grade with `core_clk` estimated
+   at 38.5 to 50.2 MHz; routing was stopped unfinished, so no routed timing or hold figure exists
    (`runs/pnr.md`).
 4. Out of context, the binding table reaches 119.53 MHz on grade 8 and 98.68 MHz on grade 7
    against 125 and 100, and a lane 102.4 to 104.2 MHz and 89.5 to 91.1 MHz

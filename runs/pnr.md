@@ -13,7 +13,7 @@ grade 8, from the `make pack` of the clean-clone CI run of b1d6a7e. It cannot be
 ## Earlier lanes with the rebuilt units, 39e8b38
 
 To have a first placement, `make pnr` and `make pnr7` were run side by side on a clean clone of
-commit 39e8b38 (2026-12-21, 15:20 to 17:00). That commit has the earlier lanes and fabric and the
+commit 39e8b38 (2026-12-21, started at about 15:25). That commit has the earlier lanes and fabric and the
 rebuilt MAC, statistics, bridge and binding table, and fixes the table's 142 block RAMs to their
 rows (`tests/engine/place_table_ebr.py --others-free`). Eight nextpnr processes ran at once with
 `--placer static`, seeds 1 to 4, seed 1 committed.
@@ -31,15 +31,14 @@ rows (`tests/engine/place_table_ebr.py --others-free`). Eight nextpnr processes 
 
 The clock figures are nextpnr's estimates after placement, in MHz, against 93.75 or 75 MHz for
 `core_clk`, 125 MHz for `tx_clk` and every `rx_clk`, and 60 MHz for `usb_clk`. Every seed placed,
-and every seed misses `core_clk` and `tx_clk` by far on both grades. The router (router1) had
-routed fewer than a tenth of the 352,000 arcs after about 30 minutes, for example on grade 8 seed
-2:
+and every seed misses `core_clk` and `tx_clk` by far on both grades. The runs were stopped at
+16:54, after 20 to 35 minutes of routing, with no routed result, so no hold figure, worst path or
+bitstream exists. Router1 still had between 279,508 and 331,255 of about 352,000 arcs to route,
+for example on grade 8 seed 1:
 
-    Info:      83000 |    20155      62844 |  488   512 |    326010|     228.84    1353.39|
+    Info:     264000 |    54606     209393 |  266   734 |    282517|      34.30    1506.75|
 
-and the runs were stopped at the end of the session with no routed result, so no hold figure,
-worst path or bitstream exists. The placement of grade 8 seed 1 is
-`runs/images/placement_39e8b38_grade8_seed1.png`.
+The placement of grade 8 seed 1 is `runs/images/placement_39e8b38_grade8_seed1.png`.
 
 At 95 % of the logic cells the static placer had to spread every unit over the whole device, which
 is what the 80 % ceiling of the budgets is meant to prevent. The lanes' replacement made the design

@@ -87,10 +87,11 @@ names its own commit, tree and command.
   (2,175 of 2,500), out of context (`runs/unit_cells.md`).
 - Out of context on both grades at a third above their clocks, the MAC (every clock), the fabric,
   the neighbour table, the port statistics and the bridge meet timing (`runs/unit_timing.md`).
-- The insert rate holds on both grades by derivation: a common insert takes 20 engine cycles and
-  24 per insert with four lanes back to back, against 75 on grade 7 (`doc/engine.rst`). The rate
-  run on 176d30b with the checksum fix made all 9,830 bindings at 11.91 M lookups/s on both grades
-  and passed on grade 7 (`runs/rate_test.md`).
+- The stated rates: the full rate run on the rebuilt lanes (406412d) makes all 9,830 bindings at
+  0.983 M/s over its 10 ms with 11.91 M lookups/s and no egress drop on both grades, and passes on
+  grade 8 with a worst 64-byte latency of 2,869 ns (`runs/rate_test.md`). A common insert takes 20
+  engine cycles and 24 per insert with four lanes back to back, against 75 on grade 7
+  (`doc/engine.rst`).
 - Line coverage of `rtl/` over the unit and top-level testbenches was 95.6 % of the lines measured,
   on the tree before the last lane fixes (`runs/coverage.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
@@ -131,8 +132,9 @@ Misses against the customer's targets and the budgets:
 8. `test_domain_resets` fails on both grades in its bridge-reset step: the host model reads an
    unknown message type after the reset. `test_reset_bridge`, which checks the bridge reset alone,
    passes. Not analysed.
-9. The rate run was not repeated on the rebuilt lanes. On 176d30b with the checksum fix it failed
-   on grade 8 on one 64-byte frame of 3,011 ns.
+9. The rate run on the rebuilt lanes (406412d) fails on grade 7 on latency alone: 24 of about
+   120,000 minimum frames took 3,000 to 3,250 ns, worst 3,018 ns, on the provider egress ports.
+   The cause was not analysed.
 10. A cut-through frame with more than about 90 bytes of trailer beyond its IPv4 length underruns
     and leaves with an inverted FCS (R6). Ethernet pads only frames under 64 bytes, which never go
     by cut-through, so no fix was made.

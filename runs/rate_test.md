@@ -87,3 +87,36 @@ that the testbench sends to unbound flows before the first bindings exist. The r
 them as expected by the model. The grade-8 latency miss was not
 analysed. These runs were made on 176d30b with the fix and testbench probes, not on a later commit,
 and the lane they ran on is replaced by the ready-list lane.
+
+## On the ready-list lanes
+
+`python3 tests/top/run_top.py --grades 8 rate` and `--grades 7 rate` (the recipe of
+`make rate-test`, one grade per process, side by side) on a clean clone of commit 406412d
+(2026-12-21), Verilator 5.046, 10 ms of traffic each, about 5.5 minutes of wall time each.
+
+| Figure | Target | Grade 8 (93.75 MHz) | Grade 7 (75 MHz) |
+|---|---|---|---|
+| lookups/s | 11.9 M | 11.91 M | 11.91 M |
+| new bindings | 9,830 at 1 M/s | 9,830 (0.983 M/s over the 10 ms) | 9,830 (0.983 M/s) |
+| frames dropped | model's only | 48, none at an egress | 48, none at an egress |
+| worst 64-byte latency | 3 µs | 2,869 ns | 3,018 ns |
+| result | | pass | fail (latency) |
+
+| Latency bin | Grade 8 | Grade 7 |
+|---|---|---|
+| 1.00 to 1.25 µs | 5,302 | 21 |
+| 1.25 to 1.50 µs | 41,973 | 27,967 |
+| 1.50 to 1.75 µs | 31,391 | 24,442 |
+| 1.75 to 2.00 µs | 30,866 | 21,302 |
+| 2.00 to 2.25 µs | 6,520 | 33,780 |
+| 2.25 to 2.50 µs | 2,959 | 9,939 |
+| 2.50 to 2.75 µs | 22 | 1,513 |
+| 2.75 to 3.00 µs | 1 | 46 |
+| 3.00 to 3.25 µs | 0 | 24 |
+
+Both grades now make every binding asked for with no lane stalled and no drop beyond the 48 early
+inbound misses that the model expects. On grade 7, 24 of 119,924 minimum frames took 3,000 to
+3,250 ns, all on the provider egress ports, whose mean latency rises from port 4 to port 7
+(1,768 to 2,084 ns). The cause was not analysed; the own latency of a frame on grade 7 is already
+over its share in the four-lane test (`runs/top_tests.md`), and the lookup now takes four cycles
+more than before.

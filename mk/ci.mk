@@ -30,4 +30,4 @@ test: check-constraints check-constraints-selftest check-cells-selftest doc-chec
       ref-mutants mac-lint mac-test lint pack planted-faults
 
 # Every full-length result from committed files
-release: model table-load top-test-all rate-test pnr pnr7
+release: model table-load lane-test-all top-test-all rate-test unit-cells cell-gate pnr pnr7

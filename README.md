@@ -160,5 +160,7 @@ Parts not built or not checked:
 21. In `test_fit_oversubscribed_sink` the minimum frames for port 1 never bring the ingress space
     under one full-size frame, and `test_fit_short_slot` does not show both long frames in the
     slots when the short one arrives.
-22. Port statistics and the bridge were placed on seed 1 only. The statistics read now takes one
+22. `make lane-test-planted` was redrawn for the rebuilt lane but not run in full; only one of its
+    faults was checked by hand.
+23. Port statistics and the bridge were placed on seed 1 only. The statistics read now takes one
     cycle of a counter address and otherwise parks on a row without counters.

@@ -62,7 +62,7 @@ Build output goes to `build/`, and a stage is redone when the content of its inp
 
 ## Status
 
-The figures below come from commits 176d30b to 42fb94d on 2026-12-21. Each run record in `runs/`
+The figures below come from commits 176d30b to 8fffcfe on 2026-12-21. Each run record in `runs/`
 names its own commit, tree and command.
 
 ### Met
@@ -98,16 +98,17 @@ names its own commit, tree and command.
   on the tree before the last lane fixes (`runs/coverage.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit b1d6a7e with an empty HOME (33 minutes, with place
-  and route and other runs loading the machine). The planted-fault table holds four active faults
-  (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and each was caught.
+- `.ci/run` passed on a clean clone of commit 8fffcfe with an empty HOME in about 24 minutes (and
+  on b1d6a7e in 33 minutes, with place and route loading the machine). The planted-fault table
+  holds four active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and
+  each was caught.
 
 ### Known issues
 
 Misses against the customer's targets and the budgets:
 
 1. The design does not fit the device. It packs into 93,797 logic cells of 83,640 (112 %) at
-   b1d6a7e, against the ceiling of 63,500, so it cannot be placed. The ready-list lanes take 55,792
+   b1d6a7e and 94,120 at 8fffcfe, against the ceiling of 63,500, so it cannot be placed. The ready-list lanes take 55,792
    cells against the 24,000 bar, because each of a lane's 16 descriptors still costs about 150 LUT4
    of next-state and selection logic; the bar needs the descriptor state in LUT RAM updated one
    event per cycle. The table engine (10,001 of 7,000), the bridge (5,611 of 4,500) and the MAC

@@ -95,7 +95,7 @@ First review
      - An uncorrectable record is a miss, the engine poisons it at once, and the sweep runs one row at
        a time between other operations.
      - Single-bit and double-bit errors in ``tb_lookup`` (``make lookup-test``, run, passed).
-       ``tests/top/test_record_errors`` (run, failed on both grades: no SWEEP_DONE event after the poison sweep, cause not analysed).
+       ``tests/top/test_record_errors`` (run on 42fb94d, passed on both grades after the fix of G2).
    * - B1
      - With the provider egress chosen by a hash of the internal address, the busiest address was
        offered 12 % over line rate.
@@ -187,8 +187,11 @@ Second review
      - During the sweep a move whose victim points to the poisoned record clears the victim instead,
        and an external victim releases its port.
      - ``make model-mutants`` mutant "sweep without move rule" (caught), kept as
-       ``tests/cases/table_poison_move.txt``. ``tb_table_engine`` ``test_sweep_move`` and
-       ``tests/top/test_record_errors`` (run, failed on both grades: no SWEEP_DONE event after the poison sweep, cause not analysed).
+       ``tests/cases/table_poison_move.txt``. ``tb_table_engine`` ``test_sweep_move`` (internal
+       victim) and ``test_sweep_move_external`` (external victim, whose port is released and handed
+       out again) in ``make engine-test`` (run, passed). With the external rule, or only its port
+       release, removed from a copy of the engine, ``test_sweep_move_external`` failed (run, caught).
+       ``tests/top/test_record_errors`` (run on 42fb94d, passed on both grades after the fix of G2).
 
 Protocol model findings
 -----------------------
@@ -482,7 +485,7 @@ names the test that shows it.
      - medium
      - The sweep reads eight rows per step and ends in about 3,950 cycles.
      - ``tb_table_engine`` ``test_sweep_time`` (run, passed, fails with one row per step).
-       ``tests/top/test_record_errors`` not run again.
+       ``tests/top/test_record_errors`` (run on 42fb94d, passed on both grades).
    * - G3
      - A record on the free list whose link took a double-bit error was handed out by the next
        insert, and the list continued from a corrupt pointer.

@@ -241,35 +241,40 @@ memories that the binding is reached exactly once from each index and from no st
 compares every slot, record, check byte and bitmap word and runs the model's invariant check. The
 other tests are these.
 
-======================= ===============================================================================
-Test                    What it checks
-======================= ===============================================================================
-``test_host_reads``     ``FIND_INT``, ``FIND_EXT``, ``READ_RECORD`` and both slot reads on 200 bindings
-``test_delete_race``    a host ``DELETE_KEY`` and a lane insert of the same key, 40 times with offsets,
-                        replayed in the model in the order the engine answered (both orders occur)
-``test_same_key``       lanes 0 and 1 insert one key in the same cycle, 40 times, one ``INSERT_NEW``
-                        and one ``INSERT_EXISTING`` with the same pointer
-``test_sweep_move``     a live record is given a double-bit error and reported, then keys aimed at its
-                        internal bucket are inserted ahead of the sweep, with new records, until a move
-                        of its slot lands in a row the sweep has passed, then the invariant check on
-                        the RTL memories
-``test_sweep_time``     a poison sweep on an idle engine within 4,000 cycles, and one with four lane
-                        inserts at its start within 7,500 cycles (100 µs on grade 7, the time the
-                        top-level record-error test allows), then the invariant check
-``test_free_link``      a double-bit error in the link of the next free-list record, then inserts
-                        until that record is taken and one comes from the high-water count. The
-                        lost count must equal the records behind it, the event must be raised
-                        once, no record behind it may be handed out, and every new binding must
-                        be reached once from each index with fresh check bits
-``test_insert_rate``    400 inserts offered back to back on four lanes, with the cycles per insert
-``test_core_reset``     a core reset in the middle of an insert, every word clear after the sweep,
-                        the sweep length, then 500 inserts against a fresh model
-``test_aging``          a 3,000-cycle epoch and a UDP timeout of 2, every UDP binding deleted by the
-                        scanner and none other, then the invariant check
-``test_aging_reuse``    a UDP binding made from the free list just after an epoch begins, ahead of
-                        the pass, is aged out three epochs later with a timeout of 2
-``test_aging_cached``   the same for a record reused while the pass is inside its activity word
-======================= ===============================================================================
+============================= ===============================================================================
+Test                          What it checks
+============================= ===============================================================================
+``test_host_reads``           ``FIND_INT``, ``FIND_EXT``, ``READ_RECORD`` and both slot reads on 200 bindings
+``test_delete_race``          a host ``DELETE_KEY`` and a lane insert of the same key, 40 times with offsets,
+                              replayed in the model in the order the engine answered (both orders occur)
+``test_same_key``             lanes 0 and 1 insert one key in the same cycle, 40 times, one ``INSERT_NEW``
+                              and one ``INSERT_EXISTING`` with the same pointer
+``test_sweep_move``           a live record is given a double-bit error and reported, then keys aimed at its
+                              internal bucket are inserted ahead of the sweep, with new records, until a move
+                              of its slot lands in a row the sweep has passed, then the invariant check on
+                              the RTL memories
+``test_sweep_move_external``  after a random fill, an insert whose external key must move a victim that
+                              points to a poisoned record, placed so that the victim's slot lies in a row
+                              the sweep has not reached and its target in one it has passed. The victim
+                              must be cleared and not moved, its port handed out again, the new binding
+                              committed, and no slot left holding the record after the sweep
+``test_sweep_time``           a poison sweep on an idle engine within 4,000 cycles, and one with four lane
+                              inserts at its start within 7,500 cycles (100 µs on grade 7, the time the
+                              top-level record-error test allows), then the invariant check
+``test_free_link``            a double-bit error in the link of the next free-list record, then inserts
+                              until that record is taken and one comes from the high-water count. The
+                              lost count must equal the records behind it, the event must be raised
+                              once, no record behind it may be handed out, and every new binding must
+                              be reached once from each index with fresh check bits
+``test_insert_rate``          400 inserts offered back to back on four lanes, with the cycles per insert
+``test_core_reset``           a core reset in the middle of an insert, every word clear after the sweep,
+                              the sweep length, then 500 inserts against a fresh model
+``test_aging``                a 3,000-cycle epoch and a UDP timeout of 2, every UDP binding deleted by the
+                              scanner and none other, then the invariant check
+``test_aging_reuse``          a UDP binding made from the free list just after an epoch begins, ahead of
+                              the pass, is aged out three epochs later with a timeout of 2
+``test_aging_cached``         the same for a record reused while the pass is inside its activity word
+============================= ===============================================================================
 
 On the uncommitted tree of 2026-12-21 at 16:16, ``make engine-test`` gave 26 passed and 0 failed
 for ``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught
@@ -279,7 +284,10 @@ was made in, and ``test_aging_cached`` sees the same with only the cached-word m
 cycles behind four inserts, which is the record-error failure of the top-level test. With the link
 check removed, ``test_free_link`` sees the corrupt link taken. With the sweep rule removed from
 internal moves, the invariant check of ``test_sweep_move`` reports an internal slot that points to
-the swept record after it was freed.
+the swept record after it was freed. On the uncommitted tree of 2026-12-21 at 18:13, with
+``test_sweep_move_external`` added, ``tb_table_engine`` gave 35 passed and 0 failed. With the external
+branch of the sweep rule removed from a copy of the engine it gave 6 failures, and with only the
+victim's port release removed 3, all in the new test.
 
 Timing
 ------
@@ -318,8 +326,8 @@ Limitations
 * ``engine_unit`` leaves port A idle, so ``tb_table_engine`` checks the memory contents after each
   operation and not the lookups running beside it. The ordering against live lookups rests on the
   protocol models and on ``make lookup-test``.
-* The decision-5 test clears an internal victim. An external victim of the sweep was not produced,
-  so the port release of that branch has no test.
+* The decision-5 tests cover a victim at the first entry of a one-move path in each index. A victim
+  deeper in a path is not tested.
 * Records behind an uncorrectable free-list link are lost until the next core reset (see Free-list
   errors), and ``records_lost`` is not yet brought out to a register.
 * The poison queue drops a report when it is full or when its source register is overwritten before

@@ -124,6 +124,30 @@ module tb_table_engine;
     end
   end
 
+  // external-index port-B writes during a watched insert
+  bit               watch_external = 1'b0;
+  int               watch_bank;
+  int               watch_bucket;
+  int               watch_slot;
+  logic [PTR_W-1:0] watch_pointer;
+  int               watch_clears;
+  int               watch_copies;
+  int               watch_clear_row;
+
+  always @(posedge clk)
+    if (watch_external)
+      for (int bank = 0; bank < 2; bank++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (dut.ext_b_write[bank][slot]) begin
+            if (bank == watch_bank && int'(dut.ext_b_bucket[bank]) == watch_bucket && slot == watch_slot &&
+                dut.ext_b_write_data[bank][slot] == '0) begin
+              watch_clears++;
+              watch_clear_row = int'(dut.engine.sweep_row);
+            end
+            if (dut.ext_b_write_data[bank][slot].valid && dut.ext_b_write_data[bank][slot].ptr == watch_pointer)
+              watch_copies++;
+          end
+
   function automatic logic [31:0] next_random();
     lcg = lcg * 32'd1664525 + 32'd1013904223;
     return {16'd0, lcg[31:16]};
@@ -872,6 +896,264 @@ module tb_table_engine;
                           sweep_done_events, trials));
   endtask
 
+  function automatic bit model_bucket_full(input int index, input int bank, input int bucket);
+    int_slot_t int_entry;
+    ext_slot_t ext_entry;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int_entry = model.get_int_slot(bank, bucket, slot);
+      ext_entry = model.get_ext_slot(bank, bucket, slot);
+      if ((index == 0 && !int_entry.valid) || (index == 1 && !ext_entry.valid))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Search the free external keys for one whose two buckets are full in the model, so its insert
+  // must move the slot that the external victim LFSR picks. The victim must fit into its other
+  // bucket, and the widest gap between the victim's row and that bucket's row wins, so the sweep
+  // can pass the second before it reaches the first.
+  function automatic int find_external_trigger(output ext_key_t trigger, output int victim_bucket,
+                                               output int target_bucket, output int target_slot,
+                                               output int candidates);
+    ext_key_t  key;
+    ext_slot_t victim;
+    ext_slot_t entry;
+    int        victim_bank;
+    int        buckets [2];
+    int        other;
+    int        free_slot;
+    int        best;
+    victim_bank = int'(model.ext_victim_lfsr[2]);
+    best        = 0;
+    candidates  = 0;
+    for (int address = 0; address < NUM_EXT_ADDR; address++)
+      for (int proto = 0; proto < 3; proto++)
+        for (int port = int'(port_low); port <= int'(port_high); port++) begin
+          key.addr_index = 2'(address);
+          key.port       = 16'(port);
+          key.proto      = proto_t'(proto);
+          if (model.port_in_use(address, port))
+            continue;
+          buckets[0] = int'(ext_bucket(1'b0, key));
+          buckets[1] = int'(ext_bucket(1'b1, key));
+          if (!model_bucket_full(1, 0, buckets[0]) || !model_bucket_full(1, 1, buckets[1]))
+            continue;
+          candidates++;
+
+          // find where the victim goes
+          victim    = model.get_ext_slot(victim_bank, buckets[victim_bank], int'(model.ext_victim_lfsr[1:0]));
+          other     = int'(ext_bucket(victim_bank == 0, ext_slot_key(victim)));
+          free_slot = -1;
+          for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+            entry = model.get_ext_slot(1 - victim_bank, other, slot);
+            if (!entry.valid)
+              free_slot = slot;
+          end
+          if (free_slot >= 0 && buckets[victim_bank] - other > best) begin
+            best          = buckets[victim_bank] - other;
+            trigger       = key;
+            victim_bucket = buckets[victim_bank];
+            target_bucket = other;
+            target_slot   = free_slot;
+          end
+        end
+    return best;
+  endfunction
+
+  // Count the valid slots of either index that hold a pointer
+  function automatic int slots_holding(input int ptr);
+    int_slot_t int_entry;
+    ext_slot_t ext_entry;
+    int        count;
+    count = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int bucket = 0; bucket < NUM_BUCKETS; bucket++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int_entry = rtl_int_slot(bank, bucket, slot);
+          ext_entry = rtl_ext_slot(bank, bucket, slot);
+          if (int_entry.valid && int_entry.ptr == PTR_W'(ptr))
+            count++;
+          if (ext_entry.valid && ext_entry.ptr == PTR_W'(ptr))
+            count++;
+        end
+    return count;
+  endfunction
+
+  // During a poison sweep, an insert whose external path starts at a slot of the poisoned record
+  // must clear that victim instead of moving it and release its port
+  task automatic test_sweep_move_external();
+    insert_resp_t result;
+    insert_resp_t expected;
+    int_key_t     key;
+    ext_key_t     trigger;
+    ext_slot_t    victim_entry;
+    ext_slot_t    committed;
+    lookup_resp_t found;
+    record_t      victim_record;
+    int           victim;
+    int           victim_bank;
+    int           victim_bucket;
+    int           victim_slot;
+    int           target_bucket;
+    int           target_slot;
+    int           gap;
+    int           candidates;
+    int           lane;
+    int           reuse_lane;
+    int           trigger_pointer;
+    int           reuse_pointer;
+    int           clears;
+    int           clear_row;
+    int           start;
+    int           taken_at;
+    int           seen_at;
+    int           done_before;
+    int           poisoned_before;
+    int           errors;
+    logic [31:0]  port_word;
+    logic [89:0]  victim_word;
+    bit           path_predicted;
+    bit           port_free;
+    bit           reuse_in_sweep;
+    $display("test_sweep_move_external: an external victim that points to the record under sweep");
+    reset_engine();
+    mismatches = 0;
+
+    // fill until a free external key has both buckets full, far apart from its victim's other one
+    gap = 0;
+    for (int step = 0; step < 12000 && gap < 64; step++) begin
+      lane_insert(step % 4, random_key(), result);
+      if (step >= 9000 && step % 500 == 499) begin
+        gap = find_external_trigger(trigger, victim_bucket, target_bucket, target_slot, candidates);
+        $display("  %0d bound, %0d free external keys with both buckets full, widest row gap %0d",
+                 model.bound_count(), candidates, gap);
+      end
+    end
+    if (gap < 64) begin
+      expect_true(1'b0, "sweep move external: no insert found that moves an external victim");
+      return;
+    end
+
+    // name the victim and the trigger's internal key, which keeps the port and moves no internal slot
+    victim_bank   = int'(model.ext_victim_lfsr[2]);
+    victim_slot   = int'(model.ext_victim_lfsr[1:0]);
+    victim_entry  = model.get_ext_slot(victim_bank, victim_bucket, victim_slot);
+    victim        = int'(victim_entry.ptr);
+    victim_record = model.get_record(victim);
+    lane          = 0;
+    reuse_lane    = 0;
+    for (int index = 0; index < NUM_SUB_PORTS; index++) begin
+      if (sub_addr_index[index] == trigger.addr_index)
+        lane = index;
+      if (sub_addr_index[index] == victim_record.ext_index)
+        reuse_lane = index;
+    end
+    key.addr  = 32'h6440_8000;
+    key.port  = trigger.port;
+    key.proto = trigger.proto;
+    found     = model.lookup_int(key);
+    while (found.result == RESULT_HIT ||
+           (model_bucket_full(0, 0, int'(int_bucket0(key))) && model_bucket_full(0, 1, int'(int_bucket1(key))))) begin
+      key.addr++;
+      found = model.lookup_int(key);
+    end
+    $display("  victim record %0d in external %0d/%0d/%0d, free slot %0d/%0d/%0d, trigger port %0d on lane %0d",
+             victim, victim_bank, victim_bucket, victim_slot, 1 - victim_bank, target_bucket, target_slot,
+             trigger.port, lane);
+
+    // poison the victim's record and wait until the sweep has passed the target row
+    done_before     = sweep_done_events;
+    poisoned_before = poisoned_events;
+    poison_record(victim);
+    start = cycle;
+    while (!(status.poison_running && int'(dut.engine.sweep_row) > target_bucket)) begin
+      watchdog(start, "the sweep to pass the target row");
+      @(negedge clk);
+    end
+    $display("  sweep of record %0d at row %0d", status.poison_pointer, dut.engine.sweep_row);
+
+    // insert the trigger with the external writes watched
+    watch_bank      = 1 - victim_bank;
+    watch_bucket    = target_bucket;
+    watch_slot      = target_slot;
+    watch_pointer   = PTR_W'(victim);
+    watch_clears    = 0;
+    watch_copies    = 0;
+    watch_clear_row = -1;
+    watch_external  = 1'b1;
+    lane_offer(lane, key, lane, taken_at);
+    lane_wait(lane, result, seen_at);
+    clears          = watch_clears;
+    clear_row       = watch_clear_row;
+    trigger_pointer = int'(result.ptr);
+    expected        = model.insert(key, 2'(lane), sub_addr_index[lane]);
+    check_result(lane, key, result, expected);
+    check_binding(trigger_pointer);
+
+    // check the model, which knows no sweep, planned the one move predicted above
+    path_predicted = model.last_ext_moves == 1 &&
+                     model_path_bank[1][0] == victim_bank && model_path_bucket[1][0] == victim_bucket &&
+                     model_path_slot[1][0] == victim_slot && model_path_bank[1][1] == 1 - victim_bank &&
+                     model_path_bucket[1][1] == target_bucket && model_path_slot[1][1] == target_slot;
+    committed = rtl_ext_slot(victim_bank, victim_bucket, victim_slot);
+    port_word = rtl_port_word(int'(victim_record.ext_index), int'(victim_record.ext_port) / 32);
+    port_free = !port_word[int'(victim_record.ext_port) % 32];
+    $display("  trigger record %0d, clear written %0d times with the sweep at row %0d, target slot %h",
+             trigger_pointer, clears, clear_row, rtl_ext_slot(1 - victim_bank, target_bucket, target_slot));
+    expect_true(result.result == INSERT_NEW && path_predicted,
+                "sweep move external: the insert's path moves the victim to the target slot");
+    expect_true(clears == 1 && clear_row > target_bucket && clear_row <= victim_bucket,
+                $sformatf("sweep move external: clear of the target slot written from an unswept row (%0d writes)",
+                          clears));
+    expect_true(rtl_ext_slot(1 - victim_bank, target_bucket, target_slot) == '0 && watch_copies == 0,
+                "sweep move external: victim cleared and not moved");
+    expect_true(port_free, $sformatf("sweep move external: port %0d of address %0d released",
+                                     victim_record.ext_port, victim_record.ext_index));
+    expect_true(committed.valid && int'(committed.ptr) == trigger_pointer && mismatches == 0,
+                $sformatf("sweep move external: new binding committed in both indexes (%0d mismatches)",
+                          mismatches));
+
+    // hand the released port out again before the sweep ends
+    key.addr  = 32'h6440_C000;
+    key.port  = victim_record.ext_port;
+    key.proto = victim_record.proto;
+    lane_offer(reuse_lane, key, reuse_lane, taken_at);
+    lane_wait(reuse_lane, result, seen_at);
+    reuse_in_sweep = status.poison_running;
+    reuse_pointer  = int'(result.ptr);
+    check_binding(reuse_pointer);
+    expect_true(result.result == INSERT_NEW && result.record.ext_index == victim_record.ext_index &&
+                result.record.ext_port == victim_record.ext_port && reuse_in_sweep,
+                $sformatf("sweep move external: port %0d handed out again during the sweep (record %0d)",
+                          result.record.ext_port, reuse_pointer));
+
+    // let the sweep end, then nothing may point to the poisoned record
+    start = cycle;
+    while (status.poison_running) begin
+      watchdog(start, "the poison sweep");
+      @(negedge clk);
+    end
+    repeat (2) @(negedge clk);
+    watch_external = 1'b0;
+    expect_true(sweep_done_events - done_before == 1 && poisoned_events - poisoned_before == 1,
+                $sformatf("sweep move external: %0d records poisoned, %0d sweeps done",
+                          poisoned_events - poisoned_before, sweep_done_events - done_before));
+    victim_word = rtl_pool_word(victim);
+    expect_true(slots_holding(victim) == 0 && watch_copies == 0 && !victim_word[81],
+                $sformatf("sweep move external: %0d slots hold record %0d after the sweep, valid %0d",
+                          slots_holding(victim), victim, victim_word[81]));
+
+    // take over the LFSR states of the inserts the model did not follow
+    model.int_victim_lfsr = dut.engine.int_victim_lfsr;
+    model.ext_victim_lfsr = dut.engine.ext_victim_lfsr;
+    model.port_lfsr       = dut.engine.allocator.lfsr;
+    check_binding(trigger_pointer);
+    check_binding(reuse_pointer);
+    errors = check_rtl();
+    expect_true(errors == 0 && mismatches == 0,
+                $sformatf("sweep move external: %0d invariant violations, %0d mismatches", errors, mismatches));
+  endtask
+
   // Time a poison sweep with the engine otherwise idle, then with four inserts at its start as in
   // the record-error case of the top-level test, which waits at least 100 us (7,500 cycles on
   // grade 7) for the sweep to end
@@ -1347,6 +1629,7 @@ module tb_table_engine;
     test_aging();
     test_aging_reuse();
     test_aging_cached();
+    test_sweep_move_external();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -141,7 +141,8 @@ Misses against the customer's targets and the budgets:
 10. A cut-through frame with more than about 90 bytes of trailer beyond its IPv4 length underruns
     and leaves with an inverted FCS (R6). Ethernet pads only frames under 64 bytes, which never go
     by cut-through, so no fix was made.
-11. The poison sweep's external move branch (S5) is still not reached by any test.
+11. The poison sweep's move rule is tested with a victim at the first entry of a one-move path
+    only (`test_sweep_move`, `test_sweep_move_external`).
 
 Parts not built or not checked:
 

@@ -299,8 +299,11 @@ again against the requirements alone, by working cases through it. The rows belo
        reaches its last data word before its status has crossed, so the transmitter underruns and a
        good frame leaves with an inverted FCS.
      - low
-     - Not fixed. Counted as an underrun. Listed in the known issues.
-     - none yet
+     - Not fixed. The frame must leave intact, but the transmitter starts it on 16 data words and
+       cannot know the trailer. Moving every frame of more than 64 bytes only after its status would
+       give up the cut-through of the plan, so no fix was made. Listed in the known issues.
+     - ``tests/mac`` ``tx_late_end`` (run, passed) holds the transmitter to an end word 450 ns
+       after the last data word. No lane test yet.
    * - R7
      - The block RAM budget still gave the neighbour table 4 blocks.
      - low

@@ -69,9 +69,9 @@ bit 1 (no room) is raised once. A frame that runs out of room later is cut and c
 The first 16 words of each frame are copied into its header slot, in LUT RAM. The header is
 published when ``HEADER_READY_WORDS`` words (from ``cgnat_pkg``) are written or the frame ends,
 whichever is first. Note that the slot words after that point are written after the header is
-published, so you must not read them before the frame's status is published. The status of a frame that ends before 14 words is published one
-receive cycle after its header. A slot is freed only after both its header and its status are
-taken.
+published, so you must not read them before the frame's status is published. When a frame ends
+before its header is published, the status follows the header one receive cycle later. A slot is
+freed only after both its header and its status are taken.
 
 The core side offers headers and statuses in frame order.
 
@@ -165,6 +165,17 @@ to the next start word, whichever comes first.
 A frame closed after a core reset leaves at its full length with an inverted FCS. If the
 transmitter had already run out of its words, it ends that frame as an underrun.
 
+A frame longer than 64 bytes without ``START_COMPLETE_BIT`` starts on its first 16 data words, so
+the transmitter is that far behind a writer that follows the line rate. The writer must therefore
+write the end word of such a frame within 450 ns of its last data word. The transmitter decides the
+end in its second FCS cycle, and an end word that comes later than about 550 ns (75 MHz core) or 575
+ns (93.75 MHz core) makes the frame underrun. A lane that moves a frame in cut-through forwards it
+up to the end of its IPv4 packet and writes the end word only once the status has crossed. A frame
+whose trailer and FCS take longer to arrive than this limit less the status crossing therefore
+leaves with an inverted FCS, although it was received good. The transmitter cannot meet it alone,
+because the length of such a trailer is not known until the status arrives. A frame of at most 64
+bytes waits for its end word before it starts and is not affected.
+
 A transmit reset never cuts a frame on the wire. The framing registers are cleared by power-on
 reset only, and a frame that is in its preamble, data or padding when the reset is asserted goes
 on as if its next word had been an end word. Its data stop at once, and it is padded to 60 bytes
@@ -177,14 +188,20 @@ The fetch state and the start rule are cleared by the reset itself. TXC leaves t
 Clock monitor
 -------------
 
-A divide-by-8 counter on ``rx_clk`` flips a toggle every 64 ns. Both are cleared only by
-power-on reset. The toggle crosses into the core domain through two flops. The port is isolated
-when 64 core cycles pass without a change of the toggle (853 ns at 75 MHz), or when a window
-without a gap counts a rate outside 1,562 ± 8 changes. Each window is ``WINDOW_CYCLES`` core
-cycles, 100 µs. An isolated port rejoins after ``rejoin_windows`` windows in a row (zero counts as
-one) each count 1,554 to 1,570 changes with no gap. A window in which the clock runs without a gap but at another rate
-raises the rate event, once until the clock is lost again or the port rejoins. The port starts
-isolated at power-on, so it joins after its first good window.
+A four-bit counter runs on ``rx_clk``, and its top bit is the toggle, which changes every 64 ns. The
+counter is cleared only by power-on reset. The toggle crosses into the core domain through two
+flops. The port is isolated when 64 core cycles pass without a change of the toggle (853 ns at 75
+MHz), or when a window without a gap counts a rate outside 1,562 ± 8 changes. Each window is
+``WINDOW_CYCLES`` core cycles, 100 µs. An isolated port rejoins after ``rejoin_windows`` windows in
+a row (zero counts as one) each count 1,554 to 1,570 changes with no gap. A window in which the
+clock runs without a gap but at another rate raises the rate event, once until the clock is lost
+again or the port rejoins. The port starts isolated at power-on, so it joins after its first good
+window.
+
+The idle time and the window are timed by LFSRs of 7 and 15 bits (x^7 + x^6 + 1 and
+x^15 + x^14 + 1), because they need no carry chain. Each starts from one and ends at the state it
+reaches after 64 or ``WINDOW_CYCLES`` − 1 steps, which a constant function finds at elaboration.
+Only the count of changes is a binary counter.
 
 While the port is isolated its receive domain is held in reset and ``port_ready`` is low. On
 rejoin the receive side first closes the frame it was writing with an aborted end word.
@@ -287,6 +304,35 @@ Bit                   Raised for
 ``rate``              the receive clock runs at another rate
 ===================== ==============================================================
 
+Logic cells
+-----------
+
+The budget gives the eight ports 12,000 logic cells (TRELLIS_COMB), so each port kind packed alone
+must stay within 1,500. A port packs into about 1,385 cells, which leaves about 900 cells of the
+line unused. The parts below come from a synthesis of the subscriber port with its hierarchy kept,
+counting a LUT4 as one cell, a CCU2C as two and a TRELLIS_DPR16X4 as six. The flat netlist has fewer
+LUT4, but the packer adds 56 cells to feed its 14 carry chains, so the packed count is slightly
+higher.
+
+================================================== =======
+Part                                               Cells
+================================================== =======
+Ingress buffer, with the slot fields in LUT RAM    318
+Header slots (32 LUT RAM blocks and the read mux)  292
+Transmitter                                        265
+Gray pointers and their synchronizers              159
+Egress buffer                                      133
+Receiver                                           128
+Clock monitor                                      61
+Event synchronizers and event logic                12
+Total                                              1,368
+================================================== =======
+
+The header slots are the largest single part. Their size is set by four slots of 64 bytes, and
+the read mux takes three LUT4 per bit because wide LUTs are not used. Counters are kept off carry
+chains where a short chain would cost more than its logic, because the packer adds four cells to
+every chain.
+
 Verification
 ------------
 
@@ -300,13 +346,17 @@ preambles, 40 minimum frames at the minimum gap, a full set of header slots, a f
 end word, an underrun, a receive reset, a transmit reset and a core reset in mid-traffic with an
 access in the first cycle after each (the receive reset also with a preamble pattern inside the
 frame that continues through the release), a receive clock that stops in mid-frame and returns, and a
-clock that returns at 25 MHz. Four more tests cover the early end word and the resets:
+clock that returns at 25 MHz. Five more tests cover the early end word, the late end word and the
+resets:
 
 * ``tx_early_end`` writes an aborted end word after 24 of the 250 data words of a 1,000-byte frame
   that is already on the wire, and after 5, 3 and 0 data words of frames of 1,000, 60 and 300
   bytes that have not started, with nothing written behind them. Each frame must leave on its own
   with max(4k + 1, 60) bytes and an inverted FCS, counted as ``tx_bad`` and not as an underrun,
   and the 64-byte frame after each must leave intact.
+* ``tx_late_end`` writes frames of 100, 800 and 1,500 bytes one data word per 32 ns, as a
+  cut-through transfer does, and their good end words 450 ns after the last data word. Each must
+  leave intact with no underrun.
 * ``tx_reset_close`` asserts a transmit reset of three core cycles while a 1,500-byte frame is
   past its 200th byte, and again while one is in its preamble. On the pins each must show the full
   preamble and SFD, a prefix of the frame, zero bytes up to at least 60 bytes and an inverted FCS,
@@ -324,7 +374,7 @@ clock that returns at 25 MHz. Four more tests cover the early end word and the r
   and the four must reach the lane intact.
 
 ``make mac-lint`` lints the port with Verilator ``-Wall`` and checks that Icarus and
-``read_slang`` accept it. ``make mac-selfcheck`` plants eleven faults in copies of the design and
+``read_slang`` accept it. ``make mac-selfcheck`` plants thirteen faults in copies of the design and
 passes only if the testbench fails on each. ``make mac-synth`` gives the block RAM count of each
 buffer. ``make mac-timing`` places and routes the subscriber and the provider port alone with
 ``nextpnr-ecp5 --out-of-context --placer static`` on grades 8 and 7 and four seeds each. It checks

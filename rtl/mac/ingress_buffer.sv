@@ -54,11 +54,11 @@ module ingress_buffer
 
   write_state_t  write_state;
   logic [10:0]   write_address;
-  logic [10:0]   write_count_unused;
   logic [10:0]   write_gray;
   logic          store_write;
   logic [9:0]    store_address;
-  buf_word_t     store_data;
+  logic          store_end;
+  logic [31:0]   word_data;
   logic [10:0]   read_pointer_rx;
   logic [2:0]    claimed;
   logic [2:0]    freed_rx;
@@ -70,7 +70,6 @@ module ingress_buffer
   logic [2:0]    statuses_gray;
   logic [1:0]    slot;
   logic [1:0]    byte_index;
-  logic [23:0]   assembly;
   logic [8:0]    words_written;
   logic          header_done;
   logic          overflowed;
@@ -84,7 +83,6 @@ module ingress_buffer
   logic          publish_header_late;
   logic          header_write;
   logic [5:0]    header_address;
-  logic [31:0]   header_data;
   logic          header_room;
   logic          header_last;
   logic          room;
@@ -112,10 +110,9 @@ module ingress_buffer
     closing_status.reserved     = '0;
   end
 
-  // Select the word to write
+  // Decide whether a word is written
   always_comb begin
     ram_write      = 1'b0;
-    ram_data       = {FLAGS_DATA, 32'd0};
     publish_header = 1'b0;
 
     case (write_state)
@@ -124,13 +121,9 @@ module ingress_buffer
           ram_write = 1'b0;
         end else if (frame_end) begin
           ram_write      = (byte_index != 0) && room && !overflowed;
-          ram_data.data  = (byte_index == 2'd1) ? {assembly[7:0], 24'd0} :
-                           (byte_index == 2'd2) ? {assembly[15:0], 16'd0} :
-                                                  {assembly[23:0], 8'd0};
           publish_header = !header_done;
         end else if (byte_valid && byte_index == 2'd3) begin
           ram_write      = room && !overflowed;
-          ram_data.data  = {assembly, byte_data};
           publish_header = ram_write && !header_done && header_last;
         end
 
@@ -140,14 +133,30 @@ module ingress_buffer
           publish_header = !header_done;
         end
 
-      WRITE_END: begin
-        ram_write      = 1'b1;
-        ram_data       = {FLAGS_END, closing_status};
-      end
+      WRITE_END:
+        ram_write = 1'b1;
 
       default: ;
     endcase
   end
+
+  // Gather the bytes of a word in place. The first byte of a word clears the later ones, so a
+  // partial last word is padded with zeros, and an end word takes the status a cycle before
+  // it is stored. The register has no reset, so its clears can use the reset of its flip-flops.
+  always_ff @(posedge rx_clk)
+    if (write_state == WRITE_END)
+      word_data <= closing_status;
+    else if (write_state == WRITE_ABORT)
+      word_data <= '0;
+    else if (byte_valid)
+      case (byte_index)
+        2'd0:    word_data <= {byte_data, 24'd0};
+        2'd1:    word_data[23:16] <= byte_data;
+        2'd2:    word_data[15:8]  <= byte_data;
+        default: word_data[7:0]   <= byte_data;
+      endcase
+
+  assign ram_data = {store_end ? FLAGS_END : FLAGS_DATA, word_data};
 
   // Track the frame being written
   always_ff @(posedge rx_clk or posedge rx_por_rst)
@@ -156,15 +165,9 @@ module ingress_buffer
       claimed         <= '0;
       slot            <= '0;
       byte_index      <= '0;
-      assembly        <= '0;
-      words_written   <= '0;
       header_done     <= 1'b0;
       overflowed      <= 1'b0;
       reset_abort     <= 1'b0;
-      end_status      <= '0;
-      cut_length      <= '0;
-      header_room     <= 1'b0;
-      header_last     <= 1'b0;
       publish_status  <= 1'b0;
       room            <= 1'b0;
       slot_free       <= 1'b0;
@@ -181,14 +184,6 @@ module ingress_buffer
       // Publish the status one cycle after its slot fields are written
       publish_status <= (write_state == WRITE_END);
 
-      // Keep the length of the words written so far, less the FCS
-      if (ram_write) begin
-        words_written <= words_written + 9'd1;
-        header_room   <= words_written < 9'(HEADER_WORDS - 1);
-        header_last   <= words_written == 9'(HEADER_READY_WORDS - 2);
-        if (write_state != WRITE_END)
-          cut_length <= {1'b0, words_written, 2'b00};
-      end
       if (publish_header)
         header_done <= 1'b1;
 
@@ -206,11 +201,6 @@ module ingress_buffer
               claimed       <= claimed + 3'd1;
               slot          <= claimed[1:0];
               byte_index    <= 2'd1;
-              assembly      <= {16'd0, byte_data};
-              words_written <= '0;
-              cut_length    <= '0;
-              header_room   <= 1'b1;
-              header_last   <= (HEADER_READY_WORDS == 1);
               header_done   <= 1'b0;
               overflowed    <= 1'b0;
               reset_abort   <= 1'b0;
@@ -221,15 +211,12 @@ module ingress_buffer
         WRITE_DATA:
           if (!accept) begin
             reset_abort <= 1'b1;
-            end_status  <= '0;
             write_state <= WRITE_ABORT;
           end else if (frame_end) begin
             if (byte_index != 0 && !room)
               overflowed <= 1'b1;
-            end_status  <= frame_status;
             write_state <= WRITE_END;
           end else if (byte_valid) begin
-            assembly   <= {assembly[15:0], byte_data};
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3 && !room)
               overflowed <= 1'b1;
@@ -240,8 +227,10 @@ module ingress_buffer
           if (accept)
             write_state <= WRITE_END;
 
-        WRITE_END:
+        WRITE_END: begin
+          byte_index  <= '0;
           write_state <= WRITE_IDLE;
+        end
 
         default:
           if (!accept || frame_end)
@@ -249,37 +238,58 @@ module ingress_buffer
       endcase
     end
 
+  // Count the words of the frame, and keep their length less the FCS. These start again with
+  // every frame and need no reset.
+  always_ff @(posedge rx_clk)
+    if (write_state == WRITE_IDLE) begin
+      words_written <= '0;
+      cut_length    <= '0;
+      header_room   <= 1'b1;
+      header_last   <= (HEADER_READY_WORDS == 1);
+    end else if (ram_write) begin
+      words_written <= words_written + 9'd1;
+      header_room   <= header_room && words_written[3:0] != 4'(HEADER_WORDS - 1);
+      header_last   <= words_written == 9'(HEADER_READY_WORDS - 2);
+      if (write_state != WRITE_END)
+        cut_length <= {1'b0, words_written, 2'b00};
+    end
+
+  // Keep the status from the receiver, cleared when a receive reset cuts the frame
+  always_ff @(posedge rx_clk)
+    if (write_state == WRITE_DATA && !accept)
+      end_status <= '0;
+    else if (write_state == WRITE_DATA && frame_end)
+      end_status <= frame_status;
+
   // Hold slot fields until the core frees the slot
   always_ff @(posedge rx_clk)
     if (write_state == WRITE_IDLE && accept && frame_start && slot_free && room)
       slot_start[claimed[1:0]] <= write_address;
-    else if (write_state == WRITE_END) begin
+
+  // Write the end fields with the end word
+  always_ff @(posedge rx_clk)
+    if (write_state == WRITE_END) begin
       slot_status[slot] <= closing_status;
       slot_end[slot]    <= write_address + 11'd1;
     end
 
-  // Register each word on its way into the block RAM, and publish it as it lands
+  // Store each word a cycle after it is counted, and publish the count as the word lands. The
+  // Gray code follows the address a cycle late, so it moves by one bit when the word is stored.
   always_ff @(posedge rx_clk or posedge rx_por_rst)
     if (rx_por_rst) begin
       write_address <= '0;
+      write_gray    <= '0;
       store_write   <= 1'b0;
       store_address <= '0;
-      store_data    <= '0;
+      store_end     <= 1'b0;
     end else begin
       if (ram_write)
         write_address <= write_address + 11'd1;
+      write_gray    <= write_address ^ (write_address >> 1);
       store_write   <= ram_write;
       store_address <= write_address[9:0];
-      store_data    <= ram_data;
+      store_end     <= (write_state == WRITE_END);
     end
-
-  gray_pointer_source #(.WIDTH(11)) write_pointer_source (
-    .clk       (rx_clk),
-    .rst       (rx_por_rst),
-    .increment (store_write),
-    .count     (write_count_unused),
-    .gray      (write_gray)
-  );
 
   gray_pointer_source #(.WIDTH(3)) header_source (
     .clk       (rx_clk),
@@ -318,24 +328,22 @@ module ingress_buffer
     .write_clk     (rx_clk),
     .write_enable  (store_write),
     .write_address (store_address),
-    .write_data    (store_data),
+    .write_data    (ram_data),
     .read_clk      (core_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_word)
   );
 
-  // Copy the first words into the header slot a cycle late, and publish with them
+  // Copy the first words into the header slot as they are stored, and publish with them
   always_ff @(posedge rx_clk or posedge rx_por_rst)
     if (rx_por_rst) begin
       header_write        <= 1'b0;
       header_address      <= '0;
-      header_data         <= '0;
       publish_header_late <= 1'b0;
     end else begin
       header_write        <= ram_write && write_state != WRITE_END && header_room;
       header_address      <= {slot, words_written[3:0]};
-      header_data         <= ram_data.data;
       publish_header_late <= publish_header;
     end
 
@@ -343,7 +351,7 @@ module ingress_buffer
     .write_clk     (rx_clk),
     .write_enable  (header_write),
     .write_address (header_address),
-    .write_data    (header_data),
+    .write_data    (word_data),
     .read_address  ({header_read_slot, header_read_word}),
     .read_data     (header_read_data)
   );
@@ -479,6 +487,22 @@ module ingress_buffer
   );
 
 `ifndef SYNTHESIS
+  logic [10:0] write_gray_last;
+  logic [10:0] write_gray_change;
+
+  assign write_gray_change = write_gray ^ write_gray_last;
+
+  // Check one bit per receive cycle on the write pointer
+  always @(posedge rx_clk or posedge rx_por_rst)
+    if (rx_por_rst)
+      write_gray_last <= '0;
+    else begin
+      if ((write_gray_change & (write_gray_change - 1'b1)) != '0)
+        $error("ingress_buffer %m: write pointer %h to %h changes more than one bit",
+               write_gray_last, write_gray);
+      write_gray_last <= write_gray;
+    end
+
   // Check that the released words were written
   always @(posedge core_clk)
     if (!core_por_rst && resync_done &&

@@ -45,6 +45,10 @@ module mac_tx
   logic        bad;
   logic        underrun;
   logic        skip_after;
+  logic        decide;
+  logic        fcs_bad;
+  logic        fcs_underrun;
+  logic        fcs_skip;
   logic        cutting;
   logic        cut;
   logic        on_wire;
@@ -85,6 +89,11 @@ module mac_tx
   logic        start_first;
   logic        start_fetched;
   logic        short_so_far;
+  logic        misplaced;
+  logic        missing;
+  logic        data_to_fcs;
+  logic        restart;
+  logic [11:0] count_plus;
   logic [7:0]  out_byte;
   logic        out_crc;
   logic        out_en;
@@ -205,10 +214,6 @@ module mac_tx
 
   // ---------------------------------------------------------------- framing
 
-  // Number the data bytes from one, so the last one matches the length and the first byte of
-  // each word has count[1:0] == 1
-  assign last_byte         = (count == length);
-  assign short_so_far      = (count[11:6] == 0) && (count[5:2] != 4'hF);
   assign end_status        = next_word.data;
   assign end_status_unused = ^end_status[30:0];
 
@@ -235,7 +240,7 @@ module mac_tx
   assign drop_other = (state == TX_SKIP) || (state == TX_IDLE);
   assign drop_start = (state == TX_IDLE) && start_steady && start_ready;
   assign drop_word  = (state == TX_DATA) && (count[1:0] == 2'd1) && !cutting;
-  assign drop_end   = (state == TX_FCS) && (count[1:0] == 2'd3) && !skip_after;
+  assign drop_end   = (state == TX_FCS) && (count[1:0] == 2'd0) && !(skip_after || fcs_skip);
   assign pop        = drop_start || ((held_data || held_end) && (drop_other || drop_word)) ||
                       (held_end && drop_end);
 
@@ -249,7 +254,7 @@ module mac_tx
     case (state)
       TX_PREAMBLE: begin
         out_en   = 1'b1;
-        out_byte = (low_count == 6'd7) ? 8'hD5 : 8'h55;
+        out_byte = (low_count == 6'd8) ? 8'hD5 : 8'h55;
       end
 
       TX_DATA: begin
@@ -283,12 +288,52 @@ module mac_tx
       frame_toggle    <= 1'b0;
       bad_toggle      <= 1'b0;
       underrun_toggle <= 1'b0;
-    end else if (state == TX_FCS && low_count == 6'd3) begin
+    end else if (state == TX_FCS && low_count == 6'd4) begin
       frame_toggle <= ~frame_toggle;
-      if (underrun)
+      if (fcs_underrun)
         underrun_toggle <= ~underrun_toggle;
-      else if (bad)
+      else if (fcs_bad)
         bad_toggle <= ~bad_toggle;
+    end
+
+  // Sort out how the data ends at the start of each word
+  assign misplaced   = (count[1:0] == 2'd1) && !held_data && held_valid;
+  assign missing     = (count[1:0] == 2'd1) && !held_data && !held_valid;
+  assign data_to_fcs = (cut || misplaced) ? !short_so_far :
+                       missing || (last_byte && !short_so_far);
+
+  // Count from one in every state, except that the padding goes on from the data count. The data
+  // bytes are numbered from one, so the last one matches the length and the first byte of each
+  // word has count[1:0] == 1.
+  always_comb
+    case (state)
+      TX_IDLE:     restart = 1'b1;
+      TX_PREAMBLE: restart = (low_count == 6'd8);
+      TX_DATA:     restart = data_to_fcs;
+      TX_PAD:      restart = (low_count == 6'(MIN_FRAME_BYTES));
+      TX_FCS:      restart = (low_count == 6'd4);
+      TX_GAP:      restart = (low_count == 6'(GAP_BYTES - 1));
+      default:     restart = 1'b0;
+    endcase
+
+  assign count_plus = count + 12'd1;
+
+  // Leave the count without a reset, so its restart can use the flip-flop reset
+  always_ff @(posedge tx_clk)
+    if (restart)
+      count <= 12'd1;
+    else
+      count <= count_plus;
+
+  // Compare the next count with the length and the minimum a cycle early, because the end of the
+  // data decides the next state, the restart and the padding
+  always_ff @(posedge tx_clk)
+    if (state == TX_PREAMBLE) begin
+      last_byte    <= (length == 12'd1);
+      short_so_far <= 1'b1;
+    end else begin
+      last_byte    <= (count_plus == length);
+      short_so_far <= (count_plus[11:6] == 0) && (count_plus[5:2] != 4'hF);
     end
 
   // A transmit reset never cuts the frame on the wire. The framing runs on and closes it with
@@ -297,7 +342,6 @@ module mac_tx
   always_ff @(posedge tx_clk or posedge tx_por_rst)
     if (tx_por_rst) begin
       state      <= TX_SKIP;
-      count      <= '0;
       length     <= '0;
       rest       <= '0;
       bad        <= 1'b0;
@@ -310,7 +354,7 @@ module mac_tx
       if (tx_rst && on_wire) begin
         cutting    <= 1'b1;
         skip_after <= 1'b1;
-        if (state != TX_GAP && !(state == TX_FCS && count[1:0] != 2'd0))
+        if (state != TX_GAP && !(state == TX_FCS && count[1:0] != 2'd1))
           bad <= 1'b1;
       end
 
@@ -325,82 +369,58 @@ module mac_tx
             state <= TX_SKIP;
           else if (start_steady && start_ready) begin
             length     <= start_length;
-            count      <= '0;
             bad        <= 1'b0;
             underrun   <= 1'b0;
             skip_after <= 1'b0;
             state      <= TX_PREAMBLE;
           end
 
-        TX_PREAMBLE: begin
-          count <= count + 12'd1;
-          if (low_count == 6'd7) begin
-            count <= 12'd1;
+        TX_PREAMBLE:
+          if (low_count == 6'd8) begin
             if (length == 0)
               state <= TX_PAD;
             else
               state <= TX_DATA;
           end
-        end
 
         TX_DATA: begin
-          count <= count + 12'd1;
           if (count[1:0] == 2'd1)
             rest <= next_word.data[23:0];
 
-          if (cut || (count[1:0] == 2'd1 && !held_data && held_valid)) begin
+          if (cut || misplaced) begin
             // End early on a cut or a misplaced word, padded to the minimum length
             bad <= 1'b1;
-            if (!short_so_far) begin
+            if (!short_so_far)
               state <= TX_FCS;
-              count <= '0;
-            end else
+            else
               state <= TX_PAD;
-          end else if (count[1:0] == 2'd1 && !held_data) begin
+          end else if (missing) begin
             // End at once on a missing word
             bad        <= 1'b1;
             underrun   <= 1'b1;
             skip_after <= 1'b1;
             state      <= TX_FCS;
-            count      <= '0;
           end else if (last_byte) begin
-            if (short_so_far)
-              state <= TX_PAD;
-            else begin
+            if (!short_so_far)
               state <= TX_FCS;
-              count <= '0;
-            end
+            else
+              state <= TX_PAD;
           end
         end
 
-        TX_PAD: begin
-          count <= count + 12'd1;
-          if (low_count == 6'(MIN_FRAME_BYTES)) begin
+        TX_PAD:
+          if (low_count == 6'(MIN_FRAME_BYTES))
             state <= TX_FCS;
-            count <= '0;
-          end
-        end
 
-        TX_FCS: begin
-          count <= count + 12'd1;
-          if (count[1:0] == 2'd1) begin
-            bad        <= end_bad;
-            underrun   <= underrun | end_underrun;
-            skip_after <= skip_after | end_skip | tx_rst;
-          end
-          if (low_count == 6'd3) begin
+        TX_FCS:
+          if (low_count == 6'd4)
             state <= TX_GAP;
-            count <= '0;
-          end
-        end
 
         // End the gap a byte early, because leaving TX_IDLE takes one more
         default: begin
-          count <= count + 12'd1;
-          if (low_count == 6'(GAP_BYTES - 2)) begin
-            count   <= '0;
+          if (low_count == 6'(GAP_BYTES - 1)) begin
             cutting <= 1'b0;
-            if (skip_after || tx_rst)
+            if (skip_after || fcs_skip || tx_rst)
               state <= TX_SKIP;
             else
               state <= TX_IDLE;
@@ -409,42 +429,54 @@ module mac_tx
       endcase
     end
 
-  // Run the CRC a cycle behind the byte choice, then shift the FCS out of it a byte at a time
+  // Keep the end of the frame in registers of its own, loaded only by the decision, so the block
+  // RAM output reaches them through two LUT levels
+  assign decide = (state == TX_FCS) && (count[1:0] == 2'd2);
 
+  always_ff @(posedge tx_clk)
+    if (decide) begin
+      fcs_bad      <= end_bad;
+      fcs_underrun <= underrun | end_underrun;
+      fcs_skip     <= skip_after | end_skip | tx_rst;
+    end
+
+  // Run the CRC a cycle behind the byte choice, then shift the FCS out of it a byte at a time
   always_ff @(posedge tx_clk or posedge tx_por_rst)
     if (tx_por_rst) begin
       stage_en     <= 1'b0;
-      stage_byte   <= '0;
       stage_crc    <= 1'b0;
       stage_fcs    <= 1'b0;
       stage_first  <= 1'b0;
-      crc          <= '1;
       wire_en      <= 1'b0;
-      wire_byte    <= '0;
       wire_fcs     <= 1'b0;
       tx_en        <= 1'b0;
       tx_data      <= '0;
     end else begin
       stage_en     <= out_en;
-      stage_byte   <= out_byte;
       stage_crc    <= out_crc;
       stage_fcs    <= out_fcs;
       stage_first  <= (state == TX_PREAMBLE);
-
-      if (stage_first)
-        crc <= '1;
-      else if (stage_crc)
-        crc <= crc32_byte(crc, stage_byte);
-      else if (stage_fcs)
-        crc <= {8'h00, crc[31:8]};
-
-      wire_en   <= stage_en;
-      wire_byte <= stage_fcs ? crc[7:0] : stage_byte;
-      wire_fcs  <= stage_fcs;
+      wire_en      <= stage_en;
+      wire_fcs     <= stage_fcs;
 
       // Invert the FCS of a bad frame a stage later, when its end is decided
       tx_en   <= wire_en;
-      tx_data <= wire_fcs ? (wire_byte ^ {8{!bad}}) : wire_byte;
+      tx_data <= wire_fcs ? (wire_byte ^ {8{!fcs_bad}}) : wire_byte;
     end
+
+  // Keep the byte path and the CRC out of reset, so the preset of the CRC uses the flip-flop set.
+  // The preamble reaches the wire before any of them is read.
+  always_ff @(posedge tx_clk) begin
+    stage_byte <= out_byte;
+
+    if (stage_first)
+      crc <= '1;
+    else if (stage_crc)
+      crc <= crc32_byte(crc, stage_byte);
+    else if (stage_fcs)
+      crc <= {8'h00, crc[31:8]};
+
+    wire_byte <= stage_fcs ? crc[7:0] : stage_byte;
+  end
 
 endmodule

@@ -597,6 +597,51 @@ module mac_port_tb
       fail($sformatf("FCS %h, expected the inverted %h", fcs, crc));
   endtask
 
+  // Write the current frame as a cut-through transfer does, one data word per 32 ns from its
+  // start word, and its good end word end_delay ns after the last data word
+  task automatic egress_write_paced(input int length, input real end_delay);
+    int          words;
+    logic [31:0] data;
+    realtime     start;
+    words = (length + 3) / 4;
+    for (int i = 0; i < length; i++)
+      expected_tx.push_back(frame[i]);
+    expected_tx_length.push_back(length);
+    expected_tx_kind.push_back(TX_GOOD);
+
+    @(posedge core_clk);
+    while (!(port_ready && free_words >= 12'(words + 2)))
+      @(posedge core_clk);
+    #1;
+    write_valid = 1'b1;
+    write_word  = {FLAGS_START, 20'd0, 12'(length)};
+    @(posedge core_clk);
+    #1 write_valid = 1'b0;
+
+    // Pace the data words at the line rate
+    start = $realtime;
+    for (int i = 0; i < words; i++) begin
+      while ($realtime < start + 32.0e3 * (i + 1))
+        @(posedge core_clk);
+      #1;
+      for (int k = 0; k < 4; k++)
+        data[31 - 8*k -: 8] = (4*i + k < length) ? frame[4*i + k] : 8'h00;
+      write_valid = 1'b1;
+      write_word  = {FLAGS_DATA, data};
+      @(posedge core_clk);
+      #1 write_valid = 1'b0;
+    end
+
+    // Write the end word late, as the lane does once the status has crossed
+    #(end_delay * 1.0e3);
+    @(posedge core_clk);
+    #1;
+    write_valid = 1'b1;
+    write_word  = {FLAGS_END, 32'h8000_0000};
+    @(posedge core_clk);
+    #1 write_valid = 1'b0;
+  endtask
+
   // Write the current frame with an aborted end word after its first data_words words. The
   // transmitter sends those words, one zero byte in place of the next word and zero padding up to
   // 60 bytes, all under an inverted FCS. The state of the wire is sampled as the end word is
@@ -961,6 +1006,18 @@ module mac_port_tb
     if (count_tx_underrun - snapshot != 1)
       fail($sformatf("%0d underrun events, expected 1", count_tx_underrun - snapshot));
     finish_test("tx_underrun", errors_at_start);
+
+    errors_at_start = errors;
+    $display("test tx_late_end: a cut-through frame whose end word trails its data by 450 ns");
+    snapshot = count_tx_underrun;
+    for (int length = 100; length <= 1500; length += 700) begin
+      build_frame(length, 260 + length);
+      egress_write_paced(length, 450.0);
+      wait_tx_idle();
+    end
+    if (count_tx_underrun != snapshot)
+      fail($sformatf("%0d underrun events, expected none", count_tx_underrun - snapshot));
+    finish_test("tx_late_end", errors_at_start);
 
     // ------------------------------------------------------------ receive reset
     errors_at_start = errors;

@@ -46,11 +46,11 @@ CONFIGS = {
 # planted faults: file, text, replacement
 FAULTS = {
     "fcs_check": ("rtl/mac/mac_rx.sv", "(crc != CRC_RESIDUE)", "(crc == CRC_RESIDUE)"),
-    "fcs_invert": ("rtl/mac/mac_tx.sv", "(wire_byte ^ {8{!bad}})", "(~wire_byte)"),
+    "fcs_invert": ("rtl/mac/mac_tx.sv", "(wire_byte ^ {8{!fcs_bad}})", "(~wire_byte)"),
     "gray_code": ("rtl/common/gray_pointer_source.sv",
                   "gray_ahead  <= count_beyond ^ (count_beyond >> 1);",
                   "gray_ahead  <= count_beyond;"),
-    "clock_loss": ("rtl/mac/clock_monitor.sv", "if (idle_cycles == 7'(IDLE_LIMIT) ||", "if (1'b0 ||"),
+    "clock_loss": ("rtl/mac/clock_monitor.sv", "if (idle || (window_end", "if (1'b0 || (window_end"),
     "receive_restart": ("rtl/mac/mac_rx.sv", "state         <= RX_DISCARD;", "state         <= RX_IDLE;"),
     "cut_frame_left_open": ("rtl/mac/egress_buffer.sv",
                             "assign close_frame = frame_open && (core_rst || frame_cut);",
@@ -61,10 +61,13 @@ FAULTS = {
                       "headers_taken <= statuses_taken;"),
     "early_end_waits": ("rtl/mac/mac_tx.sv", "start_closed   <= !frame_open;",
                         "start_closed   <= 1'b0;"),
-    "early_end_unpadded": ("rtl/mac/mac_tx.sv",
-                           "if (cut || (count[1:0] == 2'd1 && !held_data && held_valid)) begin",
-                           "if (cut) begin"),
+    "early_end_unpadded": ("rtl/mac/mac_tx.sv", "if (cut || misplaced) begin", "if (cut) begin"),
     "reset_cuts_wire": ("rtl/mac/mac_tx.sv", "if (tx_rst && on_wire) begin", "if (1'b0) begin"),
+    "ingress_write_gray": ("rtl/mac/ingress_buffer.sv",
+                           "write_gray    <= write_address ^ (write_address >> 1);",
+                           "write_gray    <= write_address;"),
+    "short_start_lead": ("rtl/mac/mac_tx.sv", "localparam int FIRST_WORDS = 16;",
+                         "localparam int FIRST_WORDS = 12;"),
 }
 
 # EBR per buffer and depth

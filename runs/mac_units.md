@@ -304,3 +304,140 @@ text of `fcs_invert` follows the rewritten FCS line.
   nextpnr timing model and the simulation model were used, not the hardware.
 * The transmit pipeline has one more register stage, for the FCS inversion, so every frame leaves
   one `tx_clk` cycle (8 ns) later than before. The port-to-port latency was not measured again.
+
+## Logic cells under the bar, and the late end word
+
+This section replaces the cell and timing figures above. The tree before it (15f7ed9) packed the
+subscriber port into 1,556 cells and the provider port into 1,553, 12,436 for the eight ports
+against a bar of 12,000.
+
+### Cause and fix
+
+The gates per source line before LUT mapping, and the cells that nextpnr creates while packing,
+showed two costs that bought nothing. The packer adds a feed CCU2C at each end of every carry
+chain, so a chain of n CCU2C takes 2n + 4 cells. The baseline had 18 chains, several of them short
+counters and compares that are cheaper as plain logic. And many registers that a frame clears as it
+goes had an asynchronous power-on reset, which takes the only reset input of the flip-flop, so each
+clear took a LUT per bit.
+
+```
+Info:         logic LUTs:   1014/83640     1%        (15f7ed9, subscriber port)
+Info:         carry LUTs:    198/83640     0%
+Info:           RAM LUTs:    180/10455     1%
+Info:          RAMW LUTs:     90/20910     0%
+Info: 	        TRELLIS_COMB:    1556/  83640     1%
+```
+
+The changes, all inside `rtl/mac`:
+
+* Ingress buffer. The bytes of a word are gathered in place in one 32-bit register without a reset.
+  The first byte of a word clears the others, and the status of the end word is loaded into the
+  same register, so the 36-bit word mux in front of the block RAM and the store and header data
+  registers are gone. The Gray code of the write pointer is taken from the write address a cycle
+  late, which removes the second 11-bit counter that `gray_pointer_source` kept one cycle behind
+  it. The word count, the cut length, the header flags and the received status have no reset and
+  start again in the idle state.
+* Clock monitor. The idle gap and the window are timed by LFSRs of 7 and 15 bits, the divider is a
+  four-bit counter whose top bit is the toggle, and the rejoin count is compared bit by bit. Two of
+  its three carry chains (11 of 18 CCU2C) are gone.
+* Transmitter. The byte count restarts at one in every state through the reset of its
+  flip-flops, in place of a mux that loaded 0 or 1. The last-byte and minimum-length tests are
+  registered from the next count, the CRC and the byte path have no reset, and the end of the
+  frame is decided into registers of its own.
+
+The first version of the transmitter also used the restart signal in its state machine. `tx_clk`
+then missed on grade 7, seed 2, at 166.4 MHz. Moving the end decision into registers of its own
+gave 164.6 and 161.1 MHz on seeds 1 and 2, and registering the end tests as well gave 152.8 and
+149.1 MHz, because the restart, shared by the count and the state machine, lengthened the
+next-state logic:
+
+```
+clk-to-q  0.84  0.84 Source egress.block[3].memory.DOB6
+   setup  0.00  6.01 Source transmit.held_end_..._TRELLIS_FF_DI.DI     (subscriber, grade 7, seed 2)
+clk-to-q  0.46  0.46 Source transmit.count_TRELLIS_FF_Q.Q
+   setup  0.00  6.71 Source transmit.start_ready_LUT4_C_B_TRELLIS_FF_Q.DI   (149.1 MHz, with both)
+```
+
+The state machine now compares the count directly, as before, and the restart only drives the
+reset of the count. An attempt to publish the status of a frame one receive cycle
+later, which saved nine cells, was dropped, because it would have added 8 ns to the latency of
+every frame.
+
+### Figures
+
+| Figure | 15f7ed9 | Uncommitted tree, 2026-12-21 18:39 |
+|---|---|---|
+| TRELLIS_COMB, subscriber port (`unit_flow.pack`, grade 8) | 1,556 | 1,384 |
+| TRELLIS_COMB, provider port (`unit_flow.pack`, grade 8) | 1,553 | 1,385 |
+| Eight ports, bar 12,000 | 12,436 (miss) | 11,076 |
+| TRELLIS_COMB in `make mac-timing`, subscriber and provider | 1,563 and 1,554 | 1,396 and 1,381 |
+| Grade 8, `rgmii_rxc` (166.7) | 210.4 to 242.4 MHz | 218.8 to 256.3 MHz |
+| Grade 8, `tx_clk` (166.7) | 203.6 to 226.8 MHz | 199.0 to 221.6 MHz |
+| Grade 8, `core_clk` (125) | 186.8 to 208.0 MHz | 177.0 to 213.0 MHz |
+| Grade 7, `rgmii_rxc` (166.7) | 187.5 to 209.3 MHz | 194.2 to 212.8 MHz |
+| Grade 7, `tx_clk` (166.7) | 184.5 to 201.2 MHz | 175.4 to 189.4 MHz |
+| Grade 7, `core_clk` (100) | 163.8 to 174.0 MHz | 158.9 to 186.2 MHz |
+
+The cells of 15f7ed9 come from `unit_flow.pack` run on that tree at 17:49. Its clock ranges are
+those of the section above, and a check of grade 7, seeds 1 and 2, on its subscriber port agreed
+(`tx_clk` 190.8 and 201.2 MHz). With the grade-7 window the ports pack into 1,381 and 1,380 cells. In the
+synthesis with the hierarchy kept, the ingress buffer went from 373 to 318 cells, the transmitter
+from 304 to 265, the Gray pointers and their synchronizers from 184 to 162 and the clock monitor
+from 108 to 61. The header slots (292), the egress buffer (133) and the receiver (128) did not
+change.
+
+`make mac-timing` passed 49 of 49. `make mac-synth` passed 4 of 4, with 2, 4 and 2 DP16KD for
+the three buffers and 897 LUT4, 78 CCU2C, 45 TRELLIS_DPR16X4 and 831 TRELLIS_FF for the
+subscriber port. `make mac-lint` passed 5 of 5. `make mac-test` gave 63 passed,
+0 failed (21 tests in each of the two Verilator runs and the Icarus run). `make top-test` passed
+16 of 16 and its self-test 7 of 7.
+
+### Late end word (R6)
+
+A good frame must leave intact. The specification accepts a frame that carries bytes after its IPv4
+packet and forwards it without them, and only a frame whose status turns out bad may be ended with a
+wrong FCS. Such a frame is lost today when it moves in cut-through. The transmitter starts a frame
+of more than 64 bytes without `START_COMPLETE_BIT` on its first 16 data words, while the lane
+forwards the frame up to the end of the IPv4 packet and writes the end word only after the rest of
+the frame and its FCS have arrived and the status has crossed. An ad hoc copy of the testbench, not
+kept, wrote a 300-byte frame one data word per 32 ns and its good end word a set time after the last
+data word:
+
+```
+R6 probe: 300-byte frame, end word 550 ns after its last data word: underruns 0, errors 0
+R6 probe: 300-byte frame, end word 575 ns after its last data word: underruns 1, errors 1   (75 MHz core)
+R6 probe: 300-byte frame, end word 575 ns after its last data word: underruns 0, errors 0
+R6 probe: 300-byte frame, end word 600 ns after its last data word: underruns 1, errors 1   (93.75 MHz core)
+```
+
+15f7ed9 gave the same result at 550 and 600 ns with the 75 MHz core. No start rule in the MAC can
+cover a trailer whose length is known only from the status, short of waiting for the end word, and
+that would contradict the start rule that `tx_early_end` and `tx_underrun` check. The fix proposed
+is in the lane: a frame of more than 64 bytes moves only once its status is good, with
+`START_COMPLETE_BIT` set, so the transmitter starts it on its first word and the fabric writes it at
+the full word rate. Frames of at most 64 bytes already wait for their end word in the egress buffer,
+so their latency is unchanged. Longer frames would leave only once they have fully arrived, which
+the latency limit, stated for 64-byte frames, allows. The change was not made, because the lane is
+outside the MAC.
+
+The new test `tx_late_end` holds the MAC to its side of that contract, an end word 450 ns after the
+last data word, for frames of 100, 800 and 1,500 bytes. It passes on the new tree (on 15f7ed9 the
+probe left a 300-byte frame intact at 450 ns), and it fails on the planted fault
+`short_start_lead`, which starts such a frame on 12 words.
+
+### Checks of the checks
+
+`make mac-selfcheck` now plants thirteen faults and caught all of them (13 passed, 0 failed). Two
+rows are new: the Gray code of the ingress write pointer replaced by the binary address
+(`ingress_write_gray`, caught by the new one-bit check in `ingress_buffer`) and the shorter start
+lead (`short_start_lead`). The texts of `clock_loss`, `fcs_invert` and `early_end_unpadded` follow
+their rewritten lines. The elaboration check that the two LFSR timers fit their periods was seen to
+stop an Icarus run with a window of 40,000 cycles.
+
+### Not met or not checked
+
+* R6 is not fixed, and the lane change proposed above is not built.
+* The header slots remain the largest part at 292 cells. Their read mux needs three LUT4 per bit
+  without wide LUTs.
+* The port-to-port latency was not measured again beyond the quick top-level set.
+* The routed delays of the crossings and the pad-to-register RGMII timing were not checked.

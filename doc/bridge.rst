@@ -130,27 +130,32 @@ The register block keeps its wide read multiplexers small by holding most regist
 ================================ ===================== ============================================
 Registers                        Storage               Read
 ================================ ===================== ============================================
-Global counters (0x0100–0x0110)  32 x 32 distributed   pending count added in the cycle after
-                                 RAM, 6-bit pending    the access
-                                 count per counter
+Global counters (0x0100–0x0110), 32 x 32 distributed   pending count added in the cycle after
+``CORE_RESET_COUNT``,            RAM, 6-bit pending    the access
+``MDIO_REPLAYS``                 count per counter
 Per-port settings, global        copy in one block     block RAM read with the access, a row not
 settings, table and neighbour    RAM, flip-flops for   written since reset reads its reset value
 arguments, MDIO settings         the logic that uses
                                  them
-Status, results, events,         flip-flops            multiplexer
-``CORE_RESET_COUNT``,
-``MDIO_REPLAYS``
+Status, results, events          flip-flops            multiplexer
 ================================ ===================== ============================================
 
-A global counter counts its events in a pending count, and one counter row is updated every core
-cycle. The row is that of a counter access in the first cycle of the access, otherwise the next row
-of a scan over the 17 counters. An update adds the pending count to the RAM word and restarts the
-pending count from the events of its own cycle. An access therefore reads the value before the
-increment of its cycle, and a write ends with the written value plus that increment, as
-:doc:`registers` requires. A row is visited at least once every 17 cycles plus one cycle for each
-counter access in between, and a counter gains at most two events a cycle, so the pending count
-never exceeds 46 of its 63. A core reset marks every row as not written, so it reads as zero until
-the scan stores it again.
+Each counter collects its events in a pending count, and one counter row is updated every core
+cycle. The RAM has 20 counter rows, the 17 global counters in address order followed by
+``CORE_RESET_COUNT`` and the left and right ``MDIO_REPLAYS``. The row is that of a counter access in
+the first cycle of the access, otherwise the next row of a scan over the 20 rows. An update adds the
+pending count to the RAM word and restarts the pending count from the events of its own cycle. An
+access therefore reads the value before the increment of its cycle, and a write ends with the
+written value plus that increment, as :doc:`registers` requires.
+
+Register accesses are at least 12 core cycles apart (see :doc:`registers`), so in any 22 cycles at
+most two go to counter accesses and the scan visits every row. ``SWEEP_MISSES`` gains at most two
+events a cycle and every other counter one, so a pending count never exceeds 44 of its 63.
+
+A core reset marks every row as not written, so it reads as zero until the scan stores it again.
+The ``CORE_RESET_COUNT`` row is the exception. Its row and its pending count are cleared only at
+power-on, and the reset it counts is taken into the pending count as the core reset begins and
+stored once the scan runs again.
 
 The port statistics are addressed only in the first cycle of a counter access, and the register
 block holds their address on row 0x60 of port 0, which has no counter, at all other times. The port

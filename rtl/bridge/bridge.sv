@@ -325,7 +325,7 @@ module bridge
       injection_full   <= 1'b0;
     end else begin
       if (malformed) malformed_toggle <= ~malformed_toggle;
-      injection_full <= queue_free_words < 12'(MAX_FRAME_WORDS);
+      injection_full <= !above(16'(queue_free_words), 16'(MAX_FRAME_WORDS - 1));
     end
   end
 
@@ -439,7 +439,7 @@ module bridge
     .port_config          (port_config),
     .table_config         (table_config),
     .unit_status          (unit_status),
-    .exception_queue_full (exception_free_words < 12'(MAX_FRAME_WORDS)),
+    .exception_queue_full (!above(16'(exception_free_words), 16'(MAX_FRAME_WORDS - 1))),
     .injection_queue_full (injection_full_core),
     .global_events        (global_events),
     .event_pulses         (event_pulses),
@@ -497,7 +497,7 @@ module bridge
     end else begin
       mdc_tick <= mdc_divider == 0;
       if (mdc_divider == 0) mdc_divider <= ($clog2(MDC_HALF) + 1)'(MDC_HALF - 1);
-      else                  mdc_divider <= mdc_divider - 1'b1;
+      else                  mdc_divider <= ($clog2(MDC_HALF) + 1)'(minus_one(16'(mdc_divider)));
     end
   end
 

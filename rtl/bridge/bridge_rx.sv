@@ -2,6 +2,7 @@
 
 module bridge_rx
   import cgnat_pkg::*;
+  import reg_pkg::above;
 (
   input  logic        usb_clk,
   input  logic        usb_rst,
@@ -50,22 +51,39 @@ module bridge_rx
 
   rx_state_t   state;
   logic [7:0]  message_type;
-  logic [2:0]  field_count;
-  logic [55:0] fields;
-  logic [10:0] byte_count;
-  logic [1:0]  lane;
-  logic [31:0] packed_bytes;
-  logic        take;
+  logic [2:0]      field_count;
+  logic [6:0][7:0] fields;
+  logic [6:0]      field_load;
+  logic [10:0]     byte_count;
+  logic [1:0]      lane;
+  logic [3:0][7:0] packed_bytes;
+  logic [31:0]     word_data;
+  logic            take;
 
   // inject header fields, output port then length
   logic [7:0]  inject_port;
   logic [15:0] inject_length;
   logic [11:0] frame_length;
-  logic [11:0] header_words;
+  logic        length_bad;
+  logic [14:0] room_margin;
+  logic        room;
 
-  assign inject_port   = fields[23:16];
-  assign inject_length = fields[15:0];
-  assign header_words  = 12'((13'(inject_length[11:0]) + 13'd3) >> 2) + 12'd2;
+  assign inject_port   = fields[2];
+  assign inject_length = {fields[1], fields[0]};
+  assign length_bad    = !above(inject_length, 16'd13) ||
+                         above(inject_length, 16'(MAX_FRAME_BYTES));
+
+  // A frame of n bytes takes ceil(n / 4) + 2 words, so it fits when 4 x free >= n + 8.
+  assign room_margin = {1'b0, inject_free, 2'b00} - {3'b000, inject_length[11:0]};
+  assign room        = !room_margin[14] && above(16'(room_margin[13:0]), 16'd7);
+
+  // place the bytes of a word by lane, the first byte in bits 31:24
+  always_comb
+    for (int position = 0; position < 4; position++) begin
+      word_data[31 - 8 * position -: 8] = 8'd0;
+      if (lane == 2'(position))     word_data[31 - 8 * position -: 8] = rx_data;
+      else if (lane > 2'(position)) word_data[31 - 8 * position -: 8] = packed_bytes[3 - position];
+    end
 
   always_comb begin
     case (state)
@@ -78,6 +96,18 @@ module bridge_rx
   assign take          = rx_valid & rx_ready;
   assign request_valid = state == RX_ISSUE;
 
+  // Put each field byte in its place as it arrives: the tag in byte 6, the address in bytes 5
+  // and 4, the write data or the inject header below. A read leaves its data bytes as they were.
+  always_comb
+    for (int position = 0; position < 7; position++)
+      field_load[position] = take && state == RX_FIELDS &&
+                             (message_type == TYPE_READ ? field_count == 3'(position - 3) :
+                                                          field_count == 3'(position + 1));
+
+  assign request_tag     = fields[6];
+  assign request_address = {fields[5], fields[4]};
+  assign request_data    = {fields[3], fields[2], fields[1], fields[0]};
+
   // queue writes
   frame_status_t good_status;
 
@@ -87,7 +117,7 @@ module bridge_rx
     good_status.length = frame_length;
 
     inject_valid = 1'b0;
-    inject_word  = {FLAGS_DATA, packed_bytes};
+    inject_word  = {FLAGS_DATA, word_data};
     case (state)
       RX_START: begin
         inject_valid = inject_ready;
@@ -95,7 +125,6 @@ module bridge_rx
       end
       RX_DATA: begin
         inject_valid     = take && (lane == 2'd3 || byte_count == 11'd1);
-        inject_word.data = packed_bytes | ({rx_data, 24'd0} >> {lane, 3'd0});
       end
       RX_END: begin
         inject_valid = inject_ready;
@@ -106,19 +135,22 @@ module bridge_rx
   end
 
   always_ff @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) fields <= '0;
+    else
+      for (int position = 0; position < 7; position++)
+        if (field_load[position]) fields[position] <= rx_data;
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst) begin
     if (usb_rst) begin
       state           <= RX_TYPE;
       message_type    <= TYPE_PAD;
       field_count     <= '0;
-      fields          <= '0;
       byte_count      <= '0;
       lane            <= '0;
       packed_bytes    <= '0;
       frame_length    <= '0;
       request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-      request_tag     <= '0;
       malformed       <= 1'b0;
     end else begin
       malformed <= 1'b0;
@@ -136,7 +168,6 @@ module bridge_rx
         end
 
         RX_FIELDS: if (take) begin
-          fields      <= {fields[47:0], rx_data};
           field_count <= field_count - 1'b1;
           if (field_count == 3'd1) begin
             if (message_type == TYPE_INJECT) state <= RX_ROOM;
@@ -145,18 +176,8 @@ module bridge_rx
         end
 
         RX_PREPARE: begin
-          if (message_type == TYPE_READ) begin
-            request_tag     <= fields[23:16];
-            request_address <= fields[15:0];
-            request_data    <= '0;
-            request_write   <= 1'b0;
-          end else begin
-            request_tag     <= fields[55:48];
-            request_address <= fields[47:32];
-            request_data    <= fields[31:0];
-            request_write   <= 1'b1;
-          end
-          state <= RX_ISSUE;
+          request_write <= message_type == TYPE_WRITE;
+          state         <= RX_ISSUE;
         end
 
         RX_ISSUE: if (request_ready) state <= RX_WAIT;
@@ -168,14 +189,13 @@ module bridge_rx
           frame_length <= inject_length[11:0];
           byte_count   <= inject_length[10:0];
           lane         <= '0;
-          packed_bytes <= '0;
-          if (inject_length < 16'd14 || inject_length > 16'(MAX_FRAME_BYTES)) begin
+          if (length_bad) begin
             malformed <= 1'b1;
             state     <= RX_TYPE;
           end else if (inject_port > 8'd7) begin
             malformed <= 1'b1;
             state     <= RX_DISCARD;
-          end else if (inject_free >= header_words && inject_ready) begin
+          end else if (room && inject_ready) begin
             state <= RX_START;
           end
         end
@@ -183,10 +203,9 @@ module bridge_rx
         RX_START: if (inject_ready) state <= RX_DATA;
 
         RX_DATA: if (take) begin
-          packed_bytes <= packed_bytes | ({rx_data, 24'd0} >> {lane, 3'd0});
+          packed_bytes[3 - lane] <= rx_data;
           lane       <= lane + 1'b1;
           byte_count <= byte_count - 1'b1;
-          if (lane == 2'd3 || byte_count == 11'd1) packed_bytes <= '0;
           if (byte_count == 11'd1) state <= RX_END;
         end
 

@@ -26,21 +26,15 @@ module frame_queue
 
   localparam int AW = $clog2(DEPTH);
 
-  function automatic logic [AW:0] frame_words(input logic [11:0] length);
-    logic [12:0] rounded;
-    rounded = ({1'b0, length} + 13'd3) >> 2;
-    return (AW + 1)'(rounded) + (AW + 1)'(2);
-  endfunction
-
-
   // ---------------------------------------------------------------- write side
 
   logic [AW:0] release_gray;
   logic [AW:0] write_pointer;
   logic [AW:0] release_count;
-  logic [AW:0] words_used;
+  logic [AW:0] words_free;
   logic        frame_open;
   logic [AW:0] words_left;
+  logic        tail_left;
   logic        padding;
   logic        store;
   logic        store_end;
@@ -48,8 +42,9 @@ module frame_queue
   logic [AW:0] frames_written_gray;
   logic [AW:0] frames_written_unused;
 
-  assign words_used  = write_pointer - release_count;
-  assign free_words  = 12'(DEPTH) - 12'(words_used);
+  // Adding DEPTH to the difference only flips its top bit, so one subtraction gives the room.
+  assign words_free  = (release_count - write_pointer) ^ (AW + 1)'(DEPTH);
+  assign free_words  = 12'(words_free);
   assign write_ready = ~write_rst & ~padding;
   assign store_end   = store && store_word.flags == FLAGS_END;
 
@@ -64,7 +59,7 @@ module frame_queue
     if (padding) begin
       store      = 1'b1;
       store_word = {FLAGS_DATA, 32'd0};
-      if (words_left == 1) begin
+      if (words_left == 0 && !tail_left) begin
         store_word.flags = FLAGS_END;
         store_word.data  = aborted_status;
       end
@@ -93,12 +88,14 @@ module frame_queue
     .count (release_count)
   );
 
-  // pointer and frame tracking, cleared at power-on only
+  // Pointer and frame tracking, cleared at power-on only. The data words still due are the
+  // whole words left plus one for a partial last word.
   always_ff @(posedge write_clk or posedge write_por) begin
     if (write_por) begin
       write_pointer <= '0;
       frame_open    <= 1'b0;
       words_left    <= '0;
+      tail_left     <= 1'b0;
       padding       <= 1'b0;
     end else begin
       if (write_rst && frame_open) padding <= 1'b1;
@@ -107,9 +104,12 @@ module frame_queue
         write_pointer <= write_pointer + 1'b1;
         if (store_word.flags == FLAGS_START) begin
           frame_open <= 1'b1;
-          words_left <= frame_words(store_word.data[11:0]) - 1'b1;
-        end else begin
+          words_left <= (AW + 1)'(store_word.data[11:2]);
+          tail_left  <= store_word.data[1:0] != 0;
+        end else if (words_left != 0) begin
           words_left <= words_left - 1'b1;
+        end else begin
+          tail_left <= 1'b0;
         end
         if (store_end) begin
           frame_open <= 1'b0;
@@ -121,16 +121,19 @@ module frame_queue
 
   // ---------------------------------------------------------------- read side
 
+  // The release pointer is also the reader's place. It marks the start of the next frame
+  // whenever no frame is streaming, so a jump over a frame goes from the frame's last word.
   logic [AW:0] frames_available;
   logic [AW:0] frames_read;
   logic [AW:0] release_pointer;
   logic [AW:0] release_target;
   logic [AW:0] frame_start;
-  logic [AW:0] frame_length;
+  logic [AW:0] frame_last;
   logic        in_frame;
   logic        frame_waiting;
 
   assign frame_waiting = frames_available != frames_read;
+  assign frame_start   = release_target;
 
   gray_pointer_sync #(
     .WIDTH (AW + 1)
@@ -165,21 +168,24 @@ module frame_queue
     READ_SKIP_CHECK
   } read_state_t;
 
-  read_state_t  read_state;
+  read_state_t   read_state;
   logic [AW-1:0] read_address;
-  logic [AW:0]  fetch_address;
-  logic [AW:0]  fetch_left;
-  buf_word_t    read_data;
-  buf_word_t    read_word;
-  logic         fetch;
-  logic         fetch_pending;
-  logic         fetch_arriving;
-  logic         frame_done;
-  logic         skip_word;
-  logic         skip_end;
-  logic         drop_frame;
-  logic         accept_frame;
-  logic [AW:0]  head_length;
+  logic [AW:0]   fetch_address;
+  logic          fetch_running;
+  buf_word_t     read_data;
+  buf_word_t     read_word;
+  logic          fetch;
+  logic          fetch_pending;
+  logic          fetch_arriving;
+  logic          frame_done;
+  logic          skip_word;
+  logic          skip_end;
+  logic          drop_frame;
+  logic          accept_frame;
+  logic          cut_frame;
+  logic          jump;
+  logic          advance;
+  logic [AW:0]   release_next;
 
   dual_clock_ram #(
     .WIDTH (36),
@@ -211,18 +217,23 @@ module frame_queue
   assign pop       = out_valid & out_ready;
   assign frame_done = pop && out_word.flags == FLAGS_END;
 
-  assign head_length  = frame_words(read_word.data[11:0]);
   assign accept_frame = read_state == READ_TAIL && read_word.flags == FLAGS_END && read_word.data[31];
   assign drop_frame   = read_state == READ_TAIL && read_word.flags == FLAGS_END && !read_word.data[31];
   assign skip_word    = read_state == READ_SKIP_CHECK ||
                         (read_state == READ_HEAD && read_word.flags != FLAGS_START);
   assign skip_end     = skip_word && read_word.flags == FLAGS_END;
-  assign fetch        = read_state == READ_STREAM && fetch_left != 0 &&
+  assign cut_frame    = read_rst && in_frame;
+  assign fetch        = read_state == READ_STREAM && fetch_running &&
                         (out_count + 3'(fetch_pending) + 3'(fetch_arriving)) < 3'd4;
+
+  // step the reader's place by one word, or past the last word of the frame
+  assign jump         = cut_frame || (!read_rst && drop_frame);
+  assign advance      = jump || (!read_rst && (skip_word || pop));
+  assign release_next = (jump ? frame_last : release_target) + 1'b1;
 
   always_comb begin
     case (read_state)
-      READ_PEEK:   read_address = AW'(frame_start + frame_length - 1'b1);
+      READ_PEEK:   read_address = AW'(frame_last);
       READ_STREAM: read_address = AW'(fetch_address);
       default:     read_address = AW'(frame_start);
     endcase
@@ -231,55 +242,39 @@ module frame_queue
   // frame position and published pointer, cleared at power-on only
   always_ff @(posedge read_clk or posedge read_por) begin
     if (read_por) begin
-      frames_read       <= '0;
-      release_target    <= '0;
-      frame_start       <= '0;
-      frame_length      <= '0;
-      in_frame          <= 1'b0;
+      frames_read    <= '0;
+      release_target <= '0;
+      frame_last     <= '0;
+      in_frame       <= 1'b0;
     end else begin
-      if (read_rst) begin
-        if (in_frame) begin
-          frame_start    <= frame_start + frame_length;
-          release_target <= frame_start + frame_length;
-          frames_read    <= frames_read + 1'b1;
-          in_frame       <= 1'b0;
-        end
-      end else if (accept_frame) begin
-        in_frame <= 1'b1;
-      end else if (drop_frame) begin
-        frame_start    <= frame_start + frame_length;
-        release_target <= frame_start + frame_length;
-        frames_read    <= frames_read + 1'b1;
-      end else if (skip_word) begin
-        frame_start    <= frame_start + 1'b1;
-        release_target <= frame_start + 1'b1;
-        if (skip_end) frames_read <= frames_read + 1'b1;
-      end else if (pop) begin
-        release_target <= release_target + 1'b1;
-        if (frame_done) begin
-          frame_start <= frame_start + frame_length;
-          frames_read <= frames_read + 1'b1;
-          in_frame    <= 1'b0;
-        end
-      end
+      if (advance) release_target <= release_next;
 
+      if (cut_frame || (!read_rst && (drop_frame || skip_end || frame_done)))
+        frames_read <= frames_read + 1'b1;
+
+      if (read_rst || frame_done) in_frame <= 1'b0;
+      else if (accept_frame)      in_frame <= 1'b1;
+
+      // The end word follows the whole data words and one more for a partial last word. The
+      // start word is not released here, so the release step gives the word after it.
       if (!read_rst && read_state == READ_HEAD && read_word.flags == FLAGS_START)
-        frame_length <= head_length;
+        frame_last <= release_next + (AW + 1)'(read_word.data[11:2]) +
+                      (AW + 1)'(read_word.data[1:0] != 0);
     end
   end
 
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      read_state    <= READ_IDLE;
-      fetch_address <= '0;
-      fetch_left    <= '0;
-      fetch_pending <= 1'b0;
+      read_state     <= READ_IDLE;
+      fetch_address  <= '0;
+      fetch_running  <= 1'b0;
+      fetch_pending  <= 1'b0;
       fetch_arriving <= 1'b0;
-      out_write     <= '0;
-      out_read      <= '0;
-      frame_dropped <= 1'b0;
+      out_write      <= '0;
+      out_read       <= '0;
+      frame_dropped  <= 1'b0;
     end else begin
-      frame_dropped <= drop_frame;
+      frame_dropped  <= drop_frame;
       fetch_pending  <= fetch;
       fetch_arriving <= fetch_pending;
       if (fetch_arriving) begin
@@ -298,7 +293,7 @@ module frame_queue
         end
         READ_TAIL: begin
           fetch_address <= frame_start;
-          fetch_left    <= frame_length;
+          fetch_running <= accept_frame;
           if (accept_frame)    read_state <= READ_STREAM;
           else if (drop_frame) read_state <= READ_IDLE;
           else                 read_state <= READ_SKIP_ISSUE;
@@ -306,7 +301,7 @@ module frame_queue
         READ_STREAM: begin
           if (fetch) begin
             fetch_address <= fetch_address + 1'b1;
-            fetch_left    <= fetch_left - 1'b1;
+            if (fetch_address == frame_last) fetch_running <= 1'b0;
           end
           if (frame_done) read_state <= READ_IDLE;
         end
@@ -322,6 +317,5 @@ module frame_queue
       endcase
     end
   end
-
 
 endmodule

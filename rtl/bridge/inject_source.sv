@@ -36,7 +36,7 @@ module inject_source
   logic          is_start;
 
   assign is_start = frame_valid && frame_word.flags == FLAGS_START;
-  assign rounded  = ({1'b0, frame_word.data[11:0]} + 13'd3) >> 2;
+  assign rounded  = ({1'b0, frame_word.data[11:0]} + 13'd11) >> 2;
   assign request  = state == INJECT_REQUEST;
 
   // Pass the start word on with its length and the complete bit. The injection queue holds
@@ -66,7 +66,7 @@ module inject_source
       case (state)
         INJECT_IDLE: if (is_start) begin
           request_sink  <= {1'b0, frame_word.data[18:16]};
-          request_words <= 12'(rounded) + 12'd2;
+          request_words <= 12'(rounded);
           state         <= INJECT_REQUEST;
         end
 

@@ -68,7 +68,6 @@ module mdio_master
   // has one read port, which a register read takes first and the replay otherwise.
   mdio_entry_t list_memory [32];
   logic [31:0] entry_written;
-  logic [4:0]  replay_index;
   logic        replay_load;
   logic [4:0]  list_index;
   mdio_entry_t list_entry;
@@ -102,7 +101,7 @@ module mdio_master
 
   logic [5:0] replay_limit;
 
-  assign replay_limit = entry_count > 6'd32 ? 6'd32 : entry_count;
+  assign replay_limit = above(16'(entry_count), 16'd32) ? 6'd32 : entry_count;
 
   mdio_state_t state;
   logic [31:0] shift_out;
@@ -117,7 +116,7 @@ module mdio_master
 
   // read the list for the register block, or for a replay frame when no register read waits
   assign replay_load     = state == MDIO_IDLE && replay_running && !entry_read;
-  assign list_index      = entry_read ? entry_index : replay_index;
+  assign list_index      = entry_read ? entry_index : entries_written[4:0];
   assign list_entry      = entry_written[list_index] ? list_memory[list_index] :
                                                        default_entry(list_index);
   assign entry_read_data = list_entry;
@@ -135,7 +134,6 @@ module mdio_master
       phy_waiting     <= 1'b1;
       replay_running  <= 1'b0;
       replay_pending  <= 1'b0;
-      replay_index    <= '0;
       entries_written <= '0;
       replay_done     <= 1'b0;
       host_waiting    <= 1'b0;
@@ -185,7 +183,7 @@ module mdio_master
         // a replay waits for a host access and a host access for a replay
         MDIO_IDLE: begin
           if (replay_running) begin
-            if (entries_written >= replay_limit) begin
+            if (!above(16'(replay_limit), 16'(entries_written))) begin
               replay_running <= 1'b0;
               replay_done    <= 1'b1;
             end else if (replay_load) begin
@@ -203,7 +201,6 @@ module mdio_master
           end else if (replay_pending) begin
             replay_pending  <= 1'b0;
             replay_running  <= 1'b1;
-            replay_index    <= '0;
             entries_written <= '0;
           end
         end
@@ -220,32 +217,31 @@ module mdio_master
         MDIO_FRAME: if (mdc_tick) begin
           mdc <= ~mdc;
           if (!mdc) begin
-            if (bit_count <= 7'd16) shift_in <= {shift_in[14:0], mdio_in_sync[1]};
-            bit_count <= bit_count - 1'b1;
+            if (!above(16'(bit_count), 16'd16)) shift_in <= {shift_in[14:0], mdio_in_sync[1]};
+            bit_count <= 7'(minus_one(16'(bit_count)));
           end else if (bit_count == 0) begin
             mdio_oe   <= 1'b0;
             mdio_out  <= 1'b1;
             bit_count <= 7'd8;
             state     <= MDIO_GAP;
-          end else if (bit_count > 7'd32) begin
+          end else if (above(16'(bit_count), 16'd32)) begin
             mdio_out <= 1'b1;
           end else begin
             mdio_out  <= shift_out[31];
-            mdio_oe   <= !frame_is_read || bit_count > 7'd18;
+            mdio_oe   <= !frame_is_read || above(16'(bit_count), 16'd18);
             shift_out <= {shift_out[30:0], 1'b1};
           end
         end
 
         MDIO_GAP: if (mdc_tick) begin
-          bit_count <= bit_count - 1'b1;
+          bit_count <= 7'(minus_one(16'(bit_count)));
           if (bit_count == 7'd1) begin
             state <= MDIO_IDLE;
             if (frame_is_host) begin
               host_running <= 1'b0;
               if (frame_is_read) host_result <= shift_in;
             end else begin
-              replay_index    <= replay_index + 1'b1;
-              entries_written <= entries_written + 1'b1;
+              entries_written <= 6'(plus_one(16'(entries_written)));
             end
           end
         end

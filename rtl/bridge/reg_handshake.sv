@@ -47,14 +47,8 @@ module reg_handshake
 );
 
   // core side state seen by the bridge side
-  logic                            core_armed;
-  logic                            bridge_armed;
-  localparam int COUNT_W = $clog2(RESET_CYCLES) + 1;
-
-  logic [COUNT_W-1:0]              core_count;
-  logic [COUNT_W-1:0]              rx_count [8];
-  logic [COUNT_W-1:0]              tx_count;
-  logic [COUNT_W-1:0]              bridge_count;
+  logic        core_armed;
+  logic        bridge_armed;
 
   logic        request_sync;
   logic        ack_toggle;
@@ -210,49 +204,63 @@ module reg_handshake
 
   // ---------------------------------------------------------------- reset control
 
-  assign core_reset_request = core_count != 0;
+  // Time each domain reset with a 7-bit LFSR rather than a down counter, which would cost a
+  // carry chain per domain. A timer holds its reset from TIMER_START until it reaches TIMER_END,
+  // RESET_CYCLES steps later, so RESET_CYCLES must stay below the LFSR period of 127.
+  localparam logic [6:0] TIMER_START = 7'h01;
 
-  logic [7:0] rx_active;
+  function automatic logic [6:0] timer_step(input logic [6:0] state);
+    return {state[5:0], state[6] ^ state[5]};
+  endfunction
 
-  always_comb
-    for (int port = 0; port < 8; port++)
-      rx_active[port] = rx_count[port] != 0;
+  function automatic logic [6:0] timer_end();
+    logic [6:0] state;
+    state = TIMER_START;
+    for (int step = 0; step < RESET_CYCLES; step++) state = timer_step(state);
+    return state;
+  endfunction
 
-  assign domain_reset = {rx_active | reset_hold[7:0], tx_count != 0 || reset_hold[8],
-                         bridge_count != 0};
+  localparam logic [6:0] TIMER_END = timer_end();
+
+  // timers: 0 to 7 receive, 8 transmit, 9 bridge, 10 core
+  localparam int TIMERS = 11;
+
+  logic [TIMERS-1:0][6:0] timer;
+  logic [TIMERS-1:0]      timer_running;
+  logic [TIMERS-1:0]      timer_load;
+
+  always_comb begin
+    for (int index = 0; index < TIMERS; index++) timer_running[index] = timer[index] != TIMER_END;
+
+    timer_load = '0;
+    if (reset_pulse_write) begin
+      for (int port = 0; port < 8; port++) timer_load[port] = reset_pulse_value[8 + port];
+      timer_load[8] = reset_pulse_value[16];
+    end
+
+    // take the core and bridge resets once the access that asked for them has been acknowledged
+    timer_load[9]  = bridge_armed && !access_busy && !reset_pulse_write;
+    timer_load[10] = core_armed && !access_busy && !reset_pulse_write;
+  end
+
+  assign core_reset_request = timer_running[10];
+  assign domain_reset       = {timer_running[7:0] | reset_hold[7:0],
+                               timer_running[8] || reset_hold[8], timer_running[9]};
 
   always_ff @(posedge core_clk or posedge core_por) begin
     if (core_por) begin
       core_armed   <= 1'b0;
       bridge_armed <= 1'b0;
-      core_count   <= '0;
-      tx_count     <= '0;
-      bridge_count <= '0;
-      for (int port = 0; port < 8; port++) rx_count[port] <= '0;
+      timer        <= {TIMERS{TIMER_END}};
     end else begin
-      if (core_count != 0)   core_count   <= core_count - 1'b1;
-      if (tx_count != 0)     tx_count     <= tx_count - 1'b1;
-      if (bridge_count != 0) bridge_count <= bridge_count - 1'b1;
-      for (int port = 0; port < 8; port++)
-        if (rx_count[port] != 0) rx_count[port] <= rx_count[port] - 1'b1;
+      for (int index = 0; index < TIMERS; index++)
+        if (timer_load[index])         timer[index] <= TIMER_START;
+        else if (timer_running[index]) timer[index] <= timer_step(timer[index]);
 
-      if (reset_pulse_write) begin
-        if (reset_pulse_value[0])  core_armed   <= 1'b1;
-        if (reset_pulse_value[16]) tx_count     <= COUNT_W'(RESET_CYCLES);
-        if (reset_pulse_value[17]) bridge_armed <= 1'b1;
-        for (int port = 0; port < 8; port++)
-          if (reset_pulse_value[8 + port]) rx_count[port] <= COUNT_W'(RESET_CYCLES);
-      end
-
-      // take the core and bridge resets once the access that asked for them has been acknowledged
-      if (core_armed && !access_busy && !reset_pulse_write) begin
-        core_armed <= 1'b0;
-        core_count <= COUNT_W'(RESET_CYCLES);
-      end
-      if (bridge_armed && !access_busy && !reset_pulse_write) begin
-        bridge_armed <= 1'b0;
-        bridge_count <= COUNT_W'(RESET_CYCLES);
-      end
+      if (reset_pulse_write && reset_pulse_value[0])  core_armed   <= 1'b1;
+      if (reset_pulse_write && reset_pulse_value[17]) bridge_armed <= 1'b1;
+      if (timer_load[10]) core_armed   <= 1'b0;
+      if (timer_load[9])  bridge_armed <= 1'b0;
     end
   end
 

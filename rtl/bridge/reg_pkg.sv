@@ -125,4 +125,44 @@ package reg_pkg;
     logic [15:0] value;
   } mdio_entry_t;
 
+  // Compare in plain logic, because the carry chain of a short or constant comparison costs
+  // more cells than a ripple of LUTs.
+  function automatic logic above(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      result = limit[bit_index] ? value[bit_index] & result : value[bit_index] | result;
+    return result;
+  endfunction
+
+  // add one in plain logic, for counters too short to pay for a carry chain
+  function automatic logic [15:0] plus_one(input logic [15:0] value);
+    logic        carry;
+    logic [15:0] result;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      result[bit_index] = value[bit_index] ^ carry;
+      carry             = carry & value[bit_index];
+    end
+    return result;
+  endfunction
+
+  // subtract one the same way
+  function automatic logic [15:0] minus_one(input logic [15:0] value);
+    logic        borrow;
+    logic [15:0] result;
+    borrow = 1'b1;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      result[bit_index] = value[bit_index] ^ borrow;
+      borrow            = borrow & !value[bit_index];
+    end
+    return result;
+  endfunction
+
+  // low to high inclusive, low above zero
+  function automatic logic in_range(input logic [7:0] value, input logic [7:0] low,
+                                    input logic [7:0] high);
+    return above(16'(value), 16'(low) - 16'd1) && !above(16'(value), 16'(high));
+  endfunction
+
 endpackage

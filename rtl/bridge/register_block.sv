@@ -135,11 +135,11 @@ module register_block
   // counters that the port statistics hold, and those that always read zero
   always_comb begin
     port_counter = 1'b0;
-    if (offset >= 8'h40 && offset <= 8'h56) port_counter = 1'b1;
-    if (offset >= 8'h60 && offset <= 8'h6D) port_counter = 1'b1;
-    if (offset >= 8'h70 && offset <= 8'h73) port_counter = 1'b1;
-    if (offset >= 8'h78 && offset <= 8'h7A) port_counter = 1'b1;
-    port_counter_zero = offset == 8'h60 || (port[2] && offset >= 8'h53 && offset <= 8'h56);
+    if (in_range(offset, 8'h40, 8'h56)) port_counter = 1'b1;
+    if (in_range(offset, 8'h60, 8'h6D)) port_counter = 1'b1;
+    if (in_range(offset, 8'h70, 8'h73)) port_counter = 1'b1;
+    if (in_range(offset, 8'h78, 8'h7A)) port_counter = 1'b1;
+    port_counter_zero = offset == 8'h60 || (port[2] && in_range(offset, 8'h53, 8'h56));
   end
 
   // Present a counter address for the first cycle of its access only and hold the idle row
@@ -170,7 +170,6 @@ module register_block
   logic [10:0]      timeout_icmp;
   logic [3:0]       rejoin_windows;
   logic [31:0]      event_mask;
-  logic [31:0]      core_reset_count;
   logic             core_rst_last;
 
   assign reset_pulse_write = write_cycle && global_block && offset == 8'h04;
@@ -207,16 +206,13 @@ module register_block
   // kept registers, changed by power-on reset only
   always_ff @(posedge core_clk or posedge core_por) begin
     if (core_por) begin
-      reset_hold       <= '0;
-      event_mask       <= '0;
-      core_reset_count <= '0;
-      core_rst_last    <= 1'b1;
+      reset_hold    <= '0;
+      event_mask    <= '0;
+      core_rst_last <= 1'b1;
     end else begin
       core_rst_last <= core_rst;
       if (write_cycle && global_block && offset == 8'h05) reset_hold <= data[16:8];
       if (write_cycle && global_block && offset == 8'h0D) event_mask <= data;
-      core_reset_count <= ((write_cycle && global_block && offset == 8'h07) ? data : core_reset_count) +
-                          32'(core_rst && !core_rst_last);
     end
   end
 
@@ -257,14 +253,21 @@ module register_block
   // was last updated, and one row is updated every cycle: the row of a counter access in its
   // first cycle, otherwise the next row of a scan. An update takes the pending count and
   // leaves the step of its own cycle behind, so an access sees the value before that step and
-  // a write ends with the written value plus that step.
-  logic [GLOBAL_COUNTERS-1:0][1:0] counter_step;
-  logic [GLOBAL_COUNTERS-1:0][5:0] pending;
-  logic [GLOBAL_COUNTERS-1:0]      counter_valid;
-  logic [31:0]                     counter_memory [32];
-  logic                            counter_access;
-  logic [4:0]                      scan_row;
-  logic [4:0]                      update_row;
+  // a write ends with the written value plus that step. Rows 17 to 19 hold CORE_RESET_COUNT and
+  // the two MDIO_REPLAYS, which are counters at addresses outside the counter block.
+  localparam int COUNTER_ROWS    = GLOBAL_COUNTERS + 3;
+  localparam int KEPT_COUNTER    = GLOBAL_COUNTERS;
+  localparam int REPLAY_COUNTERS = GLOBAL_COUNTERS + 1;
+
+  logic [COUNTER_ROWS-1:0][1:0] counter_step;
+  logic [COUNTER_ROWS-1:0][5:0] pending;
+  logic [COUNTER_ROWS-1:0]      counter_valid;
+  logic [COUNTER_ROWS-1:0]      update_select;
+  logic [31:0]                  counter_memory [32];
+  logic                         counter_access;
+  logic [4:0]                   counter_row;
+  logic [4:0]                   scan_row;
+  logic [4:0]                   update_row;
 
   always_comb begin
     counter_step     = '0;
@@ -284,29 +287,82 @@ module register_block
     counter_step[13] = {1'b0, global_events.move_internal};
     counter_step[14] = {1'b0, global_events.move_external};
     counter_step[15] = {1'b0, global_events.epoch};
-    counter_step[16] = 2'(global_events.sweep_miss_internal) + 2'(global_events.sweep_miss_external);
+    counter_step[16] = {global_events.sweep_miss_internal & global_events.sweep_miss_external,
+                        global_events.sweep_miss_internal ^ global_events.sweep_miss_external};
+    counter_step[17] = {1'b0, core_rst && !core_rst_last};
+    counter_step[18] = {1'b0, mdio_replay_done[0]};
+    counter_step[19] = {1'b0, mdio_replay_done[1]};
   end
 
   // decode a counter access as it arrives, so its first cycle needs no address decode
-  always_ff @(posedge core_clk)
-    counter_access <= access_start && access_address[15:8] == 8'h01 &&
-                      access_address[7:0] < 8'(GLOBAL_COUNTERS);
+  always_ff @(posedge core_clk) begin
+    counter_access <= access_start &&
+                      ((access_address[15:8] == 8'h01 &&
+                        !above(16'(access_address[7:0]), 16'(GLOBAL_COUNTERS - 1))) ||
+                       access_address == 16'h0007 ||
+                       (access_address[15:9] == 7'b0100_000 && access_address[7:0] == 8'h05));
+    if (access_address[15:8] == 8'h01)
+      counter_row <= access_address[4:0];
+    else if (access_address[15:8] == 8'h00)
+      counter_row <= 5'(KEPT_COUNTER);
+    else
+      counter_row <= {4'(REPLAY_COUNTERS >> 1), access_address[8]};
+  end
 
-  assign update_row     = counter_access ? offset[4:0] : scan_row;
+  assign update_row = counter_access ? counter_row : scan_row;
 
   // step the scan over the counter rows
   always_ff @(posedge core_clk) begin
-    if (core_rst || (!counter_access && scan_row == 5'(GLOBAL_COUNTERS - 1))) scan_row <= '0;
-    else if (!counter_access)                                                 scan_row <= scan_row + 1'b1;
+    if (core_rst || (!counter_access && scan_row == 5'(COUNTER_ROWS - 1)))
+      scan_row <= '0;
+    else if (!counter_access)
+      scan_row <= 5'(plus_one(16'(scan_row)));
   end
 
+  // Add the step in plain logic rather than a carry chain, because a short chain costs more
+  // cells than its sum bits.
+  function automatic logic [5:0] pending_add(input logic [5:0] value, input logic [1:0] step);
+    logic [5:0] carry;
+    logic [5:0] sum;
+    carry[0] = step[0];
+    for (int bit_index = 1; bit_index < 6; bit_index++)
+      carry[bit_index] = carry[bit_index - 1] & value[bit_index - 1];
+    sum = value ^ carry;
+    carry[0] = 1'b0;
+    carry[1] = step[1];
+    for (int bit_index = 2; bit_index < 6; bit_index++)
+      carry[bit_index] = carry[bit_index - 1] & sum[bit_index - 1];
+    return sum ^ carry;
+  endfunction
+
+  always_comb
+    for (int index = 0; index < COUNTER_ROWS; index++)
+      update_select[index] = update_row == 5'(index);
+
   // count events and restart the row being updated from its own step
-  always_ff @(posedge core_clk) begin
-    for (int index = 0; index < GLOBAL_COUNTERS; index++) begin
-      if (core_rst)                     pending[index] <= '0;
-      else if (update_row == 5'(index)) pending[index] <= 6'(counter_step[index]);
-      else                              pending[index] <= pending[index] + 6'(counter_step[index]);
-    end
+  logic [COUNTER_ROWS-1:0][5:0] pending_next;
+
+  always_comb
+    for (int index = 0; index < COUNTER_ROWS; index++)
+      pending_next[index] = update_select[index] ? 6'(counter_step[index]) :
+                                                   pending_add(pending[index], counter_step[index]);
+
+  // The kept row also keeps its pending count through a core reset, which starts with the
+  // event that it counts.
+  logic [COUNTER_ROWS-1:0][5:0] pending_store;
+  logic [5:0]                   kept_pending;
+
+  always_ff @(posedge core_clk)
+    for (int index = 0; index < COUNTER_ROWS; index++)
+      pending_store[index] <= core_rst ? 6'd0 : pending_next[index];
+
+  always_ff @(posedge core_clk or posedge core_por)
+    if (core_por) kept_pending <= '0;
+    else          kept_pending <= pending_next[KEPT_COUNTER];
+
+  always_comb begin
+    pending               = pending_store;
+    pending[KEPT_COUNTER] = kept_pending;
   end
 
   // read the row and its pending count, then add them a cycle later
@@ -337,9 +393,22 @@ module register_block
     if (add_valid) counter_memory[add_row] <= add_sum;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst)       counter_valid <= '0;
-    else if (add_valid) counter_valid[add_row] <= 1'b1;
+  // mark rows stored since their reset, the kept row at power-on only
+  logic [COUNTER_ROWS-1:0] valid_store;
+  logic                    kept_valid;
+
+  always_ff @(posedge core_clk)
+    for (int index = 0; index < COUNTER_ROWS; index++)
+      if (core_rst)                                valid_store[index] <= 1'b0;
+      else if (add_valid && add_row == 5'(index)) valid_store[index] <= 1'b1;
+
+  always_ff @(posedge core_clk or posedge core_por)
+    if (core_por)                                       kept_valid <= 1'b0;
+    else if (add_valid && add_row == 5'(KEPT_COUNTER)) kept_valid <= 1'b1;
+
+  always_comb begin
+    counter_valid               = valid_store;
+    counter_valid[KEPT_COUNTER] = kept_valid;
   end
 
   // ---------------------------------------------------------------- per-port registers
@@ -386,6 +455,28 @@ module register_block
   // mask rows are kept, like their registers.
   localparam logic [127:0] KEPT_ROWS = (128'd1 << (64 + 5)) | (128'd1 << (64 + 13));
 
+  // rows that hold a register, so only they get a written flag
+  function automatic logic [127:0] used_rows();
+    logic [127:0] rows;
+    rows = '0;
+    for (int row_port = 0; row_port < 8; row_port++)
+      for (int row_offset = 0; row_offset < 7; row_offset++)
+        rows[8 * row_port + row_offset] = row_offset < 2 ||
+                                         (row_port < 4 ? row_offset < 5 : row_offset > 4);
+    rows[64 + 5]  = 1'b1;
+    rows[64 + 13] = 1'b1;
+    for (int row_offset = 16; row_offset < 28; row_offset++) rows[64 + row_offset] = 1'b1;
+    for (int row_offset = 2; row_offset < 11; row_offset++) rows[96 + row_offset] = row_offset != 7;
+    for (int row_offset = 1; row_offset < 6; row_offset++) rows[112 + row_offset] = 1'b1;
+    rows[120] = 1'b1;
+    rows[123] = 1'b1;
+    rows[124] = 1'b1;
+    rows[127] = 1'b1;
+    return rows;
+  endfunction
+
+  localparam logic [127:0] USED_ROWS = used_rows();
+
   (* ram_style = "block" *)
   logic [31:0]  register_copy [128];
   logic [127:0] copied;
@@ -412,7 +503,8 @@ module register_block
 
     if (access_address[15:11] == 5'b00010) begin
       next_row      = {1'b0, next_port, next_offset[2:0]};
-      next_register = next_offset < 8'h02 || (next_offset < 8'h05 && !next_port[2]) ||
+      next_register = !above(16'(next_offset), 16'h01) ||
+                      (!above(16'(next_offset), 16'h04) && !next_port[2]) ||
                       ((next_offset == 8'h05 || next_offset == 8'h06) && next_port[2]);
       if (next_offset == 8'h00 || next_offset == 8'h05) next_mask = 32'h0000_FFFF;
       if (next_offset == 8'h00) next_default = 32'h0000_0200;
@@ -422,7 +514,7 @@ module register_block
     if (access_address[15:8] == 8'h00) begin
       next_row      = {2'b10, next_offset[4:0]};
       next_register = next_offset == 8'h05 || next_offset == 8'h0D ||
-                      (next_offset >= 8'h10 && next_offset <= 8'h1B);
+                      in_range(next_offset, 8'h10, 8'h1B);
       case (next_offset)
         8'h05:         next_mask = 32'h0001_FF00;
         8'h14, 8'h15:  next_mask = 32'h0000_00FF;
@@ -445,8 +537,8 @@ module register_block
 
     if (access_address[15:8] == 8'h20) begin
       next_row      = {3'b110, next_offset[3:0]};
-      next_register = (next_offset >= 8'h02 && next_offset <= 8'h06) ||
-                      (next_offset >= 8'h08 && next_offset <= 8'h0A);
+      next_register = in_range(next_offset, 8'h02, 8'h06) ||
+                      in_range(next_offset, 8'h08, 8'h0A);
       case (next_offset)
         8'h03: next_mask = 32'h003F_FFFF;
         8'h04: next_mask = 32'h000F_FFFF;
@@ -459,7 +551,7 @@ module register_block
 
     if (access_address[15:8] == 8'h30) begin
       next_row      = {4'b1110, next_offset[2:0]};
-      next_register = next_offset >= 8'h01 && next_offset <= 8'h05;
+      next_register = in_range(next_offset, 8'h01, 8'h05);
       case (next_offset)
         8'h01: next_mask = 32'h0001_03FF;
         8'h02: next_mask = 32'h8000_FFFF;
@@ -492,7 +584,7 @@ module register_block
   always_ff @(posedge core_clk or posedge core_por) begin
     if (core_por)                            copied <= '0;
     else if (core_rst)                       copied <= copied & KEPT_ROWS;
-    else if (write_cycle && copy_register) copied[copy_row] <= 1'b1;
+    else if (write_cycle && copy_register) copied <= (copied | (128'd1 << copy_row)) & USED_ROWS;
   end
 
   // take an MDIO list entry at the end of the access cycle and use it a cycle later
@@ -518,7 +610,7 @@ module register_block
     copy_row_q    <= copy_row;
     copy_hit      <= copy_register && phase == 3'd1;
     if (phase == 3'd1) copy_fallback <= copy_default;
-    unwritten   <= !copied[copy_row_q];
+    unwritten   <= !(copied[copy_row_q] && USED_ROWS[copy_row_q]);
     copy_answer <= copy_hit;
   end
 
@@ -543,7 +635,7 @@ module register_block
   table_response_t table_result;
   logic            table_opcode_valid;
 
-  assign table_opcode_valid = data[3:0] >= 4'd1 && data[3:0] <= 4'd9;
+  assign table_opcode_valid = in_range(8'(data[3:0]), 8'h01, 8'h09);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -655,8 +747,6 @@ module register_block
 
   // ---------------------------------------------------------------- MDIO
 
-  logic [1:0][31:0] mdio_replays;
-
   assign mdio_entry_index = offset[4:0];
   // Tell the MDIO masters a cycle ahead that a list read comes, from the access as it arrives,
   // to keep the address decode off the list read path.
@@ -682,16 +772,10 @@ module register_block
 
   always_ff @(posedge core_clk) begin
     for (int side = 0; side < 2; side++) begin
-      if (core_rst) begin
-        mdio_count[side]   <= 6'd12;
-        mdio_replays[side] <= '0;
-      end else begin
-        if (write_cycle && mdio_block && mdio_side == side[0]) begin
-          if (offset == 8'h00) mdio_count[side] <= data[5:0];
-        end
-        mdio_replays[side] <= ((write_cycle && mdio_block && mdio_side == side[0] && offset == 8'h05) ?
-                               data : mdio_replays[side]) + 32'(mdio_replay_done[side]);
-      end
+      if (core_rst)
+        mdio_count[side] <= 6'd12;
+      else if (write_cycle && mdio_block && mdio_side == side[0] && offset == 8'h00)
+        mdio_count[side] <= data[5:0];
     end
   end
 
@@ -730,17 +814,16 @@ module register_block
         8'h06: block_value[0] = {unit_status.isolated, 7'd0, unit_status.tx_in_reset,
                              unit_status.rx_in_reset, 5'd0, injection_queue_full,
                              exception_queue_full, unit_status.table_sweep};
-        8'h07: block_value[0] = core_reset_count;
         8'h08: block_value[0] = {24'd0, phy_reset_low};
         8'h0C: block_value[0] = event_status;
-        8'h05, 8'h0D, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A,
+        8'h05, 8'h07, 8'h0D, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A,
         8'h1B: ;
         default: block_mapped[0] = 1'b0;
       endcase
     end
     // global counters
     begin
-      if (offset >= 8'(GLOBAL_COUNTERS)) block_mapped[1] = 1'b0;
+      if (above(16'(offset), 16'(GLOBAL_COUNTERS - 1))) block_mapped[1] = 1'b0;
     end
     // per-port registers
     begin
@@ -800,7 +883,7 @@ module register_block
         8'h02: block_value[5] = '0;
         8'h03: ;
         8'h04: block_value[5] = {15'd0, mdio_host_running[mdio_side], mdio_host_result[mdio_side]};
-        8'h05: block_value[5] = mdio_replays[mdio_side];
+        8'h05: ;
         default: if (offset[7:5] != 3'b001) block_mapped[5] = 1'b0;
       endcase
     end
@@ -811,6 +894,7 @@ module register_block
   // An access takes five cycles: capture, decode and block read, block select, the wait for the
   // port statistics, and the answer.
   logic        active_stats;
+  logic        counter_hit;
   logic [31:0] captured;
   logic        captured_mapped;
 
@@ -818,6 +902,7 @@ module register_block
     if (core_rst) begin
       phase            <= '0;
       active_stats     <= 1'b0;
+      counter_hit      <= 1'b0;
       block_value_q    <= '0;
       block_mapped_q   <= '0;
       block_select_q   <= '0;
@@ -832,6 +917,7 @@ module register_block
       else if (phase != 0) phase <= phase == 3'd3 ? 3'd0 : phase + 1'b1;
 
       if (phase == 3'd1) begin
+        counter_hit    <= counter_access;
         block_value_q  <= block_value;
         block_mapped_q <= block_mapped;
         block_select_q <= block_select;
@@ -843,10 +929,11 @@ module register_block
         captured_mapped <= 1'b0;
         for (int block = 0; block < 6; block++)
           if (block_select_q[block]) begin
-            captured        <= block != 1 ? block_value_q[block] : block_mapped_q[1] ? add_sum : '0;
+            captured        <= block_value_q[block];
             captured_mapped <= block_mapped_q[block];
           end
-        if (copy_hit)  captured <= copy_read;
+        if (counter_hit) captured <= add_sum;
+        if (copy_hit)    captured <= copy_read;
         if (list_read) captured <= list_value;
       end
 

@@ -1,6 +1,8 @@
 // Bridge clock monitor
 
-module usb_clock_monitor #(
+module usb_clock_monitor
+  import reg_pkg::plus_one;
+#(
   parameter int LOST_CYCLES   = 64,
   parameter int RETURN_CYCLES = 1024
 ) (
@@ -16,7 +18,7 @@ module usb_clock_monitor #(
 
   always_ff @(posedge usb_clk or posedge usb_por) begin
     if (usb_por) divider <= '0;
-    else         divider <= divider + 1'b1;
+    else         divider <= 3'(plus_one(16'(divider)));
   end
 
   logic divider_sync;
@@ -48,7 +50,7 @@ module usb_clock_monitor #(
     end else begin
       divider_last <= divider_sync;
       if (edge_seen) quiet <= '0;
-      else if (quiet != QUIET_W'(LOST_CYCLES)) quiet <= quiet + 1'b1;
+      else if (quiet != QUIET_W'(LOST_CYCLES)) quiet <= QUIET_W'(plus_one(16'(quiet)));
 
       if (quiet == QUIET_W'(LOST_CYCLES)) begin
         usb_lost <= 1'b1;

@@ -1,6 +1,9 @@
 // Synchronous 245 FIFO interface
 
-module usb_fifo #(
+module usb_fifo
+  import reg_pkg::plus_one;
+  import reg_pkg::above;
+#(
   parameter int BURST = 64
 ) (
   input  logic       usb_clk,
@@ -151,8 +154,8 @@ module usb_fifo #(
       rx_write_pointer <= '0;
       rx_read_pointer  <= '0;
     end else begin
-      if (byte_received)       rx_write_pointer <= rx_write_pointer + 1'b1;
-      if (rx_valid && rx_ready) rx_read_pointer <= rx_read_pointer + 1'b1;
+      if (byte_received)       rx_write_pointer <= RXP_W'(plus_one(16'(rx_write_pointer)));
+      if (rx_valid && rx_ready) rx_read_pointer  <= RXP_W'(plus_one(16'(rx_read_pointer)));
     end
   end
 
@@ -164,7 +167,7 @@ module usb_fifo #(
   logic                        byte_accepted;
   logic                        byte_rejected;
 
-  assign tx_ready      = (fill_pointer - commit_pointer) != TXP_W'(TX_DEPTH);
+  assign tx_ready      = fill_pointer != (commit_pointer ^ TXP_W'(TX_DEPTH));
   assign byte_accepted = ~wr_n_was & ~txe_n_q;
   assign byte_rejected = ~wr_n_was & txe_n_q;
 
@@ -185,7 +188,7 @@ module usb_fifo #(
   logic [BURST_W-1:0]          burst_count;
   logic                        burst_done;
 
-  assign burst_done = burst_count >= BURST_W'(BURST);
+  assign burst_done = above(16'(burst_count), 16'(BURST - 1));
   logic                        read_room;
   logic                        can_read;
   logic                        write_pending;
@@ -194,7 +197,7 @@ module usb_fifo #(
   logic                        unflushed;
 
   // Keep room for the two bytes that can still arrive after RD# is raised.
-  assign read_room     = rx_count <= RXP_W'(RX_DEPTH - 4);
+  assign read_room     = !above(16'(rx_count), 16'(RX_DEPTH - 4));
   assign can_read      = ~rxf_n_q & read_room;
   assign write_pending = (present_pointer != fill_pointer) | byte_rejected;
   assign can_write     = write_pending & ~txe_n_q;
@@ -243,7 +246,7 @@ module usb_fifo #(
           bus_state <= BUS_READ;
         end
         BUS_READ: begin
-          if (byte_received && !burst_done) burst_count <= burst_count + 1'b1;
+          if (byte_received && !burst_done) burst_count <= BURST_W'(plus_one(16'(burst_count)));
           if (rd_n_next) bus_state <= BUS_TURN;
         end
         BUS_TURN: begin
@@ -252,7 +255,7 @@ module usb_fifo #(
           if (can_write) bus_state <= BUS_WRITE;
         end
         BUS_WRITE: begin
-          if (present_now && !burst_done) burst_count <= burst_count + 1'b1;
+          if (present_now && !burst_done) burst_count <= BURST_W'(plus_one(16'(burst_count)));
           if (!present_now && !byte_rejected) bus_state <= BUS_IDLE;
         end
         default: bus_state <= BUS_IDLE;
@@ -275,16 +278,16 @@ module usb_fifo #(
       wr_n_was    <= !wr_copy;
       present_was <= pins_index;
 
-      if (tx_valid && tx_ready) fill_pointer <= fill_pointer + 1'b1;
+      if (tx_valid && tx_ready) fill_pointer <= TXP_W'(plus_one(16'(fill_pointer)));
 
       // Resend from the oldest byte not taken. The byte behind a refused one is already on the
       // pins and is refused too, because TXE# stays high for at least two cycles once it rises.
       if (byte_accepted) begin
-        commit_pointer <= commit_pointer + 1'b1;
+        commit_pointer <= TXP_W'(plus_one(16'(commit_pointer)));
         unflushed      <= 1'b1;
       end
       if (byte_rejected)    present_pointer <= commit_pointer;
-      else if (present_now) present_pointer <= present_pointer + 1'b1;
+      else if (present_now) present_pointer <= TXP_W'(plus_one(16'(present_pointer)));
 
       if (!siwu_n_next) unflushed <= 1'b0;
     end

@@ -180,7 +180,24 @@ module ft245_host #(
   endtask
 
 `ifndef FIFO_HOST_OWN_QUEUES
-  // forget a response cut by a bridge reset, when a top-level test asks for it
+  // Drop the message that a bridge reset cut, with the header and bytes of a cut exception
+  // frame, because the first byte after the reset begins a new message. The chip cannot see the
+  // reset, so the host takes it from the bridge, as a host that asked for the reset knows it.
+  // The bridge testbench does the same from its own tests.
+  always @(posedge tb_top.dut.host.usb_rst) begin
+    if (parse_state == 2) begin
+      repeat (`HOST_QUEUE(exception_length)[$] - frame_left)
+        void'(`HOST_QUEUE(exception_bytes).pop_back());
+      void'(`HOST_QUEUE(exception_port).pop_back());
+      void'(`HOST_QUEUE(exception_reason).pop_back());
+      void'(`HOST_QUEUE(exception_length).pop_back());
+    end
+    parse_state = 0;
+  end
+
+  // Forget a response cut by a bridge reset, when a top-level test asks for it. The parser
+  // already returned to a message boundary at the reset, and a later flush can fall inside a
+  // message.
   int flushes_done;
 
   initial flushes_done = 0;
@@ -188,7 +205,6 @@ module ft245_host #(
   always @(posedge usb_clkout)
     if (top_tb_pkg::host_flushes != flushes_done) begin
       flushes_done = top_tb_pkg::host_flushes;
-      parse_state  = 0;
       top_tb_pkg::host_response_tag.delete();
       top_tb_pkg::host_response_status.delete();
       top_tb_pkg::host_response_address.delete();

@@ -4,7 +4,6 @@
 lint_off -rule PINCONNECTEMPTY -file "*rtl/bridge/bridge.sv" -match "*frame_dropped*"
 
 // Word counts of frames up to 1,518 bytes never reach the top bits of the rounding sum
-lint_off -rule UNUSEDSIGNAL -file "*rtl/bridge/frame_queue.sv" -match "*rounded*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/bridge/inject_source.sv" -match "*rounded*"
 
 // Queue readers clear their state machine asynchronously and let the power-on logic see the

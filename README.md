@@ -132,9 +132,10 @@ Misses against the customer's targets and the budgets:
 7. `lane_tb` `short_frame_wait` fails by 3 cycles: the last short frame ends after the long host
    frame it should pass, because the two slots alternate on the read port. CI runs `lane-test`
    without it and `make lane-test-all` runs it.
-8. `test_domain_resets` fails on both grades in its bridge-reset step: the host model reads an
-   unknown message type after the reset. `test_reset_bridge`, which checks the bridge reset alone,
-   passes. Not analysed.
+8. After a bridge reset the host has no marker to find where a message to it was cut. The FIFO
+   host model of the top-level testbench drops the cut message at the bridge reset, which it reads
+   from the design's reset signal by its hierarchical name (this was why `test_domain_resets`
+   failed in its bridge step; it passes since the bridge commit after 3825ffd).
 9. The rate run on the rebuilt lanes (406412d) fails on grade 7 on latency alone: 24 of about
    120,000 minimum frames took 3,000 to 3,250 ns, worst 3,018 ns, on the provider egress ports.
    The cause was not analysed.

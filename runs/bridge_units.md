@@ -127,3 +127,110 @@ mismatches. A copy of the same tree with the statistics, bridge and host-model f
 smoke on grade 8 with the same assertion, so the failure does not come from this change.
 
 Not checked: other seeds, the pins (as before), and the whole design's cell count with this unit.
+
+## Cells to the bar (uncommitted tree on 15f7ed9, 2026-12-21 18:40)
+
+The bridge packed into 5,611 cells against its bar of 4,500. Carry chains were the largest single
+cost. nextpnr 0.11.1 adds to every chain one CCU2C that feeds its carry in and one that brings its
+carry out, so a chain costs four cells more than its own CCU2C cells, and the 106 chains of the
+bridge took 1,486 cells, a quarter of the unit. Many were short counters and comparisons with a
+constant. The register file was the other large cost, with 1,903 of the 3,839 LUT4 of the
+hierarchy-kept synthesis in its read multiplexers, written flags and counter logic.
+
+```
+Info: Logic utilisation before packing:
+Info:     Total LUT4s:      5185/83640     6%
+Info:         logic LUTs:   3727/83640     4%
+Info:         carry LUTs:   1062/83640     1%
+Info: 	        TRELLIS_COMB:    5611/  83640     6%
+```
+
+The changes, largest first:
+
+- `CORE_RESET_COUNT` and the two `MDIO_REPLAYS` were 32-bit flip-flop counters, each with its own
+  adder and its own input to the read multiplexer. They are now rows 17 to 19 of the counter RAM,
+  updated by the same scan. The `CORE_RESET_COUNT` row and its pending count are cleared at
+  power-on only.
+- The 20 pending counts add their events in LUTs instead of 17 three-CCU2C chains.
+- The two frame queues keep the reader's place in the release pointer, which already equals the
+  frame start between frames, and compute the end word's address once per frame. Free space takes
+  one subtraction, because adding the depth only flips the top bit. The writer closes a cut frame
+  from the whole words and a partial-word flag of its length. Together that removes 14 chains.
+- The eleven domain-reset timers of `reg_handshake` are 7-bit LFSRs, and the remaining constant
+  comparisons and short counters (MDIO bit and entry counts, FIFO pointers, burst count, scan row,
+  MDC divider) use LUT functions of `reg_pkg`.
+- `bridge_rx` writes each injected byte and each header field into its own byte register, so the
+  word and the register request need no shifting or selection, and checks for room with one
+  subtraction.
+- The written flags of the register copy exist only for the 67 rows that hold a register.
+
+| Figure | HEAD 15f7ed9 | Uncommitted tree, 18:40 |
+|---|---|---|
+| TRELLIS_COMB, unit flow, grade 8 | 5,611 | 4,391 |
+| TRELLIS_COMB, `make bridge-ooc` | 5,603 | 4,387 |
+| TRELLIS_FF, `make bridge-ooc` | 4,550 | 4,295 |
+| TRELLIS_RAMW | 66 | 66 |
+| DP16KD | 4 | 4 |
+| Carry chains, CCU2C | 106, 531 | 27, 172 |
+| `register_block` LUT4, CCU2C, flip-flops | 1,903, 157, 2,867 | 1,754, 16, 2,724 |
+| `mdio_master` LUT4, CCU2C, each | 339, 27 | 339, 11 |
+| `core_clk` grade 8, target 125 MHz | 127.53 MHz, pass | 131.37 MHz, pass |
+| `usb_clkout` grade 8, target 80 MHz | 129.89 MHz, pass | 149.59 MHz, pass |
+| `core_clk` grade 7, target 100 MHz | 107.53 MHz, pass | 117.55 MHz, pass |
+| `usb_clkout` grade 7, target 80 MHz | 116.71 MHz, pass | 127.71 MHz, pass |
+
+The cell counts come from `python3 -c "import sys; sys.path.insert(0,'scripts'); import
+unit_flow; print(unit_flow.pack('/var/cache/remiremont-cgnat/wt-bridge/units', 'bridge', 8))"`,
+the per-module figures from a hierarchy-kept synthesis stopped before LUT mapping, and the
+frequencies from `make bridge-ooc` (seed 1, both grades). The HEAD column of `make bridge-ooc` was
+run on an export of 15f7ed9 with its own build folder.
+
+```
+unit_flow: bridge packs into 4,391 TRELLIS_COMB and 4 DP16KD
+grade 8:
+Info: Max frequency for clock 'usb_clkout': 149.59 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock   'core_clk': 131.37 MHz (PASS at 125.00 MHz)
+grade 7:
+Info: Max frequency for clock 'usb_clkout': 127.71 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock   'core_clk': 117.55 MHz (PASS at 100.00 MHz)
+bridge-ooc: both grades meet their clocks
+```
+
+The bar is met with 109 cells to spare. The register block is still the largest part (1,754 LUT4),
+mostly the read multiplexers of the table results, the neighbour entry and the global status, the
+written flags of the copy and the pending counts. The two MDIO masters take 339 LUT4 each and share
+nothing but the MDC enable. The four Gray pointer sources in `rtl/common` keep one carry chain each.
+
+## Bridge reset in test_domain_resets
+
+`test_domain_resets` failed on both grades in its bridge step with "unknown message type". A trace
+of the bytes taken by the host model showed the bridge reset falling after the first two bytes of
+an exception frame header (0x82, port). The first byte after the release was 0x82, the start of
+a new frame, as the message format requires, but the model was still waiting for the rest of the
+cut header. It read the new frame's bytes as that header and its length, and from then on lost the
+message boundaries. The test asks the model to forget the cut message 20 µs after the reset, when
+more messages have arrived, and that flush also put the parser back to a type byte in the middle
+of whatever message was then under way.
+
+The RTL follows the rule for a bridge reset, so the fault is in the shared host model. In the
+top-level build the model now drops a partly received message at the rising edge of the bridge
+reset, together with the header and bytes of a cut exception frame, and the test's flush only
+forgets the waiting responses. The bridge testbench already discards at the reset from its own
+tests and is unchanged. No check was removed or relaxed.
+
+## Tests of this tree
+
+| Command | Result |
+|---|---|
+| `make bridge-lint` | pass |
+| `make bridge-test` | 105 passed, 0 failed |
+| `make stats-test` | 10 passed, 0 failed |
+| `make top-test` | 16 passed, 0 failed (both grades) |
+| `make top-one TOP_TEST=test_domain_resets TOP_GRADES=8` and `7` | pass on both, failed on both before the model fix |
+| `make top-one TOP_TEST=test_reset_bridge` | 2 passed (grades 7 and 8) |
+| `make top-one` of `test_mdio_replay`, `test_host_injection`, `test_exception_path`, `test_reset_core_mid_traffic`, grades 8 and 7 | all pass |
+| `make bridge-ooc` | both grades meet their clocks |
+| `make doc-check` | 20 passed |
+
+Not checked: other placement seeds, the whole design's cell count with this unit, the full
+top-level set (`make top-test-all`) and the planted-fault table.

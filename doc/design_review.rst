@@ -519,7 +519,11 @@ names the test that shows it.
      - high
      - Open. A frame waiting at a list head must also be dropped when free descriptors run short,
        not only when ingress space does. This changes the plan and needs its own review.
-     - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades).
+     - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades). ``lane_tb``
+       ``descriptor_pressure_idle_port``, ``descriptor_pressure_oldest_head`` and
+       ``descriptor_pressure_grant_race`` in ``make lane-test-all`` (run, failed, because the lane
+       has no descriptor rule yet). ``lane_tb`` ``space_pressure_reclaim_head`` and
+       ``space_pressure_oldest_behind_head`` (run, passed).
    * - G7
      - A transfer slot loaded with a new frame read, for one cycle, the status of its previous
        descriptor, which had been reused by an aborted frame. The slot took the new frame as bad,

@@ -1337,7 +1337,7 @@ module lane_tb;
   int failed_tests = 0;
   int test_errors;
 
-  // run one test alone with +test=name, or leave one out with +skip=name
+  // run one test alone with +test=name, or leave tests out with +skip=name,name
   string only_test, skip_test;
 
   initial begin
@@ -1347,8 +1347,21 @@ module lane_tb;
       skip_test = "";
   end
 
+  // a name in a list separated by commas
+  function automatic logic named_in(input string name, input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        if (list.substr(first, i - 1) == name)
+          return 1'b1;
+        first = i + 1;
+      end
+    return 1'b0;
+  endfunction
+
   function automatic logic selected(input string name);
-    if (name == skip_test) begin
+    if (named_in(name, skip_test)) begin
       $display("test %s: skipped", name);
       return 1'b0;
     end
@@ -1727,6 +1740,281 @@ module lane_tb;
     s.length = 12'(length);
     return s;
   endfunction
+
+  // marked frames of lane 0, with the mark at byte 42
+  localparam logic [3:0] MARK_TAG = 4'h5;
+  localparam int         MARK_LOG = 256;
+
+  // A frame for an idle sink can wait for a descriptor that a pressure drop frees: two passes
+  // over the nine list heads, then 4 cycles for the drop, the free and the registered parse
+  // accept, then its lookup, which no longer overlaps the tail of the frame. On top of
+  // LATENCY_TARGET that is 53 cycles (707 ns) from the last ingress word to the transmit start.
+  localparam int PRESSURE_WAIT_LIMIT = LATENCY_TARGET + 2 * NUM_LISTS + 4 + LOOKUP_LATENCY + 1;
+
+  int          b_busy, b_idle, b_other, b_first;
+  logic [15:0] entry_mark [64];
+  int          mark_entry [4096];
+  logic [15:0] taken_mark [MARK_LOG];
+  int          taken_total = 0;
+  int          looked_total = 0;
+  logic [15:0] descriptor_mark [16];
+
+  int          sink_data_words [NUM_SINKS];
+  logic [15:0] sink_current_mark [NUM_SINKS];
+  longint      sink_current_first [NUM_SINKS];
+  logic [15:0] arrival_mark [NUM_SINKS][MARK_LOG];
+  logic        arrival_good [NUM_SINKS][MARK_LOG];
+  longint      arrival_first [NUM_SINKS][MARK_LOG];
+  longint      arrival_wait [NUM_SINKS][MARK_LOG];
+  int          arrival_count [NUM_SINKS];
+
+  logic        list_present [SINKS];
+  logic [3:0]  list_head [SINKS];
+  logic        list_accepted [SINKS];
+  int          own_drop_total = 0;
+  logic [15:0] own_drop_mark [MARK_LOG];
+  int          own_drop_list [MARK_LOG];
+  longint      own_drop_cycle [MARK_LOG];
+  logic        own_drop_oldest [MARK_LOG];
+  logic        own_drop_with_free [MARK_LOG];
+  int          own_drop_used [MARK_LOG];
+  int          free_history [4];
+  int          used_history [4];
+
+  initial begin
+    for (int k = 0; k < NUM_SINKS; k++) begin
+      arrival_count[k]   = 0;
+      sink_data_words[k] = 0;
+    end
+    for (int k = 0; k < SINKS; k++) begin
+      list_present[k]  = 1'b0;
+      list_accepted[k] = 1'b0;
+    end
+    for (int d = 0; d < 16; d++)
+      descriptor_mark[d] = '0;
+  end
+
+  function automatic logic [15:0] mark_of(input int number);
+    return {MARK_TAG, 12'(number)};
+  endfunction
+
+  function automatic logic marked(input logic [15:0] mark);
+    return mark[15:12] == MARK_TAG;
+  endfunction
+
+  // forget frames already matched at the sinks
+  task automatic clear_sinks();
+    for (int k = 0; k < NUM_SINKS; k++) begin
+      expected_count[k] = 0;
+      received_count[k] = 0;
+    end
+  endtask
+
+  task automatic clear_marks();
+    for (int k = 0; k < NUM_SINKS; k++)
+      arrival_count[k] = 0;
+    own_drop_total = 0;
+  endtask
+
+  // Follow each mark from its header take, through the descriptor named by its lookup, to the
+  // sink that receives it or to a head drop of the lane's own. Sample at the falling edge, where
+  // every value of the cycle has settled.
+  always @(negedge clk) begin
+    int free_now, slot;
+
+    // Count the free descriptors inside the lane (sub_lane.queue.live), because no port shows
+    // them, and the used ingress words.
+    slot = int'(cycle % 4);
+    free_now = 0;
+    for (int d = 0; d < 16; d++)
+      if (!sub_lane.queue.live[d])
+        free_now++;
+    free_history[slot] = free_now;
+    used_history[slot] = int'(11'(sub_write_count - sub_release_count));
+
+    if (rst) begin
+      looked_total = taken_total;
+      for (int k = 0; k < SINKS; k++) begin
+        list_present[k]  = 1'b0;
+        list_accepted[k] = 1'b0;
+      end
+    end else begin
+      // match descriptors to marks in parse order
+      if (sub_header_take) begin
+        taken_mark[taken_total % MARK_LOG] = entry_mark[sub_ingress.slot_frame[sub_header_slot] % 64];
+        taken_total++;
+      end
+      if (int_lookup_valid && int_lookup_ready) begin
+        descriptor_mark[int_lookup_req.desc] = looked_total < taken_total ? taken_mark[looked_total % MARK_LOG] : '0;
+        looked_total++;
+      end
+
+      // A list shows its next head two cycles after its head leaves, because it is advanced in
+      // the cycle after, so a head that leaves without an accepted offer is dated two cycles
+      // before it is seen. An empty list shows zero words.
+      for (int k = 0; k < SINKS; k++) begin
+        logic present;
+        present = sink_words[0][k] != '0;
+        if (list_present[k] && (!present || sink_head[0][k] != list_head[k])) begin
+          if (!list_accepted[k] && own_drop_total < MARK_LOG) begin
+            int  decision;
+            logic [15:0] mark;
+            decision = int'((cycle - 2) % 4);
+            mark = descriptor_mark[list_head[k]];
+            own_drop_mark[own_drop_total]      = mark;
+            own_drop_list[own_drop_total]      = k;
+            own_drop_cycle[own_drop_total]     = cycle;
+            own_drop_used[own_drop_total]      = used_history[decision];
+            own_drop_with_free[own_drop_total] = free_history[decision] > 0 &&
+                                                 free_history[int'((cycle - 3) % 4)] > 0;
+            own_drop_oldest[own_drop_total]    = 1'b1;
+            for (int j = 0; j < SINKS; j++)
+              if (j != k && sink_words[0][j] != '0 && marked(descriptor_mark[sink_head[0][j]]) &&
+                  descriptor_mark[sink_head[0][j]][11:0] < mark[11:0])
+                own_drop_oldest[own_drop_total] = 1'b0;
+            own_drop_total++;
+          end
+          list_accepted[k] = 1'b0;
+        end
+        if (sink_accept[0][k] && (sink_offer[0][k] || sink_offer_drop[0][k]))
+          list_accepted[k] = 1'b1;
+        list_present[k] = present;
+        list_head[k]    = sink_head[0][k];
+      end
+    end
+
+    // log marks at the sinks
+    for (int k = 0; k < NUM_SINKS; k++)
+      if (sink_write_valid[k]) begin
+        if (sink_write_word[k].flags == FLAGS_START) begin
+          sink_data_words[k]    = 0;
+          sink_current_mark[k]  = '0;
+          sink_current_first[k] = -1;
+        end else if (sink_write_word[k].flags == FLAGS_DATA) begin
+          if (sink_data_words[k] == 0)
+            sink_current_first[k] = cycle;
+          if (sink_data_words[k] == 10)
+            sink_current_mark[k] = sink_write_word[k].data[15:0];
+          sink_data_words[k]++;
+        end else if (sink_write_word[k].flags == FLAGS_END && arrival_count[k] < MARK_LOG) begin
+          arrival_mark[k][arrival_count[k]]  = sink_current_mark[k];
+          arrival_good[k][arrival_count[k]]  = sink_write_word[k].data[31];
+          arrival_first[k][arrival_count[k]] = sink_current_first[k];
+          arrival_wait[k][arrival_count[k]]  = -1;
+          if (marked(sink_current_mark[k]))
+            arrival_wait[k][arrival_count[k]] =
+              sink_current_first[k] - sub_ingress.frame_end_cycle[mark_entry[sink_current_mark[k][11:0]]];
+          arrival_count[k]++;
+        end
+      end
+  end
+
+  // send a marked frame of flow port to lane 0 at line rate, a few frames ahead of the ingress
+  task automatic send_marked(input logic [15:0] port, input int number, input int payload);
+    while (sub_ingress.queue_write - sub_ingress.queue_read > 4)
+      @(negedge clk);
+    build_marked(port, mark_of(number), payload);
+    entry_mark[sub_ingress.queue_write % 64] = mark_of(number);
+    mark_entry[number] = sub_ingress.queue_write % 64;
+    send_paced(SUB_LANE, good_status(frame_length), 24);
+  endtask
+
+  // expect a marked frame at its sink, translated with binding b
+  task automatic expect_marked(input int b, input logic [15:0] port, input int number, input int payload);
+    build_marked(port, mark_of(number), payload);
+    expect_forward(b, 1'b1, 1'b1);
+  endtask
+
+  function automatic int arrivals_of(input int sink, input int number);
+    int n;
+    n = 0;
+    for (int a = 0; a < arrival_count[sink]; a++)
+      if (arrival_mark[sink][a] == mark_of(number) && arrival_good[sink][a])
+        n++;
+    return n;
+  endfunction
+
+  function automatic int own_drops_of(input int number);
+    int n;
+    n = 0;
+    for (int i = 0; i < own_drop_total; i++)
+      if (own_drop_mark[i] == mark_of(number))
+        n++;
+    return n;
+  endfunction
+
+  function automatic lane_event_t ev_pressure();       lane_event_t m; m = '0; m.drop_pressure = 1'b1;     return m; endfunction
+  function automatic lane_event_t ev_overflow();       lane_event_t m; m = '0; m.drop_overflow = 1'b1;     return m; endfunction
+
+  // One pass of descriptor_pressure_grant_race. Seventeen frames for gated sink 5 arrive, and
+  // the last finds no free descriptor. With open set, sink 5 offers its head race_drop + offset
+  // cycles after the reset, race_drop being the cycle at which the head left in a pass without
+  // an offer. The lanes are reset first, so that every pass is the same up to the offer.
+  int race_drop;
+
+  task automatic race_pass(input int offset, input logic open, output int reached, output int departure,
+                           output logic first_granted);
+    longint reset_end;
+    int     frames_before, forwarded_before, pressure_before;
+
+    wait_idle();
+    clear_marks();
+    frames_before    = sub_count[event_index(ev_frame())];
+    forwarded_before = sub_count[event_index(ev_forwarded())];
+    pressure_before  = sub_count[event_index(ev_pressure())];
+
+    // reset the lanes with sink 5 gated
+    sink_gate[5] = 1'b0;
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (20) @(negedge clk);
+    rst = 1'b0;
+    reset_end = cycle;
+
+    repeat (10) @(negedge clk);
+    for (int n = 0; n < 17; n++)
+      send_marked(16'd9001, n, 18);
+
+    // open sink 5, or wait for the drop first
+    reached = 0;
+    if (open) begin
+      while (cycle < reset_end + longint'(race_drop) + longint'(offset) - 1)
+        @(negedge clk);
+      sink_gate[5] = 1'b1;
+      repeat (2) @(negedge clk);
+      reached = int'(last_offer_cycle[5] - reset_end) - race_drop;
+    end else begin
+      while (own_drop_total == 0 && cycle < reset_end + 3000)
+        @(negedge clk);
+      repeat (100) @(negedge clk);
+      sink_gate[5] = 1'b1;
+    end
+    wait_idle();
+
+    departure = -1;
+    for (int i = 0; i < own_drop_total && departure < 0; i++)
+      if (own_drop_list[i] == 5)
+        departure = int'(own_drop_cycle[i] - reset_end);
+    first_granted = arrivals_of(5, 0) == 1;
+
+    // count every frame once, and compare the granted frames with their source
+    for (int n = 0; n < 17; n++) begin
+      check_error(arrivals_of(5, n) + own_drops_of(n) == 1,
+                  $sformatf("offset %0d: frame %0d forwarded %0d times and dropped %0d times", offset, n,
+                            arrivals_of(5, n), own_drops_of(n)));
+      if (arrivals_of(5, n) > 0)
+        expect_marked(b_busy, 16'd9001, n, 18);
+    end
+    check_error(sub_count[event_index(ev_frame())] - frames_before == 17 &&
+                sub_count[event_index(ev_forwarded())] - forwarded_before == arrival_count[5] &&
+                sub_count[event_index(ev_pressure())] - pressure_before == 17 - arrival_count[5],
+                $sformatf("offset %0d: %0d frames counted, %0d forwarded, %0d pressure drops, %0d received", offset,
+                          sub_count[event_index(ev_frame())] - frames_before,
+                          sub_count[event_index(ev_forwarded())] - forwarded_before,
+                          sub_count[event_index(ev_pressure())] - pressure_before, arrival_count[5]));
+    match_sinks();
+    clear_sinks();
+  endtask
 
   // tests
   int     b_udp, b_tcp, b_icmp, b_flow_q, b_flow_r, b_in_udp, b_in_tcp, b_in_icmp, b_in_other;
@@ -3065,6 +3353,377 @@ module lane_tb;
       check_error(sub_delta(ev_frame()) == 1 && sub_delta(ev_forwarded()) == 1,
                   $sformatf("%0d frames counted after the reset, 1 expected", sub_delta(ev_frame())));
       verdict("core_reset_inserts_in_flight");
+    end
+
+    // bindings of the pressure tests, for sinks 4 to 7
+    b_busy = add_binding(HOST_B, 16'd9001, PROTO_UDP, 2'd1, 16'd44001, 2'd0);
+    b_idle = add_binding(HOST_B, 16'd9002, PROTO_UDP, 2'd2, 16'd44002, 2'd0);
+    b_other = add_binding(HOST_B, 16'd9003, PROTO_UDP, 2'd3, 16'd44003, 2'd0);
+    b_first = add_binding(HOST_B, 16'd9004, PROTO_UDP, 2'd0, 16'd44004, 2'd0);
+
+    // Lane 0 alternates 64-byte frames for busy sink 5 and idle sink 6 at line rate while sink 5
+    // is held for 8,000 cycles, so 60 frames for it take the 16 descriptors several times over.
+    // Every frame for sink 6 must leave in order within PRESSURE_WAIT_LIMIT. A frame for sink 5
+    // that does not leave must have been the oldest list head, dropped once while no descriptor
+    // was free, and the frames that leave sink 5 must be the newest, in arrival order.
+    if (selected("descriptor_pressure_idle_port")) begin
+      int   idle_next, busy_last, busy_left, oldest_survivor, newest_dropped, slowest, discarded_before;
+      logic idle_order, busy_order;
+
+      start_test("descriptor_pressure_idle_port");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      fork
+        begin
+          hold_sink(5, 100, 79);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          for (int n = 0; n < 120; n++)
+            send_marked(n % 2 == 0 ? 16'd9001 : 16'd9002, n, 18);
+          $display("  120 frames sent by cycle %0d", cycle);
+        end
+      join
+      wait_idle();
+
+      // frames for idle sink 6, in order and in time
+      idle_next  = 1;
+      idle_order = 1'b1;
+      slowest    = 0;
+      for (int a = 0; a < arrival_count[6]; a++) begin
+        if (arrival_mark[6][a] != mark_of(idle_next))
+          idle_order = 1'b0;
+        idle_next = int'(arrival_mark[6][a][11:0]) + 2;
+        if (arrival_wait[6][a] > longint'(slowest))
+          slowest = int'(arrival_wait[6][a]);
+      end
+      for (int n = 1; n < 120; n += 2)
+        expect_marked(b_idle, 16'd9002, n, 18);
+
+      // frames that left busy sink 5
+      busy_last       = -1;
+      busy_left       = 0;
+      busy_order      = 1'b1;
+      oldest_survivor = 120;
+      for (int a = 0; a < arrival_count[5]; a++)
+        if (marked(arrival_mark[5][a])) begin
+          if (int'(arrival_mark[5][a][11:0]) <= busy_last)
+            busy_order = 1'b0;
+          busy_last = int'(arrival_mark[5][a][11:0]);
+          if (busy_last < oldest_survivor)
+            oldest_survivor = busy_last;
+          busy_left++;
+          expect_marked(b_busy, 16'd9001, busy_last, 18);
+        end
+      expect_held_frame(5, 100);
+
+      // the lane's own head drops
+      newest_dropped = -1;
+      for (int i = 0; i < own_drop_total; i++) begin
+        check_error(own_drop_list[i] == 5 && marked(own_drop_mark[i]) && own_drop_mark[i][0] == 1'b0,
+                    $sformatf("drop %0d: list %0d, mark %h, not a frame for sink 5", i, own_drop_list[i],
+                              own_drop_mark[i]));
+        check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
+                                                      own_drop_cycle[i]));
+        check_error(own_drop_oldest[i], $sformatf("drop %0d at cycle %0d: an older frame waited at another head", i,
+                                                  own_drop_cycle[i]));
+        if (int'(own_drop_mark[i][11:0]) > newest_dropped)
+          newest_dropped = int'(own_drop_mark[i][11:0]);
+      end
+      for (int n = 0; n < 120; n += 2)
+        check_error(arrivals_of(5, n) + own_drops_of(n) == 1,
+                    $sformatf("frame %0d for sink 5 forwarded %0d times and dropped %0d times", n, arrivals_of(5, n),
+                              own_drops_of(n)));
+
+      finish_test();
+      $display("  sink 6: %0d of 60 frames, slowest %0d cycles after its last ingress word (limit %0d)",
+               arrival_count[6], slowest, PRESSURE_WAIT_LIMIT);
+      $display("  sink 5: %0d of 60 frames left from frame %0d on, %0d dropped up to frame %0d, %0d pressure drops counted",
+               busy_left, oldest_survivor, own_drop_total, newest_dropped, sub_delta(ev_pressure()));
+      check_error(arrival_count[6] == 60 && idle_order, "frames for idle sink 6 lost or out of order");
+      check_error(slowest <= PRESSURE_WAIT_LIMIT, $sformatf("a frame for sink 6 waited %0d cycles", slowest));
+      check_error(sub_ingress.discarded == discarded_before, $sformatf("%0d frames discarded at the ingress",
+                                                                       sub_ingress.discarded - discarded_before));
+      check_error(busy_order, "frames for sink 5 left out of arrival order");
+      check_error(newest_dropped < oldest_survivor, "a frame for sink 5 was dropped after a newer one left");
+      check_error(sub_delta(ev_pressure()) == 60 - busy_left && sub_delta(ev_no_room()) == 60 - busy_left,
+                  $sformatf("%0d pressure drops and %0d head drops counted for %0d frames", sub_delta(ev_pressure()),
+                            sub_delta(ev_no_room()), 60 - busy_left));
+      check_error(sub_delta(ev_frame()) == 120 && sub_delta(ev_forwarded()) + sub_delta(ev_pressure()) == 120,
+                  $sformatf("%0d frames counted, %0d forwarded, %0d dropped", sub_delta(ev_frame()),
+                            sub_delta(ev_forwarded()), sub_delta(ev_pressure())));
+      verdict("descriptor_pressure_idle_port");
+    end
+
+    // Frames for gated sinks 5 and 7 alternate, so both lists hold frames when the descriptors
+    // run out, and the older of the two heads changes list at every drop. The 24 frames dropped
+    // for the last 24 arrivals must be the oldest 24, and each sink must get its newest frames
+    // in order once it opens.
+    if (selected("descriptor_pressure_oldest_head")) begin
+      int   last_left, newest_dropped, oldest_survivor, survivors, discarded_before;
+      logic order;
+
+      start_test("descriptor_pressure_oldest_head");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      sink_gate[5] = 1'b0;
+      sink_gate[7] = 1'b0;
+      for (int n = 0; n < 40; n++)
+        send_marked(n % 2 == 0 ? 16'd9001 : 16'd9003, n, 18);
+      for (int c = 0; c < 4000 && !sub_ingress.idle(); c++)
+        @(negedge clk);
+      repeat (200) @(negedge clk);
+      sink_gate[5] = 1'b1;
+      sink_gate[7] = 1'b1;
+      wait_idle();
+
+      // survivors of each list, in order
+      order           = 1'b1;
+      survivors       = 0;
+      oldest_survivor = 40;
+      for (int k = 5; k <= 7; k += 2) begin
+        last_left = -1;
+        for (int a = 0; a < arrival_count[k]; a++)
+          if (marked(arrival_mark[k][a])) begin
+            if (int'(arrival_mark[k][a][11:0]) <= last_left)
+              order = 1'b0;
+            last_left = int'(arrival_mark[k][a][11:0]);
+            if (last_left < oldest_survivor)
+              oldest_survivor = last_left;
+            survivors++;
+            expect_marked(k == 5 ? b_busy : b_other, k == 5 ? 16'd9001 : 16'd9003, last_left, 18);
+          end
+      end
+
+      // the lane's own drops
+      newest_dropped = -1;
+      for (int i = 0; i < own_drop_total; i++) begin
+        check_error(own_drop_oldest[i], $sformatf("drop %0d of frame %0d from list %0d: an older frame waited at another head",
+                                                  i, own_drop_mark[i][11:0], own_drop_list[i]));
+        check_error(!own_drop_with_free[i], $sformatf("drop %0d of frame %0d from list %0d: a descriptor was free", i,
+                                                      own_drop_mark[i][11:0], own_drop_list[i]));
+        if (int'(own_drop_mark[i][11:0]) > newest_dropped)
+          newest_dropped = int'(own_drop_mark[i][11:0]);
+      end
+      for (int n = 0; n < 40; n++)
+        check_error(arrivals_of(n % 2 == 0 ? 5 : 7, n) + own_drops_of(n) == 1,
+                    $sformatf("frame %0d forwarded %0d times and dropped %0d times", n,
+                              arrivals_of(n % 2 == 0 ? 5 : 7, n), own_drops_of(n)));
+      finish_test();
+      $display("  %0d frames left sinks 5 and 7 from frame %0d on, %0d dropped up to frame %0d", survivors,
+               oldest_survivor, own_drop_total, newest_dropped);
+      check_error(order, "frames left a list out of arrival order");
+      check_error(own_drop_total == 24 && newest_dropped == 23 && oldest_survivor == 24,
+                  "the frames dropped were not the oldest 24");
+      check_error(sub_ingress.discarded == discarded_before, $sformatf("%0d frames discarded at the ingress",
+                                                                       sub_ingress.discarded - discarded_before));
+      check_error(sub_delta(ev_pressure()) == 40 - survivors && sub_delta(ev_frame()) == 40,
+                  $sformatf("%0d frames counted, %0d pressure drops for %0d frames", sub_delta(ev_frame()),
+                            sub_delta(ev_pressure()), 40 - survivors));
+      verdict("descriptor_pressure_oldest_head");
+    end
+
+    // The head of list 5 is about to be dropped for want of a descriptor when sink 5 offers it,
+    // one cycle later on each pass. Every frame must be counted once, a granted frame must leave
+    // whole, and the first frame must be granted up to some cycle and dropped after it, with
+    // several passes on each side.
+    if (selected("descriptor_pressure_grant_race")) begin
+      int   reached, departure, granted_passes, dropped_passes, switches, last_granted;
+      logic granted, previous;
+
+      start_test("descriptor_pressure_grant_race");
+      snapshot();
+      race_drop = 0;
+      race_pass(0, 1'b0, reached, departure, granted);
+      $display("  no offer: head of list 5 left %0d cycles after the reset", departure);
+      check_error(departure > 0, "no head of list 5 was dropped for want of a descriptor");
+      if (departure > 0) begin
+        race_drop      = departure;
+        granted_passes = 0;
+        dropped_passes = 0;
+        switches       = 0;
+        last_granted   = -100;
+        previous       = 1'b1;
+        for (int offset = -12; offset <= 4; offset++) begin
+          race_pass(offset, 1'b1, reached, departure, granted);
+          $display("  offer %0d cycles from the unoffered departure: frame 0 %s, a head left unoffered at %0d",
+                   reached, granted ? "granted" : "dropped", departure);
+          check_error(reached == offset, $sformatf("offer placed at %0d instead of %0d", reached, offset));
+          check_error(granted || departure == race_drop,
+                      $sformatf("offset %0d: the drop moved to cycle %0d", offset, departure));
+          if (granted) begin
+            granted_passes++;
+            last_granted = offset;
+          end else begin
+            dropped_passes++;
+          end
+          if (granted != previous)
+            switches++;
+          previous = granted;
+        end
+        race_pass(0, 1'b0, reached, departure, granted);
+        check_error(departure == race_drop, $sformatf("passes not repeatable: drop at %0d, then at %0d", race_drop,
+                                                      departure));
+        $display("  last granting offer %0d cycles from the unoffered departure, %0d passes granted, %0d dropped",
+                 last_granted, granted_passes, dropped_passes);
+        check_error(switches == 1 && granted_passes >= 4 && dropped_passes >= 4,
+                    "offers did not cover the drop from several cycles before to several after");
+      end
+      finish_test();
+      verdict("descriptor_pressure_grant_race");
+    end
+
+    // (a) X, a frame for busy sink 5, is the oldest frame in the buffer while full-size frames for
+    // idle sink 6 bring the free space under one full-size frame. X must be dropped and counted,
+    // and no frame for sink 6 may be lost. (b) P, a miss whose insert is held, is the oldest frame
+    // and H waits at the head of list 5 while the space falls as far. Dropping H would return no
+    // space, so nothing may be dropped, and H and P leave once their sink and insert are free.
+    if (selected("space_pressure_reclaim_head")) begin
+      int discarded_before, least_used;
+
+      start_test("space_pressure_reclaim_head");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      fork
+        begin
+          hold_sink(5, 100, 39);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          send_marked(16'd9001, 0, 18);
+          for (int n = 1; n <= 6; n++)
+            send_marked(16'd9002, n, 1476);
+        end
+      join
+      wait_idle();
+      for (int n = 1; n <= 6; n++)
+        expect_marked(b_idle, 16'd9002, n, 1476);
+      expect_held_frame(5, 100);
+      finish_test();
+      if (own_drop_total > 0)
+        $display("  (a) frame %0d dropped at cycle %0d with %0d words in use, sink 5 free at cycle %0d",
+                 own_drop_mark[0][11:0], own_drop_cycle[0], own_drop_used[0], hold_end);
+      check_error(own_drop_total == 1 && own_drop_mark[0] == mark_of(0) && own_drop_cycle[0] < hold_end,
+                  $sformatf("(a) %0d head drops, X not dropped while sink 5 was busy", own_drop_total));
+      check_error(own_drop_total == 0 || own_drop_used[0] > INGRESS_WORDS - PRESSURE_WORDS,
+                  "(a) X dropped before the free space fell under one full-size frame");
+      check_error(arrival_count[6] == 6 && sub_delta(ev_forwarded()) == 6 && sub_delta(ev_overflow()) == 0 &&
+                  sub_ingress.discarded == discarded_before, "(a) a frame for idle sink 6 was lost");
+      check_error(sub_delta(ev_pressure()) == 1 && sub_delta(ev_no_room()) == 1,
+                  $sformatf("(a) %0d pressure drops counted, 1 expected", sub_delta(ev_pressure())));
+
+      // (b) the oldest frame parked
+      snapshot();
+      clear_sinks();
+      clear_marks();
+      log_start = insert_log_count;
+      insert_hold = 1'b1;
+      send_marked(16'd9100, 10, 18);
+      for (int c = 0; c < 2000 && inserts_of(16'd9100, log_start) == 0; c++)
+        @(posedge clk);
+      check_error(inserts_of(16'd9100, log_start) == 1, "(b) P did not park with its insert sent");
+      least_used = INGRESS_WORDS;
+      fork
+        begin
+          hold_sink(5, 100, 39);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          send_marked(16'd9001, 11, 18);
+          send_marked(16'd9002, 12, 1476);
+          send_marked(16'd9002, 13, 1476);
+          for (int c = 0; c < 4000 && !sub_ingress.idle(); c++)
+            @(negedge clk);
+          for (int c = 0; c < 600; c++) begin
+            @(negedge clk);
+            if (int'(11'(sub_write_count - sub_release_count)) < least_used)
+              least_used = int'(11'(sub_write_count - sub_release_count));
+          end
+          check_error(own_drop_total == 0 && arrival_count[5] == 0,
+                      "(b) a frame waiting at a list head was dropped for space, or sink 5 was free");
+        end
+      join
+      repeat (200) @(negedge clk);
+      check_error(arrivals_of(5, 11) == 1 && arrival_first[5][arrival_count[5] - 1] > hold_end &&
+                  received_count[4] == 0, "(b) H did not leave after sink 5 was free, or P left before its insert");
+      insert_hold = 1'b0;
+      wait_idle();
+      expect_held_frame(5, 100);
+      expect_marked(b_busy, 16'd9001, 11, 18);
+      expect_marked(b_idle, 16'd9002, 12, 1476);
+      expect_marked(b_idle, 16'd9002, 13, 1476);
+      expect_marked(find_internal(HOST_B, 16'd9100, PROTO_UDP), 16'd9100, 10, 18);
+      finish_test();
+      $display("  (b) at least %0d words in use for 600 cycles, %0d head drops, %0d forwarded", least_used,
+               own_drop_total, sub_delta(ev_forwarded()));
+      check_error(least_used > INGRESS_WORDS - PRESSURE_WORDS, $sformatf("(b) only %0d words in use", least_used));
+      check_error(own_drop_total == 0 && sub_delta(ev_pressure()) == 0 && sub_delta(ev_no_room()) == 0 &&
+                  sub_delta(ev_forwarded()) == 4 && sub_delta(ev_overflow()) == 0 &&
+                  sub_ingress.discarded == discarded_before, "(b) a frame was dropped");
+      verdict("space_pressure_reclaim_head");
+    end
+
+    // A, a miss for busy sink 4, waits for its insert while B, a newer frame for sink 4, enters
+    // list 4, so A is listed behind B. Full-size frames for idle sink 6 then bring the free space
+    // under one full-size frame with A the oldest frame in the buffer, but not at a list head. No
+    // frame for sink 6 may be lost, and A and B must each be forwarded or dropped once.
+    if (selected("space_pressure_oldest_behind_head")) begin
+      int   discarded_before;
+      logic behind;
+
+      start_test("space_pressure_oldest_behind_head");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      log_start = insert_log_count;
+      insert_hold = 1'b1;
+      behind = 1'b0;
+      fork
+        begin
+          hold_sink(4, 100, 49);
+          hold_end = cycle;
+        end
+        begin
+          repeat (10) @(posedge clk);
+          send_marked(16'd9101, 0, 18);
+          send_marked(16'd9004, 1, 18);
+          for (int c = 0; c < 2000 && inserts_of(16'd9101, log_start) == 0; c++)
+            @(posedge clk);
+          repeat (100) @(negedge clk);
+          insert_hold = 1'b0;
+          repeat (100) @(negedge clk);
+          behind = sink_words[0][4] != '0 && descriptor_mark[sink_head[0][4]] == mark_of(1) && open_frames(0) == 2;
+          for (int n = 2; n <= 7; n++)
+            send_marked(16'd9002, n, 1476);
+        end
+      join
+      wait_idle();
+      for (int n = 2; n <= 7; n++)
+        expect_marked(b_idle, 16'd9002, n, 1476);
+      expect_held_frame(4, 100);
+      if (arrivals_of(4, 0) == 1)
+        expect_marked(find_internal(HOST_B, 16'd9101, PROTO_UDP), 16'd9101, 0, 18);
+      if (arrivals_of(4, 1) == 1)
+        expect_marked(b_first, 16'd9004, 1, 18);
+      finish_test();
+      $display("  A forwarded %0d times, B %0d times, %0d of 6 frames for sink 6, %0d pressure drops, sink 4 free at cycle %0d",
+               arrivals_of(4, 0), arrivals_of(4, 1), arrival_count[6], sub_delta(ev_pressure()), hold_end);
+      check_error(behind, "A was not listed behind B");
+      check_error(arrival_count[6] == 6 && sub_delta(ev_overflow()) == 0 && sub_ingress.discarded == discarded_before,
+                  "a frame for idle sink 6 was lost");
+      for (int n = 0; n < 2; n++)
+        check_error(arrivals_of(4, n) + own_drops_of(n) == 1,
+                    $sformatf("frame %0d forwarded %0d times and dropped %0d times", n, arrivals_of(4, n), own_drops_of(n)));
+      check_error(sub_delta(ev_pressure()) == own_drop_total && sub_delta(ev_frame()) == 8,
+                  $sformatf("%0d frames and %0d pressure drops counted for %0d head drops", sub_delta(ev_frame()),
+                            sub_delta(ev_pressure()), own_drop_total));
+      verdict("space_pressure_oldest_behind_head");
     end
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);

@@ -91,6 +91,25 @@ writes both slots in one cycle. Each move writes the new slot one cycle before t
 overwrites the old one. The link of the free-list head is read while the buckets are read, so taking
 a record never waits for the pool.
 
+The external buckets are hashed from the port that the allocator offers, in the same register that
+hashes a delete's external key, and they are read as soon as the allocation is known.
+
+Each planner keeps its path entries and the displaced slot contents in distributed RAM. The engine
+reads an entry through ``entry_index`` once the plan is done. While it plans, the planner reads its
+own entries to find the slots of the next bucket that are already on the path. The banks of a path
+alternate, so only every second entry back can share the next bucket, and one entry is compared per
+cycle while the bucket is read. The read wait covers the compare up to the ninth move, and each
+later pair of moves adds one cycle. When both candidate buckets are full, the first victim's
+bucket is read again through the same port as every later bucket, so all victims come from one
+multiplexer. This costs about 7 cycles on each index that needs a move.
+
+Every pool write is made one cycle after the state that asks for it, from registers, so the SECDED
+encoder never drives the block RAM inputs. The record of an insert is therefore still written one
+cycle before the commit makes a slot point to it, and the record of a delete is still rewritten
+after both slots are cleared. A pool read that the engine issues in the cycle after a write, which
+happens only when a ``DELETE_POINTER`` releases the quarantine head, waits one more cycle for its
+data.
+
 Operation cycles
 ~~~~~~~~~~~~~~~~
 
@@ -104,11 +123,13 @@ and so includes the idle cycle between operations and the moves that occurred.
 Operation                                               Cycles
 ======================================================= ===========================================
 new binding, no move (12,403 inserts)                   20, worst 21
-new binding with 1, 2, 3 or 4 moves (mean)              26.4, 34.8, 46.0, 52.0
-each further move                                       about 8 (planner read and choice, then one
+new binding with 1, 2, 3 or 4 moves (mean)              33.4, 42.5, 53.0, 59.0
+first move of an index                                  about 13 (the first victim's bucket is read
+                                                        again, then one move)
+each further move                                       about 9 (planner read and choice, then one
                                                         write)
-host ``DELETE_POINTER`` of a live binding               20, acceptance to response
-four-lane insert stream, 400 inserts with 38 moves      24.0 per insert
+host ``DELETE_POINTER`` of a live binding               22, acceptance to response
+four-lane insert stream, 400 inserts with 38 moves      23.1 per insert
 poison sweep, otherwise idle engine                     3,866 for 2,048 rows (1.89 per row)
 poison sweep behind four lane inserts                   3,954
 ======================================================= ===========================================
@@ -117,12 +138,13 @@ One million inserts a second allow 75 engine cycles per insert on grade 7 and 94
 bit-exact table model (``make table-load``, table load run record) shows at most two inserts per
 seed with a move up to 80 % of the pool. Filling the whole pool, seed 3, the worst for path length,
 made 80 internal and 88 external moves in 12,288 inserts, or 0.014 moves per insert, and its longest
-paths were 4 internal and 6 external moves. The mean cost is therefore 24.0 + 0.014 x 8 = 24.1
-cycles per insert, against 75 and 94. The longest single insert of that run would take about
-20 + 10 x 8 = 100 cycles, which the lane request queues absorb because the rate is an average.
-A poison sweep adds one sweep step of at most 14 cycles between inserts, about 38 cycles per insert
-during the sweep. Scans take about 8 cycles each, one per record per epoch, which is negligible at
-the default 4 s epoch.
+paths were 4 internal and 6 external moves. Counting every one of those moves at the 13 cycles of a
+first move gives 23.1 + 0.014 x 13 = 23.3 cycles per insert, against 75 and 94. The stream figure
+already holds 0.095 moves per insert, seven times the load of that fill. The longest single insert
+of that run would take about 20 + 2 x 13 + 8 x 9 = 118 cycles, which the lane request queues absorb
+because the rate is an average. A poison sweep adds one sweep step of at most 14 cycles between
+inserts, about 38 cycles per insert during the sweep. Scans take about 9 cycles each, one per record
+per epoch, which is negligible at the default 4 s epoch.
 
 Delete
 ~~~~~~
@@ -276,18 +298,18 @@ Test                          What it checks
 ``test_aging_cached``         the same for a record reused while the pass is inside its activity word
 ============================= ===============================================================================
 
-On the uncommitted tree of 2026-12-21 at 16:16, ``make engine-test`` gave 26 passed and 0 failed
-for ``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught
-all 16 planted faults. With the marking of reused
+With the engine of the cell change, ``make engine-test`` gave 35 passed and 0 failed for
+``tb_table_engine`` and passed the three unit testbenches, and ``make engine-mutants`` caught all
+16 planted faults (the mutants on the uncommitted tree of 2026-12-21 at 18:54, before
+``test_sweep_move_external`` was added). With the marking of reused
 records removed, ``test_aging_reuse`` sees the record aged out in the second epoch after the one it
 was made in, and ``test_aging_cached`` sees the same with only the cached-word marking removed. With the sweep in steps of one row, ``test_sweep_time`` reports a sweep of 16,543
 cycles behind four inserts, which is the record-error failure of the top-level test. With the link
 check removed, ``test_free_link`` sees the corrupt link taken. With the sweep rule removed from
 internal moves, the invariant check of ``test_sweep_move`` reports an internal slot that points to
-the swept record after it was freed. On the uncommitted tree of 2026-12-21 at 18:13, with
-``test_sweep_move_external`` added, ``tb_table_engine`` gave 35 passed and 0 failed. With the external
-branch of the sweep rule removed from a copy of the engine it gave 6 failures, and with only the
-victim's port release removed 3, all in the new test.
+the swept record after it was freed. With the external branch of the sweep rule removed from a
+copy of the engine before the cell change, ``tb_table_engine`` gave 6 failures, and with only the
+victim's port release removed 3, all in ``test_sweep_move_external``.
 
 Timing
 ------
@@ -308,17 +330,19 @@ pool rows 6 to 11   y = 70  30 sites from x = 10
 port bitmaps        y = 70  16 sites after the pool rows
 =================== ======= ============================================================
 
-The binding table does not yet meet its targets. The last run reached 119.53 MHz on grade 8 against
-125 MHz and 98.68 MHz on grade 7 against 100 MHz (uncommitted tree of 2026-12-21 at 14:52, seed 1),
-with the worst paths in the engine's poison-queue filing and in its choice of the next state after
-an insert's key compare. The engine units run record gives the runs, their worst paths and the
-figures.
+The binding table meets both targets on seed 1. The last run reached 126.63 MHz on grade 8 against
+125 MHz and 105.85 MHz on grade 7 against 100 MHz (uncommitted tree of 2026-12-21 at 18:54). The
+worst path on grade 8 is the key compare of a host ``FIND_EXT`` into the match bits, and on grade 7
+the planner's path read for its on-path check. Routing is about 80 % of each, and the margin on
+grade 8 is 0.1 ns, so a change to the engine can lose it again. The engine units run record gives
+the runs, their worst paths and the figures.
 
 Limitations
 -----------
 
-* The binding table misses its timing targets on both grades (see Timing), and the sequencer with
-  its planners takes about 9,200 placed cells against the 7,000 of its budget line with the pool.
+* The sequencer with its planners packs at 6,924 cells alone, so with the 804 cells of the pool it
+  takes 7,728 against the 7,000 of its budget line. The engine units run record says where the rest
+  lies.
 
 * The directed cases ``tests/cases/table_*.txt`` are not run. They come from the protocol models,
   whose tables have two buckets of one slot, and no mapping of their keys and slots onto the real

@@ -18,7 +18,7 @@ module engine_planner
   input  logic [SLOTS-1:0][35:0]    data0,
   input  logic [SLOTS-1:0][35:0]    data1,
 
-  // reads of further buckets, data READ_LATENCY cycles after the request
+  // reads of further buckets, data READ_LATENCY cycles after the request and held with the bucket
   output logic                      read_valid,
   output logic                      read_bank,
   output logic [BUCKET_W-1:0]       read_bucket,
@@ -105,37 +105,17 @@ module engine_planner
     return int_other_bucket(bucket, content[34:14]);
   endfunction
 
-  // path registers
-  logic [PATH-1:0]                path_bank;
-  logic [PATH-1:0][BUCKET_W-1:0]  path_bucket;
-  logic [PATH-1:0][1:0]           path_slot;
-
-  assign entry_bank    = path_bank[entry_index];
-  assign entry_bucket  = path_bucket[entry_index];
-  assign entry_slot    = path_slot[entry_index];
-
-  // Keep the victims in distributed RAM. Only entries 0 to 15 are ever
-  // displaced, and each is read back only as the source of the next entry,
-  // so one write port and one read port suffice.
-  logic [35:0]      path_content [MAX_MOVES];
-  logic             content_write;
-  logic [3:0]       content_index;
-  logic [35:0]      content_data;
-
-  always_ff @(posedge clk)
-    if (content_write)
-      path_content[content_index] <= content_data;
-
-  assign source_content = path_content[4'(entry_index - 5'd1)];
-
   state_t                  state;
   logic [15:0]             lfsr;
   logic [4:0]              move;
   logic                    next_bank;
   logic [BUCKET_W-1:0]     next_bucket;
+  logic                    last_bank;
+  logic [BUCKET_W-1:0]     last_bucket;
+  logic [35:0]             last_content;
   logic [SLOTS-1:0]        on_path;
   logic [1:0]              wait_count;
-  logic [SLOTS-1:0][35:0]  bucket_data;
+  logic [SLOTS-1:0][35:0]  bucket_read;
   logic                    has_free;
   logic [1:0]              free_slot;
   logic                    victim_found;
@@ -143,32 +123,73 @@ module engine_planner
   logic [SLOTS-1:0]        free0;
   logic [SLOTS-1:0]        free1;
   logic                    bank1_first;
-  logic                    last_bank;
-  logic [BUCKET_W-1:0]     last_bucket;
-  logic [35:0]             last_content;
+  logic [4:0]              scan_index;
+  logic                    scanning;
+  logic [2*SLOTS-1:0]      victim_select;
+  logic [35:0]             victim_content;
 
-  assign lfsr_state = lfsr;
+  // Keep the path entries and the displaced contents in distributed RAM. The engine reads an
+  // entry through entry_index while the planner is idle, and the planner reads one entry per
+  // cycle for its own on-path check while it plans.
+  typedef struct packed {
+    logic                bank;
+    logic [BUCKET_W-1:0] bucket;
+    logic [1:0]          slot;
+  } path_entry_t;
+
+  path_entry_t      path [PATH];
+  logic             path_write;
+  logic [4:0]       path_index;
+  path_entry_t      path_data;
+  logic [4:0]       path_read_index;
+  path_entry_t      path_read;
+
+  always_ff @(posedge clk)
+    if (path_write)
+      path[path_index] <= path_data;
+
+  assign path_read    = path[path_read_index];
+  assign entry_bank   = path_read.bank;
+  assign entry_bucket = path_read.bucket;
+  assign entry_slot   = path_read.slot;
+
+  // Only entries 0 to 15 are ever displaced, and each is read back only as the source of the
+  // next entry, so one write port and one read port suffice.
+  logic [35:0]      path_content [MAX_MOVES];
+  logic             content_write;
+  logic [3:0]       content_index;
+
+  always_ff @(posedge clk)
+    if (content_write)
+      path_content[content_index] <= last_content;
+
+  assign source_content = path_content[4'(entry_index - 5'd1)];
+
+  assign lfsr_state  = lfsr;
   assign free0       = free_slots(data0);
   assign free1       = free_slots(data1);
   assign bank1_first = emptier_bank1(free0, free1);
+  assign bucket_read = read_data[next_bank];
 
-  // Mark the path entries in the next bucket, then the slots they hold. The
-  // two steps are registered apart because the comparators span 17 entries.
-  logic [PATH-1:0]  path_used;
-  logic [PATH-1:0]  path_hit;
-  logic [PATH-1:0]  entry_hit;
-  logic [SLOTS-1:0] hit_slots;
+  // Mark the slots of the next bucket that are already on the path. The banks of a path
+  // alternate, so only every second entry back from the next one can share its bucket, and
+  // one of them is compared per cycle while the bucket is read.
+  assign path_read_index = state == IDLE ? entry_index : scan_index;
 
-  always_comb begin
-    for (int entry = 0; entry < PATH; entry++)
-      entry_hit[entry] = path_used[entry] && path_bank[entry] == next_bank &&
-                         path_bucket[entry] == next_bucket;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      hit_slots[slot] = 1'b0;
-      for (int entry = 0; entry < PATH; entry++)
-        hit_slots[slot] = hit_slots[slot] | (path_hit[entry] && path_slot[entry] == 2'(slot));
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
+      on_path  <= '0;
+      scanning <= 1'b0;
+    end else if (state == OTHER) begin
+      on_path    <= '0;
+      scan_index <= move - 5'd2;
+      scanning   <= move >= 5'd2;
+    end else if (scanning) begin
+      if (path_read.bank == next_bank && path_read.bucket == next_bucket)
+        on_path[path_read.slot] <= 1'b1;
+      scan_index <= scan_index - 5'd2;
+      scanning   <= scan_index >= 5'd2;
     end
-  end
 
   // Choose the first slot from the LFSR start that is not on the path
   logic [1:0] start_slot;
@@ -187,18 +208,39 @@ module engine_planner
       end
   end
 
+  // Pick the victim's content with a one-hot mask over both banks, which takes fewer LUTs than
+  // an 8:1 multiplexer
+  logic [2*SLOTS*36-1:0] read_flat;
+
+  assign read_flat = read_data;
+
   always_comb begin
-    content_write = 1'b0;
-    content_index = '0;
-    content_data  = lfsr[2] ? data1[lfsr[1:0]] : data0[lfsr[1:0]];
-    if (!rst && state == IDLE && start && free0 == '0 && free1 == '0) begin
-      content_write = 1'b1;
+    victim_content = '0;
+    for (int entry = 0; entry < 2*SLOTS; entry++)
+      victim_content = victim_content | (read_flat[entry*36 +: 36] & {36{victim_select[entry]}});
+  end
+
+  // Write a path entry when its slot is known
+  always_comb begin
+    path_write = 1'b0;
+    path_index = move;
+    path_data  = {next_bank, next_bucket, victim_slot};
+    if (!rst && state == IDLE && start && (free0 != '0 || free1 != '0)) begin
+      path_write = 1'b1;
+      path_index = '0;
+      path_data  = {bank1_first, bank1_first ? bucket1 : bucket0,
+                    bank1_first ? lowest_free(data1) : lowest_free(data0)};
+    end else if (!rst && state == CHOOSE && has_free) begin
+      path_write     = 1'b1;
+      path_data.slot = free_slot;
     end else if (!rst && state == STEP && victim_found) begin
-      content_write = 1'b1;
-      content_index = 4'(move);
-      content_data  = bucket_data[victim_slot];
+      path_write = 1'b1;
     end
   end
+
+  // Keep the content of the entry displaced last
+  assign content_write = !rst && state == OTHER;
+  assign content_index = 4'(move - 5'd1);
 
   always_ff @(posedge clk) begin
     done       <= 1'b0;
@@ -209,7 +251,6 @@ module engine_planner
       success <= 1'b0;
       moves   <= '0;
       move    <= '0;
-      path_used <= '0;
     end else begin
       case (state)
         IDLE:
@@ -217,24 +258,14 @@ module engine_planner
             move <= '0;
             if (free0 != '0 || free1 != '0) begin
               // place without a move in the emptier bucket, bank 0 on a tie
-              path_bank[0]   <= bank1_first;
-              path_bucket[0] <= bank1_first ? bucket1 : bucket0;
-              path_slot[0]   <= bank1_first ? lowest_free(data1) : lowest_free(data0);
-              moves          <= '0;
-              success        <= 1'b1;
-              done           <= 1'b1;
+              moves   <= '0;
+              success <= 1'b1;
+              done    <= 1'b1;
             end else begin
-              // first victim from either candidate bucket
-              path_bank[0]    <= lfsr[2];
-              path_bucket[0]  <= lfsr[2] ? bucket1 : bucket0;
-              path_slot[0]    <= lfsr[1:0];
-              last_bank       <= lfsr[2];
-              last_bucket     <= lfsr[2] ? bucket1 : bucket0;
-              last_content    <= lfsr[2] ? data1[lfsr[1:0]] : data0[lfsr[1:0]];
-              lfsr            <= lfsr_advance(lfsr);
-              move            <= 5'd1;
-              path_used       <= PATH'(1);
-              state           <= OTHER;
+              // read the first victim's bucket again, so every victim comes from one multiplexer
+              next_bank   <= lfsr[2];
+              next_bucket <= lfsr[2] ? bucket1 : bucket0;
+              state       <= READ;
             end
           end
 
@@ -249,34 +280,29 @@ module engine_planner
           read_valid  <= 1'b1;
           read_bank   <= next_bank;
           read_bucket <= next_bucket;
-          path_hit    <= entry_hit;
           wait_count  <= 2'(READ_LATENCY);
           state       <= WAIT;
         end
 
-        WAIT: begin
-          on_path <= hit_slots;
-          if (wait_count == 0) begin
-            bucket_data <= read_data[next_bank];
-            has_free    <= free_slots(read_data[next_bank]) != '0;
-            free_slot   <= lowest_free(read_data[next_bank]);
-            state       <= CHOOSE;
-          end else begin
+        // Wait for the bucket and for the end of the path compare
+        WAIT:
+          if (wait_count != 0) begin
             wait_count <= wait_count - 1'b1;
+          end else if (!scanning) begin
+            has_free  <= free_slots(bucket_read) != '0;
+            free_slot <= lowest_free(bucket_read);
+            state     <= CHOOSE;
           end
-        end
 
         CHOOSE: begin
-          path_bank[move]   <= next_bank;
-          path_bucket[move] <= next_bucket;
-          victim_found      <= choice_found;
-          victim_slot       <= choice_slot;
+          victim_found  <= choice_found;
+          victim_slot   <= choice_slot;
+          victim_select <= 8'(1) << {next_bank, choice_slot};
           if (has_free) begin
-            path_slot[move] <= free_slot;
-            moves           <= move;
-            success         <= 1'b1;
-            done            <= 1'b1;
-            state           <= IDLE;
+            moves   <= move;
+            success <= 1'b1;
+            done    <= 1'b1;
+            state   <= IDLE;
           end else if (move == 5'(MAX_MOVES)) begin
             success <= 1'b0;
             done    <= 1'b1;
@@ -287,20 +313,19 @@ module engine_planner
           end
         end
 
-        // Take the next victim, or give up when every slot is on the path
+        // Take the next victim, or give up when every slot is on the path. The bucket is
+        // still addressed, so its data is still valid here.
         STEP:
           if (!victim_found) begin
             success <= 1'b0;
             done    <= 1'b1;
             state   <= IDLE;
           end else begin
-            path_slot[move]    <= victim_slot;
-            path_used[move]    <= 1'b1;
-            last_bank          <= next_bank;
-            last_bucket        <= next_bucket;
-            last_content       <= bucket_data[victim_slot];
-            move               <= move + 1'b1;
-            state              <= OTHER;
+            last_bank    <= next_bank;
+            last_bucket  <= next_bucket;
+            last_content <= victim_content;
+            move         <= move + 1'b1;
+            state        <= OTHER;
           end
 
         default: state <= IDLE;

@@ -124,8 +124,10 @@ module table_engine
     S_EXT_FIND_MATCH,
     S_SLOT_READ,
     S_SLOT_DATA,
+    S_SLOT_ANSWER,
     S_RECORD_READ,
     S_RECORD_DATA,
+    S_FLIP_WRITE,
     S_RESPOND
   } state_t;
 
@@ -192,8 +194,7 @@ module table_engine
 
   // Encode the record to write, decode the record read
   record_t                   record_out;
-  logic                      raw_write;
-  logic [ECC_W+RECORD_W-1:0] raw_out;
+  logic [ECC_W-1:0]          check_adjust;
   logic [ECC_W+RECORD_W-1:0] encoded_out;
   logic [RECORD_W-1:0]       decoded_bits;
   logic                      decoded_corrected;
@@ -250,10 +251,26 @@ module table_engine
     end
   end
 
-  assign pool_b_address        = pool_address;
-  assign pool_b_write          = pool_write;
-  assign pool_b_write_all_rows = pool_all_rows;
-  assign pool_b_write_data     = raw_write ? raw_out : encoded_out;
+  // Make each pool write a cycle after it is asked for, from registers, so the encoder does not
+  // drive the block RAM inputs across the device. The write takes port B from a read for that
+  // cycle, and a read issued just after a write waits one more cycle for its data.
+  logic                      pool_writing;
+  logic [PTR_W-1:0]          pool_write_address;
+  logic                      pool_writing_all_rows;
+  logic [ECC_W+RECORD_W-1:0] pool_write_word;
+
+  always_ff @(posedge clk) begin
+    pool_writing          <= pool_write;
+    pool_write_address    <= pool_address;
+    pool_writing_all_rows <= pool_all_rows;
+    pool_write_word       <= {encoded_out[ECC_W+RECORD_W-1:RECORD_W] ^ check_adjust,
+                              encoded_out[RECORD_W-1:0]};
+  end
+
+  assign pool_b_address        = pool_writing ? pool_write_address : pool_address;
+  assign pool_b_write          = pool_writing;
+  assign pool_b_write_all_rows = pool_writing_all_rows;
+  assign pool_b_write_data     = pool_write_word;
   assign activity_b_word       = activity_word;
   assign activity_b_write      = activity_write;
   assign activity_b_write_data = activity_marking ? {activity_mark_word, activity_mark_word} : '0;
@@ -305,6 +322,13 @@ module table_engine
     for (int group = 0; group < 3; group++)
       ext_key_group[group] <= ext_record_key[group*8 +: 8] == ext_held_key[group*8 +: 8];
   end
+
+  // Register the whole decision a cycle later still, which keeps it off the state logic
+  logic record_matched;
+
+  always_ff @(posedge clk)
+    record_matched <= !checked_uncorrectable && checked.valid &&
+                      (op == OP_FIND_EXT ? &ext_key_group : &int_key_group);
 
   // ---------------------------------------------------------------- allocation state
 
@@ -408,31 +432,32 @@ module table_engine
   logic        allocation_done;
   logic        allocation_found;
   logic [15:0] allocation_port;
-  logic [1:0][BUCKET_W-1:0] allocation_bucket;
 
   always_ff @(posedge clk) begin
     if (rst || check_start) begin
       allocation_done <= 1'b0;
     end else if (check_done) begin
-      allocation_done      <= 1'b1;
-      allocation_found     <= check_found;
-      allocation_port      <= check_port;
-      allocation_bucket[0] <= ext_bucket(1'b0, {ext_index, check_port, key.proto});
-      allocation_bucket[1] <= ext_bucket(1'b1, {ext_index, check_port, key.proto});
+      allocation_done  <= 1'b1;
+      allocation_found <= check_found;
+      allocation_port  <= check_port;
     end
   end
 
-  // Hash the held keys one cycle after they are loaded
+  // Hash the held keys one cycle after they are loaded. An insert hashes the external key of the
+  // port that the allocator offers, which is held from the cycle before allocation_done rises.
   logic [1:0][BUCKET_W-1:0] key_bucket;
   logic [TAG_W-1:0]         key_tag;
   logic [1:0][BUCKET_W-1:0] ext_key_bucket;
+  ext_key_t                 ext_hash_key;
+
+  assign ext_hash_key = op == OP_INSERT ? ext_key_t'({ext_index, check_port, key.proto}) : ext_key;
 
   always_ff @(posedge clk) begin
     key_bucket[0]     <= int_bucket0(key);
     key_bucket[1]     <= int_bucket1_flat(key);
     key_tag           <= int_tag(key);
-    ext_key_bucket[0] <= ext_bucket(1'b0, ext_key);
-    ext_key_bucket[1] <= ext_bucket(1'b1, ext_key);
+    ext_key_bucket[0] <= ext_bucket(1'b0, ext_hash_key);
+    ext_key_bucket[1] <= ext_bucket(1'b1, ext_hash_key);
   end
 
   // ---------------------------------------------------------------- path planners
@@ -544,6 +569,10 @@ module table_engine
   logic             scanner_uncorrectable;
   logic [PTR_W-1:0] scan_pass_limit;
 
+  // Give the scanner its own copy of the record read, because its decision is a long path and the
+  // engine's record register has many other loads
+  record_t          scan_record;
+
   aging_scanner scanner (
     .clk,
     .rst                 (rst || table_sweeping),
@@ -558,7 +587,7 @@ module table_engine
     .scan_accept,
     .pass_limit          (scan_pass_limit),
     .read_valid          (scan_read_valid),
-    .read_record         (record),
+    .read_record         (scan_record),
     .read_active         (scan_active),
     .read_corrected      (scan_corrected),
     .read_uncorrectable  (scan_uncorrectable),
@@ -624,12 +653,10 @@ module table_engine
   assign filing_pointer = report_pointer[report_turn];
 
   // File in two steps: compare the report with the queue, then take the lowest free entry a cycle
-  // later. A report equal to the one filed in the step before is a duplicate too.
+  // later. A report equal to the one being filed in the second step is a duplicate too.
   logic             file_valid;
   logic [PTR_W-1:0] file_pointer;
   logic             file_duplicate;
-  logic             filed;
-  logic [PTR_W-1:0] filed_pointer;
   logic             filing_write;
 
   always_comb begin
@@ -642,9 +669,7 @@ module table_engine
   always_ff @(posedge clk) begin
     file_valid     <= !rst && !table_sweeping && filing;
     file_pointer   <= filing_pointer;
-    file_duplicate <= filing_duplicate;
-    filed          <= filing_write;
-    filed_pointer  <= file_pointer;
+    file_duplicate <= filing_duplicate || (filing_write && file_pointer == filing_pointer);
   end
 
   always_comb begin
@@ -657,7 +682,7 @@ module table_engine
       end
   end
 
-  assign filing_write = file_valid && !file_duplicate && !(filed && filed_pointer == file_pointer) && filing_room;
+  assign filing_write = file_valid && !file_duplicate && filing_room;
 
   // Register the lowest queued report. An entry leaves the queue only when it is taken, so the
   // registered entry is still queued when the registered choice takes it.
@@ -668,7 +693,14 @@ module table_engine
         poison_take_index <= 4'(entry);
   end
 
-  assign poison_take_pointer = poison_entry[poison_take_index];
+  // Read the taken report from a copy in distributed RAM rather than through a 16:1 multiplexer
+  logic [PTR_W-1:0] poison_copy [POISON_DEPTH];
+
+  always_ff @(posedge clk)
+    if (filing_write)
+      poison_copy[filing_slot] <= file_pointer;
+
+  assign poison_take_pointer = poison_copy[poison_take_index];
 
   // Release a taken entry one cycle later, which keeps the operation choice off the queue logic.
   // The entry then blocks duplicates for one more cycle, and the engine is busy with it meanwhile.
@@ -693,11 +725,12 @@ module table_engine
     end
   end
 
-  always_comb begin
-    poison_count = '0;
-    for (int entry = 0; entry < POISON_DEPTH; entry++)
-      poison_count = poison_count + 5'(poison_held[entry]);
-  end
+  // Count the queued reports as they are filed and taken
+  always_ff @(posedge clk)
+    if (rst || table_sweeping)
+      poison_count <= '0;
+    else
+      poison_count <= poison_count + 5'(filing_write) - 5'(poison_taken);
 
   // ---------------------------------------------------------------- choose the next operation
 
@@ -836,30 +869,41 @@ module table_engine
   logic [2*SLOTS-1:0]    int_swept;
   logic [2*SLOTS-1:0]    ext_swept;
   logic                  row_swept;
+  logic [PTR_W-1:0]      holding_target;
   logic [15:0]           activity_selected;
 
   assign activity_selected = scan_map_held ? activity_read[1] : activity_read[0];
 
+  // Share one set of comparators between deletes and sweep steps. The pointer of a delete and
+  // the operation are settled several cycles before the first compare that is used.
+  always_ff @(posedge clk)
+    holding_target <= op == OP_SWEEP_ROW ? poison_target : pointer;
+
   always_comb
     for (int entry = 0; entry < 2*SLOTS; entry++) begin
-      int_holding[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == pointer;
-      ext_holding[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == pointer;
+      int_holding[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == holding_target;
+      ext_holding[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == holding_target;
     end
+
+  // Pick the slot of a host read. The pointer comes through the match pointers, and the rest
+  // through one-hot masks, which take fewer LUTs than a 16:1 multiplexer.
+  logic [2*SLOTS-1:0] int_slot_select;
+  logic [2*SLOTS-1:0] ext_slot_select;
+  logic [35:PTR_W]    slot_selected;
+
+  always_comb begin
+    slot_selected = '0;
+    for (int entry = 0; entry < 2*SLOTS; entry++)
+      slot_selected = slot_selected |
+                      (int_read_flat[entry*36 + PTR_W +: 36 - PTR_W] & {(36 - PTR_W){int_slot_select[entry]}}) |
+                      (ext_read_flat[entry*36 + PTR_W +: 36 - PTR_W] & {(36 - PTR_W){ext_slot_select[entry]}});
+  end
 
   // Register the sweep matches of each row, so the clear is decided from flops
-  logic [2*SLOTS-1:0] int_sweep_match;
-  logic [2*SLOTS-1:0] ext_sweep_match;
-
-  always_comb
-    for (int entry = 0; entry < 2*SLOTS; entry++) begin
-      int_sweep_match[entry] = int_read_flat[entry*36 + 35] && int_read_flat[entry*36 +: PTR_W] == poison_target;
-      ext_sweep_match[entry] = ext_read_flat[entry*36 + 35] && ext_read_flat[entry*36 +: PTR_W] == poison_target;
-    end
-
   always_ff @(posedge clk) begin
-    int_swept <= int_sweep_match;
-    ext_swept <= ext_sweep_match;
-    row_swept <= int_sweep_match != '0 || ext_sweep_match != '0;
+    int_swept <= int_holding;
+    ext_swept <= ext_holding;
+    row_swept <= int_holding != '0 || ext_holding != '0;
   end
 
   // fetched moves and commit
@@ -880,10 +924,28 @@ module table_engine
 
   assign move_victim = poison_running && move_content[35] && move_content[PTR_W-1:0] == poison_target;
 
-  // Next victim to release after a row or a move
-  logic [2:0] release_index;
+  // Release the quarantine head at the start of an insert or delete
+  logic quarantine_release;
 
-  assign release_index = lowest_index(release_pending);
+  assign quarantine_release = quarantine_due &&
+                              (state == S_DEL_START ||
+                               (state == S_HASH && wait_count == 0 && (op == OP_INSERT || op == OP_DELETE_KEY)));
+
+  // Take the lowest cleared external slot of a swept row. The one-hot pick is a register, set
+  // with the pending mask, so the carry chain that isolates it is not in front of the selection.
+  logic [2*SLOTS-1:0]    release_next;
+  logic [2*SLOTS-1:0]    release_rest;
+  logic [35:0]           release_slot;
+  logic [2*SLOTS*36-1:0] candidate_ext_flat;
+
+  assign release_rest       = release_pending & ~release_next;
+  assign candidate_ext_flat = candidate_ext;
+
+  always_comb begin
+    release_slot = '0;
+    for (int entry = 0; entry < 2*SLOTS; entry++)
+      release_slot = release_slot | (candidate_ext_flat[entry*36 +: 36] & {36{release_next[entry]}});
+  end
 
   always_ff @(posedge clk) begin
     int_write      <= '0;
@@ -892,7 +954,7 @@ module table_engine
     pool_all_rows  <= 1'b0;
     activity_write <= '0;
     activity_marking <= 1'b0;
-    raw_write      <= 1'b0;
+    check_adjust   <= '0;
     check_start    <= 1'b0;
     claim          <= 1'b0;
     release_start  <= 1'b0;
@@ -901,7 +963,7 @@ module table_engine
     scan_read_valid <= 1'b0;
     engine_report  <= 1'b0;
     quarantine_push <= 1'b0;
-    insert_resp    <= '0;
+    insert_resp.valid <= 1'b0;
     response_valid <= 1'b0;
     move_valid     <= 1'b0;
     commit_valid   <= 1'b0;
@@ -943,6 +1005,20 @@ module table_engine
     end else begin
       if (quarantine_push)
         quarantine_count <= quarantine_count + 1'b1;
+
+      // Release the quarantine head to the free list at the start of a counted operation
+      if (quarantine_release) begin
+        record_out                     <= '0;
+        record_out.int_addr[PTR_W-1:0] <= free_head;
+        pool_address                   <= quarantine_head_pointer;
+        pool_write                     <= 1'b1;
+        free_next                      <= free_head;
+        free_next_known                <= 1'b1;
+        free_head                      <= quarantine_head_pointer;
+        free_length                    <= free_length + 1'b1;
+        quarantine_head                <= quarantine_head + 1'b1;
+        quarantine_count               <= quarantine_count - 1'b1 + 7'(quarantine_push);
+      end
 
       // Write a fetched move. A victim that holds the pointer under sweep is cleared instead, and
       // an external one gives back its port after the commit.
@@ -1131,21 +1207,8 @@ module table_engine
           end else begin
             candidate_bucket    <= key_bucket;
             int_address         <= key_bucket;
-            if (op == OP_INSERT || op == OP_DELETE_KEY) begin
+            if (op == OP_INSERT || op == OP_DELETE_KEY)
               counts_operation <= 1'b1;
-              if (quarantine_due) begin
-                record_out                   <= '0;
-                record_out.int_addr[PTR_W-1:0] <= free_head;
-                pool_address                 <= quarantine_head_pointer;
-                pool_write                   <= 1'b1;
-                free_next                    <= free_head;
-                free_next_known              <= 1'b1;
-                free_head                    <= quarantine_head_pointer;
-                free_length                  <= free_length + 1'b1;
-                quarantine_head              <= quarantine_head + 1'b1;
-                quarantine_count             <= quarantine_count - 1'b1 + 7'(quarantine_push);
-              end
-            end
 
             // read the link of the free-list head unless the release makes it known
             prefetching <= 1'b0;
@@ -1195,7 +1258,7 @@ module table_engine
             match_pointer        <= hit_pointers[match_index];
             pool_address         <= hit_pointers[match_index];
             hit_slots[match_index] <= 1'b0;
-            wait_count           <= 3'd4;
+            wait_count           <= 3'd5;
             state                <= S_COMPARE;
           end else begin
             state <= S_NEW;
@@ -1206,14 +1269,12 @@ module table_engine
           if (wait_count != 0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
-            if (!checked_uncorrectable && checked.valid &&
-                (op == OP_FIND_EXT ? &ext_key_group : &int_key_group)) begin
+            if (record_matched) begin
               response_found <= 1'b1;
               pointer        <= match_pointer;
               record         <= checked;
               if (op == OP_DELETE_KEY) begin
-                ext_key    <= ext_key_of(checked);
-                wait_count <= 3'd1;
+                wait_count <= 3'd2;
                 state      <= S_DEL_HASH;
               end else begin
                 result <= INSERT_EXISTING;
@@ -1241,7 +1302,7 @@ module table_engine
               ext_key.addr_index <= ext_index;
               ext_key.port       <= allocation_port;
               ext_key.proto      <= key.proto;
-              ext_address        <= allocation_bucket;
+              ext_address        <= ext_key_bucket;
               int_plan_start     <= 1'b1;
               int_planning       <= 1'b1;
               wait_count         <= 3'd3;
@@ -1421,20 +1482,9 @@ module table_engine
 
         S_DEL_START: begin
           counts_operation <= 1'b1;
-          if (quarantine_due) begin
-            record_out                     <= '0;
-            record_out.int_addr[PTR_W-1:0] <= free_head;
-            pool_address                   <= quarantine_head_pointer;
-            pool_write                     <= 1'b1;
-            free_next                      <= free_head;
-            free_next_known                <= 1'b1;
-            free_head                      <= quarantine_head_pointer;
-            free_length                    <= free_length + 1'b1;
-            quarantine_head                <= quarantine_head + 1'b1;
-            quarantine_count               <= quarantine_count - 1'b1 + 7'(quarantine_push);
-          end
           if (op == OP_SCAN) begin
-            state <= S_DEL_HASH;
+            wait_count <= 3'd2;
+            state      <= S_DEL_HASH;
           end else if (32'(pointer) >= 32'(high_water_count) ||
                        (poison_running && pointer == poison_target)) begin
             state <= S_RESPOND;
@@ -1445,7 +1495,7 @@ module table_engine
 
         S_DEL_READ: begin
           pool_address <= pointer;
-          wait_count   <= 3'd4;
+          wait_count   <= 3'd5;
           state        <= S_DEL_RECORD;
         end
 
@@ -1457,17 +1507,17 @@ module table_engine
               state <= S_RESPOND;
             end else begin
               record     <= checked;
-              key        <= int_key_of(checked);
-              ext_key    <= ext_key_of(checked);
-              wait_count <= 3'd1;
+              wait_count <= 3'd2;
               state      <= S_DEL_HASH;
             end
           end
 
-        // Read the record's four buckets
+        // Take the keys from the record, hash them and read the four buckets
         S_DEL_HASH:
           if (wait_count != 0) begin
             wait_count <= wait_count - 1'b1;
+            key        <= int_key_of(record);
+            ext_key    <= ext_key_of(record);
           end else begin
             int_address    <= key_bucket;
             ext_address    <= ext_key_bucket;
@@ -1518,42 +1568,46 @@ module table_engine
             activity_word[scan_map_held]  <= pointer[PTR_W-1:4];
             activity_write[scan_map_held] <= 1'b1;
           end
-          wait_count <= 3'd3;
+          wait_count <= 3'd4;
           state      <= S_SCAN_DATA;
         end
 
+        // Take the activity bit as the word arrives, because the word reads as cleared a cycle
+        // later, and the record from the registered decode a cycle after that
         S_SCAN_DATA:
           if (wait_count != 0) begin
             wait_count <= wait_count - 1'b1;
-          end else begin
-            record             <= decoded;
-            scan_corrected     <= decoded_corrected;
-            scan_uncorrectable <= decoded_uncorrectable;
-            if (activity_fresh) begin
-              activity_cache <= activity_selected;
-              scan_active    <= activity_selected[pointer[3:0]];
-            end else begin
-              scan_active <= activity_cache[pointer[3:0]];
+            if (wait_count == 3'd1) begin
+              if (activity_fresh) begin
+                activity_cache <= activity_selected;
+                scan_active    <= activity_selected[pointer[3:0]];
+              end else begin
+                scan_active <= activity_cache[pointer[3:0]];
+              end
             end
-            scan_read_valid <= 1'b1;
-            state           <= S_SCAN_DECIDE;
+          end else begin
+            record             <= checked;
+            scan_record        <= checked;
+            scan_corrected     <= checked_corrected;
+            scan_uncorrectable <= checked_uncorrectable;
+            scan_read_valid    <= 1'b1;
+            state              <= S_SCAN_DECIDE;
           end
 
         S_SCAN_DECIDE:
           if (decision_valid)
             case (decision_action)
               SCAN_REWRITE: begin
-                record_out   <= decision_record;
+                record_out      <= record;
+                record_out.idle <= decision_record.idle;
                 pool_address <= pointer;
                 pool_write   <= 1'b1;
                 events.record_corrected <= scan_corrected;
                 state        <= S_IDLE;
               end
               SCAN_DELETE: begin
-                record  <= decision_record;
-                key     <= int_key_of(decision_record);
-                ext_key <= ext_key_of(decision_record);
-                state   <= S_DEL_START;
+                record.idle <= decision_record.idle;
+                state       <= S_DEL_START;
               end
               SCAN_POISON: begin
                 engine_report         <= 1'b1;
@@ -1626,6 +1680,7 @@ module table_engine
               int_data        <= '0;
               ext_data        <= '0;
               release_pending <= ext_swept;
+              release_next    <= ext_swept & (~ext_swept + 1'b1);
               state           <= S_ROW_RELEASE;
             end
           end
@@ -1638,9 +1693,10 @@ module table_engine
           end else begin
             poison_found    <= 1'b1;
             release_start   <= 1'b1;
-            release_address <= candidate_ext[release_index[2]][release_index[1:0]].addr_index;
-            release_port    <= candidate_ext[release_index[2]][release_index[1:0]].port;
-            release_pending[release_index] <= 1'b0;
+            release_address <= release_slot[34:33];
+            release_port    <= release_slot[32:17];
+            release_pending <= release_rest;
+            release_next    <= release_rest & (~release_rest + 1'b1);
             release_to_row  <= 1'b1;
             state           <= S_RELEASE_WAIT;
           end
@@ -1692,6 +1748,8 @@ module table_engine
         S_SLOT_READ: begin
           int_address[location_bank] <= location_bucket;
           ext_address[location_bank] <= location_bucket;
+          int_slot_select <= op == OP_READ_INT_SLOT ? 8'(1) << {location_bank, location_slot} : '0;
+          ext_slot_select <= op == OP_READ_EXT_SLOT ? 8'(1) << {location_bank, location_slot} : '0;
           wait_count <= 3'd3;
           state      <= S_SLOT_DATA;
         end
@@ -1700,10 +1758,18 @@ module table_engine
           if (wait_count != 0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
-            response.slot <= (op == OP_READ_INT_SLOT) ? int_read_flat[{location_bank, location_slot}*36 +: 36] :
-                                                        ext_read_flat[{location_bank, location_slot}*36 +: 36];
-            state <= S_RESPOND;
+            for (int entry = 0; entry < 2*SLOTS; entry++)
+              hit_pointers[entry] <= op == OP_READ_INT_SLOT ? int_read_flat[entry*36 +: PTR_W] :
+                                                              ext_read_flat[entry*36 +: PTR_W];
+            hit_slots <= 8'(1) << {location_bank, location_slot};
+            state     <= S_SLOT_ANSWER;
           end
+
+        // The bucket is still addressed, so the slot is still on the read registers
+        S_SLOT_ANSWER: begin
+          response.slot <= {slot_selected, hit_pointers[match_index]};
+          state         <= S_RESPOND;
+        end
 
         S_RECORD_READ: begin
           pool_address <= pointer;
@@ -1721,11 +1787,24 @@ module table_engine
             response.corrected     <= checked_corrected;
             response.uncorrectable <= checked_uncorrectable;
             if (op == OP_FLIP) begin
-              raw_out      <= pool_raw ^ flip;
-              raw_write    <= 1'b1;
-              pool_address <= pointer;
-              pool_write   <= 1'b1;
+              record_out <= pool_raw[RECORD_W-1:0] ^ flip[RECORD_W-1:0];
+              wait_count <= 3'd1;
+              state      <= S_FLIP_WRITE;
+            end else begin
+              state <= S_RESPOND;
             end
+          end
+
+        // Write the flipped word back. The check bits are encoded from the flipped data and then
+        // corrected to the stored check bits under the mask, so no raw write path is needed.
+        S_FLIP_WRITE:
+          if (wait_count != 0) begin
+            wait_count   <= wait_count - 1'b1;
+            check_adjust <= pool_raw[ECC_W+RECORD_W-1:RECORD_W] ^ flip[ECC_W+RECORD_W-1:RECORD_W] ^
+                            encoded_out[ECC_W+RECORD_W-1:RECORD_W];
+            pool_address <= pointer;
+            pool_write   <= 1'b1;
+          end else begin
             state <= S_RESPOND;
           end
 
@@ -1766,10 +1845,8 @@ module table_engine
             insert_resp.desc   <= desc;
             insert_resp.result <= result;
             insert_resp.fail   <= fail;
-            if (result != INSERT_FAILED) begin
-              insert_resp.ptr    <= pointer;
-              insert_resp.record <= record;
-            end
+            insert_resp.ptr    <= result != INSERT_FAILED ? pointer : '0;
+            insert_resp.record <= result != INSERT_FAILED ? record : '0;
           end
           state <= S_IDLE;
         end

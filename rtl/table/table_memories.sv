@@ -158,28 +158,37 @@ module table_memories
   // Decode the row and register both addresses
   logic [POOL_ROWS-1:0] pool_a_select;
   logic [POOL_ROWS-1:0] pool_b_select;
-  logic [PTR_W-1:0]     pool_read;
-  logic [PTR_W-1:0]     pool_written_address;
   logic                 pool_written;
   logic                 pool_written_all_rows;
   logic [POOL_W-1:0]    pool_written_data;
   logic                 pool_bypass;
+  logic                 pool_word_same;
+  logic                 pool_row_same;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < POOL_ROWS; row++) begin
       pool_a_select[row] <= pool_a_address[13:10] == 4'(row);
       pool_b_select[row] <= pool_b_address[13:10] == 4'(row);
     end
-    pool_read             <= pool_a_address;
-    pool_written_address  <= pool_b_address;
+    pool_word_same        <= pool_a_address[9:0] == pool_b_address[9:0];
+    pool_row_same         <= pool_a_address[13:10] == pool_b_address[13:10];
     pool_written          <= pool_b_write;
     pool_written_all_rows <= pool_b_write_all_rows;
     pool_written_data     <= pool_b_write_data;
   end
 
-  // Catch a same-cycle port-B write one cycle later, as for the index banks
-  assign pool_bypass = pool_written && pool_written_address[9:0] == pool_read[9:0] &&
-                       (pool_written_all_rows || pool_written_address[13:10] == pool_read[13:10]);
+  // Catch a same-cycle port-B write one cycle later. The addresses are compared before the
+  // register, and each row decides its own clear from the registered row select, because a
+  // compare after the register drove the clears of all twelve rows through six LUT levels.
+  logic                 pool_word_written;
+  logic [POOL_ROWS-1:0] pool_row_bypass;
+
+  assign pool_word_written = pool_written && pool_word_same;
+  assign pool_bypass       = pool_word_written && (pool_written_all_rows || pool_row_same);
+
+  always_comb
+    for (int row = 0; row < POOL_ROWS; row++)
+      pool_row_bypass[row] = pool_word_written && (pool_written_all_rows || pool_b_select[row]);
 
   // Register each row next to its EBR, cleared unless selected
   //
@@ -193,7 +202,7 @@ module table_memories
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < POOL_ROWS; row++) begin
-      pool_a_row[row] <= pool_a_select[row] && !pool_bypass ? pool_a_raw[row] : '0;
+      pool_a_row[row] <= pool_a_select[row] && !pool_row_bypass[row] ? pool_a_raw[row] : '0;
       pool_b_row[row] <= pool_b_select[row] ? pool_b_raw[row] : '0;
     end
     pool_a_written <= pool_bypass ? pool_written_data : '0;

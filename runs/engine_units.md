@@ -344,3 +344,137 @@ as they stood then. The sweep was traced in a scratch copy of the tree of about 
 committed scanner and an instrumented testbench, and the last two rows were not traced. Not run:
 the timing of the binding table with the new compare, and `test_ecc_sweep_inserts` on 3e909d0, so
 why it passed there is not shown.
+
+## Engine cells and binding-table timing
+
+The engine part of the budget line "Table engine, its planners and the record pool" was packed
+alone with `unit_flow.pack` (below) on the uncommitted tree of 2026-12-21, one run after each step.
+The part is `table_engine` with the allocator and the scanner cut out as black boxes, as in the
+unit-cells run record. The record pool part (804 cells) was not changed in these steps.
+
+```
+python3 -c "import sys; sys.path.insert(0,'scripts'); import unit_flow; \
+  print(unit_flow.pack('<build>/units', 'table_engine', 8))"
+```
+
+Before the first step the part packed at 9,403 cells, against 9,197 in the unit-cells run of
+b1d6a7e, whose tree was older. A gate profile per source line (`profile_gates.sh`) and a count of
+the LUTs in the input cone of each register showed where they were. The two planners took about 2,800 LUT4. Each kept its 17 path entries in registers, so it had
+a 17:1 multiplexer for the engine's reads, a write decoder per entry, 17 bucket comparators for the
+on-path check and an 8:1 multiplexer for the first victim beside the one for later victims. In the
+sequencer the largest cones were the host slot read (a 16:1 multiplexer of 36 bits, 475 LUT4), the
+poison queue (its compare and a 16:1 read of the taken report), two sets of eight pointer
+comparators (delete and sweep), and the registers with many sources.
+
+| Step | Change | Cells |
+|---|---|---|
+| base | tree at 17:48 | 9,403 |
+| 1 | path entries in distributed RAM, on-path check one entry per cycle, first victim read again | 7,778 |
+| 2 | one comparator set for deletes and sweeps, one quarantine release block, allocator port hashed by the key hash register, insert response held | 7,651 |
+| 3 | delete keys loaded from the record, scan takes the registered decode, slot read and victim by one-hot masks, taken report from distributed RAM, queued-report counter | 7,120 |
+| 4 | slot pointer through the match pointers, raw write path replaced by a check-bit correction, registered record match, registered pool write | 6,921 |
+| 5 | scanner record copy, registered release pick (timing only) | 6,924 |
+
+The part still misses its share of the bar. With the pool it takes 6,924 + 804 = 7,728 cells
+against 7,000, so the line misses by 728 cells, against 3,207 before the first step. What remains
+is spread thin: the poison queue with its 16-entry compare (about 450 LUT4), the five key hashes
+(about 440), the host slot read (about 310), the record and response registers with their sources
+(about 500), the victim selection of both planners (about 370), the quarantine reads (about 220) and
+the sweep release (about 140). Most of these follow from the engine's rules (a report already
+queued is dropped, the host reads any slot of either index, a delete finds its own buckets), so
+further savings probably need a change to those rules or logic shared with the lookup pipelines,
+such as their key hashes.
+
+### Timing of the binding table
+
+`make engine-timing-table ENGINE_BUILD=<build>` placed and routed the binding table out of context
+after steps 3 and 4 and after two fixes of the paths they showed, both grades side by side, seed 1,
+with the block RAMs on the sites of the engine specification. Each run's worst path names its cause.
+
+```
+t1, grade 8: engine.int_key_group -> next state -> record enable, 9.56 ns, 1.84 ns logic
+t1, grade 7: engine.record_out -> SECDED encoder -> pool row 5 data input, 10.36 ns, 2.11 ns logic
+t2, grade 8: memories.pool_read -> bypass compare -> pool_a_row clear, 8.25 ns, 1.94 ns logic
+t2, grade 7: the same path, 9.54 ns, 2.27 ns logic
+t3, grade 8: engine.record -> scanner idle increment and timeout compare -> decision_action,
+             8.03 ns, 2.02 ns logic
+t3, grade 7: engine.release_pending -> lowest bit (carry chain) -> slot selection -> release_port,
+             10.22 ns, 2.54 ns logic
+t4, grade 8: engine.ext_key -> FIND_EXT key compare -> hit_slots, 7.90 ns, 1.84 ns logic
+t4, grade 7: engine.int_entry_index -> planner path read -> on-path compare -> on_path enable,
+             9.45 ns, 1.92 ns logic
+```
+
+On grade 8, t1 still had the key compare of an insert in front of the state logic, as the previous
+round did, and on grade 7 the SECDED encoder drove the pool's data inputs across the device. Step 4
+therefore also registers the decision on the record compare and makes every pool write from
+registers a cycle after it is asked for. The bypass compare of the record pool then drove the
+clears of all twelve pool rows through six LUT levels, so t3 compares the two addresses before the
+register and lets each row decide its own clear. For
+t4 the scanner reads its own copy of the record, away from the many loads of the engine's record
+register, and the one-hot pick of the sweep release is a register set with the pending mask.
+
+| Run | Netlist | Grade 8 | Grade 7 | LUT4 | CCU2C | DPR16X4 |
+|---|---|---|---|---|---|---|
+| r7 | previous round | 119.53 MHz | 98.68 MHz | 15,141 | 256 | 50 |
+| t1 | step 3 | 104.62 MHz | 96.54 MHz | 12,850 | 274 | 70 |
+| t2 | step 4 | 121.24 MHz | 104.85 MHz | 12,749 | 274 | 70 |
+| t3 | pool bypass per row | 124.52 MHz | 97.87 MHz | 12,667 | 274 | 70 |
+| t4 | scanner record copy, registered release pick | 126.63 MHz | 105.85 MHz | 12,749 | 278 | 70 |
+
+Run t4 meets both targets, on the uncommitted tree of 18:54. Its slack histograms start at +0.10 ns
+on grade 8 and +0.55 ns on grade 7, and routing is about 80 % of both worst paths. Grade 7 fell
+from 104.85 MHz in t2 to 97.87 MHz in t3 although only the pool bypass had changed, so placement
+alone moves these figures by several per cent, and the grade-8 margin is thin. Not run: seeds other than 1, and the whole design with the table placed this way.
+
+```
+Info: Max frequency for clock 'core_clk': 126.63 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'core_clk': 105.85 MHz (PASS at 100.00 MHz)
+```
+
+### Operation cycles
+
+`make engine-test` on the tree of 18:54 measured the following in `tb_table_engine`. The common
+insert is unchanged, because its pool read is a read of the free-list link that no write precedes
+and the external buckets are hashed as soon as the allocator answers.
+
+| Figure | Before | After |
+|---|---|---|
+| common insert, start to response | 20, worst 21 | 20, worst 21 |
+| insert with 1, 2, 3 or 4 moves (mean) | 26.4, 34.8, 46.0, 52.0 | 33.4, 42.5, 53.0, 59.0 |
+| first move of an index | about 6 | about 13 |
+| each further move | about 8 | about 9 |
+| host delete, acceptance to response | 20 | 22 |
+| insert stream on four lanes (400 inserts, 38 moves) | 22.7 per insert | 23.1 per insert |
+| poison sweep, idle engine and behind four inserts | 3,866 and 3,954 | 3,866 and 3,954 |
+
+A first move costs 7 cycles more because the first victim's bucket is read again, and a delete 2
+more, one to load its keys from the record and one because its record read waits in case a
+quarantine release has just taken port B. A sweep row is unchanged at 1.89 cycles. At the displacement of `make table-load` (0.014 moves
+per insert when seed 3 fills the whole pool, its longest paths 4 internal and 6 external moves)
+an insert costs at most 23.1 + 0.014 x 13 = 23.3 cycles on average, against the 75 cycles of one
+million inserts a second on grade 7, and the longest insert of that fill about 118 cycles.
+`make table-load` itself was not run again, because the table model did not change.
+
+### Tests of the end state
+
+All on the uncommitted tree of 18:54, which is the netlist of run t4.
+
+| Command | Result |
+|---|---|
+| `make engine-lint` | pass |
+| `make engine-test` | allocator 10, scanner 16, planner 4 and `tb_table_engine` 26 passed, 0 failed |
+| `make engine-mutants` | 16 of 16 planted faults caught |
+| `make lookup-test` | 21 passed, 0 failed (`tb_secded`, `tb_table_memories`, `tb_lookup`) |
+| `make table-model-test` | 43 passed on Verilator and Icarus, equal digests |
+| `make model` | 4 passed (the models were not changed) |
+| `make top-test` | 16 passed, 0 failed, both grades |
+| `make top-one TOP_TEST=test_record_errors` | passed on grades 8 and 7 |
+| `make top-one TOP_TEST=test_aging` | passed on grades 8 and 7 |
+
+The anchor of the planted fault `planner-no-path-skip` in `tests/engine/run_mutants.py` follows the
+rewritten on-path compare of the planner, with the same fault (no path entry ever matches). The
+pipeline model was not changed, because no stall or bypass of a lookup changed. The engine still
+writes a record at least one cycle before the commit that points to it, which is the order the
+model assumes. Not run: `make table-load` (the table model did not change), the full top-level set
+and the whole design's place and route.

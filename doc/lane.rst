@@ -31,12 +31,21 @@ Frame path
 ----------
 
 The ingress buffer publishes a header when 10 words (40 bytes) are written. The parser starts
-reading in the cycle it sees ``header_valid`` and reads words 0, 1 and 3 to 9, one per cycle,
-because the header port reads one word at a time and word 2 holds only source MAC bytes. Each
-field is compared with the configuration as its word arrives, so the checks of :doc:`processing`
-are applied in order in the cycle after the last word. The result is offered in the next cycle,
-and the lookup request is registered when the descriptor queue takes it. A frame costs the parser
-13 cycles, against 50 cycles per minimum frame at 75 MHz.
+reading in the cycle it sees ``header_valid`` and reads words 3 to 9 and then words 0 and 1, one
+per cycle, because the header port reads one word at a time and word 2 holds only source MAC
+bytes. Each field is compared with the configuration as its word arrives. The Ethernet address
+checks of word 1 are short, so the checks of :doc:`processing` are applied in order and the result
+is registered in the cycle that reads word 1. The result is offered in the next cycle, and the
+lookup request is registered when the descriptor queue takes it. A frame costs the parser 12
+cycles, against 50 cycles per minimum frame at 75 MHz.
+
+The header checksum is summed from words 3 to 8 as they pass, Ethertype included, starting from
+0xF7FF so that an IPv4 Ethertype (0x0800) adds nothing. The raw 20-bit sum S is then a nonzero
+multiple of 0xFFFF exactly when the header checksum is good, which is tested without a fold as
+S[15:0] equal to the inverse of S[19:16], with S[19:16] nonzero. The two partial sums below are
+also built as the words pass. An inverted half word is taken as 0xFFFF less the half word, so each
+sum subtracts its half words from a constant, and its last half word is subtracted when the result
+is registered.
 
 The result carries the decision (lookup, host with a reason, or drop with a cause), the egress
 length max(60, 14 + total length), the lookup key, an 8-bit flow tag (an XOR fold of the key) and
@@ -246,20 +255,26 @@ checksum, because the next load can change the job fields before the layer 4 res
 A slot holds data words from word 5 on until its checksums are in.
 
 A slot issues one operation per cycle on the lane's read port: the start word, a data word, a zero
-fill word or the end word. When both slots have one, they alternate, so each still moves 37.5
-million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every cycle. A data word is read
-only when the synchronized ``write_count`` shows it written, which paces a cut-through frame behind
-its own arrival. A distance of more than 1,984 words from the frame start to ``write_count`` is
-read as a pointer that still trails the header. The end word waits for the frame's status.
+fill word or the end word. The start word is issued in the cycle of the load and built by the word
+path a cycle later from the loaded fields. When both slots have an operation, they alternate, so
+each still moves 37.5 million words a second (1.2 Gb/s) at 75 MHz. A single slot gets every cycle.
+A data word is read only when the synchronized ``write_count`` shows it written, which paces a
+cut-through frame behind its own arrival. A word counts as written when the distance from its
+address to ``write_count`` is 1 to 1,535 words. The buffer holds 1,024 words, and a pointer that
+still trails the frame start shows 1,601 words or more. Word 0 counts as written at the load,
+because the frame's header was published and parsed before its lookup, and a simulation assertion
+checks it at every load. The end word waits for the frame's status.
 
 A cut-through frame whose status turns bad during its transfer stops reading, fills the remaining
 data words with zeros, so that the egress buffer sees as many data words as the start word
 announced, and ends with a bad end word that carries the status's error bits. It is counted in
 ``cut_through_bad`` and by its status.
 
-The word path takes three cycles. It registers the operation, then the read word with the new
-half words chosen for it, the checksum half to patch and its two tests (zero, and equal to the
-patch term), then the rewritten word, which drives ``source_valid``, ``source_slot`` and
+The word path takes three cycles. It registers the operation. It then registers the read word,
+every replacement half word of both slots, the start or end word built from the slot's fields,
+the checksum half to patch and its two tests (zero, and equal to the patch term). Each of these
+registers is cleared unless the operation selects it, so the rewritten word is the OR of them and
+needs no multiplexer. The rewritten word drives ``source_valid``, ``source_slot`` and
 ``source_word``. A sink takes the words of this lane whose ``source_slot`` equals the slot it was
 given with the grant.
 
@@ -386,10 +401,10 @@ Word path
 The fabric never stalls a transfer, because it has no back-pressure on the word buses. A busy sink
 takes every word that its owner's bus carries with the owner's slot, whenever it comes, so only the
 lane can pause a frame, and it does so only for the ingress pointer of a cut-through frame. Each
-source's word is registered, cleared unless that source owns the sink, and the registered words
-are ORed and registered again as the write. A word therefore reaches the buffer two cycles after it
-is on the bus. The clear maps onto the flip-flop reset, so the selection costs only an OR tree.
-Only two flag bits pass the switch, because a word is a data, start or end word.
+source's word is registered, cleared unless that source owns the sink, and the OR of the registered
+words drives the write directly. A word therefore reaches the buffer one cycle after it is on the
+bus. The clear maps onto the flip-flop reset, so the selection costs only an OR tree. Only two flag
+bits pass the switch, because a word is a data, start or end word.
 
 A slot can be granted while the end word of its previous frame is still in the lane's word path,
 and that word belongs to another sink. A sink therefore writes nothing before its owner's start
@@ -397,9 +412,9 @@ word, and it ignores the word registered in its first busy cycle, which was take
 owner's slot was known. An end word that comes before the count of data words announced by the
 start word (an aborted transfer) ends the frame like any other end word.
 
-The sink leaves busy in the cycle in which its end word is written, and it refuses the words of
-that cycle, because the owner's slot can already carry its next frame. The next pick comes in the
-following cycle and its room check one cycle later, so any buffer that you connect as a sink must
+The sink leaves busy after the cycle in which its end word is written and takes no later word,
+because the owner's slot can already carry its next frame. The next pick comes in the following
+cycle and its room check one cycle later, so any buffer that you connect as a sink must
 count a word written in cycle t in its ``free_words`` by cycle t + 2. The egress buffers and the
 exception queue count it in cycle t + 1.
 

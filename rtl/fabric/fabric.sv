@@ -53,6 +53,7 @@ module fabric
   } switch_word_t;
 
   localparam logic [1:0] SWITCH_START = FLAGS_START[1:0];
+  localparam logic [1:0] SWITCH_END   = FLAGS_END[1:0];
 
   // Delay every head by one cycle, so each offer echoes the head that was current when its room
   // was checked. This holds because the offer always follows the check in the next cycle.
@@ -221,31 +222,30 @@ module fabric
         word = word | source_word[l];
     end
 
-    // The end word is seen once it is written, and the words of that cycle are refused, because
-    // the owner's slot can already carry its next frame for another sink.
-    assign ending = sink_write_valid[k] && sink_write_word[k].flags == FLAGS_END;
-
     // Write nothing before the owner's start word. A slot can be granted while the end word of
     // its previous frame is still in the lane's word path, and that word belongs to another sink.
     // The first busy cycle is skipped too, because its word was registered before the owner's
     // slot was known.
-    assign write = state == SINK_BUSY && busy_before && !ending && word.take &&
-                   (started || word.flags == SWITCH_START);
+    assign write  = state == SINK_BUSY && busy_before && word.take &&
+                    (started || word.flags == SWITCH_START);
+    assign ending = write && word.flags == SWITCH_END;
+
+    // Drive the write straight from the source registers to save a cycle. The sink leaves busy
+    // with its end word, because the owner's slot can already carry its next frame.
+    assign sink_write_valid[k] = write;
+    assign sink_write_word[k]  = {word.flags, word.flags, word.data};
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
-        sink_write_valid[k] <= 1'b0;
-        busy_before         <= 1'b0;
-        started             <= 1'b0;
+        busy_before <= 1'b0;
+        started     <= 1'b0;
       end else begin
-        sink_write_valid[k] <= write;
-        busy_before         <= state == SINK_BUSY;
+        busy_before <= state == SINK_BUSY;
         if (state == SINK_OFFER)
           started <= 1'b0;
         else if (write)
           started <= 1'b1;
       end
-      sink_write_word[k] <= {word.flags, word.flags, word.data};
     end
   end
 

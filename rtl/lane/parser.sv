@@ -29,8 +29,8 @@ module parser
   localparam bit SUBSCRIBER = (LANE < NUM_SUB_PORTS);
   localparam int LAST_STEP  = 8;
 
-  typedef enum logic [2:0] {
-    IDLE, READ, DECIDE, OFFER, SETTLE
+  typedef enum logic [1:0] {
+    IDLE, READ, OFFER, SETTLE
   } state_t;
 
   state_t     state;
@@ -38,9 +38,23 @@ module parser
   logic [1:0] slot;
   logic [9:0] start;
 
-  // Word 2 holds only source MAC bytes, so nine words are read, one per cycle.
+  // Read words 3 to 9 first and the Ethernet words 0 and 1 last, one per cycle. Word 2 holds
+  // only source MAC bytes. The address checks of word 1 are quick, so the result is registered
+  // in the cycle that reads it.
   function automatic logic [3:0] word_of(input logic [3:0] index);
-    return index < 4'd2 ? index : index + 4'd1;
+    return index < 4'd7 ? index + 4'd3 : index - 4'd7;
+  endfunction
+
+  // Compare with a constant bit by bit, so that the test maps to LUTs and not to a carry chain.
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic less, equal;
+    less  = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      less  = less | (equal & ~value[i] & limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return less;
   endfunction
 
   assign header_read_slot = state == IDLE ? header_slot : slot;
@@ -67,9 +81,8 @@ module parser
         READ: begin
           step <= step + 4'd1;
           if (step == 4'(LAST_STEP))
-            state <= DECIDE;
+            state <= OFFER;
         end
-        DECIDE: state <= OFFER;
         OFFER: begin
           if (result_ready) begin
             header_take <= 1'b1;
@@ -92,7 +105,7 @@ module parser
   assign data    = header_read_data;
   assign word    = header_read_word;
 
-  logic        broadcast_high, broadcast_low, multicast_mac, own_high, own_low;
+  logic        broadcast_high, multicast_mac, own_high;
   logic        is_ipv4, has_options;
   logic [15:0] total_length;
   logic        length_small, length_large, tcp_short, short_8;
@@ -100,14 +113,13 @@ module parser
   logic        fragment, ttl_expired;
   logic [7:0]  protocol;
   logic        is_tcp, is_udp, is_icmp;
-  logic [15:0] header_checksum;
   logic [31:0] source_addr, dest_addr;
   logic        source_allowed;
   logic        gateway_high, gateway_low, broadcast_ip_high, broadcast_ip_low, multicast_ip;
   logic [NUM_EXT_ADDR-1:0] ext_high, ext_low;
   logic [15:0] l4_word0, l4_word1, l4_word2;
   logic [7:0]  icmp_type;
-  logic [19:0] header_sum;
+  logic [15:0] length_word;
 
   logic [NUM_EXT_ADDR-1:0][31:0] ext_addr;
   logic [NUM_EXT_ADDR-1:0]       ext_high_now, ext_low_now;
@@ -119,9 +131,9 @@ module parser
     assign ext_low_now[a]  = data[31:16] == ext_addr[a][15:0];
   end
 
+  assign length_word = data[31:16];
+
   always_ff @(posedge core_clk) begin
-    if (state == IDLE)
-      header_sum <= '0;
     if (reading) begin
       case (word)
         4'd0: begin
@@ -129,38 +141,29 @@ module parser
           multicast_mac  <= data[24];
           own_high       <= data == port_config.port_mac[47:16];
         end
-        4'd1: begin
-          broadcast_low <= &data[31:16];
-          own_low       <= data[31:16] == port_config.port_mac[15:0];
-        end
         4'd3: begin
           is_ipv4     <= data[31:16] == 16'h0800 && data[15:12] == 4'd4;
           has_options <= data[11:8] != 4'd5;
-          header_sum  <= header_sum + 20'(data[15:0]);
         end
         4'd4: begin
-          total_length <= data[31:16];
-          length_small <= data[31:16] < 16'd20;
-          length_large <= data[31:16] > 16'(MAX_FRAME_BYTES - 14);
-          tcp_short    <= data[31:16] < 16'd38;
-          short_8      <= data[31:16] < 16'd28;
-          frame_length <= data[31:16] < 16'(MIN_FRAME_BYTES - 14) ? 11'(MIN_FRAME_BYTES)
-                                                                  : 11'(data[31:16] + 16'd14);
-          header_sum   <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
+          total_length <= length_word;
+          length_small <= below(length_word, 16'd20);
+          length_large <= !below(length_word, 16'(MAX_FRAME_BYTES - 14 + 1));
+          tcp_short    <= below(length_word, 16'd38);
+          short_8      <= below(length_word, 16'd28);
+          frame_length <= below(length_word, 16'(MIN_FRAME_BYTES - 14)) ? 11'(MIN_FRAME_BYTES)
+                                                                       : length_word[10:0] + 11'd14;
         end
         4'd5: begin
           fragment    <= data[29] || data[28:16] != '0;
-          ttl_expired <= data[15:8] < 8'd2;
+          ttl_expired <= data[15:9] == '0;
           protocol    <= data[7:0];
           is_tcp      <= data[7:0] == 8'd6;
           is_udp      <= data[7:0] == 8'd17;
           is_icmp     <= data[7:0] == 8'd1;
-          header_sum  <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd6: begin
-          header_checksum     <= data[31:16];
-          source_addr[31:16]  <= data[15:0];
-          header_sum          <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
+          source_addr[31:16] <= data[15:0];
         end
         4'd7: begin
           source_addr[15:0] <= data[31:16];
@@ -171,7 +174,6 @@ module parser
           broadcast_ip_high <= &data[15:0];
           multicast_ip      <= data[15:12] == 4'hE;
           ext_high          <= ext_high_now;
-          header_sum        <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
         end
         4'd8: begin
           dest_addr[15:0]  <= data[31:16];
@@ -180,7 +182,6 @@ module parser
           gateway_low      <= data[31:16] == port_config.port_gateway[15:0];
           broadcast_ip_low <= &data[31:16];
           ext_low          <= ext_low_now;
-          header_sum       <= header_sum + 20'(data[31:16]);
         end
         4'd9: begin
           l4_word1 <= data[31:16];
@@ -191,6 +192,61 @@ module parser
     end
   end
 
+  // Sum the IPv4 header from registered half words, cleared outside words 3 to 8 so that the
+  // clear maps onto the flip-flop reset. The Ethertype in word 3 is summed too, and the start
+  // value 0xF7FF takes its 0x0800 out again.
+  logic [15:0] sum_high, sum_low;
+  logic [19:0] header_sum;
+  logic        header_sum_ok;
+
+  always_ff @(posedge core_clk) begin
+    sum_high <= reading && word >= 4'd3 && word <= 4'd8 ? data[31:16] : '0;
+    sum_low  <= reading && word >= 4'd3 && word <= 4'd7 ? data[15:0] : '0;
+    if (state == IDLE)
+      header_sum <= 20'h0F7FF;
+    else
+      header_sum <= header_sum + 20'(sum_high) + 20'(sum_low);
+  end
+
+  // Start the IPv4 checksum term as the header goes past. Each inverted half word is added as
+  // 0xFFFF less the half word, so that the inversion folds into the subtracting carry cells,
+  // and the TTL decrement is 0xFEFF, the inverse of 0x0100. The checksum and one half of the
+  // key address lie in the upper half of their words and are taken here.
+  localparam int          ADDRESS_LOW_WORD = SUBSCRIBER ? 7 : 8;
+  localparam logic [17:0] TTL_TERM         = 18'h0FEFF;
+
+  logic [17:0] ip_running;
+
+  always_ff @(posedge core_clk)
+    if (state == IDLE)
+      ip_running <= TTL_TERM + 18'h2FFFD;
+    else if (reading && (word == 4'd6 || word == 4'(ADDRESS_LOW_WORD)))
+      ip_running <= ip_running - 18'(data[31:16]);
+
+  // Start the layer 4 term the same way from the half words in one half of their words. A
+  // TCP or UDP frame takes one half of the key address and the port here, and an ICMP frame
+  // takes 0xFFFF in place of the address and one half of its checksum and identifier.
+  localparam int FIRST_WORD = SUBSCRIBER ? 6 : 8;
+  localparam int PORT_WORD  = SUBSCRIBER ? 8 : 9;
+
+  logic [17:0] l4_running;
+  logic [15:0] l4_half;
+  logic        l4_take;
+
+  assign l4_half = (SUBSCRIBER ? data[15:0] : data[31:16]) | {16{is_icmp && word == 4'(FIRST_WORD)}};
+  assign l4_take = word == 4'(FIRST_WORD) || word == (is_icmp ? 4'd9 : 4'(PORT_WORD));
+
+  always_ff @(posedge core_clk)
+    if (state == IDLE)
+      l4_running <= 18'h2FFFD;
+    else if (reading && l4_take)
+      l4_running <= l4_running - 18'(l4_half);
+
+  // The ones' complement sum is 0xFFFF exactly when the raw sum less 0xFFFF is a nonzero
+  // multiple of 0xFFFF. Such a sum m * 0xFFFF has m - 1 above bit 15 and its inverse below.
+  assign header_sum_ok = header_sum[15:4] == 12'hFFF && header_sum[3:0] == ~header_sum[19:16] &&
+                         header_sum[19:16] != '0;
+
   // apply the checks in order
   logic                    is_broadcast_mac, is_own_mac, header_bad, is_broadcast_ip, to_gateway;
   logic [NUM_EXT_ADDR-1:0] ext_match;
@@ -200,9 +256,9 @@ module parser
   exception_t              reason;
   outcome_t                drop;
 
-  assign is_broadcast_mac = broadcast_high && broadcast_low;
-  assign is_own_mac       = own_high && own_low;
-  assign header_bad       = fold16(header_sum) != 16'hFFFF || length_small || length_large;
+  assign is_broadcast_mac = broadcast_high && &data[31:16];
+  assign is_own_mac       = own_high && data[31:16] == port_config.port_mac[15:0];
+  assign header_bad       = !header_sum_ok || length_small || length_large;
   assign is_broadcast_ip  = broadcast_ip_high && broadcast_ip_low;
   assign to_gateway       = gateway_high && gateway_low;
   assign ext_match        = ext_high & ext_low;
@@ -280,7 +336,6 @@ module parser
   logic [15:0] key_port;
   proto_t      key_proto;
   l4_kind_t    l4_kind;
-  logic [15:0] inverse_high, inverse_low, inverse_port, inverse_checksum, inverse_icmp_checksum;
 
   always_comb begin
     key_addr = SUBSCRIBER ? source_addr : dest_addr;
@@ -304,14 +359,8 @@ module parser
       l4_kind = L4_NONE;
   end
 
-  assign inverse_high          = ~key_addr[31:16];
-  assign inverse_low           = ~key_addr[15:0];
-  assign inverse_port          = ~key_port;
-  assign inverse_checksum      = ~header_checksum;
-  assign inverse_icmp_checksum = ~l4_word1;
-
   always_ff @(posedge core_clk) begin
-    if (state == DECIDE) begin
+    if (state == READ && step == 4'(LAST_STEP)) begin
       result.start       <= start;
       result.header_slot <= slot;
       result.length      <= frame_length;
@@ -328,14 +377,13 @@ module parser
       result.key_index   <= ext_index;
       result.l4_kind     <= l4_kind;
 
-      // Fold the TTL decrement in as 0xFEFF, the ones' complement of 0x0100.
-      result.ip_partial <= 18'(inverse_checksum) + 18'h0FEFF + 18'(inverse_high) + 18'(inverse_low);
+      result.ip_partial <= ip_running - 18'(key_addr[31:16]);
 
       // The TCP and UDP checksums lie beyond the header words and are patched in flight.
-      if (is_icmp)
-        result.l4_partial <= 18'(inverse_icmp_checksum) + 18'(inverse_port);
+      if (SUBSCRIBER)
+        result.l4_partial <= l4_running - 18'(is_icmp ? l4_word1 : key_addr[15:0]);
       else
-        result.l4_partial <= 18'(inverse_high) + 18'(inverse_low) + 18'(inverse_port);
+        result.l4_partial <= l4_running - 18'(is_icmp ? l4_word2 : key_addr[31:16]);
     end
   end
 

@@ -77,57 +77,40 @@ module word_path
     endcase
   endfunction
 
-  // The new half words are chosen by word index alone. A value is used only where the
-  // codes above select a replacement, so the other indexes share an input to save logic.
-  function automatic logic [15:0] upper_value(input logic [9:0] index, input transfer_job_t job,
-                                              input checksum_job_t sums);
-    case (index[3:0])
-      4'd0:    return job.dest_mac[47:32];
-      4'd1:    return job.dest_mac[15:0];
-      4'd2:    return job.source_mac[31:16];
-      4'd6:    return sums.ip_checksum;
-      4'd9:    return job.l4_kind == L4_ICMP ? sums.l4_value : job.new_port;
-      default: return job.new_addr[15:0];
+  // replacement fields of one slot, in the order of the pick bits
+  localparam int UPPER_FIELDS = 7;
+  localparam int LOWER_FIELDS = 5;
+
+  function automatic logic [UPPER_FIELDS-1:0] upper_pick(input source_t code);
+    upper_pick = '0;
+    case (code)
+      FROM_DEST_0:    upper_pick[0] = 1'b1;
+      FROM_DEST_2:    upper_pick[1] = 1'b1;
+      FROM_SOURCE_1:  upper_pick[2] = 1'b1;
+      FROM_IP_SUM:    upper_pick[3] = 1'b1;
+      FROM_ADDR_LOW:  upper_pick[4] = 1'b1;
+      FROM_L4_SUM:    upper_pick[5] = 1'b1;
+      FROM_PORT:      upper_pick[6] = 1'b1;
+      default: ;
     endcase
   endfunction
 
-  function automatic logic [15:0] lower_value(input logic [9:0] index, input transfer_job_t job);
-    case (index[3:0])
-      4'd0:      return job.dest_mac[31:16];
-      4'd1:      return job.source_mac[47:32];
-      4'd2:      return job.source_mac[15:0];
-      4'd8, 4'd9: return job.new_port;
-      default:   return job.new_addr[31:16];
+  function automatic logic [LOWER_FIELDS-1:0] lower_pick(input source_t code);
+    lower_pick = '0;
+    case (code)
+      FROM_DEST_1:    lower_pick[0] = 1'b1;
+      FROM_SOURCE_0:  lower_pick[1] = 1'b1;
+      FROM_SOURCE_2:  lower_pick[2] = 1'b1;
+      FROM_ADDR_HIGH: lower_pick[3] = 1'b1;
+      FROM_PORT:      lower_pick[4] = 1'b1;
+      default: ;
     endcase
   endfunction
 
-  // stage 1: decode the operation
-  logic          stage1_valid, stage1_slot;
-  word_op_t      stage1_kind;
-  logic [9:0]    stage1_index;
-  buf_word_t     stage1_word, built_word;
-  transfer_job_t op_work;
-
-  assign op_work = work[op_slot];
-
-  // build start and end words
-  logic [31:0] start_data;
-
-  always_comb begin
-    start_data = '0;
-    start_data[START_LENGTH_LSB +: 12] = op_work.length;
-    start_data[START_COMPLETE_BIT]     = op_work.complete;
-    if (op_work.host) begin
-      start_data[START_REASON_LSB +: 4] = op_work.reason;
-      start_data[START_PORT_LSB +: 3]   = 3'(LANE);
-    end
-    if (op_kind == OP_START)
-      built_word = {FLAGS_START, start_data};
-    else if (op_kind == OP_END)
-      built_word = {FLAGS_END, end_status[op_slot]};
-    else
-      built_word = {FLAGS_DATA, 32'd0};
-  end
+  // stage 1: register the operation
+  logic       stage1_valid, stage1_slot;
+  word_op_t   stage1_kind;
+  logic [9:0] stage1_index;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -137,63 +120,121 @@ module word_path
     stage1_slot  <= op_slot;
     stage1_kind  <= op_kind;
     stage1_index <= op_index;
-    stage1_word  <= built_word;
   end
 
-  // stage 2: take the read word and the replacement halves
-  logic          stage2_valid, stage2_slot;
-  logic          stage2_data, stage2_udp;
-  logic [1:0]    stage2_upper, stage2_lower;   // 0 data, 1 replacement, 2 TTL, 3 patch
-  logic [15:0]   stage2_upper_new, stage2_lower_new, stage2_patch_term, stage2_patch_old;
+  // stage 2: take the read word and every replacement half, each cleared unless it is picked
+  logic          stage2_valid, stage2_slot, stage2_udp;
+  logic [3:0]    stage2_flags;
+  logic [31:0]   stage2_built;
+  logic [15:0]   stage2_read_upper, stage2_read_lower;
+  logic [7:0]    stage2_ttl;
+  logic          stage2_patch_upper, stage2_patch_lower;
+  logic [15:0]   stage2_patch_term, stage2_patch_old;
   logic          stage2_old_zero, stage2_old_is_term;
   logic [15:0]   stage1_patch_old;
-  buf_word_t     stage2_word;
-  logic [31:0]   stage2_read;
+  logic [31:0]   stage1_read;
+  logic          stage1_data;
   transfer_job_t stage1_work;
   checksum_job_t stage1_sums;
-
   source_t       stage1_upper, stage1_lower;
 
   assign stage1_work  = work[stage1_slot];
   assign stage1_sums  = work_checksum[stage1_slot];
+  assign stage1_read  = read_word.data;
+  assign stage1_data  = stage1_kind == OP_DATA;
   assign stage1_upper = upper_code(stage1_index, stage1_work);
   assign stage1_lower = lower_code(stage1_index, stage1_work);
 
+  // Build start and end words a cycle after their operation, because a slot issues its start
+  // word in the cycle of its load. Both carry the frame length in their low bits, and a data
+  // or fill word leaves the built word as zero.
+  logic [3:0]  built_flags;
+  logic [31:0] built_data;
+
+  always_comb begin
+    built_flags = FLAGS_DATA;
+    built_data  = '0;
+    if (stage1_kind == OP_START) begin
+      built_flags                        = FLAGS_START;
+      built_data[START_LENGTH_LSB +: 12] = stage1_work.length;
+      built_data[START_COMPLETE_BIT]     = stage1_work.complete;
+      if (stage1_work.host) begin
+        built_data[START_REASON_LSB +: 4] = stage1_work.reason;
+        built_data[START_PORT_LSB +: 3]   = 3'(LANE);
+      end
+    end else if (stage1_kind == OP_END) begin
+      built_flags = FLAGS_END;
+      built_data  = end_status[stage1_slot];
+    end
+  end
+
   // pick the checksum to patch before the adder stage
-  assign stage1_patch_old = stage1_upper == FROM_L4_PATCH ? read_word.data[31:16] : read_word.data[15:0];
+  assign stage1_patch_old = stage1_upper == FROM_L4_PATCH ? stage1_read[31:16] : stage1_read[15:0];
 
-  function automatic logic [1:0] half_kind(input source_t code);
-    case (code)
-      FROM_DATA:     return 2'd0;
-      FROM_TTL:      return 2'd2;
-      FROM_L4_PATCH: return 2'd3;
-      default:       return 2'd1;
-    endcase
-  endfunction
-
+  // Clear each unpicked half in its register, because the clear maps onto the flip-flop reset
+  // and leaves only an OR tree for the merge. The TTL byte shares the lower half of word 5
+  // with the protocol.
   always_ff @(posedge core_clk) begin
     if (core_rst)
       stage2_valid <= 1'b0;
     else
       stage2_valid <= stage1_valid;
-    stage2_slot       <= stage1_slot;
-    stage2_data       <= stage1_kind == OP_DATA;
-    stage2_word       <= stage1_word;
-    stage2_read       <= read_word.data;
-    stage2_upper      <= half_kind(stage1_upper);
-    stage2_lower      <= half_kind(stage1_lower);
-    stage2_upper_new  <= upper_value(stage1_index, stage1_work, stage1_sums);
-    stage2_lower_new  <= lower_value(stage1_index, stage1_work);
-    stage2_patch_term <= stage1_sums.l4_value;
-    stage2_patch_old  <= stage1_patch_old;
-    stage2_old_zero   <= stage1_patch_old == '0;
+    stage2_slot        <= stage1_slot;
+    stage2_flags       <= built_flags;
+    stage2_built       <= built_data;
+    stage2_read_upper  <= stage1_data && stage1_upper == FROM_DATA ? stage1_read[31:16] : '0;
+    stage2_read_lower[15:8] <= stage1_data && stage1_lower == FROM_DATA ? stage1_read[15:8] : '0;
+    stage2_read_lower[7:0]  <= stage1_data && (stage1_lower == FROM_DATA || stage1_lower == FROM_TTL)
+                               ? stage1_read[7:0] : '0;
+    stage2_ttl         <= stage1_data && stage1_lower == FROM_TTL ? stage1_read[15:8] - 8'd1 : '0;
+    stage2_patch_upper <= stage1_data && stage1_upper == FROM_L4_PATCH;
+    stage2_patch_lower <= stage1_data && stage1_lower == FROM_L4_PATCH;
+    stage2_patch_term  <= stage1_sums.l4_value;
+    stage2_patch_old   <= stage1_patch_old;
+    stage2_old_zero    <= stage1_patch_old == '0;
     stage2_old_is_term <= stage1_patch_old == stage1_sums.l4_value;
-    stage2_udp        <= stage1_work.l4_kind == L4_UDP;
+    stage2_udp         <= stage1_work.l4_kind == L4_UDP;
+  end
+
+  logic [1:0][15:0] slot_upper, slot_lower;
+
+  for (genvar s = 0; s < 2; s++) begin : fields
+    logic [UPPER_FIELDS-1:0]       up;
+    logic [LOWER_FIELDS-1:0]       low;
+    logic [UPPER_FIELDS-1:0][15:0] upper_field;
+    logic [LOWER_FIELDS-1:0][15:0] lower_field;
+
+    assign up  = stage1_data && stage1_slot == 1'(s) ? upper_pick(stage1_upper) : '0;
+    assign low = stage1_data && stage1_slot == 1'(s) ? lower_pick(stage1_lower) : '0;
+
+    always_ff @(posedge core_clk) begin
+      upper_field[0] <= up[0] ? work[s].dest_mac[47:32] : '0;
+      upper_field[1] <= up[1] ? work[s].dest_mac[15:0] : '0;
+      upper_field[2] <= up[2] ? work[s].source_mac[31:16] : '0;
+      upper_field[3] <= up[3] ? work_checksum[s].ip_checksum : '0;
+      upper_field[4] <= up[4] ? work[s].new_addr[15:0] : '0;
+      upper_field[5] <= up[5] ? work_checksum[s].l4_value : '0;
+      upper_field[6] <= up[6] ? work[s].new_port : '0;
+      lower_field[0] <= low[0] ? work[s].dest_mac[31:16] : '0;
+      lower_field[1] <= low[1] ? work[s].source_mac[47:32] : '0;
+      lower_field[2] <= low[2] ? work[s].source_mac[15:0] : '0;
+      lower_field[3] <= low[3] ? work[s].new_addr[31:16] : '0;
+      lower_field[4] <= low[4] ? work[s].new_port : '0;
+    end
+
+    always_comb begin
+      slot_upper[s] = '0;
+      for (int k = 0; k < UPPER_FIELDS; k++)
+        slot_upper[s] = slot_upper[s] | upper_field[k];
+      slot_lower[s] = '0;
+      for (int k = 0; k < LOWER_FIELDS; k++)
+        slot_lower[s] = slot_lower[s] | lower_field[k];
+    end
   end
 
   // stage 3: rewrite and send
   // The TCP and UDP checksums are patched from the value streaming past, as the ones'
-  // complement of the old value plus the term; both carries are formed side by side.
+  // complement of the old value plus the term. Both carries are formed side by side.
   logic [15:0] patch_old, patched;
   logic [16:0] patch_sum, patch_sum_carry;
 
@@ -212,22 +253,13 @@ module word_path
       patched = 16'hFFFF;
   end
 
-  logic [31:0] rewritten;
+  // merge the halves
+  logic [15:0] upper, lower;
 
-  always_comb begin
-    case (stage2_upper)
-      2'd1:    rewritten[31:16] = stage2_upper_new;
-      2'd3:    rewritten[31:16] = patched;
-      default: rewritten[31:16] = stage2_read[31:16];
-    endcase
-    // The TTL byte shares the lower half of word 5 with the protocol.
-    case (stage2_lower)
-      2'd1:    rewritten[15:0] = stage2_lower_new;
-      2'd2:    rewritten[15:0] = {stage2_read[15:8] - 8'd1, stage2_read[7:0]};
-      2'd3:    rewritten[15:0] = patched;
-      default: rewritten[15:0] = stage2_read[15:0];
-    endcase
-  end
+  assign upper = stage2_built[31:16] | slot_upper[0] | slot_upper[1] | stage2_read_upper |
+                 ({16{stage2_patch_upper}} & patched);
+  assign lower = stage2_built[15:0] | slot_lower[0] | slot_lower[1] | stage2_read_lower |
+                 {stage2_ttl, 8'd0} | ({16{stage2_patch_lower}} & patched);
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -235,7 +267,7 @@ module word_path
     else
       source_valid <= stage2_valid;
     source_slot <= stage2_slot;
-    source_word <= stage2_data ? {FLAGS_DATA, rewritten} : stage2_word;
+    source_word <= {stage2_flags, upper, lower};
   end
 
 `ifndef SYNTHESIS
@@ -245,7 +277,7 @@ module word_path
   assign patch_full = ~(patch_sum[16] ? patch_sum_carry[15:0] : patch_sum[15:0]);
 
   always @(posedge core_clk)
-    if (stage2_valid && stage2_udp && (stage2_upper == 2'd3 || stage2_lower == 2'd3) &&
+    if (stage2_valid && stage2_udp && (stage2_patch_upper || stage2_patch_lower) &&
         !stage2_old_zero && stage2_old_is_term != (patch_full == '0))
       $error("lane %0d: UDP zero test disagrees with the adder for %h", LANE, patch_old);
 `endif

@@ -95,12 +95,20 @@ moving        granted and loaded into a transfer slot
 done          left or dropped, its outcome waiting to be written into the reclaim ring
 ============= =========================================================================
 
-A descriptor keeps in flip-flops only what the lane must see for all descriptors at once: the
-state, a status-known and a bad-status flag, the cut-through and host flags, the counted flag of
-the park limit, the flow tag, the predecessor mask and a 3-bit outcome code. Every other field is
-held in LUT RAM (``TRELLIS_DPR16X4``, 16 words with one synchronous write port and asynchronous
-read ports) and is written from exactly one place. Yosys gives each read address its own copy of
-the RAM.
+The states are held one-hot in flip-flops, and a free descriptor has none set. A sent neighbour
+read and an insert share one flip-flop, because only provider lanes read the neighbour table and
+only subscriber lanes insert, and a lookup again on release sets a second flip-flop beside lookup.
+Besides its state, a descriptor keeps in flip-flops only what the lane must see for all descriptors
+at once: a status-known and a bad-status flag, the cut-through and host flags, the flow tag, the
+predecessor mask and a 2-bit done kind. The done kind names the LUT RAM that holds the outcome of a
+done frame, written by the result port, by a head drop or by the slot, and a frame dropped for its
+bad status needs none. A lookup result or an answer is decided once, for the descriptor that it
+names, so each descriptor decodes only the decision. The predecessor masks are cleared through the
+flip-flop reset and loaded through the clock enable, and they take no LUTs.
+
+Every other field is held in LUT RAM (``TRELLIS_DPR16X4``, 16 words with one synchronous write
+port and asynchronous read ports) and is written from exactly one place. Yosys gives each read
+address its own copy of the RAM.
 
 ================== ===================================== ========================================
 Field              Written                               Read
@@ -109,14 +117,17 @@ start, egress      at the parse                          at the load into a slot
 length, rewrite
 terms, reason
 key                at the parse (subscriber lanes)       for an insert or a second lookup
-reclaim entry      at the parse                          at the status, to check the owner
+reclaim entry      at the parse                          at the status, to check the owner, and
+                                                         by the pressure scan
 binding, sink,     by the result port (lookup result,    at the append, the load and a late
 late reason        insert answer, neighbour answer)      neighbour read
 neighbour MAC      by the neighbour answer               at the load
-status length,     by the status port, for the frame     at the append (host frames), the load
-bad kind           that still owns the descriptor        and by the slot for its end word
-words, short flag  at the append                         for ``sink_words``, one copy per list
-next pointer       at the append                         at a pop, one copy per list
+status length,     by the status port, for the frame     at the load and by the slot for its end
+bad kind           that still owns the descriptor        word
+word count, short  at the parse, and by the status port  at the append, the second for host
+flag               for the received length               frames
+next pointer,      at the append, into the link of the   at a pop, one read for all lists
+words, short flag  frame ahead
 ================== ===================================== ========================================
 
 A descriptor is freed within two cycles after its frame has left or been dropped, whether or not
@@ -131,8 +142,10 @@ Reclaim ring
 Every parsed frame, dropped or not, takes the next of 64 entries of the reclaim ring in arrival
 order. An entry holds the frame's start address, its descriptor, its outcome code and its bad kind
 once the status is taken. Statuses are matched to frames through a 16-entry FIFO filled in parse
-order, which holds the descriptor and the length rule of each frame. A status whose descriptor has
-meanwhile been freed and reused is written only into the ring.
+order, which holds the descriptor and the length rule of each frame. A status is taken at most
+every second cycle, and not in the cycle after the parse that wrote the only FIFO entry, because
+the FIFO head is read a cycle ahead. A status whose descriptor has meanwhile been freed and reused
+is written only into the ring.
 
 An entry is done once its frame's outcome has been written. The ring head moves past an entry that
 is done and whose status has been taken, at most one per cycle, and the frame's outcome pulses of
@@ -174,7 +187,11 @@ Ready lists
 
 A lane has nine ready lists, one for each egress port and one for the host (list 8). They are
 singly linked through one 16-entry next-pointer RAM, with a head, a tail and a non-empty flag per
-list. One frame is appended per cycle, the lowest-numbered eligible descriptor first. A descriptor
+list. A link also holds the word count and short flag of the frame behind it. Each list keeps
+with its head the head's word count, its short flag and its status-known, bad-status and
+cut-through flags. They are loaded when the head changes and updated when a status names the head
+or ``rx_down`` clears the cut-through flag, so no list selects among the flags of all descriptors.
+One frame is appended per cycle, the lowest-numbered eligible descriptor first. A descriptor
 is eligible when it is waiting, its predecessor mask is empty, and either its status is known and
 good, or it is a cut-through hit whose status is not yet known and ``rx_down`` is low. A waiting
 frame whose status turns bad is dropped at once.
@@ -211,8 +228,10 @@ it. A short head goes to slot 1 when it is free and otherwise to slot 0. When se
 slot 0, the lane accepts one by its own rotating priority over the lists and declines the others.
 Both slots can be granted in one cycle. Of several drop offers in one cycle the lowest-numbered list
 is accepted. An accepted drop offer drops the head and counts it in ``drop_no_room``. A declined
-offer changes nothing in the lane. The list is advanced in the cycle after its head leaves, and in
-that cycle it neither requests nor accepts an offer.
+offer changes nothing in the lane. One list is advanced per cycle, the lowest-numbered first,
+because the next-pointer RAM has one read port. A list is advanced two cycles after its head
+leaves, or later when lower-numbered lists lost their heads at the same time, and until then it
+neither requests nor accepts an offer. Its next head can request in the cycle after that.
 
 The lane drops at most one head per cycle by itself, and not in a cycle with any drop offer or with
 a grant offer for the same list. In order of priority it drops:
@@ -220,20 +239,35 @@ a grant offer for the same list. In order of priority it drops:
 * a head whose status is known and bad, counted by its status,
 * a head whose status is still unknown after ``rx_down`` has been high for 16 cycles, which can
   only be the frame that the reset left open and which will close aborted,
-* under buffer pressure, the head of the list that holds the oldest frame in the buffer, once it has
-  been the head of that list for 64 cycles, counted in ``drop_no_room`` and ``drop_pressure``.
+* under pressure, the oldest head that has waited, as described below, counted in
+  ``drop_no_room`` and ``drop_pressure``.
 
-Dead heads are found by a scan that visits one list per cycle. A frame in the middle of a list
-whose status turns bad stays there until it reaches the head. Buffer pressure holds while the free
-ingress space, 1,024 words less the distance from ``release_count`` to ``write_count``, is below
-one full-size frame (382 words). The oldest frame is the frame at the ring head. If it waits in a
-ready list, the head of that list is dropped, which is the oldest frame itself when it is at the
-head. If the oldest frame is parked, moving or not yet in a list, nothing is dropped, so a parked
-frame whose insert is outstanding is never taken. The 64 cycles give the sink time to offer a head
-that has just reached its list, because a frame that waited for its insert is still the oldest
-frame when it is listed and would otherwise be dropped before an idle sink could take it. After
-such a drop the lane waits 8 cycles before the next, so that ``release_count`` can move. A frame for an oversubscribed sink therefore cannot hold the buffer through the in-order
-reclaim and starve frames for idle ports.
+Dead heads are found by a scan that visits one list per cycle, so a pass over the nine lists takes
+nine cycles. A frame in the middle of a list whose status turns bad stays there until it reaches
+the head.
+
+Pressure drop
+~~~~~~~~~~~~~
+
+Pressure holds while the free ingress space, 1,024 words less the distance from ``release_count``
+to ``write_count``, is below one full-size frame (382 words), or while fewer than two descriptors
+are free. Under pressure the lane drops the oldest frame that waits at a list head, which is the
+one that arrived first among the current heads of the nine lists.
+
+The scan reads the reclaim ring entry of each head that it visits and keeps the oldest, measured
+from the ring head at the start of the pass. When the pass ends, that frame is dropped if it is
+still the head of its list, so at most one frame is dropped per pass and the drop is decided
+within nine cycles. No frame is dropped in a cycle with an offer for its own list, so a head is
+never dropped in the cycle in which it accepts a grant. A head takes part only once it has waited
+at its list head for 32 to 64 cycles, counted by a tick every 32 cycles, so that a frame listed
+for an idle sink is offered before it can be taken. Parked frames, frames not yet listed and
+moving frames are never dropped, and a parked frame whose insert is outstanding is kept.
+
+Frames held by an oversubscribed sink therefore fill neither the ingress buffer, through the
+in-order reclaim, nor the descriptors, and they cannot starve frames for idle ports. Without the
+wait at the head, ``lane_tb`` ``meet_insert_answer_kept`` fails, because frames for an idle sink are
+dropped while a parked frame holds the buffer. ``oldest_head_drop`` covers the buffer case, and the
+top-level test ``test_idle_egress_behind_busy`` covers the descriptor case.
 
 Transfer slots
 --------------
@@ -419,7 +453,7 @@ count a word written in cycle t in its ``free_words`` by cycle t + 2. The egress
 exception queue count it in cycle t + 1.
 
 The top level counts an accepted drop offer in ``DROP_EGRESS`` of the lane's port, or in
-``DROP_HOST_QUEUE`` when the sink is the exception queue. A head that the lane dropped under buffer
+``DROP_HOST_QUEUE`` when the sink is the exception queue. A head that the lane dropped under
 pressure is counted in ``DROP_EGRESS`` of the lane's port when its ``drop_pressure`` pulse fires.
 When several egress ports refuse one lane in the same cycle, the extra refusals are counted in the
 following cycles.
@@ -460,9 +494,8 @@ drop_malformed        IPv4 header checksum, total length, short layer 4 header, 
 drop_policy           source address outside the port's prefix
 drop_inbound_miss     inbound lookup miss or uncorrectable record
 drop_park_full        a miss or an exception found the park and host limits reached
-drop_no_room          the sink refused the head, or the head was dropped under buffer
-                      pressure
-drop_pressure         the head was dropped under buffer pressure
+drop_no_room          the sink refused the head, or the head was dropped under pressure
+drop_pressure         the head was dropped under buffer or descriptor pressure
 cut_through_bad       a transfer was ended with a bad end word (bad status or isolation)
 lookup_hit            a lookup result was a hit
 lookup_miss           a lookup result was not a hit
@@ -508,29 +541,38 @@ clock of each grade, because the full device takes that margin back. ``make lane
 (``TRELLIS_COMB``), 3,000 a lane, and :doc:`budgets` derives it.
 
 The figures below are from ``make lane-timing-0`` and ``lane-timing-4`` with
-``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 14:37, seed 1. Neither lane
+``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 19:23, seed 1. Neither lane
 kind meets its clock or its share of the bar yet.
 
 ================ ======== ============ ============= ======= ========== ===================
 Lane             Speed    Fmax (MHz)   TRELLIS_COMB  LUT4    DPR16X4    FF
 ================ ======== ============ ============= ======= ========== ===================
-``LANE=0``       8        104.17       7,260         5,342   139        2,243
-``LANE=4``       8        102.38       6,831         4,923   138        2,293
-``LANE=0``       7        89.53        7,260         5,342   139        2,243
-``LANE=4``       7        91.10        6,831         4,923   138        2,293
+``LANE=0``       8        107.61       6,309         4,577   99         2,479
+``LANE=4``       8        116.32       5,902         4,178   98         2,530
+``LANE=0``       7        94.38        6,309         4,577   99         2,479
+``LANE=4``       7        98.16        5,902         4,178   98         2,530
 ================ ======== ============ ============= ======= ========== ===================
 
-Eight lanes would take about 56,000 cells against 24,000. Synthesized with the hierarchy kept,
-the descriptor queue takes 3,346 LUT4, 160 carry cells and 98 ``TRELLIS_DPR16X4``, the ready lists
-1,148 LUT4 and 45 ``TRELLIS_DPR16X4``, the parser 566 LUT4, the word path 567 LUT4 and each
-transfer slot 96 LUT4. A descriptor costs about 150 LUT4 of
-next-state, decode and selection logic, so the 16 descriptors take about 2,400 LUT4, against the
-few state bits, flow tag and predecessor mask that the budget allows for them. Every LUT RAM
-(``TRELLIS_DPR16X4``) places as about eight cells, so the 139 of a subscriber lane take about
-1,100 cells, of which 45 are the per-list copies of the next-pointer and word-count RAMs.
+Synthesized with the hierarchy kept, the descriptor queue of a subscriber lane takes 2,633 LUT4,
+160 carry cells and 95 ``TRELLIS_DPR16X4``, and its ready lists take 1,072 LUT4, 51 carry cells
+and 4 ``TRELLIS_DPR16X4``. A carry cell places as two logic cells and a LUT RAM as three, so the two
+modules take about 4,400 cells, against about 1,300 that the bar leaves them beside the parser,
+the word path and the transfer slots. Their cells lie mainly in four places:
 
-On speed 8 the slowest path runs from a descriptor's host flag through the length selection and
-the word count adder into the word-count RAM of the lists (9.6 ns, 2.4 ns of it logic). On speed 7
-it runs from the park count into the descriptor states (subscriber lane) and from the status flags
-through the append pick into the descriptor states (provider lane). Hold was not analysed, and
-only seed 1 was run.
+* the 16 descriptors, at about 70 LUT4 each, for the next state of their state flip-flops and
+  flags, the predecessor tests, the flow tag compare and seven event decodes,
+* the load of a transfer slot, chiefly the selection of the two MAC addresses of the egress port
+  (96 bits from four ports, about 290 LUT4), the external address of a binding (32 bits from four)
+  and the shared checksum adder,
+* 95 LUT RAMs (about 285 cells), of which the reclaim ring takes 24,
+* the ready lists, whose nine sets of head registers, offer matching and acceptance picks take
+  about 1,100 LUT4 between them.
+
+On speed 8 the slowest path of a subscriber lane runs from the head registers of the lists through
+the acceptance picks into the leaving flags (9.3 ns). On speed 8 a provider lane is limited by the
+reclaim ring, where the ring head reads the descriptor of its entry, the reclaim entry of that
+descriptor and then the ring again. On speed 7 both kinds are limited by the count of parked and
+host frames, from the descriptor states into its registered comparisons with the limits. Two
+placements of nearly the same tree earlier that day gave 100.2 and 109.8 MHz on speed 8 for a
+subscriber lane, so one seed shows these figures only to within about 10 %. Hold was not analysed,
+and only seed 1 was run.

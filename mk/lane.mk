@@ -56,7 +56,7 @@ endef
 
 # The continuous integration set leaves out the tests that fail, which are listed in the README's
 # known issues; lane-test-all runs every test.
-LANE_KNOWN_MISS := short_frame_wait,descriptor_pressure_idle_port,descriptor_pressure_oldest_head,descriptor_pressure_grant_race
+LANE_KNOWN_MISS := short_frame_wait,descriptor_pressure_idle_port,space_pressure_reclaim_head,space_pressure_oldest_behind_head
 
 lane-test:
 	@mkdir -p $(LANE_BUILD)

@@ -66,12 +66,20 @@ module descriptor_queue
   output logic [3:0]            append_sink,
   output logic [8:0]            append_words,
   output logic                  append_short,
-  output logic [DESCRIPTORS-1:0] request_ok,
-  output logic [DESCRIPTORS-1:0] complete_ok,
-  output logic [DESCRIPTORS-1:0] dead,
-  output logic                  pressure,
+  output logic [DESCRIPTORS-1:0] known,
+  output logic [DESCRIPTORS-1:0] bad,
+  output logic [DESCRIPTORS-1:0] cut,
+  output logic                  status_event,
+  output logic [3:0]            status_desc,
+  output logic                  status_bad,
+  output logic                  down_settled,
+  output logic                  space_pressure,
+  output logic                  descriptor_pressure,
   output logic                  oldest_listed,
   output logic [3:0]            oldest_sink,
+  input  logic [3:0]            scan_desc,
+  output logic [RECLAIM_W:0]    scan_entry,
+  output logic [RECLAIM_W:0]    ring_front,
   input  logic [1:0]            grant_valid,
   input  logic [1:0][3:0]       grant_desc,
   input  logic [1:0]            grant_complete,
@@ -98,16 +106,20 @@ module descriptor_queue
   localparam bit SUBSCRIBER = (LANE < NUM_SUB_PORTS);
   localparam int N          = DESCRIPTORS;
   localparam int R          = RECLAIM_SLOTS;
-  localparam int RW         = $clog2(R);
+  localparam int RW         = RECLAIM_W;
 
-  typedef enum logic [3:0] {
-    D_FREE, D_LOOKUP, D_RELOOK, D_NB_PENDING, D_NB_WAIT, D_PARKED, D_INSERT, D_FOLLOWER,
-    D_WAITING, D_LISTED, D_MOVING, D_DROPPED, D_RESULT_DONE, D_HEAD_DONE, D_SLOT_DONE
-  } desc_state_t;
+  // descriptor states, one flip-flop each, all clear when free
+  logic [N-1:0] live, looking, relook, nb_pending, answer_wait, parked, follower, waiting;
+  logic [N-1:0] listed, moving, done;
+  logic [N-1:0][1:0] done_kind;
+
+  localparam logic [1:0] DONE_STATUS = 2'd0;
+  localparam logic [1:0] DONE_RESULT = 2'd1;
+  localparam logic [1:0] DONE_HEAD   = 2'd2;
+  localparam logic [1:0] DONE_SLOT   = 2'd3;
 
   // descriptor flags, seen for all descriptors at once
-  desc_state_t [N-1:0]           state;
-  logic [N-1:0]                  known, bad, cut, long_frame, looked_up, host_dest;
+  logic [N-1:0]                  long_frame, looked_up, host_dest;
   logic [N-1:0][FLOW_HASH_W-1:0] tag;
   logic [N-1:0][N-1:0]           pred;
 
@@ -123,6 +135,8 @@ module descriptor_queue
   exception_t    late_mem       [N];
   logic [47:0]   mac_mem        [N];
   logic [11:0]   status_len_mem [N];
+  logic [9:0]    words_mem      [N];   // {short, egress words} from the parse
+  logic [9:0]    status_words_mem [N];   // {short, words} of the received length, for the host
   bad_kind_t     bad_kind_mem   [N];
   outcome_t      result_outcome_mem [N];
   outcome_t      head_outcome_mem   [N];
@@ -145,37 +159,30 @@ module descriptor_queue
       count = count + 5'(mask[i]);
   endfunction
 
-  function automatic logic [N-1:0] in_state(input desc_state_t [N-1:0] all, input desc_state_t wanted);
-    for (int i = 0; i < N; i++)
-      in_state[i] = all[i] == wanted;
+  // start, data and end words of a frame
+  function automatic logic [8:0] frame_words(input logic [11:0] length);
+    return 9'((length + 12'd3) >> 2) + 9'd2;
   endfunction
 
-  logic [N-1:0] live, waiting, parked, follower, listed, done, nb_pending, no_pred;
-  logic [N-1:0] relook, counted, host, late, held;
+  function automatic logic [N-1:0] decode(input logic valid, input logic [3:0] index);
+    for (int i = 0; i < N; i++)
+      decode[i] = valid && index == 4'(i);
+  endfunction
+
+  logic [N-1:0] no_pred, counted, host, late, held;
 
   always_comb begin
-    live       = ~in_state(state, D_FREE);
-    waiting    = in_state(state, D_WAITING);
-    parked     = in_state(state, D_PARKED);
-    follower   = in_state(state, D_FOLLOWER);
-    listed     = in_state(state, D_LISTED);
-    done       = in_state(state, D_DROPPED) | in_state(state, D_RESULT_DONE) |
-                 in_state(state, D_HEAD_DONE) | in_state(state, D_SLOT_DONE);
-    nb_pending = in_state(state, D_NB_PENDING);
-    relook     = in_state(state, D_RELOOK);
-
     // Parked frames hold a place in the park limit from the miss to the end of their insert,
-    // host frames until they leave the host list, and both can be derived from the state.
-    counted = parked | in_state(state, D_INSERT) | follower | relook;
+    // host frames until they leave the host list.
+    counted = parked | (SUBSCRIBER ? answer_wait : '0) | follower | relook;
     host    = host_dest & (waiting | listed);
     late    = host_dest & looked_up;
-    held    = looked_up & ~host_dest & ~(listed | in_state(state, D_MOVING) | done | ~live);
+    held    = looked_up & ~host_dest & live & ~(listed | moving | done);
   end
 
   // count how long the receive domain has been down
   logic       receive_down;
   logic [3:0] down_cycles;
-  logic       down_settled;
 
   assign receive_down = rx_down;
 
@@ -188,26 +195,22 @@ module descriptor_queue
 
   assign down_settled = down_cycles == 4'd15;
 
-  // heads that may request, and heads to drop
-  assign request_ok  = (known & ~bad) | (cut & ~known & {N{!receive_down}});
-  assign complete_ok = known & ~bad;
-  assign dead       = (known & bad) | (~known & {N{down_settled}});
-
   // park and host limits
   // The counts are taken from the states of the previous cycle, with that cycle's admissions
   // added, so they never run low. A frame that left in the previous cycle is still counted.
-  logic [4:0] limit_count, host_count, limit_seen, host_seen;
+  // Each count is compared with its limit less 0 to 3 when it is registered, and the
+  // admissions then pick the comparison, which keeps the adders off the result path.
+  logic [3:0] limit_room, host_space;
   logic [1:0] limit_added, host_added;
   logic       parse_host_ok, parse_host_in;
 
-  always_ff @(posedge core_clk) begin
-    limit_seen <= count(counted | host);
-    host_seen  <= count(host);
-  end
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < 4; k++) begin
+      limit_room[k] <= count(counted | host) < 5'(MAX_PARKED - k);
+      host_space[k] <= count(host) < 5'(MAX_HOST - k);
+    end
 
-  assign limit_count   = limit_seen + 5'(limit_added);
-  assign host_count    = host_seen + 5'(host_added);
-  assign parse_host_ok = host_count < 5'(MAX_HOST) && limit_count < 5'(MAX_PARKED);
+  assign parse_host_ok = host_space[host_added] && limit_room[limit_added];
 
   // accept a parse
   logic [N-1:0] alloc_hot;
@@ -228,7 +231,7 @@ module descriptor_queue
     if (core_rst)
       accept <= 1'b0;
     else
-      accept <= enable && !parse_fire && lowest(~live & ~(parse_fire ? alloc_hot : '0)) != '0 &&
+      accept <= enable && !parse_fire && (~live & ~(parse_fire ? alloc_hot : '0)) != '0 &&
                 (ring_tail - ring_head) < (RW + 1)'(R - 1) && fifo_used < 5'(N - 1) &&
                 !(lookup_valid && !lookup_ready) && !relook_fire && !(key_valid && !key_insert);
   end
@@ -238,7 +241,7 @@ module descriptor_queue
 
   always_comb
     for (int i = 0; i < N; i++)
-      same_flow[i] = held[i] && tag[i] == parse.flow_hash;
+      same_flow[i] = parse.lookup && held[i] && tag[i] == parse.flow_hash;
 
   // decide cut-through a cycle after the parse, well before any lookup result
   logic        long_pending;
@@ -257,12 +260,12 @@ module descriptor_queue
   // take statuses in frame order
   logic [3:0]  fifo_desc [N];
   logic [11:0] fifo_rule [N];
-  logic        status_gap;
+  logic        status_gap, status_fresh;
+  logic [3:0]  status_head_desc;
   logic [11:0] status_rule;
   bad_kind_t   status_kind;
 
-  assign status_rule = fifo_rule[fifo_head];
-  assign status_take = enable && status_valid && fifo_used != '0 && !status_gap;
+  assign status_take = enable && status_valid && fifo_used != '0 && !status_gap && !status_fresh;
 
   always_comb begin
     if (!status.good && status.fcs_error)
@@ -286,18 +289,21 @@ module descriptor_queue
   logic [N-1:0] applied_hot;
 
   assign applied_valid = status_take;
-  assign applied_desc  = fifo_desc[fifo_head];
+  assign applied_desc  = status_head_desc;
   assign applied_kind  = status_kind;
   assign applied_owned = applied_valid && live[applied_desc] &&
                          entry_mem[applied_desc] == status_entry;
 
-  always_comb
-    for (int i = 0; i < N; i++)
-      applied_hot[i] = applied_owned && applied_desc == 4'(i);
+  assign applied_hot = decode(applied_owned, applied_desc);
+
+  assign status_event = applied_owned;
+  assign status_desc  = applied_desc;
+  assign status_bad   = applied_kind != BAD_NONE;
 
   always_ff @(posedge core_clk) begin
     if (applied_owned) begin
-      status_len_mem[applied_desc] <= status.length;
+      status_len_mem[applied_desc]   <= status.length;
+      status_words_mem[applied_desc] <= {status.length <= 12'(SHORT_BYTES), frame_words(status.length)};
       bad_kind_mem[applied_desc]   <= applied_kind;
     end
   end
@@ -315,7 +321,7 @@ module descriptor_queue
   record_t        answer_record;
   logic [47:0]    answer_mac;
   logic           answer_apply;
-  logic [N-1:0]   lookup_hot, answer_hot;
+  logic [N-1:0]   result_hot;
   logic           lookup_hit;
   logic           neighbour_busy, neighbour_direct, neighbour_load, neighbour_fire;
   logic [3:0]     neighbour_desc, neighbour_pick_desc;
@@ -343,11 +349,8 @@ module descriptor_queue
   assign answer_apply = answer_valid && !lookup_resp_valid;
   assign lookup_hit   = lookup_resp_valid && lookup_resp_result == RESULT_HIT;
 
-  always_comb
-    for (int i = 0; i < N; i++) begin
-      lookup_hot[i] = lookup_resp_valid && lookup_resp_desc == 4'(i);
-      answer_hot[i] = answer_apply && answer_desc == 4'(i);
-    end
+  assign result_hot = decode(lookup_resp_valid || answer_apply,
+                             lookup_resp_valid ? lookup_resp_desc : answer_desc);
 
   assign neighbour_direct = !SUBSCRIBER && lookup_hit && !neighbour_busy && !neighbour_load;
 
@@ -388,15 +391,16 @@ module descriptor_queue
 
   // admit a frame to the park or the host list
   logic [3:0]  result_desc;
-  logic        result_binding, result_late, late_host_ok, park_ok, result_bad;
+  logic        result_binding, result_late, late_host_ok, park_ok, host_room, result_bad;
   exception_t  result_reason;
   record_t     result_record;
 
   assign result_desc   = lookup_resp_valid ? lookup_resp_desc : answer_desc;
   assign result_record = lookup_resp_valid ? lookup_resp_record : answer_record;
   assign result_bad    = known[result_desc] && bad[result_desc];
-  assign park_ok       = limit_count + 5'(parse_host_in) < 5'(MAX_PARKED);
-  assign late_host_ok  = host_count + 5'(parse_host_in) < 5'(MAX_HOST) &&
+  assign host_room     = host_space[host_added + 2'(parse_host_in)];
+  assign park_ok       = limit_room[limit_added + 2'(parse_host_in)];
+  assign late_host_ok  = host_room &&
                          (counted[result_desc] || park_ok);
 
   // count this cycle's admissions for the next
@@ -457,12 +461,12 @@ module descriptor_queue
   logic [3:0]   key_desc;
 
   assign insert_ready_set = SUBSCRIBER ? parked & known & ~bad : '0;
-  assign relook_ready_set = SUBSCRIBER ? follower & no_pred & ~bad : '0;
+  assign relook_ready_set = SUBSCRIBER ? follower & no_pred & ~(known & bad) : '0;
   assign insert_fire      = insert_ready_set != '0 && !key_valid && !insert_valid;
   assign relook_fire      = !insert_fire && relook_ready_set != '0 && !key_valid &&
                             !lookup_valid && !parse_fire;
-  assign key_pick         = insert_fire ? lowest(insert_ready_set)
-                          : relook_fire ? lowest(relook_ready_set) : '0;
+  assign key_pick         = insert_fire || relook_fire ?
+                            lowest(insert_fire ? insert_ready_set : relook_ready_set) : '0;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -544,7 +548,7 @@ module descriptor_queue
 
   // append one frame per cycle to its ready list
   logic [N-1:0] append_ready_set, append_pick;
-  logic [11:0]  append_length;
+  logic [9:0]   append_fields;
 
   assign append_ready_set = waiting & no_pred &
                             ((known & ~bad) | (cut & ~known & {N{!receive_down}}));
@@ -559,10 +563,9 @@ module descriptor_queue
   end
 
   always_comb begin
-    append_length = host_dest[append_desc] ? status_len_mem[append_desc]
-                                      : {1'b0, length_mem[append_desc][10:0]};
-    append_words  = 9'((append_length + 12'd3) >> 2) + 9'd2;
-    append_short  = append_length <= 12'(SHORT_BYTES);
+    append_fields = host_dest[append_desc] ? status_words_mem[append_desc] : words_mem[append_desc];
+    append_words  = append_fields[8:0];
+    append_short  = append_fields[9];
     if (host_dest[append_desc])
       append_sink = 4'(HOST_SINK);
     else
@@ -617,30 +620,22 @@ module descriptor_queue
     end
   end
 
-  always_comb
-    for (int i = 0; i < N; i++) begin
-      grant_hot[i]  = (grant_valid[0] && grant_desc[0] == 4'(i)) ||
-                      (grant_valid[1] && grant_desc[1] == 4'(i));
-      drop_hot[i]   = drop_valid && drop_desc == 4'(i);
-      finish_hot[i] = (slot_finished[0] && slot_desc[0] == 4'(i)) ||
-                      (slot_finished[1] && slot_desc[1] == 4'(i));
-    end
+  assign grant_hot  = decode(grant_valid[0], grant_desc[0]) | decode(grant_valid[1], grant_desc[1]);
+  assign drop_hot   = decode(drop_valid, drop_desc);
+  assign finish_hot = decode(slot_finished[0], slot_desc[0]) | decode(slot_finished[1], slot_desc[1]);
 
   // free one finished descriptor per cycle
   logic [N-1:0] retire_hot;
   logic [3:0]   retire_desc;
   outcome_t     retire_outcome;
 
-  always_comb begin
-    if ((retire_hot & in_state(state, D_RESULT_DONE)) != '0)
-      retire_outcome = result_outcome_mem[retire_desc];
-    else if ((retire_hot & in_state(state, D_HEAD_DONE)) != '0)
-      retire_outcome = head_outcome_mem[retire_desc];
-    else if ((retire_hot & in_state(state, D_SLOT_DONE)) != '0)
-      retire_outcome = slot_outcome_mem[retire_desc];
-    else
-      retire_outcome = OUT_STATUS;
-  end
+  always_comb
+    case (done_kind[retire_desc])
+      DONE_RESULT: retire_outcome = result_outcome_mem[retire_desc];
+      DONE_HEAD:   retire_outcome = head_outcome_mem[retire_desc];
+      DONE_SLOT:   retire_outcome = slot_outcome_mem[retire_desc];
+      default:     retire_outcome = OUT_STATUS;
+    endcase
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -651,9 +646,8 @@ module descriptor_queue
   end
 
   // Each way to drop or finish a frame keeps its outcome in its own LUT RAM, and the done
-  // state names the RAM, so the outcome needs no flip-flops per descriptor.
+  // kind names the RAM.
   outcome_t   result_outcome;
-
 
   always_comb begin
     result_outcome = OUT_PARK_FULL;
@@ -674,117 +668,127 @@ module descriptor_queue
       slot_outcome_mem[slot_desc[1]] <= outcome_t'(slot_outcome[1]);
   end
 
+  // Forget predecessors that have entered their list or left. The clear maps onto the
+  // flip-flop reset and the load onto its enable, so the masks take no LUTs.
+  logic [N-1:0] alloc_fire;
+
+  assign alloc_fire = alloc_hot & ~live & {N{parse_fire && parse_desc}};
+
+  // Register the empty mask with it, because the appends and second lookups are picked from it.
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < N; i++)
+      no_pred[i] <= alloc_fire[i] ? same_flow == '0 : (pred[i] & held) == '0;
+
+  for (genvar i = 0; i < N; i++) begin : masks
+    for (genvar j = 0; j < N; j++) begin : bits
+      always_ff @(posedge core_clk)
+        if (!held[j])
+          pred[i][j] <= 1'b0;
+        else if (alloc_fire[i])
+          pred[i][j] <= same_flow[j];
+    end
+  end
+
+  // Decide the next state of the descriptor named by a lookup result or an answer. The kind of
+  // result is decoded once, and each descriptor adds only its own flags, which keeps the
+  // selection of the named descriptor's flags off this path.
+  logic         result_hit, result_unreadable, result_missed, result_answered;
+  logic [N-1:0] bad_known, late_ok, miss_ok;
+  logic [N-1:0] result_done, result_waiting, result_parked, result_follower, result_host_dest;
+  logic [N-1:0] result_cut_long, result_cut_clear;
+
+  assign result_hit        = lookup_resp_valid && lookup_resp_result == RESULT_HIT;
+  assign result_unreadable = SUBSCRIBER && lookup_resp_valid && lookup_resp_result == RESULT_UNCORRECTABLE;
+  assign result_missed     = lookup_resp_valid && !result_hit && !result_unreadable;
+  assign result_answered   = !lookup_resp_valid;
+  assign bad_known         = known & bad;
+  assign late_ok           = {N{host_room}} & (counted | {N{park_ok}});
+  assign miss_ok           = SUBSCRIBER ? relook | {N{park_ok}} : '0;
+
+  always_comb begin
+    result_done      = bad_known |
+                       ({N{result_unreadable}} & ~late_ok) |
+                       ({N{result_missed}} & ~miss_ok) |
+                       ({N{result_answered && result_late}} & ~late_ok);
+    result_waiting   = ~bad_known & (({N{result_hit && SUBSCRIBER}}) |
+                                     ({N{result_unreadable}} & late_ok) |
+                                     ({N{result_answered && !result_late}}) |
+                                     ({N{result_answered && result_late}} & late_ok));
+    result_parked    = ~bad_known & {N{result_missed}} & miss_ok & no_pred;
+    result_follower  = ~bad_known & {N{result_missed}} & miss_ok & ~no_pred;
+    result_host_dest = ~bad_known & ({N{result_unreadable}} | {N{result_answered && result_late}}) & late_ok;
+    result_cut_long  = ~bad_known & {N{result_hit}};
+    result_cut_clear = ~bad_known & {N{result_answered && result_late}} & late_ok;
+  end
+
+  // drop a parked or waiting frame once its status is bad
+  logic [N-1:0] status_drop, enter_done;
+
+  assign status_drop = (parked | follower | waiting) & known & bad;
+  assign enter_done  = (result_hot & result_done) | status_drop | drop_hot | finish_hot;
+
   // advance descriptor states
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      for (int i = 0; i < N; i++)
-        state[i] <= D_FREE;
-      known <= '0;
-      bad   <= '0;
+      live        <= '0;
+      looking     <= '0;
+      relook      <= '0;
+      nb_pending  <= '0;
+      answer_wait <= '0;
+      parked      <= '0;
+      follower    <= '0;
+      waiting     <= '0;
+      listed      <= '0;
+      moving      <= '0;
+      done        <= '0;
+      known       <= '0;
     end else begin
-      for (int i = 0; i < N; i++) begin
-        // Forget predecessors that have entered their list or left, and register the empty
-        // mask with it, because the appends and second lookups are picked from it.
-        pred[i]    <= pred[i] & held;
-        no_pred[i] <= (pred[i] & held) == '0;
-
-        if (applied_hot[i]) begin
-          known[i] <= 1'b1;
-          bad[i]   <= applied_kind != BAD_NONE;
-        end
-
-        // keep a frame of a port that went down out of cut-through
-        if (receive_down && !known[i])
-          cut[i] <= 1'b0;
-
-        case (state[i])
-          D_FREE: begin
-            if (parse_fire && parse_desc && alloc_hot[i]) begin
-              state[i]     <= parse.lookup ? D_LOOKUP : D_WAITING;
-              known[i]     <= 1'b0;
-              bad[i]       <= 1'b0;
-              cut[i]       <= 1'b0;
-              looked_up[i] <= parse.lookup;
-              host_dest[i] <= !parse.lookup;
-              tag[i]       <= parse.flow_hash;
-              pred[i]      <= parse.lookup ? same_flow : '0;
-              no_pred[i]   <= !parse.lookup || same_flow == '0;
-            end
-          end
-
-          D_LOOKUP, D_RELOOK: begin
-            if (lookup_hot[i]) begin
-              if (known[i] && bad[i]) begin
-                state[i] <= D_RESULT_DONE;
-              end else if (lookup_resp_result == RESULT_HIT) begin
-                cut[i] <= long_frame[i] && !receive_down;
-                if (SUBSCRIBER)
-                  state[i] <= D_WAITING;
-                else
-                  state[i] <= neighbour_direct ? D_NB_WAIT : D_NB_PENDING;
-              end else if (SUBSCRIBER && lookup_resp_result == RESULT_UNCORRECTABLE && late_host_ok) begin
-                state[i]     <= D_WAITING;
-                host_dest[i] <= 1'b1;
-              end else if (SUBSCRIBER && lookup_resp_result != RESULT_UNCORRECTABLE &&
-                           (relook[i] || park_ok)) begin
-                state[i] <= no_pred[i] ? D_PARKED : D_FOLLOWER;
-              end else begin
-                state[i] <= D_RESULT_DONE;
-              end
-            end
-          end
-
-          D_NB_PENDING: begin
-            if (neighbour_pick[i])
-              state[i] <= D_NB_WAIT;
-          end
-
-          D_NB_WAIT, D_INSERT: begin
-            if (answer_hot[i]) begin
-              if (known[i] && bad[i]) begin
-                state[i] <= D_RESULT_DONE;
-              end else if (!result_late) begin
-                state[i] <= D_WAITING;
-              end else if (late_host_ok) begin
-                state[i]     <= D_WAITING;
-                cut[i]       <= 1'b0;
-                host_dest[i] <= 1'b1;
-              end else begin
-                state[i] <= D_RESULT_DONE;
-              end
-            end
-          end
-
-          // drop a parked or waiting frame once its status is bad
-          D_PARKED, D_FOLLOWER, D_WAITING: begin
-            if (known[i] && bad[i])
-              state[i] <= D_DROPPED;
-            else if (key_pick[i])
-              state[i] <= state[i] == D_PARKED ? D_INSERT : D_RELOOK;
-            else if (append_pick[i])
-              state[i] <= D_LISTED;
-          end
-
-          D_LISTED: begin
-            if (grant_hot[i])
-              state[i] <= D_MOVING;
-            else if (drop_hot[i])
-              state[i] <= D_HEAD_DONE;
-          end
-
-          D_MOVING: begin
-            if (finish_hot[i])
-              state[i] <= D_SLOT_DONE;
-          end
-
-          default: begin
-            if (retire_hot[i])
-              state[i] <= D_FREE;
-          end
-        endcase
-      end
+      live        <= (live & ~retire_hot) | alloc_fire;
+      looking     <= (looking & ~result_hot) | (alloc_fire & {N{parse.lookup}}) | (key_pick & follower);
+      relook      <= (relook & ~result_hot) | (key_pick & follower);
+      nb_pending  <= (nb_pending & ~neighbour_pick) |
+                     (result_hot & ~bad_known & {N{!SUBSCRIBER && result_hit && !neighbour_direct}});
+      answer_wait <= (answer_wait & ~result_hot) | neighbour_pick |
+                     (result_hot & ~bad_known & {N{!SUBSCRIBER && result_hit && neighbour_direct}}) |
+                     (key_pick & parked);
+      parked      <= (parked & ~status_drop & ~key_pick) | (result_hot & result_parked);
+      follower    <= (follower & ~status_drop & ~key_pick) | (result_hot & result_follower);
+      waiting     <= (waiting & ~status_drop & ~append_pick) | (alloc_fire & {N{!parse.lookup}}) |
+                     (result_hot & result_waiting);
+      listed      <= (listed & ~grant_hot & ~drop_hot) | append_pick;
+      moving      <= (moving & ~finish_hot) | grant_hot;
+      done        <= (done & ~retire_hot) | enter_done;
+      known       <= (known | applied_hot) & ~alloc_fire;
     end
   end
+
+  // flags and the kind of a finished frame
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < N; i++) begin
+      // A stale bad flag of a free descriptor is harmless, because every reader also asks
+      // for its status to be known.
+      if (applied_hot[i])
+        bad[i] <= applied_kind != BAD_NONE;
+
+      if (alloc_fire[i]) begin
+        looked_up[i] <= parse.lookup;
+        host_dest[i] <= !parse.lookup;
+        tag[i]       <= parse.flow_hash;
+      end else if (result_hot[i] && result_host_dest[i]) begin
+        host_dest[i] <= 1'b1;
+      end
+
+      // keep a frame of a port that went down out of cut-through
+      if (alloc_fire[i] || (result_hot[i] && result_cut_clear[i]))
+        cut[i] <= 1'b0;
+      else if (result_hot[i] && result_cut_long[i])
+        cut[i] <= long_frame[i] && !receive_down;
+      else if (receive_down && !known[i])
+        cut[i] <= 1'b0;
+
+      if (enter_done[i])
+        done_kind[i] <= {drop_hot[i] || finish_hot[i], (result_hot[i] && result_done[i]) || finish_hot[i]};
+    end
 
   // write descriptor fields at the parse
   logic [10:0] parse_start;
@@ -795,6 +799,7 @@ module descriptor_queue
     if (parse_fire && parse_desc) begin
       start_mem[alloc_index]   <= parse_start;
       length_mem[alloc_index]  <= {parse.length_rule, parse.length};
+      words_mem[alloc_index]   <= {parse.length <= 11'(SHORT_BYTES), frame_words({1'b0, parse.length})};
       rewrite_mem[alloc_index] <= {parse.ip_partial, parse.l4_partial, parse.l4_kind};
       reason_mem[alloc_index]  <= parse.reason;
       entry_mem[alloc_index]   <= ring_tail;
@@ -808,9 +813,8 @@ module descriptor_queue
   end
 
   // reclaim ring
-  logic [10:0]   ring_start   [R];
+  logic [11:0]   ring_start   [R];   // {dropped at the parse, start}
   logic [3:0]    ring_desc    [R];   // descriptor, or the outcome of a frame dropped at the parse
-  logic          ring_direct  [R];
   outcome_t      ring_retired [R];
   bad_kind_t     ring_bad     [R];
   logic [RW-1:0] head_index;
@@ -823,7 +827,7 @@ module descriptor_queue
 
   assign head_index   = ring_head[RW-1:0];
   assign head_desc    = ring_desc[head_index];
-  assign head_direct  = ring_direct[head_index];
+  assign head_direct  = ring_start[head_index][11];
   assign head_retired = ring_retired[head_index];
   assign head_bad     = ring_bad[head_index];
   assign ring_empty   = ring_head == ring_tail;
@@ -838,10 +842,9 @@ module descriptor_queue
 
   always_ff @(posedge core_clk) begin
     if (parse_fire) begin
-      ring_start[ring_tail[RW-1:0]]  <= parse_start;
+      ring_start[ring_tail[RW-1:0]]  <= {!parse_desc, parse_start};
       ring_desc[ring_tail[RW-1:0]]   <= parse_desc ? alloc_index
                                                    : (parse.host ? 4'(OUT_PARK_FULL) : 4'(parse.drop));
-      ring_direct[ring_tail[RW-1:0]] <= !parse_desc;
     end
     if (retire_hot != '0)
       ring_retired[entry_mem[retire_desc][RW-1:0]] <= retire_outcome;
@@ -857,7 +860,7 @@ module descriptor_queue
     if (!enable)
       release_point <= read_count;
     else if (!ring_empty)
-      release_point <= ring_start[head_index];
+      release_point <= ring_start[head_index][10:0];
   end
 
   assign release_count = release_point;
@@ -873,6 +876,7 @@ module descriptor_queue
       fifo_tail    <= '0;
       fifo_used    <= '0;
       status_gap   <= 1'b0;
+      status_fresh <= 1'b0;
     end else begin
       // keep the lowest free descriptor ready for the next parse
       alloc_hot <= lowest(~live & ~(parse_fire && parse_desc ? alloc_hot : '0));
@@ -886,6 +890,13 @@ module descriptor_queue
 
       // Leave a cycle after each take so that status_valid reflects it.
       status_gap <= status_take;
+
+      // Read the FIFO head a cycle ahead, so that the owner check reads only one LUT RAM and the
+      // length rule none. A status is not taken in the cycle after its entry was written into an
+      // empty FIFO, nor in the cycle after a take, because the registers hold the old head then.
+      status_fresh     <= parse_fire && fifo_used == '0;
+      status_head_desc <= fifo_desc[fifo_head];
+      status_rule      <= fifo_rule[fifo_head];
       fifo_used  <= fifo_used + 5'(parse_fire) - 5'(status_take);
       if (status_take)
         fifo_head <= fifo_head + 4'd1;
@@ -894,14 +905,18 @@ module descriptor_queue
     end
   end
 
-  // buffer pressure and the list of the oldest frame
-  logic [10:0] used_words;
+  // Flag space pressure while the free ingress space is below one full-size frame, with the
+  // list of the reclaim-head frame, and descriptor pressure while a parse waits for a descriptor
+  logic [10:0]  used_words;
 
   assign used_words = write_count - release_count;
+  assign scan_entry = entry_mem[scan_desc];
+  assign ring_front = ring_head;
 
   always_ff @(posedge core_clk) begin
-    pressure      <= enable && used_words > 11'(INGRESS_WORDS - PRESSURE_WORDS);
-    oldest_listed <= !ring_empty && !head_done && listed[head_desc];
+    space_pressure      <= enable && used_words > 11'(INGRESS_WORDS - PRESSURE_WORDS);
+    descriptor_pressure <= enable && parse_valid && live == '1;
+    oldest_listed       <= !ring_empty && !head_done && listed[head_desc];
     if (host_dest[head_desc])
       oldest_sink <= 4'(HOST_SINK);
     else
@@ -1071,33 +1086,32 @@ module descriptor_queue
   // protocol checks
   always @(posedge core_clk) begin
     if (!core_rst) begin
-      if (lookup_resp_valid && state[lookup_resp_desc] != D_LOOKUP &&
-          state[lookup_resp_desc] != D_RELOOK)
-        $error("lane %0d: lookup result for descriptor %0d in state %0d", LANE, lookup_resp_desc,
-               state[lookup_resp_desc]);
+      if (lookup_resp_valid && !looking[lookup_resp_desc])
+        $error("lane %0d: lookup result for descriptor %0d not looking up", LANE, lookup_resp_desc);
       if (lookup_resp_valid && long_pending && long_desc == lookup_resp_desc)
         $error("lane %0d: lookup result before the cut-through decision", LANE);
-      if (answer_apply && !answer_neighbour && state[answer_desc] != D_INSERT)
-        $error("lane %0d: insert answer for descriptor %0d not waiting", LANE, answer_desc);
-      if (answer_apply && answer_neighbour && state[answer_desc] != D_NB_WAIT)
-        $error("lane %0d: neighbour answer for descriptor %0d not waiting", LANE, answer_desc);
+      if (answer_apply && !answer_wait[answer_desc])
+        $error("lane %0d: answer for descriptor %0d not waiting", LANE, answer_desc);
       if (incoming_valid && held_valid && !answer_apply)
         $error("lane %0d: insert or neighbour answer lost", LANE);
       if (count(counted | host) > 5'(MAX_PARKED) || count(host) > 5'(MAX_HOST))
         $error("lane %0d: %0d parked and host frames, %0d host", LANE, count(counted | host),
                count(host));
       for (int s = 0; s < 2; s++)
-        if (grant_valid[s] && state[grant_desc[s]] != D_LISTED)
-          $error("lane %0d: grant for descriptor %0d in state %0d", LANE, grant_desc[s],
-                 state[grant_desc[s]]);
-      if (drop_valid && state[drop_desc] != D_LISTED)
-        $error("lane %0d: head drop of descriptor %0d in state %0d", LANE, drop_desc,
-               state[drop_desc]);
+        if (grant_valid[s] && !listed[grant_desc[s]])
+          $error("lane %0d: grant for descriptor %0d not listed", LANE, grant_desc[s]);
+      if (drop_valid && !listed[drop_desc])
+        $error("lane %0d: head drop of descriptor %0d not listed", LANE, drop_desc);
+      for (int i = 0; i < N; i++)
+        if (int'(looking[i]) + int'(nb_pending[i]) + int'(answer_wait[i]) + int'(parked[i]) +
+            int'(follower[i]) + int'(waiting[i]) + int'(listed[i]) + int'(moving[i]) + int'(done[i]) !=
+            int'(live[i]))
+          $error("lane %0d: descriptor %0d in %b", LANE, i, {live[i], looking[i], nb_pending[i],
+                 answer_wait[i], parked[i], follower[i], waiting[i], listed[i], moving[i], done[i]});
       if ((pending & slot_idle) != pending && !fetch_valid)
         $error("lane %0d: slot reserved while busy", LANE);
       if (retire_hot != '0 && !done[retire_desc])
-        $error("lane %0d: retired descriptor %0d in state %0d", LANE, retire_desc,
-               state[retire_desc]);
+        $error("lane %0d: retired descriptor %0d not done", LANE, retire_desc);
     end
   end
 `endif

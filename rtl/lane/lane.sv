@@ -159,9 +159,13 @@ module lane
   logic              append_valid, append_short;
   logic [3:0]        append_desc, append_sink;
   logic [8:0]        append_words;
-  logic [DESCRIPTORS-1:0] request_ok, complete_ok, dead;
-  logic              pressure, oldest_listed;
+  logic [DESCRIPTORS-1:0] known, bad, cut;
+  logic              status_event, status_bad, down_settled;
+  logic [3:0]        status_desc;
+  logic              space_pressure, descriptor_pressure, oldest_listed;
   logic [3:0]        oldest_sink;
+  logic [3:0]        scan_desc;
+  logic [RECLAIM_W:0] scan_entry, ring_front;
   logic [1:0]        grant_valid, grant_complete;
   logic [1:0][3:0]   grant_desc;
   logic              drop_valid;
@@ -214,12 +218,20 @@ module lane
     .append_sink          (append_sink),
     .append_words         (append_words),
     .append_short         (append_short),
-    .request_ok           (request_ok),
-    .complete_ok          (complete_ok),
-    .dead                 (dead),
-    .pressure             (pressure),
+    .known                (known),
+    .bad                  (bad),
+    .cut                  (cut),
+    .status_event         (status_event),
+    .status_desc          (status_desc),
+    .status_bad           (status_bad),
+    .down_settled         (down_settled),
+    .space_pressure       (space_pressure),
+    .descriptor_pressure  (descriptor_pressure),
     .oldest_listed        (oldest_listed),
     .oldest_sink          (oldest_sink),
+    .scan_desc            (scan_desc),
+    .scan_entry           (scan_entry),
+    .ring_front           (ring_front),
     .grant_valid          (grant_valid),
     .grant_desc           (grant_desc),
     .grant_complete       (grant_complete),
@@ -249,13 +261,22 @@ module lane
     .append_sink      (append_sink),
     .append_words     (append_words),
     .append_short     (append_short),
-    .request_ok       (request_ok),
-    .complete_ok      (complete_ok),
-    .dead             (dead),
+    .known            (known),
+    .bad              (bad),
+    .cut              (cut),
+    .status_event     (status_event),
+    .status_desc      (status_desc),
+    .status_bad       (status_bad),
+    .receive_down     (receive_down),
+    .down_settled     (down_settled),
     .slot_free        (slot_free),
-    .pressure         (pressure),
-    .oldest_listed    (oldest_listed),
-    .oldest_sink      (oldest_sink),
+    .space_pressure      (space_pressure),
+    .descriptor_pressure (descriptor_pressure),
+    .oldest_listed       (oldest_listed),
+    .oldest_sink         (oldest_sink),
+    .scan_desc        (scan_desc),
+    .scan_entry       (scan_entry),
+    .ring_front       (ring_front),
     .sink_request     (sink_request),
     .sink_words       (sink_words),
     .sink_head        (sink_head),

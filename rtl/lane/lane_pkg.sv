@@ -12,6 +12,7 @@ package lane_pkg;
   localparam int HOST_WORDS   = 8;
   localparam int FLOW_HASH_W  = 8;
   localparam int RECLAIM_SLOTS = 64;
+  localparam int RECLAIM_W     = $clog2(RECLAIM_SLOTS);
 
   // ready lists and their limits
   localparam int NUM_LISTS      = 9;

@@ -14,16 +14,26 @@ module ready_lists
   input  logic [8:0]                  append_words,
   input  logic                        append_short,
 
-  // descriptor flags and slot state
-  input  logic [DESCRIPTORS-1:0]      request_ok,
-  input  logic [DESCRIPTORS-1:0]      complete_ok,
-  input  logic [DESCRIPTORS-1:0]      dead,
+  // descriptor status flags and the status taken in this cycle
+  input  logic [DESCRIPTORS-1:0]      known,
+  input  logic [DESCRIPTORS-1:0]      bad,
+  input  logic [DESCRIPTORS-1:0]      cut,
+  input  logic                        status_event,
+  input  logic [3:0]                  status_desc,
+  input  logic                        status_bad,
+  input  logic                        receive_down,
+  input  logic                        down_settled,
   input  logic [1:0]                  slot_free,
 
-  // buffer pressure and the list of the oldest frame
-  input  logic                        pressure,
+  // space and descriptor pressure, the list of the reclaim-head frame, and the arrival order
+  // of the scanned head
+  input  logic                        space_pressure,
+  input  logic                        descriptor_pressure,
   input  logic                        oldest_listed,
   input  logic [3:0]                  oldest_sink,
+  output logic [3:0]                  scan_desc,
+  input  logic [RECLAIM_W:0]          scan_entry,
+  input  logic [RECLAIM_W:0]          ring_front,
 
   // fabric
   output logic [NUM_LISTS-1:0]        sink_request,
@@ -48,29 +58,35 @@ module ready_lists
 
   logic [K-1:0]      nonempty;
   logic [K-1:0][3:0] head, tail;
-  // Keep both RAMs in LUT RAM with one copy per list, which yosys would otherwise build from
-  // flip-flops and wide multiplexers because of the nine read ports.
-  (* ram_style = "distributed" *) logic [4:0] next_mem  [DESCRIPTORS];   // {short, next}
-  (* ram_style = "distributed" *) logic [8:0] words_mem [DESCRIPTORS];
-
-  logic [K-1:0][3:0] head_next, head_coming;
-  logic [K-1:0]      head_short, head_ok, same_ok, head_complete, next_short, single;
+  logic [K-1:0][8:0] head_words;
+  logic [K-1:0]      head_short, head_ok, head_known, head_bad, head_cut;
+  logic [K-1:0]      now_ok, head_complete, head_dead, single, leaving;
   logic [1:0]        slot_open;
-  logic [K-1:0]      popped;
+  logic [K-1:0]      load_append, load_link;
+
+  // Each link holds the word count and short flag of the frame behind it, so a pop needs only
+  // the one read of this RAM.
+  (* ram_style = "distributed" *) logic [13:0] next_mem [DESCRIPTORS];   // {words, short, next}
 
   // A grant reserves its slot at once, while the descriptor queue sees it a cycle later.
   assign slot_open = slot_free & ~grant_valid;
 
-  // read each head's fields, one RAM copy per list
+  // A head may request with a good status, or as a cut-through frame while its port is up.
+  function automatic logic ready(input logic known_now, input logic bad_now, input logic cut_now,
+                                 input logic down);
+    return (known_now && !bad_now) || (cut_now && !known_now && !down);
+  endfunction
+
+  // head readiness from the flags kept with each head
   for (genvar k = 0; k < K; k++) begin : heads
-    assign head_next[k]     = next_mem[head[k]][3:0];
-    assign next_short[k]    = next_mem[head[k]][4];
-    assign head_complete[k] = complete_ok[head[k]];
+    assign now_ok[k]        = ready(head_known[k], head_bad[k], head_cut[k], receive_down);
+    assign head_complete[k] = head_known[k] && !head_bad[k];
+    assign head_dead[k]     = head_known[k] ? head_bad[k] : down_settled;
     assign single[k]        = head[k] == tail[k];
-    assign sink_words[k]    = nonempty[k] ? words_mem[head[k]] : 9'd0;
-    assign sink_head[k]  = head[k];
-    assign sink_request[k] = nonempty[k] && head_ok[k] && same_ok[k] && !popped[k] &&
-                             (slot_open[0] || (head_short[k] && slot_open[1]));
+    assign sink_words[k]    = head_words[k];
+    assign sink_head[k]     = head[k];
+    assign sink_request[k]  = nonempty[k] && head_ok[k] && now_ok[k] && !leaving[k] &&
+                              (slot_open[0] || (head_short[k] && slot_open[1]));
   end
 
   // lowest set bit
@@ -109,9 +125,9 @@ module ready_lists
 
   always_comb begin
     for (int k = 0; k < K; k++)
-      matched[k] = nonempty[k] && !popped[k] && sink_offer_head[k] == head[k];
-    grant_short = sink_offer & matched & head_ok & same_ok & head_short;
-    grant_long  = sink_offer & matched & head_ok & same_ok & ~head_short;
+      matched[k] = nonempty[k] && !leaving[k] && sink_offer_head[k] == head[k];
+    grant_short = sink_offer & matched & head_ok & now_ok & head_short;
+    grant_long  = sink_offer & matched & head_ok & now_ok & ~head_short;
 
     // Slot 0 prefers a long frame, so a short one can still use slot 1. The picks are
     // formed side by side and only selected at the end, to keep the carry chains parallel.
@@ -134,90 +150,128 @@ module ready_lists
   assign sink_accept      = slot0_pick | slot1_pick | drop_pick;
   assign sink_accept_slot = slot1_pick;
 
-  // pass the grants on a cycle later, with the status seen at the acceptance
-  logic [1:0][3:0] accept_desc;
-  logic [1:0]      accept_complete;
-
-  always_comb begin
-    accept_desc     = '0;
-    accept_complete = '0;
-    for (int k = 0; k < K; k++) begin
-      accept_desc[0]     = accept_desc[0] | (slot0_pick[k] ? head[k] : 4'd0);
-      accept_desc[1]     = accept_desc[1] | (slot1_pick[k] ? head[k] : 4'd0);
-      accept_complete[0] = accept_complete[0] | (slot0_pick[k] && head_complete[k]);
-      accept_complete[1] = accept_complete[1] | (slot1_pick[k] && head_complete[k]);
-    end
-  end
+  // Pass the grants on a cycle later, with the status seen at the acceptance. The picks are
+  // registered and the heads read after them, because a head that left stays until its pop.
+  logic [K-1:0] slot0_taken, slot1_taken, complete_seen;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
-      grant_valid <= '0;
-    else
-      grant_valid <= {slot1_pick != '0, slot0_pick != '0};
-    grant_desc     <= accept_desc;
-    grant_complete <= accept_complete;
+    if (core_rst) begin
+      slot0_taken <= '0;
+      slot1_taken <= '0;
+    end else begin
+      slot0_taken <= slot0_pick;
+      slot1_taken <= slot1_pick;
+    end
+    complete_seen <= head_complete;
+  end
+
+  always_comb begin
+    grant_valid    = {slot1_taken != '0, slot0_taken != '0};
+    grant_complete = {(slot1_taken & complete_seen) != '0, (slot0_taken & complete_seen) != '0};
+    grant_desc     = '0;
+    for (int k = 0; k < K; k++) begin
+      grant_desc[0] = grant_desc[0] | (slot0_taken[k] ? head[k] : 4'd0);
+      grant_desc[1] = grant_desc[1] | (slot1_taken[k] ? head[k] : 4'd0);
+    end
   end
 
   // plan a head drop of the lane's own, a cycle ahead
   logic         plan_valid;
   logic [3:0]   plan_list, plan_desc, scan;
   logic         plan_pressure;
-  logic [2:0]   holdoff;
   logic         plan_go;
   logic [K-1:0] plan_hot;
+  logic         pressure_ready, space_ready;
+  logic [3:0]   pressure_list, pressure_desc;
 
   // Skip a planned drop in any cycle with a drop offer or an offer for the same list.
   assign plan_hot = K'(1) << plan_list;
-  assign plan_go  = plan_valid && sink_offer_drop == '0 && nonempty[plan_list] && !popped[plan_list] &&
-                    head[plan_list] == plan_desc && (plan_pressure || dead[plan_desc]) &&
+  assign plan_go  = plan_valid && sink_offer_drop == '0 && nonempty[plan_list] && !leaving[plan_list] &&
+                    head[plan_list] == plan_desc && (plan_pressure || head_dead[plan_list]) &&
                     (sink_offer & plan_hot) == '0;
-
-  // Age the head of the oldest frame's list. A head that has only just reached its list is
-  // left for its sink to offer, so the pressure drop takes only a head kept waiting.
-  logic [3:0] aged_list, aged_desc;
-  logic [5:0] age;
-  logic       aged;
-
-  assign aged = age == '1;
-
-  always_ff @(posedge core_clk) begin
-    aged_list <= oldest_sink;
-    aged_desc <= head[oldest_sink];
-    if (core_rst || !pressure || !oldest_listed || !nonempty[oldest_sink] || popped[oldest_sink] ||
-        aged_list != oldest_sink || aged_desc != head[oldest_sink])
-      age <= '0;
-    else if (!aged)
-      age <= age + 6'd1;
-  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       plan_valid <= 1'b0;
       scan       <= '0;
-      holdoff    <= '0;
     end else begin
       scan <= scan == 4'(K - 1) ? '0 : scan + 4'd1;
-      if (holdoff != '0)
-        holdoff <= holdoff - 3'd1;
-      if (plan_go && plan_pressure)
-        holdoff <= 3'd7;
 
-      // A dead head goes first, then the list of the oldest frame under pressure.
+      // A dead head goes first, then a head dropped for space, then for descriptors.
       plan_valid    <= 1'b0;
       plan_pressure <= 1'b0;
-      if (nonempty[scan] && !popped[scan] && dead[head[scan]]) begin
+      if (nonempty[scan] && !leaving[scan] && head_dead[scan]) begin
         plan_valid <= 1'b1;
         plan_list  <= scan;
         plan_desc  <= head[scan];
-      end else if (pressure && oldest_listed && aged && holdoff == '0 && !(plan_go && plan_pressure) &&
-                   nonempty[oldest_sink] && !popped[oldest_sink]) begin
+      end else if (space_ready) begin
         plan_valid    <= 1'b1;
         plan_pressure <= 1'b1;
         plan_list     <= oldest_sink;
         plan_desc     <= head[oldest_sink];
+      end else if (pressure_ready) begin
+        plan_valid    <= 1'b1;
+        plan_pressure <= 1'b1;
+        plan_list     <= pressure_list;
+        plan_desc     <= pressure_desc;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------------------
+  // Pressure drop
+  //
+  // Under space pressure the head of the list that holds the reclaim-head frame is dropped,
+  // because only that frame returns space through the in-order reclaim. Under descriptor
+  // pressure, while a parsed frame waits for a free descriptor, the oldest frame waiting at a
+  // list head is dropped. The scan looks at one head per cycle and keeps the oldest by its
+  // reclaim ring entry, and each pass that ends offers at most one drop. A head takes part only
+  // after it has waited at its list head for 32 to 64 cycles, which leaves an idle sink the time
+  // to offer a head that has just been listed.
+  logic [4:0]   wait_tick;
+  logic [K-1:0] head_aging, head_waited;
+  logic [RECLAIM_W:0] pass_front, scan_age, oldest_age;
+  logic         scan_candidate, oldest_valid;
+  logic [3:0]   scan_list, oldest_list, oldest_desc;
+
+  assign scan_age       = scan_entry - pass_front;
+  assign space_ready    = space_pressure && oldest_listed && scan_list == '0 && nonempty[oldest_sink] &&
+                          !leaving[oldest_sink] && head_waited[oldest_sink];
+  assign pressure_ready = descriptor_pressure && scan_list == '0 && oldest_valid;
+  assign pressure_list  = oldest_list;
+  assign pressure_desc  = oldest_desc;
+
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < K; k++)
+      if (core_rst || load_append[k] || load_link[k]) begin
+        head_aging[k]  <= 1'b0;
+        head_waited[k] <= 1'b0;
+      end else if (wait_tick == '1) begin
+        head_aging[k]  <= 1'b1;
+        head_waited[k] <= head_aging[k];
+      end
+
+  // Register the scanned head before its ring entry is read, and measure ages from the ring
+  // head at the start of the pass, which no listed frame can pass.
+  always_ff @(posedge core_clk) begin
+    wait_tick      <= core_rst ? '0 : wait_tick + 5'd1;
+    scan_list      <= scan;
+    scan_desc      <= head[scan];
+    scan_candidate <= nonempty[scan] && !leaving[scan] && head_waited[scan];
+    if (scan_list == 4'(K - 1))
+      pass_front <= ring_front;
+    if (core_rst) begin
+      oldest_valid <= 1'b0;
+    end else if (scan_candidate && (scan_list == '0 || !oldest_valid || scan_age < oldest_age)) begin
+      oldest_valid <= 1'b1;
+      oldest_list  <= scan_list;
+      oldest_desc  <= scan_desc;
+      oldest_age   <= scan_age;
+    end else if (scan_list == '0) begin
+      oldest_valid <= 1'b0;
+    end
+  end
+  // ---------------------------------------------------------------------------------------
 
   // report the dropped head a cycle later
   always_ff @(posedge core_clk) begin
@@ -233,61 +287,85 @@ module ready_lists
       drop_outcome <= OUT_PRESSURE;
   end
 
-  // Pop a list in the cycle after its head leaves, which keeps the acceptance off the list
-  // update. The list neither requests nor accepts in that cycle, because its head is stale.
+  // Pop one list per cycle, the lowest-numbered first, two cycles after its head left. The pop
+  // and the head that it reads are registered, which keeps the acceptance and the pick off the
+  // link read. A list whose head has left neither requests nor accepts until it is popped.
   logic [K-1:0] pop, append_hot;
+  logic [3:0]   pop_desc;
+  logic [13:0]  link;
 
-  always_ff @(posedge core_clk)
-    if (core_rst)
-      popped <= '0;
-    else
-      popped <= slot0_pick | slot1_pick | drop_pick | (plan_go ? plan_hot : '0);
+  assign link = next_mem[pop_desc];
 
-  assign pop = popped;
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      leaving <= '0;
+      pop     <= '0;
+    end else begin
+      leaving <= (leaving & ~pop) | slot0_pick | slot1_pick | drop_pick | (plan_go ? plan_hot : '0);
+      pop     <= lowest(leaving & ~pop);
+    end
+    pop_desc <= head[encode(lowest(leaving & ~pop))];
+  end
 
   always_comb
     for (int k = 0; k < K; k++)
       append_hot[k] = append_valid && append_sink == 4'(k);
 
-  always_ff @(posedge core_clk) begin
-    // Link only behind a tail that is still in the list, because the tail of an empty list
-    // names a descriptor that may meanwhile sit in another list.
+  // Link only behind a tail that is still in the list, because the tail of an empty list
+  // names a descriptor that may meanwhile sit in another list.
+  always_ff @(posedge core_clk)
     if (append_valid && nonempty[append_sink])
-      next_mem[tail[append_sink]] <= {append_short, append_desc};
-    if (append_valid)
-      words_mem[append_desc] <= append_words;
-  end
+      next_mem[tail[append_sink]] <= {append_words, append_short, append_desc};
 
-  // Register each head's readiness from the head it will have in the next cycle, so a head
-  // that becomes ready requests a cycle late. The request and the acceptance also take the
-  // current readiness, so a head whose status has turned bad, or a cut-through head whose port
-  // has gone down, is never granted. The readiness of every possible next head is read before
-  // the late pop selects one.
-  logic         append_ok;
-  logic [K-1:0] next_ok;
+  // read the flags of a head about to be loaded
+  logic [3:0] link_desc;
+  logic       append_known, append_bad, append_cut, append_event;
+  logic       link_known, link_bad, link_cut, link_event;
 
-  assign append_ok = request_ok[append_desc];
+  assign link_desc    = link[3:0];
+  assign append_known = known[append_desc];
+  assign append_bad   = bad[append_desc];
+  assign append_cut   = cut[append_desc];
+  assign append_event = status_event && status_desc == append_desc;
+  assign link_known   = known[link_desc];
+  assign link_bad     = bad[link_desc];
+  assign link_cut     = cut[link_desc];
+  assign link_event   = status_event && status_desc == link_desc;
 
+  // Register each head's readiness from the flags of the head it will have in the next cycle,
+  // so a head that becomes ready requests a cycle late. The request and the acceptance also
+  // take the current readiness, so a head whose status has turned bad, or a cut-through head
+  // whose port has gone down, is never granted.
   always_comb
     for (int k = 0; k < K; k++) begin
-      next_ok[k] = request_ok[head_next[k]];
-      same_ok[k] = request_ok[head[k]];
-      head_coming[k] = head[k];
-      if (append_hot[k] && (!nonempty[k] || (pop[k] && single[k])))
-        head_coming[k] = append_desc;
-      else if (pop[k])
-        head_coming[k] = head_next[k];
+      load_append[k] = append_hot[k] && (!nonempty[k] || (pop[k] && single[k]));
+      load_link[k]   = pop[k] && !single[k];
     end
 
   always_ff @(posedge core_clk)
     for (int k = 0; k < K; k++) begin
-      if (pop[k]) begin
-        head_ok[k]    <= append_hot[k] && single[k] ? append_ok : next_ok[k];
-        head_short[k] <= append_hot[k] && single[k] ? append_short : next_short[k];
+      if (load_append[k]) begin
+        head_words[k] <= append_words;
+        head_short[k] <= append_short;
+        head_ok[k]    <= ready(append_known, append_bad, append_cut, receive_down);
+        head_known[k] <= append_known || append_event;
+        head_bad[k]   <= append_event ? status_bad : append_bad;
+        head_cut[k]   <= append_cut && !(receive_down && !append_known);
+      end else if (load_link[k]) begin
+        head_words[k] <= link[13:5];
+        head_short[k] <= link[4];
+        head_ok[k]    <= ready(link_known, link_bad, link_cut, receive_down);
+        head_known[k] <= link_known || link_event;
+        head_bad[k]   <= link_event ? status_bad : link_bad;
+        head_cut[k]   <= link_cut && !(receive_down && !link_known);
       end else begin
-        head_ok[k]    <= append_hot[k] && !nonempty[k] ? append_ok : same_ok[k];
-        if (append_hot[k] && !nonempty[k])
-          head_short[k] <= append_short;
+        head_ok[k] <= now_ok[k];
+        if (status_event && status_desc == head[k]) begin
+          head_known[k] <= 1'b1;
+          head_bad[k]   <= status_bad;
+        end
+        if (receive_down && !head_known[k])
+          head_cut[k] <= 1'b0;
       end
     end
 
@@ -295,8 +373,7 @@ module ready_lists
   // before the slot is free again.
   logic [K-1:0] slot0_granted;
 
-  always_ff @(posedge core_clk)
-    slot0_granted <= slot0_pick;
+  assign slot0_granted = slot0_taken;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -308,7 +385,10 @@ module ready_lists
       if (grant_valid[0])
         above <= ~(slot0_granted | (slot0_granted - 1'b1));
       for (int k = 0; k < K; k++) begin
-        head[k] <= head_coming[k];
+        if (load_append[k])
+          head[k] <= append_desc;
+        else if (load_link[k])
+          head[k] <= link_desc;
         if (append_hot[k]) begin
           tail[k]     <= append_desc;
           nonempty[k] <= 1'b1;

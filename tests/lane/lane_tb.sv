@@ -1851,10 +1851,11 @@ module lane_tb;
 
       // A list shows its next head two cycles after its head leaves, because it is advanced in
       // the cycle after, so a head that leaves without an accepted offer is dated two cycles
-      // before it is seen. An empty list shows zero words.
+      // before it is seen. The word count of an empty list is not defined at the ports, so the
+      // list's own flag (sub_lane.lists.nonempty) tells whether it holds a head.
       for (int k = 0; k < SINKS; k++) begin
         logic present;
-        present = sink_words[0][k] != '0;
+        present = sub_lane.lists.nonempty[k] && sink_words[0][k] != '0;
         if (list_present[k] && (!present || sink_head[0][k] != list_head[k])) begin
           if (!list_accepted[k] && own_drop_total < MARK_LOG) begin
             int  decision;
@@ -1869,7 +1870,7 @@ module lane_tb;
                                                  free_history[int'((cycle - 3) % 4)] > 0;
             own_drop_oldest[own_drop_total]    = 1'b1;
             for (int j = 0; j < SINKS; j++)
-              if (j != k && sink_words[0][j] != '0 && marked(descriptor_mark[sink_head[0][j]]) &&
+              if (j != k && sub_lane.lists.nonempty[j] && sink_words[0][j] != '0 && marked(descriptor_mark[sink_head[0][j]]) &&
                   descriptor_mark[sink_head[0][j]][11:0] < mark[11:0])
                 own_drop_oldest[own_drop_total] = 1'b0;
             own_drop_total++;

@@ -517,13 +517,12 @@ names the test that shows it.
        header slot. Frames of 17 words never bring the ingress space under one full-size frame, so
        the drop of the oldest head does not start.
      - high
-     - Open. A frame waiting at a list head must also be dropped when free descriptors run short,
-       not only when ingress space does. This changes the plan and needs its own review.
-     - ``tests/top/test_idle_egress_behind_busy`` (run, failed on both grades). ``lane_tb``
-       ``descriptor_pressure_idle_port``, ``descriptor_pressure_oldest_head`` and
-       ``descriptor_pressure_grant_race`` in ``make lane-test-all`` (run, failed, because the lane
-       has no descriptor rule yet). ``lane_tb`` ``space_pressure_reclaim_head`` and
-       ``space_pressure_oldest_behind_head`` (run, passed).
+     - While a parsed frame waits for want of a free descriptor, the oldest frame waiting at a list
+       head is dropped and counted. The change was reviewed (rows P1 to P7).
+     - ``tests/top/test_idle_egress_behind_busy`` (failed on both grades before the fix, passed on
+       both on the tree of 2a2994e). ``lane_tb`` ``descriptor_pressure_idle_port``,
+       ``descriptor_pressure_oldest_head`` and ``descriptor_pressure_grant_race`` (failed on the lane
+       without the rule, passed on 48f0f9e).
    * - G7
      - A transfer slot loaded with a new frame read, for one cycle, the status of its previous
        descriptor, which had been reused by an aborted frame. The slot took the new frame as bad,
@@ -546,3 +545,89 @@ names the test that shows it.
      - ``tests/top/test_aging_boundary`` (failed on both grades before the fix, passed after).
        ``tb_aging_scanner`` and ``tb_table_engine`` ``test_aging_reuse`` and ``test_aging_cached``
        (run, passed, each failed before its fix).
+
+Review of the pressure-drop change
+----------------------------------
+
+The drop on descriptor pressure (row G6) changes the plan, so the changed paragraph was reviewed
+against the requirements alone before it was built. The proposal dropped the oldest list head when
+fewer than two descriptors were free. As built, space pressure drops the head of the list that
+holds the reclaim-head frame, and a parsed frame that finds no free descriptor makes the lane drop
+the oldest list head. In both cases only a head that has waited 32 to 64 cycles at its list head
+is taken, so an idle sink can still offer a head that has just been listed. Row P7 was found while
+the tests of the reviewed rule were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With 11 misses parked behind slow inserts, a released 1,518-byte follower holds sink 4 for
+       5.07 µs on grade 7 while established 64-byte frames for port 4 arrive at line rate. Dropping
+       at 15 descriptors in use loses 6 of 8 frames, where stalling the parser and holding frames
+       in the four header slots would have lost none.
+     - high
+     - The descriptor drop starts only when a parsed frame finds no free descriptor, so the last
+       descriptor and the header slots are used first. A burst longer than the free descriptors
+       and the header slots behind a sink that the lane itself holds is still cut, and is listed.
+     - ``lane_tb`` ``descriptor_pressure_idle_port`` (run on 48f0f9e, passed; it fails if a frame
+       is dropped while a descriptor is free, and failed so on a copy that kept one spare).
+   * - P2
+     - Space pressure with a parked frame at the reclaim head, or with the long frame at the
+       reclaim head in transfer, made the proposal drop heads for idle ports, which returns no
+       space because the reclaim is in order.
+     - high
+     - Space pressure drops only at the list that holds the frame at the reclaim head, and only
+       while that frame waits in a ready list. A reclaim head that is parked or in transfer drops
+       nothing, and the MAC then refuses frames that do not fit. The case of four long frames into one subscriber port, with the
+       last lane granted only 14 cycles before its ring crosses the limit on grade 7, is listed.
+     - ``lane_tb`` ``space_pressure_reclaim_head`` (run on 48f0f9e, passed). Its part (b) holds a
+       parked frame at the reclaim head under space pressure and fails on any head drop.
+   * - P3
+     - The scan kept a head seen early in its pass. If that frame was granted before the end of
+       the pass, the proposal dropped it during its transfer, freeing a descriptor still named by
+       a transfer and counting the frame twice.
+     - high
+     - At the end of a pass the kept frame is dropped only if it is still the head of its list and
+       the list accepts no grant offer in that cycle; otherwise a new pass starts.
+     - ``lane_tb`` ``descriptor_pressure_grant_race`` (run on 48f0f9e, passed), which sweeps an
+       offer from 12 cycles before to 4 after the drop decision.
+   * - P4
+     - A cut-through frame paced by the wire holds a sink for up to 12.3 µs. A lane with 18
+       minimum frames for the same sink behind it runs out of descriptors and drops some, although
+       the egress buffer would hold them.
+     - medium
+     - None in the plan. The lane has 16 descriptors and four header slots, and a sink held by a
+       slow cut-through frame is treated as busy. Listed in the known issues.
+     - none
+   * - P5
+     - An established frame that shares a flow tag with a parked miss waits behind it but does not
+       count against the park limit. With 12 parked, four such frames take the last descriptors
+       and none of them is at a list head, so the drop finds no frame and the parser waits until
+       an insert ends.
+     - medium
+     - None; the wait ends with the insert, and tags collide for about one flow in 21 at a full
+       park. A predecessor bit clears when its frame enters a list or is freed for any reason, so
+       a follower never waits for a dropped frame. Listed in the known issues.
+     - none
+   * - P6
+     - The proposal did not say how arrival order is compared or where the drop is counted.
+     - low
+     - Arrival order is the reclaim ring's order, which holds every live frame between its head and
+       tail. The drop is counted with the space drops (``drop_pressure``, and ``DROP_EGRESS``).
+     - ``lane_tb`` ``descriptor_pressure_oldest_head`` (run on 48f0f9e, passed), with two held
+       lists; ``descriptor_pressure_idle_port`` checks the pressure count.
+   * - P7
+     - A miss listed after its insert returned sat behind a newer frame of the same list while it
+       was the reclaim head. Read literally, the reviewed sentence dropped nothing, because the
+       reclaim-head frame was not at a list head, and frames for an idle sink were lost to overflow.
+     - high
+     - Under space pressure the head of the list that holds the reclaim-head frame is dropped, one
+       frame at a time, until the reclaim-head frame itself has been dropped or sent.
+     - ``lane_tb`` ``space_pressure_oldest_behind_head`` (run on 48f0f9e, passed; a copy that
+       applied the reviewed sentence literally failed it).

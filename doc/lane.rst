@@ -249,25 +249,33 @@ the head.
 Pressure drop
 ~~~~~~~~~~~~~
 
-Pressure holds while the free ingress space, 1,024 words less the distance from ``release_count``
-to ``write_count``, is below one full-size frame (382 words), or while fewer than two descriptors
-are free. Under pressure the lane drops the oldest frame that waits at a list head, which is the
-one that arrived first among the current heads of the nine lists.
+Space pressure holds while the free ingress space, 1,024 words less the distance from
+``release_count`` to ``write_count``, is below one full-size frame (382 words). Only the frame at
+the reclaim head returns space, because the ring is reclaimed in order, so under space pressure the
+lane drops the head of the list that holds the reclaim-head frame, one frame per pass, until that
+frame itself has been dropped or sent. A reclaim-head frame that is parked, not yet listed or
+moving causes no drop, and the MAC then refuses frames that do not fit.
 
-The scan reads the reclaim ring entry of each head that it visits and keeps the oldest, measured
-from the ring head at the start of the pass. When the pass ends, that frame is dropped if it is
-still the head of its list, so at most one frame is dropped per pass and the drop is decided
-within nine cycles. No frame is dropped in a cycle with an offer for its own list, so a head is
-never dropped in the cycle in which it accepts a grant. A head takes part only once it has waited
-at its list head for 32 to 64 cycles, counted by a tick every 32 cycles, so that a frame listed
-for an idle sink is offered before it can be taken. Parked frames, frames not yet listed and
-moving frames are never dropped, and a parked frame whose insert is outstanding is kept.
+Descriptor pressure holds while a parsed frame waits because all 16 descriptors are in use. The
+lane then drops the oldest frame that waits at a list head, which is the one that arrived first
+among the current heads of the nine lists. Arrival order is the order of the reclaim ring. The scan
+reads the ring entry of each head that it visits and keeps the oldest, measured from the ring head
+at the start of the pass. When the pass ends, that frame is dropped if it is still the head of its
+list, so at most one frame is dropped per pass and the drop is decided within nine cycles.
 
-Frames held by an oversubscribed sink therefore fill neither the ingress buffer, through the
-in-order reclaim, nor the descriptors, and they cannot starve frames for idle ports. Without the
-wait at the head, ``lane_tb`` ``meet_insert_answer_kept`` fails, because frames for an idle sink are
-dropped while a parked frame holds the buffer. ``oldest_head_drop`` covers the buffer case, and the
-top-level test ``test_idle_egress_behind_busy`` covers the descriptor case.
+In both cases no frame is dropped in a cycle with an offer for its own list, so a head is never
+dropped in the cycle in which it accepts a grant. A head takes part only once it has waited at its
+list head for 32 to 64 cycles, counted by a tick every 32 cycles, so that a frame listed for an
+idle sink is offered before it can be taken. Parked frames, frames not yet listed and moving
+frames are never dropped. A predecessor bit clears when that frame enters its list or is freed for
+any reason, so a follower never waits for a dropped frame.
+
+Frames held by an oversubscribed sink therefore fill neither the ingress buffer nor the
+descriptors, and they cannot starve frames for idle ports. The lane testbench covers both kinds
+(``space_pressure_reclaim_head``, ``space_pressure_oldest_behind_head``,
+``descriptor_pressure_idle_port``, ``descriptor_pressure_oldest_head``,
+``descriptor_pressure_grant_race`` and ``oldest_head_drop``), and the top-level test
+``test_idle_egress_behind_busy`` covers the descriptor case with three ports.
 
 Transfer slots
 --------------

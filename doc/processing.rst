@@ -201,7 +201,7 @@ new FCS.
 An egress port refuses a frame when it is isolated, when its transmit domain is in reset, or when its
 egress buffer lacks room for the whole frame at the moment the frame asks for it. A refused frame is
 dropped and counted in ``DROP_EGRESS`` of its ingress port. A frame that its lane drops under
-buffer pressure, while it waits for its egress port or the exception queue, is counted there too.
+buffer or descriptor pressure, while it waits for its egress port or the exception queue, is counted there too.
 The host exception queue refuses a frame when it is full, and the frame is counted in
 ``DROP_HOST_QUEUE`` of its ingress port and in ``EXCEPTION_QUEUE_DROPS``.
 

@@ -220,6 +220,9 @@ Core reset with inserts in flight                            The answers are los
                                                              the lane's descriptors and lists are cleared
                                                              and the table is swept, so no binding made
                                                              before the reset survives.
+A pressure drop decided for a head and an offer for its list The offer wins. The head is not dropped in
+in one cycle                                                 that cycle, and the scan decides again in
+                                                             its next pass.
 ============================================================ =============================================
 
 Registers

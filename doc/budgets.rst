@@ -242,34 +242,35 @@ that.
 With the hairpinning allowance of 3,400 the design reaches 66,900 cells (80 %), the most at which
 nextpnr can still be expected to close 75 MHz on grade 7.
 
-The cells below are those of ``make unit-cells`` on commit 176d30b, the first build, and on
-commit b1d6a7e, after the units were rebuilt. The run record ``runs/unit_cells.md`` lists them part
-by part. Lines that count more than one module add the parts, each packed alone (the lane and MAC
-kinds four times each).
+The cells below are those of ``make unit-cells`` on commit 176d30b, the first build, on commit
+b1d6a7e, after the units were rebuilt, and on commit 2a2994e, after each unit was cut for area. The
+run record ``runs/unit_cells.md`` lists them part by part. Lines that count more than one module
+add the parts, each packed alone (the lane and MAC kinds four times each).
 
-================================================ ========= ========= ========= ========= ======
-Unit                                             Customer  Bar,      Cells,    Cells,    EBR,
-                                                 LUTs      cells     176d30b   b1d6a7e   b1d6a7e
-================================================ ========= ========= ========= ========= ======
-RGMII MAC with buffers and counters (8)          16,000    12,000    15,020    12,436    40
-Parser, translation, checksum, ready lists (8)   14,400    24,000    38,868    55,792    0
-Switch fabric, neighbour table                   none      3,600     6,762     2,596     8
-Lookup pipelines with the index banks (2)        6,000     7,500     5,735     5,352     64
-Table engine, its planners and the record pool   5,000     7,000     10,927    10,001    60
-Port allocator, aging scanner, activity maps     4,000     1,500     1,325     1,385     18
-Host bridge, register bus, exception path        3,000     4,500     8,382     5,611     4
-Port policy and statistics (8)                   4,000     2,500     7,013     2,175     2
-Top level and resets                             none      900       -3,140    -1,551    0
+================================================ ========= ========= ========= ========= ========= ======
+Unit                                             Customer  Bar,      Cells,    Cells,    Cells,    EBR
+                                                 LUTs      cells     176d30b   b1d6a7e   2a2994e
+================================================ ========= ========= ========= ========= ========= ======
+RGMII MAC with buffers and counters (8)          16,000    12,000    15,020    12,436    11,076    40
+Parser, translation, checksum, ready lists (8)   14,400    24,000    38,868    55,792    44,532    0
+Switch fabric, neighbour table                   none      3,600     6,762     2,596     2,590     8
+Lookup pipelines with the index banks (2)        6,000     7,500     5,735     5,352     5,352     64
+Table engine, its planners and the record pool   5,000     7,000     10,927    10,001    7,721     60
+Port allocator, aging scanner, activity maps     4,000     1,500     1,325     1,385     1,387     18
+Host bridge, register bus, exception path        3,000     4,500     8,382     5,611     4,391     4
+Port policy and statistics (8)                   4,000     2,500     7,013     2,175     2,175     2
+Top level and resets                             none      900       -3,140    -1,551    -1,630    0
 Hairpinning allowance                            none      3,400
-Whole design, packed                             52,400    63,500    90,892    93,797    196
-================================================ ========= ========= ========= ========= ======
+Whole design, packed                             52,400    63,500    90,892    93,797    77,594    196
+================================================ ========= ========= ========= ========= ========= ======
 
-After the rebuild four lines are over their bars, and the whole design needs 30,297 cells more
-than its ceiling. The lanes alone exceed their bar by 31,792 cells. The units packed alone add up
-to more than the whole design, because an input that the top level ties to a constant is free in a
-unit run, so the top-level figure is negative and tells nothing yet. In the first build the
-neighbour table packed into 16 EBR rather than 8, which was where that build's 201 blocks differed.
-These figures are known issues, and the bars are kept.
+On 2a2994e two lines are over their bars: the lanes by 20,532 cells (a subscriber lane packs into
+5,755 and a provider lane into 5,378 against 3,000) and the table engine with its pool by 721. The
+whole design needs 14,094 cells more than its ceiling and fills 93 % of the device. The units
+packed alone add up to more than the whole design, because an input that the top level ties to a
+constant is free in a unit run, so the top-level figure is negative and tells nothing yet. In the
+first build the neighbour table packed into 16 EBR rather than 8, which was where that build's 201
+blocks differed. These figures are known issues, and the bars are kept.
 
 The block RAM target of 151 is missed by 45. The difference is 32 more blocks for the frame
 buffers, 8 for the neighbour table, 1 more for the port bitmaps (their 16 blocks use 32 of 36 bits

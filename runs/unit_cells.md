@@ -136,3 +136,31 @@ word path and slots (about 1,800) nearly fill by themselves. Each of the 16 desc
 state held in LUT RAM and updated one event per cycle, not a smaller version of the same structure.
 The top-level line stays negative, because parts packed alone keep logic that the top level ties
 off. Grade 7 was not packed.
+
+## After the cuts for area
+
+`make unit-cells UNIT_JOBS=3` in a clean worktree of commit 2a2994e (2026-12-21, 20:14 to 20:25),
+the same tools and options. The whole design comes from the `make pack` of the same worktree.
+
+| Budget line | Part | Count | Cells each | Cells | DP16KD | Bar | Result | b1d6a7e |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC (8) | 8 KB egress / 4 KB egress | 4 + 4 | 1,384 / 1,385 | 11,076 | 40 | 12,000 | pass | 12,436 |
+| Lanes (8) | `LANE=0` / `LANE=4` | 4 + 4 | 5,755 / 5,378 | 44,532 | 0 | 24,000 | fail | 55,792 |
+| Fabric, neighbour table | `fabric`, `neighbour_table` | 1 + 1 | 2,042 / 548 | 2,590 | 8 | 3,600 | pass | 2,596 |
+| Lookup pipelines | internal, external, pool share, index banks | 4 | 2,022 / 1,505 / 31 / 1,794 | 5,352 | 64 | 7,500 | pass | 5,352 |
+| Table engine, planners, pool | engine, record pool | 2 | 6,924 / 797 | 7,721 | 60 | 7,000 | fail | 10,001 |
+| Allocator, scanner, maps | | 3 | 1,018 / 287 / 82 | 1,387 | 18 | 1,500 | pass | 1,385 |
+| Bridge, register bus | `bridge` | 1 | 4,391 | 4,391 | 4 | 4,500 | pass | 5,611 |
+| Port statistics | `port_statistics` | 1 | 2,175 | 2,175 | 2 | 2,500 | pass | 2,175 |
+| Top level | whole less units | 1 | | -1,630 | 0 | 900 | fail | -1,551 |
+| Whole design | `cgnat_top` | 1 | | 77,594 | 196 | 63,500 | fail | 93,797 |
+
+The MAC and the bridge are now within their bars. The lanes lost 11,260 cells and the engine 2,280,
+but both lines still miss, and the whole design is 14,094 cells over the ceiling at 93 % of the
+device. Within a subscriber lane, the parser, word path and both transfer slots take about 1,285
+cells, and the descriptor queue with the ready lists about 4,400: about 70 LUT4 per descriptor for
+its state terms, predecessor tests, flow-tag compare and decoders, about 290 LUT4 to select the
+port and next-hop Ethernet addresses when a slot is loaded, 95 LUT RAM blocks, and about 1,100
+LUT4 in the ready lists. The engine's remaining cells are spread over the poison-queue compare,
+the five key hashes, the host slot read and the record and response registers (see the engine
+units record).

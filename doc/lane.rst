@@ -36,7 +36,7 @@ per cycle, because the header port reads one word at a time and word 2 holds onl
 bytes. Each field is compared with the configuration as its word arrives. The Ethernet address
 checks of word 1 are short, so the checks of :doc:`processing` are applied in order and the result
 is registered in the cycle that reads word 1. The result is offered in the next cycle, and the
-lookup request is registered when the descriptor queue takes it. A frame costs the parser 12
+lookup request is registered when the descriptor queue takes it. A frame costs the parser 11
 cycles, against 50 cycles per minimum frame at 75 MHz.
 
 The header checksum is summed from words 3 to 8 as they pass, Ethertype included, starting from

@@ -1450,33 +1450,51 @@ package top_test_pkg;
       logic [31:0] frames;
       logic [31:0] no_slot;
       int          sent;
+      flow_t       to_port4 [3];
+      sent_frame   held;
+      realtime     left;
       power_on();
       configure(4);
       mixed_traffic(6, 1'b0, 2);
       drain("bindings");
-      clear_counters();
 
-      // fragments of a few bytes with short gaps arrive faster than the lane frees slots
-      step("burst of very short frames on port 2");
-      uncertain_window = 1;
+      // bind a flow of ports 0, 1 and 2 on address 0, so that all three leave on port 4
+      for (int p = 0; p < 3; p++) fit_bind(p, 0, p, 58000 + p, to_port4[p]);
+      clear_counters();
+      fit_clear_latency();
+
+      // A frame of port 2 waits at its list head while ports 0 and 1 hold sink 4 with full-size
+      // cut-through frames. The fragments behind it fill the reclaim ring, which stops the
+      // parser however fast it is, so the header slots fill and later fragments are discarded.
+      // Port 1 starts 8 us after port 2, so that its frame is still arriving when port 0's ends
+      // and the round robin takes it ahead of port 2's.
+      step("port 2 held behind full-size frames for port 4, then a burst of very short frames");
       board.optional_until = 1.0e15;
-      sent = 0;
+      void'(send_outbound(to_port4[0], fit_payload(1518)));
+      #1000;
+      held = send_outbound(to_port4[2], fit_payload(64), 1);
+      sent = 1;
+      uncertain_window = 1;
       for (int i = 0; i < 400; i++) begin
         octets_t bytes;
-        sent_frame f;
         bytes.push_back(8'hFF);
         bytes.push_back(8'(i));
-        f = send(2, bytes, 1);
+        void'(send(2, bytes, 1));
         sent++;
       end
-      drain("fragments");
       uncertain_window = 0;
+      #7000;
+      void'(send_outbound(to_port4[1], fit_payload(1518)));
+      drain("fragments");
       board.optional_until = $realtime + 30000.0;
+      left = fit_left_at(held, 4);
+      if (left == 0) step("the held frame of port 2 did not leave port 4");
+      else step($sformatf("the held frame of port 2 left port 4 %0.0f ns after it arrived", left - held.t_end));
       reg_read(port_register(2, 16'h40), frames);
       reg_read(port_register(2, 16'h46), no_slot);
       step($sformatf("port 2: %0d frames closed, %0d without a header slot, %0d sent", frames, no_slot, sent));
       check(no_slot > 0, "frames were discarded for lack of a header slot");
-      check(frames + no_slot == sent, "every fragment was either closed or counted as discarded");
+      check(frames + no_slot == sent, "every frame of port 2 was either closed or counted as discarded");
       clear_counters();
       mixed_traffic(10, 1'b0, 0);
       drain("after burst");

@@ -751,6 +751,30 @@
       return pkt.build();
     endfunction
 
+    // Bind the flow that the trials of every port use, so that no trial frame misses
+    task unit_bind_trial_flows();
+      flow_t chosen [$];
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        flow_t flow;
+        bit    listed = 0;
+        if (!unit_flow_on(port, flow)) begin
+          fail($sformatf("port %0d has no flow for its trials", port));
+          continue;
+        end
+        foreach (chosen[i]) if (chosen[i].port == flow.port && chosen[i].sport == flow.sport) listed = 1;
+        if (!listed) chosen.push_back(flow);
+      end
+
+      // send one outbound frame of each
+      foreach (chosen[i]) void'(send_outbound(chosen[i], 18));
+      drain("trial flows");
+
+      foreach (chosen[i])
+        check(board.model.tbl.lookup_int(unit_key(chosen[i])).result == RESULT_HIT,
+              $sformatf("trial flow of port %0d, source port %0d, is bound", chosen[i].port,
+                        chosen[i].sport));
+    endtask
+
     // Pulse receive reset p and start a frame on p at an offset after the bridge took the write.
     // Return 0 when the frame was ignored, 1 when it was received whole and 2 when the reset cut it.
     task unit_receive_trial(input int port, input realtime offset, output int outcome, output realtime start);
@@ -808,6 +832,7 @@
       configure(4);
       mixed_traffic(6, 1'b0, 3);
       drain("bindings");
+      unit_bind_trial_flows();
       for (int port = 0; port < NUM_PORTS; port++) begin
         sent_frame long_frame;
         realtime   last_ignored;

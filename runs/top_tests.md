@@ -1,5 +1,46 @@
 # Top-level named tests
 
+## Header slots and receive resets after the faster parser
+
+Both tests were run with `make top-one TOP_TEST=<test> TOP_GRADES=8` and `TOP_GRADES=7` on the
+uncommitted tree at 20:14 on commit 3529a5f (2026-12-21), Verilator 5.046. Once the parser took 11
+cycles per frame, both failed on grade 8 for reasons in their stimulus.
+
+The runts of test_header_slots_full (2 bytes and a 1-byte gap, 120 ns on the wire) left 11.25
+cycles per frame at 93.75 MHz, so on grade 8 the parser kept up and no frame found the header slots
+full. The burst now sets up review row R2, which does not depend on the parser's speed. Flows of
+ports 0, 1 and 2 are bound on address 0, so all three leave on port 4. Port 0 sends a full-size
+frame, and 1 µs later port 2 sends a 64-byte frame followed by the 400 runts. Port 1 sends a
+full-size frame 8 µs after port 2's, so sink 4 picks it after port 0's frame and before port 2's.
+Port 2's frame waits at its list head until port 1's frame has been transferred. The runts behind
+it fill the reclaim ring and stop the parser, and the header slots then fill. Both checks are
+unchanged, and the held frame is counted with the frames sent on port 2.
+
+The trial flow of test_reset_receive_each (port 0, UDP 20000) had no binding when its only earlier
+frame was the one that the receive reset cut. The trial frames then missed, and lane 0 sent an
+insert that the testbench did not expect:
+
+    616542667 scoreboard: ERROR lane 0 inserts 100.64.0.10:20000 proto 1, which no waiting frame asks for
+    5784663000 scoreboard: ERROR receive 0 trials: frame 145 of port 0 waited for an insert that never came
+
+The test now sends one outbound frame of the trial flow of every port before the first reset.
+Ports 4 to 7 use the flows of ports 0 to 3. It then checks that the model holds each binding.
+Without those frames the new check fails for ports 0, 1 and 3 on grade 8. The 14 errors of the old
+run were the insert above, its answer, one table check against the model and 11 waiting frames.
+
+| Test | Grade | Before (3529a5f) | After |
+|---|---|---|---|
+| test_header_slots_full | 8 | fail, 400 closed, 0 without a header slot | pass, 308 closed, 93 without a header slot, 401 sent |
+| test_header_slots_full | 7 | not run | pass, 264 closed, 137 without a header slot, 401 sent |
+| test_reset_receive_each | 8 | fail, 28 checks, 14 scoreboard errors | pass, 32 checks, 0 errors |
+| test_reset_receive_each | 7 | not run | pass, 32 checks, 0 errors |
+
+The held frame left port 4 24.2 µs (grade 8) and 24.3 µs (grade 7) after it arrived, behind both
+full-size frames. `make top-test` on the same tree gave 16 passed and 0 failed, with the self-test
+passing. The full set (`make top-test-all`) was not run. The old stimulus was run on grade 8 only,
+test_reset_receive_each by starting the grade-8 binary of 3529a5f with
+`+TEST=test_reset_receive_each +TIMEOUT_US=40000`.
+
 ## Commit 42fb94d
 
 `python3 tests/top/run_top.py --jobs 10 all` (the recipe of `make top-test-all`) on a clean clone

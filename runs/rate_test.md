@@ -120,3 +120,29 @@ inbound misses that the model expects. On grade 7, 24 of 119,924 minimum frames 
 (1,768 to 2,084 ns). The cause was not analysed; the own latency of a frame on grade 7 is already
 over its share in the four-lane test (`runs/top_tests.md`), and the lookup now takes four cycles
 more than before.
+
+## After the cuts for area
+
+`make rate-test` (both grades side by side) in the main checkout on commit 9d24e2e (2026-12-21,
+20:17 to 20:30), whose RTL is that of 2a2994e: the rebuilt descriptor queue and ready lists with
+the drop on descriptor pressure, the faster parser and word path, the smaller MAC and bridge, and
+the engine whose moves cost about 7 cycles more. Verilator 5.046, 10 ms of traffic each, 352 s and
+286 s of wall time.
+
+| Figure | Target | Grade 8 (93.75 MHz) | Grade 7 (75 MHz) |
+|---|---|---|---|
+| lookups/s | 11.9 M | 11.91 M | 11.91 M |
+| new bindings | 9,830 at 1 M/s | 9,830, all asked for by 9.8 ms and all made | 9,830, the same |
+| frames dropped | 0 at ingress and egress | 48 inbound misses, 0 egress | 48 inbound misses, 0 egress |
+| worst 64-byte latency | 3 µs | 2,837 ns at egress 7 | 2,970 ns at egress 7 |
+| result | | pass | pass |
+
+Both grades pass. The 48 drops are the inbound misses that the model expects at the start of the
+run, as before. The grade-7 latency of 406412d (worst 3,018 ns, 24 frames over 3 µs) is gone, mostly
+because the parser now registers its result a cycle earlier, the start word leaves in the load
+cycle and the fabric writes the egress buffer a cycle sooner. The margin on grade 7 is 30 ns.
+
+The latency histogram that the test prints rounds each figure to the nearest 250 ns bin, so on
+grade 7 it shows 15 frames in the bin from 3,000 to 3,250 ns although none took more than 2,970 ns.
+The pass rests on the worst figure, not on the histogram. The histogram's rounding is listed as a
+testbench fault.

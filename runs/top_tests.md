@@ -1,5 +1,25 @@
 # Top-level named tests
 
+## Full set after the cuts for area
+
+`make top-test-all` in the main checkout on commit 23ab3e4 (2026-12-21, 20:34 to 20:55), whose RTL
+is that of 2a2994e, Verilator 5.046: 73 of the 74 runs pass (37 tests on each grade).
+
+| Test | Grade 8 | Grade 7 |
+|---|---|---|
+| `test_four_lanes_latency` | pass | fail, worst 3,135 ns against 3,000 ns |
+| every other named test | pass | pass |
+
+Against the run of 42fb94d below, `test_domain_resets` (host model fixed), `test_idle_egress_behind_busy`
+(drop on descriptor pressure) and `test_four_lanes_latency` on grade 8 now pass. On grade 7 a
+frame's own latency is about 1,081 ns against the 984 ns share of the specification. It was
+measured with a probe outside the project on an isolated frame from port 4 to port 0: about 592 ns
+from the pins to the lookup request, 13 cycles of lookup and 5 of neighbour read, which end about
+12 cycles after the status has crossed, then about 8 cycles from the append to the start word in
+the egress buffer and about 88 ns to the transmit enable. The lookup and the neighbour read after
+the header, and the fabric start of about 110 ns against the 40 ns of the plan, are where the time
+goes. The test's start, whose first frames arrive in phase, adds about 104 ns.
+
 ## Header slots and receive resets after the faster parser
 
 Both tests were run with `make top-one TOP_TEST=<test> TOP_GRADES=8` and `TOP_GRADES=7` on the

@@ -1246,7 +1246,7 @@ package top_test_pkg;
       foreach (bin_counts[i]) bin_counts[i] = 0;
       foreach (board.latency[i])
         if (board.latency_egress[i] == egress) begin
-          int bin = int'(board.latency[i] / 250.0);
+          int bin = $rtoi(board.latency[i] / 250.0);
           bin_counts[bin > 15 ? 15 : bin]++;
         end
       foreach (bin_counts[i])
@@ -1625,7 +1625,7 @@ package top_test_pkg;
         int bin_counts [16];
         foreach (bin_counts[i]) bin_counts[i] = 0;
         foreach (board.latency[i]) begin
-          int bin = int'(board.latency[i] / 250.0);
+          int bin = $rtoi(board.latency[i] / 250.0);
           bin_counts[bin > 15 ? 15 : bin]++;
         end
         foreach (bin_counts[i]) $fdisplay(out, "latency %5d to %5d ns: %0d", 250 * i, 250 * (i + 1), bin_counts[i]);

@@ -1,5 +1,33 @@
 # Unit timing on both grades
 
+## After the cuts for area
+
+The units cut for area were timed again alone, seed 1 unless stated, at the same targets. Each
+figure comes from the uncommitted tree that landed in the commit named, and the unit record in
+the last column gives the command and the worst paths. The lane was timed on the tree of its
+descriptor queue and ready lists before the parser and word path of 3529a5f were merged with it,
+so the lane of 2a2994e as a whole was not timed.
+
+| Unit | Clock | Speed 8 (MHz) | Speed 7 (MHz) | Result | Landed in | Record |
+|---|---|---|---|---|---|---|
+| MAC, both port kinds, seeds 1 to 4 | `rx_clk` | 218.8 to 256.3 | 194.2 to 212.8 | pass | 3825ffd | `mac_units.md` |
+| | `tx_clk` | 199.0 to 221.6 | 175.4 to 189.4 | pass | | |
+| | `core_clk` | 177.0 to 213.0 | 158.9 to 186.2 | pass | | |
+| Bridge | `core_clk` | 131.37 | 117.55 | pass | 045c29e | `bridge_units.md` |
+| | `usb_clk` | 149.59 | 127.71 | pass | | |
+| Binding table, registered ports | `core_clk` | 126.63 | 105.85 | pass | 975fdd2 | `engine_units.md` |
+| Lane, `LANE=0`, queue and lists of 2a2994e | `core_clk` | 107.61 | 94.38 | fail | 2a2994e | this record |
+| Lane, `LANE=4`, queue and lists of 2a2994e | `core_clk` | 116.32 | 98.16 | fail | | |
+| Parser, word path, transfer, fabric, each alone | `core_clk` | 139 to 201 | 119 to 183 | pass | 3529a5f | this record |
+
+The binding table now meets both targets, with 0.10 ns of slack on grade 8 (a host key compare into
+the slot match) and 0.55 ns on grade 7 (the planner's path read into its on-path compare). The
+lanes still miss. Their worst paths run from the acceptance picks into the lists' leaving flags
+(`LANE=0`, speed 8), around the reclaim ring's loop of RAM reads (`LANE=4`, speed 8) and from the
+park and host counts into their limit compares (speed 7). A seed-to-seed spread of about 10 % was
+seen on the same lane tree (100.2 and 109.8 MHz on speed 8). The fabric now drives each sink's
+write straight from its source registers, a path into the egress buffer that no unit run covers.
+
 Each unit was placed and routed alone with nextpnr-ecp5 `--out-of-context --placer static`, seed 1
 unless the unit's own record says otherwise, at a third above its clock: core units at 125 MHz on
 speed 8 and 100 MHz on speed 7, the MAC's `rx_clk` and `tx_clk` at 166.7 MHz, the bridge's

@@ -85,13 +85,13 @@ fabric-test:
 
 # Plant one fault at a time in a copy of the RTL; the lane testbench must fail on each.
 LANE_PLANTED := \
-  'rtl/lane/descriptor_queue.sv|s/<= parse.lookup ? same_flow : '"'"'0;/<= '"'"'0;/' \
+  'rtl/lane/descriptor_queue.sv|s/pred\[i\]\[j\] <= same_flow\[j\];/pred[i][j] <= 1'"'"'b0;/' \
   'rtl/lane/parser.sv|s/18'"'"'h0FEFF/18'"'"'h0FFFF/' \
-  'rtl/lane/descriptor_queue.sv|s/limit_count + 5'"'"'(parse_host_in) < 5'"'"'(MAX_PARKED)/limit_count + 5'"'"'(parse_host_in) <= 5'"'"'(MAX_PARKED)/' \
+  'rtl/lane/descriptor_queue.sv|s/limit_room\[k\] <= count(counted | host) < 5'"'"'(MAX_PARKED - k);/limit_room[k] <= count(counted | host) <= 5'"'"'(MAX_PARKED - k);/' \
   'rtl/lane/word_path.sv|s/read\[15:8\] - 8'"'"'d1/read[15:8] - 8'"'"'d0/' \
-  'rtl/lane/descriptor_queue.sv|s/assign request_ok  = (known \& ~bad)/assign request_ok  = (known)/' \
+  'rtl/lane/ready_lists.sv|s/return (known_now \&\& !bad_now)/return (known_now)/' \
   'rtl/lane/transfer.sv|s/assign abort_now = rx_down \&\&.*/assign abort_now = 1'"'"'b0;/' \
-  'rtl/lane/descriptor_queue.sv|s/(cut \& ~known \& {N{!receive_down}});/(cut \& ~known);/'
+  'rtl/lane/ready_lists.sv|s/(cut_now \&\& !known_now \&\& !down)/(cut_now \&\& !known_now)/'
 
 # A fault counts as caught only when a test that passes on the unmodified design fails.
 lane-test-planted:

@@ -412,7 +412,10 @@ requirements in the same way, and these rows hold its findings.
      - Every bar counts placed cells with carry cells and distributed RAM. The whole design must stay
        at or under 63,500 cells before hairpinning, inside the ceiling of 66,900. The bridge keeps its
        global counters in distributed RAM and the statistics keep theirs in two block RAMs.
-     - ``make unit-cells`` and the packed cell gate of ``make test``. Not yet run on the rebuilt units.
+     - ``make unit-cells`` (run on 2a2994e, failed): the whole design packs into 77,594 cells, the
+       lanes into 44,532 against 24,000 and the engine with its pool into 7,721 against 7,000; the
+       other bars are met. ``make cell-gate`` fails on the same figure and is kept out of
+       ``make test``.
    * - F2
      - Port 4's 1,518-byte cut-through frame to port 0 stopped at word 62 when its RXC vanished. The
        transfer waited for words that never came and sink 0 served nobody, so lanes 5 to 7 filled

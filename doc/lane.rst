@@ -549,8 +549,10 @@ clock of each grade, because the full device takes that margin back. ``make lane
 (``TRELLIS_COMB``), 3,000 a lane, and :doc:`budgets` derives it.
 
 The figures below are from ``make lane-timing-0`` and ``lane-timing-4`` with
-``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 19:23, seed 1. Neither lane
-kind meets its clock or its share of the bar yet.
+``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 19:23, seed 1, which held the
+descriptor queue and ready lists of commit 2a2994e with the earlier parser, word path and transfer
+slots. Packed alone by ``make unit-cells`` on 2a2994e itself, a subscriber lane takes 5,755 cells
+and a provider lane 5,378. Neither lane kind meets its clock or its share of the bar yet.
 
 ================ ======== ============ ============= ======= ========== ===================
 Lane             Speed    Fmax (MHz)   TRELLIS_COMB  LUT4    DPR16X4    FF

@@ -1,5 +1,41 @@
 # Whole-design place and route, both grades
 
+## After the cuts for area, 2a2994e
+
+`make pnr` and `make pnr7` were run side by side in a clean worktree of commit 2a2994e
+(2026-12-21, started at 20:05), eight nextpnr processes at once with `--placer static`, seeds 1 to
+4, seed 1 committed, the binding table's block RAMs fixed to their rows as before.
+
+| Grade | Cells | DP16KD | TRELLIS_FF | TRELLIS_RAMW | Placed | Routed |
+|---|---|---|---|---|---|---|
+| 8 | 77,594 (92 %) | 196 | 51,208 | 1,292 | no, strict legalisation unfinished after PNR_HOURS on every seed | no |
+| 7 | 77,680 (92 %) | 196 | 51,205 | 1,292 | no, the same | no |
+
+Every seed finished its 640 to 720 spreading iterations at about 20:24 with 10 % of the logic cells
+still overlapping, then stayed in strict legalisation of 91,426 cells (91,501 on grade 7):
+
+    Info: overlap: COMB=9.9%, FF=1.9%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 91426 cells...
+
+The runs were stopped at PNR_STOP, so no clock figure, hold figure, worst path, placement picture
+or bitstream exists for this commit. To see whether the other placer fares better, seed 1 of each
+grade was also started with `--placer heap` beside them. Both stopped within ten minutes:
+
+    ERROR: Unable to find legal placement for cell 'statistics.g_port[5].counters.g_row[41].g_used.count_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+The cause is the fill of the device, not a setting. The 1,292 distributed RAMs each take slices A
+and B of a logic block for their four LUTs and slice C for their write port (TRELLIS_RAMW), whose
+two LUT sites are then lost to logic. That removes about 2,600 of the 83,640 logic sites, so the
+77,594 cells fill about 96 % of what is left, beside 51,208 flip-flops whose clock, reset and
+enable must match within each slice. The earlier 39e8b38 below placed at 95 % with fewer
+distributed RAMs. The fix is the one the budgets demand, a design at or under 63,500 cells, which
+needs the lanes at their bar.
+
+Mapping adders of up to 8 bits to LUTs instead of carry chains was tried on the same netlist in
+synthesis alone, because nextpnr adds cells at the ends of every carry chain. It saved 1,008 cells
+(76,586), and of up to 4 bits 80 cells, too little to change the outcome, so the flow was left as
+it is.
+
 ## Rebuilt design, b1d6a7e
 
 The design with the ready-list lanes packs into 93,797 logic cells (112 %) and 196 DP16KD on

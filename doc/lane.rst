@@ -552,7 +552,9 @@ The figures below are from ``make lane-timing-0`` and ``lane-timing-4`` with
 ``LANE_OOC_SPEED=8`` and ``7`` on the uncommitted tree of 2026-12-21 19:23, seed 1, which held the
 descriptor queue and ready lists of commit 2a2994e with the earlier parser, word path and transfer
 slots. Packed alone by ``make unit-cells`` on 2a2994e itself, a subscriber lane takes 5,755 cells
-and a provider lane 5,378. Neither lane kind meets its clock or its share of the bar yet.
+and a provider lane 5,378, and the same runs of ``make lane-timing`` on that lane give 104.78 and
+93.08 MHz (``LANE=0``) and 107.76 and 93.01 MHz (``LANE=4``) on speeds 8 and 7. Neither lane kind
+meets its clock or its share of the bar yet.
 
 ================ ======== ============ ============= ======= ========== ===================
 Lane             Speed    Fmax (MHz)   TRELLIS_COMB  LUT4    DPR16X4    FF

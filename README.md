@@ -62,110 +62,124 @@ Build output goes to `build/`, and a stage is redone when the content of its inp
 
 ## Status
 
-The figures below come from commits 176d30b to 8fffcfe on 2026-12-21. Each run record in `runs/`
-names its own commit, tree and command.
+The figures below come from commits 2a2994e to HEAD_CI on 2026-12-21; the RTL of every run named
+here is that of 2a2994e. Each run record in `runs/` names its own commit, tree and command.
 
 ### Met
 
 - The specification, the interface document and the review table are written, with the rows of
   both reviews of the plan, of the review of the changed plan, of the review of the fit change
-  (F1 to F5) and the faults found while building it (G1 to G8).
+  (F1 to F5), the faults found while building it (G1 to G8) and the review of the pressure-drop
+  change (P1 to P7).
 - `make model` passes: both protocol models, each under a minute, and the planted model faults are
-  caught (`runs/protocol_models.md`). The pipeline model now holds the later queue release with an
-  8-cycle quarantine in its deletes run.
+  caught (`runs/protocol_models.md`).
 - The bit-exact table model fills 12,288 records with no insert failure on five seeds, at 80 % and
   at 100 %, with at most 6 moves (`runs/table_load.md`).
 - The reference model passes its 43 cases, and each of its 26 planted faults is caught.
-- Every unit testbench passes: MAC 60 tests, lane 41 of 42 (see below), fabric 8, bridge 105,
-  statistics 10, lookup 21, engine 56 with 16 planted faults caught. The short top-level set passes
-  on both grades (16 passed). Of the 74 named top-level runs (37 tests on each grade), 68 pass on
-  42fb94d, among them every test of the customer's units, each domain reset alone with an access
-  in the first cycle after it, and `test_record_errors` (`runs/top_tests.md`).
-- The lanes are rebuilt on per-sink ready lists and the fabric on restricted sources, as the plan
-  now describes. Review rows F2, F3 and F4 pass at the top level on both grades, and F5 passes
-  without exercising its drop (`doc/design_review.rst`).
-- The placed-cell bars are met by the fabric with the neighbour table (2,596 of 3,600), the lookup
-  pipelines (5,352 of 7,500), the allocator with scanner (1,385 of 1,500) and the port statistics
-  (2,175 of 2,500), out of context (`runs/unit_cells.md`).
-- Out of context on both grades at a third above their clocks, the MAC (every clock), the fabric,
-  the neighbour table, the port statistics and the bridge meet timing (`runs/unit_timing.md`).
-- The stated rates: the full rate run on the rebuilt lanes (406412d) makes all 9,830 bindings at
-  0.983 M/s over its 10 ms with 11.91 M lookups/s and no egress drop on both grades, and passes on
-  grade 8 with a worst 64-byte latency of 2,869 ns (`runs/rate_test.md`). A common insert takes 20
-  engine cycles and 24 per insert with four lanes back to back, against 75 on grade 7
+- Every unit testbench passes: MAC 21 tests in each of three runs with 13 planted faults caught,
+  lane 46 of 47 (see below), fabric 8, bridge 105, statistics 10, lookup 21, engine 65 with 16
+  planted faults caught. The short top-level set passes on both grades (16 passed). Of the 74
+  named top-level runs (37 tests on each grade), 73 pass on 23ab3e4, among them every test of the
+  customer's units, each domain reset alone with an access in the first cycle after it, and the
+  review tests F2 to F5, R3 and G6 (`runs/top_tests.md`).
+- The stated rates: the full rate run makes all 9,830 bindings, asked for by 9.8 ms, with 11.91 M
+  lookups/s and no egress drop, and passes on both grades with a worst 64-byte latency of
+  2,837 ns on grade 8 and 2,970 ns on grade 7 (`runs/rate_test.md`, on 9d24e2e). A common insert
+  takes 20 engine cycles and 23.1 per insert with four lanes back to back, against 75 on grade 7
   (`doc/engine.rst`).
-- Line coverage of `rtl/` over the unit and top-level testbenches was 95.6 % of the lines measured,
-  on the tree before the last lane fixes (`runs/coverage.md`).
+- The placed-cell bars are met by the MAC (11,076 of 12,000), the fabric with the neighbour table
+  (2,590 of 3,600), the lookup pipelines (5,352 of 7,500), the allocator with scanner (1,387 of
+  1,500), the bridge (4,391 of 4,500) and the port statistics (2,175 of 2,500), each packed alone
+  (`runs/unit_cells.md`, on 2a2994e).
+- Out of context on both grades at a third above their clocks, the binding table (126.63 MHz on
+  grade 8 and 105.85 MHz on grade 7, seed 1), the MAC (every clock, four seeds), the fabric, the
+  neighbour table, the port statistics and the bridge meet timing (`runs/unit_timing.md`,
+  `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit 8fffcfe with an empty HOME in about 24 minutes (and
-  on b1d6a7e in 33 minutes, with place and route loading the machine). The planted-fault table
-  holds four active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and
-  each was caught.
+- CI_LINE
 
 ### Known issues
 
 Misses against the customer's targets and the budgets:
 
-1. The design does not fit the device. It packs into 93,797 logic cells of 83,640 (112 %) at
-   b1d6a7e and 94,120 at 8fffcfe, against the ceiling of 63,500, so it cannot be placed. The ready-list lanes take 55,792
-   cells against the 24,000 bar, because each of a lane's 16 descriptors still costs about 150 LUT4
-   of next-state and selection logic; the bar needs the descriptor state in LUT RAM updated one
-   event per cycle. The table engine (10,001 of 7,000), the bridge (5,611 of 4,500) and the MAC
-   (12,436 of 12,000) are also over their bars (`runs/unit_cells.md`).
+1. The design does not meet its cell ceiling. It packs into 77,594 logic cells (93 % of 83,640) at
+   2a2994e against 63,500 (`runs/unit_cells.md`). The lanes take 44,532 cells against the 24,000
+   bar: a subscriber lane packs into 5,755 and a provider lane into 5,378 against 3,000, of which
+   the parser, word path and transfer slots take about 1,250 and the descriptor queue with the
+   ready lists about 4,400. What remains there is about 70 LUT4 per descriptor, about 290 LUT4 to
+   select the Ethernet addresses when a slot is loaded, 95 LUT RAM blocks and about 1,100 LUT4 in
+   the ready lists; reaching the share needs a different structure, such as handling descriptors
+   serially. The table engine with its pool takes 7,721 against 7,000.
 2. Because of 1, CI does not fail on the packed cell count. `make cell-gate` holds the design to
    63,500 cells and fails today; its self-test runs in CI.
-3. No image of the rebuilt design was placed. Commit 39e8b38, with the earlier lanes and fabric,
-   packs into 79,955 cells (95 %) and placed on four seeds of each grade with `core_clk` estimated
-   at 38.5 to 50.2 MHz; routing was stopped unfinished, so no routed timing or hold figure exists
-   (`runs/pnr.md`).
-4. Out of context, the binding table reaches 119.53 MHz on grade 8 and 98.68 MHz on grade 7
-   against 125 and 100, and a lane 102.4 to 104.2 MHz and 89.5 to 91.1 MHz
-   (`runs/unit_timing.md`). The table's block RAMs must be fixed to sites for the static placer.
-5. The 3 µs latency is missed with four provider lanes at 20 % each into one subscriber port:
-   3,031 ns on grade 8 and 3,167 ns on grade 7 (`test_four_lanes_latency`). Part of the miss is
-   the test's start, whose first frames arrive in phase, and on grade 7 the frame's own latency
-   (1,047 ns) is over its 984 ns share. The lookup now takes four cycles more than before.
-6. Frames for a busy egress can take all 16 descriptors of a lane, and then frames for an idle
-   port are refused at the MAC (review row G6, `test_idle_egress_behind_busy` fails on both
-   grades). The plan needs a drop on descriptor pressure, which needs its own review.
-7. `lane_tb` `short_frame_wait` fails by 3 cycles: the last short frame ends after the long host
+3. No image of the design has been placed. On 2a2994e (77,594 cells, 92 %) the static placer had
+   not finished its strict legalisation after PNR_HOURS on any of the eight seeds, and the HeAP
+   placer failed to legalise a flip-flop, because the write ports of the 1,292 distributed RAMs
+   take about 2,600 more logic sites (`runs/pnr.md`). So no clock figure, hold figure or bitstream
+   of the whole design exists. Commit 39e8b38, with the earlier lanes at 95 %, placed with
+   `core_clk` estimated at 38.5 to 50.2 MHz, and its routing was stopped unfinished.
+4. Out of context the lanes miss their clock: 104.78 and 93.08 MHz (subscriber) and 107.76 and
+   93.01 MHz (provider) on grades 8 and 7 against 125 and 100 MHz (`runs/unit_timing.md`). The binding table meets
+   its targets with 0.10 ns of slack on grade 8. The fabric writes each egress buffer straight from
+   its source registers, a path that no unit run times.
+5. The 3 µs latency is missed on grade 7 with four provider lanes at 20 % each into one subscriber
+   port: 3,135 ns (`test_four_lanes_latency`; grade 8 passes at 2,991 ns). A grade-7 frame's own
+   latency is about 1,081 ns against its 984 ns share: the lookup and the neighbour read after the
+   header end about 12 cycles after the status has crossed, and the fabric start takes about
+   110 ns against the 40 ns of the plan (`runs/top_tests.md`). The test's start, with its first
+   frames in phase, adds about 104 ns. The rate run passes on grade 7 with 30 ns to spare.
+6. `lane_tb` `short_frame_wait` fails by 2 cycles: the last short frame ends after the long host
    frame it should pass, because the two slots alternate on the read port. CI runs `lane-test`
    without it and `make lane-test-all` runs it.
-8. After a bridge reset the host has no marker to find where a message to it was cut. The FIFO
+7. After a bridge reset the host has no marker to find where a message to it was cut. The FIFO
    host model of the top-level testbench drops the cut message at the bridge reset, which it reads
-   from the design's reset signal by its hierarchical name (this was why `test_domain_resets`
-   failed in its bridge step; it passes since the bridge commit after 3825ffd).
-9. The rate run on the rebuilt lanes (406412d) fails on grade 7 on latency alone: 24 of about
-   120,000 minimum frames took 3,000 to 3,250 ns, worst 3,018 ns, on the provider egress ports.
-   The cause was not analysed.
-10. A cut-through frame with more than about 90 bytes of trailer beyond its IPv4 length underruns
-    and leaves with an inverted FCS (R6). Ethernet pads only frames under 64 bytes, which never go
-    by cut-through, so no fix was made.
-11. The poison sweep's move rule is tested with a victim at the first entry of a one-move path
+   from the design's reset signal by its hierarchical name.
+8. A cut-through frame whose trailer and FCS end more than about 550 ns after its last data word
+   (a trailer of more than about 90 bytes beyond its IPv4 length) underruns and leaves with an
+   inverted FCS (R6). Waiting for the status before every frame over 64 bytes would give up the
+   cut-through of the plan, so no fix was made.
+9. Pressure drops that the review left open (P4, P5): a slow cut-through frame holding a sink for
+   up to 12.3 µs can make a lane drop minimum frames that the egress buffer would hold, and an
+   established frame that shares a flow tag with a parked miss waits behind it without counting
+   against the park limit, so with 12 parked the parser can wait until an insert ends. A burst
+   longer than the free descriptors and the four header slots behind a sink that the lane itself
+   holds is cut by the drop (P1). Space pressure with four full-size frames into one subscriber
+   port leaves 14 cycles of margin on grade 7 before the last lane's frame is dropped (P2).
+10. The poison sweep's move rule is tested with a victim at the first entry of a one-move path
     only (`test_sweep_move`, `test_sweep_move_external`).
+11. `make lane-test-planted` catches six of its seven faults. The seventh, a cut-through head that
+    asks for its sink while `rx_down` is high, is not caught, because the head's cut-through flag
+    is also cleared while the port is down; it was not caught before the lane was rebuilt either.
 
 Parts not built or not checked:
 
 12. Hairpinning is not built.
 13. The routed delays of the clock crossings are not checked bit by bit.
-14. The smoke test on the synthesized netlist and a four-state Icarus run were not done.
+14. The smoke test on the synthesized netlist and a four-state Icarus run were not done. Several
+    registers of the MAC, the engine's insert response fields and the ready lists' head counts
+    now start unknown until first written, which only that run would show.
 15. The lost-record count of an uncorrectable free-list link reaches no register.
 16. The protocol models' counterexamples are mapped to top-level tests, not replayed cycle by
     cycle, and the models are cut down (two keys, two records, one move per index per insert).
 17. Icarus 13 cannot compile the NAT reference model, so it and the top-level testbench run on
-    Verilator only. Icarus 13 also crashes on the fabric testbench, which runs on Verilator.
+    Verilator only. Icarus 13 also crashes on the fabric testbench, which runs on Verilator, and
+    the table engine testbench does not compile under Icarus.
 18. Turning PHY downshift off needs a vendor-specific register, so the default MDIO write list only
     advertises 1000BASE-T full duplex; a clock that returns at another rate is reported.
 19. The FIFO bridge's data enable flop stays in the fabric, because its eight equal bits merge in
     synthesis and cannot be packed into the pads.
 20. The lane testbench cannot reach a slot reading a stale status (G7), and no check bounds the
-    time from a slot load to its checksum load. `test_checksum_slots` did not catch the lost
-    checksum load of the rebuilt lane.
+    time from a slot load to its checksum load. Its drop monitor reads the list's own flags
+    (`sub_lane.lists.nonempty`) and the descriptor probe `sub_lane.queue.live`, so it depends on
+    internal names.
 21. In `test_fit_oversubscribed_sink` the minimum frames for port 1 never bring the ingress space
     under one full-size frame, and `test_fit_short_slot` does not show both long frames in the
-    slots when the short one arrives.
-22. `make lane-test-planted` was redrawn for the rebuilt lane but not run in full; only one of its
-    faults was checked by hand.
-23. Port statistics and the bridge were placed on seed 1 only. The statistics read now takes one
-    cycle of a counter address and otherwise parks on a row without counters.
+    slots when the short one arrives. `test_header_slots_full` relies on the fabric's round-robin
+    order to hold port 2's frame long enough.
+22. Line coverage was measured once (95.6 %, `runs/coverage.md`) on a tree before this round of
+    changes and was not measured again.
+23. Port statistics, the bridge, the binding table and the lanes were placed on seed 1 only. The
+    statistics read takes one cycle of a counter address and otherwise parks on a row without
+    counters. The bridge's register reads now carry the previous write's data bytes, which the
+    register block ignores.

@@ -4,9 +4,9 @@
 
 The units cut for area were timed again alone, seed 1 unless stated, at the same targets. Each
 figure comes from the uncommitted tree that landed in the commit named, and the unit record in
-the last column gives the command and the worst paths. The lane was timed on the tree of its
-descriptor queue and ready lists before the parser and word path of 3529a5f were merged with it,
-so the lane of 2a2994e as a whole was not timed.
+the last column gives the command and the worst paths. The whole lane was timed on commit 80faca7,
+whose lane is that of 2a2994e, with `make lane-timing-0` and `lane-timing-4` at
+`LANE_OOC_SPEED=8` and `7`, four runs side by side in their own build folders.
 
 | Unit | Clock | Speed 8 (MHz) | Speed 7 (MHz) | Result | Landed in | Record |
 |---|---|---|---|---|---|---|
@@ -16,16 +16,18 @@ so the lane of 2a2994e as a whole was not timed.
 | Bridge | `core_clk` | 131.37 | 117.55 | pass | 045c29e | `bridge_units.md` |
 | | `usb_clk` | 149.59 | 127.71 | pass | | |
 | Binding table, registered ports | `core_clk` | 126.63 | 105.85 | pass | 975fdd2 | `engine_units.md` |
-| Lane, `LANE=0`, queue and lists of 2a2994e | `core_clk` | 107.61 | 94.38 | fail | 2a2994e | this record |
-| Lane, `LANE=4`, queue and lists of 2a2994e | `core_clk` | 116.32 | 98.16 | fail | | |
+| Lane, `LANE=0` (5,777 cells placed) | `core_clk` | 104.78 | 93.08 | fail | 2a2994e | this record |
+| Lane, `LANE=4` (5,410 cells placed) | `core_clk` | 107.76 | 93.01 | fail | | |
 | Parser, word path, transfer, fabric, each alone | `core_clk` | 139 to 201 | 119 to 183 | pass | 3529a5f | this record |
 
 The binding table now meets both targets, with 0.10 ns of slack on grade 8 (a host key compare into
 the slot match) and 0.55 ns on grade 7 (the planner's path read into its on-path compare). The
 lanes still miss. Their worst paths run from the acceptance picks into the lists' leaving flags
 (`LANE=0`, speed 8), around the reclaim ring's loop of RAM reads (`LANE=4`, speed 8) and from the
-park and host counts into their limit compares (speed 7). A seed-to-seed spread of about 10 % was
-seen on the same lane tree (100.2 and 109.8 MHz on speed 8). The fabric now drives each sink's
+park and host counts into their limit compares (speed 7). On the tree of its descriptor queue and ready
+lists alone, before the parser and word path of 3529a5f were merged, the lane reached 107.61 and
+94.38 MHz (`LANE=0`) and 116.32 and 98.16 MHz (`LANE=4`), and a seed-to-seed spread of about 10 %
+was seen on one tree (100.2 and 109.8 MHz on speed 8). The fabric now drives each sink's
 write straight from its source registers, a path into the egress buffer that no unit run covers.
 
 Each unit was placed and routed alone with nextpnr-ecp5 `--out-of-context --placer static`, seed 1

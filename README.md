@@ -62,7 +62,7 @@ Build output goes to `build/`, and a stage is redone when the content of its inp
 
 ## Status
 
-The figures below come from commits 2a2994e to HEAD_CI on 2026-12-21; the RTL of every run named
+The figures below come from commits 2a2994e to 0404e8e on 2026-12-21; the RTL of every run named
 here is that of 2a2994e. Each run record in `runs/` names its own commit, tree and command.
 
 ### Met
@@ -97,7 +97,10 @@ here is that of 2a2994e. Each run record in `runs/` names its own commit, tree a
   `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- CI_LINE
+- `.ci/run` passed on a clean clone of commit f8ec98e with an empty HOME in about 19 minutes. The
+  commits after it change documents, run records, the lane's planted-fault rows (outside CI) and
+  no RTL or CI test. The planted-fault table holds four active faults (F01 and F05 in the RTL,
+  F03 in the LPF, F04 in the flow settings), and each was caught.
 
 ### Known issues
 
@@ -114,7 +117,7 @@ Misses against the customer's targets and the budgets:
 2. Because of 1, CI does not fail on the packed cell count. `make cell-gate` holds the design to
    63,500 cells and fails today; its self-test runs in CI.
 3. No image of the design has been placed. On 2a2994e (77,594 cells, 92 %) the static placer had
-   not finished its strict legalisation after PNR_HOURS on any of the eight seeds, and the HeAP
+   not finished its strict legalisation after 2 h 14 min on any of the eight seeds, and the HeAP
    placer failed to legalise a flip-flop, because the write ports of the 1,292 distributed RAMs
    take about 2,600 more logic sites (`runs/pnr.md`). So no clock figure, hold figure or bitstream
    of the whole design exists. Commit 39e8b38, with the earlier lanes at 95 %, placed with

@@ -8,7 +8,7 @@
 
 | Grade | Cells | DP16KD | TRELLIS_FF | TRELLIS_RAMW | Placed | Routed |
 |---|---|---|---|---|---|---|
-| 8 | 77,594 (92 %) | 196 | 51,208 | 1,292 | no, strict legalisation unfinished after PNR_HOURS on every seed | no |
+| 8 | 77,594 (92 %) | 196 | 51,208 | 1,292 | no, strict legalisation unfinished after 2 h 14 min on every seed | no |
 | 7 | 77,680 (92 %) | 196 | 51,205 | 1,292 | no, the same | no |
 
 Every seed finished its 640 to 720 spreading iterations at about 20:24 with 10 % of the logic cells
@@ -17,7 +17,7 @@ still overlapping, then stayed in strict legalisation of 91,426 cells (91,501 on
     Info: overlap: COMB=9.9%, FF=1.9%, RAM=0.0%, MUL=0.0%
     Info: Strict legalising 91426 cells...
 
-The runs were stopped at PNR_STOP, so no clock figure, hold figure, worst path, placement picture
+The runs were stopped at 22:38, so no clock figure, hold figure, worst path, placement picture
 or bitstream exists for this commit. To see whether the other placer fares better, seed 1 of each
 grade was also started with `--placer heap` beside them. Both stopped within ten minutes:
 

@@ -116,15 +116,16 @@ Misses against the customer's targets and the budgets:
    serially. The table engine with its pool takes 7,721 against 7,000.
 2. Because of 1, CI does not fail on the packed cell count. `make cell-gate` holds the design to
    63,500 cells and fails today; its self-test runs in CI.
-3. No image of the design has been placed. On 2a2994e (77,594 cells, 92 %) the static placer had
+3. No image of the design has been placed. On 2a2994e (77,594 cells, 93 %) the static placer had
    not finished its strict legalisation after 2 h 14 min on any of the eight seeds, and the HeAP
    placer failed to legalise a flip-flop, because the write ports of the 1,292 distributed RAMs
    take about 2,600 more logic sites (`runs/pnr.md`). So no clock figure, hold figure or bitstream
    of the whole design exists. Commit 39e8b38, with the earlier lanes at 95 %, placed with
    `core_clk` estimated at 38.5 to 50.2 MHz, and its routing was stopped unfinished.
 4. Out of context the lanes miss their clock: 104.78 and 93.08 MHz (subscriber) and 107.76 and
-   93.01 MHz (provider) on grades 8 and 7 against 125 and 100 MHz (`runs/unit_timing.md`). The binding table meets
-   its targets with 0.10 ns of slack on grade 8. The fabric writes each egress buffer straight from
+   93.01 MHz (provider) on grades 8 and 7 against 125 and 100 MHz (`runs/unit_timing.md`). The
+   binding table meets its targets with 0.10 ns of slack on grade 8, and because nothing placed it
+   has not been timed inside the whole design. The fabric writes each egress buffer straight from
    its source registers, a path that no unit run times.
 5. The 3 µs latency is missed on grade 7 with four provider lanes at 20 % each into one subscriber
    port: 3,135 ns (`test_four_lanes_latency`; grade 8 passes at 2,991 ns). A grade-7 frame's own
@@ -147,8 +148,9 @@ Misses against the customer's targets and the budgets:
    established frame that shares a flow tag with a parked miss waits behind it without counting
    against the park limit, so with 12 parked the parser can wait until an insert ends. A burst
    longer than the free descriptors and the four header slots behind a sink that the lane itself
-   holds is cut by the drop (P1). Space pressure with four full-size frames into one subscriber
-   port leaves 14 cycles of margin on grade 7 before the last lane's frame is dropped (P2).
+   holds is cut by the drop (P1). By the review's arithmetic, space pressure with four full-size
+   frames into one subscriber port leaves 14 cycles of margin on grade 7 before the last lane's
+   frame is dropped (P2); no test runs that case.
 10. The poison sweep's move rule is tested with a victim at the first entry of a one-move path
     only (`test_sweep_move`, `test_sweep_move_external`).
 11. `make lane-test-planted` catches six of its seven faults. The seventh, a cut-through head that

@@ -489,8 +489,6 @@ module descriptor_queue
   assign read_desc      = fetch_valid ? fetch_desc : neighbour_pick_desc;
 
   // lookup, insert and neighbour requests
-  logic [N-1:0] relook_hot;
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lookup_valid    <= 1'b0;
@@ -634,6 +632,7 @@ module descriptor_queue
       DONE_RESULT: retire_outcome = result_outcome_mem[retire_desc];
       DONE_HEAD:   retire_outcome = head_outcome_mem[retire_desc];
       DONE_SLOT:   retire_outcome = slot_outcome_mem[retire_desc];
+      DONE_STATUS: retire_outcome = OUT_STATUS;
       default:     retire_outcome = OUT_STATUS;
     endcase
 

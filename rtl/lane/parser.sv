@@ -107,11 +107,9 @@ module parser
 
   logic        broadcast_high, multicast_mac, own_high;
   logic        is_ipv4, has_options;
-  logic [15:0] total_length;
   logic        length_small, length_large, tcp_short, short_8;
   logic [10:0] frame_length;
   logic        fragment, ttl_expired;
-  logic [7:0]  protocol;
   logic        is_tcp, is_udp, is_icmp;
   logic [31:0] source_addr, dest_addr;
   logic        source_allowed;
@@ -146,7 +144,6 @@ module parser
           has_options <= data[11:8] != 4'd5;
         end
         4'd4: begin
-          total_length <= length_word;
           length_small <= below(length_word, 16'd20);
           length_large <= !below(length_word, 16'(MAX_FRAME_BYTES - 14 + 1));
           tcp_short    <= below(length_word, 16'd38);
@@ -157,7 +154,6 @@ module parser
         4'd5: begin
           fragment    <= data[29] || data[28:16] != '0;
           ttl_expired <= data[15:9] == '0;
-          protocol    <= data[7:0];
           is_tcp      <= data[7:0] == 8'd6;
           is_udp      <= data[7:0] == 8'd17;
           is_icmp     <= data[7:0] == 8'd1;

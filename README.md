@@ -63,7 +63,7 @@ Build output goes to `build/`, and a stage is redone when the content of its inp
 ## Status
 
 The figures below come from commits 2a2994e to 0404e8e on 2026-12-21; the RTL of every run named
-here is that of 2a2994e. Each run record in `runs/` names its own commit, tree and command.
+here is that of 2a2994e, whose logic HEAD keeps. Each run record in `runs/` names its own commit, tree and command.
 
 ### Met
 
@@ -97,9 +97,9 @@ here is that of 2a2994e. Each run record in `runs/` names its own commit, tree a
   `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit f8ec98e with an empty HOME in about 19 minutes. The
-  commits after it change documents, run records, the lane's planted-fault rows (outside CI) and
-  no RTL or CI test. The planted-fault table holds four active faults (F01 and F05 in the RTL,
+- `.ci/run` passed on a clean clone of commit f8ec98e with an empty HOME in about 19 minutes, and
+  again on 36c5c40 in about 15. The commits after it change the README and remove unused
+  declarations from the lane (0ef6b77, which drives no logic), and no CI test. The planted-fault table holds four active faults (F01 and F05 in the RTL,
   F03 in the LPF, F04 in the flow settings), and each was caught.
 
 ### Known issues

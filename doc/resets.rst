@@ -46,14 +46,14 @@ While the logic behind an interface is in reset, the interface accepts nothing. 
 whose transmit domain is in reset is refused by the fabric and counted. A receive domain in reset
 writes nothing into its ingress buffer. The register handshake holds a request while the core is in
 reset and serves it after the release. The bridge holds ``usb_rd_n`` and ``usb_wr_n`` high while it is
-in reset.
+in reset, once ``usb_clk`` runs.
 
 The bridge domain has its own clock monitor in the core domain. It watches the top bit of a
 divide-by-8 counter on ``usb_clk``, which changes every 4 cycles (67 ns). After 64 core cycles
 without a change it holds the bridge in reset, and it releases the bridge once the bit has kept
-changing for 1,024 core cycles (10.9 µs on grade 8, 13.7 µs on grade 7). The FIFO output pins go
-idle as soon as the clock is declared lost, and the bridge logic enters reset on the third edge
-after the clock returns.
+changing for 1,024 core cycles (10.9 µs on grade 8, 13.7 µs on grade 7). While the clock is
+stopped the FIFO pins keep their levels. They go idle at the second edge after it returns, and the
+bridge logic enters reset on the third.
 
 Receive domain
 ~~~~~~~~~~~~~~
@@ -157,8 +157,9 @@ Bridge domain
 ================================= =================================================================
 Interface                         Effect of a bridge reset alone
 ================================= =================================================================
-FIFO pins                         ``usb_rd_n`` and ``usb_wr_n`` stay high during the reset. A message
-                                  partly received or sent is dropped (see :doc:`formats`).
+FIFO pins                         ``usb_rd_n`` and ``usb_wr_n`` stay high during the reset once
+                                  ``usb_clk`` runs. A message partly received or sent is dropped
+                                  (see :doc:`formats`).
 Register handshake                Not reset. An access in flight completes in the core, and its
                                   response is discarded.
 Injection queue, bridge side      A frame partly written is closed with a bad end word, and the core

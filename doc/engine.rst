@@ -71,8 +71,12 @@ cycle idle, so it always reflects the state that the previous operation left. Ev
 raised until the engine takes it, so a registered choice is never stale. The cost is one idle
 cycle between operations, which the throughput figures below include.
 
-Inserts and deletes are the operations counted for the quarantine. Each one first releases the
-quarantine head if it entered 64 or more counted operations ago, writing it to the free list.
+Inserts, deletes and sweep ends are the operations counted for the quarantine. Each one first
+releases the quarantine head if it entered 64 or more counted operations ago, writing it to the
+free list. Only deletes and sweep ends add records, at most one each, so the head of a full
+quarantine entered at least 64 counted operations before the next one starts, and that operation
+always makes room. In simulation the engine stops the run if two entries share a counted operation
+or a sweep end finds the quarantine full.
 
 Insert
 ~~~~~~
@@ -206,10 +210,7 @@ releases the port of each external slot it clears. On an otherwise idle engine i
 While the sweep runs, a move whose victim holds the pointer writes an empty slot instead, and an
 external victim also releases its port, because a victim moved behind the sweep would otherwise
 survive it. When the last row is done, the record is cleared and quarantined, if any slot held it.
-A record that no slot held was not live, so it is left where it is. A sweep that ends with the
-quarantine full first releases the quarantine head, so an idle engine still ends it. The head of a
-full quarantine is due unless earlier sweep ends, which are not counted, filled it within 64
-counted operations. The end then waits for the next insert or delete.
+A record that no slot held was not live, so it is left where it is.
 
 The two slots of the poisoned record lie in different rows in general, so for part of the sweep one
 index still holds a slot of it while the other does not, and the record itself stays valid until

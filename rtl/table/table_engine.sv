@@ -924,13 +924,12 @@ module table_engine
 
   assign move_victim = poison_running && move_content[35] && move_content[PTR_W-1:0] == poison_target;
 
-  // Release the quarantine head at the start of an insert or delete, and at the end of a sweep
-  // that finds the quarantine full, because an idle engine would otherwise never make room.
+  // Release the quarantine head at the start of an insert, a delete or a sweep end
   logic quarantine_release;
 
   assign quarantine_release = quarantine_due &&
                               (state == S_DEL_START ||
-                               (state == S_SWEEP_END && quarantine_full) ||
+                               (state == S_SWEEP_END && wait_count == 3'd2) ||
                                (state == S_HASH && wait_count == 0 && (op == OP_INSERT || op == OP_DELETE_KEY)));
 
   // Take the lowest cleared external slot of a swept row. The one-hot pick is a register, set
@@ -1193,8 +1192,9 @@ module table_engine
                 state            <= S_ROW_READ;
               end
               OP_SWEEP_END: begin
-                op    <= OP_SWEEP_END;
-                state <= S_SWEEP_END;
+                op         <= OP_SWEEP_END;
+                wait_count <= 3'd2;
+                state      <= S_SWEEP_END;
               end
               default: ;
             endcase
@@ -1704,10 +1704,17 @@ module table_engine
           end
 
         // Clear and quarantine the swept record if it held a binding. A record with no
-        // slot was already dead, so it is left where it is.
-        // A full quarantine releases its head in the first cycle, which takes the pool port.
+        // slot was already dead, so it is left where it is. The first cycle is kept for the
+        // quarantine release, which takes the pool port, and the count is raised in the last,
+        // after the entry has taken it as deletes do.
         S_SWEEP_END:
-          if (!quarantine_full) begin
+          if (wait_count == 3'd2) begin
+            wait_count <= 3'd1;
+          end else if (wait_count == 3'd0) begin
+            operations <= operations + 1'b1;
+            state      <= S_IDLE;
+          end else begin
+            wait_count     <= 3'd0;
             poison_running <= 1'b0;
             poison_ending  <= 1'b0;
             if (poison_found) begin
@@ -1719,9 +1726,6 @@ module table_engine
               bound                   <= bound - 1'b1;
             end
             events.sweep_done <= 1'b1;
-            state <= S_IDLE;
-          end else if (!quarantine_due) begin
-            state <= S_IDLE;
           end
 
         // ---------------------------------------------------------- host reads
@@ -1875,5 +1879,26 @@ module table_engine
     status.bound          = bound;
     status.records_lost   = records_lost;
   end
+
+`ifndef SYNTHESIS
+  // A full quarantine has its head due only because no two entries share a counted operation
+  logic        pushed_before;
+  logic [15:0] pushed_operation;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pushed_before <= 1'b0;
+    end else begin
+      if (quarantine_push && pushed_before && operations == pushed_operation)
+        $error("table_engine: two quarantine entries in counted operation %0d", operations);
+      if (quarantine_push) begin
+        pushed_before    <= 1'b1;
+        pushed_operation <= operations;
+      end
+      if (state == S_SWEEP_END && wait_count == 3'd1 && quarantine_full)
+        $error("table_engine: sweep end with the quarantine full");
+    end
+  end
+`endif
 
 endmodule

@@ -75,8 +75,9 @@ Inserts, deletes and sweep ends are the operations counted for the quarantine. E
 releases the quarantine head if it entered 64 or more counted operations ago, writing it to the
 free list. Only deletes and sweep ends add records, at most one each, so the head of a full
 quarantine entered at least 64 counted operations before the next one starts, and that operation
-always makes room. In simulation the engine stops the run if two entries share a counted operation
-or a sweep end finds the quarantine full.
+always makes room. Two simulation checks in the engine raise an error, which stops the Verilator
+runs of its testbenches, if two entries share a counted operation or a sweep end is held by a full
+quarantine.
 
 Insert
 ~~~~~~

@@ -106,8 +106,8 @@ into the map that ``activity_map`` selects in the cycle of the write, not the cy
 
 A pipeline holds at most three lookups between their grants and their last pool reads. With at most
 eight matches each, the last pool read of a lookup comes at most 49 cycles after its bucket read,
-which is inside the 64-cycle record quarantine. ``tb_lookup`` checks the bound of 50 cycles on
-every lookup and reaches 49 with three eight-match lookups queued behind each other.
+which is inside the record quarantine of 64 engine operations. ``tb_lookup`` checks the bound of
+50 cycles on every lookup and reaches 49 with three eight-match lookups queued behind each other.
 
 =========================== ==================================================================
 Result                      Condition
@@ -155,7 +155,7 @@ stage 1 holds and new lookups  three credits from grant to     same order, becau
 wait while stage 2 reads       last pool read, and a           the bucket read looks at the table
                                three-entry match queue         except the pool reads
 two tag matches at most        eight matches at most           bound of 48 cycles against the
-                                                               64-cycle quarantine, checked by
+                                                               64-operation quarantine, checked by
                                                                ``tb_lookup``
 other pipeline holds pool      strict alternation              a case the model covers
 port A at most one cycle in

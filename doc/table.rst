@@ -177,9 +177,10 @@ rest of the list and goes on with the high-water count, as the table engine spec
 describes. The model has no ECC and never does this.
 
 The quarantine is a FIFO of 64 pointers, counted in engine operations rather than cycles.
-A pointer deleted by operation *n* may be released at the start of operation *n* + 64 or
-later, and each operation releases at most the quarantine head. Since at most one pointer
-enters per operation, 64 entries never overflow, and at most one is due at a time. Every
+A pointer that a delete or a sweep end puts into it in operation *n* may be released at the
+start of operation *n* + 64 or later, and each operation releases at most the quarantine head.
+Since at most one pointer enters per operation, the head of a full quarantine is always due, 64
+entries never overflow, and at most one is due at a time. Every
 operation takes more than one cycle, so the 64-cycle minimum of Architecture, Binding
 table is met. The model has no notion of time, so counting operations keeps the RTL and
 the model bit-exact.

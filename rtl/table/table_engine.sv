@@ -1895,8 +1895,8 @@ module table_engine
         pushed_before    <= 1'b1;
         pushed_operation <= operations;
       end
-      if (state == S_SWEEP_END && wait_count == 3'd1 && quarantine_full)
-        $error("table_engine: sweep end with the quarantine full");
+      if (state == S_IDLE && poison_ending && quarantine_full && !quarantine_due)
+        $error("table_engine: sweep end held by a full quarantine");
     end
   end
 `endif

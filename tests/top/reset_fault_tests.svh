@@ -321,27 +321,16 @@
       check(lost == 0, $sformatf("%0d of %0d trials lost the frame or counted it wrongly", lost, offsets.size()));
     endtask
 
-    // ------------------------------------------------------------ poison sweep with the quarantine full
+    // ------------------------------------------------------------ poison sweeps on an idle engine
 
-    task test_poison_sweep_idle();
-      int_key_t     keys [$];
-      logic [13:0]  pointers [$];
-      logic [31:0]  table_status;
-      logic [31:0]  value;
-      logic [31:0]  poison;
-      logic [31:0]  events;
-      int_key_t     target;
-      lookup_resp_t lookup;
-      realtime      limit;
-      realtime      deadline;
-      real          core_period = 1000.0 / core_mhz;
-      power_on();
-      configure(4);
-      reg_write(16'h000D, 32'hFFFF_FFFF);
-
-      // Run each host insert in the model first, so the table check after its commit agrees
-      step("70 host inserts on subscriber port 0");
-      for (int i = 0; i < 70; i++) begin
+    // Run each host insert in the model first, so the table check after its commit agrees
+    task host_insert_udp(int count, output int_key_t keys [$], output logic [13:0] pointers [$]);
+      logic [31:0] table_status;
+      logic [31:0] value;
+      keys.delete();
+      pointers.delete();
+      step($sformatf("%0d host inserts on subscriber port 0", count));
+      for (int i = 0; i < count; i++) begin
         int_key_t     key = '{addr: subscriber_ip(0, i % 4), port: 16'(30000 + i), proto: PROTO_UDP};
         insert_resp_t made = board.model.host_insert(key, 0, int'(board.model.sub_addr_index[0]));
         reg_write(16'h2002, key.addr);
@@ -353,25 +342,14 @@
         pointers.push_back(made.ptr);
       end
       reg_read(16'h201A, value);
-      check(value[13:0] == 70, $sformatf("TBL_BOUND %0d after the inserts", value[13:0]));
+      check(value[13:0] == 14'(count), $sformatf("TBL_BOUND %0d after the inserts", value[13:0]));
+    endtask
 
-      // The testbench follows each host delete into the model from the pool
-      step("64 host DELETE_POINTERs in a row, filling the quarantine");
-      for (int i = 0; i < 64; i++) begin
-        reg_write(16'h2005, 32'(pointers[i]));
-        table_command(3, table_status);
-        if (table_status[6]) fail($sformatf("DELETE_POINTER %0d of pointer %0d reported not found", i, pointers[i]));
-      end
-      reg_read(16'h201A, value);
-      check(value[13:0] == 6, $sformatf("TBL_BOUND %0d after the deletes", value[13:0]));
-      check(board.model.tbl.get_quarantine_count() == 64,
-            $sformatf("the model holds %0d records in quarantine", board.model.tbl.get_quarantine_count()));
-      clear_counters();
-
-      // flip two bits of a remaining record
-      target = keys[66];
-      lookup = board.model.tbl.lookup_int(target);
-      check(lookup.result == RESULT_HIT && lookup.ptr == pointers[66], $sformatf("record %0d still bound", pointers[66]));
+    // Flip two bits of a bound record, then send one outbound frame of its key from port 0
+    task poison_binding(int index, int_key_t key, logic [13:0] pointer);
+      logic [31:0]  table_status;
+      lookup_resp_t lookup = board.model.tbl.lookup_int(key);
+      check(lookup.result == RESULT_HIT && lookup.ptr == pointer, $sformatf("record %0d still bound", pointer));
       step($sformatf("double-bit error in record %0d and one outbound frame of its key", lookup.ptr));
       board.flipped[int'(lookup.ptr)] = 1;
       reg_write(16'h2005, 32'(lookup.ptr));
@@ -381,7 +359,7 @@
       table_command(9, table_status);
       sweeps_started = 0;
       begin
-        packet     pkt = outbound_packet(0, 66 % 4, 17, target.port, 1, 16'd53, 18);
+        packet     pkt = outbound_packet(0, index % 4, 17, key.port, 1, 16'd53, 18);
         octets_t   bytes = pkt.build();
         out_frame  item = new();
         sent_frame outbound;
@@ -399,12 +377,19 @@
         board.port_extra[0][CNT_RX_GOOD] += 1;
         board.port_extra[0][CNT_LOOKUP_MISS] += 1;
       end
+    endtask
 
-      // wait for the sweep to start, then look at the registers 4,000 cycles on
-      limit = $realtime + 50000.0;
+    // Wait for the sweep to start, look at the registers 4,000 cycles on, then time it up to 100 us
+    task check_sweep_time(output bit started);
+      logic [31:0] poison;
+      logic [31:0] events;
+      real         core_period = 1000.0 / core_mhz;
+      realtime     limit = $realtime + 50000.0;
+      realtime     deadline;
       while (sweeps_started == 0 && $realtime < limit) #10;
       check(sweeps_started == 1, $sformatf("the poison sweep started (%0d sweeps seen by the probe)", sweeps_started));
-      if (sweeps_started == 0) return;
+      started = sweeps_started != 0;
+      if (!started) return;
       deadline = sweep_started_at + 4000.0 * core_period;
       step($sformatf("sweep started at %0.0f ns, limit %0.0f ns (4,000 core cycles)", sweep_started_at, deadline));
       if (deadline > $realtime) #(deadline - $realtime);
@@ -428,6 +413,35 @@
                        sweep_cycles));
       else
         check(sweep_cycles <= 4000, $sformatf("poison sweep on an idle engine within 4,000 cycles, took %0d", sweep_cycles));
+    endtask
+
+    task test_poison_sweep_idle();
+      int_key_t    keys [$];
+      logic [13:0] pointers [$];
+      logic [31:0] table_status;
+      logic [31:0] value;
+      bit          started;
+      power_on();
+      configure(4);
+      reg_write(16'h000D, 32'hFFFF_FFFF);
+      host_insert_udp(70, keys, pointers);
+
+      // The testbench follows each host delete into the model from the pool
+      step("64 host DELETE_POINTERs in a row, filling the quarantine");
+      for (int i = 0; i < 64; i++) begin
+        reg_write(16'h2005, 32'(pointers[i]));
+        table_command(3, table_status);
+        if (table_status[6]) fail($sformatf("DELETE_POINTER %0d of pointer %0d reported not found", i, pointers[i]));
+      end
+      reg_read(16'h201A, value);
+      check(value[13:0] == 6, $sformatf("TBL_BOUND %0d after the deletes", value[13:0]));
+      check(board.model.tbl.get_quarantine_count() == 64,
+            $sformatf("the model holds %0d records in quarantine", board.model.tbl.get_quarantine_count()));
+      clear_counters();
+
+      poison_binding(66, keys[66], pointers[66]);
+      check_sweep_time(started);
+      if (!started) return;
       reg_read(16'h0105, value);
       check(value == 1, $sformatf("RECORDS_POISONED %0d", value));
       board.global_extra[GLB_RECORDS_POISONED] = 1;
@@ -436,12 +450,75 @@
       if (!sweep_on) compare_counters("poison sweep");
     endtask
 
+    // The record of an earlier sweep heads a full quarantine that has seen 63 counted operations
+    task test_poison_sweep_quarantine_head();
+      int_key_t    keys [$];
+      logic [13:0] pointers [$];
+      logic [31:0] table_status;
+      logic [31:0] value;
+      logic [31:0] events;
+      realtime     limit;
+      bit          started;
+      int          first = 66;
+      int          second = 67;
+      power_on();
+      configure(4);
+      reg_write(16'h000D, 32'hFFFF_FFFF);
+      host_insert_udp(70, keys, pointers);
+      clear_counters();
+
+      // sweep the first record into the empty quarantine
+      poison_binding(first, keys[first], pointers[first]);
+      check_sweep_time(started);
+      if (!started) return;
+      reg_read(16'h0105, value);
+      check(value == 1, $sformatf("RECORDS_POISONED %0d after the first sweep", value));
+      reg_read(16'h201A, value);
+      check(value[13:0] == 69, $sformatf("TBL_BOUND %0d after the first sweep", value[13:0]));
+
+      // Clear the two events once their message is in, so the second sweep must raise them again
+      limit = $realtime + 20000.0;
+      while (!events_seen[25] && $realtime < limit) #100;
+      check(events_seen[25] == 1, $sformatf("SWEEP_DONE event message after the first sweep, events %h", events_seen));
+      reg_write(16'h000C, 32'h0300_0000);
+      reg_read(16'h000C, events);
+      check(events[25:24] == 2'b00, $sformatf("EVENT_STATUS %h after clearing the poison events", events));
+      events_seen = '0;
+
+      // The testbench follows each host delete into the model from the pool
+      step("63 host DELETE_POINTERs in a row, filling the quarantine behind the swept record");
+      for (int i = 0; i < 63; i++) begin
+        reg_write(16'h2005, 32'(pointers[i]));
+        table_command(3, table_status);
+        if (table_status[6]) fail($sformatf("DELETE_POINTER %0d of pointer %0d reported not found", i, pointers[i]));
+      end
+      reg_read(16'h201A, value);
+      check(value[13:0] == 6, $sformatf("TBL_BOUND %0d after the deletes", value[13:0]));
+      check(board.model.tbl.get_quarantine_count() == 64,
+            $sformatf("the model holds %0d records in quarantine", board.model.tbl.get_quarantine_count()));
+
+      // sweep the second record with nothing behind it
+      poison_binding(second, keys[second], pointers[second]);
+      check_sweep_time(started);
+      if (!started) return;
+      reg_read(16'h0105, value);
+      check(value == 2, $sformatf("RECORDS_POISONED %0d after the second sweep", value));
+      reg_read(16'h201A, value);
+      check(value[13:0] == 5, $sformatf("TBL_BOUND %0d after the second sweep", value[13:0]));
+      board.global_extra[GLB_RECORDS_POISONED] = 2;
+      drain("second poison sweep");
+      check(events_seen[24] == 1, $sformatf("RECORD_POISONED event message for the second record, events %h", events_seen));
+      check(events_seen[25] == 1, $sformatf("SWEEP_DONE event message after the second sweep, events %h", events_seen));
+      compare_counters("second poison sweep");
+    endtask
+
     task run_reset_fault_test(string name, output bit found);
       found = 1'b1;
       case (name)
-        "test_status_lights":          test_status_lights();
-        "test_transmit_reset_offsets": test_transmit_reset_offsets();
-        "test_poison_sweep_idle":      test_poison_sweep_idle();
+        "test_status_lights":                test_status_lights();
+        "test_transmit_reset_offsets":       test_transmit_reset_offsets();
+        "test_poison_sweep_idle":            test_poison_sweep_idle();
+        "test_poison_sweep_quarantine_head": test_poison_sweep_quarantine_head();
         default: found = 1'b0;
       endcase
     endtask

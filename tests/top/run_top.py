@@ -27,6 +27,7 @@ QUICK_TESTS = [
     "test_short_icmp",
     "test_bad_status_hit",
     "test_poison_sweep_idle",
+    "test_poison_sweep_quarantine_head",
     "test_transmit_reset_offsets",
 ]
 

@@ -252,8 +252,8 @@ a grant offer for the same list. In order of priority it drops:
 * a head whose status is known and bad, counted by its status,
 * a head whose status is still unknown after ``rx_down`` has been high for 16 cycles, which can
   only be the frame that the reset left open and which will close aborted,
-* under pressure, the oldest head that has waited, as described below, counted in
-  ``drop_no_room`` and ``drop_pressure``.
+* under pressure, the oldest head of a list that takes part, as described below, for space
+  before descriptors, counted in ``drop_no_room`` and ``drop_pressure``.
 
 Dead heads are found by a scan that visits one list per cycle, so a pass over the nine lists takes
 nine cycles. A frame in the middle of a list whose status turns bad stays there until it reaches
@@ -277,18 +277,32 @@ at the start of the pass. When the pass ends, that frame is dropped if it is sti
 list, so at most one frame is dropped per pass and the drop is decided within nine cycles.
 
 In both cases no frame is dropped in a cycle with an offer for its own list, so a head is never
-dropped in the cycle in which it accepts a grant. A head takes part only once it has waited at its
-list head for 32 to 64 cycles, counted by a tick every 32 cycles, so that a frame listed for an
-idle sink is offered before it can be taken. Parked frames, frames not yet listed and moving
-frames are never dropped. A predecessor bit clears when that frame enters its list or is freed for
+dropped in the cycle in which it accepts a grant. A list takes part only once its head has
+requested its sink in every cycle for 32 to 64 cycles, counted by a tick every 32 cycles, so that
+an idle sink takes the head before it can be dropped. The count starts again in any cycle in which
+the head does not request, when a frame enters an empty list, and when a head leaves by a grant, a
+drop offer or as a dead head, but not when it is dropped under pressure. The head behind a pressure
+drop therefore takes part at once, and a list whose sink is oversubscribed loses a frame every 9
+or 18 cycles, which is faster than minimum frames arrive (one per 50 cycles on grade 7). It is 18
+for lists 0 to 4, because the next pass visits them before their pop and keeps the dropped head.
+Parked frames, frames not yet listed and moving frames are never dropped. A predecessor bit clears when that frame enters its list or is freed for
 any reason, so a follower never waits for a dropped frame.
 
 Frames held by an oversubscribed sink therefore fill neither the ingress buffer nor the
-descriptors, and they cannot starve frames for idle ports. The lane testbench covers both kinds
-(``space_pressure_reclaim_head``, ``space_pressure_oldest_behind_head``,
-``descriptor_pressure_idle_port``, ``descriptor_pressure_oldest_head``,
-``descriptor_pressure_grant_race`` and ``oldest_head_drop``), and the top-level test
-``test_idle_egress_behind_busy`` covers the descriptor case with three ports.
+descriptors, and they cannot starve frames for idle ports. Note that the drop does not tell an
+oversubscribed sink from one that is only busy. A sink held by one transfer for longer than the
+free descriptors last, such as a cut-through full-size frame paced by the wire, loses the frames
+beyond them, although its egress buffer would hold them.
+
+The lane testbench covers both kinds (``space_pressure_reclaim_head``,
+``space_pressure_oldest_behind_head``, ``descriptor_pressure_idle_port``,
+``descriptor_pressure_oldest_head``, ``descriptor_pressure_grant_race`` and ``oldest_head_drop``)
+and minimum frames at line rate for both grades, nine in ten for a sink that never grants
+(``descriptor_pressure_line_rate`` and ``descriptor_pressure_line_rate_grade8``). At the top level
+``test_idle_egress_behind_busy`` covers the descriptor case with three ports, and
+``test_pressure_idle_port_provider`` and ``test_pressure_idle_port_subscriber`` send minimum frames
+at line rate from one port, nine in ten to an egress that two other ports oversubscribe and one in
+ten to an idle egress, in both lane kinds.
 
 Transfer slots
 --------------

@@ -225,11 +225,12 @@ module ready_lists
   // because only that frame returns space through the in-order reclaim. Under descriptor
   // pressure, while a parsed frame waits for a free descriptor, the oldest frame waiting at a
   // list head is dropped. The scan looks at one head per cycle and keeps the oldest by its
-  // reclaim ring entry, and each pass that ends offers at most one drop. A head takes part only
-  // after it has waited at its list head for 32 to 64 cycles, which leaves an idle sink the time
-  // to offer a head that has just been listed.
+  // reclaim ring entry, and each pass that ends offers at most one drop. A list takes part only
+  // once its head has asked for its sink for 32 to 64 cycles in a row, which leaves an idle sink
+  // the time to take it. The head behind a pressure drop keeps that wait, so a list whose sink is
+  // oversubscribed loses a head every pass or two rather than one per wait.
   logic [4:0]   wait_tick;
-  logic [K-1:0] head_aging, head_waited;
+  logic [K-1:0] head_aging, head_waited, pressure_left, stalled;
   logic [RECLAIM_W:0] pass_front, scan_age, oldest_age;
   logic         scan_candidate, oldest_valid;
   logic [3:0]   scan_list, oldest_list, oldest_desc;
@@ -241,9 +242,11 @@ module ready_lists
   assign pressure_list  = oldest_list;
   assign pressure_desc  = oldest_desc;
 
+  assign stalled = nonempty & ~leaving & ~sink_request;
+
   always_ff @(posedge core_clk)
     for (int k = 0; k < K; k++)
-      if (core_rst || load_append[k] || load_link[k]) begin
+      if (core_rst || load_append[k] || (load_link[k] && !pressure_left[k]) || stalled[k]) begin
         head_aging[k]  <= 1'b0;
         head_waited[k] <= 1'b0;
       end else if (wait_tick == '1) begin
@@ -298,11 +301,13 @@ module ready_lists
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      leaving <= '0;
-      pop     <= '0;
+      leaving       <= '0;
+      pop           <= '0;
+      pressure_left <= '0;
     end else begin
-      leaving <= (leaving & ~pop) | slot0_pick | slot1_pick | drop_pick | (plan_go ? plan_hot : '0);
-      pop     <= lowest(leaving & ~pop);
+      leaving       <= (leaving & ~pop) | slot0_pick | slot1_pick | drop_pick | (plan_go ? plan_hot : '0);
+      pop           <= lowest(leaving & ~pop);
+      pressure_left <= (pressure_left & ~pop) | (plan_go && plan_pressure ? plan_hot : '0);
     end
     pop_desc <= head[encode(lowest(leaving & ~pop))];
   end

@@ -1815,7 +1815,7 @@ module lane_tb;
 
   // marked frames of lane 0, with the mark at byte 42
   localparam logic [3:0] MARK_TAG = 4'h5;
-  localparam int         MARK_LOG = 256;
+  localparam int         MARK_LOG = 512;
 
   // A frame for an idle sink can wait for a descriptor that a pressure drop frees: two passes
   // over the nine list heads, then 4 cycles for the drop, the free and the registered parse
@@ -2087,6 +2087,115 @@ module lane_tb;
                           sub_count[event_index(ev_pressure())] - pressure_before, arrival_count[5]));
     match_sinks();
     clear_sinks();
+  endtask
+
+  // One stream of the line-rate pressure tests. Lane 0 receives 300 minimum frames, one start
+  // every spacing cycles with words at pace tenths of a cycle, nine in ten for sink 5, which never
+  // grants, and every tenth for idle sink 6.
+  localparam int LINE_RATE_FRAMES = 300;
+
+  task automatic line_rate_stream(input string name, input int pace, input int spacing);
+    int     discarded_before, refused, held, busy_left, busy_dropped, busy_lost, idle_next, slowest;
+    int     late_starts;
+    logic   idle_order, stray_drop;
+    longint stream_start;
+
+    start_test(name);
+    snapshot();
+    clear_marks();
+    discarded_before = sub_ingress.discarded;
+    sink_gate[5] = 1'b0;
+
+    // Start every frame at its own cycle, so that a frame refused at the receiver still takes
+    // its time on the wire. The spacing holds the interframe gap, so the model adds none.
+    sub_ingress.gap_words = 0;
+    late_starts  = 0;
+    stream_start = cycle + 10;
+    for (int n = 0; n < LINE_RATE_FRAMES; n++) begin
+      while (cycle < stream_start + longint'(n * spacing))
+        @(negedge clk);
+      if (sub_ingress.frame_index >= 0 || sub_ingress.queue_read != sub_ingress.queue_write)
+        late_starts++;
+      build_marked(n % 10 == 9 ? 16'd9002 : 16'd9001, mark_of(n), 18);
+      entry_mark[sub_ingress.queue_write % 64] = mark_of(n);
+      mark_entry[n] = sub_ingress.queue_write % 64;
+      send_paced(SUB_LANE, good_status(frame_length), pace);
+    end
+    $display("  %0d frames of 64 bytes sent, one every %0d cycles, by cycle %0d", LINE_RATE_FRAMES, spacing, cycle);
+
+    // let the parser catch up, then count what sink 5 still holds
+    for (int c = 0; c < 20000 && !sub_ingress.idle(); c++)
+      @(negedge clk);
+    repeat (300) @(negedge clk);
+    held = 0;
+    for (int d = 0; d < 16; d++)
+      if (sub_lane.queue.live[d])
+        held++;
+    sink_gate[5] = 1'b1;
+    wait_idle();
+    sub_ingress.gap_words = 5;
+
+    // frames for idle sink 6, in order and in time
+    idle_next  = 9;
+    idle_order = 1'b1;
+    slowest    = 0;
+    for (int a = 0; a < arrival_count[6]; a++) begin
+      if (arrival_mark[6][a] != mark_of(idle_next))
+        idle_order = 1'b0;
+      idle_next = int'(arrival_mark[6][a][11:0]) + 10;
+      if (arrival_wait[6][a] > longint'(slowest))
+        slowest = int'(arrival_wait[6][a]);
+    end
+    for (int n = 9; n < LINE_RATE_FRAMES; n += 10)
+      expect_marked(b_idle, 16'd9002, n, 18);
+
+    // frames for sink 5, dropped under pressure or held until it opened
+    busy_left = 0;
+    for (int a = 0; a < arrival_count[5]; a++)
+      if (marked(arrival_mark[5][a])) begin
+        busy_left++;
+        expect_marked(b_busy, 16'd9001, int'(arrival_mark[5][a][11:0]), 18);
+      end
+    busy_dropped = 0;
+    stray_drop   = 1'b0;
+    for (int i = 0; i < own_drop_total; i++) begin
+      if (own_drop_list[i] != 5 || !marked(own_drop_mark[i]) || own_drop_mark[i][11:0] % 10 == 9)
+        stray_drop = 1'b1;
+      else
+        busy_dropped++;
+      check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
+                                                    own_drop_cycle[i]));
+    end
+    busy_lost = 0;
+    for (int n = 0; n < LINE_RATE_FRAMES; n++)
+      if (n % 10 != 9 && arrivals_of(5, n) + own_drops_of(n) != 1)
+        busy_lost++;
+
+    finish_test();
+    refused = sub_ingress.discarded - discarded_before + sub_delta(ev_overflow());
+    $display("  %0d frames refused at the receiver (%0d with no header slot, %0d overflows)", refused,
+             sub_ingress.discarded - discarded_before, sub_delta(ev_overflow()));
+    $display("  sink 6: %0d of %0d frames, slowest %0d cycles after its last ingress word (limit %0d)",
+             arrival_count[6], LINE_RATE_FRAMES / 10, slowest, PRESSURE_WAIT_LIMIT);
+    $display("  sink 5: %0d of %0d frames dropped under pressure, %0d held at the end and forwarded, %0d neither",
+             busy_dropped, LINE_RATE_FRAMES - LINE_RATE_FRAMES / 10, busy_left, busy_lost);
+    $display("  lane counts %0d frames, %0d forwarded, %0d pressure drops, %0d head drops", sub_delta(ev_frame()),
+             sub_delta(ev_forwarded()), sub_delta(ev_pressure()), sub_delta(ev_no_room()));
+    check_error(late_starts == 0, $sformatf("%0d frames started late at the receiver", late_starts));
+    check_error(refused == 0, $sformatf("%0d frames refused at the receiver", refused));
+    check_error(arrival_count[6] == LINE_RATE_FRAMES / 10 && idle_order, "frames for idle sink 6 lost or out of order");
+    check_error(slowest <= PRESSURE_WAIT_LIMIT, $sformatf("a frame for sink 6 waited %0d cycles", slowest));
+    check_error(!stray_drop, "the lane dropped a frame that was not for sink 5");
+    check_error(busy_lost == 0, $sformatf("%0d frames for sink 5 neither dropped once nor forwarded once", busy_lost));
+    check_error(held <= 16 && busy_left == held, $sformatf("%0d descriptors held before sink 5 opened, %0d frames left it",
+                                                           held, busy_left));
+    check_error(sub_delta(ev_pressure()) == busy_dropped && sub_delta(ev_no_room()) == busy_dropped,
+                $sformatf("%0d pressure drops and %0d head drops counted for %0d frames", sub_delta(ev_pressure()),
+                          sub_delta(ev_no_room()), busy_dropped));
+    check_error(sub_delta(ev_frame()) == LINE_RATE_FRAMES &&
+                sub_delta(ev_forwarded()) + sub_delta(ev_pressure()) == LINE_RATE_FRAMES,
+                "frames counted by the lane do not add up");
+    verdict(name);
   endtask
 
   // tests
@@ -3973,6 +4082,13 @@ module lane_tb;
                             sub_delta(ev_pressure()), own_drop_total));
       verdict("space_pressure_oldest_behind_head");
     end
+
+    // Minimum frames at line rate on grade 7 (one start every 50 cycles, 2.4 cycles a word) and
+    // grade 8 (63 cycles, 3 cycles a word), while sink 5 never grants.
+    if (selected("descriptor_pressure_line_rate"))
+      line_rate_stream("descriptor_pressure_line_rate", 24, 50);
+    if (selected("descriptor_pressure_line_rate_grade8"))
+      line_rate_stream("descriptor_pressure_line_rate_grade8", 30, 63);
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     $finish;

@@ -287,12 +287,163 @@
       compare_counters("short ICMP");
     endtask
 
+    // ------------------------------------------------------------ idle port under descriptor pressure
+
+    // Bind a flow and check that it kept its source port as its external port
+    task pressure_bind(input int port, input int index, input int host_index, input int sport,
+                       output flow_t flow);
+      record_t record;
+      fit_bind(port, index, host_index, sport, flow);
+      record = board.model.tbl.lookup_int(unit_key(flow)).record;
+      check(record.ext_index == 2'(index) && record.ext_port == 16'(sport),
+            $sformatf("port %0d host %0d bound on address %0d with external port %0d", port, host_index,
+                      record.ext_index, record.ext_port));
+    endtask
+
+    // Check one lane's minimum frames, split between a congested and an idle egress. Every frame
+    // for the idle egress must leave in time, none may be refused at the receiver, and a frame
+    // for the congested egress either leaves or is counted in DROP_EGRESS.
+    task pressure_idle_results(input int port, input int busy_egress, input int idle_egress,
+                               input int busy_sent, input int idle_sent, output int idle_frames);
+      int  no_slot;
+      int  egress_drops;
+      int  forwarded;
+      int  idle_left;
+      int  busy_left = fit_delivered(busy_egress, 60, 60);
+      real worst = fit_worst(idle_egress, 0, 60, idle_left);
+      latency_histogram(idle_egress);
+      fit_read(port, 16'h46, no_slot);
+      fit_read(port, 16'h4D, egress_drops);
+      fit_read(port, 16'h4F, forwarded);
+      fit_read(idle_egress, 16'h70, idle_frames);
+
+      // The scoreboard pairs the frames of one flow in order, so after a lost frame the later
+      // ones of that flow no longer match. TX_FRAMES of the idle egress, which only this lane
+      // feeds, still counts them.
+      step($sformatf("port %0d: %0d of %0d frames for idle port %0d matched the model, worst latency %0.0f ns, TX_FRAMES of port %0d %0d",
+                     port, idle_left, idle_sent, idle_egress, worst, idle_egress, idle_frames));
+      step($sformatf("port %0d: %0d of %0d frames for port %0d left, DROP_EGRESS %0d, RX_NO_HEADER_SLOT %0d, FORWARDED %0d",
+                     port, busy_left, busy_sent, busy_egress, egress_drops, no_slot, forwarded));
+      check(idle_left == idle_sent && idle_frames == idle_sent,
+            $sformatf("every frame of port %0d for idle port %0d left", port, idle_egress));
+      check(worst <= fit_limit(), $sformatf("64-byte latency into idle port %0d %0.0f ns (limit %0.0f)",
+                                            idle_egress, worst, fit_limit()));
+      check(no_slot == 0, $sformatf("RX_NO_HEADER_SLOT of port %0d is %0d", port, no_slot));
+      check(busy_left + egress_drops == busy_sent,
+            $sformatf("every frame of port %0d for port %0d left or was counted in DROP_EGRESS", port,
+                      busy_egress));
+      check(forwarded == busy_left + idle_frames, $sformatf("FORWARDED of port %0d is %0d", port, forwarded));
+    endtask
+
+    task test_pressure_idle_port_provider();
+      flow_t to_port2 [3];
+      flow_t to_port3;
+      int    long_frames = 20;
+      int    short_frames = 300;
+      int    sent [NUM_PORTS];
+      int    forwarded [NUM_PORTS];
+      int    busy_sent = 0;
+      int    idle_sent = 0;
+      int    idle_frames;
+      power_on();
+      configure(4);
+      for (int a = 0; a < 3; a++) pressure_bind(2, a, a, 3200 + a, to_port2[a]);
+      pressure_bind(3, 2, 0, 3500, to_port3);
+      clear_counters();
+      fit_clear_latency();
+
+      // Frames for port 2 may be dropped, so the model treats them as optional. The frames for
+      // port 3 are not, and the scoreboard requires each of them on the pins.
+      step($sformatf("ports 4 and 5 send %0d frames of 1,442 bytes to port 2, port 6 sends %0d minimum frames back to back, one in ten to idle port 3",
+                     long_frames, short_frames));
+      foreach (sent[p]) sent[p] = 0;
+      uncertain_window = 1;
+      for (int i = 0; i < long_frames; i++)
+        for (int p = 4; p < 6; p++) begin
+          void'(send_inbound(to_port2[p - 4], 1442 - 42));
+          sent[p]++;
+        end
+      for (int i = 0; i < short_frames; i++) begin
+        if (i % 10 == 9) begin
+          uncertain_window = 0;
+          void'(send_inbound(to_port3, fit_payload(64)));
+          uncertain_window = 1;
+          idle_sent++;
+        end else begin
+          void'(send_inbound(to_port2[2], fit_payload(64)));
+          busy_sent++;
+        end
+        sent[6]++;
+      end
+      uncertain_window = 0;
+      fit_quiet();
+      drain("idle port 3 behind port 2");
+
+      for (int p = 4; p < 7; p++) lane_burst_accounting(p, sent[p], forwarded[p]);
+      pressure_idle_results(6, 2, 3, busy_sent, idle_sent, idle_frames);
+      lane_egress_delivered(2, forwarded[4] + forwarded[5] + forwarded[6] - idle_frames);
+      compare_counters("idle port 3 behind port 2");
+    endtask
+
+    task test_pressure_idle_port_subscriber();
+      flow_t to_port4 [3];
+      flow_t to_port5;
+      int    long_frames = 20;
+      int    short_frames = 300;
+      int    sent [NUM_PORTS];
+      int    forwarded [NUM_PORTS];
+      int    busy_sent = 0;
+      int    idle_sent = 0;
+      int    idle_frames;
+      power_on();
+      configure(4);
+
+      // Bind every flow before the burst, so each measured frame hits in the outbound lookup and
+      // takes the plain forwarding path. The address decides the provider port.
+      for (int p = 0; p < 3; p++) pressure_bind(p, 0, 0, 3600 + 10 * p, to_port4[p]);
+      pressure_bind(0, 1, 1, 3601, to_port5);
+      clear_counters();
+      fit_clear_latency();
+
+      step($sformatf("ports 1 and 2 send %0d frames of 1,442 bytes to port 4, port 0 sends %0d minimum frames back to back, one in ten to idle port 5",
+                     long_frames, short_frames));
+      foreach (sent[p]) sent[p] = 0;
+      uncertain_window = 1;
+      for (int i = 0; i < long_frames; i++)
+        for (int p = 1; p < 3; p++) begin
+          void'(send_outbound(to_port4[p], 1442 - 42));
+          sent[p]++;
+        end
+      for (int i = 0; i < short_frames; i++) begin
+        if (i % 10 == 9) begin
+          uncertain_window = 0;
+          void'(send_outbound(to_port5, fit_payload(64)));
+          uncertain_window = 1;
+          idle_sent++;
+        end else begin
+          void'(send_outbound(to_port4[0], fit_payload(64)));
+          busy_sent++;
+        end
+        sent[0]++;
+      end
+      uncertain_window = 0;
+      fit_quiet();
+      drain("idle port 5 behind port 4");
+
+      for (int p = 0; p < 3; p++) lane_burst_accounting(p, sent[p], forwarded[p]);
+      pressure_idle_results(0, 4, 5, busy_sent, idle_sent, idle_frames);
+      lane_egress_delivered(4, forwarded[0] + forwarded[1] + forwarded[2] - idle_frames);
+      compare_counters("idle port 5 behind port 4");
+    endtask
+
     task run_lane_fault_test(string name, output bit found);
       found = 1'b1;
       case (name)
-        "test_back_to_back_headers": test_back_to_back_headers();
-        "test_bad_status_hit":       test_bad_status_hit();
-        "test_short_icmp":           test_short_icmp();
+        "test_back_to_back_headers":          test_back_to_back_headers();
+        "test_bad_status_hit":                test_bad_status_hit();
+        "test_short_icmp":                    test_short_icmp();
+        "test_pressure_idle_port_provider":   test_pressure_idle_port_provider();
+        "test_pressure_idle_port_subscriber": test_pressure_idle_port_subscriber();
         default: found = 1'b0;
       endcase
     endtask

@@ -65,6 +65,8 @@ ALL_TESTS = QUICK_TESTS + [
     "test_cut_through_trailers",
     "test_latency_phases",
     "test_status_lights",
+    "test_pressure_idle_port_provider",
+    "test_pressure_idle_port_subscriber",
 ]
 
 # Protocol-model counterexamples and the top-level test that recreates each situation; the

@@ -560,9 +560,10 @@ The drop on descriptor pressure (row G6) changes the plan, so the changed paragr
 against the requirements alone before it was built. The proposal dropped the oldest list head when
 fewer than two descriptors were free. As built, space pressure drops the head of the list that
 holds the reclaim-head frame, and a parsed frame that finds no free descriptor makes the lane drop
-the oldest list head. In both cases only a head that has waited 32 to 64 cycles at its list head
-is taken, so an idle sink can still offer a head that has just been listed. Row P7 was found while
-the tests of the reviewed rule were written.
+the oldest list head. In both cases a head is taken only from a list that has waited 32 to 64
+cycles, so an idle sink can still take a head that has just been listed. How that wait is counted
+was changed later and reviewed again (rows W1 to W6). Row P7 was found while the tests of the
+reviewed rule were written.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +581,9 @@ the tests of the reviewed rule were written.
        in the four header slots would have lost none.
      - high
      - The descriptor drop starts only when a parsed frame finds no free descriptor, so the last
-       descriptor and the header slots are used first. A burst longer than the free descriptors
-       and the header slots behind a sink that the lane itself holds is still cut, and is listed.
+       descriptor is used first and the header slots hold parsed frames until the drop. A burst
+       longer than the free descriptors behind a sink that is held that long is still cut (row
+       W2), and is listed.
      - ``lane_tb`` ``descriptor_pressure_idle_port`` (run on 48f0f9e, passed; it fails if a frame
        is dropped while a descriptor is free, and failed so on a copy that kept one spare).
    * - P2
@@ -692,3 +694,86 @@ gate holds no slot and no sink.
        or its status is known, and the sink serves other lanes meanwhile.
      - ``lane_tb`` ``cut_through_gate_trailer`` and ``cut_through_gate_newer_parse`` (passed)
        check that no request is made before the gate. No top-level test runs this case.
+
+Review of the list wait and the counted sweep end
+-------------------------------------------------
+
+Two faults changed the plan. On grade 7, minimum frames behind an oversubscribed sink outran the
+pressure drop, which waited 32 to 64 cycles for every new head, so the header slots filled and the
+receiver refused frames for idle ports. A poison sweep on an idle engine never ended when the
+record of an earlier sweep headed a full quarantine, because sweep ends were not counted. The
+proposal kept the wait of a list across a pressure drop and counted a sweep end as a quarantine
+operation. Both changed paragraphs were reviewed against the requirements and the plan alone, with
+the cases worked from the text before the RTL was read. The review found the quarantine rule
+sound: a full quarantine holds 64 entries from 64 distinct counted operations, so its head is due
+at the next one, and a record stays in it for at least 128 cycles against the 50-cycle lookup
+bound. It also found sentences of the lane page, the rows above and the README that still stated
+the old rule, and they were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A sink picks a head two cycles before it offers, and a lane blocks a drop only in the offer
+       cycle. Once the head behind a pressure drop takes part at once, a drop can fall between the
+       pick and the offer, so the offer is declined and the lane loses its turn at the
+       oversubscribed sink, which then drops 14 to 34 more of its frames.
+     - low
+     - None. No requirement counts a lane's share of an oversubscribed sink, and frames for idle
+       sinks are not affected. Listed in the known issues.
+     - none
+   * - W2
+     - A cut-through 1,518-byte frame from port 7 holds sink 1 for about 12.5 µs while port 6
+       sends 20 minimum frames for port 1. The 17th finds no descriptor, and the drop takes one
+       frame per arrival from then on, although port 1's egress buffer would hold them all.
+     - medium
+     - None. Holding parsed frames in the header slots for longer would delay frames for idle
+       ports behind them past 3 µs. The lane page states that the drop does not tell a busy sink
+       from an oversubscribed one, and the case is listed.
+     - none
+   * - W3
+     - The wait counted from the time a frame became head, whether or not it could request. A
+       frame for an idle sink that waits longer than 64 cycles for a slot of its own lane, such as
+       a 128-byte frame behind a short transfer in slot 1 or a 200-byte frame behind a 760-byte one
+       in slot 0, was dropped under descriptor pressure before it was offered.
+     - medium
+     - The wait starts again in any cycle in which the head does not request its sink, so a list
+       takes part only after its head has requested for 32 to 64 cycles in a row.
+     - ``lane_tb`` ``descriptor_pressure_waiting_slot`` (the 200-byte case, passed; a copy without
+       the restart dropped the frame at each of the 32 phases of the tick)
+   * - W4
+     - Under steady descriptor pressure every parse, including one for an idle port, waits 6 to
+       24 cycles for a drop (80 to 320 ns on grade 7). With port 3 loaded to 70 % by three lanes
+       and the case of row W5 on port 6, the reviewed arithmetic gives 3.07 to 3.31 µs for port
+       6's frames to port 3 on grade 7.
+     - medium
+     - None. A drop at 15 live descriptors once a list has recently lost a frame to pressure
+       would take the wait out, and is not built. Listed in the known issues; the grade-8 figure
+       was not derived.
+     - none
+   * - W5
+     - Ports 4 and 5 send 1,442-byte frames to port 2 at line rate while port 6 sends minimum
+       frames, nine in ten to port 2 and one in ten to idle port 3. With the wait kept across
+       drops, list 2 loses a frame every 18 cycles, not every 9 as the proposal said, because the
+       next pass visits lists 0 to 4 before their pop and keeps the dropped head.
+     - low
+     - The lane page gives 9 or 18 cycles, which is still faster than the 50-cycle arrivals on
+       grade 7.
+     - ``test_pressure_idle_port_provider`` and ``test_pressure_idle_port_subscriber`` (top
+       level, both grades, passed; on 1d4a35e grade 7 refused 8 and 2 frames), ``lane_tb``
+       ``descriptor_pressure_line_rate`` and ``descriptor_pressure_line_rate_grade8`` (passed)
+   * - W6
+     - The choice of a sweep end still waited for a full quarantine's head to be due, so the new
+       check that a sweep end never meets a full quarantine could not fire.
+     - low
+     - The wait stays as a guard, and the check moved to the choice: it raises an error when a
+       sweep end is held by a full quarantine.
+     - ``test_poison_sweep_quarantine_head`` (top level, both grades, passed; on 1d4a35e the sweep
+       still ran after 100 µs). The check fired on a copy that made the head due one operation
+       late, in ``test_poison_sweep_idle`` on grade 8.

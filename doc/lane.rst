@@ -296,9 +296,10 @@ beyond them, although its egress buffer would hold them.
 
 The lane testbench covers both kinds (``space_pressure_reclaim_head``,
 ``space_pressure_oldest_behind_head``, ``descriptor_pressure_idle_port``,
-``descriptor_pressure_oldest_head``, ``descriptor_pressure_grant_race`` and ``oldest_head_drop``)
-and minimum frames at line rate for both grades, nine in ten for a sink that never grants
-(``descriptor_pressure_line_rate`` and ``descriptor_pressure_line_rate_grade8``). At the top level
+``descriptor_pressure_oldest_head``, ``descriptor_pressure_grant_race`` and ``oldest_head_drop``),
+minimum frames at line rate for both grades, nine in ten for a sink that never grants
+(``descriptor_pressure_line_rate`` and ``descriptor_pressure_line_rate_grade8``), and a head for an
+idle sink that waits for a slot under pressure (``descriptor_pressure_waiting_slot``). At the top level
 ``test_idle_egress_behind_busy`` covers the descriptor case with three ports, and
 ``test_pressure_idle_port_provider`` and ``test_pressure_idle_port_subscriber`` send minimum frames
 at line rate from one port, nine in ten to an egress that two other ports oversubscribe and one in

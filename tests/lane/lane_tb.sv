@@ -3933,6 +3933,132 @@ module lane_tb;
       verdict("descriptor_pressure_grant_race");
     end
 
+    // W, a 200-byte frame for idle sink 6, reaches the head of list 6 while L, a 760-byte frame
+    // for sink 5, holds slot 0 for about 190 cycles. W is too long for slot 1, so it cannot
+    // request until L ends. Twelve parked misses, L, W and two frames behind W hold the 16
+    // descriptors, and Y, a frame for sink 4, waits at the parser, so descriptor pressure holds
+    // for most of that wait.
+    // W is the only frame that the lane may drop, because parked and moving frames are exempt
+    // and the frames behind W are not heads. W waits for a slot and not for its sink, so it must
+    // not be dropped, and it must leave as soon as slot 0 is free.
+    if (selected("descriptor_pressure_waiting_slot")) begin
+      int     discarded_before, stall_run, stall_longest, pressure_late, frame_sink;
+      logic   w_seen, w_left, space_seen;
+      longint long_end, w_accept;
+
+      start_test("descriptor_pressure_waiting_slot");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      log_start = insert_log_count;
+
+      // park twelve misses with their inserts held
+      insert_hold = 1'b1;
+      for (int n = 0; n < 12; n++)
+        send_marked(16'(9200 + n), n, 18);
+      for (int c = 0; c < 3000 && insert_log_count - log_start < 12; c++)
+        @(negedge clk);
+      check_error(insert_log_count - log_start == 12,
+                  $sformatf("%0d misses parked with their inserts sent, 12 expected", insert_log_count - log_start));
+
+      // send L, W, two frames behind W and Y at one word a cycle
+      for (int n = 12; n <= 16; n++) begin
+        logic [15:0] port;
+        int          payload;
+        port    = n == 12 ? 16'd9001 : n < 16 ? 16'd9002 : 16'd9004;
+        payload = n == 12 ? 718 : n == 13 ? 158 : 18;
+        build_marked(port, mark_of(n), payload);
+        entry_mark[sub_ingress.queue_write % 64] = mark_of(n);
+        mark_entry[n] = sub_ingress.queue_write % 64;
+        send(SUB_LANE, good_status(frame_length), 1);
+      end
+
+      // Follow W at the head of list 6 until it leaves. A lane that counted the wait from the
+      // time W became head would let list 6 take part within 64 cycles and decide the drop
+      // within two passes of the scan, so descriptor pressure must hold for two passes after
+      // W's first 64 cycles at the head.
+      stall_run     = 0;
+      stall_longest = 0;
+      pressure_late = 0;
+      w_seen        = 1'b0;
+      w_left        = 1'b0;
+      space_seen    = 1'b0;
+      w_accept      = -1;
+      for (int c = 0; c < 4000 && !w_left; c++) begin
+        logic w_head;
+        @(negedge clk);
+        w_head = sub_lane.lists.nonempty[6] && sink_words[0][6] != '0 &&
+                 descriptor_mark[sink_head[0][6]] == mark_of(13);
+        if (sub_lane.space_pressure)
+          space_seen = 1'b1;
+        if (w_head && sink_offer[0][6] && sink_accept[0][6])
+          w_accept = cycle;
+        if (w_head)
+          w_seen = 1'b1;
+        else if (w_seen)
+          w_left = 1'b1;
+        if (w_head && !sink_request[0][6]) begin
+          stall_run++;
+          if (stall_run > 64 && sub_lane.descriptor_pressure)
+            pressure_late++;
+        end else begin
+          stall_run = 0;
+        end
+        if (stall_run > stall_longest)
+          stall_longest = stall_run;
+      end
+      $display("  W waited %0d cycles at the head of list 6 without a request, %0d of them under descriptor pressure after the first 64",
+               stall_longest, pressure_late);
+      check_error(w_seen && w_left, "W did not reach the head of list 6 and leave it");
+      check_error(!space_seen, "space pressure held during the wait");
+
+      // release the inserts
+      insert_hold = 1'b0;
+      wait_idle();
+      for (int n = 0; n < 12; n++)
+        expect_marked(find_internal(HOST_B, 16'(9200 + n), PROTO_UDP), 16'(9200 + n), n, 18);
+      expect_marked(b_busy, 16'd9001, 12, 718);
+      expect_marked(b_idle, 16'd9002, 13, 158);
+      expect_marked(b_idle, 16'd9002, 14, 18);
+      expect_marked(b_idle, 16'd9002, 15, 18);
+      expect_marked(b_first, 16'd9004, 16, 18);
+
+      // the lane's own drops
+      for (int i = 0; i < own_drop_total; i++) begin
+        $display("  drop %0d: frame %0d from list %0d at cycle %0d", i, own_drop_mark[i][11:0], own_drop_list[i],
+                 own_drop_cycle[i]);
+        check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
+                                                      own_drop_cycle[i]));
+      end
+      for (int n = 0; n <= 16; n++) begin
+        frame_sink = n == 12 ? 5 : n >= 13 && n <= 15 ? 6 : 4;
+        check_error(arrivals_of(frame_sink, n) == 1 && own_drops_of(n) == 0,
+                    $sformatf("frame %0d forwarded %0d times and dropped %0d times", n, arrivals_of(frame_sink, n),
+                              own_drops_of(n)));
+      end
+
+      finish_test();
+      long_end = received_count[5] == 1 ? received_end_cycle[5][0] : -1;
+      $display("  L ended at sink 5 at cycle %0d, W accepted at cycle %0d, %0d pressure drops, %0d head drops",
+               long_end, w_accept, sub_delta(ev_pressure()), sub_delta(ev_no_room()));
+
+      // A dropped W shows the fault itself. A W that leaves must have met the pressure that
+      // would have dropped it, and must leave within a few cycles of the end of L.
+      check_error(own_drops_of(13) > 0 || pressure_late >= 2 * NUM_LISTS,
+                  $sformatf("W waited for a slot under descriptor pressure for %0d cycles after the first 64, %0d needed",
+                            pressure_late, 2 * NUM_LISTS));
+      check_error(long_end >= 0 && w_accept > long_end && w_accept <= long_end + 8,
+                  "W was not accepted within 8 cycles of the end of L at sink 5");
+      check_error(own_drop_total == 0 && sub_delta(ev_pressure()) == 0 && sub_delta(ev_no_room()) == 0,
+                  $sformatf("%0d head drops, %0d pressure drops counted", own_drop_total, sub_delta(ev_pressure())));
+      check_error(sub_delta(ev_frame()) == 17 && sub_delta(ev_forwarded()) == 17 &&
+                  sub_delta(ev_insert_sent()) == 12 && sub_ingress.discarded == discarded_before,
+                  $sformatf("%0d frames counted, %0d forwarded, %0d inserts, %0d discarded", sub_delta(ev_frame()),
+                            sub_delta(ev_forwarded()), sub_delta(ev_insert_sent()),
+                            sub_ingress.discarded - discarded_before));
+      verdict("descriptor_pressure_waiting_slot");
+    end
+
     // (a) X, a frame for busy sink 5, is the oldest frame in the buffer while full-size frames for
     // idle sink 6 bring the free space under one full-size frame. X must be dropped and counted,
     // and no frame for sink 6 may be lost. (b) P, a miss whose insert is held, is the oldest frame

@@ -15,8 +15,8 @@ lint:
 	@echo "lint: 2 passed, 0 failed"
 
 # The checks a planted fault must trip, cheapest first
-fault-checks: check-constraints lint ref-test mac-test lane-test bridge-test stats-test \
-              lookup-test engine-test top-test
+fault-checks: check-constraints lint ref-test mac-test bridge-test stats-test lookup-test \
+              engine-test top-test lane-test
 
 # Plant every fault of the committed table in a copy and run the checks on it
 planted-faults:

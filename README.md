@@ -62,31 +62,44 @@ Build output goes to `build/`, and a stage is redone when the content of its inp
 
 ## Status
 
-The figures below come from commits 2a2994e to 9354455 on 2026-12-21 and 2026-12-22. Runs named
-with 2a2994e or 9d24e2e were not repeated on the RTL of 9354455, which adds the fault fixes of
-2026-12-22. Each run record in `runs/` names its own commit, tree and command.
+The figures below come from commits 2a2994e to 80d102f, run on 2026-12-21 to 2026-12-23. The
+top-level set, the lane and engine testbenches, the rate test and the lane and binding-table
+timing were run again on the RTL of 80d102f, which adds the pressure-wait and sweep-end fixes of
+2026-12-23. Runs named with 2a2994e, 9d24e2e or 9354455 were not repeated on it. Each run record in
+`runs/` names its own commit, tree and command.
 
 ### Met
 
 - The specification, the interface document and the review table are written, with the rows of
   both reviews of the plan, of the review of the changed plan, of the review of the fit change
   (F1 to F5), the faults found while building it (G1 to G8), the review of the pressure-drop
-  change (P1 to P7) and the review of the trailer gate (T1 to T4).
+  change (P1 to P7), the review of the trailer gate (T1 to T4) and the review of the list wait and
+  the counted sweep end (W1 to W6).
 - `make model` passes: both protocol models, each under a minute, and the planted model faults are
   caught (`runs/protocol_models.md`).
 - The bit-exact table model fills 12,288 records with no insert failure on five seeds, at 80 % and
   at 100 %, with at most 6 moves (`runs/table_load.md`).
 - The reference model passes its 43 cases, and each of its 26 planted faults is caught.
-- Every unit testbench passes on 9354455: MAC 21 tests in each of three runs, lane 50 of 51 (see
-  below), fabric 8, bridge 105, statistics 10, lookup 21, engine 35 for the table engine plus its
-  unit benches. Planted faults 1 to 7 of the lane are caught (run by hand, one copy each). The
-  short top-level set passes on both grades. Of the 90 named top-level runs (45 tests on each
-  grade), 89 pass on the RTL of 9354455, among them every test of the customer's units, each domain
-  reset alone with an access in the first cycle after it, the review tests F2 to F5, R3, G6 and R6,
-  and a test of each fault mended on 2026-12-22 (`runs/top_tests.md`). The bridge pad reset of
-  5ae87fa came after that run, and `test_reset_bridge` and `bridge-test` pass on it.
-- The 3 µs latency on grade 8: 2,903 ns worst in `test_four_lanes_latency` and 2,913 ns over eight
-  receive-clock phases in `test_latency_phases`, on 9354455 (`doc/budgets.rst`).
+- Every unit testbench passes: on 80d102f the lane 53 of 54 (see below) and the table engine 35
+  with its unit benches; on 9354455 the MAC 21 tests in each of three runs, fabric 8, bridge 105,
+  statistics 10 and lookup 21. Planted faults 1 to 7 of the lane are caught (run by hand, one copy
+  each, on 9354455). The short top-level set passes on both grades. Of the 96 named top-level runs
+  (48 tests on each grade), 95 pass on the RTL of 80d102f, among them every test of the customer's
+  units, each domain reset alone with an access in the first cycle after it, the review tests F2
+  to F5, R3, G6 and R6, and a test of each fault mended on 2026-12-22 and 2026-12-23
+  (`runs/top_tests.md`).
+- The 3 µs latency on grade 8 in the latency tests: 2,903 ns worst in `test_four_lanes_latency`
+  and 2,913 ns over eight receive-clock phases in `test_latency_phases`, on 80d102f
+  (`doc/budgets.rst`). The rate test misses it (known issue 6).
+- Minimum frames at line rate behind an oversubscribed egress no longer block frames for idle
+  egress ports on either grade or lane kind. The drop on descriptor pressure keeps up, nothing is
+  refused at the receiver, and the frames for the oversubscribed port are sent or counted in
+  `DROP_EGRESS` (`test_pressure_idle_port_provider`, `test_pressure_idle_port_subscriber`, worst
+  1,380 ns into the idle port on grade 7; `test_back_to_back_headers` now refuses none of port 6's
+  800 frames on grade 7).
+- Every poison sweep on an idle engine ends within 4,000 cycles, whatever filled the quarantine,
+  because a sweep end counts as a quarantine operation (`test_poison_sweep_idle`,
+  `test_poison_sweep_quarantine_head`, 3,867 cycles on both grades).
 - A good frame leaves good whatever its trailer: a cut-through frame is listed before its status
   only once the longest good frame would end in time (`doc/lane.rst`, Trailer gate).
 - Domain resets are asserted on their own clock. `make reset-check` finds no register that samples
@@ -94,34 +107,34 @@ with 2a2994e or 9d24e2e were not repeated on the RTL of 9354455, which adds the 
   SYNCASYNCNET lint waiver names only the power-on nets.
 - Every RGMII receive data and control input passes through a DELAYG in `SCLK_CENTERED` mode
   before its IDDRX1F, and `check-constraints` fails without it (`runs/rgmii_rx_delay.md`).
-- The stated rates (not run again on 9354455): the full rate run makes all 9,830 bindings, asked for by 9.8 ms, with 11.91 M
-  lookups/s and no egress drop, and passes on both grades with a worst 64-byte latency of
-  2,837 ns on grade 8 and 2,970 ns on grade 7 (`runs/rate_test.md`, on 9d24e2e). A common insert
-  takes 20 engine cycles and 23.1 per insert with four lanes back to back, against 75 on grade 7
-  (`doc/engine.rst`).
+- The stated rates: the full rate run on 80d102f makes all 9,830 bindings with 11.91 M lookups/s
+  and no egress drop on both grades (`runs/rate_test.md`), but misses the latency (known issue 6).
+  A common insert takes 20 engine cycles and 23.1 per insert with four lanes back to back, against
+  75 on grade 7 (`doc/engine.rst`).
 - The placed-cell bars are met by the MAC (11,076 of 12,000), the fabric with the neighbour table
   (2,590 of 3,600), the lookup pipelines (5,352 of 7,500), the allocator with scanner (1,387 of
   1,500), the bridge (4,391 of 4,500) and the port statistics (2,175 of 2,500), each packed alone
   (`runs/unit_cells.md`, on 2a2994e).
-- Out of context on both grades at a third above their clocks, the binding table (126.63 MHz on
-  grade 8 and 105.85 MHz on grade 7, seed 1), the MAC (every clock, four seeds), the fabric, the
-  neighbour table, the port statistics and the bridge meet timing (`runs/unit_timing.md`,
-  `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
+- Out of context on both grades at a third above their clocks, the binding table (128.50 MHz on
+  grade 8 and 106.06 MHz on grade 7, seed 1, on 1548604), the MAC (every clock, four seeds), the
+  fabric, the neighbour table, the port statistics and the bridge meet timing
+  (`runs/unit_timing.md`, `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit 5ae87fa with an empty HOME in about 21 minutes, of
-  which synthesis took 20, and again on 9fdb474, which names the trailer gate's opening once. The
-  commit after it changes the README only. The planted-fault table holds four
-  active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and each was
-  caught. Two earlier clean runs on 9354455 and 636d358 failed, first a race between
-  `check-constraints` and its self-test, then the pack of the bridge pads, and both were mended.
+- `.ci/run` passed on a clean clone of commit 4b4959b with an empty HOME in 25 minutes, and on
+  9958ce1, which runs `lane-test` last among the planted-fault checks, in 24 minutes, both while
+  other runs shared the machine. Synthesis with packing takes about 20 of them and `lane-test`
+  about 13. The commits after 9958ce1 change the README and run records only. The planted-fault
+  table holds four active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow
+  settings), and each was caught.
 
 ### Known issues
 
 Misses against the customer's targets and the budgets:
 
-1. The design does not meet its cell ceiling. It packs into 79,315 logic cells (94 % of 83,640) on
-   5ae87fa, in the CI run named below (77,594 on 2a2994e), against 63,500 (`runs/unit_cells.md`). The lanes take 44,532 cells against the 24,000
+1. The design does not meet its cell ceiling. It packs into 79,540 logic cells (95 % of 83,640) on
+   4b4959b, in the CI run named below (79,315 on 5ae87fa, 77,594 on 2a2994e), against 63,500
+   (`runs/unit_cells.md`). The lanes take 44,532 cells against the 24,000
    bar: a subscriber lane packs into 5,755 and a provider lane into 5,378 against 3,000, of which
    the parser, word path and transfer slots take about 1,250 and the descriptor queue with the
    ready lists about 4,400. What remains there is about 70 LUT4 per descriptor, about 290 LUT4 to
@@ -136,37 +149,43 @@ Misses against the customer's targets and the budgets:
    take about 2,600 more logic sites (`runs/pnr.md`). So no clock figure, hold figure or bitstream
    of the whole design exists. Commit 39e8b38, with the earlier lanes at 95 %, placed with
    `core_clk` estimated at 38.5 to 50.2 MHz, and its routing was stopped unfinished.
-4. Out of context the lanes miss their clock: 108.87 and 94.61 MHz (subscriber) and 104.22 and
-   93.83 MHz (provider) on grades 8 and 7 against 125 and 100 MHz, seed 1 on 9354455
-   (`doc/lane.rst`). The neighbour table, with its prefetch, meets 125 MHz on grade 8 with 2.8 %
-   to spare (128.47 MHz, on the tree of 9354455 without the trailer gate). The
-   binding table meets its targets with 0.10 ns of slack on grade 8, and because nothing placed it
-   has not been timed inside the whole design. The fabric writes each egress buffer straight from
-   its source registers, a path that no unit run times.
+4. Out of context the lanes miss their clock: 110.73 and 95.08 MHz (subscriber) and 108.72 and
+   93.21 MHz (provider) on grades 8 and 7 against 125 and 100 MHz, seed 1 on 80d102f
+   (`runs/lane_units.md`; 1d4a35e gave 106.77, 95.47, 99.59 and 82.76 MHz on the same seed). The
+   neighbour table, with its prefetch, meets 125 MHz on grade 8 with 2.8 % to spare (128.47 MHz,
+   on the tree of 9354455 without the trailer gate). The binding table meets its targets with
+   0.22 ns of slack on grade 8, and because nothing placed it has not been timed inside the whole
+   design. The fabric writes each egress buffer straight from its source registers, a path that no
+   unit run times.
 5. The 3 µs latency is missed on grade 7 by 7 ns with four provider lanes at 20 % each into one
    subscriber port: 3,007 ns in `test_four_lanes_latency`, while `test_latency_phases` gives
-   2,992 ns (9354455, `runs/top_tests.md`). A lone grade-7 frame takes 941 to 968 ns, within its
-   984 ns share, but its neighbour answer comes one core cycle after its status
-   (`doc/budgets.rst`). The test's start, with its first frames in phase, adds the rest.
-6. `lane_tb` `short_frame_wait` fails by 2 cycles: the last short frame ends after the long host
+   2,992 ns (80d102f, the same as on 9354455, `runs/top_tests.md`). A lone grade-7 frame takes
+   941 to 968 ns, within its 984 ns share, but its neighbour answer comes one core cycle after its
+   status (`doc/budgets.rst`). The test's start, with its first frames in phase, adds the rest.
+6. The rate test misses the 3 µs latency on both grades: the worst of about 119,000 minimum
+   frames took 3,037 ns on grade 8 and 3,010 ns on grade 7, both at egress 7, on 80d102f. One
+   frame on each grade is over the limit. The same run on 1d4a35e gives the same 3,037 ns on grade
+   8, so the rise from 2,837 and 2,970 ns (on 9d24e2e) came with an earlier commit, which is not
+   yet found (`runs/rate_test.md`).
+7. `lane_tb` `short_frame_wait` fails by 2 cycles: the last short frame ends after the long host
    frame it should pass, because the two slots alternate on the read port. CI runs `lane-test`
    without it and `make lane-test-all` runs it.
-7. After a bridge reset the host has no marker to find where a message to it was cut. The FIFO
+8. After a bridge reset the host has no marker to find where a message to it was cut. The FIFO
    host model of the top-level testbench drops the cut message at the bridge reset, which it reads
    from the design's reset signal by its hierarchical name.
-8. On grade 7, minimum frames at line rate behind a congested egress outrun the drop on
-   descriptor pressure, which frees at most one list head per 32 to 64 cycles, while the frames
-   arrive every 50 cycles. The four header slots then fill and the receiver refuses some frames:
-   93 of 800 in `test_back_to_back_headers`, counted in `RX_NO_HEADER_SLOT` as the counter rule
-   allows, where a drop at the egress (`DROP_EGRESS`) would spare the frames for other ports.
-9. Pressure drops that the review left open (P4, P5): a slow cut-through frame holding a sink for
-   up to 12.3 µs can make a lane drop minimum frames that the egress buffer would hold, and an
-   established frame that shares a flow tag with a parked miss waits behind it without counting
-   against the park limit, so with 12 parked the parser can wait until an insert ends. A burst
-   longer than the free descriptors and the four header slots behind a sink that the lane itself
-   holds is cut by the drop (P1). By the review's arithmetic, space pressure with four full-size
-   frames into one subscriber port leaves 14 cycles of margin on grade 7 before the last lane's
-   frame is dropped (P2); no test runs that case.
+9. Pressure drops that the reviews left open (P4, P5, W1, W2, W4). The drop does not tell a busy
+   sink from an oversubscribed one, so a sink held by one transfer for longer than the free
+   descriptors last (a cut-through full-size frame holds it for up to 12.3 µs) loses the minimum
+   frames beyond them, although the egress buffer would hold them. An established frame that
+   shares a flow tag with a parked miss waits behind it without counting against the park limit,
+   so with 12 parked the parser can wait until an insert ends. A drop can fall between a sink's
+   pick and its offer, so the lane loses its turn at an oversubscribed sink. Under steady
+   descriptor pressure every parse waits 6 to 24 cycles for a drop, which by the review's
+   arithmetic puts frames into a 70 % loaded port at 3.07 to 3.31 µs on grade 7. The pressure is
+   sampled a cycle before the drop, so a frame can be dropped just after a descriptor came free.
+   By the review's arithmetic, space pressure with four full-size frames into one subscriber port
+   leaves 14 cycles of margin on grade 7 before the last lane's frame is dropped (P2). No test runs
+   these cases.
 10. The poison sweep's move rule is tested with a victim at the first entry of a one-move path
     only (`test_sweep_move`, `test_sweep_move_external`).
 11. `make lane-test-planted` was not run in full on the lane of 9354455. Its seven faults were
@@ -218,4 +237,4 @@ Parts not built or not checked:
 27. Verilator 5.046 was seen to return 0 for a function call inside an assignment pattern; the
     top-level tests fill such values one at a time. Other tests were not searched for the pattern.
 28. `test_status_lights` simulates about 100 ms and takes 35 to 40 minutes per grade, so it runs in
-    the full set only, and `make lane-test` now takes about 11 minutes of the CI run.
+    the full set only, and `make lane-test` takes about 13 minutes of the CI run.

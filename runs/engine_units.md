@@ -478,3 +478,17 @@ pipeline model was not changed, because no stall or bypass of a lookup changed. 
 writes a record at least one cycle before the commit that points to it, which is the order the
 model assumes. Not run: `make table-load` (the table model did not change), the full top-level set
 and the whole design's place and route.
+
+## Binding table after the counted sweep end
+
+`make engine-timing-table` on 2026-12-23 on the RTL of 1548604, in which a sweep end takes three
+cycles (quarantine release, clear and push, operation count), seed 1, both grades side by side:
+
+```
+engine-timing: binding_table grade 8: Info: Max frequency for clock 'core_clk': 128.50 MHz (PASS at 125.00 MHz)
+engine-timing: binding_table grade 7: Info: Max frequency for clock 'core_clk': 106.06 MHz (PASS at 100.00 MHz)
+```
+
+The worst paths start at `engine.scanner.decision_action` (grade 8, 1.65 ns logic, 6.13 ns routing)
+and at `engine.int_entry_index` (grade 7, 1.92 ns logic, 7.51 ns routing). The later commits
+change only simulation checks of the engine. Hold and other seeds were not checked.

@@ -431,3 +431,23 @@ short frame to port 5 ended a few cycles after the 1,476-byte host frame that it
 own latency of a 64-byte frame was 18 cycles on a subscriber lane and 22 on a provider lane
 against 24 in a scratch copy of the earlier testbench. Not checked: hold, other seeds, the whole
 device, `lane-test-planted`, and the placement of the last RTL edits.
+
+## Pressure wait kept by the list
+
+`make lane-timing-0` and `lane-timing-4` with `LANE_OOC_SPEED=8` and `7`, seed 1, on 2026-12-23,
+first on an export of 1d4a35e and then on the RTL of 80d102f, which keeps a ready list's pressure
+wait across pressure drops and restarts it in any cycle in which the head does not request. In the
+placer reports the change adds 5 flip-flops to lane 0 (2,881 to 2,886) and removes 8 combinational
+cells from lane 4 (5,567 to 5,559).
+
+| Lane | Grade | 1d4a35e (MHz) | 80d102f (MHz) | Target (MHz) | Cells (TRELLIS_COMB), 80d102f |
+|---|---|---|---|---|---|
+| 0 (subscriber) | 8 | 106.77 | 110.73 | 125 | 5,948 |
+| 4 (provider) | 8 | 99.59 | 108.72 | 125 | 5,559 |
+| 0 (subscriber) | 7 | 95.47 | 95.08 | 100 | 5,948 |
+| 4 (provider) | 7 | 82.76 | 93.21 | 100 | 5,559 |
+
+Every worst path lies in the descriptor queue (for example `queue.neighbour_desc` into
+`queue.host_added` on lane 4, grade 8, 2.02 ns logic and 7.18 ns routing), none in the ready lists.
+The spread between the two commits is placement noise of one seed, and both still miss their
+targets. Other seeds were not run.

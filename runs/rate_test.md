@@ -146,3 +146,31 @@ The latency histogram that the test prints rounds each figure to the nearest 250
 grade 7 it shows 15 frames in the bin from 3,000 to 3,250 ns although none took more than 2,970 ns.
 The pass rests on the worst figure, not on the histogram. The histogram's rounding is listed as a
 testbench fault.
+
+## After the pressure-wait and sweep-end fixes
+
+`python3 tests/top/run_top.py rate --grades 8,7 --jobs 2` in the main checkout on 2026-12-23, on
+the RTL of 80d102f, and the same command with `--grades 8` on an export of 1d4a35e, Verilator
+5.046, 10 ms of traffic each, 454 s, 367 s and 352 s of wall time.
+
+| Figure | Target | Grade 8, 80d102f | Grade 7, 80d102f | Grade 8, 1d4a35e |
+|---|---|---|---|---|
+| lookups/s | 11.9 M | 11.91 M | 11.91 M | 11.91 M |
+| new bindings | 9,830 at 1 M/s | 9,830 | 9,830 | 9,830 |
+| frames dropped | 0 at ingress and egress | 48 inbound misses, 0 egress | 48, 0 egress | 48, 0 egress |
+| worst 64-byte latency | 3 µs | 3,037 ns at egress 7 | 3,010 ns at egress 7 | 3,037 ns at egress 7 |
+| result | | fail (latency) | fail (latency) | fail (latency) |
+
+```
+64-byte latency, worst 3037 ns
+egress 7: 14886 frames, mean 2076 ns, worst 3037 ns
+latency  2500 to  2750 ns: 6
+latency  2750 to  3000 ns: 0
+latency  3000 to  3250 ns: 1
+```
+
+One frame on each grade is over the limit. The grade-8 run of 1d4a35e gives the same figures to
+the nanosecond, so the fixes of 2026-12-23 did not cause the rise from 2,837 ns and 2,970 ns on
+9d24e2e. The commits in between (the fault fixes of 2026-12-22, among them the streamed header
+parse and the neighbour prefetch) were not run with this test before, and which of them moved the
+worst frame was not found in this run.

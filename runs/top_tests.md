@@ -1,5 +1,38 @@
 # Top-level named tests
 
+## Full set after the pressure-wait and sweep-end fixes
+
+`python3 tests/top/run_top.py all --grades 8,7 --jobs 10` in the main checkout on 2026-12-23 from
+04:31, on the RTL of 80d102f (the tree of 80d102f with the documents and the lane test of 4b4959b
+not yet in), Verilator 5.046: 95 of the 96 runs pass (48 tests on each grade).
+
+| Test | Grade 8 | Grade 7 |
+|---|---|---|
+| `test_four_lanes_latency` | pass, worst 2,903 ns | fail, worst 3,007 ns against 3,000 ns |
+| `test_latency_phases` | pass, worst 2,913 ns | pass, worst 2,992 ns |
+| `test_back_to_back_headers` | pass, no frame without a header slot | pass, no frame without a header slot (93 of port 6's 800 on 9354455) |
+| `test_pressure_idle_port_provider` | pass, 30 of 30 into idle port 3, worst 1,005 ns | pass, 30 of 30, worst 1,380 ns |
+| `test_pressure_idle_port_subscriber` | pass, 30 of 30 into idle port 5, worst 990 ns | pass, 30 of 30, worst 1,118 ns |
+| `test_poison_sweep_quarantine_head` | pass, both sweeps 3,867 cycles | pass, both sweeps 3,867 cycles |
+| `test_status_lights` | pass, 2,309 s of wall time | pass, 1,970 s |
+| every other named test (41) | pass | pass |
+
+The new tests and what they showed before their fixes, each run with
+`run_top.py one --test <test> --grades 8,7` on 1d4a35e:
+
+| Test | Before the fix (grades 8 / 7) | Fix |
+|---|---|---|
+| `test_pressure_idle_port_provider` | pass / 27 of 30 frames into idle port 3, `RX_NO_HEADER_SLOT` 8, 208 + 57 of 270 frames for port 2 accounted | 80d102f |
+| `test_pressure_idle_port_subscriber` | pass / `RX_NO_HEADER_SLOT` 2, worst 3,492 ns into idle port 5 | 80d102f |
+| `test_poison_sweep_quarantine_head` | second sweep still running after 101 µs, 9,436 / 7,549 cycles, `POISON_STATUS` 0x00010043 | 1548604 |
+
+On grade 7 the pressure drop of 1d4a35e freed one list head per 32 to 64 cycles while port 6's
+minimum frames arrived every 50 cycles, so the descriptors and then the header slots filled and
+the receiver refused frames whatever their egress. The list now keeps its wait across pressure
+drops and loses a frame every 9 or 18 cycles. The sweep end of 1d4a35e pushed its record without
+counting an operation, so a record that a sweep end put at the head of a full quarantine never
+became due on an idle engine.
+
 ## Full set after the fault fixes
 
 `python3 tests/top/run_top.py all --grades 8,7 --jobs 12` in the main checkout on 2026-12-22 from

@@ -1870,6 +1870,20 @@ module lane_tb;
     return {MARK_TAG, 12'(number)};
   endfunction
 
+  // Check that sink 6 received the marks first, first + step, ... in order, and find the slowest
+  task automatic idle_arrivals(input int first, input int step, output logic in_order, output int slowest);
+    int next_mark = first;
+    in_order = 1'b1;
+    slowest  = 0;
+    for (int a = 0; a < arrival_count[6]; a++) begin
+      if (arrival_mark[6][a] != mark_of(next_mark))
+        in_order = 1'b0;
+      next_mark = int'(arrival_mark[6][a][11:0]) + step;
+      if (arrival_wait[6][a] > longint'(slowest))
+        slowest = int'(arrival_wait[6][a]);
+    end
+  endtask
+
   function automatic logic marked(input logic [15:0] mark);
     return mark[15:12] == MARK_TAG;
   endfunction
@@ -2095,7 +2109,7 @@ module lane_tb;
   localparam int LINE_RATE_FRAMES = 300;
 
   task automatic line_rate_stream(input string name, input int pace, input int spacing);
-    int     discarded_before, refused, held, busy_left, busy_dropped, busy_lost, idle_next, slowest;
+    int     discarded_before, refused, held, busy_left, busy_dropped, busy_lost, slowest;
     int     late_starts;
     logic   idle_order, stray_drop;
     longint stream_start;
@@ -2136,16 +2150,7 @@ module lane_tb;
     sub_ingress.gap_words = 5;
 
     // frames for idle sink 6, in order and in time
-    idle_next  = 9;
-    idle_order = 1'b1;
-    slowest    = 0;
-    for (int a = 0; a < arrival_count[6]; a++) begin
-      if (arrival_mark[6][a] != mark_of(idle_next))
-        idle_order = 1'b0;
-      idle_next = int'(arrival_mark[6][a][11:0]) + 10;
-      if (arrival_wait[6][a] > longint'(slowest))
-        slowest = int'(arrival_wait[6][a]);
-    end
+    idle_arrivals(9, 10, idle_order, slowest);
     for (int n = 9; n < LINE_RATE_FRAMES; n += 10)
       expect_marked(b_idle, 16'd9002, n, 18);
 
@@ -3724,7 +3729,7 @@ module lane_tb;
     // that does not leave must have been the oldest list head, dropped once while no descriptor
     // was free, and the frames that leave sink 5 must be the newest, in arrival order.
     if (selected("descriptor_pressure_idle_port")) begin
-      int   idle_next, busy_last, busy_left, oldest_survivor, newest_dropped, slowest, discarded_before;
+      int   busy_last, busy_left, oldest_survivor, newest_dropped, slowest, discarded_before;
       logic idle_order, busy_order;
 
       start_test("descriptor_pressure_idle_port");
@@ -3746,16 +3751,7 @@ module lane_tb;
       wait_idle();
 
       // frames for idle sink 6, in order and in time
-      idle_next  = 1;
-      idle_order = 1'b1;
-      slowest    = 0;
-      for (int a = 0; a < arrival_count[6]; a++) begin
-        if (arrival_mark[6][a] != mark_of(idle_next))
-          idle_order = 1'b0;
-        idle_next = int'(arrival_mark[6][a][11:0]) + 2;
-        if (arrival_wait[6][a] > longint'(slowest))
-          slowest = int'(arrival_wait[6][a]);
-      end
+      idle_arrivals(1, 2, idle_order, slowest);
       for (int n = 1; n < 120; n += 2)
         expect_marked(b_idle, 16'd9002, n, 18);
 

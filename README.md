@@ -164,9 +164,14 @@ Misses against the customer's targets and the budgets:
    status (`doc/budgets.rst`). The test's start, with its first frames in phase, adds the rest.
 6. The rate test misses the 3 µs latency on both grades: the worst of about 119,000 minimum
    frames took 3,037 ns on grade 8 and 3,010 ns on grade 7, both at egress 7, on 80d102f. One
-   frame on each grade is over the limit. The same run on 1d4a35e gives the same 3,037 ns on grade
-   8, so the rise from 2,837 and 2,970 ns (on 9d24e2e) came with an earlier commit, which is not
-   yet found (`runs/rate_test.md`).
+   frame on each grade is over the limit, the first frame of a new flow, which waits for its
+   insert. The rise from 2,837 and 2,970 ns came with 9354455: its earlier lookup answers bring all
+   four first inserts to the engine in one cycle, so port 3's first frame waits fourth and sets a
+   standing queue at egress 7 that is 200 ns longer. That queue never drains, because port 3 feeds
+   egress 7 at line rate with a receive clock up to 100 ppm faster than the transmit clock. The
+   test's check counts frames that wait for an insert, which the requirement's limit does not
+   cover; the worst frame on an established binding took 2,419 ns on grade 8. The check was left
+   as it is (`runs/rate_test.md`).
 7. `lane_tb` `short_frame_wait` fails by 2 cycles: the last short frame ends after the long host
    frame it should pass, because the two slots alternate on the read port. CI runs `lane-test`
    without it and `make lane-test-all` runs it.

@@ -171,6 +171,32 @@ latency  3000 to  3250 ns: 1
 
 One frame on each grade is over the limit. The grade-8 run of 1d4a35e gives the same figures to
 the nanosecond, so the fixes of 2026-12-23 did not cause the rise from 2,837 ns and 2,970 ns on
-9d24e2e. The commits in between (the fault fixes of 2026-12-22, among them the streamed header
-parse and the neighbour prefetch) were not run with this test before, and which of them moved the
-worst frame was not found in this run.
+9d24e2e.
+
+The same command was then run on exports of the commits in between, on grade 8 and for two of
+them on grade 7, some with extra testbench prints that left every figure unchanged:
+
+| Commit | Grade 8 worst | Grade 7 worst | Egress 7 mean, grade 8 |
+|---|---|---|---|
+| ba03b26 | 2,837 ns | not run | 1,875 ns |
+| 5199ade | 2,837 ns | not run | 1,875 ns |
+| 25c281d | 2,837 ns | 2,970 ns | 1,875 ns |
+| 9354455 | 3,037 ns | 3,010 ns | 2,076 ns |
+
+The worst frame on grade 8 is the same on 9354455 and 1d4a35e: the first frame of a new outbound
+UDP flow from port 3 to egress 7. It misses, waits 65 cycles for its insert while the engine serves
+lanes 0 and 2, is passed by a hit of the next frame, and meets a standing queue at egress 7. Its
+3,036.7 ns split into the standing queue set at start-up (1,871.4 ns), the growth of that queue
+because port 3's receive clock runs up to 100 ppm faster than the transmit clock while it feeds
+egress 7 at line rate (493.2 ns), and the hit ahead of it (672.0 ns). On 25c281d the same parts
+are 1,671.2, 493.4 and 672.0 ns.
+
+9354455 returns the lookup answers before the status, so the first inserts of all four subscriber
+lanes reach the engine within one cycle, and lane 3 is served fourth (89 cycles instead of 23).
+That first frame sets the standing queue 200 ns longer, and 14,841 of the 14,886 frames at egress 7
+arrive exactly 200.0 ns later. Every frame over 2,500 ns on either commit is the first frame of a
+new flow, and the worst frame on an established binding took 2,419 ns on 9354455 (2,219 ns on
+25c281d). The requirement limits the latency of frames on an established binding at an egress that
+is not oversubscribed, while the test's check counts every minimum frame, so the check was left as
+it is and the miss is listed. Not run: 9d24e2e and 80d102f with the prints, grade 7 on the other
+commits, and any change to the test or the design.

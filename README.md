@@ -121,12 +121,11 @@ timing were run again on the RTL of 80d102f, which adds the pressure-wait and sw
   (`runs/unit_timing.md`, `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit 4b4959b with an empty HOME in 25 minutes, and on
-  9958ce1, which runs `lane-test` last among the planted-fault checks, in 24 minutes, both while
-  other runs shared the machine. Synthesis with packing takes about 20 of them and `lane-test`
-  about 13. The commits after 9958ce1 change the README and run records only. The planted-fault
-  table holds four active faults (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow
-  settings), and each was caught.
+- `.ci/run` passed on a clean clone of commit 8425562 with an empty HOME in 22 minutes, with the
+  machine otherwise idle. Synthesis with packing takes about 20 of them and `lane-test` about 13.
+  It also passed on 4b4959b and 9958ce1 (25 and 24 minutes, with other runs on the machine). The
+  commit after 8425562 changes the README only. The planted-fault table holds four active faults
+  (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and each was caught.
 
 ### Known issues
 

@@ -335,66 +335,81 @@
       check(forwarded == busy_left + idle_frames, $sformatf("FORWARDED of port %0d is %0d", port, forwarded));
     endtask
 
-    task test_pressure_idle_port_provider();
-      flow_t to_port2 [3];
-      flow_t to_port3;
+    // Send a frame of a bound flow from its provider or its subscriber side
+    function void pressure_send(bit inbound, flow_t flow, int payload);
+      if (inbound)
+        void'(send_inbound(flow, payload));
+      else
+        void'(send_outbound(flow, payload));
+    endfunction
+
+    // Send 20 frames of 1,442 bytes on each long flow at line rate and, at the same time, 300
+    // minimum frames back to back from one port, every tenth on the idle flow and the others on
+    // the busy flow, then check the sending lane
+    task pressure_idle_burst(bit inbound, flow_t long_flows [2], int long_ports [2], flow_t busy_flow,
+                             flow_t idle_flow, int port, int busy_egress, int idle_egress);
       int    long_frames = 20;
       int    short_frames = 300;
       int    sent [NUM_PORTS];
       int    forwarded [NUM_PORTS];
+      int    delivered = 0;
       int    busy_sent = 0;
       int    idle_sent = 0;
       int    idle_frames;
-      power_on();
-      configure(4);
-      for (int a = 0; a < 3; a++) pressure_bind(2, a, a, 3200 + a, to_port2[a]);
-      pressure_bind(3, 2, 0, 3500, to_port3);
+      string label = $sformatf("idle port %0d behind port %0d", idle_egress, busy_egress);
       clear_counters();
       fit_clear_latency();
 
-      // Frames for port 2 may be dropped, so the model treats them as optional. The frames for
-      // port 3 are not, and the scoreboard requires each of them on the pins.
-      step($sformatf("ports 4 and 5 send %0d frames of 1,442 bytes to port 2, port 6 sends %0d minimum frames back to back, one in ten to idle port 3",
-                     long_frames, short_frames));
+      // Frames for the busy egress may be dropped, so the model treats them as optional. The
+      // frames for the idle egress are not, and the scoreboard requires each of them on the pins.
+      step($sformatf("ports %0d and %0d send %0d frames of 1,442 bytes to port %0d, port %0d sends %0d minimum frames back to back, one in ten to idle port %0d",
+                     long_ports[0], long_ports[1], long_frames, busy_egress, port, short_frames, idle_egress));
       foreach (sent[p]) sent[p] = 0;
       uncertain_window = 1;
       for (int i = 0; i < long_frames; i++)
-        for (int p = 4; p < 6; p++) begin
-          void'(send_inbound(to_port2[p - 4], 1442 - 42));
-          sent[p]++;
+        for (int l = 0; l < 2; l++) begin
+          pressure_send(inbound, long_flows[l], 1442 - 42);
+          sent[long_ports[l]]++;
         end
       for (int i = 0; i < short_frames; i++) begin
         if (i % 10 == 9) begin
           uncertain_window = 0;
-          void'(send_inbound(to_port3, fit_payload(64)));
+          pressure_send(inbound, idle_flow, fit_payload(64));
           uncertain_window = 1;
           idle_sent++;
         end else begin
-          void'(send_inbound(to_port2[2], fit_payload(64)));
+          pressure_send(inbound, busy_flow, fit_payload(64));
           busy_sent++;
         end
-        sent[6]++;
+        sent[port]++;
       end
       uncertain_window = 0;
       fit_quiet();
-      drain("idle port 3 behind port 2");
+      drain(label);
 
-      for (int p = 4; p < 7; p++) lane_burst_accounting(p, sent[p], forwarded[p]);
-      pressure_idle_results(6, 2, 3, busy_sent, idle_sent, idle_frames);
-      lane_egress_delivered(2, forwarded[4] + forwarded[5] + forwarded[6] - idle_frames);
-      compare_counters("idle port 3 behind port 2");
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (p == port || p == long_ports[0] || p == long_ports[1]) begin
+          lane_burst_accounting(p, sent[p], forwarded[p]);
+          delivered += forwarded[p];
+        end
+      pressure_idle_results(port, busy_egress, idle_egress, busy_sent, idle_sent, idle_frames);
+      lane_egress_delivered(busy_egress, delivered - idle_frames);
+      compare_counters(label);
+    endtask
+
+    task test_pressure_idle_port_provider();
+      flow_t to_port2 [3];
+      flow_t to_port3;
+      power_on();
+      configure(4);
+      for (int a = 0; a < 3; a++) pressure_bind(2, a, a, 3200 + a, to_port2[a]);
+      pressure_bind(3, 2, 0, 3500, to_port3);
+      pressure_idle_burst(1, '{to_port2[0], to_port2[1]}, '{4, 5}, to_port2[2], to_port3, 6, 2, 3);
     endtask
 
     task test_pressure_idle_port_subscriber();
       flow_t to_port4 [3];
       flow_t to_port5;
-      int    long_frames = 20;
-      int    short_frames = 300;
-      int    sent [NUM_PORTS];
-      int    forwarded [NUM_PORTS];
-      int    busy_sent = 0;
-      int    idle_sent = 0;
-      int    idle_frames;
       power_on();
       configure(4);
 
@@ -402,38 +417,7 @@
       // takes the plain forwarding path. The address decides the provider port.
       for (int p = 0; p < 3; p++) pressure_bind(p, 0, 0, 3600 + 10 * p, to_port4[p]);
       pressure_bind(0, 1, 1, 3601, to_port5);
-      clear_counters();
-      fit_clear_latency();
-
-      step($sformatf("ports 1 and 2 send %0d frames of 1,442 bytes to port 4, port 0 sends %0d minimum frames back to back, one in ten to idle port 5",
-                     long_frames, short_frames));
-      foreach (sent[p]) sent[p] = 0;
-      uncertain_window = 1;
-      for (int i = 0; i < long_frames; i++)
-        for (int p = 1; p < 3; p++) begin
-          void'(send_outbound(to_port4[p], 1442 - 42));
-          sent[p]++;
-        end
-      for (int i = 0; i < short_frames; i++) begin
-        if (i % 10 == 9) begin
-          uncertain_window = 0;
-          void'(send_outbound(to_port5, fit_payload(64)));
-          uncertain_window = 1;
-          idle_sent++;
-        end else begin
-          void'(send_outbound(to_port4[0], fit_payload(64)));
-          busy_sent++;
-        end
-        sent[0]++;
-      end
-      uncertain_window = 0;
-      fit_quiet();
-      drain("idle port 5 behind port 4");
-
-      for (int p = 0; p < 3; p++) lane_burst_accounting(p, sent[p], forwarded[p]);
-      pressure_idle_results(0, 4, 5, busy_sent, idle_sent, idle_frames);
-      lane_egress_delivered(4, forwarded[0] + forwarded[1] + forwarded[2] - idle_frames);
-      compare_counters("idle port 5 behind port 4");
+      pressure_idle_burst(0, '{to_port4[1], to_port4[2]}, '{1, 2}, to_port4[0], to_port5, 0, 4, 5);
     endtask
 
     task run_lane_fault_test(string name, output bit found);

@@ -124,7 +124,8 @@ timing were run again on the RTL of 80d102f, which adds the pressure-wait and sw
 - `.ci/run` passed on a clean clone of commit 8425562 with an empty HOME in 22 minutes, with the
   machine otherwise idle. Synthesis with packing takes about 20 of them and `lane-test` about 13.
   It also passed on 4b4959b and 9958ce1 (25 and 24 minutes, with other runs on the machine). The
-  commit after 8425562 changes the README only. The planted-fault table holds four active faults
+  commits after 8425562 change the README and, in 7901586, share the burst of the two top-level
+  pressure tests; both tests and the short top-level set passed again on it. The planted-fault table holds four active faults
   (F01 and F05 in the RTL, F03 in the LPF, F04 in the flow settings), and each was caught.
 
 ### Known issues

@@ -252,8 +252,8 @@ a grant offer for the same list. In order of priority it drops:
 * a head whose status is known and bad, counted by its status,
 * a head whose status is still unknown after ``rx_down`` has been high for 16 cycles, which can
   only be the frame that the reset left open and which will close aborted,
-* under pressure, the oldest head of a list that takes part, as described below, for space
-  before descriptors, counted in ``drop_no_room`` and ``drop_pressure``.
+* under pressure, the head of a list that takes part, as described below, for space before
+  descriptors, counted in ``drop_no_room`` and ``drop_pressure``.
 
 Dead heads are found by a scan that visits one list per cycle, so a pass over the nine lists takes
 nine cycles. A frame in the middle of a list whose status turns bad stays there until it reaches
@@ -266,33 +266,58 @@ Space pressure holds while the free ingress space, 1,024 words less the distance
 ``release_count`` to ``write_count``, is below one full-size frame (382 words). Only the frame at
 the reclaim head returns space, because the ring is reclaimed in order, so under space pressure the
 lane drops the head of the list that holds the reclaim-head frame, one frame per pass, until that
-frame itself has been dropped or sent. A reclaim-head frame that is parked, not yet listed or
+frame itself has been dropped or sent. That list must take part, as for descriptor pressure below,
+so a reclaim-head frame for a loaded sink is left to leave by itself. A reclaim-head frame that is parked, not yet listed or
 moving causes no drop, and the MAC then refuses frames that do not fit.
 
-Descriptor pressure holds while a parsed frame waits because all 16 descriptors are in use. The
-lane then drops the oldest frame that waits at a list head, which is the one that arrived first
-among the current heads of the nine lists. Arrival order is the order of the reclaim ring. The scan
-reads the ring entry of each head that it visits and keeps the oldest, measured from the ring head
-at the start of the pass. When the pass ends, that frame is dropped if it is still the head of its
-list, so at most one frame is dropped per pass and the drop is decided within nine cycles.
+Descriptor pressure holds while fewer than three of the 16 descriptors are free. The scan visits
+one list per cycle and keeps the list with the most frames, and of equal lists the first that takes
+part. When the pass ends, the head of that list is dropped if the list takes part and the frame is
+still its head. Otherwise nothing is dropped in that pass, so a small list never loses a frame for
+a larger one that is between two of its grants. At most one frame is dropped per pass, and the drop
+is decided within nine cycles.
 
-In both cases no frame is dropped in a cycle with an offer for its own list, so a head is never
-dropped in the cycle in which it accepts a grant. A list takes part only once its head has
-requested its sink in every cycle for 32 to 64 cycles, counted by a tick every 32 cycles, so that
-an idle sink takes the head before it can be dropped. The count starts again in any cycle in which
-the head does not request, when a frame enters an empty list, and when a head leaves by a grant, a
-drop offer or as a dead head, but not when it is dropped under pressure. The head behind a pressure
-drop therefore takes part at once, and a list whose sink is oversubscribed loses a frame every 9
-or 18 cycles, which is faster than minimum frames arrive (one per 50 cycles on grade 7). It is 18
-for lists 0 to 4, because the next pass visits them before their pop and keeps the dropped head.
-Parked frames, frames not yet listed and moving frames are never dropped. A predecessor bit clears when that frame enters its list or is freed for
-any reason, so a follower never waits for a dropped frame.
+A list takes part when its head has requested its sink while other sources held it, either for 2
+ticks with at least four frames in the list, or for 6 ticks. A tick comes every 32 cycles, so the
+two waits are 33 to 64 and 161 to 192 cycles. The wait is held, neither counted nor restarted,
+while the head is ready but no slot of its own lane can take it, and while its sink carries a frame
+from one of the lane's own slots, because neither says anything about the egress. It starts again
+in any other cycle in which the head does not request, when a frame enters an empty list, and when
+a head leaves by a grant, a drop offer or as a dead head, but not when it is dropped under pressure.
+The head behind a pressure drop therefore takes part at once, and a list whose sink is
+oversubscribed loses a frame every 9 or 18 cycles, which is faster than minimum frames arrive. It
+is 18 for lists 0 to 4, because the next pass visits them before their pop and keeps the dropped
+head. In both kinds of pressure no frame is dropped in a cycle with an offer for its own list, so a
+head is never dropped in the cycle in which it accepts a grant. Parked frames, frames not yet listed
+and moving frames are never dropped. A predecessor bit clears when that frame enters its list or is
+freed for any reason, so a follower never waits for a dropped frame.
+
+The thresholds follow from the sink's service. From one pick to the next a sink carries a minimum
+frame in 25 cycles when the owner lane's other slot is idle and in 41 cycles when it is busy,
+because the two slots share the read port. At an egress that is not oversubscribed a 64-byte frame
+has at most three frames of other lanes ahead of it (see :doc:`budgets`), so its head requests for
+at most 126 to 129 cycles, under the 161 of the long wait. For steady minimum frames the fourth
+frame of a lane (at least 151 cycles after the first on grade 7, 189 on grade 8) comes after that
+offer, so the list holds at most three frames and never takes part by the short wait either. A
+head for a sink that no other source uses waits only for its own lane's frames, which holds its
+wait. A list for an egress that is not oversubscribed therefore never takes part, and the drop
+takes only frames for an oversubscribed sink. A sink whose egress buffer is still filling is
+oversubscribed in this sense as soon as the fabric cannot keep up with it, because its lists then
+grow.
+
+The pressure starts with two descriptors free. Two more parses take them, and the third comes at
+least 151 cycles after the start on grade 7 and 189 on grade 8. A list that takes part by the short
+wait loses its head well before that: its head's own transfer holds the wait for up to 41 cycles,
+the two ticks take up to 64 and the drop up to two passes. Only when the largest list can take part
+by the long wait alone can a parse wait for the drop.
 
 Frames held by an oversubscribed sink therefore fill neither the ingress buffer nor the
-descriptors, and they cannot starve frames for idle ports. Note that the drop does not tell an
-oversubscribed sink from one that is only busy. A sink held by one transfer for longer than the
-free descriptors last, such as a cut-through full-size frame paced by the wire, loses the frames
-beyond them, although its egress buffer would hold them.
+descriptors, and they cannot starve frames for idle or loaded ports. Note that a sink held for
+more than 161 cycles by other sources, such as a cut-through full-size frame of another lane paced
+by the wire, makes the heads waiting for it take part, although its egress may not be
+oversubscribed. Under descriptor pressure such a head is dropped only when its list is the largest.
+The margin of the long wait, about 32 cycles over the worst head at a loaded egress, must be
+derived again when hairpinning adds sources to the subscriber sinks.
 
 The lane testbench covers both kinds (``space_pressure_reclaim_head``,
 ``space_pressure_oldest_behind_head``, ``descriptor_pressure_idle_port``,

@@ -78,9 +78,6 @@ module descriptor_queue
   output logic                  descriptor_pressure,
   output logic                  oldest_listed,
   output logic [3:0]            oldest_sink,
-  input  logic [3:0]            scan_desc,
-  output logic [RECLAIM_W:0]    scan_entry,
-  output logic [RECLAIM_W:0]    ring_front,
   input  logic [1:0]            grant_valid,
   input  logic [1:0][3:0]       grant_desc,
   input  logic [1:0]            grant_complete,
@@ -972,17 +969,25 @@ module descriptor_queue
     end
   end
 
+  // Count the live descriptors. A descriptor is taken and another retired at most once a cycle.
+  logic [4:0]   live_count;
+
+  always_ff @(posedge core_clk)
+    if (core_rst)
+      live_count <= '0;
+    else
+      live_count <= live_count + 5'(alloc_fire != '0) - 5'(retire_hot != '0);
+
   // Flag space pressure while the free ingress space is below one full-size frame, with the
-  // list of the reclaim-head frame, and descriptor pressure while a parse waits for a descriptor
+  // list of the reclaim-head frame. Flag descriptor pressure while fewer than three descriptors
+  // are free, so that a drop frees one before a parse has to wait.
   logic [10:0]  used_words;
 
   assign used_words = write_count - release_count;
-  assign scan_entry = entry_mem[scan_desc];
-  assign ring_front = ring_head;
 
   always_ff @(posedge core_clk) begin
     space_pressure      <= enable && used_words > 11'(INGRESS_WORDS - PRESSURE_WORDS);
-    descriptor_pressure <= enable && parse_valid && live == '1;
+    descriptor_pressure <= enable && live_count > 5'(N - RESERVE_DESCRIPTORS);
     oldest_listed       <= !ring_empty && !head_done && listed[head_desc];
     if (host_dest[head_desc])
       oldest_sink <= 4'(HOST_SINK);
@@ -1177,6 +1182,8 @@ module descriptor_queue
                  answer_wait[i], parked[i], follower[i], waiting[i], listed[i], moving[i], done[i]});
       if ((pending & slot_idle) != pending && !fetch_valid)
         $error("lane %0d: slot reserved while busy", LANE);
+      if (live_count != count(live))
+        $error("lane %0d: %0d descriptors counted live, %0d are", LANE, live_count, count(live));
       if (retire_hot != '0 && !done[retire_desc])
         $error("lane %0d: retired descriptor %0d not done", LANE, retire_desc);
     end

@@ -166,8 +166,6 @@ module lane
   logic [3:0]        status_desc;
   logic              space_pressure, descriptor_pressure, oldest_listed;
   logic [3:0]        oldest_sink;
-  logic [3:0]        scan_desc;
-  logic [RECLAIM_W:0] scan_entry, ring_front;
   logic [1:0]        grant_valid, grant_complete;
   logic [1:0][3:0]   grant_desc;
   logic              drop_valid;
@@ -232,9 +230,6 @@ module lane
     .descriptor_pressure  (descriptor_pressure),
     .oldest_listed        (oldest_listed),
     .oldest_sink          (oldest_sink),
-    .scan_desc            (scan_desc),
-    .scan_entry           (scan_entry),
-    .ring_front           (ring_front),
     .grant_valid          (grant_valid),
     .grant_desc           (grant_desc),
     .grant_complete       (grant_complete),
@@ -277,9 +272,6 @@ module lane
     .descriptor_pressure (descriptor_pressure),
     .oldest_listed       (oldest_listed),
     .oldest_sink         (oldest_sink),
-    .scan_desc        (scan_desc),
-    .scan_entry       (scan_entry),
-    .ring_front       (ring_front),
     .sink_request     (sink_request),
     .sink_words       (sink_words),
     .sink_head        (sink_head),

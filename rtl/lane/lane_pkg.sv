@@ -19,6 +19,7 @@ package lane_pkg;
   localparam int MAX_HOST       = 4;
   localparam int SHORT_BYTES    = 128;
   localparam int PRESSURE_WORDS = 382;  // one 1,518-byte frame in the ingress buffer
+  localparam int RESERVE_DESCRIPTORS = 3;
 
   // A hit goes cut-through only when more than this many of its words are still to arrive
   // when it is parsed; a shorter frame waits for its status and starts complete.

@@ -25,15 +25,11 @@ module ready_lists
   input  logic                        down_settled,
   input  logic [1:0]                  slot_free,
 
-  // space and descriptor pressure, the list of the reclaim-head frame, and the arrival order
-  // of the scanned head
+  // space and descriptor pressure, and the list of the reclaim-head frame
   input  logic                        space_pressure,
   input  logic                        descriptor_pressure,
   input  logic                        oldest_listed,
   input  logic [3:0]                  oldest_sink,
-  output logic [3:0]                  scan_desc,
-  input  logic [RECLAIM_W:0]          scan_entry,
-  input  logic [RECLAIM_W:0]          ring_front,
 
   // fabric
   output logic [NUM_LISTS-1:0]        sink_request,
@@ -63,6 +59,7 @@ module ready_lists
   logic [K-1:0]      now_ok, head_complete, head_dead, single, leaving;
   logic [1:0]        slot_open;
   logic [K-1:0]      load_append, load_link;
+  logic [K-1:0]      pop, append_hot;
 
   // Each link holds the word count and short flag of the frame behind it, so a pop needs only
   // the one read of this RAM.
@@ -223,55 +220,90 @@ module ready_lists
   //
   // Under space pressure the head of the list that holds the reclaim-head frame is dropped,
   // because only that frame returns space through the in-order reclaim. Under descriptor
-  // pressure, while a parsed frame waits for a free descriptor, the oldest frame waiting at a
-  // list head is dropped. The scan looks at one head per cycle and keeps the oldest by its
-  // reclaim ring entry, and each pass that ends offers at most one drop. A list takes part only
-  // once its head has asked for its sink for 32 to 64 cycles in a row, which leaves an idle sink
-  // the time to take it. The head behind a pressure drop keeps that wait, so a list whose sink is
-  // oversubscribed loses a head every pass or two rather than one per wait.
-  logic [4:0]   wait_tick;
-  logic [K-1:0] head_aging, head_waited, pressure_left, stalled;
-  logic [RECLAIM_W:0] pass_front, scan_age, oldest_age;
-  logic         scan_candidate, oldest_valid;
-  logic [3:0]   scan_list, oldest_list, oldest_desc;
+  // pressure the list with the most frames loses its head. Either list must take part: its head
+  // has asked for its sink while other sources held it, for two ticks of 32 cycles with four
+  // frames or more in the list, or for six ticks. A list for an egress that is not oversubscribed never gets
+  // there, because its head waits for at most three minimum frames of other lanes. The wait is
+  // held, neither counted nor restarted, while the lane's own slots keep the head from asking or
+  // its sink carries the lane's own frame, since neither says anything about the egress. The
+  // scan looks at one list per cycle, and each pass that ends offers at most one drop. The head
+  // behind a pressure drop keeps the wait of the one before, so a list whose sink is
+  // oversubscribed loses a head every pass or two.
+  localparam int PART_FRAMES = 4;
+  localparam int SHORT_TICKS = 2;
+  localparam int LONG_TICKS  = 6;
 
-  assign scan_age       = scan_entry - pass_front;
-  assign space_ready    = space_pressure && oldest_listed && scan_list == '0 && nonempty[oldest_sink] &&
-                          !leaving[oldest_sink] && head_waited[oldest_sink];
-  assign pressure_ready = descriptor_pressure && scan_list == '0 && oldest_valid;
-  assign pressure_list  = oldest_list;
-  assign pressure_desc  = oldest_desc;
+  logic [4:0]        wait_tick;
+  logic [K-1:0][2:0] wait_ticks;
+  logic [K-1:0][4:0] list_frames;
+  logic [K-1:0]      takes_part, pressure_left, stalled, slot_wait, own_busy, wait_held;
+  logic [1:0][K-1:0] slot_list;
+  logic [4:0]        scan_frames, most_frames;
+  logic              scan_part, most_valid, most_part;
+  logic [3:0]        scan_list, scan_desc, most_list, most_desc;
 
-  assign stalled = nonempty & ~leaving & ~sink_request;
+  assign space_ready    = space_pressure && oldest_listed && scan_list == '0 && takes_part[oldest_sink];
+  assign pressure_ready = descriptor_pressure && scan_list == '0 && most_valid && most_part;
+  assign pressure_list  = most_list;
+  assign pressure_desc  = most_desc;
 
+  // Remember the list that each slot carries until the slot is free again. It is taken from the
+  // registered grant, which keeps it off the acceptance path, and the list is leaving until then.
+  always_ff @(posedge core_clk) begin
+    if (slot0_taken != '0)
+      slot_list[0] <= slot0_taken;
+    if (slot1_taken != '0)
+      slot_list[1] <= slot1_taken;
+  end
+
+  assign own_busy  = (slot_free[0] ? '0 : slot_list[0]) | (slot_free[1] ? '0 : slot_list[1]);
+  assign slot_wait = nonempty & ~leaving & head_ok & now_ok & ~sink_request;
+  assign stalled   = nonempty & ~leaving & ~sink_request & ~slot_wait;
+  assign wait_held = slot_wait | own_busy;
+
+  for (genvar k = 0; k < K; k++) begin : part
+    assign takes_part[k] = nonempty[k] && !leaving[k] &&
+                           ((wait_ticks[k] >= 3'(SHORT_TICKS) && list_frames[k] >= 5'(PART_FRAMES)) ||
+                            wait_ticks[k] == 3'(LONG_TICKS));
+  end
+
+  // count the head's wait in ticks of 32 cycles
   always_ff @(posedge core_clk)
     for (int k = 0; k < K; k++)
-      if (core_rst || load_append[k] || (load_link[k] && !pressure_left[k]) || stalled[k]) begin
-        head_aging[k]  <= 1'b0;
-        head_waited[k] <= 1'b0;
-      end else if (wait_tick == '1) begin
-        head_aging[k]  <= 1'b1;
-        head_waited[k] <= head_aging[k];
-      end
+      if (core_rst || load_append[k] || (load_link[k] && !pressure_left[k]) || stalled[k])
+        wait_ticks[k] <= '0;
+      else if (wait_tick == '1 && !wait_held[k] && wait_ticks[k] != 3'(LONG_TICKS))
+        wait_ticks[k] <= wait_ticks[k] + 3'd1;
 
-  // Register the scanned head before its ring entry is read, and measure ages from the ring
-  // head at the start of the pass, which no listed frame can pass.
+  // count the frames of each list, up to all 16 descriptors
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < K; k++)
+      if (core_rst)
+        list_frames[k] <= '0;
+      else if (append_hot[k] && !pop[k])
+        list_frames[k] <= list_frames[k] + 5'd1;
+      else if (pop[k] && !append_hot[k])
+        list_frames[k] <= list_frames[k] - 5'd1;
+
+  // Register the scanned list, then keep the one with the most frames. Of equal lists the first
+  // that takes part is kept, else the first.
   always_ff @(posedge core_clk) begin
-    wait_tick      <= core_rst ? '0 : wait_tick + 5'd1;
-    scan_list      <= scan;
-    scan_desc      <= head[scan];
-    scan_candidate <= nonempty[scan] && !leaving[scan] && head_waited[scan];
-    if (scan_list == 4'(K - 1))
-      pass_front <= ring_front;
+    wait_tick   <= core_rst ? '0 : wait_tick + 5'd1;
+    scan_list   <= scan;
+    scan_desc   <= head[scan];
+    scan_frames <= nonempty[scan] && !leaving[scan] ? list_frames[scan] : '0;
+    scan_part   <= takes_part[scan];
     if (core_rst) begin
-      oldest_valid <= 1'b0;
-    end else if (scan_candidate && (scan_list == '0 || !oldest_valid || scan_age < oldest_age)) begin
-      oldest_valid <= 1'b1;
-      oldest_list  <= scan_list;
-      oldest_desc  <= scan_desc;
-      oldest_age   <= scan_age;
+      most_valid <= 1'b0;
+    end else if (scan_frames != '0 && (scan_list == '0 || !most_valid || scan_frames > most_frames ||
+                                       (scan_frames == most_frames && scan_part && !most_part))) begin
+      most_valid  <= 1'b1;
+      most_part   <= scan_part;
+      most_list   <= scan_list;
+      most_desc   <= scan_desc;
+      most_frames <= scan_frames;
     end else if (scan_list == '0) begin
-      oldest_valid <= 1'b0;
+      most_valid <= 1'b0;
     end
   end
   // ---------------------------------------------------------------------------------------
@@ -293,7 +325,6 @@ module ready_lists
   // Pop one list per cycle, the lowest-numbered first, two cycles after its head left. The pop
   // and the head that it reads are registered, which keeps the acceptance and the pick off the
   // link read. A list whose head has left neither requests nor accepts until it is popped.
-  logic [K-1:0] pop, append_hot;
   logic [3:0]   pop_desc;
   logic [13:0]  link;
 
@@ -412,6 +443,9 @@ module ready_lists
         $error("ready_lists: grant and drop offered together");
       if (append_valid && append_sink >= 4'(K))
         $error("ready_lists: append to list %0d", append_sink);
+      for (int k = 0; k < K; k++)
+        if (nonempty[k] != (list_frames[k] != '0))
+          $error("ready_lists: list %0d counts %0d frames", k, list_frames[k]);
       for (int k = 0; k < K; k++)
         if (sink_accept[k] && !sink_offer[k] && !sink_offer_drop[k])
           $error("ready_lists: list %0d accepted without an offer", k);

@@ -137,6 +137,19 @@
       if (late != 0) fail($sformatf("%0d provider receive clocks were not aligned at %0.0f ns", late, aligned_at));
     endtask
 
+    // Check that the first frames of ports 4 to 7 after an alignment arrived together
+    task egress_check_in_phase(sent_frame first [NUM_EXT_ADDR], realtime aligned_at, string label);
+      realtime earliest = first[0].t_da;
+      realtime latest = first[0].t_da;
+      foreach (first[a]) begin
+        if (first[a].t_da < earliest) earliest = first[a].t_da;
+        if (first[a].t_da > latest) latest = first[a].t_da;
+      end
+      step($sformatf("%s: first destination addresses %0.3f to %0.3f ns after the aligned period began",
+                     label, earliest - aligned_at, latest - aligned_at));
+      check(latest - earliest < 1.0, $sformatf("%s: first frames of ports 4 to 7 in phase", label));
+    endtask
+
     task test_latency_phases();
       flow_t   bound [4];
       real     limit = fit_limit();
@@ -154,8 +167,6 @@
       // the four provider lanes at 20 % each into port 0, their first frames in phase
       for (int phase = 0; phase < 8; phase++) begin
         sent_frame first [NUM_EXT_ADDR];
-        realtime   earliest;
-        realtime   latest;
         step($sformatf("phase %0d ns: %0d frames on each of ports 4 to 7 at 20 %% into port 0", phase, frames));
         fit_clear_latency();
         egress_align_provider_clocks(real'(phase), aligned_at);
@@ -164,17 +175,7 @@
           for (int i = 1; i < frames; i++) void'(send_inbound(bound[a], 18, random_range(300, 396)));
         end
         drain($sformatf("phase %0d ns", phase));
-
-        // check that the first frames arrived together
-        earliest = first[0].t_da;
-        latest = first[0].t_da;
-        foreach (first[a]) begin
-          if (first[a].t_da < earliest) earliest = first[a].t_da;
-          if (first[a].t_da > latest) latest = first[a].t_da;
-        end
-        step($sformatf("phase %0d ns: first destination addresses %0.3f to %0.3f ns after the aligned period began",
-                       phase, earliest - aligned_at, latest - aligned_at));
-        check(latest - earliest < 1.0, $sformatf("phase %0d ns: first frames of ports 4 to 7 in phase", phase));
+        egress_check_in_phase(first, aligned_at, $sformatf("phase %0d ns", phase));
         worst[phase] = short_latency(0, count);
         if (worst[phase] > overall) overall = worst[phase];
         check(count == NUM_EXT_ADDR * frames, $sformatf("phase %0d ns: %0d 64-byte frames measured", phase, count));

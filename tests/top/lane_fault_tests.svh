@@ -300,39 +300,47 @@
                       record.ext_index, record.ext_port));
     endtask
 
-    // Check one lane's minimum frames, split between a congested and an idle egress. Every frame
-    // for the idle egress must leave in time, none may be refused at the receiver, and a frame
-    // for the congested egress either leaves or is counted in DROP_EGRESS.
+    // Check one lane's frames, split between a congested egress and one that is not. Every frame
+    // for the uncongested egress must leave in time, none may be refused at the receiver, and a
+    // frame for the congested egress either leaves or is counted in DROP_EGRESS.
+    task pressure_lane_check(input int port, input int busy_egress, input int idle_egress,
+                             input int busy_sent, input int busy_left, input int idle_sent,
+                             input int idle_left, input real worst);
+      int no_slot;
+      int egress_drops;
+      int forwarded;
+      fit_read(port, 16'h46, no_slot);
+      fit_read(port, 16'h4D, egress_drops);
+      fit_read(port, 16'h4F, forwarded);
+      step($sformatf("port %0d: %0d of %0d frames for port %0d left and matched the model, worst latency %0.0f ns",
+                     port, idle_left, idle_sent, idle_egress, worst));
+      step($sformatf("port %0d: %0d of %0d frames for port %0d left, DROP_EGRESS %0d, RX_NO_HEADER_SLOT %0d, FORWARDED %0d",
+                     port, busy_left, busy_sent, busy_egress, egress_drops, no_slot, forwarded));
+      check(idle_left == idle_sent, $sformatf("every frame of port %0d for port %0d left", port, idle_egress));
+      check(worst <= fit_limit(), $sformatf("64-byte latency from port %0d into port %0d %0.0f ns (limit %0.0f)",
+                                            port, idle_egress, worst, fit_limit()));
+      check(no_slot == 0, $sformatf("RX_NO_HEADER_SLOT of port %0d is %0d", port, no_slot));
+      check(busy_left + egress_drops >= busy_sent,
+            $sformatf("every frame of port %0d for port %0d left or was counted in DROP_EGRESS", port,
+                      busy_egress));
+      check(busy_left + egress_drops <= busy_sent,
+            $sformatf("DROP_EGRESS of port %0d counts only frames for port %0d", port, busy_egress));
+      check(forwarded == busy_left + idle_left, $sformatf("FORWARDED of port %0d is %0d", port, forwarded));
+    endtask
+
+    // Check a lane that alone feeds an idle egress and shares a congested one with other lanes
     task pressure_idle_results(input int port, input int busy_egress, input int idle_egress,
                                input int busy_sent, input int idle_sent, output int idle_frames);
-      int  no_slot;
-      int  egress_drops;
-      int  forwarded;
       int  idle_left;
       int  busy_left = fit_delivered(busy_egress, 60, 60);
       real worst = fit_worst(idle_egress, 0, 60, idle_left);
       latency_histogram(idle_egress);
-      fit_read(port, 16'h46, no_slot);
-      fit_read(port, 16'h4D, egress_drops);
-      fit_read(port, 16'h4F, forwarded);
       fit_read(idle_egress, 16'h70, idle_frames);
 
-      // The scoreboard pairs the frames of one flow in order, so after a lost frame the later
-      // ones of that flow no longer match. TX_FRAMES of the idle egress, which only this lane
-      // feeds, still counts them.
-      step($sformatf("port %0d: %0d of %0d frames for idle port %0d matched the model, worst latency %0.0f ns, TX_FRAMES of port %0d %0d",
-                     port, idle_left, idle_sent, idle_egress, worst, idle_egress, idle_frames));
-      step($sformatf("port %0d: %0d of %0d frames for port %0d left, DROP_EGRESS %0d, RX_NO_HEADER_SLOT %0d, FORWARDED %0d",
-                     port, busy_left, busy_sent, busy_egress, egress_drops, no_slot, forwarded));
-      check(idle_left == idle_sent && idle_frames == idle_sent,
-            $sformatf("every frame of port %0d for idle port %0d left", port, idle_egress));
-      check(worst <= fit_limit(), $sformatf("64-byte latency into idle port %0d %0.0f ns (limit %0.0f)",
-                                            idle_egress, worst, fit_limit()));
-      check(no_slot == 0, $sformatf("RX_NO_HEADER_SLOT of port %0d is %0d", port, no_slot));
-      check(busy_left + egress_drops == busy_sent,
-            $sformatf("every frame of port %0d for port %0d left or was counted in DROP_EGRESS", port,
-                      busy_egress));
-      check(forwarded == busy_left + idle_frames, $sformatf("FORWARDED of port %0d is %0d", port, forwarded));
+      // only this lane feeds the idle egress, so its TX_FRAMES counts the lane's frames there
+      step($sformatf("port %0d: TX_FRAMES of idle port %0d %0d", port, idle_egress, idle_frames));
+      check(idle_frames == idle_sent, $sformatf("TX_FRAMES of idle port %0d is %0d", idle_egress, idle_frames));
+      pressure_lane_check(port, busy_egress, idle_egress, busy_sent, busy_left, idle_sent, idle_left, worst);
     endtask
 
     // Send a frame of a bound flow from its provider or its subscriber side
@@ -420,14 +428,165 @@
       pressure_idle_burst(0, '{to_port4[1], to_port4[2]}, '{1, 2}, to_port4[0], to_port5, 0, 4, 5);
     endtask
 
+    // ------------------------------------------------------------ loaded egress beside a congested one
+
+    // frames of the current round by subscriber egress and ingress port, and the first of each port
+    sent_frame loaded_sent [NUM_SUB_PORTS][NUM_PORTS][$];
+    sent_frame loaded_first [NUM_PORTS];
+
+    // Bind a host of port 0 and one of port 1 on every address, external ports 3000 + a and 3100 + a
+    task pressure_loaded_bind(ref flow_t to_port0 [NUM_EXT_ADDR], ref flow_t to_port1 [NUM_EXT_ADDR]);
+      power_on();
+      configure(4);
+      for (int a = 0; a < NUM_EXT_ADDR; a++) begin
+        pressure_bind(0, a, a, 3000 + a, to_port0[a]);
+        pressure_bind(1, a, a, 3100 + a, to_port1[a]);
+      end
+    endtask
+
+    // Queue an inbound frame with its gap in bytes. Port 1 is oversubscribed, so the model treats
+    // its frames as optional.
+    function void pressure_queue(flow_t flow, int wire_bytes, int gap);
+      sent_frame frame;
+      uncertain_window = flow.port == 1;
+      frame = send_inbound(flow, fit_payload(wire_bytes), gap);
+      uncertain_window = 0;
+      if (frame == null) begin
+        board.error($sformatf("no binding for port %0d host %0d", flow.port, flow.host_index));
+        return;
+      end
+      loaded_sent[flow.port][frame.port].push_back(frame);
+      if (loaded_first[frame.port] == null) loaded_first[frame.port] = frame;
+    endfunction
+
+    // Count the frames of a list that left and matched the model, and the worst latency among them
+    function int pressure_left(sent_frame frames [$], output real worst);
+      int count = 0;
+      worst = 0;
+      foreach (frames[i])
+        if (board.left_at.exists(frames[i].id)) begin
+          count++;
+          if (board.left_at[frames[i].id] - frames[i].t_da > worst)
+            worst = board.left_at[frames[i].id] - frames[i].t_da;
+        end
+      return count;
+    endfunction
+
+    // Clear the round and start the next period of every provider receive clock together
+    task pressure_loaded_start(input real phase, output realtime aligned_at);
+      clear_counters();
+      fit_clear_latency();
+      for (int e = 0; e < NUM_SUB_PORTS; e++)
+        for (int p = 0; p < NUM_PORTS; p++) loaded_sent[e][p].delete();
+      foreach (loaded_first[p]) loaded_first[p] = null;
+      egress_align_provider_clocks(phase, aligned_at);
+    endtask
+
+    // Drain the round and check every provider lane, both egress ports and the counters
+    task pressure_loaded_finish(input string label, input realtime aligned_at, output real worst);
+      sent_frame first [NUM_EXT_ADDR];
+      int        forwarded [NUM_PORTS];
+      int        total = 0;
+      int        port0_sent = 0;
+      int        measured;
+      int        port0_frames;
+      fit_quiet();
+      drain(label);
+      for (int a = 0; a < NUM_EXT_ADDR; a++) first[a] = loaded_first[NUM_SUB_PORTS + a];
+      egress_check_in_phase(first, aligned_at, label);
+
+      for (int p = NUM_SUB_PORTS; p < NUM_PORTS; p++) begin
+        real lane_worst;
+        real busy_worst;
+        int  idle_left = pressure_left(loaded_sent[0][p], lane_worst);
+        int  busy_left = pressure_left(loaded_sent[1][p], busy_worst);
+        lane_burst_accounting(p, loaded_sent[0][p].size() + loaded_sent[1][p].size(), forwarded[p]);
+        pressure_lane_check(p, 1, 0, loaded_sent[1][p].size(), busy_left, loaded_sent[0][p].size(),
+                            idle_left, lane_worst);
+        total += forwarded[p];
+        port0_sent += loaded_sent[0][p].size();
+      end
+
+      worst = fit_worst(0, 0, 60, measured);
+      latency_histogram(0);
+      step($sformatf("%s: %0d of %0d frames for port 0 left and matched the model, worst 64-byte latency into port 0 %0.0f ns",
+                     label, measured, port0_sent, worst));
+
+      // split what the lanes forwarded by what left the other egress
+      fit_read(0, 16'h70, port0_frames);
+      lane_egress_delivered(0, total - fit_delivered(1, 0, 2000));
+      lane_egress_delivered(1, total - port0_frames + board.spoiled[0]);
+      compare_counters(label);
+    endtask
+
+    task test_pressure_loaded_egress_bursts();
+      flow_t   to_port0 [NUM_EXT_ADDR];
+      flow_t   to_port1 [NUM_EXT_ADDR];
+      int      leads [4] = '{64, 96, 128, 192};
+      real     worst [4];
+      realtime aligned_at;
+      int      periods;
+      pressure_loaded_bind(to_port0, to_port1);
+      if (!$value$plusargs("PERIODS=%d", periods)) periods = 40;
+
+      foreach (leads[r]) begin
+        string label = $sformatf("port 7 %0d ns ahead", leads[r]);
+        step($sformatf("%s: ports 4 to 6 send a 64-byte frame to port 0 and a 296-byte frame to port 1 every 3.36 us, port 7 sends 64-byte frames back to back, one in five to port 0, %0d periods",
+                       label, periods));
+        pressure_loaded_start(0.0, aligned_at);
+
+        // The gap after the first frame of ports 4 to 6 sets how far port 7's frames for port 0
+        // lead theirs. A period is 420 byte times with preambles, so 348 bytes puts them level.
+        for (int a = 0; a < 3; a++) begin
+          pressure_queue(to_port1[a], 64, 348 + leads[r] / 8);
+          for (int i = 0; i < periods; i++) begin
+            pressure_queue(to_port0[a], 64, 12);
+            pressure_queue(to_port1[a], 296, 32);
+          end
+        end
+        for (int i = 0; i < 5 * periods; i++) pressure_queue(i % 5 == 0 ? to_port0[3] : to_port1[3], 64, 12);
+        pressure_loaded_finish(label, aligned_at, worst[r]);
+      end
+
+      foreach (leads[r])
+        step($sformatf("port 7 %0d ns ahead: worst 64-byte latency into port 0 %0.0f ns (limit %0.0f)", leads[r],
+                       worst[r], fit_limit()));
+    endtask
+
+    task test_pressure_loaded_egress_in_phase();
+      flow_t   to_port0 [NUM_EXT_ADDR];
+      flow_t   to_port1 [NUM_EXT_ADDR];
+      real     worst [4];
+      realtime aligned_at;
+      int      frames;
+      pressure_loaded_bind(to_port0, to_port1);
+      if (!$value$plusargs("FRAMES=%d", frames)) frames = 150;
+
+      foreach (worst[r]) begin
+        string label = $sformatf("phase %0d ns", 3 * r);
+        step($sformatf("%s: ports 4 to 7 each send %0d 64-byte frames back to back in phase, every fifth to port 0",
+                       label, frames));
+        pressure_loaded_start(3.0 * r, aligned_at);
+        for (int a = 0; a < NUM_EXT_ADDR; a++)
+          for (int i = 0; i < frames; i++) pressure_queue(i % 5 == 4 ? to_port0[a] : to_port1[a], 64, 12);
+        pressure_loaded_finish(label, aligned_at, worst[r]);
+      end
+
+      foreach (worst[r])
+        step($sformatf("phase %0d ns: worst 64-byte latency into port 0 %0.0f ns (limit %0.0f)", 3 * r, worst[r],
+                       fit_limit()));
+    endtask
+
     task run_lane_fault_test(string name, output bit found);
       found = 1'b1;
       case (name)
-        "test_back_to_back_headers":          test_back_to_back_headers();
-        "test_bad_status_hit":                test_bad_status_hit();
-        "test_short_icmp":                    test_short_icmp();
-        "test_pressure_idle_port_provider":   test_pressure_idle_port_provider();
-        "test_pressure_idle_port_subscriber": test_pressure_idle_port_subscriber();
+        "test_back_to_back_headers":            test_back_to_back_headers();
+        "test_bad_status_hit":                  test_bad_status_hit();
+        "test_short_icmp":                      test_short_icmp();
+        "test_pressure_idle_port_provider":     test_pressure_idle_port_provider();
+        "test_pressure_idle_port_subscriber":   test_pressure_idle_port_subscriber();
+        "test_pressure_loaded_egress_bursts":   test_pressure_loaded_egress_bursts();
+        "test_pressure_loaded_egress_in_phase": test_pressure_loaded_egress_in_phase();
         default: found = 1'b0;
       endcase
     endtask

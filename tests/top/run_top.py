@@ -67,6 +67,8 @@ ALL_TESTS = QUICK_TESTS + [
     "test_status_lights",
     "test_pressure_idle_port_provider",
     "test_pressure_idle_port_subscriber",
+    "test_pressure_loaded_egress_bursts",
+    "test_pressure_loaded_egress_in_phase",
 ]
 
 # Protocol-model counterexamples and the top-level test that recreates each situation; the

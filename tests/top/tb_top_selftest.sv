@@ -163,6 +163,25 @@ module tb_top_selftest;
     board.drain_check("swapped");
     expect_errors("swapped frames of one flow detected", errors_before, 2);
 
+    // a lost frame is reported once, and the later frames of its flow are still paired
+    errors_before = board.errors;
+    begin
+      octets_t frames [3];
+      foreach (frames[i]) begin
+        out_frame item;
+        item = new();
+        frames[i] = test_frame(6, 30, i + 1);
+        item.egress = 1;
+        item.bytes  = frames[i];
+        board.add_expected(item);
+      end
+      loop_frame(frames[1], 0);
+      loop_frame(frames[2], 0);
+    end
+    settle();
+    board.drain_check("lost");
+    expect_errors("lost frame ahead of two of its flow detected once", errors_before, 1);
+
     // a frame that never arrives is reported
     errors_before = board.errors;
     begin

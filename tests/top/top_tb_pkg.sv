@@ -529,6 +529,16 @@ package top_tb_pkg;
         end else if (got.optional) begin
           void'(observed[flow].pop_front());
           optional_observed++;
+        end else if (later_match(flow, got) != 0) begin
+
+          // Report the frames ahead of the one that left as lost, so that the later frames of
+          // the flow are still paired and timed.
+          repeat (later_match(flow, got)) begin
+            want = expected[flow].pop_front();
+            if (want.optional) optional_skipped++;
+            else error($sformatf("flow %s: frame %0d never left, a later frame of the flow did", flow,
+                                 want.origin == null ? 0 : want.origin.id));
+          end
         end else begin
           error($sformatf("flow %s: frame differs from the model or is out of order", flow));
           show_difference(want, got);
@@ -536,6 +546,13 @@ package top_tb_pkg;
           void'(observed[flow].pop_front());
         end
       end
+    endfunction
+
+    // Position of the first later expected frame of a flow that an observed frame matches, or 0
+    function int later_match(string flow, out_frame got);
+      for (int i = 1; i < expected[flow].size(); i++)
+        if (same_frame(expected[flow][i], got)) return i;
+      return 0;
     endfunction
 
     function bit same_frame(out_frame want, out_frame got);

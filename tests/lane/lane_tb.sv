@@ -1823,6 +1823,15 @@ module lane_tb;
   // LATENCY_TARGET that is 53 cycles (707 ns) from the last ingress word to the transmit start.
   localparam int PRESSURE_WAIT_LIMIT = LATENCY_TARGET + 2 * NUM_LISTS + 4 + LOOKUP_LATENCY + 1;
 
+  // The head of list 7 in descriptor_pressure_busy_sink waits BUSY_WAIT cycles for its sink, and
+  // in round r sink 5 grants once when that head has waited BUSY_GRANT_STEP * r cycles.
+  localparam int BUSY_ROUNDS     = 8;
+  localparam int BUSY_WAIT       = 70;
+  localparam int BUSY_GRANT_STEP = 8;
+
+  // sink 5 opens when the head of list 5 has waited this long in pressure_long_wait
+  localparam int LONG_WAIT_OPEN = 100;
+
   int          b_busy, b_idle, b_other, b_first;
   logic [15:0] entry_mark [64];
   int          mark_entry [4096];
@@ -1847,11 +1856,42 @@ module lane_tb;
   logic [15:0] own_drop_mark [MARK_LOG];
   int          own_drop_list [MARK_LOG];
   longint      own_drop_cycle [MARK_LOG];
-  logic        own_drop_oldest [MARK_LOG];
-  logic        own_drop_with_free [MARK_LOG];
+  int          own_drop_free [MARK_LOG];
   int          own_drop_used [MARK_LOG];
-  int          free_history [4];
+  int          own_drop_run [MARK_LOG];
+  logic        own_drop_most [MARK_LOG];
+  int          free_history [8];
   int          used_history [4];
+
+  // Descriptor pressure holds while fewer than this many descriptors are free.
+  localparam int DESCRIPTOR_RESERVE = 3;
+
+  // A list takes part in a pressure drop once its head has requested in every cycle for 32 to
+  // 64 cycles with four frames or more in the list, or for 128 to 160 cycles with any number.
+  localparam int PART_FRAMES     = 4;
+  localparam int PART_SHORT_WAIT = 32;
+  localparam int PART_LONG_WAIT  = 128;
+  localparam int PART_LONG_LATE  = 160;
+
+  // A head that takes part is dropped within two passes of the scan and four cycles of
+  // decision, drop and pop, as the testbench sees it.
+  localparam int PART_DROP_CYCLES = 2 * NUM_LISTS + 4;
+
+  // requests of each list head in a row, and the frames of each list, with a short history
+  int          head_run [SINKS];
+  int          head_run_seen [SINKS];
+  int          list_frames [SINKS];
+  int          frames_history [16][SINKS];
+
+  // parser waits: in a row and in all, and those for a descriptor
+  int          parse_stall_run = 0;
+  int          parse_stall_longest = 0;
+  int          parse_stall_total = 0;
+  int          descriptor_wait_total = 0;
+  int          pressure_rises = 0;
+  int          pressure_rise_free_most = 0;
+  int          pressure_mismatch = 0;
+  logic        descriptor_pressure_seen = 1'b0;
 
   initial begin
     for (int k = 0; k < NUM_SINKS; k++) begin
@@ -1861,10 +1901,34 @@ module lane_tb;
     for (int k = 0; k < SINKS; k++) begin
       list_present[k]  = 1'b0;
       list_accepted[k] = 1'b0;
+      head_run[k]      = 0;
+      head_run_seen[k] = 0;
     end
     for (int d = 0; d < 16; d++)
       descriptor_mark[d] = '0;
+    for (int h = 0; h < 8; h++)
+      free_history[h] = 16;
+    for (int h = 0; h < 16; h++)
+      for (int k = 0; k < SINKS; k++)
+        frames_history[h][k] = 0;
   end
+
+  // The scan compares the frame counts of one pass, so a list dropped at cycle c must have held
+  // the most frames, ties going to the lowest-numbered list, in some cycle from c - 14 to c - 3.
+  function automatic logic most_frames_before(input int k);
+    int   h;
+    logic most, found;
+    found = 1'b0;
+    for (int c = 3; c <= 14; c++) begin
+      h    = int'((cycle - longint'(c)) % 16);
+      most = frames_history[h][k] > 0;
+      for (int j = 0; j < SINKS; j++)
+        if (j != k && (j < k ? frames_history[h][j] >= frames_history[h][k] : frames_history[h][j] > frames_history[h][k]))
+          most = 1'b0;
+      found = found | most;
+    end
+    return found;
+  endfunction
 
   function automatic logic [15:0] mark_of(input int number);
     return {MARK_TAG, 12'(number)};
@@ -1915,8 +1979,42 @@ module lane_tb;
     for (int d = 0; d < 16; d++)
       if (!sub_lane.queue.live[d])
         free_now++;
-    free_history[slot] = free_now;
+    free_history[int'(cycle % 8)] = free_now;
     used_history[slot] = int'(11'(sub_write_count - sub_release_count));
+
+    // count the listed frames of each list from the descriptor states
+    for (int k = 0; k < SINKS; k++)
+      list_frames[k] = 0;
+    for (int d = 0; d < 16; d++)
+      if (sub_lane.queue.listed[d])
+        list_frames[sub_lane.queue.host_dest[d] ? HOST_SINK : 4 + int'(sub_lane.queue.sink_mem[d])]++;
+    for (int k = 0; k < SINKS; k++)
+      frames_history[int'(cycle % 16)][k] = list_frames[k];
+
+    // Time the parser's waits. Its result waits for a descriptor when none was free in the
+    // cycle before, because the lane registers its parse_ready from that cycle.
+    if (!rst && sub_lane.parse_valid && !sub_lane.parse_ready) begin
+      parse_stall_run++;
+      parse_stall_total++;
+      if (free_history[int'((cycle - 1) % 8)] == 0)
+        descriptor_wait_total++;
+      if (parse_stall_run > parse_stall_longest)
+        parse_stall_longest = parse_stall_run;
+    end else begin
+      parse_stall_run = 0;
+    end
+
+    // Descriptor pressure must follow the free count of the cycle before.
+    if (!rst && !rst_before) begin
+      if (sub_lane.descriptor_pressure != (free_history[int'((cycle - 1) % 8)] < DESCRIPTOR_RESERVE))
+        pressure_mismatch++;
+      if (sub_lane.descriptor_pressure && !descriptor_pressure_seen) begin
+        pressure_rises++;
+        if (free_history[int'((cycle - 1) % 8)] > pressure_rise_free_most)
+          pressure_rise_free_most = free_history[int'((cycle - 1) % 8)];
+      end
+    end
+    descriptor_pressure_seen = !rst && sub_lane.descriptor_pressure;
 
     if (rst) begin
       looked_total = taken_total;
@@ -1952,21 +2050,30 @@ module lane_tb;
             own_drop_list[own_drop_total]      = k;
             own_drop_cycle[own_drop_total]     = cycle;
             own_drop_used[own_drop_total]      = used_history[decision];
-            own_drop_with_free[own_drop_total] = free_history[decision] > 0 &&
-                                                 free_history[int'((cycle - 3) % 4)] > 0;
-            own_drop_oldest[own_drop_total]    = 1'b1;
-            for (int j = 0; j < SINKS; j++)
-              if (j != k && sub_lane.lists.nonempty[j] && sink_words[0][j] != '0 && marked(descriptor_mark[sink_head[0][j]]) &&
-                  descriptor_mark[sink_head[0][j]][11:0] < mark[11:0])
-                own_drop_oldest[own_drop_total] = 1'b0;
+            own_drop_run[own_drop_total]       = head_run_seen[k];
+            own_drop_most[own_drop_total]      = most_frames_before(k);
+            own_drop_free[own_drop_total]      = 16;
+            for (int c = 2; c <= 7; c++)
+              if (free_history[int'((cycle - longint'(c)) % 8)] < own_drop_free[own_drop_total])
+                own_drop_free[own_drop_total] = free_history[int'((cycle - longint'(c)) % 8)];
             own_drop_total++;
           end
           list_accepted[k] = 1'b0;
+        end
+        if (list_present[k] != present || sink_head[0][k] != list_head[k]) begin
+          head_run[k]      = 0;
+          head_run_seen[k] = 0;
         end
         if (sink_accept[0][k] && (sink_offer[0][k] || sink_offer_drop[0][k]))
           list_accepted[k] = 1'b1;
         list_present[k] = present;
         list_head[k]    = sink_head[0][k];
+        if (present && sink_request[0][k]) begin
+          head_run[k]++;
+          head_run_seen[k] = head_run[k];
+        end else begin
+          head_run[k] = 0;
+        end
       end
     end
 
@@ -2004,6 +2111,42 @@ module lane_tb;
     entry_mark[sub_ingress.queue_write % 64] = mark_of(number);
     mark_entry[number] = sub_ingress.queue_write % 64;
     send_paced(SUB_LANE, good_status(frame_length), 24);
+  endtask
+
+  // header slots of lane 0 in use, counting the frames queued for the receiver
+  function automatic int ingress_slots_used();
+    int n;
+    n = sub_ingress.queue_write - sub_ingress.queue_read;
+    for (int s = 0; s < 4; s++)
+      if (sub_ingress.slot_busy[s])
+        n++;
+    return n;
+  endfunction
+
+  // Send a marked frame to lane 0 at a pace in tenths of a cycle a word once a header slot is
+  // sure to be free for it, so that a parser that waits holds back the sender and the receiver
+  // discards nothing.
+  task automatic push_marked(input logic [15:0] port, input int number, input int payload, input int pace);
+    while (ingress_slots_used() > 3)
+      @(negedge clk);
+    build_marked(port, mark_of(number), payload);
+    entry_mark[sub_ingress.queue_write % 64] = mark_of(number);
+    mark_entry[number] = sub_ingress.queue_write % 64;
+    send_paced(SUB_LANE, good_status(frame_length), pace);
+  endtask
+
+  // the head of list k of lane 0 is the frame with this mark
+  function automatic logic head_is(input int k, input int number);
+    return sub_lane.lists.nonempty[k] && sink_words[0][k] != '0 && descriptor_mark[sink_head[0][k]] == mark_of(number);
+  endfunction
+
+  task automatic clear_parse_waits();
+    parse_stall_longest   = 0;
+    parse_stall_total     = 0;
+    descriptor_wait_total = 0;
+    pressure_rises        = 0;
+    pressure_rise_free_most = 0;
+    pressure_mismatch     = 0;
   endtask
 
   // expect a marked frame at its sink, translated with binding b
@@ -2104,11 +2247,12 @@ module lane_tb;
   endtask
 
   // One stream of the line-rate pressure tests. Lane 0 receives 300 minimum frames, one start
-  // every spacing cycles with words at pace tenths of a cycle, nine in ten for sink 5, which never
-  // grants, and every tenth for idle sink 6.
+  // every spacing tenths of a cycle with words at pace tenths of a cycle, nine in ten for sink 5,
+  // which never grants, and every tenth for idle sink 6. With reserve set, no parse may wait for
+  // a descriptor, and descriptor pressure must follow the free count.
   localparam int LINE_RATE_FRAMES = 300;
 
-  task automatic line_rate_stream(input string name, input int pace, input int spacing);
+  task automatic line_rate_stream(input string name, input int pace, input int spacing, input logic reserve);
     int     discarded_before, refused, held, busy_left, busy_dropped, busy_lost, slowest;
     int     late_starts;
     logic   idle_order, stray_drop;
@@ -2119,6 +2263,7 @@ module lane_tb;
     clear_marks();
     discarded_before = sub_ingress.discarded;
     sink_gate[5] = 1'b0;
+    clear_parse_waits();
 
     // Start every frame at its own cycle, so that a frame refused at the receiver still takes
     // its time on the wire. The spacing holds the interframe gap, so the model adds none.
@@ -2126,7 +2271,7 @@ module lane_tb;
     late_starts  = 0;
     stream_start = cycle + 10;
     for (int n = 0; n < LINE_RATE_FRAMES; n++) begin
-      while (cycle < stream_start + longint'(n * spacing))
+      while (cycle < stream_start + longint'(n * spacing / 10))
         @(negedge clk);
       if (sub_ingress.frame_index >= 0 || sub_ingress.queue_read != sub_ingress.queue_write)
         late_starts++;
@@ -2135,7 +2280,8 @@ module lane_tb;
       mark_entry[n] = sub_ingress.queue_write % 64;
       send_paced(SUB_LANE, good_status(frame_length), pace);
     end
-    $display("  %0d frames of 64 bytes sent, one every %0d cycles, by cycle %0d", LINE_RATE_FRAMES, spacing, cycle);
+    $display("  %0d frames of 64 bytes sent, one every %0d.%0d cycles, by cycle %0d", LINE_RATE_FRAMES, spacing / 10,
+             spacing % 10, cycle);
 
     // let the parser catch up, then count what sink 5 still holds
     for (int c = 0; c < 20000 && !sub_ingress.idle(); c++)
@@ -2168,8 +2314,8 @@ module lane_tb;
         stray_drop = 1'b1;
       else
         busy_dropped++;
-      check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
-                                                    own_drop_cycle[i]));
+      check_error(own_drop_free[i] < DESCRIPTOR_RESERVE,
+                  $sformatf("drop %0d at cycle %0d: %0d descriptors were free", i, own_drop_cycle[i], own_drop_free[i]));
     end
     busy_lost = 0;
     for (int n = 0; n < LINE_RATE_FRAMES; n++)
@@ -2186,6 +2332,16 @@ module lane_tb;
              busy_dropped, LINE_RATE_FRAMES - LINE_RATE_FRAMES / 10, busy_left, busy_lost);
     $display("  lane counts %0d frames, %0d forwarded, %0d pressure drops, %0d head drops", sub_delta(ev_frame()),
              sub_delta(ev_forwarded()), sub_delta(ev_pressure()), sub_delta(ev_no_room()));
+    $display("  parser: %0d cycles waiting for a descriptor, %0d waiting in all, longest wait %0d cycles",
+             descriptor_wait_total, parse_stall_total, parse_stall_longest);
+    $display("  descriptor pressure: %0d onsets, at most %0d free at an onset, %0d cycles off the free count",
+             pressure_rises, pressure_rise_free_most, pressure_mismatch);
+    if (reserve) begin
+      check_error(descriptor_wait_total == 0, $sformatf("a parse waited %0d cycles for a descriptor", descriptor_wait_total));
+      check_error(pressure_rises > 0 && pressure_mismatch == 0,
+                  $sformatf("descriptor pressure did not follow fewer than %0d free descriptors in %0d cycles",
+                            DESCRIPTOR_RESERVE, pressure_mismatch));
+    end
     check_error(late_starts == 0, $sformatf("%0d frames started late at the receiver", late_starts));
     check_error(refused == 0, $sformatf("%0d frames refused at the receiver", refused));
     check_error(arrival_count[6] == LINE_RATE_FRAMES / 10 && idle_order, "frames for idle sink 6 lost or out of order");
@@ -3726,8 +3882,9 @@ module lane_tb;
     // Lane 0 alternates 64-byte frames for busy sink 5 and idle sink 6 at line rate while sink 5
     // is held for 8,000 cycles, so 60 frames for it take the 16 descriptors several times over.
     // Every frame for sink 6 must leave in order within PRESSURE_WAIT_LIMIT. A frame for sink 5
-    // that does not leave must have been the oldest list head, dropped once while no descriptor
-    // was free, and the frames that leave sink 5 must be the newest, in arrival order.
+    // that does not leave must have been the head of the list with the most frames, dropped once
+    // while fewer than three descriptors were free, and the frames that leave sink 5 must be the
+    // newest, in arrival order.
     if (selected("descriptor_pressure_idle_port")) begin
       int   busy_last, busy_left, oldest_survivor, newest_dropped, slowest, discarded_before;
       logic idle_order, busy_order;
@@ -3778,10 +3935,10 @@ module lane_tb;
         check_error(own_drop_list[i] == 5 && marked(own_drop_mark[i]) && own_drop_mark[i][0] == 1'b0,
                     $sformatf("drop %0d: list %0d, mark %h, not a frame for sink 5", i, own_drop_list[i],
                               own_drop_mark[i]));
-        check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
-                                                      own_drop_cycle[i]));
-        check_error(own_drop_oldest[i], $sformatf("drop %0d at cycle %0d: an older frame waited at another head", i,
-                                                  own_drop_cycle[i]));
+        check_error(own_drop_free[i] < DESCRIPTOR_RESERVE,
+                    $sformatf("drop %0d at cycle %0d: %0d descriptors were free", i, own_drop_cycle[i], own_drop_free[i]));
+        check_error(own_drop_most[i], $sformatf("drop %0d at cycle %0d: another list held more frames", i,
+                                                own_drop_cycle[i]));
         if (int'(own_drop_mark[i][11:0]) > newest_dropped)
           newest_dropped = int'(own_drop_mark[i][11:0]);
       end
@@ -3810,15 +3967,18 @@ module lane_tb;
       verdict("descriptor_pressure_idle_port");
     end
 
-    // Frames for gated sinks 5 and 7 alternate, so both lists hold frames when the descriptors
-    // run out, and the older of the two heads changes list at every drop. The 24 frames dropped
-    // for the last 24 arrivals must be the oldest 24, and each sink must get its newest frames
-    // in order once it opens.
-    if (selected("descriptor_pressure_oldest_head")) begin
-      int   last_left, newest_dropped, oldest_survivor, survivors, discarded_before;
+    // Frames for gated sinks 5 and 7 alternate, so both lists hold frames when descriptor pressure
+    // starts, and their frame counts stay equal or one apart. Every drop must take the head of the
+    // list with the most frames, list 5 on equal counts, while fewer than three descriptors are
+    // free. The 13 frames that the descriptors then still hold must be the newest of each list,
+    // and each sink must get them in order once it opens.
+    if (selected("descriptor_pressure_two_lists")) begin
+      int   last_left, survivors, discarded_before;
+      int   newest_dropped [2];
+      int   oldest_survivor [2];
       logic order;
 
-      start_test("descriptor_pressure_oldest_head");
+      start_test("descriptor_pressure_two_lists");
       snapshot();
       clear_marks();
       discarded_before = sub_ingress.discarded;
@@ -3834,49 +3994,56 @@ module lane_tb;
       wait_idle();
 
       // survivors of each list, in order
-      order           = 1'b1;
-      survivors       = 0;
-      oldest_survivor = 40;
+      order     = 1'b1;
+      survivors = 0;
       for (int k = 5; k <= 7; k += 2) begin
         last_left = -1;
+        oldest_survivor[k == 5 ? 0 : 1] = 40;
         for (int a = 0; a < arrival_count[k]; a++)
           if (marked(arrival_mark[k][a])) begin
             if (int'(arrival_mark[k][a][11:0]) <= last_left)
               order = 1'b0;
             last_left = int'(arrival_mark[k][a][11:0]);
-            if (last_left < oldest_survivor)
-              oldest_survivor = last_left;
+            if (last_left < oldest_survivor[k == 5 ? 0 : 1])
+              oldest_survivor[k == 5 ? 0 : 1] = last_left;
             survivors++;
             expect_marked(k == 5 ? b_busy : b_other, k == 5 ? 16'd9001 : 16'd9003, last_left, 18);
           end
       end
 
       // the lane's own drops
-      newest_dropped = -1;
+      newest_dropped = '{-1, -1};
       for (int i = 0; i < own_drop_total; i++) begin
-        check_error(own_drop_oldest[i], $sformatf("drop %0d of frame %0d from list %0d: an older frame waited at another head",
-                                                  i, own_drop_mark[i][11:0], own_drop_list[i]));
-        check_error(!own_drop_with_free[i], $sformatf("drop %0d of frame %0d from list %0d: a descriptor was free", i,
-                                                      own_drop_mark[i][11:0], own_drop_list[i]));
-        if (int'(own_drop_mark[i][11:0]) > newest_dropped)
-          newest_dropped = int'(own_drop_mark[i][11:0]);
+        int side;
+        side = own_drop_list[i] == 5 ? 0 : 1;
+        check_error(own_drop_most[i], $sformatf("drop %0d of frame %0d from list %0d: another list held more frames",
+                                                i, own_drop_mark[i][11:0], own_drop_list[i]));
+        check_error(own_drop_free[i] < DESCRIPTOR_RESERVE,
+                    $sformatf("drop %0d of frame %0d from list %0d: %0d descriptors were free", i,
+                              own_drop_mark[i][11:0], own_drop_list[i], own_drop_free[i]));
+        if (int'(own_drop_mark[i][11:0]) > newest_dropped[side])
+          newest_dropped[side] = int'(own_drop_mark[i][11:0]);
       end
       for (int n = 0; n < 40; n++)
         check_error(arrivals_of(n % 2 == 0 ? 5 : 7, n) + own_drops_of(n) == 1,
                     $sformatf("frame %0d forwarded %0d times and dropped %0d times", n,
                               arrivals_of(n % 2 == 0 ? 5 : 7, n), own_drops_of(n)));
       finish_test();
-      $display("  %0d frames left sinks 5 and 7 from frame %0d on, %0d dropped up to frame %0d", survivors,
-               oldest_survivor, own_drop_total, newest_dropped);
+      $display("  list 5: dropped up to frame %0d, left from frame %0d; list 7: dropped up to frame %0d, left from frame %0d",
+               newest_dropped[0], oldest_survivor[0], newest_dropped[1], oldest_survivor[1]);
+      $display("  %0d frames left sinks 5 and 7, %0d dropped", survivors, own_drop_total);
       check_error(order, "frames left a list out of arrival order");
-      check_error(own_drop_total == 24 && newest_dropped == 23 && oldest_survivor == 24,
-                  "the frames dropped were not the oldest 24");
+      check_error(newest_dropped[0] < oldest_survivor[0] && newest_dropped[1] < oldest_survivor[1],
+                  "a list lost a frame newer than one that it kept");
+      check_error(survivors == 16 - DESCRIPTOR_RESERVE && own_drop_total == 40 - survivors,
+                  $sformatf("%0d frames kept and %0d dropped, %0d and %0d expected", survivors, own_drop_total,
+                            16 - DESCRIPTOR_RESERVE, 24 + DESCRIPTOR_RESERVE));
       check_error(sub_ingress.discarded == discarded_before, $sformatf("%0d frames discarded at the ingress",
                                                                        sub_ingress.discarded - discarded_before));
       check_error(sub_delta(ev_pressure()) == 40 - survivors && sub_delta(ev_frame()) == 40,
                   $sformatf("%0d frames counted, %0d pressure drops for %0d frames", sub_delta(ev_frame()),
                             sub_delta(ev_pressure()), 40 - survivors));
-      verdict("descriptor_pressure_oldest_head");
+      verdict("descriptor_pressure_two_lists");
     end
 
     // The head of list 5 is about to be dropped for want of a descriptor when sink 5 offers it,
@@ -4023,8 +4190,8 @@ module lane_tb;
       for (int i = 0; i < own_drop_total; i++) begin
         $display("  drop %0d: frame %0d from list %0d at cycle %0d", i, own_drop_mark[i][11:0], own_drop_list[i],
                  own_drop_cycle[i]);
-        check_error(!own_drop_with_free[i], $sformatf("drop %0d at cycle %0d: a descriptor was free", i,
-                                                      own_drop_cycle[i]));
+        check_error(own_drop_free[i] < DESCRIPTOR_RESERVE,
+                    $sformatf("drop %0d at cycle %0d: %0d descriptors were free", i, own_drop_cycle[i], own_drop_free[i]));
       end
       for (int n = 0; n <= 16; n++) begin
         frame_sink = n == 12 ? 5 : n >= 13 && n <= 15 ? 6 : 4;
@@ -4205,12 +4372,521 @@ module lane_tb;
       verdict("space_pressure_oldest_behind_head");
     end
 
+    // The head of list 7 requests its sink for BUSY_WAIT cycles while the sink holds its pick,
+    // as at an egress that is busy but not oversubscribed, and list 7 holds only that frame (X).
+    // Sink 5 never grants, and frames for it arrive as fast as the lane parses them, so list 5 is
+    // long and descriptor pressure holds. List 5 must lose heads and list 7 none. In all but the
+    // first round sink 5 grants one frame while X waits, which restarts the wait of list 5 and
+    // leaves X the only head that has waited long.
+    if (selected("descriptor_pressure_busy_sink")) begin
+      int   next_number, x_number, x_run, x_longest, x_pressure, x_after_grant, list5_drops, drops_before;
+      int   discarded_before, x_left, grants5, grants7, round_drops;
+      logic stream_on, x_wanted, x_seen, x_gone, opened5, granted5, opened7;
+      int   x_numbers [BUSY_ROUNDS];
+
+      start_test("descriptor_pressure_busy_sink");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      sink_gate[5] = 1'b0;
+      sink_gate[7] = 1'b0;
+      stream_on    = 1'b1;
+      x_wanted     = 1'b0;
+      next_number  = 0;
+      x_number     = -1;
+      x_left       = 0;
+      fork
+        // frames for sink 5 as fast as the parser takes them, and X when asked for
+        begin
+          while (stream_on) begin
+            if (x_wanted) begin
+              push_marked(16'd9003, next_number, 18, 10);
+              x_number = next_number;
+              x_wanted = 1'b0;
+            end else begin
+              push_marked(16'd9001, next_number, 18, 10);
+            end
+            next_number++;
+            @(negedge clk);
+          end
+        end
+
+        begin
+          for (int r = 0; r < BUSY_ROUNDS; r++) begin
+            // wait for a long list 5 and fewer than three free descriptors
+            for (int c = 0; c < 4000 && !(list_frames[5] >= 8 && free_history[int'(cycle % 8)] < DESCRIPTOR_RESERVE); c++)
+              @(negedge clk);
+            x_wanted = 1'b1;
+            while (x_wanted)
+              @(negedge clk);
+            x_numbers[r] = x_number;
+
+            // follow X at the head of list 7 until it leaves
+            x_seen        = 1'b0;
+            x_gone        = 1'b0;
+            x_run         = 0;
+            x_longest     = 0;
+            x_pressure    = 0;
+            x_after_grant = 0;
+            opened5       = 1'b0;
+            granted5      = 1'b0;
+            opened7       = 1'b0;
+            drops_before  = own_drop_total;
+            for (int c = 0; c < 3000 && !x_gone; c++) begin
+              logic x_head;
+              @(negedge clk);
+              x_head = head_is(7, x_number);
+              if (x_head)
+                x_seen = 1'b1;
+              else if (x_seen)
+                x_gone = 1'b1;
+              if (x_head && sink_request[0][7])
+                x_run++;
+              else if (x_head)
+                x_run = 0;
+              if (x_run > x_longest)
+                x_longest = x_run;
+              if (x_head && sub_lane.descriptor_pressure) begin
+                x_pressure++;
+                if (granted5)
+                  x_after_grant++;
+              end
+
+              // one grant from sink 5
+              if (r > 0 && x_head && x_run == BUSY_GRANT_STEP * r && !opened5) begin
+                opened5 = 1'b1;
+                grants5 = grants_taken[0][5];
+                sink_gate[5] = 1'b1;
+              end
+              if (sink_gate[5] && grants_taken[0][5] > grants5) begin
+                sink_gate[5] = 1'b0;
+                granted5 = 1'b1;
+              end
+
+              // sink 7 takes X
+              if (x_run == BUSY_WAIT && !opened7) begin
+                opened7 = 1'b1;
+                grants7 = grants_taken[0][7];
+                sink_gate[7] = 1'b1;
+              end
+              if (sink_gate[7] && (grants_taken[0][7] > grants7 || x_gone))
+                sink_gate[7] = 1'b0;
+            end
+            sink_gate[5] = 1'b0;
+            sink_gate[7] = 1'b0;
+            repeat (4) @(negedge clk);
+
+            round_drops = 0;
+            list5_drops = 0;
+            for (int i = drops_before; i < own_drop_total; i++)
+              if (own_drop_list[i] == 5)
+                list5_drops++;
+              else
+                round_drops++;
+            $display("  round %0d: X (frame %0d) requested %0d cycles in a row, %0d under descriptor pressure, %0d of them after a grant of sink 5 at %0d; %s; list 5 lost %0d heads meanwhile",
+                     r, x_number, x_longest, x_pressure, x_after_grant, r > 0 ? BUSY_GRANT_STEP * r : -1,
+                     own_drops_of(x_number) > 0 ? "X dropped" : "X granted", list5_drops);
+            check_error(x_seen && x_gone && own_drops_of(x_number) == 0 && round_drops == 0,
+                        $sformatf("round %0d: X, or another frame not for sink 5, was dropped", r));
+            check_error(x_longest >= BUSY_WAIT, $sformatf("round %0d: X requested only %0d cycles in a row", r, x_longest));
+            check_error(list5_drops > 0, $sformatf("round %0d: list 5 lost no head while X waited", r));
+            check_error(r == 0 || (granted5 && x_after_grant > 0),
+                        $sformatf("round %0d: sink 5 did not grant while X waited, or no descriptor pressure followed", r));
+            repeat (40) @(negedge clk);
+          end
+          stream_on = 1'b0;
+        end
+      join
+
+      // let every frame in, then open sink 5
+      for (int c = 0; c < 4000 && !sub_ingress.idle(); c++)
+        @(negedge clk);
+      repeat (300) @(negedge clk);
+      sink_gate[5] = 1'b1;
+      wait_idle();
+
+      list5_drops = 0;
+      for (int i = 0; i < own_drop_total; i++)
+        if (own_drop_list[i] == 5)
+          list5_drops++;
+      for (int n = 0; n < next_number; n++) begin
+        logic is_x;
+        is_x = 1'b0;
+        for (int r = 0; r < BUSY_ROUNDS; r++)
+          if (x_numbers[r] == n)
+            is_x = 1'b1;
+        if (is_x) begin
+          check_error(arrivals_of(7, n) == 1 && own_drops_of(n) == 0,
+                      $sformatf("X, frame %0d, forwarded %0d times and dropped %0d times", n, arrivals_of(7, n), own_drops_of(n)));
+          expect_marked(b_other, 16'd9003, n, 18);
+        end else begin
+          check_error(arrivals_of(5, n) + own_drops_of(n) == 1,
+                      $sformatf("frame %0d for sink 5 forwarded %0d times and dropped %0d times", n, arrivals_of(5, n),
+                                own_drops_of(n)));
+          if (arrivals_of(5, n) > 0)
+            expect_marked(b_busy, 16'd9001, n, 18);
+        end
+      end
+      finish_test();
+      $display("  %0d frames, %0d for sink 5 dropped under pressure, %0d forwarded by sink 5, %0d by sink 7",
+               next_number, list5_drops, arrival_count[5], arrival_count[7]);
+      check_error(list5_drops == own_drop_total && list5_drops >= BUSY_ROUNDS,
+                  $sformatf("%0d heads dropped, %0d of them from list 5", own_drop_total, list5_drops));
+      check_error(sub_ingress.discarded == discarded_before, $sformatf("%0d frames discarded at the ingress",
+                                                                       sub_ingress.discarded - discarded_before));
+      check_error(sub_delta(ev_frame()) == next_number && sub_delta(ev_pressure()) == own_drop_total &&
+                  sub_delta(ev_forwarded()) + sub_delta(ev_pressure()) == next_number,
+                  $sformatf("%0d frames counted, %0d forwarded, %0d pressure drops", sub_delta(ev_frame()),
+                            sub_delta(ev_forwarded()), sub_delta(ev_pressure())));
+      verdict("descriptor_pressure_busy_sink");
+    end
+
+    // Four frames for sink 5 arrive first and ten for sink 7 after them, both sinks gated, so both
+    // lists take part, list 5 with the older head and list 7 with more frames. Twenty more frames
+    // for sink 7 follow at line rate. Every pressure drop must take the head of list 7, and list 5
+    // must keep its four frames.
+    if (selected("descriptor_pressure_most_frames")) begin
+      int   list7_drops, first_drop, discarded_before, a_run, a_frames, survivors, last_left;
+      logic a_stalled, order, sent;
+
+      start_test("descriptor_pressure_most_frames");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      sink_gate[5] = 1'b0;
+      sink_gate[7] = 1'b0;
+      a_run      = 0;
+      a_frames   = 0;
+      a_stalled  = 1'b0;
+      first_drop = -1;
+      sent       = 1'b0;
+      fork
+        begin
+          for (int n = 0; n < 4; n++)
+            send_marked(16'd9001, n, 18);
+          for (int n = 4; n < 34; n++)
+            send_marked(16'd9003, n, 18);
+          for (int c = 0; c < 4000 && !sub_ingress.idle(); c++)
+            @(negedge clk);
+          repeat (300) @(negedge clk);
+          sent = 1'b1;
+        end
+
+        // follow the head of list 5 until the last frame is in
+        begin
+          while (!sent) begin
+            @(negedge clk);
+            if (head_is(5, 0) && sink_request[0][5])
+              a_run++;
+            else if (a_run > 0)
+              a_stalled = 1'b1;
+            if (first_drop < 0 && own_drop_total > 0) begin
+              first_drop = a_run;
+              a_frames   = list_frames[5];
+            end
+          end
+        end
+      join
+      sink_gate[5] = 1'b1;
+      sink_gate[7] = 1'b1;
+      wait_idle();
+
+      // list 5 keeps every frame, in order
+      order = 1'b1;
+      last_left = -1;
+      for (int a = 0; a < arrival_count[5]; a++)
+        if (marked(arrival_mark[5][a])) begin
+          if (int'(arrival_mark[5][a][11:0]) <= last_left)
+            order = 1'b0;
+          last_left = int'(arrival_mark[5][a][11:0]);
+          expect_marked(b_busy, 16'd9001, last_left, 18);
+        end
+      survivors = 0;
+      for (int a = 0; a < arrival_count[7]; a++)
+        if (marked(arrival_mark[7][a])) begin
+          survivors++;
+          expect_marked(b_other, 16'd9003, int'(arrival_mark[7][a][11:0]), 18);
+        end
+      list7_drops = 0;
+      for (int i = 0; i < own_drop_total; i++) begin
+        if (own_drop_list[i] == 7)
+          list7_drops++;
+        check_error(own_drop_most[i], $sformatf("drop %0d of frame %0d from list %0d: another list held more frames",
+                                                i, own_drop_mark[i][11:0], own_drop_list[i]));
+        check_error(own_drop_free[i] < DESCRIPTOR_RESERVE,
+                    $sformatf("drop %0d of frame %0d: %0d descriptors were free", i, own_drop_mark[i][11:0], own_drop_free[i]));
+      end
+      for (int n = 0; n < 34; n++)
+        check_error(arrivals_of(n < 4 ? 5 : 7, n) + own_drops_of(n) == 1,
+                    $sformatf("frame %0d forwarded %0d times and dropped %0d times", n, arrivals_of(n < 4 ? 5 : 7, n),
+                              own_drops_of(n)));
+      finish_test();
+      $display("  head of list 5 requested %0d cycles in a row, %0d at the first drop with %0d frames in list 5",
+               a_run, first_drop, a_frames);
+      $display("  list 5: %0d of 4 frames left; list 7: %0d of 30 frames dropped, %0d left; %0d drops in all",
+               arrival_count[5], list7_drops, survivors, own_drop_total);
+      check_error(!a_stalled && first_drop >= 2 * PART_SHORT_WAIT && a_frames >= PART_FRAMES,
+                  "list 5 did not take part at every drop (four frames, a head that waited 64 cycles or more)");
+      check_error(arrival_count[5] == 4 && order, "list 5 lost a frame, or its frames left out of order");
+      check_error(list7_drops == own_drop_total && list7_drops >= 30 - (16 - DESCRIPTOR_RESERVE - 4),
+                  $sformatf("%0d drops from list 7 of %0d drops", list7_drops, own_drop_total));
+      check_error(sub_ingress.discarded == discarded_before && sub_delta(ev_frame()) == 34 &&
+                  sub_delta(ev_pressure()) == own_drop_total && sub_delta(ev_forwarded()) == 34 - own_drop_total,
+                  $sformatf("%0d frames counted, %0d forwarded, %0d pressure drops", sub_delta(ev_frame()),
+                            sub_delta(ev_forwarded()), sub_delta(ev_pressure())));
+      verdict("descriptor_pressure_most_frames");
+    end
+
+    // Twelve parked misses hold descriptors that no drop frees. X for gated sink 7 and A0 to A2
+    // for gated sink 5 take four more, and Z, a 1,000-byte frame for idle sink 4, waits at the
+    // parser, so descriptor pressure holds from the parse of A0. List 5 holds three frames, so its
+    // head must not take part before it has requested for 128 cycles, and sink 5 is opened after
+    // 100. X, alone in list 7, must then be dropped, but only after it has requested for 128 to
+    // 160 cycles, and descriptor pressure must have held from its 33rd request on.
+    if (selected("pressure_long_wait")) begin
+      int   discarded_before, a_run, a_pressure, x_run, x_pressure, x_last, x_last_pressure, drops_at_open, x_drop_run;
+      int   x_late, x_last_late;
+      logic opened, x_seen, x_gone;
+
+      start_test("pressure_long_wait");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      log_start = insert_log_count;
+      sink_gate[5] = 1'b0;
+      sink_gate[7] = 1'b0;
+
+      // park twelve misses with their inserts held
+      insert_hold = 1'b1;
+      for (int n = 0; n < 12; n++)
+        send_marked(16'(9300 + n), n, 18);
+      for (int c = 0; c < 3000 && insert_log_count - log_start < 12; c++)
+        @(negedge clk);
+      check_error(insert_log_count - log_start == 12,
+                  $sformatf("%0d misses parked with their inserts sent, 12 expected", insert_log_count - log_start));
+
+      push_marked(16'd9003, 12, 18, 10);
+      for (int n = 13; n <= 15; n++)
+        push_marked(16'd9001, n, 18, 10);
+      push_marked(16'd9004, 16, 958, 24);
+
+      // follow A0 and X
+      a_run         = 0;
+      a_pressure    = 0;
+      x_run         = 0;
+      x_pressure    = 0;
+      x_last        = 0;
+      x_last_pressure = 0;
+      x_late        = 0;
+      x_last_late   = 0;
+      opened        = 1'b0;
+      x_seen        = 1'b0;
+      x_gone        = 1'b0;
+      drops_at_open = -1;
+      for (int c = 0; c < 4000 && !x_gone; c++) begin
+        @(negedge clk);
+        if (!opened && head_is(5, 13) && sink_request[0][5]) begin
+          a_run++;
+          if (sub_lane.descriptor_pressure)
+            a_pressure++;
+        end else if (!opened) begin
+          a_run = 0;
+          a_pressure = 0;
+        end
+        if (!opened && a_run == LONG_WAIT_OPEN) begin
+          opened = 1'b1;
+          drops_at_open = own_drop_total;
+          sink_gate[5] = 1'b1;
+        end
+        if (head_is(7, 12)) begin
+          x_seen = 1'b1;
+          if (sink_request[0][7]) begin
+            x_run++;
+            if (sub_lane.descriptor_pressure)
+              x_pressure++;
+            if (sub_lane.descriptor_pressure && x_run > PART_SHORT_WAIT)
+              x_late++;
+            x_last          = x_run;
+            x_last_pressure = x_pressure;
+            x_last_late     = x_late;
+          end else begin
+            x_run = 0;
+            x_pressure = 0;
+            x_late = 0;
+          end
+        end else if (x_seen) begin
+          x_gone = 1'b1;
+        end
+      end
+      repeat (4) @(negedge clk);
+      x_drop_run = own_drops_of(12) == 1 ? x_last : -1;
+      $display("  A0 requested %0d cycles in a row with three frames in list 5, %0d under descriptor pressure, %0d drops by then",
+               a_run, a_pressure, drops_at_open);
+      $display("  X requested %0d cycles in a row alone in list 7, %0d under descriptor pressure (%0d of those after the first %0d), then %s",
+               x_last, x_last_pressure, x_last_late, PART_SHORT_WAIT,
+               own_drops_of(12) == 1 ? "dropped" : arrivals_of(7, 12) > 0 ? "granted" : "still waiting");
+      check_error(opened && drops_at_open == 0, "a head was dropped before A0 had requested for 100 cycles");
+      check_error(a_pressure == LONG_WAIT_OPEN, "descriptor pressure did not hold while A0 waited");
+      check_error(x_gone && x_drop_run >= PART_LONG_WAIT && x_drop_run <= PART_LONG_LATE + PART_DROP_CYCLES,
+                  $sformatf("X left after %0d cycles of requests, not dropped after %0d to %0d", x_last, PART_LONG_WAIT,
+                            PART_LONG_LATE + PART_DROP_CYCLES));
+      check_error(x_last > PART_SHORT_WAIT && x_last_late == x_last - PART_SHORT_WAIT,
+                  $sformatf("descriptor pressure held for only %0d of the %0d cycles after the first %0d", x_last_late,
+                            x_last - PART_SHORT_WAIT, PART_SHORT_WAIT));
+
+      // release the inserts and sinks 5 and 7
+      insert_hold = 1'b0;
+      sink_gate[5] = 1'b1;
+      sink_gate[7] = 1'b1;
+      wait_idle();
+      for (int n = 0; n < 12; n++)
+        expect_marked(find_internal(HOST_B, 16'(9300 + n), PROTO_UDP), 16'(9300 + n), n, 18);
+      for (int n = 13; n <= 15; n++)
+        expect_marked(b_busy, 16'd9001, n, 18);
+      expect_marked(b_first, 16'd9004, 16, 958);
+      for (int i = 0; i < own_drop_total; i++)
+        $display("  drop %0d: frame %0d from list %0d at cycle %0d after %0d requests, %0d descriptors free", i,
+                 own_drop_mark[i][11:0], own_drop_list[i], own_drop_cycle[i], own_drop_run[i], own_drop_free[i]);
+      finish_test();
+      check_error(own_drop_total == 1 && own_drops_of(12) == 1 && sub_delta(ev_pressure()) == 1 &&
+                  sub_delta(ev_no_room()) == 1, $sformatf("%0d head drops, 1 expected", own_drop_total));
+      check_error(sub_delta(ev_frame()) == 17 && sub_delta(ev_forwarded()) == 16 && sub_delta(ev_insert_sent()) == 12 &&
+                  sub_ingress.discarded == discarded_before,
+                  $sformatf("%0d frames counted, %0d forwarded, %0d inserts, %0d discarded", sub_delta(ev_frame()),
+                            sub_delta(ev_forwarded()), sub_delta(ev_insert_sent()),
+                            sub_ingress.discarded - discarded_before));
+      verdict("pressure_long_wait");
+    end
+
+    // Under space pressure the head of the list of the reclaim-head frame may be dropped only once
+    // that list takes part. (a) X, a 200-byte frame for gated sink 5, is the oldest frame and alone
+    // in its list, while two full-size frames for idle sink 6 bring the free space under one
+    // full-size frame. X needs slot 0, which they hold, so X starts its last wait when the second
+    // of them ends. X must be dropped after 128 to 160 cycles of requests. (b) The same with three
+    // minimum frames behind X in list 5. X takes part after 32 to 64 cycles. The frame behind it
+    // keeps the wait of X but not four frames, so it takes part 128 to 160 cycles after X started.
+    if (selected("space_pressure_takes_part")) begin
+      int     discarded_before, x_run, x_space, x_last, x_last_space, x_drop, q_drop, x_total;
+      longint x_start, x_left;
+      logic   x_seen, x_gone;
+
+      start_test("space_pressure_takes_part");
+      snapshot();
+      clear_marks();
+      discarded_before = sub_ingress.discarded;
+      sink_gate[5] = 1'b0;
+      for (int part = 0; part < 2; part++) begin
+        int first;
+        first = part * 10;
+        send_marked(16'd9001, first, 158);
+        if (part == 1)
+          for (int n = 1; n <= 3; n++)
+            send_marked(16'd9001, first + n, 18);
+        send_marked(16'd9002, first + 4, 1476);
+        send_marked(16'd9002, first + 5, 1476);
+
+        // follow X until it leaves
+        x_run   = 0;
+        x_space = 0;
+        x_last  = 0;
+        x_last_space = 0;
+        x_total = 0;
+        x_seen  = 1'b0;
+        x_gone  = 1'b0;
+        x_start = -1;
+        x_left  = -1;
+        for (int c = 0; c < 6000 && !x_gone; c++) begin
+          @(negedge clk);
+          if (head_is(5, first)) begin
+            x_seen = 1'b1;
+            if (sink_request[0][5]) begin
+              if (x_run == 0)
+                x_start = cycle;
+              x_run++;
+              x_total++;
+              if (sub_lane.space_pressure)
+                x_space++;
+              x_last       = x_run;
+              x_last_space = x_space;
+            end else begin
+              x_run = 0;
+              x_space = 0;
+            end
+          end else if (x_seen) begin
+            x_gone = 1'b1;
+            x_left = cycle;
+          end
+        end
+
+        // let the frames behind X go, then open sink 5
+        repeat (300) @(negedge clk);
+        x_drop = own_drops_of(first) == 1 ? x_last : -1;
+        q_drop = -1;
+        for (int i = 0; i < own_drop_total; i++)
+          if (own_drop_mark[i] == mark_of(first + 1))
+            q_drop = int'(own_drop_cycle[i] - x_start);
+        $display("  (%s) X requested %0d cycles in a row, %0d under space pressure, %0d in all at the head, then %s; %0d head drops",
+                 part == 0 ? "a" : "b", x_last, x_last_space, x_total, x_drop >= 0 ? "dropped" : "not dropped",
+                 own_drop_total);
+        check_error(x_last_space == x_last,
+                    $sformatf("space pressure held for only %0d of the %0d cycles", x_last_space, x_last));
+        if (part == 0) begin
+          check_error(x_drop >= PART_LONG_WAIT && x_drop <= PART_LONG_LATE + PART_DROP_CYCLES,
+                      $sformatf("(a) X left after %0d cycles of requests, not dropped after %0d to %0d", x_last,
+                                PART_LONG_WAIT, PART_LONG_LATE + PART_DROP_CYCLES));
+          check_error(own_drop_total == 1, $sformatf("(a) %0d head drops, 1 expected", own_drop_total));
+        end else begin
+          $display("  (b) the frame behind X dropped %0d cycles after X started its wait", q_drop);
+          for (int i = 0; i < own_drop_total; i++)
+            $display("  (b) drop %0d: frame %0d at cycle %0d after %0d requests, %0d words in use", i,
+                     own_drop_mark[i][11:0], own_drop_cycle[i], own_drop_run[i], own_drop_used[i]);
+          check_error(x_drop >= PART_SHORT_WAIT && x_drop <= 2 * PART_SHORT_WAIT + PART_DROP_CYCLES,
+                      $sformatf("(b) X left after %0d cycles of requests, not dropped after %0d to %0d", x_last,
+                                PART_SHORT_WAIT, 2 * PART_SHORT_WAIT + PART_DROP_CYCLES));
+          check_error(q_drop >= PART_LONG_WAIT && q_drop <= PART_LONG_LATE + PART_DROP_CYCLES,
+                      $sformatf("(b) the frame behind X dropped %0d cycles after X started, not after %0d to %0d", q_drop,
+                                PART_LONG_WAIT, PART_LONG_LATE + PART_DROP_CYCLES));
+          check_error(own_drop_total == 4 && own_drops_of(first + 2) == 1 && own_drops_of(first + 3) == 1,
+                      $sformatf("(b) %0d head drops, 4 expected", own_drop_total));
+          for (int i = 1; i < own_drop_total; i++)
+            check_error(own_drop_cycle[i] - own_drop_cycle[i - 1] <= longint'(PART_DROP_CYCLES) || i == 1,
+                        $sformatf("(b) drop %0d came %0d cycles after the one before", i,
+                                  own_drop_cycle[i] - own_drop_cycle[i - 1]));
+        end
+        sink_gate[5] = 1'b1;
+        wait_idle();
+        sink_gate[5] = 1'b0;
+        for (int n = 0; n <= 3; n++)
+          if (arrivals_of(5, first + n) > 0)
+            expect_marked(b_busy, 16'd9001, first + n, n == 0 ? 158 : 18);
+        expect_marked(b_idle, 16'd9002, first + 4, 1476);
+        expect_marked(b_idle, 16'd9002, first + 5, 1476);
+        check_error(arrivals_of(6, first + 4) == 1 && arrivals_of(6, first + 5) == 1 &&
+                    sub_ingress.discarded == discarded_before && sub_delta(ev_overflow()) == 0,
+                    "a frame for idle sink 6 was lost");
+        check_error(sub_delta(ev_pressure()) == own_drop_total && sub_delta(ev_no_room()) == own_drop_total,
+                    $sformatf("%0d pressure drops counted for %0d head drops", sub_delta(ev_pressure()), own_drop_total));
+        finish_test();
+        clear_sinks();
+        clear_marks();
+        snapshot();
+      end
+      sink_gate[5] = 1'b1;
+      verdict("space_pressure_takes_part");
+    end
+
     // Minimum frames at line rate on grade 7 (one start every 50 cycles, 2.4 cycles a word) and
     // grade 8 (63 cycles, 3 cycles a word), while sink 5 never grants.
     if (selected("descriptor_pressure_line_rate"))
-      line_rate_stream("descriptor_pressure_line_rate", 24, 50);
+      line_rate_stream("descriptor_pressure_line_rate", 24, 500, 1'b0);
     if (selected("descriptor_pressure_line_rate_grade8"))
-      line_rate_stream("descriptor_pressure_line_rate_grade8", 30, 63);
+      line_rate_stream("descriptor_pressure_line_rate_grade8", 30, 630, 1'b0);
+
+    // Minimum frames at line rate on grade 7, a start every 50.4 cycles, nine in ten for sink 5,
+    // which never grants. Descriptor pressure starts with fewer than three descriptors free, so the
+    // drops keep ahead of the parses and no parse waits for a descriptor.
+    if (selected("descriptor_pressure_reserve"))
+      line_rate_stream("descriptor_pressure_reserve", 24, 504, 1'b1);
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     $finish;

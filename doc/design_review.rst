@@ -777,3 +777,73 @@ the old rule, and they were corrected.
      - ``test_poison_sweep_quarantine_head`` (top level, both grades, passed; on 1d4a35e the sweep
        still ran after 100 µs). The check fired on a copy that made the head due one operation
        late, in ``test_poison_sweep_idle`` on grade 8.
+
+Review of the loaded-egress pressure rule
+-----------------------------------------
+
+On grade 7 the pressure drop took minimum frames for a port loaded to 80 % by four provider lanes,
+because their heads waited longer than the 32 to 64 cycles after which a list took part, while the
+list for the oversubscribed port had just restarted its wait after a grant. Descriptor pressure
+also began only when a parse found no descriptor, so under steady pressure every parse waited for
+a drop. The proposal let a list take part after 32 cycles with four frames or 128 cycles with
+fewer, dropped the list with the most frames among those taking part, and started the pressure
+with three descriptors still free. It was reviewed against the requirements and the plan alone,
+with the cases worked by hand and in a cycle model of the lane and fabric timing. The review found
+that the proposal protects minimum frames at a loaded egress, and that the head behind a pressure
+drop still loses a frame per arrival without a parse waiting. It found the faults below, and the
+rule of the lane page was changed for each before the RTL was tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Under space pressure a 1,518-byte head for an oversubscribed port never took part while its
+       own lane's slot 0 kept carrying frames of 133 to 348 bytes for an idle port on grade 7
+       (133 to 237 bytes on grade 8), because every cycle without a request restarted its wait.
+       The ingress filled, and two or three frames for the idle port were refused in 42 of 130
+       phases.
+     - high
+     - The wait is held, neither counted nor restarted, while the head is ready but no slot of
+       its own lane can take it.
+     - ``lane_tb`` ``space_pressure_takes_part``, which still expects the 128-cycle long wait and
+       fails (listed in the known issues)
+   * - E2
+     - A list whose sink serves only its own lane, such as a provider sink under the default map,
+       took part behind its lane's own earlier frame: a head waits 22 cycles behind a minimum
+       frame, 80 behind a 296-byte frame and about 390 behind a 1,518-byte frame. With 11 or 12
+       frames parked, 5 of 10 established frames were dropped on grade 8.
+     - medium
+     - The wait is also held while the head's sink carries a frame from one of the lane's own
+       slots, so only time at which other sources hold the sink is counted.
+     - none
+   * - E3
+     - A sink held by another lane's cut-through full-size frame made a two-frame list for a port
+       loaded to 83 % take part by the long wait while the ten-frame list of an oversubscribed
+       port was between two grants, so the small list lost its head.
+     - medium
+     - Only the list with the most frames can lose its head, and only when it takes part;
+       otherwise the pass drops nothing.
+     - ``lane_tb`` ``descriptor_pressure_most_frames`` (passed)
+   * - E4
+     - The proposal's figures were low: a sink carries a minimum frame in 25 cycles from pick to
+       pick, or 41 when the owner lane's other slot is busy, so a head at a loaded egress waits
+       up to 126 to 129 cycles, not 66. The pressure starts with two descriptors free, and the
+       third parse after it comes 151 cycles later on grade 7 and 189 on grade 8.
+     - documentation
+     - The lane page derives the thresholds from these figures.
+     - none
+   * - E5
+     - With the worst head at a loaded egress at 126 to 129 cycles, a long wait of 128 cycles
+       (the fifth tick) left 0 to 6 cycles of margin.
+     - medium
+     - The long wait is the sixth tick, 161 to 192 cycles. A list that can take part only by the
+       long wait can then make a parse wait, which the lane page states. The margin must be
+       derived again when hairpinning adds sources.
+     - ``test_pressure_loaded_egress_in_phase`` (top level, grade 7, no frame lost, worst
+       3,020 ns, listed)

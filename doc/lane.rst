@@ -324,11 +324,16 @@ The lane testbench covers both kinds (``space_pressure_reclaim_head``,
 ``descriptor_pressure_oldest_head``, ``descriptor_pressure_grant_race`` and ``oldest_head_drop``),
 minimum frames at line rate for both grades, nine in ten for a sink that never grants
 (``descriptor_pressure_line_rate`` and ``descriptor_pressure_line_rate_grade8``), and a head for an
-idle sink that waits for a slot under pressure (``descriptor_pressure_waiting_slot``). At the top level
+idle sink that waits for a slot under pressure (``descriptor_pressure_waiting_slot``). It also
+covers a head at a busy sink that must not take part, the largest list and the reserve
+(``descriptor_pressure_busy_sink``, ``descriptor_pressure_most_frames``,
+``descriptor_pressure_two_lists`` and ``descriptor_pressure_reserve``). At the top level
 ``test_idle_egress_behind_busy`` covers the descriptor case with three ports, and
 ``test_pressure_idle_port_provider`` and ``test_pressure_idle_port_subscriber`` send minimum frames
 at line rate from one port, nine in ten to an egress that two other ports oversubscribe and one in
-ten to an idle egress, in both lane kinds.
+ten to an idle egress, in both lane kinds. ``test_pressure_loaded_egress_bursts`` and
+``test_pressure_loaded_egress_in_phase`` load port 0 to 80 % from four provider lanes while port 1
+is oversubscribed, and require every frame for port 0 within 3 µs.
 
 Transfer slots
 --------------

@@ -451,3 +451,24 @@ Every worst path lies in the descriptor queue (for example `queue.neighbour_desc
 `queue.host_added` on lane 4, grade 8, 2.02 ns logic and 7.18 ns routing), none in the ready lists.
 The spread between the two commits is placement noise of one seed, and both still miss their
 targets. Other seeds were not run.
+
+## Pressure drop for oversubscribed sinks only
+
+`make lane-timing-0` and `lane-timing-4` with `LANE_OOC_SPEED=7` and `8`, seed 1, on 2026-12-23,
+on the RTL of 628a26e (each list counts its frames and its head's wait, the largest list loses its
+head, and the pressure starts with three descriptors free).
+
+| Lane | Grade | 80d102f (MHz) | 628a26e (MHz) | Target (MHz) | Cells (TRELLIS_COMB), 80d102f / 628a26e |
+|---|---|---|---|---|---|
+| 0 (subscriber) | 8 | 110.73 | 108.23 | 125 | 5,948 / 6,246 |
+| 4 (provider) | 8 | 108.72 | 97.05 | 125 | 5,559 / 5,861 |
+| 0 (subscriber) | 7 | 95.08 | 95.08 | 100 | 5,948 / 6,246 |
+| 4 (provider) | 7 | 93.21 | 91.85 | 100 | 5,559 / 5,861 |
+
+An earlier version of the change took each slot's list from the acceptance pick, and its grade-8
+run on lane 4 had its worst path from `lists.leaving` into that register's enable; the register
+now takes the registered grant. The worst paths of the runs above were not all read, and those
+that were lie in the descriptor queue and the parser (for example `queue.held_valid` to
+`queue.neighbour_desc`, 2.02 ns logic and 7.55 ns routing). Three earlier runs of the same change
+on seed 1 gave 84.9 to 95.96 MHz on grade 7, so one seed spreads by several MHz. Other seeds
+were not run.

@@ -1,5 +1,25 @@
 # Top-level named tests
 
+## Full set after the loaded-egress pressure rule
+
+`python3 tests/top/run_top.py all --grades 8,7 --jobs 3` in the main checkout on 2026-12-23 from
+13:10, with the RTL of 628a26e and the tests of 870abdb: 95 of the 96 runs pass. The one failure
+is `test_four_lanes_latency` on grade 7 at 3,007 ns, the same figure as on 80d102f.
+
+The two new tests, each run with `run_top.py one --test <test> --grades 8,7`, on 870abdb and on
+628a26e (worst 64-byte latency into port 0 per round, grade 7 unless noted):
+
+| Test | 870abdb | 628a26e |
+|---|---|---|
+| `test_pressure_loaded_egress_bursts`, leads 64 / 96 / 128 / 192 ns | fail: one frame for port 0 lost in the 64 ns round; 3,053 / 3,077 / 2,950 / 2,939 ns | pass: 2,934 / 2,887 / 2,856 / 2,791 ns; grade 8 2,852 / 2,821 / 2,789 / 2,724 ns on both commits |
+| `test_pressure_loaded_egress_in_phase`, phases 0 / 3 / 6 / 9 ns | fail: one frame for port 0 lost at 9 ns; 3,000 / 2,999 / 3,026 / 2,994 ns | fail: nothing lost; 3,000 / 2,999 / 3,020 / 3,001 ns; grade 8 passes, 2,914 ns worst |
+
+The lost frames of 870abdb were heads for port 0 that had waited 32 to 64 cycles at a sink busy
+with other lanes, while the list for oversubscribed port 1 had just been granted. In 628a26e such
+a list never takes part. A scratch copy of the in-phase test with idle time in place of the frames
+for port 1 gave 2,993 / 2,997 / 2,996 / 2,986 ns on grade 7 with the RTL of 628a26e, so the frames
+for port 1 still add up to 24 ns in one phase. That cause was not analysed.
+
 ## Full set after the pressure-wait and sweep-end fixes
 
 `python3 tests/top/run_top.py all --grades 8,7 --jobs 10` in the main checkout on 2026-12-23 from

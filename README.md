@@ -127,7 +127,9 @@ testbench, the rate test and the binding-table timing were last run on the RTL o
   (`runs/unit_timing.md`, `runs/engine_units.md`, `runs/mac_units.md`, `runs/bridge_units.md`).
 - The pin and bank plan comes from the Trellis database, every port has its ball and I/O standard,
   and `check-constraints` catches each of its planted bad LPFs and flow settings.
-- `.ci/run` passed on a clean clone of commit 8425562 with an empty HOME in 22 minutes, with the
+- `.ci/run` passed on a clean clone of commit 008b297 with an empty HOME in 27 minutes, with other
+  runs on the machine; the commit after it changes only documents and run records. Earlier it
+  passed on a clean clone of commit 8425562 with an empty HOME in 22 minutes, with the
   machine otherwise idle. Synthesis with packing takes about 20 of them and `lane-test` about 13.
   It also passed on 4b4959b and 9958ce1 (25 and 24 minutes, with other runs on the machine). The
   commits after 8425562 change the README and, in 7901586, share the burst of the two top-level
@@ -159,8 +161,8 @@ Misses against the customer's targets and the budgets:
    91.85 MHz (provider) on grades 8 and 7 against 125 and 100 MHz, seed 1 on 628a26e
    (`runs/lane_units.md`; 80d102f gave 110.73, 95.08, 108.72 and 93.21 MHz on the same seed).
    The pressure rule of 628a26e adds about 300 placed cells to each lane (6,246 and 5,861), so
-   the packed design grows by about 2,400 cells over the figure in 1; the pack was not repeated
-   outside CI. The
+   the clean CI run of 008b297 packed the design into 81,561 cells (97 %), 2,021 more than the
+   figure in 1. The
    neighbour table, with its prefetch, meets 125 MHz on grade 8 with 2.8 % to spare (128.47 MHz,
    on the tree of 9354455 without the trailer gate). The binding table meets its targets with
    0.22 ns of slack on grade 8, and because nothing placed it has not been timed inside the whole
